@@ -1,0 +1,401 @@
+Interface
+=========
+
+This document gives everything that is seen at the ports and in the registers of the tracker, fully enough to write a testbench from. The function behind it is in ``specification.rst``, and the pin and bank plan in ``pins.rst``.
+
+Ports
+-----
+
+Every pin, its bank, ``VCCIO`` and I/O standard are listed in ``pins.rst``, generated with the LPF. The 1.8 V banks use ``LVCMOS18`` and the 3.3 V banks ``LVCMOS33``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Function
+   * - ``osc_25m``
+     - 1
+     - in
+     -
+     - 25 MHz board oscillator, PLL reference
+   * - ``reset_n``
+     - 1
+     - in
+     - async
+     - system reset, active low
+   * - ``irq``
+     - 1
+     - out
+     - ``clk_trk``
+     - interrupt to the host, active high, level
+   * - ``cam_a_pclk``, ``cam_b_pclk``
+     - 1
+     - in
+     -
+     - sensor pixel clocks, 80 MHz nominal
+   * - ``cam_a_d``, ``cam_b_d``
+     - 12
+     - in
+     - sensor pclk, rising edge
+     - sensor pixel data
+   * - ``cam_a_lv``, ``cam_b_lv``, ``cam_a_fv``, ``cam_b_fv``
+     - 1
+     - in
+     - sensor pclk, rising edge
+     - line valid and frame valid
+   * - ``vid_a_clk``, ``vid_b_clk``
+     - 1
+     - out
+     -
+     - forwarded clock, the sensor clock inverted, so the host samples on its rising edge in the middle of the data
+   * - ``vid_a_d``, ``vid_b_d``
+     - 12
+     - out
+     - ``vid_*_clk``
+     - forwarded pixels and embedded words
+   * - ``vid_a_lv``, ``vid_b_lv``, ``vid_a_fv``, ``vid_b_fv``
+     - 1
+     - out
+     - ``vid_*_clk``
+     - forwarded line valid and frame valid
+   * - ``qspi_sclk``
+     - 1
+     - in
+     -
+     - QSPI clock from the host, up to 50 MHz, mode 0
+   * - ``qspi_cs_n``
+     - 1
+     - in
+     - ``qspi_sclk``
+     - QSPI chip select, active low
+   * - ``qspi_io``
+     - 4
+     - inout
+     - ``qspi_sclk``
+     - QSPI data
+   * - ``sram_a_clk``, ``sram_b_clk``
+     - 1
+     - out
+     -
+     - SRAM clock, 150 MHz, forwarded from ``clk_sram``
+   * - ``sram_a_addr``, ``sram_b_addr``
+     - 21
+     - out
+     - SRAM clock
+     - word address
+   * - ``sram_a_dq``, ``sram_b_dq``
+     - 36
+     - inout
+     - SRAM clock
+     - data
+   * - ``sram_a_ce_n``, ``sram_b_ce_n``
+     - 1
+     - out
+     - SRAM clock
+     - chip enable, active low
+   * - ``sram_a_we_n``, ``sram_b_we_n``
+     - 1
+     - out
+     - SRAM clock
+     - write enable, active low
+   * - ``sram_a_oe_n``, ``sram_b_oe_n``
+     - 1
+     - out
+     - async
+     - output enable, active low
+
+The board straps byte writes, ``CEN_N``, ``ADV/LD_N``, the extra chip enables, ``MODE`` and ``ZZ`` of each SRAM, because every write is a whole word and no burst is used.
+
+Video port
+----------
+
+The forwarder repeats ``D``, ``LV`` and ``FV`` of its sensor exactly 6 sensor clock cycles late. After the last active line of a frame it appends that channel's embedded block. The first embedded line starts 32 cycles after ``LV`` of the last active line falls at the output, each embedded line has ``LV`` high for ``W`` cycles, and consecutive embedded lines are 32 cycles apart. The output ``FV`` stays high until 32 cycles after the last embedded line, and then falls. The sensor must therefore leave at least as many lines of vertical blanking as the block has lines, plus one (5 lines at full size, an assumed sensor figure).
+
+The block sent after frame ``n+1`` holds the records of frame ``n``. It is a header line followed by ``ceil(8 * count / W)`` record lines, where ``count`` is the record count. Records are packed without gaps across the record lines, and the rest of the last line is zero. At full size, 384 records of 8 words take 3 lines, so the block is 4 lines.
+
+Header line
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0
+     - ``0xA5C``, the sync word
+   * - 1
+     - camera: 0 for A, 1 for B
+   * - 2
+     - frame number ``n`` modulo 4096
+   * - 3
+     - flags: bit 0 resumed, bit 1 late, bit 2 frame error, bit 3 no batch, bits 11..4 zero
+   * - 4
+     - record count, 0 to 384
+   * - 5
+     - live count after the batch, 0 to 384
+   * - 6
+     - late counter modulo 4096
+   * - 7 to ``W-1``
+     - zero
+
+Frame numbers count ``FV`` rising edges from 0 after the system reset. Frames lost to a clock outage are not counted. *No batch* is set when frame ``n`` got no batch (invalid frame, first frame after power-up or resume, ``TRACK_ENABLE`` 0). *Resumed* is set in the first block sent after a clock return, and that block has no records. *Frame error* is set when frame ``n`` had a frame error.
+
+Record
+~~~~~~
+
+A record is 96 bits, sent as 8 words with word ``k`` holding bits ``[12k+11:12k]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 8:0
+     - slot, 0 to 383
+   * - 11:9
+     - status
+   * - 12
+     - seed flag: the slot took a new corner in this batch
+   * - 28:13
+     - previous position ``x``, Q11.5, level 0 of frame ``n-1``
+   * - 43:29
+     - previous position ``y``, Q10.5
+   * - 59:44
+     - new position ``x``, Q11.5, level 0 of frame ``n``
+   * - 74:60
+     - new position ``y``, Q10.5
+   * - 95:75
+     - zero, reserved for the final weighted residual and iteration count
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+     - Previous position
+     - New position
+   * - 0
+     - tracked
+     - position in ``n-1``
+     - position in ``n``
+   * - 1
+     - round trip error above ``RT_THRESH``
+     - position in ``n-1``
+     - seed or zero
+   * - 2
+     - minimum eigenvalue below ``MIN_EIG``
+     - position in ``n-1``
+     - seed or zero
+   * - 3
+     - window outside the image
+     - position in ``n-1``
+     - seed or zero
+   * - 4
+     - update left the fetched patch
+     - position in ``n-1``
+     - seed or zero
+   * - 5
+     - singular system
+     - position in ``n-1``
+     - seed or zero
+   * - 6
+     - timed out at the cutoff
+     - position in ``n-1``
+     - seed or zero
+   * - 7
+     - slot was free before the batch
+     - zero
+     - seed
+
+A failed slot that took a seed carries the seed's position as its new position and the seed flag. A failed slot without a seed has a new position of zero. A status 7 record always has the seed flag.
+
+QSPI
+----
+
+The front end is a slave in SPI mode 0. Every phase uses all four ``IO`` lines, most significant nibble first. The host samples read data on the rising edge of ``SCLK`` and the tracker changes it after the falling edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Write
+     - Read
+   * - Opcode
+     - ``0x02``, 2 clocks
+     - ``0x0B``, 2 clocks
+   * - Address
+     - 16 bits, 4 clocks
+     - 16 bits, 4 clocks
+   * - Dummy
+     - none
+     - 8 clocks, ``IO`` not driven
+   * - Data
+     - 32 bits, 8 clocks
+     - 32 bits, 8 clocks, driven by the tracker
+
+A write takes effect when its last data nibble has been clocked in, and not at all when ``CS_N`` rises earlier. The eight dummy clocks cover the round trip to ``clk_trk`` at 50 MHz. A read answered during a system reset, or not answered before the data phase, returns ``0xFFFF_FFFF``, the not-ready response, and no register reads as that value. A write during a system reset is dropped. Other opcodes are ignored until ``CS_N`` rises. One access is made per ``CS_N`` low period.
+
+Register map
+------------
+
+Registers are 32 bits wide at word addresses. Undefined bits read as zero and undefined addresses read as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - ``0x7A1C_0001``
+     - identification
+   * - ``0x0001``
+     - ``STATUS``
+     - RO
+     - 
+     - bit 0 PLL locked, bit 1 camera A clock present, bit 2 camera B clock present
+   * - ``0x0002``
+     - ``COMMIT``
+     - WO
+     - 
+     - any write copies all staging registers into the committed set
+   * - ``0x0003``
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - bit 0 block A sent, bit 1 block B sent, bit 2 late A, bit 3 late B, bit 4 clock loss A, bit 5 clock loss B, bit 6 frame error A, bit 7 frame error B
+   * - ``0x0004``
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - same bits; ``irq`` is high while any enabled status bit is set
+   * - ``0x0005``
+     - ``SCRATCH``
+     - RW
+     - 0
+     - no function
+
+Each camera has its own block at ``0x0100`` (A) and ``0x0200`` (B). Offsets ``0x00`` to ``0x08`` are staging registers and take effect through ``COMMIT`` and the frame's settings tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x00``
+     - ``WIDTH``
+     - RW
+     - 1280
+     - bits 10:0, a multiple of 4 from 64 to 1280
+   * - ``0x01``
+     - ``HEIGHT``
+     - RW
+     - 800
+     - bits 9:0, a multiple of 4 from 64 to 800
+   * - ``0x02``
+     - ``ROI``
+     - RW
+     - 0
+     - bits 6:0 ``HPT``, 14:8 ``HPB``, 22:16 ``WPL``, 30:24 ``WPR``, in percent
+   * - ``0x03``
+     - ``HARRIS_THRESH``
+     - RW
+     - 4096
+     - bits 31:0, unsigned
+   * - ``0x04``
+     - ``HUBER_K``
+     - RW
+     - 1024
+     - bits 15:0, in 1/16 grey level
+   * - ``0x05``
+     - ``MIN_EIG``
+     - RW
+     - 64
+     - bits 15:0, eigenvalue threshold in units of 256
+   * - ``0x06``
+     - ``TRACK``
+     - RW
+     - ``0x0020_0208``
+     - bits 3:0 ``ITER_MAX`` (1 to 8), bits 11:8 ``STOP_EPS`` (Q.5), bits 23:16 ``RT_THRESH`` (Q.5)
+   * - ``0x07``
+     - ``CUTOFF``
+     - RW
+     - 790
+     - bits 9:0, line of the next frame at which the batch is cut
+   * - ``0x08``
+     - ``CONTROL``
+     - RW
+     - 1
+     - bit 0 ``TRACK_ENABLE``
+   * - ``0x10``
+     - ``FRAME_COUNT``
+     - RO
+     - 0
+     - bits 15:0, frames captured
+   * - ``0x11``
+     - ``LATE_COUNT``
+     - RO
+     - 0
+     - bits 15:0, batches cut at the cutoff, sticky
+   * - ``0x12``
+     - ``ERROR_COUNT``
+     - RO
+     - 0
+     - bits 15:0, frames with a frame error
+   * - ``0x13``
+     - ``LOSS_COUNT``
+     - RO
+     - 0
+     - bits 15:0, clock losses
+   * - ``0x14``
+     - ``LIVE_COUNT``
+     - RO
+     - 0
+     - bits 8:0, live slots after the last batch
+
+Reading a staging register returns the staged value, not the committed one. A commit while a channel is between its ``FV`` rising edge and the settings handshake lands in either that frame or the next (see ``specification.rst``).
+
+SRAM layout
+-----------
+
+Each camera has its own 2M x 36 bank. It holds three pyramid buffers at word addresses ``0x000000``, ``0x080000`` and ``0x100000``. Within a buffer, level 0 starts at offset 0 with a row pitch of 427 words, level 1 at offset 341,600 with a pitch of 214 words and level 2 at offset 427,200 with a pitch of 107 words. Row ``y`` of level ``L`` starts at ``base + offset_L + y * pitch_L``, whatever the frame width. A buffer uses 448,600 words. Addresses ``0x180000`` and up are never used.
+
+Frame ``k`` after the system reset is written into buffer ``k mod 3``. Frames lost to a clock outage do not advance the rotation. Frame ``n``'s batch reads buffers ``(n-1) mod 3`` and ``n mod 3``, and frame ``n+1`` writes the third. The cutoff ends the batch before frame ``n+2`` writes over ``(n-1) mod 3``.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - SRAM bank of one channel
+     - pyramid writes and patch reads of four engines
+     - Writes go first once the write FIFO holds 64 words or more. Otherwise patch reads are served round robin between engines, a whole patch row at a time. The order of patch reads is free and changes no result.
+   * - Solver of one channel
+     - solve requests of four engines
+     - Round robin. The order is free and changes no result.
+   * - Point table
+     - the two camera contexts
+     - Each camera has its own slots, scheduler state and record path. Neither waits on the other.
+   * - Record buffer halves
+     - batch writing block ``n``, forwarder reading block ``n-1``
+     - Block ``n`` goes into half ``n mod 2``. The forwarder reads a half only after the batch marked it complete, and a batch writes a half only after the forwarder finished the block that used it before.
+   * - Staging register
+     - host write and ``COMMIT``
+     - The bus takes one access at a time, so they are ordered as the host sent them.
+   * - Committed set
+     - ``COMMIT`` and a channel's ``FV`` rising edge
+     - The tag takes the committed set as it stands at the handshake. A commit inside the guard window lands in either frame, never half in each.

@@ -1,0 +1,244 @@
+Microarchitecture
+=================
+
+The RTL is plain Verilog 2005 with a few vendor primitives confined to ``rtl/top``. Each camera channel is one instance of ``channel``, and ``talus_top`` holds the two channels, the clock generator, the reset logic, the clock monitors, the QSPI front end and the register block.
+
+Modules
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - File
+     - Clock
+     - Function
+   * - ``talus_top``
+     - ``rtl/top/talus_top.v``
+     - all
+     - pins, I/O cells, PLL, two channels, host side
+   * - ``clock_gen``
+     - ``rtl/top/clock_gen.v``
+     - ``osc_25m``
+     - EHXPLLL: ``clk_sram``, ``clk_sram_rd``, ``clk_trk``
+   * - ``reset_ctrl``
+     - ``rtl/top/reset_ctrl.v``
+     - all
+     - per-domain reset synchronizers, abort sequencing on clock loss
+   * - ``clock_monitor``
+     - ``rtl/top/clock_monitor.v``
+     - ``clk_trk``
+     - loss and return of each sensor clock
+   * - ``qspi_slave``
+     - ``rtl/host/qspi_slave.v``
+     - ``qspi_sclk``, ``clk_trk``
+     - QSPI protocol and the handshake to ``clk_trk``
+   * - ``reg_block``
+     - ``rtl/host/reg_block.v``
+     - ``clk_trk``
+     - register map, staging and committed sets, counters, ``irq``
+   * - ``channel``
+     - ``rtl/channel.v``
+     - all
+     - one camera channel
+   * - ``capture``
+     - ``rtl/video/capture.v``
+     - pclk
+     - input registers, geometry check, pixel stream, line and frame events
+   * - ``pyramid_builder``
+     - ``rtl/video/pyramid_builder.v``
+     - pclk
+     - levels 1 and 2, packing, SRAM write addresses
+   * - ``corner_detector``
+     - ``rtl/video/corner_detector.v``
+     - pclk
+     - Harris response, non-maximum suppression, region of interest, best two per cell
+   * - ``forwarder``
+     - ``rtl/video/forwarder.v``
+     - pclk
+     - delayed video, embedded block, record buffer read side
+   * - ``sram_ctrl``
+     - ``rtl/memory/sram_ctrl.v``
+     - ``clk_sram``, ``clk_sram_rd``
+     - arbiter, SRAM pins timing, read capture
+   * - ``patch_fetch``
+     - ``rtl/memory/patch_fetch.v``
+     - ``clk_trk``
+     - patch requests of four engines to SRAM rows, reflect-101 unpacking
+   * - ``buffer_manager``
+     - ``rtl/memory/buffer_manager.v``
+     - ``clk_trk``
+     - pyramid buffers and record blocks, batch start, cutoff, abort
+   * - ``track_engine``
+     - ``rtl/track/track_engine.v``
+     - ``clk_trk``
+     - two contexts, patch buffers, prologue and iteration passes
+   * - ``solver``
+     - ``rtl/track/solver.v``
+     - ``clk_trk``
+     - normalization, eigenvalue test, 2x2 solve
+   * - ``point_table``
+     - ``rtl/track/point_table.v``
+     - ``clk_trk``
+     - slots, scheduler, round trip, replacement, record writer
+
+Common cells in ``rtl/common`` are ``sync_bit`` (two-flop synchronizer), ``reset_sync`` (asynchronous assertion, synchronous release), ``pulse_sync`` (toggle and edge detect), ``async_fifo`` (Gray-coded pointers) and ``ram_2c`` (dual-clock simple dual-port RAM with a registered read). Every clock crossing in the design goes through one of them, and ``doc/clocking.rst`` lists each crossing.
+
+Channel data path
+-----------------
+
+Capture drives one pixel stream inside the channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``pix_valid``
+     - 1
+     - an active pixel
+   * - ``pix_data``
+     - 12
+     - pixel value
+   * - ``pix_x``, ``pix_y``
+     - 11, 10
+     - position in the frame
+   * - ``frame_start``
+     - 1
+     - pulse at the ``FV`` rising edge
+   * - ``line_start``
+     - 1
+     - pulse at each ``LV`` rising edge inside ``FV``, with ``pix_y`` of that line
+   * - ``frame_end``
+     - 1
+     - pulse at the ``FV`` falling edge
+   * - ``frame_error``
+     - 1
+     - valid with ``frame_end``
+
+The pyramid builder writes ``{addr[20:0], data[35:0]}`` into the channel's write FIFO (``async_fifo``, 512 entries, pclk to ``clk_sram``). After the last word of a frame it writes a marker entry with ``addr[20] = 1`` and ``data[0]`` set for a frame error, which the SRAM controller does not write but reports as ``frame_written`` to the buffer manager. The buffer index comes from the buffer manager over a handshake at ``frame_start``.
+
+The corner detector writes the candidate table, a ``ram_2c`` of 2 x 1,024 cells x 2 entries of 11 bits (``valid``, 5-bit ``x`` and 5-bit ``y`` inside the cell). Frame ``k`` uses half ``k mod 2``. Cell ``c``'s best candidate is at address ``{half, c, 0}`` and its second at ``{half, c, 1}``.
+
+Patch fetch
+-----------
+
+An engine context asks for a patch with one request and receives its pixels as writes into its own patch buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``req_valid``, ``req_ready``
+     - 1, 1
+     - handshake per engine
+   * - ``req_kind``
+     - 1
+     - 0 for the 18x18 previous patch, 1 for the 24x24 next patch
+   * - ``req_ctx``
+     - 1
+     - context
+   * - ``req_buffer``, ``req_level``
+     - 2, 2
+     - pyramid buffer and level
+   * - ``req_x``, ``req_y``
+     - 12, 11
+     - top-left pixel of the patch in level coordinates, signed
+   * - ``pw_valid``
+     - 1
+     - one patch pixel, no backpressure
+   * - ``pw_ctx``, ``pw_kind``
+     - 1, 1
+     - destination
+   * - ``pw_addr``
+     - 10
+     - ``row * size + column``
+   * - ``pw_data``
+     - 12
+     - pixel, already mirrored
+   * - ``pw_done``
+     - 1
+     - pulse after the last pixel of a patch
+
+The fetch unit reads the rows ``mirror(y)`` with the words that hold the mirrored columns, crosses them through the SRAM request and response FIFOs and unpacks the pixels. Rows may arrive in any order. On ``abort`` it finishes the SRAM reads already issued and discards their data.
+
+Engines, solver and point table
+-------------------------------
+
+The point table hands a track to an engine context and takes its result back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``task_valid``, ``task_ready``
+     - 1, 1
+     - per engine
+   * - ``task_dir``
+     - 1
+     - 0 forward, 1 backward
+   * - ``task_slot``
+     - 9
+     - slot
+   * - ``task_x``, ``task_y``
+     - 16, 15
+     - start position, level 0, Q.5
+   * - ``task_prev_buf``, ``task_next_buf``
+     - 2, 2
+     - pyramid buffers of the previous and next image
+   * - ``res_valid``, ``res_ready``
+     - 1, 1
+     - per engine
+   * - ``res_slot``, ``res_dir``
+     - 9, 1
+     - echo of the task
+   * - ``res_status``
+     - 3
+     - 0 passed, else the record status code
+   * - ``res_x``, ``res_y``
+     - 17, 16
+     - ``p + v`` after level 0, signed Q.5
+
+Engines send the five sums of every pass to the solver of their channel and get back a status and the update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``sv_valid``, ``sv_ready``
+     - 1, 1
+     - per engine, round robin in the solver
+   * - ``sv_ctx``, ``sv_prologue``
+     - 1, 1
+     - context, and 1 for the eigenvalue test of a prologue
+   * - ``sv_gxx``, ``sv_gxy``, ``sv_gyy``, ``sv_bx``, ``sv_by``
+     - 41 each
+     - signed sums
+   * - ``sr_valid``
+     - 1
+     - per engine
+   * - ``sr_ctx``
+     - 1
+     - context
+   * - ``sr_status``
+     - 2
+     - 0 ok, 1 low eigenvalue, 2 singular
+   * - ``sr_dx``, ``sr_dy``
+     - 12, 12
+     - update, signed Q.5
+
+The settings of the running batch (``W``, ``H``, ``HUBER_K``, ``MIN_EIG``, ``ITER_MAX``, ``STOP_EPS``, ``RT_THRESH``) are held stable by the buffer manager from batch start to batch end, so engines, solver and fetch read them as plain inputs.
+
+The point table writes records into the forwarder's record buffer, a ``ram_2c`` of 2 x 384 x 96 bits (``clk_trk`` to pclk), at ``{half, index}``, and hands the header fields to the buffer manager with ``batch_done``.
+
+Buffer manager
+--------------
+
+The buffer manager runs in ``clk_trk`` and owns the state of the three pyramid buffers and the two record halves of its channel. Its events are ``frame_start``, ``frame_end`` with the error flag, the cutoff line and the forwarder's block start and end from the pclk side, ``frame_written`` from the SRAM side, ``batch_done`` from the point table, and ``loss`` and ``return`` from the clock monitor. It gives the writer its buffer, starts a batch with its buffers, tag and record half, sends ``cutoff`` and ``abort`` to the point table, engines and fetch, and hands each finished block to the forwarder.
