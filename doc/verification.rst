@@ -1,0 +1,104 @@
+Verification
+============
+
+The bit-exact model in ``model/`` is the reference for every test. It writes the sensor input and the expected traffic on every output port, and the top-level testbench in ``tb/`` replays the input and compares every forwarded pixel and every embedded word with the model as it runs. The same testbench runs under Icarus and Verilator.
+
+Test cases
+----------
+
+A test case is a folder under ``tests/cases/`` with a ``scenario.txt`` that the model reads. The model turns it into a vector folder under ``build/``, which the testbench reads. Vector files are generated and never committed.
+
+Vector files
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Format
+     - Content
+   * - ``config.txt``
+     - one ``key value`` pair per line, decimal
+     - ``width``, ``height``, ``hblank`` (sensor clocks), ``vblank`` (lines), ``fvlv`` (sensor clocks from ``FV`` rising to the first ``LV``), ``frames0``, ``frames1`` (frames each sensor sends), ``period0_ps``, ``period1_ps`` (sensor clock periods), ``start0_ps``, ``start1_ps`` (time of the first ``FV`` rising edge)
+   * - ``cam0.hex``, ``cam1.hex``
+     - ``$readmemh``, one pixel a line
+     - every frame of the sensor in raster order, frames one after another
+   * - ``events.txt``
+     - one event a line: ``cam frame line op a b``, decimal
+     - host accesses and faults, in the order the testbench applies them
+   * - ``expect0.txt``, ``expect1.txt``
+     - one hexadecimal token a line
+     - the expected traffic on each video port
+   * - ``timeouts.txt``
+     - ``cam frame slot`` a line, decimal
+     - slots that timed out at a cutoff, read back by the model when a case needs it
+
+An event fires when sensor ``cam`` starts line ``line`` of frame ``frame``, or at the ``FV`` rising edge when ``line`` is -1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``op``
+     - Event
+     - ``a``
+     - ``b``
+   * - 0
+     - QSPI register write
+     - address
+     - data
+   * - 1
+     - sensor clock stops
+     - outage in ns
+     - frame the sensor sends next when its clock returns
+   * - 2
+     - short frame, ``FV`` falls after ``a`` lines
+     - lines
+     -
+   * - 3
+     - line of wrong length
+     - pixels in that line
+     -
+   * - 4
+     - ``RESET_N`` low
+     - duration in ns
+     -
+   * - 5
+     - QSPI register read and compare
+     - address
+     - expected data
+
+.. list-table::
+   :header-rows: 1
+
+   * - Token
+     - Meaning
+   * - ``1000``
+     - ``FV`` rises
+   * - ``2000``
+     - ``LV`` rises on an active line
+   * - ``2001``
+     - ``LV`` rises on an embedded line
+   * - ``000`` to ``FFF``
+     - one word with ``LV`` high
+   * - ``3000``
+     - ``LV`` falls
+   * - ``4000``
+     - ``FV`` falls
+   * - ``5000``
+     - resynchronize: output up to the next ``FV`` rising edge is not compared
+
+The testbench fails on the first token that differs, on an unknown value on any compared output, on a transfer in a compared stream that the file does not list, and on a time-out.
+
+Engine vectors
+--------------
+
+The model also writes level-track vectors for the engine and solver unit tests, one level track per line of ``engine_in.txt``, decimal and space separated::
+
+    level W_L H_L px py vx vy huber_k min_eig iter_max stop_eps  prev[324]  next[576]
+
+``px, py`` is ``pL`` and ``vx, vy`` the displacement at the start of the level, both Q.5. ``prev`` is the 18x18 previous patch and ``next`` the 24x24 next patch in row-major order, already mirrored. ``engine_out.txt`` has for each track one line per pass, then a result line::
+
+    P pass gxx gxy gyy bx by status dx dy
+    R status vx vy passes
+
+Pass 0 is the prologue, whose ``bx``, ``by``, ``dx`` and ``dy`` are zero. ``status`` uses the record codes, with 0 for success.
