@@ -365,6 +365,11 @@ Each camera has its own block at ``0x0100`` (A) and ``0x0200`` (B). Offsets ``0x
 
 Reading a staging register returns the staged value, not the committed one. A commit while a channel is between its ``FV`` rising edge and the settings handshake lands in either that frame or the next (see ``specification.rst``).
 
+SRAM bus
+--------
+
+Each bank is a pipelined no-bus-latency synchronous SRAM, so reads and writes follow each other on consecutive cycles without idle cycles. All inputs are sampled at the rising edge of the SRAM clock. A cycle with ``CE_N`` low and ``WE_N`` high is a read of ``A``, and its data is driven on ``DQ`` from the second rising edge after the command (after ``tCO``) until after the third. A cycle with ``CE_N`` and ``WE_N`` low is a write of ``A``, and its data is sampled on ``DQ`` at the second rising edge after the command. ``OE_N`` low lets the SRAM drive ``DQ``. The tracker drives ``DQ`` only for the write data cycles, and the timing budget is in ``sram_timing.rst``.
+
 SRAM layout
 -----------
 

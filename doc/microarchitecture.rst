@@ -117,9 +117,9 @@ Capture drives one pixel stream inside the channel.
      - 1
      - valid with ``frame_end``
 
-The pyramid builder writes ``{addr[20:0], data[35:0]}`` into the channel's write FIFO (``async_fifo``, 512 entries, pclk to ``clk_sram``). After the last word of a frame it writes a marker entry with ``addr[20] = 1`` and ``data[0]`` set for a frame error, which the SRAM controller does not write but reports as ``frame_written`` to the buffer manager. The buffer index comes from the buffer manager over a handshake at ``frame_start``.
+The pyramid builder writes ``{addr[20:0], data[35:0]}`` into the channel's write FIFO (``async_fifo``, 512 entries, pclk to ``clk_sram``). After the last word of a frame it writes a marker entry with ``addr[20:19] = 2'b11`` (an address never used) and ``data[0]`` set for a frame error, which the SRAM controller does not write but reports as ``frame_written`` to the buffer manager. The buffer index comes from the buffer manager over a handshake at ``frame_start``.
 
-The corner detector writes the candidate table, a ``ram_2c`` of 2 x 1,024 cells x 2 entries of 11 bits (``valid``, 5-bit ``x`` and 5-bit ``y`` inside the cell). Frame ``k`` uses half ``k mod 2``. Cell ``c``'s best candidate is at address ``{half, c, 0}`` and its second at ``{half, c, 1}``.
+The corner detector writes the candidate table, a ``ram_2c`` of 2 x 1,024 cells x 2 entries of 11 bits (bit 10 ``valid``, bits 9:5 ``x`` and bits 4:0 ``y`` inside the cell). Every entry of every cell of the frame is written each frame, invalid ones with ``valid`` clear, so entries of an older frame are never read. Frame ``k`` uses half ``k mod 2``. Cell ``c``'s best candidate is at address ``{half, c, 0}`` and its second at ``{half, c, 1}``.
 
 Patch fetch
 -----------
@@ -155,15 +155,15 @@ An engine context asks for a patch with one request and receives its pixels as w
      - destination
    * - ``pw_addr``
      - 10
-     - ``row * size + column``
+     - ``row * size + column``, with ``column`` a multiple of 3
    * - ``pw_data``
-     - 12
-     - pixel, already mirrored
+     - 36
+     - three patch pixels of one row, already mirrored, leftmost in bits 11:0
    * - ``pw_done``
      - 1
      - pulse after the last pixel of a patch
 
-The fetch unit reads the rows ``mirror(y)`` with the words that hold the mirrored columns, crosses them through the SRAM request and response FIFOs and unpacks the pixels. Rows may arrive in any order. On ``abort`` it finishes the SRAM reads already issued and discards their data.
+The fetch unit reads the rows ``mirror(y)`` with the words that hold the mirrored columns, crosses them through the SRAM request and response FIFOs and unpacks the pixels three at a time. A request is ``{addr[20:0], words[3:0], tag[7:0]}`` for 1 to 10 consecutive words, and a response is ``{tag[7:0], last, data[35:0]}``. Four engines need about 1.8 patch pixels per ``clk_trk`` cycle at the worst case, so one pixel per cycle would not keep up. Rows may arrive in any order. On ``abort`` it finishes the SRAM reads already issued and discards their data.
 
 Engines, solver and point table
 -------------------------------

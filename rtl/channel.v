@@ -554,7 +554,7 @@ module channel #(
     wire [ENGINES-1:0]    pw_valid, pw_done;
     wire                  pw_ctx, pw_kind;
     wire [9:0]            pw_addr;
-    wire [11:0]           pw_data;
+    wire [35:0]           pw_data;
 
     wire [ENGINES-1:0]    sv_valid, sv_ready, sv_ctx, sv_prologue;
     wire [ENGINES*41-1:0] sv_gxx, sv_gxy, sv_gyy, sv_bx, sv_by;
