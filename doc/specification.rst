@@ -76,7 +76,7 @@ Each camera has 384 slots. A slot is free or live, and a live slot holds a posit
 
 Frame ``n``'s batch runs once frame ``n``'s pyramid is complete in SRAM. The batch has three steps:
 
-1. If frame ``n-1`` is valid, consecutive and of the same geometry, every live slot is tracked forward from ``n-1`` into ``n`` and then backward from ``n`` into ``n-1``. Otherwise every slot is freed first and the batch only seeds.
+1. If frame ``n-1`` is valid, consecutive and of the same geometry, every live slot is tracked forward from ``n-1`` into ``n`` and then backward from ``n`` into ``n-1``. Otherwise every slot is freed first, without a record, and the batch only seeds.
 2. Replacement fills free slots from frame ``n``'s candidate table.
 3. The record block of frame ``n`` is written, and the forwarder sends it after the active image of frame ``n+1``.
 
@@ -180,7 +180,7 @@ This lets a cell that lost one of two points take a new corner while its other p
 Cutoff
 ~~~~~~
 
-Frame ``n``'s batch must end before its block is due. It is cut when capture of frame ``n+1`` starts line ``CUTOFF`` (counted from 0), or when ``FV`` of frame ``n+1`` falls before that line. At the cut every engine abandons its task at once, every unfinished point gets status *timed out* and is freed, and replacement and the record block follow. ``CUTOFF`` must be at most ``H - 4``, because replacement and record writing need about 2,500 ``clk_trk`` cycles. When at least one point timed out, the header of block ``n`` carries the late flag and the channel's late counter counts one. A block whose frame had no batch never counts as late.
+Frame ``n``'s batch must end before its block is due. It is cut when capture of frame ``n+1`` starts line ``CUTOFF`` (counted from 0), or when ``FV`` of frame ``n+1`` falls before that line. At the cut every engine abandons its task at once, every unfinished point gets status *timed out* and is freed, and replacement and the record block follow. ``CUTOFF`` must be at most ``H - 4``, because replacement and record writing need about 3,000 ``clk_trk`` cycles. When at least one point timed out, the header of block ``n`` carries the late flag and the channel's late counter counts one. A block whose frame had no batch never counts as late.
 
 Which points finish before the cut depends on the timing of the clocks, so the model takes the list of timed-out slots of a frame as an input when a test needs it.
 
@@ -206,7 +206,7 @@ Clock loss and return
 
 A monitor in ``clk_trk`` watches a toggle from each sensor clock. A channel's clock is lost when its toggle has not changed for 64 ``clk_trk`` cycles (711 ns). The loss is handled as an abort sequenced from ``clk_trk``:
 
-1. the channel's tracking stops at the next pass boundary, and its points, records and buffer claims are dropped,
+1. the channel's tracking stops at once, and its points, records and buffer claims are dropped,
 2. the channel's SRAM arbiter stops taking writes and the partly written buffer is marked invalid,
 3. only then is the sensor-side reset asserted, asynchronously because that clock is dead.
 
