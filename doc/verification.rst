@@ -33,7 +33,7 @@ Vector files
      - ``cam frame slot`` a line, decimal
      - slots that timed out at a cutoff, read back by the model when a case needs it
 
-An event fires when sensor ``cam`` starts line ``line`` of frame ``frame``, or at the ``FV`` rising edge when ``line`` is -1.
+An event fires when sensor ``cam`` starts line ``line`` of frame ``frame``, or at the ``FV`` rising edge when ``line`` is -1. Events with ``frame`` -1 run in file order before the first frame, once the PLL has locked, and the sensors start no earlier than 20 us after the last of them.
 
 .. list-table::
    :header-rows: 1
