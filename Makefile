@@ -1,0 +1,67 @@
+# talus-klt build and test
+
+BUILD   ?= build
+SEEDS   ?= 1 2 3 4
+SEED    ?= 1
+TRELLIS ?= /usr/local/share/trellis/database
+NEXTPNR  = nextpnr-ecp5 --85k --package CABGA756 --speed 8
+RTL      = $(wildcard rtl/common/*.v rtl/video/*.v rtl/memory/*.v rtl/track/*.v rtl/host/*.v rtl/top/*.v) rtl/channel.v
+
+.PHONY: test lint model-test unit top-test synth pack constraints faults release pnr seeds model clean
+
+# CI: everything that must pass on every change
+test: lint model-test unit top-test synth constraints pack faults
+	@echo "test: all checks passed"
+
+lint:
+	@echo "lint: verilator on talus_top"
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT -Wno-SYNCASYNCNET -Wno-UNUSEDSIGNAL \
+	    -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-GENUNNAMED -Wno-MULTITOP \
+	    --top-module talus_top tb/models/ecp5_cells.vh $(RTL)
+
+model-test:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
+	$(MAKE) -C tests/model BUILD=$(abspath $(BUILD))/model-test MODEL_BUILD=$(abspath $(BUILD))/model
+
+unit:
+	@for script in tb/unit/*/run.sh; do echo "unit: $$script"; bash $$script || exit 1; done
+
+top-test:
+	bash tb/top/run_case.sh verilator basic
+
+synth: $(BUILD)/synth/talus_top.json
+
+$(BUILD)/synth/talus_top.json: $(RTL) flow/synth.ys
+	@mkdir -p $(BUILD)/synth
+	flow/stage.sh $(BUILD)/synth/.stamp $@ "$(RTL) flow/synth.ys" -- \
+	    yosys -q -l $(BUILD)/synth/yosys.log flow/synth.ys
+	@grep -A40 "=== talus_top ===" $(BUILD)/synth/utilization.txt | grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|CCU2C" || true
+
+constraints: $(BUILD)/synth/talus_top.json
+	python3 flow/check_constraints.py $(BUILD)/synth/talus_top.json flow/talus.lpf $(TRELLIS)/ECP5/LFE5U-85F/iodb.json
+
+pack: $(BUILD)/synth/talus_top.json
+	@mkdir -p $(BUILD)/pack
+	$(NEXTPNR) --json $(BUILD)/synth/talus_top.json --lpf flow/talus.lpf --pack-only --log $(BUILD)/pack/nextpnr.log
+	@grep -A30 "Device utilisation" $(BUILD)/pack/nextpnr.log | head -30
+
+faults:
+	python3 flow/faults.py run --build $(BUILD)/faults
+
+# Release: full-size place and route on four seeds, bitstream and reports
+pnr: $(BUILD)/synth/talus_top.json
+	bash flow/pnr.sh $(BUILD) $(SEED)
+
+seeds: $(BUILD)/synth/talus_top.json
+	@for seed in $(SEEDS); do bash flow/pnr.sh $(BUILD) $$seed > $(BUILD)/pnr-seed$$seed.out 2>&1 & done; wait
+	python3 flow/timing_summary.py $(BUILD) $(SEEDS)
+
+release: test seeds
+	@echo "release: done"
+
+# Protocol model, outside CI
+model:
+	$(MAKE) -C formal/murphi
+
+clean:
+	rm -rf $(BUILD)/*

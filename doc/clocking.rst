@@ -1,0 +1,149 @@
+Clock and reset plan
+====================
+
+The tracker has six clocks. Two come from the sensors and free-run against each other and against the board oscillator, three come from one PLL, and the QSPI clock toggles only during a transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Logic
+   * - ``cam_a_pclk``, ``cam_b_pclk``
+     - sensor, primary clock pins PCLKT7_0 and PCLKT6_0
+     - 80 MHz nominal, drifting, can stop
+     - capture, pyramid builder, corner detector, forwarder, write side of the write FIFO
+   * - ``clk_sram``
+     - PLL CLKOP
+     - 150 MHz
+     - SRAM controller and arbiter
+   * - ``clk_sram_rd``
+     - PLL CLKOS
+     - 150 MHz, phase from the read budget
+     - SRAM read capture flops only
+   * - ``clk_trk``
+     - PLL CLKOS2
+     - 90 MHz
+     - engines, solvers, patch fetch, point tables, buffer managers, register block, clock monitors
+   * - ``qspi_sclk``
+     - host, primary clock pin PCLKT2_0
+     - up to 50 MHz, mode 0
+     - QSPI shift registers
+
+PLL
+---
+
+One EHXPLLL takes the 25 MHz oscillator (an assumed board figure) on the input pin of the upper-right PLL. The feedback runs from CLKOP, so the VCO runs at 25 MHz x 6 x 3 = 450 MHz. CLKOP and CLKOS divide it by 3 for 150 MHz and CLKOS2 by 5 for 90 MHz. The phase of CLKOS moves in steps of one eighth of a VCO period (0.278 ns, 15 degrees of 150 MHz), set by the ``READ_PHASE_STEPS`` parameter of ``clock_gen``. Its value comes from ``sram_timing.rst``.
+
+The SRAM clocks and the two video clocks leave the device through ODDRX1F cells with ``D0 = 0`` and ``D1 = 1``, so each forwarded clock is the inverse of the clock that launches its data. The receiver then samples half a period after the data changes.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted by
+     - Released
+     - Scope
+   * - ``trk_rst_n``
+     - ``reset_n`` low or PLL not locked, asynchronously
+     - on the second ``clk_trk`` edge after both are good
+     - all ``clk_trk`` logic, the ``clk_trk`` side of every crossing
+   * - ``sram_rst_n``
+     - the same
+     - on the second ``clk_sram`` edge
+     - both SRAM controllers and the SRAM side of the request and response FIFOs
+   * - ``pclk_a_rst_n``, ``pclk_b_rst_n``
+     - the system reset, or that channel's buffer manager after a clock loss
+     - on the second edge of that sensor clock
+     - capture, pyramid, corner detector, forwarder, write side of the write FIFO
+   * - write FIFO read side
+     - the system reset, or the channel's ``sram_flush``
+     - on the second ``clk_sram`` edge
+     - read side of that channel's write FIFO
+   * - QSPI shift logic
+     - ``qspi_cs_n`` high
+     - at ``qspi_cs_n`` falling
+     - bit counter and shift registers on ``qspi_sclk``
+
+Every reset is asserted asynchronously and released through a two-flop ``reset_sync`` in its own domain. A clock-loss reset is asserted while that sensor clock is dead, so it must be asynchronous, and it is released only after the clock monitor has seen the clock run for 1,024 ``clk_trk`` cycles.
+
+The clock monitor divides each sensor clock by 8 in a flop chain with no reset, because it has to keep running while its own domain is in reset. The divided toggle (10 MHz) is synchronized into ``clk_trk``. The clock is lost after 64 ``clk_trk`` cycles without a change of the toggle, and present again after 1,024 cycles in which no gap exceeded 16 cycles. At power-up the clock counts as absent until it has run for those 1,024 cycles.
+
+Clock crossings
+---------------
+
+Every crossing goes through one of the cells in ``rtl/common`` or through the QSPI handshake. Multi-bit values cross only as FIFO data, or as buses that are held stable by a handshake and read after the handshake's synchronized toggle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Method
+   * - pclk
+     - ``clk_sram``
+     - pyramid words and frame markers
+     - ``async_fifo``, 512 x 57
+   * - ``clk_trk``
+     - ``clk_sram``
+     - patch row requests
+     - ``async_fifo``, 16 x 33
+   * - ``clk_sram``
+     - ``clk_trk``
+     - patch words
+     - ``async_fifo``, 32 x 45
+   * - pclk
+     - ``clk_trk``
+     - frame start, line start, frame end, candidates done, block start, block end
+     - ``pulse_sync``
+   * - pclk
+     - ``clk_trk``
+     - frame error
+     - level held from frame end to the next frame, ``sync_bit``, read at the frame-end pulse
+   * - ``clk_sram``
+     - ``clk_trk``
+     - frame written, frame written with error
+     - ``pulse_sync``, and a level held until the next marker
+   * - ``clk_trk``
+     - pclk
+     - settings tag and buffer index
+     - bus held from the tag toggle to the next frame start, toggle through ``sync_bit``
+   * - ``clk_trk``
+     - pclk
+     - block descriptor
+     - bus held from its toggle until the forwarder's block start returns, toggle through ``sync_bit``
+   * - pclk
+     - ``clk_trk``
+     - candidate table
+     - ``ram_2c``, a half is read only after its frame's candidates-done pulse
+   * - ``clk_trk``
+     - pclk
+     - record buffer
+     - ``ram_2c``, a half is read only after its block descriptor is published
+   * - ``clk_sram_rd``
+     - ``clk_sram``
+     - SRAM read data
+     - same frequency, fixed phase from one PLL, transfer register timed in ``sram_timing.rst``
+   * - pclk
+     - ``clk_trk``
+     - divided sensor clock
+     - ``sync_bit`` in the clock monitor
+   * - ``qspi_sclk``
+     - ``clk_trk``
+     - register access
+     - toggle request through two flops, command held from its toggle until the next command's last edge
+   * - ``clk_trk``
+     - ``qspi_sclk``
+     - read data
+     - answer toggle through two flops on the dummy clocks, data held from the toggle
+   * - ``clk_trk``
+     - ``clk_sram``, pclk
+     - ``sram_flush``, sensor-side reset requests
+     - asynchronous reset input of a ``reset_sync``
+
+nextpnr analyses each clock on its own and does not time paths between unrelated clocks. The routed delay of each crossing is bounded by the report check in ``flow/check_crossings.py``, which is run on every full-size placement.

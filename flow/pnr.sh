@@ -1,0 +1,26 @@
+#!/usr/bin/env bash
+# Place, route and pack the whole design on one seed
+set -euo pipefail
+
+build=${1:?build folder}
+seed=${2:?seed}
+out=$build/pnr/seed$seed
+mkdir -p "$out"
+
+echo "pnr: seed $seed, placing and routing into $out"
+start=$(date +%s)
+
+# place and route with the real pins; timing must pass, nothing is waived
+status=0
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+    --json "$build/synth/talus_top.json" --lpf flow/talus.lpf \
+    --placer static --seed "$seed" --threads 1 \
+    --textcfg "$out/talus_top.config" --report "$out/report.json" --sdf "$out/talus_top.sdf" \
+    --placed-svg "$out/placed.svg" --log "$out/nextpnr.log" || status=$?
+
+echo "pnr: seed $seed finished in $(( $(date +%s) - start )) s with status $status"
+[ "$status" -eq 0 ] || exit "$status"
+
+# pack the bitstream
+ecppack --compress "$out/talus_top.config" "$out/talus_top.bit"
+echo "pnr: seed $seed bitstream packed"
