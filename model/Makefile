@@ -1,0 +1,37 @@
+# talus_model build
+BUILD ?= ../build/model
+VECTORS ?= ../build/vectors
+CASES ?= ../tests/cases
+CXX ?= g++
+CXXFLAGS ?= -O2 -std=c++17 -Wall -Wextra
+SOURCES := main.cpp talus_model.cpp batch.cpp scene.cpp engine_vectors.cpp scenario.cpp scenes.cpp
+OBJECTS := $(SOURCES:%.cpp=$(BUILD)/%.o)
+MODEL := $(BUILD)/talus_model
+CASE_NAMES := $(notdir $(patsubst %/,%,$(dir $(wildcard $(CASES)/*/scenario.txt))))
+
+.PHONY: all vectors engine-vectors clean
+
+all: $(MODEL)
+
+$(MODEL): $(OBJECTS)
+	$(CXX) $(CXXFLAGS) -o $@ $^
+
+$(BUILD)/%.o: %.cpp talus_model.h scene.h commands.h | $(BUILD)
+	$(CXX) $(CXXFLAGS) -c -o $@ $<
+
+$(BUILD):
+	mkdir -p $@
+
+vectors: $(MODEL)
+	@for name in $(CASE_NAMES); do \
+	  echo "vectors: $$name"; \
+	  mkdir -p $(VECTORS)/$$name || exit 1; \
+	  $(MODEL) vectors --case $(CASES)/$$name --out $(VECTORS)/$$name || exit 1; \
+	done
+
+engine-vectors: $(MODEL)
+	mkdir -p $(VECTORS)/engine
+	$(MODEL) engine-vectors --count 2000 --seed 1 --out $(VECTORS)/engine
+
+clean:
+	rm -rf $(BUILD)
