@@ -215,7 +215,7 @@ A failed slot that took a seed carries the seed's position as its new position a
 QSPI
 ----
 
-The front end is a slave in SPI mode 0. Every phase uses all four ``IO`` lines, most significant nibble first. The host samples read data on the rising edge of ``SCLK`` and the tracker changes it after the falling edge.
+The front end is a slave in SPI mode 0. Every phase uses all four ``IO`` lines, most significant nibble first. The tracker samples ``IO`` on the rising edge of ``SCLK``. It drives read data from the rising edge of the last dummy clock and changes it after each later rising edge, so the host samples each nibble on the next rising edge. This launch leaves the host a full clock period, because the clock insertion and output delays of the device take most of a half period at 50 MHz.
 
 .. list-table::
    :header-rows: 1

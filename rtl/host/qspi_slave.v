@@ -88,13 +88,15 @@ module qspi_slave (
     wire [31:0] reply   = answered ? answer_data : NOT_READY;
     reg  [31:0] read_shift;
 
-    // drive read data from the falling edge after the last dummy clock
-    always @(negedge sclk or posedge cs_n)
+    // Launch read data on the rising edges from the last dummy clock on, so
+    // the host samples each nibble at the next rising edge. At 50 MHz the
+    // clock insertion and output delays leave no margin for a falling-edge launch.
+    always @(posedge sclk or posedge cs_n)
         if (cs_n) begin
             io_oe      <= 1'b0;
             io_out     <= 4'd0;
             read_shift <= 32'd0;
-        end else if (opcode == OPCODE_READ && count == 5'd14) begin
+        end else if (opcode == OPCODE_READ && count == 5'd13) begin
             io_oe      <= 1'b1;
             io_out     <= reply[31:28];
             read_shift <= {reply[27:0], 4'd0};
