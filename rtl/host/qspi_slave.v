@@ -5,8 +5,8 @@ module qspi_slave (
     input  wire        sclk,
     input  wire        cs_n,
     input  wire [3:0]  io_in,
-    output reg  [3:0]  io_out,
-    output reg         io_oe,
+    output reg  [3:0]  io_out = 4'd0,
+    output reg         io_oe = 1'b0,
 
     // register side
     input  wire        clk,
@@ -25,10 +25,12 @@ module qspi_slave (
     // ------------------------------------------------------------------
     // sclk side, cleared by CS_N high between transfers
 
-    reg [4:0]  count;
-    reg [7:0]  opcode;
-    reg [15:0] address;
-    reg [31:0] data;
+    // Initial values cover the first transfer after configuration, before
+    // CS_N has ever risen.
+    reg [4:0]  count = 5'd0;
+    reg [7:0]  opcode = 8'd0;
+    reg [15:0] address = 16'd0;
+    reg [31:0] data = 32'd0;
 
     always @(posedge sclk or posedge cs_n)
         if (cs_n) begin
@@ -69,9 +71,12 @@ module qspi_slave (
             request_toggle <= ~request_toggle;
         end
 
+    reg        answer_toggle = 1'b0;
+    reg [31:0] answer_data = 32'd0;
+
     // take the answer over on the dummy clocks
-    reg [1:0] answer_sync;
-    reg       answer_before;
+    reg [1:0] answer_sync = 2'b00;
+    reg       answer_before = 1'b0;
 
     always @(posedge sclk or posedge cs_n)
         if (cs_n) begin
@@ -86,7 +91,7 @@ module qspi_slave (
     // A read is answered when the answer toggle moved during the dummy clocks.
     wire       answered = answer_sync[1] != answer_before;
     wire [31:0] reply   = answered ? answer_data : NOT_READY;
-    reg  [31:0] read_shift;
+    reg  [31:0] read_shift = 32'd0;
 
     // Launch read data on the rising edges from the last dummy clock on, so
     // the host samples each nibble at the next rising edge. At 50 MHz the
@@ -140,9 +145,6 @@ module qspi_slave (
         end
 
     // The answer has no reset, so a reset can never look like an answer.
-    reg        answer_toggle = 1'b0;
-    reg [31:0] answer_data = 32'd0;
-
     always @(posedge clk)
         if (rst_n && read_wait) begin
             answer_data   <= bus_rdata;
