@@ -1,6 +1,792 @@
 // Scenario vectors
+#include <algorithm>
+#include <cstdio>
+#include <fstream>
+#include <map>
+#include <memory>
+#include <set>
+#include <sstream>
 #include <stdexcept>
+
 #include "commands.h"
+#include "scene.h"
+#include "talus_model.h"
+
 namespace talus {
-int scenario_vectors(const std::string&, const std::string&, const std::string&) { throw std::runtime_error("not built"); }
+
+namespace {
+
+constexpr int64_t NS = 1000;
+constexpr int64_t US = 1000000;
+constexpr int64_t GUARD = 2 * US;
+constexpr int64_t ACCESS = 1 * US;
+constexpr int64_t RETURN_TO_FRAME = 40 * US;
+constexpr int64_t LOSS_DETECT = 2 * US;
+constexpr int64_t MARGIN = 100 * NS;
+constexpr int DELAY = 6;
+constexpr int GAP = 32;
+
+enum Op { OP_WRITE = 0, OP_STOP = 1, OP_SHORT = 2, OP_LENGTH = 3, OP_RESET = 4, OP_READ = 5 };
+
+const char* const CAMERA_REGISTER[] = {"WIDTH", "HEIGHT", "ROI", "HARRIS_THRESH", "HUBER_K",
+                                       "MIN_EIG", "TRACK", "CUTOFF", "CONTROL"};
+constexpr int STAGING = 9;
+const uint32_t STAGING_MASK[STAGING] = {0x7FF, 0x3FF, 0x7F7F7F7F, 0xFFFFFFFF, 0xFFFF, 0xFFFF, 0x00FF0F0F, 0x3FF, 1};
+const uint32_t STAGING_RESET[STAGING] = {1280, 800, 0, 4096, 1024, 64, 0x00200208, 790, 1};
+
+struct Event {
+    int cam = 0, frame = -1, line = -1;
+    int op = 0;
+    int64_t a = 0, b = 0;
+    int order = 0;
+    int source_line = 0;
+    int64_t time = 0, end = 0;
+};
+
+struct CameraConfig {
+    int64_t period = 0, start = -1;
+    int frames = 0;
+    SceneSpec scene;
+};
+
+// One frame as the sensor sends it
+struct SensorFrame {
+    int index = 0;
+    int64_t rise = 0, fall = 0;
+    int lines = 0;
+    bool stopped = false;
+    int64_t stop_time = 0;
+    std::map<int, int> length;
+};
+
+using RegisterSet = std::vector<uint32_t>;
+
+struct Token {
+    int64_t time;
+    int value;
+};
+
+class ScenarioError : public std::runtime_error {
+public:
+    ScenarioError(int line, const std::string& what)
+        : std::runtime_error("scenario.txt:" + std::to_string(line) + ": " + what) {}
+};
+
+int64_t parse_number(const std::string& text, int line) {
+    try {
+        size_t used = 0;
+        long long value = std::stoll(text, &used, 0);
+        if (used != text.size()) throw std::invalid_argument(text);
+        return value;
+    } catch (const std::exception&) {
+        throw ScenarioError(line, "not a number: " + text);
+    }
 }
+
+int register_address(const std::string& name, int line) {
+    static const std::map<std::string, int> global = {{"ID", 0},         {"STATUS", 1},     {"COMMIT", 2},
+                                                      {"IRQ_STATUS", 3}, {"IRQ_ENABLE", 4}, {"SCRATCH", 5}};
+    static const char* const counters[] = {"FRAME_COUNT", "LATE_COUNT", "ERROR_COUNT", "LOSS_COUNT", "LIVE_COUNT"};
+    auto it = global.find(name);
+    if (it != global.end()) return it->second;
+    if (name.size() > 2 && (name[0] == 'A' || name[0] == 'B') && name[1] == '.') {
+        int base = name[0] == 'A' ? 0x100 : 0x200;
+        std::string field = name.substr(2);
+        for (int k = 0; k < STAGING; k++)
+            if (field == CAMERA_REGISTER[k]) return base + k;
+        for (int k = 0; k < 5; k++)
+            if (field == counters[k]) return base + 0x10 + k;
+    }
+    return int(parse_number(name, line));
+}
+
+struct Scenario {
+    int width = 0, height = 0, hblank = -1, vblank = -1, fvlv = -1;
+    CameraConfig camera[2];
+    std::vector<Event> events;
+};
+
+Scenario parse(const std::string& path) {
+    std::ifstream file(path);
+    if (!file) throw std::runtime_error("cannot read " + path);
+    Scenario s;
+    std::string text;
+    int line_number = 0, order = 0;
+    bool scene_given[2] = {false, false};
+    while (std::getline(file, text)) {
+        line_number++;
+        size_t hash = text.find('#');
+        if (hash != std::string::npos) text.resize(hash);
+        std::istringstream in(text);
+        std::vector<std::string> word;
+        for (std::string w; in >> w;) word.push_back(w);
+        if (word.empty()) continue;
+        const std::string& key = word[0];
+        auto need = [&](size_t n) {
+            if (word.size() != n) throw ScenarioError(line_number, key + " takes " + std::to_string(n - 1) + " fields");
+        };
+        auto number = [&](size_t k) { return parse_number(word.at(k), line_number); };
+        auto camera_index = [&](size_t k) {
+            int64_t c = number(k);
+            if (c != 0 && c != 1) throw ScenarioError(line_number, "camera must be 0 or 1");
+            return int(c);
+        };
+
+        if (key == "geometry") {
+            need(3);
+            s.width = int(number(1));
+            s.height = int(number(2));
+        } else if (key == "blanking") {
+            need(4);
+            s.hblank = int(number(1));
+            s.vblank = int(number(2));
+            s.fvlv = int(number(3));
+        } else if (key == "camera") {
+            if (word.size() < 2 || word.size() % 2) throw ScenarioError(line_number, "camera CAM then key value pairs");
+            CameraConfig& c = s.camera[camera_index(1)];
+            for (size_t k = 2; k + 1 < word.size(); k += 2) {
+                if (word[k] == "period")
+                    c.period = number(k + 1);
+                else if (word[k] == "start")
+                    c.start = number(k + 1);
+                else if (word[k] == "frames")
+                    c.frames = int(number(k + 1));
+                else
+                    throw ScenarioError(line_number, "unknown camera key " + word[k]);
+            }
+        } else if (key == "scene") {
+            if (word.size() < 2) throw ScenarioError(line_number, "scene CAM then key value pairs");
+            int cam = camera_index(1);
+            SceneSpec& spec = s.camera[cam].scene;
+            scene_given[cam] = true;
+            for (size_t k = 2; k < word.size(); k += 2) {
+                if (k + 1 >= word.size()) throw ScenarioError(line_number, "missing value for " + word[k]);
+                const std::string& v = word[k + 1];
+                double value = 0;
+                if (word[k] != "side") {
+                    try {
+                        value = std::stod(v);
+                    } catch (const std::exception&) {
+                        throw ScenarioError(line_number, "not a number: " + v);
+                    }
+                }
+                if (word[k] == "seed")
+                    spec.seed = uint64_t(value);
+                else if (word[k] == "shake")
+                    spec.shake = value;
+                else if (word[k] == "rotation")
+                    spec.rotation = value;
+                else if (word[k] == "drift_x")
+                    spec.drift_x = value;
+                else if (word[k] == "drift_y")
+                    spec.drift_y = value;
+                else if (word[k] == "noise")
+                    spec.noise = value;
+                else if (word[k] == "sky")
+                    spec.sky = int(value);
+                else if (word[k] == "body")
+                    spec.body = int(value);
+                else if (word[k] == "side") {
+                    if (v != "left" && v != "right") throw ScenarioError(line_number, "side is left or right");
+                    spec.body_side = v == "right";
+                } else
+                    throw ScenarioError(line_number, "unknown scene key " + word[k]);
+            }
+        } else {
+            Event e;
+            e.source_line = line_number;
+            e.order = order++;
+            if (word.size() < 4) throw ScenarioError(line_number, "unknown line or missing CAM FRAME LINE: " + key);
+            e.frame = int(number(2));
+            e.cam = e.frame < 0 && word[1] == "-1" ? 0 : camera_index(1);
+            e.line = int(number(3));
+            if (key == "write") {
+                need(6);
+                e.op = OP_WRITE;
+                e.a = register_address(word[4], line_number);
+                e.b = number(5);
+            } else if (key == "commit") {
+                need(4);
+                e.op = OP_WRITE;
+                e.a = 2;
+                e.b = 1;
+            } else if (key == "read") {
+                need(5);
+                e.op = OP_READ;
+                e.a = register_address(word[4], line_number);
+            } else if (key == "stop") {
+                need(6);
+                e.op = OP_STOP;
+                e.a = number(4);
+                e.b = number(5);
+            } else if (key == "short") {
+                need(5);
+                e.op = OP_SHORT;
+                e.a = number(4);
+            } else if (key == "length") {
+                need(5);
+                e.op = OP_LENGTH;
+                e.a = number(4);
+            } else if (key == "reset") {
+                need(5);
+                e.op = OP_RESET;
+                e.a = number(4);
+            } else {
+                throw ScenarioError(line_number, "unknown line " + key);
+            }
+            if (e.frame < -1) throw ScenarioError(line_number, "frame must be -1 or more");
+            if (e.op == OP_WRITE && (e.b < 0 || e.b > 0xFFFFFFFFll))
+                throw ScenarioError(line_number, "data must be a 32-bit unsigned value");
+            s.events.push_back(e);
+        }
+    }
+
+    // check the geometry and timing
+    if (s.width % 4 || s.width < 64 || s.width > 1280 || s.height % 4 || s.height < 64 || s.height > 800)
+        throw std::runtime_error("scenario: geometry must be multiples of 4 within 64..1280 x 64..800");
+    if (s.hblank < 16 || s.vblank < 1 || s.fvlv < 16)
+        throw std::runtime_error("scenario: blanking needs hblank >= 16, vblank >= 1 and fvlv >= 16 (FV to LV)");
+    for (int c = 0; c < 2; c++) {
+        CameraConfig& cam = s.camera[c];
+        if (cam.period <= 0 || cam.start < 0 || cam.frames < 1)
+            throw std::runtime_error("scenario: camera " + std::to_string(c) + " needs period, start and frames");
+        if (!scene_given[c]) cam.scene.seed = 1 + c;
+        cam.scene.width = s.width;
+        cam.scene.height = s.height;
+    }
+    return s;
+}
+
+class Model {
+public:
+    Model(const Scenario& s, const std::map<std::pair<int, int>, std::vector<int>>& timeouts)
+        : s_(s), timeouts_(timeouts) {}
+    void run(const std::string& out);
+
+private:
+    int64_t line_period(int c) const { return int64_t(s_.width + s_.hblank) * s_.camera[c].period; }
+    int64_t frame_period(int c) const { return int64_t(s_.height + s_.vblank) * line_period(c); }
+    int64_t line_time(int c, const SensorFrame& f, int line) const {
+        return line < 0 ? f.rise : f.rise + (int64_t(s_.fvlv) + int64_t(line) * (s_.width + s_.hblank)) * s_.camera[c].period;
+    }
+    const SensorFrame* sensor_frame(int c, int index) const {
+        for (const SensorFrame& f : timeline_[c])
+            if (f.index == index) return &f;
+        return nullptr;
+    }
+    void build_timelines();
+    void place_events();
+    void check_guards();
+    void simulate();
+    void forward_camera(int c);
+    Settings tag_settings(const RegisterSet& set, int c, int source_line) const;
+    RegisterSet committed_at(int64_t t) const;
+    uint32_t read_value(const Event& e) const;
+
+    const Scenario& s_;
+    std::map<std::pair<int, int>, std::vector<int>> timeouts_;
+    std::vector<SensorFrame> timeline_[2];
+    std::vector<Event> ordered_;
+    std::vector<std::pair<int64_t, RegisterSet>> commits_;
+    std::vector<Token> tokens_[2];
+    std::vector<std::vector<uint16_t>> images_[2];
+    std::vector<std::pair<int64_t, int64_t>> resets_;
+    std::map<int, RegisterSet> staged_at_event_;
+    int block_count_[2] = {0, 0}, record_total_[2] = {0, 0}, late_total_[2] = {0, 0};
+};
+
+void Model::build_timelines() {
+    for (int c = 0; c < 2; c++) {
+        const CameraConfig& cam = s_.camera[c];
+        std::map<int, const Event*> stop, short_frame;
+        std::map<int, std::map<int, int>> length;
+        for (const Event& e : s_.events) {
+            if (e.cam != c) continue;
+            if ((e.op == OP_STOP || e.op == OP_SHORT || e.op == OP_LENGTH) && e.frame < 0)
+                throw ScenarioError(e.source_line, "sensor events need a frame");
+            if (e.op == OP_STOP) {
+                if (stop.count(e.frame)) throw ScenarioError(e.source_line, "two clock stops in one frame");
+                if (e.a < 5000) throw ScenarioError(e.source_line, "an outage must last at least 5000 ns to be detected");
+                if (e.b <= e.frame || e.b >= cam.frames)
+                    throw ScenarioError(e.source_line, "the next frame must follow the stopped one and be sent");
+                if (e.line < 0 || e.line >= s_.height + s_.vblank)
+                    throw ScenarioError(e.source_line, "a clock stop needs a line from 0 to height + vblank - 1");
+                stop[e.frame] = &e;
+            } else if (e.op == OP_SHORT) {
+                if (e.a < 1 || e.a >= s_.height) throw ScenarioError(e.source_line, "short frame needs 1..height-1 lines");
+                if (e.line >= e.a) throw ScenarioError(e.source_line, "a short frame event must come before FV falls");
+                short_frame[e.frame] = &e;
+            } else if (e.op == OP_LENGTH) {
+                int limit = s_.width + std::min(s_.hblank, s_.fvlv) / 2;
+                if (e.line < 0 || e.line >= s_.height) throw ScenarioError(e.source_line, "line length needs an active line");
+                if (e.a < 1 || e.a > limit || e.a == s_.width)
+                    throw ScenarioError(e.source_line, "wrong line length must differ from width and be 1.." + std::to_string(limit));
+                length[e.frame][e.line] = int(e.a);
+            }
+        }
+
+        int64_t rise = cam.start;
+        for (int index = 0; index < cam.frames;) {
+            SensorFrame f;
+            f.index = index;
+            f.rise = rise;
+            f.lines = short_frame.count(index) ? int(short_frame[index]->a) : s_.height;
+            f.length = length[index];
+            int last = f.length.count(f.lines - 1) ? f.length[f.lines - 1] : s_.width;
+            f.fall = line_time(c, f, f.lines - 1) + int64_t(last + s_.fvlv) * cam.period;
+            if (stop.count(index)) {
+                const Event& e = *stop[index];
+                f.stopped = true;
+                f.stop_time = line_time(c, f, e.line);
+                if (e.line < f.lines) f.lines = e.line;
+                timeline_[c].push_back(f);
+                rise = f.stop_time + e.a * NS + RETURN_TO_FRAME;
+                index = int(e.b);
+                continue;
+            }
+            timeline_[c].push_back(f);
+            rise += frame_period(c);
+            index++;
+        }
+    }
+}
+
+void Model::place_events() {
+    // time each event at its line start
+    int pre = 0;
+    for (const Event& e : s_.events) {
+        Event p = e;
+        if (e.frame < 0) {
+            p.time = int64_t(pre++) * ACCESS;
+        } else {
+            const SensorFrame* f = sensor_frame(e.cam, e.frame);
+            if (!f) throw ScenarioError(e.source_line, "camera " + std::to_string(e.cam) + " never sends frame " + std::to_string(e.frame));
+            if (e.line < -1 || e.line >= s_.height + s_.vblank)
+                throw ScenarioError(e.source_line, "line must be -1..height+vblank-1");
+            p.time = line_time(e.cam, *f, e.line);
+            if (f->stopped && p.time > f->stop_time)
+                throw ScenarioError(e.source_line, "event after the clock of its camera stopped");
+        }
+        ordered_.push_back(p);
+    }
+    for (int c = 0; c < 2; c++)
+        if (s_.camera[c].start < GUARD * 10 + pre * ACCESS)
+            throw std::runtime_error("scenario: camera " + std::to_string(c) + " must start at least 20 us after the events before the first frame");
+    std::stable_sort(ordered_.begin(), ordered_.end(), [](const Event& a, const Event& b) {
+        if (a.time != b.time) return a.time < b.time;
+        return a.order < b.order;
+    });
+
+    // queue host accesses one after another
+    int64_t bus_free = 0;
+    for (Event& e : ordered_) {
+        e.end = e.time;
+        if (e.op == OP_WRITE || e.op == OP_READ) {
+            e.time = std::max(e.time, bus_free);
+            e.end = e.time + ACCESS;
+            bus_free = e.end;
+        }
+    }
+}
+
+void Model::check_guards() {
+    auto near_edge = [&](int c, int64_t lo, int64_t hi, int64_t* edge) {
+        for (const SensorFrame& f : timeline_[c]) {
+            int64_t edges[2] = {f.rise, f.stopped ? -1 : f.fall};
+            for (int64_t t : edges)
+                if (t >= 0 && t >= lo && t <= hi) {
+                    *edge = t;
+                    return true;
+                }
+        }
+        return false;
+    };
+    for (const Event& e : ordered_) {
+        int64_t edge = 0;
+        std::vector<std::pair<int64_t, int64_t>> windows;
+        std::vector<int> cams;
+        if (e.op == OP_WRITE && e.a == 2) {
+            windows.push_back({e.time - GUARD, e.end + GUARD});
+            cams = {0, 1};
+        } else if (e.op == OP_STOP) {
+            windows.push_back({e.time - GUARD, e.time + GUARD});
+            cams = {e.cam};
+        } else if (e.op == OP_RESET) {
+            windows.push_back({e.time - GUARD, e.time + GUARD});
+            windows.push_back({e.time + e.a * NS - GUARD, e.time + e.a * NS + GUARD});
+            cams = {0, 1};
+        }
+        for (auto& w : windows)
+            for (int c : cams)
+                if (near_edge(c, w.first, w.second, &edge))
+                    throw ScenarioError(e.source_line, "event within 2 us of an FV edge of camera " + std::to_string(c) +
+                                                           " (edge at " + std::to_string(edge / NS) + " ns)");
+        if (e.op == OP_RESET) {
+            if (e.a < 100) throw ScenarioError(e.source_line, "RESET_N pulse must be at least 100 ns");
+            resets_.push_back({e.time, e.time + e.a * NS + GUARD});
+        }
+    }
+
+    // host accesses never meet a reset
+    for (const Event& e : ordered_)
+        if (e.op == OP_WRITE || e.op == OP_READ)
+            for (auto& r : resets_)
+                if (e.end > r.first - GUARD && e.time < r.second + GUARD)
+                    throw ScenarioError(e.source_line, "host access within 2 us of a system reset");
+}
+
+Settings Model::tag_settings(const RegisterSet& set, int c, int) const {
+    const uint32_t* r = &set[c * STAGING];
+    Settings t;
+    t.width = r[0] & 0x7FF;
+    t.height = r[1] & 0x3FF;
+    t.hpt = r[2] & 0x7F;
+    t.hpb = (r[2] >> 8) & 0x7F;
+    t.wpl = (r[2] >> 16) & 0x7F;
+    t.wpr = (r[2] >> 24) & 0x7F;
+    t.harris_thresh = r[3];
+    t.huber_k = r[4] & 0xFFFF;
+    t.min_eig = r[5] & 0xFFFF;
+    t.iter_max = r[6] & 0xF;
+    t.stop_eps = (r[6] >> 8) & 0xF;
+    t.rt_thresh = (r[6] >> 16) & 0xFF;
+    t.cutoff = r[7] & 0x3FF;
+    t.track_enable = r[8] & 1;
+    return t;
+}
+
+RegisterSet Model::committed_at(int64_t t) const {
+    RegisterSet set;
+    for (auto& c : commits_)
+        if (c.first <= t) set = c.second;
+    return set;
+}
+
+uint32_t Model::read_value(const Event& e) const {
+    const RegisterSet& staged = staged_at_event_.at(e.order);
+    int address = int(e.a);
+    if (address == 0) return 0x7A1C0001u;
+    if (address == 4 || address == 5) return staged[2 * STAGING + address - 4];
+    if (address == 2) return 0;
+    int c = address >> 8, offset = address & 0xFF;
+    if ((c == 1 || c == 2) && offset < STAGING) return staged[(c - 1) * STAGING + offset];
+    if ((c == 1 || c == 2) && offset > 0x14) return 0;
+    if (c == 0 && address > 5) return 0;
+    if (c > 2) return 0;
+    throw ScenarioError(e.source_line, "the model does not predict register 0x" + [&] {
+        char b[8];
+        std::snprintf(b, sizeof b, "%04X", address);
+        return std::string(b);
+    }() + " (status, interrupt and counter registers depend on the testbench timing)");
+}
+
+void Model::simulate() {
+    // registers: staging of both cameras, then IRQ_ENABLE and SCRATCH
+    RegisterSet reset_set(2 * STAGING + 2, 0);
+    for (int c = 0; c < 2; c++)
+        for (int k = 0; k < STAGING; k++) reset_set[c * STAGING + k] = STAGING_RESET[k];
+    RegisterSet staged = reset_set;
+    commits_.push_back({INT64_MIN, reset_set});
+
+    // apply host writes and resets in time order
+    for (const Event& e : ordered_) {
+        if (e.op == OP_RESET) {
+            staged = reset_set;
+            commits_.push_back({e.time, reset_set});
+        }
+        staged_at_event_[e.order] = staged;
+        if (e.op != OP_WRITE) continue;
+        int address = int(e.a);
+        uint32_t data = uint32_t(e.b);
+        if (address == 2) {
+            commits_.push_back({e.end, staged});
+        } else if (address == 4 || address == 5) {
+            staged[2 * STAGING + address - 4] = address == 4 ? (data & 0xFF) : data;
+        } else if ((address >> 8) == 1 || (address >> 8) == 2) {
+            int offset = address & 0xFF;
+            if (offset < STAGING) staged[((address >> 8) - 1) * STAGING + offset] = data & STAGING_MASK[offset];
+        }
+    }
+    std::stable_sort(commits_.begin(), commits_.end(),
+                     [](const std::pair<int64_t, RegisterSet>& a, const std::pair<int64_t, RegisterSet>& b) {
+                         return a.first < b.first;
+                     });
+
+    forward_camera(0);
+    forward_camera(1);
+}
+
+// Frame as the channel captures it
+struct ChannelFrame {
+    const SensorFrame* sensor = nullptr;
+    int number = 0;
+    int segment = 0;
+    bool resumed_start = false;
+    bool after_reset = false;
+    bool complete = false;
+    int64_t cut = INT64_MAX;
+    Settings tag;
+    bool error = false;
+};
+
+void Model::forward_camera(int c) {
+    int64_t period = s_.camera[c].period;
+
+    // channel frames with their cuts and tags
+    std::vector<ChannelFrame> frames;
+    int number = 0, segment = 0;
+    bool pending_resume = false, pending_reset = false;
+    int64_t enabled_from = 0;
+    size_t reset_seen = 0;
+    std::vector<int64_t> losses;
+    for (const SensorFrame& f : timeline_[c]) {
+        while (reset_seen < resets_.size() && resets_[reset_seen].first < f.rise) {
+            enabled_from = std::max(enabled_from, resets_[reset_seen].second);
+            number = 0;
+            segment++;
+            pending_resume = false;
+            pending_reset = true;
+            reset_seen++;
+        }
+        if (f.rise < enabled_from) continue;
+        ChannelFrame ch;
+        ch.sensor = &f;
+        ch.number = number++;
+        ch.segment = segment;
+        ch.resumed_start = pending_resume;
+        ch.after_reset = pending_reset;
+        pending_resume = pending_reset = false;
+        ch.tag = tag_settings(committed_at(f.rise), c, 0);
+        ch.complete = !(f.stopped && f.stop_time < f.fall);
+        if (f.stopped) {
+            ch.cut = f.stop_time;
+            pending_resume = true;
+            segment++;
+        }
+        int64_t next_rise = &f == &timeline_[c].back() ? INT64_MAX : (&f)[1].rise;
+        for (auto& r : resets_)
+            if (r.first > f.rise && r.first < ch.cut && r.first < next_rise) {
+                ch.cut = r.first;
+                if (r.first < f.fall) ch.complete = false;
+            }
+        bool geometry = ch.tag.width == s_.width && ch.tag.height == s_.height && f.lines == s_.height;
+        for (auto& l : f.length)
+            if (l.first < f.lines && l.second != ch.tag.width) geometry = false;
+        ch.error = ch.complete && !geometry;
+        frames.push_back(ch);
+    }
+
+    // batches and tokens
+    std::vector<Slot> slots(SLOTS);
+    std::unique_ptr<Pyramid> previous;
+    int previous_number = -1, previous_segment = -1;
+    bool previous_valid = false;
+    int late_count = 0;
+    struct Block {
+        int number = 0, flags = 0, live = 0;
+        std::vector<Record> records;
+    } block;
+    std::vector<Token>& tokens = tokens_[c];
+    int current_segment = -1;
+    for (size_t k = 0; k < frames.size(); k++) {
+        const ChannelFrame& ch = frames[k];
+        const SensorFrame& f = *ch.sensor;
+        const std::vector<uint16_t>& image = images_[c][f.index];
+        if (ch.segment != current_segment) {
+            // a fresh start after power-up, reset or clock return
+            if (ch.after_reset) late_count = 0;
+            for (Slot& slot : slots) slot = Slot();
+            previous.reset();
+            previous_valid = false;
+            block = Block();
+            block.number = (ch.number + 4095) & 0xFFF;
+            block.flags = FLAG_NO_BATCH | (ch.resumed_start ? FLAG_RESUMED : 0);
+            current_segment = ch.segment;
+        }
+
+        // forwarded video
+        std::vector<Token> frame_tokens;
+        frame_tokens.push_back({f.rise + DELAY * period, 0x1000});
+        for (int y = 0; y < f.lines; y++) {
+            int64_t start = line_time(c, f, y) + DELAY * period;
+            int length = f.length.count(y) ? f.length.at(y) : s_.width;
+            frame_tokens.push_back({start, 0x2000});
+            for (int x = 0; x < length; x++) {
+                // a long line runs on into the next row of the frame slot
+                if (x >= s_.width && y + 1 >= s_.height)
+                    throw std::runtime_error("scenario: a long last line would read past its frame");
+                int value = image[size_t(y) * s_.width + x];
+                frame_tokens.push_back({start + x * period, value});
+            }
+            frame_tokens.push_back({start + length * period, 0x3000});
+        }
+
+        // embedded block of the previous frame number
+        int w_block = ch.tag.width;
+        if (w_block < 8) throw std::runtime_error("scenario: WIDTH below 8 cannot carry a header");
+        std::vector<std::vector<int>> lines =
+            embedded_block(w_block, c, block.number, block.flags, block.live, late_count, block.records);
+        int64_t block_start = f.fall + int64_t(DELAY + GAP) * period;
+        for (size_t i = 0; i < lines.size(); i++) {
+            int64_t start = block_start + int64_t(i) * (w_block + GAP) * period;
+            frame_tokens.push_back({start, 0x2001});
+            for (int x = 0; x < w_block; x++) frame_tokens.push_back({start + x * period, lines[i][x]});
+            frame_tokens.push_back({start + int64_t(w_block) * period, 0x3000});
+        }
+        int64_t fv_fall = block_start + int64_t(lines.size()) * (w_block + GAP) * period;
+        frame_tokens.push_back({fv_fall, 0x4000});
+        const SensorFrame* next = nullptr;
+        for (size_t i = 0; i + 1 < timeline_[c].size(); i++)
+            if (&timeline_[c][i] == &f) next = &timeline_[c][i + 1];
+        if (next && ch.cut == INT64_MAX && fv_fall + GAP * period > next->rise + DELAY * period)
+            throw std::runtime_error("scenario: camera " + std::to_string(c) + " frame " + std::to_string(f.index) +
+                                     ": vertical blanking too short for the embedded block");
+        block_count_[c]++;
+        record_total_[c] += int(block.records.size());
+        if (block.flags & FLAG_LATE) late_total_[c]++;
+
+        for (const Token& t : frame_tokens)
+            if (ch.cut == INT64_MAX || t.time < ch.cut - MARGIN) tokens.push_back(t);
+        if (ch.cut != INT64_MAX) {
+            tokens.push_back({ch.cut, 0x5000});
+            continue;
+        }
+
+        // batch of this frame for the block after the next one
+        block = Block();
+        block.number = ch.number & 0xFFF;
+        if (ch.error) {
+            block.flags = FLAG_FRAME_ERROR | FLAG_NO_BATCH;
+            for (Slot& slot : slots) slot = Slot();
+            previous.reset();
+            previous_valid = false;
+            continue;
+        }
+        const Settings& tag = ch.tag;
+        if (tag.track_enable) {
+            if (tag.iter_max < 1 || tag.iter_max > 8)
+                throw std::runtime_error("scenario: ITER_MAX outside 1..8 in a batch of camera " + std::to_string(c));
+            if (tag.cutoff > tag.height - 4)
+                throw std::runtime_error("scenario: CUTOFF above height - 4 in a batch of camera " + std::to_string(c));
+            if (tag.hpt + tag.hpb > 100 || tag.wpl + tag.wpr > 100)
+                throw std::runtime_error("scenario: region bands above 100 percent in camera " + std::to_string(c));
+        }
+        std::unique_ptr<Pyramid> current(new Pyramid(build_pyramid(image, s_.width, s_.height)));
+        std::vector<Candidate> table = detect_corners(image, tag);
+        bool track = previous && previous_valid && previous_number == ch.number - 1 && previous_segment == ch.segment &&
+                     previous->width == tag.width && previous->height == tag.height;
+        std::vector<int> timed_out;
+        auto it = timeouts_.find({c, f.index});
+        if (it != timeouts_.end()) timed_out = it->second;
+        int live_before = 0;
+        for (const Slot& slot : slots) live_before += slot.live;
+        BatchResult result = run_batch(slots, previous.get(), *current, table, tag, track, timed_out);
+        if (result.late) late_count++;
+        block.records = result.records;
+        block.live = result.live;
+        block.flags = (result.late ? FLAG_LATE : 0) | (result.no_batch ? FLAG_NO_BATCH : 0);
+
+        // warn when the batch may not fit before the cutoff
+        if (track && next && live_before > 0) {
+            int64_t work = int64_t(live_before) * 2 * 3 * 9 * 240 / 4;
+            int64_t cycles_ps = 11111;
+            int64_t window = std::min(line_time(c, *next, tag.cutoff), next->fall) - f.fall;
+            if (work * cycles_ps > window && it == timeouts_.end())
+                std::fprintf(stderr, "talus_model: warning: camera %d frame %d: worst-case batch of %d points needs %.0f us, "
+                             "the cutoff leaves %.0f us\n", c, f.index, live_before, work * cycles_ps / 1e6, window / 1e6);
+        }
+
+        previous = std::move(current);
+        previous_number = ch.number;
+        previous_segment = ch.segment;
+        previous_valid = true;
+    }
+}
+
+void Model::run(const std::string& out) {
+    // render every frame slot once, in order, so the noise is the same everywhere
+    for (int c = 0; c < 2; c++) {
+        Scene scene(s_.camera[c].scene);
+        for (int index = 0; index < s_.camera[c].frames; index++) images_[c].push_back(scene.render(index));
+    }
+    build_timelines();
+    place_events();
+    check_guards();
+    simulate();
+
+    // config.txt
+    std::ofstream config(out + "/config.txt");
+    config << "width " << s_.width << "\nheight " << s_.height << "\nhblank " << s_.hblank << "\nvblank " << s_.vblank
+           << "\nfvlv " << s_.fvlv << "\nframes0 " << s_.camera[0].frames << "\nframes1 " << s_.camera[1].frames
+           << "\nperiod0_ps " << s_.camera[0].period << "\nperiod1_ps " << s_.camera[1].period << "\nstart0_ps "
+           << s_.camera[0].start << "\nstart1_ps " << s_.camera[1].start << "\n";
+    if (!config) throw std::runtime_error("cannot write " + out + "/config.txt");
+
+    // cam0.hex and cam1.hex: every frame slot, sent or not
+    for (int c = 0; c < 2; c++) {
+        std::ofstream hex(out + "/cam" + std::to_string(c) + ".hex");
+        char text[8];
+        for (const std::vector<uint16_t>& image : images_[c]) {
+            std::string block;
+            block.reserve(image.size() * 4);
+            for (uint16_t p : image) {
+                std::snprintf(text, sizeof text, "%03x\n", p);
+                block += text;
+            }
+            hex << block;
+        }
+        if (!hex) throw std::runtime_error("cannot write cam" + std::to_string(c) + ".hex");
+    }
+
+    // events.txt
+    std::ofstream events(out + "/events.txt");
+    for (const Event& e : ordered_) {
+        int64_t a = e.a, b = e.b;
+        if (e.op == OP_READ) b = read_value(e);
+        events << (e.frame < 0 ? 0 : e.cam) << ' ' << e.frame << ' ' << (e.frame < 0 ? -1 : e.line) << ' ' << e.op
+               << ' ' << a << ' ' << b << '\n';
+    }
+    if (!events) throw std::runtime_error("cannot write events.txt");
+
+    // expect0.txt and expect1.txt
+    for (int c = 0; c < 2; c++) {
+        std::ofstream expect(out + "/expect" + std::to_string(c) + ".txt");
+        char text[8];
+        std::string all;
+        for (const Token& t : tokens_[c]) {
+            std::snprintf(text, sizeof text, t.value >= 0x1000 ? "%04X\n" : "%03X\n", t.value);
+            all += text;
+        }
+        expect << all;
+        if (!expect) throw std::runtime_error("cannot write expect" + std::to_string(c) + ".txt");
+        std::printf("vectors: camera %d: %zu tokens, %d blocks, %d records, %d late\n", c, tokens_[c].size(),
+                    block_count_[c], record_total_[c], late_total_[c]);
+    }
+}
+
+}  // namespace
+
+int scenario_vectors(const std::string& case_dir, const std::string& out, const std::string& timeouts_path) {
+    Scenario scenario = parse(case_dir + "/scenario.txt");
+    std::map<std::pair<int, int>, std::vector<int>> timeouts;
+    if (!timeouts_path.empty()) {
+        std::ifstream file(timeouts_path);
+        if (!file) throw std::runtime_error("cannot read " + timeouts_path);
+        std::string text;
+        int line = 0;
+        while (std::getline(file, text)) {
+            line++;
+            std::istringstream in(text);
+            int cam, frame, slot;
+            if (!(in >> cam >> frame >> slot) || cam < 0 || cam > 1 || slot < 0 || slot >= SLOTS)
+                throw std::runtime_error(timeouts_path + ":" + std::to_string(line) + ": expected cam frame slot");
+            timeouts[{cam, frame}].push_back(slot);
+        }
+    }
+    std::printf("vectors: %s -> %s\n", case_dir.c_str(), out.c_str());
+    Model model(scenario, timeouts);
+    model.run(out);
+    return 0;
+}
+
+}  // namespace talus
