@@ -9,7 +9,7 @@ OBJECTS := $(SOURCES:%.cpp=$(BUILD)/%.o)
 MODEL := $(BUILD)/talus_model
 CASE_NAMES := $(notdir $(patsubst %/,%,$(dir $(wildcard $(CASES)/*/scenario.txt))))
 
-.PHONY: all vectors engine-vectors clean
+.PHONY: all vectors engine-vectors scenes clean
 
 all: $(MODEL)
 
@@ -32,6 +32,16 @@ vectors: $(MODEL)
 engine-vectors: $(MODEL)
 	mkdir -p $(VECTORS)/engine
 	$(MODEL) engine-vectors --count 2000 --seed 1 --out $(VECTORS)/engine
+
+# full-size scenes, outside CI
+SCENES := nominal roi thesis edges shake
+scenes: $(MODEL)
+	mkdir -p $(BUILD)/scenes
+	@for scene in $(SCENES); do \
+	  echo "scenes: $$scene"; \
+	  $(MODEL) scenes --scene $$scene --frames 60 --seed 1 > $(BUILD)/scenes/$$scene.txt || exit 1; \
+	  tail -3 $(BUILD)/scenes/$$scene.txt; \
+	done
 
 clean:
 	rm -rf $(BUILD)

@@ -14,7 +14,7 @@ void usage() {
     std::fprintf(stderr,
                  "usage: talus_model vectors --case DIR --out DIR [--timeouts FILE]\n"
                  "       talus_model engine-vectors --count N --seed S --out DIR\n"
-                 "       talus_model scenes [--scene nominal|roi|edges|shake] [--frames N] [--seed S] [options]\n");
+                 "       talus_model scenes [--scene nominal|roi|thesis|edges|shake] [--frames N] [--seed S] [options]\n");
 }
 
 std::string option(const std::vector<std::string>& args, const std::string& name, const std::string& fallback,

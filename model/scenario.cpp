@@ -392,7 +392,8 @@ void Model::place_events() {
 void Model::check_guards() {
     auto near_edge = [&](int c, int64_t lo, int64_t hi, int64_t* edge) {
         for (const SensorFrame& f : timeline_[c]) {
-            int64_t edges[2] = {f.rise, f.stopped ? -1 : f.fall};
+            // a stopped frame keeps its nominal FV fall, since the stop may land late
+            int64_t edges[2] = {f.rise, f.fall};
             for (int64_t t : edges)
                 if (t >= 0 && t >= lo && t <= hi) {
                     *edge = t;

@@ -54,8 +54,13 @@ int run_scenes(const std::vector<std::string>& args) {
     SceneSpec spec;
     Settings settings;
     settings.hpt = 15;
-    settings.wpr = 15;
+    settings.wpr = 18;
     if (name == "nominal") {
+    } else if (name == "thesis") {
+        settings.hpt = 70;
+        settings.hpb = 10;
+        settings.wpr = 20;
+        spec.body = 20;
     } else if (name == "roi") {
         spec.body = 20;
         settings.hpt = 35;
@@ -117,6 +122,7 @@ int run_scenes(const std::vector<std::string>& args) {
     std::vector<double> all_errors;
     long tried_total = 0, failed_total = 0, live_total = 0;
     long status_total[8] = {};
+    long passes_total = 0;
     std::vector<double> frame_reject;
 
     for (int t = 0; t < frames; t++) {
@@ -157,6 +163,7 @@ int run_scenes(const std::vector<std::string>& args) {
             failed_total += failed;
             frame_reject.push_back(reject);
             for (int s = 0; s < 8; s++) status_total[s] += status_count[s];
+            passes_total += batch.passes;
         }
         live_total += batch.live;
         previous = current;
@@ -173,6 +180,8 @@ int run_scenes(const std::vector<std::string>& args) {
                 name.c_str(), tried_total ? 100.0 * failed_total / tried_total : 0.0, tried_total, status_total[1],
                 status_total[2], status_total[3], status_total[4], status_total[5],
                 100 * percentile(frame_reject, 1.0), double(live_total) / frames);
+    std::printf("summary %s: %.2f iteration passes per track and level\n", name.c_str(),
+                tried_total ? double(passes_total) / (tried_total * 2 * LEVELS) : 0.0);
     return 0;
 }
 

@@ -372,7 +372,8 @@ Pyramid build_pyramid(const std::vector<uint16_t>& image, int w, int h) {
     return p;
 }
 
-int track(const Pyramid& prev, const Pyramid& next, int x, int y, const TrackParams& params, int* rx, int* ry) {
+int track(const Pyramid& prev, const Pyramid& next, int x, int y, const TrackParams& params, int* rx, int* ry,
+          int* passes) {
     int vx = 0, vy = 0;
     int prev_patch[PREV_SIZE * PREV_SIZE], next_patch[NEXT_SIZE * NEXT_SIZE];
     for (int level = LEVELS - 1; level >= 0; level--) {
@@ -383,6 +384,7 @@ int track(const Pyramid& prev, const Pyramid& next, int x, int y, const TrackPar
         fetch_patch(prev.level[level], w, h, ix - 8, iy - 8, PREV_SIZE, prev_patch);
         fetch_patch(next.level[level], w, h, jx - 11, jy - 11, NEXT_SIZE, next_patch);
         LevelResult result = level_track(w, h, px, py, vx, vy, params, prev_patch, next_patch, nullptr);
+        if (passes && result.passes > 1) *passes += result.passes - 1;
         if (result.status) return result.status;
         vx = result.vx;
         vy = result.vy;
@@ -402,12 +404,13 @@ bool round_trip_fail(int ex, int ey, int rt_thresh) {
     return int64_t(ex) * ex + int64_t(ey) * ey > int64_t(rt_thresh) * rt_thresh;
 }
 
-int track_point(const Pyramid& prev, const Pyramid& next, int x, int y, const TrackParams& params, int* qx, int* qy) {
-    int status = track(prev, next, x, y, params, qx, qy);
+int track_point(const Pyramid& prev, const Pyramid& next, int x, int y, const TrackParams& params, int* qx, int* qy,
+                int* passes) {
+    int status = track(prev, next, x, y, params, qx, qy, passes);
     if (status) return status;
     if (!position_inside(*qx, *qy, prev.width, prev.height)) return STATUS_OUTSIDE;
     int bx, by;
-    status = track(next, prev, *qx, *qy, params, &bx, &by);
+    status = track(next, prev, *qx, *qy, params, &bx, &by, passes);
     if (status) return status;
     return round_trip_fail(bx - x, by - y, params.rt_thresh) ? STATUS_ROUND_TRIP : STATUS_TRACKED;
 }

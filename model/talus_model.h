@@ -193,14 +193,16 @@ struct Pyramid {
 // Build levels 1 and 2 from a captured image
 Pyramid build_pyramid(const std::vector<uint16_t>& image, int w, int h);
 
-// Track position (x, y) from one pyramid into another; status and the result
-int track(const Pyramid& prev, const Pyramid& next, int x, int y, const TrackParams& params, int* rx, int* ry);
+// Track position (x, y) from one pyramid into another; status and the result, passes counts iteration passes
+int track(const Pyramid& prev, const Pyramid& next, int x, int y, const TrackParams& params, int* rx, int* ry,
+          int* passes = nullptr);
 // True when a Q.5 position lies inside [0, 32w) x [0, 32h)
 bool position_inside(int x, int y, int w, int h);
 // True when the round-trip error (ex, ey) is above the threshold
 bool round_trip_fail(int ex, int ey, int rt_thresh);
-// Forward and backward track of one point; status and the new position
-int track_point(const Pyramid& prev, const Pyramid& next, int x, int y, const TrackParams& params, int* qx, int* qy);
+// Forward and backward track of one point; status and the new position, passes counts iteration passes
+int track_point(const Pyramid& prev, const Pyramid& next, int x, int y, const TrackParams& params, int* qx, int* qy,
+                int* passes = nullptr);
 
 // Slots, replacement and records
 
@@ -228,6 +230,7 @@ struct BatchResult {
     int live = 0;
     bool late = false;
     bool no_batch = false;
+    int passes = 0;
 };
 // Run frame n's batch; track selects tracking (else seed only), timed_out lists slots cut at the cutoff
 BatchResult run_batch(std::vector<Slot>& slots, const Pyramid* prev, const Pyramid& next,
