@@ -40,7 +40,7 @@ scenes: $(MODEL)
 	@for scene in $(SCENES); do \
 	  echo "scenes: $$scene"; \
 	  $(MODEL) scenes --scene $$scene --frames 60 --seed 1 > $(BUILD)/scenes/$$scene.txt || exit 1; \
-	  tail -3 $(BUILD)/scenes/$$scene.txt; \
+	  tail -4 $(BUILD)/scenes/$$scene.txt; \
 	done
 
 clean:

@@ -123,6 +123,8 @@ int run_scenes(const std::vector<std::string>& args) {
     long tried_total = 0, failed_total = 0, live_total = 0;
     long status_total[8] = {};
     long passes_total = 0;
+    long border_tried = 0, border_passed = 0;
+    std::vector<double> border_errors;
     std::vector<double> frame_reject;
 
     for (int t = 0; t < frames; t++) {
@@ -144,7 +146,18 @@ int run_scenes(const std::vector<std::string>& args) {
             double tx, ty;
             scene.move(t - 1, t, r.prev_x / 32.0, r.prev_y / 32.0, &tx, &ty);
             motion += std::hypot(tx - r.prev_x / 32.0, ty - r.prev_y / 32.0);
-            if (r.status == STATUS_TRACKED) errors.push_back(std::hypot(r.new_x / 32.0 - tx, r.new_y / 32.0 - ty));
+            double error = std::hypot(r.new_x / 32.0 - tx, r.new_y / 32.0 - ty);
+            if (r.status == STATUS_TRACKED) errors.push_back(error);
+
+            // points within 8 pixels of the image border
+            int x = r.prev_x >> 5, y = r.prev_y >> 5;
+            if (t > 0 && (x < 8 || y < 8 || x >= spec.width - 8 || y >= spec.height - 8)) {
+                border_tried++;
+                if (r.status == STATUS_TRACKED) {
+                    border_passed++;
+                    border_errors.push_back(error);
+                }
+            }
         }
         int failed = tried - status_count[STATUS_TRACKED];
         double reject = tried ? double(failed) / tried : 0;
@@ -180,6 +193,11 @@ int run_scenes(const std::vector<std::string>& args) {
                 name.c_str(), tried_total ? 100.0 * failed_total / tried_total : 0.0, tried_total, status_total[1],
                 status_total[2], status_total[3], status_total[4], status_total[5],
                 100 * percentile(frame_reject, 1.0), double(live_total) / frames);
+    double border_mean = 0;
+    for (double e : border_errors) border_mean += e;
+    if (!border_errors.empty()) border_mean /= border_errors.size();
+    std::printf("summary %s: within 8 px of the border %ld tracks, %ld passed, error mean %.3f px, p95 %.3f px\n",
+                name.c_str(), border_tried, border_passed, border_mean, percentile(border_errors, 0.95));
     std::printf("summary %s: %.2f iteration passes per track and level\n", name.c_str(),
                 tried_total ? double(passes_total) / (tried_total * 2 * LEVELS) : 0.0);
     return 0;

@@ -1,0 +1,202 @@
+Scenarios
+=========
+
+A scenario describes one top-level test: the two sensors, the scenes they see, and the host accesses and faults applied while they run. You write it as ``tests/cases/NAME/scenario.txt``, and ``talus_model vectors`` turns it into the vector folder described in ``verification.rst``. The model simulates the timeline of each sensor in picoseconds, so it knows which frame of each camera a commit, a reset or a clock stop lands in, and it writes the expected traffic of both video ports from that.
+
+To build the vectors of every case, run ``make -C model vectors``. Each case goes into ``build/vectors/NAME/``. For one case you can run the model directly::
+
+    build/model/talus_model vectors --case tests/cases/basic --out build/vectors/basic [--timeouts FILE]
+
+File format
+-----------
+
+The file is plain text with one statement a line. A ``#`` starts a comment, and blank lines are ignored. Numbers are decimal, or hexadecimal with a ``0x`` prefix. The sensor statements come first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Statement
+     - Meaning
+   * - ``geometry W H``
+     - active image of both sensors, multiples of 4 within 64..1280 by 64..800
+   * - ``blanking HBLANK VBLANK FVLV``
+     - horizontal blanking in sensor clocks (at least 16), vertical blanking in lines, and sensor clocks from ``FV`` rising to the first ``LV`` (at least 16)
+   * - ``camera C period PS start PS frames N``
+     - clock period and time of the first ``FV`` rising edge of sensor ``C`` (0 or 1), and the number of frame slots it holds
+   * - ``scene C key value ...``
+     - the picture of sensor ``C`` (see below)
+
+Both sensors share the geometry and blanking, and each has its own clock and start. A camera without a ``scene`` statement gets the default scene with seed ``1 + C``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene key
+     - Default
+     - Meaning
+   * - ``seed``
+     - 1
+     - seed of the texture, the motion and the noise
+   * - ``shake``
+     - 0.8
+     - standard deviation of the per-frame translation step, in pixels
+   * - ``rotation``
+     - 0.05
+     - standard deviation of the per-frame rotation step, in degrees
+   * - ``drift_x``, ``drift_y``
+     - 0
+     - steady motion in pixels per frame
+   * - ``noise``
+     - 6
+     - sensor noise, standard deviation in grey levels
+   * - ``sky``
+     - 12
+     - flat bright band at the top, in percent of the rows
+   * - ``body``
+     - 15
+     - flat band of the vehicle body, in percent of the columns
+   * - ``side``
+     - ``right``
+     - side of the body band, ``left`` or ``right``
+
+Events follow, each placed at a line of a frame of one sensor: ``KIND CAM FRAME LINE args``. ``FRAME`` is the sensor's own frame index, the same index as in ``cam0.hex`` and ``cam1.hex``. ``LINE`` is -1 for the ``FV`` rising edge, 0 to ``H-1`` for the start of an active line, and ``H`` to ``H+VBLANK-1`` for the start of a blanking line. An event with ``FRAME`` -1 runs before the first frame, and its ``CAM`` and ``LINE`` are ignored (write -1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Arguments
+     - ``op``
+     - Effect
+   * - ``write``
+     - register, data
+     - 0
+     - QSPI register write
+   * - ``commit``
+     -
+     - 0
+     - write to ``COMMIT``
+   * - ``read``
+     - register
+     - 5
+     - QSPI read, compared with the value the model predicts
+   * - ``stop``
+     - outage in ns, next frame
+     - 1
+     - the sensor clock stops, and the sensor sends the next frame when it returns
+   * - ``short``
+     - lines
+     - 2
+     - ``FV`` of this frame falls after that many lines
+   * - ``length``
+     - pixels
+     - 3
+     - line ``LINE`` of this frame has that many pixels
+   * - ``reset``
+     - duration in ns
+     - 4
+     - ``RESET_N`` is held low
+
+A register is given by its address or its name: ``ID``, ``STATUS``, ``COMMIT``, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``SCRATCH``, or a camera register such as ``A.WIDTH`` or ``B.CUTOFF``. The model predicts reads of ``ID``, ``SCRATCH``, ``IRQ_ENABLE``, ``COMMIT``, undefined addresses and every staging register. A read of a status, interrupt or counter register is rejected, because its value depends on how long the testbench takes.
+
+After a reset every register is back at its reset value, so a scenario with a reset must write the geometry again and commit. Frames captured before that commit fail the geometry check and are frame errors. Note that the reset values of ``CUTOFF`` (790) and the geometry only suit full-size frames, so every short-frame scenario writes ``WIDTH``, ``HEIGHT`` and ``CUTOFF``.
+
+Example
+-------
+
+``tests/cases/basic/scenario.txt`` runs two sensors of 128x96 pixels for six frames, with clock periods of 12.5 ns and 12.46 ns. It writes every staging register of both cameras before the first frame and commits. A batch of the largest possible size (24 points, two per cell) needs at most 864 us of ``clk_trk`` time, so 400 lines of vertical blanking and ``CUTOFF`` 92 leave 984 us and the cutoff is never reached::
+
+    geometry 128 96
+    blanking 32 400 20
+    camera 0 period 12500 start 60000000 frames 6
+    camera 1 period 12460 start 431000000 frames 6
+    scene 0 seed 11 shake 0.8 rotation 0.05 noise 6 sky 12 body 15 side right
+    write -1 -1 -1 A.WIDTH 128
+    ...
+    commit -1 -1 -1
+
+Sensor timeline
+---------------
+
+The model and the testbench's sensor model must produce the same edges, so the timeline is defined here in sensor clock cycles of period ``P`` from the ``FV`` rising edge of a frame at time ``T``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Time
+   * - ``LV`` rises for line ``y``
+     - ``T + (FVLV + y (W + HBLANK)) P``
+   * - ``LV`` falls
+     - after the line's pixels, ``W`` cycles unless a ``length`` event changes it
+   * - ``FV`` falls
+     - ``FVLV`` cycles after ``LV`` of the last line falls
+   * - next ``FV`` rises
+     - ``T + (H + VBLANK)(W + HBLANK) P``
+
+The first frame rises at the camera's ``start``. A short frame keeps the same frame period. When the clock stops at a line of frame ``f``, the sensor sends nothing more of that frame, and frame ``b`` (the event's next frame) rises 40 us after the clock returns. The frames in between are never sent. The sensor stops after frame ``frames - 1``.
+
+``cam0.hex`` and ``cam1.hex`` hold ``W x H`` pixels for every frame slot, sent or not, so pixel ``(f, y, x)`` is line ``(f H + y) W + x`` of the file. A short line sends the first pixels of its row, and a long line runs on into the next row of the same slot. A long last line is rejected.
+
+Host accesses are applied in file order, one at a time. The model assumes that each access takes at most 1 us, so an access queued behind others at the same line is placed later by that much. Events before the first frame are placed at 1 us intervals from time zero, and each camera must start at least 20 us after the last of them.
+
+Guard windows
+-------------
+
+A result must never depend on the synchronizer guard, so the model rejects a scenario, with the line number and the edge it hit, when:
+
+* a commit lies within 2 us of any ``FV`` edge of either camera,
+* a clock stop lies within 2 us of an ``FV`` edge of its own camera, counting the nominal ``FV`` fall of the stopped frame,
+* a reset begins or ends within 2 us of an ``FV`` edge of either camera, because the channels are released within 2 us after ``RESET_N`` rises,
+* a host access lies within 2 us of a reset.
+
+An outage shorter than 5 us is rejected, because the loss must be detected. A block that would not fit in the vertical blanking before the next ``FV`` is also rejected. The model prints a warning when a worst-case batch (8 iterations on every level) might not finish before the cutoff. To test the cutoff, give the slots that timed out with ``--timeouts``.
+
+Expected traffic
+----------------
+
+Every frame that the channel forwards appears in ``expectC.txt`` with its pixels exactly as the sensor sent them, also for a frame error, followed by its embedded block and the ``FV`` fall. The block that follows frame ``k`` carries the batch of frame ``k-1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block after
+     - Frame number
+     - Flags
+     - Records
+   * - the first frame after power-up or reset
+     - first frame number - 1, modulo 4096
+     - no batch
+     - none
+   * - the first frame after a clock return
+     - first frame number - 1, modulo 4096
+     - resumed, no batch
+     - none
+   * - a frame whose previous frame had a frame error
+     - previous frame
+     - frame error, no batch
+     - none
+   * - a frame whose previous frame seeded
+     - previous frame
+     - none, or late
+     - the seeds, status 7
+   * - any other frame
+     - previous frame
+     - none, or late
+     - tracked, failed and seeded slots
+
+The lines of a block have the ``WIDTH`` of the frame they follow (its settings tag), and the late counter in the header already counts its own block. A batch with ``TRACK_ENABLE`` 0 frees every slot and gives a no-batch header without records.
+
+Where a reset or clock stop cuts a port, the model writes every token that leaves the port at least 100 ns before the cut, then ``5000``. The next token is the ``1000`` of the next forwarded frame. After a reset, frame numbers start again from 0 and the late counter is 0, and after a clock return the frame numbers continue from the last frame that rose before the loss.
+
+Timeouts
+--------
+
+``--timeouts FILE`` reads ``cam frame slot`` lines, where ``frame`` is the sensor frame index of the frame whose batch was cut. Each listed slot that was live gets status 6 and is freed before replacement, and the block gets the late flag.
+
+Engine vectors
+--------------
+
+``talus_model engine-vectors --count N --seed S --out DIR`` writes ``engine_in.txt`` and ``engine_out.txt`` in the format of ``verification.rst``. ``make -C model engine-vectors`` writes 2000 tracks with seed 1 into ``build/vectors/engine/``. The tracks come from scenes of 1280x800, 256x192, 128x96 and 64x64 pixels on every level, with a share of points near the image edges, flat patches (some without noise, so that ``MIN_EIG`` 0 gives a singular system), start displacements that leave the patch, windows wholly outside the image, ``STOP_EPS`` 0 so that ``ITER_MAX`` is reached, and random settings.
+
+A level whose window is wholly outside the image has no ``P`` line and reports ``passes`` 0. Otherwise ``passes`` counts the ``P`` lines, prologue included. The ``vx vy`` of the ``R`` line is the displacement after the last update, so it includes the update that left the patch, while a singular pass adds nothing and reports ``dx dy`` as 0.
