@@ -138,7 +138,7 @@ The first frame rises at the camera's ``start``. A short frame keeps the same fr
 
 ``cam0.hex`` and ``cam1.hex`` hold ``W x H`` pixels for every frame slot, sent or not, so pixel ``(f, y, x)`` is line ``(f H + y) W + x`` of the file. A short line sends the first pixels of its row, and a long line runs on into the next row of the same slot. A long last line is rejected.
 
-Host accesses are applied in file order, one at a time. The model assumes that each access takes at most 1 us, so an access queued behind others at the same line is placed later by that much. Events before the first frame are placed at 1 us intervals from time zero, and each camera must start at least 20 us after the last of them.
+Host accesses are applied in file order, one at a time. The model assumes that each access takes at most 1 us, so an access queued behind others at the same line is placed later by that much. Events before the first frame are placed at 1 us intervals from time zero. Each camera must start at least 30 us plus 1 us for every such event after time zero, which covers the power-up reset and the 20 us gap before the sensors start, so that the testbench never has to delay a sensor and the two keep their offset.
 
 Guard windows
 -------------
@@ -192,7 +192,7 @@ Where a reset or clock stop cuts a port, the model writes every token that leave
 Timeouts
 --------
 
-``--timeouts FILE`` reads ``cam frame slot`` lines, where ``frame`` is the sensor frame index of the frame whose batch was cut. Each listed slot that was live gets status 6 and is freed before replacement, and the block gets the late flag.
+``--timeouts FILE`` reads ``cam frame slot`` lines, where ``frame`` is the frame number of the block whose batch was cut (header word 2), as the testbench records it. Each listed slot that was live gets status 6 and is freed before replacement, and the block gets the late flag. Because frame numbers start again after a reset, an entry applies to every batch of that number, so a cutoff test should not also reset.
 
 Engine vectors
 --------------

@@ -23,6 +23,7 @@ constexpr int64_t ACCESS = 1 * US;
 constexpr int64_t RETURN_TO_FRAME = 40 * US;
 constexpr int64_t LOSS_DETECT = 2 * US;
 constexpr int64_t MARGIN = 100 * NS;
+constexpr int64_t START_GAP = 30 * US;
 constexpr int DELAY = 6;
 constexpr int GAP = 32;
 
@@ -370,8 +371,9 @@ void Model::place_events() {
         ordered_.push_back(p);
     }
     for (int c = 0; c < 2; c++)
-        if (s_.camera[c].start < GUARD * 10 + pre * ACCESS)
-            throw std::runtime_error("scenario: camera " + std::to_string(c) + " must start at least 20 us after the events before the first frame");
+        if (s_.camera[c].start < START_GAP + pre * ACCESS)
+            throw std::runtime_error("scenario: camera " + std::to_string(c) + " must start at least " +
+                                     std::to_string((START_GAP + pre * ACCESS) / NS) + " ns after time zero");
     std::stable_sort(ordered_.begin(), ordered_.end(), [](const Event& a, const Event& b) {
         if (a.time != b.time) return a.time < b.time;
         return a.order < b.order;
@@ -677,7 +679,7 @@ void Model::forward_camera(int c) {
         bool track = previous && previous_valid && previous_number == ch.number - 1 && previous_segment == ch.segment &&
                      previous->width == tag.width && previous->height == tag.height;
         std::vector<int> timed_out;
-        auto it = timeouts_.find({c, f.index});
+        auto it = timeouts_.find({c, ch.number & 0xFFF});
         if (it != timeouts_.end()) timed_out = it->second;
         int live_before = 0;
         for (const Slot& slot : slots) live_before += slot.live;
