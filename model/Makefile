@@ -7,7 +7,7 @@ CXXFLAGS ?= -O2 -std=c++17 -Wall -Wextra
 SOURCES := main.cpp talus_model.cpp batch.cpp scene.cpp engine_vectors.cpp scenario.cpp scenes.cpp
 OBJECTS := $(SOURCES:%.cpp=$(BUILD)/%.o)
 MODEL := $(BUILD)/talus_model
-CASE_NAMES := $(notdir $(patsubst %/,%,$(dir $(wildcard $(CASES)/*/scenario.txt))))
+CASE_NAMES := $(notdir $(patsubst %/,%,$(wildcard $(CASES)/*/)))
 
 .PHONY: all vectors engine-vectors scenes clean
 
@@ -23,7 +23,9 @@ $(BUILD):
 	mkdir -p $@
 
 vectors: $(MODEL)
+	@[ -n "$(CASE_NAMES)" ] || { echo "vectors: no case folders under $(CASES)"; exit 1; }
 	@for name in $(CASE_NAMES); do \
+	  [ -f $(CASES)/$$name/scenario.txt ] || { echo "vectors: $$name has no scenario.txt"; exit 1; }; \
 	  echo "vectors: $$name"; \
 	  mkdir -p $(VECTORS)/$$name || exit 1; \
 	  $(MODEL) vectors --case $(CASES)/$$name --out $(VECTORS)/$$name || exit 1; \

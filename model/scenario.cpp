@@ -21,7 +21,6 @@ constexpr int64_t US = 1000000;
 constexpr int64_t GUARD = 2 * US;
 constexpr int64_t ACCESS = 1 * US;
 constexpr int64_t RETURN_TO_FRAME = 40 * US;
-constexpr int64_t LOSS_DETECT = 2 * US;
 constexpr int64_t MARGIN = 100 * NS;
 constexpr int64_t START_GAP = 30 * US;
 constexpr int DELAY = 6;
@@ -280,7 +279,7 @@ private:
     void check_guards();
     void simulate();
     void forward_camera(int c);
-    Settings tag_settings(const RegisterSet& set, int c, int source_line) const;
+    Settings tag_settings(const RegisterSet& set, int c) const;
     RegisterSet committed_at(int64_t t) const;
     uint32_t read_value(const Event& e) const;
 
@@ -438,7 +437,7 @@ void Model::check_guards() {
                     throw ScenarioError(e.source_line, "host access within 2 us of a system reset");
 }
 
-Settings Model::tag_settings(const RegisterSet& set, int c, int) const {
+Settings Model::tag_settings(const RegisterSet& set, int c) const {
     const uint32_t* r = &set[c * STAGING];
     Settings t;
     t.width = r[0] & 0x7FF;
@@ -559,7 +558,7 @@ void Model::forward_camera(int c) {
         ch.resumed_start = pending_resume;
         ch.after_reset = pending_reset;
         pending_resume = pending_reset = false;
-        ch.tag = tag_settings(committed_at(f.rise), c, 0);
+        ch.tag = tag_settings(committed_at(f.rise), c);
         ch.complete = !(f.stopped && f.stop_time < f.fall);
         if (f.stopped) {
             ch.cut = f.stop_time;
