@@ -4,6 +4,7 @@ BUILD   ?= build
 SEEDS   ?= 1 2 3 4
 SEED    ?= 1
 TRELLIS ?= /usr/local/share/trellis/database
+YOSYS_SHARE ?= $(shell yosys-config --datdir)
 NEXTPNR  = nextpnr-ecp5 --85k --package CABGA756 --speed 8
 RTL      = $(wildcard rtl/common/*.v rtl/video/*.v rtl/memory/*.v rtl/track/*.v rtl/host/*.v rtl/top/*.v) rtl/channel.v
 
@@ -15,9 +16,8 @@ test: lint model-test unit top-test synth constraints pack faults
 
 lint:
 	@echo "lint: verilator on talus_top"
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PROCASSINIT -Wno-SYNCASYNCNET -Wno-UNUSEDSIGNAL \
-	    -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-GENUNNAMED -Wno-MULTITOP \
-	    --top-module talus_top tb/models/ecp5_cells.vh $(RTL)
+	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
+	    --top-module talus_top flow/lint.vlt $(YOSYS_SHARE)/ecp5/cells_bb.v $(RTL)
 
 model-test:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
