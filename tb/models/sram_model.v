@@ -1,0 +1,154 @@
+// Pipelined NoBL SRAM, 2M x 36
+
+`timescale 1ns / 1ps
+
+module sram_model #(
+    parameter NAME = "A",
+    parameter READ_EDGES = 2,
+    parameter WRITE_EDGES = 2,
+    parameter real T_CO = 3.2,
+    parameter real T_DOH = 1.5,
+    parameter real T_CHZ = 3.0,
+    parameter real T_HOLD = 0.1
+) (
+    input  wire        clk,
+    input  wire [20:0] addr,
+    inout  wire [35:0] dq,
+    input  wire        ce_n,
+    input  wire        we_n,
+    input  wire        oe_n,
+    input  wire        check
+);
+
+    localparam FIRST_UNUSED = 21'h180000;
+    localparam DEPTH = 5;
+
+    reg [35:0] memory [0:2097151];
+
+    // Inputs are seen T_HOLD late, so a change on the clock edge itself counts for the next edge.
+    wire [20:0] addr_seen;
+    wire [35:0] dq_seen;
+    wire ce_seen, we_seen;
+    assign #(T_HOLD) addr_seen = addr;
+    assign #(T_HOLD) dq_seen = dq;
+    assign #(T_HOLD) ce_seen = ce_n;
+    assign #(T_HOLD) we_seen = we_n;
+
+    reg [35:0] drive_data;
+    reg drive;
+    assign dq = drive && oe_n === 1'b0 ? drive_data : {36{1'bz}};
+
+    // Outside the valid window the bus carries unknown data, or changing junk where X does not exist.
+    function [35:0] junk;
+        input integer salt;
+        begin
+`ifdef VERILATOR
+            junk = {4'h9, $random(salt)};
+`else
+            junk = {36{1'bx}};
+`endif
+        end
+    endfunction
+
+    reg pipe_valid [0:DEPTH-1];
+    reg pipe_write [0:DEPTH-1];
+    reg [20:0] pipe_addr [0:DEPTH-1];
+    integer i, reads, writes, salt;
+    integer read_gen;
+    reg [35:0] read_value;
+
+    initial begin
+        drive = 1'b0;
+        drive_data = {36{1'bz}};
+        reads = 0;
+        writes = 0;
+        salt = 1;
+        read_gen = 0;
+        for (i = 0; i < DEPTH; i = i + 1) begin
+            pipe_valid[i] = 1'b0;
+            pipe_write[i] = 1'b0;
+            pipe_addr[i] = 21'd0;
+        end
+    end
+
+    always @(posedge clk) begin
+        // shift the command pipeline
+        for (i = DEPTH - 1; i > 0; i = i - 1) begin
+            pipe_valid[i] = pipe_valid[i - 1];
+            pipe_write[i] = pipe_write[i - 1];
+            pipe_addr[i] = pipe_addr[i - 1];
+        end
+        pipe_valid[0] = ce_seen === 1'b0;
+        pipe_write[0] = we_seen === 1'b0;
+        pipe_addr[0] = addr_seen;
+
+        // check the command
+        if (check) begin
+            if (ce_seen !== 1'b0 && ce_seen !== 1'b1) begin
+                $display("FAIL sram %0s: CE_N is %b at %.3f ns", NAME, ce_seen, $realtime);
+                $fatal(1);
+            end
+            if (ce_seen === 1'b0 && ((^we_seen) === 1'bx || (^addr_seen) === 1'bx)) begin
+                $display("FAIL sram %0s: command with WE_N %b, A %h at %.3f ns", NAME, we_seen, addr_seen, $realtime);
+                $fatal(1);
+            end
+            if (oe_n !== 1'b0 && oe_n !== 1'b1) begin
+                $display("FAIL sram %0s: OE_N is %b at %.3f ns", NAME, oe_n, $realtime);
+                $fatal(1);
+            end
+            if (ce_seen === 1'b0 && addr_seen >= FIRST_UNUSED) begin
+                $display("FAIL sram %0s: access to unused address %h at %.3f ns", NAME, addr_seen, $realtime);
+                $fatal(1);
+            end
+        end
+
+        // write data of the command WRITE_EDGES back
+        if (pipe_valid[WRITE_EDGES] && pipe_write[WRITE_EDGES]) begin
+            if (check && drive && oe_n === 1'b0) begin
+                $display("FAIL sram %0s: write data of %h sampled while the SRAM drives DQ at %.3f ns", NAME,
+                         pipe_addr[WRITE_EDGES], $realtime);
+                $fatal(1);
+            end
+            if (check && (^dq_seen) === 1'bx) begin
+                $display("FAIL sram %0s: write data %h of address %h unknown at %.3f ns", NAME, dq_seen,
+                         pipe_addr[WRITE_EDGES], $realtime);
+                $fatal(1);
+            end
+            memory[pipe_addr[WRITE_EDGES]] = dq_seen;
+            writes = writes + 1;
+        end
+
+        // read data window of the command READ_EDGES back
+        read_gen = read_gen + 1;
+        if (pipe_valid[READ_EDGES] && !pipe_write[READ_EDGES]) begin
+            read_value = memory[pipe_addr[READ_EDGES]];
+            reads = reads + 1;
+            drive_window(read_gen, read_value, 1'b1);
+        end else if (drive) begin
+            drive_window(read_gen, read_value, 1'b0);
+        end
+    end
+
+    task drive_window;
+        input integer generation;
+        input [35:0] value;
+        input start;
+        begin
+            // hold the previous data, then junk, then the new data or high impedance
+            #(T_DOH);
+            if (generation == read_gen) begin
+                salt = salt + 1;
+                drive_data = junk(salt);
+                drive = 1'b1;
+                if (start) begin
+                    #(T_CO - T_DOH);
+                    if (generation == read_gen) drive_data = value;
+                end else begin
+                    #(T_CHZ - T_DOH);
+                    if (generation == read_gen) drive = 1'b0;
+                end
+            end
+        end
+    endtask
+
+endmodule

@@ -1,0 +1,280 @@
+// Tracker top-level testbench
+
+`timescale 1ns / 1ps
+
+module tb_top;
+
+    // board nets
+    wire osc_25m;
+    reg reset_n;
+    wire irq;
+    wire cam_a_pclk, cam_b_pclk, cam_a_lv, cam_b_lv, cam_a_fv, cam_b_fv;
+    wire [11:0] cam_a_d, cam_b_d;
+    wire vid_a_clk, vid_b_clk, vid_a_lv, vid_b_lv, vid_a_fv, vid_b_fv;
+    wire [11:0] vid_a_d, vid_b_d;
+    wire qspi_sclk, qspi_cs_n;
+    wire [3:0] qspi_io;
+    wire sram_a_clk, sram_b_clk, sram_a_ce_n, sram_b_ce_n, sram_a_we_n, sram_b_we_n, sram_a_oe_n, sram_b_oe_n;
+    wire [20:0] sram_a_addr, sram_b_addr;
+    wire [35:0] sram_a_dq, sram_b_dq;
+
+    reg go, checking;
+    wire [31:0] position_a, position_b;
+    wire stopped_a, stopped_b, finished_a, finished_b;
+    wire done_a, done_b;
+    wire [31:0] frames_a, frames_b, words_a, words_b;
+    integer timeout_fd;
+    reg record_mode;
+    reg [31:0] width_port;
+
+    oscillator #(.PERIOD_NS(40.0)) oscillator (.clk(osc_25m));
+
+    sensor_model #(.INDEX(0)) sensor_a (
+        .go(go), .pclk(cam_a_pclk), .d(cam_a_d), .lv(cam_a_lv), .fv(cam_a_fv),
+        .position(position_a), .stopped(stopped_a), .finished(finished_a)
+    );
+
+    sensor_model #(.INDEX(1)) sensor_b (
+        .go(go), .pclk(cam_b_pclk), .d(cam_b_d), .lv(cam_b_lv), .fv(cam_b_fv),
+        .position(position_b), .stopped(stopped_b), .finished(finished_b)
+    );
+
+    talus_top dut (
+        .osc_25m(osc_25m), .reset_n(reset_n), .irq(irq),
+        .cam_a_pclk(cam_a_pclk), .cam_a_d(cam_a_d), .cam_a_lv(cam_a_lv), .cam_a_fv(cam_a_fv),
+        .cam_b_pclk(cam_b_pclk), .cam_b_d(cam_b_d), .cam_b_lv(cam_b_lv), .cam_b_fv(cam_b_fv),
+        .vid_a_clk(vid_a_clk), .vid_a_d(vid_a_d), .vid_a_lv(vid_a_lv), .vid_a_fv(vid_a_fv),
+        .vid_b_clk(vid_b_clk), .vid_b_d(vid_b_d), .vid_b_lv(vid_b_lv), .vid_b_fv(vid_b_fv),
+        .qspi_sclk(qspi_sclk), .qspi_cs_n(qspi_cs_n), .qspi_io(qspi_io),
+        .sram_a_clk(sram_a_clk), .sram_a_addr(sram_a_addr), .sram_a_dq(sram_a_dq),
+        .sram_a_ce_n(sram_a_ce_n), .sram_a_we_n(sram_a_we_n), .sram_a_oe_n(sram_a_oe_n),
+        .sram_b_clk(sram_b_clk), .sram_b_addr(sram_b_addr), .sram_b_dq(sram_b_dq),
+        .sram_b_ce_n(sram_b_ce_n), .sram_b_we_n(sram_b_we_n), .sram_b_oe_n(sram_b_oe_n)
+    );
+
+    sram_model #(.NAME("A")) sram_a (
+        .clk(sram_a_clk), .addr(sram_a_addr), .dq(sram_a_dq), .ce_n(sram_a_ce_n), .we_n(sram_a_we_n),
+        .oe_n(sram_a_oe_n), .check(checking)
+    );
+
+    sram_model #(.NAME("B")) sram_b (
+        .clk(sram_b_clk), .addr(sram_b_addr), .dq(sram_b_dq), .ce_n(sram_b_ce_n), .we_n(sram_b_we_n),
+        .oe_n(sram_b_oe_n), .check(checking)
+    );
+
+    qspi_host host (.sclk(qspi_sclk), .cs_n(qspi_cs_n), .io(qspi_io));
+
+    video_checker #(.INDEX(0)) check_a (
+        .vid_clk(vid_a_clk), .vid_d(vid_a_d), .vid_lv(vid_a_lv), .vid_fv(vid_a_fv),
+        .sensor_d(cam_a_d), .sensor_lv(cam_a_lv), .sensor_fv(cam_a_fv), .sensor_stopped(stopped_a),
+        .reset_n(reset_n), .enable(checking), .width(width_port), .timeout_fd(timeout_fd),
+        .record_mode(record_mode), .done(done_a), .frames_seen(frames_a), .words_seen(words_a)
+    );
+
+    video_checker #(.INDEX(1)) check_b (
+        .vid_clk(vid_b_clk), .vid_d(vid_b_d), .vid_lv(vid_b_lv), .vid_fv(vid_b_fv),
+        .sensor_d(cam_b_d), .sensor_lv(cam_b_lv), .sensor_fv(cam_b_fv), .sensor_stopped(stopped_b),
+        .reset_n(reset_n), .enable(checking), .width(width_port), .timeout_fd(timeout_fd),
+        .record_mode(record_mode), .done(done_b), .frames_seen(frames_b), .words_seen(words_b)
+    );
+
+    // four-state check of the control outputs after reset
+    reg four_state;
+    always @(vid_a_lv or vid_a_fv or vid_b_lv or vid_b_fv or sram_a_ce_n or sram_a_we_n or sram_a_oe_n or
+             sram_b_ce_n or sram_b_we_n or sram_b_oe_n or irq or four_state)
+        if (four_state && (^{vid_a_lv, vid_a_fv, vid_b_lv, vid_b_fv, sram_a_ce_n, sram_a_we_n, sram_a_oe_n,
+                             sram_b_ce_n, sram_b_we_n, sram_b_oe_n, irq}) === 1'bx) begin
+            $display("FAIL four-state: vid_a_lv %b vid_a_fv %b vid_b_lv %b vid_b_fv %b sram_a ce %b we %b oe %b sram_b ce %b we %b oe %b irq %b at %.1f ns",
+                     vid_a_lv, vid_a_fv, vid_b_lv, vid_b_fv, sram_a_ce_n, sram_a_we_n, sram_a_oe_n, sram_b_ce_n,
+                     sram_b_we_n, sram_b_oe_n, irq, $realtime);
+            $fatal(1);
+        end
+
+    // event list
+    localparam MAX_EVENTS = 1024;
+    integer ev_count, ev_cam [0:MAX_EVENTS-1], ev_frame [0:MAX_EVENTS-1], ev_line [0:MAX_EVENTS-1];
+    integer ev_op [0:MAX_EVENTS-1];
+    reg [31:0] ev_a [0:MAX_EVENTS-1], ev_b [0:MAX_EVENTS-1];
+
+    reg [8*512-1:0] dir, timeout_path;
+    reg [8*64-1:0] key;
+    integer fd, code, value, k, reads, writes, resets, errors;
+    integer cam, frame_field, line_field, op;
+    reg [63:0] a_field, b_field;
+    reg [31:0] got;
+    integer width, height, hblank, vblank, fvlv, frames0, frames1, period0_ps, period1_ps;
+    real time_limit_us, frame_ns, settle_ns;
+
+    task apply_event;
+        input integer n;
+        begin
+            case (ev_op[n])
+                0: begin
+                    host.write_reg(ev_a[n][15:0], ev_b[n]);
+                    writes = writes + 1;
+                end
+                5: begin
+                    host.read_reg(ev_a[n][15:0], got);
+                    reads = reads + 1;
+                    if (got !== ev_b[n]) begin
+                        $display("FAIL qspi: read of %h returned %h, expected %h (event %0d: cam %0d frame %0d line %0d) at %.1f ns",
+                                 ev_a[n][15:0], got, ev_b[n], n, ev_cam[n], ev_frame[n], ev_line[n], $realtime);
+                        $fatal(1);
+                    end
+                end
+                4: begin
+                    $display("tb: RESET_N low for %0d ns at %.1f ns", ev_a[n], $realtime);
+                    reset_n = 1'b0;
+                    #(ev_a[n]);
+                    reset_n = 1'b1;
+                    resets = resets + 1;
+                end
+                default: ;
+            endcase
+        end
+    endtask
+
+    initial begin
+        reset_n = 1'b1;
+        go = 1'b0;
+        checking = 1'b0;
+        four_state = 1'b0;
+        record_mode = 1'b0;
+        timeout_fd = 0;
+        reads = 0;
+        writes = 0;
+        resets = 0;
+        width = 0;
+        height = 0;
+        hblank = 0;
+        vblank = 0;
+        fvlv = 0;
+        frames0 = 0;
+        frames1 = 0;
+        period0_ps = 0;
+        period1_ps = 0;
+        if (!$value$plusargs("vectors=%s", dir)) begin
+            $display("FAIL tb: no +vectors=DIR");
+            $fatal(1);
+        end
+        if ($value$plusargs("record_timeouts=%s", timeout_path)) begin
+            timeout_fd = $fopen(timeout_path, "w");
+            if (timeout_fd == 0) begin
+                $display("FAIL tb: cannot write %0s", timeout_path);
+                $fatal(1);
+            end
+            record_mode = 1'b1;
+            $display("tb: embedded blocks are decoded, not compared, and timed-out records go to %0s", timeout_path);
+        end
+
+        // configuration
+        fd = $fopen({dir, "/config.txt"}, "r");
+        if (fd == 0) begin
+            $display("FAIL tb: cannot open %0s/config.txt", dir);
+            $fatal(1);
+        end
+        while (!$feof(fd)) begin
+            code = $fscanf(fd, "%s %d\n", key, value);
+            if (code == 2) begin
+                if (key == "width") width = value;
+                else if (key == "height") height = value;
+                else if (key == "hblank") hblank = value;
+                else if (key == "vblank") vblank = value;
+                else if (key == "fvlv") fvlv = value;
+                else if (key == "frames0") frames0 = value;
+                else if (key == "frames1") frames1 = value;
+                else if (key == "period0_ps") period0_ps = value;
+                else if (key == "period1_ps") period1_ps = value;
+            end
+        end
+        $fclose(fd);
+        width_port = width;
+        frame_ns = (height + vblank) * (width + hblank) * (period0_ps > period1_ps ? period0_ps : period1_ps) / 1000.0;
+        if (!$value$plusargs("time_limit_us=%f", time_limit_us)) time_limit_us = 200000.0;
+
+        // events
+        fd = $fopen({dir, "/events.txt"}, "r");
+        if (fd == 0) begin
+            $display("FAIL tb: cannot open %0s/events.txt", dir);
+            $fatal(1);
+        end
+        ev_count = 0;
+        while (!$feof(fd)) begin
+            code = $fscanf(fd, "%d %d %d %d %d %d\n", cam, frame_field, line_field, op, a_field, b_field);
+            if (code == 6) begin
+                if (ev_count >= MAX_EVENTS) begin
+                    $display("FAIL tb: more than %0d events", MAX_EVENTS);
+                    $fatal(1);
+                end
+                ev_cam[ev_count] = cam;
+                ev_frame[ev_count] = frame_field;
+                ev_line[ev_count] = line_field;
+                ev_op[ev_count] = op;
+                ev_a[ev_count] = a_field[31:0];
+                ev_b[ev_count] = b_field[31:0];
+                ev_count = ev_count + 1;
+            end else if (code != -1) begin
+                $display("FAIL tb: unparsed line %0d in events.txt", ev_count + 1);
+                $fatal(1);
+            end
+        end
+        $fclose(fd);
+        $display("tb: %0s, %0dx%0d, %0d and %0d frames, %0d events, limit %.0f us", dir, width, height, frames0,
+                 frames1, ev_count, time_limit_us);
+
+        // power-up reset, released while the PLL is still locking
+        #1 reset_n = 1'b0;
+        #2000 reset_n = 1'b1;
+        #1000 checking = 1'b1;
+        #7000 four_state = 1'b1;
+        $display("tb: reset done, host events before the first frame start at %.1f ns", $realtime);
+
+        for (k = 0; k < ev_count; k = k + 1)
+            if (ev_frame[k] < 0) apply_event(k);
+        go = 1'b1;
+
+        for (k = 0; k < ev_count; k = k + 1)
+            if (ev_frame[k] >= 0 && (ev_op[k] == 0 || ev_op[k] == 4 || ev_op[k] == 5)) begin
+                if (ev_cam[k] == 0) wait (position_a >= ev_frame[k] * 4096 + ev_line[k] + 1);
+                else wait (position_b >= ev_frame[k] * 4096 + ev_line[k] + 1);
+                if (ev_cam[k] == 0 ? finished_a : finished_b) begin
+                    $display("FAIL tb: event %0d (cam %0d frame %0d line %0d op %0d) never fired", k, ev_cam[k],
+                             ev_frame[k], ev_line[k], ev_op[k]);
+                    $fatal(1);
+                end
+                apply_event(k);
+            end
+        $display("tb: all %0d events applied (%0d writes, %0d reads, %0d resets) at %.1f ns", ev_count, writes, reads,
+                 resets, $realtime);
+    end
+
+    // end of test and time-outs
+    initial begin
+        wait (go === 1'b1);
+        wait (finished_a === 1'b1 && finished_b === 1'b1);
+        $display("tb: both sensors finished at %.1f ns", $realtime);
+        #(2.0 * frame_ns);
+        if (!(done_a && done_b)) begin
+            $display("FAIL tb: time-out, video 0 at frame %0d (%0s), video 1 at frame %0d (%0s)", frames_a,
+                     done_a ? "done" : "waiting", frames_b, done_b ? "done" : "waiting");
+            $fatal(1);
+        end
+        if (timeout_fd != 0) $fclose(timeout_fd);
+        $display("PASS tb_top: %0d and %0d frames, %0d and %0d words, %0d writes, %0d reads, %0d resets%0s",
+                 frames_a, frames_b, words_a, words_b, writes, reads, resets,
+                 record_mode ? ", embedded blocks not compared" : "");
+        $finish;
+    end
+
+    initial begin
+        wait (time_limit_us > 0.0);
+        #(time_limit_us * 1000.0);
+        $display("FAIL tb: time limit of %.0f us reached, video 0 at frame %0d, video 1 at frame %0d", time_limit_us,
+                 frames_a, frames_b);
+        $fatal(1);
+    end
+
+    // progress
+    always @(posedge go) $display("tb: sensors may start at %.1f ns", $realtime);
+
+endmodule
