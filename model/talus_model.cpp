@@ -291,7 +291,7 @@ LevelResult level_track(int w, int h, int px, int py, int vx, int vy, const Trac
     }
 
     // gradients of the previous patch
-    static int gradx[PREV_SIZE * PREV_SIZE], grady[PREV_SIZE * PREV_SIZE];
+    int gradx[PREV_SIZE * PREV_SIZE] = {}, grady[PREV_SIZE * PREV_SIZE] = {};
     for (int row = 1; row < PREV_SIZE - 1; row++)
         for (int col = 1; col < PREV_SIZE - 1; col++)
             patch_gradient(prev, PREV_SIZE, row, col, ix - 8 + col, iy - 8 + row, w, h, &gradx[row * PREV_SIZE + col],
