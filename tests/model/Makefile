@@ -8,7 +8,7 @@ TEST := $(BUILD)/test_model
 
 .PHONY: all test clean
 
-all: $(TEST)
+all: test
 
 $(TEST): test_model.cpp $(MODEL_SOURCES) $(MODEL_DIR)/talus_model.h | $(BUILD)
 	$(CXX) $(CXXFLAGS) -I$(MODEL_DIR) -o $@ test_model.cpp $(MODEL_SOURCES)
