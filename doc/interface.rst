@@ -141,7 +141,7 @@ Header line
    * - 7 to ``W-1``
      - zero
 
-Frame numbers count ``FV`` rising edges from 0 after the system reset. Frames lost to a clock outage are not counted. *No batch* is set when frame ``n`` got no batch (invalid frame, first frame after power-up or resume, ``TRACK_ENABLE`` 0). *Resumed* is set in the first block sent after a clock return, and that block has no records. *Frame error* is set when frame ``n`` had a frame error.
+Frame numbers count ``FV`` rising edges from 0 after the system reset. Frames lost to a clock outage are not counted. *No batch* is set when frame ``n`` got no batch: it was invalid, its tag had ``TRACK_ENABLE`` 0, or there is no frame ``n`` at all, as in the first block after power-up, a system reset or a clock return, which carries the number of the first forwarded frame minus one. Block 0 after power-up is the seeding batch of frame 0, so it has flags 0 and status 7 records. *Resumed* is set in the first block sent after a clock return, and that block has no records. *Frame error* is set when frame ``n`` had a frame error. The late counter in word 6 already includes the block that carries it. Block lines are ``W`` words long, with ``W`` from the settings tag of the frame that the block follows.
 
 Record
 ~~~~~~

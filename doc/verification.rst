@@ -33,7 +33,7 @@ Vector files
      - ``cam frame slot`` a line, decimal
      - slots that timed out at a cutoff, read back by the model when a case needs it
 
-An event fires when sensor ``cam`` starts line ``line`` of frame ``frame``, or at the ``FV`` rising edge when ``line`` is -1. Events with ``frame`` -1 run in file order before the first frame, once the PLL has locked, and the sensors start no earlier than 20 us after the last of them.
+An event fires when sensor ``cam`` starts line ``line`` of frame ``frame``, or at the ``FV`` rising edge when ``line`` is -1. Lines ``H`` and up fall in the vertical blanking and count on at the line period. In ``timeouts.txt``, ``frame`` is the frame number in the header of the block that carries the record. Events with ``frame`` -1 run in file order before the first frame, once the PLL has locked, and the sensors start no earlier than 20 us after the last of them.
 
 .. list-table::
    :header-rows: 1
