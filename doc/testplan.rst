@@ -1,0 +1,184 @@
+Test plan
+=========
+
+The tracker is verified at two levels. Unit tests check the bit-exact model against values worked by hand from ``specification.rst``, and the top-level testbench runs ``talus_top`` against the model's vectors with sensor, SRAM and host models written from ``interface.rst``. Every check named here has been seen to fail on a planted fault.
+
+Running the tests
+-----------------
+
+You run the model unit tests with ``make -C tests/model``, which builds them in ``build/verify/model_tests`` and prints one line per group and ``N passed, N failed`` last. It exits non-zero on any failure.
+
+You run one top-level case with ``tb/top/run_case.sh SIMULATOR CASE``, where ``SIMULATOR`` is ``icarus`` or ``verilator`` and ``CASE`` is a folder under ``tests/cases``. The script builds the model, writes the vectors to ``build/verify/vectors/CASE``, builds the simulation in ``build/verify/sim``, runs it and keeps the log in ``build/verify/logs``. It exits non-zero when a tool, a vector file or the pass line is missing, or when the simulation prints a failure. Extra arguments are passed to the simulation as plusargs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Effect
+   * - ``+vectors=DIR``
+     - vector folder, set by the script
+   * - ``+record_timeouts=FILE``
+     - embedded lines are decoded instead of compared, and every record with status 6 is written to ``FILE`` as ``cam frame slot``
+   * - ``+time_limit_us=N``
+     - simulated time limit, 200,000 us by default
+
+A case that contains ``two_run.txt`` runs twice. The first run records the timed-out slots, the model then writes the vectors again with ``--timeouts``, and the second run compares every word.
+
+Testbench
+---------
+
+The testbench ``tb/top/tb_top.v`` holds ``talus_top``, two sensors, two SRAM banks, the QSPI host, the 25 MHz oscillator and one checker for each video port. The vendor primitives ``EHXPLLL`` and ``ODDRX1F`` are behavioural models in ``tb/models``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Behaviour
+   * - ``sensor_model``
+     - Own pixel clock from ``periodN_ps``, so the two sensors drift. ``FV`` rises at ``startN_ps`` (at least 20 us after the last host event before the first frame), line ``y`` starts ``fvlv + y * (width + hblank)`` clocks later, ``FV`` falls ``fvlv`` clocks after the last pixel, and frames are ``(height + vblank) * (width + hblank)`` clocks apart. Frame ``k`` is read from ``camN.hex`` at ``k * width * height``. It applies the events short frame, wrong line length and clock stop. After a stop the clock returns after the outage and frame ``b`` starts 40 us later.
+   * - ``sram_model``
+     - 2M x 36 pipelined NoBL bank. Inputs are seen 0.1 ns after the edge, so a change on the edge counts for the next one. Read data is driven from ``tCO`` after the second rising edge after the command until ``tDOH`` after the third, with unknown data around it (changing junk under Verilator). Write data is sampled at the second rising edge. It fails on an unknown command, an access at ``0x180000`` or above, unknown write data, and write data sampled while the bank drives ``DQ``.
+   * - ``qspi_host``
+     - 50 MHz, mode 0, four lines. Writes are opcode ``0x02``, address and 8 data nibbles. Reads are opcode ``0x0B``, address, 8 dummy clocks with ``IO`` released, and 8 data nibbles sampled just before each rising edge.
+   * - ``EHXPLLL``
+     - VCO is ``f(CLKI) * CLKFB_DIV * DIV / CLKI_DIV`` of the feedback output. Each output runs at its ``DIV`` times the VCO period with a delay of ``CPHASE + FPHASE / 8`` VCO periods, and ``LOCK`` rises 5 us after the outputs start.
+   * - ``ODDRX1F``
+     - ``D0`` and ``D1`` are registered on the rising edge of ``SCLK``, and ``Q`` shows ``D0`` while ``SCLK`` is high and ``D1`` while it is low.
+   * - ``video_checker``
+     - Turns the port into tokens at each rising edge of ``vid_*_clk`` and compares them with ``expectN.txt``. An ``LV`` rise counts as an active line when the sensor's ``FV`` of 6 cycles earlier is high, otherwise as an embedded line. It prints a line per frame with the decoded header.
+
+The testbench fails on the first of these:
+
+* a token that differs from ``expectN.txt`` (expected and got, frame, line and word are printed),
+* an unknown or high-impedance ``FV`` or ``LV``, or an unknown ``D`` while ``LV`` is high outside a resynchronization,
+* a port transfer after the last expected token,
+* a checker that has not matched every token two frame periods after both sensors finished, or the time limit,
+* forwarded active video that is not the sensor input exactly 6 sensor clock cycles late. This check starts at a frame that begins more than 20 us after the last system reset or clock return of its sensor,
+* a QSPI read that differs from the value in ``events.txt``,
+* a host event whose sensor position is never reached,
+* any of the four-state or SRAM checks.
+
+Four-state check
+~~~~~~~~~~~~~~~~
+
+Under Icarus, from 7 us after ``RESET_N`` is released (after the PLL has locked), any unknown or high-impedance value on ``vid_*_lv``, ``vid_*_fv``, ``sram_*_ce_n``, ``sram_*_we_n``, ``sram_*_oe_n`` or ``irq`` fails the run at once. Under Verilator the check cannot see unknown values.
+
+Model unit tests
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - What it checks
+     - Requirement
+   * - mirror
+     - Border E D C B left of A B C D E (optical-flow paper, section III.A), the example for ``n = 5`` and the clamp
+     - reflected border without repeating the edge pixel
+   * - rnd
+     - Half up, also for negative values
+     - every rounding fixed
+   * - pyramid
+     - One level-1 pixel at each corner and one inside of an 8x8 image, packing, row words and buffer addresses
+     - Gaussian smoothing and decimation
+   * - scharr
+     - Kernels, the detector shift of negative values, mirrored patch pixels, the gradient at the edge and zero beyond it
+     - Scharr with a constant border
+   * - huber
+     - Reciprocal table entries 0, 1, 64, 85, 128, 192 and 255, weights for small cases and the saturated case
+     - Huber re-weighting
+   * - sums
+     - Bilinear weights, interpolation, one iteration step inside and outside ``K`` and the prologue sums
+     - five window sums
+   * - solver
+     - A diagonal system, truncation toward zero, the shift to 18 bits, the clamp of ``bx`` and ``by``, quotient saturation, ``det = 0`` and ``det < 0``, the stop and left-patch rules
+     - stop on a small update
+   * - eigen
+     - Both sides of each condition, with and without a shift
+     - minimum eigenvalue test
+   * - detector
+     - The thesis example (720 rows, ``HPT = 70``, ``HPB = 10`` give ``ht = 504``, ``hb = 648``), the column band, the candidate border, NMS ties, best two per cell with ties
+     - banded region of interest
+   * - round trip
+     - Threshold at and above, positions at the image limits, windows wholly outside
+     - round-trip failure
+   * - replacement
+     - A cell with one survivor rejects a candidate within 3 pixels and takes one 4 rows away, two rounds in cell raster order, lowest free slot, a cell with two survivors, the stop when no slot is free
+     - a failed point is replaced by a new corner
+   * - records
+     - Record words against the bit layout, header words modulo 4096, record lines of a block
+     - embedded metadata
+
+Top-level cases
+---------------
+
+Every case runs two drifting sensors of 128x96 with the reset settings unless it says otherwise, and the other channel is compared word for word throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+     - Requirement
+   * - ``basic``
+     - Six frames on both cameras, seeding, tracking and two register reads
+     - forward each stream unchanged, records after the next frame
+   * - ``clock_loss_frame``
+     - Camera A stops at line 50 of frame 2 and resumes with frame 3
+     - a lost clock does not disturb the other channel
+   * - ``clock_loss_tracking``
+     - Camera A stops at line 4 of frame 3, while the batch of frame 2 runs
+     - the same, with the abort during tracking
+   * - ``clock_loss_block``
+     - Camera A stops at line 98, during the embedded lines after frame 2
+     - the same, with the abort during the block
+   * - ``clock_return``
+     - Camera B returns, the resumed header follows its first complete frame and the late counter stays zero
+     - resume within two frames with a flag
+   * - ``cutoff_early``
+     - ``CUTOFF = 2`` for frames 3 and 4, then 92 again. Two runs
+     - a late point list is a failure, so the batch is cut and flagged
+   * - ``frame_before_cutoff``
+     - Frame 3 is 20 lines long, so its ``FV`` falls before the cutoff line while the batch of frame 2 runs. Two runs
+     - the same, for a short next frame
+   * - ``reset_qspi``
+     - ``RESET_N`` after a write of ``SCRATCH`` with ``SCLK`` stopped, then ``SCRATCH`` reads 0, a new write lands and reads back
+     - each reset alone, an access after it
+   * - ``settings_mid_frame``
+     - Region and thresholds staged and committed in the middle of frame 2 apply from frame 3
+     - register-set region, whole settings per frame
+   * - ``rt_thresh_commit``
+     - ``RT_THRESH`` committed in the blanking after frame 2, so the batch into frame 3 uses the new value
+     - settings tag of the batch
+   * - ``small_region``
+     - A region with fewer candidates than free slots, checked through the live count
+     - corners inside the region of interest
+   * - ``edge_points``
+     - Large drift and shake carry points near every edge
+     - reflected patches and zero gradients at the border
+   * - ``round_trip_replace``
+     - ``RT_THRESH = 2`` from frame 2 fails some points of a cell while others survive, and the cell takes a new corner
+     - a failed point is replaced by a new corner
+   * - ``short_frame``
+     - A short frame on each camera is flagged, tracks nothing and is followed by reseeding
+     - frame errors
+   * - ``line_length``
+     - A short line on camera A and a long line on camera B
+     - frame errors
+   * - ``geometry_change``
+     - ``WIDTH`` of A and ``HEIGHT`` of B changed for frames 2 and 3, then restored, so points are dropped and seeded again
+     - register geometry
+   * - ``track_disable``
+     - ``TRACK_ENABLE`` cleared for frame 2 frees every slot, and frame 3 seeds again
+     - register control
+
+Limits of the cases
+-------------------
+
+The vector format keeps one sensor geometry for the whole run, so ``geometry_change`` changes the registers away from the sensor and back. The frames in between carry the frame-error flag, and the seeding from the first frame of a new size is the seeding after the restored geometry.
+
+The model rejects a host access within 2 us of a system reset and a commit within 2 us of an ``FV`` edge. A QSPI access during a system reset, an access on the first ``SCLK`` edge after ``RESET_N`` rises and a commit inside the guard window are therefore not covered. ``reset_qspi`` places its accesses as close to the reset as the model allows.
+
+The model does not predict ``STATUS``, ``IRQ_STATUS`` or the counter registers, so ``LATE_COUNT``, ``ERROR_COUNT`` and ``LOSS_COUNT`` are not read. The late counter is checked through header word 6.
+
+A resumed frame starts 40 us after the clock returns, after the 11.4 us return detection. The return at the worst phase, just after an ``FV`` rising edge, cannot be expressed, and the two-frame bound is checked through the frame that carries the resumed header.
