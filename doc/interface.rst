@@ -368,7 +368,7 @@ Reading a staging register returns the staged value, not the committed one. A co
 SRAM bus
 --------
 
-Each bank is a pipelined no-bus-latency synchronous SRAM, so reads and writes follow each other on consecutive cycles without idle cycles. All inputs are sampled at the rising edge of the SRAM clock. A cycle with ``CE_N`` low and ``WE_N`` high is a read of ``A``, and its data is driven on ``DQ`` from the second rising edge after the command (after ``tCO``) until after the third. A cycle with ``CE_N`` and ``WE_N`` low is a write of ``A``, and its data is sampled on ``DQ`` at the second rising edge after the command. ``OE_N`` low lets the SRAM drive ``DQ``. The tracker drives ``DQ`` only for the write data cycles, and the timing budget is in ``sram_timing.rst``.
+Each bank is a pipelined no-bus-latency synchronous SRAM, so reads and writes follow each other on consecutive cycles without idle cycles. All inputs are sampled at the rising edge of the SRAM clock. A read and a write both use the data bus at the second rising edge after the command, as in any pipelined NoBL part. A cycle with ``CE_N`` low and ``WE_N`` high is a read of ``A``, and the SRAM drives its data on ``DQ`` from ``tCO`` after the first rising edge after the command until ``tDOH`` after the second. A cycle with ``CE_N`` and ``WE_N`` low is a write of ``A``, and its data is sampled on ``DQ`` at the second rising edge after the command. A write that follows a read on the next cycle therefore drives ``DQ`` only after the read data has been held past its edge. ``OE_N`` low lets the SRAM drive ``DQ``. The tracker drives ``DQ`` only for the write data cycles, and the timing budget is in ``sram_timing.rst``.
 
 SRAM layout
 -----------
