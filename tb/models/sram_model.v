@@ -4,7 +4,7 @@
 
 module sram_model #(
     parameter NAME = "A",
-    parameter READ_EDGES = 2,
+    parameter READ_EDGES = 1,
     parameter WRITE_EDGES = 2,
     parameter real T_CO = 3.2,
     parameter real T_DOH = 1.5,
