@@ -1,4 +1,4 @@
-// Pyramid word packer and queue
+// Pyramid word packer
 
 module video_packer (
     input  wire        clk,
@@ -35,8 +35,15 @@ module video_packer (
                      : (position == 2'd1) ? {12'd0, in_data, first_pixel}
                      : {in_data, second_pixel, first_pixel};
 
-    reg         word_valid, word_final;
-    reg  [56:0] word_entry;
+    // Hold one word for the arbiter. Level 0 has priority and sends at most
+    // two words in a row, at its row end, which never meets the row end of
+    // level 1 or 2, so one word of holding is enough. A lost word still marks
+    // the frame bad.
+    reg         valid;
+    reg  [56:0] entry;
+
+    assign head_valid = valid;
+    assign head       = entry;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -46,9 +53,10 @@ module video_packer (
             row_addr      <= 21'd0;
             next_row_addr <= 21'd0;
             word_addr     <= 21'd0;
-            word_valid    <= 1'b0;
-            word_final    <= 1'b0;
-            word_entry    <= 57'd0;
+            valid         <= 1'b0;
+            entry         <= 57'd0;
+            last_word     <= 1'b0;
+            overflow      <= 1'b0;
         end else begin
             next_row_addr <= row_addr + {12'd0, pitch};
             if (in_valid) begin
@@ -61,50 +69,17 @@ module video_packer (
                     row_addr <= row_first;
                 word_addr <= emit ? addr + 21'd1 : addr;
             end
-            word_valid <= emit;
-            word_final <= emit & row_end & (in_y == last_y);
-            word_entry <= {addr, word};
-        end
 
-    // two-entry queue towards the arbiter
-    reg  [56:0] entry0, entry1;
-    reg         valid0, valid1;
-
-    assign head_valid = valid0;
-    assign head       = entry0;
-
-    always @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
-            entry0   <= 57'd0;
-            entry1   <= 57'd0;
-            valid0   <= 1'b0;
-            valid1   <= 1'b0;
-            last_word    <= 1'b0;
-            overflow <= 1'b0;
-        end else begin
-            last_word    <= word_valid & word_final & ~clear;
-            overflow <= word_valid & valid1 & ~pop & ~clear;
-            if (clear) begin
-                valid0 <= 1'b0;
-                valid1 <= 1'b0;
-            end else if (pop && valid0) begin
-                if (valid1) begin
-                    entry0 <= entry1;
-                    entry1 <= word_entry;
-                    valid1 <= word_valid;
-                end else begin
-                    entry0 <= word_entry;
-                    valid0 <= word_valid;
-                end
-            end else if (word_valid) begin
-                if (!valid0) begin
-                    entry0 <= word_entry;
-                    valid0 <= 1'b1;
-                end else if (!valid1) begin
-                    entry1 <= word_entry;
-                    valid1 <= 1'b1;
-                end
-            end
+            last_word <= emit & row_end & (in_y == last_y);
+            overflow  <= emit & valid & ~pop;
+            if (clear)
+                valid <= 1'b0;
+            else if (emit)
+                valid <= 1'b1;
+            else if (pop)
+                valid <= 1'b0;
+            if (emit)
+                entry <= {addr, word};
         end
 
 endmodule

@@ -4,25 +4,25 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=${BUILD:-$root/build}/video/unit
+out=${VIDEO_OUT:-${BUILD:-$root/build}/video/unit}
 mkdir -p "$out"
 cd "$root"
 
-rtl="rtl/common/ram_2c.v rtl/video/capture.v rtl/video/pyramid_builder.v rtl/video/video_reduce.v rtl/video/video_packer.v rtl/video/forwarder.v"
-full=""
-[ "${VIDEO_FULL:-0}" = "1" ] && full="--full"
-
+video=${VIDEO_RTL:-rtl/video}
+rtl="rtl/common/ram_2c.v $video/capture.v $video/pyramid_builder.v $video/video_reduce.v $video/video_packer.v $video/forwarder.v"
 echo "video: generating stimulus and references in $out"
-python3 "$here/video_vectors.py" pyramid-gen "$out" $full
+python3 "$here/video_vectors.py" pyramid-gen "$out"
+python3 "$here/video_vectors.py" pyramid-gen "$out" --full
 python3 "$here/video_vectors.py" forwarder-gen "$out"
 
+# the full set adds a 1280x800 frame and runs under Verilator only
 run_pyramid() {
-    local sim=$1 binary=$2 hold=$3
-    local dump="$out/pyramid_${sim}_hold$hold.txt"
-    echo "video: $sim pyramid, marker hold $hold"
+    local sim=$1 binary=$2 set=$3 hold=$4
+    local dump="$out/${set}_${sim}_hold$hold.txt"
+    echo "video: $sim $set, marker hold $hold"
     rm -f "$dump"
-    $binary +stim="$out/pyramid_stim.txt" +dump="$dump" +marker_hold="$hold"
-    python3 "$here/video_vectors.py" pyramid-check "$out" "$dump"
+    $binary +stim="$out/${set}_stim.txt" +dump="$dump" +marker_hold="$hold"
+    python3 "$here/video_vectors.py" pyramid-check "$out/${set}_expect.json" "$dump"
 }
 
 run_forwarder() {
@@ -40,7 +40,7 @@ for sim in ${VIDEO_SIMULATORS:-icarus verilator}; do
             echo "video: compiling with Icarus"
             iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_pyramid.vvp" -s tb_pyramid "$here/tb_pyramid.v" $rtl
             iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_forwarder.vvp" -s tb_forwarder "$here/tb_forwarder.v" $rtl
-            run_pyramid icarus "vvp -n $out/tb_pyramid.vvp" 0
+            run_pyramid icarus "vvp -n $out/tb_pyramid.vvp" pyramid 0
             run_forwarder icarus "vvp -n $out/tb_forwarder.vvp"
             ;;
         verilator)
@@ -50,8 +50,8 @@ for sim in ${VIDEO_SIMULATORS:-icarus verilator}; do
                     -Mdir "$out/obj_$tb" -o $tb "$here/$tb.v" $rtl > "$out/verilator_$tb.log" 2>&1 \
                     || { cat "$out/verilator_$tb.log"; exit 1; }
             done
-            run_pyramid verilator "$out/obj_tb_pyramid/tb_pyramid" 0
-            run_pyramid verilator "$out/obj_tb_pyramid/tb_pyramid" 5
+            run_pyramid verilator "$out/obj_tb_pyramid/tb_pyramid" pyramid_full 0
+            run_pyramid verilator "$out/obj_tb_pyramid/tb_pyramid" pyramid 5
             run_forwarder verilator "$out/obj_tb_forwarder/tb_forwarder"
             ;;
         *)

@@ -204,6 +204,10 @@ def pyramid_suite(full):
     frame("recovery 64x64", 64, 64, 2)
     frame("tight blanking", 64, 64, 0, hblank=4, vblank=2 * 68)
     frame("after tight blanking", 64, 64, 1, hblank=4)
+    frame("blanking too short for the bottom rows", 64, 64, 2, marker_error=1, vblank=20)
+    for width in (64, 68, 72, 76):
+        frame("%dx64, one cycle of line blanking" % width, width, 64, width % 3, hblank=1,
+              vblank=3 * (width + 1))
 
     # reset in the middle of a frame, then a frame starting right after release
     image = random_image(rng, 64, 64)
@@ -221,7 +225,7 @@ def pyramid_suite(full):
     stim.idle(1)
     frame("frame right after reset", 64, 64, 0)
 
-    frame("320x240", 320, 240, 1)
+    frame("320x240", 320, 240, 1, vblank=2 * 340)
     if full:
         frame("full size 1280x800", 1280, 800, 2, hblank=376, vblank=5 * 1656)
     stim.idle(3000)
@@ -230,7 +234,8 @@ def pyramid_suite(full):
 
 def pyramid_generate(folder, full):
     stim, frames = pyramid_suite(full)
-    stim.write(folder + "/pyramid_stim.txt")
+    prefix = folder + ("/pyramid_full" if full else "/pyramid")
+    stim.write(prefix + "_stim.txt")
     expected = []
     for frame in frames:
         entry = dict(frame)
@@ -238,7 +243,7 @@ def pyramid_generate(folder, full):
             entry["levels"] = pyramid_words(frame["image"], frame["width"], frame["height"], frame["buffer"])
         entry.pop("image")
         expected.append(entry)
-    with open(folder + "/pyramid_expect.json", "w") as out:
+    with open(prefix + "_expect.json", "w") as out:
         json.dump(expected, out)
     print("pyramid: %d frames, %d stimulus items" % (len(frames), len(stim.items)))
 
@@ -250,8 +255,8 @@ def level_of(address, buffer):
     return 2 if offset >= LEVEL_OFFSET[2] else 1 if offset >= LEVEL_OFFSET[1] else 0
 
 
-def pyramid_check(folder, dump_path):
-    with open(folder + "/pyramid_expect.json") as source:
+def pyramid_check(expect_path, dump_path):
+    with open(expect_path) as source:
         frames = json.load(source)
     with open(dump_path) as source:
         lines = source.read().split("\n")
@@ -548,7 +553,7 @@ def forwarder_check(folder, dump_path):
 
 def main():
     if len(sys.argv) < 3:
-        fail("usage: video_vectors.py pyramid-gen|pyramid-check|forwarder-gen|forwarder-check FOLDER [DUMP] [--full]")
+        fail("usage: video_vectors.py pyramid-gen FOLDER [--full] | pyramid-check EXPECT DUMP | forwarder-gen FOLDER | forwarder-check FOLDER DUMP")
     command, folder = sys.argv[1], sys.argv[2]
     if command == "pyramid-gen":
         pyramid_generate(folder, "--full" in sys.argv)
