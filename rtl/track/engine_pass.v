@@ -1,0 +1,862 @@
+// Engine patch buffers and pass datapath
+
+module engine_pass (
+    input  wire               clk,
+    input  wire               rst_n,
+    input  wire               abort,
+    input  wire [15:0]        huber_k,
+
+    // patch pixels from the fetch unit
+    input  wire               pw_valid,
+    input  wire               pw_ctx,
+    input  wire               pw_kind,
+    input  wire [9:0]         pw_addr,
+    input  wire [35:0]        pw_data,
+    input  wire               pw_done,
+    output wire               patch_done,
+    output wire               patch_done_ctx,
+    output wire               patch_done_kind,
+
+    // pass start
+    output wire               pass_ready,
+    output wire               pass_drained,
+    output reg                pass_mode,
+    input  wire               start,
+    input  wire               start_mode,
+    input  wire               start_ctx,
+    input  wire [15:0]        start_px,
+    input  wire [14:0]        start_py,
+    input  wire signed [16:0] start_vx,
+    input  wire signed [16:0] start_vy,
+    input  wire signed [11:0] start_jx,
+    input  wire signed [10:0] start_jy,
+    input  wire [10:0]        width_l,
+    input  wire [9:0]         height_l,
+
+    // five sums of a finished pass
+    output reg                sv_valid,
+    input  wire               sv_ready,
+    output reg                sv_ctx,
+    output reg                sv_prologue,
+    output reg  [40:0]        sv_gxx,
+    output reg  [40:0]        sv_gxy,
+    output reg  [40:0]        sv_gyy,
+    output reg  [40:0]        sv_bx,
+    output reg  [40:0]        sv_by
+);
+
+    localparam DEPTH = 24;
+
+    // ------------------------------------------------------------------
+    // patch writes
+
+    reg        w1_valid, w1_ctx, w1_kind;
+    reg [35:0] w1_data;
+    reg [7:0]  w1_word;
+    reg        w2_valid, w2_ctx, w2_kind;
+    reg [35:0] w2_data;
+    reg [7:0]  w2_word;
+    reg [4:0]  w2_row;
+    reg        w3_valid;
+    reg [1:0]  w3_bank;
+    reg [7:0]  w3_addr;
+    reg [35:0] w3_data;
+    reg [3:0]  done_pipe;
+    reg [1:0]  done_tag [0:3];
+
+    wire [19:0] addr_x683 = {pw_addr, 9'd0} + {pw_addr, 7'd0} + {pw_addr, 5'd0}
+                          + {pw_addr, 3'd0} + {pw_addr, 1'd0} + pw_addr;
+    wire [12:0] word_x43  = {w1_word, 5'd0} + {w1_word, 3'd0} + {w1_word, 1'd0} + w1_word;
+    wire [7:0]  prev_col  = w2_word - {w2_row, 2'd0} - {w2_row, 1'd0};
+
+    // split the write address into row and word
+    always @(posedge clk) begin
+        w1_data <= pw_data;
+        w1_ctx  <= pw_ctx;
+        w1_kind <= pw_kind;
+        w1_word <= addr_x683[18:11];
+
+        w2_data <= w1_data;
+        w2_ctx  <= w1_ctx;
+        w2_kind <= w1_kind;
+        w2_word <= w1_word;
+        w2_row  <= w1_kind ? w1_word[7:3] : word_x43[12:8];
+
+        // previous patch: bank by row mod 4, next patch: bank by row and word parity
+        w3_data <= w2_data;
+        if (w2_kind) begin
+            w3_bank <= {w2_row[0], w2_word[0]};
+            w3_addr <= {1'b1, w2_ctx, w2_row[4:1], w2_word[2:1]};
+        end else begin
+            w3_bank <= w2_row[1:0];
+            w3_addr <= {1'b0, w2_ctx, w2_row[4:2], prev_col[2:0]};
+        end
+    end
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            w1_valid  <= 1'b0;
+            w2_valid  <= 1'b0;
+            w3_valid  <= 1'b0;
+            done_pipe <= 4'd0;
+        end else begin
+            w1_valid  <= pw_valid;
+            w2_valid  <= w1_valid;
+            w3_valid  <= w2_valid;
+            done_pipe <= {done_pipe[2:0], pw_done};
+        end
+
+    always @(posedge clk) begin
+        done_tag[0] <= {pw_ctx, pw_kind};
+        done_tag[1] <= done_tag[0];
+        done_tag[2] <= done_tag[1];
+        done_tag[3] <= done_tag[2];
+    end
+
+    assign patch_done      = done_pipe[3];
+    assign patch_done_ctx  = done_tag[3][1];
+    assign patch_done_kind = done_tag[3][0];
+
+    // ------------------------------------------------------------------
+    // patch banks
+
+    reg  [35:0] bank0 [0:255];
+    reg  [35:0] bank1 [0:255];
+    reg  [35:0] bank2 [0:255];
+    reg  [35:0] bank3 [0:255];
+    reg  [7:0]  rd_addr0, rd_addr1, rd_addr2, rd_addr3;
+    reg  [35:0] rd_q0, rd_q1, rd_q2, rd_q3;
+
+    always @(posedge clk) begin
+        if (w3_valid && w3_bank == 2'd0) bank0[w3_addr] <= w3_data;
+        if (w3_valid && w3_bank == 2'd1) bank1[w3_addr] <= w3_data;
+        if (w3_valid && w3_bank == 2'd2) bank2[w3_addr] <= w3_data;
+        if (w3_valid && w3_bank == 2'd3) bank3[w3_addr] <= w3_data;
+        rd_q0 <= bank0[rd_addr0];
+        rd_q1 <= bank1[rd_addr1];
+        rd_q2 <= bank2[rd_addr2];
+        rd_q3 <= bank3[rd_addr3];
+    end
+
+    // ------------------------------------------------------------------
+    // pass sequencer
+
+    reg               issuing;
+    reg  [1:0]        setup;
+    reg               seq_ctx;
+    reg  [15:0]       seq_px;
+    reg  [14:0]       seq_py;
+    reg  signed [16:0] seq_vx, seq_vy;
+    reg  signed [11:0] seq_jx;
+    reg  signed [10:0] seq_jy;
+    reg  signed [17:0] guess_x, guess_y;
+    reg  [4:0]        frac_x, frac_y;
+    reg  [3:0]        base_row, base_col;
+    reg  [2:0]        base_word;
+    reg  [1:0]        base_pos;
+    reg  signed [11:0] col_origin;
+    reg  signed [10:0] row_origin;
+    reg  [10:0]       seq_width;
+    reg  [9:0]        seq_height;
+
+    reg  [3:0]        row;
+    reg  [4:0]        col;
+    reg  [2:0]        word;
+    reg  [1:0]        pos;
+    reg  [7:0]        widx;
+    reg  signed [11:0] img_col;
+    reg  signed [10:0] img_row;
+
+    wire pro_last  = (row == 4'd14) && (col == 5'd17);
+    wire iter_last = (row == 4'd14) && (col == 5'd14);
+    wire seq_last  = pass_mode ? iter_last : pro_last;
+    wire seq_first = (row == 4'd0) && (col == (pass_mode ? 5'd0 : 5'd3));
+
+    // the last item waits for the sums register to empty
+    wire issue = issuing && !(seq_last && sv_valid);
+
+    reg  [DEPTH:1] valid_pipe;
+    assign pass_ready   = !issuing && (setup == 2'd0) && !start;
+    assign pass_drained = (valid_pipe == {DEPTH{1'b0}}) && !issuing && (setup == 2'd0);
+
+    wire [3:0] guess_col = guess_x[8:5] - seq_jx[3:0] + 4'd4;
+    wire [3:0] guess_row = guess_y[8:5] - seq_jy[3:0] + 4'd4;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            issuing   <= 1'b0;
+            setup     <= 2'd0;
+            pass_mode <= 1'b0;
+            seq_ctx   <= 1'b0;
+            row       <= 4'd0;
+            col       <= 5'd0;
+        end else if (abort) begin
+            issuing <= 1'b0;
+            setup   <= 2'd0;
+        end else begin
+            // latch the pass
+            if (start) begin
+                pass_mode  <= start_mode;
+                seq_ctx    <= start_ctx;
+                seq_px     <= start_px;
+                seq_py     <= start_py;
+                seq_vx     <= start_vx;
+                seq_vy     <= start_vy;
+                seq_jx     <= start_jx;
+                seq_jy     <= start_jy;
+                seq_width  <= width_l;
+                seq_height <= height_l;
+                setup      <= 2'd1;
+            end
+
+            // derive the pass geometry
+            if (setup == 2'd1) begin
+                guess_x <= $signed({2'b00, seq_px}) + seq_vx;
+                guess_y <= $signed({3'b000, seq_py}) + seq_vy;
+                setup   <= 2'd2;
+            end
+
+            if (setup == 2'd2) begin
+                if (pass_mode) begin
+                    frac_x   <= guess_x[4:0];
+                    frac_y   <= guess_y[4:0];
+                    base_col <= guess_col;
+                    base_row <= guess_row;
+                end else begin
+                    frac_x   <= seq_px[4:0];
+                    frac_y   <= seq_py[4:0];
+                    base_col <= 4'd0;
+                    base_row <= 4'd0;
+                end
+                col_origin <= $signed({1'b0, seq_px[15:5]}) - 12'sd9;
+                row_origin <= $signed({1'b0, seq_py[14:5]}) - 11'sd7;
+                setup      <= 2'd3;
+            end
+
+            if (setup == 2'd3) begin
+                base_word <= (base_col >= 4'd6) ? 3'd2 : (base_col >= 4'd3) ? 3'd1 : 3'd0;
+                base_pos  <= (base_col >= 4'd6) ? base_col - 4'd6
+                           : (base_col >= 4'd3) ? base_col - 4'd3 : base_col[1:0];
+                setup     <= 2'd0;
+                issuing   <= 1'b1;
+                row       <= 4'd0;
+                col       <= 5'd0;
+            end
+
+            // window order: rows of the window, one item per cycle
+            if (issue) begin
+                if (seq_last)
+                    issuing <= 1'b0;
+                if ((pass_mode && col == 5'd14) || (!pass_mode && col == 5'd17)) begin
+                    col <= 5'd0;
+                    row <= row + 4'd1;
+                end else
+                    col <= col + 5'd1;
+            end
+        end
+
+    // running positions of the current item
+    wire [1:0] pos_next  = (pos == 2'd2) ? 2'd0 : pos + 2'd1;
+    wire [2:0] word_next = (pos == 2'd2) ? word + 3'd1 : word;
+    wire       row_end   = pass_mode ? (col == 5'd14) : (col == 5'd17);
+
+    always @(posedge clk)
+        if (setup == 2'd3) begin
+            word    <= (base_col >= 4'd6) ? 3'd2 : (base_col >= 4'd3) ? 3'd1 : 3'd0;
+            pos     <= (base_col >= 4'd6) ? base_col - 4'd6
+                     : (base_col >= 4'd3) ? base_col - 4'd3 : base_col[1:0];
+            widx    <= 8'd0;
+            img_col <= col_origin;
+            img_row <= row_origin;
+        end else if (issue) begin
+            if (row_end) begin
+                word    <= base_word;
+                pos     <= base_pos;
+                img_col <= col_origin;
+                img_row <= img_row + 11'sd1;
+            end else begin
+                word    <= word_next;
+                pos     <= pos_next;
+                img_col <= img_col + 12'sd1;
+            end
+            if (pass_mode || col >= 5'd3)
+                widx <= widx + 8'd1;
+        end
+
+    // bank addresses of the current item
+    wire [4:0] next_row    = base_row + row;
+    wire [4:0] next_row_up = next_row + 5'd1;
+    wire [3:0] word_up     = word + 3'd1;
+    wire [4:0] even_row    = next_row[0] ? next_row_up : next_row;
+    wire [4:0] odd_row     = next_row[0] ? next_row : next_row_up;
+    wire [3:0] even_word   = word[0] ? word_up : {1'b0, word};
+    wire [3:0] odd_word    = word[0] ? {1'b0, word} : word_up;
+    wire [2:0] quad        = row[3:2];
+
+    always @(*) begin
+        if (pass_mode) begin
+            rd_addr0 = {1'b1, seq_ctx, even_row[4:1], even_word[2:1]};
+            rd_addr1 = {1'b1, seq_ctx, even_row[4:1], odd_word[2:1]};
+            rd_addr2 = {1'b1, seq_ctx, odd_row[4:1],  even_word[2:1]};
+            rd_addr3 = {1'b1, seq_ctx, odd_row[4:1],  odd_word[2:1]};
+        end else begin
+            rd_addr0 = {1'b0, seq_ctx, quad + (row[1:0] > 2'd0), word};
+            rd_addr1 = {1'b0, seq_ctx, quad + (row[1:0] > 2'd1), word};
+            rd_addr2 = {1'b0, seq_ctx, quad + (row[1:0] > 2'd2), word};
+            rd_addr3 = {1'b0, seq_ctx, quad,                      word};
+        end
+    end
+
+    // item flags along the pipeline
+    wire in_row  = (img_row >= 0) && (img_row < $signed({1'b0, seq_height}));
+    wire in_row2 = (img_row + 11'sd1 >= 0) && (img_row + 11'sd1 < $signed({1'b0, seq_height}));
+    wire in_col  = (img_col >= 0) && (img_col < $signed({1'b0, seq_width}));
+
+    reg  [DEPTH:1] first_pipe, last_pipe, out_pipe, ctx_pipe;
+    reg  [7:0]     widx_pipe [1:DEPTH];
+    reg  [1:0]     pos_1, pos_2;
+    reg  [1:0]     rot_1, rot_2;
+    reg            odd_row_1, odd_row_2, odd_word_1, odd_word_2;
+    reg  [2:0]     mask_1, mask_2, mask_3, mask_4, mask_5, mask_6;
+    integer        s;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            valid_pipe <= {DEPTH{1'b0}};
+        else if (abort)
+            valid_pipe <= {DEPTH{1'b0}};
+        else
+            valid_pipe <= {valid_pipe[DEPTH-1:1], issue};
+
+    always @(posedge clk) begin
+        first_pipe <= {first_pipe[DEPTH-1:1], seq_first};
+        last_pipe  <= {last_pipe[DEPTH-1:1], seq_last};
+        out_pipe   <= {out_pipe[DEPTH-1:1], pass_mode || (col >= 5'd3)};
+        ctx_pipe   <= {ctx_pipe[DEPTH-1:1], seq_ctx};
+        widx_pipe[1] <= widx;
+        for (s = 2; s <= DEPTH; s = s + 1)
+            widx_pipe[s] <= widx_pipe[s-1];
+
+        pos_1      <= pos;
+        pos_2      <= pos_1;
+        rot_1      <= row[1:0];
+        rot_2      <= rot_1;
+        odd_row_1  <= next_row[0];
+        odd_row_2  <= odd_row_1;
+        odd_word_1 <= word[0];
+        odd_word_2 <= odd_word_1;
+        mask_1     <= {in_col, in_row2, in_row};
+        mask_2     <= mask_1;
+        mask_3     <= mask_2;
+        mask_4     <= mask_3;
+        mask_5     <= mask_4;
+        mask_6     <= mask_5;
+    end
+
+    // ------------------------------------------------------------------
+    // stage 2 to 3: pick pixels out of the words
+
+    reg [35:0] word0_2, word1_2, word2_2, word3_2;
+
+    always @(posedge clk) begin
+        word0_2 <= rd_q0;
+        word1_2 <= rd_q1;
+        word2_2 <= rd_q2;
+        word3_2 <= rd_q3;
+    end
+
+    function [11:0] pixel;
+        input [35:0] data;
+        input [1:0]  index;
+        begin
+            case (index)
+                2'd0:    pixel = data[11:0];
+                2'd1:    pixel = data[23:12];
+                default: pixel = data[35:24];
+            endcase
+        end
+    endfunction
+
+    wire [35:0] top_lo    = odd_row_2 ? (odd_word_2 ? word3_2 : word2_2) : (odd_word_2 ? word1_2 : word0_2);
+    wire [35:0] top_hi    = odd_row_2 ? (odd_word_2 ? word2_2 : word3_2) : (odd_word_2 ? word0_2 : word1_2);
+    wire [35:0] bottom_lo = odd_row_2 ? (odd_word_2 ? word1_2 : word0_2) : (odd_word_2 ? word3_2 : word2_2);
+    wire [35:0] bottom_hi = odd_row_2 ? (odd_word_2 ? word0_2 : word1_2) : (odd_word_2 ? word2_2 : word3_2);
+
+    wire [11:0] bank_pix0 = pixel(word0_2, pos_2);
+    wire [11:0] bank_pix1 = pixel(word1_2, pos_2);
+    wire [11:0] bank_pix2 = pixel(word2_2, pos_2);
+    wire [11:0] bank_pix3 = pixel(word3_2, pos_2);
+
+    reg [11:0] pix0_3, pix1_3, pix2_3, pix3_3;
+
+    always @(posedge clk)
+        if (pass_mode) begin
+            pix0_3 <= pixel(top_lo, pos_2);
+            pix1_3 <= (pos_2 == 2'd2) ? top_hi[11:0] : pixel(top_lo, pos_2 + 2'd1);
+            pix2_3 <= pixel(bottom_lo, pos_2);
+            pix3_3 <= (pos_2 == 2'd2) ? bottom_hi[11:0] : pixel(bottom_lo, pos_2 + 2'd1);
+        end else begin
+            case (rot_2)
+                2'd0: begin pix0_3 <= bank_pix0; pix1_3 <= bank_pix1; pix2_3 <= bank_pix2; pix3_3 <= bank_pix3; end
+                2'd1: begin pix0_3 <= bank_pix1; pix1_3 <= bank_pix2; pix2_3 <= bank_pix3; pix3_3 <= bank_pix0; end
+                2'd2: begin pix0_3 <= bank_pix2; pix1_3 <= bank_pix3; pix2_3 <= bank_pix0; pix3_3 <= bank_pix1; end
+                default: begin pix0_3 <= bank_pix3; pix1_3 <= bank_pix0; pix2_3 <= bank_pix1; pix3_3 <= bank_pix2; end
+            endcase
+        end
+
+    // ------------------------------------------------------------------
+    // prologue stages 4 to 7: Scharr gradients of column k-1
+
+    reg [11:0] col_a0, col_a1, col_a2, col_a3;
+    reg [11:0] col_b0, col_b1, col_b2, col_b3;
+    reg [11:0] col_c0, col_c1, col_c2, col_c3;
+
+    always @(posedge clk)
+        if (valid_pipe[3]) begin
+            col_a0 <= col_b0; col_a1 <= col_b1; col_a2 <= col_b2; col_a3 <= col_b3;
+            col_b0 <= col_c0; col_b1 <= col_c1; col_b2 <= col_c2; col_b3 <= col_c3;
+            col_c0 <= pix0_3; col_c1 <= pix1_3; col_c2 <= pix2_3; col_c3 <= pix3_3;
+        end
+
+    reg signed [12:0] dh0_5, dh1_5, dh2_5, dh3_5;
+    reg signed [12:0] dv1a_5, dv1b_5, dv1c_5, dv2a_5, dv2b_5, dv2c_5;
+    reg        [11:0] top_5, bottom_5;
+
+    always @(posedge clk) begin
+        dh0_5    <= $signed({1'b0, col_c0}) - $signed({1'b0, col_a0});
+        dh1_5    <= $signed({1'b0, col_c1}) - $signed({1'b0, col_a1});
+        dh2_5    <= $signed({1'b0, col_c2}) - $signed({1'b0, col_a2});
+        dh3_5    <= $signed({1'b0, col_c3}) - $signed({1'b0, col_a3});
+        dv1a_5   <= $signed({1'b0, col_a2}) - $signed({1'b0, col_a0});
+        dv1b_5   <= $signed({1'b0, col_b2}) - $signed({1'b0, col_b0});
+        dv1c_5   <= $signed({1'b0, col_c2}) - $signed({1'b0, col_c0});
+        dv2a_5   <= $signed({1'b0, col_a3}) - $signed({1'b0, col_a1});
+        dv2b_5   <= $signed({1'b0, col_b3}) - $signed({1'b0, col_b1});
+        dv2c_5   <= $signed({1'b0, col_c3}) - $signed({1'b0, col_c1});
+        top_5    <= col_b1;
+        bottom_5 <= col_b2;
+    end
+
+    reg signed [13:0] hx1_6, hx2_6, hy1_6, hy2_6;
+    reg signed [12:0] cx1_6, cx2_6, cy1_6, cy2_6;
+    reg        [11:0] top_6, bottom_6;
+
+    always @(posedge clk) begin
+        hx1_6    <= dh0_5 + dh2_5;
+        hx2_6    <= dh1_5 + dh3_5;
+        hy1_6    <= dv1a_5 + dv1c_5;
+        hy2_6    <= dv2a_5 + dv2c_5;
+        cx1_6    <= dh1_5;
+        cx2_6    <= dh2_5;
+        cy1_6    <= dv1b_5;
+        cy2_6    <= dv2b_5;
+        top_6    <= top_5;
+        bottom_6 <= bottom_5;
+    end
+
+    // 3a + 10b without multipliers
+    function signed [17:0] scharr;
+        input signed [13:0] side;
+        input signed [12:0] centre;
+        begin
+            scharr = ($signed(side) <<< 1) + side + ($signed(centre) <<< 3) + ($signed(centre) <<< 1);
+        end
+    endfunction
+
+    reg signed [17:0] gx1_7, gx2_7, gy1_7, gy2_7;
+    reg        [11:0] top_7, bottom_7;
+
+    // zero the gradient outside the level
+    wire keep1 = mask_6[0] && mask_6[2];
+    wire keep2 = mask_6[1] && mask_6[2];
+
+    always @(posedge clk) begin
+        gx1_7    <= keep1 ? scharr(hx1_6, cx1_6) : 18'sd0;
+        gy1_7    <= keep1 ? scharr(hy1_6, cy1_6) : 18'sd0;
+        gx2_7    <= keep2 ? scharr(hx2_6, cx2_6) : 18'sd0;
+        gy2_7    <= keep2 ? scharr(hy2_6, cy2_6) : 18'sd0;
+        top_7    <= top_6;
+        bottom_7 <= bottom_6;
+    end
+
+    // ------------------------------------------------------------------
+    // shared multipliers, inputs and products registered
+
+    reg signed [17:0] mv0_a, mv0_b, mv1_a, mv1_b, mh_a, mh_b;
+    reg signed [17:0] mj_a, mj_b, mwx_a, mwx_b, mwy_a, mwy_b;
+    reg signed [17:0] m1_a, m1_b, m2_a, m2_b, m3_a, m3_b, m4_a, m4_b, m5_a, m5_b;
+    reg signed [35:0] mv0_p, mv1_p, mh_p, mj_p, mwx_p, mwy_p;
+    reg signed [35:0] m1_p, m2_p, m3_p, m4_p, m5_p;
+
+    always @(posedge clk) begin
+        mv0_p <= mv0_a * mv0_b;
+        mv1_p <= mv1_a * mv1_b;
+        mh_p  <= mh_a * mh_b;
+        mj_p  <= mj_a * mj_b;
+        mwx_p <= mwx_a * mwx_b;
+        mwy_p <= mwy_a * mwy_b;
+        m1_p  <= m1_a * m1_b;
+        m2_p  <= m2_a * m2_b;
+        m3_p  <= m3_a * m3_b;
+        m4_p  <= m4_a * m4_b;
+        m5_p  <= m5_a * m5_b;
+    end
+
+    // fractions travel with their items, since passes follow each other closely
+    reg [4:0] fx_pipe [1:11];
+    reg [4:0] fy_pipe [1:7];
+
+    always @(posedge clk) begin
+        fx_pipe[1] <= frac_x;
+        fy_pipe[1] <= frac_y;
+        for (s = 2; s <= 11; s = s + 1)
+            fx_pipe[s] <= fx_pipe[s-1];
+        for (s = 2; s <= 7; s = s + 1)
+            fy_pipe[s] <= fy_pipe[s-1];
+    end
+
+    // ------------------------------------------------------------------
+    // iteration stages 4 to 9: bilinear J
+
+    reg [11:0] n00_4, n01_4, n00_5, n01_5;
+    reg [16:0] v0_6, v1_6, v0_7, v0_8;
+
+    always @(posedge clk) begin
+        n00_4 <= pix0_3;
+        n01_4 <= pix1_3;
+        n00_5 <= n00_4;
+        n01_5 <= n01_4;
+        v0_6  <= {n00_5, 5'd0} + mv0_p[16:0];
+        v1_6  <= {n01_5, 5'd0} + mv1_p[16:0];
+        v0_7  <= v0_6;
+        v0_8  <= v0_7;
+    end
+
+    reg [15:0] j_9;
+
+    always @(posedge clk)
+        j_9 <= ({v0_8, 5'd0} + mj_p[21:0] + 22'd32) >> 6;
+
+    // ------------------------------------------------------------------
+    // prologue stages 8 to 14: bilinear I, Ix, Iy
+
+    reg        [11:0] top_8, top_9;
+    reg signed [17:0] gx1_8, gy1_8, gx1_9, gy1_9;
+    reg        [16:0] vp_cur, vp_prev;
+    reg signed [21:0] vgx_cur, vgx_prev, vgy_cur, vgy_prev;
+
+    always @(posedge clk) begin
+        top_8 <= top_7;
+        top_9 <= top_8;
+        gx1_8 <= gx1_7;
+        gy1_8 <= gy1_7;
+        gx1_9 <= gx1_8;
+        gy1_9 <= gy1_8;
+        if (valid_pipe[9]) begin
+            vp_prev  <= vp_cur;
+            vgx_prev <= vgx_cur;
+            vgy_prev <= vgy_cur;
+            vp_cur   <= {top_9, 5'd0} + mv0_p[16:0];
+            vgx_cur  <= (gx1_9 <<< 5) + $signed(mv1_p[21:0]);
+            vgy_cur  <= (gy1_9 <<< 5) + $signed(mh_p[21:0]);
+        end
+    end
+
+    wire signed [22:0] dvgx = vgx_cur - vgx_prev;
+    wire signed [22:0] dvgy = vgy_cur - vgy_prev;
+
+    // fraction times the upper part of a column difference
+    function signed [10:0] frac_times;
+        input [4:0]        frac;
+        input signed [5:0] value;
+        integer            t;
+        begin
+            frac_times = 11'sd0;
+            for (t = 0; t < 5; t = t + 1)
+                if (frac[t])
+                    frac_times = frac_times + ($signed(value) <<< t);
+        end
+    endfunction
+
+    reg        [16:0] vp_11, vp_12;
+    reg signed [21:0] vgx_11, vgy_11, vgx_12, vgy_12;
+    reg signed [5:0]  dvgx_hi_11, dvgy_hi_11;
+    reg signed [10:0] fx_hi_x_12, fx_hi_y_12;
+
+    always @(posedge clk) begin
+        vp_11      <= vp_prev;
+        vgx_11     <= vgx_prev;
+        vgy_11     <= vgy_prev;
+        dvgx_hi_11 <= dvgx[22:17];
+        dvgy_hi_11 <= dvgy[22:17];
+        vp_12      <= vp_11;
+        vgx_12     <= vgx_11;
+        vgy_12     <= vgy_11;
+        fx_hi_x_12 <= frac_times(fx_pipe[11], dvgx_hi_11);
+        fx_hi_y_12 <= frac_times(fx_pipe[11], dvgy_hi_11);
+    end
+
+    reg        [21:0] i_raw_13;
+    reg signed [27:0] ix_raw_13, iy_raw_13;
+
+    always @(posedge clk) begin
+        i_raw_13  <= {vp_12, 5'd0} + mj_p[21:0];
+        ix_raw_13 <= (vgx_12 <<< 5) + (fx_hi_x_12 <<< 17) + $signed({1'b0, mwx_p[21:0]});
+        iy_raw_13 <= (vgy_12 <<< 5) + (fx_hi_y_12 <<< 17) + $signed({1'b0, mwy_p[21:0]});
+    end
+
+    reg        [15:0] i_14;
+    reg signed [16:0] ix_14, iy_14;
+
+    always @(posedge clk) begin
+        i_14  <= (i_raw_13 + 22'd32) >> 6;
+        ix_14 <= (ix_raw_13 + 28'sd1024) >>> 11;
+        iy_14 <= (iy_raw_13 + 28'sd1024) >>> 11;
+    end
+
+    // keep the prologue gradients until the sum stage of the iteration
+    reg signed [16:0] ix_d [15:20];
+    reg signed [16:0] iy_d [15:20];
+
+    always @(posedge clk) begin
+        ix_d[15] <= ix_14;
+        iy_d[15] <= iy_14;
+        for (s = 16; s <= 20; s = s + 1) begin
+            ix_d[s] <= ix_d[s-1];
+            iy_d[s] <= iy_d[s-1];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // window store: I, Ix, Iy of the 225 window pixels of each context
+
+    reg  [49:0] window [0:511];
+    reg  [49:0] window_q, window_r;
+    wire        window_we = !pass_mode && valid_pipe[14] && out_pipe[14];
+
+    always @(posedge clk) begin
+        if (window_we)
+            window[{ctx_pipe[14], widx_pipe[14]}] <= {i_14, ix_14, iy_14};
+        window_q <= window[{ctx_pipe[7], widx_pipe[7]}];
+        window_r <= window_q;
+    end
+
+    // ------------------------------------------------------------------
+    // iteration stages 10 to 17: residual and Huber weight
+
+    wire [2559:0] recip_table;
+
+    genvar g;
+    generate
+        for (g = 0; g < 256; g = g + 1) begin : recip_rom
+            assign recip_table[g*10 +: 10] = (((1 << 18) / (256 + g)) + 1) >> 1;
+        end
+    endgenerate
+
+    reg signed [16:0] r_10;
+    reg signed [16:0] ix_10, iy_10;
+
+    always @(posedge clk) begin
+        r_10  <= $signed({1'b0, j_9}) - $signed({1'b0, window_r[49:34]});
+        ix_10 <= window_r[33:17];
+        iy_10 <= window_r[16:0];
+    end
+
+    reg        [15:0] mag_11, mag_12;
+    reg               inlier_11, inlier_12, inlier_13, inlier_14, inlier_15, inlier_16, inlier_17;
+    reg signed [16:0] psi_11;
+    reg        [3:0]  msb_12, msb_13, msb_14, msb_15, msb_16;
+    reg        [7:0]  idx_13;
+    reg        [9:0]  recip_14;
+    wire       [15:0] mag_10 = r_10[16] ? -r_10[15:0] : r_10[15:0];
+
+    always @(posedge clk) begin
+        mag_11    <= mag_10;
+        inlier_11 <= mag_10 <= huber_k;
+        psi_11    <= (mag_10 <= huber_k) ? r_10
+                   : r_10[16] ? -$signed({1'b0, huber_k}) : $signed({1'b0, huber_k});
+    end
+
+    // most significant set bit
+    integer b;
+    reg [3:0] msb_11;
+
+    always @(*) begin
+        msb_11 = 4'd0;
+        for (b = 1; b < 16; b = b + 1)
+            if (mag_11[b])
+                msb_11 = b;
+    end
+
+    wire [15:0] norm_12 = mag_12 << (4'd15 - msb_12);
+
+    always @(posedge clk) begin
+        mag_12    <= mag_11;
+        msb_12    <= msb_11;
+        inlier_12 <= inlier_11;
+        idx_13    <= norm_12[14:7];
+        msb_13    <= msb_12;
+        inlier_13 <= inlier_12;
+        recip_14  <= recip_table[idx_13*10 +: 10];
+        msb_14    <= msb_13;
+        inlier_14 <= inlier_13;
+        msb_15    <= msb_14;
+        inlier_15 <= inlier_14;
+        msb_16    <= msb_15;
+        inlier_16 <= inlier_15;
+    end
+
+    // K*RECIP scaled by 2^(6-s), then limited to Q1.15
+    wire [30:0] weight_shifted = {mh_p[24:0], 6'd0} >> msb_16;
+    reg  [16:0] weight_17;
+
+    always @(posedge clk)
+        weight_17 <= inlier_16 ? 17'd32768
+                   : (weight_shifted > 31'd32767) ? 17'd32767 : weight_shifted[16:0];
+
+    // ------------------------------------------------------------------
+    // iteration stages 10 to 21: operand delays
+
+    reg signed [16:0] ix_it [11:21];
+    reg signed [16:0] iy_it [11:21];
+    reg signed [16:0] psi_it [12:21];
+
+    always @(posedge clk) begin
+        ix_it[11] <= ix_10;
+        iy_it[11] <= iy_10;
+        psi_it[12] <= psi_11;
+        for (s = 12; s <= 21; s = s + 1) begin
+            ix_it[s] <= ix_it[s-1];
+            iy_it[s] <= iy_it[s-1];
+        end
+        for (s = 13; s <= 21; s = s + 1)
+            psi_it[s] <= psi_it[s-1];
+    end
+
+    reg signed [16:0] wx_20, wy_20;
+
+    always @(posedge clk) begin
+        wx_20 <= (mwx_p + 36'sd16384) >>> 15;
+        wy_20 <= (mwy_p + 36'sd16384) >>> 15;
+    end
+
+    // ------------------------------------------------------------------
+    // multiplier operands by pass kind
+
+    always @(posedge clk) begin
+        if (pass_mode) begin
+            mv0_a <= {13'd0, fy_pipe[3]};
+            mv0_b <= $signed({1'b0, pix2_3}) - $signed({1'b0, pix0_3});
+            mv1_a <= {13'd0, fy_pipe[3]};
+            mv1_b <= $signed({1'b0, pix3_3}) - $signed({1'b0, pix1_3});
+            mh_a  <= $signed({2'b00, huber_k});
+            mh_b  <= $signed({8'd0, recip_14});
+            mj_a  <= {13'd0, fx_pipe[6]};
+            mj_b  <= $signed({1'b0, v1_6}) - $signed({1'b0, v0_6});
+            mwx_a <= $signed({1'b0, weight_17});
+            mwx_b <= ix_it[17];
+            mwy_a <= $signed({1'b0, weight_17});
+            mwy_b <= iy_it[17];
+            m1_a  <= wx_20;
+            m1_b  <= ix_it[20];
+            m2_a  <= wx_20;
+            m2_b  <= iy_it[20];
+            m3_a  <= wy_20;
+            m3_b  <= iy_it[20];
+            m4_a  <= psi_it[20];
+            m4_b  <= ix_it[20];
+            m5_a  <= psi_it[20];
+            m5_b  <= iy_it[20];
+        end else begin
+            mv0_a <= {13'd0, fy_pipe[7]};
+            mv0_b <= $signed({1'b0, bottom_7}) - $signed({1'b0, top_7});
+            mv1_a <= {13'd0, fy_pipe[7]};
+            mv1_b <= gx2_7 - gx1_7;
+            mh_a  <= {13'd0, fy_pipe[7]};
+            mh_b  <= gy2_7 - gy1_7;
+            mj_a  <= {13'd0, fx_pipe[10]};
+            mj_b  <= $signed({1'b0, vp_cur}) - $signed({1'b0, vp_prev});
+            mwx_a <= {13'd0, fx_pipe[10]};
+            mwx_b <= {1'b0, dvgx[16:0]};
+            mwy_a <= {13'd0, fx_pipe[10]};
+            mwy_b <= {1'b0, dvgy[16:0]};
+            m1_a  <= ix_d[20];
+            m1_b  <= ix_d[20];
+            m2_a  <= ix_d[20];
+            m2_b  <= iy_d[20];
+            m3_a  <= iy_d[20];
+            m3_b  <= iy_d[20];
+            m4_a  <= 18'sd0;
+            m4_b  <= 18'sd0;
+            m5_a  <= 18'sd0;
+            m5_b  <= 18'sd0;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // stages 23 and 24: five sums, carry split at bit 21
+
+    reg  [21:0] lo_xx, lo_xy, lo_yy, lo_bx, lo_by;
+    reg  [19:0] hi_xx, hi_xy, hi_yy, hi_bx, hi_by;
+    reg  [18:0] up_xx, up_xy, up_yy, up_bx, up_by;
+
+    wire clear_lo = first_pipe[22];
+    wire clear_hi = first_pipe[23];
+
+    always @(posedge clk) begin
+        if (valid_pipe[22] && out_pipe[22]) begin
+            lo_xx <= (clear_lo ? 22'd0 : {1'b0, lo_xx[20:0]}) + m1_p[20:0];
+            lo_xy <= (clear_lo ? 22'd0 : {1'b0, lo_xy[20:0]}) + m2_p[20:0];
+            lo_yy <= (clear_lo ? 22'd0 : {1'b0, lo_yy[20:0]}) + m3_p[20:0];
+            lo_bx <= (clear_lo ? 22'd0 : {1'b0, lo_bx[20:0]}) + m4_p[20:0];
+            lo_by <= (clear_lo ? 22'd0 : {1'b0, lo_by[20:0]}) + m5_p[20:0];
+            up_xx <= m1_p[35:21] ;
+            up_xy <= m2_p[35:21];
+            up_yy <= m3_p[35:21];
+            up_bx <= m4_p[35:21];
+            up_by <= m5_p[35:21];
+        end
+        if (valid_pipe[23] && out_pipe[23]) begin
+            hi_xx <= (clear_hi ? 20'd0 : hi_xx) + {{5{up_xx[14]}}, up_xx[14:0]} + lo_xx[21];
+            hi_xy <= (clear_hi ? 20'd0 : hi_xy) + {{5{up_xy[14]}}, up_xy[14:0]} + lo_xy[21];
+            hi_yy <= (clear_hi ? 20'd0 : hi_yy) + {{5{up_yy[14]}}, up_yy[14:0]} + lo_yy[21];
+            hi_bx <= (clear_hi ? 20'd0 : hi_bx) + {{5{up_bx[14]}}, up_bx[14:0]} + lo_bx[21];
+            hi_by <= (clear_hi ? 20'd0 : hi_by) + {{5{up_by[14]}}, up_by[14:0]} + lo_by[21];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // sums register towards the solver
+
+    // the lower halves are taken before the next pass overwrites them
+    wire pass_end = valid_pipe[23] && last_pipe[23];
+
+    reg [DEPTH:1] mode_pipe;
+
+    always @(posedge clk)
+        mode_pipe <= {mode_pipe[DEPTH-1:1], pass_mode};
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            sv_valid    <= 1'b0;
+            sv_ctx      <= 1'b0;
+            sv_prologue <= 1'b0;
+        end else if (abort)
+            sv_valid <= 1'b0;
+        else if (pass_end) begin
+            sv_valid    <= 1'b1;
+            sv_ctx      <= ctx_pipe[23];
+            sv_prologue <= !mode_pipe[23];
+        end else if (sv_ready)
+            sv_valid <= 1'b0;
+
+    always @(posedge clk)
+        if (pass_end) begin
+            sv_gxx <= {(clear_hi ? 20'd0 : hi_xx) + {{5{up_xx[14]}}, up_xx[14:0]} + lo_xx[21], lo_xx[20:0]};
+            sv_gxy <= {(clear_hi ? 20'd0 : hi_xy) + {{5{up_xy[14]}}, up_xy[14:0]} + lo_xy[21], lo_xy[20:0]};
+            sv_gyy <= {(clear_hi ? 20'd0 : hi_yy) + {{5{up_yy[14]}}, up_yy[14:0]} + lo_yy[21], lo_yy[20:0]};
+            sv_bx  <= {(clear_hi ? 20'd0 : hi_bx) + {{5{up_bx[14]}}, up_bx[14:0]} + lo_bx[21], lo_bx[20:0]};
+            sv_by  <= {(clear_hi ? 20'd0 : hi_by) + {{5{up_by[14]}}, up_by[14:0]} + lo_by[21], lo_by[20:0]};
+        end
+
+endmodule

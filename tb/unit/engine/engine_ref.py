@@ -1,0 +1,241 @@
+#!/usr/bin/env python3
+"""Level-track vectors for the engine testbench, written from the tracking rules of the specification."""
+
+import argparse
+import os
+import random
+import sys
+
+
+def rnd(a, n):
+    return (a + (1 << (n - 1))) >> n
+
+
+def trunc_div(a, b):
+    q = abs(a) // abs(b)
+    return q if (a >= 0) == (b >= 0) else -q
+
+
+def mirror(a, n):
+    if a < 0:
+        a = -a
+    elif a >= n:
+        a = 2 * n - 2 - a
+    return min(max(a, 0), n - 1)
+
+
+RECIP = [rnd((1 << 18) // (256 + i), 1) for i in range(256)]
+
+
+def huber(n, k):
+    s = n.bit_length() - 1
+    m = n << (15 - s)
+    idx = (m >> 7) & 255
+    t = k * RECIP[idx]
+    w = t >> (s - 6) if s >= 6 else t << (6 - s)
+    return min(w, 32767)
+
+
+def solve(sums, prologue, min_eig):
+    gxx, gxy, gyy, bx, by = sums
+    peak = max(gxx, gyy)
+    s = max(0, peak.bit_length() - 17)
+    a, b, c = gxx >> s, gxy >> s, gyy >> s
+    bxs = min(max(bx >> s, -(1 << 24)), (1 << 24) - 1)
+    bys = min(max(by >> s, -(1 << 24)), (1 << 24) - 1)
+    if prologue:
+        t = (min_eig << 8) >> s
+        ok = a >= t and c >= t and (a - t) * (c - t) >= b * b
+        return (0 if ok else 1), 0, 0
+    det = a * c - b * b
+    if det <= 0:
+        return 2, 0, 0
+    nx = c * bxs - b * bys
+    ny = a * bys - b * bxs
+
+    def sat(q):
+        return max(min(q, 2047), -2047)
+
+    return 0, -sat(trunc_div(32 * nx, det)), -sat(trunc_div(32 * ny, det))
+
+
+def level_track(level, wl, hl, px, py, vx, vy, k, min_eig, iter_max, eps, prev, nxt):
+    """Return the pass lines and the result line of one level track."""
+    passes = []
+    ix, iy, fx, fy = px >> 5, py >> 5, px & 31, py & 31
+    jx, jy = (px + vx) >> 5, (py + vy) >> 5
+
+    def outside(cx, cy):
+        return cx + 7 < 0 or cx - 7 >= wl or cy + 7 < 0 or cy - 7 >= hl
+
+    if outside(ix, iy) or outside(jx, jy):
+        return passes, (3, vx, vy, 0)
+
+    def P(y, x):
+        return prev[(y - (iy - 8)) * 18 + (x - (ix - 8))]
+
+    def N(y, x):
+        return nxt[(y - (jy - 11)) * 24 + (x - (jx - 11))]
+
+    def grad(y, x):
+        if not (0 <= x < wl and 0 <= y < hl):
+            return 0, 0
+        gx = (3 * (P(y - 1, x + 1) - P(y - 1, x - 1)) + 10 * (P(y, x + 1) - P(y, x - 1))
+              + 3 * (P(y + 1, x + 1) - P(y + 1, x - 1)))
+        gy = (3 * (P(y + 1, x - 1) - P(y - 1, x - 1)) + 10 * (P(y + 1, x) - P(y - 1, x))
+              + 3 * (P(y + 1, x + 1) - P(y - 1, x + 1)))
+        return gx, gy
+
+    w00, w01 = (32 - fx) * (32 - fy), fx * (32 - fy)
+    w10, w11 = (32 - fx) * fy, fx * fy
+    window = []
+    gxx = gxy = gyy = 0
+    for i in range(-7, 8):
+        for j in range(-7, 8):
+            y, x = iy + i, ix + j
+            ii = rnd(w00 * P(y, x) + w01 * P(y, x + 1) + w10 * P(y + 1, x) + w11 * P(y + 1, x + 1), 6)
+            g00, g01, g10, g11 = grad(y, x), grad(y, x + 1), grad(y + 1, x), grad(y + 1, x + 1)
+            gix = rnd(w00 * g00[0] + w01 * g01[0] + w10 * g10[0] + w11 * g11[0], 11)
+            giy = rnd(w00 * g00[1] + w01 * g01[1] + w10 * g10[1] + w11 * g11[1], 11)
+            window.append((ii, gix, giy))
+            gxx += gix * gix
+            gxy += gix * giy
+            gyy += giy * giy
+    st, _, _ = solve((gxx, gxy, gyy, 0, 0), True, min_eig)
+    passes.append((gxx, gxy, gyy, 0, 0, 2 if st else 0, 0, 0))
+    if st:
+        return passes, (2, vx, vy, 0)
+
+    count = 0
+    while True:
+        gx, gy = (px + vx) & 31, (py + vy) & 31
+        kx, ky = (px + vx) >> 5, (py + vy) >> 5
+        u00, u01 = (32 - gx) * (32 - gy), gx * (32 - gy)
+        u10, u11 = (32 - gx) * gy, gx * gy
+        sums = [0, 0, 0, 0, 0]
+        n = 0
+        for i in range(-7, 8):
+            for j in range(-7, 8):
+                y, x = ky + i, kx + j
+                jj = rnd(u00 * N(y, x) + u01 * N(y, x + 1) + u10 * N(y + 1, x) + u11 * N(y + 1, x + 1), 6)
+                ii, gix, giy = window[n]
+                n += 1
+                r = jj - ii
+                if abs(r) <= k:
+                    psi, w = r, 32768
+                else:
+                    psi, w = (k if r > 0 else -k), huber(abs(r), k)
+                wx, wy = rnd(w * gix, 15), rnd(w * giy, 15)
+                sums[0] += wx * gix
+                sums[1] += wx * giy
+                sums[2] += wy * giy
+                sums[3] += psi * gix
+                sums[4] += psi * giy
+        count += 1
+        st, dx, dy = solve(sums, False, min_eig)
+        if st:
+            passes.append(tuple(sums) + (5, 0, 0))
+            return passes, (5, vx, vy, count)
+        vx += dx
+        vy += dy
+        mx, my = (px + vx) >> 5, (py + vy) >> 5
+        if abs(mx - jx) > 4 or abs(my - jy) > 4:
+            passes.append(tuple(sums) + (4, dx, dy))
+            return passes, (4, vx, vy, count)
+        passes.append(tuple(sums) + (0, dx, dy))
+        if dx * dx + dy * dy < eps * eps or count >= iter_max:
+            return passes, (0, vx, vy, count)
+
+
+def scene(rng, wl, hl):
+    """A smooth random image with a few bright blobs and a little noise."""
+    blobs = [(rng.uniform(0, wl), rng.uniform(0, hl), rng.uniform(2, 9), rng.uniform(-1800, 1800))
+             for _ in range(max(6, wl * hl // 300))]
+    base = rng.randint(800, 2400)
+    ramp = (rng.uniform(-6, 6), rng.uniform(-6, 6))
+
+    def value(x, y):
+        v = base + ramp[0] * x + ramp[1] * y
+        for bx, by, r, a in blobs:
+            d = ((x - bx) ** 2 + (y - by) ** 2) / (r * r)
+            if d < 9:
+                v += a * (1 - d / 9) ** 2
+        return v
+
+    return value
+
+
+def patch(value, left, top, size, wl, hl, rng, noise):
+    out = []
+    for y in range(top, top + size):
+        for x in range(left, left + size):
+            v = value(mirror(x, wl), mirror(y, hl)) + rng.gauss(0, noise)
+            out.append(min(max(int(v), 0), 4095))
+    return out
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--count", type=int, default=200)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    rng = random.Random(args.seed)
+    os.makedirs(args.out, exist_ok=True)
+    fin = open(os.path.join(args.out, "engine_in.txt"), "w")
+    fout = open(os.path.join(args.out, "engine_out.txt"), "w")
+    statuses = {}
+    group_left = 0
+    for n in range(args.count):
+        # tracks of one group share the settings of a batch
+        if group_left == 0:
+            group_left = rng.randint(4, 24)
+            width = rng.choice([64, 80, 320, 640, 1280])
+            height = rng.choice([64, 100, 200, 800])
+            huber_k = rng.choice([16, 64, 200, 1024, 4000, 65535])
+            min_eig = rng.choice([0, 1, 64, 64, 500, 20000])
+            iter_max = rng.randint(1, 8)
+            eps = rng.randint(0, 15)
+        group_left -= 1
+        level = rng.randint(0, 2)
+        wl, hl = width >> level, height >> level
+        kind = rng.random()
+        if kind < 0.25:
+            px = rng.randint(0, 9 * 32 - 1) if rng.random() < 0.5 else rng.randint((wl - 9) * 32, wl * 32 - 1)
+            py = rng.randint(0, hl * 32 - 1)
+        elif kind < 0.35:
+            px = rng.randint(0, wl * 32 - 1)
+            py = rng.randint(0, 9 * 32 - 1) if rng.random() < 0.5 else rng.randint((hl - 9) * 32, hl * 32 - 1)
+        else:
+            px = rng.randint(0, wl * 32 - 1)
+            py = rng.randint(0, hl * 32 - 1)
+        vx = rng.randint(-96, 96) if level < 2 else 0
+        vy = rng.randint(-96, 96) if level < 2 else 0
+        if rng.random() < 0.03:
+            vx = rng.choice([-1, 1]) * rng.randint(wl * 32, wl * 32 + 900)
+        shift = (rng.uniform(-3, 3), rng.uniform(-3, 3))
+        value = scene(rng, wl, hl)
+        ix, iy = px >> 5, py >> 5
+        jx, jy = (px + vx) >> 5, (py + vy) >> 5
+        flat = rng.random() < 0.05
+        noise = rng.choice([0, 3, 20])
+        if flat:
+            prev = [rng.randint(0, 4095)] * 324
+        else:
+            prev = patch(value, ix - 8, iy - 8, 18, wl, hl, rng, noise)
+        moved = lambda x, y: value(x - shift[0], y - shift[1])
+        nxt = patch(moved, jx - 11, jy - 11, 24, wl, hl, rng, noise)
+        passes, result = level_track(level, wl, hl, px, py, vx, vy, huber_k, min_eig, iter_max, eps, prev, nxt)
+        fin.write(" ".join(str(v) for v in [level, wl, hl, px, py, vx, vy, huber_k, min_eig, iter_max, eps]
+                           + prev + nxt) + "\n")
+        for p, line in enumerate(passes):
+            fout.write("P %d %s\n" % (p, " ".join(str(v) for v in line)))
+        fout.write("R %d %d %d %d\n" % result)
+        statuses[result[0]] = statuses.get(result[0], 0) + 1
+        if (n + 1) % 50 == 0:
+            print("engine_ref: %d of %d tracks" % (n + 1, args.count), flush=True)
+    print("engine_ref: status counts %s" % dict(sorted(statuses.items())))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
