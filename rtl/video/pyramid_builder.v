@@ -219,12 +219,15 @@ module pyramid_builder (
     );
 
     // The marker follows the last word of level 2, or comes at once when the
-    // frame is dropped. A marker that the FIFO refuses is offered again, while
-    // a refused word is lost and marks the frame.
-    reg  out_marker;
-    wire holding     = out_valid & out_marker & ~out_ready;
+    // frame is dropped. Nothing is popped while a marker is on offer, so a
+    // refused marker can be offered again two cycles later without anything
+    // passing it. A refused word is lost and marks the frame. Only these
+    // two registers see out_ready, which keeps the FIFO's full flag off the
+    // word path.
+    reg  out_marker, marker_error, marker_refused;
     wire queues_idle = ~head0_valid & ~head1_valid & ~head2_valid & ~(out_valid & ~out_marker);
-    wire marker_due  = open & ended & (level2_done | drop) & queues_idle & ~frame_start;
+    wire marker_busy = (out_valid & out_marker) | marker_refused | abort_marker;
+    wire marker_due  = open & ended & (level2_done | drop) & queues_idle & ~marker_busy & ~frame_start;
 
     assign rejected = out_valid & ~out_marker & ~out_ready;
 
@@ -232,7 +235,7 @@ module pyramid_builder (
         pop0 = 1'b0;
         pop1 = 1'b0;
         pop2 = 1'b0;
-        if (!holding && !abort_marker && !marker_due) begin
+        if (!marker_busy && !marker_due) begin
             if (head0_valid)
                 pop0 = 1'b1;
             else if (head1_valid)
@@ -244,22 +247,35 @@ module pyramid_builder (
 
     always @(posedge pclk or negedge rst_n)
         if (!rst_n) begin
-            out_valid  <= 1'b0;
-            out_marker <= 1'b0;
-            out_data   <= 57'd0;
-        end else if (!holding) begin
-            out_valid  <= abort_marker | marker_due | head0_valid | head1_valid | head2_valid;
-            out_marker <= abort_marker | marker_due;
-            if (abort_marker)
-                out_data <= {MARKER_ADDR, 36'd1};
-            else if (marker_due)
-                out_data <= {MARKER_ADDR, 35'd0, bad};
-            else if (head0_valid)
-                out_data <= head0;
-            else if (head1_valid)
-                out_data <= head1;
-            else
-                out_data <= head2;
+            out_valid      <= 1'b0;
+            out_marker     <= 1'b0;
+            out_data       <= 57'd0;
+            marker_error   <= 1'b0;
+            marker_refused <= 1'b0;
+        end else begin
+            marker_refused <= out_valid & out_marker & ~out_ready;
+            if (marker_refused) begin
+                out_valid  <= 1'b1;
+                out_marker <= 1'b1;
+                out_data   <= {MARKER_ADDR, 35'd0, marker_error};
+            end else if (out_valid && out_marker) begin
+                out_valid  <= 1'b0;
+                out_marker <= 1'b0;
+            end else if (abort_marker || marker_due) begin
+                out_valid    <= 1'b1;
+                out_marker   <= 1'b1;
+                out_data     <= {MARKER_ADDR, 35'd0, abort_marker | bad};
+                marker_error <= abort_marker | bad;
+            end else begin
+                out_valid  <= head0_valid | head1_valid | head2_valid;
+                out_marker <= 1'b0;
+                if (head0_valid)
+                    out_data <= head0;
+                else if (head1_valid)
+                    out_data <= head1;
+                else
+                    out_data <= head2;
+            end
         end
 
     // A frame start while a frame is still open cuts it, and its marker
@@ -281,9 +297,9 @@ module pyramid_builder (
             drop        <= 1'b0;
             level2_done <= 1'b0;
         end else begin
-            if (abort_marker && !holding)
+            if (abort_marker && !marker_refused && !(out_valid && out_marker))
                 abort_marker <= 1'b0;
-            else if (marker_due && !holding)
+            else if (marker_due)
                 open <= 1'b0;
 
             if (frame_end && open) begin

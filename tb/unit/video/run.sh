@@ -12,10 +12,11 @@ video=${VIDEO_RTL:-rtl/video}
 rtl="rtl/common/ram_2c.v $video/capture.v $video/pyramid_builder.v $video/video_reduce.v $video/video_packer.v $video/forwarder.v"
 echo "video: generating stimulus and references in $out"
 python3 "$here/video_vectors.py" pyramid-gen "$out"
-python3 "$here/video_vectors.py" pyramid-gen "$out" --full
+python3 "$here/video_vectors.py" pyramid-gen "$out" full
+python3 "$here/video_vectors.py" pyramid-gen "$out" sweep
 python3 "$here/video_vectors.py" forwarder-gen "$out"
 
-# the full set adds a 1280x800 frame and runs under Verilator only
+# the full set adds a 1280x800 frame and the sweep set covers many widths, both under Verilator only
 run_pyramid() {
     local sim=$1 binary=$2 set=$3 hold=$4
     local dump="$out/${set}_${sim}_hold$hold.txt"
@@ -51,6 +52,7 @@ for sim in ${VIDEO_SIMULATORS:-icarus verilator}; do
                     || { cat "$out/verilator_$tb.log"; exit 1; }
             done
             run_pyramid verilator "$out/obj_tb_pyramid/tb_pyramid" pyramid_full 0
+            run_pyramid verilator "$out/obj_tb_pyramid/tb_pyramid" pyramid_sweep 0
             run_pyramid verilator "$out/obj_tb_pyramid/tb_pyramid" pyramid 5
             run_forwarder verilator "$out/obj_tb_forwarder/tb_forwarder"
             ;;

@@ -65,14 +65,16 @@ module tb_pyramid;
         if (rst_n) begin
             if ((^{out_valid, frame_start, frame_end, line_start, pix_valid}) === 1'bx)
                 $fwrite(dump, "X %0d\n", cycle);
-            if (out_valid && out_ready)
+            if (out_valid && out_ready && is_marker)
+                $fwrite(dump, "W %06x %09x %0d\n", out_data[56:36], out_data[35:0], cycle);
+            else if (out_valid && out_ready)
                 $fwrite(dump, "W %06x %09x\n", out_data[56:36], out_data[35:0]);
             if (frame_start)
                 $fwrite(dump, "S\n");
             if (line_start)
                 $fwrite(dump, "L %0d\n", pix_y);
             if (frame_end)
-                $fwrite(dump, "E %0d\n", frame_error);
+                $fwrite(dump, "E %0d %0d\n", frame_error, cycle);
         end
     end
 

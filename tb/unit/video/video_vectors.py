@@ -232,14 +232,38 @@ def pyramid_suite(full):
     return stim, frames
 
 
-def pyramid_generate(folder, full):
-    stim, frames = pyramid_suite(full)
-    prefix = folder + ("/pyramid_full" if full else "/pyramid")
+def sweep_suite():
+    """Every width from 64 to 256 and a few wide ones, with one cycle of line
+    blanking and two lines of vertical blanking. Only the word counts and the
+    markers are checked, which is enough to show that no word is lost."""
+    rng = random.Random(3)
+    stim = Stim()
+    frames = []
+    stim.idle(10, rst=0)
+    stim.idle(20)
+    widths = list(range(64, 260, 4)) + [640, 1276, 1280]
+    for index, width in enumerate(widths):
+        height = 64 + 4 * (index % 5)
+        send_frame(stim, rng, random_image(rng, width, height), width, height, index % 3,
+                   hblank=1, vblank=2 * (width + 1) - 16)
+        frames.append(dict(name="sweep %dx%d" % (width, height), width=width, height=height,
+                           buffer=index % 3, image=None, counts=True, capture_error=0,
+                           marker_error=0, reset=False))
+    stim.idle(4000)
+    return stim, frames
+
+
+def pyramid_generate(folder, set_name):
+    stim, frames = sweep_suite() if set_name == "sweep" else pyramid_suite(set_name == "full")
+    prefix = folder + "/pyramid" + ("" if set_name == "short" else "_" + set_name)
     stim.write(prefix + "_stim.txt")
     expected = []
     for frame in frames:
         entry = dict(frame)
-        if frame["image"] is not None:
+        if frame.get("counts"):
+            w, h = frame["width"], frame["height"]
+            entry["counts"] = [((w >> level) + 2) // 3 * (h >> level) for level in range(3)]
+        elif frame["image"] is not None:
             entry["levels"] = pyramid_words(frame["image"], frame["width"], frame["height"], frame["buffer"])
         entry.pop("image")
         expected.append(entry)
@@ -263,7 +287,7 @@ def pyramid_check(expect_path, dump_path):
     if "END" not in [line.split(" ")[0] for line in lines]:
         fail("the dump has no END line, the simulation did not finish")
 
-    groups, ends, starts, line_lists = [], [], 0, []
+    groups, ends, end_cycles, starts, line_lists = [], [], [], 0, []
     current = []
     for number, line in enumerate(lines, 1):
         if not line:
@@ -276,15 +300,16 @@ def pyramid_check(expect_path, dump_path):
             except ValueError:
                 fail("line %d: unknown value in a FIFO entry: %s" % (number, line))
             if address == MARKER:
-                groups.append((current, data))
+                groups.append((current, data, int(fields[3]) if len(fields) > 3 else None))
                 current = []
             else:
                 current.append((address, data))
         elif tag == "R":
-            groups.append((current, None))
+            groups.append((current, None, None))
             current = []
         elif tag == "E":
             ends.append(int(fields[1]))
+            end_cycles.append(int(fields[2]) if len(fields) > 2 else None)
         elif tag == "S":
             starts += 1
             line_lists.append([])
@@ -310,7 +335,9 @@ def pyramid_check(expect_path, dump_path):
         fail("frame errors at frame end %s, expected %s" % (ends, expected_ends))
 
     words = 0
-    for index, (frame, (entries, marker), lines_seen) in enumerate(zip(frames, groups, line_lists)):
+    end_cycles = iter(end_cycles)
+    for index, (frame, (entries, marker, marker_cycle), lines_seen) in enumerate(zip(frames, groups, line_lists)):
+        end_cycle = None if frame["reset"] else next(end_cycles)
         name = "frame %d (%s)" % (index, frame["name"])
         if frame["reset"]:
             if marker is not None:
@@ -329,6 +356,13 @@ def pyramid_check(expect_path, dump_path):
             continue
         if lines_seen != list(range(frame["height"])):
             fail("%s: line starts %s" % (name, lines_seen[:8]))
+        if "counts" in frame:
+            got = [sum(1 for entry in entries if level_of(entry[0], frame["buffer"]) == level)
+                   for level in range(3)]
+            if got != frame["counts"]:
+                fail("%s: %s words per level, expected %s" % (name, got, frame["counts"]))
+            words += sum(got)
+            continue
         for level in range(3):
             got = [entry for entry in entries if level_of(entry[0], frame["buffer"]) == level]
             want = [tuple(entry) for entry in frame["levels"][level]]
@@ -339,8 +373,10 @@ def pyramid_check(expect_path, dump_path):
                              % (name, level, position, a[0], a[1], b[0], b[1]))
                 fail("%s: level %d has %d words, expected %d" % (name, level, len(got), len(want)))
             words += len(want)
-        print("pyramid: %s matches, %d+%d+%d words"
-              % (name, len(frame["levels"][0]), len(frame["levels"][1]), len(frame["levels"][2])))
+        delay = "" if end_cycle is None or marker_cycle is None else \
+            ", marker %d cycles after the frame end" % (marker_cycle - end_cycle)
+        print("pyramid: %s matches, %d+%d+%d words%s"
+              % (name, len(frame["levels"][0]), len(frame["levels"][1]), len(frame["levels"][2]), delay))
     print("pyramid: PASS, %d frames, %d words checked" % (len(frames), words))
 
 
@@ -553,10 +589,10 @@ def forwarder_check(folder, dump_path):
 
 def main():
     if len(sys.argv) < 3:
-        fail("usage: video_vectors.py pyramid-gen FOLDER [--full] | pyramid-check EXPECT DUMP | forwarder-gen FOLDER | forwarder-check FOLDER DUMP")
+        fail("usage: video_vectors.py pyramid-gen FOLDER [short|full|sweep] | pyramid-check EXPECT DUMP | forwarder-gen FOLDER | forwarder-check FOLDER DUMP")
     command, folder = sys.argv[1], sys.argv[2]
     if command == "pyramid-gen":
-        pyramid_generate(folder, "--full" in sys.argv)
+        pyramid_generate(folder, sys.argv[3] if len(sys.argv) > 3 else "short")
     elif command == "pyramid-check":
         pyramid_check(folder, sys.argv[3])
     elif command == "forwarder-gen":
