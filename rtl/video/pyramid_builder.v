@@ -27,7 +27,7 @@ module pyramid_builder (
     // settles before the first LV, and the previous frame's work has ended by
     // the next frame start.
     reg        locked;
-    reg [10:0] width0, width1, width2;
+    reg [10:0] width0, width1;
     reg [10:0] last_x0, last_x1, last_x2;
     reg [9:0]  height0, height1;
     reg [9:0]  last_y0, last_y1, last_y2;
@@ -38,7 +38,6 @@ module pyramid_builder (
             locked  <= 1'b0;
             width0  <= 11'd0;
             width1  <= 11'd0;
-            width2  <= 11'd0;
             last_x0 <= 11'd0;
             last_x1 <= 11'd0;
             last_x2 <= 11'd0;
@@ -56,7 +55,6 @@ module pyramid_builder (
             if (!locked) begin
                 width0  <= tag_width;
                 width1  <= {1'b0, tag_width[10:1]};
-                width2  <= {2'b00, tag_width[10:2]};
                 last_x0 <= tag_width - 11'd1;
                 last_x1 <= {1'b0, tag_width[10:1]} - 11'd1;
                 last_x2 <= {2'b00, tag_width[10:2]} - 11'd1;
@@ -128,7 +126,9 @@ module pyramid_builder (
         .rst_n     (rst_n),
         .clear     (frame_start),
         .width     (width0),
+        .last_x    (last_x0),
         .height    (height0),
+        .last_y    (last_y0),
         .in_valid  (pix_valid | flush0_run),
         .in_data   (pix_data),
         .in_x      (flush0_run ? flush0_x : pix_x),
@@ -144,7 +144,9 @@ module pyramid_builder (
         .rst_n     (rst_n),
         .clear     (frame_start),
         .width     (width1),
+        .last_x    (last_x1),
         .height    (height1),
+        .last_y    (last_y1),
         .in_valid  (level1_valid | flush1_run),
         .in_data   (level1_data),
         .in_x      (flush1_run ? flush1_x : level1_x),

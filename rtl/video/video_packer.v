@@ -58,7 +58,8 @@ module video_packer (
             last_word     <= 1'b0;
             overflow      <= 1'b0;
         end else begin
-            next_row_addr <= row_addr + {12'd0, pitch};
+            // A buffer holds fewer than 2^19 words, so bits 20:19 never carry.
+            next_row_addr <= {row_addr[20:19], row_addr[18:0] + {10'd0, pitch}};
             if (in_valid) begin
                 slot <= (position == 2'd2) ? 2'd0 : position + 2'd1;
                 if (position == 2'd0)
@@ -67,7 +68,7 @@ module video_packer (
                     second_pixel <= in_data;
                 if (row_begin)
                     row_addr <= row_first;
-                word_addr <= emit ? addr + 21'd1 : addr;
+                word_addr <= emit ? {addr[20:19], addr[18:0] + 19'd1} : addr;
             end
 
             last_word <= emit & row_end & (in_y == last_y);

@@ -8,7 +8,9 @@ module video_reduce #(
     input  wire        rst_n,
     input  wire        clear,
     input  wire [10:0] width,
+    input  wire [10:0] last_x,
     input  wire [9:0]  height,
+    input  wire [9:0]  last_y,
     input  wire        in_valid,
     input  wire [11:0] in_data,
     input  wire [10:0] in_x,
@@ -19,17 +21,9 @@ module video_reduce #(
     output reg  [9:0]  out_y
 );
 
-    reg [10:0] last_x;
-    reg [9:0]  bottom_row;
-
-    always @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
-            last_x     <= 11'd0;
-            bottom_row <= 10'd0;
-        end else begin
-            last_x     <= width - 11'd1;
-            bottom_row <= height - 10'd2;
-        end
+    // The height is even, so row H-2 is row H-1 with its low bit cleared.
+    // Rows beyond H never arrive.
+    wire [9:0] bottom_row = {last_y[9:1], 1'b0};
 
     // Append one column after the last one. Its output uses column W-2 in
     // place of the missing column W (reflect-101), so its own data is unused.
@@ -116,7 +110,7 @@ module video_reduce #(
             h2_row2   <= h1_y == 10'd2;
             h2_bottom <= h1_y == bottom_row;
             h2_end    <= h1_y == height;
-            h2_inside <= h1_y < height;
+            h2_inside <= h1_y != height;
         end
 
     // Column sums of the two output rows still open: bits 38:19 complete at
