@@ -1,0 +1,369 @@
+#!/usr/bin/env python3
+# Routed clock crossing check
+
+import argparse
+import json
+import os
+import re
+import sys
+from collections import defaultdict
+
+sys.setrecursionlimit(100000)
+
+CONSTRAINT = re.compile(r"^Info: constraining clock net '([^']+)' to ([0-9.]+) MHz")
+DERIVED = re.compile(r"^Info:\s+Derived frequency constraint of ([0-9.]+) MHz for net (\S+)")
+NAME = r"((?:\\.|[^\s\\])+)"
+INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT " + NAME + r" " + NAME + r" \((\d+):(\d+):(\d+)\) \((\d+):(\d+):(\d+)\)\)\s*$")
+IOPATH = re.compile(r"^\s*\(IOPATH (\S+) (\S+) \((\d+):(\d+):(\d+)\) \((\d+):(\d+):(\d+)\)\)\s*$")
+SETUPHOLD = re.compile(r"^\s*\(SETUPHOLD \((?:posedge|negedge) (\S+)\) \((posedge|negedge) (\S+)\) \((\d+):(\d+):(\d+)\) \((\d+):(\d+):(\d+)\)\)\s*$")
+CELLTYPE = re.compile(r'^\s*\(CELLTYPE "([^"]+)"\)\s*$')
+INSTANCE = re.compile(r"^\s*\(INSTANCE\s*" + NAME + r"?\)\s*$")
+MANGLED = re.compile(r"_(TRELLIS_FF|TRELLIS_IO|LUT4|CCU2C|DPR16X4|DP16KD|MULT18X18D)_|\$")
+FF_SUFFIX = re.compile(r"_TRELLIS_FF_(Q|DI)(_Q)?(_\d+)?$")
+DESTINATION_KINDS = {"sync", "gray", "reset"}
+KINDS = {"sync", "gray", "reset", "bus", "ram", "phase", "async"}
+
+
+def fail(message):
+    print("check_crossings: FAIL %s" % message)
+    sys.exit(1)
+
+
+def unescape(text):
+    return re.sub(r"\\(.)", r"\1", text)
+
+
+def split_pin(text):
+    text = unescape(text)
+    cell, _, pin = text.rpartition("/")
+    if not cell or not pin:
+        raise ValueError(text)
+    return cell, pin
+
+
+def read_sdf(path):
+    """Return cell types, routed arcs, cell arcs and timing checks of an SDF file."""
+    types, drivers, arcs, checks = {}, {}, defaultdict(list), {}
+    cell_type, instance = None, None
+    with open(path, errors="replace") as handle:
+        for number, line in enumerate(handle, 1):
+            if "(INTERCONNECT" in line:
+                match = INTERCONNECT.match(line)
+                if not match:
+                    fail("%s:%d: unparsed interconnect: %s" % (path, number, line.strip()))
+                try:
+                    source, sink = split_pin(match.group(1)), split_pin(match.group(2))
+                except ValueError as error:
+                    fail("%s:%d: unparsed pin %s" % (path, number, error))
+                delay = max(int(match.group(5)), int(match.group(8)))
+                drivers[sink] = (source, delay)
+            elif "(CELLTYPE" in line:
+                match = CELLTYPE.match(line)
+                if not match:
+                    fail("%s:%d: unparsed cell type" % (path, number))
+                cell_type = match.group(1)
+            elif "(INSTANCE" in line:
+                match = INSTANCE.match(line)
+                if not match:
+                    fail("%s:%d: unparsed instance: %s" % (path, number, line.strip()))
+                instance = unescape(match.group(1) or "")
+                types[instance] = cell_type
+            elif "(IOPATH" in line:
+                match = IOPATH.match(line)
+                if not match:
+                    fail("%s:%d: unparsed cell arc: %s" % (path, number, line.strip()))
+                delay = max(int(match.group(5)), int(match.group(8)))
+                arcs[(instance, match.group(2))].append((match.group(1), delay))
+            elif "(SETUPHOLD" in line:
+                match = SETUPHOLD.match(line)
+                if not match:
+                    fail("%s:%d: unparsed timing check: %s" % (path, number, line.strip()))
+                key = (instance, match.group(1))
+                setup = int(match.group(6))
+                checks[key] = (match.group(3), max(setup, checks.get(key, (None, 0))[1]))
+    return types, drivers, arcs, checks
+
+
+def read_targets(log_path):
+    targets = {}
+    with open(log_path, errors="replace") as handle:
+        for line in handle:
+            match = CONSTRAINT.match(line)
+            if match:
+                targets[match.group(1)] = float(match.group(2))
+            match = DERIVED.match(line)
+            if match:
+                targets[match.group(2)] = float(match.group(1))
+    return targets
+
+
+def read_names(netlist_path):
+    """Map each cell output bit of the synthesized netlist to the register name it drives."""
+    with open(netlist_path) as handle:
+        netlist = json.load(handle)
+    modules = [module for module in netlist["modules"].values()
+               if module.get("attributes", {}).get("top") not in (None, 0, "0", "00000000000000000000000000000000")]
+    if len(modules) != 1:
+        fail("%s holds %d top modules" % (netlist_path, len(modules)))
+    module = modules[0]
+    bit_names = {}
+    for name, net in module["netnames"].items():
+        if net.get("hide_name"):
+            continue
+        bits = net["bits"]
+        for index, bit in enumerate(bits):
+            label = name if len(bits) == 1 else "%s[%d]" % (name, index + net.get("offset", 0))
+            bit_names.setdefault(bit, []).append(label)
+    names = {}
+    for cell_name, cell in module["cells"].items():
+        for port in ("Q", "DO"):
+            bits = cell.get("connections", {}).get(port)
+            if bits and len(bits) == 1 and bits[0] in bit_names:
+                clean = sorted(label for label in bit_names[bits[0]] if not MANGLED.search(label))
+                if clean:
+                    names[cell_name] = min(clean, key=len)
+    return names
+
+
+def clock_of(driver, targets):
+    (cell, pin), _ = driver
+    name = cell
+    for prefix in ("$gbuf$",):
+        if name.startswith(prefix):
+            name = name[len(prefix):]
+    for suffix in ("$TRELLIS_IO_IN", "$tr_io"):
+        if name.endswith(suffix):
+            name = name[:-len(suffix)]
+    return name if name in targets else None
+
+
+def read_rules(path, channels):
+    rules = []
+    with open(path) as handle:
+        for number, raw in enumerate(handle, 1):
+            line = raw.split("#", 1)[0].strip()
+            if not line:
+                continue
+            fields = line.split()
+            if fields[0] not in KINDS or len(fields) < 2:
+                fail("%s:%d: unparsed rule: %s" % (path, number, raw.strip()))
+            cycles = 1.0
+            if fields[0] in ("bus", "ram"):
+                if len(fields) != 3:
+                    fail("%s:%d: a %s rule needs a latency in destination cycles" % (path, number, fields[0]))
+                cycles = float(fields[2])
+            elif len(fields) != 2:
+                fail("%s:%d: unparsed rule: %s" % (path, number, raw.strip()))
+            expansions = channels if "{channel}" in fields[1] else [None]
+            for channel in expansions:
+                pattern = fields[1].replace("{channel}", channel) if channel else fields[1]
+                rules.append({"kind": fields[0], "pattern": pattern, "regex": re.compile(pattern),
+                              "cycles": cycles, "line": number, "hits": []})
+    if not rules:
+        fail("%s lists no crossings" % path)
+    return rules
+
+
+def read_phase(clock_gen):
+    """Return the lag of clk_sram_rd behind clk_sram in VCO periods."""
+    with open(clock_gen) as handle:
+        text = handle.read()
+    steps = re.search(r"parameter\s+READ_PHASE_STEPS\s*=\s*(\d+)", text)
+    divider = re.search(r"\.CLKOP_DIV\s*\((\d+)\)", text)
+    if not steps or not divider:
+        fail("cannot read READ_PHASE_STEPS and CLKOP_DIV from %s" % clock_gen)
+    return int(steps.group(1)) / 8.0, int(divider.group(1))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Bound the routed delay of every clock crossing")
+    parser.add_argument("--sdf", required=True)
+    parser.add_argument("--log", required=True, help="nextpnr log of the same run, for the clock targets")
+    parser.add_argument("--netlist", required=True, help="synthesized JSON netlist, for register names")
+    parser.add_argument("--rules", required=True, help="list of the expected crossings")
+    parser.add_argument("--channels", default="channel_a,channel_b")
+    parser.add_argument("--clock-gen", default="rtl/top/clock_gen.v")
+    parser.add_argument("--read-clock", default="clk_sram_rd")
+    parser.add_argument("--sram-clock", default="clk_sram")
+    args = parser.parse_args()
+
+    for path in (args.sdf, args.log, args.netlist, args.rules):
+        if not os.path.isfile(path):
+            fail("no %s" % path)
+
+    print("check_crossings: reading %s" % args.sdf)
+    types, drivers, arcs, checks = read_sdf(args.sdf)
+    targets = read_targets(args.log)
+    if not targets:
+        fail("no clock constraints in %s" % args.log)
+    names = read_names(args.netlist)
+    rules = read_rules(args.rules, args.channels.split(","))
+    print("check_crossings: %d cells, %d routed arcs, clocks %s" %
+          (len(types), len(drivers), ", ".join("%s %.1f MHz" % item for item in sorted(targets.items()))))
+
+    # find the clock of every clock pin that has timing checks or clocked arcs
+    def pin_clock(cell, pin):
+        driver = drivers.get((cell, pin))
+        if driver is None:
+            return None
+        clock = clock_of(driver, targets)
+        if clock is None:
+            fail("clock pin %s/%s is driven by %s/%s, which is no constrained clock" %
+                 (cell, pin, driver[0][0], driver[0][1]))
+        return clock
+
+    # sequential sources: outputs with an arc from a clock pin
+    clock_pins = defaultdict(set)
+    for (cell, _), (clock_pin, _) in checks.items():
+        clock_pins[cell].add(clock_pin)
+    sources = {}
+    for (cell, out_pin), inputs in arcs.items():
+        for in_pin, delay in inputs:
+            if in_pin in clock_pins.get(cell, ()) and (cell, in_pin) in drivers:
+                clock = pin_clock(cell, in_pin)
+                if clock:
+                    sources[(cell, out_pin)] = (clock, delay)
+    ram_clock = {}
+    for (cell, pin), driver in drivers.items():
+        if pin == "WCK":
+            ram_clock[cell] = clock_of(driver, targets)
+    for cell, clock in ram_clock.items():
+        for (arc_cell, out_pin), inputs in arcs.items():
+            if arc_cell == cell and out_pin.startswith("F"):
+                sources[(cell, out_pin)] = (clock, max(delay for _, delay in inputs))
+
+    # walk each input back to its sequential or external sources
+    memo = {}
+
+    def origins(cell, pin):
+        """Worst delay from each launching clock to the input (cell, pin), through routing and logic."""
+        driver = drivers.get((cell, pin))
+        if driver is None:
+            return {}
+        (source_cell, source_pin), route = driver
+        found = {}
+        for key, (delay, start) in output_origins(source_cell, source_pin).items():
+            found[key] = (delay + route, start)
+        return found
+
+    def output_origins(cell, pin):
+        key = (cell, pin)
+        if key in memo:
+            return memo[key]
+        memo[key] = {}
+        found = {}
+        if key in sources:
+            clock, delay = sources[key]
+            found[clock] = (delay, cell)
+        elif types.get(cell) in ("TRELLIS_IO",):
+            found["<port>"] = (0, cell)
+        elif types.get(cell) in ("EHXPLLL",):
+            found["<async>"] = (0, "%s/%s" % (cell, pin))
+        else:
+            for in_pin, delay in arcs.get(key, []):
+                if (cell, in_pin) not in drivers:
+                    continue
+                for clock, (through, start) in origins(cell, in_pin).items():
+                    if clock not in found or through + delay > found[clock][0]:
+                        found[clock] = (through + delay, start)
+        memo[key] = found
+        return found
+
+    def register_name(cell):
+        """Return the register a cell implements, or None when synthesis left no usable name."""
+        if cell in names:
+            return names[cell]
+        base = FF_SUFFIX.sub("", cell.split("$", 1)[0])
+        if not MANGLED.search(base):
+            return base
+        return None
+
+    sram_period = 1000.0 / targets.get(args.sram_clock, 0) if targets.get(args.sram_clock) else None
+    phase_bound = None
+    if args.read_clock in targets and sram_period:
+        lag_vco, divider = read_phase(args.clock_gen)
+        lag = lag_vco * sram_period / divider
+        phase_bound = sram_period - (lag % sram_period)
+        print("check_crossings: %s lags %s by %.3f ns, so the transfer has %.3f ns" %
+              (args.read_clock, args.sram_clock, lag, phase_bound))
+
+    # check every timed input against the list
+    unlisted = []
+    synchronizers = 0
+    for (cell, pin), (clock_pin, setup) in sorted(checks.items()):
+        clock = pin_clock(cell, clock_pin)
+        if clock is None:
+            continue
+        for source_clock, (delay, start) in origins(cell, pin).items():
+            if source_clock == clock or source_clock == "<port>":
+                continue
+            destination = register_name(cell)
+            launch = register_name(start) or start
+            rule = None
+            for candidate in rules:
+                if candidate["kind"] in DESTINATION_KINDS:
+                    matched = destination is not None and candidate["regex"].fullmatch(destination)
+                else:
+                    matched = candidate["regex"].fullmatch(launch)
+                if matched and (pin == "LSR") == (candidate["kind"] == "reset"):
+                    rule = candidate
+                    break
+            destination = destination or cell
+            total = (delay + setup) / 1000.0
+            if rule is None:
+                unlisted.append("%s (%s) -> %s/%s (%s), %.3f ns" % (launch, source_clock, destination, pin, clock, total))
+                continue
+            period = 1000.0 / targets[clock]
+            if rule["kind"] == "gray":
+                bound = min(period, 1000.0 / targets[source_clock]) if source_clock in targets else period
+            elif rule["kind"] == "phase":
+                if phase_bound is None:
+                    fail("rule %s needs the %s and %s clocks" % (rule["pattern"], args.read_clock, args.sram_clock))
+                bound = phase_bound
+            elif rule["kind"] == "async":
+                bound = None
+            else:
+                bound = rule["cycles"] * period
+            if source_clock == "<async>" and rule["kind"] not in ("async", "reset", "sync"):
+                unlisted.append("%s (asynchronous) -> %s/%s (%s)" % (launch, destination, pin, clock))
+                continue
+            rule["hits"].append((destination, pin, launch, source_clock, clock, total, bound))
+            if rule["kind"] in ("sync", "gray", "reset"):
+                synchronizers += 1
+
+    # report each listed crossing
+    failures = []
+    for rule in rules:
+        print("%s %s" % (rule["kind"], rule["pattern"]))
+        if not rule["hits"]:
+            failures.append("listed crossing %s (line %d) not found in the routed design" % (rule["pattern"], rule["line"]))
+            print("  FAIL not found")
+            continue
+        worst = max(rule["hits"], key=lambda hit: hit[5] - (hit[6] or 0))
+        for destination, pin, launch, source_clock, clock, total, bound in sorted(rule["hits"]):
+            verdict = ""
+            if bound is not None and total >= bound:
+                verdict = "  FAIL"
+                failures.append("%s/%s: %.3f ns from %s, bound %.3f ns" % (destination, pin, total, launch, bound))
+            if len(rule["hits"]) <= 4 or verdict or (destination, pin, launch) == worst[:3]:
+                print("  %s/%s <- %s, %s -> %s: %.3f ns of %s%s" %
+                      (destination, pin, launch, source_clock, clock, total,
+                       "%.3f ns" % bound if bound is not None else "no bound", verdict))
+        if len(rule["hits"]) > 4:
+            print("  %d inputs, worst shown" % len(rule["hits"]))
+
+    for line in unlisted:
+        print("FAIL unlisted crossing: %s" % line)
+    failures += ["unlisted crossing %s" % line for line in unlisted]
+    if synchronizers == 0:
+        failures.append("no synchronizer found")
+    if failures:
+        print("check_crossings: FAIL %d problems, first: %s" % (len(failures), failures[0]))
+        return 1
+    print("check_crossings: PASS %d synchronizer inputs and %d bus inputs within their bounds" %
+          (synchronizers, sum(len(rule["hits"]) for rule in rules) - synchronizers))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
