@@ -48,6 +48,11 @@ module sram_ctrl #(
     reg  [7:0]  burst_tag;
     wire        burst_active = burst_left != 4'd0;
 
+    // A read never follows a write on the next cycle. The write data is
+    // centred on the SRAM clock and still driven when the read would turn
+    // the SRAM outputs on.
+    reg  [1:0]  write_pending;
+
     // Free places in the response queue, counted down at the accept of a
     // request and up one cycle after a word leaves the queue. A request is
     // taken only while MAX_WORDS places are free, so its data can always be
@@ -58,7 +63,7 @@ module sram_ctrl #(
 
     wire [3:0]  rq_words = rq_data[11:8];
     wire        write_go = wf_valid && (urgent || !burst_active);
-    wire        read_go  = burst_active && !(urgent && wf_valid);
+    wire        read_go  = burst_active && !(urgent && wf_valid) && !write_pending[0];
     wire        burst_end = !burst_active || (burst_left == 4'd1 && read_go);
     wire        rq_take  = rq_valid && burst_end && room;
 
@@ -114,22 +119,24 @@ module sram_ctrl #(
         end
 
     // write data two cycles after its command
-    reg [35:0] write_data;
-    reg        write_pending;
+    reg [35:0] write_data [0:1];
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            write_pending <= 1'b0;
-            write_data    <= 36'd0;
+            write_pending <= 2'b00;
+            write_data[0] <= 36'd0;
+            write_data[1] <= 36'd0;
             sram_dq_oe    <= 1'b0;
             sram_dq_out   <= 36'd0;
         end else begin
-            write_pending <= do_write;
-            sram_dq_oe    <= write_pending;
+            write_pending <= {write_pending[0], do_write};
+            sram_dq_oe    <= write_pending[1];
             if (do_write)
-                write_data <= wf_data[35:0];
-            if (write_pending)
-                sram_dq_out <= write_data;
+                write_data[0] <= wf_data[35:0];
+            if (write_pending[0])
+                write_data[1] <= write_data[0];
+            if (write_pending[1])
+                sram_dq_out <= write_data[1];
         end
 
     // Report a frame marker only once the frame's last write has reached

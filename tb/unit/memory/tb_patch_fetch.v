@@ -1,0 +1,425 @@
+// Patch fetch testbench
+
+`timescale 1ps/1ps
+
+module tb_patch_fetch;
+
+    parameter SEED    = 1;
+    parameter PATCHES = 200;
+
+    localparam T_TRK = 11111;
+
+    reg clk = 0;
+    always #(T_TRK / 2) clk = ~clk;
+
+    reg rst_n = 0;
+    integer errors = 0;
+    integer seed = SEED;
+    integer cycle = 0;
+    always @(posedge clk) cycle <= cycle + 1;
+
+    reg  [10:0] set_width = 1280;
+    reg  [9:0]  set_height = 800;
+    reg         abort = 0;
+    wire        idle;
+
+    reg  [3:0]  fq_valid = 0;
+    wire [3:0]  fq_ready;
+    reg  [3:0]  fq_kind = 0, fq_ctx = 0;
+    reg  [7:0]  fq_buffer = 0, fq_level = 0;
+    reg  [47:0] fq_x = 0;
+    reg  [43:0] fq_y = 0;
+    wire [3:0]  pw_valid, pw_done;
+    wire        pw_ctx, pw_kind;
+    wire [9:0]  pw_addr;
+    wire [35:0] pw_data;
+    wire        rq_valid;
+    reg         rq_ready = 0;
+    wire [32:0] rq_data;
+    reg         rs_valid = 0;
+    wire        rs_ready;
+    reg  [44:0] rs_data = 0;
+
+    patch_fetch #(.ENGINES(4)) dut (
+        .clk(clk), .rst_n(rst_n), .abort(abort), .idle(idle),
+        .set_width(set_width), .set_height(set_height),
+        .fq_valid(fq_valid), .fq_ready(fq_ready), .fq_kind(fq_kind), .fq_ctx(fq_ctx),
+        .fq_buffer(fq_buffer), .fq_level(fq_level), .fq_x(fq_x), .fq_y(fq_y),
+        .pw_valid(pw_valid), .pw_ctx(pw_ctx), .pw_kind(pw_kind), .pw_addr(pw_addr),
+        .pw_data(pw_data), .pw_done(pw_done),
+        .rq_valid(rq_valid), .rq_ready(rq_ready), .rq_data(rq_data),
+        .rs_valid(rs_valid), .rs_ready(rs_ready), .rs_data(rs_data)
+    );
+
+    // ------------------------------------------------------------------
+    // pyramid contents
+
+    function [11:0] pixel;
+        input integer buffer, level, y, x;
+        pixel = (buffer * 1237 + level * 3571 + y * 131 + x * 7 + ((x * y) >> 3)) & 12'hfff;
+    endfunction
+
+    function integer reference_mirror;
+        input integer a, n;
+        integer m;
+        begin
+            if (a < 0)
+                m = -a;
+            else if (a >= n)
+                m = 2 * n - 2 - a;
+            else
+                m = a;
+            if (m < 0) m = 0;
+            if (m > n - 1) m = n - 1;
+            reference_mirror = m;
+        end
+    endfunction
+
+    // SRAM word at an address, decoded from the buffer layout
+    integer word_buffer, word_level, word_row, word_index, word_width, word_height, word_pitch, offset;
+
+    task decode;
+        input [20:0] address;
+        output ok;
+        begin
+            word_buffer = address >> 19;
+            offset = address & 21'h7ffff;
+            if (offset >= 427200) begin
+                word_level = 2; offset = offset - 427200; word_pitch = 107;
+            end else if (offset >= 341600) begin
+                word_level = 1; offset = offset - 341600; word_pitch = 214;
+            end else begin
+                word_level = 0; word_pitch = 427;
+            end
+            word_row    = offset / word_pitch;
+            word_index  = offset % word_pitch;
+            word_width  = set_width >> word_level;
+            word_height = set_height >> word_level;
+            ok = word_buffer < 3 && word_row < word_height && word_index < (word_width + 2) / 3;
+        end
+    endtask
+
+    task memory_word;
+        input  [20:0] address;
+        output [35:0] value;
+        reg ok;
+        integer c;
+        begin
+            decode(address, ok);
+            value = 0;
+            for (c = 0; c < 3; c = c + 1)
+                if (3 * word_index + c < word_width)
+                    value[12*c +: 12] = pixel(word_buffer, word_level, word_row, 3 * word_index + c);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // SRAM side: request FIFO, latency, response FIFO
+
+    reg  [32:0] request_queue [0:15];
+    integer     request_count = 0;
+    integer     request_head = 0;
+    reg  [44:0] response_queue [0:31];
+    integer     response_count = 0;
+    integer     response_head = 0;
+    integer     request_time [0:15];
+    integer     serve_word = 0;
+    integer     latency_mode = 0;
+    integer     requests = 0, words_served = 0;
+    reg         ok;
+    reg  [35:0] served;
+    integer     k;
+
+    always @(posedge clk) begin
+        // accept a request
+        if (rq_valid && rq_ready) begin
+            decode(rq_data[32:12], ok);
+            if (!ok || rq_data[11:8] < 1 || rq_data[11:8] > 10
+                || word_index + rq_data[11:8] > (word_width + 2) / 3) begin
+                $display("%0d bad request address %h words %0d", cycle, rq_data[32:12], rq_data[11:8]);
+                errors = errors + 1;
+            end
+            request_queue[(request_head + request_count) % 16] = rq_data;
+            request_time[(request_head + request_count) % 16] = cycle
+                + (latency_mode == 0 ? 24 : 10 + (($random(seed) & 32'h7fffffff) % 40));
+            request_count = request_count + 1;
+            requests = requests + 1;
+        end
+        rq_ready <= request_count < 15 && ($random(seed) & 3) != 0;
+
+        // hand a response word over
+        if (rs_valid && rs_ready) begin
+            response_head = (response_head + 1) % 32;
+            response_count = response_count - 1;
+        end
+
+        // serve the oldest request a word a cycle once its latency has passed
+        if (request_count > 0 && response_count < 31 && cycle >= request_time[request_head]
+            && (latency_mode == 0 || ($random(seed) & 3) != 0)) begin
+            memory_word(request_queue[request_head][32:12] + serve_word, served);
+            response_queue[(response_head + response_count) % 32] = {
+                request_queue[request_head][7:0],
+                serve_word == request_queue[request_head][11:8] - 1, served};
+            response_count = response_count + 1;
+            words_served = words_served + 1;
+            if (serve_word == request_queue[request_head][11:8] - 1) begin
+                serve_word = 0;
+                request_head = (request_head + 1) % 16;
+                request_count = request_count - 1;
+            end else
+                serve_word = serve_word + 1;
+        end
+
+        rs_valid <= 0;
+        if (response_count > 0 && (latency_mode == 0 || ($random(seed) & 7) != 0)) begin
+            rs_valid <= 1;
+            rs_data  <= response_queue[response_head];
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // engines
+
+    reg  [11:0] patch [0:3][0:575];
+    reg         patch_written [0:3][0:575];
+    integer     engine_state [0:3];
+    integer     engine_size [0:3];
+    integer     engine_x [0:3], engine_y [0:3];
+    integer     engine_buffer [0:3], engine_level [0:3];
+    reg         engine_kind [0:3], engine_ctx [0:3];
+    integer     engine_wait [0:3];
+    integer     patches_done = 0, patches_started = 0;
+    integer     pixels = 0;
+    reg         engines_run = 0;
+    reg         aborted = 0;
+    integer     e, r, c, w, wl, hl, choice;
+
+    task choose_patch;
+        input integer engine;
+        begin
+            engine_kind[engine]   = $random(seed) & 1;
+            engine_ctx[engine]    = $random(seed) & 1;
+            engine_buffer[engine] = ($random(seed) & 32'h7fffffff) % 3;
+            engine_level[engine]  = ($random(seed) & 32'h7fffffff) % 3;
+            engine_size[engine]   = engine_kind[engine] ? 24 : 18;
+            wl = set_width >> engine_level[engine];
+            hl = set_height >> engine_level[engine];
+            choice = ($random(seed) & 32'h7fffffff) % 8;
+            // columns: near either edge, inside, or anywhere the port allows
+            case (choice % 4)
+                0: engine_x[engine] = -engine_size[engine] - 2 + ($random(seed) & 32'h7fffffff) % (engine_size[engine] + 6);
+                1: engine_x[engine] = wl - engine_size[engine] - 3 + ($random(seed) & 32'h7fffffff) % (engine_size[engine] + 6);
+                2: engine_x[engine] = ($random(seed) & 32'h7fffffff) % (wl > engine_size[engine] ? wl - engine_size[engine] + 1 : 1);
+                default: engine_x[engine] = (($random(seed) & 32'h7fffffff) % 4096) - 2048;
+            endcase
+            case (choice / 2)
+                0: engine_y[engine] = -engine_size[engine] - 2 + ($random(seed) & 32'h7fffffff) % (engine_size[engine] + 6);
+                1: engine_y[engine] = hl - engine_size[engine] - 3 + ($random(seed) & 32'h7fffffff) % (engine_size[engine] + 6);
+                2: engine_y[engine] = ($random(seed) & 32'h7fffffff) % (hl > engine_size[engine] ? hl - engine_size[engine] + 1 : 1);
+                default: engine_y[engine] = (($random(seed) & 32'h7fffffff) % 2048) - 1024;
+            endcase
+            fq_kind[engine]          <= engine_kind[engine];
+            fq_ctx[engine]           <= engine_ctx[engine];
+            fq_buffer[engine*2 +: 2] <= engine_buffer[engine];
+            fq_level[engine*2 +: 2]  <= engine_level[engine];
+            fq_x[engine*12 +: 12]    <= engine_x[engine];
+            fq_y[engine*11 +: 11]    <= engine_y[engine];
+            for (k = 0; k < 576; k = k + 1)
+                patch_written[engine][k] = 0;
+        end
+    endtask
+
+    task check_patch;
+        input integer engine;
+        integer row, column, expect_pixel;
+        begin
+            wl = set_width >> engine_level[engine];
+            hl = set_height >> engine_level[engine];
+            for (row = 0; row < engine_size[engine]; row = row + 1)
+                for (column = 0; column < engine_size[engine]; column = column + 1) begin
+                    expect_pixel = pixel(engine_buffer[engine], engine_level[engine],
+                                         reference_mirror(engine_y[engine] + row, hl),
+                                         reference_mirror(engine_x[engine] + column, wl));
+                    if (!patch_written[engine][row * engine_size[engine] + column]) begin
+                        $display("%0d engine %0d patch (%0d, %0d) level %0d: pixel %0d,%0d never written",
+                                 cycle, engine, engine_x[engine], engine_y[engine], engine_level[engine], row, column);
+                        errors = errors + 1;
+                    end else if (patch[engine][row * engine_size[engine] + column] !== expect_pixel) begin
+                        $display("%0d engine %0d patch (%0d, %0d) level %0d size %0d: pixel %0d,%0d is %h, expected %h",
+                                 cycle, engine, engine_x[engine], engine_y[engine], engine_level[engine],
+                                 engine_size[engine], row, column,
+                                 patch[engine][row * engine_size[engine] + column], expect_pixel);
+                        errors = errors + 1;
+                    end
+                end
+        end
+    endtask
+
+    always @(posedge clk) begin
+        for (e = 0; e < 4; e = e + 1) begin
+            // patch writes
+            if (pw_valid[e]) begin
+                if (engine_state[e] != 2 && !aborted) begin
+                    $display("%0d engine %0d: write without a patch in flight", cycle, e);
+                    errors = errors + 1;
+                end else if (!aborted) begin
+                    if (pw_ctx !== engine_ctx[e] || pw_kind !== engine_kind[e] || pw_addr % 3 != 0
+                        || pw_addr >= engine_size[e] * engine_size[e]) begin
+                        $display("%0d engine %0d: write ctx %b kind %b address %0d", cycle, e, pw_ctx, pw_kind, pw_addr);
+                        errors = errors + 1;
+                    end
+                    for (k = 0; k < 3; k = k + 1) begin
+                        if (patch_written[e][pw_addr + k]) begin
+                            $display("%0d engine %0d: address %0d written twice", cycle, e, pw_addr + k);
+                            errors = errors + 1;
+                        end
+                        patch[e][pw_addr + k] = pw_data[12*k +: 12];
+                        patch_written[e][pw_addr + k] = 1;
+                    end
+                    pixels = pixels + 3;
+                end
+            end
+
+            // patch done
+            if (pw_done[e]) begin
+                if (engine_state[e] != 2 || aborted) begin
+                    $display("%0d engine %0d: done without a patch in flight", cycle, e);
+                    errors = errors + 1;
+                end else begin
+                    check_patch(e);
+                    patches_done = patches_done + 1;
+                end
+                engine_state[e] = 0;
+                engine_wait[e] = $random(seed) & 15;
+            end
+
+            // requests
+            if (engine_state[e] == 1 && fq_ready[e]) begin
+                fq_valid[e] <= 0;
+                engine_state[e] = 2;
+            end
+            if (engine_state[e] == 0 && engines_run && patches_started < PATCHES) begin
+                if (engine_wait[e] > 0)
+                    engine_wait[e] = engine_wait[e] - 1;
+                else begin
+                    choose_patch(e);
+                    fq_valid[e] <= 1;
+                    engine_state[e] = 1;
+                    patches_started = patches_started + 1;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // test sequence
+
+    integer timeout, start_cycle, start_pixels, round, abort_cycle;
+
+    task run_patches;
+        input integer count;
+        begin
+            patches_started = 0;
+            patches_done = 0;
+            engines_run = 1;
+            timeout = 0;
+            while (patches_done < count && timeout < 200000) begin
+                @(posedge clk);
+                timeout = timeout + 1;
+            end
+            engines_run = 0;
+            if (timeout >= 200000) begin
+                $display("tb_patch_fetch: time-out with %0d of %0d patches", patches_done, count);
+                errors = errors + 1;
+            end
+            while (!idle && timeout < 200000) begin
+                @(posedge clk);
+                timeout = timeout + 1;
+            end
+        end
+    endtask
+
+    initial begin
+        for (e = 0; e < 4; e = e + 1) begin
+            engine_state[e] = 0;
+            engine_wait[e] = 0;
+        end
+        $display("tb_patch_fetch: seed %0d", SEED);
+        repeat (5) @(posedge clk);
+        #1 rst_n = 1;
+
+        // check idle in the first cycle out of reset
+        @(posedge clk) #1;
+        if (idle !== 1'b1) begin
+            $display("tb_patch_fetch: not idle after reset");
+            errors = errors + 1;
+        end
+
+        for (round = 0; round < 6; round = round + 1) begin
+            case (round)
+                0: begin set_width = 1280; set_height = 800; latency_mode = 0; end
+                1: begin set_width = 64;   set_height = 64;  latency_mode = 1; end
+                2: begin set_width = 1280; set_height = 800; latency_mode = 1; end
+                3: begin set_width = 320;  set_height = 200; latency_mode = 1; end
+                4: begin set_width = 4 * (16 + ($random(seed) & 32'h7fffffff) % 305);
+                         set_height = 4 * (16 + ($random(seed) & 32'h7fffffff) % 185); latency_mode = 1; end
+                default: begin set_width = 1280; set_height = 800; latency_mode = 0; end
+            endcase
+            $display("tb_patch_fetch: %0dx%0d, %s responses, %0d patches",
+                     set_width, set_height, latency_mode ? "random" : "steady", PATCHES);
+            start_cycle = cycle;
+            start_pixels = pixels;
+            run_patches(PATCHES);
+            if (latency_mode == 0)
+                $display("tb_patch_fetch: %0d pixels in %0d cycles, %0d.%02d pixels a cycle",
+                         pixels - start_pixels, cycle - start_cycle,
+                         (pixels - start_pixels) / (cycle - start_cycle),
+                         ((pixels - start_pixels) * 100 / (cycle - start_cycle)) % 100);
+            if (latency_mode == 0 && (pixels - start_pixels) * 10 < (cycle - start_cycle) * 18) begin
+                $display("tb_patch_fetch: below 1.8 pixels a cycle");
+                errors = errors + 1;
+            end
+
+            // abort in mid-flight
+            $display("tb_patch_fetch: abort in mid-flight");
+            patches_started = 0;
+            engines_run = 1;
+            abort_cycle = 50 + (($random(seed) & 32'h7fffffff) % 400);
+            repeat (abort_cycle) @(posedge clk);
+            #1;
+            if (idle) begin
+                $display("tb_patch_fetch: idle with patches in flight");
+                errors = errors + 1;
+            end
+            engines_run = 0;
+            abort = 1;
+            @(posedge clk) #1;
+            aborted = 1;
+            repeat (($random(seed) & 3)) @(posedge clk);
+            #1 abort = 0;
+            for (e = 0; e < 4; e = e + 1) begin
+                fq_valid[e] = 0;
+                engine_state[e] = 0;
+            end
+            timeout = 0;
+            while (!idle && timeout < 10000) begin
+                @(posedge clk) #1;
+                timeout = timeout + 1;
+            end
+            if (!idle || request_count != 0 || response_count != 0 || rq_valid) begin
+                $display("tb_patch_fetch: abort left %0d requests and %0d words, idle %b",
+                         request_count, response_count, idle);
+                errors = errors + 1;
+            end
+            aborted = 0;
+        end
+
+        $display("tb_patch_fetch: %0d requests, %0d words, %0d pixels written", requests, words_served, pixels);
+        if (errors == 0)
+            $display("PASS tb_patch_fetch");
+        else
+            $display("FAIL tb_patch_fetch: %0d errors", errors);
+        $finish;
+    end
+
+endmodule
