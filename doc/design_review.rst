@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row below is a fault that a failing case showed, with the fix that the specification now carries and the test or run that covers it. Rows 1 to 7 come from the first review of the plan, rows 8 to 12 from a second review, and rows 13 to 16 from cases worked while the interfaces were fixed. Test cases are folders under ``tests/cases``, and their status is in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - ``pclk_a`` stops at line 300 while batch ``n`` is at slot 200. Channel A's tracking, solver and arbiter keep running, a record waits at a held port of the shared point table, and channel B is late for the whole outage. At the return, stale records go out under the resumed flag and the writer restarts over a buffer still being read.
+     - high
+     - A loss is an abort sequenced from ``clk_trk``: tracking stops, points, records and claims are dropped, the write FIFO is flushed and the buffer marked invalid, and only then is the sensor side reset. One buffer manager per channel owns the buffers, each channel has its own tracker, solver, point table and record path.
+     - ``clock_loss_frame``, ``clock_loss_tracking``, ``clock_loss_block``, with channel B compared word for word; the Murphi model with a loss in every state (``make model``)
+   * - 2
+     - Stalls of 3.5 ms against 3.3 ms of slack end batch ``n`` late, frame ``n+2`` writes over a buffer still read, and the single record block is overwritten while it is sent.
+     - high
+     - Hard cutoff at line ``CUTOFF`` of frame ``n+1``, timed-out points, late flag and counter, and a ping-pong record buffer.
+     - ``cutoff_early`` (two runs, timed-out slots fed back to the model)
+   * - 3
+     - ``RESET_N`` is released while SCLK is idle. A synchronous release on ``qspi_sclk`` eats the first edges of the next transfer, so the opcode is lost.
+     - medium
+     - The QSPI shift logic is reset by ``CS_N`` high, and the system reset acts on the ``clk_trk`` side, which answers not-ready during reset.
+     - ``reset_qspi``; ``tb/unit/host``
+   * - 4
+     - The clock returns just after an ``FV`` rising edge with a 1 ms return time, so the first point list comes 3 frames later, and the late counter counts every power-up and resume.
+     - medium
+     - Return time of 11.4 us, a resumed header with no records on the first complete frame, seeds after the next frame, and late counted only for a batch that ran and was cut.
+     - ``clock_return``
+   * - 5
+     - Settings shadowed at each domain's frame start have no single frame start in ``clk_trk``, so a region change straddling ``FV`` is half applied and the model cannot follow.
+     - medium
+     - Staging registers, one commit, a settings tag per frame, and batches that take their tag from frame ``n``.
+     - ``settings_mid_frame``
+   * - 6
+     - One candidate per 40x40 cell and refill only of empty cells leave at least 46 slots empty with ``HPT = 35`` and a 20% body band.
+     - medium
+     - 32x32 cells with the best two candidates each.
+     - ``small_region``; model scenes ``roi`` and ``thesis`` in ``runs/model-scenes.md``
+   * - 7
+     - A corner at (20, 500) fails its first track because its level-2 window reaches column -2, and is seeded again every frame.
+     - medium
+     - Patches are read from reflect-101 addresses and gradients outside the image are zero. A level fails only when a window is wholly outside.
+     - ``edge_points``; model scene ``edges``
+   * - 8
+     - One point fails in each of 100 cells that still hold a survivor. No cell is eligible for refill, so the list sinks towards 192 points although the candidate table has corners there.
+     - medium
+     - A cell with fewer than two points takes candidates, and a candidate within 3 pixels of the cell's survivor is skipped.
+     - ``round_trip_replace``; model unit test group ``replacement``
+   * - 9
+     - Frame 10 ends after 500 lines. Its buffer still holds rows of frame 7 below, a point there is tracked into frame 7's picture, and the round trip passes.
+     - high
+     - A frame with a frame error is invalid for tracking. Its block carries the frame-error flag and no records, and points are seeded again from the next good frame.
+     - ``short_frame``, ``line_length``
+   * - 10
+     - Frame ``n+1`` ends at line 400, before a cutoff at 790, so the cut never comes, the block is incomplete and frame ``n+2`` finds no free buffer.
+     - high
+     - ``FV`` falling before the cutoff line cuts the batch.
+     - ``frame_before_cutoff``
+   * - 11
+     - The host finishes a write and SCLK stops. ``RESET_N`` resets the ``clk_trk`` side's last-seen toggle, so the settled toggle looks new and the old write runs again on fresh registers.
+     - medium
+     - The ``clk_trk`` side keeps its synchronizer running in reset and its last-seen value follows it, so a reset never makes a request. A dropped access is never executed later, and the read answer has no reset.
+     - ``tb/unit/host`` (fails with the old reset), ``reset_qspi``
+   * - 12
+     - A new round-trip threshold is committed between frames 10 and 11, and the batch from 10 to 11 reads two tags. A geometry change leaves two pictures of different sizes.
+     - medium
+     - A batch into frame ``n`` takes every tracking setting from frame ``n``'s tag. A change of geometry drops every point and seeds from the first frame of the new size.
+     - ``rt_thresh_commit``, ``geometry_change``
+   * - 13
+     - Four engines at the worst case need 900 patch pixels per 2,025-cycle level track each, 1.8 pixels per cycle, but the fetch unit delivered one.
+     - high
+     - Patch writes carry three pixels of a row.
+     - engine and fetch unit tests; full-length run
+   * - 14
+     - The plan's clock monitor sampled a 40 MHz toggle at 90 MHz and required a change on every sample, which never happens.
+     - medium
+     - The sensor clock is divided by 8 before it is synchronized, and presence means no gap over 16 cycles for 1,024 cycles.
+     - ``clock_loss_frame``, ``clock_return``
+   * - 15
+     - The first bus description had read data one edge after the write data edge, so a write right after a read drove ``DQ`` while the SRAM still held it.
+     - medium
+     - Read and write data both use the second edge after the command, as in a pipelined NoBL part.
+     - SRAM model contention check in every top-level case
+   * - 16
+     - QSPI read data launched after the falling edge leaves no setup margin at 50 MHz once the clock insertion and output delays of the device are counted.
+     - medium
+     - Read data is launched on the rising edge and sampled by the host on the next one.
+     - ``tb/unit/host``; ``budgets.rst``
