@@ -119,9 +119,9 @@ def read_names(netlist_path):
         for port in ("Q", "DO"):
             bits = cell.get("connections", {}).get(port)
             if bits and len(bits) == 1 and bits[0] in bit_names:
-                clean = sorted(label for label in bit_names[bits[0]] if not MANGLED.search(label))
+                clean = sorted((label for label in bit_names[bits[0]] if not MANGLED.search(label)), key=len)
                 if clean:
-                    names[cell_name] = min(clean, key=len)
+                    names[cell_name] = clean
     return names
 
 
@@ -269,14 +269,12 @@ def main():
         memo[key] = found
         return found
 
-    def register_name(cell):
-        """Return the register a cell implements, or None when synthesis left no usable name."""
+    def register_names(cell):
+        """Return the names of the register a cell implements, empty when synthesis left none usable."""
         if cell in names:
             return names[cell]
         base = FF_SUFFIX.sub("", cell.split("$", 1)[0])
-        if not MANGLED.search(base):
-            return base
-        return None
+        return [] if MANGLED.search(base) else [base]
 
     sram_period = 1000.0 / targets.get(args.sram_clock, 0) if targets.get(args.sram_clock) else None
     phase_bound = None
@@ -297,18 +295,17 @@ def main():
         for source_clock, (delay, start) in origins(cell, pin).items():
             if source_clock == clock or source_clock == "<port>":
                 continue
-            destination = register_name(cell)
-            launch = register_name(start) or start
+            destinations = register_names(cell)
+            launches = register_names(start) or [start]
             rule = None
             for candidate in rules:
-                if candidate["kind"] in DESTINATION_KINDS:
-                    matched = destination is not None and candidate["regex"].fullmatch(destination)
-                else:
-                    matched = candidate["regex"].fullmatch(launch)
+                labels = destinations if candidate["kind"] in DESTINATION_KINDS else launches
+                matched = any(candidate["regex"].fullmatch(label) for label in labels)
                 if matched and (pin == "LSR") == (candidate["kind"] == "reset"):
                     rule = candidate
                     break
-            destination = destination or cell
+            destination = destinations[0] if destinations else cell
+            launch = launches[0]
             total = (delay + setup) / 1000.0
             if rule is None:
                 unlisted.append("%s (%s) -> %s/%s (%s), %.3f ns" % (launch, source_clock, destination, pin, clock, total))
@@ -331,6 +328,23 @@ def main():
             if rule["kind"] in ("sync", "gray", "reset"):
                 synchronizers += 1
 
+    # block RAMs with a different clock on each port cross inside the cell
+    port_clocks = defaultdict(set)
+    for (cell, pin), (clock_pin, _) in checks.items():
+        clock = pin_clock(cell, clock_pin)
+        if clock:
+            port_clocks[cell].add(clock)
+    for cell, clocks in sorted(port_clocks.items()):
+        if len(clocks) < 2:
+            continue
+        labels = [cell, cell.split("$", 1)[0]]
+        rule = next((rule for rule in rules if rule["kind"] == "ram" and
+                     any(rule["regex"].fullmatch(label) for label in labels)), None)
+        if rule is None:
+            unlisted.append("%s, a RAM clocked by %s" % (cell, " and ".join(sorted(clocks))))
+        else:
+            rule["hits"].append((cell, "inside", cell, " and ".join(sorted(clocks)), "", 0.0, None))
+
     # report each listed crossing
     failures = []
     for rule in rules:
@@ -346,9 +360,12 @@ def main():
                 verdict = "  FAIL"
                 failures.append("%s/%s: %.3f ns from %s, bound %.3f ns" % (destination, pin, total, launch, bound))
             if len(rule["hits"]) <= 4 or verdict or (destination, pin, launch) == worst[:3]:
-                print("  %s/%s <- %s, %s -> %s: %.3f ns of %s%s" %
-                      (destination, pin, launch, source_clock, clock, total,
-                       "%.3f ns" % bound if bound is not None else "no bound", verdict))
+                if pin == "inside":
+                    print("  %s: write and read ports on %s, crossing inside the block RAM" % (destination, source_clock))
+                else:
+                    print("  %s/%s <- %s, %s -> %s: %.3f ns of %s%s" %
+                          (destination, pin, launch, source_clock, clock, total,
+                           "%.3f ns" % bound if bound is not None else "no bound", verdict))
         if len(rule["hits"]) > 4:
             print("  %d inputs, worst shown" % len(rule["hits"]))
 
@@ -356,6 +373,7 @@ def main():
         print("FAIL unlisted crossing: %s" % line)
     failures += ["unlisted crossing %s" % line for line in unlisted]
     if synchronizers == 0:
+        print("FAIL no synchronizer found")
         failures.append("no synchronizer found")
     if failures:
         print("check_crossings: FAIL %d problems, first: %s" % (len(failures), failures[0]))
