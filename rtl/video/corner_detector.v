@@ -36,30 +36,26 @@ module corner_detector (
     // ------------------------------------------------------------------
     // frame settings
 
-    reg         locked;
-    reg  [10:0] width_q;
-    reg  [9:0]  height_q;
-    reg  [31:0] roi_q;
-    reg  [31:0] thresh_q;
-    reg         half_q;
+    // The tag is stable from a few cycles after frame_start until the next
+    // frame_start, which covers every line and the table writes after the
+    // last one, so it is used as it stands.
+    reg         started;
     reg  [10:0] last_column;
     reg  [9:0]  last_row;
     reg  [5:0]  cells_across;
     reg         end_seen;
 
-    wire accept = pix_valid && (pix_x < width_q) && (pix_y < height_q);
+    wire accept = pix_valid && (pix_x < tag_width) && (pix_y < tag_height);
 
-    // Track the tag until the first pixel of a frame, then hold it. The tag
-    // can still change for a few cycles after frame_start.
     always @(posedge pclk or negedge rst_n)
         if (!rst_n) begin
-            locked   <= 1'b0;
+            started  <= 1'b0;
             end_seen <= 1'b0;
         end else begin
             if (frame_start)
-                locked <= 1'b0;
+                started <= 1'b0;
             else if (accept)
-                locked <= 1'b1;
+                started <= 1'b1;
 
             if (frame_start)
                 end_seen <= 1'b0;
@@ -68,28 +64,22 @@ module corner_detector (
         end
 
     always @(posedge pclk) begin
-        if (!locked) begin
-            width_q  <= tag_width;
-            height_q <= tag_height;
-            roi_q    <= tag_roi;
-            thresh_q <= tag_harris;
-            half_q   <= tag_half;
-        end
-        last_column  <= width_q - 11'd4;
-        last_row     <= height_q - 10'd4;
-        cells_across <= width_q[10:5] + (width_q[4:0] != 5'd0);
+        last_column  <= tag_width - 11'd4;
+        last_row     <= tag_height - 10'd4;
+        cells_across <= tag_width[10:5] + {5'd0, tag_width[4:0] != 5'd0};
     end
 
+    // derive the region bounds from the first pixel on
     wire        roi_ready;
     wire [11:0] x_low, x_high, y_low, y_high;
 
     corner_roi region (
         .clk    (pclk),
         .rst_n  (rst_n),
-        .start  (accept && !locked),
-        .width  (width_q),
-        .height (height_q),
-        .roi    (roi_q),
+        .start  (accept && !started),
+        .width  (tag_width),
+        .height (tag_height),
+        .roi    (tag_roi),
         .ready  (roi_ready),
         .x_low  (x_low),
         .x_high (x_high),
@@ -329,7 +319,7 @@ module corner_detector (
     wire v_cmp = r_left > r_up_left;
     wire d_cmp = r_up_left >= response_s15;
     wire a_cmp = r_left > r_up;
-    wire t_cmp = (thresh_q[31:26] == 6'd0) && (r_left > thresh_q[25:0]);
+    wire t_cmp = (tag_harris[31:26] == 6'd0) && (r_left > tag_harris[25:0]);
 
     // Each comparison with the left column was made one beat earlier with
     // the operands swapped, so its complement is reused.
@@ -529,7 +519,7 @@ module corner_detector (
         end
 
     always @(posedge pclk) begin
-        cand_addr <= {half_q, slot0[31:22], phase};
+        cand_addr <= {tag_half, slot0[31:22], phase};
         cand_data <= phase ? slot0[10:0] : slot0[21:11];
     end
 
