@@ -133,6 +133,7 @@ def cases():
             frame(noise(80, 72, rng), reset_line=30),
             frame(noise(100, 64, rng), fvlv=16, tag_delay=1),
             frame(noise(100, 64, rng), threshold=0, hblank=1),
+            frame(noise(96, 64, rng, smooth=1), threshold=0, hblank=0),
             frame(noise(100, 64, rng), threshold=(1 << 31) + 5),
             frame(noise(100, 64, rng), threshold=(1 << 26) - 1),
             frame(flat(64, 64), threshold=0),
