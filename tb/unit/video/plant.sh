@@ -27,7 +27,11 @@ faults=(
 
 caught=0
 missed=0
-for index in "${!faults[@]}"; do
+# plant every fault, or only those whose numbers are given
+selected=("$@")
+[ ${#selected[@]} -eq 0 ] && selected=("${!faults[@]}")
+
+for index in "${selected[@]}"; do
     IFS='@' read -r file original planted purpose <<< "${faults[$index]}"
     work="$base/fault$index"
     rm -rf "$work"

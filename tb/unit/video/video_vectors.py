@@ -198,6 +198,8 @@ def pyramid_suite(full):
     frame("long line", 64, 64, 1, capture_error=1, lengths=[64] * 10 + [70] + [64] * 53)
     frame("impulses 100x64", 100, 64, 1, pattern_image("impulse", 100, 64))
     frame("fv falls inside a line", 64, 64, 2, capture_error=1, fv_cut=(30, 20))
+    frame("fv falls after a full last line", 64, 64, 1, capture_error=1, lengths=[64] * 63 + [70],
+          fv_cut=(63, 64))
     frame("short line", 64, 64, 2, capture_error=1, lengths=[64] * 5 + [60] + [64] * 58)
     frame("extra line", 64, 64, 0, capture_error=1, lengths=[64] * 65)
     frame("fifo full", 64, 64, 1, marker_error=1, ready_low=(20, 40))
