@@ -58,7 +58,7 @@ done
 
 # check the clean probe
 echo "selftest: clean probe"
-python3 flow/signoff/timing_summary.py "$build/clean" 1 2 3 4 --clocks "$clocks" >"$build/clean-timing.log" ||
+python3 flow/signoff/timing_summary.py "$build/clean" 1 2 3 4 --clocks "$clocks" --no-bitstream >"$build/clean-timing.log" ||
     { cat "$build/clean-timing.log"; echo "selftest: FAIL timing summary of the clean probe"; exit 1; }
 tail -1 "$build/clean-timing.log"
 crossings=(python3 flow/signoff/check_crossings.py --log "$build/clean/pnr/seed1/nextpnr.log"
@@ -74,7 +74,7 @@ mkdir -p "$plant"
 cp -r "$build/clean/pnr" "$build/clean"/pnr-seed*.out "$plant/"
 sed 's/FREQUENCY PORT "qspi_sclk" 50.0 MHZ/FREQUENCY PORT "qspi_sclk" 400.0 MHZ/' "$build/host_probe.lpf" >"$plant/fast.lpf"
 place "$build/clean/host_probe.json" "$plant/fast.lpf" "$plant" 1
-expect_fail setup python3 flow/signoff/timing_summary.py "$plant" 1 2 3 4 --clocks "$clocks"
+expect_fail setup python3 flow/signoff/timing_summary.py "$plant" 1 2 3 4 --clocks "$clocks" --no-bitstream
 
 # plant a hold violation in the committed seed
 plant=$build/hold
@@ -82,7 +82,7 @@ mkdir -p "$plant"
 cp -r "$build/clean/pnr" "$plant/"
 sed -i '/^Info: Program finished normally./i Info: 1 Hold/min time violations (showing 10 worst paths):\nERROR: Hold/min time violation for clock '"'"'posedge $glbnet$clk_trk'"'"':' \
     "$plant/pnr/seed1/nextpnr.log"
-expect_fail hold python3 flow/signoff/timing_summary.py "$plant" 1 2 3 4 --clocks "$clocks"
+expect_fail hold python3 flow/signoff/timing_summary.py "$plant" 1 2 3 4 --clocks "$clocks" --no-bitstream
 
 # leave only the committed seed routed
 plant=$build/others
@@ -91,7 +91,7 @@ cp -r "$build/clean/pnr" "$plant/"
 for seed in 2 3 4; do
     sed -i '/^Info: Routing complete./,$d' "$plant/pnr/seed$seed/nextpnr.log"
 done
-expect_fail others python3 flow/signoff/timing_summary.py "$plant" 1 2 3 4 --clocks "$clocks"
+expect_fail others python3 flow/signoff/timing_summary.py "$plant" 1 2 3 4 --clocks "$clocks" --no-bitstream
 
 # drop a report and garble a result line
 plant=$build/unreadable
@@ -99,7 +99,7 @@ mkdir -p "$plant"
 cp -r "$build/clean/pnr" "$plant/"
 rm "$plant/pnr/seed1/report.json"
 sed -i 's/^\(Info: Max frequency for clock .*\) MHz (PASS/\1 Mhz (PASS/' "$plant/pnr/seed2/nextpnr.log"
-expect_fail unreadable python3 flow/signoff/timing_summary.py "$plant" 1 2 --clocks "$clocks" --min-seeds 2
+expect_fail unreadable python3 flow/signoff/timing_summary.py "$plant" 1 2 --clocks "$clocks" --no-bitstream --min-seeds 2
 
 # plant a register read across clocks without a synchronizer
 plant=$build/unsynchronized

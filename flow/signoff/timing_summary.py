@@ -33,7 +33,7 @@ def clock_name(raw, known):
 def read_seed(build, seed):
     folder = os.path.join(build, "pnr", "seed%d" % seed)
     result = {"seed": seed, "errors": [], "clocks": {}, "related": [], "hold": None, "hold_paths": [],
-              "luts": None, "use": {}, "seconds": None, "status": None}
+              "luts": None, "use": {}, "seconds": None, "status": None, "bitstream": 0}
     errors = result["errors"]
     log_path = os.path.join(folder, "nextpnr.log")
     report_path = os.path.join(folder, "report.json")
@@ -138,6 +138,10 @@ def read_seed(build, seed):
                     result["clocks"][name]["achieved"] = entry["achieved"]
                     result["clocks"][name]["target"] = entry["constraint"]
 
+    # note the bitstream that flow/pnr.sh packs after a clean run
+    bitstream = os.path.join(folder, "talus_top.bit")
+    result["bitstream"] = os.path.getsize(bitstream) if os.path.isfile(bitstream) else 0
+
     # read the run time that flow/pnr.sh printed
     out_path = os.path.join(build, "pnr-seed%d.out" % seed)
     if os.path.isfile(out_path):
@@ -181,6 +185,8 @@ def main():
     parser.add_argument("--committed", type=int, default=1, help="seed that the release uses")
     parser.add_argument("--clocks", default=",".join(CLOCKS), help="clocks that must have a result")
     parser.add_argument("--min-seeds", type=int, default=4)
+    parser.add_argument("--no-bitstream", dest="bitstream", action="store_false",
+                        help="do not require the packed bitstream of the committed seed")
     args = parser.parse_args()
     required = [name for name in args.clocks.split(",") if name]
 
@@ -217,6 +223,9 @@ def main():
         for resource in RESOURCES:
             if resource in result["use"]:
                 print("  %s: %d of %d" % ((resource,) + result["use"][resource]))
+        print("  bitstream: %s" % ("%d bytes" % result["bitstream"] if result["bitstream"] else "none"))
+        if seed == args.committed and args.bitstream and not result["bitstream"]:
+            reasons.append("no packed bitstream")
         for reason in reasons:
             print("  FAIL %s" % reason)
         print("  seed %d %s" % (seed, "meets every clock" if not reasons else "fails"))
@@ -225,7 +234,7 @@ def main():
 
     others = [seed for seed in passed if seed != args.committed]
     if args.committed not in passed:
-        print("timing_summary: FAIL the committed seed %d does not meet timing" % args.committed)
+        print("timing_summary: FAIL the committed seed %d fails its checks" % args.committed)
         return 1
     if not others:
         print("timing_summary: FAIL no seed other than %d meets timing" % args.committed)

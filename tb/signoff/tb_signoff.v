@@ -6,7 +6,9 @@ module tb_signoff;
 
     tb_top tb_top ();
 
-    // force one control output to an unknown value
+    // Force one control output to an unknown value. Verilator has two states,
+    // so the plant exists only under Icarus.
+`ifndef VERILATOR
     reg [8*32-1:0] plant;
     real plant_at_us;
 
@@ -28,6 +30,7 @@ module tb_signoff;
                 end
             endcase
         end
+`endif
 
     // report batch times and SRAM traffic when asked
     reg rates;
@@ -41,6 +44,7 @@ module tb_signoff;
         .fv          (tb_top.cam_a_fv),
         .batch_start (tb_top.dut.channel_a.batch_start),
         .batch_frame (tb_top.dut.channel_a.batch_frame),
+        .batch_mode  (tb_top.dut.channel_a.batch_mode),
         .batch_cut   (tb_top.dut.channel_a.batch_cut),
         .batch_done  (tb_top.dut.channel_a.batch_done),
         .done_count  (tb_top.dut.channel_a.done_count),
@@ -57,6 +61,7 @@ module tb_signoff;
         .fv          (tb_top.cam_b_fv),
         .batch_start (tb_top.dut.channel_b.batch_start),
         .batch_frame (tb_top.dut.channel_b.batch_frame),
+        .batch_mode  (tb_top.dut.channel_b.batch_mode),
         .batch_cut   (tb_top.dut.channel_b.batch_cut),
         .batch_done  (tb_top.dut.channel_b.batch_done),
         .done_count  (tb_top.dut.channel_b.done_count),
@@ -77,6 +82,7 @@ module rate_monitor #(
     input wire        fv,
     input wire        batch_start,
     input wire [11:0] batch_frame,
+    input wire [1:0]  batch_mode,
     input wire        batch_cut,
     input wire        batch_done,
     input wire [9:0]  done_count,
@@ -90,6 +96,7 @@ module rate_monitor #(
     integer reads, writes, batch_reads, frames;
     reg     running, cut_seen;
     reg [11:0] frame_number;
+    reg [1:0]  mode;
 
     initial begin
         frame_start_ns = -1.0;
@@ -138,14 +145,15 @@ module rate_monitor #(
                 batch_reads = 0;
                 batch_start_ns = $realtime;
                 frame_number = batch_frame;
+                mode = batch_mode;
             end
             if (running && batch_cut && !cut_seen) begin
                 cut_seen = 1'b1;
             end
             if (running && batch_done) begin
                 running = 1'b0;
-                $display("rates: camera %0d batch of frame %0d, %0d records, %0d live, %.1f us of a %.1f us frame period (%.1f%%), %0d patch reads at %.1f M words/s%0s%0s",
-                         CAMERA, frame_number, done_count, done_live, ($realtime - batch_start_ns) / 1000.0,
+                $display("rates: camera %0d batch of frame %0d, mode %0d, %0d records, %0d live, %.1f us of a %.1f us frame period (%.1f%%), %0d patch reads at %.1f M words/s%0s%0s",
+                         CAMERA, frame_number, mode, done_count, done_live, ($realtime - batch_start_ns) / 1000.0,
                          frame_period_ns / 1000.0,
                          frame_period_ns > 0.0 ? 100.0 * ($realtime - batch_start_ns) / frame_period_ns : 0.0,
                          batch_reads, batch_reads * 1000.0 / ($realtime - batch_start_ns),

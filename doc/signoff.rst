@@ -1,0 +1,192 @@
+Release sign-off
+================
+
+A release of the tracker image is signed off by a set of scripts in ``flow/signoff`` that run on the full design, outside CI, from a clean checkout. Each script prints its progress, ends with a ``PASS`` or ``FAIL`` line and exits non-zero on a failure. A script that cannot run (a missing tool, file or report line, a line it cannot parse, a crash or a time-out) also fails. None of them passes ``--timing-allow-fail`` or ``--lpf-allow-unconstrained`` to nextpnr, and none of them eases a bar.
+
+Running a release
+-----------------
+
+You start from a clean checkout with the tools on ``PATH`` and run the steps below in order. Everything is written under ``build/``, and ``build/signoff/`` holds the sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - Run time
+   * - synthesis
+     - ``make synth``
+     - 4 min
+   * - place and route, four seeds, bitstream of each passing seed
+     - ``make seeds``
+     - see ``runs/signoff-timing.md``
+   * - timing of the four seeds
+     - ``python3 flow/signoff/timing_summary.py build 1 2 3 4``
+     - seconds
+   * - routed crossings, each seed
+     - ``python3 flow/signoff/check_crossings.py --sdf build/pnr/seedN/talus_top.sdf --log build/pnr/seedN/nextpnr.log --netlist build/synth/talus_top.json --rules flow/signoff/crossings.txt``
+     - seconds
+   * - netlist smoke test
+     - ``bash flow/signoff/netlist_smoke.sh verilator basic``
+     - see ``runs/signoff-netlist.md``
+   * - line coverage
+     - ``bash flow/signoff/coverage.sh``
+     - see ``runs/signoff-coverage.md``
+   * - four-state run
+     - ``bash flow/signoff/four_state.sh``
+     - see ``runs/signoff-four-state.md``
+   * - full-length rates
+     - ``bash flow/signoff/full_length.sh``
+     - see ``runs/signoff-full-length.md``
+   * - self-test of the timing and crossing checks
+     - ``bash flow/signoff/selftest.sh``
+     - 3 min
+
+The release passes when every step passes. Record each run in ``runs/``, failed ones too.
+
+Checks and bars
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Script
+     - Bar
+   * - timing
+     - ``timing_summary.py``
+     - the committed seed (1) and at least one of seeds 2 to 4 meet every clock, with no hold violation, and the committed seed has a packed bitstream
+   * - crossings
+     - ``check_crossings.py``
+     - every listed crossing is found, every cross-clock input is listed, every routed delay is below its bound
+   * - netlist smoke test
+     - ``netlist_smoke.sh``
+     - the ``basic`` case passes on the synthesized netlist
+   * - coverage
+     - ``coverage.sh``
+     - 90% of the RTL lines, every case passing
+   * - four-state
+     - ``four_state.sh``
+     - the short case passes under Icarus, and three planted unknown outputs are each caught
+   * - rates
+     - ``full_length.sh``
+     - every batch of 384 points per camera ends within the frame period, neither late nor cut, and the SRAM traffic of every frame period stays within the usable 105 M words/s
+
+Timing of the seeds
+-------------------
+
+``flow/pnr.sh`` places and routes one seed into ``build/pnr/seedN`` with the real pins and writes ``nextpnr.log``, ``report.json`` and ``talus_top.sdf``, then packs ``talus_top.bit`` when nextpnr succeeds. ``timing_summary.py BUILD SEEDS...`` reads each seed and prints, per clock, the target and achieved frequency and the setup slack (period at the target less period at the achieved frequency), then the worst setup slack, the hold violations, the LUT4, ``TRELLIS_FF``, ``TRELLIS_COMB``, ``DP16KD``, ``MULT18X18D`` and ``TRELLIS_IO`` counts, the bitstream size and the run time that ``flow/pnr.sh`` printed into ``build/pnr-seedN.out``.
+
+The script takes the clock targets from the log lines ``constraining clock net`` and ``Derived frequency constraint``, and only the analysis after ``Routing complete.`` counts. Each of ``cam_a_pclk``, ``cam_b_pclk``, ``clk_sram``, ``clk_trk`` and ``qspi_sclk`` must have a result, the achieved figure must exceed the target, and the clocks of the log and of ``report.json`` must agree. A seed whose routing did not complete, whose log does not end with ``Program finished normally.``, or whose ``flow/pnr.sh`` exit status is not zero fails. ``--committed``, ``--clocks`` and ``--min-seeds`` change the committed seed, the clock list and the number of seeds required (4).
+
+What nextpnr 0.11 checks for hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr computes a hold slack for every register input as the shortest data arrival (clock-to-out, routing and logic at the minimum delay figures of speed grade 8) less the hold time of the input. It logs ``N Hold/min time violations`` followed by one ``Hold/min time violation for clock`` line per path, only when N is above zero, and exits non-zero. ``report.json`` has no hold figure, so the summary counts those log lines and takes their absence as zero only in a log that shows the routed analysis. Note the limits of that check:
+
+* The global clock network enters the analysis with zero delay (every ``CLKO`` arc in the SDF is ``0:0:0``), so clock skew is not part of it.
+* There is one corner, speed grade 8 at its own delay figures. No fast corner and no derate are applied.
+* Paths between unrelated clocks are not timed for hold or setup. Every PLL output counts as its own clock, so the transfer from ``clk_sram_rd`` to ``clk_sram`` is not timed by nextpnr either. ``check_crossings.py`` bounds these paths.
+* nextpnr does no I/O timing. The port budgets are in ``budgets.rst``.
+
+Clock crossings
+---------------
+
+``check_crossings.py`` reads the routed delays from the SDF that nextpnr writes, the register names from the synthesized JSON netlist (nextpnr keeps the cell names of the netlist) and the clock targets from the nextpnr log. It traces every timed input of every register, block RAM and LUT RAM back through routing and logic to the registers that launch it, and keeps the paths whose launching clock differs from the capturing clock. Inputs from device pins are not crossings. An asynchronous source inside the device (the PLL ``LOCK`` output) is one.
+
+Each such path must match one line of ``flow/signoff/crossings.txt``, which lists the crossings of ``clocking.rst`` by kind. A ``sync``, ``gray`` or ``reset`` line names the synchronizer stage that receives the crossing, so whichever flop of a two-flop chain has the cross-clock input is its first stage. A ``bus``, ``ram``, ``phase`` or ``async`` line names the register or RAM that launches the crossing, because synthesis often renames the capturing register while the held source keeps its name. ``{channel}`` stands for both ``channel_a`` and ``channel_b``. The check fails on a path that no line matches, on a line that matches nothing, on a delay at or above its bound, when it finds no synchronizer at all, and on any SDF line it cannot parse.
+
+The delay of a path is the clock-to-out of its source, the routing and logic to the capturing pin, and the setup time of that pin, all at the maximum SDF figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Bound
+     - Reason
+   * - ``sync``
+     - one destination period
+     - the first stage must settle within the cycle it has to resolve in
+   * - ``gray``
+     - the shorter of the two periods
+     - bits of a Gray pointer must arrive within one increment of each other
+   * - ``reset``
+     - one destination period, on the ``LSR`` pin
+     - the release must reach both stages within one cycle, so the second stage leaves reset before the first can pass it a one
+   * - ``bus``
+     - two destination periods
+     - the capture happens at the earliest two destination edges after the toggle reaches the first synchronizer stage
+   * - ``ram``
+     - two destination periods
+     - a FIFO entry is read no earlier than two read edges after its pointer is seen, and a table half only after its pulse
+   * - ``phase``
+     - ``clk_sram`` period less the lag of ``clk_sram_rd``
+     - the read word is captured on ``clk_sram_rd`` and taken on the next ``clk_sram`` edge
+   * - ``async``
+     - none, reported only
+     - ``LOCK`` is read in ``STATUS``, and it is high whenever ``clk_trk`` logic is out of reset
+
+The lag of ``clk_sram_rd`` is read from ``READ_PHASE_STEPS`` and ``CLKOP_DIV`` in ``rtl/top/clock_gen.v``. With 16 steps of one eighth of the 2.222 ns VCO period it is 4.444 ns, so the transfer register has 6.667 - 4.444 = 2.222 ns.
+
+Block RAMs with a different clock on each port cross inside the cell. They are listed by their ``ram`` line without a delay, because the routed design holds no path for the crossing. A LUT RAM is treated as a source clocked by its write clock, with its longest read arc as the clock-to-out, which approximates the write-to-read time.
+
+Netlist smoke test
+------------------
+
+``netlist_smoke.sh [verilator|icarus] [CASE]`` synthesizes the RTL with ``synth_ecp5 -nowidelut`` as ``flow/synth.ys`` does, writes the flattened netlist to ``build/signoff/netlist``, and runs the case (``basic`` by default) with the top-level testbench. The vendor cells come from yosys's ``ecp5/cells_sim.v`` where it is installed, ``EHXPLLL`` and ``ODDRX1F`` from ``tb/models``, and ``MULT18X18D``, which yosys does not model, from ``tb/signoff/mult18x18d.v``. That model covers only the unregistered form that ``synth_ecp5`` maps and stops on any other. It is checked against 4,000 products of each signedness before the run. The simulation is built into the folder where ``tb/top/run_case.sh`` looks for it, so the case runner generates the vectors and judges the run as for the RTL.
+
+Coverage
+--------
+
+``coverage.sh`` builds the Verilator simulation with ``--coverage-line``, runs every case of ``tests/cases`` that has a ``scenario.txt`` through ``tb/top/run_case.sh``, merges the data with ``verilator_coverage`` and prints the lines and hits of every file under ``rtl/``. It fails below 90% of all RTL lines, when a file has no data, and when a case fails, because a failed run writes no coverage. ``COVERAGE_CASES`` limits the run to the named cases for a trial, which does not count as a sign-off.
+
+Four-state run
+--------------
+
+``four_state.sh`` runs ``tb/signoff/cases/four_state`` (two cameras of 64x64, three frames) under Icarus with ``tb/signoff/tb_signoff.v`` around the testbench. The testbench arms its four-state check 7 us after ``RESET_N`` rises and fails at once on an unknown or high-impedance ``vid_*_lv``, ``vid_*_fv``, ``sram_*_ce_n``, ``sram_*_we_n``, ``sram_*_oe_n`` or ``irq``. The clean run must pass. The script then forces ``irq`` to ``x`` at 10.5 us, ``vid_a_lv`` to ``x`` at 200 us and ``sram_b_oe_n`` to ``z`` at 400 us, one run each, and each run must stop with the four-state message, which shows that the check is armed from the start to past the first frame.
+
+Full-length rates
+-----------------
+
+``full_length.sh`` runs ``tb/signoff/cases/full_length`` in Verilator with the rate monitors of ``tb/signoff/tb_signoff.v``. Both cameras send four frames of 1280x800 with 366 clocks of horizontal and 10 lines of vertical blanking, so a frame is 810 x 1646 clocks. At 12.5 ns (camera A) that is 16.666 ms, 60.0 frames per second, and camera B runs at 12.46 ns and drifts against it. Every register keeps its reset value, which suits full-size frames. The model fills 384 slots per camera from this scene.
+
+For every batch the monitor prints the frame, the mode, the record and live counts, the time from ``batch_start`` to ``batch_done`` against the measured frame period, the patch reads during the batch and the late and cut flags. For every frame period it prints the SRAM reads and writes of that camera. The script fails when the case fails, when a batch is late or cut or takes a frame period or more, when a camera has fewer than three batches of 384 records, or when a frame period carries more than 105 M words/s.
+
+Self-test
+---------
+
+``selftest.sh`` places ``tb/signoff/host_probe.v`` (the QSPI slave, register block, clock generator, reset control, clock monitors, a pulse synchronizer, a two-flop synchronizer, an asynchronous FIFO and a held bus, on the design's own pins) on four seeds. The clean probe must pass both checks, and each planted fault must fail them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Check
+   * - ``qspi_sclk`` constrained to 400 MHz, a real failing run
+     - timing summary
+   * - a hold violation in the committed seed's log
+     - timing summary
+   * - routing of seeds 2 to 4 cut from their logs
+     - timing summary
+   * - a missing report and a misspelled result line
+     - timing summary
+   * - a settings bit read across clocks without a synchronizer
+     - crossing check
+   * - one synchronizer replaced by a wire
+     - crossing check
+   * - one synchronizer input routed at 12 ns
+     - crossing check
+   * - a garbled SDF line
+     - crossing check
+   * - a crossing list without synchronizers
+     - crossing check
+
+Not checked
+-----------
+
+* Hold at a fast corner, clock skew and on-chip variation, because nextpnr 0.11 models none of them for ECP5.
+* The timing of the device pins. nextpnr does no I/O timing, and ``budgets.rst`` carries the budgets with their assumed figures.
+* The crossing inside a dual-clock block RAM, which has no routed path.
+* Metastability rates. The bounds keep a synchronizer's input path short, but the resolution time of the ECP5 flop is not published, so no MTBF is computed.
+* Reset of a single domain and clock loss on the netlist. The netlist smoke test runs ``basic`` only.
+* Unknown values under Verilator, which has two states. The four-state check runs under Icarus only.
