@@ -126,7 +126,7 @@ The delay of a path is the clock-to-out of its source, the routing and logic to 
      - none, reported only
      - ``LOCK`` is read in ``STATUS``, and it is high whenever ``clk_trk`` logic is out of reset
 
-The lag of ``clk_sram_rd`` is read from ``READ_PHASE_STEPS`` and ``CLKOP_DIV`` in ``rtl/top/clock_gen.v``. With 16 steps of one eighth of the 2.222 ns VCO period it is 4.444 ns, so the transfer register has 6.667 - 4.444 = 2.222 ns.
+The lag of ``clk_sram_rd`` is read from ``READ_PHASE_STEPS`` and ``CLKOP_DIV`` in ``rtl/top/clock_gen.v``, in steps of one eighth of the 2.222 ns VCO period, and the script prints the window it derives. For example, 16 steps lag by 4.444 ns and leave the transfer register 6.667 - 4.444 = 2.222 ns, while 2 steps lag by 0.556 ns and leave 6.111 ns.
 
 Block RAMs with a different clock on each port cross inside the cell. They are listed by their ``ram`` line without a delay, because the routed design holds no path for the crossing. A LUT RAM is treated as a source clocked by its write clock, with its longest read arc as the clock-to-out, which approximates the write-to-read time.
 
