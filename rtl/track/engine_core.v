@@ -77,7 +77,10 @@ module engine_core (
                C_ITER_WAIT = 4'd7,
                C_STEP      = 4'd8,
                C_FINAL     = 4'd9,
-               C_DONE      = 4'd10;
+               C_DONE      = 4'd10,
+               C_TEST      = 4'd11,
+               C_DECIDE    = 4'd12,
+               C_BOUND     = 4'd13;
 
     // ------------------------------------------------------------------
     // shared datapath
@@ -159,6 +162,12 @@ module engine_core (
     reg  [1:0]         want [0:1];
     reg  [1:0]         have [0:1];
     reg  [1:0]         pending;
+    reg  [1:0]         outstanding [0:1];
+    reg  signed [17:0] moved_x [0:1];
+    reg  signed [17:0] moved_y [0:1];
+    reg  [1:0]         small_r;
+    reg  [1:0]         left_r;
+    reg  [1:0]         outside_r;
 
     // pick a context for each shared resource
     wire [1:0] free;
@@ -169,7 +178,9 @@ module engine_core (
     genvar c;
     generate
         for (c = 0; c < 2; c = c + 1) begin : flags
-            assign free[c]      = (state[c] == C_IDLE) && !pending[c];
+            // a context is reused only once its patches and solve have come back
+            assign free[c]      = (state[c] == C_IDLE) && !pending[c] && (outstanding[c] == 2'd0)
+                               && (want[c] == 2'b00) && !(fq_valid && fq_ctx == c);
             assign done[c]      = state[c] == C_DONE;
             assign pass_kind[c] = state[c] == C_ITER;
             assign pass_want[c] = ((state[c] == C_PRO && have[c][0]) || (state[c] == C_ITER && have[c][1]))
@@ -235,8 +246,8 @@ module engine_core (
 
             assign guess_x[c] = $signed({2'b00, plx[c]}) + vx[c];
             assign guess_y[c] = $signed({3'b000, ply[c]}) + vy[c];
-            assign move_x[c]  = (guess_x[c] >>> 5) - jx[c];
-            assign move_y[c]  = (guess_y[c] >>> 5) - jy[c];
+            assign move_x[c]  = (moved_x[c] >>> 5) - jx[c];
+            assign move_y[c]  = (moved_y[c] >>> 5) - jy[c];
 
             // a window wholly outside the level
             assign outside[c] = ({1'b0, ix} >= {1'b0, width_l[c]} + 12'd7)
@@ -260,6 +271,19 @@ module engine_core (
     endgenerate
 
     integer n;
+
+    // count patches asked for and not yet written
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            outstanding[0] <= 2'd0;
+            outstanding[1] <= 2'd0;
+        end else if (abort) begin
+            outstanding[0] <= 2'd0;
+            outstanding[1] <= 2'd0;
+        end else
+            for (n = 0; n < 2; n = n + 1)
+                outstanding[n] <= outstanding[n] + (fq_valid && fq_ready && fq_ctx == n)
+                                - (patch_done && patch_done_ctx == n);
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
@@ -319,12 +343,17 @@ module engine_core (
                     C_GEOM: begin
                         jx[n]    <= guess_x[n] >>> 5;
                         jy[n]    <= guess_y[n] >>> 5;
-                        state[n] <= C_CHECK;
+                        state[n] <= C_BOUND;
+                    end
+
+                    C_BOUND: begin
+                        outside_r[n] <= outside[n];
+                        state[n]     <= C_CHECK;
                     end
 
                     // fail early or ask for both patches
                     C_CHECK:
-                        if (outside[n]) begin
+                        if (outside_r[n]) begin
                             status[n] <= 3'd3;
                             state[n]  <= C_DONE;
                         end else begin
@@ -366,12 +395,26 @@ module engine_core (
                             end
                         end
 
+                    // new guess and the stop test, registered for timing
+                    C_STEP: begin
+                        moved_x[n] <= guess_x[n];
+                        moved_y[n] <= guess_y[n];
+                        small_r[n] <= small_step[n] || passes[n] >= set_iter_max;
+                        state[n]   <= C_TEST;
+                    end
+
+                    C_TEST: begin
+                        left_r[n] <= move_x[n] > 13'sd4 || move_x[n] < -13'sd4
+                                  || move_y[n] > 13'sd4 || move_y[n] < -13'sd4;
+                        state[n]  <= C_DECIDE;
+                    end
+
                     // left-patch check, then the stop rule
-                    C_STEP:
-                        if (move_x[n] > 13'sd4 || move_x[n] < -13'sd4 || move_y[n] > 13'sd4 || move_y[n] < -13'sd4) begin
+                    C_DECIDE:
+                        if (left_r[n]) begin
                             status[n] <= 3'd4;
                             state[n]  <= C_DONE;
-                        end else if (small_step[n] || passes[n] >= set_iter_max) begin
+                        end else if (small_r[n]) begin
                             if (level[n] == last_level[n])
                                 state[n] <= C_FINAL;
                             else begin
@@ -388,9 +431,11 @@ module engine_core (
                         state[n]  <= C_DONE;
                     end
 
-                    C_DONE:
+                    C_DONE: begin
+                        want[n] <= 2'b00;
                         if (res_load && res_ctx == n)
                             state[n] <= C_IDLE;
+                    end
 
                     default: state[n] <= C_IDLE;
                 endcase
@@ -473,6 +518,6 @@ module engine_core (
         end
 
     assign idle = (state[0] == C_IDLE) && (state[1] == C_IDLE) && (pending == 2'b00)
-               && !res_valid && !fq_valid;
+               && !res_valid && !fq_valid && (outstanding[0] == 2'd0) && (outstanding[1] == 2'd0);
 
 endmodule

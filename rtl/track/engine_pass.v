@@ -565,23 +565,27 @@ module engine_pass (
     wire signed [22:0] dvgx = vgx_cur - vgx_prev;
     wire signed [22:0] dvgy = vgy_cur - vgy_prev;
 
-    // fraction times the upper part of a column difference
-    function signed [10:0] frac_times;
+    // fraction times the upper part of a column difference, in two halves
+    function signed [10:0] frac_part;
         input [4:0]        frac;
         input signed [5:0] value;
+        input integer      low;
+        input integer      high;
         integer            t;
         begin
-            frac_times = 11'sd0;
-            for (t = 0; t < 5; t = t + 1)
+            frac_part = 11'sd0;
+            for (t = low; t <= high; t = t + 1)
                 if (frac[t])
-                    frac_times = frac_times + ($signed(value) <<< t);
+                    frac_part = frac_part + ($signed(value) <<< t);
         end
     endfunction
 
-    reg        [16:0] vp_11, vp_12;
-    reg signed [21:0] vgx_11, vgy_11, vgx_12, vgy_12;
+    reg        [16:0] vp_11, vp_12, vp_13;
+    reg signed [21:0] vgx_11, vgy_11, vgx_12, vgy_12, vgx_13, vgy_13;
     reg signed [5:0]  dvgx_hi_11, dvgy_hi_11;
-    reg signed [10:0] fx_hi_x_12, fx_hi_y_12;
+    reg signed [10:0] hx_low_12, hx_high_12, hy_low_12, hy_high_12;
+    reg signed [10:0] fx_hi_x_13, fx_hi_y_13;
+    reg        [21:0] mj_13, mwx_13, mwy_13;
 
     always @(posedge clk) begin
         vp_11      <= vp_prev;
@@ -592,36 +596,46 @@ module engine_pass (
         vp_12      <= vp_11;
         vgx_12     <= vgx_11;
         vgy_12     <= vgy_11;
-        fx_hi_x_12 <= frac_times(fx_pipe[11], dvgx_hi_11);
-        fx_hi_y_12 <= frac_times(fx_pipe[11], dvgy_hi_11);
+        hx_low_12  <= frac_part(fx_pipe[11], dvgx_hi_11, 0, 2);
+        hx_high_12 <= frac_part(fx_pipe[11], dvgx_hi_11, 3, 4);
+        hy_low_12  <= frac_part(fx_pipe[11], dvgy_hi_11, 0, 2);
+        hy_high_12 <= frac_part(fx_pipe[11], dvgy_hi_11, 3, 4);
+        vp_13      <= vp_12;
+        vgx_13     <= vgx_12;
+        vgy_13     <= vgy_12;
+        fx_hi_x_13 <= hx_low_12 + hx_high_12;
+        fx_hi_y_13 <= hy_low_12 + hy_high_12;
+        mj_13      <= mj_p[21:0];
+        mwx_13     <= mwx_p[21:0];
+        mwy_13     <= mwy_p[21:0];
     end
 
-    reg        [21:0] i_raw_13;
-    reg signed [27:0] ix_raw_13, iy_raw_13;
+    reg        [21:0] i_raw_14;
+    reg signed [27:0] ix_raw_14, iy_raw_14;
 
     always @(posedge clk) begin
-        i_raw_13  <= {vp_12, 5'd0} + mj_p[21:0];
-        ix_raw_13 <= (vgx_12 <<< 5) + (fx_hi_x_12 <<< 17) + $signed({1'b0, mwx_p[21:0]});
-        iy_raw_13 <= (vgy_12 <<< 5) + (fx_hi_y_12 <<< 17) + $signed({1'b0, mwy_p[21:0]});
+        i_raw_14  <= {vp_13, 5'd0} + mj_13;
+        ix_raw_14 <= (vgx_13 <<< 5) + (fx_hi_x_13 <<< 17) + $signed({1'b0, mwx_13});
+        iy_raw_14 <= (vgy_13 <<< 5) + (fx_hi_y_13 <<< 17) + $signed({1'b0, mwy_13});
     end
 
-    reg        [15:0] i_14;
-    reg signed [16:0] ix_14, iy_14;
+    reg        [15:0] i_15;
+    reg signed [16:0] ix_15, iy_15;
 
     always @(posedge clk) begin
-        i_14  <= (i_raw_13 + 22'd32) >> 6;
-        ix_14 <= (ix_raw_13 + 28'sd1024) >>> 11;
-        iy_14 <= (iy_raw_13 + 28'sd1024) >>> 11;
+        i_15  <= (i_raw_14 + 22'd32) >> 6;
+        ix_15 <= (ix_raw_14 + 28'sd1024) >>> 11;
+        iy_15 <= (iy_raw_14 + 28'sd1024) >>> 11;
     end
 
     // keep the prologue gradients until the sum stage of the iteration
-    reg signed [16:0] ix_d [15:20];
-    reg signed [16:0] iy_d [15:20];
+    reg signed [16:0] ix_d [16:20];
+    reg signed [16:0] iy_d [16:20];
 
     always @(posedge clk) begin
-        ix_d[15] <= ix_14;
-        iy_d[15] <= iy_14;
-        for (s = 16; s <= 20; s = s + 1) begin
+        ix_d[16] <= ix_15;
+        iy_d[16] <= iy_15;
+        for (s = 17; s <= 20; s = s + 1) begin
             ix_d[s] <= ix_d[s-1];
             iy_d[s] <= iy_d[s-1];
         end
@@ -632,11 +646,11 @@ module engine_pass (
 
     reg  [49:0] window [0:511];
     reg  [49:0] window_q, window_r;
-    wire        window_we = !pass_mode && valid_pipe[14] && out_pipe[14];
+    wire        window_we = !pass_mode && valid_pipe[15] && out_pipe[15];
 
     always @(posedge clk) begin
         if (window_we)
-            window[{ctx_pipe[14], widx_pipe[14]}] <= {i_14, ix_14, iy_14};
+            window[{ctx_pipe[15], widx_pipe[15]}] <= {i_15, ix_15, iy_15};
         window_q <= window[{ctx_pipe[7], widx_pipe[7]}];
         window_r <= window_q;
     end
@@ -644,14 +658,14 @@ module engine_pass (
     // ------------------------------------------------------------------
     // iteration stages 10 to 17: residual and Huber weight
 
-    wire [2559:0] recip_table;
+    // reciprocal table in LUTs, because every block RAM of the engine is taken
+    (* rom_style = "logic" *)
+    reg [9:0] recip_table [0:255];
+    integer   entry;
 
-    genvar g;
-    generate
-        for (g = 0; g < 256; g = g + 1) begin : recip_rom
-            assign recip_table[g*10 +: 10] = (((1 << 18) / (256 + g)) + 1) >> 1;
-        end
-    endgenerate
+    initial
+        for (entry = 0; entry < 256; entry = entry + 1)
+            recip_table[entry] = (((1 << 18) / (256 + entry)) + 1) >> 1;
 
     reg signed [16:0] r_10;
     reg signed [16:0] ix_10, iy_10;
@@ -697,7 +711,7 @@ module engine_pass (
         idx_13    <= norm_12[14:7];
         msb_13    <= msb_12;
         inlier_13 <= inlier_12;
-        recip_14  <= recip_table[idx_13*10 +: 10];
+        recip_14  <= recip_table[idx_13];
         msb_14    <= msb_13;
         inlier_14 <= inlier_13;
         msb_15    <= msb_14;
@@ -707,12 +721,15 @@ module engine_pass (
     end
 
     // K*RECIP scaled by 2^(6-s), then limited to Q1.15
-    wire [30:0] weight_shifted = {mh_p[24:0], 6'd0} >> msb_16;
-    reg  [16:0] weight_17;
+    reg  [30:0] weight_shifted_17;
+    reg  [16:0] weight_18;
 
-    always @(posedge clk)
-        weight_17 <= inlier_16 ? 17'd32768
-                   : (weight_shifted > 31'd32767) ? 17'd32767 : weight_shifted[16:0];
+    always @(posedge clk) begin
+        weight_shifted_17 <= {mh_p[24:0], 6'd0} >> msb_16;
+        inlier_17         <= inlier_16;
+        weight_18         <= inlier_17 ? 17'd32768
+                           : (weight_shifted_17[30:15] != 16'd0) ? 17'd32767 : {2'b00, weight_shifted_17[14:0]};
+    end
 
     // ------------------------------------------------------------------
     // iteration stages 10 to 21: operand delays
@@ -733,12 +750,8 @@ module engine_pass (
             psi_it[s] <= psi_it[s-1];
     end
 
-    reg signed [16:0] wx_20, wy_20;
-
-    always @(posedge clk) begin
-        wx_20 <= (mwx_p + 36'sd16384) >>> 15;
-        wy_20 <= (mwy_p + 36'sd16384) >>> 15;
-    end
+    wire signed [35:0] wx_20 = (mwx_p + 36'sd16384) >>> 15;
+    wire signed [35:0] wy_20 = (mwy_p + 36'sd16384) >>> 15;
 
     // ------------------------------------------------------------------
     // multiplier operands by pass kind
@@ -753,15 +766,15 @@ module engine_pass (
             mh_b  <= $signed({8'd0, recip_14});
             mj_a  <= {13'd0, fx_pipe[6]};
             mj_b  <= $signed({1'b0, v1_6}) - $signed({1'b0, v0_6});
-            mwx_a <= $signed({1'b0, weight_17});
-            mwx_b <= ix_it[17];
-            mwy_a <= $signed({1'b0, weight_17});
-            mwy_b <= iy_it[17];
-            m1_a  <= wx_20;
+            mwx_a <= $signed({1'b0, weight_18});
+            mwx_b <= ix_it[18];
+            mwy_a <= $signed({1'b0, weight_18});
+            mwy_b <= iy_it[18];
+            m1_a  <= wx_20[17:0];
             m1_b  <= ix_it[20];
-            m2_a  <= wx_20;
+            m2_a  <= wx_20[17:0];
             m2_b  <= iy_it[20];
-            m3_a  <= wy_20;
+            m3_a  <= wy_20[17:0];
             m3_b  <= iy_it[20];
             m4_a  <= psi_it[20];
             m4_b  <= ix_it[20];

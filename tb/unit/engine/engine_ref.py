@@ -230,7 +230,7 @@ def main():
                            + prev + nxt) + "\n")
         for p, line in enumerate(passes):
             fout.write("P %d %s\n" % (p, " ".join(str(v) for v in line)))
-        fout.write("R %d %d %d %d\n" % result)
+        fout.write("R %d %d %d %d\n" % (result[0], result[1], result[2], len(passes)))
         statuses[result[0]] = statuses.get(result[0], 0) + 1
         if (n + 1) % 50 == 0:
             print("engine_ref: %d of %d tracks" % (n + 1, args.count), flush=True)

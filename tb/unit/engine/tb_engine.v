@@ -40,6 +40,8 @@ module tb_engine;
     integer e_passes [0:MAXT-1];
 
     integer seen_pass [0:MAXT-1];
+    integer usable [0:MAXT-1];
+    integer bad_vectors;
     integer finished [0:MAXT-1];
 
     integer fd, r, n, m, value;
@@ -141,7 +143,20 @@ module tb_engine;
                 $display("FAIL: %0d results for %0d tracks", n, ntracks);
                 $finish;
             end
-            $display("tb_engine: %0d tracks loaded from %0s", ntracks, dir_name);
+            // tracks the task port cannot carry are reported and left out
+            bad_vectors = 0;
+            for (n = 0; n < ntracks; n = n + 1) begin
+                usable[n] = t_level[n] >= 0 && t_level[n] <= 2 && t_px[n] >= 0 && t_py[n] >= 0
+                         && (t_px[n] << t_level[n]) < 65536 && (t_py[n] << t_level[n]) < 32768
+                         && t_vx[n] > -65536 && t_vx[n] < 65536 && t_vy[n] > -65536 && t_vy[n] < 65536
+                         && e_npass[n] <= 9;
+                if (!usable[n]) begin
+                    bad_vectors = bad_vectors + 1;
+                    $display("FAIL: track %0d: level %0d point (%0d, %0d) start (%0d, %0d) is outside the port ranges",
+                             n, t_level[n], t_px[n], t_py[n], t_vx[n], t_vy[n]);
+                end
+            end
+            $display("tb_engine: %0d tracks loaded from %0s, %0d unusable", ntracks, dir_name, bad_vectors);
         end
     endtask
 
@@ -503,7 +518,7 @@ module tb_engine;
                                      e_vx[track], e_vy[track]);
                             fail("result displacement", track);
                         end
-                        if (seen_pass[track] != e_npass[track])
+                        if (seen_pass[track] != e_npass[track] || seen_pass[track] != e_passes[track])
                             fail("pass count", track);
                         finished[track] = 1;
                         checked_results = checked_results + 1;
@@ -517,6 +532,9 @@ module tb_engine;
     // task dispatch, group by group
 
     integer group_start, group_end, next_track, done_tracks, g;
+    integer order [0:MAXT-1];
+    integer chosen, slot_free;
+    integer placed [0:MAXT-1];
     integer aborted, abort_at;
 
     function same_settings;
@@ -567,18 +585,34 @@ module tb_engine;
         repeat (5) @(posedge clk);
         rst_n = 1'b1;
 
+        // run tracks of equal settings together, as one batch would
+        m = 0;
+        for (n = 0; n < ntracks; n = n + 1) begin
+            placed[n] = !usable[n];
+            for (g = 0; g < n; g = g + 1)
+                if (usable[g] && same_settings(g, n))
+                    placed[n] = 1;
+            if (!placed[n])
+                for (g = n; g < ntracks; g = g + 1)
+                    if (usable[g] && same_settings(n, g)) begin
+                        order[m] = g;
+                        m = m + 1;
+                    end
+        end
+
         group_start = 0;
         aborted = 0;
-        while (group_start < ntracks) begin
+        while (group_start < m) begin
             group_end = group_start + 1;
-            while (group_end < ntracks && same_settings(group_start, group_end))
+            while (group_end < m && same_settings(order[group_start], order[group_end]))
                 group_end = group_end + 1;
-            set_width    = t_wl[group_start] << t_level[group_start];
-            set_height   = t_hl[group_start] << t_level[group_start];
-            set_huber_k  = t_k[group_start];
-            set_min_eig  = t_eig[group_start];
-            set_iter_max = t_iter[group_start];
-            set_stop_eps = t_eps[group_start];
+            chosen = order[group_start];
+            set_width    = t_wl[chosen] << t_level[chosen];
+            set_height   = t_hl[chosen] << t_level[chosen];
+            set_huber_k  = t_k[chosen];
+            set_min_eig  = t_eig[chosen];
+            set_iter_max = t_iter[chosen];
+            set_stop_eps = t_eps[chosen];
 
             // drop the group halfway once, then run it again from the start
             abort_at = (ABORTS != 0 && !aborted && group_end - group_start >= 6) ? group_start + 4 : -1;
@@ -590,7 +624,7 @@ module tb_engine;
                 @(posedge clk);
                 done_tracks = 0;
                 for (n = group_start; n < group_end; n = n + 1)
-                    done_tracks = done_tracks + finished[n];
+                    done_tracks = done_tracks + finished[order[n]];
                 if (abort_at >= 0 && next_track > abort_at && urand(8) == 0) begin
                     abort <= 1'b1;
                     @(posedge clk);
@@ -603,11 +637,11 @@ module tb_engine;
                     for (k = 0; k < 512; k = k + 1)
                         slot_track[k] = -1;
                     for (n = group_start; n < group_end; n = n + 1) begin
-                        seen_pass[n] = 0;
-                        finished[n] = 0;
+                        seen_pass[order[n]] = 0;
+                        finished[order[n]] = 0;
                     end
-                    $display("tb_engine: abort at cycle %0d, tracks %0d to %0d run again",
-                             cycle, group_start, group_end - 1);
+                    $display("tb_engine: abort at cycle %0d, group of %0d tracks runs again",
+                             cycle, group_end - group_start);
                     abort_at = -1;
                     aborted = 1;
                     @(posedge clk);
@@ -615,26 +649,27 @@ module tb_engine;
                 end
                 for (k = 0; k < ENGINES; k = k + 1)
                     if (!task_valid[k] && next_track < group_end && urand(3) == 0) begin
+                        chosen = order[next_track];
                         task_valid[k]  <= 1'b1;
-                        task_track[k]  = next_track;
-                        task_slot[k]   <= next_track & 511;
-                        task_x[k]      <= t_px[next_track] << t_level[next_track];
-                        task_y[k]      <= t_py[next_track] << t_level[next_track];
-                        task_level[k]  <= t_level[next_track];
-                        task_vx[k]     <= t_vx[next_track];
-                        task_vy[k]     <= t_vy[next_track];
+                        task_track[k]  = chosen;
+                        task_slot[k]   <= chosen & 511;
+                        task_x[k]      <= t_px[chosen] << t_level[chosen];
+                        task_y[k]      <= t_py[chosen] << t_level[chosen];
+                        task_level[k]  <= t_level[chosen];
+                        task_vx[k]     <= t_vx[chosen];
+                        task_vy[k]     <= t_vy[chosen];
                         next_track = next_track + 1;
                     end
-                if (cycle - start_cycle > 20000 * (group_end - group_start) + 20000) begin
+                if (cycle - start_cycle > 6000 * (group_end - group_start) + 20000) begin
                     $display("FAIL: time-out in tracks %0d to %0d", group_start, group_end - 1);
                     $finish;
                 end
             end
             for (n = group_start; n < group_end; n = n + 1)
-                if (!finished[n])
-                    fail("no result", n);
-            $display("tb_engine: tracks %0d to %0d done, %0d passes checked, cycle %0d",
-                     group_start, group_end - 1, checked_passes, cycle);
+                if (!finished[order[n]])
+                    fail("no result", order[n]);
+            $display("tb_engine: group of %0d tracks done, %0d of %0d tracks, %0d passes checked, cycle %0d",
+                     group_end - group_start, group_end, m, checked_passes, cycle);
             group_start = group_end;
         end
 
@@ -642,10 +677,11 @@ module tb_engine;
         done_tracks = 0;
         for (n = 0; n < ntracks; n = n + 1)
             done_tracks = done_tracks + finished[n];
-        if (errors == 0 && done_tracks == ntracks)
+        if (errors == 0 && bad_vectors == 0 && done_tracks == ntracks)
             $display("PASS: %0d tracks, %0d passes, %0d cycles", ntracks, checked_passes, cycle);
         else
-            $display("FAIL: %0d errors, %0d of %0d results", errors, done_tracks, ntracks);
+            $display("FAIL: %0d errors, %0d unusable tracks, %0d of %0d results", errors, bad_vectors,
+                     done_tracks, ntracks);
         $finish;
     end
 

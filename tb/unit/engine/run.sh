@@ -1,0 +1,128 @@
+#!/bin/sh
+# Engine and solver unit test
+#
+#   run.sh model       vectors from the bit-exact model (the CI default)
+#   run.sh reference   vectors from engine_ref.py
+#   run.sh faults      planted faults, each of which must fail
+
+set -u
+
+ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+BUILD="$ROOT/build/engine"
+MODEL="${MODEL:-$ROOT/build/model/talus_model}"
+COUNT="${COUNT:-400}"
+SEED="${SEED:-1}"
+MODE="${1:-model}"
+TB="$ROOT/tb/unit/engine/tb_engine.v"
+RTL="$ROOT/rtl/track/engine_core.v $ROOT/rtl/track/engine_pass.v $ROOT/rtl/track/solver.v"
+
+fail() {
+    echo "run.sh: FAIL: $*"
+    exit 1
+}
+
+mkdir -p "$BUILD" || fail "cannot create $BUILD"
+
+# Check a testbench log for its pass line and no failure.
+check_log() {
+    grep -q '^PASS:' "$1" && ! grep -q 'FAIL' "$1"
+}
+
+run_icarus() {
+    echo "run.sh: Icarus on $1"
+    iverilog -g2005 -o "$BUILD/tb_icarus" -s tb_engine $TB $2 || fail "Icarus build"
+    vvp -n "$BUILD/tb_icarus" +vectors="$1" > "$3" 2>&1
+    tail -n 1 "$3" | grep -v finish
+    grep '^PASS:\|FAIL' "$3" | tail -n 3
+}
+
+run_verilator() {
+    echo "run.sh: Verilator on $1"
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module tb_engine \
+        -Mdir "$BUILD/verilator" -o tb_engine $TB $RTL > "$BUILD/verilator_build.log" 2>&1 \
+        || fail "Verilator build, see $BUILD/verilator_build.log"
+    "$BUILD/verilator/tb_engine" +vectors="$1" > "$2" 2>&1
+    grep '^PASS:\|FAIL' "$2" | tail -n 3
+}
+
+reference_vectors() {
+    echo "run.sh: reference vectors, $1 tracks, seed $2"
+    python3 "$ROOT/tb/unit/engine/engine_ref.py" --count "$1" --seed "$2" --out "$3" \
+        || fail "engine_ref.py"
+}
+
+case "$MODE" in
+model)
+    [ -x "$MODEL" ] || fail "model binary $MODEL missing, build it with make -C model"
+    VECTORS="$BUILD/model-vectors"
+    rm -rf "$VECTORS"
+    mkdir -p "$VECTORS"
+    echo "run.sh: model vectors, $COUNT tracks, seed $SEED"
+    "$MODEL" engine-vectors --count "$COUNT" --seed "$SEED" --out "$VECTORS" || fail "model engine-vectors"
+    ;;
+reference)
+    VECTORS="$BUILD/reference-vectors"
+    reference_vectors "$COUNT" "$SEED" "$VECTORS"
+    ;;
+faults)
+    VECTORS="$BUILD/fault-vectors"
+    reference_vectors 60 7 "$VECTORS"
+    ;;
+*)
+    fail "unknown mode $MODE"
+    ;;
+esac
+
+[ -s "$VECTORS/engine_in.txt" ] || fail "$VECTORS/engine_in.txt missing or empty"
+[ -s "$VECTORS/engine_out.txt" ] || fail "$VECTORS/engine_out.txt missing or empty"
+
+if [ "$MODE" = faults ]; then
+    # Each fault goes into a copy of one source, never into the tree.
+    FAULTS="$BUILD/faults"
+    rm -rf "$FAULTS"
+    mkdir -p "$FAULTS"
+    missed=0
+    n=0
+    while IFS='|' read -r file from to; do
+        [ -n "$file" ] || continue
+        n=$((n + 1))
+        mkdir -p "$FAULTS/$n"
+        sed "s/$from/$to/" "$ROOT/rtl/track/$file" > "$FAULTS/$n/$file"
+        cmp -s "$ROOT/rtl/track/$file" "$FAULTS/$n/$file" && fail "fault $n did not apply to $file"
+        sources=""
+        for f in engine_core.v engine_pass.v solver.v; do
+            if [ "$f" = "$file" ]; then sources="$sources $FAULTS/$n/$f"; else sources="$sources $ROOT/rtl/track/$f"; fi
+        done
+        run_icarus "$VECTORS" "$sources" "$FAULTS/$n/tb.log"
+        if check_log "$FAULTS/$n/tb.log"; then
+            echo "run.sh: fault $n in $file ($from) was not detected"
+            missed=$((missed + 1))
+        else
+            echo "run.sh: fault $n in $file ($from) detected"
+        fi
+    done <<'LIST'
+engine_pass.v|(\$signed(centre) <<< 3)|($signed(centre) <<< 2)
+engine_pass.v|17'd32767 : {2'b00|17'd32766 : {2'b00
+engine_pass.v|(i_raw_14 + 22'd32) >> 6|(i_raw_14 + 22'd31) >> 6
+engine_core.v|passes\[n\] >= set_iter_max|passes[n] > set_iter_max
+solver.v|12'd2047 : -12'd2047|12'd2046 : -12'd2047
+solver.v|>= {det\[37:0\], 11'd0}|> {det[37:0], 11'd0}
+LIST
+    # A vector folder that is not there must fail too.
+    vvp -n "$BUILD/tb_icarus" +vectors="$BUILD/no-such-folder" > "$FAULTS/missing.log" 2>&1
+    if check_log "$FAULTS/missing.log"; then
+        echo "run.sh: a missing vector folder passed"
+        missed=$((missed + 1))
+    else
+        echo "run.sh: missing vector folder detected"
+    fi
+    [ "$missed" -eq 0 ] || fail "$missed planted faults passed"
+    echo "run.sh: PASS: all $n planted faults and the missing folder were detected"
+    exit 0
+fi
+
+run_icarus "$VECTORS" "$RTL" "$BUILD/icarus.log"
+check_log "$BUILD/icarus.log" || fail "Icarus run, see $BUILD/icarus.log"
+run_verilator "$VECTORS" "$BUILD/verilator.log"
+check_log "$BUILD/verilator.log" || fail "Verilator run, see $BUILD/verilator.log"
+echo "run.sh: PASS: Icarus and Verilator match the $MODE vectors"
