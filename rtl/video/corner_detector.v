@@ -21,10 +21,8 @@ module corner_detector (
     output reg         cand_done
 );
 
-    // Stage numbers of the beat pipeline. A beat is one accepted pixel
-    // (x, y), and every stage carries the position of the pixel that
-    // started it.
-    // Line buffer reads take two cycles.
+    // A beat is one accepted pixel, and every stage carries the position
+    // of the pixel that started it. Line buffer reads take two cycles.
     localparam S_PIXEL    = 2;   // pixel rows out
     localparam S_COLUMN   = 4;   // vertical Scharr terms, window
     localparam S_PRODUCT  = 7;   // products and product rows out
