@@ -17,11 +17,11 @@ Info: Max frequency for clock 'clk': 129.03 MHz (PASS at 120.00 MHz)
 Info: 2.39 ns logic, 5.36 ns routing
 ```
 
-The critical path starts at `tag_frame`, runs through the frame number subtraction and comparison that decide whether the block of the previous frame is still due at `FV` falling, and ends at the late counter and `event_late`. It is mostly routing. An earlier build of the same logic, before the lint clean-up, reached 146.31 MHz, so the margin varies by about 15 MHz with placement.
+The critical path starts at `tag_frame`, runs through the frame number subtraction and comparison that decide whether the block of the previous frame is still due at `FV` falling, and ends at the late counter and `event_late`. It is mostly routing. An earlier build, made before `batch_done` was handled a cycle after its pulse, reached 146.31 MHz, so the margin moves by about 15 MHz between netlists.
 
 | Build | Fmax |
 |---|---|
-| first build | 146.31 MHz |
+| before the `batch_done` fix | 146.31 MHz |
 | committed RTL | 129.03 MHz |
 
 Timing across the clock domains (the tag and descriptor fields read in pclk) is not checked here. Those paths are quasi-static behind their toggles and need their own constraints in the top-level flow.
