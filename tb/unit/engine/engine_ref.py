@@ -174,6 +174,49 @@ def patch(value, left, top, size, wl, hl, rng, noise):
     return out
 
 
+def solver_cases(rng, count):
+    """Sums for the solver alone: random systems and the saturation and rounding edges."""
+    cases = []
+    for n in range(count):
+        a = rng.randint(33, (1 << 17) - 1)
+        c = rng.randint(33, (1 << 17) - 1)
+        edge = n % 8
+        if edge == 0:
+            # quotient exactly at, below and above the saturation point
+            bx = rng.choice([64 * a - 1, 64 * a, 64 * a + 1, -64 * a, -64 * a + 1, -64 * a - 1])
+            cases.append((0, rng.randint(0, 65535), a, 0, c, bx, rng.randint(-(1 << 20), 1 << 20)))
+        elif edge == 1:
+            # eigenvalue test at equality
+            t = rng.randint(0, 255)
+            b = rng.randint(0, 300)
+            ca = t * 256 + rng.randint(1, 400)
+            cases.append((1, t, ca, b, t * 256 + (b * b + (ca - t * 256) - 1) // (ca - t * 256), 0, 0))
+        elif edge == 2:
+            # singular and barely regular systems
+            b = rng.randint(1, 300)
+            cases.append((0, 64, b * b, b * rng.choice([1, -1]), 1 + rng.randint(0, 1), rng.randint(-1000, 1000),
+                          rng.randint(-1000, 1000)))
+        elif edge == 3:
+            # right and left of the normalization step, with clamped right-hand sides
+            peak = (1 << rng.randint(17, 39)) - rng.randint(0, 1)
+            cases.append((0, 64, peak, rng.randint(-peak // 2, peak // 2), rng.randint(peak // 2, peak),
+                          rng.choice([1, -1]) * rng.randint(0, 1 << 40), rng.choice([1, -1]) * rng.randint(0, 1 << 40)))
+        else:
+            gxx = rng.randint(0, 1 << rng.randint(10, 39))
+            gyy = rng.randint(0, 1 << rng.randint(10, 39))
+            limit = int((gxx * gyy) ** 0.5)
+            cases.append((rng.randint(0, 1), rng.choice([0, 1, 64, 5000, 65535]), gxx,
+                          rng.randint(-limit, limit), gyy, rng.randint(-(1 << 38), 1 << 38),
+                          rng.randint(-(1 << 38), 1 << 38)))
+    lines = []
+    for prologue, min_eig, gxx, gxy, gyy, bx, by in cases:
+        if prologue:
+            bx = by = 0
+        status, dx, dy = solve((gxx, gxy, gyy, bx, by), prologue, min_eig)
+        lines.append("%d %d %d %d %d %d %d %d %d %d" % (prologue, min_eig, gxx, gxy, gyy, bx, by, status, dx, dy))
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--count", type=int, default=200)
@@ -214,19 +257,37 @@ def main():
         if rng.random() < 0.03:
             vx = rng.choice([-1, 1]) * rng.randint(wl * 32, wl * 32 + 900)
         shift = (rng.uniform(-3, 3), rng.uniform(-3, 3))
+        if rng.random() < 0.08:
+            # a level-0 point that moves out over the left edge
+            level, wl, hl = 0, width, height
+            px, py = rng.randint(0, 40), rng.randint(0, hl * 32 - 1)
+            vx = vy = 0
+            shift = (-2.5, 0.0)
         value = scene(rng, wl, hl)
         ix, iy = px >> 5, py >> 5
         jx, jy = (px + vx) >> 5, (py + vy) >> 5
         flat = rng.random() < 0.05
         noise = rng.choice([0, 3, 20])
+        offset = rng.random() < 0.05 and not flat
         if flat:
             prev = [rng.randint(0, 4095)] * 324
         else:
             prev = patch(value, ix - 8, iy - 8, 18, wl, hl, rng, noise)
         moved = lambda x, y: value(x - shift[0], y - shift[1])
         nxt = patch(moved, jx - 11, jy - 11, 24, wl, hl, rng, noise)
-        passes, result = level_track(level, wl, hl, px, py, vx, vy, huber_k, min_eig, iter_max, eps, prev, nxt)
-        fin.write(" ".join(str(v) for v in [level, wl, hl, px, py, vx, vy, huber_k, min_eig, iter_max, eps]
+        track_k = huber_k
+        if offset:
+            # the same texture 513 grey levels brighter gives |r| = 8208 everywhere,
+            # just above K = 8192, where the Huber weight saturates at 32767
+            vx = vy = 0
+            jx, jy = ix, iy
+            # sharp edges make |Ix| large enough for the last bit of w to show
+            texture = [200 + 3200 * ((c >= 11) != (r >= 11)) for r in range(24) for c in range(24)]
+            prev = [texture[(r + 3) * 24 + c + 3] for r in range(18) for c in range(18)]
+            nxt = [v + 513 for v in texture]
+            track_k = 8192
+        passes, result = level_track(level, wl, hl, px, py, vx, vy, track_k, min_eig, iter_max, eps, prev, nxt)
+        fin.write(" ".join(str(v) for v in [level, wl, hl, px, py, vx, vy, track_k, min_eig, iter_max, eps]
                            + prev + nxt) + "\n")
         for p, line in enumerate(passes):
             fout.write("P %d %s\n" % (p, " ".join(str(v) for v in line)))
@@ -235,6 +296,9 @@ def main():
         if (n + 1) % 50 == 0:
             print("engine_ref: %d of %d tracks" % (n + 1, args.count), flush=True)
     print("engine_ref: status counts %s" % dict(sorted(statuses.items())))
+    with open(os.path.join(args.out, "solver.txt"), "w") as f:
+        f.write("\n".join(solver_cases(rng, 800)) + "\n")
+    print("engine_ref: 800 solver cases")
 
 
 if __name__ == "__main__":

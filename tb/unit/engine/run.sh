@@ -45,6 +45,14 @@ run_verilator() {
     grep '^PASS:\|FAIL' "$2" | tail -n 3
 }
 
+# Run the solver corner cases against a set of sources.
+run_solver() {
+    iverilog -g2005 -o "$BUILD/tb_solver" -s tb_solver "$ROOT/tb/unit/engine/tb_solver.v" "$1" \
+        || fail "Icarus build of tb_solver"
+    vvp -n "$BUILD/tb_solver" +vectors="$SOLVER" > "$2" 2>&1
+    grep '^PASS:\|FAIL' "$2" | tail -n 3
+}
+
 reference_vectors() {
     echo "run.sh: reference vectors, $1 tracks, seed $2"
     python3 "$ROOT/tb/unit/engine/engine_ref.py" --count "$1" --seed "$2" --out "$3" \
@@ -73,6 +81,12 @@ faults)
     ;;
 esac
 
+SOLVER="$BUILD/solver-vectors"
+echo "run.sh: solver corner cases"
+python3 "$ROOT/tb/unit/engine/engine_ref.py" --count 0 --seed "$SEED" --out "$SOLVER" > /dev/null \
+    || fail "engine_ref.py solver cases"
+[ -s "$SOLVER/solver.txt" ] || fail "$SOLVER/solver.txt missing or empty"
+
 [ -s "$VECTORS/engine_in.txt" ] || fail "$VECTORS/engine_in.txt missing or empty"
 [ -s "$VECTORS/engine_out.txt" ] || fail "$VECTORS/engine_out.txt missing or empty"
 
@@ -94,7 +108,10 @@ if [ "$MODE" = faults ]; then
             if [ "$f" = "$file" ]; then sources="$sources $FAULTS/$n/$f"; else sources="$sources $ROOT/rtl/track/$f"; fi
         done
         run_icarus "$VECTORS" "$sources" "$FAULTS/$n/tb.log"
-        if check_log "$FAULTS/$n/tb.log"; then
+        solver_source="$ROOT/rtl/track/solver.v"
+        [ "$file" = solver.v ] && solver_source="$FAULTS/$n/solver.v"
+        run_solver "$solver_source" "$FAULTS/$n/solver.log"
+        if check_log "$FAULTS/$n/tb.log" && check_log "$FAULTS/$n/solver.log"; then
             echo "run.sh: fault $n in $file ($from) was not detected"
             missed=$((missed + 1))
         else
@@ -106,7 +123,7 @@ engine_pass.v|17'd32767 : {2'b00|17'd32766 : {2'b00
 engine_pass.v|(i_raw_14 + 22'd32) >> 6|(i_raw_14 + 22'd31) >> 6
 engine_core.v|passes\[n\] >= set_iter_max|passes[n] > set_iter_max
 solver.v|12'd2047 : -12'd2047|12'd2046 : -12'd2047
-solver.v|>= {det\[37:0\], 11'd0}|> {det[37:0], 11'd0}
+solver.v|eig >= bb|eig > bb
 LIST
     # A vector folder that is not there must fail too.
     vvp -n "$BUILD/tb_icarus" +vectors="$BUILD/no-such-folder" > "$FAULTS/missing.log" 2>&1
@@ -121,6 +138,8 @@ LIST
     exit 0
 fi
 
+run_solver "$ROOT/rtl/track/solver.v" "$BUILD/solver.log"
+check_log "$BUILD/solver.log" || fail "solver corner cases, see $BUILD/solver.log"
 run_icarus "$VECTORS" "$RTL" "$BUILD/icarus.log"
 check_log "$BUILD/icarus.log" || fail "Icarus run, see $BUILD/icarus.log"
 run_verilator "$VECTORS" "$BUILD/verilator.log"

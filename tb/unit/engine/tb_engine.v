@@ -42,6 +42,7 @@ module tb_engine;
     integer seen_pass [0:MAXT-1];
     integer usable [0:MAXT-1];
     integer bad_vectors;
+    integer final_outside;
     integer finished [0:MAXT-1];
 
     integer fd, r, n, m, value;
@@ -175,6 +176,8 @@ module tb_engine;
     // engines and solver
 
     reg  [ENGINES-1:0]    task_valid;
+    reg  [ENGINES-1:0]    task_dir;
+    integer               track_dir [0:MAXT-1];
     wire [ENGINES-1:0]    task_ready, task_ctx;
     reg  [15:0]           task_x [0:ENGINES-1];
     reg  [14:0]           task_y [0:ENGINES-1];
@@ -226,7 +229,7 @@ module tb_engine;
                 .task_valid    (task_valid[e]),
                 .task_ready    (task_ready[e]),
                 .task_ctx      (task_ctx[e]),
-                .task_dir      (1'b1),
+                .task_dir      (task_dir[e]),
                 .task_slot     (task_slot[e]),
                 .task_x        (task_x[e]),
                 .task_y        (task_y[e]),
@@ -506,8 +509,17 @@ module tb_engine;
                         fail("result slot", track);
                     end
                     else begin
-                        if (res_status[k*3 +: 3] !== e_status[track]) begin
-                            $display("  status got %0d exp %0d", res_status[k*3 +: 3], e_status[track]);
+                        ex_status = e_status[track];
+                        if (track_dir[track] == 0 && ex_status == 0
+                            && (t_px[track] + e_vx[track] < 0 || t_px[track] + e_vx[track] >= 32 * t_wl[track]
+                                || t_py[track] + e_vy[track] < 0 || t_py[track] + e_vy[track] >= 32 * t_hl[track])) begin
+                            ex_status = 3;
+                            final_outside = final_outside + 1;
+                        end
+                        if (res_dir[k] !== track_dir[track])
+                            fail("result direction", track);
+                        if (res_status[k*3 +: 3] !== ex_status) begin
+                            $display("  status got %0d exp %0d", res_status[k*3 +: 3], ex_status);
                             fail("result status", track);
                         end
                         if ($signed(res_x[k*17 +: 17]) - (t_px[track] << t_level[track]) !== e_vx[track] ||
@@ -565,6 +577,7 @@ module tb_engine;
     initial begin
         rand_state = SEED;
         errors = 0;
+        final_outside = 0;
         checked_passes = 0;
         checked_results = 0;
         cycle = 0;
@@ -658,6 +671,9 @@ module tb_engine;
                         task_level[k]  <= t_level[chosen];
                         task_vx[k]     <= t_vx[chosen];
                         task_vy[k]     <= t_vy[chosen];
+                        // a forward track on level 0 also checks the final position
+                        track_dir[chosen] = (t_level[chosen] == 0) ? urand(2) : 1;
+                        task_dir[k]    <= track_dir[chosen];
                         next_track = next_track + 1;
                     end
                 if (cycle - start_cycle > 6000 * (group_end - group_start) + 20000) begin
@@ -678,10 +694,11 @@ module tb_engine;
         for (n = 0; n < ntracks; n = n + 1)
             done_tracks = done_tracks + finished[n];
         if (errors == 0 && bad_vectors == 0 && done_tracks == ntracks)
-            $display("PASS: %0d tracks, %0d passes, %0d cycles", ntracks, checked_passes, cycle);
+            $display("PASS: %0d tracks, %0d passes, %0d final positions outside, %0d cycles", ntracks,
+                     checked_passes, final_outside, cycle);
         else
-            $display("FAIL: %0d errors, %0d unusable tracks, %0d of %0d results", errors, bad_vectors,
-                     done_tracks, ntracks);
+            $display("FAIL: %0d errors, %0d unusable tracks, %0d of %0d results, %0d final positions outside",
+                     errors, bad_vectors, done_tracks, ntracks, final_outside);
         $finish;
     end
 
