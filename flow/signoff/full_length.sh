@@ -36,14 +36,15 @@ verilator --binary --timing -O2 -j 2 --top-module tb_signoff --timescale 1ns/1ps
     >"$sim_dir/build.log" 2>&1 || { tail -40 "$sim_dir/build.log"; echo "full_length: FAIL verilator"; exit 1; }
 echo "full_length: built in $(( $(date +%s) - start )) s"
 
-# run the case with the rate monitors
+# run the case with the rate monitors, and report the batches even when the case fails
 start=$(date +%s)
+status=0
 VERIFY_BUILD=$build SIM_TAG=full-length RTL_FILES="${rtl[*]} tb/signoff/tb_signoff.v" \
-    bash tb/top/run_case.sh verilator "$case_dir" +rates ||
-    { echo "full_length: FAIL the run failed after $(( $(date +%s) - start )) s"; exit 1; }
+    bash tb/top/run_case.sh verilator "$case_dir" +rates || status=$?
 seconds=$(( $(date +%s) - start ))
 log=$build/logs/$case_name-verilator.log
-echo "full_length: simulated in $seconds s"
+[ -f "$log" ] || { echo "full_length: FAIL no log $log"; exit 1; }
+echo "full_length: simulated in $seconds s with status $status"
 
 # judge the batches and the SRAM traffic
 python3 - "$log" "$points" "$seconds" <<'EOF'
@@ -98,4 +99,5 @@ for problem in problems:
     print("full_length: FAIL %s" % problem)
 sys.exit(1 if problems else 0)
 EOF
+[ "$status" -eq 0 ] || { echo "full_length: FAIL the case failed, see $log"; exit 1; }
 echo "full_length: PASS"

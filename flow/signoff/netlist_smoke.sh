@@ -11,7 +11,10 @@ for tool in yosys yosys-config iverilog vvp; do
     command -v "$tool" >/dev/null || { echo "netlist_smoke: FAIL $tool is not installed"; exit 1; }
 done
 cells=$(yosys-config --datdir)/ecp5/cells_sim.v
-[ -f "$cells" ] || { echo "netlist_smoke: FAIL no $cells"; exit 1; }
+generic=$(yosys-config --datdir)/simcells.v
+for file in "$cells" "$generic"; do
+    [ -f "$file" ] || { echo "netlist_smoke: FAIL no $file"; exit 1; }
+done
 
 # list the RTL in the order of flow/synth.ys
 if [ -n "${RTL_FILES:-}" ]; then
@@ -42,7 +45,8 @@ yosys -q -l "$build/yosys.log" -p "read_verilog -DSYNTHESIS ${rtl[*]}; synth_ecp
 echo "netlist_smoke: synthesized in $(( $(date +%s) - start )) s, $(grep -cE '^  (TRELLIS_FF|LUT4|CCU2C|DP16KD|MULT18X18D|TRELLIS_DPR16X4|EHXPLLL|ODDRX1F) ' "$netlist") cell instances"
 
 # build the simulation where the case runner finds it
-sources=(tb/models/*.v tb/top/tb_top.v "$netlist" "$cells" tb/signoff/mult18x18d.v)
+# The tristate buffers of the QSPI and SRAM data pins stay generic $_TBUF_ cells, which simcells.v models.
+sources=(tb/models/*.v tb/top/tb_top.v "$netlist" "$cells" "$generic" tb/signoff/mult18x18d.v)
 start=$(date +%s)
 case $simulator in
     verilator)
@@ -69,7 +73,7 @@ echo "netlist_smoke: simulation built in $(( $(date +%s) - start )) s"
 
 # run the case against the netlist
 start=$(date +%s)
-VERIFY_BUILD=$build SIM_TAG=netlist RTL_FILES="$netlist $cells tb/signoff/mult18x18d.v" \
+VERIFY_BUILD=$build SIM_TAG=netlist RTL_FILES="$netlist $cells $generic tb/signoff/mult18x18d.v" \
     bash tb/top/run_case.sh "$simulator" "$case_name" ||
     { echo "netlist_smoke: FAIL $case_name on the netlist after $(( $(date +%s) - start )) s"; exit 1; }
 echo "netlist_smoke: PASS $case_name on the synthesized netlist in $(( $(date +%s) - start )) s"
