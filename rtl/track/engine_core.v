@@ -155,8 +155,8 @@ module engine_core (
     reg  [14:0]        ply [0:1];
     reg  [10:0]        width_l [0:1];
     reg  [9:0]         height_l [0:1];
-    reg  signed [11:0] jx [0:1];
-    reg  signed [10:0] jy [0:1];
+    reg  signed [12:0] jx [0:1];
+    reg  signed [11:0] jy [0:1];
     reg  signed [11:0] step_x [0:1];
     reg  signed [11:0] step_y [0:1];
     reg  [1:0]         want [0:1];
@@ -252,8 +252,8 @@ module engine_core (
             // a window wholly outside the level
             assign outside[c] = ({1'b0, ix} >= {1'b0, width_l[c]} + 12'd7)
                              || ({1'b0, iy} >= {1'b0, height_l[c]} + 11'd7)
-                             || (jx[c] < -12'sd7) || (jx[c] >= $signed({1'b0, width_l[c]}) + 12'sd7)
-                             || (jy[c] < -11'sd7) || (jy[c] >= $signed({1'b0, height_l[c]}) + 11'sd7);
+                             || (jx[c] < -13'sd7) || (jx[c] >= $signed({2'b00, width_l[c]}) + 13'sd7)
+                             || (jy[c] < -12'sd7) || (jy[c] >= $signed({2'b00, height_l[c]}) + 12'sd7);
 
             wire [10:0] mag_x = magnitude12(step_x[c]);
             wire [10:0] mag_y = magnitude12(step_y[c]);
@@ -463,8 +463,8 @@ module engine_core (
             pass_py         <= ply[pass_ctx];
             pass_vx         <= vx[pass_ctx];
             pass_vy         <= vy[pass_ctx];
-            pass_jx         <= jx[pass_ctx];
-            pass_jy         <= jy[pass_ctx];
+            pass_jx         <= jx[pass_ctx][11:0];
+            pass_jy         <= jy[pass_ctx][10:0];
             pass_width      <= width_l[pass_ctx];
             pass_height     <= height_l[pass_ctx];
         end
@@ -491,8 +491,8 @@ module engine_core (
             fq_kind   <= fq_load_k;
             fq_level  <= level[fq_load_c];
             fq_buffer <= fq_load_k ? next_buf[fq_load_c] : prev_buf[fq_load_c];
-            fq_x      <= fq_load_k ? jx[fq_load_c] - 12'sd11 : $signed({1'b0, req_ix}) - 12'sd8;
-            fq_y      <= fq_load_k ? jy[fq_load_c] - 11'sd11 : $signed({1'b0, req_iy}) - 11'sd8;
+            fq_x      <= fq_load_k ? jx[fq_load_c][11:0] - 12'sd11 : $signed({1'b0, req_ix}) - 12'sd8;
+            fq_y      <= fq_load_k ? jy[fq_load_c][10:0] - 11'sd11 : $signed({1'b0, req_iy}) - 11'sd8;
         end
 
     // ------------------------------------------------------------------

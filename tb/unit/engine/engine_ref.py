@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Level-track vectors for the engine testbench, written from the tracking rules of the specification."""
+"""Reference level tracks for the engine testbench"""
 
 import argparse
 import os

@@ -1,9 +1,5 @@
 #!/bin/sh
 # Engine and solver unit test
-#
-#   run.sh model       vectors from the bit-exact model (the CI default)
-#   run.sh reference   vectors from engine_ref.py
-#   run.sh faults      planted faults, each of which must fail
 
 set -u
 

@@ -18,15 +18,15 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static
 
 | Unit | Fmax after routing | LUT4 | FF | Block RAMs | Multipliers |
 |---|---|---|---|---|---|
-| `track_engine` | 129.99 MHz | 5,063 | 4,950 | 6 | 11 |
+| `track_engine` | 140.65 MHz | 5,063 | 4,954 | 6 | 11 |
 | `solver` | 129.08 MHz | 2,919 | 1,671 | 0 | 4 |
 
 ```
-track_engine:  Info: Max frequency for clock 'clk': 129.99 MHz (PASS at 120.00 MHz)
+track_engine:  Info: Max frequency for clock 'clk': 140.65 MHz (PASS at 120.00 MHz)
 solver:        Info: Max frequency for clock 'clk': 129.08 MHz (PASS at 120.00 MHz)
 ```
 
-The engine's critical path is now a multiplier from its input register to its output register (7.69 ns, 3.46 ns of it logic), because yosys does not pack the registers into the MULT18X18D. The solver's is the divisor load from the determinant (7.75 ns).
+The engine's critical path is now the stop test from the last update into its registered flag (7.11 ns, 3.06 ns of it logic). In the run before, it was a multiplier from its input register to its output register (7.69 ns), because yosys does not pack the registers into the MULT18X18D, so about 130 MHz is the ceiling of this netlist whatever the placement. The solver's worst path is the divisor load from the determinant (7.75 ns).
 
 ## Runs that failed
 
@@ -42,6 +42,9 @@ The third run reached 107.77 MHz. The worst path was the outside test of a new l
 | 2 | 98.08 MHz | 5,100 | 7 | fraction times gradient column difference |
 | 3 | 107.77 MHz | 5,101 | 6 | window outside test into the state decision |
 | 4 | 129.99 MHz | 5,063 | 6 | multiplier input to output register |
+| 5 | 140.65 MHz | 5,063 | 6 | stop test into its flag |
+
+Run 5 widened the level-start window centre of each context by one bit, so a start displacement of more than one image width can no longer wrap the outside test.
 
 ## Not met or not checked
 
