@@ -28,7 +28,7 @@ module solver #(
                S_MAX   = 4'd1,
                S_SCALE = 4'd2,
                S_SHIFT = 4'd3,
-               S_FINE  = 4'd4,
+               S_LOAD  = 4'd4,
                S_THR   = 4'd5,
                S_MUL   = 4'd6,
                S_EVAL  = 4'd7,
@@ -73,7 +73,6 @@ module solver #(
     // normalization
     reg        [40:0] peak;
     reg        [4:0]  scale;
-    reg signed [40:0] gxx_s, gxy_s, gyy_s, bx_s, by_s;
     reg signed [18:0] a_n, b_n, c_n;
     reg signed [24:0] bx_n, by_n;
     reg        [23:0] thresh;
@@ -178,10 +177,11 @@ module solver #(
     reg        [3:0]  step;
     reg signed [47:0] det, num_x, num_y;
 
-    wire [48:0] rem_x_sub = rem_x - divisor;
-    wire [48:0] rem_y_sub = rem_y - divisor;
-    wire        fit_x     = rem_x >= divisor;
-    wire        fit_y     = rem_y >= divisor;
+    // the borrow of the subtraction is the comparison
+    wire [49:0] rem_x_sub = {1'b0, rem_x} - {1'b0, divisor};
+    wire [49:0] rem_y_sub = {1'b0, rem_y} - {1'b0, divisor};
+    wire        fit_x     = !rem_x_sub[49];
+    wire        fit_y     = !rem_y_sub[49];
 
     reg  [47:0] mag_x, mag_y;
 
@@ -225,25 +225,28 @@ module solver #(
 
                 S_SCALE: begin
                     scale <= scale_next;
+                    step  <= 4'd0;
                     state <= S_SHIFT;
                 end
 
-                // shift by the multiple of eight first
+                // rotate the five sums through one shifter
                 S_SHIFT: begin
-                    gxx_s <= gxx >>> {scale[4:3], 3'd0};
-                    gxy_s <= gxy >>> {scale[4:3], 3'd0};
-                    gyy_s <= gyy >>> {scale[4:3], 3'd0};
-                    bx_s  <= bx  >>> {scale[4:3], 3'd0};
-                    by_s  <= by  >>> {scale[4:3], 3'd0};
-                    state <= S_FINE;
+                    gxx   <= gxy;
+                    gxy   <= gyy;
+                    gyy   <= bx;
+                    bx    <= by;
+                    by    <= gxx >>> scale;
+                    step  <= step + 4'd1;
+                    if (step == 4'd4)
+                        state <= S_LOAD;
                 end
 
-                S_FINE: begin
-                    a_n    <= gxx_s >>> scale[2:0];
-                    b_n    <= gxy_s >>> scale[2:0];
-                    c_n    <= gyy_s >>> scale[2:0];
-                    bx_n   <= clamp25(bx_s >>> scale[2:0]);
-                    by_n   <= clamp25(by_s >>> scale[2:0]);
+                S_LOAD: begin
+                    a_n    <= gxx[18:0];
+                    b_n    <= gxy[18:0];
+                    c_n    <= gyy[18:0];
+                    bx_n   <= clamp25(bx);
+                    by_n   <= clamp25(by);
                     thresh <= {set_min_eig, 8'd0} >> scale;
                     state  <= S_THR;
                 end
@@ -315,9 +318,9 @@ module solver #(
                 // restoring division, one quotient bit per cycle
                 S_DIV: begin
                     if (fit_x)
-                        rem_x <= rem_x_sub;
+                        rem_x <= rem_x_sub[48:0];
                     if (fit_y)
-                        rem_y <= rem_y_sub;
+                        rem_y <= rem_y_sub[48:0];
                     quot_x  <= {quot_x[9:0], fit_x};
                     quot_y  <= {quot_y[9:0], fit_y};
                     divisor <= divisor >> 1;

@@ -19,14 +19,14 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static
 | Unit | Fmax after routing | LUT4 | FF | Block RAMs | Multipliers |
 |---|---|---|---|---|---|
 | `track_engine` | 140.65 MHz | 5,063 | 4,954 | 6 | 11 |
-| `solver` | 129.08 MHz | 2,919 | 1,671 | 0 | 4 |
+| `solver` | 144.78 MHz | 2,526 | 1,511 | 0 | 4 |
 
 ```
 track_engine:  Info: Max frequency for clock 'clk': 140.65 MHz (PASS at 120.00 MHz)
-solver:        Info: Max frequency for clock 'clk': 129.08 MHz (PASS at 120.00 MHz)
+solver:        Info: Max frequency for clock 'clk': 144.78 MHz (PASS at 120.00 MHz)
 ```
 
-The engine's critical path is now the stop test from the last update into its registered flag (7.11 ns, 3.06 ns of it logic). In the run before, it was a multiplier from its input register to its output register (7.69 ns), because yosys does not pack the registers into the MULT18X18D, so about 130 MHz is the ceiling of this netlist whatever the placement. The solver's worst path is the divisor load from the determinant (7.75 ns).
+The engine's critical path is now the stop test from the last update into its registered flag (7.11 ns, 3.06 ns of it logic). In the run before, it was a multiplier from its input register to its output register (7.69 ns), because yosys does not pack the registers into the MULT18X18D, so about 130 MHz is the ceiling of this netlist whatever the placement. The solver's worst path is the remainder load from the determinant check (6.91 ns).
 
 ## Runs that failed
 
@@ -44,10 +44,12 @@ The third run reached 107.77 MHz. The worst path was the outside test of a new l
 | 4 | 129.99 MHz | 5,063 | 6 | multiplier input to output register |
 | 5 | 140.65 MHz | 5,063 | 6 | stop test into its flag |
 
+The solver closed at 129.08 MHz with 2,919 LUT4 on its first run. Its five sums were each given their own two-stage normalizing shifter, and the divider compared and subtracted on separate carry chains. The sums now rotate through one shifter, five cycles a solve, and the comparison is the borrow of the subtraction. That gave 144.78 MHz and 2,526 LUT4, and a solve still takes under 40 cycles against the 56 that four engines allow.
+
 Run 5 widened the level-start window centre of each context by one bit, so a start displacement of more than one image width can no longer wrap the outside test.
 
 ## Not met or not checked
 
-The LUT budgets are not met. The engine takes 5,063 LUT4 against about 3,200 (the pass datapath about 3,500 and the two-context sequencer about 1,600), and the solver 2,919 against about 2,500. Eight engines and two solvers would take about 46,300 LUT4 against the 30,600 planned for them.
+The LUT budgets are not met. The engine takes 5,063 LUT4 against about 3,200 (the pass datapath about 3,500 and the two-context sequencer about 1,600), and the solver 2,526 against about 2,500. Eight engines and two solvers would take about 45,560 LUT4 against the 30,600 planned for them.
 
 Only the placer `static` with its default seed was run. Hold time was not looked at, because out-of-context runs have no I/O and nextpnr reports setup only. The multiplier registers were not packed into the DSP blocks, which would shorten the worst engine path.
