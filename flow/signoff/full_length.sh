@@ -55,8 +55,9 @@ log, points, seconds = sys.argv[1], int(sys.argv[2]), int(sys.argv[3])
 batch = re.compile(r"^rates: camera (\d) batch of frame (\d+), mode (\d+), (\d+) records, (\d+) live, ([0-9.]+) us of a ([0-9.]+) us "
                    r"frame period \(([0-9.]+)%\), (\d+) patch reads at ([0-9.]+) M words/s(, late)?(, cut)?$")
 frame = re.compile(r"^rates: camera (\d) frame (\d+), period ([0-9.]+) us, SRAM (\d+) reads and (\d+) writes, ([0-9.]+) M words/s$")
+running = re.compile(r"^rates: camera (\d) batch of frame (\d+) still running after ([0-9.]+) us, (\d+) patch reads$")
 usable = 105.0
-batches, frames, problems = [], [], []
+batches, frames, problems, unfinished = [], [], [], []
 with open(log, errors="replace") as handle:
     for line in handle:
         if not line.startswith("rates:"):
@@ -69,12 +70,23 @@ with open(log, errors="replace") as handle:
         if match:
             frames.append(match.groups())
             continue
+        match = running.match(line.strip())
+        if match:
+            unfinished.append(match.groups())
+            continue
         problems.append("unparsed line: %s" % line.strip())
 
 print("%-7s %-6s %5s %8s %6s %12s %12s %8s %12s %s" % ("camera", "frame", "mode", "records", "live", "batch us", "period us",
                                                     "share", "reads M/s", "flags"))
+# a batch that ends before the second frame starts is judged against the first measured period
+measured = {}
+for camera, number, period, reads, writes, rate in frames:
+    measured.setdefault(camera, period)
 tracked = {0: 0, 1: 0}
 for camera, number, mode, records, live, took, period, share, reads, rate, late, cut in batches:
+    if float(period) <= 0.0 and camera in measured:
+        period = measured[camera]
+        share = "%.1f" % (100.0 * float(took) / float(period))
     flags = " ".join(flag.strip(", ") for flag in (late, cut) if flag) or "-"
     print("%-7s %-6s %5s %8s %6s %12s %12s %7s%% %12s %s" % (camera, number, mode, records, live, took, period, share, rate, flags))
     if late or cut:
@@ -83,6 +95,8 @@ for camera, number, mode, records, live, took, period, share, reads, rate, late,
         problems.append("camera %s batch of frame %s took %s us of a %s us period" % (camera, number, took, period))
     if int(live) >= points and int(records) >= points:
         tracked[int(camera)] += 1
+for camera, number, took, reads in unfinished:
+    print("%-7s %-6s %5s %8s %6s %12s still running, %s patch reads" % (camera, number, "", "", "", took, reads))
 print()
 print("%-7s %-6s %12s %10s %10s %10s %8s" % ("camera", "frame", "period us", "reads", "writes", "M words/s", "usable"))
 for camera, number, period, reads, writes, rate in frames:

@@ -130,6 +130,9 @@ module rate_monitor #(
                          CAMERA, frames, frame_period_ns / 1000.0, reads, writes,
                          (reads + writes) * 1000.0 / frame_period_ns);
             end
+            if (running)
+                $display("rates: camera %0d batch of frame %0d still running after %.1f us, %0d patch reads",
+                         CAMERA, frame_number, ($realtime - batch_start_ns) / 1000.0, batch_reads);
             frames = frames + 1;
             frame_start_ns = $realtime;
             reads = 0;
