@@ -188,7 +188,16 @@ module engine_core (
         end
     endgenerate
 
-    assign task_ready = (free != 2'b00) && !abort;
+    // take no task in the cycle that reset ends
+    reg running;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            running <= 1'b0;
+        else
+            running <= 1'b1;
+
+    assign task_ready = running && (free != 2'b00) && !abort;
     wire   task_take  = task_valid && task_ready;
     assign task_ctx   = !free[0];
 
@@ -367,11 +376,16 @@ module engine_core (
                         if (pass_any && pass_ctx == n)
                             state[n] <= C_PRO_WAIT;
 
+                    // an iteration limit of zero ends the level after its prologue
                     C_PRO_WAIT:
                         if (sr_valid && sr_ctx == n) begin
                             if (sr_status != 2'd0) begin
                                 status[n] <= 3'd2;
                                 state[n]  <= C_DONE;
+                            end else if (set_iter_max == 4'd0) begin
+                                left_r[n]  <= 1'b0;
+                                small_r[n] <= 1'b1;
+                                state[n]   <= C_DECIDE;
                             end else
                                 state[n] <= C_ITER;
                         end

@@ -82,7 +82,7 @@ module engine_pass (
         w2_word <= w1_word;
         w2_row  <= w1_kind ? w1_word[7:3] : word_x43[12:8];
 
-        // previous patch: bank by row mod 4, next patch: bank by row and word parity
+        // bank the previous patch by row mod 4 and the next by row and word parity
         w3_data <= w2_data;
         if (w2_kind) begin
             w3_bank <= {w2_row[0], w2_word[0]};
@@ -243,7 +243,7 @@ module engine_pass (
                 col       <= 5'd0;
             end
 
-            // window order: rows of the window, one item per cycle
+            // step through the window row by row
             if (issue) begin
                 if (seq_last)
                     issuing <= 1'b0;

@@ -55,14 +55,23 @@ module solver #(
             end
     end
 
+    // take no request in the cycle that reset ends
+    reg running;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            running <= 1'b0;
+        else
+            running <= 1'b1;
+
     genvar e;
     generate
         for (e = 0; e < ENGINES; e = e + 1) begin : ready_bits
-            assign sv_ready[e] = (state == S_IDLE) && pick_any && (pick == e);
+            assign sv_ready[e] = running && (state == S_IDLE) && pick_any && (pick == e);
         end
     endgenerate
 
-    wire accept = (state == S_IDLE) && pick_any;
+    wire accept = running && (state == S_IDLE) && pick_any;
 
     // request registers
     reg signed [40:0] gxx, gxy, gyy, bx, by;

@@ -107,7 +107,7 @@ def level_track(level, wl, hl, px, py, vx, vy, k, min_eig, iter_max, eps, prev, 
         return passes, (2, vx, vy, 0)
 
     count = 0
-    while True:
+    while count < iter_max:
         gx, gy = (px + vx) & 31, (py + vy) & 31
         kx, ky = (px + vx) >> 5, (py + vy) >> 5
         u00, u01 = (32 - gx) * (32 - gy), gx * (32 - gy)
@@ -143,8 +143,9 @@ def level_track(level, wl, hl, px, py, vx, vy, k, min_eig, iter_max, eps, prev, 
             passes.append(tuple(sums) + (4, dx, dy))
             return passes, (4, vx, vy, count)
         passes.append(tuple(sums) + (0, dx, dy))
-        if dx * dx + dy * dy < eps * eps or count >= iter_max:
-            return passes, (0, vx, vy, count)
+        if dx * dx + dy * dy < eps * eps:
+            break
+    return passes, (0, vx, vy, count)
 
 
 def scene(rng, wl, hl):
@@ -237,7 +238,7 @@ def main():
             height = rng.choice([64, 100, 200, 800])
             huber_k = rng.choice([16, 64, 200, 1024, 4000, 65535])
             min_eig = rng.choice([0, 1, 64, 64, 500, 20000])
-            iter_max = rng.randint(1, 8)
+            iter_max = 0 if rng.random() < 0.1 else rng.randint(1, 8)
             eps = rng.randint(0, 15)
         group_left -= 1
         level = rng.randint(0, 2)

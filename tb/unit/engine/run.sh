@@ -120,6 +120,8 @@ engine_pass.v|(i_raw_14 + 22'd32) >> 6|(i_raw_14 + 22'd31) >> 6
 engine_core.v|passes\[n\] >= set_iter_max|passes[n] > set_iter_max
 solver.v|12'd2047 : -12'd2047|12'd2046 : -12'd2047
 solver.v|eig >= bb|eig > bb
+engine_core.v|assign task_ready = running \&\& |assign task_ready = 
+solver.v|sr_valid   <= {ENGINES{1'b0}};|sr_valid   <= sr_valid;
 LIST
     # A vector folder that is not there must fail too.
     vvp -n "$BUILD/tb_icarus" +vectors="$BUILD/no-such-folder" > "$FAULTS/missing.log" 2>&1

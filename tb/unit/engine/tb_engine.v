@@ -446,6 +446,14 @@ module tb_engine;
     integer base, p, track, ex_status;
     reg signed [63:0] got;
 
+    // no unknown control output after reset, and no transfer taken during it
+    always @(posedge clk)
+        if (!rst_n) begin
+            if (task_ready !== {ENGINES{1'b0}} || sv_ready !== {ENGINES{1'b0}})
+                fail("ready during reset", -1);
+        end else if (^{task_ready, task_ctx, res_valid, fq_valid, sv_valid, sv_ready, sr_valid, idle} === 1'bx)
+            fail("unknown control output", -1);
+
     always @(posedge clk)
         if (rst_n) begin
             cycle = cycle + 1;
@@ -522,8 +530,10 @@ module tb_engine;
                             $display("  status got %0d exp %0d", res_status[k*3 +: 3], ex_status);
                             fail("result status", track);
                         end
-                        if ($signed(res_x[k*17 +: 17]) - (t_px[track] << t_level[track]) !== e_vx[track] ||
-                            $signed(res_y[k*16 +: 16]) - (t_py[track] << t_level[track]) !== e_vy[track]) begin
+                        // the position of a failed track is never used, and may not fit the port
+                        if (e_status[track] == 0 &&
+                            ($signed(res_x[k*17 +: 17]) - (t_px[track] << t_level[track]) !== e_vx[track] ||
+                             $signed(res_y[k*16 +: 16]) - (t_py[track] << t_level[track]) !== e_vy[track])) begin
                             $display("  v got %0d %0d exp %0d %0d",
                                      $signed(res_x[k*17 +: 17]) - (t_px[track] << t_level[track]),
                                      $signed(res_y[k*16 +: 16]) - (t_py[track] << t_level[track]),
@@ -596,6 +606,7 @@ module tb_engine;
             finished[n] = 0;
         end
         repeat (5) @(posedge clk);
+        @(negedge clk);
         rst_n = 1'b1;
 
         // run tracks of equal settings together, as one batch would
