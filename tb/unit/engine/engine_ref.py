@@ -269,7 +269,7 @@ def main():
         jx, jy = (px + vx) >> 5, (py + vy) >> 5
         flat = rng.random() < 0.05
         noise = rng.choice([0, 3, 20])
-        offset = rng.random() < 0.05 and not flat
+        offset = n % 12 == 5 and iter_max > 0 and not flat
         if flat:
             prev = [rng.randint(0, 4095)] * 324
         else:
