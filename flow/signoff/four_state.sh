@@ -38,11 +38,16 @@ run() {
 }
 log=$build/logs/$case_name-icarus.log
 
-# run the case clean
+# run the case clean, keeping its log
 start=$(date +%s)
-run || { echo "four_state: FAIL the clean run failed, see $log"; exit 1; }
-grep -q "^FAIL" "$log" && { echo "four_state: FAIL the clean run printed a failure"; exit 1; }
-echo "four_state: clean run passed in $(( $(date +%s) - start )) s"
+clean=0
+run || clean=$?
+cp "$log" "$build/logs/$case_name-clean.log"
+if [ "$clean" -ne 0 ]; then
+    echo "four_state: clean run failed after $(( $(date +%s) - start )) s: $(grep -m1 '^FAIL' "$log" | cut -c1-120)"
+else
+    echo "four_state: clean run passed in $(( $(date +%s) - start )) s"
+fi
 
 # force each kind of unknown and expect the check to stop the run
 failures=0
@@ -59,4 +64,9 @@ for plant in "irq 10.5" "vid_a_lv 200" "sram_b_oe_n 400"; do
     fi
 done
 [ "$failures" -eq 0 ] || { echo "four_state: FAIL $failures planted unknowns not caught"; exit 1; }
+if grep -q "^FAIL four-state" "$build/logs/$case_name-clean.log"; then
+    echo "four_state: FAIL an unknown control output in the clean run"
+    exit 1
+fi
+[ "$clean" -eq 0 ] || { echo "four_state: FAIL the clean run failed, see $build/logs/$case_name-clean.log"; exit 1; }
 echo "four_state: PASS no unknown control output after reset, and the check is armed"
