@@ -5,7 +5,8 @@ module point_table_tb;
     localparam ENGINES     = 4;
     localparam MAX_BATCHES = 32;
     localparam QUIET       = 1000;
-    localparam LIMIT       = 2000000;
+    localparam LIMIT       = 400000;
+    localparam ABORT_LIMIT = 10000;
 
     reg clk   = 1'b0;
     reg rst_n = 1'b0;
@@ -220,6 +221,29 @@ module point_table_tb;
         end
     endtask
 
+    // wait for busy to fall, and end the run if it never does
+    task wait_idle;
+        input integer limit;
+        integer since;
+        begin
+            since = cycle;
+            while (busy && cycle - since < limit) step;
+            if (busy) begin
+                fail("busy stuck");
+                finish_run;
+            end
+        end
+    endtask
+
+    task finish_run;
+        begin
+            $fwrite(log_file, "END %0d\n", errors);
+            $fclose(log_file);
+            $display("point_table_tb: %0d batches, %0d cycles, %0d errors", batch_count, cycle, errors);
+            $finish;
+        end
+    endtask
+
     task pulse_reset;
         begin
             rst_n <= 1'b0;
@@ -266,26 +290,25 @@ module point_table_tb;
                 // system reset between batches
                 release_reset;
                 step;
-                while (busy) step;
+                wait_idle(LIMIT);
                 $fwrite(log_file, "B %0d %0d %0d\n", cycle, k, mode);
                 pulse_reset;
             end else if (mode == 3) begin
                 // clock loss while no batch runs
                 release_reset;
                 step;
-                while (busy) step;
+                wait_idle(LIMIT);
                 $fwrite(log_file, "B %0d %0d %0d\n", cycle, k, mode);
                 batch_abort <= 1'b1;
                 $fwrite(log_file, "X %0d\n", cycle);
                 step;
                 batch_abort <= 1'b0;
-                start_cycle = cycle;
                 step;
-                while (busy && cycle - start_cycle < LIMIT) step;
+                wait_idle(ABORT_LIMIT);
                 $fwrite(log_file, "I %0d\n", cycle);
             end else begin
                 if (!release_pending)
-                    while (busy) step;
+                    wait_idle(LIMIT);
 
                 for (i = 0; i < 2048; i = i + 1)
                     cand_mem[cand_half * 2048 + i] = cand_file[k * 2048 + i];
@@ -320,9 +343,7 @@ module point_table_tb;
                         step;
                     end else if (cycle - start_cycle > LIMIT) begin
                         fail("batch time-out");
-                        in_batch <= 1'b0;
-                        running  = 1'b0;
-                        k = batch_count;
+                        finish_run;
                     end else if (reset_at >= 0 && cycle - start_cycle == reset_at) begin
                         in_batch <= 1'b0;
                         running  = 1'b0;
@@ -334,11 +355,8 @@ module point_table_tb;
                         $fwrite(log_file, "X %0d\n", cycle);
                         step;
                         batch_abort <= 1'b0;
-                        start_cycle = cycle;
                         step;
-                        while (busy && cycle - start_cycle < LIMIT) step;
-                        if (busy)
-                            fail("busy stuck after abort");
+                        wait_idle(ABORT_LIMIT);
                         $fwrite(log_file, "I %0d\n", cycle);
                     end else if (!cut_sent &&
                                  ((cut_at >= 0 && cycle - start_cycle >= cut_at) ||
@@ -354,10 +372,7 @@ module point_table_tb;
 
         release_reset;
         repeat (4) step;
-        $fwrite(log_file, "END %0d\n", errors);
-        $fclose(log_file);
-        $display("point_table_tb: %0d batches, %0d cycles, %0d errors", batch_count, cycle, errors);
-        $finish;
+        finish_run;
     end
 
 endmodule

@@ -5,7 +5,9 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${TABLE_BUILD:-$root/build/table/unit}
 here=$root/tb/unit/table
-rtl="$root/rtl/track/point_table.v $root/rtl/track/table_fifo.v $root/rtl/track/table_ram.v"
+rtl_dir=${TABLE_RTL:-$root/rtl/track}
+rtl="$rtl_dir/point_table.v $rtl_dir/table_fifo.v $rtl_dir/table_ram.v"
+sims=${TABLE_SIMS:-icarus verilator}
 tb="$here/point_table_tb.v $here/engine_stub.v"
 status=0
 
@@ -31,7 +33,9 @@ if ! iverilog -g2005 -Wall -o "$build/table_tb.vvp" -s point_table_tb $tb $rtl; 
 fi
 
 echo "== build verilator"
-if ! verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+if [[ " $sims " != *" verilator "* ]]; then
+    echo "skipped on request"
+elif ! verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
         --top-module point_table_tb -Mdir "$build/obj_dir" -o table_tb $tb $rtl > "$build/verilator.log" 2>&1; then
     tail -20 "$build/verilator.log"
     echo "FAIL: verilator build"
@@ -49,7 +53,7 @@ for case in $cases; do
         status=1
         continue
     fi
-    for sim in icarus verilator; do
+    for sim in $sims; do
         mkdir -p "$out/$sim"
         cp "$out"/batches.txt "$out"/cand.hex "$out"/script.hex "$out/$sim/"
         echo "-- $name on $sim"
@@ -63,7 +67,7 @@ for case in $cases; do
             status=1
         fi
     done
-    if ! cmp -s "$out/icarus/table.log" "$out/verilator/table.log"; then
+    if [ "$sims" = "icarus verilator" ] && ! cmp -s "$out/icarus/table.log" "$out/verilator/table.log"; then
         echo "FAIL $name: Icarus and Verilator logs differ"
         status=1
     fi
