@@ -42,14 +42,15 @@ elif ! verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-MULT
     exit 1
 fi
 
-cases=${TABLE_CASES:-$(ls -d "$root"/tests/cases/table_*)}
+# Cases are plain files, because every folder under tests/cases is a model scenario.
+cases=${TABLE_CASES:-$(ls "$root"/tests/cases/table_*.txt)}
 for case in $cases; do
-    name=$(basename "$case")
+    name=$(basename "$case" .txt)
     out=$build/$name
     echo "== $name"
     rm -rf "$out"
     mkdir -p "$out"
-    if ! python3 "$here/table_check.py" generate "$case/case.txt" "$out"; then
+    if ! python3 "$here/table_check.py" generate "$case" "$out"; then
         status=1
         continue
     fi
@@ -63,7 +64,7 @@ for case in $cases; do
             (cd "$out/$sim" && timeout 1200 "$build/obj_dir/table_tb" > sim.log 2>&1)
         fi
         tail -1 "$out/$sim/sim.log"
-        if ! python3 "$here/table_check.py" check "$case/case.txt" "$out/$sim" "$out/$sim/table.log"; then
+        if ! python3 "$here/table_check.py" check "$case" "$out/$sim" "$out/$sim/table.log"; then
             status=1
         fi
     done

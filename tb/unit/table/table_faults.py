@@ -174,7 +174,7 @@ def main():
         print(f"FAIL: {good} missing, run run.sh first")
         sys.exit(1)
     print("== planted log faults", flush=True)
-    failed += check_mutations(good, os.path.join(ROOT, "tests", "cases", "table_small", "case.txt"))
+    failed += check_mutations(good, os.path.join(ROOT, "tests", "cases", "table_small.txt"))
     for name, case, original, faulty in FAULTS:
         folder = os.path.join(BUILD, name)
         shutil.rmtree(folder, ignore_errors=True)
@@ -192,7 +192,7 @@ def main():
         print(f"== fault {name} on {case}", flush=True)
         env = dict(os.environ, TABLE_RTL=folder, TABLE_SIMS="icarus",
                    TABLE_BUILD=os.path.join(folder, "unit"),
-                   TABLE_CASES=os.path.join(ROOT, "tests", "cases", case))
+                   TABLE_CASES=os.path.join(ROOT, "tests", "cases", case + ".txt"))
         run = subprocess.run([os.path.join(ROOT, "tb", "unit", "table", "run.sh")], env=env,
                              stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         with open(os.path.join(folder, "run.log"), "w") as handle:
