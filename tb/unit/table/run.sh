@@ -26,6 +26,14 @@ if ! verilator --lint-only -Wall --top-module point_table $rtl; then
     status=1
 fi
 
+echo "== build model harness"
+model=$build/table_model
+if ! g++ -O2 -std=c++17 -Wall -Wextra -I"$root/model" -o "$model" "$here/table_model.cpp" \
+        "$root/model/batch.cpp" "$root/model/talus_model.cpp"; then
+    echo "FAIL: model harness build"
+    exit 1
+fi
+
 echo "== build icarus"
 if ! iverilog -g2005 -Wall -o "$build/table_tb.vvp" -s point_table_tb $tb $rtl; then
     echo "FAIL: icarus build"
@@ -64,7 +72,7 @@ for case in $cases; do
             (cd "$out/$sim" && timeout 1200 "$build/obj_dir/table_tb" > sim.log 2>&1)
         fi
         tail -1 "$out/$sim/sim.log"
-        if ! python3 "$here/table_check.py" check "$case" "$out/$sim" "$out/$sim/table.log"; then
+        if ! python3 "$here/table_check.py" check "$case" "$out/$sim" "$out/$sim/table.log" --model "$model"; then
             status=1
         fi
     done

@@ -4,6 +4,7 @@
 import argparse
 import os
 import random
+import subprocess
 import sys
 
 SLOTS = 384
@@ -131,7 +132,7 @@ def replacement(status, new, width, height, candidates):
     return seeded
 
 
-def run_batch(state, batch, candidates, script, timed_out):
+def run_batch(state, batch, candidates, script, timed_out, trace=None):
     """Returns the records, live count, late flag and the new state."""
     mode, width, height, rt = batch["mode"], batch["width"], batch["height"], batch["rt"]
     if mode == MODES["drop"]:
@@ -146,7 +147,11 @@ def run_batch(state, batch, candidates, script, timed_out):
             status[slot] = 6
         else:
             status[slot], new[slot] = track_outcome(before[slot], script[slot], width, height, rt)
+    survivors = list(new)
     seeded = replacement(status, new, width, height, candidates)
+    if trace is not None:
+        trace.append((width, height, survivors, candidates,
+                      [(slot, new[slot]) for slot in range(SLOTS) if seeded[slot]]))
     records = []
     for slot in range(SLOTS):
         if before[slot] is None and new[slot] is None:
@@ -342,12 +347,43 @@ def split_batches(events):
     return groups
 
 
-def check(case_path, out_dir, log_path):
+def compare_model(model, trace):
+    """Run the model's replace_points on every traced batch and compare the seeds."""
+    lines = []
+    for width, height, survivors, candidates, _ in trace:
+        columns, rows = grid(width, height)
+        lines.append(f"BATCH {width} {height}")
+        for position in survivors:
+            lines.append("0 0 0" if position is None else f"1 {position[0]} {position[1]}")
+        for cell in range(columns * rows):
+            for valid, x, y in candidates[cell]:
+                lines.append(f"{valid} {(cell % columns) * 32 + x} {(cell // columns) * 32 + y}")
+    run = subprocess.run([model], input="\n".join(lines) + "\n", stdout=subprocess.PIPE,
+                         stderr=subprocess.PIPE, text=True)
+    if run.returncode != 0:
+        raise CaseError(f"model harness failed: {run.stderr.strip()}")
+    words = run.stdout.split()
+    position = 0
+    for index, (_, _, _, _, expected) in enumerate(trace):
+        if position >= len(words) or words[position] != "SEEDED":
+            raise CaseError("model harness output cut short")
+        count = int(words[position + 1])
+        values = [int(w) for w in words[position + 2:position + 2 + 3 * count]]
+        position += 2 + 3 * count
+        seeds = [(values[3 * i], (values[3 * i + 1], values[3 * i + 2])) for i in range(count)]
+        if seeds != expected:
+            raise CaseError(f"model replace_points disagrees on traced batch {index}: "
+                            f"{seeds[:4]} against {expected[:4]}")
+    return len(trace)
+
+
+def check(case_path, out_dir, log_path, model=None):
     batches = generate(case_path, out_dir)
     events = parse_log(log_path)
     state = [None] * SLOTS
     figures = []
     groups = split_batches(events)
+    trace = []
     for k, batch in enumerate(batches):
         mode = batch["mode"]
         if k not in groups:
@@ -436,7 +472,8 @@ def check(case_path, out_dir, log_path):
             if timed_out != expected_hung:
                 raise CaseError(f"{label}: timed out {sorted(timed_out)}, hung {sorted(expected_hung)}")
 
-        records, live, late, new_state = run_batch(state, batch, batch["candidates"], script, timed_out)
+        records, live, late, new_state = run_batch(state, batch, batch["candidates"], script, timed_out,
+                                                   trace)
         done_cycle, count, done_live, done_late = dones[0]
         if (count, done_live, done_late) != (len(records), live, late):
             raise CaseError(f"{label}: done count {count} live {done_live} late {done_late}, "
@@ -465,6 +502,9 @@ def check(case_path, out_dir, log_path):
             kind = {MODES["seed"]: "seed", MODES["drop"]: "drop"}.get(mode, "empty")
             figures.append((k, kind, done_cycle - group["start"]))
         state = new_state
+    if model:
+        compared = compare_model(model, trace)
+        figures.append((None, f"model replace_points agrees on {compared} batches", None))
     return figures
 
 
@@ -474,6 +514,7 @@ def main():
     parser.add_argument("case")
     parser.add_argument("out")
     parser.add_argument("log", nargs="?")
+    parser.add_argument("--model", help="replacement harness built on the bit-exact model")
     args = parser.parse_args()
     try:
         if args.command == "generate":
@@ -482,11 +523,15 @@ def main():
         else:
             if not args.log:
                 raise CaseError("check needs a log file")
-            figures = check(args.case, args.out, args.log)
+            figures = check(args.case, args.out, args.log, args.model)
             for k, kind, spent in figures:
+                if k is None:
+                    print(f"  {kind}")
+                    continue
                 text = "" if spent is None else f" {spent} cycles"
                 print(f"  batch {k:2d} {kind:7s}{text}")
-            print(f"PASS {args.log}: {len(figures)} batches")
+            batches = sum(1 for k, _, _ in figures if k is not None)
+            print(f"PASS {args.log}: {batches} batches")
     except CaseError as error:
         print(f"FAIL {args.log or args.case}: {error}")
         sys.exit(1)

@@ -156,6 +156,21 @@ def check_mutations(good_log, case):
             failed += 1
         else:
             print(f"caught log {name}: {reason[len('FAIL ') + len(path) + 2:][:110]}")
+    # a model harness that seeds nothing, and one that crashes
+    for name, body in (("model_disagrees", "import sys\nfor line in sys.stdin:\n"
+                                           "    if line.startswith('BATCH'): print('SEEDED 0')\n"),
+                       ("model_crashes", "import sys\nsys.exit(3)\n")):
+        fake = os.path.join(folder, name + ".py")
+        with open(fake, "w") as handle:
+            handle.write("#!" + sys.executable + "\n" + body)
+        os.chmod(fake, 0o755)
+        run = subprocess.run([sys.executable, checker, "check", case, folder, good_log, "--model", fake],
+                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        if run.returncode == 0:
+            print(f"FAIL log {name}: not caught")
+            failed += 1
+        else:
+            print(f"caught log {name}: {run.stdout.strip().splitlines()[-1][-90:]}")
     missing = subprocess.run([sys.executable, checker, "check", case, folder,
                               os.path.join(folder, "absent.log")],
                              stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
