@@ -230,6 +230,7 @@ def main():
     fout = open(os.path.join(args.out, "engine_out.txt"), "w")
     statuses = {}
     group_left = 0
+    groups = 0
     for n in range(args.count):
         # tracks of one group share the settings of a batch
         if group_left == 0:
@@ -240,6 +241,11 @@ def main():
             min_eig = rng.choice([0, 1, 64, 64, 500, 20000])
             iter_max = 0 if rng.random() < 0.1 else rng.randint(1, 8)
             eps = rng.randint(0, 15)
+            # every third group runs each level to its iteration limit
+            if groups % 3 == 1:
+                eps = 0
+                iter_max = max(iter_max, 1)
+            groups += 1
         group_left -= 1
         level = rng.randint(0, 2)
         wl, hl = width >> level, height >> level
