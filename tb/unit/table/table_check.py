@@ -424,6 +424,17 @@ def check(case_path, out_dir, log_path, model=None):
         for r in results:
             if r[2] == 0 and r[4] == 0:
                 passed_forward[r[3]] = (r[5], r[6], r[0])
+        # The table holds one pending task and loads it after the previous
+        # hand-off, so a forward pass accepted by then has priority.
+        backward_at = {t[3]: t[0] for t in tasks if t[2] == 1}
+        previous = None
+        for t in sorted(tasks):
+            if t[2] == 0 and previous is not None:
+                for slot, (_, _, passed) in passed_forward.items():
+                    if passed <= previous and backward_at.get(slot, 1 << 40) > t[0]:
+                        raise CaseError(f"{label}: forward task of slot {t[3]} at {t[0]} went ahead "
+                                        f"of the backward task of slot {slot}")
+            previous = t[0]
         prev_buf, next_buf = k % 3, (k + 1) % 3
         for t in tasks:
             cycle, engine, direction, slot, x, y, tp, tn = t

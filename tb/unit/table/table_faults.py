@@ -26,6 +26,13 @@ FAULTS = [
     ("start_position", "table_small", "task_x_r    <= slot_x;", "task_x_r    <= slot_x + 1'b1;"),
     ("record_address", "table_small", "rec_addr <= {rec_half, record_count[8:0]};",
      "rec_addr <= {~rec_half, record_count[8:0]};"),
+    ("backward_first", "table_small",
+     "end else if (!task_full && bq_count != 5'd0)\n                        state <= S_BWD_WAIT;\n"
+     "                    else if (!task_full && !forward_done && !in_flight[4])\n"
+     "                        state <= S_FWD_WAIT;",
+     "end else if (!task_full && !forward_done && !in_flight[4])\n                        state <= S_FWD_WAIT;\n"
+     "                    else if (!task_full && bq_count != 5'd0)\n"
+     "                        state <= S_BWD_WAIT;"),
     ("idle_task", "table_small", "end else if (task_full && task_valid == {ENGINES{1'b0}})",
      "end else if ((task_full || !busy) && task_valid == {ENGINES{1'b0}})"),
     ("dispatch_limit", "table_small", "!forward_done && !in_flight[4]", "!forward_done && in_flight < 5'd3"),
