@@ -22,15 +22,15 @@ and fails when Fmax is below the target or a resource is above the instance shar
 ## Result
 
 ```
-Info: Max frequency for clock 'clk': 134.66 MHz (PASS at 120.00 MHz)
-Info:         TRELLIS_COMB:    1329/  83640     1%
+Info: Max frequency for clock 'clk': 133.53 MHz (PASS at 120.00 MHz)
+Info:         TRELLIS_COMB:    1332/  83640     1%
 Info:           TRELLIS_FF:     725/  83640     0%
 Info:         TRELLIS_RAMW:       6/  10455     0%
 Info:               DP16KD:       3/    208     1%
 Info:           MULT18X18D:       1/    156     0%
 ```
 
-The critical path runs from the registered cell-table word through the distance rule and the accept decision to the cell-table write enable, 7.43 ns (2.72 ns logic, 4.70 ns routing).
+The critical path runs from the sum of squares through the 37-bit round-trip compare to the result-table write port, 7.49 ns (2.95 ns logic, 4.54 ns routing). The next one, at 7.43 ns, runs from the registered cell-table word through the distance rule to the cell-table write enable.
 
 ## How it got there
 
@@ -41,8 +41,9 @@ The first build used the common `ram_2c` for the three tables with one clock on 
 | `ram_2c`, one-cycle reads | 120.55 | 960 | 152 | 794 | 3 | 1 |
 | `table_ram`, no bypass | 124.91 | 859 | 152 | 635 | 3 | 1 |
 | `table_ram`, two-cycle reads | 134.66 | 855 | 154 | 725 | 3 | 1 |
+| states renumbered in flow order | 133.53 | 858 | 154 | 725 | 3 | 1 |
 
-Asking for 140 MHz fails, as it should, at 134.66 MHz. A copy of the script with the LUT limit lowered to 1,000 also fails (`FAIL: TRELLIS_COMB 1329 > 1000`), and so does one that looks for a cell line missing from the log.
+Asking for 140 MHz fails, as it should (`Max frequency for clock 'clk': 134.66 MHz (FAIL at 140.00 MHz)` before the renumbering). A copy of the script with the LUT limit lowered to 1,000 also fails (`FAIL: TRELLIS_COMB 1329 > 1000`), and so does one that looks for a cell line missing from the log.
 
 ## Cycles after the cut
 
