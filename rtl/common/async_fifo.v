@@ -36,11 +36,14 @@ module async_fifo #(
 
     reg [WIDTH-1:0] mem [0:(1<<N)-1];
 
-    // write side
     reg  [N:0] wr_bin, wr_gray;
+    reg  [N:0] rd_bin, rd_gray;
+
+    // write side
     (* async_reg = "true" *) reg [N:0] rd_gray_w1, rd_gray_w2;
     wire [N:0] rd_bin_w = gray2bin(rd_gray_w2);
-    wire       full = (wr_bin - rd_bin_w) == (1 << N);
+    wire [N:0] wr_fill = wr_bin - rd_bin_w;
+    wire       full = wr_fill == (1 << N);
     wire       push = wr_valid && !full;
 
     assign wr_ready = !full;
@@ -67,7 +70,6 @@ module async_fifo #(
         end
 
     // read side, first word presented without a request
-    reg  [N:0] rd_bin, rd_gray;
     (* async_reg = "true" *) reg [N:0] wr_gray_r1, wr_gray_r2;
     wire [N:0] wr_bin_r = gray2bin(wr_gray_r2);
     wire       empty = rd_bin == wr_bin_r;

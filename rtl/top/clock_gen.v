@@ -1,7 +1,7 @@
 // Clock generator
 
 module clock_gen #(
-    parameter READ_PHASE_STEPS = 16
+    parameter READ_PHASE_STEPS = 2
 ) (
     input  wire osc_25m,
     output wire clk_sram,
