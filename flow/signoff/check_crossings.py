@@ -114,15 +114,26 @@ def read_names(netlist_path):
         for index, bit in enumerate(bits):
             label = name if len(bits) == 1 else "%s[%d]" % (name, index + net.get("offset", 0))
             bit_names.setdefault(bit, []).append(label)
-    names = {}
+    names, outputs, files = {}, {}, {}
     for cell_name, cell in module["cells"].items():
+        connections = cell.get("connections", {})
         for port in ("Q", "DO"):
-            bits = cell.get("connections", {}).get(port)
+            bits = connections.get(port)
             if bits and len(bits) == 1 and bits[0] in bit_names:
                 clean = sorted((label for label in bit_names[bits[0]] if not MANGLED.search(label)), key=len)
                 if clean:
                     names[cell_name] = clean
-    return names
+        labels = set()
+        for port, direction in cell.get("port_directions", {}).items():
+            if direction == "output":
+                for bit in connections.get(port, []):
+                    labels.update(label for label in bit_names.get(bit, []) if not MANGLED.search(label))
+        if labels:
+            outputs[cell_name] = labels
+        source = str(cell.get("attributes", {}).get("src", "")).split("|")[0].split(":")[0]
+        if source:
+            files[cell_name] = "@" + source
+    return names, outputs, files
 
 
 def clock_of(driver, targets):
@@ -148,17 +159,20 @@ def read_rules(path, channels):
             if fields[0] not in KINDS or len(fields) < 2:
                 fail("%s:%d: unparsed rule: %s" % (path, number, raw.strip()))
             cycles = 1.0
+            target = None
             if fields[0] in ("bus", "ram"):
-                if len(fields) != 3:
+                if len(fields) not in (3, 4):
                     fail("%s:%d: a %s rule needs a latency in destination cycles" % (path, number, fields[0]))
                 cycles = float(fields[2])
+                if len(fields) == 4:
+                    target = re.compile(fields[3])
             elif len(fields) != 2:
                 fail("%s:%d: unparsed rule: %s" % (path, number, raw.strip()))
             expansions = channels if "{channel}" in fields[1] else [None]
             for channel in expansions:
                 pattern = fields[1].replace("{channel}", channel) if channel else fields[1]
                 rules.append({"kind": fields[0], "pattern": pattern, "regex": re.compile(pattern),
-                              "cycles": cycles, "line": number, "hits": []})
+                              "cycles": cycles, "target": target, "line": number, "hits": []})
     if not rules:
         fail("%s lists no crossings" % path)
     return rules
@@ -196,7 +210,7 @@ def main():
     targets = read_targets(args.log)
     if not targets:
         fail("no clock constraints in %s" % args.log)
-    names = read_names(args.netlist)
+    names, outputs, files = read_names(args.netlist)
     rules = read_rules(args.rules, args.channels.split(","))
     print("check_crossings: %d cells, %d routed arcs, clocks %s" %
           (len(types), len(drivers), ", ".join("%s %.1f MHz" % item for item in sorted(targets.items()))))
@@ -242,7 +256,7 @@ def main():
             return {}
         (source_cell, source_pin), route = driver
         found = {}
-        for key, (delay, start) in output_origins(source_cell, source_pin).items():
+        for key, (delay, start, _) in output_origins(source_cell, source_pin).items():
             found[key] = (delay + route, start)
         return found
 
@@ -254,20 +268,32 @@ def main():
         found = {}
         if key in sources:
             clock, delay = sources[key]
-            found[clock] = (delay, cell)
+            found[clock] = (delay, cell, None)
         elif types.get(cell) in ("TRELLIS_IO",):
-            found["<port>"] = (0, cell)
+            found["<port>"] = (0, cell, None)
         elif types.get(cell) in ("EHXPLLL",):
-            found["<async>"] = (0, "%s/%s" % (cell, pin))
+            found["<async>"] = (0, "%s/%s" % (cell, pin), None)
         else:
             for in_pin, delay in arcs.get(key, []):
                 if (cell, in_pin) not in drivers:
                     continue
                 for clock, (through, start) in origins(cell, in_pin).items():
                     if clock not in found or through + delay > found[clock][0]:
-                        found[clock] = (through + delay, start)
+                        found[clock] = (through + delay, start, in_pin)
         memo[key] = found
         return found
+
+    def path_labels(cell, pin, clock):
+        """Collect the net names along the worst path from the launching clock to the input (cell, pin)."""
+        labels = set()
+        while (cell, pin) in drivers:
+            (cell, pin), _ = drivers[(cell, pin)]
+            labels.update(outputs.get(cell.split("$", 1)[0], ()))
+            entry = memo.get((cell, pin), {}).get(clock)
+            if entry is None or entry[2] is None:
+                break
+            pin = entry[2]
+        return labels
 
     def register_names(cell):
         """Return the names of the register a cell implements, empty when synthesis left none usable."""
@@ -296,11 +322,21 @@ def main():
             if source_clock == clock or source_clock == "<port>":
                 continue
             destinations = register_names(cell)
-            launches = register_names(start) or [start]
+            launches = (register_names(start) or [start]) + [files.get(start.split("$", 1)[0], "")]
+            targets_seen = destinations + [files.get(cell.split("$", 1)[0], "")]
+            carried = None
             rule = None
             for candidate in rules:
-                labels = destinations if candidate["kind"] in DESTINATION_KINDS else launches
+                if candidate["kind"] in DESTINATION_KINDS:
+                    labels = destinations
+                else:
+                    # A held bus is named by its source register or by any net on its way.
+                    if carried is None:
+                        carried = launches + sorted(path_labels(cell, pin, source_clock))
+                    labels = carried
                 matched = any(candidate["regex"].fullmatch(label) for label in labels)
+                if matched and candidate.get("target") is not None:
+                    matched = any(candidate["target"].fullmatch(label) for label in targets_seen)
                 if matched and (pin == "LSR") == (candidate["kind"] == "reset"):
                     rule = candidate
                     break
