@@ -94,7 +94,7 @@ Clock crossings
 
 ``check_crossings.py`` reads the routed delays from the SDF that nextpnr writes, the register names from the synthesized JSON netlist (nextpnr keeps the cell names of the netlist) and the clock targets from the nextpnr log. It traces every timed input of every register, block RAM and LUT RAM back through routing and logic to the registers that launch it, and keeps the paths whose launching clock differs from the capturing clock. Inputs from device pins are not crossings. An asynchronous source inside the device (the PLL ``LOCK`` output) is one.
 
-Each such path must match one line of ``flow/signoff/crossings.txt``, which lists the crossings of ``clocking.rst`` by kind. A ``sync``, ``gray`` or ``reset`` line names the synchronizer stage that receives the crossing, so whichever flop of a two-flop chain has the cross-clock input is its first stage. A ``bus``, ``ram``, ``phase`` or ``async`` line names the register or RAM that launches the crossing, because synthesis often renames the capturing register while the held source keeps its name. ``{channel}`` stands for both ``channel_a`` and ``channel_b``. The check fails on a path that no line matches, on a line that matches nothing, on a delay at or above its bound, when it finds no synchronizer at all, and on any SDF line it cannot parse.
+Each such path must match one line of ``flow/signoff/crossings.txt``, which lists the crossings of ``clocking.rst`` by kind. A ``sync``, ``gray`` or ``reset`` line names the synchronizer stage that receives the crossing, so whichever flop of a two-flop chain has the cross-clock input is its first stage. A ``bus``, ``ram``, ``phase`` or ``async`` line names the register or RAM that launches the crossing, or any named net on the worst path, because synthesis often renames the capturing register while the held bus keeps its name. Where synthesis left the source register with no name at all, the line can give its RTL file as ``@rtl/...``, and a fourth field then limits the capturing registers to the files that may read the bus. ``{channel}`` stands for both ``channel_a`` and ``channel_b``. The check fails on a path that no line matches, on a line that matches nothing, on a delay at or above its bound, when it finds no synchronizer at all, and on any SDF line it cannot parse.
 
 The delay of a path is the clock-to-out of its source, the routing and logic to the capturing pin, and the setup time of that pin, all at the maximum SDF figures.
 
@@ -187,6 +187,7 @@ Not checked
 * Hold at a fast corner, clock skew and on-chip variation, because nextpnr 0.11 models none of them for ECP5.
 * The timing of the device pins. nextpnr does no I/O timing, and ``budgets.rst`` carries the budgets with their assumed figures.
 * The crossing inside a dual-clock block RAM, which has no routed path.
+* Which register of the buffer manager feeds which reader, where synthesis removed the register names. The line for those registers accepts any of them into the forwarder, the record buffer and the channel tag registers with the bus bound, so a descriptor field read without waiting for its toggle would pass.
 * Metastability rates. The bounds keep a synchronizer's input path short, but the resolution time of the ECP5 flop is not published, so no MTBF is computed.
 * Reset of a single domain and clock loss on the netlist. The netlist smoke test runs ``basic`` only.
 * Unknown values under Verilator, which has two states. The four-state check runs under Icarus only.
