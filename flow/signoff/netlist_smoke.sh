@@ -53,7 +53,10 @@ case $simulator in
         sim_dir=$build/sim/verilator-netlist
         mkdir -p "$sim_dir"
         echo "netlist_smoke: building the Verilator simulation"
+        # Compile the C++ without optimization, because gcc spends over 20 minutes
+        # on each of the largest generated files at -Os.
         verilator --binary --timing -O1 -j 2 --top-module tb_top --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+            -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
             -I"$(dirname "$cells")" --Mdir "$sim_dir" -o Vtb_top "${sources[@]}" \
             >"$sim_dir/build.log" 2>&1 || { tail -40 "$sim_dir/build.log"; echo "netlist_smoke: FAIL verilator"; exit 1; }
         ;;
