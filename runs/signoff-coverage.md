@@ -34,4 +34,6 @@ A failed case counts as a failure of the coverage check, not as a lower figure, 
 
 ## Not checked
 
-The merge with `verilator_coverage --write-info` and the per-file table have not yet run on real data, so that part of the script has not been seen to fail either.
+The merge with `verilator_coverage --write-info` has not yet run on real data.
+
+The report step was checked on its own with a hand-written coverage file of five lines, four of them hit: it prints 80.0% and fails against the 90% bar, passes against a 70% bar, and fails with `no coverage data for rtl/common/pulse_sync.v` when a listed file has no data.
