@@ -1,5 +1,6 @@
 // Level-track vectors for the engine and solver
 #include <cmath>
+#include <cstdlib>
 #include <cstdio>
 #include <fstream>
 #include <map>
@@ -131,6 +132,13 @@ int engine_vectors(int count, uint64_t seed, const std::string& out) {
             break;
         default:
             break;
+        }
+
+        // draw again when the point or the start displacement cannot be carried by the engine ports
+        if (p0x < 0 || p0y < 0 || p0x >= 32 * source.frame[0].width || p0y >= 32 * source.frame[0].height ||
+            std::abs(vx) >= 32768 || std::abs(vy) >= 32768) {
+            n--;
+            continue;
         }
 
         // fetch both patches and run the level

@@ -106,8 +106,17 @@ module engine_pass (
             done_pipe <= {done_pipe[2:0], pw_done};
         end
 
+    // The fetch unit pulses pw_done the cycle after the last write, when the
+    // shared pw_ctx and pw_kind may already serve another engine, so the tag
+    // of this engine's last write is kept.
+    reg [1:0] write_tag;
+
+    always @(posedge clk)
+        if (pw_valid)
+            write_tag <= {pw_ctx, pw_kind};
+
     always @(posedge clk) begin
-        done_tag[0] <= {pw_ctx, pw_kind};
+        done_tag[0] <= pw_valid ? {pw_ctx, pw_kind} : write_tag;
         done_tag[1] <= done_tag[0];
         done_tag[2] <= done_tag[1];
         done_tag[3] <= done_tag[2];

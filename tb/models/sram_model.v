@@ -4,16 +4,17 @@
 
 module sram_model #(
     parameter NAME = "A",
-    parameter READ_EDGES = 1,
+    parameter READ_EDGES = 2,
     parameter WRITE_EDGES = 2,
-    parameter real T_CO = 3.2,
-    parameter real T_DOH = 1.5,
-    parameter real T_CHZ = 3.0,
+    parameter real READ_START = 2.33,
+    parameter real READ_END = 5.7,
     parameter real T_HOLD = 0.1
 ) (
     input  wire        clk,
     input  wire [20:0] addr,
-    inout  wire [35:0] dq,
+    input  wire [35:0] dq_in,
+    output wire [35:0] dq_out,
+    output wire        driving,
     input  wire        ce_n,
     input  wire        we_n,
     input  wire        oe_n,
@@ -30,13 +31,16 @@ module sram_model #(
     wire [35:0] dq_seen;
     wire ce_seen, we_seen;
     assign #(T_HOLD) addr_seen = addr;
-    assign #(T_HOLD) dq_seen = dq;
+    assign #(T_HOLD) dq_seen = dq_in;
     assign #(T_HOLD) ce_seen = ce_n;
     assign #(T_HOLD) we_seen = we_n;
 
     reg [35:0] drive_data;
     reg drive;
-    assign dq = drive && oe_n === 1'b0 ? drive_data : {36{1'bz}};
+    // The data bus is split into directions, and the board model joins them,
+    // because Verilator does not resolve a tristate net driven from two levels.
+    assign driving = drive && oe_n === 1'b0;
+    assign dq_out = drive_data;
 
     // Outside the valid window the bus carries unknown data, or changing junk where X does not exist.
     function [35:0] junk;
@@ -50,6 +54,9 @@ module sram_model #(
         end
     endfunction
 
+    // Read data of the command READ_EDGES back is valid from READ_START to
+    // READ_END after the edge, counted at the FPGA pins with the assumed board
+    // and I/O delays of the SRAM timing budget folded in.
     reg pipe_valid [0:DEPTH-1];
     reg pipe_write [0:DEPTH-1];
     reg [20:0] pipe_addr [0:DEPTH-1];
@@ -59,7 +66,7 @@ module sram_model #(
 
     initial begin
         drive = 1'b0;
-        drive_data = {36{1'bz}};
+        drive_data = 36'd0;
         reads = 0;
         writes = 0;
         salt = 1;
@@ -123,32 +130,13 @@ module sram_model #(
         if (pipe_valid[READ_EDGES] && !pipe_write[READ_EDGES]) begin
             read_value = memory[pipe_addr[READ_EDGES]];
             reads = reads + 1;
-            drive_window(read_gen, read_value, 1'b1);
+            salt = salt + 1;
+            drive      <= 1'b1;
+            drive_data <= #(READ_START) read_value;
+            drive_data <= #(READ_END) junk(salt);
         end else if (drive) begin
-            drive_window(read_gen, read_value, 1'b0);
+            drive <= 1'b0;
         end
     end
-
-    task drive_window;
-        input integer generation;
-        input [35:0] value;
-        input start;
-        begin
-            // hold the previous data, then junk, then the new data or high impedance
-            #(T_DOH);
-            if (generation == read_gen) begin
-                salt = salt + 1;
-                drive_data = junk(salt);
-                drive = 1'b1;
-                if (start) begin
-                    #(T_CO - T_DOH);
-                    if (generation == read_gen) drive_data = value;
-                end else begin
-                    #(T_CHZ - T_DOH);
-                    if (generation == read_gen) drive = 1'b0;
-                end
-            end
-        end
-    endtask
 
 endmodule

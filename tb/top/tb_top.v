@@ -52,14 +52,22 @@ module tb_top;
         .sram_b_ce_n(sram_b_ce_n), .sram_b_we_n(sram_b_we_n), .sram_b_oe_n(sram_b_oe_n)
     );
 
+    // SRAM banks. The read window parameters are counted at the FPGA pins, so
+    // they include the assumed board and I/O delays of the SRAM timing budget.
+    wire [35:0] sram_a_dq_model, sram_b_dq_model;
+    wire sram_a_driving, sram_b_driving;
+
+    assign sram_a_dq = sram_a_driving ? sram_a_dq_model : {36{1'bz}};
+    assign sram_b_dq = sram_b_driving ? sram_b_dq_model : {36{1'bz}};
+
     sram_model #(.NAME("A")) sram_a (
-        .clk(sram_a_clk), .addr(sram_a_addr), .dq(sram_a_dq), .ce_n(sram_a_ce_n), .we_n(sram_a_we_n),
-        .oe_n(sram_a_oe_n), .check(checking)
+        .clk(sram_a_clk), .addr(sram_a_addr), .dq_in(sram_a_dq), .dq_out(sram_a_dq_model),
+        .driving(sram_a_driving), .ce_n(sram_a_ce_n), .we_n(sram_a_we_n), .oe_n(sram_a_oe_n), .check(checking)
     );
 
     sram_model #(.NAME("B")) sram_b (
-        .clk(sram_b_clk), .addr(sram_b_addr), .dq(sram_b_dq), .ce_n(sram_b_ce_n), .we_n(sram_b_we_n),
-        .oe_n(sram_b_oe_n), .check(checking)
+        .clk(sram_b_clk), .addr(sram_b_addr), .dq_in(sram_b_dq), .dq_out(sram_b_dq_model),
+        .driving(sram_b_driving), .ce_n(sram_b_ce_n), .we_n(sram_b_we_n), .oe_n(sram_b_oe_n), .check(checking)
     );
 
     qspi_host host (.sclk(qspi_sclk), .cs_n(qspi_cs_n), .io(qspi_io));
