@@ -16,33 +16,33 @@ You start from a clean checkout with the tools on ``PATH`` and run the steps bel
      - Run time
    * - synthesis
      - ``make synth``
-     - 4 min
+     - 5 min
    * - place and route, four seeds, bitstream of each passing seed
      - ``make seeds``
-     - see ``runs/signoff-timing.md``
+     - 40 min per seed on one core, the seeds in parallel
    * - timing of the four seeds
      - ``python3 flow/signoff/timing_summary.py build 1 2 3 4``
-     - seconds
+     - 1 s
    * - routed crossings, each seed
      - ``python3 flow/signoff/check_crossings.py --sdf build/pnr/seedN/talus_top.sdf --log build/pnr/seedN/nextpnr.log --netlist build/synth/talus_top.json --rules flow/signoff/crossings.txt``
-     - seconds
+     - 45 s per seed
    * - netlist smoke test
      - ``bash flow/signoff/netlist_smoke.sh verilator basic``
-     - see ``runs/signoff-netlist.md``
+     - 5 min synthesis, about 11 min build, about 7 min per simulated millisecond
    * - line coverage
      - ``bash flow/signoff/coverage.sh``
-     - see ``runs/signoff-coverage.md``
+     - 1 min build, then each case as under ``run_case.sh``
    * - four-state run
      - ``bash flow/signoff/four_state.sh``
-     - see ``runs/signoff-four-state.md``
+     - 5 to 10 min
    * - full-length rates
      - ``bash flow/signoff/full_length.sh``
-     - see ``runs/signoff-full-length.md``
+     - about 6 min per 50 ms simulated, 11 min or more for the whole case
    * - self-test of the timing and crossing checks
      - ``bash flow/signoff/selftest.sh``
      - 3 min
 
-The release passes when every step passes. Record each run in ``runs/``, failed ones too.
+The release passes when every step passes. Record each run in ``runs/``, failed ones too. The figures of the first runs are in ``runs/signoff-*.md``.
 
 Checks and bars
 ---------------
