@@ -16,7 +16,7 @@ import subprocess
 import sys
 
 TABLE = "tests/faults/table.csv"
-FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check"]
+FIELDS = ["id", "file", "line", "operator", "original", "mutated", "check", "note"]
 
 # fixed list of operators: name, pattern, replacement
 OPERATORS = [
@@ -40,7 +40,8 @@ OPERATORS = [
 
 # the check that must catch a fault in each file
 CHECKS = [
-    (r"^flow/talus\.lpf$", "make synth constraints"),
+    (r"^flow/talus\.lpf$", "python3 flow/check_constraints.py ../../synth/talus_top.json flow/talus.lpf "
+                           "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"),
     (r"^rtl/host/", "bash tb/unit/host/run.sh"),
     (r"^rtl/video/corner", "bash tb/unit/corner/run.sh"),
     (r"^rtl/video/", "bash tb/unit/video/run.sh"),
@@ -81,7 +82,12 @@ def read_table():
     if not os.path.exists(TABLE):
         return []
     with open(TABLE, newline="") as handle:
-        return list(csv.DictReader(handle))
+        rows = list(csv.DictReader(handle))
+    for row in rows:
+        row.setdefault("note", "")
+        if row["note"] is None:
+            row["note"] = ""
+    return rows
 
 
 def draw(args):
@@ -107,7 +113,7 @@ def draw(args):
             continue
         comment = lines[number][len(lines[number].split("//")[0]):]
         rows.append({"id": str(len(rows) + 1), "file": path, "line": str(number + 1), "operator": operator,
-                     "original": lines[number], "mutated": mutated + comment, "check": check})
+                     "original": lines[number], "mutated": mutated + comment, "check": check, "note": ""})
         print(f"faults: drew row {len(rows)}: {path}:{number + 1} {operator}")
         added += 1
     os.makedirs(os.path.dirname(TABLE), exist_ok=True)
@@ -126,6 +132,10 @@ def run(args):
     failures = []
     for row in rows:
         if args.only and row["id"] not in args.only:
+            continue
+        # a fault shown to be equivalent stays listed with its reason and is not run
+        if row.get("note", "").startswith("equivalent"):
+            print(f"faults: row {row['id']}: listed as {row['note']}")
             continue
         copy = os.path.join(args.build, f"fault{row['id']}")
         shutil.rmtree(copy, ignore_errors=True)
