@@ -29,7 +29,7 @@ No hold violation was reported. Synthesis gives 62,109 LUT4s (39,281 logic, 21,8
 
 The worst `clk_sram` path runs from the `rd_gray_w1` synchronizer of `channel_b.response_fifo` through the fill arithmetic of the FIFO and `count_next` of `sram_ctrl` (9.4 ns). The worst `clk_trk` path runs from `step_x` to `small_r` in `channel_a.engines[1].engine.core` (13.2 ns). Both belong to the RTL, and the image does not close on this seed.
 
-Seed 2 was started at 15:48 on the same netlist. Seeds 3 and 4 were not run, because the session ran at most three heavy processes. The release bar (seed 1 and one other) is therefore neither met nor fully measured.
+Seed 2 was started on the same netlist and stopped after 52 minutes, with 58,373 arcs still to route after 1,940 s of routing, because the session ended. Seeds 3 and 4 were not run, because the session ran at most three heavy processes. The release bar (seed 1 and one other) is therefore neither met nor fully measured.
 
 ## Routed crossings of seed 1
 
