@@ -10,9 +10,9 @@ RTL      = $(wildcard rtl/common/*.v rtl/video/*.v rtl/memory/*.v rtl/track/*.v 
 
 .PHONY: test lint model-test unit top-test synth pack constraints faults release pnr seeds model clean
 
-# CI: everything that must pass on every change
-test: lint model-test unit top-test synth constraints pack faults
-	@echo "test: all checks passed"
+# CI: every check that must pass on every change, side by side
+test:
+	bash flow/test_all.sh
 
 lint:
 	@echo "lint: verilator on talus_top"

@@ -180,7 +180,7 @@ This lets a cell that lost one of two points take a new corner while its other p
 Cutoff
 ~~~~~~
 
-Frame ``n``'s batch must end before its block is due. It is cut when capture of frame ``n+1`` starts line ``CUTOFF`` (counted from 0), or when ``FV`` of frame ``n+1`` falls before that line. At the cut every engine abandons its task at once, every unfinished point gets status *timed out* and is freed, and replacement and the record block follow. ``CUTOFF`` must be at most ``H - 4``, because replacement and record writing need about 3,000 ``clk_trk`` cycles. When at least one point timed out, the header of block ``n`` carries the late flag and the channel's late counter counts one. A block whose frame had no batch never counts as late.
+Frame ``n``'s batch must end before its block is due. It is cut when capture of frame ``n+1`` starts line ``CUTOFF`` (counted from 0), or when ``FV`` of frame ``n+1`` falls before that line. At the cut every engine abandons its task at once, every unfinished point gets status *timed out* and is freed, and replacement and the record block follow. Replacement and record writing after the cut take up to about 3,000 ``clk_trk`` cycles (33 us), so ``CUTOFF`` must leave at least that long before ``FV`` of frame ``n+1`` falls. At full size that is 2 lines, and ``CUTOFF`` must be at most ``H - 4``. A block that is not ready when it is due goes out empty with the late flag. When at least one point timed out, the header of block ``n`` carries the late flag and the channel's late counter counts one. A block whose frame had no batch never counts as late.
 
 Which points finish before the cut depends on the timing of the clocks, so the model takes the list of timed-out slots of a frame as an input when a test needs it.
 

@@ -61,8 +61,13 @@ module sram_ctrl #(
     reg                 room;
     reg                 popped;
 
+    // A write never follows a read on the next cycle either. Its data would
+    // be driven at the pins while the read data that the capture flop still
+    // needs is arriving there.
+    reg         read_recent;
+
     wire [3:0]  rq_words = rq_data[11:8];
-    wire        write_go = wf_valid && (urgent || !burst_active);
+    wire        write_go = wf_valid && !read_recent && (urgent || !burst_active);
     wire        read_go  = burst_active && !(urgent && wf_valid) && !write_pending[0];
     wire        burst_end = !burst_active || (burst_left == 4'd1 && read_go);
     wire        rq_take  = rq_valid && burst_end && room;
@@ -85,7 +90,9 @@ module sram_ctrl #(
             free       <= QUEUE;
             room       <= 1'b1;
             popped     <= 1'b0;
+            read_recent <= 1'b0;
         end else begin
+            read_recent <= read_go;
             if (rq_take) begin
                 burst_addr <= rq_data[32:12];
                 burst_left <= rq_words;

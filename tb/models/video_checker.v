@@ -137,11 +137,14 @@ module video_checker #(
     endtask
 
     // skip the expected tokens of one embedded line
+    // In record mode the block may have more or fewer lines than the model's,
+    // because the timed-out slots are not known yet.
     task skip_expected_line;
         begin
-            if (!done && expected != TOKEN_EMBEDDED) fail_token(TOKEN_EMBEDDED);
-            while (!done && expected != TOKEN_LV_FALL) next_token;
-            if (!done) next_token;
+            if (!done && expected == TOKEN_EMBEDDED) begin
+                while (!done && expected != TOKEN_LV_FALL) next_token;
+                if (!done) next_token;
+            end
         end
     endtask
 
@@ -237,6 +240,8 @@ module video_checker #(
             embedded_skip = 1'b0;
         end
         if (!vid_fv && fv_q) begin
+            if (record_mode && !skipping)
+                while (!done && expected == TOKEN_EMBEDDED) skip_expected_line;
             take(TOKEN_FV_FALL);
             if (embedded_line >= 0)
                 $display("video %0d: frame %0d done, %0d active lines, block of frame %0d with flags %h, %0d records, %0d live",

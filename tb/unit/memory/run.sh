@@ -13,17 +13,7 @@ for tool in iverilog vvp verilator; do
     command -v $tool >/dev/null || { echo "FAIL: $tool not found"; exit 1; }
 done
 
-# The common async_fifo declares rd_gray after its first use, which Icarus
-# rejects, and compares a pointer difference at 32 bits, so it never reports
-# full after the pointers wrap. Test against a copy with both lines fixed.
-echo "run.sh: preparing async_fifo copy"
-sed -e '/^    reg  \[N:0\] rd_bin, rd_gray;$/d' \
-    -e 's/^    localparam N = DEPTH_LOG2;$/    localparam N = DEPTH_LOG2;\n    reg  [N:0] rd_bin, rd_gray;/' \
-    -e 's/^    wire       full = (wr_bin - rd_bin_w) == (1 << N);$/    wire [N:0] fill = wr_bin - rd_bin_w;\n    wire       full = fill == (1 << N);/' \
-    "$rtl/common/async_fifo.v" > async_fifo_fixed.v
-grep -q "wire \[N:0\] fill" async_fifo_fixed.v || { echo "FAIL: async_fifo copy not patched"; exit 1; }
-
-sram_files="$here/tb_sram_ctrl.v $here/sram_model.v $rtl/memory/sram_ctrl.v async_fifo_fixed.v $rtl/common/reset_sync.v"
+sram_files="$here/tb_sram_ctrl.v $here/sram_model.v $rtl/memory/sram_ctrl.v $rtl/common/async_fifo.v $rtl/common/reset_sync.v"
 fetch_files="$here/tb_patch_fetch.v $rtl/memory/patch_fetch.v"
 status=0
 

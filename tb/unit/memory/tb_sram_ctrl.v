@@ -308,7 +308,8 @@ module tb_sram_ctrl;
     always @(posedge clk_sram) begin
         if (sram_rst_n && wf_valid && wf_level >= 64) begin
             urgent_cycles = urgent_cycles + 1;
-            if (!wf_ready) begin
+            // served at once, except in the turnaround cycle after a read
+            if (!wf_ready && !dut.read_recent) begin
                 $display("%0t write FIFO at %0d words but not served", $time, wf_level);
                 errors = errors + 1;
             end
@@ -317,7 +318,11 @@ module tb_sram_ctrl;
             $display("%0t response queue overflow", $time);
             errors = errors + 1;
         end
-        if ((previous_read && !sram_ce_n && !sram_we_n) || (previous_write && !sram_ce_n && sram_we_n))
+        if ((previous_read && !sram_ce_n && !sram_we_n) || (previous_write && !sram_ce_n && sram_we_n)) begin
+            $display("%0t read and write on consecutive cycles", $time);
+            errors = errors + 1;
+        end
+        if ((previous_read && sram_ce_n) || (previous_write && sram_ce_n))
             mixed_cycles = mixed_cycles + 1;
         previous_read  = !sram_ce_n && sram_we_n;
         previous_write = !sram_ce_n && !sram_we_n;
@@ -380,7 +385,7 @@ module tb_sram_ctrl;
 
         $display("tb_sram_ctrl: %0d writes, %0d markers, %0d requests, %0d words checked",
                  writes_sent, markers_sent, requests_done, words_checked);
-        $display("tb_sram_ctrl: %0d cycles at or above the watermark, %0d read-write turnarounds",
+        $display("tb_sram_ctrl: %0d cycles at or above the watermark, %0d idle cycles after a command",
                  urgent_cycles, mixed_cycles);
         if (errors == 0)
             $display("PASS tb_sram_ctrl");
