@@ -131,11 +131,10 @@ module sram_model #(
             read_value = memory[pipe_addr[READ_EDGES]];
             reads = reads + 1;
             salt = salt + 1;
-            drive      <= 1'b1;
             drive_data <= #(READ_START) read_value;
+            drive      <= #(READ_START) 1'b1;
             drive_data <= #(READ_END) junk(salt);
-        end else if (drive) begin
-            drive <= 1'b0;
+            drive      <= #(READ_END) 1'b0;
         end
     end
 

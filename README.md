@@ -1,0 +1,64 @@
+# talus-klt
+
+talus-klt is the FPGA image of a dual-camera point tracker on one LFE5U-85F-8BG756 (ECP5, CABGA756, speed grade 8). It sits between two 1280x800 12-bit 60 fps sensors and the host's applications processor. Each camera has its own channel: capture, a three-level pyramid in its own 2M x 36 synchronous SRAM, Harris corners in a banded region of interest, four Huber-weighted tracking engines with one 2x2 solver, a point table that tracks 384 points forward and back, and a video forwarder that appends the point records as embedded lines. The host configures the device over QSPI.
+
+## Documents
+
+| Document | Content |
+|---|---|
+| `doc/specification.rst` | function, every width and rounding, resets, clock loss, errors |
+| `doc/interface.rst` | ports, video port and embedded lines, record layout, QSPI, register map, SRAM bus and layout, where requests meet |
+| `doc/pins.rst` | pin and bank plan (generated with `flow/talus.lpf` by `flow/pins.py`) |
+| `doc/clocking.rst` | clock and reset plan, every clock crossing |
+| `doc/microarchitecture.rst` | modules and the interfaces between them |
+| `doc/budgets.rst` | tracking time, SRAM bandwidth and capacity, pins, I/O timing of the sensor, video and QSPI ports |
+| `doc/sram_timing.rst` | SRAM bus cycle and its I/O timing budget |
+| `doc/buffer_protocol.rst` | buffer ownership protocol and its Murphi model |
+| `doc/design_review.rst` | design review findings and the tests that cover them |
+| `doc/verification.rst`, `doc/scenarios.rst`, `doc/testplan.rst` | model and testbench file formats, scenario format, test plan |
+| `doc/signoff.rst` | release checks and what each one proves |
+
+## Building and testing
+
+The test command is:
+
+    make test
+
+It builds the bit-exact model (`model/`, C++17) and its unit tests, lints the RTL with Verilator, runs the unit testbenches of every block (`tb/unit/*/run.sh`), runs every top-level case in `tests/cases` under Verilator against the model, runs a four-state case under Icarus, synthesizes the whole design with `synth_ecp5`, checks every pin and I/O standard, packs it with nextpnr for the device, and runs the planted faults of `tests/faults/table.csv`. The last line is `N passed, N failed`. `.ci/run` calls it from a clean checkout. It needs yosys, nextpnr-ecp5 with the Trellis database, ecppack, Verilator, Icarus Verilog, g++ and python3, which this kind of machine provides.
+
+Full-size work runs outside CI:
+
+| Command | What it does |
+|---|---|
+| `make seeds` | synthesis, then place and route with the real pins on seeds 1 to 4 side by side, bitstream, timing summary |
+| `make pnr SEED=N` | one seed |
+| `make model` | the Murphi model of the buffer protocol (needs the Debian package `rumur`) |
+| `make -C model scenes` | the model on full-size synthetic scenes |
+| `tb/top/run_case.sh verilator CASE` | one top-level case |
+
+Make `build/` a link to a folder outside the checkout (for example under `/var/cache`) to keep results between sessions.
+
+## Status
+
+Figures come from commit 42886e3 and later, as each run record in `runs/` states.
+
+Met:
+
+- Every top-level case in `tests/cases` passes under Verilator with both channels compared word for word against the model, including clock loss mid-frame, during tracking and during the embedded lines, the early cutoff with 94 timed-out points replayed into the model, a QSPI write before a reset with SCLK stopped, clock return, settings and geometry changes, short frames and wrong line lengths (`runs/integration.md`).
+- The unit testbenches of every block pass under Icarus and Verilator, and the model's 223 unit tests pass.
+- The buffer protocol model finds no error in 39.8 million states, and each of four planted protocol faults gives a counterexample (`runs/murphi-buffers.md`).
+- Every unit closes out of context with about a third of margin (`runs/ooc-*.md`).
+- The pin plan places all 191 ports in the banks that the board fixes, with matching I/O standards.
+- On full-size scenes the model tracks with a mean error of 0.022 px and a 95th percentile of 0.040 px (`runs/model-scenes.md`).
+
+## Known issues
+
+| Issue | Reason or figure |
+|---|---|
+| The full design does not meet timing at full size | The first four-seed run reached 56 to 62 MHz on `clk_trk` (90 MHz) and 69 to 106 MHz on `clk_sram` (150 MHz) at placement (`runs/pnr-first.md`). The critical paths and the fixes are in that record. |
+| The design is larger than the estimate | Synthesis gives about 60,000 LUT4 equivalents against about 52,000. Each engine is 5,105 LUT4 against about 3,200, with 11 multipliers. |
+| A level track takes about 2,150 cycles, not 2,025 | The prologue needs 270 cycles and each pass 4 setup cycles, so the worst-case batch is about 13.8 ms of the 16.4 ms window. |
+| The sensor input hold margin is negative with the assumed figures | See `doc/budgets.rst`. It needs the sensor's output phase or an input delay, which the board design must settle. |
+| Sign-off checks not yet passing | Coverage, the netlist smoke test and the full-length run were built (`doc/signoff.rst`) but have not passed on the current design (`runs/signoff-*.md`). |
+| `frame_before_cutoff` does not reach its cut | The batch finishes in the blanking before the short frame, so the case passes without testing the cut by a falling `FV`. |
+| I/O timing is not checked by a tool | nextpnr models no pad delays on the ECP5, so every I/O budget rests on assumed figures. |
