@@ -584,6 +584,7 @@ void Model::forward_camera(int c) {
     int previous_number = -1, previous_segment = -1;
     bool previous_valid = false;
     int late_count = 0;
+    int shown_live = 0;
     struct Block {
         int number = 0, flags = 0, live = 0;
         std::vector<Record> records;
@@ -678,8 +679,13 @@ void Model::forward_camera(int c) {
         bool track = previous && previous_valid && previous_number == ch.number - 1 && previous_segment == ch.segment &&
                      previous->width == tag.width && previous->height == tag.height;
         std::vector<int> timed_out;
+        bool not_ready = false;
         auto it = timeouts_.find({c, ch.number & 0xFFF});
-        if (it != timeouts_.end()) timed_out = it->second;
+        if (it != timeouts_.end())
+            for (int slot : it->second) {
+                if (slot < 0) not_ready = true;
+                else timed_out.push_back(slot);
+            }
         int live_before = 0;
         for (const Slot& slot : slots) live_before += slot.live;
         BatchResult result = run_batch(slots, previous.get(), *current, table, tag, track, timed_out);
@@ -687,6 +693,15 @@ void Model::forward_camera(int c) {
         block.records = result.records;
         block.live = result.live;
         block.flags = (result.late ? FLAG_LATE : 0) | (result.no_batch ? FLAG_NO_BATCH : 0);
+
+        // a block that was not ready when due goes out empty and late, with the live count shown before
+        if (not_ready) {
+            if (!result.late) late_count++;
+            block.records.clear();
+            block.flags = FLAG_LATE;
+            block.live = shown_live;
+        }
+        shown_live = block.live;
 
         // warn when the batch may not fit before the cutoff
         if (track && next && live_before > 0) {
@@ -780,7 +795,8 @@ int scenario_vectors(const std::string& case_dir, const std::string& out, const 
             line++;
             std::istringstream in(text);
             int cam, frame, slot;
-            if (!(in >> cam >> frame >> slot) || cam < 0 || cam > 1 || slot < 0 || slot >= SLOTS)
+            // slot -1 marks a block that went out empty and late because its batch was not done
+            if (!(in >> cam >> frame >> slot) || cam < 0 || cam > 1 || slot < -1 || slot >= SLOTS)
                 throw std::runtime_error(timeouts_path + ":" + std::to_string(line) + ": expected cam frame slot");
             timeouts[{cam, frame}].push_back(slot);
         }

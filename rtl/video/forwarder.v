@@ -147,6 +147,9 @@ module forwarder #(
     reg         end_pending;
     reg  [2:0]  start_age;
 
+    wire take_now = (state == VIDEO && frame_done && cut) ||
+                    (state == GAP && header_line && count == {5'd0, SPACING} - 11'd1);
+
     always @(posedge pclk or negedge rst_n)
         if (!rst_n) begin
             state        <= VIDEO;
@@ -185,21 +188,10 @@ module forwarder #(
                     vid_lv <= gate5 & lv5;
                     vid_d  <= gate5 ? d5 : 12'd0;
                     if (frame_done) begin
-                        // take the descriptor
-                        header_frame <= available ? blk_frame : header_frame + 12'd1;
-                        header_flags <= available ? blk_flags : 4'b0010;
-                        header_count <= available ? blk_count : 10'd0;
-                        header_live  <= available ? blk_live : 9'd0;
-                        header_late  <= available ? blk_late_count : header_late;
-                        half         <= blk_half;
-                        described    <= available;
-                        taken        <= blk_toggle;
-                        block_start  <= available;
-                        start_age    <= 3'd0;
-                        line_width   <= tag_width;
-                        header_line  <= 1'b1;
-                        word_index   <= 13'd0;
-                        count        <= 11'd1;
+                        line_width  <= tag_width;
+                        header_line <= 1'b1;
+                        word_index  <= 13'd0;
+                        count       <= 11'd1;
                         if (cut) begin
                             end_pending <= available;
                         end else begin
@@ -255,6 +247,22 @@ module forwarder #(
                     end
                 end
             endcase
+
+            // Take the descriptor just before the header line, not at the FV
+            // fall, so the buffer manager has the whole first gap to publish
+            // a block whose batch was cut by that FV fall.
+            if (take_now) begin
+                header_frame <= available ? blk_frame : header_frame + 12'd1;
+                header_flags <= available ? blk_flags : 4'b0010;
+                header_count <= available ? blk_count : 10'd0;
+                header_live  <= available ? blk_live : 9'd0;
+                header_late  <= available ? blk_late_count : header_late;
+                half         <= blk_half;
+                described    <= available;
+                taken        <= blk_toggle;
+                block_start  <= available;
+                start_age    <= 3'd0;
+            end
 
             if (state != VIDEO && cut) begin
                 state       <= VIDEO;

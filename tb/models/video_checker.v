@@ -157,7 +157,12 @@ module video_checker #(
                     $display("video %0d: header sync word %h", INDEX, data);
                 if (word == 2) block_frame = data;
                 if (word == 3) block_flags = data;
-                if (word == 4) block_count = data;
+                if (word == 4) begin
+                    block_count = data;
+                    // a block sent empty and late was not ready when due
+                    if (record_mode && timeout_fd != 0 && block_flags[1] && !block_flags[3] && data == 0)
+                        $fdisplay(timeout_fd, "%0d %0d -1", INDEX, block_frame);
+                end
                 if (word == 5) block_live = data;
             end else begin
                 record_word = (embedded_line - 1) * width + word;

@@ -439,11 +439,23 @@ def forwarder_model(stim, records):
         if epoch[start] != last_epoch:
             last_frame, last_late, taken = 0xFFE, 0, 0
             last_epoch = epoch[start]
-        toggle = sum(1 for index in toggle_events if index <= k0) % 2
+        # the descriptor is taken one cycle before the header line starts, or at
+        # the FV fall when the next frame cuts the block at once
+        cut = k0 + 64
+        if number + 1 < len(frames) and epoch[frames[number + 1][0]] == epoch[start]:
+            cut = min(cut, frames[number + 1][0] + 4)
+        k_take = k0 if cut <= k0 else k0 + 31
+        if k_take > k0 and cut <= k_take:
+            last_frame, last_late = last_frame, last_late
+            for t in range(k0, min(cut, count)):
+                if rst[t]:
+                    out[t][2] = 1
+            continue
+        toggle = sum(1 for index in toggle_events if index <= k_take) % 2
         available = toggle != taken
         taken = toggle
         if available:
-            descriptor = [d for index, d in stim.descriptors if index <= k0][-1]
+            descriptor = [d for index, d in stim.descriptors if index <= k_take][-1]
             header = dict(descriptor)
         else:
             header = dict(frame=(last_frame + 1) % 4096, flags=2, count=0, live=0, late=last_late,
@@ -482,8 +494,8 @@ def forwarder_model(stim, records):
             out[t][3] = 1 if t in timeline else 0
             out[t][4] = timeline.get(t, 0)
         if available:
-            out[k0][1] = 1
-            pulse = max(cut + 1, k0 + 8)
+            out[k_take][1] = 1
+            pulse = max(cut + 1, k_take + 8)
             if pulse < count and all(rst[k0:pulse + 1]):
                 out[pulse][0] = 1
     return out
