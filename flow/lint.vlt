@@ -4,3 +4,8 @@ lint_off -file "*/yosys/ecp5/cells_bb.v"
 // flops without reset carry initial values on purpose
 lint_off -rule PROCASSINIT
 lint_off -rule DECLFILENAME
+// "abort" is a C++ word, not a Verilog one
+lint_off -rule SYMRSVDWORD
+// The QSPI answer and the clk_trk side of its handshake use the reset and
+// CS_N both as asynchronous resets and as data on purpose.
+lint_off -rule SYNCASYNCNET

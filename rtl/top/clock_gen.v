@@ -50,6 +50,7 @@ module clock_gen #(
         .CLKOP        (clkop),
         .CLKOS        (clk_sram_rd),
         .CLKOS2       (clk_trk),
+        .CLKOS3       (),
         .CLKFB        (clkop),
         .CLKINTFB     (),
         .PHASESEL0    (1'b0),
@@ -63,7 +64,8 @@ module clock_gen #(
         .ENCLKOS2     (1'b0),
         .ENCLKOS3     (1'b0),
         .LOCK         (locked),
-        .INTLOCK      ()
+        .INTLOCK      (),
+        .REFCLK       ()
     );
 
     assign clk_sram = clkop;
