@@ -8,7 +8,8 @@ YOSYS_SHARE ?= $(shell yosys-config --datdir)
 NEXTPNR  = nextpnr-ecp5 --85k --package CABGA756 --speed 8
 RTL      = $(wildcard rtl/common/*.v rtl/video/*.v rtl/memory/*.v rtl/track/*.v rtl/host/*.v rtl/top/*.v) rtl/channel.v
 
-.PHONY: test lint model-test unit top-test synth pack constraints faults release pnr seeds model clean
+.PHONY: test lint model-test unit top-test synth pack constraints faults release pnr seeds model clean \
+        signoff signoff-crossings signoff-selftest signoff-netlist signoff-coverage signoff-four-state signoff-full-length
 
 # CI: every check that must pass on every change, side by side
 test:
@@ -48,20 +49,43 @@ pack: $(BUILD)/synth/talus_top.json
 faults:
 	python3 flow/faults.py run --build $(BUILD)/faults
 
-# Release: full-size place and route on four seeds, bitstream and reports
+# Release: full-size place and route on four seeds, bitstream and sign-off checks
 pnr: $(BUILD)/synth/talus_top.json
 	bash flow/pnr.sh $(BUILD) $(SEED)
 
 seeds: $(BUILD)/synth/talus_top.json
 	@for seed in $(SEEDS); do bash flow/pnr.sh $(BUILD) $$seed > $(BUILD)/pnr-seed$$seed.out 2>&1 & done; wait
-	python3 flow/timing_summary.py $(BUILD) $(SEEDS)
+	python3 flow/signoff/timing_summary.py $(BUILD) $(SEEDS) --committed $(SEED)
 
-release: test seeds
+signoff-crossings:
+	@for seed in $(SEEDS); do python3 flow/signoff/check_crossings.py --sdf $(BUILD)/pnr/seed$$seed/talus_top.sdf \
+	    --log $(BUILD)/pnr/seed$$seed/nextpnr.log --netlist $(BUILD)/synth/talus_top.json \
+	    --rules flow/signoff/crossings.txt || exit 1; done
+
+signoff-selftest:
+	bash flow/signoff/selftest.sh
+
+signoff-netlist:
+	bash flow/signoff/netlist_smoke.sh verilator basic
+
+signoff-coverage:
+	bash flow/signoff/coverage.sh
+
+signoff-four-state:
+	bash flow/signoff/four_state.sh
+
+signoff-full-length:
+	bash flow/signoff/full_length.sh
+
+signoff: signoff-selftest seeds signoff-crossings signoff-netlist signoff-coverage signoff-four-state signoff-full-length
+	@echo "signoff: all checks passed"
+
+release: test signoff
 	@echo "release: done"
 
 # Protocol model, outside CI
 model:
-	$(MAKE) -C formal/murphi
+	$(MAKE) -C formal/murphi model
 
 clean:
 	rm -rf $(BUILD)/*

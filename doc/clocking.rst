@@ -146,4 +146,4 @@ Every crossing goes through one of the cells in ``rtl/common`` or through the QS
      - ``sram_flush``, sensor-side reset requests
      - asynchronous reset input of a ``reset_sync``
 
-nextpnr analyses each clock on its own and does not time paths between unrelated clocks. The routed delay of each crossing is bounded by the report check in ``flow/check_crossings.py``, which is run on every full-size placement.
+nextpnr analyses each clock on its own and does not time paths between unrelated clocks. The routed delay of each crossing is bounded by the report check in ``flow/signoff/check_crossings.py``, which is run on every full-size placement.
