@@ -119,7 +119,9 @@ Capture drives one pixel stream inside the channel.
 
 The pyramid builder writes ``{addr[20:0], data[35:0]}`` into the channel's write FIFO (``async_fifo``, 512 entries, pclk to ``clk_sram``). After the last word of a frame it writes a marker entry with ``addr[20:19] = 2'b11`` (an address never used) and ``data[0]`` set for a frame error, which the SRAM controller does not write but reports as ``frame_written`` to the buffer manager. The buffer index comes from the buffer manager over a handshake at ``frame_start``.
 
-The corner detector writes the candidate table, a ``ram_2c`` of 2 x 1,024 cells x 2 entries of 11 bits (bit 10 ``valid``, bits 9:5 ``x`` and bits 4:0 ``y`` inside the cell). Every entry of every cell of the frame is written each frame, invalid ones with ``valid`` clear, so entries of an older frame are never read. Frame ``k`` uses half ``k mod 2``. Cell ``c``'s best candidate is at address ``{half, c, 0}`` and its second at ``{half, c, 1}``.
+Capture sends ``pix_valid`` only for ``x < W`` and ``y < H``, and ``line_start`` only for lines below ``H``. A frame whose ``FV`` is already high when the sensor-side reset ends is not captured or forwarded.
+
+The corner detector writes the candidate table, a ``ram_2c`` of 2 x 1,024 cells x 2 entries of 11 bits (bit 10 ``valid``, bits 9:5 ``x`` and bits 4:0 ``y`` inside the cell). Every entry of every cell of the frame is written each frame, invalid ones with ``valid`` clear, so entries of an older frame are never read. Frame ``k`` uses half ``k mod 2``. Cell ``c``'s best candidate is at address ``{half, c, 0}`` and its second at ``{half, c, 1}``. Cells are written in raster order as each row of cells completes, and ``cand_done`` pulses once after the last cell of a frame and after ``frame_end``. A frame whose last row of cells never completes (a short frame or a reset) gets no ``cand_done``, and the buffer manager does not wait for one on a frame with an error.
 
 Patch fetch
 -----------
@@ -162,6 +164,8 @@ An engine context asks for a patch with one request and receives its pixels as w
    * - ``pw_done``
      - 1
      - pulse after the last pixel of a patch
+
+The fetch unit serves one patch per engine at a time. ``pw_done`` pulses one cycle after the last write of a patch, when ``pw_ctx`` and ``pw_kind`` may already belong to another engine's patch, so an engine keeps the tag of its own last write.
 
 The fetch unit reads the rows ``mirror(y)`` with the words that hold the mirrored columns, crosses them through the SRAM request and response FIFOs and unpacks the pixels three at a time. A request is ``{addr[20:0], words[3:0], tag[7:0]}`` for 1 to 10 consecutive words, and a response is ``{tag[7:0], last, data[35:0]}``. Four engines need about 1.8 patch pixels per ``clk_trk`` cycle at the worst case, so one pixel per cycle would not keep up. Rows may arrive in any order. On ``abort`` it finishes the SRAM reads already issued and discards their data.
 
@@ -236,9 +240,32 @@ Engines send the five sums of every pass to the solver of their channel and get 
 
 The settings of the running batch (``W``, ``H``, ``HUBER_K``, ``MIN_EIG``, ``ITER_MAX``, ``STOP_EPS``, ``RT_THRESH``) are held stable by the buffer manager from batch start to batch end, so engines, solver and fetch read them as plain inputs.
 
+A prologue pass takes 270 cycles, because each window row needs three extra columns for the gradients, and an iteration pass 225 cycles, each with 4 setup cycles. ``abort`` drops both contexts at once, and a context takes no new task until every answer it still waits for has arrived. ``task_ready`` and ``sv_ready`` stay low during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``batch_start``, ``batch_mode``
+     - buffer manager
+     - start a batch: 0 drop (free every slot, no records), 1 seed (free every slot without records, then replacement), 2 track
+   * - ``batch_cut``
+     - buffer manager
+     - cutoff: abandon the engines' work, time out the unfinished points, then replacement and records
+   * - ``batch_abort``
+     - buffer manager
+     - clock loss: free every slot, no records and no ``batch_done``
+   * - ``batch_done``, ``done_count``, ``done_live``, ``done_late``
+     - point table
+     - the block is written; ``busy`` falls in the same cycle
+
+The point table hands one pending task at a time to the lowest-numbered engine whose ``task_ready`` is high, and takes results lowest engine first. A result counts only if its handshake comes before ``engine_abort``.
+
 The point table writes records into the forwarder's record buffer, a ``ram_2c`` of 2 x 384 x 96 bits (``clk_trk`` to pclk), at ``{half, index}``, and hands the header fields to the buffer manager with ``batch_done``.
 
 Buffer manager
 --------------
 
-The buffer manager runs in ``clk_trk`` and owns the state of the three pyramid buffers and the two record halves of its channel. Its events are ``frame_start``, ``frame_end`` with the error flag, the cutoff line and the forwarder's block start and end from the pclk side, ``frame_written`` from the SRAM side, ``batch_done`` from the point table, and ``loss`` and ``return`` from the clock monitor. It gives the writer its buffer, starts a batch with its buffers, tag and record half, sends ``cutoff`` and ``abort`` to the point table, engines and fetch, and hands each finished block to the forwarder.
+The buffer manager runs in ``clk_trk`` and owns the state of the three pyramid buffers and the two record halves of its channel. Its events are ``frame_start``, ``frame_end`` with the error flag, the cutoff line and the forwarder's block start and end from the pclk side, ``frame_written`` from the SRAM side, ``batch_done`` from the point table, and ``loss`` and ``return`` from the clock monitor. It gives the writer its buffer, starts a batch with its buffers, tag and record half, sends ``cutoff`` and ``abort`` to the point table, engines and fetch, and hands each finished block to the forwarder. It publishes a block descriptor only after the forwarder has taken the previous one (``block_start``), and the forwarder takes it one cycle before the header line, 37 sensor clocks after ``FV`` falls, which leaves time to publish the empty late block of a batch that this ``FV`` fall cut. The protocol and its Murphi model are in ``buffer_protocol.rst``.
