@@ -112,7 +112,7 @@ The board straps byte writes, ``CEN_N``, ``ADV/LD_N``, the extra chip enables, `
 Video port
 ----------
 
-The forwarder repeats ``D``, ``LV`` and ``FV`` of its sensor exactly 6 sensor clock cycles late. After the active lines of every forwarded frame it appends that channel's embedded block, also after a frame with a frame error. When the delayed ``FV`` falls, the output ``FV`` stays high, the first embedded line starts 32 cycles later, each embedded line has ``LV`` high for ``W`` cycles, and consecutive embedded lines are 32 cycles apart. The output ``FV`` falls 32 cycles after the last embedded line. If the next frame's ``FV`` rises during a block, the block is cut and the new frame is forwarded. The sensor must therefore leave at least as many lines of vertical blanking as the block has lines, plus one (5 lines at full size, an assumed sensor figure).
+The forwarder repeats ``D``, ``LV`` and ``FV`` of its sensor exactly 6 sensor clock cycles late. After the active lines of every forwarded frame it appends that channel's embedded block, also after a frame with a frame error. When the delayed ``FV`` falls, the output ``FV`` stays high, the first embedded line starts 32 cycles later, each embedded line has ``LV`` high for ``W`` cycles, and consecutive embedded lines are 32 cycles apart. The output ``FV`` falls 32 cycles after the last embedded line. If the next frame's ``FV`` rises during a block, the block is cut, the output ``FV`` is low for one cycle and the new frame is forwarded. ``D`` repeats the sensor during ``FV`` of a forwarded frame and is zero elsewhere, also between embedded lines. A frame whose ``FV`` is already high when the channel leaves reset is not forwarded. The sensor must therefore leave at least as many lines of vertical blanking as the block has lines, plus one (5 lines at full size, an assumed sensor figure).
 
 The block sent after frame ``n+1`` holds the records of frame ``n``. It is a header line followed by ``ceil(8 * count / W)`` record lines, where ``count`` is the record count. Records are packed without gaps across the record lines, and the rest of the last line is zero. At full size, 384 records of 8 words take 3 lines, so the block is 4 lines.
 
