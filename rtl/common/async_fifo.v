@@ -21,6 +21,11 @@ module async_fifo #(
 
     localparam N = DEPTH_LOG2;
 
+    // Depths that map to block RAM get a fabric register behind the RAM
+    // output, because the DP16KD clock-to-output alone takes most of a
+    // clk_sram period. LUT RAM depths keep the single head register.
+    localparam RAM_STAGE = DEPTH_LOG2 > 6;
+
     function [N:0] bin2gray(input [N:0] b);
         bin2gray = b ^ (b >> 1);
     endfunction
@@ -36,15 +41,19 @@ module async_fifo #(
 
     reg [WIDTH-1:0] mem [0:(1<<N)-1];
 
-    reg  [N:0] wr_bin, wr_gray;
-    reg  [N:0] rd_bin, rd_gray;
+    reg  [N:0] wr_bin, wr_bin_plus, wr_gray, wr_gray_plus;
+    reg  [N:0] rd_bin, rd_bin_plus, rd_gray, rd_gray_plus;
 
     // write side
     (* async_reg = "true" *) reg [N:0] rd_gray_w1, rd_gray_w2;
-    wire [N:0] rd_bin_w = gray2bin(rd_gray_w2);
-    wire [N:0] wr_fill = wr_bin - rd_bin_w;
-    wire       full = wr_fill == (1 << N);
+    reg  [N:0] rd_bin_w;
+    reg        full;
     wire       push = wr_valid && !full;
+
+    // Full is registered and compared in Gray code. It rises with the push
+    // that fills the memory and falls one cycle after the read pointer
+    // arrives, so it is never late and at most one cycle early.
+    wire [N:0] full_gray = {~rd_gray_w2[N:N-1], rd_gray_w2[N-2:0]};
 
     assign wr_ready = !full;
 
@@ -54,57 +63,115 @@ module async_fifo #(
 
     always @(posedge wr_clk or negedge wr_rst_n)
         if (!wr_rst_n) begin
-            wr_bin     <= 0;
-            wr_gray    <= 0;
-            rd_gray_w1 <= 0;
-            rd_gray_w2 <= 0;
-            wr_level   <= 0;
+            wr_bin       <= 0;
+            wr_bin_plus  <= 1;
+            wr_gray      <= 0;
+            wr_gray_plus <= 1;
+            rd_gray_w1   <= 0;
+            rd_gray_w2   <= 0;
+            rd_bin_w     <= 0;
+            full         <= 1'b0;
+            wr_level     <= 0;
         end else begin
             rd_gray_w1 <= rd_gray;
             rd_gray_w2 <= rd_gray_w1;
             if (push) begin
-                wr_bin  <= wr_bin + 1'b1;
-                wr_gray <= bin2gray(wr_bin + 1'b1);
+                wr_bin       <= wr_bin_plus;
+                wr_bin_plus  <= wr_bin_plus + 1'b1;
+                wr_gray      <= wr_gray_plus;
+                wr_gray_plus <= bin2gray(wr_bin_plus + 1'b1);
             end
-            wr_level <= wr_bin + push - rd_bin_w;
+            full <= push ? wr_gray_plus == full_gray : wr_gray == full_gray;
+
+            // level two cycles behind the pointers
+            rd_bin_w <= gray2bin(rd_gray_w2);
+            wr_level <= wr_bin - rd_bin_w;
         end
 
     // read side, first word presented without a request
     (* async_reg = "true" *) reg [N:0] wr_gray_r1, wr_gray_r2;
-    wire [N:0] wr_bin_r = gray2bin(wr_gray_r2);
-    wire       empty = rd_bin == wr_bin_r;
+    reg  [N:0] wr_bin_r;
+    reg        empty;
     wire       pop = rd_valid && rd_ready;
 
     reg [WIDTH-1:0] head;
     reg             head_valid;
+    wire            stage_valid;
+    wire            head_load;
+    wire            fetch;
 
     assign rd_valid = head_valid;
     assign rd_data  = head;
 
-    wire refill = !empty && (!head_valid || pop);
+    // Empty is registered the same way as full and is at most one cycle late.
+    wire [N:0] rd_gray_next = fetch ? rd_gray_plus : rd_gray;
 
-    always @(posedge rd_clk)
-        if (refill)
-            head <= mem[rd_bin[N-1:0]];
+    generate
+        if (RAM_STAGE) begin : ram_stage
+            reg [WIDTH-1:0] stage;
+            reg             stage_full;
+
+            assign stage_valid = stage_full;
+            assign head_load   = stage_full && (!head_valid || pop);
+            assign fetch       = !empty && (!stage_full || head_load);
+
+            always @(posedge rd_clk)
+                if (fetch)
+                    stage <= mem[rd_bin[N-1:0]];
+
+            always @(posedge rd_clk)
+                if (head_load)
+                    head <= stage;
+
+            always @(posedge rd_clk or negedge rd_rst_n)
+                if (!rd_rst_n)
+                    stage_full <= 1'b0;
+                else if (fetch)
+                    stage_full <= 1'b1;
+                else if (head_load)
+                    stage_full <= 1'b0;
+        end else begin : head_only
+            assign stage_valid = 1'b0;
+            assign head_load   = fetch;
+            assign fetch       = !empty && (!head_valid || pop);
+
+            always @(posedge rd_clk)
+                if (fetch)
+                    head <= mem[rd_bin[N-1:0]];
+        end
+    endgenerate
 
     always @(posedge rd_clk or negedge rd_rst_n)
         if (!rd_rst_n) begin
-            rd_bin     <= 0;
-            rd_gray    <= 0;
-            wr_gray_r1 <= 0;
-            wr_gray_r2 <= 0;
-            head_valid <= 1'b0;
-            rd_level   <= 0;
+            rd_bin       <= 0;
+            rd_bin_plus  <= 1;
+            rd_gray      <= 0;
+            rd_gray_plus <= 1;
+            wr_gray_r1   <= 0;
+            wr_gray_r2   <= 0;
+            wr_bin_r     <= 0;
+            empty        <= 1'b1;
+            head_valid   <= 1'b0;
+            rd_level     <= 0;
         end else begin
             wr_gray_r1 <= wr_gray;
             wr_gray_r2 <= wr_gray_r1;
-            if (refill) begin
-                rd_bin     <= rd_bin + 1'b1;
-                rd_gray    <= bin2gray(rd_bin + 1'b1);
+            if (fetch) begin
+                rd_bin       <= rd_bin_plus;
+                rd_bin_plus  <= rd_bin_plus + 1'b1;
+                rd_gray      <= rd_gray_plus;
+                rd_gray_plus <= bin2gray(rd_bin_plus + 1'b1);
+            end
+            empty <= rd_gray_next == wr_gray_r2;
+
+            if (head_load)
                 head_valid <= 1'b1;
-            end else if (pop)
+            else if (pop)
                 head_valid <= 1'b0;
-            rd_level <= wr_bin_r - rd_bin + head_valid;
+
+            // level two cycles behind the pointers
+            wr_bin_r <= gray2bin(wr_gray_r2);
+            rd_level <= wr_bin_r - rd_bin + {{N{1'b0}}, head_valid} + {{N{1'b0}}, stage_valid};
         end
 
 endmodule

@@ -37,78 +37,113 @@ module sram_ctrl #(
     localparam QUEUE      = 1 << QUEUE_LOG2;
     localparam MAX_WORDS  = 10;
 
-    // write FIFO head
+    // write FIFO head, level seen one cycle late
     wire [20:0] wf_addr   = wf_data[56:36];
     wire        wf_marker = wf_data[56:55] == 2'b11;
-    wire        urgent    = wf_level >= WATERMARK;
+    reg         urgent;
 
     // read burst in progress
     reg  [20:0] burst_addr;
     reg  [3:0]  burst_left;
     reg  [7:0]  burst_tag;
-    wire        burst_active = burst_left != 4'd0;
+    reg         burst_active;
+    reg         burst_last;
 
-    // A read never follows a write on the next cycle. The write data is
-    // centred on the SRAM clock and still driven when the read would turn
-    // the SRAM outputs on.
-    reg  [1:0]  write_pending;
-
-    // Free places in the response queue, counted down at the accept of a
-    // request and up one cycle after a word leaves the queue. A request is
-    // taken only while MAX_WORDS places are free, so its data can always be
-    // pushed. The flag is registered to keep the credit sum off the accept path.
-    reg  [QUEUE_LOG2:0] free;
-    reg                 room;
-    reg                 popped;
-
-    // A write never follows a read on the next cycle either. Its data would
-    // be driven at the pins while the read data that the capture flop still
-    // needs is arriving there.
+    // Command stage in front of the pin registers. Its read and write flags
+    // also keep the bus rules: a read never follows a write on the next
+    // cycle, because the centred write data is still driven when the read
+    // would turn the SRAM outputs on, and a write never follows a read,
+    // because its data would reach the pins while the read data that the
+    // capture flop still needs is arriving there.
     reg         read_recent;
+    reg         write_recent;
+    reg         command_marker;
+    reg  [20:0] command_addr;
+    reg  [35:0] command_data;
+    reg  [7:0]  command_tag;
+    reg         command_last;
 
-    wire [3:0]  rq_words = rq_data[11:8];
-    wire        write_go = wf_valid && !read_recent && (urgent || !burst_active);
-    wire        read_go  = burst_active && !(urgent && wf_valid) && !write_pending[0];
-    wire        burst_end = !burst_active || (burst_left == 4'd1 && read_go);
-    wire        rq_take  = rq_valid && burst_end && room;
+    // Free places in the response queue. A request is taken only while
+    // MAX_WORDS places are free, so its data can always be pushed. Its words
+    // are debited one cycle after the accept and a popped word is credited
+    // one cycle after it leaves, so an accept never follows an accept on the
+    // next cycle. That costs a cycle only after a one-word request.
+    reg  [QUEUE_LOG2:0] free;
+    reg  [QUEUE_LOG2:0] debit, debit_less;
+    reg                 took;
+    reg                 popped;
+    wire                room = free >= MAX_WORDS;
+
+    wire [3:0]  rq_words  = rq_data[11:8];
+    wire        write_go  = wf_valid && !read_recent && (urgent || !burst_active);
+    wire        read_go   = burst_active && !(urgent && wf_valid) && !write_recent;
+    wire        burst_end = !burst_active || (burst_last && read_go);
+    wire        rq_accept = burst_end && room && !took;
+    wire        rq_take   = rq_valid && rq_accept;
+    wire        do_write  = write_go && !wf_marker;
 
     assign wf_ready = write_go;
-    assign rq_ready = burst_end && room;
+    assign rq_ready = rq_accept;
 
     wire        queue_pop = rs_valid && rs_ready;
 
-    // credits for both outcomes of the accept
-    wire [QUEUE_LOG2:0] free_keep = free + {4'd0, popped};
-    wire [QUEUE_LOG2:0] free_take = free_keep - {1'b0, rq_words};
-    wire [QUEUE_LOG2:0] need_take = {1'b0, rq_words} + MAX_WORDS;
-
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            burst_addr <= 21'd0;
-            burst_left <= 4'd0;
-            burst_tag  <= 8'd0;
-            free       <= QUEUE;
-            room       <= 1'b1;
-            popped     <= 1'b0;
-            read_recent <= 1'b0;
+            urgent       <= 1'b0;
+            burst_addr   <= 21'd0;
+            burst_left   <= 4'd0;
+            burst_tag    <= 8'd0;
+            burst_active <= 1'b0;
+            burst_last   <= 1'b0;
+            free         <= QUEUE;
+            debit        <= 0;
+            debit_less   <= {(QUEUE_LOG2 + 1){1'b1}};
+            took         <= 1'b0;
+            popped       <= 1'b0;
         end else begin
-            read_recent <= read_go;
+            urgent <= wf_level >= WATERMARK;
             if (rq_take) begin
-                burst_addr <= rq_data[32:12];
-                burst_left <= rq_words;
-                burst_tag  <= rq_data[7:0];
+                burst_addr   <= rq_data[32:12];
+                burst_left   <= rq_words;
+                burst_tag    <= rq_data[7:0];
+                burst_active <= rq_words != 4'd0;
+                burst_last   <= rq_words == 4'd1;
             end else if (read_go) begin
-                burst_addr <= burst_addr + 1'b1;
-                burst_left <= burst_left - 1'b1;
+                burst_addr   <= burst_addr + 1'b1;
+                burst_left   <= burst_left - 1'b1;
+                burst_active <= !burst_last;
+                burst_last   <= burst_left == 4'd2;
             end
-            popped <= queue_pop;
-            free   <= rq_take ? free_take : free_keep;
-            room   <= rq_take ? free_keep >= need_take : free_keep >= MAX_WORDS;
+
+            // credits, with the pop folded into the debit
+            took       <= rq_take;
+            debit      <= rq_take ? {1'b0, rq_words} : 0;
+            debit_less <= rq_take ? {1'b0, rq_words} - 1'b1 : {(QUEUE_LOG2 + 1){1'b1}};
+            popped     <= queue_pop;
+            free       <= free - (popped ? debit_less : debit);
         end
 
-    // command registers, placed in the I/O cells
-    wire do_write = write_go && !wf_marker;
+    // command stage
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            read_recent    <= 1'b0;
+            write_recent   <= 1'b0;
+            command_marker <= 1'b0;
+            command_last   <= 1'b0;
+            command_addr   <= 21'd0;
+            command_data   <= 36'd0;
+            command_tag    <= 8'd0;
+        end else begin
+            read_recent    <= read_go;
+            write_recent   <= do_write;
+            command_marker <= write_go && wf_marker;
+            command_last   <= read_go && burst_last;
+            command_addr   <= do_write ? wf_addr : burst_addr;
+            command_data   <= wf_data[35:0];
+            command_tag    <= burst_tag;
+        end
 
+    // pin registers, placed in the I/O cells and loaded straight from flops
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             sram_ce_n <= 1'b1;
@@ -116,16 +151,14 @@ module sram_ctrl #(
             sram_oe_n <= 1'b1;
             sram_addr <= 21'd0;
         end else begin
-            sram_ce_n <= !(do_write || read_go);
-            sram_we_n <= !do_write;
+            sram_ce_n <= !(write_recent || read_recent);
+            sram_we_n <= !write_recent;
             sram_oe_n <= 1'b0;
-            if (do_write)
-                sram_addr <= wf_addr;
-            else if (read_go)
-                sram_addr <= burst_addr;
+            sram_addr <= command_addr;
         end
 
-    // write data two cycles after its command
+    // write data two cycles after its command reaches the pins
+    reg [1:0]  write_pending;
     reg [35:0] write_data [0:1];
 
     always @(posedge clk or negedge rst_n)
@@ -136,10 +169,10 @@ module sram_ctrl #(
             sram_dq_oe    <= 1'b0;
             sram_dq_out   <= 36'd0;
         end else begin
-            write_pending <= {write_pending[0], do_write};
+            write_pending <= {write_pending[0], write_recent};
             sram_dq_oe    <= write_pending[1];
-            if (do_write)
-                write_data[0] <= wf_data[35:0];
+            if (write_recent)
+                write_data[0] <= command_data;
             if (write_pending[0])
                 write_data[1] <= write_data[0];
             if (write_pending[1])
@@ -147,22 +180,22 @@ module sram_ctrl #(
         end
 
     // Report a frame marker only once the frame's last write has reached
-    // the SRAM, which takes three cycles after its command.
+    // the SRAM, four cycles after the marker leaves the FIFO.
     reg [2:0] marker_delay;
-    reg [2:0] marker_error;
+    reg [3:0] marker_error;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             marker_delay        <= 3'd0;
-            marker_error        <= 3'd0;
+            marker_error        <= 4'd0;
             frame_written       <= 1'b0;
             frame_written_error <= 1'b0;
         end else begin
-            marker_delay  <= {marker_delay[1:0], write_go && wf_marker};
-            marker_error  <= {marker_error[1:0], wf_data[0]};
+            marker_delay  <= {marker_delay[1:0], command_marker};
+            marker_error  <= {marker_error[2:0], wf_data[0]};
             frame_written <= marker_delay[2];
             if (marker_delay[2])
-                frame_written_error <= marker_error[2];
+                frame_written_error <= marker_error[3];
         end
 
     // capture read data on clk_rd with nothing in front of the flop
@@ -190,12 +223,12 @@ module sram_ctrl #(
             track_valid <= 0;
             track_last  <= 0;
         end else begin
-            track_valid <= {track_valid[READ_CYCLES-1:0], read_go};
-            track_last  <= {track_last[READ_CYCLES-1:0], read_go && burst_left == 4'd1};
+            track_valid <= {track_valid[READ_CYCLES-1:0], read_recent};
+            track_last  <= {track_last[READ_CYCLES-1:0], command_last};
         end
 
     always @(posedge clk) begin
-        track_tag[0] <= burst_tag;
+        track_tag[0] <= command_tag;
         for (k = 1; k <= READ_CYCLES; k = k + 1)
             track_tag[k] <= track_tag[k-1];
     end

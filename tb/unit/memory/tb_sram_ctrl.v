@@ -304,16 +304,20 @@ module tb_sram_ctrl;
 
     integer urgent_cycles = 0, mixed_cycles = 0;
     reg     previous_read = 0, previous_write = 0;
+    reg [9:0] previous_level = 0;
 
+    // The controller registers the level once, so it acts on the level of
+    // the previous cycle.
     always @(posedge clk_sram) begin
-        if (sram_rst_n && wf_valid && wf_level >= 64) begin
+        if (sram_rst_n && wf_valid && previous_level >= 64) begin
             urgent_cycles = urgent_cycles + 1;
             // served at once, except in the turnaround cycle after a read
             if (!wf_ready && !dut.read_recent) begin
-                $display("%0t write FIFO at %0d words but not served", $time, wf_level);
+                $display("%0t write FIFO at %0d words but not served", $time, previous_level);
                 errors = errors + 1;
             end
         end
+        previous_level = sram_rst_n ? wf_level : 10'd0;
         if (sram_rst_n && dut.queue_count > 16) begin
             $display("%0t response queue overflow", $time);
             errors = errors + 1;
