@@ -35,7 +35,9 @@ module solver #(
                S_SAT   = 4'd8,
                S_DIV   = 4'd9,
                S_OUT   = 4'd10,
-               S_ABS   = 4'd11;
+               S_ABS   = 4'd11,
+               S_TAKE  = 4'd12,
+               S_TOP   = 4'd13;
 
     reg [3:0] state;
 
@@ -64,10 +66,14 @@ module solver #(
         else
             running <= 1'b1;
 
+    // The grant is registered before the operands are taken, so the round robin
+    // never drives the wide operand multiplexer in the same cycle.
+    reg  [1:0] grant;
+
     genvar e;
     generate
         for (e = 0; e < ENGINES; e = e + 1) begin : ready_bits
-            assign sv_ready[e] = running && (state == S_IDLE) && pick_any && (pick == e);
+            assign sv_ready[e] = (state == S_TAKE) && (grant == e) && sv_valid[e];
         end
     endgenerate
 
@@ -88,15 +94,21 @@ module solver #(
     reg signed [18:0] a_t, c_t;
     reg               a_ok, c_ok;
 
-    // priority encoder for bitlength(peak) - 17, floored at zero
-    reg [4:0] scale_next;
+    // priority encoder for bitlength(peak) - 17, floored at zero, in two halves
+    reg [4:0] scale_low, scale_high;
+    reg [4:0] scale_low_r, scale_high_r;
+    reg       high_any;
     integer   b;
 
     always @(*) begin
-        scale_next = 5'd0;
-        for (b = 17; b <= 40; b = b + 1)
+        scale_low  = 5'd0;
+        scale_high = 5'd0;
+        for (b = 17; b <= 28; b = b + 1)
             if (peak[b])
-                scale_next = b - 16;
+                scale_low = b - 16;
+        for (b = 29; b <= 40; b = b + 1)
+            if (peak[b])
+                scale_high = b - 16;
     end
 
     // clamp to 25 bits signed
@@ -193,6 +205,7 @@ module solver #(
     wire        fit_y     = !rem_y_sub[49];
 
     reg  [47:0] mag_x, mag_y;
+    reg         singular;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -214,17 +227,25 @@ module solver #(
             case (state)
                 S_IDLE:
                     if (accept) begin
-                        last_grant <= pick;
-                        engine     <= pick;
-                        ctx        <= sv_ctx[pick];
-                        prologue   <= sv_prologue[pick];
-                        gxx        <= sv_gxx[pick*41 +: 41];
-                        gxy        <= sv_gxy[pick*41 +: 41];
-                        gyy        <= sv_gyy[pick*41 +: 41];
-                        bx         <= sv_bx[pick*41 +: 41];
-                        by         <= sv_by[pick*41 +: 41];
-                        state      <= S_MAX;
+                        grant <= pick;
+                        state <= S_TAKE;
                     end
+
+                // an engine that aborted meanwhile has dropped its request
+                S_TAKE:
+                    if (sv_valid[grant]) begin
+                        last_grant <= grant;
+                        engine     <= grant;
+                        ctx        <= sv_ctx[grant];
+                        prologue   <= sv_prologue[grant];
+                        gxx        <= sv_gxx[grant*41 +: 41];
+                        gxy        <= sv_gxy[grant*41 +: 41];
+                        gyy        <= sv_gyy[grant*41 +: 41];
+                        bx         <= sv_bx[grant*41 +: 41];
+                        by         <= sv_by[grant*41 +: 41];
+                        state      <= S_MAX;
+                    end else
+                        state <= S_IDLE;
 
                 // find the larger diagonal sum
                 S_MAX: begin
@@ -233,7 +254,14 @@ module solver #(
                 end
 
                 S_SCALE: begin
-                    scale <= scale_next;
+                    scale_low_r  <= scale_low;
+                    scale_high_r <= scale_high;
+                    high_any     <= |peak[40:29];
+                    state        <= S_TOP;
+                end
+
+                S_TOP: begin
+                    scale <= high_any ? scale_high_r : scale_low_r;
                     step  <= 4'd0;
                     state <= S_SHIFT;
                 end
@@ -298,14 +326,15 @@ module solver #(
                 end
 
                 S_ABS: begin
-                    mag_x <= num_x[47] ? -num_x : num_x;
-                    mag_y <= num_y[47] ? -num_y : num_y;
-                    state <= S_SAT;
+                    mag_x    <= num_x[47] ? -num_x : num_x;
+                    mag_y    <= num_y[47] ? -num_y : num_y;
+                    singular <= det <= 0;
+                    state    <= S_SAT;
                 end
 
                 // saturate when the quotient reaches 2048
                 S_SAT:
-                    if (det <= 0) begin
+                    if (singular) begin
                         sr_status <= 2'd2;
                         sr_dx     <= 12'd0;
                         sr_dy     <= 12'd0;
@@ -341,7 +370,7 @@ module solver #(
                 end
 
                 S_OUT: begin
-                    if (!prologue && det > 0) begin
+                    if (!prologue && !singular) begin
                         sr_dx <= sat_x ? (neg_x ? 12'd2047 : -12'd2047)
                                        : (neg_x ? {1'b0, quot_x} : -{1'b0, quot_x});
                         sr_dy <= sat_y ? (neg_y ? 12'd2047 : -12'd2047)
