@@ -30,13 +30,11 @@ module async_fifo #(
         bin2gray = b ^ (b >> 1);
     endfunction
 
+    // each bit a reduction, so the XORs form a tree and not a chain
     function [N:0] gray2bin(input [N:0] g);
         integer i;
-        begin
-            gray2bin[N] = g[N];
-            for (i = N - 1; i >= 0; i = i - 1)
-                gray2bin[i] = gray2bin[i+1] ^ g[i];
-        end
+        for (i = 0; i <= N; i = i + 1)
+            gray2bin[i] = ^(g >> i);
     endfunction
 
     reg [WIDTH-1:0] mem [0:(1<<N)-1];
@@ -104,7 +102,8 @@ module async_fifo #(
     assign rd_data  = head;
 
     // Empty is registered the same way as full and is at most one cycle late.
-    wire [N:0] rd_gray_next = fetch ? rd_gray_plus : rd_gray;
+    wire       empty_fetch = rd_gray_plus == wr_gray_r2;
+    wire       empty_hold  = rd_gray == wr_gray_r2;
 
     generate
         if (RAM_STAGE) begin : ram_stage
@@ -162,7 +161,7 @@ module async_fifo #(
                 rd_gray      <= rd_gray_plus;
                 rd_gray_plus <= bin2gray(rd_bin_plus + 1'b1);
             end
-            empty <= rd_gray_next == wr_gray_r2;
+            empty <= fetch ? empty_fetch : empty_hold;
 
             if (head_load)
                 head_valid <= 1'b1;

@@ -87,29 +87,42 @@ module patch_fetch #(
     reg               aborting;
     wire              stop = abort || aborting;
 
-    // accept the next engine round robin
+    // Grant the next engine round robin one cycle ahead of its ready. An
+    // engine holds its request until it is taken, and setup is busy for
+    // many cycles after an accept, so the grant costs one cycle per patch.
     reg  [1:0] accept_next;
     reg  [1:0] accept_pick;
-    reg  [1:0] accept_try;
-    reg        accept_any;
+    reg  [ENGINES-1:0] grant;
+    reg  [1:0] grant_pick;
+    reg  [1:0] grant_try;
+    reg        grant_any;
     reg        setup_busy;
 
     always @* begin
-        accept_pick = accept_next;
-        accept_any  = 1'b0;
+        grant_pick = accept_next;
+        grant_any  = 1'b0;
         for (i = ENGINES - 1; i >= 0; i = i - 1) begin
-            accept_try = accept_next + i[1:0];
-            if (fq_valid[accept_try] && !busy[accept_try]) begin
-                accept_pick = accept_try;
-                accept_any  = 1'b1;
+            grant_try = accept_next + i[1:0];
+            if (fq_valid[grant_try] && !busy[grant_try]) begin
+                grant_pick = grant_try;
+                grant_any  = 1'b1;
             end
         end
-        fq_ready = 0;
-        if (accept_any && !setup_busy && !stop)
-            fq_ready[accept_pick] = 1'b1;
+        fq_ready = stop ? {ENGINES{1'b0}} : grant;
     end
 
     wire accept = |(fq_ready & fq_valid);
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            grant       <= 0;
+            accept_pick <= 2'd0;
+        end else begin
+            grant <= 0;
+            if (grant_any && !setup_busy && !accept && !stop)
+                grant[grant_pick] <= 1'b1;
+            accept_pick <= grant_pick;
+        end
 
     // ------------------------------------------------------------------
     // patch setup: word run of the columns, then the column table
@@ -334,23 +347,36 @@ module patch_fetch #(
     reg  [1:0] issue_pick;
     reg  [1:0] issue_try;
     reg        issue_any;
+    reg  [1:0] pick_next;
+    reg        pick_any;
     reg  [3:0] in_flight;
+    reg  [ENGINES-1:0] slot_final;
     wire       issue_start = issue_state == ISSUE_IDLE && issue_any && in_flight < MAX_ROWS && !stop;
-    wire [4:0] pick_last_row = slot_kind[issue_pick] ? 5'd23 : 5'd17;
     reg        done_pending;
     reg [1:0]  done_slot;
 
+    // The pick is registered. It is one cycle old when the state machine
+    // comes back to idle, and a slot leaves issuing only at its own start.
     always @* begin
-        issue_pick = issue_next;
-        issue_any  = 1'b0;
+        pick_next = issue_next;
+        pick_any  = 1'b0;
         for (j = ENGINES - 1; j >= 0; j = j - 1) begin
             issue_try = issue_next + j[1:0];
             if (issuing[issue_try]) begin
-                issue_pick = issue_try;
-                issue_any  = 1'b1;
+                pick_next = issue_try;
+                pick_any  = 1'b1;
             end
         end
     end
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            issue_pick <= 2'd0;
+            issue_any  <= 1'b0;
+        end else begin
+            issue_pick <= pick_next;
+            issue_any  <= pick_any && !issue_start;
+        end
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -368,7 +394,7 @@ module patch_fetch #(
                 issuing[setup_slot] <= 1'b1;
             if (table_done)
                 mapped[setup_slot] <= 1'b1;
-            if (issue_start && slot_row[issue_pick] == pick_last_row)
+            if (issue_start && slot_final[issue_pick])
                 issuing[issue_pick] <= 1'b0;
             if (done_pending) begin
                 busy[done_slot]   <= 1'b0;
@@ -392,10 +418,13 @@ module patch_fetch #(
                     slot_w0[e]    <= quotient_min[8:0];
                     slot_words[e] <= quotient_max[3:0] - quotient_min[3:0] + 1'b1;
                 end
-                if (accept && accept_pick == e)
-                    slot_row[e] <= 5'd0;
-                else if (issue_start && issue_pick == e)
-                    slot_row[e] <= slot_row[e] + 1'b1;
+                if (accept && accept_pick == e) begin
+                    slot_row[e]   <= 5'd0;
+                    slot_final[e] <= 1'b0;
+                end else if (issue_start && issue_pick == e) begin
+                    slot_row[e]   <= slot_row[e] + 1'b1;
+                    slot_final[e] <= slot_row[e] == (slot_kind[e] ? 5'd22 : 5'd16);
+                end
             end
         end
     endgenerate
@@ -483,10 +512,13 @@ module patch_fetch #(
     reg [3:0]  row_start;
     reg [3:0]  row_count;
 
-    reg [1:0]  queue_engine [0:3];
-    reg [4:0]  queue_row    [0:3];
-    reg [3:0]  queue_start  [0:3];
-    reg [3:0]  queue_count  [0:3];
+    // row queue in flops, so the walker reads its head without a RAM
+    (* ram_style = "logic" *) reg [1:0] queue_engine [0:3];
+    (* ram_style = "logic" *) reg [4:0] queue_row    [0:3];
+    (* ram_style = "logic" *) reg [3:0] queue_start  [0:3];
+    (* ram_style = "logic" *) reg [3:0] queue_count  [0:3];
+    (* ram_style = "logic" *) reg       queue_kind   [0:3];
+    (* ram_style = "logic" *) reg [9:0] queue_base   [0:3];
     reg [1:0]  queue_wr, queue_rd;
     reg [2:0]  queue_level;
 
@@ -494,12 +526,23 @@ module patch_fetch #(
     wire [3:0] row_free_count;
     wire       queue_pop;
 
-    assign rs_ready = aborting || (!abort && used != 5'd16 && queue_level != 3'd4);
+    // Room for one more word and one more row is registered for both
+    // outcomes of this cycle's take. A row leaving the queue is counted a
+    // cycle late, which only costs a cycle when four rows are queued.
+    reg        room;
+    wire [4:0] used_kept = used - (row_free ? {1'b0, row_free_count} : 5'd0);
+
+    assign rs_ready = aborting || (!abort && room);
 
     wire take       = rs_valid && rs_ready;
     wire take_row   = take && rs_data[36];
     wire keep       = take && !stop;
     wire queue_push = keep && rs_data[36];
+
+    // first patch address of the row, row * 24 or row * 18
+    wire       push_kind = slot_kind[rs_data[43:42]];
+    wire [9:0] push_base = push_kind ? {rs_data[41:37], 4'b0000} + {1'b0, rs_data[41:37], 3'b000}
+                                     : {rs_data[41:37], 4'b0000} + {3'b000, rs_data[41:37], 1'b0};
 
     always @(posedge clk)
         if (keep) begin
@@ -513,6 +556,8 @@ module patch_fetch #(
             queue_row[queue_wr]    <= rs_data[41:37];
             queue_start[queue_wr]  <= row_count == 4'd0 ? write_ptr : row_start;
             queue_count[queue_wr]  <= row_count + 1'b1;
+            queue_kind[queue_wr]   <= push_kind;
+            queue_base[queue_wr]   <= push_base;
         end
 
     always @(posedge clk or negedge rst_n)
@@ -526,6 +571,7 @@ module patch_fetch #(
             queue_level <= 3'd0;
             in_flight   <= 4'd0;
             aborting    <= 1'b0;
+            room        <= 1'b1;
         end else begin
             in_flight <= in_flight + (rq_valid && rq_ready) - take_row;
 
@@ -542,14 +588,17 @@ module patch_fetch #(
                 queue_wr    <= 2'd0;
                 queue_rd    <= 2'd0;
                 queue_level <= 3'd0;
+                room        <= 1'b1;
             end else begin
+                room <= (keep ? used_kept <= 5'd14 : used_kept <= 5'd15)
+                        && (queue_push ? queue_level <= 3'd2 : queue_level <= 3'd3);
                 if (keep) begin
                     write_ptr <= write_ptr + 1'b1;
                     if (row_count == 4'd0)
                         row_start <= write_ptr;
                     row_count <= rs_data[36] ? 4'd0 : row_count + 1'b1;
                 end
-                used        <= used + keep - (row_free ? {1'b0, row_free_count} : 5'd0);
+                used        <= used_kept + keep;
                 queue_wr    <= queue_wr + queue_push;
                 queue_rd    <= queue_rd + queue_pop;
                 queue_level <= queue_level + queue_push - queue_pop;
@@ -560,6 +609,8 @@ module patch_fetch #(
     // row walker, one triplet a cycle
 
     reg        walk_active;
+    reg        walk_final;
+    reg        walk_kind;
     reg [1:0]  walk_engine;
     reg [4:0]  walk_row;
     reg [3:0]  walk_start;
@@ -567,11 +618,9 @@ module patch_fetch #(
     reg [2:0]  walk_triplet;
     reg [9:0]  walk_addr;
 
-    wire [1:0] head_engine = queue_engine[queue_rd];
-    wire [4:0] head_row    = queue_row[queue_rd];
-    wire       head_kind   = slot_kind[head_engine];
-    wire       walk_row_end = walk_active && walk_triplet == (slot_kind[walk_engine] ? 3'd7 : 3'd5);
-    wire       walk_load = queue_level != 3'd0 && mapped[head_engine] && (!walk_active || walk_row_end);
+    wire [1:0] head_engine  = queue_engine[queue_rd];
+    wire       walk_row_end = walk_active && walk_final;
+    wire       walk_load    = queue_level != 3'd0 && mapped[head_engine] && (!walk_active || walk_final);
 
     assign queue_pop = walk_load && !stop;
 
@@ -588,14 +637,16 @@ module patch_fetch #(
     always @(posedge clk)
         if (walk_load) begin
             walk_engine  <= head_engine;
-            walk_row     <= head_row;
+            walk_kind    <= queue_kind[queue_rd];
+            walk_row     <= queue_row[queue_rd];
             walk_start   <= queue_start[queue_rd];
             walk_count   <= queue_count[queue_rd];
             walk_triplet <= 3'd0;
-            walk_addr    <= head_kind ? {head_row, 4'b0000} + {1'b0, head_row, 3'b000}
-                                      : {head_row, 4'b0000} + {3'b000, head_row, 1'b0};
+            walk_final   <= 1'b0;
+            walk_addr    <= queue_base[queue_rd];
         end else if (walk_active) begin
             walk_triplet <= walk_triplet + 1'b1;
+            walk_final   <= walk_triplet == (walk_kind ? 3'd6 : 3'd4);
             walk_addr    <= walk_addr + 10'd3;
         end
 
@@ -616,7 +667,7 @@ module patch_fetch #(
         s1_start     <= walk_start;
         s1_count     <= walk_count;
         s1_row_end   <= walk_row_end;
-        s1_patch_end <= walk_row_end && walk_row == (slot_kind[walk_engine] ? 5'd23 : 5'd17);
+        s1_patch_end <= walk_row_end && walk_row == (walk_kind ? 5'd23 : 5'd17);
         s1_engine    <= walk_engine;
         s1_addr      <= walk_addr;
     end

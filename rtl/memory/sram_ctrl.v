@@ -66,19 +66,19 @@ module sram_ctrl #(
     // Free places in the response queue. A request is taken only while
     // MAX_WORDS places are free, so its data can always be pushed. Its words
     // are debited one cycle after the accept and a popped word is credited
-    // one cycle after it leaves, so an accept never follows an accept on the
-    // next cycle. That costs a cycle only after a one-word request.
+    // one cycle after it leaves, so room is cleared in the cycle after an
+    // accept. That costs a cycle only after a one-word request.
     reg  [QUEUE_LOG2:0] free;
     reg  [QUEUE_LOG2:0] debit, debit_less;
-    reg                 took;
     reg                 popped;
-    wire                room = free >= MAX_WORDS;
+    reg                 room;
+    wire [QUEUE_LOG2:0] free_next = free - (popped ? debit_less : debit);
 
     wire [3:0]  rq_words  = rq_data[11:8];
     wire        write_go  = wf_valid && !read_recent && (urgent || !burst_active);
     wire        read_go   = burst_active && !(urgent && wf_valid) && !write_recent;
     wire        burst_end = !burst_active || (burst_last && read_go);
-    wire        rq_accept = burst_end && room && !took;
+    wire        rq_accept = burst_end && room;
     wire        rq_take   = rq_valid && rq_accept;
     wire        do_write  = write_go && !wf_marker;
 
@@ -96,9 +96,9 @@ module sram_ctrl #(
             burst_active <= 1'b0;
             burst_last   <= 1'b0;
             free         <= QUEUE;
+            room         <= 1'b1;
             debit        <= 0;
             debit_less   <= {(QUEUE_LOG2 + 1){1'b1}};
-            took         <= 1'b0;
             popped       <= 1'b0;
         end else begin
             urgent <= wf_level >= WATERMARK;
@@ -116,11 +116,11 @@ module sram_ctrl #(
             end
 
             // credits, with the pop folded into the debit
-            took       <= rq_take;
             debit      <= rq_take ? {1'b0, rq_words} : 0;
             debit_less <= rq_take ? {1'b0, rq_words} - 1'b1 : {(QUEUE_LOG2 + 1){1'b1}};
             popped     <= queue_pop;
-            free       <= free - (popped ? debit_less : debit);
+            free       <= free_next;
+            room       <= free_next >= MAX_WORDS && !rq_take;
         end
 
     // command stage

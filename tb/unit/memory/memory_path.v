@@ -1,6 +1,8 @@
-// SRAM side of one channel for out-of-context timing
+// Memory path of one channel for out-of-context timing
 
-module sram_path (
+module memory_path #(
+    parameter ENGINES = 4
+) (
     input  wire         pclk,
     input  wire         pclk_rst_n,
     input  wire         clk_sram,
@@ -14,13 +16,24 @@ module sram_path (
     input  wire [56:0]  wf_wr_data,
     output wire [9:0]   wf_wr_level,
 
-    input  wire         rq_wr_valid,
-    output wire         rq_wr_ready,
-    input  wire [32:0]  rq_wr_data,
-
-    output wire         rs_rd_valid,
-    input  wire         rs_rd_ready,
-    output wire [44:0]  rs_rd_data,
+    input  wire                  abort,
+    output wire                  idle,
+    input  wire [10:0]           set_width,
+    input  wire [9:0]            set_height,
+    input  wire [ENGINES-1:0]    fq_valid,
+    output wire [ENGINES-1:0]    fq_ready,
+    input  wire [ENGINES-1:0]    fq_kind,
+    input  wire [ENGINES-1:0]    fq_ctx,
+    input  wire [ENGINES*2-1:0]  fq_buffer,
+    input  wire [ENGINES*2-1:0]  fq_level,
+    input  wire [ENGINES*12-1:0] fq_x,
+    input  wire [ENGINES*11-1:0] fq_y,
+    output wire [ENGINES-1:0]    pw_valid,
+    output wire                  pw_ctx,
+    output wire                  pw_kind,
+    output wire [9:0]            pw_addr,
+    output wire [35:0]           pw_data,
+    output wire [ENGINES-1:0]    pw_done,
 
     output wire         frame_written,
     output wire         frame_written_error,
@@ -42,6 +55,22 @@ module sram_path (
         .wr_data(wf_wr_data), .wr_level(wf_wr_level),
         .rd_clk(clk_sram), .rd_rst_n(sram_rst_n), .rd_valid(wf_rd_valid), .rd_ready(wf_rd_ready),
         .rd_data(wf_rd_data), .rd_level(wf_rd_level)
+    );
+
+    wire        rq_wr_valid, rq_wr_ready;
+    wire [32:0] rq_wr_data;
+    wire        rs_rd_valid, rs_rd_ready;
+    wire [44:0] rs_rd_data;
+
+    patch_fetch #(.ENGINES(ENGINES)) patch_fetch (
+        .clk(clk_trk), .rst_n(trk_rst_n), .abort(abort), .idle(idle),
+        .set_width(set_width), .set_height(set_height),
+        .fq_valid(fq_valid), .fq_ready(fq_ready), .fq_kind(fq_kind), .fq_ctx(fq_ctx),
+        .fq_buffer(fq_buffer), .fq_level(fq_level), .fq_x(fq_x), .fq_y(fq_y),
+        .pw_valid(pw_valid), .pw_ctx(pw_ctx), .pw_kind(pw_kind), .pw_addr(pw_addr),
+        .pw_data(pw_data), .pw_done(pw_done),
+        .rq_valid(rq_wr_valid), .rq_ready(rq_wr_ready), .rq_data(rq_wr_data),
+        .rs_valid(rs_rd_valid), .rs_ready(rs_rd_ready), .rs_data(rs_rd_data)
     );
 
     wire        rq_rd_valid, rq_rd_ready;
