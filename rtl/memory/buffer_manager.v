@@ -170,13 +170,24 @@ module buffer_manager #(
     wire [7:0]  events_new = {report_valid, ev_block_end, ev_block_start, frame_written_delay[1],
                               ev_cand_done, frame_end_delay[1], ev_line_start, ev_frame_start};
     wire [7:0]  events = events_waiting | events_new;
-    wire [7:0]  pick = events & (~events + 8'd1);
+    reg  [7:0]  pick;
+    integer     k;
+
+    // lowest event first, without a carry chain
+    always @* begin
+        pick = 8'd0;
+        for (k = 7; k >= 0; k = k - 1)
+            if (events[k])
+                pick = 8'd1 << k;
+    end
 
     // frame counters
     reg  [11:0] next_frame;
     reg  [1:0]  next_buffer;
     reg         capturing;
     reg  [11:0] capture_frame;
+    reg  [11:0] previous_frame;
+    reg  [11:0] older_frame;
     reg  [9:0]  line_count;
     reg  [9:0]  cut_line;
     reg         cut_passed;
@@ -193,6 +204,7 @@ module buffer_manager #(
     // frame waiting for its batch
     reg         pend_valid;
     reg  [11:0] pend_frame;
+    reg  [11:0] pend_previous;
     reg  [1:0]  pend_buffer;
     reg         pend_error;
     reg         pend_written;
@@ -233,7 +245,7 @@ module buffer_manager #(
 
     // mode of the pending frame
     wire        pend_good   = !pend_error && !pend_written_error;
-    wire        pend_tracks = last_valid && last_frame == pend_frame - 12'd1 &&
+    wire        pend_tracks = last_valid && last_frame == pend_previous &&
                               last_width == pend_width && last_height == pend_height;
     wire [1:0]  pend_mode   = (!pend_good || !pend_track_enable) ? 2'd0 :
                               pend_tracks ? 2'd2 : 2'd1;
@@ -252,7 +264,6 @@ module buffer_manager #(
                                (report_late && batch_mode != 2'd0 ? FLAG_LATE : 4'd0) |
                                (batch_error ? FLAG_ERROR : 4'd0);
 
-    wire [11:0] previous_frame = capture_frame - 12'd1;
     wire        batch_of_previous = batch_frame == previous_frame;
 
     task publish(input [11:0] frame, input [3:0] flags, input [9:0] count, input [8:0] live);
@@ -299,6 +310,8 @@ module buffer_manager #(
             next_buffer  <= 2'd0;
             capturing    <= 1'b0;
             capture_frame <= 12'd0;
+            previous_frame <= 12'hFFF;
+            older_frame  <= 12'hFFE;
             line_count   <= 10'd0;
             cut_line     <= 10'd0;
             cut_passed   <= 1'b0;
@@ -320,6 +333,7 @@ module buffer_manager #(
 
             pend_valid         <= 1'b0;
             pend_frame         <= 12'd0;
+            pend_previous      <= 12'hFFF;
             pend_buffer        <= 2'd0;
             pend_error         <= 1'b0;
             pend_written       <= 1'b0;
@@ -470,7 +484,7 @@ module buffer_manager #(
                         // A batch two frames back still reads the candidate
                         // half that this frame overwrites, so it is aborted.
                         if ((batch_state == B_RUN || batch_state == B_CUT) &&
-                            batch_frame == next_frame - 12'd2) begin
+                            batch_frame == older_frame) begin
                             batch_abort     <= 1'b1;
                             batch_state     <= B_ABORT;
                             abort_wait      <= 2'd2;
@@ -495,6 +509,8 @@ module buffer_manager #(
                         tag_toggle       <= ~tag_toggle;
 
                         next_frame       <= next_frame + 12'd1;
+                        older_frame      <= next_frame - 12'd1;
+                        previous_frame   <= next_frame - 12'd1;
                         next_buffer      <= next_buffer == 2'd2 ? 2'd0 : next_buffer + 2'd1;
                         stat_frame_count <= stat_frame_count + 16'd1;
                         capturing        <= 1'b1;
@@ -541,6 +557,7 @@ module buffer_manager #(
 
                         pend_valid         <= 1'b1;
                         pend_frame         <= capture_frame;
+                        pend_previous      <= previous_frame;
                         pend_buffer        <= tag_buffer;
                         pend_error         <= ev_frame_error;
                         pend_written       <= 1'b0;

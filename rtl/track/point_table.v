@@ -74,13 +74,14 @@ module point_table #(
                      S_RT_CELL  = 5'd12,
                      S_RT_SUM   = 5'd13,
                      S_RT_ADDR  = 5'd14,
-                     S_RT_CHECK = 5'd15,
-                     S_RT_WAIT  = 5'd16,
-                     S_RT_WRITE = 5'd17,
-                     S_CUT      = 5'd18,
-                     S_REPLACE  = 5'd19,
-                     S_RECORD   = 5'd20,
-                     S_ABORT    = 5'd21;
+                     S_RT_TRIP  = 5'd15,
+                     S_RT_CHECK = 5'd16,
+                     S_RT_WAIT  = 5'd17,
+                     S_RT_WRITE = 5'd18,
+                     S_CUT      = 5'd19,
+                     S_REPLACE  = 5'd20,
+                     S_RECORD   = 5'd21,
+                     S_ABORT    = 5'd22;
 
     localparam [2:0] ST_PASSED  = 3'd0,
                      ST_TRIP    = 3'd1,
@@ -214,7 +215,7 @@ module point_table #(
 
     wire signed [17:0] ex_next = $signed({r_x[16], r_x}) - $signed({2'b00, p_x});
     wire signed [17:0] ey_next = $signed({{2{r_y[15]}}, r_y}) - $signed({3'b000, p_y});
-    wire        trip_fail = square_sum > {1'b0, product};
+    reg         trip_fail;
 
     // replacement: free-slot scanner
     reg  [8:0]  scan_index, scan_slot, scan_slot2;
@@ -557,7 +558,8 @@ module point_table #(
                 S_RT_Y:     state <= S_RT_CELL;
                 S_RT_CELL:  state <= S_RT_SUM;
                 S_RT_SUM:   state <= S_RT_ADDR;
-                S_RT_ADDR:  state <= S_RT_CHECK;
+                S_RT_ADDR:  state <= S_RT_TRIP;
+                S_RT_TRIP:  state <= S_RT_CHECK;
 
                 S_RT_CHECK:
                     if (trip_fail) begin
@@ -729,6 +731,10 @@ module point_table #(
             end
             S_RT_ADDR:
                 q_cell <= product[9:0] + {4'd0, q_pos[30:25]};
+
+            // the 37-bit compare gets a state of its own
+            S_RT_TRIP:
+                trip_fail <= square_sum > {1'b0, product};
             default: ;
         endcase
 

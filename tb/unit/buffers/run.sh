@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/buffers/unit"
+build=${BUFFERS_BUILD:-$root/build/buffers/unit}
 tb="$root/tb/unit/buffers/tb_buffer_manager.v"
 rtl="$root/rtl/memory/buffer_manager.v"
 mode=${1:-all}
@@ -67,7 +67,7 @@ plant() {
 }
 
 if [ "$mode" = all ] || [ "$mode" = faults ]; then
-    plant no_frame_start_abort "batch_frame == next_frame - 12'd2" "batch_frame == next_frame - 12'd3"
+    plant no_frame_start_abort "older_frame      <= next_frame - 12'd1" "older_frame      <= next_frame - 12'd2"
     plant no_owed_marker "if (written_owed != 2'd0)" "if (1'b0)"
     plant no_skip_at_frame_end "if (pend_valid) begin" "if (1'b0) begin"
     plant publish_before_block_start "if (blk_taken)" "if (1'b1)"

@@ -7,13 +7,13 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
-BUILD = os.path.join(ROOT, "build", "table", "faults")
+BUILD = os.environ.get("TABLE_FAULTS_BUILD", os.path.join(ROOT, "build", "table", "faults"))
 SOURCES = ("point_table.v", "table_fifo.v", "table_ram.v")
 
 # name, case, original text, faulty text
 FAULTS = [
     ("distance", "table_small", "gap_x > 6'sd3 ", "gap_x > 6'sd4 "),
-    ("trip_boundary", "table_small", "trip_fail = square_sum > ", "trip_fail = square_sum >= "),
+    ("trip_boundary", "table_small", "trip_fail <= square_sum > ", "trip_fail <= square_sum >= "),
     ("buffers", "table_small", "{ENGINES{task_dir_r ? next_buf : prev_buf}}", "{ENGINES{prev_buf}}"),
     ("late_flag", "table_small", "if (result_status == ST_TIMEOUT)", "if (result_status == ST_TRIP)"),
     ("saturation", "table_small", "surv_count == 2'd0 ? {2'd1, q_pos", "surv_count != 2'd2 ? {2'd1, q_pos"),
