@@ -40,11 +40,11 @@ Make `build/` a link to a folder outside the checkout (for example under `/var/c
 
 ## Status
 
-Figures come from commit 42886e3 and later, as each run record in `runs/` states.
+Figures come from commit 42886e3 and later, as each run record in `runs/` states. The CI figures (31 checks passed in 11 minutes) come from the run of commit 943cbd7.
 
 Met:
 
-- Every top-level case in `tests/cases` passes under Verilator with both channels compared word for word against the model, including clock loss mid-frame, during tracking and during the embedded lines, the early cutoff with 94 timed-out points replayed into the model, a QSPI write before a reset with SCLK stopped, clock return, settings and geometry changes, short frames and wrong line lengths (`runs/integration.md`).
+- Every top-level case in `tests/cases` passes under Verilator with both channels compared word for word against the model, including clock loss mid-frame, during tracking and during the embedded lines, the early cutoff with 94 timed-out points replayed into the model, a short frame that ends while a batch runs, a QSPI write before a reset with SCLK stopped, clock return, settings and geometry changes, and wrong line lengths (`runs/integration.md`).
 - The unit testbenches of every block pass under Icarus and Verilator, and the model's 223 unit tests pass.
 - The buffer protocol model finds no error in 39.8 million states, and each of four planted protocol faults gives a counterexample (`runs/murphi-buffers.md`).
 - Every unit closes out of context with about a third of margin (`runs/ooc-*.md`).
@@ -55,10 +55,12 @@ Met:
 
 | Issue | Reason or figure |
 |---|---|
-| The full design does not meet timing at full size | The first four-seed run reached 56 to 62 MHz on `clk_trk` (90 MHz) and 69 to 106 MHz on `clk_sram` (150 MHz) at placement (`runs/pnr-first.md`). The critical paths and the fixes are in that record. |
-| The design is larger than the estimate | Synthesis gives about 60,000 LUT4 equivalents against about 52,000. Each engine is 5,105 LUT4 against about 3,200, with 11 multipliers. |
+| The full design does not meet timing at full size | Seed 4 of the first four-seed run (netlist of 42886e3) routed at 81.9 MHz on `clk_trk` (90 MHz), 122.0 MHz on `clk_sram` (150 MHz) and 79.7 MHz on `cam_b_pclk` (80 MHz), with no hold violation (`runs/pnr-first.md`). The worst paths are an unregistered block RAM output into logic and an unpipelined stop rule in the engine. No bitstream is packed while timing fails. |
+| The design is larger than the estimate | The device is 81% full of logic: 67,585 `TRELLIS_COMB` against the estimate of about 52,000 LUTs. Each engine is 5,105 LUT4 against about 3,200, with 11 multipliers. |
+| No floorplan | The placement fills the device evenly (`runs/pnr-first-seed4.png`). The floorplan of the plan is not yet written as constraints. |
 | A level track takes about 2,150 cycles, not 2,025 | The prologue needs 270 cycles and each pass 4 setup cycles, so the worst-case batch is about 13.8 ms of the 16.4 ms window. |
 | The sensor input hold margin is negative with the assumed figures | See `doc/budgets.rst`. It needs the sensor's output phase or an input delay, which the board design must settle. |
-| Sign-off checks not yet passing | Coverage, the netlist smoke test and the full-length run were built (`doc/signoff.rst`) but have not passed on the current design (`runs/signoff-*.md`). |
-| `frame_before_cutoff` does not reach its cut | The batch finishes in the blanking before the short frame, so the case passes without testing the cut by a falling `FV`. |
+| Release sign-off checks do not pass yet | Coverage, the netlist smoke test and the full-length run exist (`doc/signoff.rst`) but last ran before the integration fixes, when every case failed (`runs/signoff-*.md`). Seed 1 and one other seed meeting every clock is not met. |
+| Lint waives width warnings | `make lint` runs Verilator with `-Wall` less `WIDTHEXPAND` and `WIDTHTRUNC` (86 warnings in the engine and solver), because their widths are checked bit for bit by the engine unit test and every top-level case. |
 | I/O timing is not checked by a tool | nextpnr models no pad delays on the ECP5, so every I/O budget rests on assumed figures. |
+| The Icarus four-state run is short | It covers two 64x64 frames per camera, because Icarus runs the design at about 4 us of simulated time per second. |
