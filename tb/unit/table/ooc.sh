@@ -1,10 +1,10 @@
 #!/bin/bash
-# Point table out of context: synthesis, placement and routing at 120 MHz.
+# Point table out of context: synthesis, placement and routing at 150 MHz.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${TABLE_OOC_BUILD:-$root/build/table/ooc}
-freq=${TABLE_OOC_FREQ:-120}
+freq=${TABLE_OOC_FREQ:-150}
 rtl=$root/rtl/track
 mkdir -p "$build"
 
