@@ -109,10 +109,26 @@ module forwarder #(
     wire [10:0] column      = (state == LINE) ? count : 11'd0;
     wire        record_word = line_word & ~header_line;
 
-    // Read record 0 at the block start, and record i+1 while the last word of
-    // record i is sent. The RAM output holds between reads.
-    assign rec_rd_en   = (state == VIDEO && frame_done) || (record_word && words_left && word_part == 3'd7);
-    assign rec_rd_addr = (state == VIDEO) ? {blk_half, 9'd0} : {half, record + 9'd1};
+    // Read record 0 when the descriptor is taken, and record i+1 while word 6
+    // of record i is sent. The RAM output goes through a register that takes
+    // the next record only after word 7, because a block RAM output straight
+    // into the word multiplexer does not meet the sensor clock at full size.
+    wire        take_now;
+    reg         first_pending;
+    reg  [95:0] record_data;
+
+    assign rec_rd_en   = take_now || (record_word && words_left && word_part == 3'd6);
+    assign rec_rd_addr = take_now ? {blk_half, 9'd0} : {half, record + 9'd1};
+
+    always @(posedge pclk or negedge rst_n)
+        if (!rst_n) begin
+            first_pending <= 1'b0;
+            record_data   <= 96'd0;
+        end else begin
+            first_pending <= take_now;
+            if (first_pending || (record_word && words_left && word_part == 3'd7))
+                record_data <= rec_rd_data;
+        end
 
     reg  [11:0] header_word;
     always @(*)
@@ -130,14 +146,14 @@ module forwarder #(
     reg  [11:0] record_part;
     always @(*)
         case (word_part)
-            3'd0:    record_part = rec_rd_data[11:0];
-            3'd1:    record_part = rec_rd_data[23:12];
-            3'd2:    record_part = rec_rd_data[35:24];
-            3'd3:    record_part = rec_rd_data[47:36];
-            3'd4:    record_part = rec_rd_data[59:48];
-            3'd5:    record_part = rec_rd_data[71:60];
-            3'd6:    record_part = rec_rd_data[83:72];
-            default: record_part = rec_rd_data[95:84];
+            3'd0:    record_part = record_data[11:0];
+            3'd1:    record_part = record_data[23:12];
+            3'd2:    record_part = record_data[35:24];
+            3'd3:    record_part = record_data[47:36];
+            3'd4:    record_part = record_data[59:48];
+            3'd5:    record_part = record_data[71:60];
+            3'd6:    record_part = record_data[83:72];
+            default: record_part = record_data[95:84];
         endcase
 
     wire [11:0] block_word = header_line ? ((column[10:3] == 8'd0) ? header_word : 12'd0)
@@ -147,7 +163,7 @@ module forwarder #(
     reg         end_pending;
     reg  [2:0]  start_age;
 
-    wire take_now = (state == VIDEO && frame_done && cut) ||
+    assign take_now = (state == VIDEO && frame_done && cut) ||
                     (state == GAP && header_line && count == {5'd0, SPACING} - 11'd1);
 
     always @(posedge pclk or negedge rst_n)
