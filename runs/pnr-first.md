@@ -27,9 +27,11 @@ The worst path of each failing clock, from the routed report:
 
 Every unit closed out of context with a third of margin, but the full device is 81% full of logic and each of these paths has either a block RAM output without a register (4.26 ns clock to output) feeding logic, or a carry chain and several LUT levels spread over a wide area. The fixes that follow from the reports are a register after every block RAM read whose data feeds logic, a pipelined stop rule in the engine (the square of the update and the compare), registered fill levels in the write FIFO, and a register stage on the long corner-detector path. The logic count itself is above the estimate (the engine alone is 5,105 LUT4 against about 3,200), which is what spreads the paths.
 
-| Seed | Status |
-|---|---|
-| 1 | routing at the time of this record |
-| 2 | routing at the time of this record |
-| 3 | routing at the time of this record |
-| 4 | routed, fails `clk_trk`, `clk_sram` and `cam_b_pclk` |
+| Seed | `clk_trk` | `clk_sram` | `cam_a_pclk` | `cam_b_pclk` | `qspi_sclk` | Result |
+|---|---|---|---|---|---|---|
+| 1 | | | | | | still routing at the time of this record |
+| 2 | | | | | | still routing at the time of this record |
+| 3 | 81.17 MHz | 108.03 MHz | 99.42 MHz | 99.33 MHz | 215.70 MHz | fails `clk_trk` and `clk_sram`, 2,587 s |
+| 4 | 81.87 MHz | 121.97 MHz | 103.83 MHz | 79.67 MHz | 231.75 MHz | fails `clk_trk`, `clk_sram` and `cam_b_pclk` |
+
+On seed 3 the worst `clk_sram` path runs from the read-pointer synchronizer of the response FIFO through its fill arithmetic (2.95 ns logic, 6.31 ns routing), and both sensor clocks are limited by the record RAM output into `vid_*_d` (5.34 ns logic, 4.72 ns routing), which the forwarder now registers. Seed 3's placement is in `pnr-first-seed3.png`.
