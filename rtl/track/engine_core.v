@@ -157,8 +157,10 @@ module engine_core (
     reg  [9:0]         height_l [0:1];
     reg  signed [12:0] jx [0:1];
     reg  signed [11:0] jy [0:1];
-    reg  signed [11:0] step_x [0:1];
-    reg  signed [11:0] step_y [0:1];
+    reg  [11:0]        width_reach [0:1];
+    reg  [10:0]        height_reach [0:1];
+    reg  signed [17:0] final_x [0:1];
+    reg  signed [16:0] final_y [0:1];
     reg  [1:0]         want [0:1];
     reg  [1:0]         have [0:1];
     reg  [1:0]         pending;
@@ -197,18 +199,50 @@ module engine_core (
         else
             running <= 1'b1;
 
-    assign task_ready = running && (free != 2'b00) && !abort;
+    // A context leaves free only by taking a task, so a registered ready that
+    // masks the context being taken is never late.
+    reg    ready_r;
     wire   task_take  = task_valid && task_ready;
+    wire   [1:0] take_mask = task_take ? (free[0] ? 2'b01 : 2'b10) : 2'b00;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            ready_r <= 1'b1;
+        else
+            ready_r <= (free & ~take_mask) != 2'b00;
+
+    assign task_ready = running && ready_r && !abort;
     assign task_ctx   = !free[0];
+
+    // solver answer, registered at the port
+    reg               answer;
+    reg               answer_ctx;
+    reg  [1:0]        answer_status;
+    reg  signed [11:0] answer_dx, answer_dy;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            answer <= 1'b0;
+        else
+            answer <= sr_valid;
+
+    always @(posedge clk)
+        if (sr_valid) begin
+            answer_ctx    <= sr_ctx;
+            answer_status <= sr_status;
+            answer_dx     <= sr_dx;
+            answer_dy     <= sr_dy;
+        end
 
     reg    last_pass_ctx;
     wire   pass_any   = pass_ready && (pass_want != 2'b00) && !abort;
     wire   pass_ctx   = (pass_want == 2'b11) ? !last_pass_ctx : pass_want[1];
 
-    wire   res_load   = (!res_valid || res_ready) && (done != 2'b00) && !abort;
+    wire   res_load   = !res_valid && (done != 2'b00) && !abort;
     wire   res_ctx    = !done[0];
 
-    wire   fq_free    = !fq_valid || fq_ready;
+    // a request is loaded only into an empty register, so fq_ready drives no data enable
+    wire   fq_free    = !fq_valid;
     wire   fq_any     = fq_free && ((want[0] | want[1]) != 2'b00) && !abort;
     wire   fq_load_c  = (want[0] == 2'b00);
     wire   fq_load_k  = !want[fq_load_c][0];
@@ -259,25 +293,30 @@ module engine_core (
             assign move_y[c]  = (moved_y[c] >>> 5) - jy[c];
 
             // a window wholly outside the level
-            assign outside[c] = ({1'b0, ix} >= {1'b0, width_l[c]} + 12'd7)
-                             || ({1'b0, iy} >= {1'b0, height_l[c]} + 11'd7)
-                             || (jx[c] < -13'sd7) || (jx[c] >= $signed({2'b00, width_l[c]}) + 13'sd7)
-                             || (jy[c] < -12'sd7) || (jy[c] >= $signed({2'b00, height_l[c]}) + 12'sd7);
+            assign outside[c] = ({1'b0, ix} >= width_reach[c]) || ({1'b0, iy} >= height_reach[c])
+                             || (jx[c] < -13'sd7) || (jx[c] >= $signed({1'b0, width_reach[c]}))
+                             || (jy[c] < -12'sd7) || (jy[c] >= $signed({1'b0, height_reach[c]}));
 
-            wire [10:0] mag_x = magnitude12(step_x[c]);
-            wire [10:0] mag_y = magnitude12(step_y[c]);
-
-            assign small_step[c] = (mag_x < 11'd16) && (mag_y < 11'd16)
-                                && ({1'b0, square4(mag_x[3:0])} + {1'b0, square4(mag_y[3:0])}
-                                    < {1'b0, square4(set_stop_eps)});
-
-            wire signed [17:0] final_x = $signed({2'b00, px0[c]}) + vx[c];
-            wire signed [16:0] final_y = $signed({2'b00, py0[c]}) + vy[c];
-
-            assign final_outside[c] = (final_x < 0) || (final_x >= $signed({2'b00, set_width, 5'd0}))
-                                   || (final_y < 0) || (final_y >= $signed({2'b00, set_height, 5'd0}));
+            assign final_outside[c] = (final_x[c] < 0) || (final_x[c] >= $signed({2'b00, set_width, 5'd0}))
+                                   || (final_y[c] < 0) || (final_y[c] >= $signed({2'b00, set_height, 5'd0}));
         end
     endgenerate
+
+    // Both contexts share one stop-rule stage on the registered answer. The solver
+    // answers an engine at most once per solve, so the answer holds until C_STEP reads it.
+    wire [10:0] step_mag_x = magnitude12(answer_dx);
+    wire [10:0] step_mag_y = magnitude12(answer_dy);
+    reg         step_large;
+    reg  [8:0]  step_square;
+    reg  [8:0]  stop_square;
+
+    always @(posedge clk) begin
+        step_large  <= (step_mag_x >= 11'd16) || (step_mag_y >= 11'd16);
+        step_square <= {1'b0, square4(step_mag_x[3:0])} + {1'b0, square4(step_mag_y[3:0])};
+        stop_square <= {1'b0, square4(set_stop_eps)};
+    end
+
+    assign small_step = {2{!step_large && (step_square < stop_square)}};
 
     integer n;
 
@@ -301,7 +340,7 @@ module engine_core (
             for (n = 0; n < 2; n = n + 1)
                 if (sv_valid && sv_ready && sv_ctx == n)
                     pending[n] <= 1'b1;
-                else if (sr_valid && sr_ctx == n)
+                else if (answer && answer_ctx == n)
                     pending[n] <= 1'b0;
 
     always @(posedge clk or negedge rst_n)
@@ -350,13 +389,17 @@ module engine_core (
                     end
 
                     C_GEOM: begin
-                        jx[n]    <= guess_x[n] >>> 5;
-                        jy[n]    <= guess_y[n] >>> 5;
-                        state[n] <= C_BOUND;
+                        jx[n]           <= guess_x[n] >>> 5;
+                        jy[n]           <= guess_y[n] >>> 5;
+                        width_reach[n]  <= {1'b0, width_l[n]} + 12'd7;
+                        height_reach[n] <= {1'b0, height_l[n]} + 11'd7;
+                        state[n]        <= C_BOUND;
                     end
 
                     C_BOUND: begin
                         outside_r[n] <= outside[n];
+                        final_x[n]   <= $signed({2'b00, px0[n]}) + vx[n];
+                        final_y[n]   <= $signed({2'b00, py0[n]}) + vy[n];
                         state[n]     <= C_CHECK;
                     end
 
@@ -378,8 +421,8 @@ module engine_core (
 
                     // an iteration limit of zero ends the level after its prologue
                     C_PRO_WAIT:
-                        if (sr_valid && sr_ctx == n) begin
-                            if (sr_status != 2'd0) begin
+                        if (answer && answer_ctx == n) begin
+                            if (answer_status != 2'd0) begin
                                 status[n] <= 3'd2;
                                 state[n]  <= C_DONE;
                             end else if (set_iter_max == 4'd0) begin
@@ -395,15 +438,13 @@ module engine_core (
                             state[n] <= C_ITER_WAIT;
 
                     C_ITER_WAIT:
-                        if (sr_valid && sr_ctx == n) begin
-                            if (sr_status != 2'd0) begin
+                        if (answer && answer_ctx == n) begin
+                            if (answer_status != 2'd0) begin
                                 status[n] <= 3'd5;
                                 state[n]  <= C_DONE;
                             end else begin
-                                vx[n]     <= vx[n] + $signed(sr_dx);
-                                vy[n]     <= vy[n] + $signed(sr_dy);
-                                step_x[n] <= sr_dx;
-                                step_y[n] <= sr_dy;
+                                vx[n]     <= vx[n] + answer_dx;
+                                vy[n]     <= vy[n] + answer_dy;
                                 passes[n] <= passes[n] + 4'd1;
                                 state[n]  <= C_STEP;
                             end
@@ -413,6 +454,8 @@ module engine_core (
                     C_STEP: begin
                         moved_x[n] <= guess_x[n];
                         moved_y[n] <= guess_y[n];
+                        final_x[n] <= $signed({2'b00, px0[n]}) + vx[n];
+                        final_y[n] <= $signed({2'b00, py0[n]}) + vy[n];
                         small_r[n] <= small_step[n] || passes[n] >= set_iter_max;
                         state[n]   <= C_TEST;
                     end
@@ -473,14 +516,20 @@ module engine_core (
         if (pass_any) begin
             pass_start_mode <= pass_kind[pass_ctx];
             pass_start_ctx  <= pass_ctx;
-            pass_px         <= plx[pass_ctx];
-            pass_py         <= ply[pass_ctx];
-            pass_vx         <= vx[pass_ctx];
-            pass_vy         <= vy[pass_ctx];
-            pass_jx         <= jx[pass_ctx][11:0];
-            pass_jy         <= jy[pass_ctx][10:0];
-            pass_width      <= width_l[pass_ctx];
-            pass_height     <= height_l[pass_ctx];
+        end
+
+    // The geometry follows the start by one cycle, from the registered context. It
+    // stays put until the next start, which waits for the sequencer to finish issuing.
+    always @(posedge clk)
+        if (pass_start) begin
+            pass_px     <= plx[pass_start_ctx];
+            pass_py     <= ply[pass_start_ctx];
+            pass_vx     <= vx[pass_start_ctx];
+            pass_vy     <= vy[pass_start_ctx];
+            pass_jx     <= jx[pass_start_ctx][11:0];
+            pass_jy     <= jy[pass_start_ctx][10:0];
+            pass_width  <= width_l[pass_start_ctx];
+            pass_height <= height_l[pass_start_ctx];
         end
 
     // ------------------------------------------------------------------
@@ -527,8 +576,8 @@ module engine_core (
             res_slot   <= slot[res_ctx];
             res_dir    <= dir[res_ctx];
             res_status <= status[res_ctx];
-            res_x      <= $signed({1'b0, px0[res_ctx]}) + vx[res_ctx];
-            res_y      <= $signed({1'b0, py0[res_ctx]}) + vy[res_ctx];
+            res_x      <= final_x[res_ctx][16:0];
+            res_y      <= final_y[res_ctx][15:0];
         end
 
     assign idle = (state[0] == C_IDLE) && (state[1] == C_IDLE) && (pending == 2'b00)

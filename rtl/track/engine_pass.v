@@ -153,11 +153,6 @@ module engine_pass (
     reg               issuing;
     reg  [1:0]        setup;
     reg               seq_ctx;
-    reg  [15:0]       seq_px;
-    reg  [14:0]       seq_py;
-    reg  signed [16:0] seq_vx, seq_vy;
-    reg  signed [11:0] seq_jx;
-    reg  signed [10:0] seq_jy;
     reg  signed [17:0] guess_x, guess_y;
     reg  [4:0]        frac_x, frac_y;
     reg  [3:0]        base_row, base_col;
@@ -165,8 +160,16 @@ module engine_pass (
     reg  [1:0]        base_pos;
     reg  signed [11:0] col_origin;
     reg  signed [10:0] row_origin;
-    reg  [10:0]       seq_width;
-    reg  [9:0]        seq_height;
+
+    // the start geometry holds from the cycle after start until the next start
+    wire [15:0]        seq_px     = start_px;
+    wire [14:0]        seq_py     = start_py;
+    wire signed [16:0] seq_vx     = start_vx;
+    wire signed [16:0] seq_vy     = start_vy;
+    wire signed [11:0] seq_jx     = start_jx;
+    wire signed [10:0] seq_jy     = start_jy;
+    wire [10:0]        seq_width  = width_l;
+    wire [9:0]         seq_height = height_l;
 
     reg  [3:0]        row;
     reg  [4:0]        col;
@@ -176,17 +179,26 @@ module engine_pass (
     reg  signed [11:0] img_col;
     reg  signed [10:0] img_row;
 
-    wire pro_last  = (row == 4'd14) && (col == 5'd17);
-    wire iter_last = (row == 4'd14) && (col == 5'd14);
-    wire seq_last  = pass_mode ? iter_last : pro_last;
+    // row end, last row and window column flags, registered one step ahead
+    reg  col_end, row_final, col_inside;
+    wire seq_last  = row_final && col_end;
     wire seq_first = (row == 4'd0) && (col == (pass_mode ? 5'd0 : 5'd3));
 
     // the last item waits for the sums register to empty
     wire issue = issuing && !(seq_last && sv_valid);
 
+    // A drained flag one cycle old is exact whenever pass_ready is high, because
+    // nothing can have been issued in the cycle before.
     reg  [DEPTH:1] valid_pipe;
+    reg            drained_r;
     assign pass_ready   = !issuing && (setup == 2'd0) && !start;
-    assign pass_drained = (valid_pipe == {DEPTH{1'b0}}) && !issuing && (setup == 2'd0);
+    assign pass_drained = drained_r;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            drained_r <= 1'b1;
+        else
+            drained_r <= (valid_pipe == {DEPTH{1'b0}}) && !issuing && (setup == 2'd0) && !start;
 
     wire [3:0] guess_col = guess_x[8:5] - seq_jx[3:0] + 4'd4;
     wire [3:0] guess_row = guess_y[8:5] - seq_jy[3:0] + 4'd4;
@@ -199,23 +211,18 @@ module engine_pass (
             seq_ctx   <= 1'b0;
             row       <= 4'd0;
             col       <= 5'd0;
+            col_end    <= 1'b0;
+            row_final  <= 1'b0;
+            col_inside <= 1'b0;
         end else if (abort) begin
             issuing <= 1'b0;
             setup   <= 2'd0;
         end else begin
             // latch the pass
             if (start) begin
-                pass_mode  <= start_mode;
-                seq_ctx    <= start_ctx;
-                seq_px     <= start_px;
-                seq_py     <= start_py;
-                seq_vx     <= start_vx;
-                seq_vy     <= start_vy;
-                seq_jx     <= start_jx;
-                seq_jy     <= start_jy;
-                seq_width  <= width_l;
-                seq_height <= height_l;
-                setup      <= 2'd1;
+                pass_mode <= start_mode;
+                seq_ctx   <= start_ctx;
+                setup     <= 2'd1;
             end
 
             // derive the pass geometry
@@ -250,24 +257,33 @@ module engine_pass (
                 issuing   <= 1'b1;
                 row       <= 4'd0;
                 col       <= 5'd0;
+                col_end    <= 1'b0;
+                row_final  <= 1'b0;
+                col_inside <= pass_mode;
             end
 
             // step through the window row by row
             if (issue) begin
                 if (seq_last)
                     issuing <= 1'b0;
-                if ((pass_mode && col == 5'd14) || (!pass_mode && col == 5'd17)) begin
-                    col <= 5'd0;
-                    row <= row + 4'd1;
-                end else
-                    col <= col + 5'd1;
+                if (col_end) begin
+                    col        <= 5'd0;
+                    row        <= row + 4'd1;
+                    col_end    <= 1'b0;
+                    row_final  <= row + 4'd1 == 4'd14;
+                    col_inside <= pass_mode;
+                end else begin
+                    col        <= col + 5'd1;
+                    col_end    <= col + 5'd1 == (pass_mode ? 5'd14 : 5'd17);
+                    col_inside <= pass_mode || (col + 5'd1 >= 5'd3);
+                end
             end
         end
 
     // running positions of the current item
     wire [1:0] pos_next  = (pos == 2'd2) ? 2'd0 : pos + 2'd1;
     wire [2:0] word_next = (pos == 2'd2) ? word + 3'd1 : word;
-    wire       row_end   = pass_mode ? (col == 5'd14) : (col == 5'd17);
+    wire       row_end   = col_end;
 
     always @(posedge clk)
         if (setup == 2'd3) begin
@@ -288,7 +304,7 @@ module engine_pass (
                 pos     <= pos_next;
                 img_col <= img_col + 12'sd1;
             end
-            if (pass_mode || col >= 5'd3)
+            if (col_inside)
                 widx <= widx + 8'd1;
         end
 
@@ -323,9 +339,9 @@ module engine_pass (
 
     reg  [DEPTH:1] first_pipe, last_pipe, out_pipe, ctx_pipe;
     reg  [7:0]     widx_pipe [1:DEPTH];
-    reg  [1:0]     pos_1, pos_2;
-    reg  [1:0]     rot_1, rot_2;
-    reg            odd_row_1, odd_row_2, odd_word_1, odd_word_2;
+    reg  [1:0]     pos_1;
+    reg  [1:0]     rot_1;
+    reg            odd_row_1, odd_word_1;
     reg  [2:0]     mask_1, mask_2, mask_3, mask_4, mask_5, mask_6;
     integer        s;
 
@@ -340,20 +356,16 @@ module engine_pass (
     always @(posedge clk) begin
         first_pipe <= {first_pipe[DEPTH-1:1], seq_first};
         last_pipe  <= {last_pipe[DEPTH-1:1], seq_last};
-        out_pipe   <= {out_pipe[DEPTH-1:1], pass_mode || (col >= 5'd3)};
+        out_pipe   <= {out_pipe[DEPTH-1:1], col_inside};
         ctx_pipe   <= {ctx_pipe[DEPTH-1:1], seq_ctx};
         widx_pipe[1] <= widx;
         for (s = 2; s <= DEPTH; s = s + 1)
             widx_pipe[s] <= widx_pipe[s-1];
 
         pos_1      <= pos;
-        pos_2      <= pos_1;
         rot_1      <= row[1:0];
-        rot_2      <= rot_1;
         odd_row_1  <= next_row[0];
-        odd_row_2  <= odd_row_1;
         odd_word_1 <= word[0];
-        odd_word_2 <= odd_word_1;
         mask_1     <= {in_col, in_row2, in_row};
         mask_2     <= mask_1;
         mask_3     <= mask_2;
@@ -365,6 +377,18 @@ module engine_pass (
     // ------------------------------------------------------------------
     // stage 2 to 3: pick pixels out of the words
 
+    // Copies of pass_mode split its fanout. A copy one cycle old is exact, because
+    // a pass of the other kind starts only on an empty pipeline.
+    (* keep *) reg mode_pixel;
+    (* keep *) reg mode_front;
+    (* keep *) reg mode_back;
+
+    always @(posedge clk) begin
+        mode_pixel <= pass_mode;
+        mode_front <= pass_mode;
+        mode_back  <= pass_mode;
+    end
+
     reg [35:0] word0_2, word1_2, word2_2, word3_2;
 
     always @(posedge clk) begin
@@ -374,44 +398,63 @@ module engine_pass (
         word3_2 <= rd_q3;
     end
 
-    function [11:0] pixel;
-        input [35:0] data;
-        input [1:0]  index;
+    // One-hot choice of word and pixel for each output, decoded a stage early so
+    // that the wide selection has registered controls of small fanout.
+    function [11:0] field;
+        input [1:0] word_index;
+        input [1:0] index;
+        reg   [2:0] slot;
         begin
-            case (index)
-                2'd0:    pixel = data[11:0];
-                2'd1:    pixel = data[23:12];
-                default: pixel = data[35:24];
+            slot = (index == 2'd0) ? 3'b001 : (index == 2'd1) ? 3'b010 : 3'b100;
+            case (word_index)
+                2'd0:    field = {9'd0, slot};
+                2'd1:    field = {6'd0, slot, 3'd0};
+                2'd2:    field = {3'd0, slot, 6'd0};
+                default: field = {slot, 9'd0};
             endcase
         end
     endfunction
 
-    wire [35:0] top_lo    = odd_row_2 ? (odd_word_2 ? word3_2 : word2_2) : (odd_word_2 ? word1_2 : word0_2);
-    wire [35:0] top_hi    = odd_row_2 ? (odd_word_2 ? word2_2 : word3_2) : (odd_word_2 ? word0_2 : word1_2);
-    wire [35:0] bottom_lo = odd_row_2 ? (odd_word_2 ? word1_2 : word0_2) : (odd_word_2 ? word3_2 : word2_2);
-    wire [35:0] bottom_hi = odd_row_2 ? (odd_word_2 ? word0_2 : word1_2) : (odd_word_2 ? word2_2 : word3_2);
+    wire [1:0] top_lo_1    = {odd_row_1, odd_word_1};
+    wire [1:0] top_hi_1    = {odd_row_1, !odd_word_1};
+    wire [1:0] bottom_lo_1 = {!odd_row_1, odd_word_1};
+    wire [1:0] bottom_hi_1 = {!odd_row_1, !odd_word_1};
+    wire       wrap_1      = pos_1 == 2'd2;
 
-    wire [11:0] bank_pix0 = pixel(word0_2, pos_2);
-    wire [11:0] bank_pix1 = pixel(word1_2, pos_2);
-    wire [11:0] bank_pix2 = pixel(word2_2, pos_2);
-    wire [11:0] bank_pix3 = pixel(word3_2, pos_2);
+    reg  [11:0] select0_2, select1_2, select2_2, select3_2;
+
+    always @(posedge clk)
+        if (mode_pixel) begin
+            select0_2 <= field(top_lo_1, pos_1);
+            select1_2 <= wrap_1 ? field(top_hi_1, 2'd0) : field(top_lo_1, pos_1 + 2'd1);
+            select2_2 <= field(bottom_lo_1, pos_1);
+            select3_2 <= wrap_1 ? field(bottom_hi_1, 2'd0) : field(bottom_lo_1, pos_1 + 2'd1);
+        end else begin
+            select0_2 <= field(rot_1, pos_1);
+            select1_2 <= field(rot_1 + 2'd1, pos_1);
+            select2_2 <= field(rot_1 + 2'd2, pos_1);
+            select3_2 <= field(rot_1 + 2'd3, pos_1);
+        end
+
+    function [11:0] gather;
+        input [11:0] select;
+        input [35:0] w0, w1, w2, w3;
+        begin
+            gather = ({12{select[0]}} & w0[11:0])  | ({12{select[1]}} & w0[23:12])  | ({12{select[2]}} & w0[35:24])
+                   | ({12{select[3]}} & w1[11:0])  | ({12{select[4]}} & w1[23:12])  | ({12{select[5]}} & w1[35:24])
+                   | ({12{select[6]}} & w2[11:0])  | ({12{select[7]}} & w2[23:12])  | ({12{select[8]}} & w2[35:24])
+                   | ({12{select[9]}} & w3[11:0])  | ({12{select[10]}} & w3[23:12]) | ({12{select[11]}} & w3[35:24]);
+        end
+    endfunction
 
     reg [11:0] pix0_3, pix1_3, pix2_3, pix3_3;
 
-    always @(posedge clk)
-        if (pass_mode) begin
-            pix0_3 <= pixel(top_lo, pos_2);
-            pix1_3 <= (pos_2 == 2'd2) ? top_hi[11:0] : pixel(top_lo, pos_2 + 2'd1);
-            pix2_3 <= pixel(bottom_lo, pos_2);
-            pix3_3 <= (pos_2 == 2'd2) ? bottom_hi[11:0] : pixel(bottom_lo, pos_2 + 2'd1);
-        end else begin
-            case (rot_2)
-                2'd0: begin pix0_3 <= bank_pix0; pix1_3 <= bank_pix1; pix2_3 <= bank_pix2; pix3_3 <= bank_pix3; end
-                2'd1: begin pix0_3 <= bank_pix1; pix1_3 <= bank_pix2; pix2_3 <= bank_pix3; pix3_3 <= bank_pix0; end
-                2'd2: begin pix0_3 <= bank_pix2; pix1_3 <= bank_pix3; pix2_3 <= bank_pix0; pix3_3 <= bank_pix1; end
-                default: begin pix0_3 <= bank_pix3; pix1_3 <= bank_pix0; pix2_3 <= bank_pix1; pix3_3 <= bank_pix2; end
-            endcase
-        end
+    always @(posedge clk) begin
+        pix0_3 <= gather(select0_2, word0_2, word1_2, word2_2, word3_2);
+        pix1_3 <= gather(select1_2, word0_2, word1_2, word2_2, word3_2);
+        pix2_3 <= gather(select2_2, word0_2, word1_2, word2_2, word3_2);
+        pix3_3 <= gather(select3_2, word0_2, word1_2, word2_2, word3_2);
+    end
 
     // ------------------------------------------------------------------
     // prologue stages 4 to 7: Scharr gradients of column k-1
@@ -690,14 +733,24 @@ module engine_pass (
     reg signed [16:0] psi_11;
     reg        [3:0]  msb_12, msb_13, msb_14, msb_15, msb_16;
     reg        [7:0]  idx_13;
-    reg        [9:0]  recip_14;
+    reg        [9:0]  recip_part_14 [0:3];
+    reg        [1:0]  recip_high_14;
+    integer           q;
     wire       [15:0] mag_10 = r_10[16] ? -r_10[15:0] : r_10[15:0];
+
+    // |r| <= K as two signed compares beside the magnitude, not after it
+    reg  signed [16:0] huber_low;
+
+    always @(posedge clk)
+        huber_low <= -$signed({1'b0, huber_k});
+
+    wire inlier_10 = ($signed({r_10[16], r_10}) <= $signed({2'b00, huber_k}))
+                  && ($signed({r_10[16], r_10}) >= $signed({huber_low[16], huber_low}));
 
     always @(posedge clk) begin
         mag_11    <= mag_10;
-        inlier_11 <= mag_10 <= huber_k;
-        psi_11    <= (mag_10 <= huber_k) ? r_10
-                   : r_10[16] ? -$signed({1'b0, huber_k}) : $signed({1'b0, huber_k});
+        inlier_11 <= inlier_10;
+        psi_11    <= inlier_10 ? r_10 : r_10[16] ? huber_low : $signed({1'b0, huber_k});
     end
 
     // most significant set bit
@@ -720,7 +773,7 @@ module engine_pass (
         idx_13    <= norm_12[14:7];
         msb_13    <= msb_12;
         inlier_13 <= inlier_12;
-        recip_14  <= recip_table[idx_13];
+        recip_high_14 <= idx_13[7:6];
         msb_14    <= msb_13;
         inlier_14 <= inlier_13;
         msb_15    <= msb_14;
@@ -728,6 +781,11 @@ module engine_pass (
         msb_16    <= msb_15;
         inlier_16 <= inlier_15;
     end
+
+    // read the table in four quarters, picked at the multiplier input
+    always @(posedge clk)
+        for (q = 0; q < 4; q = q + 1)
+            recip_part_14[q] <= recip_table[{q[1:0], idx_13[5:0]}];
 
     // K*RECIP scaled by 2^(6-s), then limited to Q1.15
     reg  [30:0] weight_shifted_17;
@@ -766,15 +824,29 @@ module engine_pass (
     // multiplier operands by pass kind
 
     always @(posedge clk) begin
-        if (pass_mode) begin
+        if (mode_front) begin
             mv0_a <= {13'd0, fy_pipe[3]};
             mv0_b <= $signed({1'b0, pix2_3}) - $signed({1'b0, pix0_3});
             mv1_a <= {13'd0, fy_pipe[3]};
             mv1_b <= $signed({1'b0, pix3_3}) - $signed({1'b0, pix1_3});
             mh_a  <= $signed({2'b00, huber_k});
-            mh_b  <= $signed({8'd0, recip_14});
+            mh_b  <= $signed({8'd0, recip_part_14[recip_high_14]});
             mj_a  <= {13'd0, fx_pipe[6]};
             mj_b  <= $signed({1'b0, v1_6}) - $signed({1'b0, v0_6});
+        end else begin
+            mv0_a <= {13'd0, fy_pipe[7]};
+            mv0_b <= $signed({1'b0, bottom_7}) - $signed({1'b0, top_7});
+            mv1_a <= {13'd0, fy_pipe[7]};
+            mv1_b <= gx2_7 - gx1_7;
+            mh_a  <= {13'd0, fy_pipe[7]};
+            mh_b  <= gy2_7 - gy1_7;
+            mj_a  <= {13'd0, fx_pipe[10]};
+            mj_b  <= $signed({1'b0, vp_cur}) - $signed({1'b0, vp_prev});
+        end
+    end
+
+    always @(posedge clk) begin
+        if (mode_back) begin
             mwx_a <= $signed({1'b0, weight_18});
             mwx_b <= ix_it[18];
             mwy_a <= $signed({1'b0, weight_18});
@@ -790,14 +862,6 @@ module engine_pass (
             m5_a  <= psi_it[20];
             m5_b  <= iy_it[20];
         end else begin
-            mv0_a <= {13'd0, fy_pipe[7]};
-            mv0_b <= $signed({1'b0, bottom_7}) - $signed({1'b0, top_7});
-            mv1_a <= {13'd0, fy_pipe[7]};
-            mv1_b <= gx2_7 - gx1_7;
-            mh_a  <= {13'd0, fy_pipe[7]};
-            mh_b  <= gy2_7 - gy1_7;
-            mj_a  <= {13'd0, fx_pipe[10]};
-            mj_b  <= $signed({1'b0, vp_cur}) - $signed({1'b0, vp_prev});
             mwx_a <= {13'd0, fx_pipe[10]};
             mwx_b <= {1'b0, dvgx[16:0]};
             mwy_a <= {13'd0, fx_pipe[10]};
@@ -851,7 +915,13 @@ module engine_pass (
     // sums register towards the solver
 
     // the lower halves are taken before the next pass overwrites them
-    wire pass_end = valid_pipe[23] && last_pipe[23];
+    reg pass_end;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            pass_end <= 1'b0;
+        else
+            pass_end <= valid_pipe[22] && last_pipe[22] && !abort;
 
     reg [DEPTH:1] mode_pipe;
 
