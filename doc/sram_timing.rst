@@ -37,7 +37,7 @@ Reads and writes follow each other on consecutive cycles except in one case. A r
 Arbitration
 -----------
 
-The write FIFO is served first whenever it holds 64 words or more. Otherwise a read request is served when one is waiting and its words have room in the response queue, and writes fill every other cycle. A read request is taken only while 10 places are free in the 16-entry response queue that feeds the response FIFO, so read data can always be pushed. A frame marker takes no SRAM cycle. It raises ``frame_written`` three cycles after it leaves the FIFO, once the last write of the frame has reached the SRAM, and ``frame_written_error`` holds its ``data[0]`` until the next marker.
+The write FIFO is served first whenever it holds 64 words or more. Otherwise a read request is served when one is waiting and its words have room in the response queue, and writes fill every other cycle. A write never follows a read on the next cycle, because its data would be driven at the pins while the read data is still arriving for the capture flop. The arbiter sees the write FIFO level through registers, 5 ``clk_sram`` cycles after a write, so at most 2 more words arrive before it reacts, and 450 of the 514 places are still free at the watermark. A read request is taken only while 10 places are free in the 16-entry response queue that feeds the response FIFO, and no request is taken in the cycle after an accept, so read data can always be pushed. A frame marker takes no SRAM cycle. It raises ``frame_written`` four cycles after it leaves the FIFO, once the last write of the frame has reached the SRAM, and ``frame_written_error`` holds its ``data[0]`` until the next marker.
 
 Timing budget
 -------------

@@ -58,7 +58,7 @@ Met:
 | The full design does not meet timing at full size | Seed 4 of the first four-seed run (netlist of 42886e3) routed at 81.9 MHz on `clk_trk` (90 MHz), 122.0 MHz on `clk_sram` (150 MHz) and 79.7 MHz on `cam_b_pclk` (80 MHz), with no hold violation (`runs/pnr-first.md`). The worst paths are an unregistered block RAM output into logic and an unpipelined stop rule in the engine. No bitstream is packed while timing fails. |
 | The design is larger than the estimate | The device is 81% full of logic: 67,585 `TRELLIS_COMB` against the estimate of about 52,000 LUTs. Each engine is 5,105 LUT4 against about 3,200, with 11 multipliers. |
 | No floorplan | The placement fills the device evenly (`runs/pnr-first-seed4.png`). The floorplan of the plan is not yet written as constraints. |
-| A level track takes about 2,150 cycles, not 2,025 | The prologue needs 270 cycles and each pass 4 setup cycles, so the worst-case batch is about 13.8 ms of the 16.4 ms window. |
+| A level track takes about 2,170 cycles, not 2,025 | The prologue needs 270 cycles and each pass 4 setup cycles, so the worst-case batch is about 14.0 ms of the 16.4 ms window (`doc/budgets.rst`). |
 | The sensor input hold margin is negative with the assumed figures | See `doc/budgets.rst`. It needs the sensor's output phase or an input delay, which the board design must settle. |
 | Release sign-off checks do not pass yet | Coverage, the netlist smoke test and the full-length run exist (`doc/signoff.rst`) but last ran before the integration fixes, when every case failed (`runs/signoff-*.md`). Seed 1 and one other seed meeting every clock is not met. |
 | Lint waives width warnings | `make lint` runs Verilator with `-Wall` less `WIDTHEXPAND` and `WIDTHTRUNC` (86 warnings in the engine and solver), because their widths are checked bit for bit by the engine unit test and every top-level case. |

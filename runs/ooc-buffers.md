@@ -1,5 +1,8 @@
 # Buffer manager out of context
 
+Later out-of-context figures of these units, after the first full-size run, are in `runs/timing-memory.md`.
+
+
 `rtl/memory/buffer_manager.v` was synthesized with `synth_ecp5 -nowidelut` (yosys 0.69) and placed and routed alone with `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --freq 120`. The script is `tb/unit/buffers/ooc.sh`, and it fails when 120 MHz is not met.
 
 | Figure | Value |

@@ -1,5 +1,8 @@
 # Out-of-context timing of the tracking engine and the solver
 
+Later out-of-context figures of these units, after the first full-size run, are in `runs/timing-engine.md`.
+
+
 Both units are synthesized alone and placed and routed out of context on the LFE5U-85F-8BG756 at 120 MHz, a third above the 90 MHz `clk_trk`. The engine is `track_engine` (with `engine_core` and `engine_pass`), and the solver is `solver` with four engine ports.
 
 ```

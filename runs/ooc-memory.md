@@ -1,5 +1,8 @@
 # Out-of-context timing of the memory units
 
+Later out-of-context figures of these units, after the first full-size run, are in `runs/timing-memory.md`.
+
+
 `sram_ctrl` runs on `clk_sram` (150 MHz) and must close at 200 MHz alone. `patch_fetch` runs on `clk_trk` (90 MHz) and must close at 120 MHz. Both were synthesized with yosys 0.69 (`synth_ecp5 -nowidelut`) and placed and routed with nextpnr-ecp5 0.11 on the LFE5U-85F, CABGA756, speed grade 8:
 
 ```

@@ -1,5 +1,8 @@
 # Point table out of context
 
+Later out-of-context figures of these units, after the first full-size run, are in `runs/timing-memory.md`.
+
+
 The point table (`rtl/track/point_table.v` with `table_ram.v` and `table_fifo.v`) runs on `clk_trk` at 90 MHz and is timed alone at 120 MHz. Each camera channel holds one instance, so one instance is held to half of the unit budget (1,750 LUTs, 3 block RAMs, 1 multiplier).
 
 Commands, from the repository root:
