@@ -10,6 +10,7 @@ talus-klt is the FPGA image of a dual-camera point tracker on one LFE5U-85F-8BG7
 | `doc/interface.rst` | ports, video port and embedded lines, record layout, QSPI, register map, SRAM bus and layout, where requests meet |
 | `doc/pins.rst` | pin and bank plan (generated with `flow/talus.lpf` by `flow/pins.py`) |
 | `doc/clocking.rst` | clock and reset plan, every clock crossing |
+| `doc/floorplan.rst` | intended floorplan (not yet applied as constraints) |
 | `doc/microarchitecture.rst` | modules and the interfaces between them |
 | `doc/budgets.rst` | tracking time, SRAM bandwidth and capacity, pins, I/O timing of the sensor, video and QSPI ports |
 | `doc/sram_timing.rst` | SRAM bus cycle and its I/O timing budget |
