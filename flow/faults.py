@@ -150,8 +150,13 @@ def run(args):
         lines = open(target).read().split("\n")
         number = int(row["line"]) - 1
         if number >= len(lines) or lines[number] != row["original"]:
-            failures.append(f"row {row['id']}: line {row['file']}:{row['line']} is gone")
-            continue
+            # the line may have moved; it is gone unless its text is there exactly once
+            places = [i for i, text in enumerate(lines) if text == row["original"]]
+            if len(places) != 1:
+                failures.append(f"row {row['id']}: line {row['file']}:{row['line']} is gone")
+                continue
+            number = places[0]
+            print(f"faults: row {row['id']}: line moved to {row['file']}:{number + 1}")
         lines[number] = row["mutated"]
         with open(target, "w") as handle:
             handle.write("\n".join(lines))
