@@ -6,15 +6,29 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 simulator=${1:-verilator}
 case_name=${2:-basic}
-build=$root/build/signoff/netlist
+build=${SIGNOFF_BUILD:-$root/build/signoff}/netlist
 for tool in yosys yosys-config iverilog vvp; do
     command -v "$tool" >/dev/null || { echo "netlist_smoke: FAIL $tool is not installed"; exit 1; }
 done
-cells=$(yosys-config --datdir)/ecp5/cells_sim.v
+library=$(yosys-config --datdir)/ecp5
 generic=$(yosys-config --datdir)/simcells.v
-for file in "$cells" "$generic"; do
+for file in "$library/cells_sim.v" "$library/common_sim.vh" "$generic"; do
     [ -f "$file" ] || { echo "netlist_smoke: FAIL no $file"; exit 1; }
 done
+
+# take the vendor cells without the DP16KD black box
+# yosys ships DP16KD as an empty black box, so a netlist simulated with it reads
+# nothing from any block RAM. The block is cut out here and tb/signoff/dp16kd.v
+# stands in. The includes at the end are dropped as well, because
+# common_sim.vh already pulls in the same two files and Icarus rejects the
+# second copy.
+mkdir -p "$build"
+cells=$build/cells_sim.v
+sed -e '/^(\* blackbox \*)$/,/^endmodule/d' -e '/^`include "cells_\(ff\|io\)\.vh"/d' "$library/cells_sim.v" >"$cells"
+if grep -q blackbox "$cells" || grep -q "^module DP16KD" "$cells"; then
+    echo "netlist_smoke: FAIL $cells still holds a black box"
+    exit 1
+fi
 
 # list the RTL in the order of flow/synth.ys
 if [ -n "${RTL_FILES:-}" ]; then
@@ -31,10 +45,22 @@ for file in "${rtl[@]}"; do
 done
 
 # check the multiplier model, which yosys does not provide
-mkdir -p "$build"
 iverilog -g2012 -o "$build/mult_check.vvp" -s mult_check tb/signoff/mult_check.v tb/signoff/mult18x18d.v &&
     vvp -n "$build/mult_check.vvp" | grep -q "^PASS mult_check" || { echo "netlist_smoke: FAIL the MULT18X18D model check"; exit 1; }
 echo "netlist_smoke: MULT18X18D model matches 4000 products"
+
+# check the block RAM model against the RTL of the design's memory shapes
+ram_sources=(rtl/common/ram_2c.v rtl/video/corner_line_buffer.v)
+yosys -q -l "$build/ram_check.log" -p "read_verilog -DSYNTHESIS tb/signoff/ram_check_design.v ${ram_sources[*]};
+    synth_ecp5 -nowidelut -top ram_check_design; rename ram_check_design ram_check_netlist;
+    write_verilog -noattr $build/ram_check_netlist.v" >/dev/null 2>&1 ||
+    { tail -20 "$build/ram_check.log"; echo "netlist_smoke: FAIL yosys on the block RAM check"; exit 1; }
+iverilog -g2012 -I"$library" -o "$build/ram_check.vvp" -s ram_check tb/signoff/ram_check.v tb/signoff/ram_check_design.v \
+    "${ram_sources[@]}" "$build/ram_check_netlist.v" "$cells" tb/signoff/dp16kd.v >"$build/ram_check.out" 2>&1 &&
+    vvp -n "$build/ram_check.vvp" >>"$build/ram_check.out" 2>&1 && grep -q "^PASS ram_check" "$build/ram_check.out" ||
+    { grep -m5 FAIL "$build/ram_check.out"; echo "netlist_smoke: FAIL the DP16KD model check"; exit 1; }
+echo "netlist_smoke: DP16KD model matches the RTL on $(grep -c '^  DP16KD' "$build/ram_check_netlist.v") block RAMs," \
+    "$(grep -o '[0-9]* reads match' "$build/ram_check.out")"
 
 # synthesize as the flow does and write the flattened netlist
 netlist=$build/talus_top_netlist.v
@@ -44,9 +70,34 @@ yosys -q -l "$build/yosys.log" -p "read_verilog -DSYNTHESIS ${rtl[*]}; synth_ecp
     >/dev/null 2>&1 || { tail -20 "$build/yosys.log"; echo "netlist_smoke: FAIL yosys"; exit 1; }
 echo "netlist_smoke: synthesized in $(( $(date +%s) - start )) s, $(grep -cE '^  (TRELLIS_FF|LUT4|CCU2C|DP16KD|MULT18X18D|TRELLIS_DPR16X4|EHXPLLL|ODDRX1F) ' "$netlist") cell instances"
 
-# build the simulation where the case runner finds it
+# stop on a netlist cell that no model defines
 # The tristate buffers of the QSPI and SRAM data pins stay generic $_TBUF_ cells, which simcells.v models.
-sources=(tb/models/*.v tb/top/tb_top.v "$netlist" "$cells" "$generic" tb/signoff/mult18x18d.v)
+models=("$cells" "$generic" tb/signoff/mult18x18d.v tb/signoff/dp16kd.v)
+python3 - "$netlist" tb/models/*.v "${models[@]}" "$library"/*.vh <<'EOF'
+import re
+import sys
+
+netlist, models = sys.argv[1], sys.argv[2:]
+defined = set()
+for name in models:
+    with open(name, errors="replace") as handle:
+        defined.update(re.findall(r"^\s*module\s+(\\?[\w$]+)", handle.read(), re.M))
+used = {}
+keywords = {"wire", "reg", "assign", "input", "output", "inout", "module"}
+with open(netlist, errors="replace") as handle:
+    for line in handle:
+        match = re.match(r"^  (\\?[A-Za-z_$][\w$]*)\s+(#\(|\\?\S+\s*\()", line)
+        if match and match.group(1) not in keywords:
+            used[match.group(1)] = used.get(match.group(1), 0) + 1
+missing = sorted(cell for cell in used if cell not in defined)
+print("netlist_smoke: cells " + ", ".join("%d %s" % (used[cell], cell) for cell in sorted(used)))
+if missing:
+    print("netlist_smoke: FAIL no simulation model for " + ", ".join(missing))
+    sys.exit(1)
+EOF
+
+# build the simulation where the case runner finds it
+sources=(tb/models/*.v tb/top/tb_top.v "$netlist" "${models[@]}")
 start=$(date +%s)
 case $simulator in
     verilator)
@@ -57,14 +108,14 @@ case $simulator in
         # on each of the largest generated files at -Os.
         verilator --binary --timing -O1 -j 2 --top-module tb_top --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
             -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
-            -I"$(dirname "$cells")" --Mdir "$sim_dir" -o Vtb_top "${sources[@]}" \
+            -I"$library" --Mdir "$sim_dir" -o Vtb_top "${sources[@]}" \
             >"$sim_dir/build.log" 2>&1 || { tail -40 "$sim_dir/build.log"; echo "netlist_smoke: FAIL verilator"; exit 1; }
         ;;
     icarus)
         sim_dir=$build/sim/icarus-netlist
         mkdir -p "$sim_dir"
         echo "netlist_smoke: building the Icarus simulation"
-        iverilog -g2012 -I"$(dirname "$cells")" -o "$sim_dir/tb_top.vvp" -s tb_top "${sources[@]}" \
+        iverilog -g2012 -I"$library" -o "$sim_dir/tb_top.vvp" -s tb_top "${sources[@]}" \
             >"$sim_dir/build.log" 2>&1 || { tail -40 "$sim_dir/build.log"; echo "netlist_smoke: FAIL iverilog"; exit 1; }
         ;;
     *)
@@ -76,7 +127,7 @@ echo "netlist_smoke: simulation built in $(( $(date +%s) - start )) s"
 
 # run the case against the netlist
 start=$(date +%s)
-VERIFY_BUILD=$build SIM_TAG=netlist RTL_FILES="$netlist $cells $generic tb/signoff/mult18x18d.v" \
+VERIFY_BUILD=$build SIM_TAG=netlist RTL_FILES="$netlist ${models[*]}" \
     bash tb/top/run_case.sh "$simulator" "$case_name" ||
     { echo "netlist_smoke: FAIL $case_name on the netlist after $(( $(date +%s) - start )) s"; exit 1; }
 echo "netlist_smoke: PASS $case_name on the synthesized netlist in $(( $(date +%s) - start )) s"
