@@ -5,7 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 bar=${COVERAGE_BAR:-90}
-build=$root/build/signoff/coverage
+build=${SIGNOFF_BUILD:-$root/build/signoff}/coverage
 for tool in verilator verilator_coverage python3; do
     command -v "$tool" >/dev/null || { echo "coverage: FAIL $tool is not installed"; exit 1; }
 done
@@ -61,9 +61,10 @@ ls "$build"/data/*.dat >/dev/null 2>&1 || { echo "coverage: FAIL no case wrote c
 verilator_coverage --write-info "$build/coverage.info" "$build"/data/*.dat >/dev/null
 python3 - "$build/coverage.info" "$bar" "$root" "${rtl[@]}" <<'EOF'
 import os
+import re
 import sys
 
-info, bar, root, files = sys.argv[1], float(sys.argv[2]), sys.argv[3], sys.argv[4:]
+info, bar, root, files = sys.argv[1], float(sys.argv[2]), os.path.realpath(sys.argv[3]), sys.argv[4:]
 lines = {}
 current = None
 with open(info) as handle:
@@ -84,9 +85,13 @@ print("%-36s %8s %8s %8s" % ("file", "lines", "hit", "cover"))
 for path in sorted(os.path.relpath(os.path.realpath(name), root) for name in files):
     if not path.startswith("rtl/"):
         continue
+    # A file of instances and assigns only has no line that Verilator counts.
     if path not in lines or not lines[path]:
-        missing.append(path)
-        print("%-36s %8s" % (path, "no data"))
+        with open(os.path.join(root, path)) as handle:
+            procedural = re.search(r"\b(always|initial)\b", handle.read())
+        if procedural:
+            missing.append(path)
+        print("%-36s %8s" % (path, "no data" if procedural else "no procedural lines"))
         continue
     found = len(lines[path])
     hit = sum(1 for count in lines[path].values() if count > 0)

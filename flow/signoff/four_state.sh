@@ -5,7 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 case_dir=${1:-tb/signoff/cases/four_state}
-build=$root/build/signoff/four_state
+build=${SIGNOFF_BUILD:-$root/build/signoff}/four_state
 case_name=$(basename "$case_dir")
 for tool in iverilog vvp; do
     command -v "$tool" >/dev/null || { echo "four_state: FAIL $tool is not installed"; exit 1; }

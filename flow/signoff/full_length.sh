@@ -5,7 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 case_dir=${1:-tb/signoff/cases/full_length}
-build=$root/build/signoff/full_length
+build=${SIGNOFF_BUILD:-$root/build/signoff}/full_length
 case_name=$(basename "$case_dir")
 points=${FULL_LENGTH_POINTS:-384}
 for tool in verilator python3; do
