@@ -6,7 +6,7 @@ A release of the tracker image is signed off by a set of scripts in ``flow/signo
 Running a release
 -----------------
 
-You start from a clean checkout with the tools on ``PATH`` and run the steps below in order. Everything is written under ``build/``, and ``build/signoff/`` holds the sign-off runs.
+You start from a clean checkout with the tools on ``PATH`` and run the steps below in order. Everything is written under ``build/``, and ``build/signoff/`` holds the sign-off runs. Set ``SIGNOFF_BUILD`` to another folder to keep a second set of sign-off runs apart from the first.
 
 .. list-table::
    :header-rows: 1
@@ -28,13 +28,13 @@ You start from a clean checkout with the tools on ``PATH`` and run the steps bel
      - 45 s per seed
    * - netlist smoke test
      - ``bash flow/signoff/netlist_smoke.sh verilator basic``
-     - 5 min synthesis, about 11 min build, about 7 min per simulated millisecond
+     - 1 min of model checks, 5 min synthesis, about 11 min build, about 7 min per simulated millisecond
    * - line coverage
      - ``bash flow/signoff/coverage.sh``
-     - 1 min build, then each case as under ``run_case.sh``
+     - 1 min build, then each case as under ``run_case.sh``, about 14 min for the 18 cases
    * - four-state run
      - ``bash flow/signoff/four_state.sh``
-     - 5 to 10 min
+     - 8 min for the clean run, 13 min with the three planted runs
    * - full-length rates
      - ``bash flow/signoff/full_length.sh``
      - about 6 min per 50 ms simulated, 11 min or more for the whole case
@@ -133,12 +133,42 @@ Block RAMs with a different clock on each port cross inside the cell. They are l
 Netlist smoke test
 ------------------
 
-``netlist_smoke.sh [verilator|icarus] [CASE]`` synthesizes the RTL with ``synth_ecp5 -nowidelut`` as ``flow/synth.ys`` does, writes the flattened netlist to ``build/signoff/netlist``, and runs the case (``basic`` by default) with the top-level testbench. The vendor cells come from yosys's ``ecp5/cells_sim.v`` where it is installed, ``EHXPLLL`` and ``ODDRX1F`` from ``tb/models``, and ``MULT18X18D``, which yosys does not model, from ``tb/signoff/mult18x18d.v``. That model covers only the unregistered form that ``synth_ecp5`` maps and stops on any other. It is checked against 4,000 products of each signedness before the run. The simulation is built into the folder where ``tb/top/run_case.sh`` looks for it, so the case runner generates the vectors and judges the run as for the RTL.
+``netlist_smoke.sh [verilator|icarus] [CASE]`` synthesizes the RTL with ``synth_ecp5 -nowidelut`` as ``flow/synth.ys`` does, writes the flattened netlist to ``build/signoff/netlist``, and runs the case (``basic`` by default) with the top-level testbench. The simulation is built into the folder where ``tb/top/run_case.sh`` looks for it, so the case runner generates the vectors and judges the run as for the RTL.
+
+The netlist holds the vendor cells below, and each needs a simulation model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Model
+     - Checked by
+   * - ``LUT4``, ``CCU2C``, ``TRELLIS_FF``, ``TRELLIS_DPR16X4``
+     - yosys's ``ecp5/cells_sim.v``
+     - yosys
+   * - ``$_TBUF_`` (tristate pins)
+     - yosys's ``simcells.v``
+     - yosys
+   * - ``EHXPLLL``, ``ODDRX1F``
+     - ``tb/models``
+     - the RTL cases
+   * - ``MULT18X18D``
+     - ``tb/signoff/mult18x18d.v``, unregistered form only
+     - 4,000 products of each signedness
+   * - ``DP16KD``
+     - ``tb/signoff/dp16kd.v``, unregistered, equal port widths or a 36-bit write and read pair, no initial contents
+     - the block RAM shapes of the design, RTL against netlist
+
+Note that yosys 0.69 ships ``DP16KD`` in ``cells_sim.v`` as an empty black box. A netlist simulated with it reads nothing from any block RAM (zero under Verilator, ``z`` under Icarus) and still builds and runs. The script therefore copies ``cells_sim.v`` into the build folder without that black box, and takes ``DP16KD`` from ``tb/signoff/dp16kd.v``. Both of the multiplier and block RAM models stop the run on a configuration they do not model.
+
+The block RAM model is checked before the synthesis. ``tb/signoff/ram_check_design.v`` holds ``ram_2c`` at 18, 9, 4, 36 and 72 bits on two clocks, both line buffers of the corner detector and a one-clock memory that reads the old word on a same-address write. It is synthesized with ``synth_ecp5`` (22 ``DP16KD``), and ``tb/signoff/ram_check.v`` runs the RTL and the netlist side by side under Icarus for 40,000 write cycles and compares about 260,000 reads. The check fails with the black box, with the two halves of the 36-bit mode swapped, and with the wrong address bit selecting the 9-bit lane.
+
+After the synthesis the script lists the cell types of the netlist and fails on any type that no model file defines.
 
 Coverage
 --------
 
-``coverage.sh`` builds the Verilator simulation with ``--coverage-line``, runs every case of ``tests/cases`` that has a ``scenario.txt`` through ``tb/top/run_case.sh``, merges the data with ``verilator_coverage`` and prints the lines and hits of every file under ``rtl/``. It fails below 90% of all RTL lines, when a file has no data, and when a case fails, because a failed run writes no coverage. ``COVERAGE_CASES`` limits the run to the named cases for a trial, which does not count as a sign-off.
+``coverage.sh`` builds the Verilator simulation with ``--coverage-line``, runs every case of ``tests/cases`` that has a ``scenario.txt`` through ``tb/top/run_case.sh``, merges the data with ``verilator_coverage`` and prints the lines and hits of every file under ``rtl/``. It fails below 90% of all RTL lines, when a file with an ``always`` or ``initial`` block has no data, and when a case fails, because a failed run writes no coverage. A file of instances and continuous assignments only (``clock_gen.v``, ``reset_ctrl.v``, ``track_engine.v``) has no line that Verilator counts, and is listed as such. ``COVERAGE_CASES`` limits the run to the named cases for a trial, which does not count as a sign-off.
 
 Four-state run
 --------------
@@ -191,3 +221,5 @@ Not checked
 * Metastability rates. The bounds keep a synchronizer's input path short, but the resolution time of the ECP5 flop is not published, so no MTBF is computed.
 * Reset of a single domain and clock loss on the netlist. The netlist smoke test runs ``basic`` only.
 * Unknown values under Verilator, which has two states. The four-state check runs under Icarus only.
+* A block RAM read on the same edge as a write to the same address through the other port. The device leaves the word undefined, while ``dp16kd.v`` returns the old one, so the netlist run would not expose a design that depends on it.
+* Continuous assignments and port connections, which line coverage does not count. Toggle coverage is not measured.
