@@ -51,6 +51,8 @@ Met:
 - Every unit closes out of context with about a third of margin (`runs/ooc-*.md`).
 - The pin plan places all 191 ports in the banks that the board fixes, with matching I/O standards.
 - On full-size scenes the model tracks with a mean error of 0.022 px and a 95th percentile of 0.040 px (`runs/model-scenes.md`).
+- The top-level cases cover 97.3% of the RTL's lines, against the bar of 90% (`runs/signoff-coverage.md`, commit f9a6e70).
+- The Icarus four-state run shows no unknown control output after reset, and each of three planted unknowns is caught (`runs/signoff-four-state.md`).
 
 ## Known issues
 
@@ -61,7 +63,7 @@ Met:
 | No floorplan | The placement fills the device evenly (`runs/pnr-first-seed4.png`). The floorplan of the plan is not yet written as constraints. |
 | A level track takes about 2,170 cycles, not 2,025 | The prologue needs 270 cycles and each pass 4 setup cycles, so the worst-case batch is about 14.0 ms of the 16.4 ms window (`doc/budgets.rst`). |
 | The sensor input hold margin is negative with the assumed figures | See `doc/budgets.rst`. It needs the sensor's output phase or an input delay, which the board design must settle. |
-| Release sign-off checks do not pass yet | Coverage, the netlist smoke test and the full-length run exist (`doc/signoff.rst`) but last ran before the integration fixes, when every case failed (`runs/signoff-*.md`). Seed 1 and one other seed meeting every clock is not met. |
+| Release sign-off checks not all met | The netlist smoke test and the full-length run have not passed (`runs/signoff-netlist.md`, `runs/signoff-full-length.md`). Seed 1 and one other seed meeting every clock is not met, and no bitstream packs while timing fails. |
 | Lint waives width warnings | `make lint` runs Verilator with `-Wall` less `WIDTHEXPAND` and `WIDTHTRUNC` (86 warnings in the engine and solver), because their widths are checked bit for bit by the engine unit test and every top-level case. |
 | I/O timing is not checked by a tool | nextpnr models no pad delays on the ECP5, so every I/O budget rests on assumed figures. |
 | The Icarus four-state run is short | It covers two 64x64 frames per camera, because Icarus runs the design at about 4 us of simulated time per second. |
