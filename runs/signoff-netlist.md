@@ -1,48 +1,75 @@
 # Netlist smoke test
 
 ```
-bash flow/signoff/netlist_smoke.sh verilator basic
+bash flow/signoff/netlist_smoke.sh verilator four_state
 ```
 
-The run used a clean export of commit `1a287c8`, yosys 0.69 and Verilator 5.046.
+## Cause of the divergence at the seeding block
+
+The netlist runs of commit `1a287c8` sent a block without a batch after frame 1, one block before the RTL failed, and the seeding batch seemed never to finish. The cause is the cell model, not the RTL or the synthesis. yosys 0.69 ships `DP16KD` in `ecp5/cells_sim.v` as an empty black box:
+
+```
+(* blackbox *)
+module DP16KD(
+  ...
+	parameter INIT_DATA = "STATIC";
+endmodule
+```
+
+The netlist simulation therefore built and ran with every one of its 126 block RAMs reading nothing, zero under Verilator and `z` under Icarus. The candidate tables, line buffers, record buffers, FIFOs and patch buffers all sit in block RAMs, so the first block that needs the candidate table (the seeds after frame 0) went out empty.
+
+The RTL was checked for the other usual causes as well. No latch is inferred, and no flop relies on an initial value. yosys reports 64 `multiple conflicting drivers` warnings, all for the integer loop indices `s` of `engine_pass.v` and `n` of `engine_core.v`, each shared by several clocked `always` blocks. They drive no logic, so they do not change the netlist, but each block should have its own index.
+
+## Fix
+
+`flow/signoff/netlist_smoke.sh` now copies `cells_sim.v` into the build folder without the black box and takes `DP16KD` from `tb/signoff/dp16kd.v`. The model covers what `synth_ecp5` maps in this design (equal port widths of 4, 9 and 18 bits in `READBEFOREWRITE` mode, and the 36-bit write and read pair with byte enables) and stops on any other configuration or on initial contents. Every `DP16KD` of the netlist falls in those shapes, with its reset pins tied low:
+
+| Width | Write mode | Count |
+|---|---|---|
+| 36 (write A, read B) | - | 72 |
+| 18 | `READBEFOREWRITE` | 36 |
+| 9 | `READBEFOREWRITE` | 12 |
+| 4 | `READBEFOREWRITE` | 6 |
+
+Before each run the model is checked against the RTL. `tb/signoff/ram_check_design.v` (the `ram_2c` widths of the design on two clocks, both corner line buffers and a one-clock memory that reads the old word) is synthesized to 22 `DP16KD` and run beside its RTL under Icarus:
+
+```
+netlist_smoke: DP16KD model matches the RTL on 22 block RAMs, 259929 reads match
+```
+
+The check was seen to fail on three planted faults:
+
+| Model | Reads that differ |
+|---|---|
+| yosys's black box | 259,830 of 259,929 |
+| 36-bit halves swapped | 66,606 |
+| 9-bit lane picked by the wrong address bit | 33,483 |
+
+Its first version also failed on a race in the testbench, where the read address changed on a write clock edge. The read clock now runs on half nanoseconds.
+
+The script also lists the cell types of the netlist and fails on a type that no model file defines, and drops the second include of `cells_ff.vh` and `cells_io.vh` from its copy, which Icarus rejected as duplicate modules.
 
 ## Result
 
-The synthesized netlist fails `basic` one block earlier than the RTL. The RTL sends the seeds of frame 0 after frame 1 (14 records on camera A) and first fails after frame 2. The netlist sends a block without a batch (flags `0002`) after frame 1.
+The run used a clean export of commit `f9a6e70` with the scripts and models of `a8e78c4`, yosys 0.69 and Verilator 5.046.
 
 ```
-video 0: frame 0 done, 96 active lines, block of frame 4095 with flags 00000008, 0 records, 0 live
-FAIL video 0: expected 0000, got 0002 at frame 1, embedded line 0, word 3, 1244618.8 ns
-run_case: FAIL basic (verilator): see .../netlist/logs/basic-verilator.log
+netlist_smoke: synthesized in 263 s, 105351 cell instances
+netlist_smoke: cells 10641 CCU2C, 126 DP16KD, 1 EHXPLLL, 36695 LUT4, 110 MULT18X18D, 4 ODDRX1F, 148 TRELLIS_DPR16X4, 57626 TRELLIS_FF, 76 \$_TBUF_
+netlist_smoke: simulation built in 616 s
+video 0: frame 1 done, 64 active lines, block of frame 0 with flags 00000000, 4 records, 4 live
+video 1: frame 1 done, 64 active lines, block of frame 0 with flags 00000000, 6 records, 6 live
+PASS tb_top: 2 and 2 frames, 8384 and 8384 words, 7 writes, 1 reads, 0 resets
+netlist_smoke: PASS four_state on the synthesized netlist in 577 s
 ```
 
-| Run | First failure | Simulated | Wall time |
-|---|---|---|---|
-| RTL, `tb/top/run_case.sh verilator basic` | block after frame 2, 2.24 ms | 2.24 ms | 43 s with the build |
-| netlist | block after frame 1, 1.24 ms | 1.24 ms | 8.5 min |
+| Run | Case | Result | Simulated | Wall time |
+|---|---|---|---|---|
+| `1a287c8`, black box `DP16KD` | `basic` | block without a batch after frame 1 | 1.24 ms | 8.5 min |
+| `f9a6e70`, `dp16kd.v` | `tests/cases/four_state`, 2 frames | every word matched, seeds of frame 0 on both channels | 1.34 ms | 9.6 min |
 
-The seeding batch therefore did not finish, or did not publish its descriptor, in the netlist. The corner detector, the candidate table and the buffer manager take part in it, and the netlist uses yosys's `DP16KD` model and `tb/signoff/mult18x18d.v` for them. Which of the RTL, a cell model or the synthesis differs has not been found. A run of the RTL with the same cell models for its inferred RAMs would separate the cases.
-
-## Synthesis and build
-
-| Step | Figure |
-|---|---|
-| synthesis and `write_verilog` | 323 s, 106,673 cell instances, 64 MB |
-| cells | 55,318 `TRELLIS_FF`, 38,169 `LUT4`, 10,845 `CCU2C`, 158 `TRELLIS_DPR16X4`, 126 `DP16KD`, 110 `MULT18X18D`, 76 `$_TBUF_` |
-| Verilator front end | about 7 min |
-| C++ at `-Os`, `-j 2` | 20 of the generated files in 15 min, one file over 20 min, stopped |
-| C++ at `-O0`, `-j 2`, remaining files | 3.5 min |
-
-## Fixes in the script
-
-| Problem | Fix |
-|---|---|
-| `Can't resolve module reference: '$_TBUF_'` for the tristate pins | yosys's `simcells.v` is read with `cells_sim.v` |
-| yosys has no `MULT18X18D` model | `tb/signoff/mult18x18d.v`, unregistered form only, checked against 4,000 products per run, seen to fail when `SIGNEDB` is ignored |
-| gcc took over 20 minutes on single generated files at `-Os` | the netlist build compiles at `-O0` |
-
-The stand-in buffer manager used before `rtl/memory/buffer_manager.v` landed showed the same build problems, and its netlist was not simulated.
+`tests/cases/four_state` has two frames, so its last block carries the seeds of frame 0 and no tracked point reaches the video port.
 
 ## Not checked
 
-The netlist has not passed any case. Icarus was not tried on the netlist, because the RTL itself needs 40 s of Icarus time for 137 us of `basic`.
+`basic` was not run on the netlist. At 2.3 us of simulated time a second it would take about 45 minutes. Reset of a single domain, clock loss and Icarus were not tried on the netlist. A block RAM read on the same edge as a write to the same address through the other port returns the old word in the model, while the device leaves it undefined.
