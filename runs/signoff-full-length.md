@@ -4,49 +4,62 @@
 bash flow/signoff/full_length.sh
 ```
 
-The run used a clean export of commit `1a287c8` (with the sign-off scripts and wrapper of `19bc2fc`), Verilator 5.046. Both cameras send four frames of 1280x800 at 810 x 1646 clocks, 16,665.8 us a frame for camera A (12.5 ns) and 16,612.4 us for camera B (12.46 ns). The model filled 384 slots per camera and expects 1,152 records per camera in four blocks.
+## Commit f9a6e70
 
-## Result
+The run used a clean export of commit `f9a6e70` with Verilator 5.046. Both cameras send four frames of 1280x800 at 810 x 1646 clocks, 16,665.8 us a frame for camera A (12.5 ns) and 16,612.4 us for camera B (12.46 ns). The model filled 384 slots per camera and expects 1,152 records per camera in four blocks.
 
-The run fails. Both seeding batches finished at once, but the first tracking batch of each camera was still running when the block after frame 2 was due, and the forwarder sent a block without a batch (flags `0002`) where the model expects 384 tracked records.
+The tracker now meets the rates. Every batch holds 384 records with 384 live points, none is late or cut, and a tracking batch takes 9.9 ms of the 16.67 ms frame period. Both video ports matched all 4,119,074 expected tokens. The script still fails, because the testbench aborts after the last frame:
 
 ```
-rates: camera 0 batch of frame 0, mode 1, 384 records, 384 live, 23.5 us of a 0.0 us frame period (0.0%), 0 patch reads at 0.0 M words/s
-rates: camera 0 frame 2, period 16665.8 us, SRAM 13802 reads and 448600 writes, 27.7 M words/s
-rates: camera 0 batch of frame 1 still running after 185.7 us, 13802 patch reads
-FAIL video 0: expected 0000, got 0002 at frame 2, embedded line 0, word 3, 49847943.8 ns
-full_length: simulated in 307 s with status 1
+video 0: all 4119074 expected tokens matched at 66579256.2 ns
+video 1: all 4119074 expected tokens matched at 68306399.1 ns
+tb: both sensors finished at 68449682.8 ns
+%Error: .../verilated_timing.cpp:76: %Error: Encountered process that should've been resumed at an earlier simulation time. Missed a time slot?
+full_length: FAIL the case failed, see .../full_length-verilator.log
 ```
 
-| Camera | Batch | Mode | Records | Live | Time | Share of the frame | Flags |
-|---|---|---|---|---|---|---|---|
-| A | frame 0 | seed | 384 | 384 | 23.5 us | 0.1% | - |
-| B | frame 0 | seed | 384 | 384 | 23.2 us | 0.1% | - |
-| A | frame 1 | track | - | - | not finished at 49.85 ms | - | block sent without a batch |
-| B | frame 1 | track | - | - | not finished | - | - |
+| Camera | Batch | Mode | Records | Live | Time | Share of the frame | Patch reads | Flags |
+|---|---|---|---|---|---|---|---|---|
+| A | frame 0 | seed | 384 | 384 | 23.5 us | 0.1% | 0 | - |
+| B | frame 0 | seed | 384 | 384 | 23.2 us | 0.1% | 0 | - |
+| A | frame 1 | track | 384 | 384 | 9,915.1 us | 59.5% | 750,924 | - |
+| B | frame 1 | track | 384 | 384 | 9,904.2 us | 59.6% | 751,320 | - |
+| A | frame 2 | track | 384 | 384 | 9,896.8 us | 59.4% | 750,348 | - |
+| B | frame 2 | track | 384 | 384 | 9,889.4 us | 59.5% | 751,194 | - |
 
 | Camera | Frame period | Reads | Writes | Words/s | Share of 105 M usable |
 |---|---|---|---|---|---|
 | A | 1 | 0 | 448,600 | 26.9 M | 25.6% |
 | B | 1 | 0 | 448,600 | 27.0 M | 25.7% |
-| A | 2 | 13,802 | 448,600 | 27.7 M | 26.4% |
-| B | 2 | 13,834 | 448,600 | 27.8 M | 26.5% |
+| A | 2 | 13,811 | 448,600 | 27.7 M | 26.4% |
+| B | 2 | 13,945 | 448,600 | 27.8 M | 26.5% |
+| A | 3 | 750,871 | 448,600 | 72.0 M | 68.6% |
+| B | 3 | 751,354 | 448,600 | 72.2 M | 68.8% |
 
-The pyramid writes match the budget exactly: 448,600 words a frame, one pyramid buffer, 26.9 M words/s. The patch reads in frame 2 are the 186 us of tracking before the frame started (74 M words/s). The tracking rate and the batch time against the 16.67 ms period are therefore not shown yet. The tracker side must be fixed first, because a batch that has not finished must be cut at line 790 and give a late block, not a block without a batch.
+A tracking batch starts 185 us before the next frame and ends 9.9 ms later, well inside the 16.46 ms window to line 790 and below the worst case of about 14.0 ms in `doc/budgets.rst`, because most points stop before eight iterations. The pyramid writes are exactly the 448,600 words a frame of the budget. The patch reads are 751,000 a batch against the budgeted 788,000, so the frame period carries 72.2 M words/s against the budgeted 74.2 M. During a batch the reads run at 75.8 M words/s, and with the pyramid writes the bank then carries about 103 M words/s, 98% of the usable figure, which is more than the 87.7 M words/s that the budget derives for a 12.96 ms batch. The bar counts the average over a frame period and is met, but the shorter batch moves the peak close to the usable bandwidth.
 
-## Run time
+## Cause of the abort
 
-The build takes 26 s. The simulation reaches 50 ms in 307 s, about 0.16 ms of simulated time a second with the seeding batch only. A passing run covers about 102 ms (2 ms start offset, four frames, two frames of drain), so it should take 11 minutes or more, longer when the engines are busy.
+`tb/top/tb_top.v` computes the frame time as
 
-## Fixes in the scripts
+```
+frame_ns = (height + vblank) * (width + hblank) * (period0_ps > period1_ps ? period0_ps : period1_ps) / 1000.0;
+```
 
-| Problem | Fix |
-|---|---|
-| camera B started at 3,000,000,000 ps and the sensor model read its `start1_ps` into a 32-bit integer (`config.txt lacks a key`) | camera B starts at 2 ms |
-| a batch that ends before the second frame starts had no measured period and was failed as taking longer than 0 us | it is judged against the first measured period of its camera |
-| a batch that never finished left no line | the monitor prints each batch still running at a frame start |
-| a failed case left no rate table | the table is printed before the script fails |
+with `integer` operands. At full size the product 810 x 1646 x 12500 = 16,665,750,000 overflows 32 bits before the division, so `frame_ns` is -514,119.2 ns under both Verilator and Icarus, checked with a four-line test. The drain wait `#(2.0 * frame_ns)` after the last frame is then negative, and Verilator stops. Every case in `tests/cases` is small enough that the product stays below 2^31. Starting the product with `1.0 *` gives 16,665,750.0 ns in both simulators.
+
+## Earlier run
+
+At commit `1a287c8` the first tracking batch of each camera was still running when its block was due, and the forwarder sent a block without a batch (flags `0002`) after frame 2. The run then reached 50 ms in 307 s.
+
+| Figure | `1a287c8` | `f9a6e70` |
+|---|---|---|
+| tracking batches finished | 0 | 4 (2 per camera) |
+| batch time | not finished at 49.85 ms | 9.89 to 9.92 ms, 59.5% of the frame |
+| SRAM load in a tracked frame period | - | 72.2 M words/s, 68.8% of usable |
+| tokens matched per port | to frame 2 | 4,119,074 of 4,119,074 |
+| simulation | 307 s to 50 ms | 522 s to 68.45 ms, then the abort |
 
 ## Not checked
 
-The bar (three batches of 384 points per camera, each within the frame period, neither late nor cut, and at most 105 M words/s a frame period) has not been met or shown, because the case fails at the first tracked block.
+The rate bar is shown by the figures but the script has not passed, because of the testbench abort above. Frame 3 has no batch, because the sensors stop after four frames and its block would follow a fifth, so three batches per camera are measured, as the bar requires.
