@@ -196,9 +196,16 @@ module channel #(
     wire [9:0]  wf_wr_level_unused;
     wire        sram_fifo_rst_n;
 
+    // Each channel synchronizes the SRAM and tracker resets again, so the
+    // reset nets that reach its flops start next to them.
+    wire sram_channel_rst_n, trk_channel_rst_n;
+
+    reset_sync sram_channel_reset (.clk(clk_sram), .arst_n(sram_rst_n), .rst_n(sram_channel_rst_n));
+    reset_sync trk_channel_reset  (.clk(clk_trk),  .arst_n(trk_rst_n),  .rst_n(trk_channel_rst_n));
+
     // write FIFO, read side held in reset while the channel is flushed
     reset_sync sram_flush_sync (
-        .clk(clk_sram), .arst_n(sram_rst_n & ~sram_flush), .rst_n(sram_fifo_rst_n)
+        .clk(clk_sram), .arst_n(sram_channel_rst_n & ~sram_flush), .rst_n(sram_fifo_rst_n)
     );
 
     async_fifo #(.WIDTH(57), .DEPTH_LOG2(9)) write_fifo (
@@ -226,7 +233,7 @@ module channel #(
     sram_ctrl sram_ctrl (
         .clk                 (clk_sram),
         .clk_rd              (clk_sram_rd),
-        .rst_n               (sram_rst_n),
+        .rst_n               (sram_channel_rst_n),
         .wf_valid            (wf_rd_valid),
         .wf_ready            (wf_rd_ready),
         .wf_data             (wf_rd_data),
@@ -257,37 +264,37 @@ module channel #(
 
     pulse_sync frame_start_sync (
         .src_clk(pclk), .src_rst_n(pclk_rst_n), .src_pulse(frame_start),
-        .dst_clk(clk_trk), .dst_rst_n(trk_rst_n), .dst_pulse(ev_frame_start)
+        .dst_clk(clk_trk), .dst_rst_n(trk_channel_rst_n), .dst_pulse(ev_frame_start)
     );
 
     pulse_sync line_start_sync (
         .src_clk(pclk), .src_rst_n(pclk_rst_n), .src_pulse(line_start),
-        .dst_clk(clk_trk), .dst_rst_n(trk_rst_n), .dst_pulse(ev_line_start)
+        .dst_clk(clk_trk), .dst_rst_n(trk_channel_rst_n), .dst_pulse(ev_line_start)
     );
 
     pulse_sync frame_end_sync (
         .src_clk(pclk), .src_rst_n(pclk_rst_n), .src_pulse(frame_end),
-        .dst_clk(clk_trk), .dst_rst_n(trk_rst_n), .dst_pulse(ev_frame_end)
+        .dst_clk(clk_trk), .dst_rst_n(trk_channel_rst_n), .dst_pulse(ev_frame_end)
     );
 
     pulse_sync cand_done_sync (
         .src_clk(pclk), .src_rst_n(pclk_rst_n), .src_pulse(cand_done),
-        .dst_clk(clk_trk), .dst_rst_n(trk_rst_n), .dst_pulse(ev_cand_done)
+        .dst_clk(clk_trk), .dst_rst_n(trk_channel_rst_n), .dst_pulse(ev_cand_done)
     );
 
     pulse_sync block_start_sync (
         .src_clk(pclk), .src_rst_n(pclk_rst_n), .src_pulse(block_start),
-        .dst_clk(clk_trk), .dst_rst_n(trk_rst_n), .dst_pulse(ev_block_start)
+        .dst_clk(clk_trk), .dst_rst_n(trk_channel_rst_n), .dst_pulse(ev_block_start)
     );
 
     pulse_sync block_end_sync (
         .src_clk(pclk), .src_rst_n(pclk_rst_n), .src_pulse(block_end),
-        .dst_clk(clk_trk), .dst_rst_n(trk_rst_n), .dst_pulse(ev_block_end)
+        .dst_clk(clk_trk), .dst_rst_n(trk_channel_rst_n), .dst_pulse(ev_block_end)
     );
 
     pulse_sync frame_written_sync (
-        .src_clk(clk_sram), .src_rst_n(sram_rst_n), .src_pulse(frame_written_s),
-        .dst_clk(clk_trk), .dst_rst_n(trk_rst_n), .dst_pulse(ev_frame_written)
+        .src_clk(clk_sram), .src_rst_n(sram_channel_rst_n), .src_pulse(frame_written_s),
+        .dst_clk(clk_trk), .dst_rst_n(trk_channel_rst_n), .dst_pulse(ev_frame_written)
     );
 
     // Error levels are held from their event until the next frame, so they
@@ -301,11 +308,11 @@ module channel #(
             frame_error_held <= frame_error;
 
     sync_bit frame_error_sync (
-        .clk(clk_trk), .rst_n(trk_rst_n), .d(frame_error_held), .q(ev_frame_error)
+        .clk(clk_trk), .rst_n(trk_channel_rst_n), .d(frame_error_held), .q(ev_frame_error)
     );
 
     sync_bit frame_written_error_sync (
-        .clk(clk_trk), .rst_n(trk_rst_n), .d(frame_written_error_s), .q(ev_frame_written_error)
+        .clk(clk_trk), .rst_n(trk_channel_rst_n), .d(frame_written_error_s), .q(ev_frame_written_error)
     );
 
     // ------------------------------------------------------------------
@@ -344,7 +351,7 @@ module channel #(
 
     buffer_manager #(.CAMERA(CAMERA)) buffer_manager (
         .clk                 (clk_trk),
-        .rst_n               (trk_rst_n),
+        .rst_n               (trk_channel_rst_n),
         .clock_lost          (clock_lost),
         .pclk_reset_request  (pclk_reset_request),
         .sram_flush          (sram_flush),
@@ -503,7 +510,7 @@ module channel #(
 
     point_table point_table (
         .clk             (clk_trk),
-        .rst_n           (trk_rst_n),
+        .rst_n           (trk_channel_rst_n),
         .batch_start     (batch_start),
         .batch_mode      (batch_mode),
         .batch_frame     (batch_frame),
@@ -568,7 +575,7 @@ module channel #(
         for (e = 0; e < ENGINES; e = e + 1) begin : engines
             track_engine engine (
                 .clk         (clk_trk),
-                .rst_n       (trk_rst_n),
+                .rst_n       (trk_channel_rst_n),
                 .abort       (engine_abort),
                 .idle        (engine_idle[e]),
                 .set_width   (set_width),
@@ -625,7 +632,7 @@ module channel #(
 
     solver #(.ENGINES(ENGINES)) solver (
         .clk         (clk_trk),
-        .rst_n       (trk_rst_n),
+        .rst_n       (trk_channel_rst_n),
         .set_min_eig (set_min_eig),
         .sv_valid    (sv_valid),
         .sv_ready    (sv_ready),
@@ -650,7 +657,7 @@ module channel #(
 
     patch_fetch #(.ENGINES(ENGINES)) patch_fetch (
         .clk        (clk_trk),
-        .rst_n      (trk_rst_n),
+        .rst_n      (trk_channel_rst_n),
         .abort      (engine_abort),
         .idle       (fetch_idle),
         .set_width  (set_width),
@@ -683,13 +690,13 @@ module channel #(
 
     async_fifo #(.WIDTH(33), .DEPTH_LOG2(4)) request_fifo (
         .wr_clk   (clk_trk),
-        .wr_rst_n (trk_rst_n),
+        .wr_rst_n (trk_channel_rst_n),
         .wr_valid (rq_wr_valid),
         .wr_ready (rq_wr_ready),
         .wr_data  (rq_wr_data),
         .wr_level (rq_wr_level_unused),
         .rd_clk   (clk_sram),
-        .rd_rst_n (sram_rst_n),
+        .rd_rst_n (sram_channel_rst_n),
         .rd_valid (rq_rd_valid),
         .rd_ready (rq_rd_ready),
         .rd_data  (rq_rd_data),
@@ -698,13 +705,13 @@ module channel #(
 
     async_fifo #(.WIDTH(45), .DEPTH_LOG2(5)) response_fifo (
         .wr_clk   (clk_sram),
-        .wr_rst_n (sram_rst_n),
+        .wr_rst_n (sram_channel_rst_n),
         .wr_valid (rs_wr_valid),
         .wr_ready (rs_wr_ready),
         .wr_data  (rs_wr_data),
         .wr_level (rs_wr_level_unused),
         .rd_clk   (clk_trk),
-        .rd_rst_n (trk_rst_n),
+        .rd_rst_n (trk_channel_rst_n),
         .rd_valid (rs_rd_valid),
         .rd_ready (rs_rd_ready),
         .rd_data  (rs_rd_data),

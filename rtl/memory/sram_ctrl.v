@@ -74,16 +74,31 @@ module sram_ctrl #(
     reg                 room;
     wire [QUEUE_LOG2:0] free_next = free - (popped ? debit_less : debit);
 
-    wire [3:0]  rq_words  = rq_data[11:8];
+    // One request waits in a staging register, so the request FIFO is popped
+    // on a registered flag and its read logic stays off the arbiter path.
+    reg         staged_valid;
+    reg  [32:0] staged;
+
+    wire [3:0]  rq_words  = staged[11:8];
     wire        write_go  = wf_valid && !read_recent && (urgent || !burst_active);
     wire        read_go   = burst_active && !(urgent && wf_valid) && !write_recent;
     wire        burst_end = !burst_active || (burst_last && read_go);
-    wire        rq_accept = burst_end && room;
-    wire        rq_take   = rq_valid && rq_accept;
+    wire        rq_take   = staged_valid && burst_end && room;
     wire        do_write  = write_go && !wf_marker;
 
     assign wf_ready = write_go;
-    assign rq_ready = rq_accept;
+    assign rq_ready = !staged_valid;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            staged_valid <= 1'b0;
+            staged       <= 33'd0;
+        end else if (rq_valid && !staged_valid) begin
+            staged_valid <= 1'b1;
+            staged       <= rq_data;
+        end else if (rq_take) begin
+            staged_valid <= 1'b0;
+        end
 
     wire        queue_pop = rs_valid && rs_ready;
 
@@ -103,9 +118,9 @@ module sram_ctrl #(
         end else begin
             urgent <= wf_level >= WATERMARK;
             if (rq_take) begin
-                burst_addr   <= rq_data[32:12];
+                burst_addr   <= staged[32:12];
                 burst_left   <= rq_words;
-                burst_tag    <= rq_data[7:0];
+                burst_tag    <= staged[7:0];
                 burst_active <= rq_words != 4'd0;
                 burst_last   <= rq_words == 4'd1;
             end else if (read_go) begin
