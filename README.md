@@ -58,8 +58,8 @@ Met:
 
 | Issue | Reason or figure |
 |---|---|
-| The full design does not meet timing at full size | Seed 4 of the first four-seed run (netlist of 42886e3) routed at 81.9 MHz on `clk_trk` (90 MHz), 122.0 MHz on `clk_sram` (150 MHz) and 79.7 MHz on `cam_b_pclk` (80 MHz), with no hold violation (`runs/pnr-first.md`). The worst paths are an unregistered block RAM output into logic and an unpipelined stop rule in the engine. No bitstream is packed while timing fails. |
-| The design is larger than the estimate | The device is 81% full of logic: 67,585 `TRELLIS_COMB` against the estimate of about 52,000 LUTs. Each engine is 5,105 LUT4 against about 3,200, with 11 multipliers. |
+| The full design does not meet timing at full size | The second run (netlist of f9a6e70) met `clk_trk` (100.4 and 91.4 MHz of 90), both sensor clocks and QSPI on seeds 1 and 2, with no hold violation, but `clk_sram` reached 135.5 and 143.8 MHz of 150 (`runs/pnr-second.md`). The worst paths were the SRAM reset net and the request FIFO read logic in the arbiter, both changed since. No bitstream is packed while timing fails. |
+| The design is larger than the estimate | The device is 78% full of logic: 64,907 `TRELLIS_COMB` against the estimate of about 52,000 LUTs (`runs/pnr-second.md`). Each engine is 5,358 `TRELLIS_COMB` against about 3,200 LUTs, with 11 multipliers (`runs/timing-engine.md`). |
 | No floorplan | The placement fills the device evenly (`runs/pnr-first-seed4.png`). The floorplan of the plan is not yet written as constraints. |
 | A level track takes about 2,170 cycles, not 2,025 | The prologue needs 270 cycles and each pass 4 setup cycles, so the worst-case batch is about 14.0 ms of the 16.4 ms window (`doc/budgets.rst`). |
 | The sensor input hold margin is negative with the assumed figures | See `doc/budgets.rst`. It needs the sensor's output phase or an input delay, which the board design must settle. |
