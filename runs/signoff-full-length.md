@@ -48,6 +48,19 @@ frame_ns = (height + vblank) * (width + hblank) * (period0_ps > period1_ps ? per
 
 with `integer` operands. At full size the product 810 x 1646 x 12500 = 16,665,750,000 overflows 32 bits before the division, so `frame_ns` is -514,119.2 ns under both Verilator and Icarus, checked with a four-line test. The drain wait `#(2.0 * frame_ns)` after the last frame is then negative, and Verilator stops. Every case in `tests/cases` is small enough that the product stays below 2^31. Starting the product with `1.0 *` gives 16,665,750.0 ns in both simulators.
 
+## Run with the frame time fixed
+
+The same export was run again with only that line of `tb/top/tb_top.v` changed to begin with `1.0 *`, a change that is not committed here. The script then passes:
+
+```
+PASS tb_top: 4 and 4 frames, 4112640 and 4112640 words, 0 writes, 2 reads, 0 resets
+- Verilator: $finish at 102ms; walltime 784.099 s; speed 130.198 us/s
+full_length: 8 batches and 6 frame periods measured in 797 s of simulation
+full_length: PASS
+```
+
+Every figure of the first run is repeated exactly. The drain also runs the batch of frame 3, whose block would follow a fifth frame and is not compared: 9,917.3 us for camera A and 9,878.4 us for camera B, 59.5% of the frame, 384 records and 384 live points each.
+
 ## Earlier run
 
 At commit `1a287c8` the first tracking batch of each camera was still running when its block was due, and the forwarder sent a block without a batch (flags `0002`) after frame 2. The run then reached 50 ms in 307 s.
@@ -58,8 +71,8 @@ At commit `1a287c8` the first tracking batch of each camera was still running wh
 | batch time | not finished at 49.85 ms | 9.89 to 9.92 ms, 59.5% of the frame |
 | SRAM load in a tracked frame period | - | 72.2 M words/s, 68.8% of usable |
 | tokens matched per port | to frame 2 | 4,119,074 of 4,119,074 |
-| simulation | 307 s to 50 ms | 522 s to 68.45 ms, then the abort |
+| simulation | 307 s to 50 ms | 522 s to 68.45 ms, then the abort (797 s to 102 ms with the fix) |
 
 ## Not checked
 
-The rate bar is shown by the figures but the script has not passed, because of the testbench abort above. Frame 3 has no batch, because the sensors stop after four frames and its block would follow a fifth, so three batches per camera are measured, as the bar requires.
+The script passes only with the uncommitted testbench fix, so the rate check stays failed on the committed testbench until `tb/top/tb_top.v` computes the frame time in real arithmetic. The run shows one scene and no clock loss, reset or register change at full size.
