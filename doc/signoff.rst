@@ -31,13 +31,13 @@ You start from a clean checkout with the tools on ``PATH`` and run the steps bel
      - 1 min of model checks, 5 min synthesis, about 11 min build, about 7 min per simulated millisecond
    * - line coverage
      - ``bash flow/signoff/coverage.sh``
-     - 1 min build, then each case as under ``run_case.sh``, about 14 min for the 18 cases
+     - 1 min build, then each case as under ``run_case.sh``, 15 to 17 min for the 18 cases
    * - four-state run
      - ``bash flow/signoff/four_state.sh``
      - 8 min for the clean run, 13 min with the three planted runs
    * - full-length rates
      - ``bash flow/signoff/full_length.sh``
-     - about 6 min per 50 ms simulated, 11 min or more for the whole case
+     - about 13 min for the whole case (102 ms simulated)
    * - self-test of the timing and crossing checks
      - ``bash flow/signoff/selftest.sh``
      - 3 min

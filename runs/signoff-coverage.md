@@ -21,7 +21,14 @@ The export sat under `build/`, which is a link to `/var/cache`, so the script re
 coverage: FAIL no coverage data for rtl/top/clock_gen.v, rtl/top/reset_ctrl.v, rtl/track/track_engine.v
 ```
 
-These three files hold instances and continuous assignments only, and Verilator counts no line in them. The script now lists such a file as having no procedural lines, and still fails on a file with an `always` or `initial` block and no data. The bar and the per-file data are unchanged. The figures below come from the fixed report step run on the coverage data of the same 18 cases.
+These three files hold instances and continuous assignments only, and Verilator counts no line in them. The script now lists such a file as having no procedural lines, and still fails on a file with an `always` or `initial` block and no data. The bar and the per-file data are unchanged. The fixed script (`03fcc48`) was then run again from the start on the same export and passes with the figures below:
+
+```
+rtl/top/clock_gen.v                  no procedural lines
+total                                    3272     3183    97.3%
+coverage: 97.3% of the RTL lines, the bar is 90%
+coverage: PASS
+```
 
 | Check | First pass | After the fix |
 |---|---|---|
@@ -60,7 +67,7 @@ These three files hold instances and continuous assignments only, and Verilator 
 | `rtl/top/clock_gen.v`, `rtl/top/reset_ctrl.v`, `rtl/track/track_engine.v` | no procedural lines | | |
 | total | 3,272 | 3,183 | 97.3% |
 
-The cases took between 8 s (`four_state`) and 67 s (`basic`), about 15 minutes in all with the build.
+The cases took between 8 s (`four_state`) and 67 s each, 15 to 17 minutes in all with the build, depending on the load of the machine.
 
 ## Lines not reached
 
