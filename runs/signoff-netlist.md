@@ -67,9 +67,24 @@ netlist_smoke: PASS four_state on the synthesized netlist in 577 s
 |---|---|---|---|---|
 | `1a287c8`, black box `DP16KD` | `basic` | block without a batch after frame 1 | 1.24 ms | 8.5 min |
 | `f9a6e70`, `dp16kd.v` | `tests/cases/four_state`, 2 frames | every word matched, seeds of frame 0 on both channels | 1.34 ms | 9.6 min |
+| `f9a6e70`, `dp16kd.v` | `tb/signoff/cases/four_state`, 3 frames | every word matched, tracked points of frame 1 on both channels | 1.32 ms and drain | 16.8 min |
 
-`tests/cases/four_state` has two frames, so its last block carries the seeds of frame 0 and no tracked point reaches the video port.
+`tests/cases/four_state` has two frames, so its last block carries the seeds of frame 0 and no tracked point reaches the video port. The built netlist simulation was therefore also run on the three-frame case of the four-state check, through the script's last step:
+
+```
+VERIFY_BUILD=build/signoff/netlist SIM_TAG=netlist RTL_FILES="<netlist and models>" \
+    bash tb/top/run_case.sh verilator tb/signoff/cases/four_state
+```
+
+```
+video 0: frame 2 done, 64 active lines, block of frame 1 with flags 00000000, 4 records, 4 live
+video 1: frame 2 done, 64 active lines, block of frame 1 with flags 00000000, 6 records, 6 live
+PASS tb_top: 3 and 3 frames, 12608 and 12608 words, 7 writes, 1 reads, 0 resets
+- Verilator: $finish at 2ms; walltime 1007.838 s; speed 2.092 us/s
+```
+
+The block after frame 2 carries the points tracked from frame 0 into frame 1 through the engines, the solvers and the point table, and matches the model word for word on both channels.
 
 ## Not checked
 
-`basic` was not run on the netlist. At 2.3 us of simulated time a second it would take about 45 minutes. Reset of a single domain, clock loss and Icarus were not tried on the netlist. A block RAM read on the same edge as a write to the same address through the other port returns the old word in the model, while the device leaves it undefined.
+`basic` was not run on the netlist, so the bar of `signoff.rst` (the `basic` case on the netlist) is not yet met. It simulates 8 ms, which at 2.3 us a second would take about an hour. Reset of a single domain, clock loss and Icarus were not tried on the netlist. A block RAM read on the same edge as a write to the same address through the other port returns the old word in the model, while the device leaves it undefined.
