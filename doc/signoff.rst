@@ -161,7 +161,7 @@ The netlist holds the vendor cells below, and each needs a simulation model:
 
 Note that yosys 0.69 ships ``DP16KD`` in ``cells_sim.v`` as an empty black box. A netlist simulated with it reads nothing from any block RAM (zero under Verilator, ``z`` under Icarus) and still builds and runs. The script therefore copies ``cells_sim.v`` into the build folder without that black box, and takes ``DP16KD`` from ``tb/signoff/dp16kd.v``. The multiplier and block RAM models both stop the run on a configuration they do not model.
 
-The block RAM model is checked before the synthesis. ``tb/signoff/ram_check_design.v`` holds ``ram_2c`` at 18, 9, 4, 36 and 72 bits on two clocks, both line buffers of the corner detector and a one-clock memory that reads the old word on a same-address write. It is synthesized with ``synth_ecp5`` (22 ``DP16KD``), and ``tb/signoff/ram_check.v`` runs the RTL and the netlist side by side under Icarus for 40,000 write cycles and compares about 260,000 reads. The check fails with the black box, with the two halves of the 36-bit mode swapped, and with the wrong address bit selecting the 9-bit lane.
+The block RAM model is checked before the synthesis. ``tb/signoff/ram_check_design.v`` holds ``ram_2c`` at 18, 9, 4, 36 and 72 bits on two clocks, both line buffers of the corner detector and a one-clock memory that reads the old word on a same-address write. It is synthesized with ``synth_ecp5`` (22 ``DP16KD``), and ``tb/signoff/ram_check.v`` runs the RTL and the netlist side by side under Icarus for 40,000 write cycles and compares about 260,000 reads. The check fails with the black box, with the two halves of the 36-bit mode swapped, and with the 9-bit lane mask and read picked by the wrong address bit.
 
 After the synthesis the script lists the cell types of the netlist and fails on any type that no model file defines.
 

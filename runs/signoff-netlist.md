@@ -43,7 +43,7 @@ The check was seen to fail on three planted faults:
 |---|---|
 | yosys's black box | 259,830 of 259,929 |
 | 36-bit halves swapped | 66,606 |
-| 9-bit lane picked by the wrong address bit | 33,483 |
+| 9-bit lane mask and read picked by address bit 2 instead of 3 | 33,483 |
 
 Its first version also failed on a race in the testbench, where the read address changed on a write clock edge. The read clock now runs on half nanoseconds.
 
