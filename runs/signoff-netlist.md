@@ -45,7 +45,7 @@ The check was seen to fail on three planted faults:
 | 36-bit halves swapped | 66,606 |
 | 9-bit lane mask and read picked by address bit 2 instead of 3 | 33,483 |
 
-Its first version also failed on a race in the testbench, where the read address changed on a write clock edge. The read clock now runs on half nanoseconds.
+Its first version also failed on a race in the testbench, where the read address changed on a write clock edge. The read clock now runs on half nanoseconds. In the model used for the run below, the test for initial contents read a continuous wire at time zero and could miss them. None of the 126 `DP16KD` of this netlist has a non-zero `INITVAL`, and the test now reads a parameter (`6ba4c13`) and was seen to stop on one.
 
 The script also lists the cell types of the netlist and fails on a type that no model file defines, and drops the second include of `cells_ff.vh` and `cells_io.vh` from its copy, which Icarus rejected as duplicate modules.
 
