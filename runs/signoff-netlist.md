@@ -87,4 +87,4 @@ The block after frame 2 carries the points tracked from frame 0 into frame 1 thr
 
 ## Not checked
 
-`basic` was not run on the netlist, so the bar of `signoff.rst` (the `basic` case on the netlist) is not yet met. It simulates 8 ms, which at 2.3 us a second would take about an hour. Reset of a single domain, clock loss and Icarus were not tried on the netlist. A block RAM read on the same edge as a write to the same address through the other port returns the old word in the model, while the device leaves it undefined.
+`basic` was not run on the netlist, so the bar of `signoff.rst` (the `basic` case on the netlist) is not yet met. It simulates 8 ms, which at 2.3 us a second would take about an hour. Reset of a single domain and clock loss were not tried on the netlist. An Icarus build of the netlist with the same models got past parsing without the duplicate-module errors, but had not finished elaborating after 20 minutes (1.3 GB) and was stopped, so no Icarus run exists. A block RAM read on the same edge as a write to the same address through the other port returns the old word in the model, while the device leaves it undefined.
