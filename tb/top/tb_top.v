@@ -197,7 +197,8 @@ module tb_top;
         end
         $fclose(fd);
         width_port = width;
-        frame_ns = (height + vblank) * (width + hblank) * (period0_ps > period1_ps ? period0_ps : period1_ps) / 1000.0;
+        // real arithmetic from the start, because the full-size product overflows 32 bits
+        frame_ns = 1.0 * (height + vblank) * (width + hblank) * (period0_ps > period1_ps ? period0_ps : period1_ps) / 1000.0;
         if (!$value$plusargs("time_limit_us=%f", time_limit_us)) time_limit_us = 200000.0;
 
         // events

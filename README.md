@@ -63,7 +63,7 @@ Met:
 | No floorplan | The placement fills the device evenly (`runs/pnr-first-seed4.png`). The floorplan of the plan is not yet written as constraints. |
 | A level track takes about 2,170 cycles, not 2,025 | The prologue needs 270 cycles and each pass 4 setup cycles, so the worst-case batch is about 14.0 ms of the 16.4 ms window (`doc/budgets.rst`). |
 | The sensor input hold margin is negative with the assumed figures | See `doc/budgets.rst`. It needs the sensor's output phase or an input delay, which the board design must settle. |
-| Release sign-off checks not all met | The netlist smoke test and the full-length run have not passed (`runs/signoff-netlist.md`, `runs/signoff-full-length.md`). Seed 1 and one other seed meeting every clock is not met, and no bitstream packs while timing fails. |
+| Release sign-off checks not all met | The synthesized netlist matches the RTL on the two- and three-frame four-state cases, not yet on `basic`, which takes about an hour on the netlist (`runs/signoff-netlist.md`). The full-length run at 1280x800 and 60 fps shows batches of 9.9 ms (59.5% of the frame) and 72 M SRAM words a second, every word matched, and now waits only on a rerun after the testbench fix of the frame period (`runs/signoff-full-length.md`). The sign-off figures come from f9a6e70 and need a rerun on the later RTL. Seed 1 and one other seed meeting every clock is not met, and no bitstream packs while timing fails. |
 | Lint waives width warnings | `make lint` runs Verilator with `-Wall` less `WIDTHEXPAND` and `WIDTHTRUNC` (86 warnings in the engine and solver), because their widths are checked bit for bit by the engine unit test and every top-level case. |
 | I/O timing is not checked by a tool | nextpnr models no pad delays on the ECP5, so every I/O budget rests on assumed figures. |
 | The Icarus four-state run is short | It covers two 64x64 frames per camera, because Icarus runs the design at about 4 us of simulated time per second. |
