@@ -41,7 +41,7 @@ Make `build/` a link to a folder outside the checkout (for example under `/var/c
 
 ## Status
 
-Figures come from commit 42886e3 and later, as each run record in `runs/` states. The latest full-size figures come from commit 291c7fc (`runs/pnr-third.md`). The CI figures (31 checks passed in 11 minutes) come from the run of commit 943cbd7.
+Figures come from commit 42886e3 and later, as each run record in `runs/` states. The latest full-size figures come from commit 291c7fc (`runs/pnr-third.md`). The CI figures (31 checks passed in 14 minutes) come from the run of commit 34b7f09, the last commit that changes a check.
 
 Met:
 
@@ -58,7 +58,7 @@ Met:
 
 | Issue | Reason or figure |
 |---|---|
-| The full design does not meet timing at full size | `clk_sram` fails on every seed: 135.5 and 143.8 MHz of 150 in the second run, 132.2 to 141.2 MHz in the third (`runs/pnr-second.md`, `runs/pnr-third.md`). `clk_trk` met on seeds 1 and 2 of the second run (100.4 and 91.4 MHz of 90) and seeds 3 and 4 of the third (92.1 and 96.8 MHz), and missed on seed 2 of the third (84.1 MHz). Both sensor clocks and QSPI met on every seed, with no hold violation. The remaining `clk_sram` paths are a reset net that spans both channels, because synthesis merged the channels' reset synchronizers, and the 4.26 ns output of the write FIFO block RAM. No bitstream is packed while timing fails. |
+| The full design does not meet timing at full size | `clk_sram` fails on every seed: 135.5 and 143.8 MHz of 150 in the second run, 121.4 to 141.2 MHz in the third (`runs/pnr-second.md`, `runs/pnr-third.md`). `clk_trk` met on seeds 1 and 2 of the second run (100.4 and 91.4 MHz of 90) and seeds 3 and 4 of the third (92.1 and 96.8 MHz), and missed on seeds 1 and 2 of the third (83.5 and 84.1 MHz). Both sensor clocks and QSPI met on every seed, with no hold violation. The remaining `clk_sram` paths are a reset net that spans both channels, because synthesis merged the channels' reset synchronizers, and the 4.26 ns output of the write FIFO block RAM. No bitstream is packed while timing fails. |
 | The design is larger than the estimate | The device is 78% full of logic: 64,907 `TRELLIS_COMB` against the estimate of about 52,000 LUTs (`runs/pnr-second.md`). Each engine is 5,358 `TRELLIS_COMB` against about 3,200 LUTs, with 11 multipliers (`runs/timing-engine.md`). |
 | No floorplan | The placement fills the device evenly (`runs/pnr-first-seed4.png`). The floorplan of the plan is not yet written as constraints. |
 | A level track takes about 2,170 cycles, not 2,025 | The prologue needs 270 cycles and each pass 4 setup cycles, so the worst-case batch is about 14.0 ms of the 16.4 ms window (`doc/budgets.rst`). |
