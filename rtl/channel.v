@@ -196,8 +196,10 @@ module channel #(
     wire [9:0]  wf_wr_level_unused;
     wire        sram_fifo_rst_n;
 
-    // Each channel synchronizes the SRAM and tracker resets again, so the
-    // reset nets that reach its flops start next to them.
+    // Each channel synchronizes the SRAM and tracker resets again, to start
+    // its reset nets next to its flops. Synthesis currently merges the two
+    // channels' copies, which have the same inputs, so this does not yet
+    // shorten the nets.
     wire sram_channel_rst_n, trk_channel_rst_n;
 
     reset_sync sram_channel_reset (.clk(clk_sram), .arst_n(sram_rst_n), .rst_n(sram_channel_rst_n));
