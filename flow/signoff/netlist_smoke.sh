@@ -50,7 +50,7 @@ iverilog -g2012 -o "$build/mult_check.vvp" -s mult_check tb/signoff/mult_check.v
 echo "netlist_smoke: MULT18X18D model matches 4000 products"
 
 # check the block RAM model against the RTL of the design's memory shapes
-ram_sources=(rtl/common/ram_2c.v rtl/video/corner_line_buffer.v)
+ram_sources=(rtl/common/ram_2c.v rtl/common/async_fifo.v rtl/video/corner_line_buffer.v)
 yosys -q -l "$build/ram_check.log" -p "read_verilog -DSYNTHESIS tb/signoff/ram_check_design.v ${ram_sources[*]};
     synth_ecp5 -nowidelut -top ram_check_design; rename ram_check_design ram_check_netlist;
     write_verilog -noattr $build/ram_check_netlist.v" >/dev/null 2>&1 ||

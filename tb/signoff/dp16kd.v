@@ -1,4 +1,4 @@
-// ECP5 16 kbit block RAM, unregistered
+// ECP5 16 kbit block RAM
 
 `timescale 1ns / 1ps
 
@@ -48,9 +48,11 @@ module DP16KD #(
 );
 
     // check the configuration
-    // Only what synth_ecp5 maps is modelled: equal port widths up to 18, or a
-    // 36-bit write port A with a 36-bit read port B, no output register, no chip
-    // select and no initial contents. Anything else stops the run.
+    // Only what the design uses is modelled: equal port widths up to 18, or a
+    // 36-bit write port A with a 36-bit read port B, with or without the output
+    // register, no chip select and no initial contents. Anything else stops
+    // the run. In 36-bit mode both halves are read on port B, so both REGMODEs
+    // must agree.
     localparam [20479:0] INITIAL_BITS = {INITVAL_3F, INITVAL_3E, INITVAL_3D, INITVAL_3C, INITVAL_3B, INITVAL_3A, INITVAL_39, INITVAL_38,
                                          INITVAL_37, INITVAL_36, INITVAL_35, INITVAL_34, INITVAL_33, INITVAL_32, INITVAL_31, INITVAL_30,
                                          INITVAL_2F, INITVAL_2E, INITVAL_2D, INITVAL_2C, INITVAL_2B, INITVAL_2A, INITVAL_29, INITVAL_28,
@@ -64,10 +66,11 @@ module DP16KD #(
     initial begin
         if (!(DATA_WIDTH_A == DATA_WIDTH_B && (DATA_WIDTH_A == 1 || DATA_WIDTH_A == 2 || DATA_WIDTH_A == 4 ||
                                                DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18 || DATA_WIDTH_A == 36)) ||
-            REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || CSDECODE_A != "0b000" || CSDECODE_B != "0b000" ||
+            !(REGMODE_A == "NOREG" || REGMODE_A == "OUTREG") || !(REGMODE_B == "NOREG" || REGMODE_B == "OUTREG") ||
+            (WIDE && REGMODE_A != REGMODE_B) || CSDECODE_A != "0b000" || CSDECODE_B != "0b000" ||
             CLKAMUX != "CLKA" || CLKBMUX != "CLKB" || (WIDE && (WRITEMODE_A != "NORMAL" || WRITEMODE_B != "NORMAL"))) begin
-            $display("FAIL DP16KD %m: configuration %0d/%0d %s %s %s not modelled", DATA_WIDTH_A, DATA_WIDTH_B,
-                     REGMODE_A, WRITEMODE_A, WRITEMODE_B);
+            $display("FAIL DP16KD %m: configuration %0d/%0d %s %s %s %s not modelled", DATA_WIDTH_A, DATA_WIDTH_B,
+                     REGMODE_A, REGMODE_B, WRITEMODE_A, WRITEMODE_B);
             $fatal(1);
         end
         if (INITIAL_BITS != 0) begin
@@ -184,9 +187,34 @@ module DP16KD #(
                 out_b <= lane_read(DATA_WIDTH_B, adb, rows[row_b]);
         end
 
+    // output registers
+    // OCE loads the register from the read latch on the port's own clock, and
+    // RST clears it like the latch. In 36-bit mode port B holds both halves.
+    reg [17:0] held_a    = 18'd0;
+    reg [17:0] held_low  = 18'd0;
+    reg [17:0] held_high = 18'd0;
+
+    always @(posedge CLKA or posedge clear_a)
+        if (clear_a || RSTA)
+            held_a <= 18'd0;
+        else if (OCEA)
+            held_a <= out_a;
+
+    always @(posedge CLKB or posedge clear_b)
+        if (clear_b || RSTB) begin
+            held_low  <= 18'd0;
+            held_high <= 18'd0;
+        end else if (OCEB) begin
+            held_low  <= WIDE ? wide_low : 18'd0;
+            held_high <= WIDE ? wide_high : out_b;
+        end
+
+    wire registered_a = REGMODE_A == "OUTREG";
+    wire registered_b = REGMODE_B == "OUTREG";
+
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} =
-        WIDE ? wide_low : out_a;
+        WIDE ? (registered_b ? held_low : wide_low) : (registered_a ? held_a : out_a);
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} =
-        WIDE ? wide_high : out_b;
+        WIDE ? (registered_b ? held_high : wide_high) : (registered_b ? held_high : out_b);
 
 endmodule

@@ -8,12 +8,14 @@ module ram_check;
     reg          rd_clk = 1'b0;
     reg          wr_en = 1'b0;
     reg          rd_en = 1'b0;
+    reg          out_en = 1'b0;
     reg  [11:0]  wr_addr = 12'd0;
     reg  [11:0]  rd_addr = 12'd0;
     reg  [11:0]  line_read = 12'd0;
     reg  [139:0] wr_data = 140'd0;
     wire [138:0] rtl_dual, netlist_dual;
     wire [181:0] rtl_single, netlist_single;
+    wire [56:0]  rtl_fifo, netlist_fifo;
 
     // Keep the read clock edges on half nanoseconds, so that neither clock
     // edge meets the other clock's edge or input change. A collision across
@@ -26,13 +28,13 @@ module ram_check;
     end
 
     ram_check_design rtl (
-        .wr_clk(wr_clk), .rd_clk(rd_clk), .wr_en(wr_en), .rd_en(rd_en), .wr_addr(wr_addr), .rd_addr(rd_addr),
+        .wr_clk(wr_clk), .rd_clk(rd_clk), .wr_en(wr_en), .rd_en(rd_en), .out_en(out_en), .fifo_q(rtl_fifo), .wr_addr(wr_addr), .rd_addr(rd_addr),
         .wr_data(wr_data), .q18(rtl_dual[17:0]), .q9(rtl_dual[26:18]), .q4(rtl_dual[30:27]), .q36(rtl_dual[66:31]),
         .q72(rtl_dual[138:67]), .line_q(rtl_single[23:0]), .banked_q(rtl_single[163:24]), .same_q(rtl_single[181:164])
     );
 
     ram_check_netlist netlist (
-        .wr_clk(wr_clk), .rd_clk(rd_clk), .wr_en(wr_en), .rd_en(rd_en), .wr_addr(wr_addr), .rd_addr(rd_addr),
+        .wr_clk(wr_clk), .rd_clk(rd_clk), .wr_en(wr_en), .rd_en(rd_en), .out_en(out_en), .fifo_q(netlist_fifo), .wr_addr(wr_addr), .rd_addr(rd_addr),
         .wr_data(wr_data), .q18(netlist_dual[17:0]), .q9(netlist_dual[26:18]), .q4(netlist_dual[30:27]),
         .q36(netlist_dual[66:31]), .q72(netlist_dual[138:67]), .line_q(netlist_single[23:0]),
         .banked_q(netlist_single[163:24]), .same_q(netlist_single[181:164])
@@ -67,6 +69,7 @@ module ram_check;
             @(posedge rd_clk);
             #1;
             rd_addr = ($random & 1) ? $random : {$random} % 64;
+            out_en  = ($random & 3) != 0;
             if (rd_addr == wr_addr)
                 rd_addr = rd_addr + 12'd1;
         end
@@ -93,6 +96,7 @@ module ram_check;
         compare(rtl_dual[30:27], netlist_dual[30:27], "q4");
         compare(rtl_dual[66:31], netlist_dual[66:31], "q36");
         compare(rtl_dual[138:67], netlist_dual[138:67], "q72");
+        compare(rtl_fifo, netlist_fifo, "fifo_q");
     end
 
     always @(negedge wr_clk) begin

@@ -5,6 +5,7 @@ module ram_check_design (
     input  wire         rd_clk,
     input  wire         wr_en,
     input  wire         rd_en,
+    input  wire         out_en,
     input  wire [11:0]  wr_addr,
     input  wire [11:0]  rd_addr,
     input  wire [139:0] wr_data,
@@ -15,6 +16,7 @@ module ram_check_design (
     output wire [71:0]  q72,
     output wire [23:0]  line_q,
     output wire [139:0] banked_q,
+    output wire [56:0]  fifo_q,
     output reg  [17:0]  same_q
 );
 
@@ -42,6 +44,12 @@ module ram_check_design (
     ram_2c #(.WIDTH(72), .DEPTH_LOG2(9)) ram72 (
         .wr_clk(wr_clk), .wr_en(wr_en), .wr_addr(wr_addr[8:0]), .wr_data(wr_data[138:67]),
         .rd_clk(rd_clk), .rd_en(rd_en), .rd_addr(rd_addr[8:0]), .rd_data(q72)
+    );
+
+    // write FIFO memory with the output register
+    fifo_ram #(.WIDTH(57), .DEPTH_LOG2(9), .BLOCK(1)) fifo (
+        .wr_clk(wr_clk), .wr_en(wr_en), .wr_addr(wr_addr[8:0]), .wr_data(wr_data[56:0]),
+        .rd_clk(rd_clk), .rd_en(rd_en), .out_en(out_en), .rd_addr(rd_addr[8:0]), .rd_data(fifo_q)
     );
 
     // single-clock line buffers of the corner detector

@@ -1,20 +1,26 @@
 // Asynchronous FIFO testbench
 `timescale 1ns/1ps
 
-module tb_async_fifo;
+module tb_async_fifo #(
+    parameter WIDTH = 16,
+    parameter DEPTH_LOG2 = 4
+);
+
+    // words held when full: the memory, the head and, on block RAM, the stage
+    localparam HELD = (1 << DEPTH_LOG2) + (DEPTH_LOG2 > 6 ? 2 : 1);
 
     reg wr_clk = 0, rd_clk = 0, wr_rst_n = 0, rd_rst_n = 0;
     reg wr_valid = 0, rd_ready = 0;
-    reg [15:0] wr_data = 0;
+    reg [WIDTH-1:0] wr_data = 0;
     wire wr_ready, rd_valid;
-    wire [15:0] rd_data;
-    wire [4:0] wr_level, rd_level;
+    wire [WIDTH-1:0] rd_data;
+    wire [DEPTH_LOG2:0] wr_level, rd_level;
 
     real wr_half = 6.25, rd_half = 5.55;
     always #(wr_half) wr_clk = ~wr_clk;
     always #(rd_half) rd_clk = ~rd_clk;
 
-    async_fifo #(.WIDTH(16), .DEPTH_LOG2(4)) fifo (
+    async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) fifo (
         .wr_clk(wr_clk), .wr_rst_n(wr_rst_n), .wr_valid(wr_valid), .wr_ready(wr_ready),
         .wr_data(wr_data), .wr_level(wr_level),
         .rd_clk(rd_clk), .rd_rst_n(rd_rst_n), .rd_valid(rd_valid), .rd_ready(rd_ready),
@@ -22,7 +28,7 @@ module tb_async_fifo;
     );
 
     integer seed = 7, sent = 0, received = 0, errors = 0, phase;
-    reg [15:0] expected = 0;
+    reg [WIDTH-1:0] expected = 0;
 
     // write an incrementing sequence with random gaps
     always @(posedge wr_clk)
@@ -55,9 +61,9 @@ module tb_async_fifo;
     task fill_and_drain;
         begin
             count = 0;
-            while (count < 40) begin
+            while (count < HELD + 24) begin
                 @(negedge wr_clk);
-                if (!wr_ready) count = count + 100;
+                if (!wr_ready) count = count + 10000;
                 else begin
                     wr_valid = 1'b1;
                     @(posedge wr_clk);
@@ -65,10 +71,10 @@ module tb_async_fifo;
                     #1 wr_valid = 1'b0;
                 end
             end
-            count = count - 100;
+            count = count - 10000;
             #200;
-            if (count != 17) begin
-                $display("fifo: FAIL round %0d took %0d words before full, expected 17 (16 in memory and 1 in the output register)", round, count);
+            if (count != HELD) begin
+                $display("fifo: FAIL round %0d took %0d words before full, expected %0d", round, count, HELD);
                 errors = errors + 1;
             end
             phase = 3;
@@ -96,7 +102,9 @@ module tb_async_fifo;
         for (round = 0; round < 20; round = round + 1)
             fill_and_drain;
 
-        if (errors == 0) $display("fifo: 1 passed, 0 failed (5000 words in order, full at 20 pointer positions)");
+        if (errors == 0)
+            $display("fifo: 1 passed, 0 failed (%0d x %0d, 5000 words in order, full at 20 pointer positions)",
+                     WIDTH, 1 << DEPTH_LOG2);
         else begin
             $display("fifo: 0 passed, 1 failed");
             $fatal(1);
