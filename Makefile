@@ -40,6 +40,7 @@ $(BUILD)/synth/talus_top.json: $(RTL) flow/synth.ys
 
 constraints: $(BUILD)/synth/talus_top.json
 	python3 flow/check_constraints.py $(BUILD)/synth/talus_top.json flow/talus.lpf $(TRELLIS)/ECP5/LFE5U-85F/iodb.json
+	python3 flow/check_resets.py $(BUILD)/synth/talus_top.json
 
 pack: $(BUILD)/synth/talus_top.json
 	@mkdir -p $(BUILD)/pack

@@ -197,9 +197,9 @@ module channel #(
     wire        sram_fifo_rst_n;
 
     // Each channel synchronizes the SRAM and tracker resets again, to start
-    // its reset nets next to its flops. Synthesis currently merges the two
-    // channels' copies, which have the same inputs, so this does not yet
-    // shorten the nets.
+    // its reset nets next to its flops. The two channels' copies have the
+    // same inputs and are kept apart only by the keep in reset_sync, which
+    // flow/check_resets.py checks in the netlist.
     wire sram_channel_rst_n, trk_channel_rst_n;
 
     reset_sync sram_channel_reset (.clk(clk_sram), .arst_n(sram_rst_n), .rst_n(sram_channel_rst_n));

@@ -9,6 +9,10 @@ module reset_sync (
     (* async_reg = "true" *) reg [1:0] stages;
 
     // assert asynchronously, release on the second edge
+    // The process is kept so that two synchronizers with one input stay two
+    // reset nets. Yosys merges equal flops after flattening, and a keep on
+    // the instance or on the register does not stop it.
+    (* keep *)
     always @(posedge clk or negedge arst_n)
         if (!arst_n)
             stages <= 2'b00;
