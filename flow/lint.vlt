@@ -9,3 +9,6 @@ lint_off -rule SYMRSVDWORD
 // The QSPI answer and the clk_trk side of its handshake use the reset and
 // CS_N both as asynchronous resets and as data on purpose.
 lint_off -rule SYNCASYNCNET
+// The multiplier's shift, cascade and sign outputs are unused, and its shift
+// inputs are left open because no multiplier is chained.
+lint_off -rule PINMISSING -file "*rtl/track/track_mult_block.v"

@@ -44,10 +44,11 @@ for file in "${rtl[@]}"; do
     [ -f "$file" ] || { echo "netlist_smoke: FAIL RTL file $file missing"; exit 1; }
 done
 
-# check the multiplier model, which yosys does not provide
-iverilog -g2012 -o "$build/mult_check.vvp" -s mult_check tb/signoff/mult_check.v tb/signoff/mult18x18d.v &&
+# check the multiplier model, which yosys does not provide, against the registered multiplier of the RTL
+iverilog -g2012 -o "$build/mult_check.vvp" -s mult_check tb/signoff/mult_check.v tb/signoff/mult18x18d.v \
+    rtl/track/track_mult.v rtl/track/track_mult_block.v &&
     vvp -n "$build/mult_check.vvp" | grep -q "^PASS mult_check" || { echo "netlist_smoke: FAIL the MULT18X18D model check"; exit 1; }
-echo "netlist_smoke: MULT18X18D model matches 4000 products"
+echo "netlist_smoke: MULT18X18D model matches 4000 products and the registered multiplier of the RTL"
 
 # check the block RAM model against the RTL of the design's memory shapes
 ram_sources=(rtl/common/ram_2c.v rtl/video/corner_line_buffer.v)

@@ -532,27 +532,25 @@ module engine_pass (
     end
 
     // ------------------------------------------------------------------
-    // shared multipliers, inputs and products registered
+    // shared multipliers, operands and products registered in the blocks
 
-    reg signed [17:0] mv0_a, mv0_b, mv1_a, mv1_b, mh_a, mh_b;
-    reg signed [17:0] mj_a, mj_b, mwx_a, mwx_b, mwy_a, mwy_b;
-    reg signed [17:0] m1_a, m1_b, m2_a, m2_b, m3_a, m3_b, m4_a, m4_b, m5_a, m5_b;
-    reg signed [35:0] mv0_p, mv1_p, mh_p, mj_p, mwx_p, mwy_p;
-    reg signed [35:0] m1_p, m2_p, m3_p, m4_p, m5_p;
+    reg  signed [17:0] mv0_a, mv0_b, mv1_a, mv1_b, mh_a, mh_b;
+    reg  signed [17:0] mj_a, mj_b, mwx_a, mwx_b, mwy_a, mwy_b;
+    reg  signed [17:0] m1_a, m1_b, m2_a, m2_b, m3_a, m3_b, m4_a, m4_b, m5_a, m5_b;
+    wire signed [35:0] mv0_p, mv1_p, mh_p, mj_p, mwx_p, mwy_p;
+    wire signed [35:0] m1_p, m2_p, m3_p, m4_p, m5_p;
 
-    always @(posedge clk) begin
-        mv0_p <= mv0_a * mv0_b;
-        mv1_p <= mv1_a * mv1_b;
-        mh_p  <= mh_a * mh_b;
-        mj_p  <= mj_a * mj_b;
-        mwx_p <= mwx_a * mwx_b;
-        mwy_p <= mwy_a * mwy_b;
-        m1_p  <= m1_a * m1_b;
-        m2_p  <= m2_a * m2_b;
-        m3_p  <= m3_a * m3_b;
-        m4_p  <= m4_a * m4_b;
-        m5_p  <= m5_a * m5_b;
-    end
+    track_mult mv0_mult (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(mv0_a), .b(mv0_b), .p(mv0_p));
+    track_mult mv1_mult (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(mv1_a), .b(mv1_b), .p(mv1_p));
+    track_mult mh_mult  (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(mh_a), .b(mh_b), .p(mh_p));
+    track_mult mj_mult  (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(mj_a), .b(mj_b), .p(mj_p));
+    track_mult mwx_mult (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(mwx_a), .b(mwx_b), .p(mwx_p));
+    track_mult mwy_mult (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(mwy_a), .b(mwy_b), .p(mwy_p));
+    track_mult m1_mult  (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(m1_a), .b(m1_b), .p(m1_p));
+    track_mult m2_mult  (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(m2_a), .b(m2_b), .p(m2_p));
+    track_mult m3_mult  (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(m3_a), .b(m3_b), .p(m3_p));
+    track_mult m4_mult  (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(m4_a), .b(m4_b), .p(m4_p));
+    track_mult m5_mult  (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(m5_a), .b(m5_b), .p(m5_p));
 
     // fractions travel with their items, since passes follow each other closely
     reg [4:0] fx_pipe [1:11];
@@ -823,59 +821,59 @@ module engine_pass (
     // ------------------------------------------------------------------
     // multiplier operands by pass kind
 
-    always @(posedge clk) begin
+    always @(*) begin
         if (mode_front) begin
-            mv0_a <= {13'd0, fy_pipe[3]};
-            mv0_b <= $signed({1'b0, pix2_3}) - $signed({1'b0, pix0_3});
-            mv1_a <= {13'd0, fy_pipe[3]};
-            mv1_b <= $signed({1'b0, pix3_3}) - $signed({1'b0, pix1_3});
-            mh_a  <= $signed({2'b00, huber_k});
-            mh_b  <= $signed({8'd0, recip_part_14[recip_high_14]});
-            mj_a  <= {13'd0, fx_pipe[6]};
-            mj_b  <= $signed({1'b0, v1_6}) - $signed({1'b0, v0_6});
+            mv0_a = {13'd0, fy_pipe[3]};
+            mv0_b = $signed({1'b0, pix2_3}) - $signed({1'b0, pix0_3});
+            mv1_a = {13'd0, fy_pipe[3]};
+            mv1_b = $signed({1'b0, pix3_3}) - $signed({1'b0, pix1_3});
+            mh_a  = $signed({2'b00, huber_k});
+            mh_b  = $signed({8'd0, recip_part_14[recip_high_14]});
+            mj_a  = {13'd0, fx_pipe[6]};
+            mj_b  = $signed({1'b0, v1_6}) - $signed({1'b0, v0_6});
         end else begin
-            mv0_a <= {13'd0, fy_pipe[7]};
-            mv0_b <= $signed({1'b0, bottom_7}) - $signed({1'b0, top_7});
-            mv1_a <= {13'd0, fy_pipe[7]};
-            mv1_b <= gx2_7 - gx1_7;
-            mh_a  <= {13'd0, fy_pipe[7]};
-            mh_b  <= gy2_7 - gy1_7;
-            mj_a  <= {13'd0, fx_pipe[10]};
-            mj_b  <= $signed({1'b0, vp_cur}) - $signed({1'b0, vp_prev});
+            mv0_a = {13'd0, fy_pipe[7]};
+            mv0_b = $signed({1'b0, bottom_7}) - $signed({1'b0, top_7});
+            mv1_a = {13'd0, fy_pipe[7]};
+            mv1_b = gx2_7 - gx1_7;
+            mh_a  = {13'd0, fy_pipe[7]};
+            mh_b  = gy2_7 - gy1_7;
+            mj_a  = {13'd0, fx_pipe[10]};
+            mj_b  = $signed({1'b0, vp_cur}) - $signed({1'b0, vp_prev});
         end
     end
 
-    always @(posedge clk) begin
+    always @(*) begin
         if (mode_back) begin
-            mwx_a <= $signed({1'b0, weight_18});
-            mwx_b <= ix_it[18];
-            mwy_a <= $signed({1'b0, weight_18});
-            mwy_b <= iy_it[18];
-            m1_a  <= wx_20[17:0];
-            m1_b  <= ix_it[20];
-            m2_a  <= wx_20[17:0];
-            m2_b  <= iy_it[20];
-            m3_a  <= wy_20[17:0];
-            m3_b  <= iy_it[20];
-            m4_a  <= psi_it[20];
-            m4_b  <= ix_it[20];
-            m5_a  <= psi_it[20];
-            m5_b  <= iy_it[20];
+            mwx_a = $signed({1'b0, weight_18});
+            mwx_b = ix_it[18];
+            mwy_a = $signed({1'b0, weight_18});
+            mwy_b = iy_it[18];
+            m1_a  = wx_20[17:0];
+            m1_b  = ix_it[20];
+            m2_a  = wx_20[17:0];
+            m2_b  = iy_it[20];
+            m3_a  = wy_20[17:0];
+            m3_b  = iy_it[20];
+            m4_a  = psi_it[20];
+            m4_b  = ix_it[20];
+            m5_a  = psi_it[20];
+            m5_b  = iy_it[20];
         end else begin
-            mwx_a <= {13'd0, fx_pipe[10]};
-            mwx_b <= {1'b0, dvgx[16:0]};
-            mwy_a <= {13'd0, fx_pipe[10]};
-            mwy_b <= {1'b0, dvgy[16:0]};
-            m1_a  <= ix_d[20];
-            m1_b  <= ix_d[20];
-            m2_a  <= ix_d[20];
-            m2_b  <= iy_d[20];
-            m3_a  <= iy_d[20];
-            m3_b  <= iy_d[20];
-            m4_a  <= 18'sd0;
-            m4_b  <= 18'sd0;
-            m5_a  <= 18'sd0;
-            m5_b  <= 18'sd0;
+            mwx_a = {13'd0, fx_pipe[10]};
+            mwx_b = {1'b0, dvgx[16:0]};
+            mwy_a = {13'd0, fx_pipe[10]};
+            mwy_b = {1'b0, dvgy[16:0]};
+            m1_a  = ix_d[20];
+            m1_b  = ix_d[20];
+            m2_a  = ix_d[20];
+            m2_b  = iy_d[20];
+            m3_a  = iy_d[20];
+            m3_b  = iy_d[20];
+            m4_a  = 18'sd0;
+            m4_b  = 18'sd0;
+            m5_a  = 18'sd0;
+            m5_b  = 18'sd0;
         end
     end
 

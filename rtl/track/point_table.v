@@ -202,7 +202,8 @@ module point_table #(
 
     // round-trip arithmetic on one shared multiplier
     reg  signed [17:0] mul_a, mul_b;
-    reg  signed [35:0] product;
+    reg                mul_load;
+    wire signed [35:0] product;
     reg  signed [17:0] ey;
     reg  [36:0] square_sum;
     reg  [15:0] p_x;
@@ -210,11 +211,36 @@ module point_table #(
     reg  [30:0] q_pos;
     reg  [9:0]  q_cell;
 
-    always @(posedge clk)
-        product <= mul_a * mul_b;
+    track_mult trip_mult (.clk(clk), .operand_enable(mul_load), .product_enable(1'b1),
+                          .a(mul_a), .b(mul_b), .p(product));
 
     wire signed [17:0] ex_next = $signed({r_x[16], r_x}) - $signed({2'b00, p_x});
     wire signed [17:0] ey_next = $signed({{2{r_y[15]}}, r_y}) - $signed({3'b000, p_y});
+
+    // pick the operands by state
+    always @* begin
+        mul_load = 1'b1;
+        mul_a    = ex_next;
+        mul_b    = ex_next;
+        case (state)
+            S_RT_DIFF: ;
+            S_RT_Y: begin
+                mul_a = ey;
+                mul_b = ey;
+            end
+            S_RT_CELL: begin
+                mul_a = {13'd0, q_pos[14:10]};
+                mul_b = {12'd0, columns};
+            end
+            S_RT_SUM: begin
+                mul_a = {10'd0, set_rt_thresh};
+                mul_b = {10'd0, set_rt_thresh};
+            end
+            default:
+                mul_load = 1'b0;
+        endcase
+    end
+
     reg         trip_fail;
 
     // replacement: free-slot scanner
@@ -710,25 +736,12 @@ module point_table #(
                 p_y   <= slot_y;
                 q_pos <= result_pos;
             end
-            S_RT_DIFF: begin
-                mul_a <= ex_next;
-                mul_b <= ex_next;
-                ey    <= ey_next;
-            end
-            S_RT_Y: begin
-                mul_a <= ey;
-                mul_b <= ey;
-            end
-            S_RT_CELL: begin
+            S_RT_DIFF:
+                ey <= ey_next;
+            S_RT_CELL:
                 square_sum <= {1'b0, product};
-                mul_a      <= {13'd0, q_pos[14:10]};
-                mul_b      <= {12'd0, columns};
-            end
-            S_RT_SUM: begin
+            S_RT_SUM:
                 square_sum <= square_sum + {1'b0, product};
-                mul_a      <= {10'd0, set_rt_thresh};
-                mul_b      <= {10'd0, set_rt_thresh};
-            end
             S_RT_ADDR:
                 q_cell <= product[9:0] + {4'd0, q_pos[30:25]};
 

@@ -128,22 +128,23 @@ module solver #(
     reg               mul_issue;
     reg        [2:0]  mul_index;
     reg signed [34:0] mul_x, mul_y;
-    reg signed [17:0] xh, xl, yh, yl;
-    reg signed [35:0] p_hh, p_hl, p_lh, p_ll;
+    wire signed [17:0] xh = mul_x[34:17];
+    wire signed [17:0] xl = {1'b0, mul_x[16:0]};
+    wire signed [17:0] yh = mul_y[34:17];
+    wire signed [17:0] yl = {1'b0, mul_y[16:0]};
+    wire signed [35:0] p_hh, p_hl, p_lh, p_ll;
     reg signed [47:0] p_mid, p_high, p_low;
     reg signed [47:0] product;
     reg        [3:0]  mul_valid;
     reg        [11:0] mul_tag;
 
+    // split the operands, registered with the products in the blocks
+    track_mult hh_mult (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(xh), .b(yh), .p(p_hh));
+    track_mult hl_mult (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(xh), .b(yl), .p(p_hl));
+    track_mult lh_mult (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(xl), .b(yh), .p(p_lh));
+    track_mult ll_mult (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(xl), .b(yl), .p(p_ll));
+
     always @(posedge clk) begin
-        xh   <= mul_x[34:17];
-        xl   <= {1'b0, mul_x[16:0]};
-        yh   <= mul_y[34:17];
-        yl   <= {1'b0, mul_y[16:0]};
-        p_hh <= xh * yh;
-        p_hl <= xh * yl;
-        p_lh <= xl * yh;
-        p_ll <= xl * yl;
         p_high <= {p_hh[13:0], 34'd0};
         p_mid  <= ({{12{p_hl[35]}}, p_hl} + {{12{p_lh[35]}}, p_lh}) <<< 17;
         p_low  <= {{12{p_ll[35]}}, p_ll};

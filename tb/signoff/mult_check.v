@@ -10,6 +10,23 @@ module mult_check;
     reg  [35:0] expected;
     integer     trial, errors;
 
+    // registered multiplier of the RTL beside the MULT18X18D it maps to
+    reg         clk;
+    reg         operand_enable, product_enable;
+    reg  [17:0] a_registered, b_registered;
+    wire [35:0] p_rtl, p_block;
+    integer     cycle, loaded, mismatches;
+
+    track_mult rtl_body (
+        .clk(clk), .operand_enable(operand_enable), .product_enable(product_enable),
+        .a(a_registered), .b(b_registered), .p(p_rtl)
+    );
+
+    track_mult_block block (
+        .clk(clk), .operand_enable(operand_enable), .product_enable(product_enable),
+        .a(a_registered), .b(b_registered), .p(p_block)
+    );
+
     MULT18X18D multiplier (
         .A17(a[17]), .A16(a[16]), .A15(a[15]), .A14(a[14]), .A13(a[13]), .A12(a[12]), .A11(a[11]), .A10(a[10]),
         .A9(a[9]), .A8(a[8]), .A7(a[7]), .A6(a[6]), .A5(a[5]), .A4(a[4]), .A3(a[3]), .A2(a[2]), .A1(a[1]), .A0(a[0]),
@@ -48,7 +65,38 @@ module mult_check;
             $display("FAIL mult_check: %0d of 4000 products wrong", errors);
             $fatal(1);
         end
-        $display("PASS mult_check: 4000 products");
+        $display("mult_check: 4000 unregistered products match");
+
+        // Compare every cycle, unknown start values included, with the enables
+        // dropped at random and extreme operands mixed in.
+        clk            = 1'b0;
+        operand_enable = 1'b0;
+        product_enable = 1'b0;
+        a_registered   = 18'd0;
+        b_registered   = 18'd0;
+        mismatches     = 0;
+        loaded         = 0;
+        for (cycle = 0; cycle < 4000; cycle = cycle + 1) begin
+            operand_enable = cycle < 8 ? cycle[0] : ($random & 3) != 0;
+            product_enable = cycle < 8 ? cycle[1] : ($random & 3) != 0;
+            a_registered   = ($random & 7) == 0 ? (cycle[3] ? 18'h20000 : 18'h1FFFF) : $random;
+            b_registered   = ($random & 7) == 0 ? (cycle[4] ? 18'h20000 : 18'h3FFFF) : $random;
+            #5 clk = 1'b1;
+            #1;
+            if (p_rtl !== p_block) begin
+                mismatches = mismatches + 1;
+                if (mismatches <= 5)
+                    $display("FAIL mult_check: cycle %0d, RTL %h, MULT18X18D %h", cycle, p_rtl, p_block);
+            end
+            if (^p_rtl !== 1'bx)
+                loaded = loaded + 1;
+            #4 clk = 1'b0;
+        end
+        if (mismatches != 0 || loaded < 3000) begin
+            $display("FAIL mult_check: %0d of 4000 registered cycles differ, %0d known", mismatches, loaded);
+            $fatal(1);
+        end
+        $display("PASS mult_check: 4000 products, and %0d registered cycles match the RTL", loaded);
         $finish;
     end
 

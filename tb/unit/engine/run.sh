@@ -10,7 +10,7 @@ COUNT="${COUNT:-400}"
 SEED="${SEED:-1}"
 MODE="${1:-model}"
 TB="$ROOT/tb/unit/engine/tb_engine.v"
-RTL="$ROOT/rtl/track/engine_core.v $ROOT/rtl/track/engine_pass.v $ROOT/rtl/track/solver.v"
+RTL="$ROOT/rtl/track/engine_core.v $ROOT/rtl/track/engine_pass.v $ROOT/rtl/track/solver.v $ROOT/rtl/track/track_mult.v"
 
 fail() {
     echo "run.sh: FAIL: $*"
@@ -43,7 +43,7 @@ run_verilator() {
 
 # Run the solver corner cases against a set of sources.
 run_solver() {
-    iverilog -g2005 -o "$BUILD/tb_solver" -s tb_solver "$ROOT/tb/unit/engine/tb_solver.v" "$1" \
+    iverilog -g2005 -o "$BUILD/tb_solver" -s tb_solver "$ROOT/tb/unit/engine/tb_solver.v" "$1" "$ROOT/rtl/track/track_mult.v" \
         || fail "Icarus build of tb_solver"
     vvp -n "$BUILD/tb_solver" +vectors="$SOLVER" > "$2" 2>&1
     grep '^PASS:\|FAIL' "$2" | tail -n 3
@@ -100,7 +100,7 @@ if [ "$MODE" = faults ]; then
         sed "s/$from/$to/" "$ROOT/rtl/track/$file" > "$FAULTS/$n/$file"
         cmp -s "$ROOT/rtl/track/$file" "$FAULTS/$n/$file" && fail "fault $n did not apply to $file"
         sources=""
-        for f in engine_core.v engine_pass.v solver.v; do
+        for f in engine_core.v engine_pass.v solver.v track_mult.v; do
             if [ "$f" = "$file" ]; then sources="$sources $FAULTS/$n/$f"; else sources="$sources $ROOT/rtl/track/$f"; fi
         done
         run_icarus "$VECTORS" "$sources" "$FAULTS/$n/tb.log"

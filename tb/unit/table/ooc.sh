@@ -13,7 +13,7 @@ for tool in yosys nextpnr-ecp5; do
 done
 
 echo "== synthesis"
-yosys -q -l "$build/synth.log" -p "read_verilog $rtl/table_ram.v $rtl/table_fifo.v $rtl/point_table.v; \
+yosys -q -l "$build/synth.log" -p "read_verilog $rtl/table_ram.v $rtl/table_fifo.v $rtl/track_mult.v $rtl/track_mult_block.v $rtl/point_table.v; \
     synth_ecp5 -nowidelut -top point_table -json $build/point_table.json; tee -o $build/synth_stat.txt stat" \
     || { echo "FAIL: synthesis"; exit 1; }
 

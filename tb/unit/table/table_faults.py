@@ -8,7 +8,7 @@ import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 BUILD = os.environ.get("TABLE_FAULTS_BUILD", os.path.join(ROOT, "build", "table", "faults"))
-SOURCES = ("point_table.v", "table_fifo.v", "table_ram.v")
+SOURCES = ("point_table.v", "table_fifo.v", "table_ram.v", "track_mult.v")
 
 # name, case, original text, faulty text
 FAULTS = [
