@@ -299,6 +299,30 @@ module point_table #(
                          (surv_count == 2'd0 || (surv_count == 2'd1 && far));
     assign free_pop = (state == S_REPLACE) && accept && free_count != 5'd0;
 
+    // Write an accepted offer one cycle late, so that the offer decision does
+    // not drive the block RAM write ports. The late write lands in S_REPLACE
+    // or in the first cycle of S_ABORT, where nothing else is written. A cell
+    // is offered again four or more cycles later (the smallest grid is 2x2),
+    // so that read still sees the write.
+    reg         seed_we;
+    reg  [8:0]  seed_slot;
+    reg  [34:0] seed_result;
+    reg  [9:0]  seed_cell;
+    reg  [11:0] seed_cell_word;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            seed_we <= 1'b0;
+        else
+            seed_we <= free_pop && clear_done;
+
+    always @(posedge clk) begin
+        seed_slot      <= free_head[8:0];
+        seed_result    <= {free_head[11:9], 1'b1, s2_cx, cand_x, 5'd0, s2_cy, cand_y, 5'd0};
+        seed_cell      <= s2_cell;
+        seed_cell_word <= surv_count == 2'd0 ? {2'd1, cand_x, cand_y} : {2'd2, kept_x, kept_y};
+    end
+
     // record pass
     reg  [9:0]  record_count;
     reg  [8:0]  live_count;
@@ -366,14 +390,6 @@ module point_table #(
                 result_re    = scan_read;
                 result_raddr = scan_index;
                 cell_re      = offer_issue;
-                result_we    = free_pop;
-                result_waddr = free_head[8:0];
-                result_wdata = {free_head[11:9], 1'b1, s2_cx, cand_x, 5'd0, s2_cy, cand_y, 5'd0};
-                if (clear_done) begin
-                    cell_we    = free_pop;
-                    cell_waddr = s2_cell;
-                    cell_wdata = surv_count == 2'd0 ? {2'd1, cand_x, cand_y} : {2'd2, kept_x, kept_y};
-                end
             end
             S_RECORD: begin
                 slot_re      = !sweep_issued;
@@ -383,6 +399,15 @@ module point_table #(
             end
             default: ;
         endcase
+
+        if (seed_we) begin
+            result_we    = 1'b1;
+            result_waddr = seed_slot;
+            result_wdata = seed_result;
+            cell_we      = 1'b1;
+            cell_waddr   = seed_cell;
+            cell_wdata   = seed_cell_word;
+        end
     end
 
     // control
