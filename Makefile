@@ -17,7 +17,7 @@ test:
 
 lint:
 	@echo "lint: verilator on talus_top"
-	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
 	    --top-module talus_top flow/lint.vlt $(YOSYS_SHARE)/ecp5/cells_bb.v $(RTL)
 
 model-test:

@@ -266,8 +266,10 @@ module engine_core (
 
     function [10:0] magnitude12;
         input signed [11:0] value;
+        reg [11:0] absolute;
         begin
-            magnitude12 = value[11] ? -value : value;
+            absolute    = value[11] ? -value : value;
+            magnitude12 = absolute[10:0];
         end
     endfunction
 
@@ -289,8 +291,8 @@ module engine_core (
 
             assign guess_x[c] = $signed({2'b00, plx[c]}) + vx[c];
             assign guess_y[c] = $signed({3'b000, ply[c]}) + vy[c];
-            assign move_x[c]  = (moved_x[c] >>> 5) - jx[c];
-            assign move_y[c]  = (moved_y[c] >>> 5) - jy[c];
+            assign move_x[c]  = $signed(moved_x[c][17:5]) - jx[c];
+            assign move_y[c]  = $signed(moved_y[c][17:5]) - $signed({jy[c][11], jy[c]});
 
             // a window wholly outside the level
             assign outside[c] = ({1'b0, ix} >= width_reach[c]) || ({1'b0, iy} >= height_reach[c])
@@ -330,17 +332,17 @@ module engine_core (
             outstanding[1] <= 2'd0;
         end else
             for (n = 0; n < 2; n = n + 1)
-                outstanding[n] <= outstanding[n] + (fq_valid && fq_ready && fq_ctx == n)
-                                - (patch_done && patch_done_ctx == n);
+                outstanding[n] <= outstanding[n] + (fq_valid && fq_ready && fq_ctx == n[0])
+                                - (patch_done && patch_done_ctx == n[0]);
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
             pending <= 2'b00;
         else
             for (n = 0; n < 2; n = n + 1)
-                if (sv_valid && sv_ready && sv_ctx == n)
+                if (sv_valid && sv_ready && sv_ctx == n[0])
                     pending[n] <= 1'b1;
-                else if (answer && answer_ctx == n)
+                else if (answer && answer_ctx == n[0])
                     pending[n] <= 1'b0;
 
     always @(posedge clk or negedge rst_n)
@@ -358,14 +360,14 @@ module engine_core (
             end
         end else begin
             for (n = 0; n < 2; n = n + 1) begin
-                if (fq_any && fq_load_c == n)
+                if (fq_any && fq_load_c == n[0])
                     want[n][fq_load_k] <= 1'b0;
-                if (patch_done && patch_done_ctx == n)
+                if (patch_done && patch_done_ctx == n[0])
                     have[n][patch_done_kind] <= 1'b1;
 
                 case (state[n])
                     C_IDLE:
-                        if (task_take && task_ctx == n) begin
+                        if (task_take && task_ctx == n[0]) begin
                             dir[n]        <= task_dir;
                             slot[n]       <= task_slot;
                             px0[n]        <= task_x;
@@ -389,8 +391,8 @@ module engine_core (
                     end
 
                     C_GEOM: begin
-                        jx[n]           <= guess_x[n] >>> 5;
-                        jy[n]           <= guess_y[n] >>> 5;
+                        jx[n]           <= guess_x[n][17:5];
+                        jy[n]           <= guess_y[n][16:5];
                         width_reach[n]  <= {1'b0, width_l[n]} + 12'd7;
                         height_reach[n] <= {1'b0, height_l[n]} + 11'd7;
                         state[n]        <= C_BOUND;
@@ -416,12 +418,12 @@ module engine_core (
                         end
 
                     C_PRO:
-                        if (pass_any && pass_ctx == n)
+                        if (pass_any && pass_ctx == n[0])
                             state[n] <= C_PRO_WAIT;
 
                     // an iteration limit of zero ends the level after its prologue
                     C_PRO_WAIT:
-                        if (answer && answer_ctx == n) begin
+                        if (answer && answer_ctx == n[0]) begin
                             if (answer_status != 2'd0) begin
                                 status[n] <= 3'd2;
                                 state[n]  <= C_DONE;
@@ -434,17 +436,17 @@ module engine_core (
                         end
 
                     C_ITER:
-                        if (pass_any && pass_ctx == n)
+                        if (pass_any && pass_ctx == n[0])
                             state[n] <= C_ITER_WAIT;
 
                     C_ITER_WAIT:
-                        if (answer && answer_ctx == n) begin
+                        if (answer && answer_ctx == n[0]) begin
                             if (answer_status != 2'd0) begin
                                 status[n] <= 3'd5;
                                 state[n]  <= C_DONE;
                             end else begin
-                                vx[n]     <= vx[n] + answer_dx;
-                                vy[n]     <= vy[n] + answer_dy;
+                                vx[n]     <= vx[n] + {{5{answer_dx[11]}}, answer_dx};
+                                vy[n]     <= vy[n] + {{5{answer_dy[11]}}, answer_dy};
                                 passes[n] <= passes[n] + 4'd1;
                                 state[n]  <= C_STEP;
                             end
@@ -490,7 +492,7 @@ module engine_core (
 
                     C_DONE: begin
                         want[n] <= 2'b00;
-                        if (res_load && res_ctx == n)
+                        if (res_load && res_ctx == n[0])
                             state[n] <= C_IDLE;
                     end
 

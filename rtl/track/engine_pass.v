@@ -64,10 +64,10 @@ module engine_pass (
     reg [3:0]  done_pipe;
     reg [1:0]  done_tag [0:3];
 
-    wire [19:0] addr_x683 = {pw_addr, 9'd0} + {pw_addr, 7'd0} + {pw_addr, 5'd0}
-                          + {pw_addr, 3'd0} + {pw_addr, 1'd0} + pw_addr;
-    wire [12:0] word_x43  = {w1_word, 5'd0} + {w1_word, 3'd0} + {w1_word, 1'd0} + w1_word;
-    wire [7:0]  prev_col  = w2_word - {w2_row, 2'd0} - {w2_row, 1'd0};
+    wire [19:0] addr_x683 = {1'b0, pw_addr, 9'd0} + {3'd0, pw_addr, 7'd0} + {5'd0, pw_addr, 5'd0}
+                          + {7'd0, pw_addr, 3'd0} + {9'd0, pw_addr, 1'd0} + {10'd0, pw_addr};
+    wire [12:0] word_x43  = {w1_word, 5'd0} + {2'd0, w1_word, 3'd0} + {4'd0, w1_word, 1'd0} + {5'd0, w1_word};
+    wire [7:0]  prev_col  = w2_word - {1'b0, w2_row, 2'd0} - {2'd0, w2_row, 1'd0};
 
     // split the write address into row and word
     always @(posedge clk) begin
@@ -251,8 +251,8 @@ module engine_pass (
 
             if (setup == 2'd3) begin
                 base_word <= (base_col >= 4'd6) ? 3'd2 : (base_col >= 4'd3) ? 3'd1 : 3'd0;
-                base_pos  <= (base_col >= 4'd6) ? base_col - 4'd6
-                           : (base_col >= 4'd3) ? base_col - 4'd3 : base_col[1:0];
+                base_pos  <= (base_col >= 4'd6) ? base_col[1:0] - 2'd2
+                           : (base_col >= 4'd3) ? base_col[1:0] - 2'd3 : base_col[1:0];
                 setup     <= 2'd0;
                 issuing   <= 1'b1;
                 row       <= 4'd0;
@@ -288,8 +288,8 @@ module engine_pass (
     always @(posedge clk)
         if (setup == 2'd3) begin
             word    <= (base_col >= 4'd6) ? 3'd2 : (base_col >= 4'd3) ? 3'd1 : 3'd0;
-            pos     <= (base_col >= 4'd6) ? base_col - 4'd6
-                     : (base_col >= 4'd3) ? base_col - 4'd3 : base_col[1:0];
+            pos     <= (base_col >= 4'd6) ? base_col[1:0] - 2'd2
+                     : (base_col >= 4'd3) ? base_col[1:0] - 2'd3 : base_col[1:0];
             widx    <= 8'd0;
             img_col <= col_origin;
             img_row <= row_origin;
@@ -316,7 +316,7 @@ module engine_pass (
     wire [4:0] odd_row     = next_row[0] ? next_row : next_row_up;
     wire [3:0] even_word   = word[0] ? word_up : {1'b0, word};
     wire [3:0] odd_word    = word[0] ? {1'b0, word} : word_up;
-    wire [2:0] quad        = row[3:2];
+    wire [2:0] quad        = {1'b0, row[3:2]};
 
     always @(*) begin
         if (pass_mode) begin
@@ -511,7 +511,8 @@ module engine_pass (
         input signed [13:0] side;
         input signed [12:0] centre;
         begin
-            scharr = ($signed(side) <<< 1) + side + ($signed(centre) <<< 3) + ($signed(centre) <<< 1);
+            scharr = ($signed({{4{side[13]}}, side}) <<< 1) + $signed({{4{side[13]}}, side})
+                   + ($signed({{5{centre[12]}}, centre}) <<< 3) + ($signed({{5{centre[12]}}, centre}) <<< 1);
         end
     endfunction
 
@@ -536,21 +537,22 @@ module engine_pass (
 
     reg  signed [17:0] mv0_a, mv0_b, mv1_a, mv1_b, mh_a, mh_b;
     reg  signed [17:0] mj_a, mj_b, mwx_a, mwx_b, mwy_a, mwy_b;
-    reg  signed [17:0] m1_a, m1_b, m2_a, m2_b, m3_a, m3_b, m4_a, m4_b, m5_a, m5_b;
+    reg  signed [17:0] m1_a, m1_b, m2_a, m2_b, m3_a, m3_b;
+    wire signed [17:0] m4_a, m4_b, m5_a, m5_b;
     wire signed [35:0] mv0_p, mv1_p, mh_p, mj_p, mwx_p, mwy_p;
     wire signed [35:0] m1_p, m2_p, m3_p, m4_p, m5_p;
 
-    track_mult mv0_mult (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(mv0_a), .b(mv0_b), .p(mv0_p));
-    track_mult mv1_mult (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(mv1_a), .b(mv1_b), .p(mv1_p));
-    track_mult mh_mult  (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(mh_a), .b(mh_b), .p(mh_p));
-    track_mult mj_mult  (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(mj_a), .b(mj_b), .p(mj_p));
-    track_mult mwx_mult (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(mwx_a), .b(mwx_b), .p(mwx_p));
-    track_mult mwy_mult (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(mwy_a), .b(mwy_b), .p(mwy_p));
-    track_mult m1_mult  (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(m1_a), .b(m1_b), .p(m1_p));
-    track_mult m2_mult  (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(m2_a), .b(m2_b), .p(m2_p));
-    track_mult m3_mult  (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(m3_a), .b(m3_b), .p(m3_p));
-    track_mult m4_mult  (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(m4_a), .b(m4_b), .p(m4_p));
-    track_mult m5_mult  (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(m5_a), .b(m5_b), .p(m5_p));
+    track_mult mv0_mult (.clk(clk), .operand_enable(1'b1), .operand_reset(1'b0), .product_enable(1'b1), .a(mv0_a), .b(mv0_b), .p(mv0_p));
+    track_mult mv1_mult (.clk(clk), .operand_enable(1'b1), .operand_reset(1'b0), .product_enable(1'b1), .a(mv1_a), .b(mv1_b), .p(mv1_p));
+    track_mult mh_mult  (.clk(clk), .operand_enable(1'b1), .operand_reset(1'b0), .product_enable(1'b1), .a(mh_a), .b(mh_b), .p(mh_p));
+    track_mult mj_mult  (.clk(clk), .operand_enable(1'b1), .operand_reset(1'b0), .product_enable(1'b1), .a(mj_a), .b(mj_b), .p(mj_p));
+    track_mult mwx_mult (.clk(clk), .operand_enable(1'b1), .operand_reset(1'b0), .product_enable(1'b1), .a(mwx_a), .b(mwx_b), .p(mwx_p));
+    track_mult mwy_mult (.clk(clk), .operand_enable(1'b1), .operand_reset(1'b0), .product_enable(1'b1), .a(mwy_a), .b(mwy_b), .p(mwy_p));
+    track_mult m1_mult  (.clk(clk), .operand_enable(1'b1), .operand_reset(1'b0), .product_enable(1'b1), .a(m1_a), .b(m1_b), .p(m1_p));
+    track_mult m2_mult  (.clk(clk), .operand_enable(1'b1), .operand_reset(1'b0), .product_enable(1'b1), .a(m2_a), .b(m2_b), .p(m2_p));
+    track_mult m3_mult  (.clk(clk), .operand_enable(1'b1), .operand_reset(1'b0), .product_enable(1'b1), .a(m3_a), .b(m3_b), .p(m3_p));
+    track_mult m4_mult  (.clk(clk), .operand_enable(1'b1), .operand_reset(!mode_back), .product_enable(1'b1), .a(m4_a), .b(m4_b), .p(m4_p));
+    track_mult m5_mult  (.clk(clk), .operand_enable(1'b1), .operand_reset(!mode_back), .product_enable(1'b1), .a(m5_a), .b(m5_b), .p(m5_p));
 
     // fractions travel with their items, since passes follow each other closely
     reg [4:0] fx_pipe [1:11];
@@ -582,10 +584,11 @@ module engine_pass (
         v0_8  <= v0_7;
     end
 
-    reg [15:0] j_9;
+    reg  [15:0] j_9;
+    wire [21:0] j_sum_8 = {v0_8, 5'd0} + mj_p[21:0] + 22'd32;
 
     always @(posedge clk)
-        j_9 <= ({v0_8, 5'd0} + mj_p[21:0] + 22'd32) >> 6;
+        j_9 <= j_sum_8[21:6];
 
     // ------------------------------------------------------------------
     // prologue stages 8 to 14: bilinear I, Ix, Iy
@@ -607,8 +610,8 @@ module engine_pass (
             vgx_prev <= vgx_cur;
             vgy_prev <= vgy_cur;
             vp_cur   <= {top_9, 5'd0} + mv0_p[16:0];
-            vgx_cur  <= (gx1_9 <<< 5) + $signed(mv1_p[21:0]);
-            vgy_cur  <= (gy1_9 <<< 5) + $signed(mh_p[21:0]);
+            vgx_cur  <= ($signed({{4{gx1_9[17]}}, gx1_9}) <<< 5) + $signed(mv1_p[21:0]);
+            vgy_cur  <= ($signed({{4{gy1_9[17]}}, gy1_9}) <<< 5) + $signed(mh_p[21:0]);
         end
     end
 
@@ -626,7 +629,7 @@ module engine_pass (
             frac_part = 11'sd0;
             for (t = low; t <= high; t = t + 1)
                 if (frac[t])
-                    frac_part = frac_part + ($signed(value) <<< t);
+                    frac_part = frac_part + ($signed({{5{value[5]}}, value}) <<< t);
         end
     endfunction
 
@@ -665,17 +668,23 @@ module engine_pass (
 
     always @(posedge clk) begin
         i_raw_14  <= {vp_13, 5'd0} + mj_13;
-        ix_raw_14 <= (vgx_13 <<< 5) + (fx_hi_x_13 <<< 17) + $signed({1'b0, mwx_13});
-        iy_raw_14 <= (vgy_13 <<< 5) + (fx_hi_y_13 <<< 17) + $signed({1'b0, mwy_13});
+        ix_raw_14 <= ($signed({{6{vgx_13[21]}}, vgx_13}) <<< 5) + ($signed({{17{fx_hi_x_13[10]}}, fx_hi_x_13}) <<< 17)
+                   + $signed({6'd0, mwx_13});
+        iy_raw_14 <= ($signed({{6{vgy_13[21]}}, vgy_13}) <<< 5) + ($signed({{17{fx_hi_y_13[10]}}, fx_hi_y_13}) <<< 17)
+                   + $signed({6'd0, mwy_13});
     end
+
+    wire       [21:0] i_round_14  = i_raw_14 + 22'd32;
+    wire signed [27:0] ix_round_14 = ix_raw_14 + 28'sd1024;
+    wire signed [27:0] iy_round_14 = iy_raw_14 + 28'sd1024;
 
     reg        [15:0] i_15;
     reg signed [16:0] ix_15, iy_15;
 
     always @(posedge clk) begin
-        i_15  <= (i_raw_14 + 22'd32) >> 6;
-        ix_15 <= (ix_raw_14 + 28'sd1024) >>> 11;
-        iy_15 <= (iy_raw_14 + 28'sd1024) >>> 11;
+        i_15  <= i_round_14[21:6];
+        ix_15 <= ix_round_14[27:11];
+        iy_15 <= iy_round_14[27:11];
     end
 
     // keep the prologue gradients until the sum stage of the iteration
@@ -711,11 +720,13 @@ module engine_pass (
     // reciprocal table in LUTs, because every block RAM of the engine is taken
     (* rom_style = "logic" *)
     reg [9:0] recip_table [0:255];
-    integer   entry;
+    integer   entry, recip_value;
 
     initial
-        for (entry = 0; entry < 256; entry = entry + 1)
-            recip_table[entry] = (((1 << 18) / (256 + entry)) + 1) >> 1;
+        for (entry = 0; entry < 256; entry = entry + 1) begin
+            recip_value        = (((1 << 18) / (256 + entry)) + 1) >> 1;
+            recip_table[entry] = recip_value[9:0];
+        end
 
     reg signed [16:0] r_10;
     reg signed [16:0] ix_10, iy_10;
@@ -759,7 +770,7 @@ module engine_pass (
         msb_11 = 4'd0;
         for (b = 1; b < 16; b = b + 1)
             if (mag_11[b])
-                msb_11 = b;
+                msb_11 = b[3:0];
     end
 
     wire [15:0] norm_12 = mag_12 << (4'd15 - msb_12);
@@ -824,16 +835,16 @@ module engine_pass (
     always @(*) begin
         if (mode_front) begin
             mv0_a = {13'd0, fy_pipe[3]};
-            mv0_b = $signed({1'b0, pix2_3}) - $signed({1'b0, pix0_3});
+            mv0_b = $signed({6'd0, pix2_3}) - $signed({6'd0, pix0_3});
             mv1_a = {13'd0, fy_pipe[3]};
-            mv1_b = $signed({1'b0, pix3_3}) - $signed({1'b0, pix1_3});
+            mv1_b = $signed({6'd0, pix3_3}) - $signed({6'd0, pix1_3});
             mh_a  = $signed({2'b00, huber_k});
             mh_b  = $signed({8'd0, recip_part_14[recip_high_14]});
             mj_a  = {13'd0, fx_pipe[6]};
             mj_b  = $signed({1'b0, v1_6}) - $signed({1'b0, v0_6});
         end else begin
             mv0_a = {13'd0, fy_pipe[7]};
-            mv0_b = $signed({1'b0, bottom_7}) - $signed({1'b0, top_7});
+            mv0_b = $signed({6'd0, bottom_7}) - $signed({6'd0, top_7});
             mv1_a = {13'd0, fy_pipe[7]};
             mv1_b = gx2_7 - gx1_7;
             mh_a  = {13'd0, fy_pipe[7]};
@@ -843,37 +854,36 @@ module engine_pass (
         end
     end
 
+    // Clear the b operands in a prologue pass through the operand reset,
+    // which costs no LUTs in front of the multiplier block.
+    assign m4_a = {psi_it[20][16], psi_it[20]};
+    assign m4_b = {ix_it[20][16], ix_it[20]};
+    assign m5_a = {psi_it[20][16], psi_it[20]};
+    assign m5_b = {iy_it[20][16], iy_it[20]};
+
     always @(*) begin
         if (mode_back) begin
             mwx_a = $signed({1'b0, weight_18});
-            mwx_b = ix_it[18];
+            mwx_b = {ix_it[18][16], ix_it[18]};
             mwy_a = $signed({1'b0, weight_18});
-            mwy_b = iy_it[18];
+            mwy_b = {iy_it[18][16], iy_it[18]};
             m1_a  = wx_20[17:0];
-            m1_b  = ix_it[20];
+            m1_b  = {ix_it[20][16], ix_it[20]};
             m2_a  = wx_20[17:0];
-            m2_b  = iy_it[20];
+            m2_b  = {iy_it[20][16], iy_it[20]};
             m3_a  = wy_20[17:0];
-            m3_b  = iy_it[20];
-            m4_a  = psi_it[20];
-            m4_b  = ix_it[20];
-            m5_a  = psi_it[20];
-            m5_b  = iy_it[20];
+            m3_b  = {iy_it[20][16], iy_it[20]};
         end else begin
             mwx_a = {13'd0, fx_pipe[10]};
             mwx_b = {1'b0, dvgx[16:0]};
             mwy_a = {13'd0, fx_pipe[10]};
             mwy_b = {1'b0, dvgy[16:0]};
-            m1_a  = ix_d[20];
-            m1_b  = ix_d[20];
-            m2_a  = ix_d[20];
-            m2_b  = iy_d[20];
-            m3_a  = iy_d[20];
-            m3_b  = iy_d[20];
-            m4_a  = 18'sd0;
-            m4_b  = 18'sd0;
-            m5_a  = 18'sd0;
-            m5_b  = 18'sd0;
+            m1_a  = {ix_d[20][16], ix_d[20]};
+            m1_b  = {ix_d[20][16], ix_d[20]};
+            m2_a  = {ix_d[20][16], ix_d[20]};
+            m2_b  = {iy_d[20][16], iy_d[20]};
+            m3_a  = {iy_d[20][16], iy_d[20]};
+            m3_b  = {iy_d[20][16], iy_d[20]};
         end
     end
 
@@ -882,7 +892,7 @@ module engine_pass (
 
     reg  [21:0] lo_xx, lo_xy, lo_yy, lo_bx, lo_by;
     reg  [19:0] hi_xx, hi_xy, hi_yy, hi_bx, hi_by;
-    reg  [18:0] up_xx, up_xy, up_yy, up_bx, up_by;
+    reg  [14:0] up_xx, up_xy, up_yy, up_bx, up_by;
 
     wire clear_lo = first_pipe[22];
     wire clear_hi = first_pipe[23];
@@ -894,7 +904,7 @@ module engine_pass (
             lo_yy <= (clear_lo ? 22'd0 : {1'b0, lo_yy[20:0]}) + m3_p[20:0];
             lo_bx <= (clear_lo ? 22'd0 : {1'b0, lo_bx[20:0]}) + m4_p[20:0];
             lo_by <= (clear_lo ? 22'd0 : {1'b0, lo_by[20:0]}) + m5_p[20:0];
-            up_xx <= m1_p[35:21] ;
+            up_xx <= m1_p[35:21];
             up_xy <= m2_p[35:21];
             up_yy <= m3_p[35:21];
             up_bx <= m4_p[35:21];

@@ -211,7 +211,8 @@ module point_table #(
     reg  [30:0] q_pos;
     reg  [9:0]  q_cell;
 
-    track_mult trip_mult (.clk(clk), .operand_enable(mul_load), .product_enable(1'b1),
+    track_mult trip_mult (.clk(clk), .operand_enable(mul_load), .operand_reset(1'b0),
+                          .product_enable(1'b1),
                           .a(mul_a), .b(mul_b), .p(product));
 
     wire signed [17:0] ex_next = $signed({r_x[16], r_x}) - $signed({2'b00, p_x});

@@ -45,16 +45,18 @@ module solver #(
     reg  [1:0] last_grant;
     reg  [1:0] pick;
     reg        pick_any;
-    integer    n;
+    integer    n, candidate;
 
     always @(*) begin
         pick     = last_grant;
         pick_any = 1'b0;
-        for (n = ENGINES; n >= 1; n = n - 1)
-            if (sv_valid[(last_grant + n) % ENGINES]) begin
-                pick     = (last_grant + n) % ENGINES;
+        for (n = ENGINES; n >= 1; n = n - 1) begin
+            candidate = ({30'd0, last_grant} + n) % ENGINES;
+            if (sv_valid[candidate]) begin
+                pick     = candidate[1:0];
                 pick_any = 1'b1;
             end
+        end
     end
 
     // take no request in the cycle that reset ends
@@ -105,10 +107,10 @@ module solver #(
         scale_high = 5'd0;
         for (b = 17; b <= 28; b = b + 1)
             if (peak[b])
-                scale_low = b - 16;
+                scale_low = b[4:0] - 5'd16;
         for (b = 29; b <= 40; b = b + 1)
             if (peak[b])
-                scale_high = b - 16;
+                scale_high = b[4:0] - 5'd16;
     end
 
     // clamp to 25 bits signed
@@ -139,10 +141,10 @@ module solver #(
     reg        [11:0] mul_tag;
 
     // split the operands, registered with the products in the blocks
-    track_mult hh_mult (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(xh), .b(yh), .p(p_hh));
-    track_mult hl_mult (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(xh), .b(yl), .p(p_hl));
-    track_mult lh_mult (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(xl), .b(yh), .p(p_lh));
-    track_mult ll_mult (.clk(clk), .operand_enable(1'b1), .product_enable(1'b1), .a(xl), .b(yl), .p(p_ll));
+    track_mult hh_mult (.clk(clk), .operand_enable(1'b1), .operand_reset(1'b0), .product_enable(1'b1), .a(xh), .b(yh), .p(p_hh));
+    track_mult hl_mult (.clk(clk), .operand_enable(1'b1), .operand_reset(1'b0), .product_enable(1'b1), .a(xh), .b(yl), .p(p_hl));
+    track_mult lh_mult (.clk(clk), .operand_enable(1'b1), .operand_reset(1'b0), .product_enable(1'b1), .a(xl), .b(yh), .p(p_lh));
+    track_mult ll_mult (.clk(clk), .operand_enable(1'b1), .operand_reset(1'b0), .product_enable(1'b1), .a(xl), .b(yl), .p(p_ll));
 
     always @(posedge clk) begin
         p_high <= {p_hh[13:0], 34'd0};
@@ -161,15 +163,25 @@ module solver #(
         end
 
     // select the operands of each product
+    function signed [34:0] extend19;
+        input signed [18:0] value;
+        extend19 = {{16{value[18]}}, value};
+    endfunction
+
+    function signed [34:0] extend25;
+        input signed [24:0] value;
+        extend25 = {{10{value[24]}}, value};
+    endfunction
+
     always @(*) begin
         case (mul_index)
-            3'd0:    begin mul_x = b_n;  mul_y = b_n;  end
-            3'd1:    begin mul_x = a_t;  mul_y = c_t;  end
-            3'd2:    begin mul_x = a_n;  mul_y = c_n;  end
-            3'd3:    begin mul_x = c_n;  mul_y = bx_n; end
-            3'd4:    begin mul_x = b_n;  mul_y = by_n; end
-            3'd5:    begin mul_x = a_n;  mul_y = by_n; end
-            default: begin mul_x = b_n;  mul_y = bx_n; end
+            3'd0:    begin mul_x = extend19(b_n);  mul_y = extend19(b_n);  end
+            3'd1:    begin mul_x = extend19(a_t);  mul_y = extend19(c_t);  end
+            3'd2:    begin mul_x = extend19(a_n);  mul_y = extend19(c_n);  end
+            3'd3:    begin mul_x = extend19(c_n);  mul_y = extend25(bx_n); end
+            3'd4:    begin mul_x = extend19(b_n);  mul_y = extend25(by_n); end
+            3'd5:    begin mul_x = extend19(a_n);  mul_y = extend25(by_n); end
+            default: begin mul_x = extend19(b_n);  mul_y = extend25(bx_n); end
         endcase
     end
 
@@ -291,10 +303,10 @@ module solver #(
 
                 // start the products
                 S_THR: begin
-                    a_t       <= a_n - $signed({1'b0, thresh});
-                    c_t       <= c_n - $signed({1'b0, thresh});
-                    a_ok      <= $signed({1'b0, a_n}) >= $signed({1'b0, thresh});
-                    c_ok      <= $signed({1'b0, c_n}) >= $signed({1'b0, thresh});
+                    a_t       <= a_n - $signed(thresh[18:0]);
+                    c_t       <= c_n - $signed(thresh[18:0]);
+                    a_ok      <= $signed({6'd0, a_n}) >= $signed({1'b0, thresh});
+                    c_ok      <= $signed({6'd0, c_n}) >= $signed({1'b0, thresh});
                     mul_issue <= 1'b1;
                     mul_index <= 3'd0;
                     collected <= 3'd0;
@@ -341,12 +353,12 @@ module solver #(
                         sr_dy     <= 12'd0;
                         state     <= S_OUT;
                     end else begin
-                        rem_x   <= {mag_x, 5'd0};
-                        rem_y   <= {mag_y, 5'd0};
+                        rem_x   <= {mag_x[43:0], 5'd0};
+                        rem_y   <= {mag_y[43:0], 5'd0};
                         neg_x   <= num_x[47];
                         neg_y   <= num_y[47];
-                        sat_x   <= {mag_x, 5'd0} >= {det[37:0], 11'd0};
-                        sat_y   <= {mag_y, 5'd0} >= {det[37:0], 11'd0};
+                        sat_x   <= {mag_x, 5'd0} >= {4'd0, det[37:0], 11'd0};
+                        sat_y   <= {mag_y, 5'd0} >= {4'd0, det[37:0], 11'd0};
                         divisor <= {det[38:0], 10'd0};
                         quot_x  <= 11'd0;
                         quot_y  <= 11'd0;

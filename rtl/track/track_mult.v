@@ -3,6 +3,7 @@
 module track_mult (
     input  wire               clk,
     input  wire               operand_enable,
+    input  wire               operand_reset,
     input  wire               product_enable,
     input  wire signed [17:0] a,
     input  wire signed [17:0] b,
@@ -14,6 +15,7 @@ module track_mult (
     track_mult_block block (
         .clk            (clk),
         .operand_enable (operand_enable),
+        .operand_reset  (operand_reset),
         .product_enable (product_enable),
         .a              (a),
         .b              (b),
@@ -26,7 +28,10 @@ module track_mult (
     reg signed [35:0] product;
 
     always @(posedge clk) begin
-        if (operand_enable) begin
+        if (operand_reset) begin
+            a_reg <= 18'sd0;
+            b_reg <= 18'sd0;
+        end else if (operand_enable) begin
             a_reg <= a;
             b_reg <= b;
         end

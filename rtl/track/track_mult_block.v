@@ -3,14 +3,15 @@
 module track_mult_block (
     input  wire               clk,
     input  wire               operand_enable,
+    input  wire               operand_reset,
     input  wire               product_enable,
     input  wire signed [17:0] a,
     input  wire signed [17:0] b,
     output wire signed [35:0] p
 );
 
-    // The operand registers run on CE0 and the product register on CE1.
-    // GSR is off, so like the fabric registers they have no start value.
+    // The operand registers use CE0 and RST0, the product register CE1 and
+    // RST1. GSR is off, so like the fabric registers they have no start value.
     MULT18X18D #(
         .REG_INPUTA_CLK   ("CLK0"),
         .REG_INPUTA_CE    ("CE0"),
@@ -22,7 +23,7 @@ module track_mult_block (
         .REG_PIPELINE_CLK ("NONE"),
         .REG_OUTPUT_CLK   ("CLK0"),
         .REG_OUTPUT_CE    ("CE1"),
-        .REG_OUTPUT_RST   ("RST0"),
+        .REG_OUTPUT_RST   ("RST1"),
         .GSR              ("DISABLED"),
         .RESETMODE        ("SYNC")
     ) multiplier (
@@ -35,7 +36,7 @@ module track_mult_block (
         .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
         .CLK0(clk), .CLK1(1'b0), .CLK2(1'b0), .CLK3(1'b0),
         .CE0(operand_enable), .CE1(product_enable), .CE2(1'b0), .CE3(1'b0),
-        .RST0(1'b0), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0),
+        .RST0(operand_reset), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0),
         .P35(p[35]), .P34(p[34]), .P33(p[33]), .P32(p[32]), .P31(p[31]), .P30(p[30]), .P29(p[29]), .P28(p[28]),
         .P27(p[27]), .P26(p[26]), .P25(p[25]), .P24(p[24]), .P23(p[23]), .P22(p[22]), .P21(p[21]), .P20(p[20]),
         .P19(p[19]), .P18(p[18]), .P17(p[17]), .P16(p[16]), .P15(p[15]), .P14(p[14]), .P13(p[13]), .P12(p[12]),

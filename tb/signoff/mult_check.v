@@ -12,18 +12,20 @@ module mult_check;
 
     // registered multiplier of the RTL beside the MULT18X18D it maps to
     reg         clk;
-    reg         operand_enable, product_enable;
+    reg         operand_enable, operand_reset, product_enable;
     reg  [17:0] a_registered, b_registered;
     wire [35:0] p_rtl, p_block;
     integer     cycle, loaded, mismatches;
 
     track_mult rtl_body (
-        .clk(clk), .operand_enable(operand_enable), .product_enable(product_enable),
+        .clk(clk), .operand_enable(operand_enable), .operand_reset(operand_reset),
+        .product_enable(product_enable),
         .a(a_registered), .b(b_registered), .p(p_rtl)
     );
 
     track_mult_block block (
-        .clk(clk), .operand_enable(operand_enable), .product_enable(product_enable),
+        .clk(clk), .operand_enable(operand_enable), .operand_reset(operand_reset),
+        .product_enable(product_enable),
         .a(a_registered), .b(b_registered), .p(p_block)
     );
 
@@ -67,10 +69,11 @@ module mult_check;
         end
         $display("mult_check: 4000 unregistered products match");
 
-        // Compare every cycle, unknown start values included, with the enables
-        // dropped at random and extreme operands mixed in.
+        // Compare every cycle, unknown start values included, with enables
+        // dropped, resets raised and extreme operands mixed in at random.
         clk            = 1'b0;
         operand_enable = 1'b0;
+        operand_reset  = 1'b0;
         product_enable = 1'b0;
         a_registered   = 18'd0;
         b_registered   = 18'd0;
@@ -79,6 +82,7 @@ module mult_check;
         for (cycle = 0; cycle < 4000; cycle = cycle + 1) begin
             operand_enable = cycle < 8 ? cycle[0] : ($random & 3) != 0;
             product_enable = cycle < 8 ? cycle[1] : ($random & 3) != 0;
+            operand_reset  = cycle >= 8 && ($random & 7) == 0;
             a_registered   = ($random & 7) == 0 ? (cycle[3] ? 18'h20000 : 18'h1FFFF) : $random;
             b_registered   = ($random & 7) == 0 ? (cycle[4] ? 18'h20000 : 18'h3FFFF) : $random;
             #5 clk = 1'b1;
