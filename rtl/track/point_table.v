@@ -202,7 +202,8 @@ module point_table #(
 
     // round-trip arithmetic on one shared multiplier
     reg  signed [17:0] mul_a, mul_b;
-    reg  signed [35:0] product;
+    reg                mul_load;
+    wire signed [35:0] product;
     reg  signed [17:0] ey;
     reg  [36:0] square_sum;
     reg  [15:0] p_x;
@@ -210,11 +211,37 @@ module point_table #(
     reg  [30:0] q_pos;
     reg  [9:0]  q_cell;
 
-    always @(posedge clk)
-        product <= mul_a * mul_b;
+    track_mult trip_mult (.clk(clk), .operand_enable(mul_load), .operand_reset(1'b0),
+                          .product_enable(1'b1),
+                          .a(mul_a), .b(mul_b), .p(product));
 
     wire signed [17:0] ex_next = $signed({r_x[16], r_x}) - $signed({2'b00, p_x});
     wire signed [17:0] ey_next = $signed({{2{r_y[15]}}, r_y}) - $signed({3'b000, p_y});
+
+    // pick the operands by state
+    always @* begin
+        mul_load = 1'b1;
+        mul_a    = ex_next;
+        mul_b    = ex_next;
+        case (state)
+            S_RT_DIFF: ;
+            S_RT_Y: begin
+                mul_a = ey;
+                mul_b = ey;
+            end
+            S_RT_CELL: begin
+                mul_a = {13'd0, q_pos[14:10]};
+                mul_b = {12'd0, columns};
+            end
+            S_RT_SUM: begin
+                mul_a = {10'd0, set_rt_thresh};
+                mul_b = {10'd0, set_rt_thresh};
+            end
+            default:
+                mul_load = 1'b0;
+        endcase
+    end
+
     reg         trip_fail;
 
     // replacement: free-slot scanner
@@ -272,6 +299,30 @@ module point_table #(
     wire        accept = s2_valid && cand_valid &&
                          (surv_count == 2'd0 || (surv_count == 2'd1 && far));
     assign free_pop = (state == S_REPLACE) && accept && free_count != 5'd0;
+
+    // Write an accepted offer one cycle late, so that the offer decision does
+    // not drive the block RAM write ports. The late write lands in S_REPLACE
+    // or in the first cycle of S_ABORT, where nothing else is written. A cell
+    // is offered again four or more cycles later (the smallest grid is 2x2),
+    // so that read still sees the write.
+    reg         seed_we;
+    reg  [8:0]  seed_slot;
+    reg  [34:0] seed_result;
+    reg  [9:0]  seed_cell;
+    reg  [11:0] seed_cell_word;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            seed_we <= 1'b0;
+        else
+            seed_we <= free_pop && clear_done;
+
+    always @(posedge clk) begin
+        seed_slot      <= free_head[8:0];
+        seed_result    <= {free_head[11:9], 1'b1, s2_cx, cand_x, 5'd0, s2_cy, cand_y, 5'd0};
+        seed_cell      <= s2_cell;
+        seed_cell_word <= surv_count == 2'd0 ? {2'd1, cand_x, cand_y} : {2'd2, kept_x, kept_y};
+    end
 
     // record pass
     reg  [9:0]  record_count;
@@ -340,14 +391,6 @@ module point_table #(
                 result_re    = scan_read;
                 result_raddr = scan_index;
                 cell_re      = offer_issue;
-                result_we    = free_pop;
-                result_waddr = free_head[8:0];
-                result_wdata = {free_head[11:9], 1'b1, s2_cx, cand_x, 5'd0, s2_cy, cand_y, 5'd0};
-                if (clear_done) begin
-                    cell_we    = free_pop;
-                    cell_waddr = s2_cell;
-                    cell_wdata = surv_count == 2'd0 ? {2'd1, cand_x, cand_y} : {2'd2, kept_x, kept_y};
-                end
             end
             S_RECORD: begin
                 slot_re      = !sweep_issued;
@@ -357,6 +400,15 @@ module point_table #(
             end
             default: ;
         endcase
+
+        if (seed_we) begin
+            result_we    = 1'b1;
+            result_waddr = seed_slot;
+            result_wdata = seed_result;
+            cell_we      = 1'b1;
+            cell_waddr   = seed_cell;
+            cell_wdata   = seed_cell_word;
+        end
     end
 
     // control
@@ -710,25 +762,12 @@ module point_table #(
                 p_y   <= slot_y;
                 q_pos <= result_pos;
             end
-            S_RT_DIFF: begin
-                mul_a <= ex_next;
-                mul_b <= ex_next;
-                ey    <= ey_next;
-            end
-            S_RT_Y: begin
-                mul_a <= ey;
-                mul_b <= ey;
-            end
-            S_RT_CELL: begin
+            S_RT_DIFF:
+                ey <= ey_next;
+            S_RT_CELL:
                 square_sum <= {1'b0, product};
-                mul_a      <= {13'd0, q_pos[14:10]};
-                mul_b      <= {12'd0, columns};
-            end
-            S_RT_SUM: begin
+            S_RT_SUM:
                 square_sum <= square_sum + {1'b0, product};
-                mul_a      <= {10'd0, set_rt_thresh};
-                mul_b      <= {10'd0, set_rt_thresh};
-            end
             S_RT_ADDR:
                 q_cell <= product[9:0] + {4'd0, q_pos[30:25]};
 
