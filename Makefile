@@ -6,9 +6,11 @@ SEED    ?= 1
 TRELLIS ?= /usr/local/share/trellis/database
 YOSYS_SHARE ?= $(shell yosys-config --datdir)
 NEXTPNR  = nextpnr-ecp5 --85k --package CABGA756 --speed 8
+# I/O register and buffer cells that cells_bb.v leaves out
+IO_MODELS = tb/models/bb.v tb/models/ifs1p3dx.v tb/models/ofs1p3dx.v tb/models/ofs1p3bx.v
 RTL      = $(wildcard rtl/common/*.v rtl/video/*.v rtl/memory/*.v rtl/track/*.v rtl/host/*.v rtl/top/*.v) rtl/channel.v
 
-.PHONY: test lint model-test unit top-test synth pack constraints faults release pnr seeds model clean \
+.PHONY: test lint model-test unit top-test synth pack iologic constraints faults release pnr seeds model clean \
         signoff signoff-crossings signoff-selftest signoff-netlist signoff-coverage signoff-four-state signoff-full-length
 
 # CI: every check that must pass on every change, side by side
@@ -18,7 +20,7 @@ test:
 lint:
 	@echo "lint: verilator on talus_top"
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
-	    --top-module talus_top flow/lint.vlt $(YOSYS_SHARE)/ecp5/cells_bb.v $(RTL)
+	    --timescale 1ns/1ps --top-module talus_top flow/lint.vlt $(YOSYS_SHARE)/ecp5/cells_bb.v $(IO_MODELS) $(RTL)
 
 model-test:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
@@ -43,8 +45,13 @@ constraints: $(BUILD)/synth/talus_top.json
 
 pack: $(BUILD)/synth/talus_top.json
 	@mkdir -p $(BUILD)/pack
-	$(NEXTPNR) --json $(BUILD)/synth/talus_top.json --lpf flow/talus.lpf --pack-only --log $(BUILD)/pack/nextpnr.log
+	$(NEXTPNR) --json $(BUILD)/synth/talus_top.json --lpf flow/talus.lpf --pack-only \
+	    --write $(BUILD)/pack/talus_top_packed.json --log $(BUILD)/pack/nextpnr.log
 	@grep -A30 "Device utilisation" $(BUILD)/pack/nextpnr.log | head -30
+
+# every listed pin register packed into its I/O cell
+iologic:
+	python3 flow/check_iologic.py --netlist $(BUILD)/pack/talus_top_packed.json --list flow/io_registers.txt
 
 faults:
 	python3 flow/faults.py run --build $(BUILD)/faults

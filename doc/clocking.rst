@@ -17,11 +17,11 @@ The tracker has six clocks. Two come from the sensors and free-run against each 
    * - ``clk_sram``
      - PLL CLKOP
      - 150 MHz
-     - SRAM controller and arbiter
-   * - ``clk_sram_rd``
+     - SRAM controller and arbiter, every SRAM pin register including the read capture
+   * - ``clk_sram_lead``
      - PLL CLKOS
-     - 150 MHz, phase from the read budget
-     - SRAM read capture flops only
+     - 150 MHz, leads ``clk_sram`` by 0.556 ns
+     - the two ``ODDRX1F`` cells that forward the SRAM clocks, no flops
    * - ``clk_trk``
      - PLL CLKOS2
      - 90 MHz
@@ -34,9 +34,44 @@ The tracker has six clocks. Two come from the sensors and free-run against each 
 PLL
 ---
 
-One EHXPLLL takes the 25 MHz oscillator (an assumed board figure) on the input pin of the upper-right PLL. The feedback runs from CLKOP, so the VCO runs at 25 MHz x 6 x 3 = 450 MHz. CLKOP and CLKOS divide it by 3 for 150 MHz and CLKOS2 by 5 for 90 MHz. The phase of CLKOS moves in steps of one eighth of a VCO period (0.278 ns, 15 degrees of 150 MHz), set by the ``READ_PHASE_STEPS`` parameter of ``clock_gen``. Its value comes from ``sram_timing.rst``.
+One EHXPLLL takes the 25 MHz oscillator (an assumed board figure) on the input pin of the upper-right PLL. The feedback runs from CLKOP, so the VCO runs at 25 MHz x 6 x 3 = 450 MHz. CLKOP and CLKOS divide it by 3 for 150 MHz and CLKOS2 by 5 for 90 MHz. CLKOS leads CLKOP by ``READ_PHASE_STEPS`` (2) steps of one eighth of a VCO period (0.278 ns, 15 degrees of 150 MHz). The PLL sets a phase only as a lag, so ``clock_gen`` programs CLKOS 22 steps behind CLKOP, one period less the lead. The phase comes from ``sram_timing.rst``.
 
-The SRAM clocks and the two video clocks leave the device through ODDRX1F cells with ``D0 = 0`` and ``D1 = 1``, so each forwarded clock is the inverse of the clock that launches its data. The receiver then samples half a period after the data changes.
+The SRAM clocks and the two video clocks leave the device through ODDRX1F cells with ``D0 = 0`` and ``D1 = 1``, so each forwarded clock is the inverse of the clock that launches its data. The receiver then samples half a period after the data changes. The SRAM clocks are forwarded from ``clk_sram_lead`` and so reach the SRAM 0.556 ns earlier than ``clk_sram`` would, which centres the read data on the ``clk_sram`` edge that captures it.
+
+I/O registers
+-------------
+
+Every registered pin has its register in the I/O cell of its PIO, on the clock of its interface. An ECP5 I/O cell has one clock and one set or reset input, which every register of a bidirectional pin shares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Registers
+     - Set or reset
+   * - ``cam_*_d``, ``cam_*_lv``, ``cam_*_fv``
+     - that sensor's ``pclk``
+     - input, behind a 72-tap input delay
+     - cleared asynchronously by the channel's ``pclk`` reset
+   * - ``vid_*_d``, ``vid_*_lv``, ``vid_*_fv``
+     - that sensor's ``pclk``
+     - output
+     - cleared asynchronously by the channel's ``pclk`` reset
+   * - ``qspi_io``
+     - ``qspi_sclk``
+     - output and tristate
+     - ``qspi_cs_n`` high clears the data and sets the tristate, which turns the outputs off at once
+   * - ``irq``
+     - ``clk_trk``
+     - output
+     - cleared asynchronously by ``trk_rst_n``
+   * - ``sram_*`` except the clock
+     - ``clk_sram``
+     - output, tristate and input (see ``sram_timing.rst``)
+     - none
+
+The QSPI inputs are not registered in their I/O cells. The command register takes the last nibble of a write on the same SCLK edge that samples it, and the host gives no further edge before ``CS_N`` rises, so an input register in front would lose that nibble. ``budgets.rst`` gives their margins through the fabric.
 
 Resets
 ------
@@ -125,10 +160,6 @@ Every crossing goes through one of the cells in ``rtl/common`` or through the QS
      - pclk
      - record buffer
      - ``ram_2c``, a half is read only after its block descriptor is published
-   * - ``clk_sram_rd``
-     - ``clk_sram``
-     - SRAM read data
-     - same frequency, fixed phase from one PLL, transfer register timed in ``sram_timing.rst``
    * - pclk
      - ``clk_trk``
      - divided sensor clock

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row below is a fault that a failing case showed, with the fix that the specification now carries and the test or run that covers it. Rows 1 to 7 come from the first review of the plan, rows 8 to 12 from a second review, and rows 13 to 16 from cases worked while the interfaces were fixed. Test cases are folders under ``tests/cases``, and their status is in the README.
+The plan was reviewed before design work by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row below is a fault that a failing case showed, with the fix that the specification now carries and the test or run that covers it. Rows 1 to 7 come from the first review of the plan, rows 8 to 12 from a second review, rows 13 to 16 from cases worked while the interfaces were fixed, and rows 17 to 19 from cases worked on the pin timing after the third full-size run. Test cases are folders under ``tests/cases``, and their status is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,18 @@ The plan was reviewed before design work by working concrete cases through it: r
      - medium
      - Read data is launched on the rising edge and sampled by the host on the next one.
      - ``tb/unit/host``; ``budgets.rst``
+   * - 17
+     - The SRAM budget counts on command, address, write data and output enable leaving from I/O-cell flops and on read data captured in an I/O flop, but no RTL or flow setting asks for that. A pin flop left in the fabric adds its routing to the pad to the 1.13 ns command setup margin, and the DQ capture flop on ``clk_sram_rd`` cannot share an I/O cell with the DQ output flop on ``clk_sram``, because an ECP5 I/O cell has one clock.
+     - high
+     - Every registered pin is an instantiated I/O register cell with a keep attribute, DQ uses a ``BB`` driven straight from its own tristate flop, and the read capture moves to ``clk_sram`` while the SRAM clock is forwarded from a PLL output that leads ``clk_sram`` by the read phase.
+     - ``flow/check_iologic.py`` on the packed design in CI and on every routed seed; fault row 6
+   * - 18
+     - The sensor input hold margin is -0.8 ns with the assumed figures, because the PCLK insertion delay to the capture flop can reach 3.5 ns, and it was left to a board whose pinout is already frozen.
+     - high
+     - The PIO input delay (``DELAYG``, 72 taps) sits in front of the I/O capture flop on data, ``LV`` and ``FV``, which gives positive setup and hold over the assumed tap range.
+     - ``budgets.rst``; ``flow/check_iologic.py`` checks the delay value on every sensor input
+   * - 19
+     - Channel B's controller drives its 21 address pins in bank 4 at the bottom from bank 1 at the top right, and channel A's high address pins are in bank 1 while the rest of its bus is in bank 0. In the third full-size run the reset net from channel B's synchronizer to the ``sram_b_addr`` pin register took 6.70 ns of routing on seed 2, more than the 6.67 ns period, and the address path from the controller has nothing between it and the pin.
+     - high
+     - Two fabric register stages on every SRAM output of both channels keep command, address, write data and output enable at equal latency, and the read latency grows by two cycles.
+     - ``tb/unit/memory``; every top-level case; a full-size run with the stages placed along the route (not yet run)

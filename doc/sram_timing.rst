@@ -1,43 +1,86 @@
 SRAM timing
 ===========
 
-Each channel drives its own 2M x 36 pipelined NoBL SRAM at 150 MHz from ``sram_ctrl``. The command, address, write data and output enable come straight from flops that the top level places in the I/O cells, and read data is captured in an I/O flop on ``clk_sram_rd``, a second PLL output at the same frequency with a fixed phase. The SRAM clock is ``clk_sram`` forwarded through an ``ODDRX1F`` with ``D0 = 0`` and ``D1 = 1``, so the SRAM sees its rising edge half a period after the FPGA launches a command. This centres every FPGA output on the SRAM clock.
+Each channel drives its own 2M x 36 pipelined NoBL SRAM at 150 MHz from ``sram_ctrl``. Every SRAM pin is registered in the I/O cell of its own PIO, and all of these registers run on ``clk_sram``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - I/O register
+     - Cell
+     - Start-up value
+   * - ``sram_*_addr``
+     - output
+     - ``OFS1P3DX``
+     - 0
+   * - ``sram_*_ce_n``, ``sram_*_we_n``, ``sram_*_oe_n``
+     - output
+     - ``OFS1P3BX``
+     - 1
+   * - ``sram_*_dq``, write data
+     - output
+     - ``OFS1P3DX``
+     - 0
+   * - ``sram_*_dq``, tristate (1 is high impedance)
+     - tristate, one per bit
+     - ``OFS1P3BX``
+     - 1
+   * - ``sram_*_dq``, read data
+     - input
+     - ``IFS1P3DX``
+     - 0
+
+Each DQ pin is a ``BB`` whose ``T`` input comes straight from its own tristate flop, with no inverter between flop and buffer. The cells are instantiated in ``sram_ctrl`` with a keep attribute. Without it, synthesis merges the 36 equal tristate flops of a bank into one and can merge a pin flop with a fabric flop of the same input, and the packer then fails or puts the wrong flop in the I/O cell. ``flow/check_iologic.py`` fails the build when any of these registers is not in its I/O cell (see `Checks`_).
+
+The SRAM clock is forwarded through an ``ODDRX1F`` with ``D0 = 0`` and ``D1 = 1`` from ``clk_sram_lead``, a second PLL output at 150 MHz that leads ``clk_sram`` by the read phase ``φ``. The SRAM therefore samples a command half a period less ``φ`` after the FPGA launches it, and the read data window moves ``φ`` earlier, which centres it on the ``clk_sram`` edge that captures it. No flop runs on ``clk_sram_lead``, so there is no transfer between the two clocks, and ``φ`` is only the PLL phase.
 
 Bus cycle
 ---------
 
-The SRAM samples a command at a rising edge (E0). Write data is sampled at the second rising edge after it (E2). Read data leaves the SRAM ``tCO`` after E1 and is held until ``tOH`` after E2, so it occupies the same bus cycle as write data would. This is the usual timing of pipelined NoBL parts, and the testbench SRAM model follows it. Note that ``interface.rst`` places the read data one edge later (driven from E2 until after E3), which would put read and write data in different bus cycles and make consecutive read and write commands collide, so the controller and its model use the timing above.
+The SRAM samples a command at a rising edge (E0). Write data is sampled at the second rising edge after it (E2). Read data leaves the SRAM ``tCO`` after E1 and is held until ``tOH`` after E2, so it occupies the same bus cycle as write data would. This is the usual timing of pipelined NoBL parts, as ``interface.rst`` describes it, and the testbench SRAM model follows it.
 
-The table gives the cycle of each event for a command whose registers load at ``clk_sram`` edge ``n``. ``φ`` is the phase of ``clk_sram_rd`` behind ``clk_sram``.
+Every bus signal passes through ``STAGES`` fabric registers (2) between the command stage and its pin register. The stages give each long route from the controller to the pins of another bank its own cycle. Channel B's address pins are in bank 4 at the bottom while its controller serves bank 1 at the top right, and channel A's high address pins are in bank 1 while the rest of its bus is in bank 0. Command, address, write data and tristate all take the same stages, so the bus rules below hold at the pins unchanged.
+
+The table gives the ``clk_sram`` edge of each event for a command that loads the command stage at edge ``c``.
 
 .. list-table::
    :header-rows: 1
 
    * - Event
-     - Time
-   * - ``sram_addr``, ``sram_ce_n``, ``sram_we_n`` registers load
-     - edge ``n``
+     - Edge
+   * - ``command_addr``, ``read_recent``, ``write_recent`` load
+     - ``c``
+   * - first and second fabric stages load
+     - ``c + 1``, ``c + 2``
+   * - address, ``CE_N``, ``WE_N`` and ``OE_N`` pin registers load
+     - ``n = c + 3``
    * - SRAM samples the command (E0)
-     - edge ``n`` + T/2 + output delay
-   * - ``sram_dq_out`` and ``sram_dq_oe`` registers load (write)
-     - edge ``n + 2``
+     - ``n`` + T/2 - ``φ`` + output delay
+   * - DQ data and tristate pin registers load (write)
+     - ``n + 2``
    * - SRAM samples write data (E2)
-     - edge ``n + 2`` + T/2 + output delay
-   * - ``dq_capture`` takes read data (``clk_sram_rd``)
-     - edge ``n + 3`` + ``φ``
-   * - ``dq_read`` takes the word (``clk_sram``)
-     - edge ``n + 4``
+     - ``n + 2`` + T/2 - ``φ`` + output delay
+   * - DQ input register captures read data
+     - ``n + 3``
+   * - ``dq_read`` takes the word
+     - ``n + 4``
    * - word enters the response queue
-     - edge ``n + 5``
+     - ``n + 5``
 
-``READ_CYCLES`` (default 4) in ``sram_ctrl`` is the edge at which ``dq_read`` holds the word. It must change with ``φ`` only if ``φ`` moves past a whole period.
+A read word therefore enters the response queue 8 cycles after its command stage, 2 more than without the stages. In ``sram_ctrl``, ``READ_CYCLES`` (4) counts from the pin register to ``dq_read`` and the tracking pipeline is ``READ_CYCLES + STAGES`` long. A frame marker raises ``frame_written`` ``4 + STAGES`` cycles after it leaves the write FIFO, once the frame's last write has reached the SRAM.
 
-Reads and writes follow each other on consecutive cycles except in one case. A read never follows a write on the next cycle, because the centred write data is still driven until T/2 after E2 while the SRAM turns its outputs on ``tCLZ`` after that same edge for the read. The arbiter leaves that one cycle idle. A write may follow a read at once, since the SRAM releases the bus ``tCHZ`` after E2 of the read and the FPGA drives the write data from T/2 after E2 of the read plus its output delay.
+A read never follows a write on the next cycle, because the write data is still driven until the ``n + 3`` edge while the SRAM would turn its outputs on ``tCLZ`` after that write's E2. The arbiter leaves that one cycle idle. A write never follows a read on the next cycle either, because its data would reach the pins while the read data that the capture flop still needs is arriving there.
 
 Arbitration
 -----------
 
-The write FIFO is served first whenever it holds 64 words or more. Otherwise a read request is served when one is waiting and its words have room in the response queue, and writes fill every other cycle. A write never follows a read on the next cycle, because its data would be driven at the pins while the read data is still arriving for the capture flop. The arbiter sees the write FIFO level through registers, 5 ``clk_sram`` cycles after a write, so at most 2 more words arrive before it reacts, and 450 of the 514 places are still free at the watermark. A read request is taken only while 10 places are free in the 16-entry response queue that feeds the response FIFO, and no request is taken in the cycle after an accept, so read data can always be pushed. A frame marker takes no SRAM cycle. It raises ``frame_written`` four cycles after it leaves the FIFO, once the last write of the frame has reached the SRAM, and ``frame_written_error`` holds its ``data[0]`` until the next marker.
+The write FIFO is served first whenever it holds 64 words or more. Otherwise a read request is served when one is waiting and its words have room in the response queue, and writes fill every other cycle. The arbiter sees the write FIFO level through registers, 5 ``clk_sram`` cycles after a write, so at most 2 more words arrive before it reacts, and 450 of the 514 places are still free at the watermark. A read request is taken only while 10 places are free in the 16-entry response queue that feeds the response FIFO, and no request is taken in the cycle after an accept, so read data can always be pushed. A frame marker takes no SRAM cycle, and ``frame_written_error`` holds its ``data[0]`` until the next marker.
+
+Reset
+-----
+
+The pin registers have no reset. The control registers (``CE_N``, ``WE_N``, ``OE_N``) and the tristate registers start at 1 from configuration, and the address and data registers at 0. The fabric stages of the controls and the tristate are reset asynchronously to 1 and also start at 1, so the first ``clk_sram`` edge cannot load a command into the pins before the reset is seen. When ``sram_rst_n`` asserts while the PLL runs, the pins are deasserted (``CE_N``, ``WE_N`` and ``OE_N`` high, ``DQ`` released) at the next ``clk_sram`` edge. A write whose command already reached the pins can then be sampled by the SRAM with ``DQ`` released. This is harmless, because every buffer is invalid after a reset. If the PLL loses lock and ``clk_sram`` stops, the pins hold their last value until the clock returns.
 
 Timing budget
 -------------
@@ -74,17 +117,11 @@ All times are in ns at T = 6.667 ns. Figures marked *assumed* are not reported b
    * - FPGA input setup, hold at the pad for the I/O flop
      - 0.5, 1.0
      - assumed
-   * - I/O input flop clock to Q
-     - 0.50
-     - nextpnr
-   * - routed ``dq_capture`` to ``dq_read``
-     - 1.12 max
-     - nextpnr, out of context (``runs/ooc-memory.md``)
 
 Command and write data
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Both the signal and the SRAM clock leave the FPGA through the same kind of I/O register and output buffer, so only their skew and the trace mismatch count against the half period.
+The signal and the SRAM clock leave the FPGA through the same kind of I/O register and output buffer, so only their skew, the trace mismatch and the read phase count against the half period. The SRAM edge comes T/2 - ``φ`` after the launch and the next change T/2 + ``φ`` after the SRAM edge.
 
 .. list-table::
    :header-rows: 1
@@ -93,53 +130,68 @@ Both the signal and the SRAM clock leave the FPGA through the same kind of I/O r
      - Arithmetic
      - Margin
    * - setup at the SRAM
-     - 3.333 - 0.5 - 0.2 - 1.5
-     - 1.13
+     - 3.333 - ``φ`` - 0.5 - 0.2 - 1.5
+     - 1.13 - ``φ``
    * - hold at the SRAM
-     - 3.333 - 0.5 - 0.2 - 0.5
-     - 2.13
+     - 3.333 + ``φ`` - 0.5 - 0.2 - 0.5
+     - 2.13 + ``φ``
 
 Read data
 ~~~~~~~~~
 
-Counted from the FPGA edge that loads the read command, the SRAM edge E1 is at 1.5T plus the clock output delay and trace. The read data window at the FPGA pads is:
+Counted from the FPGA edge that loads the read command into the pin registers, the SRAM edge E1 is at 1.5T - ``φ`` plus the clock output delay and trace. The read data window at the FPGA pads is:
 
-* valid from 10.000 + 4.2 + 0.8 + 3.5 + 0.8 = 19.30
-* held until 16.667 + 3.0 + 0.6 + 1.5 + 0.6 = 22.37
+* valid from 10.000 - ``φ`` + 4.2 + 0.8 + 3.5 + 0.8 = 19.30 - ``φ``
+* held until 16.667 - ``φ`` + 3.0 + 0.6 + 1.5 + 0.6 = 22.37 - ``φ``
 
-The capture edge is at 3T + ``φ`` = 20.00 + ``φ``. After the input setup of 0.5 and hold of 1.0, the setup margin is 0.20 + ``φ`` and the hold margin is 1.37 - ``φ``. Both are positive for ``φ`` from 0 to 1.37 ns.
+The capture edge is the ``clk_sram`` edge at 3T = 20.00. After the input setup of 0.5 and hold of 1.0, the setup margin is 0.20 + ``φ`` and the hold margin is 1.37 - ``φ``. Both PLL outputs reach the I/O cells through primary clock nets with the same insertion delay, so ``φ`` is the phase set in the PLL.
 
-Both PLL outputs reach the I/O cells through primary clock nets with the same insertion delay, so ``φ`` is the phase set in the PLL.
+Read phase
+~~~~~~~~~~
 
-PLL phase
-~~~~~~~~~
-
-The ``EHXPLLL`` sets a static output phase with ``CLKOS_CPHASE`` in whole VCO periods and ``CLKOS_FPHASE`` in eighths of a VCO period, counted from the output whose ``CPHASE`` equals its divider less one. With the VCO at 450 MHz a fine step is 0.278 ns, which is 15 degrees of 150 MHz, and a coarse step is 120 degrees. (With the VCO at 600 MHz, as ``ecppll`` picks for 150 MHz on its own, a fine step is 11.25 degrees.)
-
-The read phase is 30 degrees, two fine steps (``φ`` = 0.556 ns), which sets ``READ_PHASE_STEPS`` in ``clock_gen`` to 2.
+The three margins that depend on ``φ`` are equal to the smallest at ``φ`` = 0.465 ns, where command setup and read setup meet. The PLL moves ``φ`` in fine steps of one eighth of the 2.222 ns VCO period (0.278 ns, 15 degrees of 150 MHz):
 
 .. list-table::
    :header-rows: 1
 
    * - Read phase
-     - Setup margin
-     - Hold margin
-   * - 0 degrees (0 ns)
+     - Command setup
+     - Read setup
+     - Read hold
+     - Smallest
+   * - 0 steps (0 ns)
+     - 1.13
      - 0.20
      - 1.37
-   * - 30 degrees (0.556 ns)
+     - 0.20
+   * - 1 step (0.278 ns)
+     - 0.86
+     - 0.48
+     - 1.09
+     - 0.48
+   * - 2 steps (0.556 ns)
+     - 0.58
      - 0.76
      - 0.81
-   * - 60 degrees (1.111 ns)
-     - 1.31
-     - 0.26
+     - 0.58
+   * - 3 steps (0.833 ns)
+     - 0.30
+     - 1.03
+     - 0.54
+     - 0.30
 
-Capture to ``clk_sram``
-~~~~~~~~~~~~~~~~~~~~~~~
+Two steps give the largest smallest margin, so ``READ_PHASE_STEPS`` in ``clock_gen`` is 2. The ``EHXPLLL`` sets a static phase only as a lag of its output behind CLKOP, so ``clk_sram_lead`` is CLKOS set 22 fine steps (24 less 2) behind ``clk_sram``, which is ``CLKOS_CPHASE`` 4 and ``CLKOS_FPHASE`` 6 against ``CLKOP_CPHASE`` 2.
 
-``dq_capture`` is loaded at 3T + ``φ`` and ``dq_read`` samples it at the next ``clk_sram`` edge, 4T. Because the two clocks come from one PLL at a fixed phase, this is an ordinary register transfer with T - ``φ`` = 6.11 ns for setup and ``φ`` = 0.556 ns plus the clock to Q for hold. The routed path out of context is 1.12 ns (0.40 clock to Q and 0.72 routing), so the setup margin is about 5.0 ns less clock uncertainty. nextpnr lists this path as a cross-domain path without a requirement, so the flow must check its routed delay against T - ``φ`` after every place and route of the full design. If ``φ`` is ever moved above 180 degrees, the transfer must go through a falling-edge stage instead, which keeps at least T/2 for every hop.
+Fabric stages
+~~~~~~~~~~~~~
 
-Verification
-------------
+In the third full-size run (``runs/pnr-third.md``, seed 2) a net from channel B's reset synchronizer to the ``sram_b_addr`` pin register took 6.70 ns of routing, more than the period. With one stage at the middle of such a route, each hop has about 3.35 ns of routing plus 0.40 ns of clock to Q, which fits in 6.67 ns only if the stage is placed near the middle. Two stages split the route in three, about 2.2 ns of routing each, and leave the placer room. The cost is 2 cycles of read latency, which the response queue credits already cover. The floorplan places the stages, and a full-size run must report the routed delay of each hop. The stage registers are ``address_stage``, ``data_stage`` and ``control_stages`` in ``sram_ctrl``, and synthesis names the address stage flops ``channel_a.sram_ctrl.address_stage[1]_TRELLIS_FF_Q_*`` and so on, for each stage and channel.
 
-``tb/unit/memory/run.sh`` runs the controller with the SRAM model above, with board delays of 4.3 ns out (output delay plus trace, forwarded clock inverted) and 0.7 ns back. The model drives unknown data outside the read window and flags writes of unknown data, setup or hold violations at its pins, bus contention, and any access at ``0x180000`` or above. The same testbench passes at a read phase of 0.556 ns and 1.667 ns and fails at 4.0 ns.
+Checks
+------
+
+``tb/unit/memory/run.sh`` runs the controller with the SRAM model above, with board delays of 4.3 ns out (output delay plus trace, forwarded clock inverted and moved earlier by ``φ``) and 0.7 ns back. The model drives unknown data outside the read window and flags writes of unknown data, setup or hold violations at its pins, bus contention, and any access at ``0x180000`` or above. The same testbench passes at a read phase of 0.556 ns and 1.111 ns. The top-level testbench forwards the SRAM clock from the PLL model's ``clk_sram_lead`` output and runs every case with the I/O cell models of ``tb/models``.
+
+``flow/check_iologic.py`` reads the JSON that nextpnr writes with ``--write`` and looks up, for every bit of every port listed in ``flow/io_registers.txt``, the I/O logic cell at the site of the port's pad. It fails when an input, output or tristate register that the list names is not configured there, when an input delay differs from the listed value, and when any flop that asked for an I/O cell stayed in the fabric. ``make pack iologic`` runs it on the packed design in CI, and ``flow/pnr.sh`` runs it on the routed design of every seed.
+
+The budget figures above are arithmetic on assumed figures. The routed delays of the fabric stages and of the paths into the pin registers need a full-size placement with the stages placed, which has not been run yet.

@@ -16,10 +16,13 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
     --json "$build/synth/talus_top.json" --lpf flow/talus.lpf \
     --placer static --seed "$seed" --threads 1 \
     --textcfg "$out/talus_top.config" --report "$out/report.json" --sdf "$out/talus_top.sdf" \
-    --placed-svg "$out/placed.svg" --log "$out/nextpnr.log" || status=$?
+    --placed-svg "$out/placed.svg" --write "$out/talus_top_routed.json" --log "$out/nextpnr.log" || status=$?
 
 echo "pnr: seed $seed finished in $(( $(date +%s) - start )) s with status $status"
 [ "$status" -eq 0 ] || exit "$status"
+
+# every pin register in its I/O cell
+python3 flow/check_iologic.py --netlist "$out/talus_top_routed.json" --list flow/io_registers.txt
 
 # pack the bitstream
 ecppack --compress "$out/talus_top.config" "$out/talus_top.bit"

@@ -50,7 +50,7 @@ make -s -C model BUILD="$root/build/model" || { echo "test: FAIL model build"; e
 
 start_check lint make -s lint
 start_check model-tests make -s -C tests/model BUILD="$root/build/model-test"
-start_check synth-pack make -s synth constraints pack
+start_check synth-pack make -s synth constraints pack iologic
 for script in tb/unit/*/run.sh; do
     start_check "unit-$(basename "$(dirname "$script")")" bash "$script"
 done

@@ -15,11 +15,10 @@ module channel #(
 
     // SRAM side
     input  wire         clk_sram,
-    input  wire         clk_sram_rd,
     input  wire         sram_rst_n,
     output wire [20:0]  sram_addr,
     output wire [35:0]  sram_dq_out,
-    output wire         sram_dq_oe,
+    output wire [35:0]  sram_dq_tristate,
     input  wire [35:0]  sram_dq_in,
     output wire         sram_ce_n,
     output wire         sram_we_n,
@@ -234,7 +233,6 @@ module channel #(
 
     sram_ctrl sram_ctrl (
         .clk                 (clk_sram),
-        .clk_rd              (clk_sram_rd),
         .rst_n               (sram_channel_rst_n),
         .wf_valid            (wf_rd_valid),
         .wf_ready            (wf_rd_ready),
@@ -250,7 +248,7 @@ module channel #(
         .frame_written_error (frame_written_error_s),
         .sram_addr           (sram_addr),
         .sram_dq_out         (sram_dq_out),
-        .sram_dq_oe          (sram_dq_oe),
+        .sram_dq_tristate    (sram_dq_tristate),
         .sram_dq_in          (sram_dq_in),
         .sram_ce_n           (sram_ce_n),
         .sram_we_n           (sram_we_n),

@@ -5,8 +5,8 @@ module qspi_slave (
     input  wire        sclk,
     input  wire        cs_n,
     input  wire [3:0]  io_in,
-    output reg  [3:0]  io_out = 4'd0,
-    output reg         io_oe = 1'b0,
+    output wire [3:0]  io_out,
+    output wire [3:0]  io_tristate,
 
     // register side
     input  wire        clk,
@@ -96,19 +96,35 @@ module qspi_slave (
     // Launch read data on the rising edges from the last dummy clock on, so
     // the host samples each nibble at the next rising edge. At 50 MHz the
     // clock insertion and output delays leave no margin for a falling-edge launch.
+    wire read_start = opcode == OPCODE_READ && count == 5'd13;
+    reg  driving = 1'b0;
+
     always @(posedge sclk or posedge cs_n)
         if (cs_n) begin
-            io_oe      <= 1'b0;
-            io_out     <= 4'd0;
+            driving    <= 1'b0;
             read_shift <= 32'd0;
-        end else if (opcode == OPCODE_READ && count == 5'd13) begin
-            io_oe      <= 1'b1;
-            io_out     <= reply[31:28];
+        end else if (read_start) begin
+            driving    <= 1'b1;
             read_shift <= {reply[27:0], 4'd0};
-        end else if (io_oe) begin
-            io_out     <= read_shift[31:28];
+        end else if (driving) begin
             read_shift <= {read_shift[27:0], 4'd0};
         end
+
+    // Drive IO from its I/O cells. CS_N high turns the outputs off at once
+    // through the asynchronous set of the tristate flops.
+    wire [3:0] out_next = read_start ? reply[31:28] : read_shift[31:28];
+    genvar bit_index;
+
+    generate
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : io_pins
+            (* keep *) OFS1P3DX data (
+                .D(out_next[bit_index]), .SP(1'b1), .SCLK(sclk), .CD(cs_n), .Q(io_out[bit_index])
+            );
+            (* keep *) OFS1P3BX tristate (
+                .D(!(read_start || driving)), .SP(1'b1), .SCLK(sclk), .PD(cs_n), .Q(io_tristate[bit_index])
+            );
+        end
+    endgenerate
 
     // ------------------------------------------------------------------
     // clk side

@@ -36,7 +36,7 @@ module reg_block (
     input  wire [1:0]  event_loss,
     input  wire [1:0]  event_frame_error,
 
-    output reg         irq
+    output wire        irq
 );
 
     localparam ID = 32'h7A1C_0001;
@@ -129,14 +129,15 @@ module reg_block (
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             irq_status <= 8'd0;
-            irq        <= 1'b0;
         end else begin
             if (bus_write && bus_addr == 16'h0003)
                 irq_status <= (irq_status & ~bus_wdata[7:0]) | irq_events;
             else
                 irq_status <= irq_status | irq_events;
-            irq <= |(irq_status & irq_enable);
         end
+
+    // drive the interrupt from its I/O cell
+    (* keep *) OFS1P3DX irq_pin (.D(|(irq_status & irq_enable)), .SP(1'b1), .SCLK(clk), .CD(!rst_n), .Q(irq));
 
     // read mux
     always @(*) begin

@@ -2,10 +2,10 @@
 
 module sram_ctrl #(
     parameter READ_CYCLES = 4,
+    parameter STAGES      = 2,
     parameter WATERMARK   = 64
 ) (
     input  wire        clk,
-    input  wire        clk_rd,
     input  wire        rst_n,
 
     input  wire        wf_valid,
@@ -24,13 +24,13 @@ module sram_ctrl #(
     output reg         frame_written,
     output reg         frame_written_error,
 
-    output reg  [20:0] sram_addr,
-    output reg  [35:0] sram_dq_out,
-    output reg         sram_dq_oe,
+    output wire [20:0] sram_addr,
+    output wire [35:0] sram_dq_out,
+    output wire [35:0] sram_dq_tristate,
     input  wire [35:0] sram_dq_in,
-    output reg         sram_ce_n,
-    output reg         sram_we_n,
-    output reg         sram_oe_n
+    output wire        sram_ce_n,
+    output wire        sram_we_n,
+    output wire        sram_oe_n
 );
 
     localparam QUEUE_LOG2 = 4;
@@ -158,79 +158,119 @@ module sram_ctrl #(
             command_tag    <= burst_tag;
         end
 
-    // pin registers, placed in the I/O cells and loaded straight from flops
-    always @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
-            sram_ce_n <= 1'b1;
-            sram_we_n <= 1'b1;
-            sram_oe_n <= 1'b1;
-            sram_addr <= 21'd0;
-        end else begin
-            sram_ce_n <= !(write_recent || read_recent);
-            sram_we_n <= !write_recent;
-            sram_oe_n <= 1'b0;
-            sram_addr <= command_addr;
-        end
-
-    // write data two cycles after its command reaches the pins
+    // write data two cycles after its command
     reg [1:0]  write_pending;
     reg [35:0] write_data [0:1];
 
     always @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
+        if (!rst_n)
             write_pending <= 2'b00;
-            write_data[0] <= 36'd0;
-            write_data[1] <= 36'd0;
-            sram_dq_oe    <= 1'b0;
-            sram_dq_out   <= 36'd0;
-        end else begin
+        else
             write_pending <= {write_pending[0], write_recent};
-            sram_dq_oe    <= write_pending[1];
-            if (write_recent)
-                write_data[0] <= command_data;
-            if (write_pending[0])
-                write_data[1] <= write_data[0];
-            if (write_pending[1])
-                sram_dq_out <= write_data[1];
+
+    always @(posedge clk) begin
+        if (write_recent)
+            write_data[0] <= command_data;
+        if (write_pending[0])
+            write_data[1] <= write_data[0];
+    end
+
+    // Carry every bus signal through STAGES fabric registers, so the long
+    // routes from the controller to the pins of another bank each get a
+    // full cycle. All signals take the same stages, so the bus rules above
+    // hold at the pins unchanged.
+    reg [20:0] address_stage [1:STAGES];
+    reg [35:0] data_stage    [1:STAGES];
+    integer    data_index;
+
+    // CE_N, WE_N, OE_N and the DQ tristate of each stage, four bits a stage.
+    // They start high as configuration leaves them, because the pin flops
+    // load the last stage on the first clock edge, before the reset is seen.
+    reg  [4*STAGES-1:0] control_stages = {4*STAGES{1'b1}};
+    wire [3:0]          control_first  = {!(write_recent || read_recent), !write_recent, 1'b0, !write_pending[1]};
+    wire [4*STAGES+3:0] control_shift  = {control_stages, control_first};
+    wire [3:0]          control_last   = control_stages[4*STAGES-1 -: 4];
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            control_stages <= {4*STAGES{1'b1}};
+        else
+            control_stages <= control_shift[4*STAGES-1:0];
+
+    always @(posedge clk) begin
+        address_stage[1] <= command_addr;
+        if (write_pending[1])
+            data_stage[1] <= write_data[1];
+        for (data_index = 2; data_index <= STAGES; data_index = data_index + 1) begin
+            address_stage[data_index] <= address_stage[data_index - 1];
+            data_stage[data_index]    <= data_stage[data_index - 1];
+        end
+    end
+
+    // Pin registers in the I/O cells. Each is its own kept instance, because
+    // synthesis would otherwise merge the equal tristate flops of different
+    // pins and the packer would then fail or pack the wrong flop. They have
+    // no reset, and the controls start high from configuration.
+    wire [35:0] dq_capture;
+    genvar bit_index;
+
+    (* keep *) OFS1P3BX ce_n_pin (.D(control_last[3]), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(sram_ce_n));
+    (* keep *) OFS1P3BX we_n_pin (.D(control_last[2]), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(sram_we_n));
+    (* keep *) OFS1P3BX oe_n_pin (.D(control_last[1]), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(sram_oe_n));
+
+    generate
+        for (bit_index = 0; bit_index < 21; bit_index = bit_index + 1) begin : address_pins
+            (* keep *) OFS1P3DX flop (
+                .D(address_stage[STAGES][bit_index]), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(sram_addr[bit_index])
+            );
         end
 
+        for (bit_index = 0; bit_index < 36; bit_index = bit_index + 1) begin : dq_pins
+            (* keep *) OFS1P3DX data (
+                .D(data_stage[STAGES][bit_index]), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(sram_dq_out[bit_index])
+            );
+            (* keep *) OFS1P3BX tristate (
+                .D(control_last[0]), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(sram_dq_tristate[bit_index])
+            );
+            (* keep *) IFS1P3DX capture (
+                .D(sram_dq_in[bit_index]), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(dq_capture[bit_index])
+            );
+        end
+    endgenerate
+
     // Report a frame marker only once the frame's last write has reached
-    // the SRAM, four cycles after the marker leaves the FIFO.
-    reg [2:0] marker_delay;
-    reg [3:0] marker_error;
+    // the SRAM, four cycles plus the stages after the marker leaves the FIFO.
+    localparam MARKER_CYCLES = 4 + STAGES;
+
+    reg [MARKER_CYCLES-2:0] marker_delay;
+    reg [MARKER_CYCLES-1:0] marker_error;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            marker_delay        <= 3'd0;
-            marker_error        <= 4'd0;
+            marker_delay        <= 0;
+            marker_error        <= 0;
             frame_written       <= 1'b0;
             frame_written_error <= 1'b0;
         end else begin
-            marker_delay  <= {marker_delay[1:0], command_marker};
-            marker_error  <= {marker_error[2:0], wf_data[0]};
-            frame_written <= marker_delay[2];
-            if (marker_delay[2])
-                frame_written_error <= marker_error[3];
+            marker_delay  <= {marker_delay[MARKER_CYCLES-3:0], command_marker};
+            marker_error  <= {marker_error[MARKER_CYCLES-2:0], wf_data[0]};
+            frame_written <= marker_delay[MARKER_CYCLES-2];
+            if (marker_delay[MARKER_CYCLES-2])
+                frame_written_error <= marker_error[MARKER_CYCLES-1];
         end
 
-    // capture read data on clk_rd with nothing in front of the flop
-    reg [35:0] dq_capture;
-
-    always @(posedge clk_rd)
-        dq_capture <= sram_dq_in;
-
-    // Move the captured word to clk on the next clk edge. The two clocks
-    // come from one PLL at a fixed phase, so this is a timed single-cycle
-    // path of one period less the read phase.
+    // move read data from the I/O cells to a fabric register
     reg [35:0] dq_read;
 
     always @(posedge clk)
         dq_read <= dq_capture;
 
     // track each read command until its word is in dq_read
-    reg [READ_CYCLES:0] track_valid;
-    reg [READ_CYCLES:0] track_last;
-    reg [7:0]           track_tag [0:READ_CYCLES];
+    localparam READ_LATENCY = READ_CYCLES + STAGES;
+
+    reg [READ_LATENCY:0] track_valid;
+    reg [READ_LATENCY:0] track_last;
+    reg [7:0]            track_tag [0:READ_LATENCY];
     integer k;
 
     always @(posedge clk or negedge rst_n)
@@ -238,13 +278,13 @@ module sram_ctrl #(
             track_valid <= 0;
             track_last  <= 0;
         end else begin
-            track_valid <= {track_valid[READ_CYCLES-1:0], read_recent};
-            track_last  <= {track_last[READ_CYCLES-1:0], command_last};
+            track_valid <= {track_valid[READ_LATENCY-1:0], read_recent};
+            track_last  <= {track_last[READ_LATENCY-1:0], command_last};
         end
 
     always @(posedge clk) begin
         track_tag[0] <= command_tag;
-        for (k = 1; k <= READ_CYCLES; k = k + 1)
+        for (k = 1; k <= READ_LATENCY; k = k + 1)
             track_tag[k] <= track_tag[k-1];
     end
 
@@ -253,12 +293,12 @@ module sram_ctrl #(
     reg [QUEUE_LOG2-1:0] queue_wr, queue_rd;
     reg [QUEUE_LOG2:0]   queue_count;
     reg                  queue_any;
-    wire                 queue_push = track_valid[READ_CYCLES];
+    wire                 queue_push = track_valid[READ_LATENCY];
     wire [QUEUE_LOG2:0]  count_next = queue_count + {4'd0, queue_push} - {4'd0, queue_pop};
 
     always @(posedge clk)
         if (queue_push)
-            queue[queue_wr] <= {track_tag[READ_CYCLES], track_last[READ_CYCLES], dq_read};
+            queue[queue_wr] <= {track_tag[READ_LATENCY], track_last[READ_LATENCY], dq_read};
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin

@@ -5,16 +5,18 @@ module clock_gen #(
 ) (
     input  wire osc_25m,
     output wire clk_sram,
-    output wire clk_sram_rd,
+    output wire clk_sram_lead,
     output wire clk_trk,
     output wire locked
 );
 
     // VCO 450 MHz: 25 MHz x 6 in the feedback divider times CLKOP_DIV 3.
-    // Phase of CLKOS in steps of 1/8 VCO period (15 degrees of 150 MHz),
-    // counted from CLKOP.
-    localparam READ_CPHASE = 2 + READ_PHASE_STEPS / 8;
-    localparam READ_FPHASE = READ_PHASE_STEPS % 8;
+    // The PLL sets only a lag, in steps of 1/8 VCO period (15 degrees of
+    // 150 MHz) counted from CLKOP, so CLKOS leads CLKOP by READ_PHASE_STEPS
+    // when it lags by a period (24 steps) less that.
+    localparam LAG_STEPS   = 24 - READ_PHASE_STEPS;
+    localparam READ_CPHASE = 2 + LAG_STEPS / 8;
+    localparam READ_FPHASE = LAG_STEPS % 8;
 
     wire clkop;
 
@@ -48,7 +50,7 @@ module clock_gen #(
         .STDBY        (1'b0),
         .CLKI         (osc_25m),
         .CLKOP        (clkop),
-        .CLKOS        (clk_sram_rd),
+        .CLKOS        (clk_sram_lead),
         .CLKOS2       (clk_trk),
         .CLKOS3       (),
         .CLKFB        (clkop),

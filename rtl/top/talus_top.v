@@ -42,7 +42,7 @@ module talus_top (
 );
 
     // clocks and resets
-    wire clk_sram, clk_sram_rd, clk_trk, pll_locked;
+    wire clk_sram, clk_sram_lead, clk_trk, pll_locked;
     wire sram_rst_n, trk_rst_n, pclk_a_rst_n, pclk_b_rst_n;
     wire pclk_a_reset_request, pclk_b_reset_request;
     wire sram_a_flush, sram_b_flush;
@@ -50,10 +50,10 @@ module talus_top (
 
     clock_gen clock_gen (
         .osc_25m     (osc_25m),
-        .clk_sram    (clk_sram),
-        .clk_sram_rd (clk_sram_rd),
-        .clk_trk     (clk_trk),
-        .locked      (pll_locked)
+        .clk_sram      (clk_sram),
+        .clk_sram_lead (clk_sram_lead),
+        .clk_trk       (clk_trk),
+        .locked        (pll_locked)
     );
 
     reset_ctrl reset_ctrl (
@@ -82,20 +82,25 @@ module talus_top (
     );
 
     // host bus
-    wire [3:0]  qspi_out;
-    wire        qspi_oe;
+    wire [3:0]  qspi_out, qspi_tristate, qspi_in;
     wire        bus_write, bus_read;
     wire [15:0] bus_addr;
     wire [31:0] bus_wdata, bus_rdata;
 
-    assign qspi_io = qspi_oe ? qspi_out : 4'bzzzz;
+    genvar bit_index;
+
+    generate
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : qspi_pins
+            BB buffer (.I(qspi_out[bit_index]), .T(qspi_tristate[bit_index]), .O(qspi_in[bit_index]), .B(qspi_io[bit_index]));
+        end
+    endgenerate
 
     qspi_slave qspi_slave (
         .sclk      (qspi_sclk),
         .cs_n      (qspi_cs_n),
-        .io_in     (qspi_io),
-        .io_out    (qspi_out),
-        .io_oe     (qspi_oe),
+        .io_in       (qspi_in),
+        .io_out      (qspi_out),
+        .io_tristate (qspi_tristate),
         .clk       (clk_trk),
         .rst_n     (trk_rst_n),
         .bus_write (bus_write),
@@ -148,11 +153,17 @@ module talus_top (
     );
 
     // camera channels
-    wire [35:0] sram_a_dq_out, sram_b_dq_out;
-    wire        sram_a_dq_oe, sram_b_dq_oe;
+    wire [35:0] sram_a_dq_out, sram_a_dq_tristate, sram_a_dq_in;
+    wire [35:0] sram_b_dq_out, sram_b_dq_tristate, sram_b_dq_in;
 
-    assign sram_a_dq = sram_a_dq_oe ? sram_a_dq_out : {36{1'bz}};
-    assign sram_b_dq = sram_b_dq_oe ? sram_b_dq_out : {36{1'bz}};
+    // Drive each DQ pin straight from its tristate flop, with no inverter
+    // between the flop and the buffer.
+    generate
+        for (bit_index = 0; bit_index < 36; bit_index = bit_index + 1) begin : sram_pins
+            BB buffer_a (.I(sram_a_dq_out[bit_index]), .T(sram_a_dq_tristate[bit_index]), .O(sram_a_dq_in[bit_index]), .B(sram_a_dq[bit_index]));
+            BB buffer_b (.I(sram_b_dq_out[bit_index]), .T(sram_b_dq_tristate[bit_index]), .O(sram_b_dq_in[bit_index]), .B(sram_b_dq[bit_index]));
+        end
+    endgenerate
 
     channel #(.CAMERA(0)) channel_a (
         .pclk               (cam_a_pclk),
@@ -164,12 +175,11 @@ module talus_top (
         .vid_lv             (vid_a_lv),
         .vid_fv             (vid_a_fv),
         .clk_sram           (clk_sram),
-        .clk_sram_rd        (clk_sram_rd),
         .sram_rst_n         (sram_rst_n),
         .sram_addr          (sram_a_addr),
         .sram_dq_out        (sram_a_dq_out),
-        .sram_dq_oe         (sram_a_dq_oe),
-        .sram_dq_in         (sram_a_dq),
+        .sram_dq_tristate   (sram_a_dq_tristate),
+        .sram_dq_in         (sram_a_dq_in),
         .sram_ce_n          (sram_a_ce_n),
         .sram_we_n          (sram_a_we_n),
         .sram_oe_n          (sram_a_oe_n),
@@ -208,12 +218,11 @@ module talus_top (
         .vid_lv             (vid_b_lv),
         .vid_fv             (vid_b_fv),
         .clk_sram           (clk_sram),
-        .clk_sram_rd        (clk_sram_rd),
         .sram_rst_n         (sram_rst_n),
         .sram_addr          (sram_b_addr),
         .sram_dq_out        (sram_b_dq_out),
-        .sram_dq_oe         (sram_b_dq_oe),
-        .sram_dq_in         (sram_b_dq),
+        .sram_dq_tristate   (sram_b_dq_tristate),
+        .sram_dq_in         (sram_b_dq_in),
         .sram_ce_n          (sram_b_ce_n),
         .sram_we_n          (sram_b_we_n),
         .sram_oe_n          (sram_b_oe_n),
@@ -243,9 +252,11 @@ module talus_top (
     );
 
     // Forward each clock inverted, so the receiver samples in the middle
-    // of data launched on the rising edge.
-    ODDRX1F sram_a_clock (.SCLK(clk_sram), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sram_a_clk));
-    ODDRX1F sram_b_clock (.SCLK(clk_sram), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sram_b_clk));
+    // of data launched on the rising edge. The SRAM clocks come from the
+    // PLL output that leads clk_sram by the read phase, which centres the
+    // read data on the clk_sram capture edge.
+    ODDRX1F sram_a_clock (.SCLK(clk_sram_lead), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sram_a_clk));
+    ODDRX1F sram_b_clock (.SCLK(clk_sram_lead), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sram_b_clk));
     ODDRX1F vid_a_clock  (.SCLK(cam_a_pclk), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(vid_a_clk));
     ODDRX1F vid_b_clock  (.SCLK(cam_b_pclk), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(vid_b_clk));
 

@@ -21,21 +21,30 @@ module capture (
     output wire        fwd_fv
 );
 
-    // Keep the input registers free of logic so that they can be placed in
-    // the I/O cells. Everything else works from their outputs.
-    reg [11:0] in_d;
-    reg        in_lv, in_fv;
+    // Capture every input in its I/O cell behind the PIO input delay. The
+    // delay moves the data later than the clock insertion of PCLK, which
+    // otherwise takes the whole hold window of the sensor.
+    localparam INPUT_DELAY_TAPS = 72;
 
-    always @(posedge pclk or negedge rst_n)
-        if (!rst_n) begin
-            in_d  <= 12'd0;
-            in_lv <= 1'b0;
-            in_fv <= 1'b0;
-        end else begin
-            in_d  <= cam_d;
-            in_lv <= cam_lv;
-            in_fv <= cam_fv;
+    wire [13:0] pin_in = {cam_fv, cam_lv, cam_d};
+    wire [13:0] pin_delayed;
+    wire [13:0] pin_q;
+    genvar bit_index;
+
+    generate
+        for (bit_index = 0; bit_index < 14; bit_index = bit_index + 1) begin : input_pins
+            DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(INPUT_DELAY_TAPS)) delay (
+                .A(pin_in[bit_index]), .Z(pin_delayed[bit_index])
+            );
+            (* keep *) IFS1P3DX flop (
+                .D(pin_delayed[bit_index]), .SP(1'b1), .SCLK(pclk), .CD(!rst_n), .Q(pin_q[bit_index])
+            );
         end
+    endgenerate
+
+    wire [11:0] in_d  = pin_q[11:0];
+    wire        in_lv = pin_q[12];
+    wire        in_fv = pin_q[13];
 
     assign fwd_d  = in_d;
     assign fwd_lv = in_lv;

@@ -21,9 +21,9 @@ module forwarder #(
     input  wire [95:0] rec_rd_data,
     output reg         block_start,
     output reg         block_end,
-    output reg  [11:0] vid_d,
-    output reg         vid_lv,
-    output reg         vid_fv
+    output wire [11:0] vid_d,
+    output wire        vid_lv,
+    output wire        vid_fv
 );
 
     localparam [1:0] VIDEO = 2'd0, GAP = 2'd1, LINE = 2'd2, TAIL = 2'd3;
@@ -166,6 +166,57 @@ module forwarder #(
     assign take_now = (state == VIDEO && frame_done && cut) ||
                     (state == GAP && header_line && count == {5'd0, SPACING} - 11'd1);
 
+    // next output word, from the same state as the sequence below
+    reg [11:0] next_d;
+    reg        next_lv, next_fv;
+
+    always @(*) begin
+        case (state)
+            VIDEO: begin
+                next_fv = gate5 | (frame_done & ~cut);
+                next_lv = gate5 & lv5;
+                next_d  = gate5 ? d5 : 12'd0;
+            end
+            GAP: begin
+                next_fv = 1'b1;
+                next_lv = count == {5'd0, SPACING};
+                next_d  = next_lv ? block_word : 12'd0;
+            end
+            LINE: begin
+                next_fv = 1'b1;
+                next_lv = count != line_width;
+                next_d  = next_lv ? block_word : 12'd0;
+            end
+            default: begin
+                next_fv = count != {5'd0, SPACING};
+                next_lv = 1'b0;
+                next_d  = 12'd0;
+            end
+        endcase
+        if (state != VIDEO && cut) begin
+            next_fv = 1'b0;
+            next_lv = 1'b0;
+            next_d  = 12'd0;
+        end
+    end
+
+    // drive the video outputs from their I/O cells
+    wire [13:0] pin_next = {next_fv, next_lv, next_d};
+    wire [13:0] pin_q;
+    genvar bit_index;
+
+    generate
+        for (bit_index = 0; bit_index < 14; bit_index = bit_index + 1) begin : output_pins
+            (* keep *) OFS1P3DX flop (
+                .D(pin_next[bit_index]), .SP(1'b1), .SCLK(pclk), .CD(!rst_n), .Q(pin_q[bit_index])
+            );
+        end
+    endgenerate
+
+    assign vid_d  = pin_q[11:0];
+    assign vid_lv = pin_q[12];
+    assign vid_fv = pin_q[13];
+
     always @(posedge pclk or negedge rst_n)
         if (!rst_n) begin
             state        <= VIDEO;
@@ -185,9 +236,6 @@ module forwarder #(
             start_age    <= 3'd0;
             block_start  <= 1'b0;
             block_end    <= 1'b0;
-            vid_d        <= 12'd0;
-            vid_lv       <= 1'b0;
-            vid_fv       <= 1'b0;
         end else begin
             block_start <= 1'b0;
             block_end   <= 1'b0;
@@ -200,66 +248,47 @@ module forwarder #(
 
             case (state)
                 VIDEO: begin
-                    vid_fv <= gate5;
-                    vid_lv <= gate5 & lv5;
-                    vid_d  <= gate5 ? d5 : 12'd0;
                     if (frame_done) begin
                         line_width  <= tag_width;
                         header_line <= 1'b1;
                         word_index  <= 13'd0;
                         count       <= 11'd1;
-                        if (cut) begin
+                        if (cut)
                             end_pending <= available;
-                        end else begin
-                            state  <= GAP;
-                            vid_fv <= 1'b1;
-                        end
+                        else
+                            state <= GAP;
                     end
                 end
 
                 GAP: begin
-                    vid_fv <= 1'b1;
-                    vid_d  <= 12'd0;
                     if (count == {5'd0, SPACING}) begin
-                        state  <= LINE;
-                        vid_lv <= 1'b1;
-                        vid_d  <= block_word;
-                        count  <= 11'd1;
+                        state <= LINE;
+                        count <= 11'd1;
                         if (!header_line)
                             word_index <= word_index + 13'd1;
                     end else begin
-                        vid_lv <= 1'b0;
-                        count  <= count + 11'd1;
+                        count <= count + 11'd1;
                     end
                 end
 
                 LINE: begin
-                    vid_fv <= 1'b1;
                     if (count == line_width) begin
-                        vid_lv      <= 1'b0;
-                        vid_d       <= 12'd0;
                         header_line <= 1'b0;
                         count       <= 11'd1;
                         state       <= (words_left) ? GAP : TAIL;
                     end else begin
-                        vid_lv <= 1'b1;
-                        vid_d  <= block_word;
-                        count  <= count + 11'd1;
+                        count <= count + 11'd1;
                         if (!header_line)
                             word_index <= word_index + 13'd1;
                     end
                 end
 
                 default: begin
-                    vid_lv <= 1'b0;
-                    vid_d  <= 12'd0;
                     if (count == {5'd0, SPACING}) begin
-                        vid_fv      <= 1'b0;
                         state       <= VIDEO;
                         end_pending <= described;
                     end else begin
-                        vid_fv <= 1'b1;
-                        count  <= count + 11'd1;
+                        count <= count + 11'd1;
                     end
                 end
             endcase
@@ -282,9 +311,6 @@ module forwarder #(
 
             if (state != VIDEO && cut) begin
                 state       <= VIDEO;
-                vid_fv      <= 1'b0;
-                vid_lv      <= 1'b0;
-                vid_d       <= 12'd0;
                 end_pending <= described;
             end
         end

@@ -20,12 +20,12 @@ module host_probe (
     inout  wire [3:0]  qspi_io
 );
 
-    wire clk_sram, clk_sram_rd, clk_trk, pll_locked;
+    wire clk_sram, clk_sram_lead, clk_trk, pll_locked;
     wire sram_rst_n, trk_rst_n, pclk_a_rst_n, pclk_b_rst_n;
     wire clock_present_a, clock_present_b, clock_lost_a, clock_lost_b;
 
     clock_gen clock_gen (
-        .osc_25m(osc_25m), .clk_sram(clk_sram), .clk_sram_rd(clk_sram_rd), .clk_trk(clk_trk), .locked(pll_locked)
+        .osc_25m(osc_25m), .clk_sram(clk_sram), .clk_sram_lead(clk_sram_lead), .clk_trk(clk_trk), .locked(pll_locked)
     );
 
     reg pclk_a_reset_request;
@@ -52,16 +52,21 @@ module host_probe (
     );
 
     // host bus
-    wire [3:0]  qspi_out;
-    wire        qspi_oe;
+    wire [3:0]  qspi_out, qspi_tristate, qspi_in;
     wire        bus_write, bus_read;
     wire [15:0] bus_addr;
     wire [31:0] bus_wdata, bus_rdata;
 
-    assign qspi_io = qspi_oe ? qspi_out : 4'bzzzz;
+    genvar bit_index;
+
+    generate
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : qspi_pins
+            BB buffer (.I(qspi_out[bit_index]), .T(qspi_tristate[bit_index]), .O(qspi_in[bit_index]), .B(qspi_io[bit_index]));
+        end
+    endgenerate
 
     qspi_slave qspi_slave (
-        .sclk(qspi_sclk), .cs_n(qspi_cs_n), .io_in(qspi_io), .io_out(qspi_out), .io_oe(qspi_oe),
+        .sclk(qspi_sclk), .cs_n(qspi_cs_n), .io_in(qspi_in), .io_out(qspi_out), .io_tristate(qspi_tristate),
         .clk(clk_trk), .rst_n(trk_rst_n), .bus_write(bus_write), .bus_read(bus_read), .bus_addr(bus_addr),
         .bus_wdata(bus_wdata), .bus_rdata(bus_rdata)
     );

@@ -8,8 +8,8 @@ module tb_host;
     reg [3:0] host_io = 4'd0;
     reg host_drive = 0;
     wire [3:0] io_out;
-    wire io_oe;
-    wire [3:0] io = io_oe ? io_out : (host_drive ? host_io : 4'bzzzz);
+    wire [3:0] io_tristate;
+    wire [3:0] io = io_tristate == 4'b0000 ? io_out : (host_drive ? host_io : 4'bzzzz);
 
     wire bus_write, bus_read;
     wire [15:0] bus_addr;
@@ -20,7 +20,7 @@ module tb_host;
     always #5.555 clk = ~clk;
 
     qspi_slave slave (
-        .sclk(sclk), .cs_n(cs_n), .io_in(io), .io_out(io_out), .io_oe(io_oe),
+        .sclk(sclk), .cs_n(cs_n), .io_in(io), .io_out(io_out), .io_tristate(io_tristate),
         .clk(clk), .rst_n(rst_n), .bus_write(bus_write), .bus_read(bus_read),
         .bus_addr(bus_addr), .bus_wdata(bus_wdata), .bus_rdata(bus_rdata)
     );

@@ -6,7 +6,6 @@ module memory_path #(
     input  wire         pclk,
     input  wire         pclk_rst_n,
     input  wire         clk_sram,
-    input  wire         clk_sram_rd,
     input  wire         sram_rst_n,
     input  wire         clk_trk,
     input  wire         trk_rst_n,
@@ -39,7 +38,7 @@ module memory_path #(
     output wire         frame_written_error,
     output wire [20:0]  sram_addr,
     output wire [35:0]  sram_dq_out,
-    output wire         sram_dq_oe,
+    output wire [35:0]  sram_dq_tristate,
     input  wire [35:0]  sram_dq_in,
     output wire         sram_ce_n,
     output wire         sram_we_n,
@@ -96,12 +95,12 @@ module memory_path #(
     );
 
     sram_ctrl sram_ctrl (
-        .clk(clk_sram), .clk_rd(clk_sram_rd), .rst_n(sram_rst_n),
+        .clk(clk_sram), .rst_n(sram_rst_n),
         .wf_valid(wf_rd_valid), .wf_ready(wf_rd_ready), .wf_data(wf_rd_data), .wf_level(wf_rd_level),
         .rq_valid(rq_rd_valid), .rq_ready(rq_rd_ready), .rq_data(rq_rd_data),
         .rs_valid(rs_wr_valid), .rs_ready(rs_wr_ready), .rs_data(rs_wr_data),
         .frame_written(frame_written), .frame_written_error(frame_written_error),
-        .sram_addr(sram_addr), .sram_dq_out(sram_dq_out), .sram_dq_oe(sram_dq_oe),
+        .sram_addr(sram_addr), .sram_dq_out(sram_dq_out), .sram_dq_tristate(sram_dq_tristate),
         .sram_dq_in(sram_dq_in), .sram_ce_n(sram_ce_n), .sram_we_n(sram_we_n), .sram_oe_n(sram_oe_n)
     );
 

@@ -33,7 +33,6 @@ time_unit() {
 # timed with the logic that reads them.
 cat > clocks.py <<'PY'
 ctx.addClock("clk_sram", 200)
-ctx.addClock("clk_sram_rd", 200)
 ctx.addClock("clk_trk", 150)
 ctx.addClock("pclk", 150)
 PY

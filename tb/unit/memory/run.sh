@@ -13,7 +13,9 @@ for tool in iverilog vvp verilator; do
     command -v $tool >/dev/null || { echo "FAIL: $tool not found"; exit 1; }
 done
 
-sram_files="$here/tb_sram_ctrl.v $here/sram_model.v $rtl/memory/sram_ctrl.v $rtl/common/async_fifo.v $rtl/common/reset_sync.v"
+models=$root/tb/models
+io_cells="$models/ifs1p3dx.v $models/ofs1p3dx.v $models/ofs1p3bx.v"
+sram_files="$here/tb_sram_ctrl.v $here/sram_model.v $rtl/memory/sram_ctrl.v $rtl/common/async_fifo.v $rtl/common/reset_sync.v $io_cells"
 fetch_files="$here/tb_patch_fetch.v $rtl/memory/patch_fetch.v"
 status=0
 
@@ -32,13 +34,14 @@ check() {
 }
 
 echo "run.sh: lint"
-verilator --lint-only -Wall -Wno-SYMRSVDWORD -Wno-UNUSEDSIGNAL "$rtl/memory/sram_ctrl.v" || status=1
+verilator --lint-only -Wall -Wno-SYMRSVDWORD -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-PROCASSINIT --timescale 1ns/1ps --top-module sram_ctrl \
+    "$rtl/memory/sram_ctrl.v" $io_cells || status=1
 verilator --lint-only -Wall -Wno-SYMRSVDWORD -Wno-UNUSEDSIGNAL "$rtl/memory/patch_fetch.v" || status=1
 
 echo "run.sh: Icarus builds"
 iverilog -g2005 -o tb_sram_ctrl.vvp -s tb_sram_ctrl $sram_files || status=1
 iverilog -g2005 -o tb_sram_ctrl_late.vvp -s tb_sram_ctrl -Ptb_sram_ctrl.SEED=3 \
-    -Ptb_sram_ctrl.READ_PHASE=1667 $sram_files || status=1
+    -Ptb_sram_ctrl.READ_PHASE=1111 $sram_files || status=1
 iverilog -g2005 -o tb_patch_fetch.vvp -s tb_patch_fetch $fetch_files || status=1
 check icarus_sram_ctrl vvp -n tb_sram_ctrl.vvp
 check icarus_sram_ctrl_late vvp -n tb_sram_ctrl_late.vvp

@@ -19,19 +19,8 @@ module tb_sram_ctrl;
     localparam READ_BASE = 21'h100000;
 
     // clocks
-    reg clk_sram = 0, clk_sram_rd = 0, pclk = 0, clk_trk = 0;
+    reg clk_sram = 0, pclk = 0, clk_trk = 0;
     always #(T_SRAM / 2) clk_sram = ~clk_sram;
-
-    // clk_sram_rd lags clk_sram by the read phase
-    initial begin
-        #(T_SRAM / 2 + READ_PHASE);
-        forever begin
-            clk_sram_rd = 1;
-            #(T_SRAM / 2);
-            clk_sram_rd = 0;
-            #(T_SRAM - T_SRAM / 2);
-        end
-    end
     always #(T_PCLK / 2) pclk = ~pclk;
     always #(T_TRK / 2) clk_trk = ~clk_trk;
 
@@ -96,21 +85,23 @@ module tb_sram_ctrl;
 
     wire [20:0] sram_addr;
     wire [35:0] sram_dq_out, sram_dq_in;
-    wire        sram_dq_oe, sram_ce_n, sram_we_n, sram_oe_n;
+    wire [35:0] sram_dq_tristate;
+    wire        sram_ce_n, sram_we_n, sram_oe_n;
     wire        frame_written, frame_written_error;
 
     sram_ctrl dut (
-        .clk(clk_sram), .clk_rd(clk_sram_rd), .rst_n(sram_rst_n),
+        .clk(clk_sram), .rst_n(sram_rst_n),
         .wf_valid(wf_valid), .wf_ready(wf_ready), .wf_data(wf_data), .wf_level(wf_level),
         .rq_valid(rq_valid), .rq_ready(rq_ready), .rq_data(rq_data),
         .rs_valid(rs_valid), .rs_ready(rs_ready), .rs_data(rs_data),
         .frame_written(frame_written), .frame_written_error(frame_written_error),
-        .sram_addr(sram_addr), .sram_dq_out(sram_dq_out), .sram_dq_oe(sram_dq_oe),
+        .sram_addr(sram_addr), .sram_dq_out(sram_dq_out), .sram_dq_tristate(sram_dq_tristate),
         .sram_dq_in(sram_dq_in), .sram_ce_n(sram_ce_n), .sram_we_n(sram_we_n), .sram_oe_n(sram_oe_n)
     );
 
-    // The forwarded SRAM clock is clk_sram inverted, and every output
-    // reaches the SRAM one output delay plus one trace later.
+    // The forwarded SRAM clock is clk_sram inverted and moved earlier by
+    // the read phase, and every output reaches the SRAM one output delay
+    // plus one trace later.
     reg         pin_clk = 0;
     reg  [20:0] pin_addr;
     reg         pin_ce_n = 1, pin_we_n = 1, pin_oe_n = 1, pin_oe = 0;
@@ -120,7 +111,7 @@ module tb_sram_ctrl;
     wire [31:0] sram_errors, sram_reads, sram_writes;
 
     initial begin
-        #(T_SRAM + T_BOARD);
+        #(T_SRAM + T_BOARD - READ_PHASE);
         forever begin
             pin_clk = 1;
             #(T_SRAM / 2);
@@ -130,14 +121,16 @@ module tb_sram_ctrl;
     end
 
     // outputs change once a cycle, so a plain delay is enough
-    always @(sram_addr or sram_ce_n or sram_we_n or sram_oe_n or sram_dq_oe or sram_dq_out) begin
+    // A DQ bit whose tristate flop disagrees with the others gives an
+    // unknown write word, which the SRAM model reports.
+    always @(sram_addr or sram_ce_n or sram_we_n or sram_oe_n or sram_dq_tristate or sram_dq_out) begin
         #(T_BOARD);
         pin_addr = sram_addr;
         pin_ce_n = sram_ce_n;
         pin_we_n = sram_we_n;
         pin_oe_n = sram_oe_n;
-        pin_oe   = sram_dq_oe;
-        pin_dq   = sram_dq_oe ? sram_dq_out : 36'bx;
+        pin_oe   = sram_dq_tristate != {36{1'b1}};
+        pin_dq   = sram_dq_tristate == 36'd0 ? sram_dq_out : 36'bx;
     end
 
     sram_model sram (

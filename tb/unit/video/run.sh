@@ -9,7 +9,8 @@ mkdir -p "$out"
 cd "$root"
 
 video=${VIDEO_RTL:-rtl/video}
-rtl="rtl/common/ram_2c.v $video/capture.v $video/pyramid_builder.v $video/video_reduce.v $video/video_packer.v $video/forwarder.v"
+models="tb/models/delayg.v tb/models/ifs1p3dx.v tb/models/ofs1p3dx.v"
+rtl="rtl/common/ram_2c.v $video/capture.v $video/pyramid_builder.v $video/video_reduce.v $video/video_packer.v $video/forwarder.v $models"
 echo "video: generating stimulus and references in $out"
 python3 "$here/video_vectors.py" pyramid-gen "$out"
 python3 "$here/video_vectors.py" pyramid-gen "$out" full

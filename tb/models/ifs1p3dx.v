@@ -1,0 +1,24 @@
+// ECP5 input register with asynchronous clear
+
+`timescale 1ns / 1ps
+
+module IFS1P3DX #(
+    parameter GSR = "ENABLED"
+) (
+    input  wire D,
+    input  wire SP,
+    input  wire SCLK,
+    input  wire CD,
+    output reg  Q
+);
+
+    // configuration clears the flop
+    initial Q = 1'b0;
+
+    always @(posedge SCLK or posedge CD)
+        if (CD)
+            Q <= 1'b0;
+        else if (SP)
+            Q <= D;
+
+endmodule
