@@ -33,7 +33,7 @@ The board rule puts the SRAMs on the top and bottom, but the bottom of this pack
 Sensor input timing
 -------------------
 
-The sensor data, ``LV`` and ``FV`` are captured on the rising edge of their own pixel clock in the first flop of ``capture``. At 80 MHz the period is 12.5 ns.
+The sensor data, ``LV`` and ``FV`` are captured on the rising edge of their own pixel clock in an input register in the I/O cell of each pin (``IFS1P3DX``). The PIO input delay (``DELAYG``, ``DEL_MODE`` ``USER_DEFINED``) sits between the pad and that register and holds the data back by ``DEL_VALUE`` taps. The delay is on the data only, so the clock monitors and the clock-loss behaviour are unchanged. At 80 MHz the period is 12.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -46,22 +46,55 @@ The sensor data, ``LV`` and ``FV`` are captured on the rising edge of their own 
      - 3.0 ns
    * - Board skew between PCLK and data (assumed)
      - 0.3 ns
-   * - Clock path from the PCLK pin to the capture flop minus data path (assumed)
+   * - PCLK insertion from its pin to the input registers, less the pad to register data path (assumed)
      - 0.5 to 3.5 ns
+   * - Input register setup and hold at its data input (assumed)
+     - 0.3 ns each
+   * - Input delay per tap (assumed, nextpnr gives no figure)
+     - 20 to 35 ps, 25 ps nominal
 
-The clock reaches the capture flop later than the data by up to 3.5 ns, which eats into the 3.0 ns of hold and leaves a hold window of 3.0 - 0.3 - 3.5 = -0.8 ns at the worst case, while setup gains the same amount. Timing of this input is therefore not met with plain flops unless the sensor's own figures are better. It must be closed on the board by choosing the sensor's output phase (most parallel sensors can launch on the falling edge, which gives 6.25 ns each side), and this is listed as an open item in the README.
+Without the delay, the clock reaches the register up to 3.5 ns after the data, and the hold margin is 3.0 - 0.3 - 3.5 - 0.3 = -1.1 ns. With a delay ``D`` in the data path, the margins are:
+
+* setup: 3.0 - 0.3 + 0.5 - ``D`` - 0.3 = 2.9 - ``D``
+* hold: 3.0 - 0.3 - 3.5 + ``D`` - 0.3 = ``D`` - 1.1
+
+Setup is worst at the longest tap and hold at the shortest, so the two worst cases are equal at 2.9 - 0.035 N = 0.020 N - 1.1, or N = 72.7 taps. ``DEL_VALUE`` is 72 (``INPUT_DELAY_TAPS`` in ``capture``), which gives ``D`` from 1.44 to 2.52 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap delay
+     - ``D``
+     - Setup margin
+     - Hold margin
+   * - 20 ps
+     - 1.44 ns
+     - 1.46 ns
+     - 0.34 ns
+   * - 25 ps (nominal)
+     - 1.80 ns
+     - 1.10 ns
+     - 0.70 ns
+   * - 35 ps
+     - 2.52 ns
+     - 0.38 ns
+     - 1.42 ns
+
+Both margins are positive over the whole assumed tap range. The tap delay and the PCLK insertion must be confirmed from the device data sheet and a placed design before the board is released, and ``DEL_VALUE`` is the one figure to change if they differ. ``flow/check_iologic.py`` checks on every pack and every routed seed that each sensor input register is in its I/O cell with the listed delay.
 
 Video output timing
 -------------------
 
-The forwarder launches ``vid_*_d``, ``vid_*_lv`` and ``vid_*_fv`` on the rising edge of the sensor clock and forwards the inverted clock through an ODDRX1F, so the host's rising edge comes half a period (6.25 ns) after the data changes. The data and the clock leave through the same kind of output cell from the same clock, so their skew is the difference in routing to the two cells, assumed below 1.0 ns. With a host setup and hold of 2.0 ns and 1.0 ns (assumed) and 0.3 ns of board skew, the margins are 6.25 - 1.0 - 0.3 - 2.0 = 2.95 ns for setup and 6.25 - 1.0 - 0.3 - 1.0 = 3.95 ns for hold.
+The forwarder drives ``vid_*_d``, ``vid_*_lv`` and ``vid_*_fv`` from output registers in their I/O cells (``OFS1P3DX``) on the rising edge of the sensor clock, and forwards the inverted clock through an ODDRX1F, so the host's rising edge comes half a period (6.25 ns) after the data changes. The output register is the sixth of the six cycles by which the video follows its sensor. Data and clock leave through I/O cells of the same bank on the same clock net, so their skew is only the difference in clock insertion and output buffer between two I/O cells, assumed below 0.5 ns. With a host setup and hold of 2.0 ns and 1.0 ns (assumed) and 0.3 ns of board skew, the margins are 6.25 - 0.5 - 0.3 - 2.0 = 3.45 ns for setup and 6.25 - 0.5 - 0.3 - 1.0 = 4.45 ns for hold.
 
 QSPI timing
 -----------
 
-The host changes ``IO`` after the falling edge of ``SCLK`` and the tracker samples on the rising edge, half a period (10 ns at 50 MHz) later. With a host launch delay of up to 3 ns (assumed), 0.3 ns of board skew and a clock path up to 3.5 ns longer than the data path (as for the sensors), setup has 10 - 3 - 0.3 = 6.7 ns plus the clock delay, and hold has 10 - 3.5 - 0.3 = 6.2 ns.
+The host changes ``IO`` after the falling edge of ``SCLK`` and the tracker samples on the rising edge, half a period (10 ns at 50 MHz) later. The inputs are sampled by fabric registers, because the last nibble of a write is taken on the same edge that samples it (see ``clocking.rst``). With a host launch delay of up to 3 ns (assumed), 0.3 ns of board skew and a clock path up to 3.5 ns longer than the data path (as for the sensors), setup has 10 - 3 - 0.3 = 6.7 ns plus the clock delay, and hold has 10 - 3.5 - 0.3 = 6.2 ns.
 
-For reads, the tracker launches each nibble on a rising edge and the host samples it on the next one, 20 ns later. The launch path is at most 3.5 ns of clock insertion, 0.5 ns in the output flop and 4.0 ns through the LVCMOS18 output (assumed), 8.0 ns in all. With 0.3 ns of board skew and a host setup of 3 ns (assumed), setup has 20 - 8.0 - 0.3 - 3 = 8.7 ns. The earliest change is at least 2 ns after the edge (assumed minimum of the same path), which covers a host hold of up to 2 ns.
+For reads, the tracker launches each nibble from output registers in the ``IO`` pins' I/O cells on a rising edge, and the host samples it on the next one, 20 ns later. Each pin has its own tristate register, which ``CS_N`` high sets asynchronously, so the outputs turn off as soon as the host ends the transfer. The launch path is at most 3.5 ns of clock insertion, 0.5 ns in the output register and 4.0 ns through the LVCMOS18 output (assumed), 8.0 ns in all. With 0.3 ns of board skew and a host setup of 3 ns (assumed), setup has 20 - 8.0 - 0.3 - 3 = 8.7 ns. The earliest change is at least 2 ns after the edge (assumed minimum of the same path), which covers a host hold of up to 2 ns.
+
+``irq`` is driven from an output register in its I/O cell on ``clk_trk``. The host samples it asynchronously, so it has no timing budget.
 
 SRAM timing
 -----------

@@ -20,7 +20,7 @@ Modules
    * - ``clock_gen``
      - ``rtl/top/clock_gen.v``
      - ``osc_25m``
-     - EHXPLLL: ``clk_sram``, ``clk_sram_rd``, ``clk_trk``
+     - EHXPLLL: ``clk_sram``, ``clk_sram_lead``, ``clk_trk``
    * - ``reset_ctrl``
      - ``rtl/top/reset_ctrl.v``
      - all
@@ -59,8 +59,8 @@ Modules
      - delayed video, embedded block, record buffer read side
    * - ``sram_ctrl``
      - ``rtl/memory/sram_ctrl.v``
-     - ``clk_sram``, ``clk_sram_rd``
-     - arbiter, SRAM pins timing, read capture
+     - ``clk_sram``
+     - arbiter, fabric stages, SRAM pin registers and read capture in the I/O cells
    * - ``patch_fetch``
      - ``rtl/memory/patch_fetch.v``
      - ``clk_trk``

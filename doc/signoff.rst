@@ -86,7 +86,7 @@ nextpnr computes a hold slack for every register input as the shortest data arri
 
 * The global clock network enters the analysis with zero delay (every ``CLKO`` arc in the SDF is ``0:0:0``), so clock skew is not part of it.
 * There is one corner, speed grade 8 at its own delay figures. No fast corner and no derate are applied.
-* Paths between unrelated clocks are not timed for hold or setup. Every PLL output counts as its own clock, so the transfer from ``clk_sram_rd`` to ``clk_sram`` is not timed by nextpnr either. ``check_crossings.py`` bounds these paths.
+* Paths between unrelated clocks are not timed for hold or setup. Every PLL output counts as its own clock. ``check_crossings.py`` bounds these paths.
 * nextpnr does no I/O timing. The port budgets are in ``budgets.rst``.
 
 Clock crossings
@@ -126,7 +126,7 @@ The delay of a path is the clock-to-out of its source, the routing and logic to 
      - none, reported only
      - ``LOCK`` is read in ``STATUS``, and it is high whenever ``clk_trk`` logic is out of reset
 
-The lag of ``clk_sram_rd`` is read from ``READ_PHASE_STEPS`` and ``CLKOP_DIV`` in ``rtl/top/clock_gen.v``, in steps of one eighth of the 2.222 ns VCO period, and the script prints the window it derives. For example, 16 steps lag by 4.444 ns and leave the transfer register 6.667 - 4.444 = 2.222 ns, while 2 steps lag by 0.556 ns and leave 6.111 ns.
+The ``phase`` kind is unused since the SRAM read capture moved to ``clk_sram``. The script derives its window only when the nextpnr log names a ``clk_sram_rd`` clock, which the design no longer has.
 
 Block RAMs with a different clock on each port cross inside the cell. They are listed by their ``ram`` line without a delay, because the routed design holds no path for the crossing. A LUT RAM is treated as a source clocked by its write clock, with its longest read arc as the clock-to-out, which approximates the write-to-read time.
 

@@ -37,7 +37,7 @@ The testbench ``tb/top/tb_top.v`` holds ``talus_top``, two sensors, two SRAM ban
    * - ``sensor_model``
      - Own pixel clock from ``periodN_ps``, so the two sensors drift. ``FV`` rises at ``startN_ps`` (at least 20 us after the last host event before the first frame), line ``y`` starts ``fvlv + y * (width + hblank)`` clocks later, ``FV`` falls ``fvlv`` clocks after the last pixel, and frames are ``(height + vblank) * (width + hblank)`` clocks apart. Frame ``k`` is read from ``camN.hex`` at ``k * width * height``. It applies the events short frame, wrong line length and clock stop. After a stop the clock returns after the outage and frame ``b`` starts 40 us later.
    * - ``sram_model``
-     - 2M x 36 pipelined NoBL bank. Read data of a command is driven from 2.33 ns to 5.7 ns after the second rising edge after it, counted at the FPGA pins, which folds in the assumed board and I/O delays of ``sram_timing.rst`` (a window from 19.0 to 22.4 ns after the command edge). Write data is sampled at the second rising edge. It fails on an unknown command, an access at ``0x180000`` or above, unknown write data, and write data sampled while the bank drives ``DQ``.
+     - 2M x 36 pipelined NoBL bank. Read data of a command is driven from 2.33 ns to 5.7 ns after the second rising edge after it, counted at the FPGA pins, which folds in the assumed board and I/O delays of ``sram_timing.rst`` (a window from 18.4 to 21.8 ns after the ``clk_sram`` edge that loads the command into the pins, because the forwarded SRAM clock leads ``clk_sram`` by 0.556 ns). Write data is sampled at the second rising edge. It fails on an unknown command, an access at ``0x180000`` or above, unknown write data, and write data sampled while the bank drives ``DQ``.
    * - ``qspi_host``
      - 50 MHz, mode 0, four lines. Writes are opcode ``0x02``, address and 8 data nibbles. Reads are opcode ``0x0B``, address, 8 dummy clocks with ``IO`` released, and 8 data nibbles sampled just before each rising edge.
    * - ``EHXPLLL``
