@@ -93,7 +93,7 @@ BatchResult run_batch(std::vector<Slot>& slots, const Pyramid* prev, const Pyram
             r.status = STATUS_TIMED_OUT;
             result.late = true;
         } else {
-            r.status = track_point(*prev, next, slot.x, slot.y, params, &qx, &qy, &result.passes);
+            r.status = track_point(*prev, next, slot.x, slot.y, params, &qx, &qy, &result.iterations);
         }
         if (r.status == STATUS_TRACKED) {
             slot.x = r.new_x = qx;

@@ -690,6 +690,11 @@ void Model::forward_camera(int c) {
         for (const Slot& slot : slots) live_before += slot.live;
         BatchResult result = run_batch(slots, previous.get(), *current, table, tag, track, timed_out);
         if (result.late) late_count++;
+        if (track && live_before > 0)
+            std::printf("vectors: camera %d batch of frame %d: %d points, %d level tracks, %d with %d iteration passes, "
+                        "%ld iteration passes\n",
+                        c, ch.number & 0xFFF, live_before, result.iterations.levels, result.iterations.full_levels,
+                        tag.iter_max, result.iterations.passes);
         block.records = result.records;
         block.live = result.live;
         block.flags = (result.late ? FLAG_LATE : 0) | (result.no_batch ? FLAG_NO_BATCH : 0);

@@ -176,7 +176,7 @@ int run_scenes(const std::vector<std::string>& args) {
             failed_total += failed;
             frame_reject.push_back(reject);
             for (int s = 0; s < 8; s++) status_total[s] += status_count[s];
-            passes_total += batch.passes;
+            passes_total += batch.iterations.passes;
         }
         live_total += batch.live;
         previous = current;

@@ -373,7 +373,7 @@ Pyramid build_pyramid(const std::vector<uint16_t>& image, int w, int h) {
 }
 
 int track(const Pyramid& prev, const Pyramid& next, int x, int y, const TrackParams& params, int* rx, int* ry,
-          int* passes) {
+          IterationCount* count) {
     int vx = 0, vy = 0;
     int prev_patch[PREV_SIZE * PREV_SIZE], next_patch[NEXT_SIZE * NEXT_SIZE];
     for (int level = LEVELS - 1; level >= 0; level--) {
@@ -384,7 +384,11 @@ int track(const Pyramid& prev, const Pyramid& next, int x, int y, const TrackPar
         fetch_patch(prev.level[level], w, h, ix - 8, iy - 8, PREV_SIZE, prev_patch);
         fetch_patch(next.level[level], w, h, jx - 11, jy - 11, NEXT_SIZE, next_patch);
         LevelResult result = level_track(w, h, px, py, vx, vy, params, prev_patch, next_patch, nullptr);
-        if (passes && result.passes > 1) *passes += result.passes - 1;
+        if (count && result.passes > 0) {
+            count->levels++;
+            count->passes += result.passes - 1;
+            if (result.passes - 1 == params.iter_max) count->full_levels++;
+        }
         if (result.status) return result.status;
         vx = result.vx;
         vy = result.vy;
@@ -405,12 +409,12 @@ bool round_trip_fail(int ex, int ey, int rt_thresh) {
 }
 
 int track_point(const Pyramid& prev, const Pyramid& next, int x, int y, const TrackParams& params, int* qx, int* qy,
-                int* passes) {
-    int status = track(prev, next, x, y, params, qx, qy, passes);
+                IterationCount* count) {
+    int status = track(prev, next, x, y, params, qx, qy, count);
     if (status) return status;
     if (!position_inside(*qx, *qy, prev.width, prev.height)) return STATUS_OUTSIDE;
     int bx, by;
-    status = track(next, prev, *qx, *qy, params, &bx, &by, passes);
+    status = track(next, prev, *qx, *qy, params, &bx, &by, count);
     if (status) return status;
     return round_trip_fail(bx - x, by - y, params.rt_thresh) ? STATUS_ROUND_TRIP : STATUS_TRACKED;
 }

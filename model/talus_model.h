@@ -185,6 +185,13 @@ LevelResult level_track(int w, int h, int px, int py, int vx, int vy, const Trac
 // Fetch a size x size patch with reflect-101 addresses from a level image
 void fetch_patch(const std::vector<uint16_t>& image, int w, int h, int left, int top, int size, int* patch);
 
+// Iteration work of a batch: passes, level tracks run, and level tracks that reached ITER_MAX
+struct IterationCount {
+    long passes = 0;
+    int levels = 0;
+    int full_levels = 0;
+};
+
 // Three levels of one frame
 struct Pyramid {
     int width = 0, height = 0;
@@ -193,16 +200,16 @@ struct Pyramid {
 // Build levels 1 and 2 from a captured image
 Pyramid build_pyramid(const std::vector<uint16_t>& image, int w, int h);
 
-// Track position (x, y) from one pyramid into another; status and the result, passes counts iteration passes
+// Track position (x, y) from one pyramid into another; status and the result, count adds the iteration work
 int track(const Pyramid& prev, const Pyramid& next, int x, int y, const TrackParams& params, int* rx, int* ry,
-          int* passes = nullptr);
+          IterationCount* count = nullptr);
 // True when a Q.5 position lies inside [0, 32w) x [0, 32h)
 bool position_inside(int x, int y, int w, int h);
 // True when the round-trip error (ex, ey) is above the threshold
 bool round_trip_fail(int ex, int ey, int rt_thresh);
-// Forward and backward track of one point; status and the new position, passes counts iteration passes
+// Forward and backward track of one point; status and the new position, count adds the iteration work
 int track_point(const Pyramid& prev, const Pyramid& next, int x, int y, const TrackParams& params, int* qx, int* qy,
-                int* passes = nullptr);
+                IterationCount* count = nullptr);
 
 // Slots, replacement and records
 
@@ -230,7 +237,7 @@ struct BatchResult {
     int live = 0;
     bool late = false;
     bool no_batch = false;
-    int passes = 0;
+    IterationCount iterations;
 };
 // Run frame n's batch; track selects tracking (else seed only), timed_out lists slots cut at the cutoff
 BatchResult run_batch(std::vector<Slot>& slots, const Pyramid* prev, const Pyramid& next,
