@@ -9,7 +9,8 @@ NEXTPNR  = nextpnr-ecp5 --85k --package CABGA756 --speed 8
 RTL      = $(wildcard rtl/common/*.v rtl/video/*.v rtl/memory/*.v rtl/track/*.v rtl/host/*.v rtl/top/*.v) rtl/channel.v
 
 .PHONY: test lint model-test unit top-test synth pack constraints faults release pnr seeds model clean \
-        signoff signoff-crossings signoff-selftest signoff-netlist signoff-coverage signoff-four-state signoff-full-length
+        signoff signoff-crossings signoff-selftest signoff-netlist signoff-coverage signoff-four-state signoff-full-length \
+        signoff-worst-rate
 
 # CI: every check that must pass on every change, side by side
 test:
@@ -77,7 +78,11 @@ signoff-four-state:
 signoff-full-length:
 	bash flow/signoff/full_length.sh
 
-signoff: signoff-selftest seeds signoff-crossings signoff-netlist signoff-coverage signoff-four-state signoff-full-length
+signoff-worst-rate:
+	bash flow/signoff/full_length.sh tb/signoff/cases/worst_rate --full-iterations
+
+signoff: signoff-selftest seeds signoff-crossings signoff-netlist signoff-coverage signoff-four-state signoff-full-length \
+         signoff-worst-rate
 	@echo "signoff: all checks passed"
 
 release: test signoff

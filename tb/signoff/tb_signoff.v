@@ -93,7 +93,7 @@ module rate_monitor #(
 );
 
     real    frame_start_ns, frame_period_ns, batch_start_ns;
-    integer reads, writes, batch_reads, frames;
+    integer reads, writes, batch_reads, batch_writes, frames;
     reg     running, cut_seen;
     reg [11:0] frame_number;
     reg [1:0]  mode;
@@ -104,6 +104,7 @@ module rate_monitor #(
         reads = 0;
         writes = 0;
         batch_reads = 0;
+        batch_writes = 0;
         frames = 0;
         running = 1'b0;
         cut_seen = 1'b0;
@@ -112,9 +113,11 @@ module rate_monitor #(
     // count SRAM commands
     always @(posedge clk_sram)
         if (enable && ce_n === 1'b0) begin
-            if (we_n === 1'b0)
+            if (we_n === 1'b0) begin
                 writes = writes + 1;
-            else begin
+                if (running)
+                    batch_writes = batch_writes + 1;
+            end else begin
                 reads = reads + 1;
                 if (running)
                     batch_reads = batch_reads + 1;
@@ -146,6 +149,7 @@ module rate_monitor #(
                 running = 1'b1;
                 cut_seen = 1'b0;
                 batch_reads = 0;
+                batch_writes = 0;
                 batch_start_ns = $realtime;
                 frame_number = batch_frame;
                 mode = batch_mode;
@@ -155,12 +159,12 @@ module rate_monitor #(
             end
             if (running && batch_done) begin
                 running = 1'b0;
-                $display("rates: camera %0d batch of frame %0d, mode %0d, %0d records, %0d live, %.1f us of a %.1f us frame period (%.1f%%), %0d patch reads at %.1f M words/s%0s%0s",
+                $display("rates: camera %0d batch of frame %0d, mode %0d, %0d records, %0d live, %.1f us of a %.1f us frame period (%.1f%%), %0d patch reads at %.1f M words/s, %0d writes, started at %.1f us%0s%0s",
                          CAMERA, frame_number, mode, done_count, done_live, ($realtime - batch_start_ns) / 1000.0,
                          frame_period_ns / 1000.0,
                          frame_period_ns > 0.0 ? 100.0 * ($realtime - batch_start_ns) / frame_period_ns : 0.0,
-                         batch_reads, batch_reads * 1000.0 / ($realtime - batch_start_ns),
-                         done_late ? ", late" : "", cut_seen ? ", cut" : "");
+                         batch_reads, batch_reads * 1000.0 / ($realtime - batch_start_ns), batch_writes,
+                         batch_start_ns / 1000.0, done_late ? ", late" : "", cut_seen ? ", cut" : "");
             end
         end
 
