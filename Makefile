@@ -79,7 +79,7 @@ signoff-full-length:
 	bash flow/signoff/full_length.sh
 
 signoff-worst-rate:
-	bash flow/signoff/full_length.sh tb/signoff/cases/worst_rate --full-iterations
+	bash flow/signoff/full_length.sh tb/signoff/cases/worst_rate --worst-case
 
 signoff: signoff-selftest seeds signoff-crossings signoff-netlist signoff-coverage signoff-four-state signoff-full-length \
          signoff-worst-rate

@@ -10,7 +10,7 @@ case_name=$(basename "$case_dir")
 build=${SIGNOFF_BUILD:-$root/build/signoff}/$case_name
 points=${FULL_LENGTH_POINTS:-384}
 
-# pass the remaining options to the judge, --full-iterations for the worst case
+# hand the remaining options to the judge
 judge=("${@:2}")
 for tool in verilator python3; do
     command -v "$tool" >/dev/null || { echo "full_length: FAIL $tool is not installed"; exit 1; }
