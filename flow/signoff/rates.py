@@ -148,8 +148,8 @@ def main():
             problems.append("camera %s batch of frame %s took %.1f us of a %s us period" % (camera, number, took, period))
         if margin is not None and margin <= 0.0:
             problems.append("camera %s batch of frame %s ended %.1f us after its cutoff" % (camera, number, -margin))
-        # A batch whose points stop early waits on the fetch and takes what the bank gives, so only the
-        # worst case is held to the usable load while it runs.
+        # A batch whose points stop early is paced by the fetch and draws what the fetch path allows, so only
+        # the worst case is held to the usable load while it runs.
         if args.worst_case and load > args.usable:
             problems.append("camera %s batch of frame %s used %.1f M words/s of %.0f usable"
                             % (camera, number, load, args.usable))
