@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row below is a fault that a failing case showed, with the fix that the specification now carries and the test or run that covers it. Rows 1 to 7 come from the first review of the plan, rows 8 to 12 from a second review, and rows 13 to 16 from cases worked while the interfaces were fixed. Test cases are folders under ``tests/cases``, and their status is in the README.
+The plan was reviewed before design work by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row below is a fault that a failing case showed, with the fix that the specification now carries and the test or run that covers it. Rows 1 to 7 come from the first review of the plan, rows 8 to 12 from a second review, rows 13 to 16 from cases worked while the interfaces were fixed, and row 17 from the rate sign-off. Test cases are folders under ``tests/cases``, and their status is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,8 @@ The plan was reviewed before design work by working concrete cases through it: r
      - medium
      - Read data is launched on the rising edge and sampled by the host on the next one.
      - ``tb/unit/host``; ``budgets.rst``
+   * - 17
+     - The only rate run (``full_length``) had tracking batches of 9.9 ms, because most level tracks stop after one or two passes. No run had every point at eight passes on every level, so the worst case of about 14.0 ms in ``budgets.rst`` and the 2.4 ms it leaves before the cut were never shown, and a late point list is a failure.
+     - high
+     - The ``worst_rate`` case sets ``STOP_EPS`` to 0, so that all 2,304 level tracks of every batch run 8 passes in the model. Its target fails on a late, cut or overdue batch and on a batch load above 105 M words/s. At ``90b4d10`` a batch took 14.13 ms, 86% of the window to the cut, at 80 M words/s.
+     - ``make signoff-worst-rate`` (``runs/signoff-worst-rate.md``)

@@ -172,6 +172,40 @@ Every case runs two drifting sensors of 128x96 with the reset settings unless it
      - ``TRACK_ENABLE`` cleared for frame 2 frees every slot, and frame 3 seeds again
      - register control
 
+Rate runs
+---------
+
+Two full-length cases in ``tb/signoff/cases`` show the tracking rate at 1280x800 and 60 frames per second. Each simulates about 100 ms of both channels and takes about 16 minutes, so they run outside CI as part of ``make signoff``. Both cameras send four frames with 366 clocks of horizontal and 10 lines of vertical blanking (810 x 1646 clocks a frame), camera A at 12.5 ns and camera B at 12.46 ns, so the two clocks drift. Frame 0 seeds 384 points per camera, and the batches of frames 1 to 3 track them. The batch of frame 3 runs in the drain after the last frame and its block is not compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Command
+     - Settings
+     - Iteration passes per level track in the model
+   * - ``full_length``
+     - ``make signoff-full-length``
+     - every register at its reset value
+     - 1.37 to 1.54
+   * - ``worst_rate``
+     - ``make signoff-worst-rate``
+     - ``TRACK = 0x0020_0008`` on both cameras (``STOP_EPS`` 0)
+     - 8 on every one of the 2,304 level tracks of each batch
+
+``worst_rate`` turns the stop rule off with the register rather than the scene. A level ends after a pass when ``dx*dx + dy*dy < STOP_EPS*STOP_EPS``, and with ``STOP_EPS`` 0 no update satisfies that, so every level that does not fail runs ``ITER_MAX`` passes. The scene has the moderate shake of ``full_length``, so no level fails and every point runs all eight passes on every level in both directions. The model prints, for each batch it computes, the points, the level tracks, the level tracks that ran ``ITER_MAX`` passes and the iteration passes in all.
+
+Both targets run ``flow/signoff/full_length.sh CASE [--worst-case]``, which you can also call directly. It builds the testbench under ``tb/signoff/tb_signoff.v``, runs the case with ``+rates`` through ``tb/top/run_case.sh`` and passes the logs to ``flow/signoff/rates.py``. For every batch the rate monitor prints the records, the live count, the time from ``batch_start`` to ``batch_done``, the start time, the patch reads and the pyramid writes during the batch, and the late and cut flags. The judge computes the cut time of each batch at the pins (line ``CUTOFF`` of the next frame, or its ``FV`` fall) from the sensor timeline and prints the batch time, its share of the window from batch start to cut, the margin left, the share of the 14.0 ms worst case of ``budgets.rst`` and the SRAM load during the batch. The run fails when:
+
+* the case fails, which includes any record with status 6, because the model expects none,
+* a batch is late or cut, ends after its cut time or takes a frame period or more,
+* a batch that the model computes never finishes in the simulation,
+* a camera has fewer than three batches of 384 records and 384 live points,
+* a frame period carries more than 105 M words/s,
+* a log, the vector configuration or a model line is missing, or a monitor or model line cannot be parsed.
+
+``--worst-case`` (given by ``make signoff-worst-rate``) adds two conditions. Every batch of the model must track 384 points with all 2,304 level tracks at 8 passes, and the SRAM load during every batch must stay within 105 M words/s. A batch whose points stop early is paced by the fetch and draws what the fetch path allows, so ``full_length`` reports its load during the batch without a bar. The batch time against 14.0 ms is reported and not judged, because the deadline is the cut.
+
 Limits of the cases
 -------------------
 
