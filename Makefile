@@ -11,7 +11,8 @@ IO_MODELS = tb/models/bb.v tb/models/ifs1p3dx.v tb/models/ofs1p3dx.v tb/models/o
 RTL      = $(wildcard rtl/common/*.v rtl/video/*.v rtl/memory/*.v rtl/track/*.v rtl/host/*.v rtl/top/*.v) rtl/channel.v
 
 .PHONY: test lint model-test unit top-test synth pack iologic constraints faults release pnr seeds model clean \
-        signoff signoff-crossings signoff-selftest signoff-netlist signoff-coverage signoff-four-state signoff-full-length
+        signoff signoff-crossings signoff-selftest signoff-netlist signoff-coverage signoff-four-state signoff-full-length \
+        signoff-worst-rate
 
 # CI: every check that must pass on every change, side by side
 test:
@@ -85,7 +86,11 @@ signoff-four-state:
 signoff-full-length:
 	bash flow/signoff/full_length.sh
 
-signoff: signoff-selftest seeds signoff-crossings signoff-netlist signoff-coverage signoff-four-state signoff-full-length
+signoff-worst-rate:
+	bash flow/signoff/full_length.sh tb/signoff/cases/worst_rate --worst-case
+
+signoff: signoff-selftest seeds signoff-crossings signoff-netlist signoff-coverage signoff-four-state signoff-full-length \
+         signoff-worst-rate
 	@echo "signoff: all checks passed"
 
 release: test signoff
