@@ -14,7 +14,9 @@ time_unit() {
     freq=$2
     echo "ooc.sh: $unit at $freq MHz"
     shift 2
-    yosys -q -l "${unit}_synth.log" -p "read_verilog $*; synth_ecp5 -nowidelut -top $unit -json $unit.json; tee -o ${unit}_stat.txt stat"
+    # Out of context there are no pads, so the pin registers are timed as fabric flops.
+    yosys -q -l "${unit}_synth.log" -p "read_verilog $*; synth_ecp5 -nowidelut -top $unit; \
+        setattr -unset syn_useioff t:TRELLIS_FF; write_json $unit.json; tee -o ${unit}_stat.txt stat"
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
         --freq "$freq" --pre-pack "$work/clocks.py" --json "$unit.json" --report "${unit}_report.json" \
         > "${unit}_pnr.log" 2>&1 || status=1
