@@ -193,7 +193,7 @@ module forwarder #(
                 next_d  = 12'd0;
             end
         endcase
-        if (state != VIDEO && cut) begin
+        if (cut && state != VIDEO) begin
             next_fv = 1'b0;
             next_lv = 1'b0;
             next_d  = 12'd0;
