@@ -61,7 +61,6 @@ module async_fifo #(
             wr_gray_plus <= 1;
             rd_gray_w1   <= 0;
             rd_gray_w2   <= 0;
-            rd_bin_w     <= 0;
             full         <= 1'b0;
             wr_level     <= 0;
         end else begin
@@ -76,9 +75,15 @@ module async_fifo #(
             full <= push ? wr_gray_plus == full_gray : wr_gray == full_gray;
 
             // level two cycles behind the pointers
-            rd_bin_w <= gray2bin(rd_gray_w2);
             wr_level <= wr_bin - rd_bin_w;
         end
+
+    // The converted pointer has no reset, to lighten the reset net. It only
+    // follows a reset register, and every reset comes from a reset_sync that
+    // holds it over two clock edges, so it is clean when the level uses it.
+    // The level keeps its reset because its reader may be out of reset.
+    always @(posedge wr_clk)
+        rd_bin_w <= gray2bin(rd_gray_w2);
 
     // read side, first word presented without a request
     (* async_reg = "true" *) reg [N:0] wr_gray_r1, wr_gray_r2;
@@ -141,7 +146,6 @@ module async_fifo #(
             rd_gray_plus <= 1;
             wr_gray_r1   <= 0;
             wr_gray_r2   <= 0;
-            wr_bin_r     <= 0;
             empty        <= 1'b1;
             head_valid   <= 1'b0;
             rd_level     <= 0;
@@ -162,9 +166,12 @@ module async_fifo #(
                 head_valid <= 1'b0;
 
             // level two cycles behind the pointers
-            wr_bin_r <= gray2bin(wr_gray_r2);
             rd_level <= wr_bin_r - rd_bin + {{N{1'b0}}, head_valid} + {{N{1'b0}}, stage_valid};
         end
+
+    // converted pointer without reset, as on the write side
+    always @(posedge rd_clk)
+        wr_bin_r <= gray2bin(wr_gray_r2);
 
 endmodule
 
