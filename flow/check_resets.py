@@ -25,7 +25,7 @@ def load(path):
     except (OSError, ValueError) as error:
         fail("cannot read %s: %s" % (path, error))
     top = [module for module in design.get("modules", {}).values()
-           if int(str(module.get("attributes", {}).get("top", "0")), 2 if len(str(module.get("attributes", {}).get("top", "0"))) > 1 else 10)]
+           if str(module.get("attributes", {}).get("top", "0")).strip("0")]
     if len(top) != 1:
         fail("%s holds %d top modules, expected 1" % (path, len(top)))
     return top[0]
