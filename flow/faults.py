@@ -123,6 +123,15 @@ def draw(args):
         writer.writerows(rows)
 
 
+def copy_tree(tracked, folder):
+    shutil.rmtree(folder, ignore_errors=True)
+    for path in tracked:
+        target = os.path.join(folder, path)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        if os.path.isfile(path):
+            shutil.copy2(path, target)
+
+
 def run(args):
     rows = read_table()
     if not rows:
@@ -130,6 +139,7 @@ def run(args):
     tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
     caught = 0
     failures = []
+    baselines = {}
     for row in rows:
         if args.only and row["id"] not in args.only:
             continue
@@ -137,13 +147,27 @@ def run(args):
         if row.get("note", "").startswith("equivalent"):
             print(f"faults: row {row['id']}: listed as {row['note']}")
             continue
+
+        # A row counts as caught only if its check passes on the clean design,
+        # so that a missing file or a broken check is never taken for a catch.
+        check = row["check"]
+        if check not in baselines:
+            clean = os.path.join(args.build, f"clean{len(baselines) + 1}")
+            copy_tree(tracked, clean)
+            print(f"faults: running '{check}' on the clean design")
+            result = subprocess.run(check, shell=True, cwd=clean, capture_output=True, text=True,
+                                    timeout=args.timeout)
+            with open(os.path.join(clean, "check.log"), "w") as log:
+                log.write(result.stdout + result.stderr)
+            baselines[check] = result.returncode == 0
+            if not baselines[check]:
+                print(f"faults: '{check}' fails on the clean design, see {clean}/check.log")
+        if not baselines[check]:
+            failures.append(f"row {row['id']}: its check fails on the clean design")
+            continue
+
         copy = os.path.join(args.build, f"fault{row['id']}")
-        shutil.rmtree(copy, ignore_errors=True)
-        for path in tracked:
-            target = os.path.join(copy, path)
-            os.makedirs(os.path.dirname(target), exist_ok=True)
-            if os.path.isfile(path):
-                shutil.copy2(path, target)
+        copy_tree(tracked, copy)
 
         # apply the fault to the copy; the line must still be there
         target = os.path.join(copy, row["file"])

@@ -14,7 +14,7 @@ shift 2
 extra=("$@")
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${VERIFY_BUILD:-$root/build/verify}
+build=$(realpath -m "${VERIFY_BUILD:-$root/build/verify}")
 case_dir=$root/tests/cases/$case_name
 [ -d "$case_name" ] && case_dir=$(cd "$case_name" && pwd) && case_name=$(basename "$case_dir")
 
