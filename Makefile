@@ -22,6 +22,10 @@ lint:
 	@echo "lint: verilator on talus_top"
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
 	    --timescale 1ns/1ps --top-module talus_top flow/lint.vlt $(YOSYS_SHARE)/ecp5/cells_bb.v $(IO_MODELS) $(RTL)
+	@echo "lint: verilator on talus_top as synthesized, with the block RAM and multiplier cells"
+	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -DSYNTHESIS \
+	    --timescale 1ns/1ps --top-module talus_top flow/lint.vlt $(YOSYS_SHARE)/ecp5/cells_bb.v $(IO_MODELS) \
+	    tb/signoff/dp16kd.v $(RTL)
 
 model-test:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model

@@ -12,3 +12,7 @@ lint_off -rule SYNCASYNCNET
 // The multiplier's shift, cascade and sign outputs are unused, and its shift
 // inputs are left open because no multiplier is chained.
 lint_off -rule PINMISSING -file "*rtl/track/track_mult_block.v"
+
+// The block RAM model compares string parameters of different lengths. It is
+// a testbench model, linted only as the cell beside the synthesized RTL.
+lint_off -rule WIDTHEXPAND -file "*tb/signoff/dp16kd.v"

@@ -213,7 +213,8 @@ module fifo_ram #(
             // instantiate 512 x 36 block RAMs
             // Yosys infers no DP16KD output register for the ECP5, so the
             // blocks are placed by hand. Port A writes, port B reads.
-            wire [BLOCKS*36-1:0] write_word = wr_data;
+            wire [BLOCKS*36:0]   write_wide = {{(BLOCKS*36+1-WIDTH){1'b0}}, wr_data};
+            wire [BLOCKS*36-1:0] write_word = write_wide[BLOCKS*36-1:0];
             wire [BLOCKS*36-1:0] read_word;
             wire [8:0]           write_row = wr_addr;
             wire [8:0]           read_row  = rd_addr;

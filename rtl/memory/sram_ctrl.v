@@ -90,24 +90,27 @@ module sram_ctrl #(
     assign rq_ready = !staged_valid;
 
     always @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
+        if (!rst_n)
             staged_valid <= 1'b0;
-            staged       <= 33'd0;
-        end else if (rq_valid && !staged_valid) begin
+        else if (rq_valid && !staged_valid)
             staged_valid <= 1'b1;
-            staged       <= rq_data;
-        end else if (rq_take) begin
+        else if (rq_take)
             staged_valid <= 1'b0;
-        end
+
+    // The request word, burst address and tag, and the command's address,
+    // data and tag have no reset, because each is loaded before it is used
+    // and the address and data reach the pins only with CE_N high. This
+    // keeps them off the channel's reset net.
+    always @(posedge clk)
+        if (rq_valid && !staged_valid)
+            staged <= rq_data;
 
     wire        queue_pop = rs_valid && rs_ready;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             urgent       <= 1'b0;
-            burst_addr   <= 21'd0;
             burst_left   <= 4'd0;
-            burst_tag    <= 8'd0;
             burst_active <= 1'b0;
             burst_last   <= 1'b0;
             free         <= QUEUE;
@@ -118,13 +121,10 @@ module sram_ctrl #(
         end else begin
             urgent <= wf_level >= WATERMARK;
             if (rq_take) begin
-                burst_addr   <= staged[32:12];
                 burst_left   <= rq_words;
-                burst_tag    <= staged[7:0];
                 burst_active <= rq_words != 4'd0;
                 burst_last   <= rq_words == 4'd1;
             end else if (read_go) begin
-                burst_addr   <= burst_addr + 1'b1;
                 burst_left   <= burst_left - 1'b1;
                 burst_active <= !burst_last;
                 burst_last   <= burst_left == 4'd2;
@@ -138,6 +138,15 @@ module sram_ctrl #(
             room       <= free_next >= MAX_WORDS && !rq_take;
         end
 
+    // step the burst address
+    always @(posedge clk)
+        if (rq_take) begin
+            burst_addr <= staged[32:12];
+            burst_tag  <= staged[7:0];
+        end else if (read_go) begin
+            burst_addr <= burst_addr + 1'b1;
+        end
+
     // command stage
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -145,18 +154,18 @@ module sram_ctrl #(
             write_recent   <= 1'b0;
             command_marker <= 1'b0;
             command_last   <= 1'b0;
-            command_addr   <= 21'd0;
-            command_data   <= 36'd0;
-            command_tag    <= 8'd0;
         end else begin
             read_recent    <= read_go;
             write_recent   <= do_write;
             command_marker <= write_go && wf_marker;
             command_last   <= read_go && burst_last;
-            command_addr   <= do_write ? wf_addr : burst_addr;
-            command_data   <= wf_data[35:0];
-            command_tag    <= burst_tag;
         end
+
+    always @(posedge clk) begin
+        command_addr <= do_write ? wf_addr : burst_addr;
+        command_data <= wf_data[35:0];
+        command_tag  <= burst_tag;
+    end
 
     // write data two cycles after its command
     reg [1:0]  write_pending;
