@@ -93,11 +93,17 @@ signoff-full-length:
 signoff-worst-rate:
 	bash flow/signoff/full_length.sh tb/signoff/cases/worst_rate --worst-case
 
-signoff: signoff-selftest seeds signoff-crossings signoff-netlist signoff-coverage signoff-four-state signoff-full-length \
-         signoff-worst-rate
+# The seeds and the long simulations run side by side, and the crossings are
+# checked on the routed seeds afterwards.
+signoff: $(BUILD)/synth/talus_top.json
+	$(MAKE) signoff-selftest
+	$(MAKE) -j6 seeds signoff-netlist signoff-coverage signoff-four-state signoff-full-length signoff-worst-rate
+	$(MAKE) signoff-crossings
 	@echo "signoff: all checks passed"
 
-release: test signoff
+release:
+	$(MAKE) test
+	$(MAKE) signoff
 	@echo "release: done"
 
 # Protocol model, outside CI
