@@ -16,6 +16,7 @@ module qspi_host #(
     assign io = io_drive ? io_out : 4'bzzzz;
 
     integer accesses;
+    real deselect;
 
     initial begin
         sclk = 1'b0;
@@ -23,6 +24,7 @@ module qspi_host #(
         io_out = 4'h0;
         io_drive = 1'b0;
         accesses = 0;
+        deselect = DESELECT_NS;
     end
 
     // Mode 0: change IO while SCLK is low, the tracker samples on the rising edge
@@ -52,7 +54,7 @@ module qspi_host #(
             #(HALF_NS);
             cs_n = 1'b1;
             io_drive = 1'b0;
-            #(DESELECT_NS);
+            #(deselect);
             accesses = accesses + 1;
         end
     endtask
@@ -86,6 +88,46 @@ module qspi_host #(
                 sclk = 1'b1;
                 #(HALF_NS) sclk = 1'b0;
             end
+            finish;
+        end
+    endtask
+
+    // Raise CS_N after the given number of clocks of a write
+    task write_cut;
+        input [15:0] address;
+        input [31:0] data;
+        input integer clocks;
+        reg [55:0] nibbles;
+        integer k;
+        begin
+            nibbles = {8'h02, address, data};
+            cs_n = 1'b0;
+            for (k = 0; k < clocks && k < 14; k = k + 1) send_nibble(nibbles[55 - 4 * k -: 4]);
+            finish;
+        end
+    endtask
+
+    // Raise CS_N after the given number of clocks of a read, keeping the nibbles sampled so far
+    task read_cut;
+        input [15:0] address;
+        input integer clocks;
+        output [31:0] data;
+        reg [23:0] nibbles;
+        integer k;
+        begin
+            nibbles = {8'h0B, address};
+            data = 32'd0;
+            cs_n = 1'b0;
+            for (k = 0; k < clocks && k < 22; k = k + 1)
+                if (k < 6)
+                    send_nibble(nibbles[23 - 4 * k -: 4]);
+                else begin
+                    io_drive = 1'b0;
+                    #(HALF_NS);
+                    if (k >= 14) data = {data[27:0], io};
+                    sclk = 1'b1;
+                    #(HALF_NS) sclk = 1'b0;
+                end
             finish;
         end
     endtask
