@@ -21,12 +21,13 @@ constexpr int64_t US = 1000000;
 constexpr int64_t GUARD = 2 * US;
 constexpr int64_t ACCESS = 1 * US;
 constexpr int64_t RETURN_TO_FRAME = 40 * US;
+constexpr int64_t RETURN_DETECT = 11378 * NS;
 constexpr int64_t MARGIN = 100 * NS;
 constexpr int64_t START_GAP = 30 * US;
 constexpr int DELAY = 6;
 constexpr int GAP = 32;
 
-enum Op { OP_WRITE = 0, OP_STOP = 1, OP_SHORT = 2, OP_LENGTH = 3, OP_RESET = 4, OP_READ = 5 };
+enum Op { OP_WRITE = 0, OP_STOP = 1, OP_SHORT = 2, OP_LENGTH = 3, OP_RESET = 4, OP_READ = 5, OP_RETURN = 6 };
 
 const char* const CAMERA_REGISTER[] = {"WIDTH", "HEIGHT", "ROI", "HARRIS_THRESH", "HUBER_K",
                                        "MIN_EIG", "TRACK", "CUTOFF", "CONTROL"};
@@ -38,6 +39,7 @@ struct Event {
     int cam = 0, frame = -1, line = -1;
     int op = 0;
     int64_t a = 0, b = 0;
+    int64_t phase = RETURN_TO_FRAME;
     int order = 0;
     int source_line = 0;
     int64_t time = 0, end = 0;
@@ -56,6 +58,10 @@ struct SensorFrame {
     int lines = 0;
     bool stopped = false;
     int64_t stop_time = 0;
+    // clock return before this frame, and the first sensor cycle sent after it
+    int64_t returned = -1;
+    int64_t first_cycle = 0;
+    bool lost = false;
     std::map<int, int> length;
 };
 
@@ -215,10 +221,12 @@ Scenario parse(const std::string& path) {
                 e.op = OP_READ;
                 e.a = register_address(word[4], line_number);
             } else if (key == "stop") {
-                need(6);
+                if (word.size() != 6 && word.size() != 7)
+                    throw ScenarioError(line_number, "stop takes 5 or 6 fields");
                 e.op = OP_STOP;
                 e.a = number(4);
                 e.b = number(5);
+                if (word.size() == 7) e.phase = number(6) * NS;
             } else if (key == "short") {
                 need(5);
                 e.op = OP_SHORT;
@@ -325,11 +333,24 @@ void Model::build_timelines() {
             }
         }
 
-        int64_t rise = cam.start;
+        int64_t rise = cam.start, returned = -1;
         for (int index = 0; index < cam.frames;) {
             SensorFrame f;
             f.index = index;
             f.rise = rise;
+
+            // A frame that rises before the channel leaves its clock-loss reset is never forwarded.
+            if (returned >= 0) {
+                int64_t release = returned + RETURN_DETECT;
+                if (f.rise > release - GUARD && f.rise < release + GUARD)
+                    throw std::runtime_error("scenario: camera " + std::to_string(c) + " frame " + std::to_string(index) +
+                                             " rises within 2 us of the return detection, " +
+                                             std::to_string(RETURN_DETECT / NS) + " ns after the clock returns");
+                f.returned = returned;
+                f.lost = f.rise < release;
+                if (f.rise < returned) f.first_cycle = (returned - f.rise + cam.period - 1) / cam.period;
+                returned = -1;
+            }
             f.lines = short_frame.count(index) ? int(short_frame[index]->a) : s_.height;
             f.length = length[index];
             int last = f.length.count(f.lines - 1) ? f.length[f.lines - 1] : s_.width;
@@ -339,8 +360,12 @@ void Model::build_timelines() {
                 f.stopped = true;
                 f.stop_time = line_time(c, f, e.line);
                 if (e.line < f.lines) f.lines = e.line;
+                if (f.lost) throw ScenarioError(e.source_line, "a clock stop in a frame that is never forwarded");
                 timeline_[c].push_back(f);
-                rise = f.stop_time + e.a * NS + RETURN_TO_FRAME;
+                returned = f.stop_time + e.a * NS;
+                rise = returned + e.phase;
+                if (e.phase < 0 && -e.phase >= int64_t(s_.fvlv) * cam.period + int64_t(s_.height - 1) * line_period(c))
+                    throw ScenarioError(e.source_line, "a negative return phase must end inside the active lines");
                 index = int(e.b);
                 continue;
             }
@@ -366,6 +391,8 @@ void Model::place_events() {
             p.time = line_time(e.cam, *f, e.line);
             if (f->stopped && p.time > f->stop_time)
                 throw ScenarioError(e.source_line, "event after the clock of its camera stopped");
+            if (f->returned >= 0 && p.time < f->returned)
+                throw ScenarioError(e.source_line, "event before the clock of its camera returned");
         }
         ordered_.push_back(p);
     }
@@ -391,12 +418,13 @@ void Model::place_events() {
 }
 
 void Model::check_guards() {
+    // The window is closed, except that an edge exactly at its end passes.
     auto near_edge = [&](int c, int64_t lo, int64_t hi, int64_t* edge) {
         for (const SensorFrame& f : timeline_[c]) {
             // a stopped frame keeps its nominal FV fall, since the stop may land late
             int64_t edges[2] = {f.rise, f.fall};
             for (int64_t t : edges)
-                if (t >= 0 && t >= lo && t <= hi) {
+                if (t >= 0 && t >= lo && t < hi) {
                     *edge = t;
                     return true;
                 }
@@ -550,7 +578,7 @@ void Model::forward_camera(int c) {
             pending_reset = true;
             reset_seen++;
         }
-        if (f.rise < enabled_from) continue;
+        if (f.rise < enabled_from || f.lost) continue;
         ChannelFrame ch;
         ch.sensor = &f;
         ch.number = number++;
@@ -762,6 +790,8 @@ void Model::run(const std::string& out) {
         if (e.op == OP_READ) b = read_value(e);
         events << (e.frame < 0 ? 0 : e.cam) << ' ' << e.frame << ' ' << (e.frame < 0 ? -1 : e.line) << ' ' << e.op
                << ' ' << a << ' ' << b << '\n';
+        if (e.op == OP_STOP && e.phase != RETURN_TO_FRAME)
+            events << e.cam << ' ' << e.frame << ' ' << e.line << ' ' << OP_RETURN << ' ' << e.phase / NS << " 0\n";
     }
     if (!events) throw std::runtime_error("cannot write events.txt");
 

@@ -23,6 +23,7 @@ module sensor_model #(
     localparam OP_STOP = 1;
     localparam OP_SHORT = 2;
     localparam OP_LENGTH = 3;
+    localparam OP_RETURN = 6;
 
     reg [11:0] pixels [0:MAX_PIXELS-1];
     integer pixel_count;
@@ -129,7 +130,7 @@ module sensor_model #(
         while (!$feof(fd)) begin
             code = $fscanf(fd, "%d %d %d %d %d %d\n", cam, frame_field, line_field, op, a, b);
             if (code == 6) begin
-                if (cam == INDEX && (op == OP_STOP || op == OP_SHORT || op == OP_LENGTH)) begin
+                if (cam == INDEX && (op == OP_STOP || op == OP_SHORT || op == OP_LENGTH || op == OP_RETURN)) begin
                     if (ev_count >= MAX_EVENTS) begin
                         $display("FAIL sensor %0d: more than %0d sensor events", INDEX, MAX_EVENTS);
                         $fatal(1);
@@ -185,8 +186,8 @@ module sensor_model #(
     integer frame, cycle, pitch, frame_cycles, lines, line_y, line_length, line_left, x, fall_cycle, k, base;
     integer length_line, length_value;
     reg stop_now;
-    integer stop_next;
-    real go_time, first;
+    integer stop_next, first_cycle;
+    real go_time, first, stop_phase;
 
     task fire;
         input integer line;
@@ -198,6 +199,8 @@ module sensor_model #(
                         stop_now = 1'b1;
                         stop_next = ev_b[k];
                         outage = ev_a[k];
+                    end else if (ev_op[k] == OP_RETURN) begin
+                        stop_phase = ev_a[k];
                     end else if (ev_op[k] == OP_SHORT) begin
                         lines = ev_a[k];
                         $display("sensor %0d: frame %0d is cut to %0d lines", INDEX, frame, lines);
@@ -222,16 +225,20 @@ module sensor_model #(
         pitch = width + hblank;
         frame_cycles = (height + vblank) * pitch;
         frame = 0;
+        first_cycle = 0;
         while (frame < frames) begin
             lines = height;
             line_left = 0;
             line_y = 0;
             length_line = -1;
             stop_now = 1'b0;
+            stop_phase = RETURN_TO_FRAME_NS;
             fall_cycle = -1;
             base = frame * width * height;
             $display("sensor %0d: frame %0d starts at %.1f ns", INDEX, frame, $realtime);
-            for (cycle = 0; cycle < frame_cycles && !stop_now; cycle = cycle + 1) begin
+            if (first_cycle > 0)
+                $display("sensor %0d: frame %0d resumes at cycle %0d, %.1f ns", INDEX, frame, first_cycle, $realtime);
+            for (cycle = first_cycle; cycle < frame_cycles && !stop_now; cycle = cycle + 1) begin
                 if (cycle == 0) fire(-1);
                 if (!stop_now && cycle >= fvlv && (cycle - fvlv) % pitch == 0) begin
                     fire((cycle - fvlv) / pitch);
@@ -251,11 +258,17 @@ module sensor_model #(
                     stop_time = $realtime;
                     stop_request = 1'b1;
                     @(returned);
-                    #(RETURN_TO_FRAME_NS);
+
+                    // A negative phase returns the clock that long after the next frame rose, so FV is already high.
+                    if (stop_phase >= 0.0) begin
+                        #(stop_phase);
+                        first_cycle = 0;
+                    end else
+                        first_cycle = $rtoi(-stop_phase / period + 0.999999);
                     @(posedge pclk);
                     frame = stop_next;
                 end else begin
-                    if (cycle == 0) fv <= #(T_OUT) 1'b1;
+                    if (cycle == first_cycle) fv <= #(T_OUT) 1'b1;
                     if (cycle == fall_cycle) fv <= #(T_OUT) 1'b0;
                     if (line_left > 0) begin
                         lv <= #(T_OUT) 1'b1;
@@ -269,7 +282,10 @@ module sensor_model #(
                     @(posedge pclk);
                 end
             end
-            if (!stop_now) frame = frame + 1;
+            if (!stop_now) begin
+                frame = frame + 1;
+                first_cycle = 0;
+            end
         end
         position = 32'h7FFFFFFF;
         finished = 1'b1;

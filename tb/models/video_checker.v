@@ -22,7 +22,8 @@ module video_checker #(
     input  wire        record_mode,
     output reg         done,
     output reg  [31:0] frames_seen,
-    output reg  [31:0] words_seen
+    output reg  [31:0] words_seen,
+    output reg  [31:0] resumed_seen
 );
 
     localparam TOKEN_FV_RISE = 16'h1000;
@@ -36,11 +37,13 @@ module video_checker #(
     integer fd, code, value, tokens_read;
     reg [15:0] expected;
     reg have_expected, skipping, embedded_skip;
+    real resumed_time;
 
     initial begin
         done = 1'b0;
         frames_seen = 0;
         words_seen = 0;
+        resumed_seen = 0;
         tokens_read = 0;
         skipping = 1'b0;
         embedded_skip = 1'b0;
@@ -156,7 +159,14 @@ module video_checker #(
                 if (word == 0 && data != 12'hA5C)
                     $display("video %0d: header sync word %h", INDEX, data);
                 if (word == 2) block_frame = data;
-                if (word == 3) block_flags = data;
+                if (word == 3) begin
+                    block_flags = data;
+                    if (data[0]) begin
+                        resumed_time = $realtime;
+                        resumed_seen = resumed_seen + 1;
+                        $display("video %0d: resumed header at %.1f ns", INDEX, $realtime);
+                    end
+                end
                 if (word == 4) begin
                     block_count = data;
                     // a block sent empty and late was not ready when due

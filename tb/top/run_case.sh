@@ -15,6 +15,7 @@ extra=("$@")
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${VERIFY_BUILD:-$root/build/verify}
+case $build in /*) ;; *) build=$PWD/$build ;; esac
 case_dir=$root/tests/cases/$case_name
 [ -d "$case_name" ] && case_dir=$(cd "$case_name" && pwd) && case_name=$(basename "$case_dir")
 
@@ -28,6 +29,15 @@ need() {
 }
 
 [ -f "$case_dir/scenario.txt" ] || fail "no scenario.txt in $case_dir"
+
+# a case can ask for testbench checks with plusargs.txt, one or more plusargs a line
+if [ -f "$case_dir/plusargs.txt" ]; then
+    while read -r line; do
+        line=${line%%#*}
+        for word in $line; do extra+=("$word"); done
+    done <"$case_dir/plusargs.txt"
+    echo "run_case: $case_name: plusargs ${extra[*]}"
+fi
 case $simulator in
     icarus) need iverilog; need vvp ;;
     verilator) need verilator ;;

@@ -22,7 +22,7 @@ module tb_top;
     wire [31:0] position_a, position_b;
     wire stopped_a, stopped_b, finished_a, finished_b;
     wire done_a, done_b;
-    wire [31:0] frames_a, frames_b, words_a, words_b;
+    wire [31:0] frames_a, frames_b, words_a, words_b, resumed_a, resumed_b;
     integer timeout_fd;
     reg record_mode;
     reg [31:0] width_port;
@@ -76,14 +76,16 @@ module tb_top;
         .vid_clk(vid_a_clk), .vid_d(vid_a_d), .vid_lv(vid_a_lv), .vid_fv(vid_a_fv),
         .sensor_d(cam_a_d), .sensor_lv(cam_a_lv), .sensor_fv(cam_a_fv), .sensor_stopped(stopped_a),
         .reset_n(reset_n), .enable(checking), .width(width_port), .timeout_fd(timeout_fd),
-        .record_mode(record_mode), .done(done_a), .frames_seen(frames_a), .words_seen(words_a)
+        .record_mode(record_mode), .done(done_a), .frames_seen(frames_a), .words_seen(words_a),
+        .resumed_seen(resumed_a)
     );
 
     video_checker #(.INDEX(1)) check_b (
         .vid_clk(vid_b_clk), .vid_d(vid_b_d), .vid_lv(vid_b_lv), .vid_fv(vid_b_fv),
         .sensor_d(cam_b_d), .sensor_lv(cam_b_lv), .sensor_fv(cam_b_fv), .sensor_stopped(stopped_b),
         .reset_n(reset_n), .enable(checking), .width(width_port), .timeout_fd(timeout_fd),
-        .record_mode(record_mode), .done(done_b), .frames_seen(frames_b), .words_seen(words_b)
+        .record_mode(record_mode), .done(done_b), .frames_seen(frames_b), .words_seen(words_b),
+        .resumed_seen(resumed_b)
     );
 
     // four-state check of the control outputs after reset
@@ -97,6 +99,96 @@ module tb_top;
                      sram_b_we_n, sram_b_oe_n, irq, $realtime);
             $fatal(1);
         end
+
+    // last read and write command on each SRAM bank
+    real last_read_a, last_write_a, last_read_b, last_write_b;
+    initial begin
+        last_read_a = -1.0e9;
+        last_write_a = -1.0e9;
+        last_read_b = -1.0e9;
+        last_write_b = -1.0e9;
+    end
+
+    always @(posedge sram_a_clk)
+        if (sram_a_ce_n === 1'b0) begin
+            if (sram_a_we_n === 1'b0) last_write_a = $realtime;
+            else last_read_a = $realtime;
+        end
+
+    always @(posedge sram_b_clk)
+        if (sram_b_ce_n === 1'b0) begin
+            if (sram_b_we_n === 1'b0) last_write_b = $realtime;
+            else last_read_b = $realtime;
+        end
+
+    // Report the bank traffic at each reset. A case that asks for traffic
+    // with +reset_reads=A, B or AB and +reset_writes fails without it.
+    reg [8*8-1:0] reset_reads, reset_writes;
+    real reset_rose;
+    initial begin
+        reset_rose = -1.0;
+        if (!$value$plusargs("reset_reads=%s", reset_reads)) reset_reads = "";
+        if (!$value$plusargs("reset_writes=%s", reset_writes)) reset_writes = "";
+    end
+
+    task check_traffic;
+        input [8*8-1:0] banks;
+        input [8*8-1:0] kind;
+        input real last_a;
+        input real last_b;
+        begin
+            if ((banks == "A" || banks == "AB") && $realtime - last_a > 1000.0) begin
+                $display("FAIL tb: no SRAM %0s on bank A in the 1 us before RESET_N fell at %.1f ns", kind, $realtime);
+                $fatal(1);
+            end
+            if ((banks == "B" || banks == "AB") && $realtime - last_b > 1000.0) begin
+                $display("FAIL tb: no SRAM %0s on bank B in the 1 us before RESET_N fell at %.1f ns", kind, $realtime);
+                $fatal(1);
+            end
+        end
+    endtask
+
+    always @(negedge reset_n) if (go) begin
+        $display("tb: RESET_N falls, last read %.1f and %.1f ns ago, last write %.1f and %.1f ns ago on banks A and B",
+                 $realtime - last_read_a, $realtime - last_read_b, $realtime - last_write_a, $realtime - last_write_b);
+        check_traffic(reset_reads, "read", last_read_a, last_read_b);
+        check_traffic(reset_writes, "write", last_write_a, last_write_b);
+    end
+
+    always @(posedge reset_n) if (go) reset_rose = $realtime;
+    always @(posedge cam_a_fv) if (reset_rose > 0.0 && $realtime - reset_rose < 5000.0)
+        $display("tb: camera A FV rises %.1f ns after RESET_N rose", $realtime - reset_rose);
+    always @(posedge cam_b_fv) if (reset_rose > 0.0 && $realtime - reset_rose < 5000.0)
+        $display("tb: camera B FV rises %.1f ns after RESET_N rose", $realtime - reset_rose);
+
+    // The resumed header must follow a clock return within two frame periods
+    // of that sensor, or +resume_frames=N periods.
+    real frame_a_ns, frame_b_ns, resume_frames;
+    initial if (!$value$plusargs("resume_frames=%f", resume_frames)) resume_frames = 2.0;
+
+    task automatic check_resume;
+        input integer index;
+        input real frame_ns;
+        real returned, deadline;
+        integer seen;
+        begin
+            returned = $realtime;
+            deadline = returned + resume_frames * frame_ns;
+            seen = index ? resumed_b : resumed_a;
+            while ((index ? resumed_b : resumed_a) == seen && $realtime < deadline) #1000;
+            if ((index ? resumed_b : resumed_a) == seen) begin
+                $display("FAIL tb: camera %0s sent no resumed header within %.1f frames (%.1f us) of its clock return at %.1f ns",
+                         index ? "B" : "A", resume_frames, resume_frames * frame_ns / 1000.0, returned);
+                $fatal(1);
+            end
+            $display("tb: camera %0s resumed header %.1f us after the clock returned, limit %.1f us", index ? "B" : "A",
+                     ((index ? check_b.resumed_time : check_a.resumed_time) - returned) / 1000.0,
+                     resume_frames * frame_ns / 1000.0);
+        end
+    endtask
+
+    always @(negedge stopped_a) if (go === 1'b1) check_resume(0, frame_a_ns);
+    always @(negedge stopped_b) if (go === 1'b1) check_resume(1, frame_b_ns);
 
     // event list
     localparam MAX_EVENTS = 1024;
@@ -113,6 +205,10 @@ module tb_top;
     integer width, height, hblank, vblank, fvlv, frames0, frames1, period0_ps, period1_ps;
     real time_limit_us, frame_ns, settle_ns;
 
+    // IRQ_ENABLE as written by the events, for the irq pin check
+    reg [7:0] irq_enable;
+    initial irq_enable = 8'd0;
+
     task apply_event;
         input integer n;
         begin
@@ -120,6 +216,7 @@ module tb_top;
                 0: begin
                     host.write_reg(ev_a[n][15:0], ev_b[n]);
                     writes = writes + 1;
+                    if (ev_a[n][15:0] == 16'h0004) irq_enable = ev_b[n][7:0];
                 end
                 5: begin
                     host.read_reg(ev_a[n][15:0], got);
@@ -129,12 +226,20 @@ module tb_top;
                                  ev_a[n][15:0], got, ev_b[n], n, ev_cam[n], ev_frame[n], ev_line[n], $realtime);
                         $fatal(1);
                     end
+
+                    // check the pin against the status just read
+                    if (ev_a[n][15:0] == 16'h0003 && irq !== |(got[7:0] & irq_enable)) begin
+                        $display("FAIL tb: irq is %b with IRQ_STATUS %h and IRQ_ENABLE %h at %.1f ns", irq, got[7:0],
+                                 irq_enable, $realtime);
+                        $fatal(1);
+                    end
                 end
                 4: begin
                     $display("tb: RESET_N low for %0d ns at %.1f ns", ev_a[n], $realtime);
                     reset_n = 1'b0;
                     #(ev_a[n]);
                     reset_n = 1'b1;
+                    irq_enable = 8'd0;
                     resets = resets + 1;
                 end
                 default: ;
@@ -197,6 +302,8 @@ module tb_top;
         end
         $fclose(fd);
         width_port = width;
+        frame_a_ns = 1.0 * (height + vblank) * (width + hblank) * period0_ps / 1000.0;
+        frame_b_ns = 1.0 * (height + vblank) * (width + hblank) * period1_ps / 1000.0;
         // real arithmetic from the start, because the full-size product overflows 32 bits
         frame_ns = 1.0 * (height + vblank) * (width + hblank) * (period0_ps > period1_ps ? period0_ps : period1_ps) / 1000.0;
         if (!$value$plusargs("time_limit_us=%f", time_limit_us)) time_limit_us = 200000.0;
