@@ -62,6 +62,8 @@ struct SensorFrame {
     int64_t returned = -1;
     int64_t first_cycle = 0;
     bool lost = false;
+    // time the clock of a stopped frame returns
+    int64_t resume = -1;
     std::map<int, int> length;
 };
 
@@ -70,6 +72,16 @@ using RegisterSet = std::vector<uint32_t>;
 struct Token {
     int64_t time;
     int value;
+};
+
+// A change of a status register or interrupt bit that lands somewhere from lo to hi
+enum ChangeKind { CHANGE_FRAME, CHANGE_LATE, CHANGE_ERROR, CHANGE_LOSS, CHANGE_BLOCK, CHANGE_PRESENT };
+
+struct Change {
+    int64_t lo = 0, hi = 0;
+    int cam = 0;
+    ChangeKind kind = CHANGE_FRAME;
+    bool sure = true;
 };
 
 class ScenarioError : public std::runtime_error {
@@ -110,6 +122,7 @@ struct Scenario {
     int width = 0, height = 0, hblank = -1, vblank = -1, fvlv = -1;
     CameraConfig camera[2];
     std::vector<Event> events;
+    int late_expected[2] = {-1, -1};
 };
 
 Scenario parse(const std::string& path) {
@@ -160,6 +173,9 @@ Scenario parse(const std::string& path) {
                 else
                     throw ScenarioError(line_number, "unknown camera key " + word[k]);
             }
+        } else if (key == "late") {
+            need(3);
+            s.late_expected[camera_index(1)] = int(number(2));
         } else if (key == "scene") {
             if (word.size() < 2) throw ScenarioError(line_number, "scene CAM then key value pairs");
             int cam = camera_index(1);
@@ -267,8 +283,8 @@ Scenario parse(const std::string& path) {
 
 class Model {
 public:
-    Model(const Scenario& s, const std::map<std::pair<int, int>, std::vector<int>>& timeouts)
-        : s_(s), timeouts_(timeouts) {}
+    Model(const Scenario& s, const std::map<std::pair<int, int>, std::vector<int>>& timeouts, bool timeouts_given)
+        : s_(s), timeouts_(timeouts), timeouts_given_(timeouts_given) {}
     void run(const std::string& out);
 
 private:
@@ -290,9 +306,15 @@ private:
     Settings tag_settings(const RegisterSet& set, int c) const;
     RegisterSet committed_at(int64_t t) const;
     uint32_t read_value(const Event& e) const;
+    uint32_t predict_status(const Event& e) const;
+    int64_t last_reset_before(int64_t t) const;
+    void add_change(int c, ChangeKind kind, int64_t lo, int64_t hi, bool sure = true) {
+        changes_.push_back({lo, hi, c, kind, sure});
+    }
 
     const Scenario& s_;
     std::map<std::pair<int, int>, std::vector<int>> timeouts_;
+    bool timeouts_given_;
     std::vector<SensorFrame> timeline_[2];
     std::vector<Event> ordered_;
     std::vector<std::pair<int64_t, RegisterSet>> commits_;
@@ -301,6 +323,7 @@ private:
     std::vector<std::pair<int64_t, int64_t>> resets_;
     std::map<int, RegisterSet> staged_at_event_;
     int block_count_[2] = {0, 0}, record_total_[2] = {0, 0}, late_total_[2] = {0, 0};
+    std::vector<Change> changes_;
 };
 
 void Model::build_timelines() {
@@ -363,6 +386,7 @@ void Model::build_timelines() {
                 if (f.lost) throw ScenarioError(e.source_line, "a clock stop in a frame that is never forwarded");
                 timeline_[c].push_back(f);
                 returned = f.stop_time + e.a * NS;
+                timeline_[c].back().resume = returned;
                 rise = returned + e.phase;
                 if (e.phase < 0 && -e.phase >= int64_t(s_.fvlv) * cam.period + int64_t(s_.height - 1) * line_period(c))
                     throw ScenarioError(e.source_line, "a negative return phase must end inside the active lines");
@@ -492,10 +516,122 @@ RegisterSet Model::committed_at(int64_t t) const {
     return set;
 }
 
+int64_t Model::last_reset_before(int64_t t) const {
+    int64_t start = INT64_MIN;
+    for (auto& r : resets_)
+        if (r.first < t) start = std::max(start, r.first);
+    return start;
+}
+
+// Predict STATUS, IRQ_STATUS or a counter from the changes since the last
+// reset. A change whose window meets the access, or an IRQ_STATUS clear
+// that meets a change of a bit it clears, rejects the scenario.
+uint32_t Model::predict_status(const Event& e) const {
+    int address = int(e.a);
+    int c = (address >> 8) - 1, offset = address & 0xFF;
+    int64_t reset = last_reset_before(e.time);
+    auto fail = [&](const std::string& why) {
+        char name[8];
+        std::snprintf(name, sizeof name, "%04X", address);
+        return ScenarioError(e.source_line, "cannot predict register 0x" + std::string(name) + ": " + why);
+    };
+    auto meets = [&](const Change& ch, int64_t lo, int64_t hi) { return ch.hi >= lo && ch.lo <= hi; };
+    auto kind_name = [](ChangeKind k) {
+        static const char* const names[] = {"frame start", "late block", "frame error", "clock loss", "block sent",
+                                            "clock return"};
+        return std::string(names[k]);
+    };
+
+    if (address == 1) {
+        // STATUS: the clock monitors count a clock absent until it has run 1,024 clk_trk cycles
+        if (e.frame < 0) throw fail("STATUS is not predicted before the first frame");
+        uint32_t value = 1;
+        for (int cam = 0; cam < 2; cam++) {
+            bool present = true;
+            std::vector<Change> list;
+            for (const Change& ch : changes_)
+                if (ch.cam == cam && (ch.kind == CHANGE_LOSS || ch.kind == CHANGE_PRESENT) && ch.lo > reset)
+                    list.push_back(ch);
+            // Whether a clock that ran through a system reset counts as present at once is left open.
+            if (reset != INT64_MIN) {
+                int64_t end = 0;
+                for (auto& r : resets_)
+                    if (r.first == reset) end = r.second - GUARD;
+                if (e.time < end + RETURN_DETECT + GUARD)
+                    throw fail("STATUS within " + std::to_string((RETURN_DETECT + GUARD) / NS) +
+                               " ns after a system reset");
+            }
+            std::sort(list.begin(), list.end(), [](const Change& a, const Change& b) { return a.lo < b.lo; });
+            for (const Change& ch : list) {
+                if (meets(ch, e.time, e.end)) throw fail(kind_name(ch.kind) + " of camera " + std::to_string(cam) +
+                                                         " during the read");
+                if (ch.hi < e.time) present = ch.kind == CHANGE_PRESENT;
+            }
+            if (present) value |= 2u << cam;
+        }
+        return value;
+    }
+
+    if (address == 3) {
+        // IRQ_STATUS: bits set by changes, cleared by writes of ones
+        struct Step {
+            int64_t lo, hi;
+            uint32_t set, clear;
+            bool sure;
+        };
+        std::vector<Step> steps;
+        for (const Change& ch : changes_) {
+            if (ch.lo <= reset) continue;
+            int bit = ch.kind == CHANGE_BLOCK ? 0 : ch.kind == CHANGE_LATE ? 2 : ch.kind == CHANGE_LOSS ? 4 :
+                      ch.kind == CHANGE_ERROR ? 6 : -1;
+            if (bit < 0) continue;
+            steps.push_back({ch.lo, ch.hi, 1u << (bit + ch.cam), 0, ch.sure});
+        }
+        for (const Event& w : ordered_)
+            if (w.op == OP_WRITE && w.a == 3 && w.time > reset && w.end < e.time)
+                steps.push_back({w.time, w.end, 0, uint32_t(w.b) & 0xFF, true});
+        std::sort(steps.begin(), steps.end(), [](const Step& a, const Step& b) { return a.lo < b.lo; });
+        uint32_t value = 0, unknown = 0;
+        for (const Step& step : steps) {
+            if (step.set && step.lo <= e.end && step.hi >= e.time)
+                throw fail("an interrupt event lands during the read");
+            if (step.lo > e.end) continue;
+            if (step.clear) {
+                for (const Step& other : steps)
+                    if (other.set & step.clear && other.hi >= step.lo && other.lo <= step.hi)
+                        throw fail("an IRQ_STATUS clear meets an event of a bit that it clears");
+                value &= ~step.clear;
+                unknown &= ~step.clear;
+            } else if (step.sure) {
+                value |= step.set;
+            } else {
+                unknown |= step.set;
+            }
+        }
+        if (unknown) throw fail("a block cut by a reset or clock stop leaves an interrupt bit unknown");
+        return value;
+    }
+
+    // counters of one camera
+    ChangeKind kind = offset == 0x10 ? CHANGE_FRAME : offset == 0x11 ? CHANGE_LATE : offset == 0x12 ? CHANGE_ERROR
+                                                                                                    : CHANGE_LOSS;
+    uint32_t value = 0;
+    for (const Change& ch : changes_) {
+        if (ch.cam != c || ch.kind != kind || ch.lo <= reset || ch.lo > e.end) continue;
+        if (meets(ch, e.time, e.end)) throw fail("a " + kind_name(kind) + " lands during the read");
+        if (!ch.sure) throw fail("a " + kind_name(kind) + " of a cut frame may or may not have counted");
+        value++;
+    }
+    return value & 0xFFFF;
+}
+
 uint32_t Model::read_value(const Event& e) const {
     const RegisterSet& staged = staged_at_event_.at(e.order);
     int address = int(e.a);
     if (address == 0) return 0x7A1C0001u;
+    if (address == 1 || address == 3) return predict_status(e);
+    if (((address >> 8) == 1 || (address >> 8) == 2) && (address & 0xFF) >= 0x10 && (address & 0xFF) <= 0x13)
+        return predict_status(e);
     if (address == 4 || address == 5) return staged[2 * STAGING + address - 4];
     if (address == 2) return 0;
     int c = address >> 8, offset = address & 0xFF;
@@ -507,7 +643,7 @@ uint32_t Model::read_value(const Event& e) const {
         char b[8];
         std::snprintf(b, sizeof b, "%04X", address);
         return std::string(b);
-    }() + " (status, interrupt and counter registers depend on the testbench timing)");
+    }() + " (LIVE_COUNT changes whenever a batch ends)");
 }
 
 void Model::simulate() {
@@ -604,6 +740,14 @@ void Model::forward_camera(int c) {
             if (l.first < f.lines && l.second != ch.tag.width) geometry = false;
         ch.error = ch.complete && !geometry;
         frames.push_back(ch);
+
+        // status register changes of the frame
+        add_change(c, CHANGE_FRAME, f.rise, f.rise + US);
+        if (ch.error) add_change(c, CHANGE_ERROR, f.fall, f.fall + US);
+        if (f.stopped && ch.cut == f.stop_time) {
+            add_change(c, CHANGE_LOSS, f.stop_time, f.stop_time + GUARD);
+            add_change(c, CHANGE_PRESENT, f.resume + RETURN_DETECT - US, f.resume + RETURN_DETECT + GUARD);
+        }
     }
 
     // batches and tokens
@@ -675,6 +819,15 @@ void Model::forward_camera(int c) {
         block_count_[c]++;
         record_total_[c] += int(block.records.size());
         if (block.flags & FLAG_LATE) late_total_[c]++;
+
+        // A block cut by a reset or a clock stop may or may not count as sent or late.
+        if (ch.cut == INT64_MAX || ch.cut > fv_fall + US) {
+            add_change(c, CHANGE_BLOCK, block_start, fv_fall + US);
+            if (block.flags & FLAG_LATE) add_change(c, CHANGE_LATE, f.rise, block_start);
+        } else {
+            if (ch.cut > block_start - US) add_change(c, CHANGE_BLOCK, block_start, ch.cut, false);
+            if (block.flags & FLAG_LATE) add_change(c, CHANGE_LATE, f.rise, ch.cut, false);
+        }
 
         for (const Token& t : frame_tokens)
             if (ch.cut == INT64_MAX || t.time < ch.cut - MARGIN) tokens.push_back(t);
@@ -809,6 +962,17 @@ void Model::run(const std::string& out) {
         std::printf("vectors: camera %d: %zu tokens, %d blocks, %d records, %d late\n", c, tokens_[c].size(),
                     block_count_[c], record_total_[c], late_total_[c]);
     }
+
+    // A case that asks for late blocks gets them once the timed-out slots are known.
+    for (int c = 0; c < 2; c++) {
+        if (s_.late_expected[c] < 0) continue;
+        if (!timeouts_given_)
+            std::printf("vectors: camera %d: %d late blocks asked for, checked once the timed-out slots are known\n", c,
+                        s_.late_expected[c]);
+        else if (late_total_[c] != s_.late_expected[c])
+            throw std::runtime_error("scenario: camera " + std::to_string(c) + " has " + std::to_string(late_total_[c]) +
+                                     " late blocks, the case asks for " + std::to_string(s_.late_expected[c]));
+    }
 }
 
 }  // namespace
@@ -832,7 +996,7 @@ int scenario_vectors(const std::string& case_dir, const std::string& out, const 
         }
     }
     std::printf("vectors: %s -> %s\n", case_dir.c_str(), out.c_str());
-    Model model(scenario, timeouts);
+    Model model(scenario, timeouts, !timeouts_path.empty());
     model.run(out);
     return 0;
 }

@@ -156,6 +156,27 @@ module tb_top;
     end
 
     always @(posedge reset_n) if (go) reset_rose = $realtime;
+
+    // No SRAM command and no forwarded LV or FV while RESET_N is low
+    always @(posedge sram_a_clk) if (go && reset_n === 1'b0 && sram_a_ce_n !== 1'b1) begin
+        $display("FAIL tb: SRAM A command while RESET_N is low at %.1f ns", $realtime);
+        $fatal(1);
+    end
+
+    always @(posedge sram_b_clk) if (go && reset_n === 1'b0 && sram_b_ce_n !== 1'b1) begin
+        $display("FAIL tb: SRAM B command while RESET_N is low at %.1f ns", $realtime);
+        $fatal(1);
+    end
+
+    always @(posedge vid_a_clk) if (go && reset_n === 1'b0 && (vid_a_lv !== 1'b0 || vid_a_fv !== 1'b0)) begin
+        $display("FAIL tb: video A LV %b FV %b while RESET_N is low at %.1f ns", vid_a_lv, vid_a_fv, $realtime);
+        $fatal(1);
+    end
+
+    always @(posedge vid_b_clk) if (go && reset_n === 1'b0 && (vid_b_lv !== 1'b0 || vid_b_fv !== 1'b0)) begin
+        $display("FAIL tb: video B LV %b FV %b while RESET_N is low at %.1f ns", vid_b_lv, vid_b_fv, $realtime);
+        $fatal(1);
+    end
     always @(posedge cam_a_fv) if (reset_rose > 0.0 && $realtime - reset_rose < 5000.0)
         $display("tb: camera A FV rises %.1f ns after RESET_N rose", $realtime - reset_rose);
     always @(posedge cam_b_fv) if (reset_rose > 0.0 && $realtime - reset_rose < 5000.0)
@@ -209,6 +230,13 @@ module tb_top;
     reg [7:0] irq_enable;
     initial irq_enable = 8'd0;
 
+    function status_register;
+        input [15:0] address;
+        status_register = address == 16'h0001 || address == 16'h0003 ||
+                          ((address[15:8] == 8'h01 || address[15:8] == 8'h02) && address[7:0] >= 8'h10 &&
+                           address[7:0] <= 8'h13);
+    endfunction
+
     task apply_event;
         input integer n;
         begin
@@ -221,14 +249,20 @@ module tb_top;
                 5: begin
                     host.read_reg(ev_a[n][15:0], got);
                     reads = reads + 1;
-                    if (got !== ev_b[n]) begin
+                    // The recording run cannot know the late blocks yet, so status and counter reads only print.
+                    if (got !== ev_b[n] && record_mode && status_register(ev_a[n][15:0])) begin
+                        $display("tb: read of %h returned %h, the model without timed-out slots has %h", ev_a[n][15:0],
+                                 got, ev_b[n]);
+                    end else if (got !== ev_b[n]) begin
                         $display("FAIL qspi: read of %h returned %h, expected %h (event %0d: cam %0d frame %0d line %0d) at %.1f ns",
                                  ev_a[n][15:0], got, ev_b[n], n, ev_cam[n], ev_frame[n], ev_line[n], $realtime);
                         $fatal(1);
+                    end else if (status_register(ev_a[n][15:0])) begin
+                        $display("tb: read of %h returned %h at %.1f ns", ev_a[n][15:0], got, $realtime);
                     end
 
                     // check the pin against the status just read
-                    if (ev_a[n][15:0] == 16'h0003 && irq !== |(got[7:0] & irq_enable)) begin
+                    if (ev_a[n][15:0] == 16'h0003 && got === ev_b[n] && irq !== |(got[7:0] & irq_enable)) begin
                         $display("FAIL tb: irq is %b with IRQ_STATUS %h and IRQ_ENABLE %h at %.1f ns", irq, got[7:0],
                                  irq_enable, $realtime);
                         $fatal(1);
