@@ -25,6 +25,8 @@ The file is plain text with one statement a line. A ``#`` starts a comment, and 
      - clock period and time of the first ``FV`` rising edge of sensor ``C`` (0 or 1), and the number of frame slots it holds
    * - ``scene C key value ...``
      - the picture of sensor ``C`` (see below)
+   * - ``late C N``
+     - camera ``C`` must have ``N`` late blocks once the timed-out slots are known (``--timeouts``), or the model fails
 
 Both sensors share the geometry and blanking, and each has its own clock and start. A camera without a ``scene`` statement gets the default scene with seed ``1 + C``.
 
@@ -81,7 +83,7 @@ Events follow, each placed at a line of a frame of one sensor: ``KIND CAM FRAME 
      - 5
      - QSPI read, compared with the value the model predicts
    * - ``stop``
-     - outage in ns, next frame
+     - outage in ns, next frame, optional return phase in ns
      - 1
      - the sensor clock stops, and the sensor sends the next frame when it returns
    * - ``short``
@@ -97,7 +99,7 @@ Events follow, each placed at a line of a frame of one sensor: ``KIND CAM FRAME 
      - 4
      - ``RESET_N`` is held low
 
-A register is given by its address or its name: ``ID``, ``STATUS``, ``COMMIT``, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``SCRATCH``, or a camera register such as ``A.WIDTH`` or ``B.CUTOFF``. The model predicts reads of ``ID``, ``SCRATCH``, ``IRQ_ENABLE``, ``COMMIT``, undefined addresses and every staging register. A read of a status, interrupt or counter register is rejected, because its value depends on how long the testbench takes.
+A register is given by its address or its name: ``ID``, ``STATUS``, ``COMMIT``, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``SCRATCH``, or a camera register such as ``A.WIDTH``, ``B.CUTOFF`` or ``A.LOSS_COUNT``. The model predicts reads of every register except ``LIVE_COUNT``, which changes whenever a batch ends. Status, interrupt and counter registers are predicted as described under *Status registers* below.
 
 After a reset every register is back at its reset value, so a scenario with a reset must write the geometry again and commit. Frames captured before that commit fail the geometry check and are frame errors. Note that the reset values of ``CUTOFF`` (790) and the geometry only suit full-size frames, so every short-frame scenario writes ``WIDTH``, ``HEIGHT`` and ``CUTOFF``.
 
@@ -134,7 +136,9 @@ The model and the testbench's sensor model must produce the same edges, so the t
    * - next ``FV`` rises
      - ``T + (H + VBLANK)(W + HBLANK) P``
 
-The first frame rises at the camera's ``start``. A short frame keeps the same frame period. When the clock stops at a line of frame ``f``, the sensor sends nothing more of that frame, and frame ``b`` (the event's next frame) rises 40 us after the clock returns. The frames in between are never sent. The sensor stops after frame ``frames - 1``.
+The first frame rises at the camera's ``start``. A short frame keeps the same frame period. When the clock stops at a line of frame ``f``, the sensor sends nothing more of that frame, and frame ``b`` (the event's next frame) rises at the return phase after the clock returns, 40 us unless the ``stop`` event gives another. The frames in between are never sent. A negative phase means that frame ``b`` rose that long before the clock returned, so the sensor resumes inside it with ``FV`` high and sends the rest of it. The first clock edge after the outage then carries the first cycle of ``b`` at or after the return, and ``cam0.hex`` and ``cam1.hex`` are unchanged. The sensor stops after frame ``frames - 1``.
+
+The channel is released from its clock-loss reset 11,378 ns (1,024 ``clk_trk`` cycles) after the clock returns. A frame that rises before that is not forwarded, is not counted and gets no frame number, and the resumed header follows the next one.
 
 ``cam0.hex`` and ``cam1.hex`` hold ``W x H`` pixels for every frame slot, sent or not, so pixel ``(f, y, x)`` is line ``(f H + y) W + x`` of the file. A short line sends the first pixels of its row, and a long line runs on into the next row of the same slot. A long last line is rejected.
 
@@ -148,7 +152,11 @@ A result must never depend on the synchronizer guard, so the model rejects a sce
 * a commit lies within 2 us of any ``FV`` edge of either camera,
 * a clock stop lies within 2 us of an ``FV`` edge of its own camera, counting the nominal ``FV`` fall of the stopped frame,
 * a reset begins or ends within 2 us of an ``FV`` edge of either camera, because the channels are released within 2 us after ``RESET_N`` rises,
-* a host access lies within 2 us of a reset.
+* a host access lies within 2 us of a reset,
+* a frame rises within 2 us of the return detection, 11,378 ns after its clock returns,
+* an event lies on a line before the clock of its camera returned.
+
+A window is closed at both ends, except that an ``FV`` edge exactly 2 us after ``RESET_N`` rises passes. This lets a case put the first frame after a reset exactly at the release bound.
 
 An outage shorter than 5 us is rejected, because the loss must be detected. A block that would not fit in the vertical blanking before the next ``FV`` is also rejected. The model prints a warning when a worst-case batch (8 iterations on every level) might not finish before the cutoff. To test the cutoff, give the slots that timed out with ``--timeouts``.
 
@@ -188,6 +196,38 @@ Every frame that the channel forwards appears in ``expectC.txt`` with its pixels
 The lines of a block have the ``WIDTH`` of the frame they follow (its settings tag), and the late counter in the header already counts its own block. A batch with ``TRACK_ENABLE`` 0 frees every slot and gives a no-batch header without records.
 
 Where a reset or clock stop cuts a port, the model writes every token that leaves the port at least 100 ns before the cut, then ``5000``. The next token is the ``1000`` of the next forwarded frame. After a reset, frame numbers start again from 0 and the late counter is 0, and after a clock return the frame numbers continue from the last frame that rose before the loss.
+
+Status registers
+----------------
+
+Each change of a status register is placed in a window of time from the events of the scenario, and a read is predicted from the changes since the last system reset. The model rejects a read whose access meets a window, and a write of ``IRQ_STATUS`` that meets a window of a bit that it clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Window
+     - Registers
+   * - frame start
+     - from ``FV`` rising to 1 us later, for every frame that the channel forwards
+     - ``FRAME_COUNT``
+   * - frame error
+     - from ``FV`` falling to 1 us later
+     - ``ERROR_COUNT``, ``IRQ_STATUS`` bit 6 or 7
+   * - block sent
+     - from the first embedded line to 1 us after the output ``FV`` falls
+     - ``IRQ_STATUS`` bit 0 or 1
+   * - late block
+     - from ``FV`` rising of the frame that the block follows to its first embedded line
+     - ``LATE_COUNT``, ``IRQ_STATUS`` bit 2 or 3
+   * - clock loss
+     - from the clock stop to 2 us later
+     - ``LOSS_COUNT``, ``IRQ_STATUS`` bit 4 or 5, ``STATUS`` bit 1 or 2 cleared
+   * - clock return
+     - from 1 us before to 2 us after the return detection
+     - ``STATUS`` bit 1 or 2 set
+
+``STATUS`` bit 0 is always 1, since a read while the PLL is not locked gets the not-ready answer. ``STATUS`` is not predicted before the first frame, where the model does not know the testbench's time, nor in the 13.4 us after a system reset. A block or a late flag of a frame that a reset or a clock stop cuts may or may not count, so a later read of that counter or bit is rejected until a reset, or a clear for an interrupt bit. Late blocks are known only in the second run of a case with ``two_run.txt``. The testbench also checks the ``irq`` pin after every read of ``IRQ_STATUS``.
 
 Timeouts
 --------

@@ -21,8 +21,14 @@ You run one top-level case with ``tb/top/run_case.sh SIMULATOR CASE``, where ``S
      - embedded lines are decoded instead of compared, and every record with status 6 is written to ``FILE`` as ``cam frame slot``
    * - ``+time_limit_us=N``
      - simulated time limit, 200,000 us by default
+   * - ``+reset_reads=A``, ``B`` or ``AB``
+     - each system reset must find a read command on those SRAM banks in the microsecond before ``RESET_N`` falls
+   * - ``+reset_writes=A``, ``B`` or ``AB``
+     - the same for write commands
+   * - ``+resume_frames=N``
+     - bound on the time from a clock return to the resumed header, in frame periods of that sensor, 2 by default
 
-A case that contains ``two_run.txt`` runs twice. The first run records the timed-out slots, the model then writes the vectors again with ``--timeouts``, and the second run compares every word.
+A case that contains ``two_run.txt`` runs twice. The first run records the timed-out slots, the model then writes the vectors again with ``--timeouts``, and the second run compares every word. In the first run a read of ``STATUS``, ``IRQ_STATUS`` or a counter that differs from the model is printed and not compared, because the model does not know the late blocks yet. A case can also hold ``plusargs.txt``, whose plusargs the script adds to every run of the case.
 
 Testbench
 ---------
@@ -39,7 +45,7 @@ The testbench ``tb/top/tb_top.v`` holds ``talus_top``, two sensors, two SRAM ban
    * - ``sram_model``
      - 2M x 36 pipelined NoBL bank. Read data of a command is driven from 2.33 ns to 5.7 ns after the second rising edge after it, counted at the FPGA pins, which folds in the assumed board and I/O delays of ``sram_timing.rst`` (a window from 19.0 to 22.4 ns after the command edge). Write data is sampled at the second rising edge. It fails on an unknown command, an access at ``0x180000`` or above, unknown write data, and write data sampled while the bank drives ``DQ``.
    * - ``qspi_host``
-     - 50 MHz, mode 0, four lines. Writes are opcode ``0x02``, address and 8 data nibbles. Reads are opcode ``0x0B``, address, 8 dummy clocks with ``IO`` released, and 8 data nibbles sampled just before each rising edge.
+     - 50 MHz, mode 0, four lines. Writes are opcode ``0x02``, address and 8 data nibbles. Reads are opcode ``0x0B``, address, 8 dummy clocks with ``IO`` released, and 8 data nibbles sampled just before each rising edge. ``CS_N`` rises half a period after the last falling edge and stays high for ``deselect`` (50 ns by default). ``write_cut`` and ``read_cut`` raise ``CS_N`` after a given number of clocks.
    * - ``EHXPLLL``
      - VCO is ``f(CLKI) * CLKFB_DIV * DIV / CLKI_DIV`` of the feedback output. Each output runs at its ``DIV`` times the VCO period with a delay of ``CPHASE + FPHASE / 8`` VCO periods, and ``LOCK`` rises 5 us after the outputs start.
    * - ``ODDRX1F``
@@ -54,7 +60,10 @@ The testbench fails on the first of these:
 * a port transfer after the last expected token,
 * a checker that has not matched every token two frame periods after both sensors finished, or the time limit,
 * forwarded active video that is not the sensor input exactly 6 sensor clock cycles late. This check starts at a frame that begins more than 20 us after the last system reset or clock return of its sensor,
-* a QSPI read that differs from the value in ``events.txt``,
+* a QSPI read that differs from the value in ``events.txt``, or an ``irq`` pin that differs from ``IRQ_STATUS`` and ``IRQ_ENABLE`` after a read of ``IRQ_STATUS``,
+* an SRAM command, or ``LV`` or ``FV`` high on a video port, while ``RESET_N`` is low,
+* a resumed header that comes later than two frame periods of its sensor after the clock returns,
+* a reset without the SRAM traffic that the case asks for with ``+reset_reads`` or ``+reset_writes``,
 * a host event whose sensor position is never reached,
 * any of the four-state or SRAM checks.
 
@@ -62,6 +71,41 @@ Four-state check
 ~~~~~~~~~~~~~~~~
 
 Under Icarus, from 7 us after ``RESET_N`` is released (after the PLL has locked), any unknown or high-impedance value on ``vid_*_lv``, ``vid_*_fv``, ``sram_*_ce_n``, ``sram_*_we_n``, ``sram_*_oe_n`` or ``irq`` fails the run at once. Under Verilator the check cannot see unknown values.
+
+Directed tests
+--------------
+
+Directed tests hold ``talus_top`` with the PLL, SRAM and QSPI host models and check themselves, without the model's vectors. You run them with ``tb/directed/run.sh [icarus|verilator] [TEST ...]``, which builds each ``tb/directed/tb_TEST.v`` in ``build/directed/TEST``, prints the progress lines and exits non-zero on a failure or a missing pass line. CI runs ``qspi_reset`` under Verilator (under a minute). Under Icarus it takes about 2.5 minutes.
+
+``qspi_reset`` keeps both sensor clocks running without frames and makes 651 checks in these groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - What it checks
+     - Requirement
+   * - before lock
+     - A read 1 us after power-up, while the PLL is not locked, returns ``0xFFFF_FFFF``, and a write then is dropped
+     - no port takes a transfer while the logic behind it is in reset
+   * - during reset
+     - Reads of ``ID``, ``SCRATCH``, ``A.WIDTH``, ``STATUS`` and ``A.FRAME_COUNT`` with ``RESET_N`` low return ``0xFFFF_FFFF``, writes are dropped, and ``irq`` is low
+     - the not-ready answer during reset
+   * - first edge
+     - 24 resets, with the first ``SCLK`` rising edge of a write, then of a read, from 0 to 11.5 ns after ``RESET_N`` rises in steps of 0.5 ns, which covers every ``clk_trk`` phase. The write lands and reads back, and the reads return ``ID`` and ``B.CUTOFF``
+     - an access in the first cycle after the reset ends. The specification gives no minimum time after ``RESET_N`` rises, so the first edge comes at once
+   * - straddling
+     - 62 accesses that start from 420 ns before to 13 ns after ``RESET_N`` rises. A write lands whole or not at all, a read returns the register or ``0xFFFF_FFFF``, both outcomes are seen, and an access that starts after the rise is served
+     - the same
+   * - reset inside a write
+     - A 100 ns ``RESET_N`` pulse at each of the 14 clocks of a write leaves the register at its reset value or the written value, and clears ``SCRATCH``
+     - each reset alone, in mid-traffic
+   * - cut writes
+     - A write cut by ``CS_N`` after 1 to 13 clocks changes nothing, and a write that follows after 2, 10, 30 or 70 ns of ``CS_N`` high lands
+     - a transfer cut short changes no register
+   * - cut reads
+     - A read cut after 1 to 21 clocks, followed after 2 to 67 ns by a read of another register, returns that register and never the value of the cut read
+     - the same
 
 Model unit tests
 ----------------
@@ -135,6 +179,9 @@ Every case runs two drifting sensors of 128x96 with the reset settings unless it
    * - ``clock_return``
      - Camera B returns, the resumed header follows its first complete frame and the late counter stays zero
      - resume within two frames with a flag
+   * - ``clock_return_phase``
+     - Camera A's clock returns 300 ns after its frame 3 rose, so frame 3 is not forwarded and frame 4 carries the resumed header 1,184 us after the return (limit 1,984 us). Camera B's frame 3 rises 2 us after the modelled return detection and carries the header
+     - resume within two frames at the worst phase, the first frame after a sensor-side reset
    * - ``cutoff_early``
      - ``CUTOFF = 2`` for frames 3 and 4, then 92 again. Two runs
      - a late point list is a failure, so the batch is cut and flagged
@@ -144,11 +191,17 @@ Every case runs two drifting sensors of 128x96 with the reset settings unless it
    * - ``reset_qspi``
      - ``RESET_N`` after a write of ``SCRATCH`` with ``SCLK`` stopped, then ``SCRATCH`` reads 0, a new write lands and reads back
      - each reset alone, an access after it
+   * - ``reset_mid_batch``
+     - ``RESET_N`` for 5 us at line 3 of camera A's frame 3, 300 us into both channels' tracking batches and while camera A writes its pyramid (``+reset_reads=AB +reset_writes=A``). Camera B's frame 3 rises exactly 2 us after ``RESET_N`` rises and is forwarded. Four frames after the reset match the model, tracking included. 150 lines of blanking, ``ITER_MAX`` 1 and ``CUTOFF`` 92 keep every other batch ahead of its cutoff
+     - each reset alone, in mid-traffic, the first frame after it
+   * - ``status_registers``
+     - ``STATUS``, ``IRQ_STATUS`` and the frame, late, error and loss counters of both cameras, read before the first frame and after blocks, a short frame, a late batch on camera B, a clock loss and return on camera A and a system reset, with bits cleared and masked so that ``irq`` is seen high and low. Two runs
+     - status and counter registers
    * - ``settings_mid_frame``
      - Region and thresholds staged and committed in the middle of frame 2 apply from frame 3
      - register-set region, whole settings per frame
    * - ``rt_thresh_commit``
-     - ``RT_THRESH`` committed in the blanking after frame 2, so the batch into frame 3 uses the new value
+     - ``RT_THRESH`` 1 (camera A) and 8 (camera B) committed in the blanking after frame 2 and 32 committed again during frame 3, so only frame 3's tag holds the low values. One point of each camera fails its round trip in batch 3 (errors of 2/32 and 14.3/32 pixel) and takes a seed. A batch that took frame 2's tag or the committed set at its start would keep them
      - settings tag of the batch
    * - ``small_region``
      - A region with fewer candidates than free slots, checked through the live count
@@ -172,13 +225,75 @@ Every case runs two drifting sensors of 128x96 with the reset settings unless it
      - ``TRACK_ENABLE`` cleared for frame 2 frees every slot, and frame 3 seeds again
      - register control
 
+Planted faults of the reset, return and register checks
+-------------------------------------------------------
+
+Each of these checks was seen to fail with a temporary change to a copy of the tree, and passes on the design. Row 6 of ``tests/faults/table.csv`` keeps one of them in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Test
+     - First failure
+   * - read answered while ``rst_n`` is low (``qspi_slave``)
+     - ``qspi_reset``
+     - ``ID`` during reset returns ``7a1c0001``
+   * - every reset released 32 cycles late (``reset_sync``)
+     - ``qspi_reset``
+     - write on the first edge after reset is lost, reads return ``0xFFFF_FFFF``
+   * - write taken one nibble early
+     - ``qspi_reset``
+     - ``SCRATCH`` changes after a write cut after 13 clocks
+   * - bit counter not cleared by ``CS_N``
+     - ``qspi_reset``
+     - every access after the first one fails
+   * - SRAM domain not reset by ``RESET_N``
+     - ``reset_mid_batch``
+     - SRAM A command while ``RESET_N`` is low
+   * - sensor side of camera A not reset by ``RESET_N``
+     - ``reset_mid_batch``
+     - video A ``FV`` high while ``RESET_N`` is low
+   * - every reset released 256 cycles late
+     - ``reset_mid_batch``
+     - camera B's frame 3, 2 us after the reset, is not forwarded
+   * - forwarder starts a frame whose ``FV`` is already high
+     - ``clock_return_phase``
+     - camera A's partial frame 3 is forwarded
+   * - none, with ``+resume_frames=1``
+     - ``clock_return_phase``
+     - no resumed header within one frame (992 us)
+   * - none, with ``+reset_reads=A``
+     - ``reset_qspi``
+     - no SRAM read in the microsecond before ``RESET_N`` falls
+   * - batch takes ``RT_THRESH`` from the committed set at its start
+     - ``rt_thresh_commit``
+     - record of slot 13 in block 3 has status 0, not 1
+   * - model takes ``RT_THRESH`` from frame ``n-1``'s tag
+     - ``rt_thresh_commit``
+     - the same record differs
+   * - ``irq`` ignores ``IRQ_ENABLE``
+     - ``status_registers``
+     - ``irq`` high with ``IRQ_STATUS`` 02 and ``IRQ_ENABLE`` 01
+   * - a write of ``IRQ_STATUS`` clears every bit
+     - ``status_registers``
+     - ``IRQ_STATUS`` reads 0, expected 2
+   * - ``STATUS`` clock bits swapped
+     - ``status_registers``
+     - ``STATUS`` reads 3 during camera A's outage, expected 5
+   * - loss counter does not count
+     - ``status_registers``
+     - ``A.LOSS_COUNT`` reads 0 after the loss
+
 Limits of the cases
 -------------------
 
 The vector format keeps one sensor geometry for the whole run, so ``geometry_change`` changes the registers away from the sensor and back. The frames in between carry the frame-error flag, and the seeding from the first frame of a new size is the seeding after the restored geometry.
 
-The model rejects a host access within 2 us of a system reset and a commit within 2 us of an ``FV`` edge. A QSPI access during a system reset, an access on the first ``SCLK`` edge after ``RESET_N`` rises and a commit inside the guard window are therefore not covered. ``reset_qspi`` places its accesses as close to the reset as the model allows.
+The model rejects a host access within 2 us of a system reset and a commit within 2 us of an ``FV`` edge. Accesses during a system reset and on the first ``SCLK`` edge after ``RESET_N`` rises are covered by the directed test ``qspi_reset``, which has no sensor frames. A commit inside the guard window is not covered.
 
-The model does not predict ``STATUS``, ``IRQ_STATUS`` or the counter registers, so ``LATE_COUNT``, ``ERROR_COUNT`` and ``LOSS_COUNT`` are not read. The late counter is checked through header word 6.
+The model predicts ``STATUS``, ``IRQ_STATUS`` and the frame, late, error and loss counters only away from the events that change them, and not ``LIVE_COUNT``, which changes whenever a batch ends. The model rejects a read of ``STATUS`` in the 13.4 us after a system reset, because the specification does not say whether a clock that runs through the reset counts as present at once (the RTL counts it absent for 11.4 us). No case runs long enough for a counter to wrap at 65,536.
 
-A resumed frame starts 40 us after the clock returns, after the 11.4 us return detection. The return at the worst phase, just after an ``FV`` rising edge, cannot be expressed, and the two-frame bound is checked through the frame that carries the resumed header.
+The first frame after a system reset is tested 2 us after ``RESET_N`` rises, the release bound of the scenarios, and the first frame after a clock return 2 us after the modelled return detection. A frame that rises within 2 us of either point is rejected by the model and not tested.
+
+``reset_mid_batch`` relies on the batch lengths of the present RTL, 340 to 440 us with ``ITER_MAX`` 1. If a change makes the batches much shorter, the case fails with no SRAM read before the reset, and if much longer, with a late header, and its blanking must then be chosen again.

@@ -6,7 +6,7 @@ The bit-exact model in ``model/`` is the reference for every test. It writes the
 Test cases
 ----------
 
-A test case is a folder under ``tests/cases/`` with a ``scenario.txt`` that the model reads. The model turns it into a vector folder under ``build/``, which the testbench reads. Vector files are generated and never committed.
+A test case is a folder under ``tests/cases/`` with a ``scenario.txt`` that the model reads. The model turns it into a vector folder under ``build/``, which the testbench reads. Vector files are generated and never committed. A case folder can also hold ``two_run.txt``, which says why the case runs twice, and ``plusargs.txt``, with testbench plusargs for the case. Directed tests that need no vectors are in ``tb/directed``.
 
 Vector files
 ------------
@@ -66,6 +66,10 @@ An event fires when sensor ``cam`` starts line ``line`` of frame ``frame``, or a
      - QSPI register read and compare
      - address
      - expected data
+   * - 6
+     - return phase of the clock stop on the same line, for the sensor model
+     - ns from the clock return to ``FV`` rising of the next frame, negative when it rose earlier
+     -
 
 .. list-table::
    :header-rows: 1
