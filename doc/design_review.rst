@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row below is a fault that a failing case showed, with the fix that the specification now carries and the test or run that covers it. Rows 1 to 7 come from the first review of the plan, rows 8 to 12 from a second review, and rows 13 to 16 from cases worked while the interfaces were fixed. Test cases are folders under ``tests/cases``, and their status is in the README.
+The plan was reviewed before design work by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row below is a fault that a failing case showed, with the fix that the specification now carries and the test or run that covers it. Rows 1 to 7 come from the first review of the plan, rows 8 to 12 from a second review, rows 13 to 16 from cases worked while the interfaces were fixed, and row 17 from a top-level case that fails on the present RTL. Test cases are folders under ``tests/cases``, and their status is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,8 @@ The plan was reviewed before design work by working concrete cases through it: r
      - medium
      - Read data is launched on the rising edge and sampled by the host on the next one.
      - ``tb/unit/host``; ``budgets.rst``
+   * - 17
+     - ``RESET_N`` falls while camera A's clock is stopped. The clock monitor restarts with the clock absent, and the buffer manager takes a loss only once it has seen the clock after the reset, so no clock-loss reset is asserted. The sensor side leaves reset on the first two edges of the returning clock instead of after the 11.4 us return detection, and no block after the return carries the resumed flag, so the host is never told that the channel resumed.
+     - low
+     - None yet. Either the clock monitor reports a clock that has not toggled for 64 cycles since the reset and the buffer manager takes that as a loss, or the specification states that a system reset ends an outage and the resumed flag is not sent. The model follows the second reading.
+     - ``reset_during_outage``, which fails on the resumed-header bound

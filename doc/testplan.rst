@@ -194,6 +194,9 @@ Every case runs two drifting sensors of 128x96 with the reset settings unless it
    * - ``reset_mid_batch``
      - ``RESET_N`` for 5 us at line 3 of camera A's frame 3, 300 us into both channels' tracking batches and while camera A writes its pyramid (``+reset_reads=AB +reset_writes=A``). Camera B's frame 3 rises exactly 2 us after ``RESET_N`` rises and is forwarded. Four frames after the reset match the model, tracking included. 150 lines of blanking, ``ITER_MAX`` 1 and ``CUTOFF`` 92 keep every other batch ahead of its cutoff
      - each reset alone, in mid-traffic, the first frame after it
+   * - ``reset_during_outage``
+     - ``RESET_N`` while camera A's clock is stopped and during the header line of camera B's block. ``STATUS`` shows camera A absent after the reset and present after the return, its loss before the reset is not counted, and both channels restart from frame 0. Fails, because no resumed header follows camera A's return (design review row 17)
+     - resume within two frames with a flag, each reset in mid-traffic
    * - ``status_registers``
      - ``STATUS``, ``IRQ_STATUS`` and the frame, late, error and loss counters of both cameras, read before the first frame and after blocks, a short frame, a late batch on camera B, a clock loss and return on camera A and a system reset, with bits cleared and masked so that ``irq`` is seen high and low. Two runs
      - status and counter registers
@@ -287,6 +290,8 @@ Each of these checks was seen to fail with a temporary change to a copy of the t
 
 Limits of the cases
 -------------------
+
+``reset_during_outage`` fails on the present RTL, as described in row 17 of the design review. Its video and register checks pass, and only the bound on the resumed header fails.
 
 The vector format keeps one sensor geometry for the whole run, so ``geometry_change`` changes the registers away from the sensor and back. The frames in between carry the frame-error flag, and the seeding from the first frame of a new size is the seeding after the restored geometry.
 

@@ -560,6 +560,14 @@ uint32_t Model::predict_status(const Event& e) const {
                 if (e.time < end + RETURN_DETECT + GUARD)
                     throw fail("STATUS within " + std::to_string((RETURN_DETECT + GUARD) / NS) +
                                " ns after a system reset");
+
+                // a clock that is stopped when the reset ends stays absent until its return
+                for (const SensorFrame& f : timeline_[cam])
+                    if (f.stopped && f.stop_time < end && f.resume + RETURN_DETECT + GUARD > end) {
+                        if (f.resume + RETURN_DETECT - US < end + GUARD)
+                            throw fail("a clock return within 2 us of a reset");
+                        present = false;
+                    }
             }
             std::sort(list.begin(), list.end(), [](const Change& a, const Change& b) { return a.lo < b.lo; });
             for (const Change& ch : list) {
