@@ -180,7 +180,7 @@ Every case runs two drifting sensors of 128x96 with the reset settings unless it
      - Camera B returns, the resumed header follows its first complete frame and the late counter stays zero
      - resume within two frames with a flag
    * - ``clock_return_phase``
-     - Camera A's clock returns 300 ns after its frame 3 rose, so frame 3 is not forwarded and frame 4 carries the resumed header 1,184 us after the return (limit 1,984 us). Camera B's frame 3 rises 2 us after the modelled return detection and carries the header
+     - Camera A's clock returns 300 ns after its frame 3 rose, so frame 3 is not forwarded and frame 4 carries the resumed header 1,184 us after the return (limit 1,984 us). Later camera A's frame 6 rises 2 us before the modelled return detection, the latest phase that loses a frame, and the header follows frame 7 after 1,194 us. Camera B's frame 3 rises 2 us after the detection and carries the header
      - resume within two frames at the worst phase, the first frame after a sensor-side reset
    * - ``cutoff_early``
      - ``CUTOFF = 2`` for frames 3 and 4, then 92 again. Two runs
