@@ -177,6 +177,8 @@ module tb_top;
         $display("FAIL tb: video B LV %b FV %b while RESET_N is low at %.1f ns", vid_b_lv, vid_b_fv, $realtime);
         $fatal(1);
     end
+
+    // report a frame that starts soon after a reset
     always @(posedge cam_a_fv) if (reset_rose > 0.0 && $realtime - reset_rose < 5000.0)
         $display("tb: camera A FV rises %.1f ns after RESET_N rose", $realtime - reset_rose);
     always @(posedge cam_b_fv) if (reset_rose > 0.0 && $realtime - reset_rose < 5000.0)
