@@ -77,7 +77,7 @@ Directed tests
 
 Directed tests hold ``talus_top`` with the PLL, SRAM and QSPI host models and check themselves, without the model's vectors. You run them with ``tb/directed/run.sh [icarus|verilator] [TEST ...]``, which builds each ``tb/directed/tb_TEST.v`` in ``build/directed/TEST``, prints the progress lines and exits non-zero on a failure or a missing pass line. CI runs ``qspi_reset`` under Verilator (under a minute). Under Icarus it takes about 2.5 minutes.
 
-``qspi_reset`` keeps both sensor clocks running without frames and makes 651 checks in these groups.
+``qspi_reset`` keeps both sensor clocks running without frames and makes 695 checks in these groups.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +100,9 @@ Directed tests hold ``talus_top`` with the PLL, SRAM and QSPI host models and ch
    * - reset inside a write
      - A 100 ns ``RESET_N`` pulse at each of the 14 clocks of a write leaves the register at its reset value or the written value, and clears ``SCRATCH``
      - each reset alone, in mid-traffic
+   * - reset inside a read
+     - A 100 ns ``RESET_N`` pulse at each of the 22 clocks of a read of ``ID`` gives ``ID`` or ``0xFFFF_FFFF``, and the next read is answered
+     - the same
    * - cut writes
      - A write cut by ``CS_N`` after 1 to 13 clocks changes nothing, and a write that follows after 2, 10, 30 or 70 ns of ``CS_N`` high lands
      - a transfer cut short changes no register

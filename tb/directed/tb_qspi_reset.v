@@ -250,6 +250,22 @@ module tb_qspi_reset;
             check(value, 32'd0, "SCRATCH after a reset inside another write");
         end
 
+        // a reset in the middle of a read gives the register or the not-ready answer
+        $display("qspi_reset: RESET_N pulses inside a read at %.1f ns", $realtime);
+        for (clocks = 0; clocks < 22; clocks = clocks + 1) begin
+            fork
+                host.read_reg(ID, value);
+                begin
+                    #(HALF_NS + clocks * 2 * HALF_NS);
+                    reset_n = 1'b0;
+                    #100 reset_n = 1'b1;
+                end
+            join
+            check_either(value, ID_VALUE, NOT_READY, "ID read with a reset inside it");
+            host.read_reg(B_CUTOFF, value);
+            check(value, 32'd790, "B.CUTOFF read after a reset inside a read");
+        end
+
         // CS_N rises in the middle of a write, and a new transfer follows at once
         $display("qspi_reset: writes cut by CS_N at %.1f ns", $realtime);
         for (k = 0; k < 4; k = k + 1) begin
