@@ -101,7 +101,7 @@ Directed tests hold ``talus_top`` with the PLL, SRAM and QSPI host models and ch
      - A 100 ns ``RESET_N`` pulse at each of the 14 clocks of a write leaves the register at its reset value or the written value, and clears ``SCRATCH``
      - each reset alone, in mid-traffic
    * - reset inside a read
-     - A 100 ns ``RESET_N`` pulse at each of the 22 clocks of a read of ``ID`` gives ``ID`` or ``0xFFFF_FFFF``, and the next read is answered
+     - A 100 ns ``RESET_N`` pulse at each of the 22 clocks of a read of ``A.WIDTH`` gives its value before or after the reset (640 or 1280) or ``0xFFFF_FFFF``, and the next read is answered
      - the same
    * - cut writes
      - A write cut by ``CS_N`` after 1 to 13 clocks changes nothing, and a write that follows after 2, 10, 30 or 70 ns of ``CS_N`` high lands
@@ -244,7 +244,7 @@ Each of these checks was seen to fail with a temporary change to a copy of the t
      - First failure
    * - read answered while ``rst_n`` is low (``qspi_slave``)
      - ``qspi_reset``
-     - ``ID`` during reset returns ``7a1c0001``
+     - ``ID`` during reset returns ``7a1c0001``, and so does ``A.WIDTH`` with a reset inside its read
    * - every reset released 32 cycles late (``reset_sync``)
      - ``qspi_reset``
      - write on the first edge after reset is lost, reads return ``0xFFFF_FFFF``

@@ -250,18 +250,24 @@ module tb_qspi_reset;
             check(value, 32'd0, "SCRATCH after a reset inside another write");
         end
 
-        // a reset in the middle of a read gives the register or the not-ready answer
+        // A reset in the middle of a read gives the value before or after the reset, or the not-ready answer.
         $display("qspi_reset: RESET_N pulses inside a read at %.1f ns", $realtime);
         for (clocks = 0; clocks < 22; clocks = clocks + 1) begin
+            host.write_reg(A_WIDTH, 32'd640);
             fork
-                host.read_reg(ID, value);
+                host.read_reg(A_WIDTH, value);
                 begin
                     #(HALF_NS + clocks * 2 * HALF_NS);
                     reset_n = 1'b0;
                     #100 reset_n = 1'b1;
                 end
             join
-            check_either(value, ID_VALUE, NOT_READY, "ID read with a reset inside it");
+            if (value === 32'd640 || value === 32'd1280 || value === NOT_READY) passed = passed + 1;
+            else begin
+                failed = failed + 1;
+                $display("FAIL qspi_reset: A.WIDTH read with a reset inside it: got %h, expected 280, 500 or ffffffff at %.1f ns",
+                         value, $realtime);
+            end
             host.read_reg(B_CUTOFF, value);
             check(value, 32'd790, "B.CUTOFF read after a reset inside a read");
         end
