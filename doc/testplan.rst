@@ -234,7 +234,7 @@ Every case runs two drifting sensors of 128x96 with the reset settings unless it
 Planted faults of the reset, return and register checks
 -------------------------------------------------------
 
-Each of these checks was seen to fail with a temporary change to a copy of the tree, and passes on the design. Row 6 of ``tests/faults/table.csv`` keeps one of them in CI.
+Each of these checks was seen to fail with a temporary change to a copy of the tree, and passes on the design. Rows 6 to 8 of ``tests/faults/table.csv`` keep three planted faults in CI, checked by ``qspi_reset``, ``status_registers`` and ``reset_mid_batch``.
 
 .. list-table::
    :header-rows: 1
@@ -303,5 +303,7 @@ The model rejects a host access within 2 us of a system reset and a commit withi
 The model predicts ``STATUS``, ``IRQ_STATUS`` and the frame, late, error and loss counters only away from the events that change them, and not ``LIVE_COUNT``, which changes whenever a batch ends. The model rejects a read of ``STATUS`` in the 13.4 us after a system reset, because the specification does not say whether a clock that runs through the reset counts as present at once (the RTL counts it absent for 11.4 us). No case runs long enough for a counter to wrap at 65,536.
 
 The first frame after a system reset is tested 2 us after ``RESET_N`` rises, the release bound of the scenarios, and the first frame after a clock return 2 us after the modelled return detection. A frame that rises within 2 us of either point is rejected by the model and not tested.
+
+A capture that arms on a frame already running at its release (fault row 8) is caught after a system reset, but not after a clock return, because the buffer manager drops pclk events for 16 cycles after a clock-loss release and the false frame start falls inside them.
 
 ``reset_mid_batch`` relies on the batch lengths of the present RTL, 340 to 440 us with ``ITER_MAX`` 1. If a change makes the batches much shorter, the case fails with no SRAM read before the reset, and if much longer, with a late header, and its blanking must then be chosen again.
