@@ -12,13 +12,16 @@ module reset_sync (
     // The process is kept so that two synchronizers with one input stay two
     // reset nets. Yosys merges equal flops after flattening, and a keep on
     // the instance or on the register does not stop it.
+    // The stages hold the active-high reset, which the flop reset inputs
+    // take as it is, so no inverter sits between the last stage and its
+    // loads.
     (* keep *)
     always @(posedge clk or negedge arst_n)
         if (!arst_n)
-            stages <= 2'b00;
+            stages <= 2'b11;
         else
-            stages <= {stages[0], 1'b1};
+            stages <= {stages[0], 1'b0};
 
-    assign rst_n = stages[1];
+    assign rst_n = ~stages[1];
 
 endmodule
