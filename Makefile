@@ -101,9 +101,10 @@ signoff: $(BUILD)/synth/talus_top.json
 	$(MAKE) signoff-crossings
 	@echo "signoff: all checks passed"
 
+# The netlist is built once, then CI and the sign-off run side by side.
 release:
-	$(MAKE) test
-	$(MAKE) signoff
+	$(MAKE) synth
+	$(MAKE) -j2 test signoff
 	@echo "release: done"
 
 # Protocol model, outside CI
