@@ -67,8 +67,8 @@ No path of any seed goes from a fabric register through a MULT18X18D to a fabric
 
 ## Tests
 
-These passed on commit f8eb23b: `make lint` with width warnings on, `tb/unit/engine/run.sh` (800 solver cases, 400 model tracks in Icarus and Verilator), `tb/unit/table/run.sh` (all table cases in Icarus and Verilator, model match) all 18 top-level cases of `tests/cases` under Verilator, and `tb/unit/table/table_faults.py`, which caught every planted fault. The multiplier check compares the MULT18X18D model with the behavioural `track_mult` for 4,000 cycles with random enables and resets. It failed when the product register was moved to `CE0`, when `RST0` was tied low and when the model's register ignored its enable.
+These passed on commit f8eb23b: `make lint` with width warnings on, `tb/unit/engine/run.sh` (800 solver cases, 400 model tracks in Icarus and Verilator), `tb/unit/table/run.sh` (all table cases in Icarus and Verilator, model match), all 18 top-level cases of `tests/cases` under Verilator, and `tb/unit/table/table_faults.py`, which caught every planted fault. The multiplier check compares the MULT18X18D model with the behavioural `track_mult` for 4,000 cycles with random enables and resets. It failed when the product register was moved to `CE0`, when `RST0` was tied low and when the model's register ignored its enable. The netlist smoke test (`make signoff-netlist`, the `basic` case) passed on the synthesized netlist of f8eb23b in 4,250 s, with 98 of its 110 MULT18X18D in the registered mode (the other 12 are the corner detectors').
 
 ## Not checked
 
-The design was not placed at full size with these changes, so the full-size gain is not known. Hold was not looked at, because out-of-context runs have no I/O. The netlist smoke test (`make signoff-netlist`) was not finished when this record was written. The order of `RST` and `CE` in a MULT18X18D register is taken as reset first. No instance drives both, so the design does not depend on it.
+The design was not placed at full size with these changes, so the full-size gain is not known. Hold was not looked at, because out-of-context runs have no I/O. The order of `RST` and `CE` in a MULT18X18D register is taken as reset first. No instance drives both, so the design does not depend on it.
