@@ -115,5 +115,5 @@ The plan was reviewed before design work by working concrete cases through it: r
    * - 21
      - ``RESET_N`` falls while camera A's clock is stopped. The clock monitor restarts with the clock absent, and the buffer manager takes a loss only once it has seen the clock after the reset, so no clock-loss reset is asserted. The sensor side leaves reset on the first two edges of the returning clock instead of after the 11.4 us return detection, and no block after the return carries the resumed flag, so the host is never told that the channel resumed.
      - low
-     - None yet. Either the clock monitor reports a clock that has not toggled for 64 cycles since the reset and the buffer manager takes that as a loss, or the specification states that a system reset ends an outage and the resumed flag is not sent. The model follows the second reading.
-     - ``reset_during_outage``, which fails on the resumed-header bound
+     - Each clock monitor keeps a flag without reset that is set once its clock has been present. A flagged clock that has not toggled for 64 cycles after the reset is reported lost, and the buffer manager takes it like any other loss: it is counted, raises its interrupt bit and holds the sensor side in reset until the return is detected. A clock that first starts after the reset is not lost, so a late sensor at power-up gives no resumed flag. The model follows the same rule.
+     - ``reset_during_outage`` (resumed header 232.6 us after the return, ``A.LOSS_COUNT`` 1 and ``IRQ_STATUS`` bit 4 after the reset)

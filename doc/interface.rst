@@ -141,7 +141,7 @@ Header line
    * - 7 to ``W-1``
      - zero
 
-Frame numbers count ``FV`` rising edges from 0 after the system reset. Frames lost to a clock outage are not counted. *No batch* is set when frame ``n`` got no batch: it was invalid, its tag had ``TRACK_ENABLE`` 0, or there is no frame ``n`` at all, as in the first block after power-up, a system reset or a clock return, which carries the number of the first forwarded frame minus one. Block 0 after power-up is the seeding batch of frame 0, so it has flags 0 and status 7 records. *Resumed* is set in the first block sent after a clock return, and that block has no records. *Frame error* is set when frame ``n`` had a frame error. The late counter in word 6 already includes the block that carries it. Block lines are ``W`` words long, with ``W`` from the settings tag of the frame that the block follows.
+Frame numbers count ``FV`` rising edges from 0 after the system reset. Frames lost to a clock outage are not counted. *No batch* is set when frame ``n`` got no batch: it was invalid, its tag had ``TRACK_ENABLE`` 0, or there is no frame ``n`` at all, as in the first block after power-up, a system reset or a clock return, which carries the number of the first forwarded frame minus one. Block 0 after power-up is the seeding batch of frame 0, so it has flags 0 and status 7 records. *Resumed* is set in the first block sent after a clock return, and that block has no records. A clock that was present before a system reset and is absent when it ends also gives a resumed block after its return. *Frame error* is set when frame ``n`` had a frame error. The late counter in word 6 already includes the block that carries it. Block lines are ``W`` words long, with ``W`` from the settings tag of the frame that the block follows.
 
 Record
 ~~~~~~
@@ -356,7 +356,7 @@ Each camera has its own block at ``0x0100`` (A) and ``0x0200`` (B). Offsets ``0x
      - ``LOSS_COUNT``
      - RO
      - 0
-     - bits 15:0, clock losses
+     - bits 15:0, clock losses, including a clock absent when a system reset ends (see ``specification.rst``)
    * - ``0x14``
      - ``LIVE_COUNT``
      - RO

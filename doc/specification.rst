@@ -212,6 +212,10 @@ A monitor in ``clk_trk`` watches a toggle from each sensor clock. A channel's cl
 
 The clock has returned when its toggle has changed on every sample for 1,024 ``clk_trk`` cycles (11.4 us, inside the 16 us return time and the 5-line blanking). The sensor-side reset is then released through the domain's own synchronizer, and the channel forwards from the next ``FV`` rising edge. The first complete frame ``k`` after the return carries the resumed flag in the header that follows its active image, with no records. Its corners seed the points, block ``k`` (sent after frame ``k+1``) holds the seeds, and tracked motion follows in block ``k+1``. The other channel carries on bit for bit throughout.
 
+A system reset does not end an outage. The monitor keeps one flag per camera that only configuration clears, and sets it when the clock is first present. When the system reset ends with a flagged clock absent, that clock is lost 64 ``clk_trk`` cycles later, exactly as if it had stopped then. The loss counter counts one, the loss interrupt bit is set, and the sensor side stays in its clock-loss reset until the return is detected. The first block after the return carries the resumed flag. The loss is counted again because the reset cleared the counter and the interrupt status, and the host needs both to learn that the channel is down.
+
+A sensor whose clock first starts after the device leaves reset is never treated as lost, because its flag is clear. Its channel leaves reset on the first clock edges and starts from the next ``FV`` rising edge, and its first block carries no resumed flag. That is the power-up start, and ``STATUS`` shows when the clock is present. A flagged clock that returns before the system reset ends starts in the same way. A return within 2 us of the end of the reset can take either path, so the model rejects a scenario that puts one there.
+
 Resets
 ------
 
@@ -225,9 +229,9 @@ Every domain has asynchronous assertion and synchronous release, and no port tak
      - Effect
    * - System
      - ``RESET_N`` low, or the PLL not locked
-     - Every register returns to its reset value. Both channels restart from the next ``FV`` rising edge with every slot free, frame numbers from 0 and the late counters at 0.
+     - Every register returns to its reset value, except the clock monitors' present-once flags. Both channels restart from the next ``FV`` rising edge with every slot free, frame numbers from 0 and the late counters at 0.
    * - Sensor side of one channel
-     - Loss of that sensor clock, or the system reset
+     - Loss of that sensor clock (including a clock absent when the system reset ends), or the system reset
      - Capture, pyramid, corner detector and forwarder of that channel stop, and the forwarder drives ``LV`` and ``FV`` low. The other channel is untouched.
    * - QSPI front end
      - ``CS_N`` high

@@ -198,7 +198,7 @@ Every case runs two drifting sensors of 128x96 with the reset settings unless it
      - ``RESET_N`` for 5 us at line 3 of camera A's frame 3, 300 us into both channels' tracking batches and while camera A writes its pyramid (``+reset_reads=AB +reset_writes=A``). Camera B's frame 3 rises exactly 2 us after ``RESET_N`` rises and is forwarded. Four frames after the reset match the model, tracking included. 150 lines of blanking, ``ITER_MAX`` 1 and ``CUTOFF`` 92 keep every other batch ahead of its cutoff
      - each reset alone, in mid-traffic, the first frame after it
    * - ``reset_during_outage``
-     - ``RESET_N`` while camera A's clock is stopped and during the header line of camera B's block. ``STATUS`` shows camera A absent after the reset and present after the return, its loss before the reset is not counted, and both channels restart from frame 0. Fails, because no resumed header follows camera A's return (design review row 21)
+     - ``RESET_N`` while camera A's clock is stopped and during the header line of camera B's block. ``STATUS`` shows camera A absent after the reset and present after the return. The loss before the reset is cleared with the counters, camera A is lost again after the reset (``A.LOSS_COUNT`` 1, ``IRQ_STATUS`` bit 4), both channels restart from frame 0, and camera A's first block after the return carries the resumed flag
      - resume within two frames with a flag, each reset in mid-traffic
    * - ``status_registers``
      - ``STATUS``, ``IRQ_STATUS`` and the frame, late, error and loss counters of both cameras, read before the first frame and after blocks, a short frame, a late batch on camera B, a clock loss and return on camera A and a system reset, with bits cleared and masked so that ``irq`` is seen high and low. Two runs
@@ -327,8 +327,6 @@ Both targets run ``flow/signoff/full_length.sh CASE [--worst-case]``, which you 
 
 Limits of the cases
 -------------------
-
-``reset_during_outage`` fails on the present RTL, as described in row 21 of the design review. Its video and register checks pass, and only the bound on the resumed header fails.
 
 The vector format keeps one sensor geometry for the whole run, so ``geometry_change`` changes the registers away from the sensor and back. The frames in between carry the frame-error flag, and the seeding from the first frame of a new size is the seeding after the restored geometry.
 

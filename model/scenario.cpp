@@ -712,16 +712,36 @@ void Model::forward_camera(int c) {
     bool pending_resume = false, pending_reset = false;
     int64_t enabled_from = 0;
     size_t reset_seen = 0;
+    const SensorFrame* last_stop = nullptr;
     std::vector<int64_t> losses;
     for (const SensorFrame& f : timeline_[c]) {
         while (reset_seen < resets_.size() && resets_[reset_seen].first < f.rise) {
             enabled_from = std::max(enabled_from, resets_[reset_seen].second);
             number = 0;
             segment++;
-            pending_resume = false;
+
+            // A clock that is still stopped when the reset ends is lost again
+            // after it, and counts and flags like any other loss.
+            int64_t end = resets_[reset_seen].second - GUARD;
+            if (pending_resume && last_stop->resume < end + GUARD && last_stop->resume > end - GUARD)
+                throw std::runtime_error("scenario: camera " + std::to_string(c) +
+                                         " clock returns within 2 us of the end of a system reset");
+            if (pending_resume && last_stop->resume < end) pending_resume = false;
+            if (pending_resume) {
+                int64_t detect = std::max(end, last_stop->stop_time);
+                add_change(c, CHANGE_LOSS, detect, detect + GUARD);
+
+                // a frame cut by this reset before its stop has no changes of its own
+                if (last_stop->stop_time > resets_[reset_seen].first)
+                    add_change(c, CHANGE_PRESENT, last_stop->resume + RETURN_DETECT - US,
+                               last_stop->resume + RETURN_DETECT + GUARD);
+            }
             pending_reset = true;
             reset_seen++;
         }
+        if (f.stopped && f.rise < enabled_from)
+            throw std::runtime_error("scenario: camera " + std::to_string(c) + " frame " + std::to_string(f.index) +
+                                     " rises during a system reset and has a clock stop");
         if (f.rise < enabled_from || f.lost) continue;
         ChannelFrame ch;
         ch.sensor = &f;
@@ -734,6 +754,7 @@ void Model::forward_camera(int c) {
         ch.complete = !(f.stopped && f.stop_time < f.fall);
         if (f.stopped) {
             ch.cut = f.stop_time;
+            last_stop = &f;
             pending_resume = true;
             segment++;
         }

@@ -129,7 +129,6 @@ module buffer_manager #(
     reg  [2:0]  abort_state;
     reg  [4:0]  abort_timer;
     reg  [1:0]  abort_wait;
-    reg         clock_seen;
     wire        running = abort_state == AB_RUN;
 
     // Frame end and frame written are delayed by two cycles, so their error
@@ -301,7 +300,6 @@ module buffer_manager #(
             abort_state        <= AB_RUN;
             abort_timer        <= 5'd0;
             abort_wait         <= 2'd0;
-            clock_seen         <= 1'b0;
             pclk_reset_request <= 1'b0;
             sram_flush         <= 1'b0;
             events_waiting     <= 8'd0;
@@ -415,16 +413,13 @@ module buffer_manager #(
             if (boot)
                 blk_toggle <= 1'b1;
 
-            if (!clock_lost)
-                clock_seen <= 1'b1;
             if (abort_wait != 2'd0)
                 abort_wait <= abort_wait - 2'd1;
             if (abort_timer != 5'd0)
                 abort_timer <= abort_timer - 5'd1;
 
-            // Events from a side in reset are dropped. Clock loss is taken
-            // only once the clock has been seen after the system reset.
-            if (clock_lost && clock_seen && (abort_state == AB_RUN || abort_state == AB_HOLD)) begin
+            // drop events from a side in reset
+            if (clock_lost && (abort_state == AB_RUN || abort_state == AB_HOLD)) begin
                 abort_state     <= AB_TABLE;
                 events_waiting  <= 8'd0;
                 stat_loss_count <= stat_loss_count + 16'd1;

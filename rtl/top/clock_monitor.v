@@ -9,7 +9,7 @@ module clock_monitor #(
     input  wire clk,
     input  wire rst_n,
     output reg  present,
-    output wire lost
+    output reg  lost
 );
 
     // Divide the sensor clock by 8. The divider has no reset, because it must
@@ -22,6 +22,16 @@ module clock_monitor #(
     wire toggle_synced;
 
     sync_bit toggle_sync (.clk(clk), .rst_n(rst_n), .d(divider[2]), .q(toggle_synced));
+
+    // A clock that has been present once since configuration stays known
+    // through a system reset, because the flag has no reset. Such a clock is
+    // reported lost when it is absent after the reset, while a sensor that
+    // first starts after the reset is not.
+    reg ever_present = 1'b0;
+
+    always @(posedge clk)
+        if (present)
+            ever_present <= 1'b1;
 
     // measure gaps between toggle changes
     reg        toggle_seen;
@@ -36,6 +46,7 @@ module clock_monitor #(
             gap         <= 7'd0;
             run         <= 11'd0;
             present     <= 1'b0;
+            lost        <= 1'b0;
         end else begin
             toggle_seen <= toggle_synced;
 
@@ -45,18 +56,20 @@ module clock_monitor #(
                 gap <= gap + 1'b1;
 
             // lost after LOSS_CYCLES without a change
-            if (present && gap >= LOSS_CYCLES - 1 && !change)
+            if (ever_present && gap >= LOSS_CYCLES - 1 && !change) begin
                 present <= 1'b0;
+                lost    <= 1'b1;
+            end
 
             // back after RETURN_CYCLES with no gap over GAP_CYCLES
             if (gap >= GAP_CYCLES)
                 run <= 11'd0;
             else if (!present && run != RETURN_CYCLES - 1)
                 run <= run + 1'b1;
-            else if (!present)
+            else if (!present) begin
                 present <= 1'b1;
+                lost    <= 1'b0;
+            end
         end
-
-    assign lost = !present;
 
 endmodule
