@@ -87,7 +87,7 @@ The forwarder's register that remembers the last toggle must reset to 0. After a
 Clock loss and return
 ---------------------
 
-When ``clock_lost`` rises, the manager counts the loss, raises ``event_loss`` and steps through the abort. ``clock_lost`` is taken only once it has been low after the system reset, so a sensor that starts after power-up is not counted as a loss.
+When ``clock_lost`` rises, the manager counts the loss, raises ``event_loss`` and steps through the abort. The clock monitor keeps ``clock_lost`` low after the system reset until the clock has been quiet for 64 cycles, and raises it then only for a clock that has been present since configuration. A sensor that starts after power-up is therefore not counted as a loss, while a clock that is still stopped when a system reset ends is.
 
 .. list-table::
    :header-rows: 1

@@ -418,7 +418,7 @@ module buffer_manager #(
             if (abort_timer != 5'd0)
                 abort_timer <= abort_timer - 5'd1;
 
-            // drop events from a side in reset
+            // start the abort on a clock loss
             if (clock_lost && (abort_state == AB_RUN || abort_state == AB_HOLD)) begin
                 abort_state     <= AB_TABLE;
                 events_waiting  <= 8'd0;
