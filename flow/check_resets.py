@@ -8,6 +8,7 @@ from collections import Counter, defaultdict
 
 CHANNELS = ("channel_a", "channel_b")
 SYNCHRONIZERS = ("sram_channel_reset", "trk_channel_reset")
+COPIES = {"sram_channel_reset": "sram_reset_copies"}
 SHARED_PORTS = {"CLK", "LSR", "CLKA", "CLKB", "RSTA", "RSTB"}
 BUFFER_DEPTH = 2
 SEARCH_DEPTH = 3
@@ -87,7 +88,9 @@ def main():
         return "unplaced"
 
     # follow the synchronizer outputs through buffers to the resets they drive
-    def reach(inside, scope_of):
+    # The reset copies of a synchronizer pass its reset on through their D
+    # input, so they are followed like buffers.
+    def reach(inside, scope_of, copies):
         frontier = [(cells[name]["connections"]["Q"][0], 0) for name in inside]
         seen, sinks = {bit for bit, _ in frontier}, Counter()
         while frontier:
@@ -96,7 +99,12 @@ def main():
                 cell = cells[name]
                 if name in inside:
                     continue
-                if cell["type"] == "LUT4" and depth < BUFFER_DEPTH:
+                if copies and cell["type"] == "TRELLIS_FF" and name.lstrip("\\").startswith(copies) and port == "DI":
+                    out = cell["connections"]["Q"][0]
+                    if isinstance(out, int) and out not in seen:
+                        seen.add(out)
+                        frontier.append((out, depth))
+                elif cell["type"] == "LUT4" and depth < BUFFER_DEPTH:
                     out = cell["connections"]["Z"][0]
                     if isinstance(out, int) and out not in seen:
                         seen.add(out)
@@ -119,7 +127,8 @@ def main():
                 print("check_resets: FAIL %s%s has %d flops of its own, expected 2" % (scope, "stages", len(inside)))
                 failures += 1
                 continue
-            sinks = reach(inside, [scope.rstrip(".")])
+            copies = "%s.%s." % (channel, COPIES[synchronizer]) if synchronizer in COPIES else None
+            sinks = reach(inside, [scope.rstrip(".")], copies)
             summary = ", ".join("%d in %s" % (count, name) for name, count in sorted(sinks.items())) or "nothing"
             if sinks[other] or not sinks[channel]:
                 print("check_resets: FAIL %s.%s resets %s" % (channel, synchronizer, summary))

@@ -69,6 +69,7 @@ module channel #(
 
     // settings tag of the current frame, pclk copy
     wire [10:0] tag_width_p;
+    reg  [10:0] tag_width_forward;
     wire [9:0]  tag_height_p;
     wire [31:0] tag_roi_p;
     wire [31:0] tag_harris_p;
@@ -168,7 +169,7 @@ module channel #(
         .fwd_d          (fwd_d),
         .fwd_lv         (fwd_lv),
         .fwd_fv         (fwd_fv),
-        .tag_width      (tag_width_p),
+        .tag_width      (tag_width_forward),
         .blk_toggle     (blk_toggle_p),
         .blk_frame      (blk_frame),
         .blk_flags      (blk_flags),
@@ -204,6 +205,13 @@ module channel #(
     reset_sync sram_channel_reset (.clk(clk_sram), .arst_n(sram_rst_n), .rst_n(sram_channel_rst_n));
     reset_sync trk_channel_reset  (.clk(clk_trk),  .arst_n(trk_rst_n),  .rst_n(trk_channel_rst_n));
 
+    // one clk_sram reset copy for each block on the SRAM side
+    wire [3:0] sram_block_rst_n;
+
+    reset_copies #(.COPIES(4)) sram_reset_copies (
+        .clk(clk_sram), .arst_n(sram_rst_n), .rst_n(sram_channel_rst_n), .rst_n_copy(sram_block_rst_n)
+    );
+
     // write FIFO, read side held in reset while the channel is flushed
     reset_sync sram_flush_sync (
         .clk(clk_sram), .arst_n(sram_channel_rst_n & ~sram_flush), .rst_n(sram_fifo_rst_n)
@@ -233,7 +241,7 @@ module channel #(
 
     sram_ctrl sram_ctrl (
         .clk                 (clk_sram),
-        .rst_n               (sram_channel_rst_n),
+        .rst_n               (sram_block_rst_n[0]),
         .wf_valid            (wf_rd_valid),
         .wf_ready            (wf_rd_ready),
         .wf_data             (wf_rd_data),
@@ -293,7 +301,7 @@ module channel #(
     );
 
     pulse_sync frame_written_sync (
-        .src_clk(clk_sram), .src_rst_n(sram_channel_rst_n), .src_pulse(frame_written_s),
+        .src_clk(clk_sram), .src_rst_n(sram_block_rst_n[3]), .src_pulse(frame_written_s),
         .dst_clk(clk_trk), .dst_rst_n(trk_channel_rst_n), .dst_pulse(ev_frame_written)
     );
 
@@ -451,6 +459,16 @@ module channel #(
             tag_frame_r  <= tag_frame_t;
             tag_buffer_r <= tag_buffer_t;
         end
+
+    // Give the forwarder its own copy of the width, because it sits by the
+    // video pins while the other readers sit by the sensor pins. The process
+    // is kept so that the copy stays apart.
+    (* keep *)
+    always @(posedge pclk or negedge pclk_rst_n)
+        if (!pclk_rst_n)
+            tag_width_forward <= 11'd1280;
+        else if (tag_toggle_p != tag_seen)
+            tag_width_forward <= tag_width_t;
 
     assign tag_width_p  = tag_width_r;
     assign tag_height_p = tag_height_r;
@@ -696,7 +714,7 @@ module channel #(
         .wr_data  (rq_wr_data),
         .wr_level (rq_wr_level_unused),
         .rd_clk   (clk_sram),
-        .rd_rst_n (sram_channel_rst_n),
+        .rd_rst_n (sram_block_rst_n[1]),
         .rd_valid (rq_rd_valid),
         .rd_ready (rq_rd_ready),
         .rd_data  (rq_rd_data),
@@ -705,7 +723,7 @@ module channel #(
 
     async_fifo #(.WIDTH(45), .DEPTH_LOG2(5)) response_fifo (
         .wr_clk   (clk_sram),
-        .wr_rst_n (sram_channel_rst_n),
+        .wr_rst_n (sram_block_rst_n[2]),
         .wr_valid (rs_wr_valid),
         .wr_ready (rs_wr_ready),
         .wr_data  (rs_wr_data),

@@ -25,3 +25,32 @@ module reset_sync (
     assign rst_n = ~stages[1];
 
 endmodule
+
+
+// Reset copies
+
+module reset_copies #(
+    parameter COPIES = 4
+) (
+    input  wire              clk,
+    input  wire              arst_n,
+    input  wire              rst_n,
+    output wire [COPIES-1:0] rst_n_copy
+);
+
+    // Each copy asserts with the reset and is released one cycle after the
+    // synchronized reset, all on the same edge, so the copies leave reset
+    // together. Each drives one block's reset net from a flop that can be
+    // placed beside it. The process is kept so that the copies stay apart.
+    (* async_reg = "true" *) reg [COPIES-1:0] copies;
+
+    (* keep *)
+    always @(posedge clk or negedge arst_n)
+        if (!arst_n)
+            copies <= {COPIES{1'b1}};
+        else
+            copies <= {COPIES{~rst_n}};
+
+    assign rst_n_copy = ~copies;
+
+endmodule
