@@ -6,7 +6,11 @@ A release of the tracker image is signed off by a set of scripts in ``flow/signo
 Running a release
 -----------------
 
-You start from a clean checkout with the tools on ``PATH`` and run the steps below in order. Everything is written under ``build/``, and ``build/signoff/`` holds the sign-off runs. Set ``SIGNOFF_BUILD`` to another folder to keep a second set of sign-off runs apart from the first.
+You start from a clean checkout with the tools on ``PATH`` and run:
+
+    make release
+
+It builds the netlist once (``make synth``), then runs CI (``make test``) beside the sign-off (``make signoff``). The sign-off runs the self-test first, then the four seeds and the long simulations side by side, and checks the routed crossings of every seed last. Everything is written under ``build/``, and ``build/signoff/`` holds the sign-off runs. Set ``SIGNOFF_BUILD`` to another folder to keep a second set of sign-off runs apart from the first. Each step also has its own target.
 
 .. list-table::
    :header-rows: 1
@@ -16,33 +20,33 @@ You start from a clean checkout with the tools on ``PATH`` and run the steps bel
      - Run time
    * - synthesis
      - ``make synth``
-     - 5 min
-   * - place and route, four seeds, bitstream of each passing seed
+     - 7 min
+   * - self-test of the timing and crossing checks
+     - ``make signoff-selftest``
+     - 4 min
+   * - place and route, four seeds, bitstream of each passing seed, timing summary
      - ``make seeds``
-     - 40 min per seed on one core, the seeds in parallel
-   * - timing of the four seeds
-     - ``python3 flow/signoff/timing_summary.py build 1 2 3 4``
-     - 1 s
+     - 40 to 50 min per seed on one core, the seeds in parallel
    * - routed crossings, each seed
-     - ``python3 flow/signoff/check_crossings.py --sdf build/pnr/seedN/talus_top.sdf --log build/pnr/seedN/nextpnr.log --netlist build/synth/talus_top.json --rules flow/signoff/crossings.txt``
+     - ``make signoff-crossings``
      - 45 s per seed
    * - netlist smoke test
-     - ``bash flow/signoff/netlist_smoke.sh verilator basic``
-     - 1 min of model checks, 5 min synthesis, about 11 min build, about 7 min per simulated millisecond
+     - ``make signoff-netlist``
+     - about 75 min for ``basic``
    * - line coverage
-     - ``bash flow/signoff/coverage.sh``
-     - 1 min build, then each case as under ``run_case.sh``, 15 to 17 min for the 18 cases
+     - ``make signoff-coverage``
+     - about 20 min for the cases of ``tests/cases``
    * - four-state run
-     - ``bash flow/signoff/four_state.sh``
+     - ``make signoff-four-state``
      - 8 min for the clean run, 13 min with the three planted runs
    * - full-length rates
-     - ``bash flow/signoff/full_length.sh``
-     - about 13 min for the whole case (102 ms simulated)
-   * - self-test of the timing and crossing checks
-     - ``bash flow/signoff/selftest.sh``
-     - 3 min
+     - ``make signoff-full-length``
+     - about 16 min (102 ms simulated)
+   * - worst-case rate
+     - ``make signoff-worst-rate``
+     - about 20 min
 
-The release passes when every step passes. Record each run in ``runs/``, failed ones too. The figures of the first runs are in ``runs/signoff-*.md``.
+The release passes when every step passes. Record each run in ``runs/``, failed ones too.
 
 Checks and bars
 ---------------
@@ -70,7 +74,10 @@ Checks and bars
      - the short case passes under Icarus, and three planted unknown outputs are each caught
    * - rates
      - ``full_length.sh``
-     - every batch of 384 points per camera ends within the frame period, neither late nor cut, and the SRAM traffic of every frame period stays within the usable 105 M words/s
+     - every batch of 384 points per camera ends before its cut, neither late nor cut, and the SRAM traffic of every frame period stays within the usable 105 M words/s
+   * - worst-case rate
+     - ``full_length.sh tb/signoff/cases/worst_rate --worst-case``
+     - as for the rates, with every point at eight passes on every level in the model, and the SRAM traffic during every batch within 105 M words/s
 
 Timing of the seeds
 -------------------
@@ -146,18 +153,18 @@ The netlist holds the vendor cells below, and each needs a simulation model:
    * - ``LUT4``, ``CCU2C``, ``TRELLIS_FF``, ``TRELLIS_DPR16X4``
      - yosys's ``ecp5/cells_sim.v``
      - not checked here
-   * - ``$_TBUF_`` (tristate pins)
-     - yosys's ``simcells.v``
-     - not checked here
+   * - ``TRELLIS_IO``, ``DELAYG``
+     - ``tb/signoff/trellis_io.v`` and the I/O models of ``tb/models``
+     - the pin cells with their I/O registers and input delay against ``BB``
    * - ``EHXPLLL``, ``ODDRX1F``
      - ``tb/models``
      - the RTL cases
    * - ``MULT18X18D``
-     - ``tb/signoff/mult18x18d.v``, unregistered form only
-     - 4,000 products of each signedness
+     - ``tb/signoff/mult18x18d.v``, unregistered and with input and output registers on ``CLK0``
+     - 4,000 products of each signedness, and the registered form against ``track_mult`` cycle by cycle
    * - ``DP16KD``
-     - ``tb/signoff/dp16kd.v``, unregistered, equal port widths or a 36-bit write and read pair, no initial contents
-     - the block RAM shapes of the design, RTL against netlist
+     - ``tb/signoff/dp16kd.v``, equal port widths or a 36-bit write and read pair, read register alone or with the output register, no initial contents
+     - the block RAM shapes of the design, RTL against netlist, the FIFO memory with its output register included
 
 Note that yosys 0.69 ships ``DP16KD`` in ``cells_sim.v`` as an empty black box. A netlist simulated with it reads nothing from any block RAM (zero under Verilator, ``z`` under Icarus) and still builds and runs. The script therefore copies ``cells_sim.v`` into the build folder without that black box, and takes ``DP16KD`` from ``tb/signoff/dp16kd.v``. The multiplier and block RAM models both stop the run on a configuration they do not model.
 
@@ -180,7 +187,7 @@ Full-length rates
 
 ``full_length.sh`` runs ``tb/signoff/cases/full_length`` in Verilator with the rate monitors of ``tb/signoff/tb_signoff.v``. Both cameras send four frames of 1280x800 with 366 clocks of horizontal and 10 lines of vertical blanking, so a frame is 810 x 1646 clocks. At 12.5 ns (camera A) that is 16.666 ms, 60.0 frames per second, and camera B runs at 12.46 ns and drifts against it. Every register keeps its reset value, which suits full-size frames. The model fills 384 slots per camera from this scene.
 
-For every batch the monitor prints the frame, the mode, the record and live counts, the time from ``batch_start`` to ``batch_done`` against the measured frame period, the patch reads during the batch and the late and cut flags. For every frame period it prints the SRAM reads and writes of that camera. The script fails when the case fails, when a batch is late or cut or takes a frame period or more, when a camera has fewer than three batches of 384 records, or when a frame period carries more than 105 M words/s.
+``full_length.sh tb/signoff/cases/worst_rate --worst-case`` runs the same scene with ``TRACK`` set to ``0x0020_0008`` on both cameras, which makes ``STOP_EPS`` 0, so every point runs all eight passes on every level. The judge ``flow/signoff/rates.py`` and its conditions are described under rate runs in ``testplan.rst``.
 
 Self-test
 ---------
@@ -217,6 +224,7 @@ Not checked
 * Hold at a fast corner, clock skew and on-chip variation, because nextpnr 0.11 models none of them for ECP5.
 * The timing of the device pins. nextpnr does no I/O timing, and ``budgets.rst`` carries the budgets with their assumed figures.
 * The crossing inside a dual-clock block RAM, which has no routed path.
+* Which line a crossing matches, where two lines could. A ``bus``, ``ram`` or ``async`` line also matches by any net name on the worst path, and the first matching line decides, so the PLL lock line stands first in both crossing lists.
 * Which register of the buffer manager feeds which reader, where synthesis removed the register names. The line for those registers accepts any of them into the forwarder, the record buffer and the channel tag registers with the bus bound, so a descriptor field read without waiting for its toggle would pass.
 * Metastability rates. The bounds keep a synchronizer's input path short, but the resolution time of the ECP5 flop is not published, so no MTBF is computed.
 * Reset of a single domain and clock loss on the netlist. The netlist smoke test runs ``basic`` only.
