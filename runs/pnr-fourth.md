@@ -10,12 +10,12 @@ No floorplan was applied. It was placed and routed with `make seeds` (`flow/pnr.
 
 | Clock | Target | Third run, best seed | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|---|
-| `clk_trk` | 90.00 MHz | 96.79 MHz | 98.80 MHz | see below | 89.06 MHz | 93.08 MHz |
-| `clk_sram` | 150.01 MHz | 141.16 MHz | 161.81 MHz | see below | 168.72 MHz | 121.21 MHz |
-| `cam_a_pclk` | 80.00 MHz | 104.25 MHz | 88.03 MHz | see below | 96.86 MHz | 90.55 MHz |
-| `cam_b_pclk` | 80.00 MHz | 118.08 MHz | 91.14 MHz | see below | 96.05 MHz | 87.99 MHz |
-| `qspi_sclk` | 50.00 MHz | 227.53 MHz | 181.55 MHz | see below | 171.44 MHz | 174.22 MHz |
-| run time | | | 2,466 s | | 2,568 s | 2,850 s |
+| `clk_trk` | 90.00 MHz | 96.79 MHz | 98.80 MHz | not routed | 89.06 MHz | 93.08 MHz |
+| `clk_sram` | 150.01 MHz | 141.16 MHz | 161.81 MHz | not routed | 168.72 MHz | 121.21 MHz |
+| `cam_a_pclk` | 80.00 MHz | 104.25 MHz | 88.03 MHz | not routed | 96.86 MHz | 90.55 MHz |
+| `cam_b_pclk` | 80.00 MHz | 118.08 MHz | 91.14 MHz | not routed | 96.05 MHz | 87.99 MHz |
+| `qspi_sclk` | 50.00 MHz | 227.53 MHz | 181.55 MHz | not routed | 171.44 MHz | 174.22 MHz |
+| run time | | | 2,466 s | stopped at 5,190 s | 2,568 s | 2,850 s |
 
 Seed 1 met every clock with no hold violation, packed its bitstream, and its routed design passed the I/O register check (185 I/O logic cells, every listed pin register in its cell) and the crossing check (126 synchronizer and 533 bus inputs within their bounds, after the crossing list was reordered, see below). It is the first seed of any run to meet `clk_sram`. The logic is 65,292 `TRELLIS_COMB` (78%) and 52,590 flops.
 
@@ -43,6 +43,6 @@ The sensor paths pass, but they show the capture logic placed across the die fro
 
 ## Not checked
 
-Seed 2 was still routing when this record was written. Hold was not reported as violated on any finished seed, and nextpnr gives no hold figure when there is none. The crossing check ran on seed 1 only. No floorplan was applied, so the stage registers on the SRAM address paths were placed where the placer put them.
+Seed 2 was still routing after 5,190 s, with about 34,000 routing conflicts left and falling slowly, and was stopped to free the machine for the release run, so it gives no figure. Hold was not reported as violated on any finished seed, and nextpnr gives no hold figure when there is none. The crossing check ran on seed 1 only. No floorplan was applied, so the stage registers on the SRAM address paths were placed where the placer put them.
 
 The placement of seed 1 is in `pnr-fourth-seed1.png`.
