@@ -1,10 +1,104 @@
 # Netlist smoke test
 
 ```
-bash flow/signoff/netlist_smoke.sh verilator four_state
+make signoff-netlist
 ```
 
-## Cause of the divergence at the seeding block
+The target runs `bash flow/signoff/netlist_smoke.sh verilator basic`. The script checks the project's own cell models against the RTL they stand for, synthesizes the design as `flow/synth.ys` does, builds the flattened netlist under Verilator with those models and runs the case through `tb/top/run_case.sh`, which judges it against the model as for the RTL. You can name another case, or `icarus`, on the command line.
+
+## Pin cells of the registered I/O
+
+Every registered pin is now an instantiated I/O register, every DQ and QSPI line a `BB`, and every sensor input passes through a `DELAYG`. The netlist therefore holds 76 `TRELLIS_IO` and 28 `DELAYG` that the smoke test had never simulated, and the generic `$_TBUF_` cells of the earlier runs are gone. The script as it stood at `ac70509` synthesized the design and then stopped in Verilator:
+
+```
+netlist_smoke: cells 10639 CCU2C, 28 DELAYG, 126 DP16KD, 1 EHXPLLL, 37160 LUT4, 110 MULT18X18D, 4 ODDRX1F, 148 TRELLIS_DPR16X4, 52919 TRELLIS_FF, 76 TRELLIS_IO
+%Error-UNSUPPORTED: .../talus_top_netlist.v:1298265:6: Unsupported: tristate in top-level IO: 'T'
+%Error: Exiting due to too many errors encountered; --error-limit=50
+netlist_smoke: FAIL verilator
+```
+
+The cause is the `TRELLIS_IO` of yosys 0.69 (`ecp5/common_sim.vh`). It copies `T` into a register through `if (T === 1'bz)`, and that comparison makes Verilator treat `T` as a tristate port, which it refuses. Under Icarus the same block runs only when `T` changes, so a pad whose `T` is set at time zero and held reads `x` instead of `z`. The library also pulls in `cells_ff.vh` and `cells_io.vh`, whose `BB` and pin register wrappers have the same names as the models in `tb/models`.
+
+`tb/signoff/trellis_io.v` now stands in. It drives the pad while `T` is low and always reads the pad back on `O`, which is what `BB` maps to (`DIR` `BIDIR`), and it stops the run on any other direction. The script joins `common_sim.vh`, `ccu2c_sim.vh` and `cells_sim.v` into one file without `DP16KD`, `TRELLIS_IO` and the includes, and stops if any of them is still there or if `LUT4`, `CCU2C`, `TRELLIS_FF` or `TRELLIS_DPR16X4` went missing. The pin registers reach the netlist as `TRELLIS_FF`, and yosys's model of it starts the `OFS1P3BX` flops high (`REGSET` `SET`) as `tb/models` does.
+
+`DELAYG` is simulated by `tb/models/delayg.v`, the model of the RTL run, as a fixed delay of `DEL_VALUE` taps of 25 ps (1.8 ns at 72 taps). A pass-through would also sample the right pixel, because the sensor model changes its outputs 1 ns after `PCLK`. The fixed delay was kept so that the capture flops see the sensor data at the same time in both runs.
+
+### Check of the pin model
+
+`tb/signoff/io_check_design.v` holds the two pin shapes of the design beside two delayed sensor inputs. One is an SRAM data pin without reset, and the other a QSPI pin whose clear resets the data flop and sets the tristate flop at once. It synthesizes to 2 `TRELLIS_IO`, 2 `DELAYG` and 8 `TRELLIS_FF`. `tb/signoff/io_check.v` runs it beside the RTL with the `tb/models` cells under Icarus for 20,000 cycles of 10 ns against a 12.5 ns sensor clock. A copy of the outside device on each pad drives it at random, sometimes against the design, and the clear toggles at random times. Pads and outputs are compared in four states every 0.5 ns. Verilator then elaborates the same testbench.
+
+```
+netlist_smoke: TRELLIS_IO model matches the BB of the RTL on 2 pins and 2 delayed inputs, 399991 samples match
+```
+
+Of those samples, 133,059 had the pad floating, 137,732 driven by the design alone and 29,096 in contention, and 2,333 sensor edges fell within the input delay of the next clock edge. The check was seen to fail on each planted fault:
+
+| Planted fault | How it was run | Result |
+|---|---|---|
+| `T` read inverted | the check alone, and the script on a copy of the tree | 398,631 of 399,991 samples differ |
+| `O` taken from `I` while the design drives | the check alone | 82,263 samples differ, because the fault shows only in contention |
+| `DEL_VALUE` 0 in the synthesized check netlist | the check alone | 20,603 samples differ |
+| yosys's `TRELLIS_IO` | the script on a copy of the tree | Icarus passes, Verilator stops on `tristate in top-level IO: 'T'` |
+| `TRELLIS_IO` left in the joined library | the script on a copy of the tree | stops before the checks |
+| `trellis_io.v` left out of the models | the cell list step on this netlist | `FAIL no simulation model for TRELLIS_IO` |
+
+### Block RAM output register and registered multipliers
+
+The FIFOs now instantiate `DP16KD` with `REGMODE_B` `OUTREG` (4 of the 126 block RAMs), and all 110 `MULT18X18D` carry input and output registers. The existing checks already cover both. The block RAM check synthesizes a `fifo_ram` with the output register (24 `DP16KD` now, 288,613 reads match), and the multiplier check compares `track_mult` with `track_mult_block` cycle by cycle. Both fail when the model ignores the enable of that register:
+
+| Planted fault | Result |
+|---|---|
+| `dp16kd.v` loads the port B output register without `OCEB` | 5,737 of 288,613 reads differ |
+| `mult18x18d.v` loads every register without its `CE` | 1,629 of 4,000 registered cycles differ |
+
+No fault was found in `dp16kd.v` or `mult18x18d.v`, so they are unchanged.
+
+## Result
+
+The runs used commit `6a452eb` (RTL of `ac70509`), yosys 0.69 and Verilator 5.046. The script built the netlist simulation on `four_state`, and the same build then ran the three-frame four-state case and `basic` through the script's last step:
+
+```
+VERIFY_BUILD=build/signoff/netlist SIM_TAG=netlist RTL_FILES="<netlist and models>" \
+    bash tb/top/run_case.sh verilator CASE
+```
+
+```
+netlist_smoke: synthesized in 362 s, 101211 cell instances
+netlist_smoke: simulation built in 664 s
+PASS tb_top: 2 and 2 frames, 8384 and 8384 words, 7 writes, 1 reads, 0 resets
+netlist_smoke: PASS four_state on the synthesized netlist in 646 s
+```
+
+```
+video 0: frame 5 done, 96 active lines, block of frame 4 with flags 00000000, 19 records, 19 live
+video 1: all 76582 expected tokens matched at 5573077.7 ns
+video 1: frame 5 done, 96 active lines, block of frame 4 with flags 00000000, 20 records, 20 live
+PASS tb_top: 6 and 6 frames, 75648 and 75392 words, 19 writes, 2 reads, 0 resets
+- Verilator: $finish at 8ms; walltime 3915.443 s; speed 2.152 us/s
+run_case: PASS basic (verilator)
+```
+
+| Run | Case | Result | Simulated | Wall time |
+|---|---|---|---|---|
+| `ac70509`, scripts as they were | `tests/cases/four_state` | Verilator refuses the vendor `TRELLIS_IO` | none | 7.4 min to the error |
+| `6a452eb` | `tests/cases/four_state`, 2 frames | every token matched, seeds of frame 0 on both channels | 0.69 ms and drain | 10.8 min |
+| `6a452eb` | `tb/signoff/cases/four_state`, 3 frames | every token matched, points of frame 1 tracked on both channels | 1.32 ms and drain (2 ms) | 14.8 min |
+| `6a452eb` | `basic`, 6 frames of 128x96 on drifting clocks | every token matched on both channels, 87 and 86 records | 6.36 ms and drain (8 ms) | 65.3 min |
+
+`basic` passes on the netlist, which is the bar of `doc/signoff.rst` for the netlist smoke test. The blocks of frames 1 to 4 carried tracked points (16 to 20 records a block), so the engines, solvers, point table and the registered multipliers and FIFO block RAMs were all exercised. These runs were made in the working tree at `6a452eb`, and `basic` ran on the simulation built for `four_state` rather than through `make signoff-netlist` in one go. The steps are the same, but a run of the target from a clean checkout is still needed for the release.
+
+## Not checked
+
+- Reset of a single domain and clock loss were not run on the netlist. The smoke test runs `basic` and the four-state cases only.
+- yosys's `TRELLIS_FF` starts every flop at its reset value, whatever its `GSR` setting, so a netlist run cannot show a flop that depends on a start value. That is left to the four-state run of the RTL (`make signoff-four-state`).
+- The netlist run has no delays but the fixed `DELAYG` one. The input delay is simulated at its nominal tap only, and the setup and hold of the pins are left to the timing reports.
+- `TRELLIS_IO` is modelled for `BIDIR` only, without pull modes. Under Verilator, which has two states, a pad in contention or left floating shows no `x` or `z`, so those cases are checked under Icarus only.
+- No Icarus run of the full netlist exists. Earlier it had not finished elaborating after 20 minutes and was stopped, and it was not tried again.
+- A block RAM read on the same edge as a write to the same address through the other port returns the old word in the model, while the device leaves it undefined.
+
+## Earlier runs: block RAM black box
+
+### Cause of the divergence at the seeding block
 
 The netlist runs of commit `1a287c8` sent a block without a batch after frame 1, one block before the RTL failed, and the seeding batch seemed never to finish. The cause is the cell model, not the RTL or the synthesis. yosys 0.69 ships `DP16KD` in `ecp5/cells_sim.v` as an empty black box:
 
@@ -20,7 +114,7 @@ The netlist simulation therefore built and ran with every one of its 126 block R
 
 The RTL was checked for the other usual causes as well. No latch is inferred, and no flop relies on an initial value. yosys reports 64 `multiple conflicting drivers` warnings, all for the integer loop indices `s` of `engine_pass.v` and `n` of `engine_core.v`, each shared by several clocked `always` blocks. They drive no logic, so they do not change the netlist, but each block should have its own index.
 
-## Fix
+### Fix
 
 `flow/signoff/netlist_smoke.sh` now copies `cells_sim.v` into the build folder without the black box and takes `DP16KD` from `tb/signoff/dp16kd.v`. The model covers what `synth_ecp5` maps in this design (equal port widths of 4, 9 and 18 bits in `READBEFOREWRITE` mode, and the 36-bit write and read pair with byte enables) and stops on any other configuration or on initial contents. Every `DP16KD` of the netlist falls in those shapes, with its reset pins tied low:
 
@@ -49,7 +143,7 @@ Its first version also failed on a race in the testbench, where the read address
 
 The script also lists the cell types of the netlist and fails on a type that no model file defines, and drops the second include of `cells_ff.vh` and `cells_io.vh` from its copy, which Icarus rejected as duplicate modules.
 
-## Result
+### Result
 
 The run used a clean export of commit `f9a6e70` with the scripts and models of `a8e78c4`, yosys 0.69 and Verilator 5.046.
 
@@ -84,7 +178,3 @@ PASS tb_top: 3 and 3 frames, 12608 and 12608 words, 7 writes, 1 reads, 0 resets
 ```
 
 The block after frame 2 carries the points tracked from frame 0 into frame 1 through the engines, the solvers and the point table, and matches the model word for word on both channels.
-
-## Not checked
-
-`basic` was not run on the netlist, so the bar of `signoff.rst` (the `basic` case on the netlist) is not yet met. It simulates 8 ms, which at 2.3 us a second would take about an hour. Reset of a single domain and clock loss were not tried on the netlist. An Icarus build of the netlist with the same models got past parsing without the duplicate-module errors, but had not finished elaborating after 20 minutes (1.3 GB) and was stopped, so no Icarus run exists. A block RAM read on the same edge as a write to the same address through the other port returns the old word in the model, while the device leaves it undefined.
