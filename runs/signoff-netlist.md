@@ -84,8 +84,9 @@ run_case: PASS basic (verilator)
 | `6a452eb` | `tests/cases/four_state`, 2 frames | every token matched, seeds of frame 0 on both channels | 0.69 ms and drain | 10.8 min |
 | `6a452eb` | `tb/signoff/cases/four_state`, 3 frames | every token matched, points of frame 1 tracked on both channels | 1.32 ms and drain (2 ms) | 14.8 min |
 | `6a452eb` | `basic`, 6 frames of 128x96 on drifting clocks | every token matched on both channels, 87 and 86 records | 6.36 ms and drain (8 ms) | 65.3 min |
+| clean export of `a3fceec` | `tests/cases/four_state`, whole script | every token matched | 0.69 ms and drain | 24.2 min, 9.3 min of it simulating |
 
-`basic` passes on the netlist, which is the bar of `doc/signoff.rst` for the netlist smoke test. The blocks of frames 1 to 4 carried tracked points (16 to 20 records a block), so the engines, solvers, point table and the registered multipliers and FIFO block RAMs were all exercised. These runs were made in the working tree at `6a452eb`, and `basic` ran on the simulation built for `four_state` rather than through `make signoff-netlist` in one go. The steps are the same, but a run of the target from a clean checkout is still needed for the release.
+`basic` passes on the netlist, which is the bar of `doc/signoff.rst` for the netlist smoke test. The blocks of frames 1 to 4 carried tracked points (16 to 20 records a block), so the engines, solvers, point table and the registered multipliers and FIFO block RAMs were all exercised. These runs were made in the working tree at `6a452eb`, and `basic` ran on the simulation built for `four_state` rather than through `make signoff-netlist` in one go. The steps are the same. A clean export of `a3fceec` (same scripts and models) then ran the whole script on `four_state` and passed, but `make signoff-netlist` on `basic` from a clean checkout is still needed for the release.
 
 ## Not checked
 
