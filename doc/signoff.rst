@@ -166,7 +166,7 @@ The netlist holds the vendor cells below, and each needs a simulation model:
      - ``tb/signoff/dp16kd.v``, equal port widths or a 36-bit write and read pair, read register alone or with the output register, no initial contents
      - the block RAM shapes of the design, RTL against netlist, the FIFO memory with its output register included
 
-Note that yosys 0.69 ships ``DP16KD`` in ``cells_sim.v`` as an empty black box. A netlist simulated with it reads nothing from any block RAM (zero under Verilator, ``z`` under Icarus) and still builds and runs. The script therefore copies ``cells_sim.v`` into the build folder without that black box, and takes ``DP16KD`` from ``tb/signoff/dp16kd.v``. The multiplier and block RAM models both stop the run on a configuration they do not model.
+Note that yosys 0.69 ships ``DP16KD`` in ``cells_sim.v`` as an empty black box. A netlist simulated with it reads nothing from any block RAM (zero under Verilator, ``z`` under Icarus) and still builds and runs. The script therefore joins yosys's cell files into one library in the build folder without that black box and without ``TRELLIS_IO``, and takes ``DP16KD`` from ``tb/signoff/dp16kd.v`` and ``TRELLIS_IO`` from ``tb/signoff/trellis_io.v``. yosys's ``TRELLIS_IO`` compares ``T`` with ``z``, which Verilator does not accept, and under Icarus it reads ``x`` on a pad whose ``T`` is set at time zero. ``DELAYG`` is the fixed 1.8 ns (72 taps of 25 ps) of ``tb/models/delayg.v``, as in the RTL runs. The multiplier and block RAM models both stop the run on a configuration they do not model.
 
 The block RAM model is checked before the synthesis. ``tb/signoff/ram_check_design.v`` holds ``ram_2c`` at 18, 9, 4, 36 and 72 bits on two clocks, both line buffers of the corner detector and a one-clock memory that reads the old word on a same-address write. It is synthesized with ``synth_ecp5`` (22 ``DP16KD``), and ``tb/signoff/ram_check.v`` runs the RTL and the netlist side by side under Icarus for 40,000 write cycles and compares about 260,000 reads. The check fails with the black box, with the two halves of the 36-bit mode swapped, and with the 9-bit lane mask and read picked by the wrong address bit.
 
