@@ -1,0 +1,304 @@
+# Floorplan regions for nextpnr-ecp5
+#
+# nextpnr-ecp5 --pre-place flow/floorplan.py    constrain cells to the regions
+# python3 flow/floorplan.py check PLACED.json    check a placed or routed design
+
+import collections
+import json
+import os
+import re
+import sys
+
+sys.setrecursionlimit(100000)
+
+TABLE = os.environ.get("FLOORPLAN_TABLE", "flow/floorplan.txt")
+
+# Slices also need matching clocks and enables, so a region never gets more
+# logic than this share of its sites. The static placer does not stop on a
+# region it cannot fill. It keeps spreading forever.
+LOGIC_FILL = 0.85
+LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+BLOCK_TYPES = ("DP16KD", "MULT18X18D")
+CLOCK_PORTS = ("CLK", "WCK", "CLKA", "CLKB")
+
+
+class FloorplanError(Exception):
+    pass
+
+
+def read_table(path):
+    regions = collections.OrderedDict()
+    rules = []
+    groups = {}
+    group = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            where = f"{path}:{number}"
+            if not words:
+                continue
+            if words[0] == "group" and len(words) == 3 and words[2] in ("on", "off") and group is None:
+                group = words[1]
+                groups[group] = words[2] == "on"
+            elif words[0] == "end" and len(words) == 1 and group is not None:
+                group = None
+            elif words[0] == "region" and len(words) == 6:
+                try:
+                    box = tuple(int(word) for word in words[2:])
+                except ValueError:
+                    raise FloorplanError(f"{where}: region corners must be integers")
+                if box[0] > box[2] or box[1] > box[3]:
+                    raise FloorplanError(f"{where}: region {words[1]} has its corners swapped")
+                entry = regions.setdefault(words[1], {"boxes": [], "group": group})
+                if entry["group"] != group:
+                    raise FloorplanError(f"{where}: region {words[1]} is split between groups")
+                entry["boxes"].append(box)
+            elif words[0] == "cells" and len(words) in (3, 4):
+                rules.append({"region": words[1], "pattern": words[2],
+                              "regex": glob_regex(words[2]),
+                              "clock": words[3] if len(words) == 4 else None,
+                              "group": group, "where": where, "count": 0})
+            else:
+                raise FloorplanError(f"{where}: cannot parse '{line.strip()}'")
+    if group is not None:
+        raise FloorplanError(f"{path}: group {group} has no end")
+    for rule in rules:
+        if rule["region"] not in regions:
+            raise FloorplanError(f"{rule['where']}: region {rule['region']} is not defined")
+    return regions, rules, groups
+
+
+def glob_regex(pattern):
+    return re.compile("".join(".*" if char == "*" else re.escape(char) for char in pattern) + r"\Z")
+
+
+def inside(boxes, x, y):
+    return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in boxes)
+
+
+def active(entry, groups):
+    return entry["group"] is None or groups[entry["group"]]
+
+
+def apply(ctx):
+    regions, rules, groups = read_table(TABLE)
+    print(f"floorplan: {len(regions)} regions and {len(rules)} cell rules from {TABLE}")
+
+    # collect cells, drivers and users
+    cells = {}
+    objects = {}
+    clocks = {}
+    users = collections.defaultdict(set)
+    carry = collections.defaultdict(set)
+    for name, cell in ctx.cells:
+        cells[name] = cell.type
+        objects[name] = cell
+        clock_nets = []
+        for port_name, port in cell.ports:
+            net = port.net
+            if net is None:
+                continue
+            if port_name in CLOCK_PORTS:
+                clock_nets.append(net.name)
+            if net.driver.cell is not None and net.driver.cell.name == name:
+                for user in net.users:
+                    users[name].add(user.cell.name)
+                    if port_name == "FCO":
+                        carry[name].add(user.cell.name)
+                        carry[user.cell.name].add(name)
+        clocks[name] = clock_nets
+
+    # match names in table order, first match wins
+    owner = {}
+    inactive_hits = collections.Counter()
+    for name in cells:
+        for rule in rules:
+            if not rule["regex"].match(name):
+                continue
+            if not active(rule, groups):
+                inactive_hits[rule["pattern"]] += 1
+                continue
+            if rule["clock"] is not None and not side_of(name, rule["clock"], cells, clocks, users):
+                continue
+            owner[name] = rule["region"]
+            rule["count"] += 1
+            break
+
+    # check both directions of every group switch
+    for pattern, hits in inactive_hits.items():
+        group = next(rule["group"] for rule in rules if rule["pattern"] == pattern)
+        raise FloorplanError(f"group {group} is off but {hits} cells match {pattern}; turn the group on in {TABLE}")
+    for rule in rules:
+        if active(rule, groups) and rule["count"] == 0:
+            extra = f" clocked by {rule['clock']}" if rule["clock"] else ""
+            raise FloorplanError(f"{rule['where']}: no cell matches {rule['pattern']}{extra}")
+
+    # keep each carry chain and each LUT RAM block in one region
+    moved = 0
+    for group_cells in clusters(cells, carry):
+        votes = collections.Counter(owner[name] for name in group_cells if name in owner)
+        if not votes:
+            continue
+        region = votes.most_common(1)[0][0]
+        for name in group_cells:
+            if owner.get(name) != region:
+                owner[name] = region
+                moved += 1
+    free = sum(1 for name, kind in cells.items() if name not in owner and kind in LOGIC_TYPES + BLOCK_TYPES)
+    print(f"floorplan: {len(owner)} cells constrained, {moved} joined their carry chain or RAM block, {free} left free")
+
+    check_capacity(ctx, regions, groups, owner, cells)
+
+    # create the regions and constrain the cells
+    for region, entry in regions.items():
+        if not active(entry, groups):
+            continue
+        ctx.createRectangularRegion(region, *entry["boxes"][0])
+        for bel, x, y in entry.get("extra_bels", []):
+            ctx.addBelToRegion(region, bel)
+    for name, region in owner.items():
+        ctx.constrainCellToRegion(name, region)
+        objects[name].setAttr("FLOORPLAN_REGION", region)
+    print("floorplan: regions applied")
+
+
+def side_of(name, clock, cells, clocks, users, memo={}):
+    # A clocked cell is on the side of its clock. A plain LUT follows its loads
+    # when every load is on that side.
+    key = (name, clock)
+    if key in memo:
+        return memo[key]
+    memo[key] = False
+    if clocks[name]:
+        result = any(clock in net for net in clocks[name])
+    else:
+        loads = users.get(name, ())
+        result = bool(loads) and all(side_of(load, clock, cells, clocks, users) for load in loads)
+    memo[key] = result
+    return result
+
+
+def clusters(cells, carry):
+    # group carry chains by their carry nets and LUT RAM parts by their name stem
+    parent = {}
+
+    def find(name):
+        while parent.get(name, name) != name:
+            name = parent[name]
+        return name
+
+    def union(first, second):
+        first, second = find(first), find(second)
+        if first != second:
+            parent[second] = first
+
+    for name, linked in carry.items():
+        for other in linked:
+            union(name, other)
+    stems = {}
+    for name in cells:
+        if "$RAMW_" in name or "$DPRAM_" in name:
+            stem = name.split("$", 1)[0]
+            union(stems.setdefault(stem, name), name)
+    members = collections.defaultdict(list)
+    for name in cells:
+        if name in carry or "$RAMW_" in name or "$DPRAM_" in name:
+            members[find(name)].append(name)
+    return [group for group in members.values() if len(group) > 1]
+
+
+def check_capacity(ctx, regions, groups, owner, cells):
+    names = [region for region, entry in regions.items() if active(entry, groups)]
+    index = {region: bit for bit, region in enumerate(names)}
+
+    # count the sites of every type by the set of regions that hold them
+    sites = collections.Counter()
+    for region, entry in regions.items():
+        entry["extra_bels"] = []
+    for bel in ctx.getBels():
+        kind = ctx.getBelType(bel)
+        if kind not in LOGIC_TYPES + BLOCK_TYPES:
+            continue
+        loc = ctx.getBelLocation(bel)
+        mask = 0
+        for region in names:
+            boxes = regions[region]["boxes"]
+            if inside(boxes, loc.x, loc.y):
+                mask |= 1 << index[region]
+                if not inside(boxes[:1], loc.x, loc.y):
+                    regions[region]["extra_bels"].append((bel, loc.x, loc.y))
+        if mask:
+            sites[(kind, mask)] += 1
+
+    demand = collections.Counter()
+    for name, region in owner.items():
+        demand[(cells[name], index[region])] += 1
+
+    # every set of regions must hold the cells constrained to it
+    for kind in LOGIC_TYPES + BLOCK_TYPES:
+        fill = LOGIC_FILL if kind in LOGIC_TYPES else 1.0
+        for region in names:
+            need = demand[(kind, index[region])]
+            have = sum(count for (site_kind, mask), count in sites.items()
+                       if site_kind == kind and mask >> index[region] & 1)
+            if need:
+                print(f"floorplan: {region:10s} {kind:12s} {need:6d} of {have:6d} sites")
+        for subset in range(1, 1 << len(names)):
+            need = sum(demand[(kind, bit)] for bit in range(len(names)) if subset >> bit & 1)
+            if need == 0:
+                continue
+            have = sum(count for (site_kind, mask), count in sites.items() if site_kind == kind and mask & subset)
+            if need > fill * have:
+                chosen = ", ".join(names[bit] for bit in range(len(names)) if subset >> bit & 1)
+                raise FloorplanError(f"regions {chosen} cannot hold their {need} {kind} cells "
+                                     f"in {have} sites (limit {fill:.0%})")
+
+
+def check(path):
+    regions, rules, groups = read_table(TABLE)
+    print(f"floorplan check: reading {path}")
+    with open(path) as handle:
+        design = json.load(handle)
+    modules = design.get("modules", {})
+    if len(modules) != 1:
+        raise FloorplanError(f"{path}: expected one module, found {len(modules)}")
+    cells = next(iter(modules.values()))["cells"]
+
+    placed = collections.Counter()
+    outside = []
+    for name, cell in cells.items():
+        region = cell.get("attributes", {}).get("FLOORPLAN_REGION")
+        if region is None:
+            continue
+        if region not in regions or not active(regions[region], groups):
+            raise FloorplanError(f"{name} is constrained to {region}, which the table does not define")
+        bel = cell["attributes"].get("NEXTPNR_BEL")
+        match = re.match(r"X(\d+)/Y(\d+)/", bel or "")
+        if not match:
+            raise FloorplanError(f"{name} has no placed bel ({bel})")
+        if inside(regions[region]["boxes"], int(match[1]), int(match[2])):
+            placed[region] += 1
+        else:
+            outside.append((name, region, bel))
+
+    for region, entry in regions.items():
+        if active(entry, groups):
+            print(f"floorplan check: {region:10s} {placed[region]:6d} cells inside")
+            if placed[region] == 0 and not any(r == region for _, r, _ in outside):
+                raise FloorplanError(f"no cell is constrained to region {region}")
+    for name, region, bel in outside[:20]:
+        print(f"floorplan check: {name} is outside {region} at {bel}")
+    if outside:
+        raise FloorplanError(f"{len(outside)} cells are outside their regions")
+    print(f"floorplan check: all {sum(placed.values())} constrained cells are inside their regions")
+
+
+if "ctx" in globals():
+    apply(ctx)
+elif __name__ == "__main__":
+    if len(sys.argv) != 3 or sys.argv[1] != "check":
+        sys.exit("usage: floorplan.py check PLACED.json")
+    try:
+        check(sys.argv[2])
+    except (FloorplanError, OSError, ValueError) as error:
+        sys.exit(f"floorplan check: FAIL: {error}")
