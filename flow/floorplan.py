@@ -102,14 +102,16 @@ def apply(ctx):
                 clock_nets.append(net.name)
             if net.driver.cell is not None and net.driver.cell.name == name:
                 for user in net.users:
-                    users[name].add(user.cell.name)
                     if port_name == "FCO":
                         carry[name].add(user.cell.name)
                         carry[user.cell.name].add(name)
+                    else:
+                        users[name].add(user.cell.name)
         clocks[name] = clock_nets
 
     # match names in table order, first match wins
     owner = {}
+    undecided = set()
     inactive_hits = collections.Counter()
     for name in cells:
         for rule in rules:
@@ -118,8 +120,13 @@ def apply(ctx):
             if not active(rule, groups):
                 inactive_hits[rule["pattern"]] += 1
                 continue
-            if rule["clock"] is not None and not side_of(name, rule["clock"], cells, clocks, users):
-                continue
+            if rule["clock"] is not None:
+                side = side_of(name, rule["clock"], clocks, users)
+                if side is None:
+                    undecided.add(name)
+                    break
+                if not side:
+                    continue
             owner[name] = rule["region"]
             rule["count"] += 1
             break
@@ -144,6 +151,11 @@ def apply(ctx):
             if owner.get(name) != region:
                 owner[name] = region
                 moved += 1
+    for name in undecided - set(owner):
+        for rule in rules:
+            if rule["regex"].match(name) and active(rule, groups) and rule["clock"] is None:
+                owner[name] = rule["region"]
+                break
     free = sum(1 for name, kind in cells.items() if name not in owner and kind in LOGIC_TYPES + BLOCK_TYPES)
     print(f"floorplan: {len(owner)} cells constrained, {moved} joined their carry chain or RAM block, {free} left free")
 
@@ -162,18 +174,19 @@ def apply(ctx):
     print("floorplan: regions applied")
 
 
-def side_of(name, clock, cells, clocks, users, memo={}):
-    # A clocked cell is on the side of its clock. A plain LUT follows its loads
-    # when every load is on that side.
+def side_of(name, clock, clocks, users, memo={}):
+    # A clocked cell is on the side of its clock. A plain LUT follows its loads,
+    # and a carry cell that drives only the chain is left to the chain's vote.
     key = (name, clock)
     if key in memo:
         return memo[key]
     memo[key] = False
     if clocks[name]:
         result = any(clock in net for net in clocks[name])
+    elif not users.get(name):
+        result = None
     else:
-        loads = users.get(name, ())
-        result = bool(loads) and all(side_of(load, clock, cells, clocks, users) for load in loads)
+        result = all(side_of(load, clock, clocks, users) is not False for load in users[name])
     memo[key] = result
     return result
 
