@@ -21,6 +21,10 @@ LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 BLOCK_TYPES = ("DP16KD", "MULT18X18D")
 CLOCK_PORTS = ("CLK", "WCK", "CLKA", "CLKB")
 
+# The packer places a cell in the same slice as the driver of these inputs: a
+# flop with the LUT on its DI, the wide-function muxes and the carry chain.
+BOUND_PORTS = ("DI", "F1", "FXA", "FXB", "FCI")
+
 
 class FloorplanError(Exception):
     pass
@@ -89,24 +93,24 @@ def apply(ctx):
     objects = {}
     clocks = {}
     users = collections.defaultdict(set)
-    carry = collections.defaultdict(set)
+    bound = collections.defaultdict(set)
     for name, cell in ctx.cells:
         cells[name] = cell.type
         objects[name] = cell
         clock_nets = []
         for port_name, port in cell.ports:
             net = port.net
-            if net is None:
+            if net is None or net.driver.cell is None:
                 continue
+            driver = net.driver.cell.name
             if port_name in CLOCK_PORTS:
                 clock_nets.append(net.name)
-            if net.driver.cell is not None and net.driver.cell.name == name:
+            elif port_name in BOUND_PORTS and driver != name:
+                bound[name].add(driver)
+                bound[driver].add(name)
+            if driver == name and port_name != "FCO":
                 for user in net.users:
-                    if port_name == "FCO":
-                        carry[name].add(user.cell.name)
-                        carry[user.cell.name].add(name)
-                    else:
-                        users[name].add(user.cell.name)
+                    users[name].add(user.cell.name)
         clocks[name] = clock_nets
 
     # match names in table order, first match wins
@@ -140,10 +144,13 @@ def apply(ctx):
             extra = f" clocked by {rule['clock']}" if rule["clock"] else ""
             raise FloorplanError(f"{rule['where']}: no cell matches {rule['pattern']}{extra}")
 
-    # keep each carry chain and each LUT RAM block in one region
+    # keep every slice cluster in one region, and let its flops outvote its LUTs
     moved = 0
-    for group_cells in clusters(cells, carry):
-        votes = collections.Counter(owner[name] for name in group_cells if name in owner)
+    for group_cells in clusters(cells, bound):
+        votes = collections.Counter()
+        for name in group_cells:
+            if name in owner:
+                votes[owner[name]] += 2 if clocks[name] else 1
         if not votes:
             continue
         region = votes.most_common(1)[0][0]
@@ -157,7 +164,7 @@ def apply(ctx):
                 owner[name] = rule["region"]
                 break
     free = sum(1 for name, kind in cells.items() if name not in owner and kind in LOGIC_TYPES + BLOCK_TYPES)
-    print(f"floorplan: {len(owner)} cells constrained, {moved} joined their carry chain or RAM block, {free} left free")
+    print(f"floorplan: {len(owner)} cells constrained, {moved} moved to the region of their slice cluster, {free} left free")
 
     check_capacity(ctx, regions, groups, owner, cells)
 
@@ -191,12 +198,13 @@ def side_of(name, clock, clocks, users, memo={}):
     return result
 
 
-def clusters(cells, carry):
-    # group carry chains by their carry nets and LUT RAM parts by their name stem
+def clusters(cells, bound):
+    # join cells bound by slice connections and LUT RAM parts by their name stem
     parent = {}
 
     def find(name):
         while parent.get(name, name) != name:
+            parent[name] = parent.get(parent[name], parent[name])
             name = parent[name]
         return name
 
@@ -205,18 +213,16 @@ def clusters(cells, carry):
         if first != second:
             parent[second] = first
 
-    for name, linked in carry.items():
+    for name, linked in bound.items():
         for other in linked:
             union(name, other)
     stems = {}
     for name in cells:
         if "$RAMW_" in name or "$DPRAM_" in name:
-            stem = name.split("$", 1)[0]
-            union(stems.setdefault(stem, name), name)
+            union(stems.setdefault(name.split("$", 1)[0], name), name)
     members = collections.defaultdict(list)
-    for name in cells:
-        if name in carry or "$RAMW_" in name or "$DPRAM_" in name:
-            members[find(name)].append(name)
+    for name in set(parent) | set(parent.values()):
+        members[find(name)].append(name)
     return [group for group in members.values() if len(group) > 1]
 
 
