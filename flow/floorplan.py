@@ -18,6 +18,7 @@ TABLE = os.environ.get("FLOORPLAN_TABLE", "flow/floorplan.txt")
 # region it cannot fill. It keeps spreading forever.
 LOGIC_FILL = 0.85
 LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+NEIGHBOUR_FANOUT = 32
 BLOCK_TYPES = ("DP16KD", "MULT18X18D")
 CLOCK_PORTS = ("CLK", "WCK", "CLKA", "CLKB")
 
@@ -94,6 +95,7 @@ def apply(ctx):
     clocks = {}
     users = collections.defaultdict(set)
     bound = collections.defaultdict(set)
+    neighbours = collections.defaultdict(set)
     for name, cell in ctx.cells:
         cells[name] = cell.type
         objects[name] = cell
@@ -108,17 +110,28 @@ def apply(ctx):
             elif port_name in BOUND_PORTS and driver != name:
                 bound[name].add(driver)
                 bound[driver].add(name)
-            if driver == name and port_name != "FCO":
+            nearby = port_name not in CLOCK_PORTS and len(net.users) <= NEIGHBOUR_FANOUT
+            if driver == name:
                 for user in net.users:
-                    users[name].add(user.cell.name)
+                    if port_name != "FCO":
+                        users[name].add(user.cell.name)
+                    if nearby:
+                        neighbours[name].add(user.cell.name)
+            elif nearby:
+                neighbours[name].add(driver)
         clocks[name] = clock_nets
 
     # match names in table order, first match wins
     owner = {}
     undecided = set()
     inactive_hits = collections.Counter()
+    fallback = [rule for rule in rules if rule["pattern"] == "*"]
     for name in cells:
+        if cells[name] not in LOGIC_TYPES + BLOCK_TYPES:
+            continue
         for rule in rules:
+            if rule["pattern"] == "*":
+                continue
             if not rule["regex"].match(name):
                 continue
             if not active(rule, groups):
@@ -140,9 +153,23 @@ def apply(ctx):
         group = next(rule["group"] for rule in rules if rule["pattern"] == pattern)
         raise FloorplanError(f"group {group} is off but {hits} cells match {pattern}; turn the group on in {TABLE}")
     for rule in rules:
-        if active(rule, groups) and rule["count"] == 0:
+        if active(rule, groups) and rule["count"] == 0 and rule["pattern"] != "*":
             extra = f" clocked by {rule['clock']}" if rule["clock"] else ""
             raise FloorplanError(f"{rule['where']}: no cell matches {rule['pattern']}{extra}")
+
+    # give unnamed glue the region of most of its neighbours
+    for name in undecided - set(owner):
+        for rule in rules:
+            if rule["regex"].match(name) and active(rule, groups) and rule["clock"] is None:
+                owner[name] = rule["region"]
+                break
+    glue = {}
+    for name, kind in cells.items():
+        if name not in owner and kind in LOGIC_TYPES + BLOCK_TYPES:
+            votes = collections.Counter(owner[other] for other in neighbours[name] if other in owner)
+            if votes:
+                glue[name] = votes.most_common(1)[0][0]
+    owner.update(glue)
 
     # keep every slice cluster in one region, and let its flops outvote its LUTs
     moved = 0
@@ -158,22 +185,24 @@ def apply(ctx):
             if owner.get(name) != region:
                 owner[name] = region
                 moved += 1
-    for name in undecided - set(owner):
-        for rule in rules:
-            if rule["regex"].match(name) and active(rule, groups) and rule["clock"] is None:
-                owner[name] = rule["region"]
-                break
+    # send what is left to the fallback region
+    left = [name for name, kind in cells.items() if name not in owner and kind in LOGIC_TYPES + BLOCK_TYPES]
+    if fallback and active(fallback[0], groups):
+        for name in left:
+            owner[name] = fallback[0]["region"]
+            fallback[0]["count"] += 1
     free = sum(1 for name, kind in cells.items() if name not in owner and kind in LOGIC_TYPES + BLOCK_TYPES)
-    print(f"floorplan: {len(owner)} cells constrained, {moved} moved to the region of their slice cluster, {free} left free")
+    print(f"floorplan: {len(owner)} cells constrained, {len(glue)} of them by their neighbours, "
+          f"{moved} moved to the region of their slice cluster, {free} left free")
 
     check_capacity(ctx, regions, groups, owner, cells)
 
-    # create the regions and constrain the cells
+    # create the regions from their own sites and constrain the cells
     for region, entry in regions.items():
         if not active(entry, groups):
             continue
-        ctx.createRectangularRegion(region, *entry["boxes"][0])
-        for bel, x, y in entry.get("extra_bels", []):
+        ctx.createRectangularRegion(region, 0, 0, -1, -1)
+        for bel in entry["bels"]:
             ctx.addBelToRegion(region, bel)
     for name, region in owner.items():
         ctx.constrainCellToRegion(name, region)
@@ -226,50 +255,45 @@ def clusters(cells, bound):
     return [group for group in members.values() if len(group) > 1]
 
 
+def region_at(regions, groups, x, y):
+    # Overlapping rectangles give a tile to the region listed first, so the
+    # regions never share a site. The annealer swaps a cell with whatever
+    # holds its target site and checks only the mover's region, so a site
+    # shared by two regions lets the other cell leave its own.
+    for region, entry in regions.items():
+        if active(entry, groups) and inside(entry["boxes"], x, y):
+            return region
+    return None
+
+
 def check_capacity(ctx, regions, groups, owner, cells):
     names = [region for region, entry in regions.items() if active(entry, groups)]
-    index = {region: bit for bit, region in enumerate(names)}
+    for region in names:
+        regions[region]["bels"] = []
 
-    # count the sites of every type by the set of regions that hold them
+    # collect every region's own sites
     sites = collections.Counter()
-    for region, entry in regions.items():
-        entry["extra_bels"] = []
     for bel in ctx.getBels():
-        kind = ctx.getBelType(bel)
-        if kind not in LOGIC_TYPES + BLOCK_TYPES:
-            continue
         loc = ctx.getBelLocation(bel)
-        mask = 0
-        for region in names:
-            boxes = regions[region]["boxes"]
-            if inside(boxes, loc.x, loc.y):
-                mask |= 1 << index[region]
-                if not inside(boxes[:1], loc.x, loc.y):
-                    regions[region]["extra_bels"].append((bel, loc.x, loc.y))
-        if mask:
-            sites[(kind, mask)] += 1
+        region = region_at(regions, groups, loc.x, loc.y)
+        if region is None:
+            continue
+        regions[region]["bels"].append(bel)
+        kind = ctx.getBelType(bel)
+        if kind in LOGIC_TYPES + BLOCK_TYPES:
+            sites[(region, kind)] += 1
 
-    demand = collections.Counter()
-    for name, region in owner.items():
-        demand[(cells[name], index[region])] += 1
+    demand = collections.Counter((region, cells[name]) for name, region in owner.items())
 
-    # every set of regions must hold the cells constrained to it
+    # every region must hold the cells constrained to it
     for kind in LOGIC_TYPES + BLOCK_TYPES:
         fill = LOGIC_FILL if kind in LOGIC_TYPES else 1.0
         for region in names:
-            need = demand[(kind, index[region])]
-            have = sum(count for (site_kind, mask), count in sites.items()
-                       if site_kind == kind and mask >> index[region] & 1)
+            need, have = demand[(region, kind)], sites[(region, kind)]
             if need:
-                print(f"floorplan: {region:10s} {kind:12s} {need:6d} of {have:6d} sites")
-        for subset in range(1, 1 << len(names)):
-            need = sum(demand[(kind, bit)] for bit in range(len(names)) if subset >> bit & 1)
-            if need == 0:
-                continue
-            have = sum(count for (site_kind, mask), count in sites.items() if site_kind == kind and mask & subset)
+                print(f"floorplan: {region:10s} {kind:12s} {need:6d} of {have:6d} sites ({need / max(have, 1):.0%})")
             if need > fill * have:
-                chosen = ", ".join(names[bit] for bit in range(len(names)) if subset >> bit & 1)
-                raise FloorplanError(f"regions {chosen} cannot hold their {need} {kind} cells "
+                raise FloorplanError(f"region {region} cannot hold its {need} {kind} cells "
                                      f"in {have} sites (limit {fill:.0%})")
 
 
@@ -295,11 +319,13 @@ def check(path):
         match = re.match(r"X(\d+)/Y(\d+)/", bel or "")
         if not match:
             raise FloorplanError(f"{name} has no placed bel ({bel})")
-        if inside(regions[region]["boxes"], int(match[1]), int(match[2])):
+        if region_at(regions, groups, int(match[1]), int(match[2])) == region:
             placed[region] += 1
         else:
             outside.append((name, region, bel))
 
+    if not placed and not outside:
+        raise FloorplanError(f"no cell in {path} carries FLOORPLAN_REGION; place it with --pre-place flow/floorplan.py")
     for region, entry in regions.items():
         if active(entry, groups):
             print(f"floorplan check: {region:10s} {placed[region]:6d} cells inside")
