@@ -106,7 +106,7 @@ The plan was reviewed before design work by working concrete cases through it: r
      - Channel B's controller drives its 21 address pins in bank 4 at the bottom from bank 1 at the top right, and channel A's high address pins are in bank 1 while the rest of its bus is in bank 0. In the third full-size run the reset net from channel B's synchronizer to the ``sram_b_addr`` pin register took 6.70 ns of routing on seed 2, more than the 6.67 ns period, and the address path from the controller has nothing between it and the pin.
      - high
      - Two fabric register stages on every SRAM output of both channels keep command, address, write data and output enable at equal latency, and the read latency grows by two cycles.
-     - ``tb/unit/memory``; every top-level case; a full-size run with the stages placed along the route (not yet run)
+     - ``tb/unit/memory``; every top-level case; ``runs/release-1.0.md``, where ``clk_sram`` meets 150 MHz on every seed with the stages placed freely (the floorplan regions for them are not applied)
    * - 20
      - The only rate run (``full_length``) had tracking batches of 9.9 ms, because most level tracks stop after one or two passes. No run had every point at eight passes on every level, so the worst case of about 14.0 ms in ``budgets.rst`` and the 2.4 ms it leaves before the cut were never shown, and a late point list is a failure.
      - high
