@@ -185,7 +185,7 @@ Two steps give the largest smallest margin, so ``READ_PHASE_STEPS`` in ``clock_g
 Fabric stages
 ~~~~~~~~~~~~~
 
-In the third full-size run (``runs/pnr-third.md``, seed 2) a net from channel B's reset synchronizer to the ``sram_b_addr`` pin register took 6.70 ns of routing, more than the period. With one stage at the middle of such a route, each hop has about 3.35 ns of routing plus 0.40 ns of clock to Q, which fits in 6.67 ns only if the stage is placed near the middle. Two stages split the route in three, about 2.2 ns of routing each, and leave the placer room. The cost is 2 cycles of read latency, which the response queue credits already cover. The floorplan places the stages, and a full-size run must report the routed delay of each hop. The stage registers are ``address_stage``, ``data_stage`` and ``control_stages`` in ``sram_ctrl``, and synthesis names the address stage flops ``channel_a.sram_ctrl.address_stage[1]_TRELLIS_FF_Q_*`` and so on, for each stage and channel.
+In the third full-size run (``runs/pnr-third.md``, seed 2) a net from channel B's reset synchronizer to the ``sram_b_addr`` pin register took 6.70 ns of routing, more than the period. With one stage at the middle of such a route, each hop has about 3.35 ns of routing plus 0.40 ns of clock to Q, which fits in 6.67 ns only if the stage is placed near the middle. Two stages split the route in three, about 2.2 ns of routing each, and leave the placer room. The cost is 2 cycles of read latency, which the response queue credits already cover. In release 1.0 the placer puts the stages without floorplan regions, and every hop is a ``clk_sram`` path that meets 150 MHz on all four seeds (``runs/release-1.0.md``), so each hop is within the period. The hop delays were not listed one by one. The stage registers are ``address_stage``, ``data_stage`` and ``control_stages`` in ``sram_ctrl``, and synthesis names the address stage flops ``channel_a.sram_ctrl.address_stage[1]_TRELLIS_FF_Q_*`` and so on, for each stage and channel.
 
 Checks
 ------
