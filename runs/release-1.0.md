@@ -65,6 +65,8 @@ In `worst_rate` the model runs all 2,304 level tracks of every batch at eight pa
     36 passed, 0 failed
     ci: make test finished in 1073 s
 
+It passed again from a clean clone of commit 6db4f33, which adds the floorplan files and the release records (36 passed, 0 failed, 969 s).
+
 `make release` itself ended with an error, because its `make test` half failed as above, while its `make signoff` half ended with `signoff: all checks passed`.
 
 ## Not checked
