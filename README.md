@@ -63,7 +63,7 @@ Met:
 
 | Issue | Reason or figure |
 |---|---|
-| The floorplan is not applied | The regions of `doc/floorplan.rst` are written as placement constraints (`flow/floorplan.py`, `flow/floorplan.txt`), but the first trial with them left 81,000 to 94,000 routing conflicts after about 100 minutes of routing on two seeds, where the release routes in 37 to 75 minutes without them (`runs/floorplan-first.md`). The channel halves were packed denser than the device as a whole, and the lower half has 62 multiplier sites for channel B's 55 multipliers. Release 1.0 therefore places without regions, and its SRAM address stages are placed where the placer puts them. |
+| The floorplan is not applied | The regions of `doc/floorplan.rst` are written as placement constraints (`flow/floorplan.py`, `flow/floorplan.txt`), but the first trial with them left 81,000 to 94,000 routing conflicts after about 100 minutes of routing on two seeds, where the release routes in 37 to 75 minutes without them, and a second table routed but missed every clock but QSPI (`clk_trk` 78 to 80 MHz, `clk_sram` 110 to 120 MHz, `runs/floorplan-first.md`). The channel halves were packed denser than the device as a whole, and the lower half has 62 multiplier sites for channel B's 55 multipliers. Release 1.0 therefore places without regions, and its SRAM address stages are placed where the placer puts them. |
 | The design is larger than the estimate | The device is 77% full of logic: 65,224 `TRELLIS_COMB` and 52,596 flops against the estimate of about 52,000 LUTs (`runs/release-1.0.md`). Each engine is 5,387 `TRELLIS_COMB` against about 3,200 LUTs, with 11 multipliers (`runs/ooc-track.md`). Timing closes at this size, so no function or width was cut to meet the estimate. |
 | Two of four seeds miss `clk_trk` | Seeds 2 and 3 reach 82.70 and 87.94 MHz of 90. On both the worst path is channel A's `clk_trk` reset, one synchronizer driving about 1,700 flop resets and enables through a LUT over 119 tiles. The `clk_sram` reset was fixed the same way in this release with four copy flops per channel, and the `clk_trk` reset needs the same copies per engine (`runs/release-1.0.md`). |
 | A level track takes about 2,210 cycles, not 2,025 | The prologue needs 270 cycles and each pass 4 setup cycles, so the worst-case batch takes 14.17 ms of its 16.4 ms window (`runs/signoff-worst-rate.md`). |
