@@ -16,8 +16,8 @@ fail() {
 
 command -v "$([ "$simulator" = icarus ] && echo iverilog || echo verilator)" >/dev/null || fail "$simulator not found"
 
-models=(tb/models/oscillator.v tb/models/qspi_host.v tb/models/sram_model.v tb/models/ehxplll.v tb/models/oddrx1f.v
-        tb/models/bb.v tb/models/delayg.v tb/models/ifs1p3dx.v tb/models/ofs1p3bx.v tb/models/ofs1p3dx.v)
+# take every model, as the case runner does, so a new cell model reaches both
+models=(tb/models/*.v)
 rtl=()
 for folder in common video memory track host top; do
     for file in rtl/$folder/*.v; do rtl+=("$file"); done
