@@ -43,7 +43,7 @@ Make `build/` a link to a folder outside the checkout (for example under `/var/c
 
 ## Status
 
-This is release 1.0. Its full-size sign-off ran with `make release` from a clean checkout of commit d7af26d (`runs/release-1.0.md`). The commits after it change no RTL, constraint or setting that the release flow uses. They fix the file list of the directed QSPI reset test, which failed to build in that run's CI, add the floorplan regions that the flow does not apply, and bring the documents and run records up to the results. `.ci/run` passed from clean clones of commit e385b12 (36 checks in 18 minutes) and of commit 6db4f33, which adds the floorplan files that no check or flow step runs (36 checks in 16 minutes). The commits after 6db4f33 change documents only.
+This is release 1.0. Its full-size sign-off ran with `make release` from a clean checkout of commit d7af26d (`runs/release-1.0.md`). The commits after it change no RTL, constraint or setting that the release flow uses. They fix the file list of the directed QSPI reset test, which failed to build in that run's CI, add the floorplan regions that the flow does not apply, and bring the documents and run records up to the results. `.ci/run` passed from clean clones of commit e385b12 (36 checks in 18 minutes) and of commit 6db4f33, which adds the floorplan files that no check or flow step runs (36 checks in 16 minutes). The commits after 6db4f33 change documents, and the directed test now compiles every testbench model as the case runner does (it passes under Verilator and Icarus, and its fault row is still caught; the whole of `.ci/run` was not repeated after that).
 
 Met:
 
