@@ -17,6 +17,9 @@ TABLE = os.environ.get("FLOORPLAN_TABLE", "flow/floorplan.txt")
 # logic than this share of its sites. The static placer does not stop on a
 # region it cannot fill. It keeps spreading forever.
 LOGIC_FILL = 0.85
+# The region of the "*" line holds most of the design, which the placer packs
+# to 77% of the whole device's logic sites without regions (release 1.0).
+FREE_FILL = 0.92
 LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 NEIGHBOUR_FANOUT = 32
 BLOCK_TYPES = ("DP16KD", "MULT18X18D")
@@ -165,7 +168,8 @@ def apply(ctx):
                 break
     glue = {}
     for name, kind in cells.items():
-        if name not in owner and kind in LOGIC_TYPES + BLOCK_TYPES:
+        # a block RAM or multiplier takes a region only by its name
+        if name not in owner and kind in LOGIC_TYPES:
             votes = collections.Counter(owner[other] for other in neighbours[name] if other in owner)
             if votes:
                 glue[name] = votes.most_common(1)[0][0]
@@ -195,7 +199,8 @@ def apply(ctx):
     print(f"floorplan: {len(owner)} cells constrained, {len(glue)} of them by their neighbours, "
           f"{moved} moved to the region of their slice cluster, {free} left free")
 
-    check_capacity(ctx, regions, groups, owner, cells)
+    free_region = fallback[0]["region"] if fallback and active(fallback[0], groups) else None
+    check_capacity(ctx, regions, groups, owner, cells, free_region)
 
     # create the regions from their own sites and constrain the cells
     for region, entry in regions.items():
@@ -266,7 +271,7 @@ def region_at(regions, groups, x, y):
     return None
 
 
-def check_capacity(ctx, regions, groups, owner, cells):
+def check_capacity(ctx, regions, groups, owner, cells, free_region=None):
     names = [region for region, entry in regions.items() if active(entry, groups)]
     for region in names:
         regions[region]["bels"] = []
@@ -287,8 +292,8 @@ def check_capacity(ctx, regions, groups, owner, cells):
 
     # every region must hold the cells constrained to it
     for kind in LOGIC_TYPES + BLOCK_TYPES:
-        fill = LOGIC_FILL if kind in LOGIC_TYPES else 1.0
         for region in names:
+            fill = (FREE_FILL if region == free_region else LOGIC_FILL) if kind in LOGIC_TYPES else 1.0
             need, have = demand[(region, kind)], sites[(region, kind)]
             if need:
                 print(f"floorplan: {region:10s} {kind:12s} {need:6d} of {have:6d} sites ({need / max(have, 1):.0%})")

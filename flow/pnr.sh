@@ -10,9 +10,20 @@ mkdir -p "$out"
 echo "pnr: seed $seed, placing and routing into $out"
 start=$(date +%s)
 
+# Placement regions: FLOORPLAN=TABLE applies a floorplan table through
+# flow/floorplan.py; empty places without regions.
+floorplan=${FLOORPLAN-}
+pre_place=()
+if [ -n "$floorplan" ]; then
+    [ -f "$floorplan" ] || { echo "pnr: FAIL: floorplan table $floorplan is missing"; exit 1; }
+    export FLOORPLAN_TABLE=$floorplan
+    pre_place=(--pre-place flow/floorplan.py)
+    echo "pnr: placement regions from $floorplan"
+fi
+
 # place and route with the real pins; timing must pass, nothing is waived
 status=0
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+nextpnr-ecp5 "${pre_place[@]}" --85k --package CABGA756 --speed 8 \
     --json "$build/synth/talus_top.json" --lpf flow/talus.lpf \
     --placer static --seed "$seed" --threads 1 \
     --textcfg "$out/talus_top.config" --report "$out/report.json" --sdf "$out/talus_top.sdf" \
@@ -23,6 +34,11 @@ echo "pnr: seed $seed finished in $(( $(date +%s) - start )) s with status $stat
 
 # every pin register in its I/O cell
 python3 flow/check_iologic.py --netlist "$out/talus_top_routed.json" --list flow/io_registers.txt
+
+# every constrained cell inside its region
+if [ -n "$floorplan" ]; then
+    python3 flow/floorplan.py check "$out/talus_top_routed.json"
+fi
 
 # pack the bitstream
 ecppack --compress "$out/talus_top.config" "$out/talus_top.bit"
