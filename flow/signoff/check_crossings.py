@@ -114,7 +114,7 @@ def read_names(netlist_path):
         for index, bit in enumerate(bits):
             label = name if len(bits) == 1 else "%s[%d]" % (name, index + net.get("offset", 0))
             bit_names.setdefault(bit, []).append(label)
-    names, outputs, files = {}, {}, {}
+    names, files = {}, {}
     for cell_name, cell in module["cells"].items():
         connections = cell.get("connections", {})
         for port in ("Q", "DO"):
@@ -123,17 +123,23 @@ def read_names(netlist_path):
                 clean = sorted((label for label in bit_names[bits[0]] if not MANGLED.search(label)), key=len)
                 if clean:
                     names[cell_name] = clean
-        labels = set()
-        for port, direction in cell.get("port_directions", {}).items():
-            if direction == "output":
-                for bit in connections.get(port, []):
-                    labels.update(label for label in bit_names.get(bit, []) if not MANGLED.search(label))
-        if labels:
-            outputs[cell_name] = labels
         source = str(cell.get("attributes", {}).get("src", "")).split("|")[0].split(":")[0]
         if source:
-            files[cell_name] = "@" + source
-    return names, outputs, files
+            files[cell_name] = source
+    return names, files
+
+
+def scope(cell):
+    """Return the instance path in front of the local name of a flattened cell."""
+    depth, cut = 0, -1
+    for index, char in enumerate(cell):
+        if char == "[":
+            depth += 1
+        elif char == "]":
+            depth -= 1
+        elif char == "." and depth == 0:
+            cut = index
+    return cell[:cut] if cut > 0 else ""
 
 
 def clock_of(driver, targets):
@@ -165,14 +171,15 @@ def read_rules(path, channels):
                     fail("%s:%d: a %s rule needs a latency in destination cycles" % (path, number, fields[0]))
                 cycles = float(fields[2])
                 if len(fields) == 4:
-                    target = re.compile(fields[3])
+                    target = fields[3]
             elif len(fields) != 2:
                 fail("%s:%d: unparsed rule: %s" % (path, number, raw.strip()))
-            expansions = channels if "{channel}" in fields[1] else [None]
+            expansions = channels if "{channel}" in line else [None]
             for channel in expansions:
                 pattern = fields[1].replace("{channel}", channel) if channel else fields[1]
+                readers = target.replace("{channel}", channel) if channel and target else target
                 rules.append({"kind": fields[0], "pattern": pattern, "regex": re.compile(pattern),
-                              "cycles": cycles, "target": target, "line": number, "hits": []})
+                              "cycles": cycles, "target": re.compile(readers) if readers else None, "line": number, "hits": [], "inputs": set()})
     if not rules:
         fail("%s lists no crossings" % path)
     return rules
@@ -210,7 +217,7 @@ def main():
     targets = read_targets(args.log)
     if not targets:
         fail("no clock constraints in %s" % args.log)
-    names, outputs, files = read_names(args.netlist)
+    names, files = read_names(args.netlist)
     rules = read_rules(args.rules, args.channels.split(","))
     print("check_crossings: %d cells, %d routed arcs, clocks %s" %
           (len(types), len(drivers), ", ".join("%s %.1f MHz" % item for item in sorted(targets.items()))))
@@ -283,17 +290,39 @@ def main():
         memo[key] = found
         return found
 
-    def path_labels(cell, pin, clock):
-        """Collect the net names along the worst path from the launching clock to the input (cell, pin)."""
-        labels = set()
-        while (cell, pin) in drivers:
-            (cell, pin), _ = drivers[(cell, pin)]
-            labels.update(outputs.get(cell.split("$", 1)[0], ()))
-            entry = memo.get((cell, pin), {}).get(clock)
-            if entry is None or entry[2] is None:
-                break
-            pin = entry[2]
-        return labels
+    starts_memo = {}
+
+    def input_starts(cell, pin, clock):
+        """Worst delay from every cell of one launching clock to the input (cell, pin)."""
+        (source_cell, source_pin), route = drivers[(cell, pin)]
+        return {start: delay + route for start, delay in output_starts(source_cell, source_pin, clock).items()}
+
+    def output_starts(cell, pin, clock):
+        key = (cell, pin, clock)
+        if key in starts_memo:
+            return starts_memo[key]
+        starts_memo[key] = {}
+        found = {}
+        if (cell, pin) in sources or types.get(cell) in ("TRELLIS_IO", "EHXPLLL"):
+            clock_found, (delay, start, _) = next(iter(output_origins(cell, pin).items()))
+            if clock_found == clock:
+                found[start] = delay
+        else:
+            for in_pin, delay in arcs.get((cell, pin), []):
+                if (cell, in_pin) not in drivers or clock not in origins(cell, in_pin):
+                    continue
+                for start, through in input_starts(cell, in_pin, clock).items():
+                    found[start] = max(found.get(start, 0), through + delay)
+        starts_memo[key] = found
+        return found
+
+    def labels(cell):
+        """Names of a cell, its RTL file and its instance path with that file."""
+        base = cell.split("$", 1)[0]
+        found = register_names(cell) or [cell]
+        if base in files:
+            found = found + ["@" + files[base], "%s@%s" % (scope(base), files[base])]
+        return found
 
     def register_names(cell):
         """Return the names of the register a cell implements, empty when synthesis left none usable."""
@@ -311,58 +340,60 @@ def main():
         print("check_crossings: %s lags %s by %.3f ns, so the transfer has %.3f ns" %
               (args.read_clock, args.sram_clock, lag, phase_bound))
 
-    # check every timed input against the list
+    # judge one launching cell into one input
     unlisted = []
-    synchronizers = 0
+    ambiguous = []
+
+    def judge(cell, pin, clock, source_clock, start, delay, destinations, launches, matches):
+        destination = destinations[0] if destinations else cell
+        launch = launches[0]
+        total = delay / 1000.0
+        if not matches:
+            unlisted.append("%s (%s) -> %s/%s (%s), %.3f ns" % (launch, source_clock, destination, pin, clock, total))
+            return
+        rule = matches[0]
+        others = [other for other in matches[1:] if (other["kind"], other["cycles"]) != (rule["kind"], rule["cycles"])]
+        if others:
+            ambiguous.append("%s -> %s/%s matches line %d (%s) and line %d (%s)" %
+                             (launch, destination, pin, rule["line"], rule["kind"], others[0]["line"], others[0]["kind"]))
+        if source_clock == "<async>" and rule["kind"] not in ("async", "reset", "sync"):
+            unlisted.append("%s (asynchronous) -> %s/%s (%s)" % (launch, destination, pin, clock))
+            return
+        period = 1000.0 / targets[clock]
+        if rule["kind"] == "gray":
+            bound = min(period, 1000.0 / targets[source_clock]) if source_clock in targets else period
+        elif rule["kind"] == "phase":
+            if phase_bound is None:
+                fail("rule %s needs the %s and %s clocks" % (rule["pattern"], args.read_clock, args.sram_clock))
+            bound = phase_bound
+        elif rule["kind"] == "async":
+            bound = None
+        else:
+            bound = rule["cycles"] * period
+        rule["hits"].append((destination, pin, launch, source_clock, clock, total, bound))
+        rule["inputs"].add((cell, pin))
+
+    # check every launching cell of every timed input against the list
     for (cell, pin), (clock_pin, setup) in sorted(checks.items()):
         clock = pin_clock(cell, clock_pin)
         if clock is None:
             continue
-        for source_clock, (delay, start) in origins(cell, pin).items():
+        for source_clock in origins(cell, pin):
             if source_clock == clock or source_clock == "<port>":
                 continue
             destinations = register_names(cell)
-            launches = (register_names(start) or [start]) + [files.get(start.split("$", 1)[0], "")]
-            targets_seen = destinations + [files.get(cell.split("$", 1)[0], "")]
-            carried = None
-            rule = None
-            for candidate in rules:
-                if candidate["kind"] in DESTINATION_KINDS:
-                    labels = destinations
-                else:
-                    # A held bus is named by its source register or by any net on its way.
-                    if carried is None:
-                        carried = launches + sorted(path_labels(cell, pin, source_clock))
-                    labels = carried
-                matched = any(candidate["regex"].fullmatch(label) for label in labels)
-                if matched and candidate.get("target") is not None:
-                    matched = any(candidate["target"].fullmatch(label) for label in targets_seen)
-                if matched and (pin == "LSR") == (candidate["kind"] == "reset"):
-                    rule = candidate
-                    break
-            destination = destinations[0] if destinations else cell
-            launch = launches[0]
-            total = (delay + setup) / 1000.0
-            if rule is None:
-                unlisted.append("%s (%s) -> %s/%s (%s), %.3f ns" % (launch, source_clock, destination, pin, clock, total))
-                continue
-            period = 1000.0 / targets[clock]
-            if rule["kind"] == "gray":
-                bound = min(period, 1000.0 / targets[source_clock]) if source_clock in targets else period
-            elif rule["kind"] == "phase":
-                if phase_bound is None:
-                    fail("rule %s needs the %s and %s clocks" % (rule["pattern"], args.read_clock, args.sram_clock))
-                bound = phase_bound
-            elif rule["kind"] == "async":
-                bound = None
-            else:
-                bound = rule["cycles"] * period
-            if source_clock == "<async>" and rule["kind"] not in ("async", "reset", "sync"):
-                unlisted.append("%s (asynchronous) -> %s/%s (%s)" % (launch, destination, pin, clock))
-                continue
-            rule["hits"].append((destination, pin, launch, source_clock, clock, total, bound))
-            if rule["kind"] in ("sync", "gray", "reset"):
-                synchronizers += 1
+            targets_seen = labels(cell)
+            for start, delay in sorted(input_starts(cell, pin, source_clock).items()):
+                launches = labels(start)
+                matches = []
+                for candidate in rules:
+                    labels_seen = destinations if candidate["kind"] in DESTINATION_KINDS else launches
+                    matched = any(candidate["regex"].fullmatch(label) for label in labels_seen)
+                    if matched and candidate["target"] is not None:
+                        matched = any(candidate["target"].fullmatch(label) for label in targets_seen)
+                    if matched and (pin == "LSR") == (candidate["kind"] == "reset"):
+                        matches.append(candidate)
+                judge(cell, pin, clock, source_clock, start, delay + setup, destinations, launches, matches)
 
     # block RAMs with a different clock on each port cross inside the cell
     port_clocks = defaultdict(set)
@@ -373,13 +404,14 @@ def main():
     for cell, clocks in sorted(port_clocks.items()):
         if len(clocks) < 2:
             continue
-        labels = [cell, cell.split("$", 1)[0]]
+        ram_labels = [cell, cell.split("$", 1)[0]]
         rule = next((rule for rule in rules if rule["kind"] == "ram" and
-                     any(rule["regex"].fullmatch(label) for label in labels)), None)
+                     any(rule["regex"].fullmatch(label) for label in ram_labels)), None)
         if rule is None:
             unlisted.append("%s, a RAM clocked by %s" % (cell, " and ".join(sorted(clocks))))
         else:
             rule["hits"].append((cell, "inside", cell, " and ".join(sorted(clocks)), "", 0.0, None))
+            rule["inputs"].add((cell, "inside"))
 
     # report each listed crossing
     failures = []
@@ -403,19 +435,25 @@ def main():
                           (destination, pin, launch, source_clock, clock, total,
                            "%.3f ns" % bound if bound is not None else "no bound", verdict))
         if len(rule["hits"]) > 4:
-            print("  %d inputs, worst shown" % len(rule["hits"]))
+            print("  %d paths into %d inputs, worst shown" % (len(rule["hits"]), len(rule["inputs"])))
 
     for line in unlisted:
         print("FAIL unlisted crossing: %s" % line)
     failures += ["unlisted crossing %s" % line for line in unlisted]
+    for line in ambiguous:
+        print("FAIL two bounds for one crossing: %s" % line)
+    failures += ["two bounds for %s" % line for line in ambiguous]
+    synchronizers = sum(len(rule["inputs"]) for rule in rules if rule["kind"] in DESTINATION_KINDS)
+    buses = sum(len(rule["inputs"]) for rule in rules if rule["kind"] not in DESTINATION_KINDS)
+    paths = sum(len(rule["hits"]) for rule in rules)
     if synchronizers == 0:
         print("FAIL no synchronizer found")
         failures.append("no synchronizer found")
     if failures:
         print("check_crossings: FAIL %d problems, first: %s" % (len(failures), failures[0]))
         return 1
-    print("check_crossings: PASS %d synchronizer inputs and %d bus inputs within their bounds" %
-          (synchronizers, sum(len(rule["hits"]) for rule in rules) - synchronizers))
+    print("check_crossings: PASS %d synchronizer inputs and %d bus inputs, %d launching paths, within their bounds" %
+          (synchronizers, buses, paths))
     return 0
 
 

@@ -122,6 +122,21 @@ expect_fail bypassed python3 flow/signoff/check_crossings.py --log "$plant/pnr/s
     --netlist "$plant/host_probe.json" --channels none --sdf "$plant/pnr/seed1/talus_top.sdf" \
     --rules tb/signoff/host_probe_crossings.txt
 
+# read a settings bit across clocks through a net named after the held bus
+plant=$build/renamed
+sed -e 's/tag_p    <= tag_bus;/tag_p    <= tag_bus_mixed;/' \
+    -e 's/^    assign vid_a_d = tag_p ^ sram_side;/    assign tag_bus_mixed = tag_bus ^ {11'"'"'d0, cfg_track_enable[0]};\n&/' \
+    -e 's/^    reg  \[11:0\] tag_p;/&\n    wire [11:0] tag_bus_mixed;/' \
+    tb/signoff/host_probe.v >"$build/host_probe_renamed.v"
+grep -q 'tag_p    <= tag_bus_mixed;' "$build/host_probe_renamed.v" && grep -q 'assign tag_bus_mixed' "$build/host_probe_renamed.v" ||
+    { echo "selftest: FAIL the renamed plant did not apply"; exit 1; }
+synthesize "$build/host_probe_renamed.v" "$plant"
+grep -q '"tag_bus_mixed"' "$plant/host_probe.json" || { echo "selftest: FAIL synthesis dropped the net tag_bus_mixed"; exit 1; }
+place "$plant/host_probe.json" "$build/host_probe.lpf" "$plant" 1
+expect_fail renamed python3 flow/signoff/check_crossings.py --log "$plant/pnr/seed1/nextpnr.log" \
+    --netlist "$plant/host_probe.json" --channels none --sdf "$plant/pnr/seed1/talus_top.sdf" \
+    --rules tb/signoff/host_probe_crossings.txt
+
 # stretch the route into one synchronizer past its bound
 sed -E 's/^(\s*\(INTERCONNECT \S+ frame_start_sync\.stages_TRELLIS_FF_Q\S*\/M )\([0-9:]+\) \([0-9:]+\)\)/\1(12000:12000:12000) (12000:12000:12000))/' \
     "$build/clean/pnr/seed1/talus_top.sdf" >"$build/stretched.sdf"
