@@ -84,7 +84,13 @@ Timing of the seeds
 
 ``flow/pnr.sh`` places and routes one seed into ``build/pnr/seedN`` with the real pins and writes ``nextpnr.log``, ``report.json`` and ``talus_top.sdf``, then packs ``talus_top.bit`` when nextpnr succeeds. ``timing_summary.py BUILD SEEDS...`` reads each seed and prints, per clock, the target and achieved frequency and the setup slack (period at the target less period at the achieved frequency), then the worst setup slack, the hold violations, the LUT4, ``TRELLIS_FF``, ``TRELLIS_COMB``, ``DP16KD``, ``MULT18X18D`` and ``TRELLIS_IO`` counts, the bitstream size and the run time that ``flow/pnr.sh`` printed into ``build/pnr-seedN.out``.
 
-The script takes the clock targets from the log lines ``constraining clock net`` and ``Derived frequency constraint``, and only the analysis after ``Routing complete.`` counts. Each of ``cam_a_pclk``, ``cam_b_pclk``, ``clk_sram``, ``clk_trk`` and ``qspi_sclk`` must have a result, the achieved figure must exceed the target, and the clocks of the log and of ``report.json`` must agree. A seed whose routing did not complete, whose log does not end with ``Program finished normally.``, or whose ``flow/pnr.sh`` exit status is not zero fails. ``--committed``, ``--clocks`` and ``--min-seeds`` change the committed seed, the clock list and the number of seeds required (4).
+After the I/O register check, ``flow/pnr.sh`` draws the placement by unit and lists the SRAM address stage hops, and the seed fails when either script cannot run.
+
+``flow/placement_units.py ROUTED.json OUT.png`` reads the cell names and ``NEXTPNR_BEL`` sites of the routed design and paints every logic tile in the colour of the unit with the most cells there, channel A in full colour and channel B pale. It prints the legend in the order of the swatches under the die, then a table of every unit with its cell count, median tile and the box of its 5th to 95th percentile tiles. The unit of a cell comes from the instance path of its name. The FIFOs count with the SRAM controller, and the cells that nextpnr adds to carry chains take the unit of their slice or tile. The seed folder keeps ``units.png`` and ``units.txt``.
+
+``address_stages.py --sdf SDF --log LOG`` traces, for each channel and each of the 21 address bits, the routed path from ``command_addr`` to ``address_stage[1]``, from there to ``address_stage[2]`` and from there to the address pin register. It prints the worst bit of each hop with its clock-to-out, routing and setup at the maximum SDF figures, and the slack against the ``clk_sram`` period. It fails when a hop or a bit is missing or a hop reaches the period. The seed folder keeps ``address_stages.txt``.
+
+The timing summary takes the clock targets from the log lines ``constraining clock net`` and ``Derived frequency constraint``, and only the analysis after ``Routing complete.`` counts. Each of ``cam_a_pclk``, ``cam_b_pclk``, ``clk_sram``, ``clk_trk`` and ``qspi_sclk`` must have a result, the achieved figure must exceed the target, and the clocks of the log and of ``report.json`` must agree. A seed whose routing did not complete, whose log does not end with ``Program finished normally.``, or whose ``flow/pnr.sh`` exit status is not zero fails. ``--committed``, ``--clocks`` and ``--min-seeds`` change the committed seed, the clock list and the number of seeds required (4).
 
 What nextpnr 0.11 checks for hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -101,7 +107,7 @@ Clock crossings
 
 ``check_crossings.py`` reads the routed delays from the SDF that nextpnr writes, the register names from the synthesized JSON netlist (nextpnr keeps the cell names of the netlist) and the clock targets from the nextpnr log. It traces every timed input of every register, block RAM and LUT RAM back through routing and logic to the registers that launch it, and keeps the paths whose launching clock differs from the capturing clock. Inputs from device pins are not crossings. An asynchronous source inside the device (the PLL ``LOCK`` output) is one.
 
-Each such path must match one line of ``flow/signoff/crossings.txt``, which lists the crossings of ``clocking.rst`` by kind. A ``sync``, ``gray`` or ``reset`` line names the synchronizer stage that receives the crossing, so whichever flop of a two-flop chain has the cross-clock input is its first stage. A ``bus``, ``ram``, ``phase`` or ``async`` line names the register or RAM that launches the crossing, or any named net on the worst path, because synthesis often renames the capturing register while the held bus keeps its name. Where synthesis left the source register with no name at all, the line can give its RTL file as ``@rtl/...``, and a fourth field then limits the capturing registers to the files that may read the bus. ``{channel}`` stands for both ``channel_a`` and ``channel_b``. The check fails on a path that no line matches, on a line that matches nothing, on a delay at or above its bound, when it finds no synchronizer at all, and on any SDF line it cannot parse.
+Every register that launches into a cross-clock input is judged on its own, so a listed register and an unlisted one that reach the same input are two paths. Each path must match one line of ``flow/signoff/crossings.txt``, which lists the crossings of ``clocking.rst`` by kind. A ``sync``, ``gray`` or ``reset`` line names the synchronizer stage that receives the crossing, so whichever flop of a two-flop chain has the cross-clock input is its first stage. A ``bus``, ``ram``, ``phase`` or ``async`` line names the register or RAM that launches the crossing. Only the launching and capturing cells count, never a net between them, so a path that passes a net named after a listed bus is still judged by its own source. A cell is known by the names of the register it implements, its cell name, its RTL file as ``@rtl/...`` and its instance path with that file (``channel_a.buffer_manager@rtl/memory/buffer_manager.v``). The file forms serve the registers whose names synthesis removed, and a fourth field then limits the capturing cells in the same way. ``{channel}`` stands for both ``channel_a`` and ``channel_b``, in both fields. The first matching line decides. The check fails on a path that no line matches, on a path that two lines of a different kind or latency match, on a line that matches nothing, on a delay at or above its bound, when it finds no synchronizer at all, and on any SDF line it cannot parse.
 
 The delay of a path is the clock-to-out of its source, the routing and logic to the capturing pin, and the setup time of that pin, all at the maximum SDF figures.
 
@@ -211,6 +217,8 @@ Self-test
      - crossing check
    * - one synchronizer replaced by a wire
      - crossing check
+   * - a settings bit read on the sensor side through a net named after the held bus (``tag_bus_mixed``)
+     - crossing check
    * - one synchronizer input routed at 12 ns
      - crossing check
    * - a garbled SDF line
@@ -224,8 +232,7 @@ Not checked
 * Hold at a fast corner, clock skew and on-chip variation, because nextpnr 0.11 models none of them for ECP5.
 * The timing of the device pins. nextpnr does no I/O timing, and ``budgets.rst`` carries the budgets with their assumed figures.
 * The crossing inside a dual-clock block RAM, which has no routed path.
-* Which line a crossing matches, where two lines could. A ``bus``, ``ram`` or ``async`` line also matches by any net name on the worst path, and the first matching line decides, so the PLL lock line stands first in both crossing lists.
-* Which register of the buffer manager feeds which reader, where synthesis removed the register names. The line for those registers accepts any of them into the forwarder, the record buffer and the channel tag registers with the bus bound, so a descriptor field read without waiting for its toggle would pass.
+* Which register of the buffer manager feeds which reader, where synthesis removed the register names. The line for those registers accepts any of them into the forwarder, the record buffer and the channel tag registers of the same channel with the bus bound, so a descriptor field read without waiting for its toggle would pass. The instance path of such a cell comes from the name that synthesis gave it after a neighbouring net, which can name a neighbouring unit (a buffer manager register is called ``channel_a.forwarder.next_d...``), so that line trusts the channel and the file only.
 * Metastability rates. The bounds keep a synchronizer's input path short, but the resolution time of the ECP5 flop is not published, so no MTBF is computed.
 * Reset of a single domain and clock loss on the netlist. The netlist smoke test runs ``basic`` only.
 * Unknown values under Verilator, which has two states. The four-state check runs under Icarus only.

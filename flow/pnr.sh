@@ -24,6 +24,10 @@ echo "pnr: seed $seed finished in $(( $(date +%s) - start )) s with status $stat
 # every pin register in its I/O cell
 python3 flow/check_iologic.py --netlist "$out/talus_top_routed.json" --list flow/io_registers.txt
 
+# draw the units and list the address stage hops
+python3 flow/placement_units.py "$out/talus_top_routed.json" "$out/units.png" | tee "$out/units.txt"
+python3 flow/signoff/address_stages.py --sdf "$out/talus_top.sdf" --log "$out/nextpnr.log" | tee "$out/address_stages.txt"
+
 # pack the bitstream
 ecppack --compress "$out/talus_top.config" "$out/talus_top.bit"
 echo "pnr: seed $seed bitstream packed"
