@@ -8,7 +8,8 @@ from collections import Counter, defaultdict
 
 CHANNELS = ("channel_a", "channel_b")
 SYNCHRONIZERS = ("sram_channel_reset", "trk_channel_reset")
-COPIES = {"sram_channel_reset": "sram_reset_copies"}
+# copy flops that each synchronizer feeds, and how many each channel must keep
+COPIES = {"sram_channel_reset": ("sram_reset_copies", 4), "trk_channel_reset": ("trk_reset_copies", 10)}
 SHARED_PORTS = {"CLK", "LSR", "CLKA", "CLKB", "RSTA", "RSTB"}
 BUFFER_DEPTH = 2
 SEARCH_DEPTH = 3
@@ -92,7 +93,7 @@ def main():
     # input, so they are followed like buffers.
     def reach(inside, scope_of, copies):
         frontier = [(cells[name]["connections"]["Q"][0], 0) for name in inside]
-        seen, sinks = {bit for bit, _ in frontier}, Counter()
+        seen, sinks, through_lut = {bit for bit, _ in frontier}, Counter(), 0
         while frontier:
             bit, depth = frontier.pop()
             for name, port in loads.get(bit, []):
@@ -112,11 +113,16 @@ def main():
                 elif port in ("LSR", "RSTA", "RSTB"):
                     place = owner(name)
                     sinks[place] += 1
+                    through_lut += depth > 0
                     if place not in CHANNELS and args.verbose:
                         print("check_resets: %s resets %s, placed in %s" % (scope_of[0], name, place))
-        return sinks
+        return sinks, through_lut
+
+    def fanout(name):
+        return len(loads.get(cells[name]["connections"]["Q"][0], []))
 
     failures = 0
+    largest = (0, "no reset net")
     for synchronizer in SYNCHRONIZERS:
         for channel in CHANNELS:
             other = [name for name in CHANNELS if name != channel][0]
@@ -127,18 +133,39 @@ def main():
                 print("check_resets: FAIL %s%s has %d flops of its own, expected 2" % (scope, "stages", len(inside)))
                 failures += 1
                 continue
-            copies = "%s.%s." % (channel, COPIES[synchronizer]) if synchronizer in COPIES else None
-            sinks = reach(inside, [scope.rstrip(".")], copies)
+
+            # count the copy flops, which synthesis must not merge
+            copies = None
+            nets = sorted(inside, key=fanout)[-1:]
+            if synchronizer in COPIES:
+                block, expected = COPIES[synchronizer]
+                copies = "%s.%s." % (channel, block)
+                flops = [name for name, cell in cells.items() if cell["type"] == "TRELLIS_FF"
+                         and name.lstrip("\\").startswith(copies)]
+                counts = sorted(fanout(name) for name in flops)
+                print("check_resets: %s%s has %d copy flops, fanout %s" % (channel + ".", block, len(flops),
+                      " ".join(str(count) for count in counts) or "none"))
+                if len(flops) != expected:
+                    print("check_resets: FAIL %s%s has %d copy flops, expected %d" % (channel + ".", block,
+                          len(flops), expected))
+                    failures += 1
+                nets += flops
+            for name in nets:
+                largest = max(largest, (fanout(name), name.lstrip("\\")))
+
+            sinks, through_lut = reach(inside, [scope.rstrip(".")], copies)
             summary = ", ".join("%d in %s" % (count, name) for name, count in sorted(sinks.items())) or "nothing"
+            summary += ", %d of them through a LUT" % through_lut
             if sinks[other] or not sinks[channel]:
                 print("check_resets: FAIL %s.%s resets %s" % (channel, synchronizer, summary))
                 failures += 1
             else:
                 print("check_resets: %s.%s resets %s" % (channel, synchronizer, summary))
 
+    print("check_resets: largest reset net fanout %d, from %s" % largest)
     if failures:
-        fail("%d channel reset synchronizers are shared or reset the other channel" % failures)
-    print("check_resets: PASS every channel has its own reset nets")
+        fail("%d channel reset nets are shared, merged or reset the other channel" % failures)
+    print("check_resets: PASS every channel has its own reset nets and copies")
 
 
 if __name__ == "__main__":

@@ -212,6 +212,23 @@ module channel #(
         .clk(clk_sram), .arst_n(sram_rst_n), .rst_n(sram_channel_rst_n), .rst_n_copy(sram_block_rst_n)
     );
 
+    // one clk_trk reset copy for each engine and each block on the tracker side
+    localparam TRK_COPIES = ENGINES + 6;
+
+    wire [TRK_COPIES-1:0] trk_block_rst_n;
+
+    reset_copies #(.COPIES(TRK_COPIES)) trk_reset_copies (
+        .clk(clk_trk), .arst_n(trk_rst_n), .rst_n(trk_channel_rst_n), .rst_n_copy(trk_block_rst_n)
+    );
+
+    wire [ENGINES-1:0] engine_rst_n   = trk_block_rst_n[ENGINES-1:0];
+    wire               table_rst_n    = trk_block_rst_n[ENGINES];
+    wire               solver_rst_n   = trk_block_rst_n[ENGINES+1];
+    wire               fetch_rst_n    = trk_block_rst_n[ENGINES+2];
+    wire               manager_rst_n  = trk_block_rst_n[ENGINES+3];
+    wire               crossing_rst_n = trk_block_rst_n[ENGINES+4];
+    wire               trk_fifo_rst_n = trk_block_rst_n[ENGINES+5];
+
     // write FIFO, read side held in reset while the channel is flushed
     reset_sync sram_flush_sync (
         .clk(clk_sram), .arst_n(sram_channel_rst_n & ~sram_flush), .rst_n(sram_fifo_rst_n)
@@ -272,37 +289,37 @@ module channel #(
 
     pulse_sync frame_start_sync (
         .src_clk(pclk), .src_rst_n(pclk_rst_n), .src_pulse(frame_start),
-        .dst_clk(clk_trk), .dst_rst_n(trk_channel_rst_n), .dst_pulse(ev_frame_start)
+        .dst_clk(clk_trk), .dst_rst_n(crossing_rst_n), .dst_pulse(ev_frame_start)
     );
 
     pulse_sync line_start_sync (
         .src_clk(pclk), .src_rst_n(pclk_rst_n), .src_pulse(line_start),
-        .dst_clk(clk_trk), .dst_rst_n(trk_channel_rst_n), .dst_pulse(ev_line_start)
+        .dst_clk(clk_trk), .dst_rst_n(crossing_rst_n), .dst_pulse(ev_line_start)
     );
 
     pulse_sync frame_end_sync (
         .src_clk(pclk), .src_rst_n(pclk_rst_n), .src_pulse(frame_end),
-        .dst_clk(clk_trk), .dst_rst_n(trk_channel_rst_n), .dst_pulse(ev_frame_end)
+        .dst_clk(clk_trk), .dst_rst_n(crossing_rst_n), .dst_pulse(ev_frame_end)
     );
 
     pulse_sync cand_done_sync (
         .src_clk(pclk), .src_rst_n(pclk_rst_n), .src_pulse(cand_done),
-        .dst_clk(clk_trk), .dst_rst_n(trk_channel_rst_n), .dst_pulse(ev_cand_done)
+        .dst_clk(clk_trk), .dst_rst_n(crossing_rst_n), .dst_pulse(ev_cand_done)
     );
 
     pulse_sync block_start_sync (
         .src_clk(pclk), .src_rst_n(pclk_rst_n), .src_pulse(block_start),
-        .dst_clk(clk_trk), .dst_rst_n(trk_channel_rst_n), .dst_pulse(ev_block_start)
+        .dst_clk(clk_trk), .dst_rst_n(crossing_rst_n), .dst_pulse(ev_block_start)
     );
 
     pulse_sync block_end_sync (
         .src_clk(pclk), .src_rst_n(pclk_rst_n), .src_pulse(block_end),
-        .dst_clk(clk_trk), .dst_rst_n(trk_channel_rst_n), .dst_pulse(ev_block_end)
+        .dst_clk(clk_trk), .dst_rst_n(crossing_rst_n), .dst_pulse(ev_block_end)
     );
 
     pulse_sync frame_written_sync (
         .src_clk(clk_sram), .src_rst_n(sram_block_rst_n[3]), .src_pulse(frame_written_s),
-        .dst_clk(clk_trk), .dst_rst_n(trk_channel_rst_n), .dst_pulse(ev_frame_written)
+        .dst_clk(clk_trk), .dst_rst_n(crossing_rst_n), .dst_pulse(ev_frame_written)
     );
 
     // Error levels are held from their event until the next frame, so they
@@ -316,11 +333,11 @@ module channel #(
             frame_error_held <= frame_error;
 
     sync_bit frame_error_sync (
-        .clk(clk_trk), .rst_n(trk_channel_rst_n), .d(frame_error_held), .q(ev_frame_error)
+        .clk(clk_trk), .rst_n(crossing_rst_n), .d(frame_error_held), .q(ev_frame_error)
     );
 
     sync_bit frame_written_error_sync (
-        .clk(clk_trk), .rst_n(trk_channel_rst_n), .d(frame_written_error_s), .q(ev_frame_written_error)
+        .clk(clk_trk), .rst_n(crossing_rst_n), .d(frame_written_error_s), .q(ev_frame_written_error)
     );
 
     // ------------------------------------------------------------------
@@ -359,7 +376,7 @@ module channel #(
 
     buffer_manager #(.CAMERA(CAMERA)) buffer_manager (
         .clk                 (clk_trk),
-        .rst_n               (trk_channel_rst_n),
+        .rst_n               (manager_rst_n),
         .clock_lost          (clock_lost),
         .pclk_reset_request  (pclk_reset_request),
         .sram_flush          (sram_flush),
@@ -528,7 +545,7 @@ module channel #(
 
     point_table point_table (
         .clk             (clk_trk),
-        .rst_n           (trk_channel_rst_n),
+        .rst_n           (table_rst_n),
         .batch_start     (batch_start),
         .batch_mode      (batch_mode),
         .batch_frame     (batch_frame),
@@ -593,7 +610,7 @@ module channel #(
         for (e = 0; e < ENGINES; e = e + 1) begin : engines
             track_engine engine (
                 .clk         (clk_trk),
-                .rst_n       (trk_channel_rst_n),
+                .rst_n       (engine_rst_n[e]),
                 .abort       (engine_abort),
                 .idle        (engine_idle[e]),
                 .set_width   (set_width),
@@ -650,7 +667,7 @@ module channel #(
 
     solver #(.ENGINES(ENGINES)) solver (
         .clk         (clk_trk),
-        .rst_n       (trk_channel_rst_n),
+        .rst_n       (solver_rst_n),
         .set_min_eig (set_min_eig),
         .sv_valid    (sv_valid),
         .sv_ready    (sv_ready),
@@ -675,7 +692,7 @@ module channel #(
 
     patch_fetch #(.ENGINES(ENGINES)) patch_fetch (
         .clk        (clk_trk),
-        .rst_n      (trk_channel_rst_n),
+        .rst_n      (fetch_rst_n),
         .abort      (engine_abort),
         .idle       (fetch_idle),
         .set_width  (set_width),
@@ -708,7 +725,7 @@ module channel #(
 
     async_fifo #(.WIDTH(33), .DEPTH_LOG2(4)) request_fifo (
         .wr_clk   (clk_trk),
-        .wr_rst_n (trk_channel_rst_n),
+        .wr_rst_n (trk_fifo_rst_n),
         .wr_valid (rq_wr_valid),
         .wr_ready (rq_wr_ready),
         .wr_data  (rq_wr_data),
@@ -729,7 +746,7 @@ module channel #(
         .wr_data  (rs_wr_data),
         .wr_level (rs_wr_level_unused),
         .rd_clk   (clk_trk),
-        .rd_rst_n (trk_channel_rst_n),
+        .rd_rst_n (trk_fifo_rst_n),
         .rd_valid (rs_rd_valid),
         .rd_ready (rs_rd_ready),
         .rd_data  (rs_rd_data),

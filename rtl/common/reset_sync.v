@@ -41,15 +41,21 @@ module reset_copies #(
     // Each copy asserts with the reset and is released one cycle after the
     // synchronized reset, all on the same edge, so the copies leave reset
     // together. Each drives one block's reset net from a flop that can be
-    // placed beside it. The process is kept so that the copies stay apart.
+    // placed beside it. Each copy has its own kept process, because yosys
+    // cuts a register whose bits share one input down to a single flop.
     (* async_reg = "true" *) reg [COPIES-1:0] copies;
 
-    (* keep *)
-    always @(posedge clk or negedge arst_n)
-        if (!arst_n)
-            copies <= {COPIES{1'b1}};
-        else
-            copies <= {COPIES{~rst_n}};
+    genvar i;
+    generate
+        for (i = 0; i < COPIES; i = i + 1) begin : copy
+            (* keep *)
+            always @(posedge clk or negedge arst_n)
+                if (!arst_n)
+                    copies[i] <= 1'b1;
+                else
+                    copies[i] <= ~rst_n;
+        end
+    endgenerate
 
     assign rst_n_copy = ~copies;
 
