@@ -6,7 +6,7 @@ module patch_fetch #(
     input  wire                  clk,
     input  wire                  rst_n,
     input  wire                  abort,
-    output wire                  idle,
+    output reg                   idle,
 
     input  wire [10:0]           set_width,
     input  wire [9:0]            set_height,
@@ -743,8 +743,16 @@ module patch_fetch #(
             pw_kind <= slot_kind[s2_engine];
         end
 
-    assign idle = !aborting && in_flight == 4'd0 && busy == 0 && !setup_busy && map_valid == 2'd0
-               && issue_state == ISSUE_IDLE && queue_level == 3'd0 && !walk_active
-               && !s1_valid && !s2_valid && !done_pending;
+    // Register idle, because it crosses the channel to the point table.
+    // It lags the fetch by a cycle and is forced low in the cycle after an
+    // abort, so after an abort it stays low until the fetch has drained. The
+    // point table reads it only from the third cycle after its abort.
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            idle <= 1'b1;
+        else
+            idle <= !abort && !aborting && in_flight == 4'd0 && busy == 0 && !setup_busy
+                 && map_valid == 2'd0 && issue_state == ISSUE_IDLE && queue_level == 3'd0
+                 && !walk_active && !s1_valid && !s2_valid && !done_pending;
 
 endmodule
