@@ -39,10 +39,13 @@ top-test:
 
 synth: $(BUILD)/synth/talus_top.json
 
-$(BUILD)/synth/talus_top.json: $(RTL) flow/synth.ys
+# A netlist whose log fails the check is moved aside, so the next make
+# synthesizes again instead of taking it as up to date.
+$(BUILD)/synth/talus_top.json: $(RTL) flow/synth.ys flow/check_synth_log.py
 	@mkdir -p $(BUILD)/synth
 	flow/stage.sh $(BUILD)/synth/.stamp $@ "$(RTL) flow/synth.ys" -- \
 	    yosys -q -l $(BUILD)/synth/yosys.log flow/synth.ys
+	python3 flow/check_synth_log.py $(BUILD)/synth/yosys.log || { mv -f $@ $@.rejected; exit 1; }
 	@grep -A40 "=== talus_top ===" $(BUILD)/synth/utilization.txt | grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|CCU2C" || true
 
 constraints: $(BUILD)/synth/talus_top.json
