@@ -108,6 +108,30 @@ Every reset is asserted asynchronously and released through a two-flop ``reset_s
 
 The clock monitor divides each sensor clock by 8 in a flop chain with no reset, because it has to keep running while its own domain is in reset. The divided toggle (10 MHz) is synchronized into ``clk_trk``. The clock is lost after 64 ``clk_trk`` cycles without a change of the toggle, and present again after 1,024 cycles in which no gap exceeded 16 cycles. At power-up the clock counts as absent until it has run for those 1,024 cycles.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Each channel synchronizes ``trk_rst_n`` and ``sram_rst_n`` again in its own ``reset_sync``, so its reset nets start next to its own logic. The channel's synchronizer drives no block itself. It feeds a set of copy flops (``reset_copies``), and each copy drives the reset of one block. Every copy asserts with the reset and is released one cycle after the channel's synchronizer, so all blocks of a channel leave reset on the same edge, three ``clk_trk`` or ``clk_sram`` edges after ``trk_rst_n`` or ``sram_rst_n`` rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Copies per channel
+     - Blocks, one copy each
+   * - ``clk_trk``
+     - 10
+     - each of the four engines, point table, solver, patch fetch, buffer manager, the ``clk_trk`` side of the pulse and level synchronizers, the ``clk_trk`` sides of the request and response FIFOs
+   * - ``clk_sram``
+     - 4
+     - SRAM controller, read side of the request FIFO, write side of the response FIFO, source of the frame-written pulse
+
+The read side of the write FIFO takes its reset from its own ``reset_sync``, whose input is the channel's ``clk_sram`` reset together with ``sram_flush``.
+
+Yosys merges flops that have the same inputs, and it cuts a register whose bits share one input down to a single flop. Each synchronizer and each copy therefore has its own process with a ``keep`` attribute. ``flow/check_resets.py`` reads the synthesized netlist and fails when a channel does not have its own two synchronizer flops and its full number of copies, or when a reset net reaches the other channel. It prints the fanout of every copy and the largest reset net.
+
+Registers that a reset process assigns but does not reset hold their value during reset, so synthesis gates their enable with the reset through a LUT. The engines, the solver and the point table have such registers, and they take their block's copy through that LUT. The enable nets stay inside the block, because the copy is local.
+
 Clock crossings
 ---------------
 

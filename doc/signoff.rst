@@ -48,6 +48,8 @@ It builds the netlist once (``make synth``), then runs CI (``make test``) beside
 
 The release passes when every step passes. Record each run in ``runs/``, failed ones too.
 
+``make synth`` runs ``flow/check_synth_log.py`` on the yosys log after every synthesis. It fails when the log is missing or lacks its ``End of script`` line, and when yosys reports multiple conflicting drivers for any signal, which means that more than one process assigns the same register bits, and the netlist need not behave as the RTL simulates. A netlist that fails is renamed ``talus_top.json.rejected``, so the next ``make`` synthesizes again.
+
 Checks and bars
 ---------------
 

@@ -25,7 +25,7 @@ The test command is:
 
     make test
 
-It builds the bit-exact model (`model/`, C++17) and its unit tests, lints the RTL with Verilator (as simulated and as synthesized, with width warnings on), runs the unit testbenches of every block (`tb/unit/*/run.sh`), the directed QSPI reset test (`tb/directed`), every top-level case in `tests/cases` under Verilator against the model and a four-state case under Icarus, synthesizes the whole design with `synth_ecp5`, checks every pin, I/O standard and channel reset net, packs it with nextpnr and checks that every pin register sits in its I/O cell, and runs the planted faults of `tests/faults/table.csv`. The last line is `N passed, N failed`. `.ci/run` calls it from a clean checkout. It needs yosys, nextpnr-ecp5 with the Trellis database, ecppack, Verilator, Icarus Verilog, g++ and python3, which this kind of machine provides.
+It builds the bit-exact model (`model/`, C++17) and its unit tests, lints the RTL with Verilator (as simulated and as synthesized, with width warnings on), runs the unit testbenches of every block (`tb/unit/*/run.sh`), the directed QSPI reset test (`tb/directed`), every top-level case in `tests/cases` under Verilator against the model and a four-state case under Icarus, synthesizes the whole design with `synth_ecp5` and fails on a signal with conflicting drivers, checks every pin, I/O standard and channel reset net, packs it with nextpnr and checks that every pin register sits in its I/O cell, and runs the planted faults of `tests/faults/table.csv`. The last line is `N passed, N failed`. `.ci/run` calls it from a clean checkout. It needs yosys, nextpnr-ecp5 with the Trellis database, ecppack, Verilator, Icarus Verilog, g++ and python3, which this kind of machine provides.
 
 Full-size work runs outside CI:
 
@@ -65,7 +65,7 @@ Met:
 |---|---|
 | The floorplan is not applied | The regions of `doc/floorplan.rst` are written as placement constraints (`flow/floorplan.py`, `flow/floorplan.txt`), but the first trial with them left 81,000 to 94,000 routing conflicts after about 100 minutes of routing on two seeds, where the release routes in 37 to 75 minutes without them, and a second table routed but missed every clock but QSPI (`clk_trk` 78 to 80 MHz, `clk_sram` 110 to 120 MHz, `runs/floorplan-first.md`). The channel halves were packed denser than the device as a whole, and the lower half has 62 multiplier sites for channel B's 55 multipliers. Release 1.0 therefore places without regions, and its SRAM address stages are placed where the placer puts them. |
 | The design is larger than the estimate | The device is 77% full of logic: 65,224 `TRELLIS_COMB` and 52,596 flops against the estimate of about 52,000 LUTs (`runs/release-1.0.md`). Each engine is 5,387 `TRELLIS_COMB` against about 3,200 LUTs, with 11 multipliers (`runs/ooc-track.md`). Timing closes at this size, so no function or width was cut to meet the estimate. |
-| Two of four seeds miss `clk_trk` | Seeds 2 and 3 reach 82.70 and 87.94 MHz of 90. On both the worst path is channel A's `clk_trk` reset, one synchronizer driving about 1,700 flop resets and enables through a LUT over 119 tiles. The `clk_sram` reset was fixed the same way in this release with four copy flops per channel, and the `clk_trk` reset needs the same copies per engine (`runs/release-1.0.md`). |
+| Two of four seeds miss `clk_trk` | Seeds 2 and 3 reach 82.70 and 87.94 MHz of 90. On both the worst path is channel A's `clk_trk` reset, one synchronizer driving about 1,700 flop resets and enables through a LUT over 119 tiles (`runs/release-1.0.md`). The release's four `clk_sram` copy flops per channel were merged into one by synthesis. Each channel now has 10 `clk_trk` and 4 `clk_sram` copies that stay apart, and the fetch unit's idle flag is registered, but that design has not been placed and routed yet (`runs/reset-copies.md`). |
 | A level track takes about 2,210 cycles, not 2,025 | The prologue needs 270 cycles and each pass 4 setup cycles, so the worst-case batch takes 14.17 ms of its 16.4 ms window (`runs/signoff-worst-rate.md`). |
 | I/O timing rests on assumed figures | nextpnr models no pad or I/O buffer delay on the ECP5. The SRAM, sensor, video and QSPI budgets use assumed data sheet, board and tap delay figures, each marked in `doc/budgets.rst` and `doc/sram_timing.rst`, which the board design must confirm. The routed delays of the SRAM address stages were not reported. |
 | The netlist is simulated with nominal cell models | The netlist smoke test uses the project's own `DP16KD`, `MULT18X18D` and `TRELLIS_IO` models, each checked against the RTL, and the sensor input delay at its nominal tap only. No Icarus run of the full netlist exists, and single-domain resets and clock loss were not run on the netlist. |
