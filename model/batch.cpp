@@ -93,7 +93,7 @@ BatchResult run_batch(std::vector<Slot>& slots, const Pyramid* prev, const Pyram
             r.status = STATUS_TIMED_OUT;
             result.late = true;
         } else {
-            r.status = track_point(*prev, next, slot.x, slot.y, params, &qx, &qy, &result.iterations);
+            r.status = track_point(*prev, next, slot.x, slot.y, params, &qx, &qy, &result.iterations, &r.fit);
         }
         if (r.status == STATUS_TRACKED) {
             slot.x = r.new_x = qx;
@@ -124,11 +124,19 @@ BatchResult run_batch(std::vector<Slot>& slots, const Pyramid* prev, const Pyram
 }
 
 void record_words(const Record& r, int words[RECORD_WORDS]) {
+    // Force a zero fit for a timed-out or free slot, because whether a timed-out point's forward track
+    // had finished depends on the clock phase.
+    int iterations = 0, code = 0;
+    if (r.status != STATUS_TIMED_OUT && r.status != STATUS_WAS_FREE) {
+        iterations = r.fit.iterations;
+        code = residual_code(r.fit.residual);
+    }
+
     uint64_t low = uint64_t(r.slot & 0x1FF) | (uint64_t(r.status & 7) << 9) | (uint64_t(r.seed & 1) << 12) |
                    (uint64_t(r.prev_x & 0xFFFF) << 13) | (uint64_t(r.prev_y & 0x7FFF) << 29) |
                    (uint64_t(r.new_x & 0xFFFF) << 44);
-    uint64_t high = uint64_t(r.new_y & 0x7FFF);
-    // bits 74:60 span the two halves
+    uint64_t high = uint64_t(r.new_y & 0x7FFF) | (uint64_t(iterations & 0xF) << 15) | (uint64_t(code & 0xFFFF) << 19);
+    // bits 95:60 span the two halves
     low |= (high & 0xF) << 60;
     high >>= 4;
     for (int k = 0; k < RECORD_WORDS; k++) {

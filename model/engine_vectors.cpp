@@ -124,7 +124,7 @@ int engine_vectors(int count, uint64_t seed, const std::string& out) {
         case SETTINGS:
             params.huber_k = random.range(0, 2048);
             params.min_eig = random.range(0, 65535);
-            params.iter_max = random.range(1, 8);
+            params.iter_max = random.range(0, 8);
             params.stop_eps = random.range(0, 15);
             break;
         case SINGULAR:
@@ -157,8 +157,10 @@ int engine_vectors(int count, uint64_t seed, const std::string& out) {
         in_file << '\n';
         for (const PassRecord& p : passes)
             out_file << "P " << p.pass << ' ' << p.sums.gxx << ' ' << p.sums.gxy << ' ' << p.sums.gyy << ' '
-                     << p.sums.bx << ' ' << p.sums.by << ' ' << p.status << ' ' << p.dx << ' ' << p.dy << '\n';
-        out_file << "R " << result.status << ' ' << result.vx << ' ' << result.vy << ' ' << result.passes << '\n';
+                     << p.sums.bx << ' ' << p.sums.by << ' ' << p.status << ' ' << p.dx << ' ' << p.dy << ' '
+                     << p.sums.residual << '\n';
+        out_file << "R " << result.status << ' ' << result.vx << ' ' << result.vy << ' ' << result.passes << ' '
+                 << result.iterations << ' ' << residual_code(result.residual) << '\n';
 
         if (kind == NORMAL && result.status == 0 && level == 0) {
             error_sum += std::hypot(result.vx - true_vx, result.vy - true_vy) / 32.0;

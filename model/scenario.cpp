@@ -636,7 +636,7 @@ uint32_t Model::predict_status(const Event& e) const {
 uint32_t Model::read_value(const Event& e) const {
     const RegisterSet& staged = staged_at_event_.at(e.order);
     int address = int(e.a);
-    if (address == 0) return 0x7A1C0001u;
+    if (address == 0) return 0x7A1C0002u;
     if (address == 1 || address == 3) return predict_status(e);
     if (((address >> 8) == 1 || (address >> 8) == 2) && (address & 0xFF) >= 0x10 && (address & 0xFF) <= 0x13)
         return predict_status(e);
@@ -877,8 +877,8 @@ void Model::forward_camera(int c) {
         }
         const Settings& tag = ch.tag;
         if (tag.track_enable) {
-            if (tag.iter_max < 1 || tag.iter_max > 8)
-                throw std::runtime_error("scenario: ITER_MAX outside 1..8 in a batch of camera " + std::to_string(c));
+            if (tag.iter_max < 0 || tag.iter_max > 8)
+                throw std::runtime_error("scenario: ITER_MAX outside 0..8 in a batch of camera " + std::to_string(c));
             if (tag.cutoff > tag.height - 4)
                 throw std::runtime_error("scenario: CUTOFF above height - 4 in a batch of camera " + std::to_string(c));
             if (tag.hpt + tag.hpb > 100 || tag.wpl + tag.wpr > 100)

@@ -30,6 +30,11 @@ int bit_length(int64_t a) {
     return n;
 }
 
+int residual_code(int64_t residual) {
+    int exponent = std::max(0, bit_length(residual) - 11);
+    return (exponent << 11) | int(residual >> exponent);
+}
+
 int pyramid_pixel(const uint16_t* image, int w, int h, int y, int x) {
     int64_t sum = 0;
     for (int i = -2; i <= 2; i++) {
@@ -237,6 +242,7 @@ void iteration_accumulate(Sums& sums, int i_value, int ix, int iy, int j_value, 
     sums.gyy += wy * iy;
     sums.bx += int64_t(psi) * ix;
     sums.by += int64_t(psi) * iy;
+    sums.residual += int64_t(std::abs(psi)) * magnitude;
 }
 
 Normalized normalize(int64_t gxx, int64_t gxy, int64_t gyy, int64_t bx, int64_t by) {
@@ -340,6 +346,8 @@ LevelResult level_track(int w, int h, int px, int py, int vx, int vy, const Trac
         step.sums = pass_sums;
         step.status = solve(pass_sums.gxx, pass_sums.gxy, pass_sums.gyy, pass_sums.bx, pass_sums.by, &step.dx, &step.dy);
         result.passes = pass + 1;
+        result.iterations = pass;
+        result.residual = pass_sums.residual;
         if (step.status == 0) {
             result.vx += step.dx;
             result.vy += step.dy;
@@ -373,7 +381,8 @@ Pyramid build_pyramid(const std::vector<uint16_t>& image, int w, int h) {
 }
 
 int track(const Pyramid& prev, const Pyramid& next, int x, int y, const TrackParams& params, int* rx, int* ry,
-          IterationCount* count) {
+          IterationCount* count, Fit* fit) {
+    if (fit) *fit = Fit();
     int vx = 0, vy = 0;
     int prev_patch[PREV_SIZE * PREV_SIZE], next_patch[NEXT_SIZE * NEXT_SIZE];
     for (int level = LEVELS - 1; level >= 0; level--) {
@@ -390,6 +399,10 @@ int track(const Pyramid& prev, const Pyramid& next, int x, int y, const TrackPar
             if (result.passes - 1 == params.iter_max) count->full_levels++;
         }
         if (result.status) return result.status;
+        if (fit && level == 0) {
+            fit->iterations = result.iterations;
+            fit->residual = result.residual;
+        }
         vx = result.vx;
         vy = result.vy;
         if (level > 0) {
@@ -409,8 +422,8 @@ bool round_trip_fail(int ex, int ey, int rt_thresh) {
 }
 
 int track_point(const Pyramid& prev, const Pyramid& next, int x, int y, const TrackParams& params, int* qx, int* qy,
-                IterationCount* count) {
-    int status = track(prev, next, x, y, params, qx, qy, count);
+                IterationCount* count, Fit* fit) {
+    int status = track(prev, next, x, y, params, qx, qy, count, fit);
     if (status) return status;
     if (!position_inside(*qx, *qy, prev.width, prev.height)) return STATUS_OUTSIDE;
     int bx, by;

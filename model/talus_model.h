@@ -59,6 +59,8 @@ int mirror(int a, int n);
 int64_t clamp(int64_t a, int64_t lo, int64_t hi);
 // Bits needed for a non-negative value (0 for 0)
 int bit_length(int64_t a);
+// Residual code of a weighted residual below 2^40: exponent in bits 15:11, mantissa in bits 10:0
+int residual_code(int64_t residual);
 
 // Pyramid builder
 
@@ -129,13 +131,14 @@ void patch_gradient(const int* patch, int size, int row, int col, int x, int y, 
 // True when the 15x15 window centred on integer (cx, cy) lies wholly outside w x h
 bool window_outside(int cx, int cy, int w, int h);
 
-// Five sums of one pass
+// Five sums of one pass and its weighted residual
 struct Sums {
     int64_t gxx = 0, gxy = 0, gyy = 0, bx = 0, by = 0;
+    int64_t residual = 0;
 };
 // Prologue step: add one window pixel's unweighted products
 void prologue_accumulate(Sums& sums, int ix, int iy);
-// Iteration step: weigh residual J - I and add one window pixel's five products
+// Iteration step: weigh residual J - I and add one window pixel's five products and psi*r
 void iteration_accumulate(Sums& sums, int i_value, int ix, int iy, int j_value, int huber_k);
 
 // Solver normalization of the five sums
@@ -173,11 +176,13 @@ struct PassRecord {
     int status = 0;
     int dx = 0, dy = 0;
 };
-// Result of a level track
+// Result of a level track; iterations and residual describe the last iteration pass, zero when none ran
 struct LevelResult {
     int status = 0;
     int vx = 0, vy = 0;
     int passes = 0;
+    int iterations = 0;
+    int64_t residual = 0;
 };
 // Level track on fetched patches: prev is 18x18 at (ix-8, iy-8), next is 24x24 at (jx-11, jy-11)
 LevelResult level_track(int w, int h, int px, int py, int vx, int vy, const TrackParams& params,
@@ -200,16 +205,24 @@ struct Pyramid {
 // Build levels 1 and 2 from a captured image
 Pyramid build_pyramid(const std::vector<uint16_t>& image, int w, int h);
 
-// Track position (x, y) from one pyramid into another; status and the result, count adds the iteration work
+// Iteration count and weighted residual that a record carries
+struct Fit {
+    int iterations = 0;
+    int64_t residual = 0;
+};
+
+// Track position (x, y) from one pyramid into another; status and the result, count adds the iteration work,
+// fit takes the level-0 result when that level ends with status 0 and is zero otherwise
 int track(const Pyramid& prev, const Pyramid& next, int x, int y, const TrackParams& params, int* rx, int* ry,
-          IterationCount* count = nullptr);
+          IterationCount* count = nullptr, Fit* fit = nullptr);
 // True when a Q.5 position lies inside [0, 32w) x [0, 32h)
 bool position_inside(int x, int y, int w, int h);
 // True when the round-trip error (ex, ey) is above the threshold
 bool round_trip_fail(int ex, int ey, int rt_thresh);
-// Forward and backward track of one point; status and the new position, count adds the iteration work
+// Forward and backward track of one point; status and the new position, count adds the iteration work,
+// fit is the forward track's level-0 fit
 int track_point(const Pyramid& prev, const Pyramid& next, int x, int y, const TrackParams& params, int* qx, int* qy,
-                IterationCount* count = nullptr);
+                IterationCount* count = nullptr, Fit* fit = nullptr);
 
 // Slots, replacement and records
 
@@ -223,6 +236,7 @@ struct Record {
     int seed = 0;
     int prev_x = 0, prev_y = 0;
     int new_x = 0, new_y = 0;
+    Fit fit;
 };
 // Cell index of a Q.5 position
 int cell_of(int x, int y, int w);
@@ -243,7 +257,7 @@ struct BatchResult {
 BatchResult run_batch(std::vector<Slot>& slots, const Pyramid* prev, const Pyramid& next,
                       const std::vector<Candidate>& table, const Settings& settings, bool track,
                       const std::vector<int>& timed_out);
-// Pack a record into 8 words of 12 bits
+// Pack a record into 8 words of 12 bits; statuses 6 and 7 carry a zero fit
 void record_words(const Record& record, int words[RECORD_WORDS]);
 // Header line of W words
 std::vector<int> header_line(int w, int camera, int frame, int flags, int count, int live, int late_count);
