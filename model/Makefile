@@ -42,7 +42,7 @@ scenes: $(MODEL)
 	@for scene in $(SCENES); do \
 	  echo "scenes: $$scene"; \
 	  $(MODEL) scenes --scene $$scene --frames 60 --seed 1 > $(BUILD)/scenes/$$scene.txt || exit 1; \
-	  tail -4 $(BUILD)/scenes/$$scene.txt; \
+	  tail -9 $(BUILD)/scenes/$$scene.txt; \
 	done
 
 clean:

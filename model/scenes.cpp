@@ -32,6 +32,34 @@ double percentile(std::vector<double> values, double p) {
     return values[std::min(index, values.size() - 1)];
 }
 
+// Residual codes and iteration counts of one group of records
+struct FitGroup {
+    std::vector<double> codes, iterations;
+    void add(const Record& r) {
+        codes.push_back(residual_code(r.fit.residual));
+        iterations.push_back(r.fit.iterations);
+    }
+};
+
+// Weighted residual that a code stands for, its mantissa shifted back
+double code_value(double code) {
+    int c = int(code);
+    return double(c & 2047) * double(int64_t(1) << (c >> 11));
+}
+
+void print_fit(const std::string& scene, const char* name, const FitGroup& group) {
+    if (group.codes.empty()) {
+        std::printf("summary %s: %-10s      0 records\n", scene.c_str(), name);
+        return;
+    }
+    double median = percentile(group.codes, 0.5), p95 = percentile(group.codes, 0.95);
+    std::printf("summary %s: %-10s %6zu records, code median %5.0f (E %.3g, %.1f grey rms), p95 %5.0f (E %.3g, %.1f grey "
+                "rms), iterations median %.0f, p95 %.0f\n",
+                scene.c_str(), name, group.codes.size(), median, code_value(median),
+                std::sqrt(code_value(median) / 225) / 16, p95, code_value(p95), std::sqrt(code_value(p95) / 225) / 16,
+                percentile(group.iterations, 0.5), percentile(group.iterations, 0.95));
+}
+
 }  // namespace
 
 int run_scenes(const std::vector<std::string>& args) {
@@ -126,6 +154,7 @@ int run_scenes(const std::vector<std::string>& args) {
     long border_tried = 0, border_passed = 0;
     std::vector<double> border_errors;
     std::vector<double> frame_reject;
+    FitGroup fit_tracked, fit_round_trip, fit_other, fit_wrong;
 
     for (int t = 0; t < frames; t++) {
         Pyramid current = build_pyramid(scene.render(t), spec.width, spec.height);
@@ -148,6 +177,17 @@ int run_scenes(const std::vector<std::string>& args) {
             motion += std::hypot(tx - r.prev_x / 32.0, ty - r.prev_y / 32.0);
             double error = std::hypot(r.new_x / 32.0 - tx, r.new_y / 32.0 - ty);
             if (r.status == STATUS_TRACKED) errors.push_back(error);
+
+            // sort fields by status, and tracked points more than a pixel off
+            if (t > 0) {
+                if (r.status == STATUS_TRACKED)
+                    fit_tracked.add(r);
+                else if (r.status == STATUS_ROUND_TRIP)
+                    fit_round_trip.add(r);
+                else
+                    fit_other.add(r);
+                if (r.status == STATUS_TRACKED && error > 1.0) fit_wrong.add(r);
+            }
 
             // points within 8 pixels of the image border
             int x = r.prev_x >> 5, y = r.prev_y >> 5;
@@ -200,6 +240,17 @@ int run_scenes(const std::vector<std::string>& args) {
                 name.c_str(), border_tried, border_passed, border_mean, percentile(border_errors, 0.95));
     std::printf("summary %s: %.2f iteration passes per track and level\n", name.c_str(),
                 tried_total ? double(passes_total) / (tried_total * 2 * LEVELS) : 0.0);
+    print_fit(name, "tracked", fit_tracked);
+    print_fit(name, "round trip", fit_round_trip);
+    print_fit(name, "other", fit_other);
+    print_fit(name, "err > 1 px", fit_wrong);
+
+    // round-trip failures above the 95th percentile of tracked points
+    double limit = percentile(fit_tracked.codes, 0.95);
+    long above = std::count_if(fit_round_trip.codes.begin(), fit_round_trip.codes.end(),
+                               [&](double code) { return code > limit; });
+    std::printf("summary %s: %ld of %zu round-trip failures above the tracked p95 code %.0f\n", name.c_str(), above,
+                fit_round_trip.codes.size(), limit);
     return 0;
 }
 
