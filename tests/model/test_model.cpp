@@ -1,6 +1,8 @@
 // Model unit tests
+#include <cmath>
 #include <cstdint>
 #include <cstdio>
+#include <cstdlib>
 #include <string>
 #include <vector>
 
@@ -524,6 +526,373 @@ void test_records() {
     check_equal("records", "empty block is the header only", (long long)block.size(), 1);
 }
 
+
+// Residual and iteration count
+
+void test_residual_code() {
+    begin("residual code");
+
+    // Bit lengths 0 to 11 keep the value as the mantissa
+    check_equal("residual code", "E = 0", residual_code(0), 0);
+    check_equal("residual code", "E = 1", residual_code(1), 1);
+    check_equal("residual code", "E = 1024", residual_code(1024), 1024);
+    check_equal("residual code", "E = 2047", residual_code(2047), 2047);
+
+    // Bit length 12 takes exponent 1 and truncates the dropped bit
+    check_equal("residual code", "E = 2048", residual_code(2048), (1 << 11) | 1024);
+    check_equal("residual code", "E = 2049", residual_code(2049), (1 << 11) | 1024);
+    check_equal("residual code", "E = 2050", residual_code(2050), (1 << 11) | 1025);
+    check_equal("residual code", "E = 4095", residual_code(4095), (1 << 11) | 2047);
+    check_equal("residual code", "E = 4096", residual_code(4096), (2 << 11) | 1024);
+
+    // Bit lengths 39 and 40
+    check_equal("residual code", "E = 2^39 - 1", residual_code((int64_t(1) << 39) - 1), (28 << 11) | 2047);
+    check_equal("residual code", "E = 2^39", residual_code(int64_t(1) << 39), (29 << 11) | 1024);
+    check_equal("residual code", "E = 2^40 - 1", residual_code((int64_t(1) << 40) - 1), (29 << 11) | 2047);
+
+    // The largest sum, 225 pixels at |r| = K = 65520, is below 2^40
+    const int64_t largest = int64_t(225) * 65520 * 65520;
+    check_true("residual code", "largest E below 2^40", largest < (int64_t(1) << 40), true);
+    check_equal("residual code", "largest E", residual_code(largest), (29 << 11) | (largest >> 29));
+
+    // Mantissa shifted back brackets E, and the code never falls as E grows
+    int bad_bracket = 0, bad_order = 0;
+    int64_t e = 0;
+    int previous = -1;
+    while (e < (int64_t(1) << 40)) {
+        int code = residual_code(e);
+        int64_t low = int64_t(code & 2047) << (code >> 11);
+        int64_t high = int64_t((code & 2047) + 1) << (code >> 11);
+        if (e < low || e >= high) bad_bracket++;
+        if (code < previous) bad_order++;
+        previous = code;
+        e += 1 + e / 97;
+    }
+    check_equal("residual code", "E outside its code's range", bad_bracket, 0);
+    check_equal("residual code", "code falls as E grows", bad_order, 0);
+}
+
+void test_residual_sum() {
+    begin("residual sum");
+
+    // Inside K the term is r*r, with either sign
+    Sums sums;
+    iteration_accumulate(sums, 100, 10, -4, 108, 16);
+    check_equal("residual sum", "r = 8, K = 16", sums.residual, 64);
+    iteration_accumulate(sums, 108, 10, -4, 100, 16);
+    check_equal("residual sum", "r = -8 adds 64", sums.residual, 128);
+
+    // At |r| = K both forms agree, one above K the term is K*|r|
+    Sums at;
+    iteration_accumulate(at, 0, 1, 1, 16, 16);
+    check_equal("residual sum", "r = K = 16", at.residual, 256);
+    Sums above;
+    iteration_accumulate(above, 0, 1, 1, 17, 16);
+    check_equal("residual sum", "r = 17, K = 16", above.residual, 272);
+    Sums far;
+    iteration_accumulate(far, 0, 100, -50, 48, 16);
+    check_equal("residual sum", "r = 48, K = 16", far.residual, 768);
+    Sums below;
+    iteration_accumulate(below, 48, 100, -50, 0, 16);
+    check_equal("residual sum", "r = -48, K = 16", below.residual, 768);
+
+    // K = 0 gives zero, and the widest residual fits either form
+    Sums zero;
+    iteration_accumulate(zero, 0, 1, 1, 5, 0);
+    check_equal("residual sum", "r = 5, K = 0", zero.residual, 0);
+    Sums widest;
+    iteration_accumulate(widest, 0, 1, 1, 65520, 65535);
+    check_equal("residual sum", "r = 65520 inside K", widest.residual, int64_t(65520) * 65520);
+    Sums clipped;
+    iteration_accumulate(clipped, 65520, 1, 1, 0, 1024);
+    check_equal("residual sum", "r = -65520, K = 1024", clipped.residual, int64_t(1024) * 65520);
+
+    // The prologue adds no residual
+    Sums prologue;
+    prologue_accumulate(prologue, 300, -200);
+    check_equal("residual sum", "prologue", prologue.residual, 0);
+}
+
+// Frames for the fit rules, 160x160 around the point (80, 80)
+constexpr int FRAME = 160;
+constexpr int CENTRE = 80;
+
+// Texture symmetric about the centre, on which the tracks below stay at zero update
+std::vector<uint16_t> symmetric_texture(int amplitude) {
+    std::vector<uint16_t> image(FRAME * FRAME);
+    for (int y = 0; y < FRAME; y++)
+        for (int x = 0; x < FRAME; x++) {
+            double dx = x - CENTRE, dy = y - CENTRE;
+            double value = amplitude * std::cos(std::fabs(0.23 * dx + 0.11 * dy)) +
+                           amplitude * 5 / 6 * std::cos(std::fabs(0.09 * dx - 0.29 * dy));
+            image[y * FRAME + x] = uint16_t(2048 + std::lround(value));
+        }
+    return image;
+}
+
+// Same texture at an eighth of its contrast
+std::vector<uint16_t> faded(const std::vector<uint16_t>& image) {
+    std::vector<uint16_t> out(image.size());
+    for (size_t k = 0; k < image.size(); k++) out[k] = uint16_t(2048 + (int(image[k]) - 2048) / 8);
+    return out;
+}
+
+// Add a checkerboard, which the pyramid filter removes from levels 1 and 2 exactly
+std::vector<uint16_t> checkered(const std::vector<uint16_t>& image, int amplitude) {
+    std::vector<uint16_t> out(image.size());
+    for (int y = 0; y < FRAME; y++)
+        for (int x = 0; x < FRAME; x++)
+            out[y * FRAME + x] = uint16_t(image[y * FRAME + x] + ((x + y) & 1 ? -amplitude : amplitude));
+    return out;
+}
+
+// Sum of psi*r over the level-0 window at the centre, for zero motion at whole pixels
+int64_t window_residual(const std::vector<uint16_t>& prev, const std::vector<uint16_t>& next, int k) {
+    int64_t sum = 0;
+    for (int y = CENTRE - HALF_WINDOW; y <= CENTRE + HALF_WINDOW; y++)
+        for (int x = CENTRE - HALF_WINDOW; x <= CENTRE + HALF_WINDOW; x++) {
+            int64_t r = std::abs(16 * (int(next[y * FRAME + x]) - int(prev[y * FRAME + x])));
+            sum += r <= k ? r * r : k * r;
+        }
+    return sum;
+}
+
+// One live slot at the centre, an empty candidate table or one corner in the centre's cell
+std::vector<Slot> centre_slot() {
+    std::vector<Slot> slots(SLOTS);
+    slots[0].live = true;
+    slots[0].x = 32 * CENTRE;
+    slots[0].y = 32 * CENTRE;
+    return slots;
+}
+
+std::vector<Candidate> corner_table(bool with_corner) {
+    std::vector<Candidate> table(size_t(cells_across(FRAME)) * cells_down(FRAME) * 2);
+    if (with_corner) table[size_t(cell_of(32 * 90, 32 * 90, FRAME)) * 2] = make_candidate(90, 90);
+    return table;
+}
+
+Settings fit_settings(int min_eig, int huber_k, int iter_max) {
+    Settings s;
+    s.width = FRAME;
+    s.height = FRAME;
+    s.min_eig = min_eig;
+    s.huber_k = huber_k;
+    s.iter_max = iter_max;
+    s.stop_eps = 0;
+    return s;
+}
+
+void test_level_fit() {
+    begin("level fit");
+    std::vector<uint16_t> prev = symmetric_texture(60);
+    const int level_size = FRAME;
+    int prev_patch[PREV_SIZE * PREV_SIZE], next_patch[NEXT_SIZE * NEXT_SIZE];
+    TrackParams params;
+    params.min_eig = 0;
+    params.stop_eps = 0;
+    params.iter_max = 4;
+
+    // Shift the texture by (1.4, -0.7) pixels, so the first pass sees a larger residual than the last
+    std::vector<uint16_t> moved(FRAME * FRAME);
+    for (int y = 0; y < FRAME; y++)
+        for (int x = 0; x < FRAME; x++) {
+            double dx = x - 1.4 - CENTRE, dy = y + 0.7 - CENTRE;
+            double value = 60 * std::cos(std::fabs(0.23 * dx + 0.11 * dy)) + 50 * std::cos(std::fabs(0.09 * dx - 0.29 * dy));
+            moved[y * FRAME + x] = uint16_t(2048 + std::lround(value));
+        }
+    fetch_patch(prev, level_size, level_size, CENTRE - 8, CENTRE - 8, PREV_SIZE, prev_patch);
+    fetch_patch(moved, level_size, level_size, CENTRE - 11, CENTRE - 11, NEXT_SIZE, next_patch);
+    std::vector<PassRecord> passes;
+    LevelResult result = level_track(level_size, level_size, 32 * CENTRE, 32 * CENTRE, 0, 0, params, prev_patch,
+                                     next_patch, &passes);
+    check_equal("level fit", "shifted status", result.status, 0);
+    check_true("level fit", "shifted track runs 4 passes", passes.size() == 5, true);
+    if (passes.size() >= 4) {
+        check_equal("level fit", "iterations", result.iterations, (long long)passes.size() - 1);
+        check_equal("level fit", "residual of the last pass", result.residual, passes.back().sums.residual);
+        check_true("level fit", "first pass residual differs", passes[1].sums.residual != passes.back().sums.residual,
+                   true);
+        check_equal("level fit", "prologue residual", passes[0].sums.residual, 0);
+    }
+
+    // ITER_MAX 0 ends after the prologue with no count and no residual
+    params.iter_max = 0;
+    result = level_track(level_size, level_size, 32 * CENTRE, 32 * CENTRE, 0, 0, params, prev_patch, next_patch, nullptr);
+    check_equal("level fit", "ITER_MAX 0 status", result.status, 0);
+    check_equal("level fit", "ITER_MAX 0 passes", result.passes, 1);
+    check_equal("level fit", "ITER_MAX 0 iterations", result.iterations, 0);
+    check_equal("level fit", "ITER_MAX 0 residual", result.residual, 0);
+
+    // A failed level keeps the count and residual of its last pass. Every r is 16*1700 in magnitude and K is 1,
+    // so every Huber weight rounds the weighted gradients to zero and the first pass is singular.
+    std::vector<uint16_t> base = symmetric_texture(150);
+    std::vector<uint16_t> board = checkered(base, 1700);
+    fetch_patch(base, level_size, level_size, CENTRE - 8, CENTRE - 8, PREV_SIZE, prev_patch);
+    fetch_patch(board, level_size, level_size, CENTRE - 11, CENTRE - 11, NEXT_SIZE, next_patch);
+    params.iter_max = 5;
+    params.huber_k = 1;
+    result = level_track(level_size, level_size, 32 * CENTRE, 32 * CENTRE, 0, 0, params, prev_patch, next_patch, nullptr);
+    check_equal("level fit", "singular status", result.status, STATUS_SINGULAR);
+    check_equal("level fit", "singular iterations", result.iterations, 1);
+    check_equal("level fit", "singular residual", result.residual, 225 * 16 * 1700);
+
+    // A window wholly outside runs no pass
+    result = level_track(level_size, level_size, 32 * CENTRE, 32 * CENTRE, 32 * 200, 0, params, prev_patch, next_patch,
+                         nullptr);
+    check_equal("level fit", "outside status", result.status, STATUS_OUTSIDE);
+    check_equal("level fit", "outside iterations", result.iterations, 0);
+    check_equal("level fit", "outside residual", result.residual, 0);
+}
+
+void test_fit_rule() {
+    begin("fit rule");
+
+    // Forward track at zero update on every level, backward prologue on the faded frame below MIN_EIG
+    std::vector<uint16_t> prev = symmetric_texture(60), next = faded(prev);
+    Pyramid before = build_pyramid(prev, FRAME, FRAME), after = build_pyramid(next, FRAME, FRAME);
+    Settings settings = fit_settings(4096, 1024, 5);
+    TrackParams params = track_params(settings);
+    const int64_t expected = window_residual(prev, next, 1024);
+    int qx = 0, qy = 0;
+    Fit fit;
+    check_equal("fit rule", "forward status", track(before, after, 32 * CENTRE, 32 * CENTRE, params, &qx, &qy, nullptr, &fit),
+                0);
+    check_equal("fit rule", "forward x", qx, 32 * CENTRE);
+    check_equal("fit rule", "forward y", qy, 32 * CENTRE);
+    check_equal("fit rule", "forward iterations", fit.iterations, 5);
+    check_equal("fit rule", "forward residual", fit.residual, expected);
+    check_true("fit rule", "some residuals above K", expected < window_residual(prev, next, 65535), true);
+
+    // Backward failure keeps the forward fields
+    Fit point_fit;
+    check_equal("fit rule", "backward failure status",
+                track_point(before, after, 32 * CENTRE, 32 * CENTRE, params, &qx, &qy, nullptr, &point_fit),
+                STATUS_LOW_EIGEN);
+    check_equal("fit rule", "backward failure iterations", point_fit.iterations, 5);
+    check_equal("fit rule", "backward failure residual", point_fit.residual, expected);
+
+    // Also in the batch, with and without a seed in the failed slot
+    for (int seeded = 0; seeded < 2; seeded++) {
+        std::string which = seeded ? "reseeded " : "";
+        std::vector<Slot> slots = centre_slot();
+        BatchResult batch = run_batch(slots, &before, after, corner_table(seeded), settings, true, {});
+        check_equal("fit rule", which + "record count", (long long)batch.records.size(), 1);
+        if (batch.records.size() != 1) continue;
+        const Record& r = batch.records[0];
+        check_equal("fit rule", which + "record status", r.status, STATUS_LOW_EIGEN);
+        check_equal("fit rule", which + "record seed", r.seed, seeded);
+        check_equal("fit rule", which + "record iterations", r.fit.iterations, 5);
+        check_equal("fit rule", which + "record residual", r.fit.residual, expected);
+        int words[RECORD_WORDS];
+        record_words(r, words);
+        int code = residual_code(expected);
+        check_equal("fit rule", which + "word 6", words[6], ((r.new_y >> 12) & 7) | (5 << 3) | ((code & 31) << 7));
+        check_equal("fit rule", which + "word 7", words[7], code >> 5);
+    }
+
+    // A forward failure in level 0 after an iteration pass gives zeros
+    std::vector<uint16_t> base = symmetric_texture(150), board = checkered(base, 1700);
+    Pyramid plain = build_pyramid(base, FRAME, FRAME), checked = build_pyramid(board, FRAME, FRAME);
+    check_true("fit rule", "checkerboard gone from level 1", checked.level[1] == plain.level[1], true);
+    Settings failing = fit_settings(0, 1, 5);
+    check_equal("fit rule", "forward failure status",
+                track_point(plain, checked, 32 * CENTRE, 32 * CENTRE, track_params(failing), &qx, &qy, nullptr, &point_fit),
+                STATUS_SINGULAR);
+    check_equal("fit rule", "forward failure iterations", point_fit.iterations, 0);
+    check_equal("fit rule", "forward failure residual", point_fit.residual, 0);
+    std::vector<Slot> slots = centre_slot();
+    BatchResult batch = run_batch(slots, &plain, checked, corner_table(true), failing, true, {});
+    if (batch.records.size() == 1) {
+        check_equal("fit rule", "forward failure record status", batch.records[0].status, STATUS_SINGULAR);
+        check_equal("fit rule", "forward failure record iterations", batch.records[0].fit.iterations, 0);
+        check_equal("fit rule", "forward failure record residual", batch.records[0].fit.residual, 0);
+    } else {
+        check_equal("fit rule", "forward failure record count", (long long)batch.records.size(), 1);
+    }
+
+    // Timed-out and free records carry zeros, whatever the fit holds
+    slots = centre_slot();
+    batch = run_batch(slots, &before, after, corner_table(true), settings, true, {0});
+    check_equal("fit rule", "timed-out record count", (long long)batch.records.size(), 1);
+    if (batch.records.size() == 1) {
+        check_equal("fit rule", "timed-out status", batch.records[0].status, STATUS_TIMED_OUT);
+        check_equal("fit rule", "timed-out iterations", batch.records[0].fit.iterations, 0);
+    }
+    for (int status : {STATUS_TIMED_OUT, STATUS_WAS_FREE}) {
+        Record r;
+        r.slot = 17;
+        r.status = status;
+        r.new_y = 0x7654;
+        r.fit.iterations = 9;
+        r.fit.residual = int64_t(0x7CD) << 21;
+        int words[RECORD_WORDS];
+        record_words(r, words);
+        std::string which = "status " + std::to_string(status);
+        check_equal("fit rule", which + " word 6", words[6], 0x007);
+        check_equal("fit rule", which + " word 7", words[7], 0x000);
+    }
+
+    // Every other status packs the count in bits 78:75 and the code in 94:79
+    for (int status = STATUS_TRACKED; status <= STATUS_SINGULAR; status++) {
+        Record r;
+        r.slot = 17;
+        r.status = status;
+        r.new_y = 0x7654;
+        r.fit.iterations = 9;
+        r.fit.residual = int64_t(0x7CD) << 21;
+        int words[RECORD_WORDS];
+        record_words(r, words);
+        std::string which = "status " + std::to_string(status);
+        check_equal("fit rule", which + " word 0", words[0], 0x011 | (status << 9));
+        check_equal("fit rule", which + " word 5", words[5], 0x654);
+        check_equal("fit rule", which + " word 6", words[6], 0x6CF);
+        check_equal("fit rule", which + " word 7", words[7], 0x57E);
+    }
+}
+
+void test_iter_zero() {
+    begin("iter zero");
+    std::vector<uint16_t> prev = symmetric_texture(60), next = faded(prev);
+    Pyramid before = build_pyramid(prev, FRAME, FRAME), after = build_pyramid(next, FRAME, FRAME);
+
+    // A fit left from an earlier track must not survive a track without iteration passes
+    Settings settings = fit_settings(0, 1024, 5);
+    int qx = 0, qy = 0;
+    Fit fit;
+    track(before, after, 32 * CENTRE, 32 * CENTRE, track_params(settings), &qx, &qy, nullptr, &fit);
+    check_equal("iter zero", "ITER_MAX 5 iterations", fit.iterations, 5);
+    settings.iter_max = 0;
+    check_equal("iter zero", "ITER_MAX 0 status",
+                track_point(before, after, 32 * CENTRE, 32 * CENTRE, track_params(settings), &qx, &qy, nullptr, &fit),
+                STATUS_TRACKED);
+    check_equal("iter zero", "ITER_MAX 0 iterations", fit.iterations, 0);
+    check_equal("iter zero", "ITER_MAX 0 residual", fit.residual, 0);
+
+    // A batch with ITER_MAX 0 after one with real residuals
+    std::vector<Slot> slots = centre_slot();
+    settings.iter_max = 5;
+    settings.min_eig = 0;
+    BatchResult first = run_batch(slots, &before, after, corner_table(false), settings, true, {});
+    check_equal("iter zero", "first batch records", (long long)first.records.size(), 1);
+    if (first.records.size() == 1) {
+        check_equal("iter zero", "first batch iterations", first.records[0].fit.iterations, 5);
+        check_equal("iter zero", "first batch residual", first.records[0].fit.residual, window_residual(prev, next, 1024));
+    }
+    settings.iter_max = 0;
+    slots = centre_slot();
+    BatchResult second = run_batch(slots, &before, after, corner_table(false), settings, true, {});
+    check_equal("iter zero", "second batch records", (long long)second.records.size(), 1);
+    if (second.records.size() == 1) {
+        check_equal("iter zero", "second batch status", second.records[0].status, STATUS_TRACKED);
+        check_equal("iter zero", "second batch iterations", second.records[0].fit.iterations, 0);
+        check_equal("iter zero", "second batch residual", second.records[0].fit.residual, 0);
+        int words[RECORD_WORDS];
+        record_words(second.records[0], words);
+        check_equal("iter zero", "second batch word 7", words[7], 0);
+    }
+}
+
 }  // namespace
 
 int main() {
@@ -539,6 +908,11 @@ int main() {
     test_round_trip();
     test_replacement();
     test_records();
+    test_residual_code();
+    test_residual_sum();
+    test_level_fit();
+    test_fit_rule();
+    test_iter_zero();
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;
 }
