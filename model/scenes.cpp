@@ -245,12 +245,15 @@ int run_scenes(const std::vector<std::string>& args) {
     print_fit(name, "other", fit_other);
     print_fit(name, "err > 1 px", fit_wrong);
 
-    // round-trip failures above the 95th percentile of tracked points
+    // bad tracks above the 95th percentile of tracked points
     double limit = percentile(fit_tracked.codes, 0.95);
-    long above = std::count_if(fit_round_trip.codes.begin(), fit_round_trip.codes.end(),
-                               [&](double code) { return code > limit; });
-    std::printf("summary %s: %ld of %zu round-trip failures above the tracked p95 code %.0f\n", name.c_str(), above,
-                fit_round_trip.codes.size(), limit);
+    auto above = [&](const FitGroup& group) {
+        return std::count_if(group.codes.begin(), group.codes.end(), [&](double code) { return code > limit; });
+    };
+    std::printf("summary %s: above the tracked p95 code %.0f: %ld of %zu round-trip failures, %ld of %zu tracked "
+                "points more than 1 px off\n",
+                name.c_str(), limit, long(above(fit_round_trip)), fit_round_trip.codes.size(), long(above(fit_wrong)),
+                fit_wrong.codes.size());
     return 0;
 }
 
