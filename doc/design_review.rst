@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row below is a fault that a failing case showed, with the fix that the specification now carries and the test or run that covers it. Rows 1 to 7 come from the first review of the plan, rows 8 to 12 from a second review, rows 13 to 16 from cases worked while the interfaces were fixed, rows 17 to 19 from cases worked on the pin timing after the third full-size run, row 20 from the rate sign-off, and row 21 from a top-level case that fails on the present RTL. Test cases are folders under ``tests/cases``, and their status is in the README.
+The plan was reviewed before design work by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row below is a fault that a failing case showed, with the fix that the specification now carries and the test or run that covers it. Rows 1 to 7 come from the first review of the plan, rows 8 to 12 from a second review, rows 13 to 16 from cases worked while the interfaces were fixed, rows 17 to 19 from cases worked on the pin timing after the third full-size run, row 20 from the rate sign-off, row 21 from a top-level case that fails on the present RTL, and rows 22 to 25 from cases worked through the residual and iteration count of record format 2. Test cases are folders under ``tests/cases``, and their status is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,23 @@ The plan was reviewed before design work by working concrete cases through it: r
      - low
      - Each clock monitor keeps a flag without reset that is set once its clock has been present. A flagged clock that has not toggled for 64 cycles after the reset is reported lost, and the buffer manager takes it like any other loss: it is counted, raises its interrupt bit and holds the sensor side in reset until the return is detected. A clock that first starts after the reset is not lost, so a late sensor at power-up gives no resumed flag. The model follows the same rule.
      - ``reset_during_outage`` (resumed header 232.6 us after the return, ``A.LOSS_COUNT`` 1 and ``IRQ_STATUS`` bit 4 after the reset)
+   * - 22
+     - A point finishes its forward track, fails its round trip and takes a seed from the free queue in the same batch. With the count and code carried in the result word, the write of the round-trip status and of the seed rewrites the whole word, so the record of the failed point carries zeros. A backward failure of any status loses the fields in the same way.
+     - high
+     - The point table keeps each slot's 20 bits in a table of its own with its own write enable. The table is cleared in the batch-start sweep, written only by the level-0 result of a forward task that ends with status 0, and read beside the result word when the record is written.
+     - ``residual_reseed``; model unit test group ``fit rule``
+   * - 23
+     - A point's forward track finishes a few cycles before the cut, and its backward track is abandoned. Whether its timed-out record carried the forward fields depended on where the cut fell against the engine's passes, which the model cannot know from the list of timed-out slots.
+     - medium
+     - Records with status 6 and 7 carry zeros, forced when the record is written.
+     - ``cutoff_early`` and ``frame_before_cutoff``, which check that timed-out points carry zeros; model unit test group ``fit rule``
+   * - 24
+     - A 16-bit field holding ``E >> 11`` saturates at ``E = 2^27``. A uniform residual of about 48 grey levels reaches that (``r`` = 772 in 12.4 units, 225 x 772^2 = 1.34 x 10^8), inside the default ``HUBER_K`` of 64 grey levels, so an exposure step or an occluded window reads the same as any worse fit. In the full-size model scenes the tracked points more than a pixel off have a median ``E`` from 1.1 x 10^8 to 7.7 x 10^8 (``runs/model-scenes.md``).
+     - medium
+     - The record carries a floating-point residual code with a 5-bit exponent and an 11-bit mantissa. It holds every ``E`` below 2^40, which covers every sum of 225 terms, and never saturates.
+     - ``residual_exposure``; model unit test group ``residual code``
+   * - 25
+     - ``ITER_MAX`` 0 is committed after a batch with real residuals. Every level then ends after its prologue without an iteration pass, and an engine context that clears its count and sum only when an iteration pass starts reports the count and residual of the last level track that it ran before.
+     - low
+     - Each engine context clears its count and sum when a level starts, so a level track without an iteration pass has a count of 0 and a residual of 0.
+     - ``residual_iter_zero``; model unit test group ``iter zero``

@@ -167,8 +167,12 @@ A record is 96 bits, sent as 8 words with word ``k`` holding bits ``[12k+11:12k]
      - new position ``x``, Q11.5, level 0 of frame ``n``
    * - 74:60
      - new position ``y``, Q10.5
-   * - 95:75
-     - zero, reserved for the final weighted residual and iteration count
+   * - 78:75
+     - iteration count of the forward level-0 track, 0 to 8
+   * - 94:79
+     - residual code of that track, exponent in bits 94:90 and mantissa in bits 89:79
+   * - 95
+     - zero
 
 .. list-table::
    :header-rows: 1
@@ -177,40 +181,51 @@ A record is 96 bits, sent as 8 words with word ``k`` holding bits ``[12k+11:12k]
      - Meaning
      - Previous position
      - New position
+     - Count and code
    * - 0
      - tracked
      - position in ``n-1``
      - position in ``n``
+     - forward level 0
    * - 1
      - round trip error above ``RT_THRESH``
      - position in ``n-1``
      - seed or zero
+     - forward level 0
    * - 2
      - minimum eigenvalue below ``MIN_EIG``
      - position in ``n-1``
      - seed or zero
+     - forward level 0 or zero
    * - 3
      - window outside the image
      - position in ``n-1``
      - seed or zero
+     - forward level 0 or zero
    * - 4
      - update left the fetched patch
      - position in ``n-1``
      - seed or zero
+     - forward level 0 or zero
    * - 5
      - singular system
      - position in ``n-1``
      - seed or zero
+     - forward level 0 or zero
    * - 6
      - timed out at the cutoff
      - position in ``n-1``
      - seed or zero
+     - zero
    * - 7
      - slot was free before the batch
      - zero
      - seed
+     - zero
 
 A failed slot that took a seed carries the seed's position as its new position and the seed flag. A failed slot without a seed has a new position of zero. A status 7 record always has the seed flag.
+
+The count and code describe level 0 of the point's forward track, and the specification gives their arithmetic. A record with status 2 to 5 carries them when the forward track finished level 0 with status 0 and the point then failed in its backward track or on its position, and carries zeros when the forward track failed in a level. A timed-out record always carries zeros, even when its forward track had finished. A seed never changes the count and code of a failed slot.
 
 QSPI
 ----
@@ -254,8 +269,8 @@ Registers are 32 bits wide at word addresses. Undefined bits read as zero and un
    * - ``0x0000``
      - ``ID``
      - RO
-     - ``0x7A1C_0001``
-     - identification
+     - ``0x7A1C_0002``
+     - identification and record format
    * - ``0x0001``
      - ``STATUS``
      - RO
@@ -281,6 +296,8 @@ Registers are 32 bits wide at word addresses. Undefined bits read as zero and un
      - RW
      - 0
      - no function
+
+``ID`` tells you the record format. Release 1.0 reads ``0x7A1C_0001`` and sends records whose bits 95:75 are zero (record format 1). This release reads ``0x7A1C_0002`` and sends the iteration count and residual code in bits 94:75 (record format 2).
 
 Each camera has its own block at ``0x0100`` (A) and ``0x0200`` (B). Offsets ``0x00`` to ``0x08`` are staging registers and take effect through ``COMMIT`` and the frame's settings tag.
 
@@ -326,7 +343,7 @@ Each camera has its own block at ``0x0100`` (A) and ``0x0200`` (B). Offsets ``0x
      - ``TRACK``
      - RW
      - ``0x0020_0208``
-     - bits 3:0 ``ITER_MAX`` (1 to 8), bits 11:8 ``STOP_EPS`` (Q.5), bits 23:16 ``RT_THRESH`` (Q.5)
+     - bits 3:0 ``ITER_MAX`` (0 to 8), bits 11:8 ``STOP_EPS`` (Q.5), bits 23:16 ``RT_THRESH`` (Q.5)
    * - ``0x07``
      - ``CUTOFF``
      - RW

@@ -237,6 +237,6 @@ Timeouts
 Engine vectors
 --------------
 
-``talus_model engine-vectors --count N --seed S --out DIR`` writes ``engine_in.txt`` and ``engine_out.txt`` in the format of ``verification.rst``. ``make -C model engine-vectors`` writes 2000 tracks with seed 1 into ``build/vectors/engine/``. The tracks come from scenes of 1280x800, 256x192, 128x96 and 64x64 pixels on every level, with a share of points near the image edges, flat patches (some without noise, so that ``MIN_EIG`` 0 gives a singular system), start displacements that leave the patch, windows wholly outside the image, ``STOP_EPS`` 0 so that ``ITER_MAX`` is reached, and random settings.
+``talus_model engine-vectors --count N --seed S --out DIR`` writes ``engine_in.txt`` and ``engine_out.txt`` in the format of ``verification.rst``. ``make -C model engine-vectors`` writes 2000 tracks with seed 1 into ``build/vectors/engine/``. The tracks come from scenes of 1280x800, 256x192, 128x96 and 64x64 pixels on every level, with a share of points near the image edges, flat patches (some without noise, so that ``MIN_EIG`` 0 gives a singular system), start displacements that leave the patch, windows wholly outside the image, ``STOP_EPS`` 0 so that ``ITER_MAX`` is reached, and random settings that include ``ITER_MAX`` 0.
 
 A level whose window is wholly outside the image has no ``P`` line and reports ``passes`` 0. Otherwise ``passes`` counts the ``P`` lines, prologue included. The ``vx vy`` of the ``R`` line is the displacement after the last update, so it includes the update that left the patch, while a singular pass adds nothing and reports ``dx dy`` as 0.

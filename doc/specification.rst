@@ -126,8 +126,11 @@ Let ``(kx, ky) = (pL + v) >> 5`` and ``(gx, gy) = (pL + v) & 31``, with bilinear
     w   = 32768        when |r| <= K, else huber(|r|, K)      (Q1.15 unsigned)
     wx  = rnd(w*Ix, 15),  wy = rnd(w*Iy, 15)
     Gxx += wx*Ix,  Gxy += wx*Iy,  Gyy += wy*Iy,  bx += psi*Ix,  by += psi*Iy
+    E   += |psi| * |r|
 
 ``N`` is the next patch and ``K`` is ``HUBER_K`` (12.4 units). The sums start at zero on every pass, so the 2x2 system is built again on every iteration. Every product is below 2^32 in magnitude and 225 of them fit a 41-bit signed accumulator, so the sums never overflow.
+
+``E`` is the weighted residual of the pass. Its term is ``r*r`` when ``|r| <= K`` and ``K*|r|`` otherwise, so it is never negative. A term is at most 65520^2, and 225 of them stay below 2^40, so ``E`` is kept exactly in 40 unsigned bits without rounding.
 
 Huber weight
 ~~~~~~~~~~~~
@@ -161,12 +164,34 @@ On an iteration pass::
 
 ``sat`` limits the quotient magnitude to 2047, keeping its sign. The level fails with status *singular* when ``det <= 0``. Because ``32*nx / det`` is exact integer division truncated toward zero, the solver can use a sequential divider.
 
-The update is ``v = v + (dx, dy)``. Let ``(mx, my) = (pL + v) >> 5``. The level fails with status *left patch* when ``|mx - jx| > 4`` or ``|my - jy| > 4``, because the next window would leave the fetched patch. The level ends after the pass when ``dx*dx + dy*dy < STOP_EPS*STOP_EPS`` or when ``ITER_MAX`` passes have run.
+The update is ``v = v + (dx, dy)``. Let ``(mx, my) = (pL + v) >> 5``. The level fails with status *left patch* when ``|mx - jx| > 4`` or ``|my - jy| > 4``, because the next window would leave the fetched patch. The level ends after the pass when ``dx*dx + dy*dy < STOP_EPS*STOP_EPS`` or when ``ITER_MAX`` passes have run. With ``ITER_MAX`` 0 a level ends after its prologue with status 0 and ``v`` unchanged.
 
 Round trip
 ~~~~~~~~~~
 
 A forward track that ends with ``q = p + v`` outside ``[0, 32W) x [0, 32H)`` fails with status *outside*. The backward track starts from ``q`` and ends at ``b``. With ``e = b - p`` the point fails with status *round trip* when ``ex*ex + ey*ey > RT_THRESH*RT_THRESH``, and a backward track that fails in any level fails the point with that level's status. A point that passes keeps ``q`` as its new position.
+
+Residual and iteration count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each record describes the fit that produced its reported motion, which is level 0 of the forward track. The iteration count is the number of iteration passes that this level track ran, counting the pass that met the stop rule, so it lies between 1 and ``ITER_MAX``. The residual is ``E`` of its last iteration pass. A level track that runs no iteration pass (a window outside, a low eigenvalue or ``ITER_MAX`` 0) has a count of 0 and an ``E`` of 0, because the count and the sum are cleared when a level starts.
+
+The record carries ``E`` as a 16-bit residual code with a 5-bit exponent and an 11-bit mantissa::
+
+    L    = bitlength(E)          (0 for E = 0)
+    e    = max(0, L - 11)
+    m    = E >> e                (below 2^11)
+    code = (e << 11) | m
+
+A value of ``E`` below 2048 is carried exactly. Above that the code keeps the leading 11 bits and truncates the rest, and ``m << e`` gives ``E`` rounded down to that precision. The code never decreases as ``E`` grows, so codes can be compared directly.
+
+Whether a record carries the two fields depends on its status:
+
+* Status 0 and 1 always carry them.
+* Status 2 to 5 carry them when the forward track finished level 0 with status 0, which means that the backward track failed or that ``q`` lay outside the image. They carry zeros when the forward track failed in a level.
+* Status 6 and 7 always carry zeros. A timed-out point's fields are forced to zero when its record is written, because whether its forward track had finished before the cut depends on the phase of the clocks.
+
+A failed slot that takes a seed in the same batch keeps the fields of its failed track. Only the forward track's level 0 sets the fields, so a later backward failure, round-trip failure or seed never changes them.
 
 Replacement
 ~~~~~~~~~~~

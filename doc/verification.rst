@@ -102,7 +102,7 @@ The model also writes level-track vectors for the engine and solver unit tests, 
 
 ``px, py`` is ``pL`` and ``vx, vy`` the displacement at the start of the level, both Q.5. ``prev`` is the 18x18 previous patch and ``next`` the 24x24 next patch in row-major order, already mirrored. ``engine_out.txt`` has for each track one line per pass, then a result line::
 
-    P pass gxx gxy gyy bx by status dx dy
-    R status vx vy passes
+    P pass gxx gxy gyy bx by status dx dy residual
+    R status vx vy passes iterations code
 
-Pass 0 is the prologue, whose ``bx``, ``by``, ``dx`` and ``dy`` are zero. ``status`` uses the record codes, with 0 for success.
+Pass 0 is the prologue, whose ``bx``, ``by``, ``dx``, ``dy`` and ``residual`` are zero. ``residual`` is the pass's weighted residual ``E``. ``status`` uses the record codes, with 0 for success. ``passes`` counts the prologue and ``iterations`` does not. ``iterations`` and ``code`` are the iteration passes run and the residual code of the last one, 0 and 0 when none ran, also for a level track that failed. The zeros of a failed forward track in a record come from the point table, not from the engine.

@@ -78,6 +78,34 @@ In frame 21, 16 points passed the round trip with wrong matches (mean error 4.7 
 
 A whole track of a flat point still fails at level 2, which is tested first, so the reset value is not wrong for these scenes. A host that wants noise-only windows rejected on every level can set 4096.
 
+## Residual and iteration count
+
+Record format 2 adds the iteration count and the residual code of each point's forward level-0 track. The same five scenes were run again with `make -C model scenes` at commit 527d900, which also prints the median and 95th percentile of both fields by status. The tracking figures above came out the same. Status 2 to 5 are grouped as other failures. Tracked points more than 1 px from the known motion are a subset of status 0, and only the roi, thesis and shake scenes have them. `E` is the value that the code stands for (mantissa shifted back). As a guide, 225 pixels that all sit at `g` grey levels inside `HUBER_K` give `E = 225 (16g)^2`, so `E` = 6 x 10^7 is about 32 grey levels.
+
+| Scene | Group | Records | Code median (`E`) | Code p95 (`E`) | Count median | Count p95 |
+|---|---|---|---|---|---|---|
+| nominal | tracked | 22,656 | 28618 (1.6e7) | 32701 (6.5e7) | 1 | 2 |
+| roi | tracked | 22,656 | 29713 (1.7e7) | 32762 (6.7e7) | 1 | 2 |
+| roi | tracked, more than 1 px off | 107 | 34486 (1.1e8) | 38126 (3.3e8) | 3 | 7 |
+| thesis | tracked | 17,694 | 28441 (1.5e7) | 32622 (6.2e7) | 1 | 2 |
+| thesis | tracked, more than 1 px off | 123 | 34741 (1.3e8) | 38364 (3.9e8) | 3 | 6 |
+| edges | tracked | 22,596 | 28311 (1.4e7) | 32426 (5.6e7) | 1 | 2 |
+| edges | round trip | 8 | 40280 (7.2e8) | 44460 (3.1e9) | 8 | 8 |
+| edges | other | 52 | 39955 (5.5e8) | 44564 (3.3e9) | 1 | 8 |
+| shake | tracked | 21,532 | 29711 (1.7e7) | 32524 (5.9e7) | 1 | 2 |
+| shake | tracked, more than 1 px off | 7 | 40384 (7.7e8) | 42459 (1.6e9) | 5 | 8 |
+| shake | round trip | 140 | 42463 (1.6e9) | 44904 (4.0e9) | 8 | 8 |
+| shake | other | 984 | 0 (0) | 44370 (2.9e9) | 0 | 8 |
+
+The last summary line of each scene counts the bad tracks whose code lies above the 95th percentile code of the tracked points:
+
+    summary edges: above the tracked p95 code 32426: 8 of 8 round-trip failures, 0 of 0 tracked points more than 1 px off
+    summary shake: above the tracked p95 code 32524: 100 of 140 round-trip failures, 7 of 7 tracked points more than 1 px off
+    summary roi: above the tracked p95 code 32762: 0 of 0 round-trip failures, 70 of 107 tracked points more than 1 px off
+    summary thesis: above the tracked p95 code 32622: 0 of 0 round-trip failures, 88 of 123 tracked points more than 1 px off
+
+The residual separates good tracks from bad ones as groups, but not every point. The median `E` of the round-trip failures is 13 to 27 times the 95th percentile of the tracked points, and they mostly run all 8 passes at level 0 where tracked points stop after 1 or 2. A threshold at the tracked 95th percentile would flag 108 of the 148 round-trip failures and 165 of the 237 accepted points more than a pixel off, including all 7 wrong matches of the shake scene, while flagging 5% of the tracked points by construction. The other 40 round-trip failures of the shake scene and about a third of the accepted points more than a pixel off in the roi and thesis scenes fit as well as good tracks, so the residual can weight points for the host but cannot replace the round-trip test. The shake scene's other failures are mostly forward left-patch failures, which carry zeros by rule, hence the median of 0.
+
 ## Not checked
 
-The scenes run the model only, without the cutoff (every batch finishes) and without the RTL. Batch timing is estimated from the pass count, not simulated. Only one seed was run per scene.
+The scenes run the model only, without the cutoff (every batch finishes) and without the RTL. Batch timing is estimated from the pass count, not simulated. Only one seed was run per scene. The residual and iteration count were not compared with the RTL in these scenes, and no threshold on them was tried as a rejection rule.
