@@ -320,10 +320,9 @@ module engine_core (
 
     assign small_step = {2{!step_large && (step_square < stop_square)}};
 
-    integer n;
-
     // count patches asked for and not yet written
-    always @(posedge clk or negedge rst_n)
+    always @(posedge clk or negedge rst_n) begin : patch_count
+        integer n;
         if (!rst_n) begin
             outstanding[0] <= 2'd0;
             outstanding[1] <= 2'd0;
@@ -334,8 +333,10 @@ module engine_core (
             for (n = 0; n < 2; n = n + 1)
                 outstanding[n] <= outstanding[n] + (fq_valid && fq_ready && fq_ctx == n[0])
                                 - (patch_done && patch_done_ctx == n[0]);
+    end
 
-    always @(posedge clk or negedge rst_n)
+    always @(posedge clk or negedge rst_n) begin : solve_pending
+        integer n;
         if (!rst_n)
             pending <= 2'b00;
         else
@@ -344,8 +345,10 @@ module engine_core (
                     pending[n] <= 1'b1;
                 else if (answer && answer_ctx == n[0])
                     pending[n] <= 1'b0;
+    end
 
-    always @(posedge clk or negedge rst_n)
+    always @(posedge clk or negedge rst_n) begin : sequencer
+        integer n;
         if (!rst_n) begin
             for (n = 0; n < 2; n = n + 1) begin
                 state[n] <= C_IDLE;
@@ -500,6 +503,7 @@ module engine_core (
                 endcase
             end
         end
+    end
 
     // ------------------------------------------------------------------
     // pass start

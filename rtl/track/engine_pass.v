@@ -343,7 +343,6 @@ module engine_pass (
     reg  [1:0]     rot_1;
     reg            odd_row_1, odd_word_1;
     reg  [2:0]     mask_1, mask_2, mask_3, mask_4, mask_5, mask_6;
-    integer        s;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
@@ -353,7 +352,8 @@ module engine_pass (
         else
             valid_pipe <= {valid_pipe[DEPTH-1:1], issue};
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : item_flags
+        integer s;
         first_pipe <= {first_pipe[DEPTH-1:1], seq_first};
         last_pipe  <= {last_pipe[DEPTH-1:1], seq_last};
         out_pipe   <= {out_pipe[DEPTH-1:1], col_inside};
@@ -558,7 +558,8 @@ module engine_pass (
     reg [4:0] fx_pipe [1:11];
     reg [4:0] fy_pipe [1:7];
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : fraction_delay
+        integer s;
         fx_pipe[1] <= frac_x;
         fy_pipe[1] <= frac_y;
         for (s = 2; s <= 11; s = s + 1)
@@ -691,7 +692,8 @@ module engine_pass (
     reg signed [16:0] ix_d [16:20];
     reg signed [16:0] iy_d [16:20];
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : gradient_delay
+        integer s;
         ix_d[16] <= ix_15;
         iy_d[16] <= iy_15;
         for (s = 17; s <= 20; s = s + 1) begin
@@ -720,13 +722,14 @@ module engine_pass (
     // reciprocal table in LUTs, because every block RAM of the engine is taken
     (* rom_style = "logic" *)
     reg [9:0] recip_table [0:255];
-    integer   entry, recip_value;
 
-    initial
+    initial begin : recip_fill
+        integer entry, recip_value;
         for (entry = 0; entry < 256; entry = entry + 1) begin
             recip_value        = (((1 << 18) / (256 + entry)) + 1) >> 1;
             recip_table[entry] = recip_value[9:0];
         end
+    end
 
     reg signed [16:0] r_10;
     reg signed [16:0] ix_10, iy_10;
@@ -744,7 +747,6 @@ module engine_pass (
     reg        [7:0]  idx_13;
     reg        [9:0]  recip_part_14 [0:3];
     reg        [1:0]  recip_high_14;
-    integer           q;
     wire       [15:0] mag_10 = r_10[16] ? -r_10[15:0] : r_10[15:0];
 
     // |r| <= K as two signed compares beside the magnitude, not after it
@@ -763,10 +765,10 @@ module engine_pass (
     end
 
     // most significant set bit
-    integer b;
     reg [3:0] msb_11;
 
-    always @(*) begin
+    always @(*) begin : leading_one
+        integer b;
         msb_11 = 4'd0;
         for (b = 1; b < 16; b = b + 1)
             if (mag_11[b])
@@ -792,9 +794,11 @@ module engine_pass (
     end
 
     // read the table in four quarters, picked at the multiplier input
-    always @(posedge clk)
+    always @(posedge clk) begin : recip_read
+        integer q;
         for (q = 0; q < 4; q = q + 1)
             recip_part_14[q] <= recip_table[{q[1:0], idx_13[5:0]}];
+    end
 
     // K*RECIP scaled by 2^(6-s), then limited to Q1.15
     reg  [30:0] weight_shifted_17;
@@ -814,7 +818,8 @@ module engine_pass (
     reg signed [16:0] iy_it [11:21];
     reg signed [16:0] psi_it [12:21];
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : operand_delay
+        integer s;
         ix_it[11] <= ix_10;
         iy_it[11] <= iy_10;
         psi_it[12] <= psi_11;
