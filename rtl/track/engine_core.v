@@ -33,6 +33,8 @@ module engine_core (
     output reg  [2:0]         res_status,
     output reg  [16:0]        res_x,
     output reg  [15:0]        res_y,
+    output reg  [3:0]         res_iter,
+    output wire [15:0]        res_code,
 
     output reg                fq_valid,
     input  wire               fq_ready,
@@ -95,6 +97,7 @@ module engine_core (
     reg  signed [10:0] pass_jy;
     reg  [10:0] pass_width;
     reg  [9:0]  pass_height;
+    wire [39:0] sv_residual;
 
     engine_pass datapath (
         .clk             (clk),
@@ -132,7 +135,8 @@ module engine_core (
         .sv_gxy          (sv_gxy),
         .sv_gyy          (sv_gyy),
         .sv_bx           (sv_bx),
-        .sv_by           (sv_by)
+        .sv_by           (sv_by),
+        .sv_residual     (sv_residual)
     );
 
     // ------------------------------------------------------------------
@@ -150,6 +154,7 @@ module engine_core (
     reg  signed [16:0] vx [0:1];
     reg  signed [16:0] vy [0:1];
     reg  [3:0]         passes [0:1];
+    reg  [39:0]        residual [0:1];
     reg  [2:0]         status [0:1];
     reg  [15:0]        plx [0:1];
     reg  [14:0]        ply [0:1];
@@ -238,7 +243,8 @@ module engine_core (
     wire   pass_any   = pass_ready && (pass_want != 2'b00) && !abort;
     wire   pass_ctx   = (pass_want == 2'b11) ? !last_pass_ctx : pass_want[1];
 
-    wire   res_load   = !res_valid && (done != 2'b00) && !abort;
+    reg    res_coding;
+    wire   res_load   = !res_valid && !res_coding && (done != 2'b00) && !abort;
     wire   res_ctx    = !done[0];
 
     // a request is loaded only into an empty register, so fq_ready drives no data enable
@@ -347,6 +353,16 @@ module engine_core (
                     pending[n] <= 1'b0;
     end
 
+    // clear at each level start, keep the sum of the last iteration pass
+    always @(posedge clk) begin : residual_keep
+        integer n;
+        for (n = 0; n < 2; n = n + 1)
+            if (state[n] == C_LEVEL)
+                residual[n] <= 40'd0;
+            else if (sv_valid && sv_ready && !sv_prologue && sv_ctx == n[0])
+                residual[n] <= sv_residual;
+    end
+
     always @(posedge clk or negedge rst_n) begin : sequencer
         integer n;
         if (!rst_n) begin
@@ -390,6 +406,7 @@ module engine_core (
                         ply[n]      <= py0[n] >> level[n];
                         width_l[n]  <= set_width >> level[n];
                         height_l[n] <= set_height >> level[n];
+                        passes[n]   <= 4'd0;
                         state[n]    <= C_GEOM;
                     end
 
@@ -414,10 +431,9 @@ module engine_core (
                             status[n] <= 3'd3;
                             state[n]  <= C_DONE;
                         end else begin
-                            want[n]   <= 2'b11;
-                            have[n]   <= 2'b00;
-                            passes[n] <= 4'd0;
-                            state[n]  <= C_PRO;
+                            want[n]  <= 2'b11;
+                            have[n]  <= 2'b00;
+                            state[n] <= C_PRO;
                         end
 
                     C_PRO:
@@ -442,16 +458,17 @@ module engine_core (
                         if (pass_any && pass_ctx == n[0])
                             state[n] <= C_ITER_WAIT;
 
+                    // a failed solve counts as a pass run
                     C_ITER_WAIT:
                         if (answer && answer_ctx == n[0]) begin
+                            passes[n] <= passes[n] + 4'd1;
                             if (answer_status != 2'd0) begin
                                 status[n] <= 3'd5;
                                 state[n]  <= C_DONE;
                             end else begin
-                                vx[n]     <= vx[n] + {{5{answer_dx[11]}}, answer_dx};
-                                vy[n]     <= vy[n] + {{5{answer_dy[11]}}, answer_dy};
-                                passes[n] <= passes[n] + 4'd1;
-                                state[n]  <= C_STEP;
+                                vx[n]    <= vx[n] + {{5{answer_dx[11]}}, answer_dx};
+                                vy[n]    <= vy[n] + {{5{answer_dy[11]}}, answer_dy};
+                                state[n] <= C_STEP;
                             end
                         end
 
@@ -567,26 +584,49 @@ module engine_core (
     // ------------------------------------------------------------------
     // results
 
+    // The result waits while its residual sum is coded, one bit a cycle for at
+    // most 29 cycles. Its context is free again once the result is loaded.
+    reg  [39:0] code_value;
+    reg  [4:0]  code_exponent;
+    wire        code_done = code_value[39:11] == 29'd0;
+    wire        res_final = level[res_ctx] == last_level[res_ctx];
+
     always @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            res_valid <= 1'b0;
-        else if (abort)
-            res_valid <= 1'b0;
-        else if (res_load)
-            res_valid <= 1'b1;
-        else if (res_ready)
+        if (!rst_n) begin
+            res_valid  <= 1'b0;
+            res_coding <= 1'b0;
+        end else if (abort) begin
+            res_valid  <= 1'b0;
+            res_coding <= 1'b0;
+        end else if (res_load)
+            res_coding <= 1'b1;
+        else if (res_coding) begin
+            if (code_done) begin
+                res_coding <= 1'b0;
+                res_valid  <= 1'b1;
+            end
+        end else if (res_ready)
             res_valid <= 1'b0;
 
+    // count and sum of the last level only
     always @(posedge clk)
         if (res_load) begin
-            res_slot   <= slot[res_ctx];
-            res_dir    <= dir[res_ctx];
-            res_status <= status[res_ctx];
-            res_x      <= final_x[res_ctx][16:0];
-            res_y      <= final_y[res_ctx][15:0];
+            res_slot      <= slot[res_ctx];
+            res_dir       <= dir[res_ctx];
+            res_status    <= status[res_ctx];
+            res_x         <= final_x[res_ctx][16:0];
+            res_y         <= final_y[res_ctx][15:0];
+            res_iter      <= res_final ? passes[res_ctx] : 4'd0;
+            code_value    <= res_final ? residual[res_ctx] : 40'd0;
+            code_exponent <= 5'd0;
+        end else if (res_coding && !code_done) begin
+            code_value    <= code_value >> 1;
+            code_exponent <= code_exponent + 5'd1;
         end
 
+    assign res_code = {code_exponent, code_value[10:0]};
+
     assign idle = (state[0] == C_IDLE) && (state[1] == C_IDLE) && (pending == 2'b00)
-               && !res_valid && !fq_valid && (outstanding[0] == 2'd0) && (outstanding[1] == 2'd0);
+               && !res_valid && !res_coding && !fq_valid && (outstanding[0] == 2'd0) && (outstanding[1] == 2'd0);
 
 endmodule

@@ -33,7 +33,7 @@ module engine_pass (
     input  wire [10:0]        width_l,
     input  wire [9:0]         height_l,
 
-    // five sums of a finished pass
+    // five sums of a finished pass and its residual sum
     output reg                sv_valid,
     input  wire               sv_ready,
     output reg                sv_ctx,
@@ -42,7 +42,8 @@ module engine_pass (
     output reg  [40:0]        sv_gxy,
     output reg  [40:0]        sv_gyy,
     output reg  [40:0]        sv_bx,
-    output reg  [40:0]        sv_by
+    output reg  [40:0]        sv_by,
+    output reg  [39:0]        sv_residual
 );
 
     localparam DEPTH = 24;
@@ -763,6 +764,40 @@ module engine_pass (
         inlier_11 <= inlier_10;
         psi_11    <= inlier_10 ? r_10 : r_10[16] ? huber_low : $signed({1'b0, huber_k});
     end
+
+    // ------------------------------------------------------------------
+    // iteration stages 11 to 15: residual sum E
+
+    // psi and r share their sign, so psi*r is |psi|*|r| and never negative
+    reg  signed [16:0] r_11;
+    wire signed [35:0] m6_p;
+
+    always @(posedge clk)
+        r_11 <= r_10;
+
+    track_mult m6_mult (.clk(clk), .operand_enable(1'b1), .operand_reset(1'b0), .product_enable(1'b1),
+                        .a({psi_11[16], psi_11}), .b({r_11[16], r_11}), .p(m6_p));
+
+    // accumulate with the carry split at bit 21, like the five sums
+    reg [21:0] lo_e;
+    reg [10:0] up_e;
+    reg [18:0] hi_e;
+
+    always @(posedge clk) begin
+        if (valid_pipe[13] && out_pipe[13]) begin
+            lo_e <= (first_pipe[13] ? 22'd0 : {1'b0, lo_e[20:0]}) + m6_p[20:0];
+            up_e <= m6_p[31:21];
+        end
+        if (valid_pipe[14] && out_pipe[14])
+            hi_e <= (first_pipe[14] ? 19'd0 : hi_e) + {8'd0, up_e} + {18'd0, lo_e[21]};
+    end
+
+    // Take the sum two stages after the last item. The next pass starts at least
+    // five cycles later and its last item waits for the sums register to empty,
+    // so the sum holds until the solver takes this pass.
+    always @(posedge clk)
+        if (valid_pipe[15] && last_pipe[15])
+            sv_residual <= {hi_e, lo_e[20:0]};
 
     // most significant set bit
     reg [3:0] msb_11;

@@ -28,6 +28,8 @@ module track_engine (
     output wire [2:0]   res_status,
     output wire [16:0]  res_x,
     output wire [15:0]  res_y,
+    output wire [3:0]   res_iter,
+    output wire [15:0]  res_code,
 
     output wire         fq_valid,
     input  wire         fq_ready,
@@ -62,7 +64,8 @@ module track_engine (
     input  wire [11:0]  sr_dy
 );
 
-    // every task runs levels 2, 1 and 0 from a zero displacement
+    // Every task runs levels 2, 1 and 0 from a zero displacement, so the
+    // iteration count and residual code are those of level 0.
     engine_core core (
         .clk           (clk),
         .rst_n         (rst_n),
@@ -93,6 +96,8 @@ module track_engine (
         .res_status    (res_status),
         .res_x         (res_x),
         .res_y         (res_y),
+        .res_iter      (res_iter),
+        .res_code      (res_code),
         .fq_valid      (fq_valid),
         .fq_ready      (fq_ready),
         .fq_kind       (fq_kind),
