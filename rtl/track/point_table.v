@@ -43,6 +43,8 @@ module point_table #(
     input  wire [ENGINES*3-1:0]   res_status,
     input  wire [ENGINES*17-1:0]  res_x,
     input  wire [ENGINES*16-1:0]  res_y,
+    input  wire [ENGINES*4-1:0]   res_iter,
+    input  wire [ENGINES*16-1:0]  res_code,
     output reg                    engine_abort,
     input  wire                   engines_idle,
 
@@ -85,6 +87,7 @@ module point_table #(
 
     localparam [2:0] ST_PASSED  = 3'd0,
                      ST_TRIP    = 3'd1,
+                     ST_OUTSIDE = 3'd3,
                      ST_TIMEOUT = 3'd6,
                      ST_FREE    = 3'd7;
 
@@ -136,6 +139,17 @@ module point_table #(
     wire        result_seed   = result_rdata[31];
     wire [30:0] result_pos    = result_rdata[30:0];
 
+    // residual table: code and iteration count of the forward level-0 track
+    reg         residual_we, residual_re;
+    reg  [8:0]  residual_waddr, residual_raddr;
+    reg  [19:0] residual_wdata;
+    wire [19:0] residual_rdata;
+
+    table_ram #(.WIDTH(20), .DEPTH_LOG2(9)) residual_table (
+        .clk(clk), .wr_en(residual_we), .wr_addr(residual_waddr), .wr_data(residual_wdata),
+        .rd_en(residual_re), .rd_addr(residual_raddr), .rd_data(residual_rdata)
+    );
+
     // cell table: survivors, kept position inside the cell
     reg         cell_we, cell_re;
     reg  [9:0]  cell_waddr, cell_raddr;
@@ -184,6 +198,8 @@ module point_table #(
     reg  [2:0]  r_status;
     reg  [16:0] r_x;
     reg  [15:0] r_y;
+    reg  [3:0]  r_iter;
+    reg  [15:0] r_code;
 
     always @*
         result_pick = res_valid & (~res_valid + 1'b1);
@@ -330,6 +346,7 @@ module point_table #(
     reg         late;
     wire        live_after = result_status == ST_PASSED || result_seed;
     wire        record_due = slot_live || live_after;
+    wire        record_open = result_status != ST_TIMEOUT && result_status != ST_FREE;
 
     // memory ports by state
     always @* begin
@@ -343,6 +360,11 @@ module point_table #(
         result_we    = 1'b0;
         result_waddr = r_slot;
         result_wdata = {r_status, 32'd0};
+        residual_we    = 1'b0;
+        residual_re    = 1'b0;
+        residual_raddr = sweep_index;
+        residual_waddr = sweep_slot2;
+        residual_wdata = 20'd0;
         cell_re      = 1'b0;
         cell_raddr   = offer_cell;
         cell_we      = !clear_done;
@@ -357,6 +379,7 @@ module point_table #(
                 result_we    = sweep_valid2;
                 result_waddr = sweep_slot2;
                 result_wdata = {(mode[1] && !all_free && slot_live) ? ST_TIMEOUT : ST_FREE, 32'd0};
+                residual_we  = sweep_valid2;
             end
             S_DECIDE: begin
                 slot_re      = 1'b1;
@@ -372,6 +395,13 @@ module point_table #(
                 result_we    = !r_dir || r_status != ST_PASSED;
                 if (!r_dir && r_status == ST_PASSED)
                     result_wdata = {ST_TIMEOUT, 1'b0, r_x[15:0], r_y[14:0]};
+
+                // A forward outside status also comes from the final position
+                // test after level 0, whose fit is kept. An outside window before
+                // that leaves the engine's count and code at zero.
+                residual_we    = !r_dir && (r_status == ST_PASSED || r_status == ST_OUTSIDE);
+                residual_waddr = r_slot;
+                residual_wdata = {r_code, r_iter};
             end
             S_RT_CHECK: begin
                 cell_re      = 1'b1;
@@ -395,6 +425,7 @@ module point_table #(
             S_RECORD: begin
                 slot_re      = !sweep_issued;
                 result_re    = !sweep_issued;
+                residual_re  = !sweep_issued;
                 slot_we      = sweep_valid2;
                 slot_wdata   = live_after ? {1'b1, result_pos} : 32'd0;
             end
@@ -695,7 +726,8 @@ module point_table #(
                     if (sweep_valid2) begin
                         rec_we   <= record_due;
                         rec_addr <= {rec_half, record_count[8:0]};
-                        rec_data <= {21'd0,
+                        rec_data <= {1'b0,
+                                     record_open ? residual_rdata : 20'd0,
                                      live_after ? result_pos[14:0] : 15'd0,
                                      live_after ? result_pos[30:15] : 16'd0,
                                      slot_y, slot_x,
@@ -753,6 +785,8 @@ module point_table #(
                     r_status <= res_status[e*3 +: 3];
                     r_x      <= res_x[e*17 +: 17];
                     r_y      <= res_y[e*16 +: 16];
+                    r_iter   <= res_iter[e*4 +: 4];
+                    r_code   <= res_code[e*16 +: 16];
                 end
         end
 
