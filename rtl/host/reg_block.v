@@ -39,7 +39,7 @@ module reg_block (
     output wire        irq
 );
 
-    localparam ID = 32'h7A1C_0001;
+    localparam ID = 32'h7A1C_0002;
 
     // staging registers, camera A then B
     reg [10:0] width     [0:1];
