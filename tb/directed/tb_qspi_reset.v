@@ -6,7 +6,7 @@ module tb_qspi_reset;
 
     localparam [15:0] ID = 16'h0000, STATUS = 16'h0001, IRQ_STATUS = 16'h0003, IRQ_ENABLE = 16'h0004;
     localparam [15:0] SCRATCH = 16'h0005, A_WIDTH = 16'h0100, A_FRAME_COUNT = 16'h0110, B_CUTOFF = 16'h0207;
-    localparam [31:0] ID_VALUE = 32'h7A1C_0001, NOT_READY = 32'hFFFF_FFFF;
+    localparam [31:0] ID_VALUE = 32'h7A1C_0002, NOT_READY = 32'hFFFF_FFFF;
     localparam real HALF_NS = 10.0;
 
     // board nets

@@ -91,7 +91,7 @@ module tb_host;
         #200;
 
         // check identification and a write
-        qspi_read(16'h0000, value);       check(value, 32'h7A1C_0001, "ID");
+        qspi_read(16'h0000, value);       check(value, 32'h7A1C_0002, "ID");
         qspi_write(16'h0005, 32'h1234_5678, 0);
         qspi_read(16'h0005, value);       check(value, 32'h1234_5678, "SCRATCH after write");
 
@@ -111,7 +111,7 @@ module tb_host;
 
         // an access right after the reset ends
         @(posedge clk) rst_n <= 1;
-        qspi_read(16'h0000, value);       check(value, 32'h7A1C_0001, "ID first after reset");
+        qspi_read(16'h0000, value);       check(value, 32'h7A1C_0002, "ID first after reset");
 
         // commit copies staging
         qspi_write(16'h0200, 32'd128, 0);
