@@ -60,6 +60,26 @@ Both sensors share the geometry and blanking, and each has its own clock and sta
    * - ``side``
      - ``right``
      - side of the body band, ``left`` or ``right``
+   * - ``gain_frame``
+     - -1
+     - first frame seen with the exposure ``gain``, -1 for none
+   * - ``gain``
+     - 1
+     - factor applied to every pixel, bands and block included, before the noise is added
+   * - ``block_frame``
+     - -1
+     - first frame that shows the block, -1 for none
+   * - ``block_x``, ``block_y``
+     - 0
+     - top-left pixel of the block in image coordinates, which can lie outside the image
+   * - ``block_size``
+     - 16
+     - side of the square block in pixels
+   * - ``block_level``
+     - 4000
+     - grey level of the block
+
+The block is fixed in the image and does not move with the scene, so it occludes whatever passes behind it. An exposure step (``gain_frame``) and a block that appears give large residuals where the scene itself still tracks.
 
 Events follow, each placed at a line of a frame of one sensor: ``KIND CAM FRAME LINE args``. ``FRAME`` is the sensor's own frame index, the same index as in ``cam0.hex`` and ``cam1.hex``. ``LINE`` is -1 for the ``FV`` rising edge, 0 to ``H-1`` for the start of an active line, and ``H`` to ``H+VBLANK-1`` for the start of a blanking line. An event with ``FRAME`` -1 runs before the first frame, and its ``CAM`` and ``LINE`` are ignored (write -1).
 

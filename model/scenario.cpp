@@ -208,6 +208,24 @@ Scenario parse(const std::string& path) {
                     spec.sky = int(value);
                 else if (word[k] == "body")
                     spec.body = int(value);
+                else if (word[k] == "gain_frame")
+                    spec.gain_frame = int(value);
+                else if (word[k] == "gain") {
+                    if (value <= 0.0 || value > 16.0) throw ScenarioError(line_number, "gain must be above 0 and at most 16");
+                    spec.gain = value;
+                } else if (word[k] == "block_frame")
+                    spec.block_frame = int(value);
+                else if (word[k] == "block_x")
+                    spec.block_x = int(value);
+                else if (word[k] == "block_y")
+                    spec.block_y = int(value);
+                else if (word[k] == "block_size") {
+                    if (value < 1) throw ScenarioError(line_number, "block_size must be at least 1");
+                    spec.block_size = int(value);
+                } else if (word[k] == "block_level") {
+                    if (value < 0 || value > 4095) throw ScenarioError(line_number, "block_level must be 0 to 4095");
+                    spec.block_level = int(value);
+                }
                 else if (word[k] == "side") {
                     if (v != "left" && v != "right") throw ScenarioError(line_number, "side is left or right");
                     spec.body_side = v == "right";

@@ -155,6 +155,12 @@ bool Scene::in_band(double x, double y) const {
     return false;
 }
 
+bool Scene::in_block(int t, int x, int y) const {
+    if (spec_.block_frame < 0 || t < spec_.block_frame) return false;
+    return x >= spec_.block_x && x < spec_.block_x + spec_.block_size && y >= spec_.block_y &&
+           y < spec_.block_y + spec_.block_size;
+}
+
 double Scene::sample(double u, double v) const {
     // Catmull-Rom interpolation of the texture
     u += origin_x_;
@@ -186,18 +192,21 @@ double Scene::sample(double u, double v) const {
 std::vector<uint16_t> Scene::render(int t) {
     int w = spec_.width, h = spec_.height;
     Warp back = pose(t).inverse();
+    double gain = spec_.gain_frame >= 0 && t >= spec_.gain_frame ? spec_.gain : 1.0;
     std::vector<uint16_t> image(size_t(w) * h);
     for (int y = 0; y < h; y++)
         for (int x = 0; x < w; x++) {
             double value;
-            if (in_band(x, y)) {
+            if (in_block(t, x, y)) {
+                value = spec_.block_level;
+            } else if (in_band(x, y)) {
                 value = y < h * spec_.sky / 100.0 ? 3900.0 : 700.0;
             } else {
                 double u, v;
                 back.apply(x, y, &u, &v);
                 value = sample(u, v);
             }
-            value += spec_.noise * noise_.normal();
+            value = value * gain + spec_.noise * noise_.normal();
             image[size_t(y) * w + x] = uint16_t(std::min(4095.0, std::max(0.0, std::round(value))));
         }
     return image;

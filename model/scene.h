@@ -32,6 +32,13 @@ struct SceneSpec {
     int sky = 12;            // flat bright band at the top, percent of rows
     int body = 15;           // flat vehicle-body band on the right, percent of columns
     int body_side = 1;       // 0 left, 1 right
+    int gain_frame = -1;     // first frame at the new exposure, -1 for none
+    double gain = 1.0;       // exposure gain from gain_frame on
+    int block_frame = -1;    // first frame that shows the block, -1 for none
+    int block_x = 0;         // top-left corner of the block, pixels
+    int block_y = 0;
+    int block_size = 16;     // side of the square block, pixels
+    int block_level = 4000;  // grey level of the block
 };
 
 // Similarity transform x' = s R x + t about the image origin
@@ -52,6 +59,8 @@ public:
     void move(int t0, int t1, double x, double y, double* ox, double* oy);
     // True when a pixel of frame t lies in a flat band
     bool in_band(double x, double y) const;
+    // True when a pixel of frame t lies under the block
+    bool in_block(int t, int x, int y) const;
 
 private:
     double sample(double u, double v) const;
