@@ -30,6 +30,24 @@ You run one top-level case with ``tb/top/run_case.sh SIMULATOR CASE``, where ``S
 
 A case that contains ``two_run.txt`` runs twice. The first run records the timed-out slots, the model then writes the vectors again with ``--timeouts``, and the second run compares every word. In the first run a read of ``STATUS``, ``IRQ_STATUS`` or a counter that differs from the model is printed and not compared, because the model does not know the late blocks yet. A case can also hold ``plusargs.txt``, whose plusargs the script adds to every run of the case.
 
+Before the compared run the script passes the final vectors to ``tb/top/record_fields.py``. It decodes every record of ``expect0.txt`` and ``expect1.txt``, prints the statuses of each block with the iteration counts and residual exponents that they carry, and fails when a record breaks the record format: bit 95 set, fields on status 6 or 7, a code that is not normalized (exponent above 29, or a non-zero exponent without mantissa bit 10), or a non-zero code with a count of 0. A case that holds ``records.txt`` also states there what its scenario must produce, so that a change of the scene or the model cannot leave a case that no longer exercises its subject. ``CAM`` is ``A`` or ``B``, and ``BLOCK`` is the frame number of a block header or ``*`` for every block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Met when
+   * - ``status CAM BLOCK STATUS N``
+     - at least ``N`` records have that status
+   * - ``carry CAM BLOCK STATUS N``
+     - at least ``N`` records have that status and a non-zero iteration count
+   * - ``bare CAM BLOCK STATUS N``
+     - at least ``N`` records have that status and zero in bits 94:75
+   * - ``zero CAM BLOCK``
+     - the blocks hold records, and every one has zero in bits 94:75
+   * - ``exponent CAM BLOCK E``
+     - a record with a non-zero count has a residual exponent of at least ``E``
+
 Testbench
 ---------
 
@@ -59,6 +77,7 @@ The testbench fails on the first of these:
 * an unknown or high-impedance ``FV`` or ``LV``, or an unknown ``D`` while ``LV`` is high outside a resynchronization,
 * a port transfer after the last expected token,
 * a checker that has not matched every token two frame periods after both sensors finished, or the time limit,
+* a record with bit 95 set, or with status 6 or 7 and a non-zero bit in 94:75. The checker decodes this from the port in both runs of a two-run case, because the recording run does not compare records,
 * forwarded active video that is not the sensor input exactly 6 sensor clock cycles late. This check starts at a frame that begins more than 20 us after the last system reset or clock return of its sensor,
 * a QSPI read that differs from the value in ``events.txt``, or an ``irq`` pin that differs from ``IRQ_STATUS`` and ``IRQ_ENABLE`` after a read of ``IRQ_STATUS``,
 * an SRAM command, or ``LV`` or ``FV`` high on a video port, while ``RESET_N`` is low,

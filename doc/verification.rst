@@ -6,7 +6,7 @@ The bit-exact model in ``model/`` is the reference for every test. It writes the
 Test cases
 ----------
 
-A test case is a folder under ``tests/cases/`` with a ``scenario.txt`` that the model reads. The model turns it into a vector folder under ``build/``, which the testbench reads. Vector files are generated and never committed. A case folder can also hold ``two_run.txt``, which says why the case runs twice, and ``plusargs.txt``, with testbench plusargs for the case. Directed tests that need no vectors are in ``tb/directed``.
+A test case is a folder under ``tests/cases/`` with a ``scenario.txt`` that the model reads. The model turns it into a vector folder under ``build/``, which the testbench reads. Vector files are generated and never committed. A case folder can also hold ``two_run.txt``, which says why the case runs twice, ``plusargs.txt``, with testbench plusargs for the case, and ``records.txt``, with the records that the scenario must produce (see ``testplan.rst``). Directed tests that need no vectors are in ``tb/directed``.
 
 Vector files
 ------------

@@ -111,7 +111,7 @@ module video_checker #(
     integer line, word, embedded_line, active_lines;
     reg in_embedded;
     integer block_frame, block_count, block_flags, block_live, record_word;
-    reg [11:0] record_first;
+    reg [11:0] record_first, record_sixth;
 
     task fail_token;
         input [15:0] got;
@@ -180,6 +180,16 @@ module video_checker #(
                     record_first = data;
                     if (record_mode && data[11:9] == 3'd6 && timeout_fd != 0)
                         $fdisplay(timeout_fd, "%0d %0d %0d", INDEX, block_frame, data[8:0]);
+                end
+                if (record_word % 8 == 6) record_sixth = data;
+
+                // check the residual fields here too, because the recording run compares no record
+                if (record_word % 8 == 7 && record_word / 8 < block_count &&
+                    (data[11] || record_first[11:9] >= 3'd6 && {data, record_sixth[11:3]} != 21'd0)) begin
+                    $display("FAIL video %0d: record of slot %0d, status %0d, block of frame %0d has bits 95:75 %h at %.1f ns",
+                             INDEX, record_first[8:0], record_first[11:9], block_frame, {data, record_sixth[11:3]},
+                             $realtime);
+                    $fatal(1);
                 end
             end
         end

@@ -44,6 +44,7 @@ case $simulator in
 esac
 need make
 need g++
+need python3
 
 # build the model and the vectors
 echo "run_case: $case_name: building the model"
@@ -133,5 +134,10 @@ if [ -f "$case_dir/two_run.txt" ]; then
     echo "run_case: $case_name: $(wc -l <"$timeouts") timed-out records, rebuilding the vectors"
     "$model" vectors --case "$case_dir" --out "$vectors" --timeouts "$timeouts" || fail "model could not read $timeouts"
 fi
+# check the expected records, and the requirements of the case in records.txt
+require=()
+[ -f "$case_dir/records.txt" ] && require=(--require "$case_dir/records.txt")
+python3 "$root/tb/top/record_fields.py" "$vectors" "${require[@]}" || fail "the expected records do not meet the case"
+
 simulate "$build/logs/$case_name-$simulator.log"
 echo "run_case: PASS $case_name ($simulator)"
