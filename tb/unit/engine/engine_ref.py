@@ -36,6 +36,11 @@ def huber(n, k):
     return min(w, 32767)
 
 
+def residual_code(energy):
+    exponent = max(0, energy.bit_length() - 11)
+    return exponent << 11 | energy >> exponent
+
+
 def solve(sums, prologue, min_eig):
     gxx, gxy, gyy, bx, by = sums
     peak = max(gxx, gyy)
@@ -60,7 +65,10 @@ def solve(sums, prologue, min_eig):
 
 
 def level_track(level, wl, hl, px, py, vx, vy, k, min_eig, iter_max, eps, prev, nxt):
-    """Return the pass lines and the result line of one level track."""
+    """Return the pass lines and the result line of one level track.
+
+    A pass line ends with the residual sum E of the pass, and the result line
+    with the count of iteration passes and the code of the last one's E."""
     passes = []
     ix, iy, fx, fy = px >> 5, py >> 5, px & 31, py & 31
     jx, jy = (px + vx) >> 5, (py + vy) >> 5
@@ -69,7 +77,7 @@ def level_track(level, wl, hl, px, py, vx, vy, k, min_eig, iter_max, eps, prev, 
         return cx + 7 < 0 or cx - 7 >= wl or cy + 7 < 0 or cy - 7 >= hl
 
     if outside(ix, iy) or outside(jx, jy):
-        return passes, (3, vx, vy, 0)
+        return passes, (3, vx, vy, 0, 0, 0)
 
     def P(y, x):
         return prev[(y - (iy - 8)) * 18 + (x - (ix - 8))]
@@ -102,9 +110,9 @@ def level_track(level, wl, hl, px, py, vx, vy, k, min_eig, iter_max, eps, prev, 
             gxy += gix * giy
             gyy += giy * giy
     st, _, _ = solve((gxx, gxy, gyy, 0, 0), True, min_eig)
-    passes.append((gxx, gxy, gyy, 0, 0, 2 if st else 0, 0, 0))
+    passes.append((gxx, gxy, gyy, 0, 0, 2 if st else 0, 0, 0, 0))
     if st:
-        return passes, (2, vx, vy, 0)
+        return passes, (2, vx, vy, 1, 0, 0)
 
     count = 0
     while count < iter_max:
@@ -113,6 +121,7 @@ def level_track(level, wl, hl, px, py, vx, vy, k, min_eig, iter_max, eps, prev, 
         u00, u01 = (32 - gx) * (32 - gy), gx * (32 - gy)
         u10, u11 = (32 - gx) * gy, gx * gy
         sums = [0, 0, 0, 0, 0]
+        energy = 0
         n = 0
         for i in range(-7, 8):
             for j in range(-7, 8):
@@ -131,21 +140,25 @@ def level_track(level, wl, hl, px, py, vx, vy, k, min_eig, iter_max, eps, prev, 
                 sums[2] += wy * giy
                 sums[3] += psi * gix
                 sums[4] += psi * giy
+                # psi has the sign of r, so psi*r is |psi|*|r|
+                energy += psi * r
         count += 1
+        code = residual_code(energy)
         st, dx, dy = solve(sums, False, min_eig)
         if st:
-            passes.append(tuple(sums) + (5, 0, 0))
-            return passes, (5, vx, vy, count)
+            passes.append(tuple(sums) + (5, 0, 0, energy))
+            return passes, (5, vx, vy, len(passes), count, code)
         vx += dx
         vy += dy
         mx, my = (px + vx) >> 5, (py + vy) >> 5
         if abs(mx - jx) > 4 or abs(my - jy) > 4:
-            passes.append(tuple(sums) + (4, dx, dy))
-            return passes, (4, vx, vy, count)
-        passes.append(tuple(sums) + (0, dx, dy))
+            passes.append(tuple(sums) + (4, dx, dy, energy))
+            return passes, (4, vx, vy, len(passes), count, code)
+        passes.append(tuple(sums) + (0, dx, dy, energy))
         if dx * dx + dy * dy < eps * eps:
             break
-    return passes, (0, vx, vy, count)
+    code = residual_code(energy) if count else 0
+    return passes, (0, vx, vy, len(passes), count, code)
 
 
 def scene(rng, wl, hl):
@@ -276,6 +289,7 @@ def main():
         flat = rng.random() < 0.05
         noise = rng.choice([0, 3, 20])
         offset = n % 12 == 5 and iter_max > 0 and not flat
+        bright = n % 12 == 11 and iter_max > 0 and not flat
         if flat:
             prev = [rng.randint(0, 4095)] * 324
         else:
@@ -293,12 +307,21 @@ def main():
             prev = [texture[(r + 3) * 24 + c + 3] for r in range(18) for c in range(18)]
             nxt = [v + 513 for v in texture]
             track_k = 8192
+        if bright:
+            # a dark texture seen 4000 grey levels brighter gives r = 64000 inside K,
+            # so E of the first pass is 225 * 64000^2, a 40-bit sum with exponent 29
+            vx = vy = 0
+            jx, jy = ix, iy
+            texture = [95 * ((c >= 11) != (r >= 11)) for r in range(24) for c in range(24)]
+            prev = [texture[(r + 3) * 24 + c + 3] for r in range(18) for c in range(18)]
+            nxt = [v + 4000 for v in texture]
+            track_k = 65535
         passes, result = level_track(level, wl, hl, px, py, vx, vy, track_k, min_eig, iter_max, eps, prev, nxt)
         fin.write(" ".join(str(v) for v in [level, wl, hl, px, py, vx, vy, track_k, min_eig, iter_max, eps]
                            + prev + nxt) + "\n")
         for p, line in enumerate(passes):
             fout.write("P %d %s\n" % (p, " ".join(str(v) for v in line)))
-        fout.write("R %d %d %d %d\n" % (result[0], result[1], result[2], len(passes)))
+        fout.write("R %s\n" % " ".join(str(v) for v in result))
         statuses[result[0]] = statuses.get(result[0], 0) + 1
         if (n + 1) % 50 == 0:
             print("engine_ref: %d of %d tracks" % (n + 1, args.count), flush=True)

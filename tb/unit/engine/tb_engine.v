@@ -32,12 +32,14 @@ module tb_engine;
     reg [11:0] t_prev [0:MAXT*324-1];
     reg [11:0] t_next [0:MAXT*576-1];
 
-    reg signed [63:0] e_pass [0:MAXT*80-1];
+    reg signed [63:0] e_pass [0:MAXT*90-1];
     integer e_npass [0:MAXT-1];
     integer e_status [0:MAXT-1];
     integer e_vx [0:MAXT-1];
     integer e_vy [0:MAXT-1];
     integer e_passes [0:MAXT-1];
+    integer e_iter [0:MAXT-1];
+    integer e_code [0:MAXT-1];
 
     integer seen_pass [0:MAXT-1];
     integer usable [0:MAXT-1];
@@ -117,18 +119,19 @@ module tb_engine;
                         $display("FAIL: track %0d pass line out of order", n);
                         $finish;
                     end
-                    for (m = 0; m < 8; m = m + 1) begin
+                    for (m = 0; m < 9; m = m + 1) begin
                         r = $fscanf(fd, "%d", big);
                         if (r != 1) begin
                             $display("FAIL: track %0d pass %0d unreadable", n, value);
                             $finish;
                         end
-                        e_pass[(n*10 + value)*8 + m] = big;
+                        e_pass[(n*10 + value)*9 + m] = big;
                     end
                     e_npass[n] = e_npass[n] + 1;
                 end else if (tag == "R") begin
-                    r = $fscanf(fd, "%d %d %d %d", e_status[n], e_vx[n], e_vy[n], e_passes[n]);
-                    if (r != 4) begin
+                    r = $fscanf(fd, "%d %d %d %d %d %d", e_status[n], e_vx[n], e_vy[n], e_passes[n],
+                                e_iter[n], e_code[n]);
+                    if (r != 6) begin
                         $display("FAIL: track %0d result unreadable", n);
                         $finish;
                     end
@@ -193,6 +196,8 @@ module tb_engine;
     wire [ENGINES*3-1:0]  res_status;
     wire [ENGINES*17-1:0] res_x;
     wire [ENGINES*16-1:0] res_y;
+    wire [ENGINES*4-1:0]  res_iter;
+    wire [ENGINES*16-1:0] res_code;
     wire [ENGINES-1:0]    idle;
 
     wire [ENGINES-1:0]    fq_valid, fq_kind, fq_ctx;
@@ -246,6 +251,8 @@ module tb_engine;
                 .res_status    (res_status[e*3 +: 3]),
                 .res_x         (res_x[e*17 +: 17]),
                 .res_y         (res_y[e*16 +: 16]),
+                .res_iter      (res_iter[e*4 +: 4]),
+                .res_code      (res_code[e*16 +: 16]),
                 .fq_valid      (fq_valid[e]),
                 .fq_ready      (fq_ready[e]),
                 .fq_kind       (fq_kind[e]),
@@ -275,6 +282,15 @@ module tb_engine;
                 .sr_dx         (sr_dx),
                 .sr_dy         (sr_dy)
             );
+        end
+    endgenerate
+
+    // The residual sum has no port, so it is taken beside the five sums inside each engine.
+    wire [ENGINES*40-1:0] sv_residual;
+
+    generate
+        for (e = 0; e < ENGINES; e = e + 1) begin : residual_taps
+            assign sv_residual[e*40 +: 40] = engines[e].dut.sv_residual;
         end
     endgenerate
 
@@ -468,7 +484,7 @@ module tb_engine;
                         if (p >= e_npass[track])
                             fail("more passes than expected", track);
                         else begin
-                            base = (track*10 + p)*8;
+                            base = (track*10 + p)*9;
                             if (sv_prologue[k] != (p == 0))
                                 fail("pass kind", track);
                             if ($signed(sv_gxx[k*41 +: 41]) !== e_pass[base] ||
@@ -484,6 +500,11 @@ module tb_engine;
                                          e_pass[base+1], e_pass[base+2], e_pass[base+3], e_pass[base+4]);
                                 fail("sums", track);
                             end
+                            if (p > 0 && sv_residual[k*40 +: 40] !== e_pass[base+8]) begin
+                                $display("  pass %0d residual got %0d exp %0d", p, sv_residual[k*40 +: 40],
+                                         e_pass[base+8]);
+                                fail("residual sum", track);
+                            end
                         end
                     end
                     sv_track[2*k + sv_ctx[k]] = track;
@@ -494,7 +515,7 @@ module tb_engine;
                     track = sv_track[2*k + sr_ctx];
                     if (track >= 0 && !finished[track]) begin
                         p = seen_pass[track];
-                        base = (track*10 + p)*8;
+                        base = (track*10 + p)*9;
                         ex_status = e_pass[base+5];
                         if ((ex_status == 2 && sr_status !== 2'd1) || (ex_status == 5 && sr_status !== 2'd2) ||
                             ((ex_status == 0 || ex_status == 4) && sr_status !== 2'd0))
@@ -542,6 +563,11 @@ module tb_engine;
                         end
                         if (seen_pass[track] != e_npass[track] || seen_pass[track] != e_passes[track])
                             fail("pass count", track);
+                        if (res_iter[k*4 +: 4] !== e_iter[track] || res_code[k*16 +: 16] !== e_code[track]) begin
+                            $display("  count and code got %0d %h exp %0d %h", res_iter[k*4 +: 4],
+                                     res_code[k*16 +: 16], e_iter[track], e_code[track][15:0]);
+                            fail("iteration count or residual code", track);
+                        end
                         finished[track] = 1;
                         checked_results = checked_results + 1;
                         slot_track[res_slot[k*9 +: 9]] = -1;

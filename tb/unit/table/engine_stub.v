@@ -26,12 +26,14 @@ module engine_stub #(
     output reg  [2:0]  res_status,
     output reg  [16:0] res_x,
     output reg  [15:0] res_y,
+    output reg  [3:0]  res_iter,
+    output reg  [15:0] res_code,
 
     output wire        idle
 );
 
-    // script word: hang, status, dx, dy, delay
-    reg [63:0] script [0:SCRIPT_WORDS-1];
+    // script word: count, code, hang, status, dx, dy, delay
+    reg [83:0] script [0:SCRIPT_WORDS-1];
 
     initial $readmemh("script.hex", script);
 
@@ -43,6 +45,8 @@ module engine_stub #(
     reg [2:0]  ctx_stat [0:1];
     reg [16:0] ctx_x    [0:1];
     reg [15:0] ctx_y    [0:1];
+    reg [3:0]  ctx_iter [0:1];
+    reg [15:0] ctx_code [0:1];
     reg        out_ctx;
     reg [5:0]  settle;
 
@@ -58,7 +62,7 @@ module engine_stub #(
 
     // look up the scripted outcome of a new task
     wire [31:0]        index = (batch_index * 384 + task_slot) * 2 + task_dir;
-    wire [63:0]        word  = script[index];
+    wire [83:0]        word  = script[index];
     wire signed [17:0] end_x = $signed({2'b00, task_x}) + $signed(word[47:32]);
     wire signed [17:0] end_y = $signed({3'b000, task_y}) + $signed(word[31:16]);
     wire               outside = end_x < 0 || end_x >= $signed({2'b00, width, 5'd0}) ||
@@ -102,6 +106,8 @@ module engine_stub #(
                 ctx_stat[c] <= end_status;
                 ctx_x[c]    <= end_x[16:0];
                 ctx_y[c]    <= end_y[15:0];
+                ctx_iter[c] <= word[83:80];
+                ctx_code[c] <= word[79:64];
             end
 
             // offer one finished context at a time
@@ -117,6 +123,8 @@ module engine_stub #(
                 res_status <= ctx_stat[c];
                 res_x      <= ctx_x[c];
                 res_y      <= ctx_y[c];
+                res_iter   <= ctx_iter[c];
+                res_code   <= ctx_code[c];
             end
         end
 

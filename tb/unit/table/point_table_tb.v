@@ -45,6 +45,8 @@ module point_table_tb;
     wire [ENGINES*3-1:0]  res_status;
     wire [ENGINES*17-1:0] res_x;
     wire [ENGINES*16-1:0] res_y;
+    wire [ENGINES*4-1:0]  res_iter;
+    wire [ENGINES*16-1:0] res_code;
     wire                  engine_abort;
     wire [ENGINES-1:0]    engine_idle;
 
@@ -100,6 +102,8 @@ module point_table_tb;
         .res_status      (res_status),
         .res_x           (res_x),
         .res_y           (res_y),
+        .res_iter        (res_iter),
+        .res_code        (res_code),
         .engine_abort    (engine_abort),
         .engines_idle    (&engine_idle),
         .cand_rd_en      (cand_rd_en),
@@ -153,6 +157,8 @@ module point_table_tb;
                 .res_status  (res_status[e*3 +: 3]),
                 .res_x       (res_x[e*17 +: 17]),
                 .res_y       (res_y[e*16 +: 16]),
+                .res_iter    (res_iter[e*4 +: 4]),
+                .res_code    (res_code[e*16 +: 16]),
                 .idle        (engine_idle[e])
             );
         end

@@ -77,6 +77,14 @@ def grid(width, height):
 
 # reference model
 
+def residual_fields(status, script):
+    """Bits 94:75 of a record: the forward level-0 fit unless that track failed."""
+    forward = script[0]
+    if status >= 6 or forward["status"]:
+        return 0
+    return forward["code"] << 4 | forward["iter"]
+
+
 def track_outcome(p, script, width, height, rt):
     """Status and new position of one live slot that finished."""
     forward, backward = script
@@ -158,8 +166,9 @@ def run_batch(state, batch, candidates, script, timed_out, trace=None):
             continue
         prev = before[slot] or (0, 0)
         now = new[slot] or (0, 0)
+        fields = residual_fields(status[slot], script[slot]) if before[slot] is not None else 0
         word = (slot | status[slot] << 9 | int(seeded[slot]) << 12 | prev[0] << 13 |
-                prev[1] << 29 | now[0] << 44 | now[1] << 60)
+                prev[1] << 29 | now[0] << 44 | now[1] << 60 | fields << 75)
         records.append(word)
     live = sum(1 for position in new if position is not None)
     late = int(any(status[slot] == 6 for slot in range(SLOTS)))
@@ -215,7 +224,7 @@ def error_vector(rng, rt, fail):
             return ex, ey
 
 
-def make_script(rng, batch, live):
+def make_script(rng, batch, live, fields_rng):
     opts, rt = batch["opts"], batch["rt"]
     move = opts["move"]
     script = []
@@ -229,6 +238,15 @@ def make_script(rng, batch, live):
             backward["status"] = rng.randint(2, 5)
         ex, ey = error_vector(rng, rt, rng.randrange(100) < opts["trip"])
         backward["dx"], backward["dy"] = ex - forward["dx"], ey - forward["dy"]
+
+        # Every result carries a count and a code, failed ones too, as the engine
+        # reports the last level it ran. A window outside ends the track before
+        # level 0 or before its first pass, so it reports zeros.
+        for task in (forward, backward):
+            task["iter"] = fields_rng.randint(1, 15)
+            task["code"] = fields_rng.randint(1, 0xFFFF)
+            if task["status"] == 3:
+                task["iter"] = task["code"] = 0
         script.append((forward, backward))
     candidates = [slot for slot in range(SLOTS) if live[slot] is not None]
     for slot in rng.sample(candidates, min(opts["hang"], len(candidates))):
@@ -257,27 +275,28 @@ def hung_slots(script, state, width, height):
 
 
 def script_word(task):
-    return (task["hang"] << 63 | task["status"] << 60 | (task["dx"] & 0xFFFF) << 32 |
-            (task["dy"] & 0xFFFF) << 16 | task["delay"])
+    return (task["iter"] << 80 | task["code"] << 64 | task["hang"] << 63 | task["status"] << 60 |
+            (task["dx"] & 0xFFFF) << 32 | (task["dy"] & 0xFFFF) << 16 | task["delay"])
 
 
 def generate(case_path, out_dir):
     seed, batches = read_case(case_path)
     rng = random.Random(seed)
+    fields_rng = random.Random(seed + 1000)
     os.makedirs(out_dir, exist_ok=True)
     state = [None] * SLOTS
     lines, cand_lines, script_lines = [f"{len(batches)} {seed}"], [], []
     for k, batch in enumerate(batches):
         opts = batch["opts"]
         candidates = make_candidates(rng, batch["width"], batch["height"], opts)
-        script = make_script(rng, batch, state)
+        script = make_script(rng, batch, state, fields_rng)
         batch["candidates"], batch["script"] = candidates, script
         for entry in candidates:
             for valid, x, y in entry:
                 cand_lines.append(f"{valid << 10 | x << 5 | y:03x}")
         for forward, backward in script:
-            script_lines.append(f"{script_word(forward):016x}")
-            script_lines.append(f"{script_word(backward):016x}")
+            script_lines.append(f"{script_word(forward):021x}")
+            script_lines.append(f"{script_word(backward):021x}")
         cut = opts.get("cut")
         abort = opts.get("abort")
         reset_at = opts.get("reset_at")
@@ -292,7 +311,7 @@ def generate(case_path, out_dir):
             hung = hung_slots(script, state, batch["width"], batch["height"])
             _, _, _, state = run_batch(state, batch, candidates, script, hung)
     cand_lines += ["000"] * ((MAX_BATCHES - len(batches)) * 2048)
-    script_lines += ["0" * 16] * ((MAX_BATCHES - len(batches)) * 2 * SLOTS)
+    script_lines += ["0" * 21] * ((MAX_BATCHES - len(batches)) * 2 * SLOTS)
     with open(os.path.join(out_dir, "batches.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     with open(os.path.join(out_dir, "cand.hex"), "w") as handle:
