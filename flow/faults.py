@@ -3,6 +3,7 @@
 
 draw: picks lines of the design and the flow at random and one fault for each
       from a fixed list of operators, and appends the rows to the fault table.
+      With --since REF it picks only among lines added or changed since that commit.
 run:  applies each row of the table to a fresh copy of the tree, runs the
       check named in the row and fails unless that check fails.
 """
@@ -90,10 +91,25 @@ def read_table():
     return rows
 
 
+def changed_lines(path, since):
+    """Line numbers of path that differ from commit since."""
+    diff = subprocess.run(["git", "diff", "-U0", since, "--", path], capture_output=True, text=True, check=True).stdout
+    numbers = set()
+    for match in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", diff, re.M):
+        start, count = int(match[1]), int(match[2] or 1)
+        numbers.update(range(start - 1, start - 1 + count))
+    return sorted(numbers)
+
+
 def draw(args):
     rows = read_table()
     rng = random.Random(args.seed)
     files = sorted(args.files)
+    allowed = {path: changed_lines(path, args.since) for path in files} if args.since else None
+    if allowed is not None:
+        files = [path for path in files if allowed[path]]
+        if not files:
+            sys.exit(f"faults: no line of the files changed since {args.since}")
     added = 0
     attempts = 0
     while added < args.count and attempts < 10000:
@@ -103,7 +119,7 @@ def draw(args):
         if check is None:
             continue
         lines = open(path).read().split("\n")
-        number = rng.randrange(len(lines))
+        number = rng.choice(allowed[path]) if allowed is not None else rng.randrange(len(lines))
         operators = candidates(lines[number])
         if not operators:
             continue
@@ -209,6 +225,7 @@ def main():
     p_draw = sub.add_parser("draw")
     p_draw.add_argument("--count", type=int, required=True)
     p_draw.add_argument("--seed", type=int, required=True)
+    p_draw.add_argument("--since", help="draw only lines added or changed since this commit")
     p_draw.add_argument("files", nargs="+")
     p_run = sub.add_parser("run")
     p_run.add_argument("--build", required=True)
