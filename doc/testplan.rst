@@ -205,10 +205,10 @@ Every case runs two drifting sensors of 128x96 with the reset settings unless it
      - Camera A's clock returns 300 ns after its frame 3 rose, so frame 3 is not forwarded and frame 4 carries the resumed header 1,184 us after the return (limit 1,984 us). Later camera A's frame 6 rises 2 us before the modelled return detection, the latest phase that loses a frame, and the header follows frame 7 after 1,194 us. Camera B's frame 3 rises 2 us after the detection and carries the header
      - resume within two frames at the worst phase, the first frame after a sensor-side reset
    * - ``cutoff_early``
-     - ``CUTOFF = 2`` for frames 3 and 4, then 92 again. Two runs
+     - ``CUTOFF = 2`` for frames 3 and 4, then 92 again. Two runs. Both cameras time out points, and every timed-out record carries zero in bits 94:75, also where its forward track had finished before the cut
      - a late point list is a failure, so the batch is cut and flagged
    * - ``frame_before_cutoff``
-     - Frame 3 is 20 lines long, so its ``FV`` falls before the cutoff line while the batch of frame 2 runs. Two runs
+     - Frame 3 is 20 lines long, so its ``FV`` falls before the cutoff line while the batch of frame 2 runs. Two runs, with the timed-out records checked as in ``cutoff_early``
      - the same, for a short next frame
    * - ``reset_qspi``
      - ``RESET_N`` after a write of ``SCRATCH`` with ``SCLK`` stopped, then ``SCRATCH`` reads 0, a new write lands and reads back
@@ -246,6 +246,15 @@ Every case runs two drifting sensors of 128x96 with the reset settings unless it
    * - ``geometry_change``
      - ``WIDTH`` of A and ``HEIGHT`` of B changed for frames 2 and 3, then restored, so points are dropped and seeded again
      - register geometry
+   * - ``residual_reseed``
+     - Camera A has a round-trip threshold of 2/32 pixel, so points fail their round trip and reseed in every batch with the fields of their forward track. From frame 3 the top 60 rows of both cameras turn flat, and points that track into them fail backward: singular on camera A (no noise, ``MIN_EIG`` 0), low eigenvalue on camera B, and left patch on both. Camera B drifts, so a point ends outside the image after level 0. Each of these carries its forward fields, and a point whose forward track left its patch carries zeros. One iteration pass per level
+     - final residual and iteration count of the forward level-0 track, kept on a later failure
+   * - ``residual_exposure``
+     - Frame 3 is 20% brighter on camera A and 20% darker on camera B, and an 8x8 block appears on a tracked point of each. Camera B has ``HUBER_K`` 0xFFFF, so every residual is an inlier. The batch of frame 3 carries exponents of at least 20 on camera A and 24 on camera B
+     - the residual code over its upper exponents
+   * - ``residual_iter_zero``
+     - ``ITER_MAX`` 0 for frame 3 of each camera after batches with ``ITER_MAX`` 8, then 8 again. Every record of the batch of frame 3 carries zeros, tracked points included, and the next batch carries fields again
+     - a level track with no iteration pass reports count 0 and residual 0
    * - ``track_disable``
      - ``TRACK_ENABLE`` cleared for frame 2 frees every slot, and frame 3 seeds again
      - register control

@@ -102,7 +102,7 @@ The model also writes level-track vectors for the engine and solver unit tests, 
 
 ``px, py`` is ``pL`` and ``vx, vy`` the displacement at the start of the level, both Q.5. ``prev`` is the 18x18 previous patch and ``next`` the 24x24 next patch in row-major order, already mirrored. ``engine_out.txt`` has for each track one line per pass, then a result line::
 
-    P pass gxx gxy gyy bx by status dx dy
-    R status vx vy passes
+    P pass gxx gxy gyy bx by status dx dy energy
+    R status vx vy passes iterations code
 
-Pass 0 is the prologue, whose ``bx``, ``by``, ``dx`` and ``dy`` are zero. ``status`` uses the record codes, with 0 for success.
+Pass 0 is the prologue, whose ``bx``, ``by``, ``dx``, ``dy`` and ``energy`` are zero. ``status`` uses the record codes, with 0 for success. ``energy`` is the final weighted residual ``E`` of the pass. ``iterations`` counts the iteration passes of the level track and ``code`` is the residual code of the last one, both 0 when none ran. A failed level track reports them too, and the engine and solver testbench compares ``energy`` on every iteration pass and both result fields on every level track. ``tb/unit/engine/engine_ref.py`` writes the same files from its own Python reference.
