@@ -43,6 +43,10 @@ FAULTS = [
     ("abort_task", "table_small",
      "                task_valid   <= {ENGINES{1'b0}};\n                task_full    <= 1'b0;\n                res_ready",
      "                res_ready"),
+    ("residual_backward", "table_small", "residual_we    = !r_dir && (r_status", "residual_we    = (r_status"),
+    ("residual_clear", "table_small", "                residual_we  = sweep_valid2;", "                residual_we  = 1'b0;"),
+    ("residual_timeout", "table_small", "result_status != ST_TIMEOUT && result_status != ST_FREE",
+     "result_status != ST_FREE"),
 ]
 
 # Each mutation of a passing log must make the checker fail.
@@ -98,6 +102,12 @@ def mutations(lines):
         words[3] = f"{int(words[3], 16) ^ (1 << 40):024x}"
         out[index] = " ".join(words)
 
+    def residual_bit(out):
+        index = first("W", lambda words: int(words[3], 16) >> 75 != 0)
+        words = out[index].split()
+        words[3] = f"{int(words[3], 16) ^ (1 << 79):024x}"
+        out[index] = " ".join(words)
+
     def done_missing(out):
         out.pop(first("D"))
 
@@ -132,7 +142,7 @@ def mutations(lines):
     return [("swap_forward", swap_forward), ("early_backward", early_backward),
             ("task_after_abort", task_after_abort), ("free_slot_task", free_slot_task),
             ("done_after_abort", done_after_abort), ("record_address", record_address),
-            ("record_bit", record_bit), ("done_missing", done_missing),
+            ("record_bit", record_bit), ("residual_bit", residual_bit), ("done_missing", done_missing),
             ("error_line", error_line), ("unparsed", unparsed), ("no_end", no_end),
             ("mode_mismatch", mode_mismatch), ("no_engine_abort", no_engine_abort),
             ("late_result", late_result)]
