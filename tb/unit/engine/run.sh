@@ -114,9 +114,9 @@ if [ "$MODE" = faults ]; then
             echo "run.sh: fault $n in $file ($from) detected"
         fi
     done <<'LIST'
-engine_pass.v|(\$signed(centre) <<< 3)|($signed(centre) <<< 2)
+engine_pass.v|centre}) <<< 3)|centre}) <<< 2)
 engine_pass.v|17'd32767 : {2'b00|17'd32766 : {2'b00
-engine_pass.v|(i_raw_14 + 22'd32) >> 6|(i_raw_14 + 22'd31) >> 6
+engine_pass.v|i_raw_14 + 22'd32;|i_raw_14 + 22'd31;
 engine_core.v|passes\[n\] >= set_iter_max|passes[n] > set_iter_max
 solver.v|12'd2047 : -12'd2047|12'd2046 : -12'd2047
 solver.v|eig >= bb|eig > bb
