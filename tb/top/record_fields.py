@@ -19,19 +19,24 @@ def read_blocks(path):
     with open(path) as handle:
         tokens = [int(word, 16) for word in handle.read().split()]
 
-    # gather the embedded lines of each frame
+    # gather the embedded lines of each frame, and whether a reset or clock stop cut it
     frames, lines, current, in_line, embedded = [], [], None, False, False
     for token in tokens:
         if token == 0x1000:
             lines = []
             frames.append(lines)
+        elif token == 0x5000:
+            if in_line and embedded:
+                lines.append(current)
+            lines.append(None)
+            in_line = False
         elif token in (0x2000, 0x2001):
             in_line, embedded, current = True, token == 0x2001, []
         elif token == 0x3000:
             if in_line and embedded:
                 lines.append(current)
             in_line = False
-        elif token in (0x4000, 0x5000):
+        elif token == 0x4000:
             in_line = False
         elif in_line and token < 0x1000:
             current.append(token)
@@ -40,13 +45,15 @@ def read_blocks(path):
 
     blocks = []
     for lines in frames:
-        if not lines:
+        cut = None in lines
+        lines = [line for line in lines if line is not None]
+        if not lines or cut and len(lines[0]) < 6:
             continue
         header = lines[0]
         if len(header) < 6 or header[0] != 0xA5C:
             raise RecordError(f"{path}: block header {header[:6]} without the sync word")
         words = [word for line in lines[1:] for word in line]
-        count = header[4]
+        count = min(header[4], len(words) // 8) if cut else header[4]
         if len(words) < 8 * count:
             raise RecordError(f"{path}: block of frame {header[2]} has {len(words)} record words for {count} records")
         records = []
