@@ -319,6 +319,38 @@ Each of these checks was seen to fail with a temporary change to a copy of the t
      - ``status_registers``
      - ``A.LOSS_COUNT`` reads 0 after the loss
 
+Residual fields
+---------------
+
+The record fields of the residual and iteration count are checked at three levels. The engine and solver testbench (``tb/unit/engine``) compares the residual sum ``E`` of every iteration pass, taken beside the five sums inside each engine because it has no port of its own, and the iteration count and residual code of every level track result with the ``P`` and ``R`` lines of the vectors. ``engine_ref.py`` computes the same values from the specification in Python, independently of the model. Its vectors include a dark texture seen 4,000 grey levels brighter with ``HUBER_K`` 0xFFFF, whose first pass gives a 40-bit sum with exponent 29. The point table testbench (``tb/unit/table``) gives every scripted engine result its own count and code, failed and backward results too, and ``table_check.py`` expects in bits 94:75 the fields of the forward result whenever the forward track finished level 0 and the status is 0 to 5, and zero otherwise. A scripted forward status 3 stands for a window outside the image, for which the engine reports zeros. The top-level cases compare every record bit with the model, and the cases of the table below state in ``records.txt`` which records they must produce.
+
+Each residual check was seen to fail on a temporary change to a copy of the RTL, and passes on the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Test
+     - First failure
+   * - timed-out records keep their fields (``record_open`` ignores status 6)
+     - ``cutoff_early``, ``frame_before_cutoff``
+     - first run, camera A's block of frame 1, slot 3 with status 6 carries fields, although the model does not know the timed-out slots yet
+   * - the residual table is written on backward results too
+     - ``residual_reseed``
+     - camera A's block of frame 1, word 6 of slot 0, a tracked point that carries the code of its backward track
+   * - the residual sum is not cleared when a level starts
+     - ``residual_iter_zero``
+     - camera A's block of frame 3 (``ITER_MAX`` 0), word 6 carries the code of an earlier track
+   * - the code is ``E >> 11`` saturated to 16 bits instead of the floating-point code
+     - ``residual_exposure``
+     - camera A's block of frame 1, word 6 of slot 0, before the exposure step
+   * - the table written on backward results, not cleared at batch start, or keeping the fields of timed-out records
+     - point table unit test (``table_faults.py``)
+     - a record of the first batch that has a differing field
+   * - the residual sum not cleared at the first item of a pass, the sum or the count not cleared at level start, the code without normalization
+     - engine and solver unit test (``run.sh faults``)
+     - residual sum, or count and code, of the first track that meets the change
+
 Rate runs
 ---------
 
