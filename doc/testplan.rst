@@ -346,7 +346,7 @@ Each residual check was seen to fail on a temporary change to a copy of the RTL,
      - camera A's block of frame 1, word 6 of slot 0, before the exposure step
    * - the table written on backward results, not cleared at batch start, or keeping the fields of timed-out records
      - point table unit test (``table_faults.py``)
-     - a record of the first batch that has a differing field
+     - a record with a differing field, or an unknown one for the table that is not cleared, because Icarus starts the table RAM unknown
    * - the residual sum not cleared at the first item of a pass, the sum or the count not cleared at level start, the code without normalization
      - engine and solver unit test (``run.sh faults``)
      - residual sum, or count and code, of the first track that meets the change
