@@ -30,6 +30,24 @@ You run one top-level case with ``tb/top/run_case.sh SIMULATOR CASE``, where ``S
 
 A case that contains ``two_run.txt`` runs twice. The first run records the timed-out slots, the model then writes the vectors again with ``--timeouts``, and the second run compares every word. In the first run a read of ``STATUS``, ``IRQ_STATUS`` or a counter that differs from the model is printed and not compared, because the model does not know the late blocks yet. A case can also hold ``plusargs.txt``, whose plusargs the script adds to every run of the case.
 
+Before the compared run the script passes the final vectors to ``tb/top/record_fields.py``. It decodes every record of ``expect0.txt`` and ``expect1.txt``, prints the statuses of each block with the iteration counts and residual exponents that they carry, and fails when a record breaks the record format: bit 95 set, fields on status 6 or 7, a code that is not normalized (exponent above 29, or a non-zero exponent without mantissa bit 10), or a non-zero code with a count of 0. A case that holds ``records.txt`` also states there what its scenario must produce, so that a change of the scene or the model cannot leave a case that no longer exercises its subject. ``CAM`` is ``A`` or ``B``, and ``BLOCK`` is the frame number of a block header or ``*`` for every block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Met when
+   * - ``status CAM BLOCK STATUS N``
+     - at least ``N`` records have that status
+   * - ``carry CAM BLOCK STATUS N``
+     - at least ``N`` records have that status and a non-zero iteration count
+   * - ``bare CAM BLOCK STATUS N``
+     - at least ``N`` records have that status and zero in bits 94:75
+   * - ``zero CAM BLOCK``
+     - the blocks hold records, and every one has zero in bits 94:75
+   * - ``exponent CAM BLOCK E``
+     - a record with a non-zero count has a residual exponent of at least ``E``
+
 Testbench
 ---------
 
@@ -59,6 +77,7 @@ The testbench fails on the first of these:
 * an unknown or high-impedance ``FV`` or ``LV``, or an unknown ``D`` while ``LV`` is high outside a resynchronization,
 * a port transfer after the last expected token,
 * a checker that has not matched every token two frame periods after both sensors finished, or the time limit,
+* a record with bit 95 set, or with status 6 or 7 and a non-zero bit in 94:75. The checker decodes this from the port in both runs of a two-run case, because the recording run does not compare records,
 * forwarded active video that is not the sensor input exactly 6 sensor clock cycles late. This check starts at a frame that begins more than 20 us after the last system reset or clock return of its sensor,
 * a QSPI read that differs from the value in ``events.txt``, or an ``irq`` pin that differs from ``IRQ_STATUS`` and ``IRQ_ENABLE`` after a read of ``IRQ_STATUS``,
 * an SRAM command, or ``LV`` or ``FV`` high on a video port, while ``RESET_N`` is low,
@@ -186,10 +205,10 @@ Every case runs two drifting sensors of 128x96 with the reset settings unless it
      - Camera A's clock returns 300 ns after its frame 3 rose, so frame 3 is not forwarded and frame 4 carries the resumed header 1,184 us after the return (limit 1,984 us). Later camera A's frame 6 rises 2 us before the modelled return detection, the latest phase that loses a frame, and the header follows frame 7 after 1,194 us. Camera B's frame 3 rises 2 us after the detection and carries the header
      - resume within two frames at the worst phase, the first frame after a sensor-side reset
    * - ``cutoff_early``
-     - ``CUTOFF = 2`` for frames 3 and 4, then 92 again. Two runs
+     - ``CUTOFF = 2`` for frames 3 and 4, then 92 again. Two runs. Both cameras time out points, and every timed-out record carries zero in bits 94:75, also where its forward track had finished before the cut
      - a late point list is a failure, so the batch is cut and flagged
    * - ``frame_before_cutoff``
-     - Frame 3 is 20 lines long, so its ``FV`` falls before the cutoff line while the batch of frame 2 runs. Two runs
+     - Frame 3 is 20 lines long, so its ``FV`` falls before the cutoff line while the batch of frame 2 runs. Two runs, with the timed-out records checked as in ``cutoff_early``
      - the same, for a short next frame
    * - ``reset_qspi``
      - ``RESET_N`` after a write of ``SCRATCH`` with ``SCLK`` stopped, then ``SCRATCH`` reads 0, a new write lands and reads back
@@ -227,6 +246,15 @@ Every case runs two drifting sensors of 128x96 with the reset settings unless it
    * - ``geometry_change``
      - ``WIDTH`` of A and ``HEIGHT`` of B changed for frames 2 and 3, then restored, so points are dropped and seeded again
      - register geometry
+   * - ``residual_reseed``
+     - Camera A has a round-trip threshold of 2/32 pixel, so points fail their round trip and reseed in every batch with the fields of their forward track. From frame 3 the top 60 rows of both cameras turn flat, and points that track into them fail backward: singular on camera A (no noise, ``MIN_EIG`` 0), low eigenvalue on camera B, and left patch on both. Camera B drifts, so a point ends outside the image after level 0. Each of these carries its forward fields, and a point whose forward track left its patch carries zeros. One iteration pass per level
+     - final residual and iteration count of the forward level-0 track, kept on a later failure
+   * - ``residual_exposure``
+     - Frame 3 is 20% brighter on camera A and 20% darker on camera B, and an 8x8 block appears on a tracked point of each. Camera B has ``HUBER_K`` 0xFFFF, so every residual is an inlier. The batch of frame 3 carries exponents of at least 20 on camera A and 24 on camera B
+     - the residual code over its upper exponents
+   * - ``residual_iter_zero``
+     - ``ITER_MAX`` 0 for frame 3 of each camera after batches with ``ITER_MAX`` 8, then 8 again. Every record of the batch of frame 3 carries zeros, tracked points included, and the next batch carries fields again
+     - a level track with no iteration pass reports count 0 and residual 0
    * - ``track_disable``
      - ``TRACK_ENABLE`` cleared for frame 2 frees every slot, and frame 3 seeds again
      - register control
@@ -290,6 +318,38 @@ Each of these checks was seen to fail with a temporary change to a copy of the t
    * - loss counter does not count
      - ``status_registers``
      - ``A.LOSS_COUNT`` reads 0 after the loss
+
+Residual fields
+---------------
+
+The record fields of the residual and iteration count are checked at three levels. The engine and solver testbench (``tb/unit/engine``) compares the residual sum ``E`` of every iteration pass, taken beside the five sums inside each engine because it has no port of its own, and the iteration count and residual code of every level track result with the ``P`` and ``R`` lines of the vectors. ``engine_ref.py`` computes the same values from the specification in Python, independently of the model. Its vectors include a dark texture seen 4,000 grey levels brighter with ``HUBER_K`` 0xFFFF, whose first pass gives a 40-bit sum with exponent 29. The point table testbench (``tb/unit/table``) gives every scripted engine result its own count and code, failed and backward results too, and ``table_check.py`` expects in bits 94:75 the fields of the forward result whenever the forward track finished level 0 and the status is 0 to 5, and zero otherwise. A scripted forward status 3 stands for a window outside the image, for which the engine reports zeros. The top-level cases compare every record bit with the model, and the cases of the table below state in ``records.txt`` which records they must produce.
+
+Each residual check was seen to fail on a temporary change to a copy of the RTL, and passes on the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Test
+     - First failure
+   * - timed-out records keep their fields (``record_open`` ignores status 6)
+     - ``cutoff_early``, ``frame_before_cutoff``
+     - first run, camera A's block of frame 1, slot 3 with status 6 carries fields, although the model does not know the timed-out slots yet
+   * - the residual table is written on backward results too
+     - ``residual_reseed``
+     - camera A's block of frame 1, word 6 of slot 0, a tracked point that carries the code of its backward track
+   * - the residual sum is not cleared when a level starts
+     - ``residual_iter_zero``
+     - camera A's block of frame 3 (``ITER_MAX`` 0), word 6 carries the code of an earlier track
+   * - the code is ``E >> 11`` saturated to 16 bits instead of the floating-point code
+     - ``residual_exposure``
+     - camera A's block of frame 1, word 6 of slot 0, before the exposure step
+   * - the table written on backward results, not cleared at batch start, or keeping the fields of timed-out records
+     - point table unit test (``table_faults.py``)
+     - a record with a differing field, or an unknown one for the table that is not cleared, because Icarus starts the table RAM unknown
+   * - the residual sum not cleared at the first item of a pass, the sum or the count not cleared at level start, the code without normalization
+     - engine and solver unit test (``run.sh faults``)
+     - residual sum, or count and code, of the first track that meets the change
 
 Rate runs
 ---------

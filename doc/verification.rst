@@ -6,7 +6,7 @@ The bit-exact model in ``model/`` is the reference for every test. It writes the
 Test cases
 ----------
 
-A test case is a folder under ``tests/cases/`` with a ``scenario.txt`` that the model reads. The model turns it into a vector folder under ``build/``, which the testbench reads. Vector files are generated and never committed. A case folder can also hold ``two_run.txt``, which says why the case runs twice, and ``plusargs.txt``, with testbench plusargs for the case. Directed tests that need no vectors are in ``tb/directed``.
+A test case is a folder under ``tests/cases/`` with a ``scenario.txt`` that the model reads. The model turns it into a vector folder under ``build/``, which the testbench reads. Vector files are generated and never committed. A case folder can also hold ``two_run.txt``, which says why the case runs twice, ``plusargs.txt``, with testbench plusargs for the case, and ``records.txt``, with the records that the scenario must produce (see ``testplan.rst``). Directed tests that need no vectors are in ``tb/directed``.
 
 Vector files
 ------------
@@ -105,4 +105,4 @@ The model also writes level-track vectors for the engine and solver unit tests, 
     P pass gxx gxy gyy bx by status dx dy residual
     R status vx vy passes iterations code
 
-Pass 0 is the prologue, whose ``bx``, ``by``, ``dx``, ``dy`` and ``residual`` are zero. ``residual`` is the pass's weighted residual ``E``. ``status`` uses the record codes, with 0 for success. ``passes`` counts the prologue and ``iterations`` does not. ``iterations`` and ``code`` are the iteration passes run and the residual code of the last one, 0 and 0 when none ran, also for a level track that failed. The zeros of a failed forward track in a record come from the point table, not from the engine.
+Pass 0 is the prologue, whose ``bx``, ``by``, ``dx``, ``dy`` and ``residual`` are zero. ``residual`` is the pass's weighted residual ``E``. ``status`` uses the record codes, with 0 for success. ``passes`` counts the prologue and ``iterations`` does not. ``iterations`` and ``code`` are the iteration passes run and the residual code of the last one, 0 and 0 when none ran, also for a level track that failed. The zeros of a failed forward track in a record come from the point table, not from the engine. The engine and solver testbench compares ``residual`` on every iteration pass and both result fields on every level track. ``tb/unit/engine/engine_ref.py`` writes the same files from its own Python reference.
