@@ -387,7 +387,7 @@ SRAM bus
 
 Each bank is a pipelined no-bus-latency synchronous SRAM, so reads and writes follow each other on consecutive cycles without idle cycles. All inputs are sampled at the rising edge of the SRAM clock. A read and a write both use the data bus at the second rising edge after the command, as in any pipelined NoBL part. A cycle with ``CE_N`` low and ``WE_N`` high is a read of ``A``, and the SRAM drives its data on ``DQ`` from ``tCO`` after the first rising edge after the command until ``tDOH`` after the second. A cycle with ``CE_N`` and ``WE_N`` low is a write of ``A``, and its data is sampled on ``DQ`` at the second rising edge after the command. A write that follows a read on the next cycle therefore drives ``DQ`` only after the read data has been held past its edge. ``OE_N`` low lets the SRAM drive ``DQ``. The tracker drives ``DQ`` only for the write data cycles, and the timing budget is in ``sram_timing.rst``.
 
-Every SRAM input is launched from a register in the I/O cell of its pin on ``clk_sram``, and read data is captured in the I/O cell of each ``DQ`` pin on the ``clk_sram`` edge three cycles after its command left the pins. The SRAM clock is forwarded inverted from a PLL output that leads ``clk_sram`` by 0.556 ns. The tracker never issues a read in the cycle right after a write, nor a write in the cycle right after a read. When ``clk_sram`` logic is reset, ``CE_N``, ``WE_N`` and ``OE_N`` go high and ``DQ`` is released at the next ``clk_sram`` edge, and no command is issued until the reset ends.
+Every SRAM input is launched from a register in the I/O cell of its pin on ``clk_sram``, and read data is captured in the I/O cell of each ``DQ`` pin on the ``clk_sram`` edge three cycles after its command left the pins. The SRAM clock is forwarded inverted from a PLL output that leads ``clk_sram`` by 0.556 ns. The tracker never issues a read in the cycle right after a write, nor a write in the cycle right after a read. When ``clk_sram`` logic is reset, ``CE_N``, ``WE_N`` and ``OE_N`` go high and ``DQ`` is released at the next ``clk_sram`` edge, and no command is issued until the reset ends. The system reset reaches the ``clk_sram`` logic asynchronously, so a command launched just before it arrives is still on the pins for one cycle and can reach the SRAM after ``RESET_N`` has fallen. The SRAM completes it like any other command. The testbench allows two ``clk_sram`` cycles after the fall of ``RESET_N`` for this. The routed delay of the asynchronous reset path is not checked against that allowance.
 
 SRAM layout
 -----------
