@@ -185,7 +185,25 @@ Two steps give the largest smallest margin, so ``READ_PHASE_STEPS`` in ``clock_g
 Fabric stages
 ~~~~~~~~~~~~~
 
-In the third full-size run (``runs/pnr-third.md``, seed 2) a net from channel B's reset synchronizer to the ``sram_b_addr`` pin register took 6.70 ns of routing, more than the period. With one stage at the middle of such a route, each hop has about 3.35 ns of routing plus 0.40 ns of clock to Q, which fits in 6.67 ns only if the stage is placed near the middle. Two stages split the route in three, about 2.2 ns of routing each, and leave the placer room. The cost is 2 cycles of read latency, which the response queue credits already cover. In release 1.0 the placer puts the stages without floorplan regions, and every hop is a ``clk_sram`` path that meets 150 MHz on all four seeds (``runs/release-1.0.md``), so each hop is within the period. The hop delays were not listed one by one. The stage registers are ``address_stage``, ``data_stage`` and ``control_stages`` in ``sram_ctrl``, and synthesis names the address stage flops ``channel_a.sram_ctrl.address_stage[1]_TRELLIS_FF_Q_*`` and so on, for each stage and channel.
+In the third full-size run (``runs/pnr-third.md``, seed 2) a net from channel B's reset synchronizer to the ``sram_b_addr`` pin register took 6.70 ns of routing, more than the period. With one stage at the middle of such a route, each hop has about 3.35 ns of routing plus 0.40 ns of clock to Q, which fits in 6.67 ns only if the stage is placed near the middle. Two stages split the route in three, about 2.2 ns of routing each, and leave the placer room. The cost is 2 cycles of read latency, which the response queue credits already cover. The placer puts the stages without floorplan regions. ``flow/signoff/address_stages.py``, which ``flow/pnr.sh`` runs on every routed seed, traces every bit of each hop in the routed SDF and fails when a hop is missing or longer than the period. Its delay is clock to Q, routing and setup at the maximum SDF figures. On the committed seed 1 of release 1.1 (``runs/release-1.1.md``) the worst bit of each hop is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop
+     - Channel A
+     - Channel B
+   * - ``command_addr`` to stage 1
+     - 2.170 ns (bit 11)
+     - 2.660 ns (bit 8)
+   * - stage 1 to stage 2
+     - 2.990 ns (bit 20)
+     - 2.437 ns (bit 16)
+   * - stage 2 to the pin register
+     - 2.413 ns (bit 8)
+     - 2.288 ns (bit 1)
+
+The stage registers are ``address_stage``, ``data_stage`` and ``control_stages`` in ``sram_ctrl``, and synthesis names the address stage flops ``channel_a.sram_ctrl.address_stage[1]_TRELLIS_FF_Q_*`` and so on, for each stage and channel.
 
 Checks
 ------
@@ -194,4 +212,4 @@ Checks
 
 ``flow/check_iologic.py`` reads the JSON that nextpnr writes with ``--write`` and looks up, for every bit of every port listed in ``flow/io_registers.txt``, the I/O logic cell at the site of the port's pad. It fails when an input, output or tristate register that the list names is not configured there, when an input delay differs from the listed value, and when any flop that asked for an I/O cell stayed in the fabric. ``make pack iologic`` runs it on the packed design in CI, and ``flow/pnr.sh`` runs it on the routed design of every seed.
 
-The budget figures above are arithmetic on assumed figures. The routed delays of the fabric stages and of the paths into the pin registers need a full-size placement with the stages placed, which has not been run yet.
+The budget figures above are arithmetic on assumed figures. The fabric hops up to the pin registers are routed delays of the committed seed, listed above.
