@@ -12,7 +12,7 @@ RTL      = $(wildcard rtl/common/*.v rtl/video/*.v rtl/memory/*.v rtl/track/*.v 
 
 .PHONY: test lint model-test unit top-test synth pack iologic constraints faults release pnr seeds model clean \
         signoff signoff-crossings signoff-selftest signoff-netlist signoff-coverage signoff-four-state signoff-full-length \
-        signoff-worst-rate
+        signoff-worst-rate signoff-netlist-clock-loss signoff-netlist-reset
 
 # CI: every check that must pass on every change, side by side
 test:
@@ -78,8 +78,15 @@ signoff-crossings:
 signoff-selftest:
 	bash flow/signoff/selftest.sh
 
-signoff-netlist:
-	bash flow/signoff/netlist_smoke.sh verilator basic
+# The netlist cases share one simulation build, which the first of them makes.
+signoff-netlist: $(BUILD)/synth/talus_top.json
+	NETLIST_JSON=$(abspath $(BUILD))/synth/talus_top.json bash flow/signoff/netlist_smoke.sh verilator basic
+
+signoff-netlist-clock-loss: $(BUILD)/synth/talus_top.json
+	NETLIST_JSON=$(abspath $(BUILD))/synth/talus_top.json bash flow/signoff/netlist_smoke.sh verilator clock_loss_tracking
+
+signoff-netlist-reset: $(BUILD)/synth/talus_top.json
+	NETLIST_JSON=$(abspath $(BUILD))/synth/talus_top.json bash flow/signoff/netlist_smoke.sh verilator reset_mid_batch
 
 signoff-coverage:
 	bash flow/signoff/coverage.sh
@@ -97,7 +104,8 @@ signoff-worst-rate:
 # checked on the routed seeds afterwards.
 signoff: $(BUILD)/synth/talus_top.json
 	$(MAKE) signoff-selftest
-	$(MAKE) -j6 seeds signoff-netlist signoff-coverage signoff-four-state signoff-full-length signoff-worst-rate
+	$(MAKE) -j8 seeds signoff-netlist signoff-netlist-clock-loss signoff-netlist-reset signoff-coverage \
+	    signoff-four-state signoff-full-length signoff-worst-rate
 	$(MAKE) signoff-crossings
 	@echo "signoff: all checks passed"
 

@@ -86,12 +86,16 @@ stale() {
     return 1
 }
 
+# A caller that built the simulation itself sets SIM_PREBUILT, and the binary is then used as it is.
 sim_dir=$build/sim/$simulator${SIM_TAG:+-$SIM_TAG}
 mkdir -p "$sim_dir"
+rebuild() {
+    [ -z "${SIM_PREBUILT:-}" ] && stale "$1"
+}
 case $simulator in
     icarus)
         binary=$sim_dir/tb_top.vvp
-        if stale "$binary"; then
+        if rebuild "$binary"; then
             echo "run_case: building the Icarus simulation"
             iverilog -g2012 -o "$binary" -s tb_top "${tb_sources[@]}" "${rtl_sources[@]}" \
                 >"$sim_dir/build.log" 2>&1 || { cat "$sim_dir/build.log" >&2; fail "iverilog failed"; }
@@ -100,7 +104,7 @@ case $simulator in
         ;;
     verilator)
         binary=$sim_dir/Vtb_top
-        if stale "$binary"; then
+        if rebuild "$binary"; then
             echo "run_case: building the Verilator simulation"
             verilator --binary --timing -O2 -j 2 --top-module tb_top --timescale 1ns/1ps -Wno-fatal -Wno-lint \
                 -Wno-style --Mdir "$sim_dir" -o Vtb_top "${tb_sources[@]}" "${rtl_sources[@]}" \
