@@ -21,8 +21,8 @@ The file is plain text with one statement a line. A ``#`` starts a comment, and 
      - active image of both sensors, multiples of 4 within 64..1280 by 64..800
    * - ``blanking HBLANK VBLANK FVLV``
      - horizontal blanking in sensor clocks (at least 16), vertical blanking in lines, and sensor clocks from ``FV`` rising to the first ``LV`` (at least 16)
-   * - ``camera C period PS start PS frames N``
-     - clock period and time of the first ``FV`` rising edge of sensor ``C`` (0 or 1), and the number of frame slots it holds
+   * - ``camera C period PS start PS frames N [clock_start PS]``
+     - clock period and time of the first ``FV`` rising edge of sensor ``C`` (0 or 1), the number of frame slots it holds, and for a clock that starts late, the time of its first rising edge
    * - ``scene C key value ...``
      - the picture of sensor ``C`` (see below)
    * - ``late C N``
@@ -99,7 +99,7 @@ Events follow, each placed at a line of a frame of one sensor: ``KIND CAM FRAME 
      - 4
      - ``RESET_N`` is held low
 
-A register is given by its address or its name: ``ID``, ``STATUS``, ``COMMIT``, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``SCRATCH``, or a camera register such as ``A.WIDTH``, ``B.CUTOFF`` or ``A.LOSS_COUNT``. The model predicts reads of every register except ``LIVE_COUNT``, which changes whenever a batch ends. Status, interrupt and counter registers are predicted as described under *Status registers* below.
+A register is given by its address or its name: ``ID``, ``STATUS``, ``COMMIT``, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``SCRATCH``, or a camera register such as ``A.WIDTH``, ``B.CUTOFF`` or ``A.LOSS_COUNT``. The model predicts reads of every register. Status, interrupt, counter and live count registers are predicted as described under *Status registers* below.
 
 After a reset every register is back at its reset value, so a scenario with a reset must write the geometry again and commit. Frames captured before that commit fail the geometry check and are frame errors. Note that the reset values of ``CUTOFF`` (790) and the geometry only suit full-size frames, so every short-frame scenario writes ``WIDTH``, ``HEIGHT`` and ``CUTOFF``.
 
@@ -136,7 +136,9 @@ The model and the testbench's sensor model must produce the same edges, so the t
    * - next ``FV`` rises
      - ``T + (H + VBLANK)(W + HBLANK) P``
 
-The first frame rises at the camera's ``start``. A short frame keeps the same frame period. When the clock stops at a line of frame ``f``, the sensor sends nothing more of that frame, and frame ``b`` (the event's next frame) rises at the return phase after the clock returns, 40 us unless the ``stop`` event gives another. The frames in between are never sent. A negative phase means that frame ``b`` rose that long before the clock returned, so the sensor resumes inside it with ``FV`` high and sends the rest of it. The first clock edge after the outage then carries the first cycle of ``b`` at or after the return, and ``cam0.hex`` and ``cam1.hex`` are unchanged. The sensor stops after frame ``frames - 1``.
+The first frame rises at the camera's ``start``. A short frame keeps the same frame period.
+
+A clock without ``clock_start`` runs from time zero. With ``clock_start`` the clock stays low until that time, as for a sensor that is powered after the device leaves reset. The clock must start no earlier than the camera may start its first frame (see below), and the first frame must rise at least 2 us after the clock starts. The channel then forwards that first frame with a no-batch header and without the resumed flag, and counts no loss. The model rejects a system reset before the late clock is detected (11,378 ns after it starts, plus 2 us), because the flag that decides between a loss and a start would then depend on that timing. When the clock stops at a line of frame ``f``, the sensor sends nothing more of that frame, and frame ``b`` (the event's next frame) rises at the return phase after the clock returns, 40 us unless the ``stop`` event gives another. The frames in between are never sent. A negative phase means that frame ``b`` rose that long before the clock returned, so the sensor resumes inside it with ``FV`` high and sends the rest of it. The first clock edge after the outage then carries the first cycle of ``b`` at or after the return, and ``cam0.hex`` and ``cam1.hex`` are unchanged. The sensor stops after frame ``frames - 1``.
 
 The channel is released from its clock-loss reset 11,378 ns (1,024 ``clk_trk`` cycles) after the clock returns. A frame that rises before that is not forwarded, is not counted and gets no frame number, and the resumed header follows the next one.
 
@@ -222,12 +224,17 @@ Each change of a status register is placed in a window of time from the events o
      - ``LATE_COUNT``, ``IRQ_STATUS`` bit 2 or 3
    * - clock loss
      - from the clock stop to 2 us later
-     - ``LOSS_COUNT``, ``IRQ_STATUS`` bit 4 or 5, ``STATUS`` bit 1 or 2 cleared
-   * - clock return
-     - from 1 us before to 2 us after the return detection
+     - ``LOSS_COUNT``, ``IRQ_STATUS`` bit 4 or 5, ``STATUS`` bit 1 or 2 cleared, ``LIVE_COUNT`` cleared
+   * - clock return, or a late clock start
+     - from 1 us before to 2 us after the return detection, 11,378 ns after the clock returns or starts
      - ``STATUS`` bit 1 or 2 set
+   * - batch end
+     - from ``FV`` falling of the frame to the first embedded line after the next frame, or to the reset or clock stop that cuts the next frame
+     - ``LIVE_COUNT``
 
-``STATUS`` bit 0 is always 1, since a read while the PLL is not locked gets the not-ready answer. ``STATUS`` is not predicted before the first frame, where the model does not know the testbench's time, nor in the 13.4 us after a system reset. A block or a late flag of a frame that a reset or a clock stop cuts may or may not count, so a later read of that counter or bit is rejected until a reset, or a clear for an interrupt bit. Late blocks are known only in the second run of a case with ``two_run.txt``. The testbench also checks the ``irq`` pin after every read of ``IRQ_STATUS``.
+``STATUS`` bit 0 is always 1, since a read while the PLL is not locked gets the not-ready answer. A clock with ``clock_start`` counts as absent until its start is detected. ``STATUS`` is not predicted before the first frame, where the model does not know the testbench's time, nor in the 13.4 us after a system reset. A block or a late flag of a frame that a reset or a clock stop cuts may or may not count, so a later read of that counter or bit is rejected until a reset, or a clear for an interrupt bit. Late blocks are known only in the second run of a case with ``two_run.txt``. The testbench also checks the ``irq`` pin after every read of ``IRQ_STATUS``.
+
+``LIVE_COUNT`` takes the live count that the block of each batch carries, and 0 after a batch of a frame with a frame error. The model cannot place the end of a batch more closely than its window, and the windows of consecutive batches overlap. A read of ``LIVE_COUNT`` is therefore predicted only when every batch end whose window meets the read leaves the value that the read would see without it, for example while the live count stays the same from one batch to the next, during an outage, or after a reset before the first batch ends. A batch whose block went out before it was done (slot -1 in ``--timeouts``) leaves the register unknown until the next batch end.
 
 Timeouts
 --------

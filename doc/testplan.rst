@@ -41,7 +41,7 @@ The testbench ``tb/top/tb_top.v`` holds ``talus_top``, two sensors, two SRAM ban
    * - Model
      - Behaviour
    * - ``sensor_model``
-     - Own pixel clock from ``periodN_ps``, so the two sensors drift. ``FV`` rises at ``startN_ps`` (at least 20 us after the last host event before the first frame), line ``y`` starts ``fvlv + y * (width + hblank)`` clocks later, ``FV`` falls ``fvlv`` clocks after the last pixel, and frames are ``(height + vblank) * (width + hblank)`` clocks apart. Frame ``k`` is read from ``camN.hex`` at ``k * width * height``. It applies the events short frame, wrong line length and clock stop. After a stop the clock returns after the outage and frame ``b`` starts 40 us later.
+     - Own pixel clock from ``periodN_ps``, so the two sensors drift. ``FV`` rises at ``startN_ps`` (at least 20 us after the last host event before the first frame), line ``y`` starts ``fvlv + y * (width + hblank)`` clocks later, ``FV`` falls ``fvlv`` clocks after the last pixel, and frames are ``(height + vblank) * (width + hblank)`` clocks apart. Frame ``k`` is read from ``camN.hex`` at ``k * width * height``. It applies the events short frame, wrong line length and clock stop. After a stop the clock returns after the outage and frame ``b`` starts 40 us later. A clock with a nonzero ``clock_startN_ps`` stays low until that time.
    * - ``sram_model``
      - 2M x 36 pipelined NoBL bank. Read data of a command is driven from 2.33 ns to 5.7 ns after the second rising edge after it, counted at the FPGA pins, which folds in the assumed board and I/O delays of ``sram_timing.rst`` (a window from 18.4 to 21.8 ns after the ``clk_sram`` edge that loads the command into the pins, because the forwarded SRAM clock leads ``clk_sram`` by 0.556 ns). Write data is sampled at the second rising edge. It fails on an unknown command, an access at ``0x180000`` or above, unknown write data, and write data sampled while the bank drives ``DQ``.
    * - ``qspi_host``
@@ -185,6 +185,9 @@ Every case runs two drifting sensors of 128x96 with the reset settings unless it
    * - ``clock_return_phase``
      - Camera A's clock returns 300 ns after its frame 3 rose, so frame 3 is not forwarded and frame 4 carries the resumed header 1,184 us after the return (limit 1,984 us). Later camera A's frame 6 rises 2 us before the modelled return detection, the latest phase that loses a frame, and the header follows frame 7 after 1,194 us. Camera B's frame 3 rises 2 us after the detection and carries the header
      - resume within two frames at the worst phase, the first frame after a sensor-side reset
+   * - ``clock_late_start``
+     - Camera B's clock stays low until 136 us, after the device has left reset, and its frame 0 rises 4 us later. ``STATUS`` shows camera B absent before and present after, ``B.LOSS_COUNT`` and ``IRQ_STATUS`` bit 5 stay 0, camera B's frame 0 is forwarded 6 clocks late with a no-batch header and no resumed flag, and camera A is compared word for word throughout
+     - a sensor whose clock first starts after reset is not lost and starts at its next frame
    * - ``cutoff_early``
      - ``CUTOFF = 2`` for frames 3 and 4, then 92 again. Two runs
      - a late point list is a failure, so the batch is cut and flagged
@@ -201,7 +204,7 @@ Every case runs two drifting sensors of 128x96 with the reset settings unless it
      - ``RESET_N`` while camera A's clock is stopped and during the header line of camera B's block. ``STATUS`` shows camera A absent after the reset and present after the return. The loss before the reset is cleared with the counters, camera A is lost again after the reset (``A.LOSS_COUNT`` 1, ``IRQ_STATUS`` bit 4), both channels restart from frame 0, and camera A's first block after the return carries the resumed flag
      - resume within two frames with a flag, each reset in mid-traffic
    * - ``status_registers``
-     - ``STATUS``, ``IRQ_STATUS`` and the frame, late, error and loss counters of both cameras, read before the first frame and after blocks, a short frame, a late batch on camera B, a clock loss and return on camera A and a system reset, with bits cleared and masked so that ``irq`` is seen high and low. Two runs
+     - ``STATUS``, ``IRQ_STATUS`` and the frame, late, error and loss counters of both cameras, read before the first frame and after blocks, a short frame, a late batch on camera B, a clock loss and return on camera A and a system reset, with bits cleared and masked so that ``irq`` is seen high and low. ``LIVE_COUNT`` reads 0 before the first frame, 16 on camera B while its live count holds, 0 on camera A during its outage and 0 on camera B after the reset. Two runs
      - status and counter registers
    * - ``settings_mid_frame``
      - Region and thresholds staged and committed in the middle of frame 2 apply from frame 3
@@ -290,6 +293,12 @@ Each of these checks was seen to fail with a temporary change to a copy of the t
    * - loss counter does not count
      - ``status_registers``
      - ``A.LOSS_COUNT`` reads 0 after the loss
+   * - live count kept through the clock-loss abort (``buffer_manager``)
+     - ``status_registers``
+     - ``A.LIVE_COUNT`` reads 15 during camera A's outage, expected 0
+   * - a clock that was never present counts as seen (``clock_monitor``)
+     - ``clock_late_start``
+     - ``B.LOSS_COUNT`` reads 1 before camera B's clock starts, expected 0, and without the reads camera B's frame 0 is not forwarded
 
 Rate runs
 ---------
@@ -332,7 +341,9 @@ The vector format keeps one sensor geometry for the whole run, so ``geometry_cha
 
 The model rejects a host access within 2 us of a system reset and a commit within 2 us of an ``FV`` edge. Accesses during a system reset and on the first ``SCLK`` edge after ``RESET_N`` rises are covered by the directed test ``qspi_reset``, which has no sensor frames. A commit inside the guard window is not covered.
 
-The model predicts ``STATUS``, ``IRQ_STATUS`` and the frame, late, error and loss counters only away from the events that change them, and not ``LIVE_COUNT``, which changes whenever a batch ends. The model rejects a read of ``STATUS`` in the 13.4 us after a system reset, because the specification does not say whether a clock that runs through the reset counts as present at once (the RTL counts it absent for 11.4 us). No case runs long enough for a counter to wrap at 65,536.
+The model predicts ``STATUS``, ``IRQ_STATUS`` and the frame, late, error and loss counters only away from the events that change them, and ``LIVE_COUNT`` only where every batch end that can land around the read leaves the same value. A change of the live count that the model cannot place, such as the seeds of the first batch, is therefore not read. The model rejects a read of ``STATUS`` in the 13.4 us after a system reset, because the specification does not say whether a clock that runs through the reset counts as present at once (the RTL counts it absent for 11.4 us). No case runs long enough for a counter to wrap at 65,536.
+
+A sensor clock that starts late is tested once after power-up, in ``clock_late_start``. The model rejects a system reset before the late clock is detected, so a late start across a system reset is not covered.
 
 The first frame after a system reset is tested 2 us after ``RESET_N`` rises, the release bound of the scenarios, and the first frame after a clock return 2 us after the modelled return detection. A frame that rises within 2 us of either point is rejected by the model and not tested.
 

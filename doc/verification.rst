@@ -19,7 +19,7 @@ Vector files
      - Content
    * - ``config.txt``
      - one ``key value`` pair per line, decimal
-     - ``width``, ``height``, ``hblank`` (sensor clocks), ``vblank`` (lines), ``fvlv`` (sensor clocks from ``FV`` rising to the first ``LV``), ``frames0``, ``frames1`` (frames each sensor sends), ``period0_ps``, ``period1_ps`` (sensor clock periods), ``start0_ps``, ``start1_ps`` (time of the first ``FV`` rising edge)
+     - ``width``, ``height``, ``hblank`` (sensor clocks), ``vblank`` (lines), ``fvlv`` (sensor clocks from ``FV`` rising to the first ``LV``), ``frames0``, ``frames1`` (frames each sensor sends), ``period0_ps``, ``period1_ps`` (sensor clock periods), ``start0_ps``, ``start1_ps`` (time of the first ``FV`` rising edge), ``clock_start0_ps``, ``clock_start1_ps`` (first rising edge of a sensor clock that starts late, 0 for a clock that runs from time zero)
    * - ``cam0.hex``, ``cam1.hex``
      - ``$readmemh``, one pixel a line
      - every frame of the sensor in raster order, frames one after another

@@ -46,7 +46,7 @@ struct Event {
 };
 
 struct CameraConfig {
-    int64_t period = 0, start = -1;
+    int64_t period = 0, start = -1, clock_start = 0;
     int frames = 0;
     SceneSpec scene;
 };
@@ -75,13 +75,14 @@ struct Token {
 };
 
 // A change of a status register or interrupt bit that lands somewhere from lo to hi
-enum ChangeKind { CHANGE_FRAME, CHANGE_LATE, CHANGE_ERROR, CHANGE_LOSS, CHANGE_BLOCK, CHANGE_PRESENT };
+enum ChangeKind { CHANGE_FRAME, CHANGE_LATE, CHANGE_ERROR, CHANGE_LOSS, CHANGE_BLOCK, CHANGE_PRESENT, CHANGE_LIVE };
 
 struct Change {
     int64_t lo = 0, hi = 0;
     int cam = 0;
     ChangeKind kind = CHANGE_FRAME;
     bool sure = true;
+    uint32_t value = 0;
 };
 
 class ScenarioError : public std::runtime_error {
@@ -170,6 +171,8 @@ Scenario parse(const std::string& path) {
                     c.start = number(k + 1);
                 else if (word[k] == "frames")
                     c.frames = int(number(k + 1));
+                else if (word[k] == "clock_start")
+                    c.clock_start = number(k + 1);
                 else
                     throw ScenarioError(line_number, "unknown camera key " + word[k]);
             }
@@ -308,8 +311,8 @@ private:
     uint32_t read_value(const Event& e) const;
     uint32_t predict_status(const Event& e) const;
     int64_t last_reset_before(int64_t t) const;
-    void add_change(int c, ChangeKind kind, int64_t lo, int64_t hi, bool sure = true) {
-        changes_.push_back({lo, hi, c, kind, sure});
+    void add_change(int c, ChangeKind kind, int64_t lo, int64_t hi, bool sure = true, uint32_t value = 0) {
+        changes_.push_back({lo, hi, c, kind, sure, value});
     }
 
     const Scenario& s_;
@@ -424,6 +427,18 @@ void Model::place_events() {
         if (s_.camera[c].start < START_GAP + pre * ACCESS)
             throw std::runtime_error("scenario: camera " + std::to_string(c) + " must start at least " +
                                      std::to_string((START_GAP + pre * ACCESS) / NS) + " ns after time zero");
+
+    // A late clock starts after the power-up reset and the host events before the first frame.
+    for (int c = 0; c < 2; c++) {
+        int64_t clock_start = s_.camera[c].clock_start;
+        if (clock_start == 0) continue;
+        if (clock_start < START_GAP + pre * ACCESS)
+            throw std::runtime_error("scenario: camera " + std::to_string(c) + " clock_start must be at least " +
+                                     std::to_string((START_GAP + pre * ACCESS) / NS) + " ns after time zero");
+        if (s_.camera[c].start < clock_start + GUARD)
+            throw std::runtime_error("scenario: camera " + std::to_string(c) +
+                                     " must start its first frame at least 2 us after its clock starts");
+    }
     std::stable_sort(ordered_.begin(), ordered_.end(), [](const Event& a, const Event& b) {
         if (a.time != b.time) return a.time < b.time;
         return a.order < b.order;
@@ -477,6 +492,10 @@ void Model::check_guards() {
                                                            " (edge at " + std::to_string(edge / NS) + " ns)");
         if (e.op == OP_RESET) {
             if (e.a < 100) throw ScenarioError(e.source_line, "RESET_N pulse must be at least 100 ns");
+            for (int c = 0; c < 2; c++)
+                if (s_.camera[c].clock_start > 0 && e.time < s_.camera[c].clock_start + RETURN_DETECT + GUARD)
+                    throw ScenarioError(e.source_line, "a system reset before the late clock of camera " +
+                                                           std::to_string(c) + " is detected is not modelled");
             resets_.push_back({e.time, e.time + e.a * NS + GUARD});
         }
     }
@@ -538,7 +557,7 @@ uint32_t Model::predict_status(const Event& e) const {
     auto meets = [&](const Change& ch, int64_t lo, int64_t hi) { return ch.hi >= lo && ch.lo <= hi; };
     auto kind_name = [](ChangeKind k) {
         static const char* const names[] = {"frame start", "late block", "frame error", "clock loss", "block sent",
-                                            "clock return"};
+                                            "clock return", "batch end"};
         return std::string(names[k]);
     };
 
@@ -547,7 +566,8 @@ uint32_t Model::predict_status(const Event& e) const {
         if (e.frame < 0) throw fail("STATUS is not predicted before the first frame");
         uint32_t value = 1;
         for (int cam = 0; cam < 2; cam++) {
-            bool present = true;
+            // a clock that starts late is absent until the monitor has seen it run
+            bool present = s_.camera[cam].clock_start == 0 || reset != INT64_MIN;
             std::vector<Change> list;
             for (const Change& ch : changes_)
                 if (ch.cam == cam && (ch.kind == CHANGE_LOSS || ch.kind == CHANGE_PRESENT) && ch.lo > reset)
@@ -620,6 +640,32 @@ uint32_t Model::predict_status(const Event& e) const {
         return value;
     }
 
+    // LIVE_COUNT, predicted only where every batch end around the read leaves the same value
+    if (offset == 0x14) {
+        std::vector<Change> list;
+        for (const Change& ch : changes_)
+            if (ch.cam == c && ch.kind == CHANGE_LIVE && ch.lo > reset && ch.lo <= e.end) list.push_back(ch);
+        std::stable_sort(list.begin(), list.end(), [](const Change& a, const Change& b) { return a.lo < b.lo; });
+        uint32_t value = 0;
+        bool known = true;
+        std::set<uint32_t> possible;
+        for (const Change& ch : list) {
+            if (ch.hi < e.time) {
+                value = ch.value;
+                known = ch.sure;
+            } else {
+                if (!ch.sure) throw fail("a batch that was not done when its block was due ends during the read");
+                possible.insert(ch.value);
+            }
+        }
+        if (!known) throw fail("a batch that was not done when its block was due leaves LIVE_COUNT unknown");
+        possible.insert(value);
+        if (possible.size() > 1)
+            throw fail("a batch end during the read changes LIVE_COUNT from " + std::to_string(value) + " to " +
+                       std::to_string(*possible.rbegin() == value ? *possible.begin() : *possible.rbegin()));
+        return value;
+    }
+
     // counters of one camera
     ChangeKind kind = offset == 0x10 ? CHANGE_FRAME : offset == 0x11 ? CHANGE_LATE : offset == 0x12 ? CHANGE_ERROR
                                                                                                     : CHANGE_LOSS;
@@ -638,7 +684,7 @@ uint32_t Model::read_value(const Event& e) const {
     int address = int(e.a);
     if (address == 0) return 0x7A1C0001u;
     if (address == 1 || address == 3) return predict_status(e);
-    if (((address >> 8) == 1 || (address >> 8) == 2) && (address & 0xFF) >= 0x10 && (address & 0xFF) <= 0x13)
+    if (((address >> 8) == 1 || (address >> 8) == 2) && (address & 0xFF) >= 0x10 && (address & 0xFF) <= 0x14)
         return predict_status(e);
     if (address == 4 || address == 5) return staged[2 * STAGING + address - 4];
     if (address == 2) return 0;
@@ -651,7 +697,7 @@ uint32_t Model::read_value(const Event& e) const {
         char b[8];
         std::snprintf(b, sizeof b, "%04X", address);
         return std::string(b);
-    }() + " (LIVE_COUNT changes whenever a batch ends)");
+    }());
 }
 
 void Model::simulate() {
@@ -714,6 +760,9 @@ void Model::forward_camera(int c) {
     size_t reset_seen = 0;
     const SensorFrame* last_stop = nullptr;
     std::vector<int64_t> losses;
+    int64_t clock_start = s_.camera[c].clock_start;
+    if (clock_start > 0)
+        add_change(c, CHANGE_PRESENT, clock_start + RETURN_DETECT - US, clock_start + RETURN_DETECT + GUARD);
     for (const SensorFrame& f : timeline_[c]) {
         while (reset_seen < resets_.size() && resets_[reset_seen].first < f.rise) {
             enabled_from = std::max(enabled_from, resets_[reset_seen].second);
@@ -775,6 +824,7 @@ void Model::forward_camera(int c) {
         if (ch.error) add_change(c, CHANGE_ERROR, f.fall, f.fall + US);
         if (f.stopped && ch.cut == f.stop_time) {
             add_change(c, CHANGE_LOSS, f.stop_time, f.stop_time + GUARD);
+            add_change(c, CHANGE_LIVE, f.stop_time, f.stop_time + GUARD);
             add_change(c, CHANGE_PRESENT, f.resume + RETURN_DETECT - US, f.resume + RETURN_DETECT + GUARD);
         }
     }
@@ -786,6 +836,18 @@ void Model::forward_camera(int c) {
     bool previous_valid = false;
     int late_count = 0;
     int shown_live = 0;
+
+    // The batch of a frame ends after its FV falls and before the first
+    // embedded line of the next frame, which carries its block.
+    struct BatchEnd {
+        bool pending = false, sure = true;
+        int64_t lo = 0;
+        uint32_t live = 0;
+    } batch_end;
+    auto end_batch = [&](int64_t hi) {
+        if (batch_end.pending) add_change(c, CHANGE_LIVE, batch_end.lo, hi, batch_end.sure, batch_end.live);
+        batch_end.pending = false;
+    };
     struct Block {
         int number = 0, flags = 0, live = 0;
         std::vector<Record> records;
@@ -831,6 +893,7 @@ void Model::forward_camera(int c) {
         std::vector<std::vector<int>> lines =
             embedded_block(w_block, c, block.number, block.flags, block.live, late_count, block.records);
         int64_t block_start = f.fall + int64_t(DELAY + GAP) * period;
+        end_batch(std::min(block_start, ch.cut));
         for (size_t i = 0; i < lines.size(); i++) {
             int64_t start = block_start + int64_t(i) * (w_block + GAP) * period;
             frame_tokens.push_back({start, 0x2001});
@@ -869,6 +932,7 @@ void Model::forward_camera(int c) {
         block = Block();
         block.number = ch.number & 0xFFF;
         if (ch.error) {
+            batch_end = {true, true, f.fall, 0};
             block.flags = FLAG_FRAME_ERROR | FLAG_NO_BATCH;
             for (Slot& slot : slots) slot = Slot();
             previous.reset();
@@ -917,6 +981,7 @@ void Model::forward_camera(int c) {
             block.live = shown_live;
         }
         shown_live = block.live;
+        batch_end = {true, !not_ready, f.fall, uint32_t(result.live)};
 
         // warn when the batch may not fit before the cutoff
         if (track && next && live_before > 0) {
@@ -933,6 +998,7 @@ void Model::forward_camera(int c) {
         previous_segment = ch.segment;
         previous_valid = true;
     }
+    end_batch(INT64_MAX);
 }
 
 void Model::run(const std::string& out) {
@@ -951,7 +1017,8 @@ void Model::run(const std::string& out) {
     config << "width " << s_.width << "\nheight " << s_.height << "\nhblank " << s_.hblank << "\nvblank " << s_.vblank
            << "\nfvlv " << s_.fvlv << "\nframes0 " << s_.camera[0].frames << "\nframes1 " << s_.camera[1].frames
            << "\nperiod0_ps " << s_.camera[0].period << "\nperiod1_ps " << s_.camera[1].period << "\nstart0_ps "
-           << s_.camera[0].start << "\nstart1_ps " << s_.camera[1].start << "\n";
+           << s_.camera[0].start << "\nstart1_ps " << s_.camera[1].start << "\nclock_start0_ps "
+           << s_.camera[0].clock_start << "\nclock_start1_ps " << s_.camera[1].clock_start << "\n";
     if (!config) throw std::runtime_error("cannot write " + out + "/config.txt");
 
     // cam0.hex and cam1.hex: every frame slot, sent or not

@@ -36,7 +36,7 @@ module sensor_model #(
     integer ev_b [0:MAX_EVENTS-1];
 
     integer width, height, hblank, vblank, fvlv, frames;
-    real period, start;
+    real period, start, clock_start;
 
     reg [8*512-1:0] dir;
     reg [8*64-1:0] key;
@@ -60,6 +60,7 @@ module sensor_model #(
         frames = 0;
         period = 0.0;
         start = -1.0;
+        clock_start = 0.0;
         if (!$value$plusargs("vectors=%s", dir)) begin
             $display("FAIL sensor %0d: no +vectors=DIR", INDEX);
             $fatal(1);
@@ -81,6 +82,7 @@ module sensor_model #(
                 else if (key == (INDEX ? "frames1" : "frames0")) frames = value;
                 else if (key == (INDEX ? "period1_ps" : "period0_ps")) period = value / 1000.0;
                 else if (key == (INDEX ? "start1_ps" : "start0_ps")) start = value / 1000.0;
+                else if (key == (INDEX ? "clock_start1_ps" : "clock_start0_ps")) clock_start = value / 1000.0;
             end else if (code != -1) begin
                 $display("FAIL sensor %0d: unparsed line in config.txt", INDEX);
                 $fatal(1);
@@ -88,8 +90,8 @@ module sensor_model #(
         end
         $fclose(fd);
         if (width < 1 || height < 1 || hblank < 0 || vblank < 0 || fvlv < 0 || frames < 1 || period <= 0.0 ||
-            start < 0.0) begin
-            $display("FAIL sensor %0d: config.txt lacks a key (width %0d height %0d hblank %0d vblank %0d fvlv %0d frames %0d)",
+            start < 0.0 || clock_start < 0.0 || (clock_start > 0.0 && clock_start >= start)) begin
+            $display("FAIL sensor %0d: config.txt lacks a key or has a clock start after the first frame (width %0d height %0d hblank %0d vblank %0d fvlv %0d frames %0d)",
                      INDEX, width, height, hblank, vblank, fvlv, frames);
             $fatal(1);
         end
@@ -162,6 +164,12 @@ module sensor_model #(
         return_time = 0.0;
         wait (period > 0.0);
         next_edge = period;
+
+        // hold a late clock low until its first rising edge
+        if (clock_start > 0.0) begin
+            next_edge = clock_start;
+            $display("sensor %0d: clock held low until %.1f ns", INDEX, clock_start);
+        end
         forever begin
             if (next_edge > $realtime) #(next_edge - $realtime);
             if (stopped) begin

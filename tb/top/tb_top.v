@@ -236,7 +236,7 @@ module tb_top;
         input [15:0] address;
         status_register = address == 16'h0001 || address == 16'h0003 ||
                           ((address[15:8] == 8'h01 || address[15:8] == 8'h02) && address[7:0] >= 8'h10 &&
-                           address[7:0] <= 8'h13);
+                           address[7:0] <= 8'h14);
     endfunction
 
     task apply_event;
