@@ -30,9 +30,9 @@ It builds the netlist once (``make synth``), then runs CI (``make test``) beside
    * - routed crossings, each seed
      - ``make signoff-crossings``
      - 45 s per seed
-   * - netlist smoke test
-     - ``make signoff-netlist``
-     - about 75 min for ``basic``
+   * - netlist cases, built once and run side by side
+     - ``make signoff-netlist``, ``signoff-netlist-clock-loss``, ``signoff-netlist-reset``
+     - 13 min to build, then 65 min for ``basic``, 63 min for ``clock_loss_tracking`` and 39 min for ``reset_mid_batch``
    * - line coverage
      - ``make signoff-coverage``
      - about 20 min for the cases of ``tests/cases``
@@ -63,9 +63,9 @@ Checks and bars
    * - crossings
      - ``check_crossings.py``
      - every listed crossing is found, every cross-clock input is listed, every routed delay is below its bound
-   * - netlist smoke test
+   * - netlist cases
      - ``netlist_smoke.sh``
-     - the ``basic`` case passes on the synthesized netlist
+     - ``basic``, ``clock_loss_tracking`` and ``reset_mid_batch`` pass on the synthesized netlist, each channel compared word for word
    * - coverage
      - ``coverage.sh``
      - 90% of the RTL lines, every case passing
@@ -140,7 +140,11 @@ Block RAMs with a different clock on each port cross inside the cell. They are l
 Netlist smoke test
 ------------------
 
-``netlist_smoke.sh [verilator|icarus] [CASE]`` synthesizes the RTL with ``synth_ecp5 -nowidelut`` as ``flow/synth.ys`` does, writes the flattened netlist to ``build/signoff/netlist``, and runs the case (``basic`` by default) with the top-level testbench. The simulation is built into the folder where ``tb/top/run_case.sh`` looks for it, so the case runner generates the vectors and judges the run as for the RTL.
+``netlist_smoke.sh [verilator|icarus] [CASE]`` runs one case (``basic`` by default) with the top-level testbench on the netlist that ``make synth`` wrote to ``build/synth/talus_top.json``, which is the netlist that place and route reads. ``NETLIST_JSON`` names another one. The case runner generates the vectors and judges the run as for the RTL.
+
+The simulation is built by ``netlist_build.sh [verilator|icarus]``, which checks the cell models below, writes the JSON netlist as Verilog to ``build/signoff/netlist`` and compiles it with the testbench. ``netlist_smoke.sh`` keys that build on the contents of the netlist, the testbench, the cell models and the build script, and rebuilds only when the key changes. The three netlist targets of the release run side by side on one build. The first case to start builds under a lock, and the others wait for it. The Verilator build takes about 13 minutes.
+
+The cases are chosen for what synthesis can change. Synthesis merges flops with the same inputs, and it has merged the reset synchronizers of the two channels once, so ``clock_loss_tracking`` (camera A lost while both channels track) shows that a loss still resets one channel alone, and ``reset_mid_batch`` (``RESET_N`` in mid-batch, with the SRAM command check of the testbench) shows that every domain of the netlist enters and leaves reset as the RTL does.
 
 The netlist holds the vendor cells below, and each needs a simulation model:
 
@@ -168,9 +172,9 @@ The netlist holds the vendor cells below, and each needs a simulation model:
 
 Note that yosys 0.69 ships ``DP16KD`` in ``cells_sim.v`` as an empty black box. A netlist simulated with it reads nothing from any block RAM (zero under Verilator, ``z`` under Icarus) and still builds and runs. The script therefore joins yosys's cell files into one library in the build folder without that black box and without ``TRELLIS_IO``, and takes ``DP16KD`` from ``tb/signoff/dp16kd.v`` and ``TRELLIS_IO`` from ``tb/signoff/trellis_io.v``. yosys's ``TRELLIS_IO`` compares ``T`` with ``z``, which Verilator does not accept, and under Icarus it reads ``x`` on a pad whose ``T`` is set at time zero. ``DELAYG`` is the fixed 1.8 ns (72 taps of 25 ps) of ``tb/models/delayg.v``, as in the RTL runs. The multiplier and block RAM models both stop the run on a configuration they do not model.
 
-The block RAM model is checked before the synthesis. ``tb/signoff/ram_check_design.v`` holds ``ram_2c`` at 18, 9, 4, 36 and 72 bits on two clocks, both line buffers of the corner detector and a one-clock memory that reads the old word on a same-address write. It is synthesized with ``synth_ecp5`` (22 ``DP16KD``), and ``tb/signoff/ram_check.v`` runs the RTL and the netlist side by side under Icarus for 40,000 write cycles and compares about 260,000 reads. The check fails with the black box, with the two halves of the 36-bit mode swapped, and with the 9-bit lane mask and read picked by the wrong address bit.
+The block RAM model is checked before the netlist is compiled. ``tb/signoff/ram_check_design.v`` holds ``ram_2c`` at 18, 9, 4, 36 and 72 bits on two clocks, both line buffers of the corner detector and a one-clock memory that reads the old word on a same-address write. It is synthesized with ``synth_ecp5`` (22 ``DP16KD``), and ``tb/signoff/ram_check.v`` runs the RTL and the netlist side by side under Icarus for 40,000 write cycles and compares about 260,000 reads. The check fails with the black box, with the two halves of the 36-bit mode swapped, and with the 9-bit lane mask and read picked by the wrong address bit.
 
-After the synthesis the script lists the cell types of the netlist and fails on any type that no model file defines.
+The build script lists the cell types of the netlist and fails on any type that no model file defines.
 
 Coverage
 --------
@@ -227,7 +231,7 @@ Not checked
 * Which line a crossing matches, where two lines could. A ``bus``, ``ram`` or ``async`` line also matches by any net name on the worst path, and the first matching line decides, so the PLL lock line stands first in both crossing lists.
 * Which register of the buffer manager feeds which reader, where synthesis removed the register names. The line for those registers accepts any of them into the forwarder, the record buffer and the channel tag registers with the bus bound, so a descriptor field read without waiting for its toggle would pass.
 * Metastability rates. The bounds keep a synchronizer's input path short, but the resolution time of the ECP5 flop is not published, so no MTBF is computed.
-* Reset of a single domain and clock loss on the netlist. The netlist smoke test runs ``basic`` only.
+* A late clock start, a clock return at its worst phase, a reset during an outage, a frame error and the QSPI reset on the netlist. The netlist runs cover a system reset in mid-batch, and a clock loss during tracking with its return, the resumed header and the seeds after it. Only camera A's clock is stopped on the netlist, so a merge that made channel A follow channel B's clock-loss reset would pass.
 * Unknown values under Verilator, which has two states. The four-state check runs under Icarus only.
 * A block RAM read on the same edge as a write to the same address through the other port. The device leaves the word undefined, while ``dp16kd.v`` returns the old one, so the netlist run would not expose a design that depends on it.
 * Continuous assignments and port connections, which line coverage does not count. Toggle coverage is not measured.

@@ -1,10 +1,91 @@
 # Netlist smoke test
 
 ```
-make signoff-netlist
+make signoff-netlist signoff-netlist-clock-loss signoff-netlist-reset
 ```
 
-The target runs `bash flow/signoff/netlist_smoke.sh verilator basic`. The script checks the project's own cell models against the RTL they stand for, synthesizes the design as `flow/synth.ys` does, builds the flattened netlist under Verilator with those models and runs the case through `tb/top/run_case.sh`, which judges it against the model as for the RTL. You can name another case, or `icarus`, on the command line.
+The three targets run `flow/signoff/netlist_smoke.sh verilator CASE` for `basic`, `clock_loss_tracking` and `reset_mid_batch` on the netlist of `build/synth/talus_top.json`. The first of them to start runs `flow/signoff/netlist_build.sh`, which checks the project's own cell models against the RTL they stand for, writes the netlist as Verilog and builds it under Verilator with those models, while the others wait. Each case then runs through `tb/top/run_case.sh`, which judges it against the model as for the RTL. You can name another case, or `icarus`, on the command line.
+
+## Clock loss and system reset on the netlist
+
+### Cause
+
+The smoke test ran `basic` only, and it synthesized the RTL again with its own yosys command rather than simulating the netlist that place and route reads. Synthesis merges flops with equal inputs, and it had already merged the reset synchronizers of the two channels once, yet no netlist run covered a reset or a clock loss. A merge of that kind passes `basic`, which has neither.
+
+### Fix
+
+`netlist_build.sh` now reads `build/synth/talus_top.json`, the output of `make synth`, and writes it as Verilog with `read_json` and `write_verilog -noattr` (9 s, 101,147 cells). `netlist_smoke.sh` keys the build on the netlist, the testbench, the cell models and the build script, and builds under a lock, so the three cases of `make signoff` share one build. `tb/top/run_case.sh` takes `SIM_PREBUILT` to run that build as it is, so that it never compiles the netlist again with the RTL options. `make signoff` runs the three targets beside the seeds and raises `-j6` to `-j8`.
+
+`clock_loss_tracking` stops camera A's clock at line 4 of frame 3, while both channels track, and compares camera B word for word throughout. `reset_mid_batch` pulls `RESET_N` low for 5 us in mid-batch while camera A writes its pyramid, and the testbench fails on any SRAM command or video output while `RESET_N` is low.
+
+| | Before | After |
+|---|---|---|
+| netlist that is simulated | a second synthesis inside the smoke test (about 6 min) | `build/synth/talus_top.json` of `make synth`, written as Verilog in 9 s |
+| cases on the netlist in `make signoff` | `basic` | `basic`, `clock_loss_tracking`, `reset_mid_batch` |
+| simulation builds in `make signoff` | one | one, shared by the three cases |
+| resets and clock loss on the netlist | none | a system reset in mid-batch, a loss and return of camera A's clock |
+
+### Results
+
+The runs used a clean export of commit `4fb9b8e` with the release 1.0 netlist (`make synth` of the RTL of `d7af26d`, which is the RTL of `4fb9b8e`, so `flow/stage.sh` found it up to date), yosys 0.69 and Verilator 5.046, started together:
+
+```
+make -j2 signoff-netlist-clock-loss signoff-netlist-reset
+```
+
+```
+netlist_smoke: reset_mid_batch waits for the netlist build
+netlist_smoke: clock_loss_tracking waits for the netlist build
+netlist_build: netlist written in 9 s, 101147 cell instances
+netlist_build: simulation built in 804 s
+netlist_smoke: verilator simulation of .../build/synth/talus_top.json is up to date
+netlist_smoke: PASS reset_mid_batch on the synthesized netlist in 2319 s
+netlist_smoke: PASS clock_loss_tracking on the synthesized netlist in 3784 s
+```
+
+```
+sensor 0: clock stops at 3044256.2 ns for 20000.0 ns
+tb: camera A resumed header 232.6 us after the clock returned, limit 1984.0 us
+video 0: frame 4 done, 96 active lines, block of frame 3 with flags 00000009, 0 records, 0 live
+video 1: frame 3 done, 96 active lines, block of frame 2 with flags 00000000, 16 records, 16 live
+video 1: all 76582 expected tokens matched at 5573077.7 ns
+PASS tb_top: 6 and 6 frames, 63104 and 75392 words, 19 writes, 1 reads, 0 resets
+```
+
+```
+tb: RESET_N low for 5000 ns at 1542250.0 ns
+tb: camera B FV rises 2002.5 ns after RESET_N rose
+video 1: frame 3 done, 96 active lines, block of frame 4095 with flags 00000008, 0 records, 0 live
+video 0: all 89456 expected tokens matched at 3700581.2 ns
+video 1: all 102959 expected tokens matched at 3708899.7 ns
+PASS tb_top: 8 and 8 frames, 88064 and 101376 words, 26 writes, 1 reads, 1 resets
+```
+
+| Case | Result | Simulated | Wall time |
+|---|---|---|---|
+| build, shared | cell model checks pass, 101,147 cells | none | 13.4 min |
+| `clock_loss_tracking` | every token matched on both channels, camera A's resumed header 232.6 us after the return, camera B unchanged across camera A's loss | 6.4 ms and drain (8 ms) | 63.1 min |
+| `reset_mid_batch` | every token matched on both channels, no SRAM command or video output while `RESET_N` was low, camera B's frame 3 forwarded 2 us after the reset, tracking after it | 4.0 ms and drain (5 ms) | 38.6 min |
+| both together, as `make` saw them | pass | | 77.5 min |
+
+The later commit `63078df` changes the sensor model (a clock that starts late) and the list of status reads that the testbench prints, so a release run rebuilds the simulation. Neither change applies to these two cases.
+
+### Planted netlist faults
+
+A copy of the same netlist was edited in two places and built with the same Verilator command (9.7 min). The two flops of channel B's sensor-side reset synchronizer take their `LSR` from channel A's net, as if synthesis had merged the two synchronizers, and the two flops of the SRAM-side synchronizer have their `LSR` tied low, so `RESET_N` no longer reaches the SRAM domains. Each case exercises one of the faults and was run on that build to its first failure:
+
+| Case | First failure | Wall time |
+|---|---|---|
+| `clock_loss_tracking` | `FAIL video 1: expected 0002, got 0003 at frame 3, embedded line 0, word 2` at 3.59 ms, the frame number of camera B's header after camera A's loss | 28.2 min |
+| `reset_mid_batch` | `FAIL tb: SRAM B command while RESET_N is low at 1542253.9 ns` | 12.0 min |
+
+### Not checked
+
+- The netlist cases ran on the release 1.0 netlist and the testbench of `4fb9b8e`. `make signoff` from a clean checkout has not run them yet.
+- `basic` was not run again through the new build script. It passed on the netlist of the earlier script (results below), and the release run of `make signoff-netlist` is still needed.
+- No Icarus run of the full netlist exists, for the reason given under the earlier results below.
+- The netlist runs cover a system reset and a clock loss with its return. A late clock start, a reset during an outage, a clock return at its worst phase and a reset of the QSPI domain alone run on the RTL only.
+- Only camera A's clock is stopped, so a merge that made channel A follow channel B's clock-loss reset would pass. The planted fault moved channel B onto channel A's reset, which this case catches.
 
 ## Pin cells of the registered I/O
 
@@ -90,7 +171,7 @@ run_case: PASS basic (verilator)
 
 ## Not checked
 
-- Reset of a single domain and clock loss were not run on the netlist. The smoke test runs `basic` and the four-state cases only.
+- Reset of a single domain and clock loss were not run on the netlist in these runs. They were run later (see the clock loss and system reset runs above).
 - yosys's `TRELLIS_FF` starts every flop at its reset value, whatever its `GSR` setting, so a netlist run cannot show a flop that depends on a start value. That is left to the four-state run of the RTL (`make signoff-four-state`).
 - The netlist run has no delays but the fixed `DELAYG` one. The input delay is simulated at its nominal tap only, and the setup and hold of the pins are left to the timing reports.
 - `TRELLIS_IO` is modelled for `BIDIR` only, without pull modes. Under Verilator, which has two states, a pad in contention or left floating shows no `x` or `z`, so those cases are checked under Icarus only.
