@@ -34,7 +34,7 @@ Full-size work runs outside CI:
 | `make release` | the netlist, then CI beside the whole sign-off of `doc/signoff.rst` |
 | `make seeds` | place and route with the real pins on seeds 1 to 4 side by side, bitstream, I/O register check, timing summary |
 | `make pnr SEED=N` | one seed |
-| `make signoff-crossings`, `signoff-netlist`, `signoff-coverage`, `signoff-four-state`, `signoff-full-length`, `signoff-worst-rate`, `signoff-selftest` | one sign-off step |
+| `make signoff-crossings`, `signoff-netlist`, `signoff-netlist-clock-loss`, `signoff-netlist-reset`, `signoff-coverage`, `signoff-four-state`, `signoff-full-length`, `signoff-worst-rate`, `signoff-selftest` | one sign-off step |
 | `make model` | the Murphi model of the buffer protocol (needs the Debian package `rumur`) |
 | `make -C model scenes` | the model on full-size synthetic scenes |
 | `tb/top/run_case.sh verilator CASE` | one top-level case |
@@ -43,18 +43,18 @@ Make `build/` a link to a folder outside the checkout (for example under `/var/c
 
 ## Status
 
-This is release 1.0. Its full-size sign-off ran with `make release` from a clean checkout of commit d7af26d (`runs/release-1.0.md`). The commits after it change no RTL, constraint or setting that the release flow uses. They fix the file list of the directed QSPI reset test, which failed to build in that run's CI, add the floorplan regions that the flow does not apply, and bring the documents and run records up to the results. `.ci/run` passed from clean clones of commit e385b12 (36 checks in 18 minutes) and of commit 6db4f33, which adds the floorplan files that no check or flow step runs (36 checks in 16 minutes). The commits after 6db4f33 change documents, and the directed test now compiles every testbench model as the case runner does (it passes under Verilator and Icarus, and its fault row is still caught; the whole of `.ci/run` was not repeated after that).
+This is release 1.0. Its full-size sign-off ran with `make release` from a clean checkout of commit d7af26d (`runs/release-1.0.md`). The commits after it change no RTL, constraint or setting that the release flow uses. They fix the file list of the directed QSPI reset test, which failed to build in that run's CI, add the floorplan regions that the flow does not apply, and bring the documents and run records up to the results. `.ci/run` passed from clean clones of commit e385b12 (36 checks in 18 minutes) and of commit 6db4f33, which adds the floorplan files that no check or flow step runs (36 checks in 16 minutes). The commits after 6db4f33 change documents, and the directed test now compiles every testbench model as the case runner does (it passes under Verilator and Icarus, and its fault row is still caught; the whole of `.ci/run` was not repeated after that). Since then the sign-off also runs `clock_loss_tracking` and `reset_mid_batch` on the netlist, a sensor clock can start late (`clock_late_start`), and the model predicts `LIVE_COUNT`. `clock_late_start` and `status_registers` were run under Verilator and Icarus (`runs/late-clock-live-count.md`) and the two netlist cases under Verilator (`runs/signoff-netlist.md`). `basic` on the netlist and the whole of `.ci/run` were not repeated.
 
 Met:
 
 - Timing with the real pins and no allow-fail option: the committed seed 1 and seed 4 meet every clock with no hold violation, and their bitstreams pack. Seed 1 reaches 100.59 MHz on `clk_trk` (90), 161.34 MHz on `clk_sram` (150), 87.71 and 93.55 MHz on the sensor clocks (80) and 173.61 MHz on `qspi_sclk` (50).
 - Every registered pin of the SRAM buses, sensors, video ports, QSPI and `irq` sits in the I/O cell of its pin on every routed seed (185 I/O logic cells, `flow/check_iologic.py`), and the sensor inputs pass through a 72-tap input delay that closes their hold window with the assumed figures (`doc/budgets.rst`).
 - The routed crossing check passes on all four seeds: 126 synchronizer and 533 bus inputs within their bounds.
-- Every top-level case in `tests/cases` (22) passes under Verilator with both channels compared word for word against the model, including clock loss in three phases and at the worst return phase, a system reset during an outage and during a tracking batch, the status and counter registers after every event that changes them, the early cutoff, a short frame that cuts a running batch and a settings case that fails on the wrong tag. The directed QSPI test covers accesses during reset, on the first edge after it and cut by `CS_N` (695 checks).
+- Every top-level case in `tests/cases` (22 at release 1.0, and `clock_late_start` since) passes under Verilator with both channels compared word for word against the model, including clock loss in three phases and at the worst return phase, a sensor clock that first starts after reset, a system reset during an outage and during a tracking batch, the status, counter and live count registers after every event that changes them, the early cutoff, a short frame that cuts a running batch and a settings case that fails on the wrong tag. The directed QSPI test covers accesses during reset, on the first edge after it and cut by `CS_N` (695 checks).
 - Rates at 1280x800 and 60 fps with drifting sensor clocks: every batch of 384 points ends before its cut. With every point at eight passes on every level (`worst_rate`), a batch takes 14.17 ms, 86% of its window, with 2.23 ms to spare and 80 M SRAM words a second during the batch. With the normal stop rule a batch takes 9.9 ms (`runs/release-1.0.md`).
 - The top-level cases cover 97.6% of the RTL's lines, against the bar of 90%.
 - The Icarus four-state run shows no unknown control output after reset, and each of three planted unknowns is caught.
-- The netlist smoke test passes on `basic`: the synthesized netlist, with checked models of the block RAMs, registered multipliers and pin cells, matches the model on all 76,842 and 76,582 expected video tokens.
+- The netlist smoke test passes on `basic`: the synthesized netlist, with checked models of the block RAMs, registered multipliers and pin cells, matches the model on all 76,842 and 76,582 expected video tokens. The release 1.0 netlist also passes `clock_loss_tracking` and `reset_mid_batch`, which the sign-off now runs beside `basic`, and each fails on a planted netlist fault (`runs/signoff-netlist.md`).
 - The unit testbenches of every block pass, and the model's 223 unit tests pass. The buffer protocol model finds no error in 39.8 million states, and each of four planted protocol faults gives a counterexample (`runs/murphi-buffers.md`).
 - The pin plan places all 191 ports in the banks that the board fixes, with matching I/O standards.
 - On full-size scenes the model tracks with a mean error of 0.022 px and a 95th percentile of 0.040 px (`runs/model-scenes.md`).
@@ -68,7 +68,6 @@ Met:
 | Two of four seeds miss `clk_trk` | Seeds 2 and 3 reach 82.70 and 87.94 MHz of 90. On both the worst path is channel A's `clk_trk` reset, one synchronizer driving about 1,700 flop resets and enables through a LUT over 119 tiles. The `clk_sram` reset was fixed the same way in this release with four copy flops per channel, and the `clk_trk` reset needs the same copies per engine (`runs/release-1.0.md`). |
 | A level track takes about 2,210 cycles, not 2,025 | The prologue needs 270 cycles and each pass 4 setup cycles, so the worst-case batch takes 14.17 ms of its 16.4 ms window (`runs/signoff-worst-rate.md`). |
 | I/O timing rests on assumed figures | nextpnr models no pad or I/O buffer delay on the ECP5. The SRAM, sensor, video and QSPI budgets use assumed data sheet, board and tap delay figures, each marked in `doc/budgets.rst` and `doc/sram_timing.rst`, which the board design must confirm. The routed delays of the SRAM address stages were not reported. |
-| The netlist is simulated with nominal cell models | The netlist smoke test uses the project's own `DP16KD`, `MULT18X18D` and `TRELLIS_IO` models, each checked against the RTL, and the sensor input delay at its nominal tap only. No Icarus run of the full netlist exists, and single-domain resets and clock loss were not run on the netlist. |
+| The netlist is simulated with nominal cell models | The netlist smoke test uses the project's own `DP16KD`, `MULT18X18D` and `TRELLIS_IO` models, each checked against the RTL, and the sensor input delay at its nominal tap only. No Icarus run of the full netlist exists. A system reset and a clock loss of camera A run on the netlist, but a reset of one domain alone, a late clock start and a loss of camera B do not. |
 | The Icarus four-state run is short | It covers two 64x64 frames per camera, because Icarus runs the design at about 4 us of simulated time per second. |
-| A power-up start of a sensor clock is not simulated | A clock that starts only after the device leaves reset gives no loss and no resumed flag (`doc/specification.rst`). The sensor model runs its clock from time zero, so this rule is checked by reading the RTL only. |
 | Crossing lines match by net names | A `bus`, `ram` or `async` line of `flow/signoff/crossings.txt` also matches by any net name on the worst path, and the first matching line decides. The PLL lock line therefore stands first. A crossing whose path passes a net named after another bus could be judged by that bus's line. |
