@@ -34,7 +34,7 @@ module engine_core (
     output reg  [16:0]        res_x,
     output reg  [15:0]        res_y,
     output reg  [3:0]         res_iter,
-    output wire [15:0]        res_code,
+    output reg  [15:0]        res_code,
 
     output reg                fq_valid,
     input  wire               fq_ready,
@@ -243,8 +243,7 @@ module engine_core (
     wire   pass_any   = pass_ready && (pass_want != 2'b00) && !abort;
     wire   pass_ctx   = (pass_want == 2'b11) ? !last_pass_ctx : pass_want[1];
 
-    reg    res_coding;
-    wire   res_load   = !res_valid && !res_coding && (done != 2'b00) && !abort;
+    wire   res_load   = !res_valid && (done != 2'b00) && !abort;
     wire   res_ctx    = !done[0];
 
     // a request is loaded only into an empty register, so fq_ready drives no data enable
@@ -584,49 +583,74 @@ module engine_core (
     // ------------------------------------------------------------------
     // results
 
-    // The result waits while its residual sum is coded, one bit a cycle for at
-    // most 29 cycles. Its context is free again once the result is loaded.
-    reg  [39:0] code_value;
-    reg  [4:0]  code_exponent;
-    wire        code_done = code_value[39:11] == 29'd0;
-    wire        res_final = level[res_ctx] == last_level[res_ctx];
+    // exponent of the residual code: bit length above 11
+    function [4:0] code_exponent;
+        input [39:0] value;
+        integer e;
+        begin
+            code_exponent = 5'd0;
+            for (e = 1; e < 30; e = e + 1)
+                if (value[e + 10])
+                    code_exponent = e[4:0];
+        end
+    endfunction
+
+    // Code each context's residual in the two cycles after it is written, so
+    // a result never waits for it. A level's result is loaded at least one
+    // solve after the residual of its last pass, and the check below confirms
+    // that the code has settled by then.
+    reg [4:0]  exponent_ctx [0:1];
+    reg [15:0] code_ctx     [0:1];
+
+    wire [39:0] shifted_0 = residual[0] >> exponent_ctx[0];
+    wire [39:0] shifted_1 = residual[1] >> exponent_ctx[1];
+
+    always @(posedge clk) begin
+        exponent_ctx[0] <= code_exponent(residual[0]);
+        exponent_ctx[1] <= code_exponent(residual[1]);
+        code_ctx[0]     <= {exponent_ctx[0], shifted_0[10:0]};
+        code_ctx[1]     <= {exponent_ctx[1], shifted_1[10:0]};
+    end
+
+`ifndef SYNTHESIS
+    // check the settled code against the residual at each result
+    wire [4:0]  check_exponent = code_exponent(residual[res_ctx]);
+    wire [39:0] check_shifted  = residual[res_ctx] >> check_exponent;
+
+    always @(posedge clk)
+        if (res_load && level[res_ctx] == last_level[res_ctx]) begin
+            if (code_ctx[res_ctx] != {check_exponent, check_shifted[10:0]}) begin
+                $display("FAIL engine_core: residual code not settled at the result of context %0d", res_ctx);
+                $fatal(1);
+            end
+        end
+`endif
 
     always @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
-            res_valid  <= 1'b0;
-            res_coding <= 1'b0;
-        end else if (abort) begin
-            res_valid  <= 1'b0;
-            res_coding <= 1'b0;
-        end else if (res_load)
-            res_coding <= 1'b1;
-        else if (res_coding) begin
-            if (code_done) begin
-                res_coding <= 1'b0;
-                res_valid  <= 1'b1;
-            end
-        end else if (res_ready)
+        if (!rst_n)
+            res_valid <= 1'b0;
+        else if (abort)
+            res_valid <= 1'b0;
+        else if (res_load)
+            res_valid <= 1'b1;
+        else if (res_ready)
             res_valid <= 1'b0;
 
-    // count and sum of the last level only
+    // count and code of the last level only
+    wire res_final = level[res_ctx] == last_level[res_ctx];
+
     always @(posedge clk)
         if (res_load) begin
-            res_slot      <= slot[res_ctx];
-            res_dir       <= dir[res_ctx];
-            res_status    <= status[res_ctx];
-            res_x         <= final_x[res_ctx][16:0];
-            res_y         <= final_y[res_ctx][15:0];
-            res_iter      <= res_final ? passes[res_ctx] : 4'd0;
-            code_value    <= res_final ? residual[res_ctx] : 40'd0;
-            code_exponent <= 5'd0;
-        end else if (res_coding && !code_done) begin
-            code_value    <= code_value >> 1;
-            code_exponent <= code_exponent + 5'd1;
+            res_slot   <= slot[res_ctx];
+            res_dir    <= dir[res_ctx];
+            res_status <= status[res_ctx];
+            res_x      <= final_x[res_ctx][16:0];
+            res_y      <= final_y[res_ctx][15:0];
+            res_iter   <= res_final ? passes[res_ctx] : 4'd0;
+            res_code   <= res_final ? code_ctx[res_ctx] : 16'd0;
         end
 
-    assign res_code = {code_exponent, code_value[10:0]};
-
     assign idle = (state[0] == C_IDLE) && (state[1] == C_IDLE) && (pending == 2'b00)
-               && !res_valid && !res_coding && !fq_valid && (outstanding[0] == 2'd0) && (outstanding[1] == 2'd0);
+               && !res_valid && !fq_valid && (outstanding[0] == 2'd0) && (outstanding[1] == 2'd0);
 
 endmodule

@@ -1,6 +1,6 @@
 # Out-of-context size and timing with the residual fields
 
-Record format 2 adds each point's iteration count and residual code. The engine sums psi*r of every iteration pass on a sixth MULT18X18D with its input and output registers. The multiplier takes psi and r from the Huber stage (stage 11), and the 40-bit sum is split at bit 21 like the five sums (stages 13 and 14). The pass total is taken into `sv_residual` at stage 15, and each context keeps it when the solver takes the pass. The code is formed once per task at the result register by shifting the sum right one bit a cycle, at most 29 cycles, while the context is already free. The point table keeps code and count in a 512 x 20 table of its own. The forwarder is unchanged, because it already carried 96-bit records.
+Record format 2 adds each point's iteration count and residual code. The engine sums psi*r of every iteration pass on a sixth MULT18X18D with its input and output registers. The multiplier takes psi and r from the Huber stage (stage 11), and the 40-bit sum is split at bit 21 like the five sums (stages 13 and 14). The pass total is taken into `sv_residual` at stage 15, and each context keeps it when the solver takes the pass. The code was first formed once per task at the result register by shifting the sum right one bit a cycle, at most 29 cycles, while the context was already free. That delayed results enough to lengthen the worst-rate batch by about 20 us (`pnr-sixth.md` netlist, a partial run of `make signoff-worst-rate`), so each context now codes its residual in the two cycles after the residual is written, with a priority encoder and a shifter, and the result is loaded in the cycle after the level ends, as in release 1.0. The figures below are those of the first version. The point table keeps code and count in a 512 x 20 table of its own. The forwarder is unchanged, because it already carried 96-bit records.
 
 ## How it was run
 

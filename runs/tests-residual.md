@@ -41,6 +41,8 @@ The `CE_N` pin register of `sram_ctrl` (`OFS1P3BX` with `PD` tied low) has no re
 | release 1.0 RTL, `ID` 0x7A1C_0002 | 2,511 ns | pass |
 | record format 2 RTL | 4.6 ns | SRAM B command while `RESET_N` is low |
 
+What followed: the specification now allows such a command, because the system reset reaches the `clk_sram` logic asynchronously and the command is legal, and the testbench check starts two `clk_sram` periods after `RESET_N` falls (`doc/interface.rst`). `status_registers` passes with it. The engine no longer delays its result to code the residual. Each context codes its residual in the two cycles after the residual is written, well before the level's result.
+
 ## Fault rows
 
 Rows 10 to 13 of `tests/faults/table.csv` were drawn by `flow/faults.py draw --since 469715f` among the point table lines changed for the residual table. Row 10 (the table written by every result that passed, backward ones too) and row 13 (the count taken from the wrong engine's bits) are caught by record mismatches. Row 11 (`rec_data <=` turned into `<`) does not compile, so its catch only shows that the unit test fails on a build error. Row 12 (a 21-bit residual table) is caught by the width warning of the lint step alone and is likely equivalent in simulation.
