@@ -74,9 +74,7 @@ seeds: $(BUILD)/synth/talus_top.json
 	python3 flow/signoff/timing_summary.py $(BUILD) $(SEEDS) --committed $(SEED)
 
 signoff-crossings:
-	@for seed in $(SEEDS); do python3 flow/signoff/check_crossings.py --sdf $(BUILD)/pnr/seed$$seed/talus_top.sdf \
-	    --log $(BUILD)/pnr/seed$$seed/nextpnr.log --netlist $(BUILD)/synth/talus_top.json \
-	    --rules flow/signoff/crossings.txt || exit 1; done
+	bash flow/signoff/check_crossings_seeds.sh $(BUILD) $(SEED) $(SEEDS)
 
 signoff-selftest:
 	bash flow/signoff/selftest.sh

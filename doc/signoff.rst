@@ -27,7 +27,7 @@ It builds the netlist once (``make synth``), then runs CI (``make test``) beside
    * - place and route, four seeds, bitstream of each passing seed, timing summary
      - ``make seeds``
      - 40 to 50 min per seed on one core, the seeds in parallel
-   * - routed crossings, each seed
+   * - routed crossings, each seed that finished routing
      - ``make signoff-crossings``
      - 45 s per seed
    * - netlist cases, built once and run side by side
@@ -84,7 +84,7 @@ Checks and bars
 Timing of the seeds
 -------------------
 
-``flow/pnr.sh`` places and routes one seed into ``build/pnr/seedN`` with the real pins and writes ``nextpnr.log``, ``report.json`` and ``talus_top.sdf``, then packs ``talus_top.bit`` when nextpnr succeeds. ``timing_summary.py BUILD SEEDS...`` reads each seed and prints, per clock, the target and achieved frequency and the setup slack (period at the target less period at the achieved frequency), then the worst setup slack, the hold violations, the LUT4, ``TRELLIS_FF``, ``TRELLIS_COMB``, ``DP16KD``, ``MULT18X18D`` and ``TRELLIS_IO`` counts, the bitstream size and the run time that ``flow/pnr.sh`` printed into ``build/pnr-seedN.out``.
+``flow/pnr.sh`` places and routes one seed into ``build/pnr/seedN`` with the real pins and writes ``nextpnr.log``, ``report.json`` and ``talus_top.sdf``, then packs ``talus_top.bit`` when nextpnr succeeds. nextpnr has no time limit of its own, and a congested placement can route for hours, so ``flow/pnr.sh`` stops a seed that has not finished after ``PNR_LIMIT`` seconds (6,000 by default, 1.3 times the slowest routed seed of release 1.0) and the seed counts as failed. ``make signoff-crossings`` (``flow/signoff/check_crossings_seeds.sh``) checks every seed that finished routing, and fails when one of them fails, when the committed seed was not checked, or when no other seed was. ``timing_summary.py BUILD SEEDS...`` reads each seed and prints, per clock, the target and achieved frequency and the setup slack (period at the target less period at the achieved frequency), then the worst setup slack, the hold violations, the LUT4, ``TRELLIS_FF``, ``TRELLIS_COMB``, ``DP16KD``, ``MULT18X18D`` and ``TRELLIS_IO`` counts, the bitstream size and the run time that ``flow/pnr.sh`` printed into ``build/pnr-seedN.out``.
 
 After the I/O register check, ``flow/pnr.sh`` draws the placement by unit and lists the SRAM address stage hops, and the seed fails when either script cannot run.
 

@@ -21,14 +21,19 @@ if [ -n "$floorplan" ]; then
     echo "pnr: placement regions from $floorplan"
 fi
 
+# Stop a seed that has not finished in PNR_LIMIT seconds. nextpnr has no
+# router time limit, and a congested placement can route for hours.
+limit=${PNR_LIMIT:-6000}
+
 # place and route with the real pins; timing must pass, nothing is waived
 status=0
-nextpnr-ecp5 "${pre_place[@]}" --85k --package CABGA756 --speed 8 \
+timeout "$limit" nextpnr-ecp5 "${pre_place[@]}" --85k --package CABGA756 --speed 8 \
     --json "$build/synth/talus_top.json" --lpf flow/talus.lpf \
     --placer static --seed "$seed" --threads 1 \
     --textcfg "$out/talus_top.config" --report "$out/report.json" --sdf "$out/talus_top.sdf" \
     --placed-svg "$out/placed.svg" --write "$out/talus_top_routed.json" --log "$out/nextpnr.log" || status=$?
 
+[ "$status" -ne 124 ] || echo "pnr: FAIL seed $seed stopped unfinished after the limit of $limit s"
 echo "pnr: seed $seed finished in $(( $(date +%s) - start )) s with status $status"
 [ "$status" -eq 0 ] || exit "$status"
 
