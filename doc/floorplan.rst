@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The image is placed without regions. ``flow/pnr.sh`` runs the static placer with the pins of ``flow/talus.lpf`` only, and the placer puts each unit where its connections pull it. The pins decide the result. Both SRAM controllers gather along the top edge by their data banks, the host port, forwarders, buffer managers and corner detectors along the right edge by the video and QSPI banks, and the engines fill the rest of the die, channel A's in the upper left and channel B's in the lower half.
+The image is placed without regions. ``flow/pnr.sh`` runs the static placer with the pins of ``flow/talus.lpf`` only, and the placer puts each unit where its connections pull it. The pins decide the result. Channel A's SRAM controller gathers along the top edge by its data bank, while channel B's lies between its data bank on the top edge and its address bank on the bottom edge. The host port, forwarders, buffer managers and corner detectors along the right edge by the video and QSPI banks, and the engines fill the rest of the die, channel A's in the upper left and channel B's in the lower half.
 
 Three trials with placement regions missed (see `Placement regions`_), so this page describes the placement of the committed seed, read from its routed design.
 
@@ -19,63 +19,63 @@ The table gives where the placer put each unit on seed 1 of release 1.1 (``runs/
      - Channel B cells
      - Channel B median, box (x, y)
    * - SRAM controller
-     - 1,624
-     - 14, 8; 3 to 33, 2 to 15
-     - 2,004
-     - 101, 28; 84 to 116, 8 to 61
+     - 2,005
+     - 16, 7; 3 to 36, 2 to 17
+     - 1,972
+     - 103, 48; 83 to 114, 9 to 63
    * - capture
-     - 670
-     - 28, 4; 14 to 117, 2 to 11
-     - 221
-     - 106, 57; 4 to 109, 41 to 60
+     - 265
+     - 85, 4; 6 to 114, 2 to 13
+     - 223
+     - 114, 64; 4 to 118, 51 to 67
    * - pyramid builder
-     - 3,150
-     - 69, 5; 15 to 89, 2 to 20
-     - 3,199
-     - 105, 41; 90 to 113, 25 to 53
+     - 3,175
+     - 47, 5; 17 to 80, 2 to 18
+     - 3,192
+     - 112, 50; 103 to 120, 41 to 62
    * - corner detector
-     - 4,301
-     - 113, 15; 93 to 123, 3 to 45
-     - 4,269
-     - 111, 52; 82 to 123, 39 to 69
+     - 4,293
+     - 113, 14; 83 to 123, 3 to 43
+     - 4,356
+     - 113, 72; 94 to 123, 53 to 83
    * - engines
-     - 39,988
-     - 40, 32; 8 to 82, 6 to 61
-     - 40,216
-     - 57, 78; 9 to 116, 57 to 92
+     - 40,999
+     - 46, 31; 8 to 100, 7 to 53
+     - 41,073
+     - 51, 77; 8 to 107, 55 to 92
    * - solver
-     - 3,792
-     - 88, 11; 59 to 105, 2 to 40
-     - 3,833
-     - 90, 51; 53 to 100, 29 to 64
+     - 3,849
+     - 84, 11; 60 to 99, 2 to 26
+     - 3,805
+     - 86, 44; 62 to 107, 28 to 65
    * - point table
-     - 2,060
-     - 99, 17; 61 to 112, 9 to 27
-     - 2,126
-     - 112, 69; 99 to 123, 61 to 79
+     - 2,156
+     - 94, 19; 52 to 117, 2 to 25
+     - 2,041
+     - 105, 74; 93 to 119, 65 to 85
    * - patch fetch
-     - 2,630
-     - 4, 23; 2 to 17, 6 to 52
-     - 2,543
-     - 88, 56; 77 to 101, 47 to 73
+     - 2,669
+     - 4, 35; 2 to 11, 6 to 63
+     - 2,599
+     - 89, 59; 79 to 100, 45 to 75
    * - buffer manager
-     - 1,140
-     - 118, 19; 89 to 124, 13 to 31
-     - 800
-     - 118, 56; 103 to 123, 44 to 67
+     - 1,196
+     - 117, 27; 95 to 123, 19 to 37
+     - 1,098
+     - 120, 60; 90 to 124, 44 to 79
    * - forwarder
-     - 316
-     - 114, 21; 87 to 121, 15 to 28
-     - 335
-     - 110, 62; 103 to 117, 52 to 68
+     - 274
+     - 110, 24; 87 to 120, 14 to 42
+     - 326
+     - 118, 66; 105 to 124, 55 to 69
    * - record buffer
-     - 160
-     - 114, 23; 89 to 119, 18 to 25
-     - 126
-     - 113, 63; 108 to 117, 54 to 69
+     - 186
+     - 114, 21; 94 to 117, 17 to 27
+     - 169
+     - 122, 67; 109 to 124, 61 to 69
    * - host port
-     - 2,067 (shared)
-     - 121, 35; 110 to 124, 17 to 48
+     - 1,880 (shared)
+     - 121, 37; 115 to 124, 19 to 56
      -
      -
 

@@ -194,14 +194,14 @@ In the third full-size run (``runs/pnr-third.md``, seed 2) a net from channel B'
      - Channel A
      - Channel B
    * - ``command_addr`` to stage 1
-     - 2.170 ns (bit 11)
-     - 2.660 ns (bit 8)
+     - 3.146 ns (bit 20)
+     - 3.019 ns (bit 4)
    * - stage 1 to stage 2
-     - 2.990 ns (bit 20)
-     - 2.437 ns (bit 16)
+     - 2.496 ns (bit 14)
+     - 2.534 ns (bit 17)
    * - stage 2 to the pin register
-     - 2.413 ns (bit 8)
-     - 2.288 ns (bit 1)
+     - 2.648 ns (bit 10)
+     - 1.893 ns (bit 9)
 
 The stage registers are ``address_stage``, ``data_stage`` and ``control_stages`` in ``sram_ctrl``, and synthesis names the address stage flops ``channel_a.sram_ctrl.address_stage[1]_TRELLIS_FF_Q_*`` and so on, for each stage and channel.
 

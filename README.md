@@ -10,7 +10,7 @@ talus-klt is the FPGA image of a dual-camera point tracker on one LFE5U-85F-8BG7
 | `doc/interface.rst` | ports, video port and embedded lines, record layout, QSPI, register map, SRAM bus and layout, where requests meet |
 | `doc/pins.rst` | pin and bank plan (generated with `flow/talus.lpf` by `flow/pins.py`) |
 | `doc/clocking.rst` | clock and reset plan, every clock crossing |
-| `doc/floorplan.rst` | floorplan and its placement regions |
+| `doc/floorplan.rst` | floorplan as placed, and the placement region trials |
 | `doc/microarchitecture.rst` | modules and the interfaces between them |
 | `doc/budgets.rst` | tracking time, SRAM bandwidth and capacity, pins, I/O timing of the sensor, video and QSPI ports |
 | `doc/sram_timing.rst` | SRAM bus cycle, I/O registers and the I/O timing budget |
@@ -43,31 +43,35 @@ Make `build/` a link to a folder outside the checkout (for example under `/var/c
 
 ## Status
 
-This is release 1.0. Its full-size sign-off ran with `make release` from a clean checkout of commit d7af26d (`runs/release-1.0.md`). The commits after it change no RTL, constraint or setting that the release flow uses. They fix the file list of the directed QSPI reset test, which failed to build in that run's CI, add the floorplan regions that the flow does not apply, and bring the documents and run records up to the results. `.ci/run` passed from clean clones of commit e385b12 (36 checks in 18 minutes) and of commit 6db4f33, which adds the floorplan files that no check or flow step runs (36 checks in 16 minutes). The commits after 6db4f33 change documents, and the directed test now compiles every testbench model as the case runner does (it passes under Verilator and Icarus, and its fault row is still caught; the whole of `.ci/run` was not repeated after that). Since then the sign-off also runs `clock_loss_tracking` and `reset_mid_batch` on the netlist, a sensor clock can start late (`clock_late_start`), and the model predicts `LIVE_COUNT`. `clock_late_start` and `status_registers` were run under Verilator and Icarus (`runs/late-clock-live-count.md`) and the two netlist cases under Verilator (`runs/signoff-netlist.md`). `basic` on the netlist and the whole of `.ci/run` were not repeated.
+This is release 1.1. Its RTL is that of commit fe01e10. Since release 1.0 (`runs/release-1.0.md`) the record carries each point's final weighted residual and iteration count (record format 2, `ID` reads `0x7A1C_0002`), the `clk_trk` reset has copy flops per engine and block, the fetch unit's idle flag is registered, the synthesis stage fails on conflicting drivers, the routed crossing check judges each crossing by its launching and capturing cells, the sign-off runs `clock_loss_tracking` and `reset_mid_batch` on the netlist, and a seed that has not finished place and route after 6,000 s is stopped. `make release` ran from a clean clone of fe01e10 (`runs/release-1.1.md`). Every step passed but the crossing step, which had no routed design for seed 3, because seed 3 did not converge in routing and was stopped. The flow fix for that is commit 6460e3b, and a second `make release` of the same netlist from a clean clone of 6460e3b has not finished yet. The commits after fe01e10 change no RTL.
 
 Met:
 
-- Timing with the real pins and no allow-fail option: the committed seed 1 and seed 4 meet every clock with no hold violation, and their bitstreams pack. Seed 1 reaches 100.59 MHz on `clk_trk` (90), 161.34 MHz on `clk_sram` (150), 87.71 and 93.55 MHz on the sensor clocks (80) and 173.61 MHz on `qspi_sclk` (50).
-- Every registered pin of the SRAM buses, sensors, video ports, QSPI and `irq` sits in the I/O cell of its pin on every routed seed (185 I/O logic cells, `flow/check_iologic.py`), and the sensor inputs pass through a 72-tap input delay that closes their hold window with the assumed figures (`doc/budgets.rst`).
-- The routed crossing check passes on all four seeds: 126 synchronizer and 533 bus inputs within their bounds.
-- Every top-level case in `tests/cases` (22 at release 1.0, and `clock_late_start` since) passes under Verilator with both channels compared word for word against the model, including clock loss in three phases and at the worst return phase, a sensor clock that first starts after reset, a system reset during an outage and during a tracking batch, the status, counter and live count registers after every event that changes them, the early cutoff, a short frame that cuts a running batch and a settings case that fails on the wrong tag. The directed QSPI test covers accesses during reset, on the first edge after it and cut by `CS_N` (695 checks).
-- Rates at 1280x800 and 60 fps with drifting sensor clocks: every batch of 384 points ends before its cut. With every point at eight passes on every level (`worst_rate`), a batch takes 14.17 ms, 86% of its window, with 2.23 ms to spare and 80 M SRAM words a second during the batch. With the normal stop rule a batch takes 9.9 ms (`runs/release-1.0.md`).
-- The top-level cases cover 97.6% of the RTL's lines, against the bar of 90%.
-- The Icarus four-state run shows no unknown control output after reset, and each of three planted unknowns is caught.
-- The netlist smoke test passes on `basic`: the synthesized netlist, with checked models of the block RAMs, registered multipliers and pin cells, matches the model on all 76,842 and 76,582 expected video tokens. The release 1.0 netlist also passes `clock_loss_tracking` and `reset_mid_batch`, which the sign-off now runs beside `basic`, and each fails on a planted netlist fault (`runs/signoff-netlist.md`).
-- The unit testbenches of every block pass, and the model's 223 unit tests pass. The buffer protocol model finds no error in 39.8 million states, and each of four planted protocol faults gives a counterexample (`runs/murphi-buffers.md`).
+- Timing with the real pins and no allow-fail option: the committed seed 1 and seeds 2 and 4 meet every clock with no hold violation, pack their bitstreams, and pass the I/O register and address stage checks. Seed 1 reaches 96.74 MHz on `clk_trk` (90), 200.80 MHz on `clk_sram` (150), 99.26 and 86.14 MHz on the sensor clocks (80) and 196.62 MHz on `qspi_sclk` (50). Release 1.0 met on seeds 1 and 4. Seed 3 did not finish routing.
+- Every registered pin of the SRAM buses, sensors, video ports, QSPI and `irq` sits in the I/O cell of its pin on every routed seed (`flow/check_iologic.py`), and the sensor inputs pass through a 72-tap input delay that closes their hold window with the assumed figures (`doc/budgets.rst`).
+- CI passes from a clean clone (`make test` in the release run, 40 checks). Every top-level case in `tests/cases` (26) passes under Verilator with both channels compared word for word against the model, record bits 95:75 included. They include the residual cases (`residual_reseed`, `residual_exposure`, `residual_iter_zero`, and zeros on timed-out points in `cutoff_early` and `frame_before_cutoff`), clock loss in three phases and at the worst return phase, a sensor clock that first starts after reset, a system reset during an outage and during a tracking batch, the status, counter and live count registers, the early cutoff and a settings case that fails on the wrong tag. The directed QSPI test covers accesses during reset, on the first edge after it and cut by `CS_N`.
+- Rates at 1280x800 and 60 fps with drifting sensor clocks are those of release 1.0 to 0.1 us: with every point at eight passes on every level (`worst_rate`) a batch takes 14.15 to 14.17 ms, 86% of its window, with at least 2.23 ms to spare and 80 M SRAM words a second, and with the normal stop rule a batch takes 9.9 ms (`runs/release-1.1.md`).
+- The top-level cases cover 98.0% of the RTL's lines, against the bar of 90%. The Icarus four-state run shows no unknown control output after reset, and each of three planted unknowns is caught.
+- The netlist passes `reset_mid_batch` (`runs/release-1.1.md`). The release 1.0 netlist passed `basic`, `clock_loss_tracking` and `reset_mid_batch`, and each netlist case fails on a planted netlist fault (`runs/signoff-netlist.md`).
+- Record format 2 grows an engine by 8.9% `TRELLIS_COMB` and 5.2% flops with one more multiplier, the point table by one block RAM, the forwarder not at all, and the device by 6.1% `TRELLIS_COMB` (`runs/release-1.1.md`). No pass gets longer.
+- The model's unit tests pass (338), and the unit testbenches of every block pass. The buffer protocol model finds no error in 39.8 million states (`runs/murphi-buffers.md`).
 - The pin plan places all 191 ports in the banks that the board fixes, with matching I/O standards.
-- On full-size scenes the model tracks with a mean error of 0.022 px and a 95th percentile of 0.040 px (`runs/model-scenes.md`).
+- On full-size scenes the model tracks with a mean error of 0.022 px and a 95th percentile of 0.040 px. The residual code separates tracked points from round-trip failures as groups but not point by point (`runs/model-scenes.md`).
 
 ## Known issues
 
 | Issue | Reason or figure |
 |---|---|
-| The floorplan is not applied | The regions of `doc/floorplan.rst` are written as placement constraints (`flow/floorplan.py`, `flow/floorplan.txt`), but the first trial with them left 81,000 to 94,000 routing conflicts after about 100 minutes of routing on two seeds, where the release routes in 37 to 75 minutes without them, and a second table routed but missed every clock but QSPI (`clk_trk` 78 to 80 MHz, `clk_sram` 110 to 120 MHz, `runs/floorplan-first.md`). The channel halves were packed denser than the device as a whole, and the lower half has 62 multiplier sites for channel B's 55 multipliers. Release 1.0 therefore places without regions, and its SRAM address stages are placed where the placer puts them. |
-| The design is larger than the estimate | The device is 77% full of logic: 65,224 `TRELLIS_COMB` and 52,596 flops against the estimate of about 52,000 LUTs (`runs/release-1.0.md`). Each engine is 5,387 `TRELLIS_COMB` against about 3,200 LUTs, with 11 multipliers (`runs/ooc-track.md`). Timing closes at this size, so no function or width was cut to meet the estimate. |
-| Two of four seeds miss `clk_trk` | Seeds 2 and 3 reach 82.70 and 87.94 MHz of 90. On both the worst path is channel A's `clk_trk` reset, one synchronizer driving about 1,700 flop resets and enables through a LUT over 119 tiles (`runs/release-1.0.md`). The release's four `clk_sram` copy flops per channel were merged into one by synthesis. Each channel now has 10 `clk_trk` and 4 `clk_sram` copies that stay apart, and the fetch unit's idle flag is registered, but that design has not been placed and routed yet (`runs/reset-copies.md`). |
-| A level track takes about 2,210 cycles, not 2,025 | The prologue needs 270 cycles and each pass 4 setup cycles, so the worst-case batch takes 14.17 ms of its 16.4 ms window (`runs/signoff-worst-rate.md`). |
-| I/O timing rests on assumed figures | nextpnr models no pad or I/O buffer delay on the ECP5. The SRAM, sensor, video and QSPI budgets use assumed data sheet, board and tap delay figures, each marked in `doc/budgets.rst` and `doc/sram_timing.rst`, which the board design must confirm. The routed delays of the SRAM address stages were not reported. |
-| The netlist is simulated with nominal cell models | The netlist smoke test uses the project's own `DP16KD`, `MULT18X18D` and `TRELLIS_IO` models, each checked against the RTL, and the sensor input delay at its nominal tap only. No Icarus run of the full netlist exists. A system reset and a clock loss of camera A run on the netlist, but a reset of one domain alone, a late clock start and a loss of camera B do not. |
+| `make release` has not passed whole | In the first run seed 3 did not converge in routing and the crossing step failed on its missing routed design (`runs/release-1.1.md`). The netlist cases `basic` and `clock_loss_tracking` of that run and the second run were still running when this was written. |
+| Seed 3 does not route | On the release 1.1 netlist seed 3 routed 110,000 of 283,000 arcs in 40 minutes with 229,000 overused wires and stopped gaining. Its placement estimates were the lowest of the four (`cam_b_pclk` 56 MHz against 63 to 74). |
+| The floorplan is not applied | Three trials of placement regions missed. The first left 81,000 to 94,000 routing conflicts unrouted, the second routed but missed every clock but QSPI (`runs/floorplan-first.md`), and the third, with regions only for the logic that faces the pins, left 123,000 to 174,000 overused wires after 33 to 40 minutes of routing on all four seeds (`runs/floorplan-third.md`). The design fills over three quarters of the logic sites, so any region that leaves its own logic room packs the rest denser. The image is placed without regions, and `doc/floorplan.rst` describes where the placer puts each unit. |
+| The design is larger than the estimate | The device is 83% full of logic: 69,184 `TRELLIS_COMB` and 54,760 flops against the estimate of about 52,000 LUTs (`runs/release-1.1.md`). Each engine is over 5,200 `TRELLIS_COMB` against about 3,200 LUTs, with 12 multipliers against 10, and the point table takes 4 block RAMs against its share of 3, so `tb/unit/table/ooc.sh` fails its block RAM bar (`runs/ooc-residual.md`). Timing closes at this size, so no function or width was cut to meet the estimate. |
+| `clk_trk` margin is small | Seeds 1, 2 and 4 meet 90 MHz by 4.4% to 8.1%. The worst paths are the buffer manager's reset copy, which drives 594 flop resets and enables, and the point table's `engine_abort`. |
+| A level track takes about 2,210 cycles, not 2,025 | The prologue needs 270 cycles and each pass 4 setup cycles, so the worst-case batch takes 14.17 ms of its 16.4 ms window. |
+| I/O timing rests on assumed figures | nextpnr models no pad or I/O buffer delay on the ECP5. The SRAM, sensor, video and QSPI budgets use assumed data sheet, board and tap delay figures, each marked in `doc/budgets.rst` and `doc/sram_timing.rst`, which the board design must confirm. |
+| A command can reach the SRAM just after `RESET_N` falls | The system reset reaches the `clk_sram` logic asynchronously, so a command launched just before it still reaches the SRAM. The testbench allows two `clk_sram` cycles after the fall (`doc/interface.rst`), and the routed delay of the asynchronous reset path is not checked against that allowance. |
+| The netlist is simulated with nominal cell models | The netlist cases use the project's own `DP16KD`, `MULT18X18D` and `TRELLIS_IO` models, each checked against the RTL, and the sensor input delay at its nominal tap only. No Icarus run of the full netlist exists. A system reset and a clock loss of camera A run on the netlist, but a reset of one domain alone, a late clock start and a loss of camera B do not. |
 | The Icarus four-state run is short | It covers two 64x64 frames per camera, because Icarus runs the design at about 4 us of simulated time per second. |
-| Crossing lines match by net names | A `bus`, `ram` or `async` line of `flow/signoff/crossings.txt` also matches by any net name on the worst path, and the first matching line decides. The PLL lock line therefore stands first. A crossing whose path passes a net named after another bus could be judged by that bus's line. |
+| `LIVE_COUNT` is predicted only where it is unambiguous | The model cannot place a batch's end more closely than its window, so `status_registers` checks the live count before frames, in steady state, during an outage and after a reset only (`runs/late-clock-live-count.md`). |
+| Two fault rows prove little | Of the rows drawn in the point table's new lines, row 11 does not compile, so its catch is a build failure, and row 12 is caught only by the lint width warning and is probably equivalent in simulation. Rows 10 and 13 are caught by the table unit test. |
+| Unproved timing relations of the residual | The engine testbench checks that `sv_residual` holds until the solver takes it, and a simulation check stops the run when a result takes an unsettled residual code, but neither has a formal proof. No testbench assertion checks that the point table waits two cycles after an abort before reading the fetch unit's registered idle flag. A late sensor clock across a system reset is not run. |
