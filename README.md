@@ -52,7 +52,8 @@ Met:
 - CI passes from a clean clone (`make test` in the release run, 40 checks). Every top-level case in `tests/cases` (26) passes under Verilator with both channels compared word for word against the model, record bits 95:75 included. They include the residual cases (`residual_reseed`, `residual_exposure`, `residual_iter_zero`, and zeros on timed-out points in `cutoff_early` and `frame_before_cutoff`), clock loss in three phases and at the worst return phase, a sensor clock that first starts after reset, a system reset during an outage and during a tracking batch, the status, counter and live count registers, the early cutoff and a settings case that fails on the wrong tag. The directed QSPI test covers accesses during reset, on the first edge after it and cut by `CS_N`.
 - Rates at 1280x800 and 60 fps with drifting sensor clocks are those of release 1.0 to 0.1 us: with every point at eight passes on every level (`worst_rate`) a batch takes 14.15 to 14.17 ms, 86% of its window, with at least 2.23 ms to spare and 80 M SRAM words a second, and with the normal stop rule a batch takes 9.9 ms (`runs/release-1.1.md`).
 - The top-level cases cover 98.0% of the RTL's lines, against the bar of 90%. The Icarus four-state run shows no unknown control output after reset, and each of three planted unknowns is caught.
-- The netlist passes `reset_mid_batch` (`runs/release-1.1.md`). The release 1.0 netlist passed `basic`, `clock_loss_tracking` and `reset_mid_batch`, and each netlist case fails on a planted netlist fault (`runs/signoff-netlist.md`).
+- The synthesized netlist passes `basic`, `clock_loss_tracking` (the other channel compared word for word) and `reset_mid_batch`, with checked models of the block RAMs, registered multipliers and pin cells (`runs/release-1.1.md`), and each netlist case fails on a planted netlist fault (`runs/signoff-netlist.md`).
+- The routed crossing check passes on seeds 1, 2 and 4: 122 synchronizer and 533 bus inputs, 747 launching paths, each judged by its launching and capturing cells. A planted crossing that the earlier check passed by a net name now fails (`make signoff-selftest`).
 - Record format 2 grows an engine by 8.9% `TRELLIS_COMB` and 5.2% flops with one more multiplier, the point table by one block RAM, the forwarder not at all, and the device by 6.1% `TRELLIS_COMB` (`runs/release-1.1.md`). No pass gets longer.
 - The model's unit tests pass (338), and the unit testbenches of every block pass. The buffer protocol model finds no error in 39.8 million states (`runs/murphi-buffers.md`).
 - The pin plan places all 191 ports in the banks that the board fixes, with matching I/O standards.
@@ -62,7 +63,7 @@ Met:
 
 | Issue | Reason or figure |
 |---|---|
-| `make release` has not passed whole | In the first run seed 3 did not converge in routing and the crossing step failed on its missing routed design (`runs/release-1.1.md`). The netlist cases `basic` and `clock_loss_tracking` of that run and the second run were still running when this was written. |
+| `make release` has not passed whole | In the first run seed 3 did not converge in routing and the crossing step failed on its missing routed design (`runs/release-1.1.md`). Every other step passed. The second run, with the flow fix, was still running when this was written. |
 | Seed 3 does not route | On the release 1.1 netlist seed 3 routed 110,000 of 283,000 arcs in 40 minutes with 229,000 overused wires and stopped gaining. Its placement estimates were the lowest of the four (`cam_b_pclk` 56 MHz against 63 to 74). |
 | The floorplan is not applied | Three trials of placement regions missed. The first left 81,000 to 94,000 routing conflicts unrouted, the second routed but missed every clock but QSPI (`runs/floorplan-first.md`), and the third, with regions only for the logic that faces the pins, left 123,000 to 174,000 overused wires after 33 to 40 minutes of routing on all four seeds (`runs/floorplan-third.md`). The design fills over three quarters of the logic sites, so any region that leaves its own logic room packs the rest denser. The image is placed without regions, and `doc/floorplan.rst` describes where the placer puts each unit. |
 | The design is larger than the estimate | The device is 83% full of logic: 69,184 `TRELLIS_COMB` and 54,760 flops against the estimate of about 52,000 LUTs (`runs/release-1.1.md`). Each engine is over 5,200 `TRELLIS_COMB` against about 3,200 LUTs, with 12 multipliers against 10, and the point table takes 4 block RAMs against its share of 3, so `tb/unit/table/ooc.sh` fails its block RAM bar (`runs/ooc-residual.md`). Timing closes at this size, so no function or width was cut to meet the estimate. |

@@ -69,12 +69,14 @@ The engines grow by under a tenth, as the requirements estimate, and the forward
 | `worst_rate` | PASS | batches of 14.15 to 14.17 ms, 86.1 to 86.4% of their window, at least 2,226 us left, 80 M SRAM words/s | the same to 0.1 us |
 | coverage | PASS | 98.0% of the RTL lines, bar 90% | 97.6% |
 | four-state (Icarus) | PASS | no unknown control output after reset, three planted unknowns caught | PASS |
-| netlist `reset_mid_batch` | PASS | 2,618 s | not run |
-| netlist `basic` | see below | | PASS |
-| netlist `clock_loss_tracking` | see below | | not run |
-| routed crossings, seeds 1, 2, 4 | see below | | PASS on four seeds |
+| netlist `reset_mid_batch` | PASS | 2,618 s, no SRAM command or video while `RESET_N` was low, tracking after the reset | not run |
+| netlist `basic` | PASS | 4,518 s, all 76,842 and 76,582 expected video tokens matched | PASS |
+| netlist `clock_loss_tracking` | PASS | 4,400 s, camera B's 76,582 tokens matched word for word, camera A's resumed header 232.6 us after its clock returned | not run |
+| routed crossings, seeds 1, 2, 4 | PASS | 122 synchronizer and 533 bus inputs, 747 launching paths on each | PASS on four seeds |
 
 Every batch of both rate runs takes exactly as long as in release 1.0, because no pass got longer and a result no longer waits for its residual code. A first version that coded the residual one bit a cycle at the result register lengthened the worst-rate batches by about 20 us (a partial run on the sixth run's netlist), and was replaced before this run.
+
+The crossing step of `make release` stopped at seed 3. The crossings of seeds 1, 2 and 4 were then checked with `flow/signoff/check_crossings_seeds.sh` of commit 6460e3b on the routed designs of this run.
 
 ## Not checked
 
