@@ -8,7 +8,7 @@ The first run was made from a clean clone of commit fe01e10 into `/var/cache/tal
 
     git clone /work/main release-11 && cd release-11 && make release
 
-`make release` built the netlist, then ran `make test` beside `make signoff`. Every step passed but one. Seed 3 placed normally but did not converge in routing: after 40 minutes it had routed 110,000 of 283,000 arcs with 229,000 overused wires, against 480,000 arcs and 23,000 overused wires on seed 1 at the same time, and it gained about 4,000 arcs in the following 10 minutes. It was stopped at about 6,000 s, 1.3 times the slowest routed seed of release 1.0. The crossing step then had no routed design for seed 3 and failed, so `make release` did not reach its last line.
+`make release` built the netlist, then ran `make test` beside `make signoff`. Every step passed but one. Seed 3 placed normally but did not converge in routing: after 40 minutes it had routed 110,000 of 283,000 arcs with 229,000 overused wires, against 480,000 arcs and 23,000 overused wires on seed 1 at the same time, and it gained about 4,000 arcs in the following 10 minutes. It was stopped after 6,007 s of place and route, 1.3 times the slowest routed seed of release 1.0, with 121,000 arcs processed and 229,063 wires still overused. The timing summary reported it as failing and passed seeds 1, 2 and 4. The crossing step then had no routed design for seed 3 and failed, so `make release` ended with `make: *** [Makefile:118: release] Error 2` instead of its last line.
 
     seed 3: Info:     112000 |    27813      84186 |  555   445 |    228885|     162.79    2612.08|
 
