@@ -193,7 +193,7 @@ Every case runs two drifting sensors of 128x96 with the reset settings unless it
      - Camera A stops at line 50 of frame 2 and resumes with frame 3
      - a lost clock does not disturb the other channel
    * - ``clock_loss_tracking``
-     - Camera A stops at line 4 of frame 3, while the batch of frame 2 runs
+     - Camera A stops at line 293 of frame 2, in the vertical blanking, while both channels track, so channel A's batch is aborted with tasks in its engines and fetch unit (its one abort is checked by ``abort_wait_check``)
      - the same, with the abort during tracking
    * - ``clock_loss_block``
      - Camera A stops at line 98, during the embedded lines after frame 2
@@ -327,6 +327,13 @@ Each of these checks was seen to fail with a temporary change to a copy of the t
    * - a clock that was never present counts as seen (``clock_monitor``)
      - ``clock_late_start``
      - ``B.LOSS_COUNT`` reads 1 before camera B's clock starts, expected 0, and without the reads camera B's frame 0 is not forwarded
+
+Abort and cutoff wait
+---------------------
+
+Every top-level case under Verilator or Icarus (``tb/top/run_case.sh``, which defines ``RTL_CHECKS``) carries ``tb/top/abort_wait_check.v`` on each channel. The fetch unit's idle flag is registered and lags the fetch unit by a cycle, so the point table reads it only from the third cycle after it raises ``engine_abort`` (``microarchitecture.rst``). The check holds the consequence of that rule: whenever the point table leaves its abort state for idle, or its cutoff state for the replacement pass, every engine (by its own ``idle``) and the fetch unit (by its own idle condition, the input of its registered flag) were idle in the cycle in which the point table decided. The case log gives the number of exits checked on each channel, and the runner fails a log without both lines. The cases that reach these exits are ``clock_loss_tracking``, ``clock_loss_block`` and ``reset_during_outage`` (one abort each on channel A), ``status_registers`` (one abort on channel B), and ``cutoff_early`` and ``frame_before_cutoff`` (cutoffs on both channels). The netlist simulations have no internal names and run without the check, and the coverage, rate and four-state runs of the sign-off build their own simulations without it.
+
+``tb/top/abort_wait_selftest.sh`` (outside CI, about 12 minutes) shows the check failing on three changes to a copy of the point table (``runs/abort-wait-check.md``). Without the ``engines_idle`` term in the abort exit, ``clock_loss_tracking`` fails on the check, and without it in the cutoff exit, ``cutoff_early`` does. With a wait count of 0 after an abort, so that the point table reads the fetch unit's registered flag in the first cycle of its abort, before the flag has fallen, ``clock_loss_block`` fails on the check: its loss comes as channel A's batch of frame 2 starts (the batch starts at 2,238.7 us and the check fires at 2,241.0 us), and the point table leaves its abort state while the fetch unit still works.
 
 Residual fields
 ---------------

@@ -46,7 +46,7 @@ fi
 failed=()
 for name in "${cases[@]}"; do
     start=$(date +%s)
-    if VERIFY_BUILD=$build SIM_TAG=coverage RTL_FILES="${rtl[*]}" bash tb/top/run_case.sh verilator "$name" \
+    if VERIFY_BUILD=$build SIM_PREBUILT=1 SIM_TAG=coverage RTL_FILES="${rtl[*]}" bash tb/top/run_case.sh verilator "$name" \
         +verilator+coverage+file+"$build/data/$name.dat" >"$build/$name.out" 2>&1; then
         echo "coverage: $name passed in $(( $(date +%s) - start )) s"
     else

@@ -33,7 +33,7 @@ iverilog -g2012 -o "$sim_dir/tb_top.vvp" -s tb_signoff tb/models/*.v tb/top/tb_t
     >"$sim_dir/build.log" 2>&1 || { cat "$sim_dir/build.log"; echo "four_state: FAIL iverilog"; exit 1; }
 
 run() {
-    VERIFY_BUILD=$build SIM_TAG=four-state RTL_FILES="${rtl[*]} tb/signoff/tb_signoff.v" \
+    VERIFY_BUILD=$build SIM_PREBUILT=1 SIM_TAG=four-state RTL_FILES="${rtl[*]} tb/signoff/tb_signoff.v" \
         bash tb/top/run_case.sh icarus "$case_dir" "$@"
 }
 log=$build/logs/$case_name-icarus.log

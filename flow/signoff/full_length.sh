@@ -47,7 +47,7 @@ run_log=$build/logs/$case_name-run.log
 log=$build/logs/$case_name-verilator.log
 rm -f "$run_log" "$log"
 set +e
-VERIFY_BUILD=$build SIM_TAG=full-length RTL_FILES="${rtl[*]} tb/signoff/tb_signoff.v" \
+VERIFY_BUILD=$build SIM_PREBUILT=1 SIM_TAG=full-length RTL_FILES="${rtl[*]} tb/signoff/tb_signoff.v" \
     bash tb/top/run_case.sh verilator "$case_dir" +rates 2>&1 | tee "$run_log"
 status=${PIPESTATUS[0]}
 set -e

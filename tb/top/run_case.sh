@@ -61,7 +61,8 @@ for file in config.txt cam0.hex cam1.hex events.txt expect0.txt expect1.txt; do
 done
 
 # build the simulation when a source is newer than it
-tb_sources=("$root"/tb/models/*.v "$root/tb/top/tb_top.v")
+# The RTL runs add the checks that reach into the design by hierarchical names.
+tb_sources=("$root"/tb/models/*.v "$root/tb/top/tb_top.v" "$root/tb/top/abort_wait_check.v")
 rtl_sources=()
 if [ -n "${RTL_FILES:-}" ]; then
     read -r -d "" -a rtl_sources <<<"$RTL_FILES" || true
@@ -98,7 +99,7 @@ case $simulator in
         binary=$sim_dir/tb_top.vvp
         if rebuild "$binary"; then
             echo "run_case: building the Icarus simulation"
-            iverilog -g2012 -o "$binary" -s tb_top "${tb_sources[@]}" "${rtl_sources[@]}" \
+            iverilog -g2012 -DRTL_CHECKS -o "$binary" -s tb_top "${tb_sources[@]}" "${rtl_sources[@]}" \
                 >"$sim_dir/build.log" 2>&1 || { cat "$sim_dir/build.log" >&2; fail "iverilog failed"; }
         fi
         run=(vvp -n "$binary")
@@ -107,7 +108,7 @@ case $simulator in
         binary=$sim_dir/Vtb_top
         if rebuild "$binary"; then
             echo "run_case: building the Verilator simulation"
-            verilator --binary --timing -O2 -j 2 --top-module tb_top --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+            verilator --binary --timing -O2 -j 2 --top-module tb_top --timescale 1ns/1ps -DRTL_CHECKS -Wno-fatal -Wno-lint \
                 -Wno-style --Mdir "$sim_dir" -o Vtb_top "${tb_sources[@]}" "${rtl_sources[@]}" \
                 >"$sim_dir/build.log" 2>&1 || { tail -40 "$sim_dir/build.log" >&2; fail "verilator failed"; }
         fi
@@ -121,13 +122,21 @@ simulate() {
     shift
     echo "run_case: $case_name: simulating with $simulator, log in $log"
     set +e
-    "${run[@]}" +vectors="$vectors" "$@" "${extra[@]}" 2>&1 | tee "$log" | grep -E "^(video|sensor|tb|pll|FAIL|PASS)" | \
+    "${run[@]}" +vectors="$vectors" "$@" "${extra[@]}" 2>&1 | tee "$log" | grep -E "^(video|sensor|tb|pll|abort_wait_check|FAIL|PASS)" | \
         grep -vE "^sensor [01]: frame [0-9]+ starts"
     local status=${PIPESTATUS[0]}
     set -e
     grep -q "^FAIL" "$log" && fail "see $log"
     [ "$status" -eq 0 ] || fail "simulator exited with status $status, see $log"
     grep -q "^PASS tb_top" "$log" || fail "no pass line in $log"
+    # A simulation that this runner built carries abort_wait_check. The prebuilt
+    # ones of the sign-off (netlist, coverage, rates) are built without it.
+    if [ -z "${SIM_PREBUILT:-}" ]; then
+        local channel
+        for channel in A B; do
+            grep -q "^abort_wait_check $channel: [0-9]* exits" "$log" || fail "no abort wait check of channel $channel in $log"
+        done
+    fi
 }
 
 # A case with a two_run.txt first records its timed-out slots, then compares against a model that knows them.

@@ -88,6 +88,27 @@ module tb_top;
         .resumed_seen(resumed_b)
     );
 
+`ifdef RTL_CHECKS
+    // the point table's wait after an abort or a cutoff, on each channel
+`define ABORT_WAIT_CHECK(INST, CH, LABEL) \
+    abort_wait_check #(.NAME(LABEL)) INST ( \
+        .clk(dut.CH.clk_trk), .rst_n(dut.CH.table_rst_n), \
+        .state(dut.CH.point_table.state), .wait_count(dut.CH.point_table.wait_count), \
+        .engines_idle(dut.CH.point_table.engines_idle), .clear_done(dut.CH.point_table.clear_done), \
+        .each_engine_idle(&dut.CH.engine_idle), \
+        .fetch_abort(dut.CH.patch_fetch.abort), .fetch_aborting(dut.CH.patch_fetch.aborting), \
+        .fetch_in_flight(dut.CH.patch_fetch.in_flight), .fetch_busy_any(|dut.CH.patch_fetch.busy), \
+        .fetch_setup_busy(dut.CH.patch_fetch.setup_busy), .fetch_map_valid(dut.CH.patch_fetch.map_valid), \
+        .fetch_issue_idle(dut.CH.patch_fetch.issue_state == 3'd0), \
+        .fetch_queue_level(dut.CH.patch_fetch.queue_level), .fetch_walk_active(dut.CH.patch_fetch.walk_active), \
+        .fetch_s1_valid(dut.CH.patch_fetch.s1_valid), .fetch_s2_valid(dut.CH.patch_fetch.s2_valid), \
+        .fetch_done_pending(dut.CH.patch_fetch.done_pending) \
+    );
+    `ABORT_WAIT_CHECK(abort_wait_a, channel_a, "A")
+    `ABORT_WAIT_CHECK(abort_wait_b, channel_b, "B")
+`undef ABORT_WAIT_CHECK
+`endif
+
     // four-state check of the control outputs after reset
     reg four_state;
     always @(vid_a_lv or vid_a_fv or vid_b_lv or vid_b_fv or sram_a_ce_n or sram_a_we_n or sram_a_oe_n or
@@ -419,6 +440,10 @@ module tb_top;
             $fatal(1);
         end
         if (timeout_fd != 0) $fclose(timeout_fd);
+`ifdef RTL_CHECKS
+        abort_wait_a.report;
+        abort_wait_b.report;
+`endif
         $display("PASS tb_top: %0d and %0d frames, %0d and %0d words, %0d writes, %0d reads, %0d resets%0s",
                  frames_a, frames_b, words_a, words_b, writes, reads, resets,
                  record_mode ? ", embedded blocks not compared" : "");

@@ -51,6 +51,7 @@ Met:
 - Every registered pin of the SRAM buses, sensors, video ports, QSPI and `irq` sits in the I/O cell of its pin on every routed seed (`flow/check_iologic.py`), and the sensor inputs pass through a 72-tap input delay that closes their hold window with the assumed figures (`doc/budgets.rst`).
 - CI passes from a clean clone (`make test` in the release run, 40 checks). Every top-level case in `tests/cases` (26) passes under Verilator with both channels compared word for word against the model, record bits 95:75 included. They include the residual cases (`residual_reseed`, `residual_exposure`, `residual_iter_zero`, and zeros on timed-out points in `cutoff_early` and `frame_before_cutoff`), clock loss in three phases and at the worst return phase, a sensor clock that first starts after reset, a system reset during an outage and during a tracking batch, the status, counter and live count registers, the early cutoff and a settings case that fails on the wrong tag. The directed QSPI test covers accesses during reset, on the first edge after it and cut by `CS_N`.
 - Rates at 1280x800 and 60 fps with drifting sensor clocks are those of release 1.0 to 0.1 us: with every point at eight passes on every level (`worst_rate`) a batch takes 14.15 to 14.17 ms, 86% of its window, with at least 2.23 ms to spare and 80 M SRAM words a second, and with the normal stop rule a batch takes 9.9 ms (`runs/release-1.1.md`).
+- Every top-level case of the RTL checks that the point table leaves its abort or cutoff state only when the engines and the fetch unit were idle in the cycle in which it decided, which holds the two-cycle wait before it reads the fetch unit's registered idle flag (`tb/top/abort_wait_check.v`). Six cases reach such an exit, and the check fails on three planted point table faults, a wait count of 0 among them (`runs/abort-wait-check.md`).
 - The top-level cases cover 98.0% of the RTL's lines, against the bar of 90%. The Icarus four-state run shows no unknown control output after reset, and each of three planted unknowns is caught.
 - The synthesized netlist passes `basic`, `clock_loss_tracking` (the other channel compared word for word) and `reset_mid_batch`, with checked models of the block RAMs, registered multipliers and pin cells (`runs/release-1.1.md`), and each netlist case fails on a planted netlist fault (`runs/signoff-netlist.md`).
 - The routed crossing check passes on seeds 1, 2 and 4: 122 synchronizer and 533 bus inputs, 747 launching paths, each judged by its launching and capturing cells. A planted crossing that the earlier check passed by a net name now fails (`make signoff-selftest`).
@@ -75,4 +76,4 @@ Met:
 | The Icarus four-state run is short | It covers two 64x64 frames per camera, because Icarus runs the design at about 4 us of simulated time per second. |
 | `LIVE_COUNT` is predicted only where it is unambiguous | The model cannot place a batch's end more closely than its window, so `status_registers` checks the live count before frames, in steady state, during an outage and after a reset only (`runs/late-clock-live-count.md`). |
 | Two fault rows prove little | Of the rows drawn in the point table's new lines, row 11 does not compile, so its catch is a build failure, and row 12 is caught only by the lint width warning and is probably equivalent in simulation. Rows 10 and 13 are caught by the table unit test. |
-| Unproved timing relations of the residual | The engine testbench checks that `sv_residual` holds until the solver takes it, and a simulation check stops the run when a result takes an unsettled residual code, but neither has a formal proof. No testbench assertion checks that the point table waits two cycles after an abort before reading the fetch unit's registered idle flag. A late sensor clock across a system reset is not run. |
+| Unproved timing relations of the residual | The engine testbench checks that `sv_residual` holds until the solver takes it, and a simulation check stops the run when a result takes an unsettled residual code, but neither has a formal proof. A late sensor clock across a system reset is not run. |
