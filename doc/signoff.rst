@@ -84,7 +84,7 @@ Checks and bars
 Timing of the seeds
 -------------------
 
-``flow/pnr.sh`` places and routes one seed into ``build/pnr/seedN`` with the real pins and writes ``nextpnr.log``, ``report.json`` and ``talus_top.sdf``, then packs ``talus_top.bit`` when nextpnr succeeds. nextpnr has no time limit of its own, and a congested placement can route for hours, so ``flow/pnr.sh`` stops a seed that has not finished after ``PNR_LIMIT`` seconds (6,000 by default, 1.3 times the slowest routed seed of release 1.0) and the seed counts as failed. ``make signoff-crossings`` (``flow/signoff/check_crossings_seeds.sh``) checks every seed that finished routing, and fails when one of them fails, when the committed seed was not checked, or when no other seed was. ``timing_summary.py BUILD SEEDS...`` reads each seed and prints, per clock, the target and achieved frequency and the setup slack (period at the target less period at the achieved frequency), then the worst setup slack, the hold violations, the LUT4, ``TRELLIS_FF``, ``TRELLIS_COMB``, ``DP16KD``, ``MULT18X18D`` and ``TRELLIS_IO`` counts, the bitstream size and the run time that ``flow/pnr.sh`` printed into ``build/pnr-seedN.out``.
+``flow/pnr.sh`` places and routes one seed into ``build/pnr/seedN`` with the real pins and writes ``nextpnr.log``, ``report.json`` and ``talus_top.sdf``, then packs ``talus_top.bit`` when nextpnr succeeds. nextpnr has no time limit of its own, and a congested placement can route for hours, so ``flow/pnr.sh`` runs it under ``flow/pnr_watch.py``, which follows the router's progress table in the log and stops a seed whose remaining arcs have fallen by less than 2% over the last 900 s of routing time. The rule reads the router's own time column, so it does not depend on the speed or load of the machine. A converging seed of release 1.1 lost 10% or more of its remaining arcs in every such window, and the seed that did not converge held about 228,500 for 25 minutes. A wall-clock limit of ``PNR_LIMIT`` seconds (14,400 by default) stops any run as a backstop. A stopped seed counts as failed, and a progress line that the watch cannot parse stops the run too. ``make test`` replays three router logs of ``tests/cases/pnr_watch`` through the watch (``flow/pnr_watch_test.sh``): it must stop the congested one, let the converging one finish and fail on the malformed one. An earlier flow stopped a seed after a fixed 6,000 s, which on a slower machine would also stop a converging seed (``runs/release-1.1.md``). ``make signoff-crossings`` (``flow/signoff/check_crossings_seeds.sh``) checks every seed that finished routing, and fails when one of them fails, when the committed seed was not checked, or when no other seed was. ``timing_summary.py BUILD SEEDS...`` reads each seed and prints, per clock, the target and achieved frequency and the setup slack (period at the target less period at the achieved frequency), then the worst setup slack, the hold violations, the LUT4, ``TRELLIS_FF``, ``TRELLIS_COMB``, ``DP16KD``, ``MULT18X18D`` and ``TRELLIS_IO`` counts, the bitstream size and the run time that ``flow/pnr.sh`` printed into ``build/pnr-seedN.out``.
 
 After the I/O register check, ``flow/pnr.sh`` draws the placement by unit and lists the SRAM address stage hops, and the seed fails when either script cannot run.
 

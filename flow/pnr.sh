@@ -21,19 +21,28 @@ if [ -n "$floorplan" ]; then
     echo "pnr: placement regions from $floorplan"
 fi
 
-# Stop a seed that has not finished in PNR_LIMIT seconds. nextpnr has no
-# router time limit, and a congested placement can route for hours.
-limit=${PNR_LIMIT:-6000}
+# nextpnr has no router time limit, and a congested placement can route for
+# hours. flow/pnr_watch.py follows the log and stops a seed whose remaining
+# arcs have fallen by less than 2% over 900 s of routing time, and stops any
+# run at PNR_LIMIT wall-clock seconds as a backstop.
+limit=${PNR_LIMIT:-14400}
 
 # place and route with the real pins; timing must pass, nothing is waived
 status=0
-timeout "$limit" nextpnr-ecp5 "${pre_place[@]}" --85k --package CABGA756 --speed 8 \
+python3 flow/pnr_watch.py run --log "$out/nextpnr.log" --limit "$limit" -- \
+    nextpnr-ecp5 "${pre_place[@]}" --85k --package CABGA756 --speed 8 \
     --json "$build/synth/talus_top.json" --lpf flow/talus.lpf \
     --placer static --seed "$seed" --threads 1 \
     --textcfg "$out/talus_top.config" --report "$out/report.json" --sdf "$out/talus_top.sdf" \
     --placed-svg "$out/placed.svg" --write "$out/talus_top_routed.json" --log "$out/nextpnr.log" || status=$?
 
-[ "$status" -ne 124 ] || echo "pnr: FAIL seed $seed stopped unfinished after the limit of $limit s"
+case $status in
+    0) ;;
+    124) echo "pnr: FAIL seed $seed stopped unfinished after the limit of $limit s" ;;
+    125) echo "pnr: FAIL seed $seed stopped, its router no longer converged" ;;
+    126) echo "pnr: FAIL seed $seed stopped, its router progress could not be read" ;;
+    *) echo "pnr: FAIL seed $seed, nextpnr exited with status $status" ;;
+esac
 echo "pnr: seed $seed finished in $(( $(date +%s) - start )) s with status $status"
 [ "$status" -eq 0 ] || exit "$status"
 

@@ -55,6 +55,7 @@ for script in tb/unit/*/run.sh; do
     start_check "unit-$(basename "$(dirname "$script")")" bash "$script"
 done
 start_check top-basic env VERIFY_BUILD="$root/build/verify" bash tb/top/run_case.sh verilator basic
+start_check pnr-watch bash flow/pnr_watch_test.sh
 start_check directed-qspi-reset env DIRECTED_BUILD="$root/build/directed" bash tb/directed/run.sh verilator qspi_reset
 collect
 
