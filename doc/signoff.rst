@@ -26,13 +26,13 @@ It builds the netlist once (``make synth``), then runs CI (``make test``) beside
      - 4 min
    * - place and route, four seeds, bitstream of each passing seed, timing summary
      - ``make seeds``
-     - 40 to 50 min per seed on one core, the seeds in parallel
+     - 61 to 100 min per seed on one core, the seeds in parallel (third release 1.1 run), and about 42 min for a seed that the router watch stops
    * - routed crossings, each seed that finished routing
      - ``make signoff-crossings``
      - 45 s per seed
    * - netlist cases, built once and run side by side
      - ``make signoff-netlist``, ``signoff-netlist-clock-loss``, ``signoff-netlist-reset``
-     - 13 min to build, then 65 min for ``basic``, 63 min for ``clock_loss_tracking`` and 39 min for ``reset_mid_batch``
+     - 23 min to build, then 88 min for ``basic``, 86 min for ``clock_loss_tracking`` and 52 min for ``reset_mid_batch`` (third release 1.1 run, beside the seeds)
    * - line coverage
      - ``make signoff-coverage``
      - about 20 min for the cases of ``tests/cases``
@@ -84,7 +84,7 @@ Checks and bars
 Timing of the seeds
 -------------------
 
-``flow/pnr.sh`` places and routes one seed into ``build/pnr/seedN`` with the real pins and writes ``nextpnr.log``, ``report.json`` and ``talus_top.sdf``, then packs ``talus_top.bit`` when nextpnr succeeds. nextpnr has no time limit of its own, and a congested placement can route for hours, so ``flow/pnr.sh`` runs it under ``flow/pnr_watch.py``, which follows the router's progress table in the log and stops a seed whose remaining arcs have fallen by less than 2% over the last 900 s of routing time. The rule reads the router's own time column, so it does not depend on the speed or load of the machine. A converging seed of release 1.1 lost 10% or more of its remaining arcs in every such window, and the seed that did not converge held about 228,500 for 25 minutes. A wall-clock limit of ``PNR_LIMIT`` seconds (14,400 by default) stops any run as a backstop. A stopped seed counts as failed, and a progress line that the watch cannot parse stops the run too. ``make test`` replays three router logs of ``tests/cases/pnr_watch`` through the watch (``flow/pnr_watch_test.sh``): it must stop the congested one, let the converging one finish and fail on the malformed one. An earlier flow stopped a seed after a fixed 6,000 s, which on a slower machine would also stop a converging seed (``runs/release-1.1.md``). ``make signoff-crossings`` (``flow/signoff/check_crossings_seeds.sh``) checks every seed that finished routing, and fails when one of them fails, when the committed seed was not checked, or when no other seed was. ``timing_summary.py BUILD SEEDS...`` reads each seed and prints, per clock, the target and achieved frequency and the setup slack (period at the target less period at the achieved frequency), then the worst setup slack, the hold violations, the LUT4, ``TRELLIS_FF``, ``TRELLIS_COMB``, ``DP16KD``, ``MULT18X18D`` and ``TRELLIS_IO`` counts, the bitstream size and the run time that ``flow/pnr.sh`` printed into ``build/pnr-seedN.out``.
+``flow/pnr.sh`` places and routes one seed into ``build/pnr/seedN`` with the real pins and writes ``nextpnr.log``, ``report.json`` and ``talus_top.sdf``, then packs ``talus_top.bit`` when nextpnr succeeds. nextpnr has no time limit of its own, and a congested placement can route for hours, so ``flow/pnr.sh`` runs it under ``flow/pnr_watch.py``, which follows the router's progress table in the log and stops a seed whose remaining arcs have fallen by less than 2% over the last 900 s of routing time. The rule reads the router's own time column, which is wall-clock time inside the router, so it is less tied to the machine than a limit on the whole run but not free of it: a router that runs slower fills fewer arcs in 900 s. The converging seeds of the second and third release 1.1 runs lost at least 9.5% of their remaining arcs in every such window (seed 1 of the third run, under the load of the netlist simulations), about five times the bar, and the seed that did not converge held about 228,500 for 25 minutes. A wall-clock limit of ``PNR_LIMIT`` seconds (14,400 by default) stops any run as a backstop. A stopped seed counts as failed, and a progress line that the watch cannot parse stops the run too. ``make test`` replays three router logs of ``tests/cases/pnr_watch`` through the watch (``flow/pnr_watch_test.sh``): it must stop the congested one, let the converging one finish and fail on the malformed one. An earlier flow stopped a seed after a fixed 6,000 s, which on a slower machine would also stop a converging seed (``runs/release-1.1.md``). ``make signoff-crossings`` (``flow/signoff/check_crossings_seeds.sh``) checks every seed that finished routing, and fails when one of them fails, when the committed seed was not checked, or when no other seed was. ``timing_summary.py BUILD SEEDS...`` reads each seed and prints, per clock, the target and achieved frequency and the setup slack (period at the target less period at the achieved frequency), then the worst setup slack, the hold violations, the LUT4, ``TRELLIS_FF``, ``TRELLIS_COMB``, ``DP16KD``, ``MULT18X18D`` and ``TRELLIS_IO`` counts, the bitstream size and the run time that ``flow/pnr.sh`` printed into ``build/pnr-seedN.out``.
 
 After the I/O register check, ``flow/pnr.sh`` draws the placement by unit and lists the SRAM address stage hops, and the seed fails when either script cannot run.
 
@@ -240,7 +240,7 @@ Not checked
 * The crossing inside a dual-clock block RAM, which has no routed path.
 * Which register of the buffer manager feeds which reader, where synthesis removed the register names. The line for those registers accepts any of them into the forwarder, the record buffer and the channel tag registers of the same channel with the bus bound, so a descriptor field read without waiting for its toggle would pass. The instance path of such a cell comes from the name that synthesis gave it after a neighbouring net, which can name a neighbouring unit (a buffer manager register is called ``channel_a.forwarder.next_d...``), so that line trusts the channel and the file only.
 * Metastability rates. The bounds keep a synchronizer's input path short, but the resolution time of the ECP5 flop is not published, so no MTBF is computed.
-* A late clock start, a clock return at its worst phase, a reset during an outage, a frame error and the QSPI reset on the netlist. The netlist runs cover a system reset in mid-batch, and a clock loss during tracking with its return, the resumed header and the seeds after it. Only camera A's clock is stopped on the netlist, so a merge that made channel A follow channel B's clock-loss reset would pass.
+* A clock return at its worst phase, a reset during an outage, a frame error and the QSPI reset on the netlist. The netlist runs of ``make release`` cover a system reset in mid-batch, and a clock loss that aborts a running batch, with its return, the resumed header and the seeds after it. They stop camera A's clock only, so a merge that made channel A follow channel B's clock-loss reset would pass them. A loss of camera B (``clock_return``) and a late clock start (``clock_late_start``) passed once on the release 1.1 netlist outside ``make release`` (``runs/signoff-netlist.md``), and are not repeated by it, because each takes 40 to 90 minutes.
 * Unknown values under Verilator, which has two states. The four-state check runs under Icarus only.
 * A block RAM read on the same edge as a write to the same address through the other port. The device leaves the word undefined, while ``dp16kd.v`` returns the old one, so the netlist run would not expose a design that depends on it.
 * Continuous assignments and port connections, which line coverage does not count. Toggle coverage is not measured.

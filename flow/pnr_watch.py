@@ -10,9 +10,10 @@ remain to be routed and the routing time so far:
 A congested placement keeps ripping up the same arcs: the remaining arcs stay
 flat and each batch takes minutes. The rule below stops such a run when the
 remaining arcs have fallen by less than DROP (2%) over the last WINDOW (900 s)
-of routing time. A converging seed falls by 10% or more over any such window.
-The rule is judged on the router's own time column, so it does not depend on
-the speed or the load of the machine. A hard limit in wall-clock seconds is
+of routing time. The converging seeds of the release 1.1 runs fell by 9.5% or
+more over every such window. The rule is judged on the router's own time
+column, so the time that placement takes does not count, but a slower or more
+loaded machine still routes fewer arcs per window. A hard limit in wall-clock seconds is
 kept as a backstop for a run that hangs outside the router.
 
 run:    runs the command, follows its log and stops it by the rule. Exits with

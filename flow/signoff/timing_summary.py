@@ -60,6 +60,7 @@ def read_seed(build, seed):
     routed = [n for n, line in enumerate(lines) if line.startswith("Info: Routing complete.")]
     if not routed:
         errors.append("routing did not complete")
+        read_run(build, seed, result)
         return result
     tail = lines[routed[-1]:]
     if not any(line.startswith("Info: Program finished normally.") for line in tail):
@@ -142,7 +143,12 @@ def read_seed(build, seed):
     bitstream = os.path.join(folder, "talus_top.bit")
     result["bitstream"] = os.path.getsize(bitstream) if os.path.isfile(bitstream) else 0
 
-    # read the run time that flow/pnr.sh printed
+    read_run(build, seed, result)
+    return result
+
+
+def read_run(build, seed, result):
+    """Take the run time, status and any stop that flow/pnr.sh printed."""
     out_path = os.path.join(build, "pnr-seed%d.out" % seed)
     if os.path.isfile(out_path):
         with open(out_path, errors="replace") as handle:
@@ -151,7 +157,8 @@ def read_seed(build, seed):
                 if match:
                     result["seconds"] = int(match.group(1))
                     result["status"] = int(match.group(2))
-    return result
+                if line.startswith("pnr_watch: FAIL stopping the run: "):
+                    result["errors"].append("stopped: " + line[len("pnr_watch: FAIL stopping the run: "):].strip())
 
 
 def judge(result, required):

@@ -43,17 +43,17 @@ Make `build/` a link to a folder outside the checkout (for example under `/var/c
 
 ## Status
 
-This is release 1.1. Its RTL is that of commit fe01e10. Since release 1.0 (`runs/release-1.0.md`) the record carries each point's final weighted residual and iteration count (record format 2, `ID` reads `0x7A1C_0002`), the `clk_trk` reset has copy flops per engine and block, the fetch unit's idle flag is registered, the synthesis stage fails on conflicting drivers, the routed crossing check judges each crossing by its launching and capturing cells, the sign-off runs `clock_loss_tracking` and `reset_mid_batch` on the netlist, and a seed that has not finished place and route after 6,000 s is stopped. `make release` ran from a clean clone of fe01e10 (`runs/release-1.1.md`). Every step passed but the crossing step, which had no routed design for seed 3, because seed 3 did not converge in routing and was stopped. The flow fix for that is commit 6460e3b, and a second `make release` of the same netlist from a clean clone of 6460e3b has not finished yet. The commits after fe01e10 change no RTL.
+This is release 1.1. Its RTL is that of commit fe01e10, and `make release` ran whole from a clean clone of commit 3051093 and ended with its final line (third run in `runs/release-1.1.md`). Since release 1.0 (`runs/release-1.0.md`) the record carries each point's final weighted residual and iteration count (record format 2, `ID` reads `0x7A1C_0002`), the `clk_trk` reset has copy flops per engine and block, the fetch unit's idle flag is registered, the synthesis stage fails on conflicting drivers, the routed crossing check judges each crossing by its launching and capturing cells, the sign-off runs `clock_loss_tracking` and `reset_mid_batch` on the netlist, every top-level case checks the point table's wait after an abort or a cutoff, and a seed whose router no longer converges is stopped. Two earlier runs of the same netlist failed: in the first (fe01e10) seed 3 did not converge and the crossing step had no routed design for it, and in the second (a8c1a14) a fixed limit of 6,000 s stopped the converging seed 1 on a machine on which nextpnr ran 1.5 times slower. The figures below come from the third run unless another run is named. The commits after 3051093 change documents and run records, and the timing summary now also prints the run time and the stop reason of a seed that did not finish routing; none changes the RTL or a check's verdict.
 
 Met:
 
-- Timing with the real pins and no allow-fail option: the committed seed 1 and seeds 2 and 4 meet every clock with no hold violation, pack their bitstreams, and pass the I/O register and address stage checks. Seed 1 reaches 96.74 MHz on `clk_trk` (90), 200.80 MHz on `clk_sram` (150), 99.26 and 86.14 MHz on the sensor clocks (80) and 196.62 MHz on `qspi_sclk` (50). Release 1.0 met on seeds 1 and 4. Seed 3 did not finish routing.
+- Timing with the real pins and no allow-fail option: the committed seed 1 and seeds 2 and 4 meet every clock with no hold violation, pack their bitstreams, and pass the I/O register and address stage checks. Seed 1 reaches 96.74 MHz on `clk_trk` (90), 200.80 MHz on `clk_sram` (150), 99.26 and 86.14 MHz on the sensor clocks (80) and 196.62 MHz on `qspi_sclk` (50). Release 1.0 met on seeds 1 and 4. Seed 3 does not converge in routing and the router watch stopped it.
 - Every registered pin of the SRAM buses, sensors, video ports, QSPI and `irq` sits in the I/O cell of its pin on every routed seed (`flow/check_iologic.py`), and the sensor inputs pass through a 72-tap input delay that closes their hold window with the assumed figures (`doc/budgets.rst`).
-- CI passes from a clean clone (`make test` in the release run, 40 checks). Every top-level case in `tests/cases` (26) passes under Verilator with both channels compared word for word against the model, record bits 95:75 included. They include the residual cases (`residual_reseed`, `residual_exposure`, `residual_iter_zero`, and zeros on timed-out points in `cutoff_early` and `frame_before_cutoff`), clock loss in three phases and at the worst return phase, a sensor clock that first starts after reset, a system reset during an outage and during a tracking batch, the status, counter and live count registers, the early cutoff and a settings case that fails on the wrong tag. The directed QSPI test covers accesses during reset, on the first edge after it and cut by `CS_N`.
+- CI passes from a clean clone (`make test` in the third release run, 41 checks). Every top-level case in `tests/cases` (26) passes under Verilator with both channels compared word for word against the model, record bits 95:75 included. They include the residual cases (`residual_reseed`, `residual_exposure`, `residual_iter_zero`, and zeros on timed-out points in `cutoff_early` and `frame_before_cutoff`), clock loss in three phases and at the worst return phase, a sensor clock that first starts after reset, a system reset during an outage and during a tracking batch, the status, counter and live count registers, the early cutoff and a settings case that fails on the wrong tag. The directed QSPI test covers accesses during reset, on the first edge after it and cut by `CS_N`.
 - Rates at 1280x800 and 60 fps with drifting sensor clocks are those of release 1.0 to 0.1 us: with every point at eight passes on every level (`worst_rate`) a batch takes 14.15 to 14.17 ms, 86% of its window, with at least 2.23 ms to spare and 80 M SRAM words a second, and with the normal stop rule a batch takes 9.9 ms (`runs/release-1.1.md`).
 - Every top-level case of the RTL checks that the point table leaves its abort or cutoff state only when the engines and the fetch unit were idle in the cycle in which it decided, which holds the two-cycle wait before it reads the fetch unit's registered idle flag (`tb/top/abort_wait_check.v`). Six cases reach such an exit, and the check fails on three planted point table faults, a wait count of 0 among them (`runs/abort-wait-check.md`).
 - The top-level cases cover 98.0% of the RTL's lines, against the bar of 90%. The Icarus four-state run shows no unknown control output after reset, and each of three planted unknowns is caught.
-- The synthesized netlist passes `basic`, `clock_loss_tracking` (the other channel compared word for word) and `reset_mid_batch`, with checked models of the block RAMs, registered multipliers and pin cells (`runs/release-1.1.md`), and each netlist case fails on a planted netlist fault (`runs/signoff-netlist.md`).
+- The synthesized netlist passes `basic`, `clock_loss_tracking` (camera A's clock stops while channel A's batch runs, the other channel compared word for word) and `reset_mid_batch` in `make release`, with checked models of the block RAMs, registered multipliers and pin cells (`runs/release-1.1.md`), and each netlist case fails on a planted netlist fault (`runs/signoff-netlist.md`). `clock_late_start` and `clock_return` (a loss of camera B) passed once on the same netlist outside `make release` (`runs/signoff-netlist.md`). Before commit abd464f, `clock_loss_tracking` stopped the clock after channel A's batch had ended and aborted no batch, on the netlist of the first run too (`runs/abort-wait-check.md`).
 - The routed crossing check passes on seeds 1, 2 and 4: 122 synchronizer and 533 bus inputs, 747 launching paths, each judged by its launching and capturing cells. A planted crossing that the earlier check passed by a net name now fails (`make signoff-selftest`).
 - Record format 2 grows an engine by 8.9% `TRELLIS_COMB` and 5.2% flops with one more multiplier, the point table by one block RAM, the forwarder not at all, and the device by 6.1% `TRELLIS_COMB` (`runs/release-1.1.md`). No pass gets longer.
 - The model's unit tests pass (338), and the unit testbenches of every block pass. The buffer protocol model finds no error in 39.8 million states (`runs/murphi-buffers.md`).
@@ -64,15 +64,15 @@ Met:
 
 | Issue | Reason or figure |
 |---|---|
-| `make release` has not passed whole | In the first run seed 3 did not converge in routing and the crossing step failed on its missing routed design (`runs/release-1.1.md`). Every other step passed. The second run, with the flow fix, was still running when this was written. |
-| Seed 3 does not route | On the release 1.1 netlist seed 3 routed 110,000 of 283,000 arcs in 40 minutes with 229,000 overused wires and stopped gaining. Its placement estimates were the lowest of the four (`cam_b_pclk` 56 MHz against 63 to 74). |
+| Seed 3 does not route | On the release 1.1 netlist seed 3 does not converge: in the third run 228,698 arcs remained after 1,144 s of routing against 228,336 at 229 s, and the router watch stopped it. Its placement estimates were the lowest of the four (`cam_b_pclk` 56 MHz against 63 to 74). Three of four seeds meet every clock; the sixth run, with the serial residual coder, met on all four (`runs/pnr-sixth.md`). |
+| The router watch judges progress by time | `flow/pnr_watch.py` stops a seed whose remaining arcs fell by less than 2% over 900 s of routing. The converging seeds of the release runs fell by at least 9.5% per window, so a machine about five times slower, or far more loaded, would stop a converging seed (`doc/signoff.rst`). |
 | The floorplan is not applied | Three trials of placement regions missed. The first left 81,000 to 94,000 routing conflicts unrouted, the second routed but missed every clock but QSPI (`runs/floorplan-first.md`), and the third, with regions only for the logic that faces the pins, left 123,000 to 174,000 overused wires after 33 to 40 minutes of routing on all four seeds (`runs/floorplan-third.md`). The design fills over three quarters of the logic sites, so any region that leaves its own logic room packs the rest denser. The image is placed without regions, and `doc/floorplan.rst` describes where the placer puts each unit. |
 | The design is larger than the estimate | The device is 83% full of logic: 69,184 `TRELLIS_COMB` and 54,760 flops against the estimate of about 52,000 LUTs (`runs/release-1.1.md`). Each engine is over 5,200 `TRELLIS_COMB` against about 3,200 LUTs, with 12 multipliers against 10, and the point table takes 4 block RAMs against its share of 3, so `tb/unit/table/ooc.sh` fails its block RAM bar (`runs/ooc-residual.md`). Timing closes at this size, so no function or width was cut to meet the estimate. |
 | `clk_trk` margin is small | Seeds 1, 2 and 4 meet 90 MHz by 4.4% to 8.1%. The worst paths are the buffer manager's reset copy, which drives 594 flop resets and enables, and the point table's `engine_abort`. |
 | A level track takes about 2,210 cycles, not 2,025 | The prologue needs 270 cycles and each pass 4 setup cycles, so the worst-case batch takes 14.17 ms of its 16.4 ms window. |
 | I/O timing rests on assumed figures | nextpnr models no pad or I/O buffer delay on the ECP5. The SRAM, sensor, video and QSPI budgets use assumed data sheet, board and tap delay figures, each marked in `doc/budgets.rst` and `doc/sram_timing.rst`, which the board design must confirm. |
 | A command can reach the SRAM just after `RESET_N` falls | The system reset reaches the `clk_sram` logic asynchronously, so a command launched just before it still reaches the SRAM. The testbench allows two `clk_sram` cycles after the fall (`doc/interface.rst`), and the routed delay of the asynchronous reset path is not checked against that allowance. |
-| The netlist is simulated with nominal cell models | The netlist cases use the project's own `DP16KD`, `MULT18X18D` and `TRELLIS_IO` models, each checked against the RTL, and the sensor input delay at its nominal tap only. No Icarus run of the full netlist exists. A system reset and a clock loss of camera A run on the netlist, but a reset of one domain alone, a late clock start and a loss of camera B do not. |
+| The netlist is simulated with nominal cell models | The netlist cases use the project's own `DP16KD`, `MULT18X18D` and `TRELLIS_IO` models, each checked against the RTL, and the sensor input delay at its nominal tap only. No Icarus run of the full netlist exists. `make release` runs a system reset and a clock loss of camera A on the netlist. A late clock start and a loss of camera B ran on it once, outside `make release`, and a reset of one domain alone has not run on it. |
 | The Icarus four-state run is short | It covers two 64x64 frames per camera, because Icarus runs the design at about 4 us of simulated time per second. |
 | `LIVE_COUNT` is predicted only where it is unambiguous | The model cannot place a batch's end more closely than its window, so `status_registers` checks the live count before frames, in steady state, during an outage and after a reset only (`runs/late-clock-live-count.md`). |
 | Two fault rows prove little | Of the rows drawn in the point table's new lines, row 11 does not compile, so its catch is a build failure, and row 12 is caught only by the lint width warning and is probably equivalent in simulation. Rows 10 and 13 are caught by the table unit test. |

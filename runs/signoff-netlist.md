@@ -87,6 +87,20 @@ A copy of the same netlist was edited in two places and built with the same Veri
 - The netlist runs cover a system reset and a clock loss with its return. A late clock start, a reset during an outage, a clock return at its worst phase and a reset of the QSPI domain alone run on the RTL only.
 - Only camera A's clock is stopped, so a merge that made channel A follow channel B's clock-loss reset would pass. The planted fault moved channel B onto channel A's reset, which this case catches.
 
+## A clock loss that aborts a batch, a late clock start and a loss of camera B
+
+Runs of 2026-12-21 on the netlist of release 1.1 (`build/synth/talus_top.json` of the second release run, byte-identical to that of the third, SHA-256 `922345f3...`), with the netlist simulation built from the sources of commit abd464f (the same build key), outside `make release`:
+
+    SIGNOFF_BUILD=<folder> NETLIST_JSON=<netlist> bash flow/signoff/netlist_smoke.sh verilator CASE
+
+| Case | Result | What it adds |
+|---|---|---|
+| `clock_loss_tracking`, stop at line 293 of frame 2 | PASS, 5,081 s | camera A's clock stops at 2,630.3 us, while channel A's batch runs, so the batch is aborted on the netlist. Camera A's resumed header 232.6 us after the return, camera A's 76,323 and camera B's 76,582 expected tokens matched word for word |
+| `clock_late_start` | PASS, 2,244 s | camera B's clock starts after reset: all 33 host events applied (20 writes, 13 reads of the status and loss registers), 63,970 and 63,710 expected tokens matched |
+| `clock_return` | PASS, 5,267 s | camera B's clock stops at 1,440.0 us (line 10 of frame 1) for 15 us, so a loss of camera B runs on the netlist. Camera B's resumed header 232.0 us after the return, camera B's 64,882 and camera A's 76,842 expected tokens matched word for word |
+
+The earlier version of `clock_loss_tracking`, which the first release run simulated on the netlist, stopped camera A after channel A's batch had ended (`abort-wait-check.md`). From commit abd464f the case aborts a running batch, and `make release` runs that version.
+
 ## Pin cells of the registered I/O
 
 Every registered pin is now an instantiated I/O register, every DQ and QSPI line a `BB`, and every sensor input passes through a `DELAYG`. The netlist therefore holds 76 `TRELLIS_IO` and 28 `DELAYG` that the smoke test had never simulated, and the generic `$_TBUF_` cells of the earlier runs are gone. The script as it stood at `ac70509` synthesized the design and then stopped in Verilator:
