@@ -63,7 +63,7 @@ iologic:
 	python3 flow/check_iologic.py --netlist $(BUILD)/pack/talus_top_packed.json --list flow/io_registers.txt
 
 faults:
-	python3 flow/faults.py run --build $(BUILD)/faults
+	python3 flow/faults.py run --build $(BUILD)/faults --jobs 6
 
 # Release: full-size place and route on four seeds, bitstream and sign-off checks
 pnr: $(BUILD)/synth/talus_top.json

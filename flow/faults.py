@@ -8,6 +8,7 @@ run:  applies each row of the table to a fresh copy of the tree, runs the
       check named in the row and fails unless that check fails.
 """
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -148,14 +149,25 @@ def copy_tree(tracked, folder):
             shutil.copy2(path, target)
 
 
+def run_check(check, folder, timeout):
+    """Run a check in a folder, keep its log, and return its exit status."""
+    try:
+        result = subprocess.run(check, shell=True, cwd=folder, capture_output=True, text=True, timeout=timeout)
+        output, status = result.stdout + result.stderr, result.returncode
+    except subprocess.TimeoutExpired as error:
+        output, status = f"faults: time-out after {timeout} s\n{error}", None
+    with open(os.path.join(folder, "check.log"), "w") as log:
+        log.write(output)
+    return status
+
+
 def run(args):
     rows = read_table()
     if not rows:
         sys.exit("faults: the fault table is empty")
     tracked = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
-    caught = 0
     failures = []
-    baselines = {}
+    selected = []
     for row in rows:
         if args.only and row["id"] not in args.only:
             continue
@@ -163,29 +175,37 @@ def run(args):
         if row.get("note", "").startswith("equivalent"):
             print(f"faults: row {row['id']}: listed as {row['note']}")
             continue
+        selected.append(row)
 
-        # A row counts as caught only if its check passes on the clean design,
-        # so that a missing file or a broken check is never taken for a catch.
-        check = row["check"]
-        if check not in baselines:
-            clean = os.path.join(args.build, f"clean{len(baselines) + 1}")
-            copy_tree(tracked, clean)
-            print(f"faults: running '{check}' on the clean design")
-            result = subprocess.run(check, shell=True, cwd=clean, capture_output=True, text=True,
-                                    timeout=args.timeout)
-            with open(os.path.join(clean, "check.log"), "w") as log:
-                log.write(result.stdout + result.stderr)
-            baselines[check] = result.returncode == 0
-            if not baselines[check]:
-                print(f"faults: '{check}' fails on the clean design, see {clean}/check.log")
+    # A row counts as caught only if its check passes on the clean design,
+    # so that a missing file, a broken check or a time-out is never taken for
+    # a catch. The clean runs go first, side by side, then the faults.
+    checks = []
+    for row in selected:
+        if row["check"] not in checks:
+            checks.append(row["check"])
+    clean_folders = {}
+    for number, check in enumerate(checks, 1):
+        clean = os.path.join(args.build, f"clean{number}")
+        copy_tree(tracked, clean)
+        clean_folders[check] = clean
+        print(f"faults: running '{check}' on the clean design")
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        statuses = dict(zip(checks, pool.map(lambda c: run_check(c, clean_folders[c], args.timeout), checks)))
+    baselines = {}
+    for check in checks:
+        baselines[check] = statuses[check] == 0
         if not baselines[check]:
+            print(f"faults: '{check}' fails on the clean design, see {clean_folders[check]}/check.log")
+
+    # apply each fault to its own copy; the line must still be there
+    runs = []
+    for row in selected:
+        if not baselines[row["check"]]:
             failures.append(f"row {row['id']}: its check fails on the clean design")
             continue
-
         copy = os.path.join(args.build, f"fault{row['id']}")
         copy_tree(tracked, copy)
-
-        # apply the fault to the copy; the line must still be there
         target = os.path.join(copy, row["file"])
         lines = open(target).read().split("\n")
         number = int(row["line"]) - 1
@@ -200,13 +220,17 @@ def run(args):
         lines[number] = row["mutated"]
         with open(target, "w") as handle:
             handle.write("\n".join(lines))
-
         print(f"faults: row {row['id']}: {row['file']}:{row['line']} {row['operator']}, running '{row['check']}'")
-        result = subprocess.run(row["check"], shell=True, cwd=copy, capture_output=True, text=True,
-                                timeout=args.timeout)
-        with open(os.path.join(copy, "check.log"), "w") as log:
-            log.write(result.stdout + result.stderr)
-        if result.returncode != 0:
+        runs.append((row, copy))
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        statuses = list(pool.map(lambda item: run_check(item[0]["check"], item[1], args.timeout), runs))
+    caught = 0
+    for (row, copy), status in zip(runs, statuses):
+        if status is None:
+            print(f"faults: row {row['id']}: time-out, see {copy}/check.log")
+            failures.append(f"row {row['id']}: its check timed out")
+        elif status != 0:
             print(f"faults: row {row['id']}: caught")
             caught += 1
         else:
@@ -230,6 +254,7 @@ def main():
     p_run = sub.add_parser("run")
     p_run.add_argument("--build", required=True)
     p_run.add_argument("--timeout", type=int, default=900)
+    p_run.add_argument("--jobs", type=int, default=1, help="checks run side by side")
     p_run.add_argument("--only", nargs="*")
     args = parser.parse_args()
     draw(args) if args.command == "draw" else run(args)

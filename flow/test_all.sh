@@ -56,9 +56,13 @@ for script in tb/unit/*/run.sh; do
 done
 start_check top-basic env VERIFY_BUILD="$root/build/verify" bash tb/top/run_case.sh verilator basic
 start_check pnr-watch bash flow/pnr_watch_test.sh
+# the Icarus case is the longest single check and needs only the model
+start_check top-four-state env VERIFY_BUILD="$root/build/verify-icarus" bash tb/top/run_case.sh icarus four_state
 start_check directed-qspi-reset env DIRECTED_BUILD="$root/build/directed" bash tb/directed/run.sh verilator qspi_reset
 collect
 
+# two fault rows check the synthesized and packed netlist, so the faults follow synth-pack; they start first, being the longest
+start_check faults python3 flow/faults.py run --build "$root/build/faults" --jobs 6
 # the other top-level cases reuse the simulation built by the basic case
 for case_dir in tests/cases/*/; do
     name=$(basename "$case_dir")
@@ -68,8 +72,6 @@ for case_dir in tests/cases/*/; do
     cp -r "$root/build/verify/sim/verilator" "$root/build/verify-$name/sim/" 2>/dev/null
     start_check "top-$name" env VERIFY_BUILD="$root/build/verify-$name" bash tb/top/run_case.sh verilator "$name"
 done
-start_check top-four-state env VERIFY_BUILD="$root/build/verify-icarus" bash tb/top/run_case.sh icarus four_state
-start_check faults python3 flow/faults.py run --build "$root/build/faults"
 collect
 
 for name in "${failures[@]}"; do echo "test: failed check $name"; done
