@@ -44,6 +44,14 @@ collect() {
     done
 }
 
+# wait until the named checks have ended, leaving the others running
+await_checks() {
+    local name
+    for name in "$@"; do
+        while [ ! -f "$logs/$name.status" ]; do sleep 2; done
+    done
+}
+
 # build the model once, then everything that needs it
 echo "test: building the model"
 make -s -C model BUILD="$root/build/model" || { echo "test: FAIL model build"; echo "0 passed, 1 failed"; exit 1; }
@@ -59,7 +67,9 @@ start_check pnr-watch bash flow/pnr_watch_test.sh
 # the Icarus case is the longest single check and needs only the model
 start_check top-four-state env VERIFY_BUILD="$root/build/verify-icarus" bash tb/top/run_case.sh icarus four_state
 start_check directed-qspi-reset env DIRECTED_BUILD="$root/build/directed" bash tb/directed/run.sh verilator qspi_reset
-collect
+
+# the rest needs only the netlist and the basic case's simulation
+await_checks synth-pack top-basic
 
 # two fault rows check the synthesized and packed netlist, so the faults follow synth-pack; they start first, being the longest
 start_check faults python3 flow/faults.py run --build "$root/build/faults" --jobs 6
