@@ -43,13 +43,13 @@ Make `build/` a link to a folder outside the checkout (for example under `/var/c
 
 ## Status
 
-This is release 1.1. Its RTL is that of commit fe01e10, and `make release` ran whole from a clean clone of commit 3051093 and ended with its final line (third run in `runs/release-1.1.md`). Since release 1.0 (`runs/release-1.0.md`) the record carries each point's final weighted residual and iteration count (record format 2, `ID` reads `0x7A1C_0002`), the `clk_trk` reset has copy flops per engine and block, the fetch unit's idle flag is registered, the synthesis stage fails on conflicting drivers, the routed crossing check judges each crossing by its launching and capturing cells, the sign-off runs `clock_loss_tracking` and `reset_mid_batch` on the netlist, every top-level case checks the point table's wait after an abort or a cutoff, and a seed whose router no longer converges is stopped. Two earlier runs of the same netlist failed: in the first (fe01e10) seed 3 did not converge and the crossing step had no routed design for it, and in the second (a8c1a14) a fixed limit of 6,000 s stopped the converging seed 1 on a machine on which nextpnr ran 1.5 times slower. The figures below come from the third run unless another run is named. The commits after 3051093 change documents and run records, and the timing summary now also prints the run time and the stop reason of a seed that did not finish routing; none changes the RTL or a check's verdict.
+This is release 1.1. Its RTL is that of commit fe01e10, and `make release` ran whole from a clean clone of commit 3051093 and ended with its final line (third run in `runs/release-1.1.md`). Since release 1.0 (`runs/release-1.0.md`) the record carries each point's final weighted residual and iteration count (record format 2, `ID` reads `0x7A1C_0002`), the `clk_trk` reset has copy flops per engine and block, the fetch unit's idle flag is registered, the synthesis stage fails on conflicting drivers, the routed crossing check judges each crossing by its launching and capturing cells, the sign-off runs `clock_loss_tracking` and `reset_mid_batch` on the netlist, every top-level case checks the point table's wait after an abort or a cutoff, and a seed whose router no longer converges is stopped. Two earlier runs of the same netlist failed: in the first (fe01e10) seed 3 did not converge and the crossing step had no routed design for it, and in the second (a8c1a14) a fixed limit of 6,000 s stopped the converging seed 1 on a machine on which nextpnr ran 1.5 times slower. The figures below come from the third run unless another run is named. The commits after 3051093 change documents and run records, the timing summary now also prints the run time and the stop reason of a seed that did not finish routing, and CI runs the planted faults six at a time and overlaps its long Icarus case with the other checks; none changes the RTL or a check's verdict.
 
 Met:
 
 - Timing with the real pins and no allow-fail option: the committed seed 1 and seeds 2 and 4 meet every clock with no hold violation, pack their bitstreams, and pass the I/O register and address stage checks. Seed 1 reaches 96.74 MHz on `clk_trk` (90), 200.80 MHz on `clk_sram` (150), 99.26 and 86.14 MHz on the sensor clocks (80) and 196.62 MHz on `qspi_sclk` (50). Release 1.0 met on seeds 1 and 4. Seed 3 does not converge in routing and the router watch stopped it.
 - Every registered pin of the SRAM buses, sensors, video ports, QSPI and `irq` sits in the I/O cell of its pin on every routed seed (`flow/check_iologic.py`), and the sensor inputs pass through a 72-tap input delay that closes their hold window with the assumed figures (`doc/budgets.rst`).
-- CI passes from a clean clone (`make test` in the third release run, 41 checks). Every top-level case in `tests/cases` (26) passes under Verilator with both channels compared word for word against the model, record bits 95:75 included. They include the residual cases (`residual_reseed`, `residual_exposure`, `residual_iter_zero`, and zeros on timed-out points in `cutoff_early` and `frame_before_cutoff`), clock loss in three phases and at the worst return phase, a sensor clock that first starts after reset, a system reset during an outage and during a tracking batch, the status, counter and live count registers, the early cutoff and a settings case that fails on the wrong tag. The directed QSPI test covers accesses during reset, on the first edge after it and cut by `CS_N`.
+- CI passes from a clean clone: `make test` in the third release run (41 checks), and `.ci/run` with an empty `HOME` on a clean clone of 1628a06 (41 passed, 0 failed, 1,121 s). Every top-level case in `tests/cases` (26) passes under Verilator with both channels compared word for word against the model, record bits 95:75 included. They include the residual cases (`residual_reseed`, `residual_exposure`, `residual_iter_zero`, and zeros on timed-out points in `cutoff_early` and `frame_before_cutoff`), clock loss in three phases and at the worst return phase, a sensor clock that first starts after reset, a system reset during an outage and during a tracking batch, the status, counter and live count registers, the early cutoff and a settings case that fails on the wrong tag. The directed QSPI test covers accesses during reset, on the first edge after it and cut by `CS_N`.
 - Rates at 1280x800 and 60 fps with drifting sensor clocks are those of release 1.0 to 0.1 us: with every point at eight passes on every level (`worst_rate`) a batch takes 14.15 to 14.17 ms, 86% of its window, with at least 2.23 ms to spare and 80 M SRAM words a second, and with the normal stop rule a batch takes 9.9 ms (`runs/release-1.1.md`).
 - Every top-level case of the RTL checks that the point table leaves its abort or cutoff state only when the engines and the fetch unit were idle in the cycle in which it decided, which holds the two-cycle wait before it reads the fetch unit's registered idle flag (`tb/top/abort_wait_check.v`). Six cases reach such an exit, and the check fails on three planted point table faults, a wait count of 0 among them (`runs/abort-wait-check.md`).
 - The top-level cases cover 98.0% of the RTL's lines, against the bar of 90%. The Icarus four-state run shows no unknown control output after reset, and each of three planted unknowns is caught.
