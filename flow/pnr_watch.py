@@ -13,8 +13,8 @@ remaining arcs have fallen by less than DROP (2%) over the last WINDOW (900 s)
 of routing time. The converging seeds of the release 1.1 runs fell by 9.5% or
 more over every such window. The rule is judged on the router's own time
 column, so the time that placement takes does not count, but a slower or more
-loaded machine still routes fewer arcs per window. A hard limit in wall-clock seconds is
-kept as a backstop for a run that hangs outside the router.
+loaded machine still routes fewer arcs per window. A hard limit in wall-clock
+seconds is kept as a backstop for a run that hangs outside the router.
 
 run:    runs the command, follows its log and stops it by the rule. Exits with
         the command's status, 125 when the rule stopped it, or 124 at the hard
