@@ -132,6 +132,8 @@ Yosys merges flops that have the same inputs, and it cuts a register whose bits 
 
 Registers that a reset process assigns but does not reset hold their value during reset, so synthesis gates their enable with the reset through a LUT. The engines, the solver and the point table have such registers, and they take their block's copy through that LUT. The enable nets stay inside the block, because the copy is local.
 
+The output of a ``pulse_sync`` is not gated with its destination's reset. Its only receiver, the buffer manager, takes a copy that asserts and releases on the same edges as the synchronizers' copy, so it holds in reset whenever a gate would have blocked the pulse. A gate would put the synchronizers' copy at the head of the manager's event priority logic, and in release 1.1 that path was the worst ``clk_trk`` path of seeds 1 and 2.
+
 Clock crossings
 ---------------
 

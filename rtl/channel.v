@@ -289,37 +289,37 @@ module channel #(
 
     pulse_sync frame_start_sync (
         .src_clk(pclk), .src_rst_n(pclk_rst_n), .src_pulse(frame_start),
-        .dst_clk(clk_trk), .dst_rst_n(crossing_rst_n), .dst_pulse(ev_frame_start)
+        .dst_clk(clk_trk), .dst_pulse(ev_frame_start)
     );
 
     pulse_sync line_start_sync (
         .src_clk(pclk), .src_rst_n(pclk_rst_n), .src_pulse(line_start),
-        .dst_clk(clk_trk), .dst_rst_n(crossing_rst_n), .dst_pulse(ev_line_start)
+        .dst_clk(clk_trk), .dst_pulse(ev_line_start)
     );
 
     pulse_sync frame_end_sync (
         .src_clk(pclk), .src_rst_n(pclk_rst_n), .src_pulse(frame_end),
-        .dst_clk(clk_trk), .dst_rst_n(crossing_rst_n), .dst_pulse(ev_frame_end)
+        .dst_clk(clk_trk), .dst_pulse(ev_frame_end)
     );
 
     pulse_sync cand_done_sync (
         .src_clk(pclk), .src_rst_n(pclk_rst_n), .src_pulse(cand_done),
-        .dst_clk(clk_trk), .dst_rst_n(crossing_rst_n), .dst_pulse(ev_cand_done)
+        .dst_clk(clk_trk), .dst_pulse(ev_cand_done)
     );
 
     pulse_sync block_start_sync (
         .src_clk(pclk), .src_rst_n(pclk_rst_n), .src_pulse(block_start),
-        .dst_clk(clk_trk), .dst_rst_n(crossing_rst_n), .dst_pulse(ev_block_start)
+        .dst_clk(clk_trk), .dst_pulse(ev_block_start)
     );
 
     pulse_sync block_end_sync (
         .src_clk(pclk), .src_rst_n(pclk_rst_n), .src_pulse(block_end),
-        .dst_clk(clk_trk), .dst_rst_n(crossing_rst_n), .dst_pulse(ev_block_end)
+        .dst_clk(clk_trk), .dst_pulse(ev_block_end)
     );
 
     pulse_sync frame_written_sync (
         .src_clk(clk_sram), .src_rst_n(sram_block_rst_n[3]), .src_pulse(frame_written_s),
-        .dst_clk(clk_trk), .dst_rst_n(crossing_rst_n), .dst_pulse(ev_frame_written)
+        .dst_clk(clk_trk), .dst_pulse(ev_frame_written)
     );
 
     // Error levels are held from their event until the next frame, so they
@@ -541,7 +541,7 @@ module channel #(
     wire [ENGINES*16-1:0] res_y;
     wire [ENGINES*4-1:0]  res_iter;
     wire [ENGINES*16-1:0] res_code;
-    wire                  engine_abort;
+    wire [ENGINES:0]      engine_abort;
     wire [ENGINES-1:0]    engine_idle;
     wire                  fetch_idle;
 
@@ -615,7 +615,7 @@ module channel #(
             track_engine engine (
                 .clk         (clk_trk),
                 .rst_n       (engine_rst_n[e]),
-                .abort       (engine_abort),
+                .abort       (engine_abort[e]),
                 .idle        (engine_idle[e]),
                 .set_width   (set_width),
                 .set_height  (set_height),
@@ -699,7 +699,7 @@ module channel #(
     patch_fetch #(.ENGINES(ENGINES)) patch_fetch (
         .clk        (clk_trk),
         .rst_n      (fetch_rst_n),
-        .abort      (engine_abort),
+        .abort      (engine_abort[ENGINES]),
         .idle       (fetch_idle),
         .set_width  (set_width),
         .set_height (set_height),

@@ -5,7 +5,6 @@ module pulse_sync (
     input  wire src_rst_n,
     input  wire src_pulse,
     input  wire dst_clk,
-    input  wire dst_rst_n,
     output wire dst_pulse
 );
 
@@ -19,8 +18,11 @@ module pulse_sync (
 
     // The destination flops have no reset and keep following the toggle while
     // the destination is in reset, so a reset of the destination alone never
-    // turns a settled toggle into a pulse. A reset of the source alone can
-    // give one pulse, and the receiver must ignore events from a source in reset.
+    // turns a settled toggle into a pulse. The pulse is not gated with a
+    // reset, because a gate would put the reset net at the head of the
+    // receiver's event logic. The receiver must hold in its own reset and
+    // ignore events from a source in reset, since a reset of the source
+    // alone can give one pulse.
     (* async_reg = "true" *) reg [1:0] stages;
     reg toggle_seen;
 
@@ -29,6 +31,6 @@ module pulse_sync (
         toggle_seen <= stages[1];
     end
 
-    assign dst_pulse = dst_rst_n && (stages[1] ^ toggle_seen);
+    assign dst_pulse = stages[1] ^ toggle_seen;
 
 endmodule

@@ -45,7 +45,7 @@ module point_table #(
     input  wire [ENGINES*16-1:0]  res_y,
     input  wire [ENGINES*4-1:0]   res_iter,
     input  wire [ENGINES*16-1:0]  res_code,
-    output reg                    engine_abort,
+    output wire [ENGINES:0]       engine_abort,
     input  wire                   engines_idle,
 
     // candidate table
@@ -451,7 +451,6 @@ module point_table #(
             done_count    <= 10'd0;
             done_live     <= 9'd0;
             done_late     <= 1'b0;
-            engine_abort  <= 1'b0;
             task_valid    <= {ENGINES{1'b0}};
             res_ready     <= {ENGINES{1'b0}};
             rec_we        <= 1'b0;
@@ -494,7 +493,6 @@ module point_table #(
             late          <= 1'b0;
         end else begin
             batch_done   <= 1'b0;
-            engine_abort <= 1'b0;
             rec_we       <= 1'b0;
 
             if (batch_cut)
@@ -583,7 +581,6 @@ module point_table #(
                 // results first, then backward tasks, then forward tasks
                 S_DECIDE:
                     if (cut_seen) begin
-                        engine_abort <= 1'b1;
                         task_valid   <= {ENGINES{1'b0}};
                         task_full    <= 1'b0;
                         wait_count   <= 2'd3;
@@ -761,7 +758,6 @@ module point_table #(
 
             // clock loss overrides everything
             if (batch_abort) begin
-                engine_abort <= 1'b1;
                 busy         <= 1'b1;
                 batch_done   <= 1'b0;
                 rec_we       <= 1'b0;
@@ -773,6 +769,26 @@ module point_table #(
                 state        <= S_ABORT;
             end
         end
+
+    // Give every engine and the fetch unit its own abort flop, so that each
+    // copy can be placed beside the logic that it stops. The flop is set in
+    // the cycle after a clock loss or after S_DECIDE sees the cutoff.
+    wire             abort_next = batch_abort || (state == S_DECIDE && cut_seen);
+    reg  [ENGINES:0] abort_copies;
+
+    genvar copy;
+    generate
+        for (copy = 0; copy <= ENGINES; copy = copy + 1) begin : abort_copy
+            (* keep *)
+            always @(posedge clk or negedge rst_n)
+                if (!rst_n)
+                    abort_copies[copy] <= 1'b0;
+                else
+                    abort_copies[copy] <= abort_next;
+        end
+    endgenerate
+
+    assign engine_abort = abort_copies;
 
     // data registers
     always @(posedge clk) begin

@@ -115,7 +115,7 @@ module host_probe (
 
     pulse_sync frame_start_sync (
         .src_clk(cam_a_pclk), .src_rst_n(pclk_a_rst_n), .src_pulse(cam_a_fv && !fv_seen),
-        .dst_clk(clk_trk), .dst_rst_n(trk_rst_n), .dst_pulse(frame_start_t)
+        .dst_clk(clk_trk), .dst_pulse(frame_start_t)
     );
 
     sync_bit frame_error_sync (.clk(clk_trk), .rst_n(trk_rst_n), .d(frame_error_held), .q(frame_error_t));

@@ -47,7 +47,7 @@ module point_table_tb;
     wire [ENGINES*16-1:0] res_y;
     wire [ENGINES*4-1:0]  res_iter;
     wire [ENGINES*16-1:0] res_code;
-    wire                  engine_abort;
+    wire [ENGINES:0]      engine_abort;
     wire [ENGINES-1:0]    engine_idle;
 
     // candidate table with a registered read, as in the channel
@@ -139,7 +139,7 @@ module point_table_tb;
             engine_stub #(.ID(e), .SCRIPT_WORDS(MAX_BATCHES*768)) stub (
                 .clk         (clk),
                 .rst_n       (rst_n),
-                .abort       (engine_abort),
+                .abort       (engine_abort[e]),
                 .batch_index (batch_index),
                 .width       (set_width),
                 .height      (set_height),
@@ -187,7 +187,7 @@ module point_table_tb;
                     last_handshake <= cycle;
                 end
             end
-            if (engine_abort)
+            if (engine_abort[0])
                 $fwrite(log_file, "A %0d\n", cycle);
             if (rec_we)
                 $fwrite(log_file, "W %0d %0d %024h\n", cycle, rec_addr, rec_data);
@@ -195,6 +195,8 @@ module point_table_tb;
                 $fwrite(log_file, "D %0d %0d %0d %0d\n", cycle, done_count, done_live, done_late);
 
             // protocol checks
+            if (engine_abort != {(ENGINES+1){engine_abort[0]}})
+                fail("abort copies differ");
             if ((^{task_valid, res_ready, rec_we, busy, batch_done, engine_abort, cand_rd_en}) === 1'bx)
                 fail("unknown value on a control output");
             if (|task_valid && !busy)
