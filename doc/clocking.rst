@@ -121,7 +121,7 @@ Each channel synchronizes ``trk_rst_n`` and ``sram_rst_n`` again in its own ``re
      - Blocks, one copy each
    * - ``clk_trk``
      - 10
-     - each of the four engines, point table, solver, patch fetch, buffer manager, the ``clk_trk`` side of the pulse and level synchronizers, the ``clk_trk`` sides of the request and response FIFOs
+     - each of the four engines, point table, solver, patch fetch, buffer manager, the ``clk_trk`` side of the level synchronizers (``sync_bit``), the ``clk_trk`` sides of the request and response FIFOs
    * - ``clk_sram``
      - 4
      - SRAM controller, read side of the request FIFO, write side of the response FIFO, source of the frame-written pulse
@@ -132,7 +132,7 @@ Yosys merges flops that have the same inputs, and it cuts a register whose bits 
 
 Registers that a reset process assigns but does not reset hold their value during reset, so synthesis gates their enable with the reset through a LUT. The engines, the solver and the point table have such registers, and they take their block's copy through that LUT. The enable nets stay inside the block, because the copy is local.
 
-The output of a ``pulse_sync`` is not gated with its destination's reset. Its only receiver, the buffer manager, takes a copy that asserts and releases on the same edges as the synchronizers' copy, so it holds in reset whenever a gate would have blocked the pulse. A gate would put the synchronizers' copy at the head of the manager's event priority logic, and in release 1.1 that path was the worst ``clk_trk`` path of seeds 1 and 2.
+The output of a ``pulse_sync`` is not gated with its destination's reset. Its only receiver, the buffer manager, takes a copy that asserts and releases on the same edges as the synchronizers' copy, so it holds in reset whenever a gate would have blocked the pulse. A gate would put the synchronizers' copy at the head of the manager's event priority logic, and in release 1.1 that path was the worst ``clk_trk`` path of seeds 1 and 2. Its source flop in the release 1.1 netlist is the synchronizers' copy, with 11 loads, not the buffer manager's copy with 594.
 
 Clock crossings
 ---------------

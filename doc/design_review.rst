@@ -137,3 +137,34 @@ The plan was reviewed before design work by working concrete cases through it: r
      - low
      - Each engine context clears its count and sum when a level starts, so a level track without an iteration pass has a count of 0 and a residual of 0.
      - ``residual_iter_zero``; model unit test group ``iter zero``
+
+Changes for timing closure
+--------------------------
+
+Changes that alter a unit's structure, a pipeline or a crossing were reviewed before their full-size runs by working cases through the RTL against the requirements and the plan. The table gives each case, its outcome and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Change
+     - Case and outcome
+     - Covered by
+   * - Pulse synchronizers without a reset gate
+     - System reset: clearing a source toggle gives one stray pulse within three ``clk_trk`` edges, while the buffer manager's copy is asserted. It is released five edges after ``RESET_N`` rises and never sees the pulse.
+     - ``reset_mid_batch``, ``reset_during_outage``, ``status_registers``
+   * - Pulse synchronizers without a reset gate
+     - Clock loss and return, and a source reset while the manager runs: the pulses arrive in the manager's ``AB_RESET`` state, which drops every event, and the released source leaves its toggle at 0.
+     - ``clock_loss_frame``, ``clock_loss_tracking``, ``clock_loss_block``, ``clock_return_phase``; ``tb/unit/buffers``
+   * - Pulse synchronizers without a reset gate
+     - A sensor clock that has never run: the source toggle is cleared by the asynchronous set of its ``reset_sync``, so no pulse is pending when the manager leaves reset.
+     - ``clock_late_start``
+   * - Pulse synchronizers without a reset gate
+     - A pulse in the cycle in which the ``clk_trk`` copies are released: the synchronizers' copy and the manager's copy are two flops of one ``reset_copies`` and release on the same edge, so the outcome is as before the change. A pulse before that edge is lost and one after it is taken on the next edge.
+     - not covered by a case that places a pulse on that edge
+   * - Pulse synchronizers without a reset gate
+     - Power-up in a four-state simulator: the event wires are unknown for three cycles inside reset, while every manager flop is held in reset and no register without a reset samples an event.
+     - ``four_state`` (Icarus), whose check reads the output ports only
+   * - ``engine_abort`` copies
+     - Abort and cutoff: the five copies share one input, clock and reset, so they cannot differ, and each engine and the fetch unit see the value of the former single flop in the same cycle.
+     - ``tb/unit/table`` (copies check, caught the planted fault ``abort_copy``), ``cutoff_early``, ``frame_before_cutoff``, ``clock_loss_tracking`` with ``abort_wait_check``

@@ -20,6 +20,8 @@ FAULTS = [
     ("cell_index", "table_small", "{4'd0, q_pos[30:25]}", "{4'd0, q_pos[29:24]}"),
     ("abort", "table_small", "abort_next = batch_abort || (state == S_DECIDE && cut_seen);",
      "abort_next = state == S_DECIDE && cut_seen;"),
+    ("abort_copy", "table_small", "abort_copies[copy] <= abort_next;",
+     "abort_copies[copy] <= copy == 0 ? batch_abort : abort_next;"),
     ("record_order", "table_small", "slot_y, slot_x,", "slot_x, slot_y,"),
     ("budget", "table_full", "(scan_done || free_count > {3'b000, offers_in_flight});",
      "(scan_done || free_count > {3'b000, offers_in_flight}) && !s1_valid;"),
