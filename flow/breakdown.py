@@ -6,6 +6,7 @@ import collections
 import json
 import os
 import re
+import subprocess
 import sys
 
 KINDS = ("LUT4", "CCU2C", "TRELLIS_FF", "MULT18X18D", "DP16KD")
@@ -26,6 +27,7 @@ def parse_arguments():
     parser.add_argument("netlist", help="synthesized JSON netlist of talus_top")
     parser.add_argument("--engine", default="channel_a.engines[0].engine", help="hierarchical engine instance")
     parser.add_argument("--root", default=".", help="worktree holding the RTL named in the src attributes")
+    parser.add_argument("--commit", help="read the RTL from this commit of the repository at --root instead")
     parser.add_argument("--max-unattributed", type=float, default=2.0,
                         help="largest share of the engine's cells, in percent, that may have no RTL group")
     parser.add_argument("--processes", type=int, default=30, help="rows of the process table")
@@ -35,9 +37,8 @@ def parse_arguments():
 
 # Section headers are a dashed rule and a label line. A process starts at
 # an always, assign, instance or initialized wire.
-def read_groups(path):
-    with open(path) as handle:
-        lines = handle.read().splitlines()
+def read_groups(text):
+    lines = text.splitlines()
     sections = []
     processes = []
     start = re.compile(r"^\s*(always\b|assign\b|initial\b|wire\b.*=|(\w+)\s+(#\(|\w+\s*\())")
@@ -119,6 +120,13 @@ def main():
 
     rtl_cache = {}
 
+    def rtl_span(text):
+        for part in (text or "").split("|"):
+            match = re.match(r"^(rtl/[^:]+):(\d+)\.\d+-(\d+)\.", part)
+            if match:
+                return match.group(1), int(match.group(2)), int(match.group(3))
+        return None
+
     def rtl_source(text):
         for part in (text or "").split("|"):
             match = re.match(r"^(rtl/[^:]+):(\d+)", part)
@@ -129,16 +137,30 @@ def main():
     def group_of(location):
         path, line = location
         if path not in rtl_cache:
-            full = os.path.join(arguments.root, path)
-            if not os.path.isfile(full):
-                fail("RTL file %s named in the netlist is not in %s" % (path, arguments.root))
-            rtl_cache[path] = read_groups(full)
+            if arguments.commit:
+                shown = subprocess.run(["git", "-C", arguments.root, "show", "%s:%s" % (arguments.commit, path)],
+                                       capture_output=True, text=True)
+                if shown.returncode != 0:
+                    fail("RTL file %s named in the netlist is not in commit %s" % (path, arguments.commit))
+                text = shown.stdout
+            else:
+                full = os.path.join(arguments.root, path)
+                if not os.path.isfile(full):
+                    fail("RTL file %s named in the netlist is not in %s" % (path, arguments.root))
+                with open(full) as handle:
+                    text = handle.read()
+            rtl_cache[path] = read_groups(text)
         lines, sections, processes = rtl_cache[path]
         section = "(module)"
         for number, label in sections:
             if number <= line:
                 section = label
-        first = max([number for number in processes if number <= line] or [line])
+        first = max([number for number in processes if number <= line] or [0])
+        opening = max([number for number, _ in sections if number <= line] or [0])
+        if opening > first:
+            return os.path.basename(path), section, "%s:%d %s" % (os.path.basename(path), line, section)
+        if not first:
+            first = line
         return os.path.basename(path), section, "%s:%d %s" % (os.path.basename(path), first, process_label(lines, first))
 
     def name_source(name):
@@ -162,6 +184,27 @@ def main():
         location = rtl_source(cell["attributes"].get("src"))
         if location:
             direct[name] = group_of(location)
+
+    # The RTL must be the one the netlist was made from: a flop's register
+    # name has to appear in the lines of its src attribute.
+    checked = matched = 0
+    for name, cell in engine.items():
+        span = rtl_span(cell["attributes"].get("src"))
+        if cell["type"] != "TRELLIS_FF" or not span:
+            continue
+        local = name[len(scope_of(name)) + 1:]
+        base = re.sub(r"\[\d+\]$", "", SUFFIX.split(local)[0])
+        if "." in base or "$" in base:
+            continue
+        group_of(span[:2])
+        lines = rtl_cache[span[0]][0]
+        checked += 1
+        if re.search(r"\b%s\b" % re.escape(base), "\n".join(lines[span[1] - 1:span[2]])):
+            matched += 1
+    if checked == 0 or matched < 0.97 * checked:
+        fail("only %d of %d flops name a register found at their src line, so the RTL read is not the one "
+             "the netlist was made from" % (matched, checked))
+    progress("%d of %d flops name a register found at their src line" % (matched, checked))
 
     def forward_group(name):
         seen = {name}
@@ -244,6 +287,8 @@ def main():
               total["MULT18X18D"], total["DP16KD"], total["LUT4"] + 2 * total["CCU2C"]))
 
     command = "python3 flow/breakdown.py %s --engine %s" % (arguments.netlist, arguments.engine)
+    if arguments.commit:
+        command += " --commit %s" % arguments.commit
     emit("# Logic breakdown of %s" % arguments.engine)
     emit()
     emit("This record is generated by `flow/breakdown.py` with")
