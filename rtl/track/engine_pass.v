@@ -538,8 +538,8 @@ module engine_pass (
 
     reg  signed [17:0] mv0_a, mv0_b, mv1_a, mv1_b, mh_a, mh_b;
     reg  signed [17:0] mj_a, mj_b, mwx_a, mwx_b, mwy_a, mwy_b;
-    reg  signed [17:0] m1_a, m1_b, m2_a, m2_b, m3_a, m3_b;
-    wire signed [17:0] m4_a, m4_b, m5_a, m5_b;
+    reg  signed [17:0] m1_a, m2_a, m3_a;
+    wire signed [17:0] m1_b, m2_b, m3_b, m4_a, m4_b, m5_a, m5_b;
     wire signed [35:0] mv0_p, mv1_p, mh_p, mj_p, mwx_p, mwy_p;
     wire signed [35:0] m1_p, m2_p, m3_p, m4_p, m5_p;
 
@@ -689,20 +689,6 @@ module engine_pass (
         iy_15 <= iy_round_14[27:11];
     end
 
-    // keep the prologue gradients until the sum stage of the iteration
-    reg signed [16:0] ix_d [16:20];
-    reg signed [16:0] iy_d [16:20];
-
-    always @(posedge clk) begin : gradient_delay
-        integer s;
-        ix_d[16] <= ix_15;
-        iy_d[16] <= iy_15;
-        for (s = 17; s <= 20; s = s + 1) begin
-            ix_d[s] <= ix_d[s-1];
-            iy_d[s] <= iy_d[s-1];
-        end
-    end
-
     // ------------------------------------------------------------------
     // window store: I, Ix, Iy of the 225 window pixels of each context
 
@@ -849,20 +835,29 @@ module engine_pass (
     // ------------------------------------------------------------------
     // iteration stages 10 to 21: operand delays
 
-    reg signed [16:0] ix_it [11:21];
-    reg signed [16:0] iy_it [11:21];
-    reg signed [16:0] psi_it [12:21];
+    reg signed [16:0] ix_it [11:20];
+    reg signed [16:0] iy_it [11:20];
+    reg signed [16:0] psi_it [12:20];
 
+    // The prologue gradients join the line at stage 16, so both pass kinds
+    // share stages 16 to 20. A pass of the other kind starts only on an empty
+    // pipeline, so the copy of pass_mode is exact for every item in flight.
     always @(posedge clk) begin : operand_delay
         integer s;
         ix_it[11] <= ix_10;
         iy_it[11] <= iy_10;
         psi_it[12] <= psi_11;
-        for (s = 12; s <= 21; s = s + 1) begin
+        for (s = 12; s <= 15; s = s + 1) begin
             ix_it[s] <= ix_it[s-1];
             iy_it[s] <= iy_it[s-1];
         end
-        for (s = 13; s <= 21; s = s + 1)
+        ix_it[16] <= mode_back ? ix_it[15] : ix_15;
+        iy_it[16] <= mode_back ? iy_it[15] : iy_15;
+        for (s = 17; s <= 20; s = s + 1) begin
+            ix_it[s] <= ix_it[s-1];
+            iy_it[s] <= iy_it[s-1];
+        end
+        for (s = 13; s <= 20; s = s + 1)
             psi_it[s] <= psi_it[s-1];
     end
 
@@ -901,6 +896,10 @@ module engine_pass (
     assign m5_a = {psi_it[20][16], psi_it[20]};
     assign m5_b = {iy_it[20][16], iy_it[20]};
 
+    assign m1_b = {ix_it[20][16], ix_it[20]};
+    assign m2_b = {iy_it[20][16], iy_it[20]};
+    assign m3_b = {iy_it[20][16], iy_it[20]};
+
     always @(*) begin
         if (mode_back) begin
             mwx_a = $signed({1'b0, weight_18});
@@ -908,22 +907,16 @@ module engine_pass (
             mwy_a = $signed({1'b0, weight_18});
             mwy_b = {iy_it[18][16], iy_it[18]};
             m1_a  = wx_20[17:0];
-            m1_b  = {ix_it[20][16], ix_it[20]};
             m2_a  = wx_20[17:0];
-            m2_b  = {iy_it[20][16], iy_it[20]};
             m3_a  = wy_20[17:0];
-            m3_b  = {iy_it[20][16], iy_it[20]};
         end else begin
             mwx_a = {13'd0, fx_pipe[10]};
             mwx_b = {1'b0, dvgx[16:0]};
             mwy_a = {13'd0, fx_pipe[10]};
             mwy_b = {1'b0, dvgy[16:0]};
-            m1_a  = {ix_d[20][16], ix_d[20]};
-            m1_b  = {ix_d[20][16], ix_d[20]};
-            m2_a  = {ix_d[20][16], ix_d[20]};
-            m2_b  = {iy_d[20][16], iy_d[20]};
-            m3_a  = {iy_d[20][16], iy_d[20]};
-            m3_b  = {iy_d[20][16], iy_d[20]};
+            m1_a  = {ix_it[20][16], ix_it[20]};
+            m2_a  = {ix_it[20][16], ix_it[20]};
+            m3_a  = {iy_it[20][16], iy_it[20]};
         end
     end
 
