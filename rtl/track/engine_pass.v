@@ -769,13 +769,27 @@ module engine_pass (
     reg [10:0] up_e;
     reg [18:0] hi_e;
 
+    // Clear each half in the stage before the first item reaches it, through the
+    // flop reset instead of a multiplexer. The last sum of a pass is read before
+    // then, because passes are at least five cycles apart.
+    reg zero_lo_e, zero_hi_e;
+
     always @(posedge clk) begin
-        if (valid_pipe[13] && out_pipe[13]) begin
-            lo_e <= (first_pipe[13] ? 22'd0 : {1'b0, lo_e[20:0]}) + m6_p[20:0];
+        zero_lo_e <= valid_pipe[11] && first_pipe[11];
+        zero_hi_e <= valid_pipe[12] && first_pipe[12];
+    end
+
+    always @(posedge clk) begin
+        if (zero_lo_e)
+            lo_e <= 22'd0;
+        else if (valid_pipe[13] && out_pipe[13])
+            lo_e <= {1'b0, lo_e[20:0]} + m6_p[20:0];
+        if (valid_pipe[13] && out_pipe[13])
             up_e <= m6_p[31:21];
-        end
-        if (valid_pipe[14] && out_pipe[14])
-            hi_e <= (first_pipe[14] ? 19'd0 : hi_e) + {8'd0, up_e} + {18'd0, lo_e[21]};
+        if (zero_hi_e)
+            hi_e <= 19'd0;
+        else if (valid_pipe[14] && out_pipe[14])
+            hi_e <= hi_e + {8'd0, up_e} + {18'd0, lo_e[21]};
     end
 
     // Take the sum two stages after the last item. The next pass starts at least
@@ -927,28 +941,53 @@ module engine_pass (
     reg  [19:0] hi_xx, hi_xy, hi_yy, hi_bx, hi_by;
     reg  [14:0] up_xx, up_xy, up_yy, up_bx, up_by;
 
-    wire clear_lo = first_pipe[22];
-    wire clear_hi = first_pipe[23];
+    // clear the halves through the flop reset, as for the residual sum
+    reg zero_lo, zero_hi;
 
     always @(posedge clk) begin
+        zero_lo <= valid_pipe[20] && first_pipe[20];
+        zero_hi <= valid_pipe[21] && first_pipe[21];
+    end
+
+    wire [19:0] next_xx = hi_xx + {{5{up_xx[14]}}, up_xx[14:0]} + lo_xx[21];
+    wire [19:0] next_xy = hi_xy + {{5{up_xy[14]}}, up_xy[14:0]} + lo_xy[21];
+    wire [19:0] next_yy = hi_yy + {{5{up_yy[14]}}, up_yy[14:0]} + lo_yy[21];
+    wire [19:0] next_bx = hi_bx + {{5{up_bx[14]}}, up_bx[14:0]} + lo_bx[21];
+    wire [19:0] next_by = hi_by + {{5{up_by[14]}}, up_by[14:0]} + lo_by[21];
+
+    always @(posedge clk) begin
+        if (zero_lo) begin
+            lo_xx <= 22'd0;
+            lo_xy <= 22'd0;
+            lo_yy <= 22'd0;
+            lo_bx <= 22'd0;
+            lo_by <= 22'd0;
+        end else if (valid_pipe[22] && out_pipe[22]) begin
+            lo_xx <= {1'b0, lo_xx[20:0]} + m1_p[20:0];
+            lo_xy <= {1'b0, lo_xy[20:0]} + m2_p[20:0];
+            lo_yy <= {1'b0, lo_yy[20:0]} + m3_p[20:0];
+            lo_bx <= {1'b0, lo_bx[20:0]} + m4_p[20:0];
+            lo_by <= {1'b0, lo_by[20:0]} + m5_p[20:0];
+        end
         if (valid_pipe[22] && out_pipe[22]) begin
-            lo_xx <= (clear_lo ? 22'd0 : {1'b0, lo_xx[20:0]}) + m1_p[20:0];
-            lo_xy <= (clear_lo ? 22'd0 : {1'b0, lo_xy[20:0]}) + m2_p[20:0];
-            lo_yy <= (clear_lo ? 22'd0 : {1'b0, lo_yy[20:0]}) + m3_p[20:0];
-            lo_bx <= (clear_lo ? 22'd0 : {1'b0, lo_bx[20:0]}) + m4_p[20:0];
-            lo_by <= (clear_lo ? 22'd0 : {1'b0, lo_by[20:0]}) + m5_p[20:0];
             up_xx <= m1_p[35:21];
             up_xy <= m2_p[35:21];
             up_yy <= m3_p[35:21];
             up_bx <= m4_p[35:21];
             up_by <= m5_p[35:21];
         end
-        if (valid_pipe[23] && out_pipe[23]) begin
-            hi_xx <= (clear_hi ? 20'd0 : hi_xx) + {{5{up_xx[14]}}, up_xx[14:0]} + lo_xx[21];
-            hi_xy <= (clear_hi ? 20'd0 : hi_xy) + {{5{up_xy[14]}}, up_xy[14:0]} + lo_xy[21];
-            hi_yy <= (clear_hi ? 20'd0 : hi_yy) + {{5{up_yy[14]}}, up_yy[14:0]} + lo_yy[21];
-            hi_bx <= (clear_hi ? 20'd0 : hi_bx) + {{5{up_bx[14]}}, up_bx[14:0]} + lo_bx[21];
-            hi_by <= (clear_hi ? 20'd0 : hi_by) + {{5{up_by[14]}}, up_by[14:0]} + lo_by[21];
+        if (zero_hi) begin
+            hi_xx <= 20'd0;
+            hi_xy <= 20'd0;
+            hi_yy <= 20'd0;
+            hi_bx <= 20'd0;
+            hi_by <= 20'd0;
+        end else if (valid_pipe[23] && out_pipe[23]) begin
+            hi_xx <= next_xx;
+            hi_xy <= next_xy;
+            hi_yy <= next_yy;
+            hi_bx <= next_bx;
+            hi_by <= next_by;
         end
     end
 
@@ -985,11 +1024,11 @@ module engine_pass (
 
     always @(posedge clk)
         if (pass_end) begin
-            sv_gxx <= {(clear_hi ? 20'd0 : hi_xx) + {{5{up_xx[14]}}, up_xx[14:0]} + lo_xx[21], lo_xx[20:0]};
-            sv_gxy <= {(clear_hi ? 20'd0 : hi_xy) + {{5{up_xy[14]}}, up_xy[14:0]} + lo_xy[21], lo_xy[20:0]};
-            sv_gyy <= {(clear_hi ? 20'd0 : hi_yy) + {{5{up_yy[14]}}, up_yy[14:0]} + lo_yy[21], lo_yy[20:0]};
-            sv_bx  <= {(clear_hi ? 20'd0 : hi_bx) + {{5{up_bx[14]}}, up_bx[14:0]} + lo_bx[21], lo_bx[20:0]};
-            sv_by  <= {(clear_hi ? 20'd0 : hi_by) + {{5{up_by[14]}}, up_by[14:0]} + lo_by[21], lo_by[20:0]};
+            sv_gxx <= {next_xx, lo_xx[20:0]};
+            sv_gxy <= {next_xy, lo_xy[20:0]};
+            sv_gyy <= {next_yy, lo_yy[20:0]};
+            sv_bx  <= {next_bx, lo_bx[20:0]};
+            sv_by  <= {next_by, lo_by[20:0]};
         end
 
 endmodule
