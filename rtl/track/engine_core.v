@@ -154,7 +154,6 @@ module engine_core (
     reg  signed [16:0] vx [0:1];
     reg  signed [16:0] vy [0:1];
     reg  [3:0]         passes [0:1];
-    reg  [39:0]        residual [0:1];
     reg  [2:0]         status [0:1];
     reg  [15:0]        plx [0:1];
     reg  [14:0]        ply [0:1];
@@ -350,16 +349,6 @@ module engine_core (
                     pending[n] <= 1'b1;
                 else if (answer && answer_ctx == n[0])
                     pending[n] <= 1'b0;
-    end
-
-    // clear at each level start, keep the sum of the last iteration pass
-    always @(posedge clk) begin : residual_keep
-        integer n;
-        for (n = 0; n < 2; n = n + 1)
-            if (state[n] == C_LEVEL)
-                residual[n] <= 40'd0;
-            else if (sv_valid && sv_ready && !sv_prologue && sv_ctx == n[0])
-                residual[n] <= sv_residual;
     end
 
     always @(posedge clk or negedge rst_n) begin : sequencer
@@ -595,32 +584,39 @@ module engine_core (
         end
     endfunction
 
-    // Code each context's residual in the two cycles after it is written, so
-    // a result never waits for it. A level's result is loaded at least one
-    // solve after the residual of its last pass, and the check below confirms
-    // that the code has settled by then.
-    reg [4:0]  exponent_ctx [0:1];
-    reg [15:0] code_ctx     [0:1];
-
-    wire [39:0] shifted_0 = residual[0] >> exponent_ctx[0];
-    wire [39:0] shifted_1 = residual[1] >> exponent_ctx[1];
+    // One coder serves both contexts. The residual sum holds in the sums
+    // register from the end of its pass until the solver takes it, at least
+    // eight cycles, so the code is settled when a context keeps it.
+    reg [4:0]  sum_exponent;
+    reg [15:0] sum_code;
+    wire [39:0] sum_shifted = sv_residual >> sum_exponent;
 
     always @(posedge clk) begin
-        exponent_ctx[0] <= code_exponent(residual[0]);
-        exponent_ctx[1] <= code_exponent(residual[1]);
-        code_ctx[0]     <= {exponent_ctx[0], shifted_0[10:0]};
-        code_ctx[1]     <= {exponent_ctx[1], shifted_1[10:0]};
+        sum_exponent <= code_exponent(sv_residual);
+        sum_code     <= {sum_exponent, sum_shifted[10:0]};
+    end
+
+    // clear at each level start, keep the code of the last iteration pass
+    reg [15:0] code_ctx [0:1];
+
+    always @(posedge clk) begin : code_keep
+        integer n;
+        for (n = 0; n < 2; n = n + 1)
+            if (state[n] == C_LEVEL)
+                code_ctx[n] <= 16'd0;
+            else if (sv_valid && sv_ready && !sv_prologue && sv_ctx == n[0])
+                code_ctx[n] <= sum_code;
     end
 
 `ifndef SYNTHESIS
-    // check the settled code against the residual at each result
-    wire [4:0]  check_exponent = code_exponent(residual[res_ctx]);
-    wire [39:0] check_shifted  = residual[res_ctx] >> check_exponent;
+    // check the settled code against the residual sum when it is taken
+    wire [4:0]  check_exponent = code_exponent(sv_residual);
+    wire [39:0] check_shifted  = sv_residual >> check_exponent;
 
     always @(posedge clk)
-        if (res_load && level[res_ctx] == last_level[res_ctx]) begin
-            if (code_ctx[res_ctx] != {check_exponent, check_shifted[10:0]}) begin
-                $display("FAIL engine_core: residual code not settled at the result of context %0d", res_ctx);
+        if (sv_valid && sv_ready && !sv_prologue) begin
+            if (sum_code != {check_exponent, check_shifted[10:0]}) begin
+                $display("FAIL engine_core: residual code not settled when context %0d takes it", sv_ctx);
                 $fatal(1);
             end
         end

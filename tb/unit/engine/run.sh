@@ -122,10 +122,10 @@ solver.v|12'd2047 : -12'd2047|12'd2046 : -12'd2047
 solver.v|eig >= bb|eig > bb
 engine_core.v|assign task_ready = running \&\& |assign task_ready = 
 solver.v|sr_valid   <= {ENGINES{1'b0}};|sr_valid   <= sr_valid;
-engine_pass.v|(first_pipe\[14\] ? 19'd0 : hi_e)|(hi_e)
-engine_core.v|residual\[n\] <= 40'd0;|residual[n] <= residual[n];
+engine_pass.v|zero_hi_e <= valid_pipe\[12\] \&\& first_pipe\[12\];|zero_hi_e <= 1'b0;
+engine_core.v|code_ctx\[n\] <= 16'd0;|code_ctx[n] <= code_ctx[n];
 engine_core.v|passes\[n\]   <= 4'd0;|passes[n]   <= passes[n];
-engine_core.v|code_done = code_value\[39:11\] == 29'd0;|code_done = 1'b1;
+engine_core.v|sum_code     <= {sum_exponent, sum_shifted\[10:0\]};|sum_code     <= {sum_exponent, sv_residual[10:0]};
 LIST
     # A vector folder that is not there must fail too.
     vvp -n "$BUILD/tb_icarus" +vectors="$BUILD/no-such-folder" > "$FAULTS/missing.log" 2>&1
