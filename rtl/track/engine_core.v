@@ -374,51 +374,18 @@ module engine_core (
 
                 case (state[n])
                     C_IDLE:
-                        if (task_take && task_ctx == n[0]) begin
-                            dir[n]        <= task_dir;
-                            slot[n]       <= task_slot;
-                            px0[n]        <= task_x;
-                            py0[n]        <= task_y;
-                            prev_buf[n]   <= task_prev_buf;
-                            next_buf[n]   <= task_next_buf;
-                            level[n]      <= task_level;
-                            last_level[n] <= task_last;
-                            vx[n]         <= task_vx;
-                            vy[n]         <= task_vy;
-                            state[n]      <= C_LEVEL;
-                        end
+                        if (task_take && task_ctx == n[0])
+                            state[n] <= C_LEVEL;
 
-                    // point and image size at this level
-                    C_LEVEL: begin
-                        plx[n]      <= px0[n] >> level[n];
-                        ply[n]      <= py0[n] >> level[n];
-                        width_l[n]  <= set_width >> level[n];
-                        height_l[n] <= set_height >> level[n];
-                        passes[n]   <= 4'd0;
-                        state[n]    <= C_GEOM;
-                    end
-
-                    C_GEOM: begin
-                        jx[n]           <= guess_x[n][17:5];
-                        jy[n]           <= guess_y[n][16:5];
-                        width_reach[n]  <= {1'b0, width_l[n]} + 12'd7;
-                        height_reach[n] <= {1'b0, height_l[n]} + 11'd7;
-                        state[n]        <= C_BOUND;
-                    end
-
-                    C_BOUND: begin
-                        outside_r[n] <= outside[n];
-                        final_x[n]   <= $signed({2'b00, px0[n]}) + vx[n];
-                        final_y[n]   <= $signed({2'b00, py0[n]}) + vy[n];
-                        state[n]     <= C_CHECK;
-                    end
+                    C_LEVEL: state[n] <= C_GEOM;
+                    C_GEOM:  state[n] <= C_BOUND;
+                    C_BOUND: state[n] <= C_CHECK;
 
                     // fail early or ask for both patches
                     C_CHECK:
-                        if (outside_r[n]) begin
-                            status[n] <= 3'd3;
-                            state[n]  <= C_DONE;
-                        end else begin
+                        if (outside_r[n])
+                            state[n] <= C_DONE;
+                        else begin
                             want[n]  <= 2'b11;
                             have[n]  <= 2'b00;
                             state[n] <= C_PRO;
@@ -431,14 +398,11 @@ module engine_core (
                     // an iteration limit of zero ends the level after its prologue
                     C_PRO_WAIT:
                         if (answer && answer_ctx == n[0]) begin
-                            if (answer_status != 2'd0) begin
-                                status[n] <= 3'd2;
-                                state[n]  <= C_DONE;
-                            end else if (set_iter_max == 4'd0) begin
-                                left_r[n]  <= 1'b0;
-                                small_r[n] <= 1'b1;
-                                state[n]   <= C_DECIDE;
-                            end else
+                            if (answer_status != 2'd0)
+                                state[n] <= C_DONE;
+                            else if (set_iter_max == 4'd0)
+                                state[n] <= C_DECIDE;
+                            else
                                 state[n] <= C_ITER;
                         end
 
@@ -446,57 +410,23 @@ module engine_core (
                         if (pass_any && pass_ctx == n[0])
                             state[n] <= C_ITER_WAIT;
 
-                    // a failed solve counts as a pass run
                     C_ITER_WAIT:
-                        if (answer && answer_ctx == n[0]) begin
-                            passes[n] <= passes[n] + 4'd1;
-                            if (answer_status != 2'd0) begin
-                                status[n] <= 3'd5;
-                                state[n]  <= C_DONE;
-                            end else begin
-                                vx[n]    <= vx[n] + {{5{answer_dx[11]}}, answer_dx};
-                                vy[n]    <= vy[n] + {{5{answer_dy[11]}}, answer_dy};
-                                state[n] <= C_STEP;
-                            end
-                        end
+                        if (answer && answer_ctx == n[0])
+                            state[n] <= (answer_status != 2'd0) ? C_DONE : C_STEP;
 
-                    // new guess and the stop test, registered for timing
-                    C_STEP: begin
-                        moved_x[n] <= guess_x[n];
-                        moved_y[n] <= guess_y[n];
-                        final_x[n] <= $signed({2'b00, px0[n]}) + vx[n];
-                        final_y[n] <= $signed({2'b00, py0[n]}) + vy[n];
-                        small_r[n] <= small_step[n] || passes[n] >= set_iter_max;
-                        state[n]   <= C_TEST;
-                    end
-
-                    C_TEST: begin
-                        left_r[n] <= move_x[n] > 13'sd4 || move_x[n] < -13'sd4
-                                  || move_y[n] > 13'sd4 || move_y[n] < -13'sd4;
-                        state[n]  <= C_DECIDE;
-                    end
+                    C_STEP: state[n] <= C_TEST;
+                    C_TEST: state[n] <= C_DECIDE;
 
                     // left-patch check, then the stop rule
                     C_DECIDE:
-                        if (left_r[n]) begin
-                            status[n] <= 3'd4;
-                            state[n]  <= C_DONE;
-                        end else if (small_r[n]) begin
-                            if (level[n] == last_level[n])
-                                state[n] <= C_FINAL;
-                            else begin
-                                level[n] <= level[n] - 2'd1;
-                                vx[n]    <= vx[n] <<< 1;
-                                vy[n]    <= vy[n] <<< 1;
-                                state[n] <= C_LEVEL;
-                            end
-                        end else
+                        if (left_r[n])
+                            state[n] <= C_DONE;
+                        else if (small_r[n])
+                            state[n] <= (level[n] == last_level[n]) ? C_FINAL : C_LEVEL;
+                        else
                             state[n] <= C_ITER;
 
-                    C_FINAL: begin
-                        status[n] <= (!dir[n] && final_outside[n]) ? 3'd3 : 3'd0;
-                        state[n]  <= C_DONE;
-                    end
+                    C_FINAL: state[n] <= C_DONE;
 
                     C_DONE: begin
                         want[n] <= 2'b00;
@@ -508,6 +438,104 @@ module engine_core (
                 endcase
             end
         end
+    end
+
+    // The context registers have no reset, so their enables leave the reset
+    // out. They hold during an abort, as the state does not move then either.
+    always @(posedge clk) begin : context_data
+        integer n;
+        for (n = 0; n < 2; n = n + 1)
+            if (!abort)
+                case (state[n])
+                    C_IDLE:
+                        if (task_take && task_ctx == n[0]) begin
+                            dir[n]        <= task_dir;
+                            slot[n]       <= task_slot;
+                            px0[n]        <= task_x;
+                            py0[n]        <= task_y;
+                            prev_buf[n]   <= task_prev_buf;
+                            next_buf[n]   <= task_next_buf;
+                            level[n]      <= task_level;
+                            last_level[n] <= task_last;
+                            vx[n]         <= task_vx;
+                            vy[n]         <= task_vy;
+                        end
+
+                    // point and image size at this level
+                    C_LEVEL: begin
+                        plx[n]      <= px0[n] >> level[n];
+                        ply[n]      <= py0[n] >> level[n];
+                        width_l[n]  <= set_width >> level[n];
+                        height_l[n] <= set_height >> level[n];
+                        passes[n]   <= 4'd0;
+                    end
+
+                    C_GEOM: begin
+                        jx[n]           <= guess_x[n][17:5];
+                        jy[n]           <= guess_y[n][16:5];
+                        width_reach[n]  <= {1'b0, width_l[n]} + 12'd7;
+                        height_reach[n] <= {1'b0, height_l[n]} + 11'd7;
+                    end
+
+                    C_BOUND: begin
+                        outside_r[n] <= outside[n];
+                        final_x[n]   <= $signed({2'b00, px0[n]}) + vx[n];
+                        final_y[n]   <= $signed({2'b00, py0[n]}) + vy[n];
+                    end
+
+                    C_CHECK:
+                        if (outside_r[n])
+                            status[n] <= 3'd3;
+
+                    C_PRO_WAIT:
+                        if (answer && answer_ctx == n[0]) begin
+                            if (answer_status != 2'd0)
+                                status[n] <= 3'd2;
+                            else if (set_iter_max == 4'd0) begin
+                                left_r[n]  <= 1'b0;
+                                small_r[n] <= 1'b1;
+                            end
+                        end
+
+                    // a failed solve counts as a pass run
+                    C_ITER_WAIT:
+                        if (answer && answer_ctx == n[0]) begin
+                            passes[n] <= passes[n] + 4'd1;
+                            if (answer_status != 2'd0)
+                                status[n] <= 3'd5;
+                            else begin
+                                vx[n] <= vx[n] + {{5{answer_dx[11]}}, answer_dx};
+                                vy[n] <= vy[n] + {{5{answer_dy[11]}}, answer_dy};
+                            end
+                        end
+
+                    // new guess and the stop test, registered for timing
+                    C_STEP: begin
+                        moved_x[n] <= guess_x[n];
+                        moved_y[n] <= guess_y[n];
+                        final_x[n] <= $signed({2'b00, px0[n]}) + vx[n];
+                        final_y[n] <= $signed({2'b00, py0[n]}) + vy[n];
+                        small_r[n] <= small_step[n] || passes[n] >= set_iter_max;
+                    end
+
+                    C_TEST:
+                        left_r[n] <= move_x[n] > 13'sd4 || move_x[n] < -13'sd4
+                                  || move_y[n] > 13'sd4 || move_y[n] < -13'sd4;
+
+                    C_DECIDE:
+                        if (left_r[n])
+                            status[n] <= 3'd4;
+                        else if (small_r[n] && level[n] != last_level[n]) begin
+                            level[n] <= level[n] - 2'd1;
+                            vx[n]    <= vx[n] <<< 1;
+                            vy[n]    <= vy[n] <<< 1;
+                        end
+
+                    C_FINAL:
+                        status[n] <= (!dir[n] && final_outside[n]) ? 3'd3 : 3'd0;
+
+                    default: ;
+                endcase
     end
 
     // ------------------------------------------------------------------

@@ -226,34 +226,14 @@ module engine_pass (
                 setup     <= 2'd1;
             end
 
-            // derive the pass geometry
-            if (setup == 2'd1) begin
-                guess_x <= $signed({2'b00, seq_px}) + seq_vx;
-                guess_y <= $signed({3'b000, seq_py}) + seq_vy;
-                setup   <= 2'd2;
-            end
+            // count the setup cycles
+            if (setup == 2'd1)
+                setup <= 2'd2;
 
-            if (setup == 2'd2) begin
-                if (pass_mode) begin
-                    frac_x   <= guess_x[4:0];
-                    frac_y   <= guess_y[4:0];
-                    base_col <= guess_col;
-                    base_row <= guess_row;
-                end else begin
-                    frac_x   <= seq_px[4:0];
-                    frac_y   <= seq_py[4:0];
-                    base_col <= 4'd0;
-                    base_row <= 4'd0;
-                end
-                col_origin <= $signed({1'b0, seq_px[15:5]}) - 12'sd9;
-                row_origin <= $signed({1'b0, seq_py[14:5]}) - 11'sd7;
-                setup      <= 2'd3;
-            end
+            if (setup == 2'd2)
+                setup <= 2'd3;
 
             if (setup == 2'd3) begin
-                base_word <= (base_col >= 4'd6) ? 3'd2 : (base_col >= 4'd3) ? 3'd1 : 3'd0;
-                base_pos  <= (base_col >= 4'd6) ? base_col[1:0] - 2'd2
-                           : (base_col >= 4'd3) ? base_col[1:0] - 2'd3 : base_col[1:0];
                 setup     <= 2'd0;
                 issuing   <= 1'b1;
                 row       <= 4'd0;
@@ -278,6 +258,38 @@ module engine_pass (
                     col_end    <= col + 5'd1 == (pass_mode ? 5'd14 : 5'd17);
                     col_inside <= pass_mode || (col + 5'd1 >= 5'd3);
                 end
+            end
+        end
+
+    // Derive the pass geometry. These registers have no reset, and a process of
+    // their own keeps the reset out of their enables.
+    always @(posedge clk)
+        if (!abort) begin
+            if (setup == 2'd1) begin
+                guess_x <= $signed({2'b00, seq_px}) + seq_vx;
+                guess_y <= $signed({3'b000, seq_py}) + seq_vy;
+            end
+
+            if (setup == 2'd2) begin
+                if (pass_mode) begin
+                    frac_x   <= guess_x[4:0];
+                    frac_y   <= guess_y[4:0];
+                    base_col <= guess_col;
+                    base_row <= guess_row;
+                end else begin
+                    frac_x   <= seq_px[4:0];
+                    frac_y   <= seq_py[4:0];
+                    base_col <= 4'd0;
+                    base_row <= 4'd0;
+                end
+                col_origin <= $signed({1'b0, seq_px[15:5]}) - 12'sd9;
+                row_origin <= $signed({1'b0, seq_py[14:5]}) - 11'sd7;
+            end
+
+            if (setup == 2'd3) begin
+                base_word <= (base_col >= 4'd6) ? 3'd2 : (base_col >= 4'd3) ? 3'd1 : 3'd0;
+                base_pos  <= (base_col >= 4'd6) ? base_col[1:0] - 2'd2
+                           : (base_col >= 4'd3) ? base_col[1:0] - 2'd3 : base_col[1:0];
             end
         end
 
