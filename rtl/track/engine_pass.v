@@ -226,34 +226,14 @@ module engine_pass (
                 setup     <= 2'd1;
             end
 
-            // derive the pass geometry
-            if (setup == 2'd1) begin
-                guess_x <= $signed({2'b00, seq_px}) + seq_vx;
-                guess_y <= $signed({3'b000, seq_py}) + seq_vy;
-                setup   <= 2'd2;
-            end
+            // count the setup cycles
+            if (setup == 2'd1)
+                setup <= 2'd2;
 
-            if (setup == 2'd2) begin
-                if (pass_mode) begin
-                    frac_x   <= guess_x[4:0];
-                    frac_y   <= guess_y[4:0];
-                    base_col <= guess_col;
-                    base_row <= guess_row;
-                end else begin
-                    frac_x   <= seq_px[4:0];
-                    frac_y   <= seq_py[4:0];
-                    base_col <= 4'd0;
-                    base_row <= 4'd0;
-                end
-                col_origin <= $signed({1'b0, seq_px[15:5]}) - 12'sd9;
-                row_origin <= $signed({1'b0, seq_py[14:5]}) - 11'sd7;
-                setup      <= 2'd3;
-            end
+            if (setup == 2'd2)
+                setup <= 2'd3;
 
             if (setup == 2'd3) begin
-                base_word <= (base_col >= 4'd6) ? 3'd2 : (base_col >= 4'd3) ? 3'd1 : 3'd0;
-                base_pos  <= (base_col >= 4'd6) ? base_col[1:0] - 2'd2
-                           : (base_col >= 4'd3) ? base_col[1:0] - 2'd3 : base_col[1:0];
                 setup     <= 2'd0;
                 issuing   <= 1'b1;
                 row       <= 4'd0;
@@ -278,6 +258,38 @@ module engine_pass (
                     col_end    <= col + 5'd1 == (pass_mode ? 5'd14 : 5'd17);
                     col_inside <= pass_mode || (col + 5'd1 >= 5'd3);
                 end
+            end
+        end
+
+    // Derive the pass geometry. These registers have no reset, and a process of
+    // their own keeps the reset out of their enables.
+    always @(posedge clk)
+        if (!abort) begin
+            if (setup == 2'd1) begin
+                guess_x <= $signed({2'b00, seq_px}) + seq_vx;
+                guess_y <= $signed({3'b000, seq_py}) + seq_vy;
+            end
+
+            if (setup == 2'd2) begin
+                if (pass_mode) begin
+                    frac_x   <= guess_x[4:0];
+                    frac_y   <= guess_y[4:0];
+                    base_col <= guess_col;
+                    base_row <= guess_row;
+                end else begin
+                    frac_x   <= seq_px[4:0];
+                    frac_y   <= seq_py[4:0];
+                    base_col <= 4'd0;
+                    base_row <= 4'd0;
+                end
+                col_origin <= $signed({1'b0, seq_px[15:5]}) - 12'sd9;
+                row_origin <= $signed({1'b0, seq_py[14:5]}) - 11'sd7;
+            end
+
+            if (setup == 2'd3) begin
+                base_word <= (base_col >= 4'd6) ? 3'd2 : (base_col >= 4'd3) ? 3'd1 : 3'd0;
+                base_pos  <= (base_col >= 4'd6) ? base_col[1:0] - 2'd2
+                           : (base_col >= 4'd3) ? base_col[1:0] - 2'd3 : base_col[1:0];
             end
         end
 
@@ -538,8 +550,8 @@ module engine_pass (
 
     reg  signed [17:0] mv0_a, mv0_b, mv1_a, mv1_b, mh_a, mh_b;
     reg  signed [17:0] mj_a, mj_b, mwx_a, mwx_b, mwy_a, mwy_b;
-    reg  signed [17:0] m1_a, m1_b, m2_a, m2_b, m3_a, m3_b;
-    wire signed [17:0] m4_a, m4_b, m5_a, m5_b;
+    reg  signed [17:0] m1_a, m2_a, m3_a;
+    wire signed [17:0] m1_b, m2_b, m3_b, m4_a, m4_b, m5_a, m5_b;
     wire signed [35:0] mv0_p, mv1_p, mh_p, mj_p, mwx_p, mwy_p;
     wire signed [35:0] m1_p, m2_p, m3_p, m4_p, m5_p;
 
@@ -689,20 +701,6 @@ module engine_pass (
         iy_15 <= iy_round_14[27:11];
     end
 
-    // keep the prologue gradients until the sum stage of the iteration
-    reg signed [16:0] ix_d [16:20];
-    reg signed [16:0] iy_d [16:20];
-
-    always @(posedge clk) begin : gradient_delay
-        integer s;
-        ix_d[16] <= ix_15;
-        iy_d[16] <= iy_15;
-        for (s = 17; s <= 20; s = s + 1) begin
-            ix_d[s] <= ix_d[s-1];
-            iy_d[s] <= iy_d[s-1];
-        end
-    end
-
     // ------------------------------------------------------------------
     // window store: I, Ix, Iy of the 225 window pixels of each context
 
@@ -783,13 +781,27 @@ module engine_pass (
     reg [10:0] up_e;
     reg [18:0] hi_e;
 
+    // Clear each half in the stage before the first item reaches it, through the
+    // flop reset instead of a multiplexer. The last sum of a pass is read before
+    // then, because passes are at least five cycles apart.
+    reg zero_lo_e, zero_hi_e;
+
     always @(posedge clk) begin
-        if (valid_pipe[13] && out_pipe[13]) begin
-            lo_e <= (first_pipe[13] ? 22'd0 : {1'b0, lo_e[20:0]}) + m6_p[20:0];
+        zero_lo_e <= valid_pipe[11] && first_pipe[11];
+        zero_hi_e <= valid_pipe[12] && first_pipe[12];
+    end
+
+    always @(posedge clk) begin
+        if (zero_lo_e)
+            lo_e <= 22'd0;
+        else if (valid_pipe[13] && out_pipe[13])
+            lo_e <= {1'b0, lo_e[20:0]} + m6_p[20:0];
+        if (valid_pipe[13] && out_pipe[13])
             up_e <= m6_p[31:21];
-        end
-        if (valid_pipe[14] && out_pipe[14])
-            hi_e <= (first_pipe[14] ? 19'd0 : hi_e) + {8'd0, up_e} + {18'd0, lo_e[21]};
+        if (zero_hi_e)
+            hi_e <= 19'd0;
+        else if (valid_pipe[14] && out_pipe[14])
+            hi_e <= hi_e + {8'd0, up_e} + {18'd0, lo_e[21]};
     end
 
     // Take the sum two stages after the last item. The next pass starts at least
@@ -849,20 +861,29 @@ module engine_pass (
     // ------------------------------------------------------------------
     // iteration stages 10 to 21: operand delays
 
-    reg signed [16:0] ix_it [11:21];
-    reg signed [16:0] iy_it [11:21];
-    reg signed [16:0] psi_it [12:21];
+    reg signed [16:0] ix_it [11:20];
+    reg signed [16:0] iy_it [11:20];
+    reg signed [16:0] psi_it [12:20];
 
+    // The prologue gradients join the line at stage 16, so both pass kinds
+    // share stages 16 to 20. A pass of the other kind starts only on an empty
+    // pipeline, so the copy of pass_mode is exact for every item in flight.
     always @(posedge clk) begin : operand_delay
         integer s;
         ix_it[11] <= ix_10;
         iy_it[11] <= iy_10;
         psi_it[12] <= psi_11;
-        for (s = 12; s <= 21; s = s + 1) begin
+        for (s = 12; s <= 15; s = s + 1) begin
             ix_it[s] <= ix_it[s-1];
             iy_it[s] <= iy_it[s-1];
         end
-        for (s = 13; s <= 21; s = s + 1)
+        ix_it[16] <= mode_back ? ix_it[15] : ix_15;
+        iy_it[16] <= mode_back ? iy_it[15] : iy_15;
+        for (s = 17; s <= 20; s = s + 1) begin
+            ix_it[s] <= ix_it[s-1];
+            iy_it[s] <= iy_it[s-1];
+        end
+        for (s = 13; s <= 20; s = s + 1)
             psi_it[s] <= psi_it[s-1];
     end
 
@@ -901,6 +922,10 @@ module engine_pass (
     assign m5_a = {psi_it[20][16], psi_it[20]};
     assign m5_b = {iy_it[20][16], iy_it[20]};
 
+    assign m1_b = {ix_it[20][16], ix_it[20]};
+    assign m2_b = {iy_it[20][16], iy_it[20]};
+    assign m3_b = {iy_it[20][16], iy_it[20]};
+
     always @(*) begin
         if (mode_back) begin
             mwx_a = $signed({1'b0, weight_18});
@@ -908,22 +933,16 @@ module engine_pass (
             mwy_a = $signed({1'b0, weight_18});
             mwy_b = {iy_it[18][16], iy_it[18]};
             m1_a  = wx_20[17:0];
-            m1_b  = {ix_it[20][16], ix_it[20]};
             m2_a  = wx_20[17:0];
-            m2_b  = {iy_it[20][16], iy_it[20]};
             m3_a  = wy_20[17:0];
-            m3_b  = {iy_it[20][16], iy_it[20]};
         end else begin
             mwx_a = {13'd0, fx_pipe[10]};
             mwx_b = {1'b0, dvgx[16:0]};
             mwy_a = {13'd0, fx_pipe[10]};
             mwy_b = {1'b0, dvgy[16:0]};
-            m1_a  = {ix_d[20][16], ix_d[20]};
-            m1_b  = {ix_d[20][16], ix_d[20]};
-            m2_a  = {ix_d[20][16], ix_d[20]};
-            m2_b  = {iy_d[20][16], iy_d[20]};
-            m3_a  = {iy_d[20][16], iy_d[20]};
-            m3_b  = {iy_d[20][16], iy_d[20]};
+            m1_a  = {ix_it[20][16], ix_it[20]};
+            m2_a  = {ix_it[20][16], ix_it[20]};
+            m3_a  = {iy_it[20][16], iy_it[20]};
         end
     end
 
@@ -934,28 +953,53 @@ module engine_pass (
     reg  [19:0] hi_xx, hi_xy, hi_yy, hi_bx, hi_by;
     reg  [14:0] up_xx, up_xy, up_yy, up_bx, up_by;
 
-    wire clear_lo = first_pipe[22];
-    wire clear_hi = first_pipe[23];
+    // clear the halves through the flop reset, as for the residual sum
+    reg zero_lo, zero_hi;
 
     always @(posedge clk) begin
+        zero_lo <= valid_pipe[20] && first_pipe[20];
+        zero_hi <= valid_pipe[21] && first_pipe[21];
+    end
+
+    wire [19:0] next_xx = hi_xx + {{5{up_xx[14]}}, up_xx[14:0]} + lo_xx[21];
+    wire [19:0] next_xy = hi_xy + {{5{up_xy[14]}}, up_xy[14:0]} + lo_xy[21];
+    wire [19:0] next_yy = hi_yy + {{5{up_yy[14]}}, up_yy[14:0]} + lo_yy[21];
+    wire [19:0] next_bx = hi_bx + {{5{up_bx[14]}}, up_bx[14:0]} + lo_bx[21];
+    wire [19:0] next_by = hi_by + {{5{up_by[14]}}, up_by[14:0]} + lo_by[21];
+
+    always @(posedge clk) begin
+        if (zero_lo) begin
+            lo_xx <= 22'd0;
+            lo_xy <= 22'd0;
+            lo_yy <= 22'd0;
+            lo_bx <= 22'd0;
+            lo_by <= 22'd0;
+        end else if (valid_pipe[22] && out_pipe[22]) begin
+            lo_xx <= {1'b0, lo_xx[20:0]} + m1_p[20:0];
+            lo_xy <= {1'b0, lo_xy[20:0]} + m2_p[20:0];
+            lo_yy <= {1'b0, lo_yy[20:0]} + m3_p[20:0];
+            lo_bx <= {1'b0, lo_bx[20:0]} + m4_p[20:0];
+            lo_by <= {1'b0, lo_by[20:0]} + m5_p[20:0];
+        end
         if (valid_pipe[22] && out_pipe[22]) begin
-            lo_xx <= (clear_lo ? 22'd0 : {1'b0, lo_xx[20:0]}) + m1_p[20:0];
-            lo_xy <= (clear_lo ? 22'd0 : {1'b0, lo_xy[20:0]}) + m2_p[20:0];
-            lo_yy <= (clear_lo ? 22'd0 : {1'b0, lo_yy[20:0]}) + m3_p[20:0];
-            lo_bx <= (clear_lo ? 22'd0 : {1'b0, lo_bx[20:0]}) + m4_p[20:0];
-            lo_by <= (clear_lo ? 22'd0 : {1'b0, lo_by[20:0]}) + m5_p[20:0];
             up_xx <= m1_p[35:21];
             up_xy <= m2_p[35:21];
             up_yy <= m3_p[35:21];
             up_bx <= m4_p[35:21];
             up_by <= m5_p[35:21];
         end
-        if (valid_pipe[23] && out_pipe[23]) begin
-            hi_xx <= (clear_hi ? 20'd0 : hi_xx) + {{5{up_xx[14]}}, up_xx[14:0]} + lo_xx[21];
-            hi_xy <= (clear_hi ? 20'd0 : hi_xy) + {{5{up_xy[14]}}, up_xy[14:0]} + lo_xy[21];
-            hi_yy <= (clear_hi ? 20'd0 : hi_yy) + {{5{up_yy[14]}}, up_yy[14:0]} + lo_yy[21];
-            hi_bx <= (clear_hi ? 20'd0 : hi_bx) + {{5{up_bx[14]}}, up_bx[14:0]} + lo_bx[21];
-            hi_by <= (clear_hi ? 20'd0 : hi_by) + {{5{up_by[14]}}, up_by[14:0]} + lo_by[21];
+        if (zero_hi) begin
+            hi_xx <= 20'd0;
+            hi_xy <= 20'd0;
+            hi_yy <= 20'd0;
+            hi_bx <= 20'd0;
+            hi_by <= 20'd0;
+        end else if (valid_pipe[23] && out_pipe[23]) begin
+            hi_xx <= next_xx;
+            hi_xy <= next_xy;
+            hi_yy <= next_yy;
+            hi_bx <= next_bx;
+            hi_by <= next_by;
         end
     end
 
@@ -992,11 +1036,11 @@ module engine_pass (
 
     always @(posedge clk)
         if (pass_end) begin
-            sv_gxx <= {(clear_hi ? 20'd0 : hi_xx) + {{5{up_xx[14]}}, up_xx[14:0]} + lo_xx[21], lo_xx[20:0]};
-            sv_gxy <= {(clear_hi ? 20'd0 : hi_xy) + {{5{up_xy[14]}}, up_xy[14:0]} + lo_xy[21], lo_xy[20:0]};
-            sv_gyy <= {(clear_hi ? 20'd0 : hi_yy) + {{5{up_yy[14]}}, up_yy[14:0]} + lo_yy[21], lo_yy[20:0]};
-            sv_bx  <= {(clear_hi ? 20'd0 : hi_bx) + {{5{up_bx[14]}}, up_bx[14:0]} + lo_bx[21], lo_bx[20:0]};
-            sv_by  <= {(clear_hi ? 20'd0 : hi_by) + {{5{up_by[14]}}, up_by[14:0]} + lo_by[21], lo_by[20:0]};
+            sv_gxx <= {next_xx, lo_xx[20:0]};
+            sv_gxy <= {next_xy, lo_xy[20:0]};
+            sv_gyy <= {next_yy, lo_yy[20:0]};
+            sv_bx  <= {next_bx, lo_bx[20:0]};
+            sv_by  <= {next_by, lo_by[20:0]};
         end
 
 endmodule
