@@ -169,7 +169,7 @@ The fetch unit serves one patch per engine at a time. ``pw_done`` pulses one cyc
 
 The fetch unit reads the rows ``mirror(y)`` with the words that hold the mirrored columns, crosses them through the SRAM request and response FIFOs and unpacks the pixels three at a time. A request is ``{addr[20:0], words[3:0], tag[7:0]}`` for 1 to 10 consecutive words, and a response is ``{tag[7:0], last, data[35:0]}``. Four engines need about 1.8 patch pixels per ``clk_trk`` cycle at the worst case, so one pixel per cycle would not keep up. Rows may arrive in any order. On ``abort`` it finishes the SRAM reads already issued and discards their data.
 
-The point table drives ``engine_abort`` from five identical flops, one for each engine and one for the fetch unit, so that each copy can be placed beside the logic that it stops. The point table unit testbench fails when the copies differ in any cycle. The fetch unit's ``idle`` output is registered, because it runs across the channel to the point table. It is low in the two cycles after an ``abort`` and follows the fetch one cycle late after that. The point table reads it from the third cycle after its ``engine_abort``, so a cut or an abort ends one cycle after the fetch has drained. ``tb/top/abort_wait_check.v`` holds this in every top-level case of the RTL: whenever the point table leaves its abort or cutoff state, the engines and the fetch unit were idle in the cycle in which it decided (``testplan.rst``).
+Each engine keeps a registered copy of the batch settings that it reads (``set_width``, ``set_height``, ``set_huber_k``, ``set_iter_max``, ``set_stop_eps``), one cycle behind the buffer manager's registers. The settings change only at a batch start, while every engine is idle, and a simulation check in ``track_engine`` stops the run when a copy differs from the settings while its engine works or is offered a task. The point table drives ``engine_abort`` from five identical flops, one for each engine and one for the fetch unit, so that each copy can be placed beside the logic that it stops. The point table unit testbench fails when the copies differ in any cycle. The fetch unit's ``idle`` output is registered, because it runs across the channel to the point table. It is low in the two cycles after an ``abort`` and follows the fetch one cycle late after that. The point table reads it from the third cycle after its ``engine_abort``, so a cut or an abort ends one cycle after the fetch has drained. ``tb/top/abort_wait_check.v`` holds this in every top-level case of the RTL: whenever the point table leaves its abort or cutoff state, the engines and the fetch unit were idle in the cycle in which it decided (``testplan.rst``).
 
 Engines, solver and point table
 -------------------------------

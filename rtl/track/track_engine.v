@@ -64,6 +64,37 @@ module track_engine (
     input  wire [11:0]  sr_dy
 );
 
+    // Copy the batch settings beside the engine, because the buffer manager
+    // that holds them sits across the channel. They change only when a batch
+    // starts, while every engine is idle and long before its first task, so
+    // the copy's cycle of lag is never seen. Each copy is kept, or synthesis
+    // would merge the copies of a channel's engines into one.
+    reg [10:0] width;
+    reg [9:0]  height;
+    reg [15:0] huber_k;
+    reg [3:0]  iter_max;
+    reg [3:0]  stop_eps;
+
+    (* keep *)
+    always @(posedge clk) begin
+        width    <= set_width;
+        height   <= set_height;
+        huber_k  <= set_huber_k;
+        iter_max <= set_iter_max;
+        stop_eps <= set_stop_eps;
+    end
+
+`ifndef SYNTHESIS
+    // check that the copy never lags while the engine takes or runs a task
+    always @(posedge clk)
+        if (rst_n && (!idle || task_valid) &&
+            {width, height, huber_k, iter_max, stop_eps} !=
+            {set_width, set_height, set_huber_k, set_iter_max, set_stop_eps}) begin
+            $display("FAIL track_engine: settings copy differs from the batch settings while the engine works");
+            $fatal(1);
+        end
+`endif
+
     // Every task runs levels 2, 1 and 0 from a zero displacement, so the
     // iteration count and residual code are those of level 0.
     engine_core core (
@@ -71,11 +102,11 @@ module track_engine (
         .rst_n         (rst_n),
         .abort         (abort),
         .idle          (idle),
-        .set_width     (set_width),
-        .set_height    (set_height),
-        .set_huber_k   (set_huber_k),
-        .set_iter_max  (set_iter_max),
-        .set_stop_eps  (set_stop_eps),
+        .set_width     (width),
+        .set_height    (height),
+        .set_huber_k   (huber_k),
+        .set_iter_max  (iter_max),
+        .set_stop_eps  (stop_eps),
         .task_valid    (task_valid),
         .task_ready    (task_ready),
         .task_ctx      (),
