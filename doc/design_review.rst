@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row below is a fault that a failing case showed, with the fix that the specification now carries and the test or run that covers it. Rows 1 to 7 come from the first review of the plan, rows 8 to 12 from a second review, rows 13 to 16 from cases worked while the interfaces were fixed, rows 17 to 19 from cases worked on the pin timing after the third full-size run, row 20 from the rate sign-off, row 21 from a top-level case that fails on the present RTL, and rows 22 to 25 from cases worked through the residual and iteration count of record format 2. Test cases are folders under ``tests/cases``, and their status is in the README.
+The plan was reviewed before design work by working concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row below is a fault that a failing case showed, with the fix that the specification now carries and the test or run that covers it. Rows 1 to 7 come from the first review of the plan, rows 8 to 12 from a second review, rows 13 to 16 from cases worked while the interfaces were fixed, rows 17 to 19 from cases worked on the pin timing after the third full-size run, row 20 from the rate sign-off, row 21 from a top-level case that fails on the present RTL, and rows 22 to 25 from cases worked through the residual and iteration count of record format 2, and row 26 from cases worked through the engine changes for timing closure. Test cases are folders under ``tests/cases``, and their status is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +137,11 @@ The plan was reviewed before design work by working concrete cases through it: r
      - low
      - Each engine context clears its count and sum when a level starts, so a level track without an iteration pass has a count of 0 and a residual of 0.
      - ``residual_iter_zero``; model unit test group ``iter zero``
+   * - 26
+     - A cut or a clock loss aborts the engines one to three cycles after the fetch unit's ``pw_done`` for a patch. The engine delays the pulse by four cycles and clears its patch counts at the abort, so the late pulse counts the context's outstanding patches down from 0 to 3. The context is never free again, the engine never reports idle, and the point table waits in its cutoff or abort state until a system reset. The top-level cases and the engine unit test placed no abort in that window.
+     - high
+     - The engine drops every done pulse still in its delay at an abort.
+     - ``tb/unit/engine/tb_abort_done.v`` in ``tb/unit/engine/run.sh``, aborts one to five cycles after a done pulse, which fails on the former RTL for one to three cycles
 
 Changes for timing closure
 --------------------------
@@ -168,3 +173,21 @@ Changes that alter a unit's structure, a pipeline or a crossing were reviewed be
    * - ``engine_abort`` copies
      - Abort and cutoff: the five copies share one input, clock and reset, so they cannot differ, and each engine and the fetch unit see the value of the former single flop in the same cycle.
      - ``tb/unit/table`` (copies check, caught the planted fault ``abort_copy``), ``cutoff_early``, ``frame_before_cutoff``, ``clock_loss_tracking`` with ``abort_wait_check``
+   * - Engine stages 16 to 20 shared by the prologue and the iteration
+     - One context in its prologue and the other iterating: a pass of the other kind starts only when all 24 stages are empty, and the stage multiplexer changes a cycle after the pass mode, so no item is in stages 15 and 16 when it changes. After an abort nothing issues until the context checks again.
+     - ``tb/unit/engine`` model vectors and every top-level case; no planted fault targets the multiplexer
+   * - Sums cleared through the flop reset a stage ahead
+     - Back-to-back passes are at least 6 cycles apart, so the sums are taken 5 cycles and the residual sum 4 cycles before the next clear takes effect. An abort in the clear cycle clears sums that are dropped anyway.
+     - ``tb/unit/engine`` and its planted fault ``zero_hi_e``
+   * - One residual coder on the sums register
+     - The residual sum is loaded 15 cycles after the last issue, its code has settled 3 cycles later, and the solver can take the pass 9 cycles after the load. With ``ITER_MAX`` 0 the context keeps the zero written when the level starts.
+     - settle check in ``engine_core``, planted faults of ``tb/unit/engine``, ``residual_iter_zero``
+   * - Geometry registers outside the reset processes
+     - During reset the context state is idle and no task is taken, so the registers write what they did before. They had no reset value before either.
+     - ``reset_mid_batch``; ``four_state`` was not run on the change
+   * - Settings copy in each engine
+     - ``batch_start`` and the settings change on one edge, and the point table's sweep of 384 slots and its first decisions put the first task about 390 cycles later. After a cut or an abort the batch ends only when every engine is idle.
+     - simulation check in ``track_engine`` in every top-level case, which fails ``basic`` with a planted stale copy of ``HUBER_K``; no case starts a batch with new settings directly after a cut batch
+   * - Engine abort in every engine state
+     - Aborts in the clear cycle, the result load cycle and in mid-pass were worked by reasoning only. An abort just after a done pulse is row 26.
+     - one random abort per engine unit run and one or two per top-level case

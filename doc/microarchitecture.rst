@@ -213,7 +213,7 @@ The point table hands a track to an engine context and takes its result back.
      - 4, 16
      - iteration count and residual code of level 0, zero when level 0 did not run
 
-Each engine also sums ``psi*r`` over the window on a sixth registered multiplier, beside the five sums and with the same split accumulator, so no pass gets longer. Each context keeps the sum of its last iteration pass, clears it and its pass count when a level starts, and codes it in the two cycles after the solver takes the pass, so the result register takes the code without waiting. The point table keeps each slot's count and code in a 512 x 20 table of its own, written only by a forward result that passed and read beside the result word when the record is written, with zeros forced for status 6 and 7.
+Each engine also sums ``psi*r`` over the window on a sixth registered multiplier, beside the five sums and with the same split accumulator, so no pass gets longer. One coder on the sums register codes the residual sum of each iteration pass before the solver can take the pass, and each context keeps the 16-bit code of its last iteration pass. A context clears its code and pass count when a level starts, so the result register takes the code without waiting. The point table keeps each slot's count and code in a 512 x 20 table of its own, written only by a forward result that passed and read beside the result word when the record is written, with zeros forced for status 6 and 7.
 
 Engines send the five sums of every pass to the solver of their channel and get back a status and the update.
 

@@ -104,7 +104,14 @@ module engine_pass (
             w1_valid  <= pw_valid;
             w2_valid  <= w1_valid;
             w3_valid  <= w2_valid;
-            done_pipe <= {done_pipe[2:0], pw_done};
+
+            // Drop done pulses still in the pipe at an abort, which clears
+            // the patch counts, or a late pulse would count one below zero
+            // and leave the context waiting for good.
+            if (abort)
+                done_pipe <= 4'd0;
+            else
+                done_pipe <= {done_pipe[2:0], pw_done};
         end
 
     // The fetch unit pulses pw_done the cycle after the last write, when the

@@ -142,6 +142,18 @@ fi
 
 run_solver "$ROOT/rtl/track/solver.v" "$BUILD/solver.log"
 check_log "$BUILD/solver.log" || fail "solver corner cases, see $BUILD/solver.log"
+
+# abort one to five cycles after a patch done pulse
+echo "run.sh: abort after a done pulse"
+iverilog -g2005 -o "$BUILD/tb_abort_done" -s tb_abort_done "$ROOT/tb/unit/engine/tb_abort_done.v" \
+    "$ROOT/rtl/track/engine_core.v" "$ROOT/rtl/track/engine_pass.v" "$ROOT/rtl/track/track_mult.v" \
+    || fail "Icarus build of tb_abort_done"
+for gap in 1 2 3 4 5; do
+    vvp -n "$BUILD/tb_abort_done" +gap=$gap > "$BUILD/abort_done_$gap.log" 2>&1
+    grep '^PASS:\|FAIL' "$BUILD/abort_done_$gap.log"
+    check_log "$BUILD/abort_done_$gap.log" || fail "abort $gap cycles after a done pulse, see $BUILD/abort_done_$gap.log"
+done
+
 run_icarus "$VECTORS" "$RTL" "$BUILD/icarus.log"
 check_log "$BUILD/icarus.log" || fail "Icarus run, see $BUILD/icarus.log"
 run_verilator "$VECTORS" "$BUILD/verilator.log"
