@@ -12,7 +12,7 @@ RTL      = $(wildcard rtl/common/*.v rtl/video/*.v rtl/memory/*.v rtl/track/*.v 
 
 .PHONY: test lint model-test unit top-test synth pack iologic constraints faults release pnr seeds model clean \
         signoff signoff-crossings signoff-selftest signoff-netlist signoff-coverage signoff-four-state signoff-full-length \
-        signoff-worst-rate signoff-netlist-clock-loss signoff-netlist-reset
+        signoff-worst-rate signoff-netlist-clock-loss signoff-netlist-reset signoff-netlist-reset-qspi
 
 # CI: every check that must pass on every change, side by side
 test:
@@ -89,6 +89,9 @@ signoff-netlist-clock-loss: $(BUILD)/synth/talus_top.json
 signoff-netlist-reset: $(BUILD)/synth/talus_top.json
 	NETLIST_JSON=$(abspath $(BUILD))/synth/talus_top.json bash flow/signoff/netlist_smoke.sh verilator reset_mid_batch
 
+signoff-netlist-reset-qspi: $(BUILD)/synth/talus_top.json
+	NETLIST_JSON=$(abspath $(BUILD))/synth/talus_top.json bash flow/signoff/netlist_smoke.sh verilator reset_qspi
+
 signoff-coverage:
 	bash flow/signoff/coverage.sh
 
@@ -105,8 +108,8 @@ signoff-worst-rate:
 # checked on the routed seeds afterwards.
 signoff: $(BUILD)/synth/talus_top.json
 	$(MAKE) signoff-selftest
-	$(MAKE) -j8 seeds signoff-netlist signoff-netlist-clock-loss signoff-netlist-reset signoff-coverage \
-	    signoff-four-state signoff-full-length signoff-worst-rate
+	$(MAKE) -j9 seeds signoff-netlist signoff-netlist-clock-loss signoff-netlist-reset signoff-netlist-reset-qspi \
+	    signoff-coverage signoff-four-state signoff-full-length signoff-worst-rate
 	$(MAKE) signoff-crossings
 	@echo "signoff: all checks passed"
 

@@ -267,9 +267,36 @@ module tb_top;
                            address[7:0] <= 8'h14);
     endfunction
 
+    // With +qspi_cuts every host access follows a transfer that CS_N cuts
+    // short, 2 ns after CS_N rose, so the QSPI front end is reset alone in
+    // mid-traffic. Cut writes of SCRATCH and cut reads of ID alternate, and
+    // their clock counts step through every length that changes nothing.
+    integer qspi_cuts, cut_writes, cut_reads;
+    reg [31:0] cut_value;
+    initial begin
+        if (!$value$plusargs("qspi_cuts=%d", qspi_cuts)) qspi_cuts = 0;
+        cut_writes = 0;
+        cut_reads = 0;
+    end
+
+    task cut_transfer;
+        begin
+            host.deselect = 2.0;
+            if (cut_writes <= cut_reads) begin
+                host.write_cut(16'h0005, 32'hC0DE_0000 | cut_writes, 1 + cut_writes % 13);
+                cut_writes = cut_writes + 1;
+            end else begin
+                host.read_cut(16'h0000, 1 + cut_reads % 21, cut_value);
+                cut_reads = cut_reads + 1;
+            end
+            host.deselect = 50.0;
+        end
+    endtask
+
     task apply_event;
         input integer n;
         begin
+            if (qspi_cuts != 0 && (ev_op[n] == 0 || ev_op[n] == 5)) cut_transfer;
             case (ev_op[n])
                 0: begin
                     host.write_reg(ev_a[n][15:0], ev_b[n]);
@@ -426,6 +453,14 @@ module tb_top;
             end
         $display("tb: all %0d events applied (%0d writes, %0d reads, %0d resets) at %.1f ns", ev_count, writes, reads,
                  resets, $realtime);
+        if (qspi_cuts != 0) begin
+            if (cut_writes + cut_reads == 0) begin
+                $display("FAIL tb: +qspi_cuts is set but no host access was cut");
+                $fatal(1);
+            end
+            $display("tb: %0d writes and %0d reads cut by CS_N, each followed 2 ns later by an access", cut_writes,
+                     cut_reads);
+        end
     end
 
     // end of test and time-outs
