@@ -31,7 +31,7 @@ It builds the netlist once (``make synth``), then runs CI (``make test``) beside
      - ``make signoff-crossings``
      - 45 s per seed
    * - netlist cases, built once and run side by side
-     - ``make signoff-netlist``, ``signoff-netlist-clock-loss``, ``signoff-netlist-reset``
+     - ``make signoff-netlist``, ``signoff-netlist-clock-loss``, ``signoff-netlist-reset``, ``signoff-netlist-reset-qspi``
      - 23 min to build, then 88 min for ``basic``, 86 min for ``clock_loss_tracking`` and 52 min for ``reset_mid_batch`` (third release 1.1 run, beside the seeds)
    * - line coverage
      - ``make signoff-coverage``
@@ -67,7 +67,7 @@ Checks and bars
      - every listed crossing is found, every cross-clock input is listed, every routed delay is below its bound
    * - netlist cases
      - ``netlist_smoke.sh``
-     - ``basic``, ``clock_loss_tracking`` and ``reset_mid_batch`` pass on the synthesized netlist, each channel compared word for word
+     - ``basic``, ``clock_loss_tracking``, ``reset_mid_batch`` and ``reset_qspi`` pass on the synthesized netlist, each channel compared word for word
    * - coverage
      - ``coverage.sh``
      - 90% of the RTL lines, every case passing
@@ -150,9 +150,9 @@ Netlist smoke test
 
 ``netlist_smoke.sh [verilator|icarus] [CASE]`` runs one case (``basic`` by default) with the top-level testbench on the netlist that ``make synth`` wrote to ``build/synth/talus_top.json``, which is the netlist that place and route reads. ``NETLIST_JSON`` names another one. The case runner generates the vectors and judges the run as for the RTL.
 
-The simulation is built by ``netlist_build.sh [verilator|icarus]``, which checks the cell models below, writes the JSON netlist as Verilog to ``build/signoff/netlist`` and compiles it with the testbench. ``netlist_smoke.sh`` keys that build on the contents of the netlist, the testbench, the cell models and the build script, and rebuilds only when the key changes. The three netlist targets of the release run side by side on one build. The first case to start builds under a lock, and the others wait for it. The Verilator build takes about 13 minutes.
+The simulation is built by ``netlist_build.sh [verilator|icarus]``, which checks the cell models below, writes the JSON netlist as Verilog to ``build/signoff/netlist`` and compiles it with the testbench. ``netlist_smoke.sh`` keys that build on the contents of the netlist, the testbench, the cell models and the build script, and rebuilds only when the key changes. The four netlist targets of the release run side by side on one build. The first case to start builds under a lock, and the others wait for it. The Verilator build takes about 13 minutes.
 
-The cases are chosen for what synthesis can change. Synthesis merges flops with the same inputs, and it has merged the reset synchronizers of the two channels once, so ``clock_loss_tracking`` (camera A lost while both channels track) shows that a loss still resets one channel alone, and ``reset_mid_batch`` (``RESET_N`` in mid-batch, with the SRAM command check of the testbench) shows that every domain of the netlist enters and leaves reset as the RTL does.
+The cases are chosen for what synthesis can change. Synthesis merges flops with the same inputs, and it has merged the reset synchronizers of the two channels once, so ``clock_loss_tracking`` (camera A lost while both channels track) shows that a loss still resets one channel alone, and ``reset_mid_batch`` (``RESET_N`` in mid-batch, with the SRAM command check of the testbench) shows that every domain of the netlist enters and leaves reset as the RTL does. ``reset_qspi`` resets the QSPI front end alone, by a transfer that ``CS_N`` cuts short before every host access, while both channels track. Whole transfers cannot show a lost clear on bit 0 of the bit counter, because a write takes 14 clocks and a read 22, so that bit is already 0 when ``CS_N`` rises.
 
 The netlist holds the vendor cells below, and each needs a simulation model:
 
@@ -240,7 +240,7 @@ Not checked
 * The crossing inside a dual-clock block RAM, which has no routed path.
 * Which register of the buffer manager feeds which reader, where synthesis removed the register names. The line for those registers accepts any of them into the forwarder, the record buffer and the channel tag registers of the same channel with the bus bound, so a descriptor field read without waiting for its toggle would pass. The instance path of such a cell comes from the name that synthesis gave it after a neighbouring net, which can name a neighbouring unit (a buffer manager register is called ``channel_a.forwarder.next_d...``), so that line trusts the channel and the file only.
 * Metastability rates. The bounds keep a synchronizer's input path short, but the resolution time of the ECP5 flop is not published, so no MTBF is computed.
-* A clock return at its worst phase, a reset during an outage, a frame error and the QSPI reset on the netlist. The netlist runs of ``make release`` cover a system reset in mid-batch, and a clock loss that aborts a running batch, with its return, the resumed header and the seeds after it. They stop camera A's clock only, so a merge that made channel A follow channel B's clock-loss reset would pass them. A loss of camera B (``clock_return``) and a late clock start (``clock_late_start``) passed once on the release 1.1 netlist outside ``make release`` (``runs/signoff-netlist.md``), and are not repeated by it, because each takes 40 to 90 minutes.
+* A clock return at its worst phase, a reset during an outage and a frame error on the netlist. The netlist runs of ``make release`` cover a system reset in mid-batch, a reset of the QSPI front end alone in mid-traffic, and a clock loss that aborts a running batch, with its return, the resumed header and the seeds after it. They stop camera A's clock only, so a merge that made channel A follow channel B's clock-loss reset would pass them. A loss of camera B (``clock_return``) and a late clock start (``clock_late_start``) passed once on the release 1.1 netlist outside ``make release`` (``runs/signoff-netlist.md``), and are not repeated by it, because each takes 40 to 90 minutes.
 * Unknown values under Verilator, which has two states. The four-state check runs under Icarus only.
 * A block RAM read on the same edge as a write to the same address through the other port. The device leaves the word undefined, while ``dp16kd.v`` returns the old one, so the netlist run would not expose a design that depends on it.
 * Continuous assignments and port connections, which line coverage does not count. Toggle coverage is not measured.

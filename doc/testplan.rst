@@ -27,6 +27,8 @@ You run one top-level case with ``tb/top/run_case.sh SIMULATOR CASE``, where ``S
      - the same for write commands
    * - ``+resume_frames=N``
      - bound on the time from a clock return to the resumed header, in frame periods of that sensor, 2 by default
+   * - ``+qspi_cuts=1``
+     - every host access is preceded by a transfer that ``CS_N`` cuts short and starts 2 ns after ``CS_N`` rose. Cut writes of ``SCRATCH`` (1 to 13 clocks, data ``0xC0DE_0000`` and up) alternate with cut reads of ``ID`` (1 to 21 clocks). The run fails when no access was cut
 
 A case that contains ``two_run.txt`` runs twice. The first run records the timed-out slots, the model then writes the vectors again with ``--timeouts``, and the second run compares every word. In the first run a read of ``STATUS``, ``IRQ_STATUS`` or a counter that differs from the model is printed and not compared, because the model does not know the late blocks yet. A case can also hold ``plusargs.txt``, whose plusargs the script adds to every run of the case.
 
@@ -217,8 +219,8 @@ Every case runs two drifting sensors of 128x96 with the reset settings unless it
      - Frame 3 is 20 lines long, so its ``FV`` falls before the cutoff line while the batch of frame 2 runs. Two runs, with the timed-out records checked as in ``cutoff_early``
      - the same, for a short next frame
    * - ``reset_qspi``
-     - ``RESET_N`` after a write of ``SCRATCH`` with ``SCLK`` stopped, then ``SCRATCH`` reads 0, a new write lands and reads back
-     - each reset alone, an access after it
+     - ``RESET_N`` after a write of ``SCRATCH`` with ``SCLK`` stopped, then ``SCRATCH`` reads 0, a new write lands and reads back. Each of its 57 host accesses follows a transfer that ``CS_N`` cuts short (``+qspi_cuts=1``, 29 cut writes and 28 cut reads), so the QSPI front end is reset alone 2 ns before every access. 25 of them, writes and reads of ``SCRATCH``, ``ID`` and camera registers, fall in camera A's frames 3 and 4 while both channels forward and track. Every read matches the model, and both channels are compared word for word
+     - each reset alone, in mid-traffic, an access in the first cycle after it
    * - ``reset_mid_batch``
      - ``RESET_N`` for 5 us at line 3 of camera A's frame 3, 300 us into both channels' tracking batches and while camera A writes its pyramid (``+reset_reads=AB +reset_writes=A``). Camera B's frame 3 rises exactly 2 us after ``RESET_N`` rises and is forwarded. Four frames after the reset match the model, tracking included. 150 lines of blanking, ``ITER_MAX`` 1 and ``CUTOFF`` 92 keep every other batch ahead of its cutoff
      - each reset alone, in mid-traffic, the first frame after it
@@ -306,6 +308,9 @@ Each of these checks was seen to fail with a temporary change to a copy of the t
    * - none, with ``+reset_reads=A``
      - ``reset_qspi``
      - no SRAM read in the microsecond before ``RESET_N`` falls
+   * - none, with ``+qspi_cuts=1`` on a scenario without host accesses
+     - the scenario of ``reset_qspi`` with one line-length event in place of its host accesses
+     - ``+qspi_cuts`` is set but no host access was cut
    * - batch takes ``RT_THRESH`` from the committed set at its start
      - ``rt_thresh_commit``
      - record of slot 13 in block 3 has status 0, not 1
