@@ -27,6 +27,8 @@ You run one top-level case with ``tb/top/run_case.sh SIMULATOR CASE``, where ``S
      - the same for write commands
    * - ``+resume_frames=N``
      - bound on the time from a clock return to the resumed header, in frame periods of that sensor, 2 by default
+   * - ``+qspi_cuts=1``
+     - every host access is preceded by a transfer that ``CS_N`` cuts short and starts 2 ns after ``CS_N`` rose. Cut writes of ``SCRATCH`` (1 to 13 clocks, data ``0xC0DE_0000`` and up) alternate with cut reads of ``ID`` (1 to 21 clocks). The run fails when no access was cut
 
 A case that contains ``two_run.txt`` runs twice. The first run records the timed-out slots, the model then writes the vectors again with ``--timeouts``, and the second run compares every word. In the first run a read of ``STATUS``, ``IRQ_STATUS`` or a counter that differs from the model is printed and not compared, because the model does not know the late blocks yet. A case can also hold ``plusargs.txt``, whose plusargs the script adds to every run of the case.
 
@@ -207,6 +209,9 @@ Every case runs two drifting sensors of 128x96 with the reset settings unless it
    * - ``clock_late_start``
      - Camera B's clock stays low until 136 us, after the device has left reset, and its frame 0 rises 4 us later. ``STATUS`` shows camera B absent before and present after, ``B.LOSS_COUNT`` and ``IRQ_STATUS`` bit 5 stay 0, camera B's frame 0 is forwarded 6 clocks late with a no-batch header and no resumed flag, and camera A is compared word for word throughout
      - a sensor whose clock first starts after reset is not lost and starts at its next frame
+   * - ``clock_late_reset``
+     - Camera B's clock is absent from power-up. ``RESET_N`` is pulsed for 5 us at 652 us, while camera A writes its pyramid, and again from 792 us, and camera B's clock first starts at 795 us, while ``RESET_N`` is low. ``STATUS`` shows camera B absent after the first reset and present after the second, ``B.LOSS_COUNT`` and ``IRQ_STATUS`` bit 5 stay 0, and camera B's frames 0 to 3 are forwarded with no resumed flag, seeded and tracked (``records.txt``), while camera A restarts from frame 0 after each reset and tracks again. This case is a miss: the model rejects it (see *Limits of the cases*)
+     - a sensor whose clock first starts after reset is not lost, across a system reset
    * - ``cutoff_early``
      - ``CUTOFF = 2`` for frames 3 and 4, then 92 again. Two runs. Both cameras time out points, and every timed-out record carries zero in bits 94:75, also where its forward track had finished before the cut
      - a late point list is a failure, so the batch is cut and flagged
@@ -214,8 +219,8 @@ Every case runs two drifting sensors of 128x96 with the reset settings unless it
      - Frame 3 is 20 lines long, so its ``FV`` falls before the cutoff line while the batch of frame 2 runs. Two runs, with the timed-out records checked as in ``cutoff_early``
      - the same, for a short next frame
    * - ``reset_qspi``
-     - ``RESET_N`` after a write of ``SCRATCH`` with ``SCLK`` stopped, then ``SCRATCH`` reads 0, a new write lands and reads back
-     - each reset alone, an access after it
+     - ``RESET_N`` after a write of ``SCRATCH`` with ``SCLK`` stopped, then ``SCRATCH`` reads 0, a new write lands and reads back. Each of its 57 host accesses follows a transfer that ``CS_N`` cuts short (``+qspi_cuts=1``, 29 cut writes and 28 cut reads), so the QSPI front end is reset alone 2 ns before every access. 25 of them, writes and reads of ``SCRATCH``, ``ID`` and camera registers, fall in camera A's frames 3 and 4 while both channels forward and track. Every read matches the model, and both channels are compared word for word
+     - each reset alone, in mid-traffic, an access in the first cycle after it
    * - ``reset_mid_batch``
      - ``RESET_N`` for 5 us at line 3 of camera A's frame 3, 300 us into both channels' tracking batches and while camera A writes its pyramid (``+reset_reads=AB +reset_writes=A``). Camera B's frame 3 rises exactly 2 us after ``RESET_N`` rises and is forwarded. Four frames after the reset match the model, tracking included. 150 lines of blanking, ``ITER_MAX`` 1 and ``CUTOFF`` 92 keep every other batch ahead of its cutoff
      - each reset alone, in mid-traffic, the first frame after it
@@ -303,6 +308,9 @@ Each of these checks was seen to fail with a temporary change to a copy of the t
    * - none, with ``+reset_reads=A``
      - ``reset_qspi``
      - no SRAM read in the microsecond before ``RESET_N`` falls
+   * - none, with ``+qspi_cuts=1`` on a scenario without host accesses
+     - the scenario of ``reset_qspi`` with one line-length event in place of its host accesses
+     - ``+qspi_cuts`` is set but no host access was cut
    * - batch takes ``RT_THRESH`` from the committed set at its start
      - ``rt_thresh_commit``
      - record of slot 13 in block 3 has status 0, not 1
@@ -410,7 +418,11 @@ The model rejects a host access within 2 us of a system reset and a commit withi
 
 The model predicts ``STATUS``, ``IRQ_STATUS`` and the frame, late, error and loss counters only away from the events that change them, and ``LIVE_COUNT`` only where every batch end that can land around the read leaves the same value. A change of the live count that the model cannot place, such as the seeds of the first batch, is therefore not read. The model rejects a read of ``STATUS`` in the 13.4 us after a system reset, because the specification does not say whether a clock that runs through the reset counts as present at once (the RTL counts it absent for 11.4 us). No case runs long enough for a counter to wrap at 65,536.
 
-A sensor clock that starts late is tested once after power-up, in ``clock_late_start``. The model rejects a system reset before the late clock is detected, so a late start across a system reset is not covered.
+A sensor clock that starts late is tested after power-up in ``clock_late_start``. ``clock_late_reset`` starts it across a system reset, but the model rejects every system reset before the late clock is detected, also one that ends before the clock has ever run, so the case fails when its vectors are written::
+
+    talus_model: error: scenario.txt:36: a system reset before the late clock of camera 1 is detected is not modelled
+
+The specification fixes the outcome of this case, because the present-once flag of a clock that has never run is clear. The case stays in as a miss until the model predicts it. ``STATUS`` is also predicted as present after any system reset for a clock that starts late, which this case would contradict. A run of the RTL against vectors from a copy of the model without these two limits is recorded in ``runs/late-clock-reset.md``.
 
 The first frame after a system reset is tested 2 us after ``RESET_N`` rises, the release bound of the scenarios, and the first frame after a clock return 2 us after the modelled return detection. A frame that rises within 2 us of either point is rejected by the model and not tested.
 
