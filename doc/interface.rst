@@ -387,7 +387,43 @@ SRAM bus
 
 Each bank is a pipelined no-bus-latency synchronous SRAM, so reads and writes follow each other on consecutive cycles without idle cycles. All inputs are sampled at the rising edge of the SRAM clock. A read and a write both use the data bus at the second rising edge after the command, as in any pipelined NoBL part. A cycle with ``CE_N`` low and ``WE_N`` high is a read of ``A``, and the SRAM drives its data on ``DQ`` from ``tCO`` after the first rising edge after the command until ``tDOH`` after the second. A cycle with ``CE_N`` and ``WE_N`` low is a write of ``A``, and its data is sampled on ``DQ`` at the second rising edge after the command. A write that follows a read on the next cycle therefore drives ``DQ`` only after the read data has been held past its edge. ``OE_N`` low lets the SRAM drive ``DQ``. The tracker drives ``DQ`` only for the write data cycles, and the timing budget is in ``sram_timing.rst``.
 
-Every SRAM input is launched from a register in the I/O cell of its pin on ``clk_sram``, and read data is captured in the I/O cell of each ``DQ`` pin on the ``clk_sram`` edge three cycles after its command left the pins. The SRAM clock is forwarded inverted from a PLL output that leads ``clk_sram`` by 0.556 ns. The tracker never issues a read in the cycle right after a write, nor a write in the cycle right after a read. When ``clk_sram`` logic is reset, ``CE_N``, ``WE_N`` and ``OE_N`` go high and ``DQ`` is released at the next ``clk_sram`` edge, and no command is issued until the reset ends. The system reset reaches the ``clk_sram`` logic asynchronously, so a command launched just before it arrives is still on the pins for one cycle and can reach the SRAM after ``RESET_N`` has fallen. The SRAM completes it like any other command. The testbench allows two ``clk_sram`` cycles after the fall of ``RESET_N`` for this. The routed delay of the asynchronous reset path is not checked against that allowance.
+Every SRAM input is launched from a register in the I/O cell of its pin on ``clk_sram``, and read data is captured in the I/O cell of each ``DQ`` pin on the ``clk_sram`` edge three cycles after its command left the pins. The SRAM clock is forwarded inverted from a PLL output that leads ``clk_sram`` by 0.556 ns. The tracker never issues a read in the cycle right after a write, nor a write in the cycle right after a read. When ``clk_sram`` logic is reset, ``CE_N``, ``WE_N`` and ``OE_N`` go high as the reset arrives, because the reset presets their I/O registers asynchronously. ``DQ`` is released at the next ``clk_sram`` edge, and no command is issued until the reset ends.
+
+Reset allowance
+~~~~~~~~~~~~~~~
+
+The system reset reaches the pin registers through the ``reset_n & pll_locked`` gate, the ``clk_sram`` reset synchronizer and the channel's reset copy, all of which assert asynchronously. A command that is on the pins when ``RESET_N`` falls can therefore still be taken by the SRAM until the preset has reached ``CE_N``. The SRAM completes it like any other command. You can rely on no SRAM clock edge later than the allowance below, counted from the fall of ``RESET_N`` at its pin, taking a command.
+
+.. _reset allowance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ns
+     - Source
+   * - input buffer of ``RESET_N``, ``LVCMOS18``
+     - 1.3
+     - assumed
+   * - routed nets and LUTs to the pin register preset
+     - 10.8
+     - budget, checked on every routed seed
+   * - preset to Q of the synchronizer and copy flops
+     - 1.0 x 2
+     - assumed
+   * - preset to pad, I/O register, ``LVCMOS33``
+     - 4.2
+     - assumed, as clock to pad in ``sram_timing.rst``
+   * - SRAM ``tS`` and clock to control trace mismatch
+     - 1.7
+     - assumed, 1.5 and 0.2 in ``sram_timing.rst``
+   * - allowance
+     - 20.0
+     - sum, three ``clk_sram`` periods
+
+nextpnr reports the routed nets and LUTs of this path in its SDF file but no flop preset or pad delay, so those terms are assumed figures. ``flow/signoff/reset_delay.py`` traces the routed path from ``RESET_N`` to the preset of each of the six pin registers and fails when one is missing or longer than the budget (see ``signoff.rst``). It reads the table above, so the budget and the allowance are kept only here. The budget was set from the routes of release 1.1, before this path was routed (``runs/reset-delay.md``).
+
+The testbench models no pad or routing delay, so its control pins go high in the same time step as ``RESET_N`` falls. It fails any command seen at an SRAM clock edge after the fall while ``RESET_N`` is low.
 
 SRAM layout
 -----------

@@ -80,7 +80,9 @@ The write FIFO is served first whenever it holds 64 words or more. Otherwise a r
 Reset
 -----
 
-The pin registers have no reset. The control registers (``CE_N``, ``WE_N``, ``OE_N``) and the tristate registers start at 1 from configuration, and the address and data registers at 0. The fabric stages of the controls and the tristate are reset asynchronously to 1 and also start at 1, so the first ``clk_sram`` edge cannot load a command into the pins before the reset is seen. When ``sram_rst_n`` asserts while the PLL runs, the pins are deasserted (``CE_N``, ``WE_N`` and ``OE_N`` high, ``DQ`` released) at the next ``clk_sram`` edge. A write whose command already reached the pins can then be sampled by the SRAM with ``DQ`` released. This is harmless, because every buffer is invalid after a reset. If the PLL loses lock and ``clk_sram`` stops, the pins hold their last value until the clock returns.
+The control registers (``CE_N``, ``WE_N``, ``OE_N``) and the tristate registers start at 1 from configuration, and the address and data registers at 0. The fabric stages of the controls and the tristate are reset asynchronously to 1 and also start at 1, so the first ``clk_sram`` edge cannot load a command into the pins before the reset is seen. The channel's ``sram_ctrl`` reset also presets the three control registers asynchronously through ``PD``, so ``CE_N``, ``WE_N`` and ``OE_N`` go high when it asserts, also while ``clk_sram`` is stopped. The other pin registers have no reset, and ``DQ`` is released at the next ``clk_sram`` edge. A write whose command already reached the pins can then be sampled by the SRAM with ``DQ`` released. This is harmless, because every buffer is invalid after a reset. If the PLL loses lock and ``clk_sram`` stops, the address and data pins hold their last value until the clock returns.
+
+The preset is the only user of the I/O cell's ``LSR`` on the control pins, because these pins have no tristate or input register. The output and tristate registers of a ``DQ`` pin share one ``LSR`` and one ``SRMODE`` with its input register, so a preset of the tristate alone cannot be packed, and the ``DQ`` registers are left without a reset. The preset ends on the same ``clk_sram`` edge as the reset of the fabric stages. The last stage then holds 1 for two more edges, so the pin registers load 1 whichever edge first sees the release, and the release needs no recovery margin, although the SDF file lists an ``LSR`` setup for the I/O cell.
 
 Timing budget
 -------------

@@ -218,14 +218,20 @@ module sram_ctrl #(
 
     // Pin registers in the I/O cells. Each is its own kept instance, because
     // synthesis would otherwise merge the equal tristate flops of different
-    // pins and the packer would then fail or pack the wrong flop. They have
-    // no reset, and the controls start high from configuration.
+    // pins and the packer would then fail or pack the wrong flop. The
+    // controls start high from configuration.
     wire [35:0] dq_capture;
     genvar bit_index;
 
-    (* keep *) OFS1P3BX ce_n_pin (.D(control_last[3]), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(sram_ce_n));
-    (* keep *) OFS1P3BX we_n_pin (.D(control_last[2]), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(sram_we_n));
-    (* keep *) OFS1P3BX oe_n_pin (.D(control_last[1]), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(sram_oe_n));
+    // The reset presets CE_N, WE_N and OE_N asynchronously, so a command in
+    // the stages ends at the pins as the reset arrives. The preset is the
+    // only LSR user of these I/O cells. Its release needs no recovery margin,
+    // because the last stage stays high for two edges after it. The preset
+    // has no named wire, because synthesis would give that name to the reset
+    // copy flop that drives it, and the reset check would no longer find it.
+    (* keep *) OFS1P3BX ce_n_pin (.D(control_last[3]), .SP(1'b1), .SCLK(clk), .PD(!rst_n), .Q(sram_ce_n));
+    (* keep *) OFS1P3BX we_n_pin (.D(control_last[2]), .SP(1'b1), .SCLK(clk), .PD(!rst_n), .Q(sram_we_n));
+    (* keep *) OFS1P3BX oe_n_pin (.D(control_last[1]), .SP(1'b1), .SCLK(clk), .PD(!rst_n), .Q(sram_oe_n));
 
     generate
         for (bit_index = 0; bit_index < 21; bit_index = bit_index + 1) begin : address_pins

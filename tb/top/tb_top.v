@@ -178,20 +178,20 @@ module tb_top;
 
     always @(posedge reset_n) if (go) reset_rose = $realtime;
 
-    // No SRAM command and no forwarded LV or FV while RESET_N is low. A
-    // command launched before the reset reaches the clk_sram logic can still
-    // be sampled, so the SRAM check starts two clk_sram periods after the fall.
-    localparam real SRAM_RESET_NS = 2 * 6.667;
+    // No SRAM command and no forwarded LV or FV while RESET_N is low. The
+    // SRAM check starts at the first clock edge after the fall, because the
+    // reset presets the control pins asynchronously and nothing here models
+    // the routed delay of that path.
     real reset_fell = 0.0;
 
     always @(negedge reset_n) reset_fell = $realtime;
 
-    always @(posedge sram_a_clk) if (go && reset_n === 1'b0 && $realtime - reset_fell > SRAM_RESET_NS && sram_a_ce_n !== 1'b1) begin
+    always @(posedge sram_a_clk) if (go && reset_n === 1'b0 && $realtime > reset_fell && sram_a_ce_n !== 1'b1) begin
         $display("FAIL tb: SRAM A command while RESET_N is low at %.1f ns", $realtime);
         $fatal(1);
     end
 
-    always @(posedge sram_b_clk) if (go && reset_n === 1'b0 && $realtime - reset_fell > SRAM_RESET_NS && sram_b_ce_n !== 1'b1) begin
+    always @(posedge sram_b_clk) if (go && reset_n === 1'b0 && $realtime > reset_fell && sram_b_ce_n !== 1'b1) begin
         $display("FAIL tb: SRAM B command while RESET_N is low at %.1f ns", $realtime);
         $fatal(1);
     end
