@@ -86,11 +86,13 @@ Timing of the seeds
 
 ``flow/pnr.sh`` places and routes one seed into ``build/pnr/seedN`` with the real pins and writes ``nextpnr.log``, ``report.json`` and ``talus_top.sdf``, then packs ``talus_top.bit`` when nextpnr succeeds. nextpnr has no time limit of its own, and a congested placement can route for hours, so ``flow/pnr.sh`` runs it under ``flow/pnr_watch.py``, which follows the router's progress table in the log and stops a seed whose remaining arcs have fallen by less than 2% over the last 900 s of routing time. The rule reads the router's own time column, which is wall-clock time inside the router, so it is less tied to the machine than a limit on the whole run but not free of it: a router that runs slower fills fewer arcs in 900 s. The converging seeds of the second and third release 1.1 runs lost at least 9.5% of their remaining arcs in every such window (seed 1 of the third run, under the load of the netlist simulations), about five times the bar, and the seed that did not converge held about 228,500 for 25 minutes. A wall-clock limit of ``PNR_LIMIT`` seconds (14,400 by default) stops any run as a backstop. A stopped seed counts as failed, and a progress line that the watch cannot parse stops the run too. ``make test`` replays three router logs of ``tests/cases/pnr_watch`` through the watch (``flow/pnr_watch_test.sh``): it must stop the congested one, let the converging one finish and fail on the malformed one. An earlier flow stopped a seed after a fixed 6,000 s, which on a slower machine would also stop a converging seed (``runs/release-1.1.md``). ``make signoff-crossings`` (``flow/signoff/check_crossings_seeds.sh``) checks every seed that finished routing, and fails when one of them fails, when the committed seed was not checked, or when no other seed was. ``timing_summary.py BUILD SEEDS...`` reads each seed and prints, per clock, the target and achieved frequency and the setup slack (period at the target less period at the achieved frequency), then the worst setup slack, the hold violations, the LUT4, ``TRELLIS_FF``, ``TRELLIS_COMB``, ``DP16KD``, ``MULT18X18D`` and ``TRELLIS_IO`` counts, the bitstream size and the run time that ``flow/pnr.sh`` printed into ``build/pnr-seedN.out``.
 
-After the I/O register check, ``flow/pnr.sh`` draws the placement by unit and lists the SRAM address stage hops, and the seed fails when either script cannot run.
+After the I/O register check, ``flow/pnr.sh`` draws the placement by unit, lists the SRAM address stage hops and checks the reset path to the SRAM control pins, and the seed fails when any of these scripts fails or cannot run.
 
 ``flow/placement_units.py ROUTED.json OUT.png`` reads the cell names and ``NEXTPNR_BEL`` sites of the routed design and paints every logic tile in the colour of the unit with the most cells there, channel A in full colour and channel B pale. It prints the legend in the order of the swatches under the die, then a table of every unit with its cell count, median tile and the box of its 5th to 95th percentile tiles. The unit of a cell comes from the instance path of its name. The FIFOs count with the SRAM controller, and the cells that nextpnr adds to carry chains take the unit of their slice or tile. The seed folder keeps ``units.png`` and ``units.txt``.
 
 ``address_stages.py --sdf SDF --log LOG`` traces, for each channel and each of the 21 address bits, the routed path from ``command_addr`` to ``address_stage[1]``, from there to ``address_stage[2]`` and from there to the address pin register. It prints the worst bit of each hop with its clock-to-out, routing and setup at the maximum SDF figures, and the slack against the ``clk_sram`` period. It fails when a hop or a bit is missing or a hop reaches the period. The seed folder keeps ``address_stages.txt``.
+
+``reset_delay.py --sdf SDF --log LOG`` traces the routed path back from the preset (``LSR``) of the ``CE_N``, ``WE_N`` and ``OE_N`` pin registers of both banks to the output of the ``RESET_N`` input buffer. It follows routed nets, LUT arcs and the asynchronous set or reset of each flop on the way, takes the maximum SDF figures and compares the worst path of each pin with the routed budget of the reset allowance in ``interface.rst``, which it reads from that table. It fails when a pin register, a path or a file is missing, when an SDF line or a table row cannot be parsed, when the table does not add up, when a path passes more flops than the table counts, or when a path is longer than the budget. ``--endpoint stage`` measures a design without the preset up to the reset of the flop in front of each pin register, and always fails. The seed folder keeps ``reset_delay.txt``. ``make test`` runs the check on the small SDF files of ``tests/cases/reset_delay`` (``flow/reset_delay_test.sh``), which it must pass or fail as their table lists.
 
 The timing summary takes the clock targets from the log lines ``constraining clock net`` and ``Derived frequency constraint``, and only the analysis after ``Routing complete.`` counts. Each of ``cam_a_pclk``, ``cam_b_pclk``, ``clk_sram``, ``clk_trk`` and ``qspi_sclk`` must have a result, the achieved figure must exceed the target, and the clocks of the log and of ``report.json`` must agree. A seed whose routing did not complete, whose log does not end with ``Program finished normally.``, or whose ``flow/pnr.sh`` exit status is not zero fails. ``--committed``, ``--clocks`` and ``--min-seeds`` change the committed seed, the clock list and the number of seeds required (4).
 
