@@ -25,6 +25,8 @@ You run one top-level case with ``tb/top/run_case.sh SIMULATOR CASE``, where ``S
      - each system reset must find a read command on those SRAM banks in the microsecond before ``RESET_N`` falls
    * - ``+reset_writes=A``, ``B`` or ``AB``
      - the same for write commands
+   * - ``+reset_align``
+     - each system reset waits for the next command on SRAM bank A and falls within 1 ns after its ``CE_N`` falls, before the SRAM clock edge that takes it, and the run fails when no command starts within 2 us
    * - ``+resume_frames=N``
      - bound on the time from a clock return to the resumed header, in frame periods of that sensor, 2 by default
 
@@ -288,6 +290,9 @@ Each of these checks was seen to fail with a temporary change to a copy of the t
    * - SRAM domain not reset by ``RESET_N``
      - ``reset_mid_batch``
      - SRAM A command while ``RESET_N`` is low
+   * - SRAM control pin registers without the preset
+     - ``reset_mid_batch``
+     - SRAM A command while ``RESET_N`` is low, 2.2 ns after the fall
    * - sensor side of camera A not reset by ``RESET_N``
      - ``reset_mid_batch``
      - video A ``FV`` high while ``RESET_N`` is low

@@ -144,13 +144,37 @@ module tb_top;
 
     // Report the bank traffic at each reset. A case that asks for traffic
     // with +reset_reads=A, B or AB and +reset_writes fails without it.
+    // With +reset_align the reset falls within 1 ns after the next bank A
+    // command starts on the pins, before the SRAM clock edge that takes it.
     reg [8*8-1:0] reset_reads, reset_writes;
+    reg           reset_align;
     real reset_rose;
     initial begin
         reset_rose = -1.0;
         if (!$value$plusargs("reset_reads=%s", reset_reads)) reset_reads = "";
         if (!$value$plusargs("reset_writes=%s", reset_writes)) reset_writes = "";
+        reset_align = $test$plusargs("reset_align");
     end
+
+    // wait for CE_N of bank A to fall, for at most 2 us
+    task wait_command_start;
+        integer waited;
+        reg     previous;
+        begin
+            waited = 0;
+            previous = sram_a_ce_n;
+            #1;
+            while (!(previous === 1'b1 && sram_a_ce_n === 1'b0) && waited < 2000) begin
+                previous = sram_a_ce_n;
+                waited = waited + 1;
+                #1;
+            end
+            if (waited >= 2000) begin
+                $display("FAIL tb: no SRAM A command started within 2 us of the reset event at %.1f ns", $realtime);
+                $fatal(1);
+            end
+        end
+    endtask
 
     task check_traffic;
         input [8*8-1:0] banks;
@@ -300,6 +324,10 @@ module tb_top;
                 end
                 4: begin
                     $display("tb: RESET_N low for %0d ns at %.1f ns", ev_a[n], $realtime);
+                    if (reset_align) begin
+                        wait_command_start;
+                        $display("tb: RESET_N aligned within 1 ns after a bank A command started, at %.1f ns", $realtime);
+                    end
                     reset_n = 1'b0;
                     #(ev_a[n]);
                     reset_n = 1'b1;
