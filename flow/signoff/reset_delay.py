@@ -100,7 +100,7 @@ def read_allowance(path):
     for cells in rows[1:]:
         if len(cells) < 2:
             fail("%s: unparsed allowance row %s" % (path, cells))
-        value = re.match(r"^([0-9.]+)(?: x ([0-9]+))?$", cells[1])
+        value = re.match(r"^([0-9]+(?:\.[0-9]+)?)(?: x ([0-9]+))?$", cells[1])
         if not value:
             fail("%s: unparsed allowance figure '%s' in row '%s'" % (path, cells[1], cells[0]))
         table.append((cells[0], float(value.group(1)) * int(value.group(2) or 1), int(value.group(2) or 1)))
