@@ -71,7 +71,7 @@ Met:
 | `clk_trk` margin is small | Seeds 1, 2 and 4 meet 90 MHz by 4.4% to 8.1%. The worst paths are the buffer manager's reset copy, which drives 594 flop resets and enables, and the point table's `engine_abort`. |
 | A level track takes about 2,210 cycles, not 2,025 | The prologue needs 270 cycles and each pass 4 setup cycles, so the worst-case batch takes 14.17 ms of its 16.4 ms window. |
 | I/O timing rests on assumed figures | nextpnr models no pad or I/O buffer delay on the ECP5. The SRAM, sensor, video and QSPI budgets use assumed data sheet, board and tap delay figures, each marked in `doc/budgets.rst` and `doc/sram_timing.rst`, which the board design must confirm. |
-| A command can reach the SRAM just after `RESET_N` falls | The system reset reaches the `clk_sram` logic asynchronously, so a command launched just before it still reaches the SRAM. The testbench allows two `clk_sram` cycles after the fall (`doc/interface.rst`), and the routed delay of the asynchronous reset path is not checked against that allowance. |
+| The SRAM can take a command up to 20 ns after `RESET_N` falls | The reset presets `CE_N`, `WE_N` and `OE_N` asynchronously, but it reaches them through the `clk_sram` synchronizer and the channel's reset copy. The allowance in `doc/interface.rst` is 20.0 ns, three `clk_sram` periods, of which 10.8 ns is routed delay that `flow/signoff/reset_delay.py` checks on every routed seed and 9.2 ns are assumed input buffer, flop preset, pad and SRAM figures. With the same figures release 1.1, without the preset, let the SRAM take a command up to 20.1 to 20.9 ns after the fall, against the two cycles then documented (`runs/reset-delay.md`). |
 | The netlist is simulated with nominal cell models | The netlist cases use the project's own `DP16KD`, `MULT18X18D` and `TRELLIS_IO` models, each checked against the RTL, and the sensor input delay at its nominal tap only. No Icarus run of the full netlist exists. `make release` runs a system reset and a clock loss of camera A on the netlist. A late clock start and a loss of camera B ran on it once, outside `make release`, and a reset of one domain alone has not run on it. |
 | The Icarus four-state run is short | It covers two 64x64 frames per camera, because Icarus runs the design at about 4 us of simulated time per second. |
 | `LIVE_COUNT` is predicted only where it is unambiguous | The model cannot place a batch's end more closely than its window, so `status_registers` checks the live count before frames, in steady state, during an outage and after a reset only (`runs/late-clock-live-count.md`). |
