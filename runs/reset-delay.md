@@ -29,7 +29,7 @@ With `!rst_n` written straight into the port connections, the copy keeps its nam
 | 2 | 7.213 to 7.571 ns | `sram_a_we_n` | 1.245 ns | 20.5 ns |
 | 4 | 5.696 to 7.926 ns | `sram_a_oe_n` | 0.830 ns | 20.1 ns |
 
-The last column adds to the routed figures the assumed terms of the allowance table (1.3 ns input buffer, 1.0 ns preset to Q for each of three flops, 0.1 ns pin register setup from the SDF) and the half period less the read phase (2.78 ns) after which the forwarded clock takes the command, plus 4.2 ns clock to pad. On seed 2 the worst pin of that sum is `sram_a_ce_n` (7.558 + 1.539 ns). With these assumed figures the documented two cycles were never met.
+The last column adds to the routed figures the assumed input buffer (1.3 ns) and preset to Q (1.0 ns for each of three flops) of the allowance table, the 0.1 ns setup of the pin register from the SDF, the half period less the read phase (2.78 ns) after which the forwarded clock takes the command, and 4.2 ns clock to pad. On seed 2 the worst pin of that sum is `sram_a_ce_n` (7.558 + 1.539 ns). With these assumed figures the documented two cycles were never met.
 
 With the preset, the pins rise as the reset arrives. The allowance in `doc/interface.rst` is now 20.0 ns: 1.3 ns input buffer, a routed budget of 10.8 ns, 2.0 ns for the two flops, 4.2 ns preset to pad and 1.7 ns SRAM setup and trace mismatch. The budget was set before the new path was routed. On release 1.1 the route from the reset copy to the stage flop's reset took 1.95 to 3.16 ns and the stage flop sat 0.83 to 1.68 ns from its pin register, so a route from the copy to the I/O cell was expected near 9.5 ns in all on the worst seed.
 
@@ -53,6 +53,10 @@ Without the alignment the same old design passed `reset_mid_batch`, because its 
 | testbench window after the fall | 13.3 ns | 0 ns |
 | `make constraints`, `make iologic` | PASS | PASS |
 | `reset_mid_batch` with `+reset_align` | FAIL, command 2.2 ns after the fall | PASS |
+
+## Checks run
+
+On the final RTL: `make lint`, `make synth constraints pack iologic`, `tb/unit/memory/run.sh`, the top-level cases `basic`, `reset_mid_batch`, `reset_qspi` and `reset_during_outage` under Verilator, `flow/reset_delay_test.sh` (also seen to fail when the routed budget was raised to 13.8 ns, because `over_budget.sdf` then passed), and fault row 9 of `tests/faults/table.csv`, which `reset_mid_batch` still catches with the aligned reset.
 
 ## Not checked
 
