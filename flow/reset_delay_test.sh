@@ -12,7 +12,7 @@ failed=0
 expect() {
     local name=$1 want=$2 pattern=$3 output status
     shift 3
-    output=$(python3 flow/signoff/reset_delay.py --log "$cases/nextpnr.log" "$@" 2>&1)
+    output=$(python3 flow/signoff/reset_delay.py --log "$cases/clock_lines.txt" "$@" 2>&1)
     status=$?
     echo "reset_delay_test: $name: exit $status, $(echo "$output" | tail -1)"
     if [ "$status" -ne "$want" ] || ! echo "$output" | grep -q -- "$pattern"; then
@@ -21,7 +21,7 @@ expect() {
     fi
 }
 
-for file in pass.sdf garbled.sdf missing_path.sdf over_budget.sdf bad_sum.rst nextpnr.log; do
+for file in pass.sdf garbled.sdf missing_path.sdf over_budget.sdf bad_sum.rst clock_lines.txt; do
     [ -f "$cases/$file" ] || { echo "reset_delay_test: FAIL $cases/$file missing"; exit 1; }
 done
 expect pass 0 "PASS 6 pins" --sdf "$cases/pass.sdf"

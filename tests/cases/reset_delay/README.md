@@ -1,6 +1,6 @@
 # Routed delays for the reset delay check
 
-Small SDF files in the form that nextpnr-ecp5 0.11 writes, for `flow/reset_delay_test.sh`. They are written for the test, not taken from a run. Each holds the reset path of the six SRAM control pins, from `reset_n$tr_io/O` through the `reset_n & pll_locked` LUT, the `clk_sram` reset synchronizer and the reset copy of each channel to the preset (`LSR`) of the pin register, with delays close to those of release 1.1. `nextpnr.log` holds only the `clk_sram` constraint line.
+Small SDF files in the form that nextpnr-ecp5 0.11 writes, for `flow/reset_delay_test.sh`. They are written for the test, not taken from a run. Each holds the reset path of the six SRAM control pins, from `reset_n$tr_io/O` through the `reset_n & pll_locked` LUT, the `clk_sram` reset synchronizer and the reset copy of each channel to the preset (`LSR`) of the pin register, with delays close to those of release 1.1. `clock_lines.txt` holds the two clock constraint lines of a nextpnr log that the check reads for `clk_sram`.
 
 | File | Input | The check must |
 |---|---|---|
