@@ -33,7 +33,10 @@ The last column adds to the routed figures the assumed input buffer (1.3 ns) and
 
 With the preset, the pins rise as the reset arrives. The allowance in `doc/interface.rst` is now 20.0 ns: 1.3 ns input buffer, a routed budget of 10.8 ns, 2.0 ns for the two flops, 4.2 ns preset to pad and 1.7 ns SRAM setup and trace mismatch. The budget was set before the new path was routed. On release 1.1 the route from the reset copy to the stage flop's reset took 1.95 to 3.16 ns and the stage flop sat 0.83 to 1.68 ns from its pin register, so a route from the copy to the I/O cell was expected near 9.5 ns in all on the worst seed.
 
-Seed 1 of the new netlist (`bash flow/pnr.sh build 1`, one thread) had not finished routing when this record was written, so the check has not yet run on a routed design with the preset, and the budget is not yet confirmed.
+Seed 1 of the new netlist (`bash flow/pnr.sh build 1`, one thread) had not finished routing when this record was written, so the check has not yet run on a routed design with the preset, and the budget is not yet confirmed. Its router had fallen to 18,632 remaining arcs after 2,260 s and then slowed to about 130 s per thousand arcs:
+
+    Info:     462000 |   111789     339910 |  476   524 |     18632|       6.12    2260.11|
+    Info:     467000 |   114435     342264 |  519   481 |     19011|     132.27    2743.64|
 
 ## Testbench
 
