@@ -144,13 +144,37 @@ module tb_top;
 
     // Report the bank traffic at each reset. A case that asks for traffic
     // with +reset_reads=A, B or AB and +reset_writes fails without it.
+    // With +reset_align the reset falls within 1 ns after the next bank A
+    // command starts on the pins, before the SRAM clock edge that takes it.
     reg [8*8-1:0] reset_reads, reset_writes;
+    reg           reset_align;
     real reset_rose;
     initial begin
         reset_rose = -1.0;
         if (!$value$plusargs("reset_reads=%s", reset_reads)) reset_reads = "";
         if (!$value$plusargs("reset_writes=%s", reset_writes)) reset_writes = "";
+        reset_align = $test$plusargs("reset_align");
     end
+
+    // wait for CE_N of bank A to fall, for at most 2 us
+    task wait_command_start;
+        integer waited;
+        reg     previous;
+        begin
+            waited = 0;
+            previous = sram_a_ce_n;
+            #1;
+            while (!(previous === 1'b1 && sram_a_ce_n === 1'b0) && waited < 2000) begin
+                previous = sram_a_ce_n;
+                waited = waited + 1;
+                #1;
+            end
+            if (waited >= 2000) begin
+                $display("FAIL tb: no SRAM A command started within 2 us of the reset event at %.1f ns", $realtime);
+                $fatal(1);
+            end
+        end
+    endtask
 
     task check_traffic;
         input [8*8-1:0] banks;
@@ -178,20 +202,20 @@ module tb_top;
 
     always @(posedge reset_n) if (go) reset_rose = $realtime;
 
-    // No SRAM command and no forwarded LV or FV while RESET_N is low. A
-    // command launched before the reset reaches the clk_sram logic can still
-    // be sampled, so the SRAM check starts two clk_sram periods after the fall.
-    localparam real SRAM_RESET_NS = 2 * 6.667;
+    // No SRAM command and no forwarded LV or FV while RESET_N is low. The
+    // SRAM check starts at the first clock edge after the fall, because the
+    // reset presets the control pins asynchronously and nothing here models
+    // the routed delay of that path.
     real reset_fell = 0.0;
 
     always @(negedge reset_n) reset_fell = $realtime;
 
-    always @(posedge sram_a_clk) if (go && reset_n === 1'b0 && $realtime - reset_fell > SRAM_RESET_NS && sram_a_ce_n !== 1'b1) begin
+    always @(posedge sram_a_clk) if (go && reset_n === 1'b0 && $realtime > reset_fell && sram_a_ce_n !== 1'b1) begin
         $display("FAIL tb: SRAM A command while RESET_N is low at %.1f ns", $realtime);
         $fatal(1);
     end
 
-    always @(posedge sram_b_clk) if (go && reset_n === 1'b0 && $realtime - reset_fell > SRAM_RESET_NS && sram_b_ce_n !== 1'b1) begin
+    always @(posedge sram_b_clk) if (go && reset_n === 1'b0 && $realtime > reset_fell && sram_b_ce_n !== 1'b1) begin
         $display("FAIL tb: SRAM B command while RESET_N is low at %.1f ns", $realtime);
         $fatal(1);
     end
@@ -327,6 +351,10 @@ module tb_top;
                 end
                 4: begin
                     $display("tb: RESET_N low for %0d ns at %.1f ns", ev_a[n], $realtime);
+                    if (reset_align) begin
+                        wait_command_start;
+                        $display("tb: RESET_N aligned within 1 ns after a bank A command started, at %.1f ns", $realtime);
+                    end
                     reset_n = 1'b0;
                     #(ev_a[n]);
                     reset_n = 1'b1;
