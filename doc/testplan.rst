@@ -212,7 +212,7 @@ Every case runs two drifting sensors of 128x96 with the reset settings unless it
      - Camera B's clock stays low until 136 us, after the device has left reset, and its frame 0 rises 4 us later. ``STATUS`` shows camera B absent before and present after, ``B.LOSS_COUNT`` and ``IRQ_STATUS`` bit 5 stay 0, camera B's frame 0 is forwarded 6 clocks late with a no-batch header and no resumed flag, and camera A is compared word for word throughout
      - a sensor whose clock first starts after reset is not lost and starts at its next frame
    * - ``clock_late_reset``
-     - Camera B's clock is absent from power-up. ``RESET_N`` is pulsed for 5 us at 652 us, while camera A writes its pyramid, and again from 792 us, and camera B's clock first starts at 795 us, while ``RESET_N`` is low. ``STATUS`` shows camera B absent after the first reset and present after the second, ``B.LOSS_COUNT`` and ``IRQ_STATUS`` bit 5 stay 0, and camera B's frames 0 to 3 are forwarded with no resumed flag, seeded and tracked (``records.txt``), while camera A restarts from frame 0 after each reset and tracks again. This case is a miss: the model rejects it (see *Limits of the cases*)
+     - Camera B's clock is absent from power-up. ``RESET_N`` is pulsed for 5 us at 652 us, while camera A writes its pyramid, and again from 792 us, and camera B's clock first starts at 795 us, while ``RESET_N`` is low. ``STATUS`` shows camera B absent after the first reset and present after the second, ``B.LOSS_COUNT`` and ``IRQ_STATUS`` bit 5 stay 0, and camera B's frames 0 to 3 are forwarded with no resumed flag, seeded and tracked (``records.txt``), while camera A restarts from frame 0 after each reset and tracks again
      - a sensor whose clock first starts after reset is not lost, across a system reset
    * - ``cutoff_early``
      - ``CUTOFF = 2`` for frames 3 and 4, then 92 again. Two runs. Both cameras time out points, and every timed-out record carries zero in bits 94:75, also where its forward track had finished before the cut
@@ -423,11 +423,7 @@ The model rejects a host access within 2 us of a system reset and a commit withi
 
 The model predicts ``STATUS``, ``IRQ_STATUS`` and the frame, late, error and loss counters only away from the events that change them, and ``LIVE_COUNT`` only where every batch end that can land around the read leaves the same value. A change of the live count that the model cannot place, such as the seeds of the first batch, is therefore not read. The model rejects a read of ``STATUS`` in the 13.4 us after a system reset, because the specification does not say whether a clock that runs through the reset counts as present at once (the RTL counts it absent for 11.4 us). No case runs long enough for a counter to wrap at 65,536.
 
-A sensor clock that starts late is tested after power-up in ``clock_late_start``. ``clock_late_reset`` starts it across a system reset, but the model rejects every system reset before the late clock is detected, also one that ends before the clock has ever run, so the case fails when its vectors are written::
-
-    talus_model: error: scenario.txt:36: a system reset before the late clock of camera 1 is detected is not modelled
-
-The specification fixes the outcome of this case, because the present-once flag of a clock that has never run is clear. The case stays in as a miss until the model predicts it. ``STATUS`` is also predicted as present after any system reset for a clock that starts late, which this case would contradict. A run of the RTL against vectors from a copy of the model without these two limits is recorded in ``runs/late-clock-reset.md``.
+A sensor clock that starts late is tested after power-up in ``clock_late_start`` and across a system reset in ``clock_late_reset``. The model takes a system reset that ends at least 2 us before a late clock could have been detected (its start plus 11.4 us), where the present-once flag is clear, or one that starts at least 2 us after that detection, where it is set. It rejects a reset in between, because the flag then depends on where the reset falls against the monitor's count. A late clock counts as present after a reset that starts once it runs, and as absent until its detection otherwise. When a reset is under way as the clock starts, the model widens the window of the detection to 11.4 us after the reset ends, because the reset may restart the monitor's count, and a read that meets the window is rejected.
 
 The first frame after a system reset is tested 2 us after ``RESET_N`` rises, the release bound of the scenarios, and the first frame after a clock return 2 us after the modelled return detection. A frame that rises within 2 us of either point is rejected by the model and not tested.
 

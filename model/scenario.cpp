@@ -510,10 +510,19 @@ void Model::check_guards() {
                                                            " (edge at " + std::to_string(edge / NS) + " ns)");
         if (e.op == OP_RESET) {
             if (e.a < 100) throw ScenarioError(e.source_line, "RESET_N pulse must be at least 100 ns");
-            for (int c = 0; c < 2; c++)
-                if (s_.camera[c].clock_start > 0 && e.time < s_.camera[c].clock_start + RETURN_DETECT + GUARD)
-                    throw ScenarioError(e.source_line, "a system reset before the late clock of camera " +
+            // A reset that ends before a late clock could have been detected
+            // leaves its present-once flag clear, and one that starts after
+            // the detection finds it set. Between the two the flag depends on
+            // where the reset falls against the monitor's count.
+            for (int c = 0; c < 2; c++) {
+                int64_t start = s_.camera[c].clock_start;
+                int64_t end = e.time + e.a * NS;
+                bool before = end + GUARD <= start + RETURN_DETECT;
+                bool after = e.time >= start + RETURN_DETECT + GUARD;
+                if (start > 0 && !before && !after)
+                    throw ScenarioError(e.source_line, "a system reset while the late clock of camera " +
                                                            std::to_string(c) + " is detected is not modelled");
+            }
             resets_.push_back({e.time, e.time + e.a * NS + GUARD});
         }
     }
@@ -584,8 +593,10 @@ uint32_t Model::predict_status(const Event& e) const {
         if (e.frame < 0) throw fail("STATUS is not predicted before the first frame");
         uint32_t value = 1;
         for (int cam = 0; cam < 2; cam++) {
-            // a clock that starts late is absent until the monitor has seen it run
-            bool present = s_.camera[cam].clock_start == 0 || reset != INT64_MIN;
+            // a late clock is absent until the monitor has seen it run, and
+            // present after a reset that starts once it runs
+            bool present = s_.camera[cam].clock_start == 0 ||
+                           (reset != INT64_MIN && reset > s_.camera[cam].clock_start);
             std::vector<Change> list;
             for (const Change& ch : changes_)
                 if (ch.cam == cam && (ch.kind == CHANGE_LOSS || ch.kind == CHANGE_PRESENT) && ch.lo > reset)
@@ -779,8 +790,14 @@ void Model::forward_camera(int c) {
     const SensorFrame* last_stop = nullptr;
     std::vector<int64_t> losses;
     int64_t clock_start = s_.camera[c].clock_start;
-    if (clock_start > 0)
-        add_change(c, CHANGE_PRESENT, clock_start + RETURN_DETECT - US, clock_start + RETURN_DETECT + GUARD);
+    if (clock_start > 0) {
+        // a reset under way when the clock starts may restart the monitor's count
+        int64_t detected = clock_start + RETURN_DETECT + GUARD;
+        for (auto& r : resets_)
+            if (r.first <= clock_start && r.second > clock_start)
+                detected = std::max(detected, r.second + RETURN_DETECT);
+        add_change(c, CHANGE_PRESENT, clock_start + RETURN_DETECT - US, detected);
+    }
     for (const SensorFrame& f : timeline_[c]) {
         while (reset_seen < resets_.size() && resets_[reset_seen].first < f.rise) {
             enabled_from = std::max(enabled_from, resets_[reset_seen].second);
