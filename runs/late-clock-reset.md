@@ -12,22 +12,31 @@ bash tb/top/run_case.sh verilator clock_late_reset
 
 `tests/cases/clock_late_reset` keeps camera B's clock low from power-up. `RESET_N` is pulsed for 5 us at 652.25 us, at line 50 of camera A's frame 1 while channel A writes its pyramid. It falls again at 792.25 us, camera B's clock starts at 795 us while `RESET_N` is still low, and `RESET_N` rises at 797.25 us. The settings are written and committed again after each reset, and camera B's frame 0 rises at 850 us. Reads of `STATUS`, `B.LOSS_COUNT`, `IRQ_STATUS` and the frame counters follow each reset and the last blocks, and `records.txt` requires the seeds and two tracked blocks on each camera. Camera A is compared word for word throughout.
 
-## Result with the model of the project
+## Result with the model before the fix
 
-The model refuses the case when it writes the vectors, so the case fails in 0.3 s and is a miss:
+The model refused the case when it wrote the vectors, so the case failed in 0.3 s:
 
 ```
 talus_model: error: scenario.txt:36: a system reset before the late clock of camera 1 is detected is not modelled
 run_case: FAIL clock_late_reset (verilator): model could not write the vectors
 ```
 
-The check in `Model` rejects every reset before `clock_start` plus the 11,378 ns detection and the 2 us guard, and so it also rejects a reset that ends before the clock has ever run, where the flag cannot depend on timing. The model's `STATUS` prediction has a second limit in this case. It counts a late clock as present after any system reset (`present = clock_start == 0 || reset != INT64_MIN`), so a copy of the model without the rejection predicts 7 for the read of `STATUS` at 752 us, where the specification gives 3 because camera B's clock has not started:
+The check in `Model` rejected every reset before `clock_start` plus the 11,378 ns detection and the 2 us guard, and so it also rejected a reset that ends before the clock has ever run, where the flag cannot depend on timing. The model's `STATUS` prediction had a second limit in this case. It counted a late clock as present after any system reset (`present = clock_start == 0 || reset != INT64_MIN`), so a copy of the model without the rejection predicts 7 for the read of `STATUS` at 752 us, where the specification gives 3 because camera B's clock has not started:
 
 ```
 0 1 100 5 1 7
 ```
 
-Neither the model nor the RTL was changed. The case stays in `tests/cases` as a listed miss in `doc/testplan.rst`, and CI fails on it until the model predicts it.
+## Model fix
+
+The model now takes a system reset that ends at least 2 us before a late clock could have been detected, or that starts at least 2 us after the detection, and rejects only a reset in between (commit d50186e). A late clock counts as present after a reset that starts once it runs. When a reset is under way as the clock starts, the window of the detection reaches 11.4 us past the reset's end, because the reset may restart the monitor's count. With that model, the RTL passes the case (`PASS clock_late_reset (verilator)`), and `clock_late_start`, `reset_during_outage` and the model's 338 unit tests still pass. The planted fault below was run again against the project's model and failed the case in the same way:
+
+```
+FAIL qspi: read of 0213 returned 00000001, expected 00000000 (event 32: cam 0 frame 1 line 100) at 753250.0 ns
+run_case: FAIL clock_late_reset (verilator)
+```
+
+The sections below record the run made before the fix, against a copy of the model with two lines changed.
 
 ## Run of the RTL against a copy of the model
 
@@ -82,6 +91,5 @@ The copy of the RTL was changed so that the system reset sets the present-once f
 
 ## Not checked
 
-- The case has not passed against the model of the project, and the pass above rests on two changed model lines. It is a miss until the model predicts a reset before a late clock starts.
 - The runs were made in Verilator only, on the RTL. The case has not run on the netlist or under Icarus.
 - Only camera B starts late. A clock that starts within the 2 us guard after `RESET_N` rises is not tested.
