@@ -1,10 +1,74 @@
 # Netlist smoke test
 
 ```
-make signoff-netlist signoff-netlist-clock-loss signoff-netlist-reset
+make signoff-netlist signoff-netlist-clock-loss signoff-netlist-reset signoff-netlist-reset-qspi
 ```
 
-The three targets run `flow/signoff/netlist_smoke.sh verilator CASE` for `basic`, `clock_loss_tracking` and `reset_mid_batch` on the netlist of `build/synth/talus_top.json`. The first of them to start runs `flow/signoff/netlist_build.sh`, which checks the project's own cell models against the RTL they stand for, writes the netlist as Verilog and builds it under Verilator with those models, while the others wait. Each case then runs through `tb/top/run_case.sh`, which judges it against the model as for the RTL. You can name another case, or `icarus`, on the command line.
+The four targets run `flow/signoff/netlist_smoke.sh verilator CASE` for `basic`, `clock_loss_tracking`, `reset_mid_batch` and `reset_qspi` on the netlist of `build/synth/talus_top.json`. The first of them to start runs `flow/signoff/netlist_build.sh`, which checks the project's own cell models against the RTL they stand for, writes the netlist as Verilog and builds it under Verilator with those models, while the others wait. Each case then runs through `tb/top/run_case.sh`, which judges it against the model as for the RTL. You can name another case, or `icarus`, on the command line.
+
+## Reset of the QSPI front end alone
+
+### Cause
+
+`reset_qspi` stood for the reset of one domain alone, but it pulls `RESET_N`, which resets every domain at once. The specification has two resets of one domain. The sensor side of one channel is reset by a loss of its clock, which `clock_loss_tracking` runs on the netlist. The QSPI front end is cleared by `CS_N` high, and in the top-level cases that only ever happened after whole transfers, which leave the bit counter at an even count. No case cut a transfer short while the channels ran, on the RTL or on the netlist.
+
+### Fix
+
+`tb_top.v` takes `+qspi_cuts=1`, which puts a transfer that `CS_N` cuts short before every host access and starts the access 2 ns after `CS_N` rose. Cut writes of `SCRATCH` (1 to 13 clocks) alternate with cut reads of `ID` (1 to 21 clocks). `reset_qspi` sets it in its `plusargs.txt` and adds 25 accesses in camera A's frames 3 and 4, while both channels forward and track. Its `RESET_N` part is kept, because the design review table cites it for the system reset with `SCLK` stopped. `make signoff-netlist-reset-qspi` runs the case on the netlist, and `make signoff` runs it beside the other three netlist cases (`-j9`).
+
+| | Before | After |
+|---|---|---|
+| resets in `reset_qspi` | one `RESET_N` pulse, every domain | the same pulse, and 57 resets of the QSPI front end alone, 25 of them while both channels track |
+| access right after a `CS_N` reset, top level | none | 57, each 2 ns after `CS_N` rose |
+| netlist cases in `make signoff` | three | four |
+
+On the RTL the case passed in 124 s of simulation (8 ms simulated), 240 s with the model and the Verilator build on one core:
+
+```
+tb: all 58 events applied (37 writes, 20 reads, 1 resets) at 4430822.0 ns
+tb: 29 writes and 28 reads cut by CS_N, each followed 2 ns later by an access
+video 0: all 67482 expected tokens matched at 5218581.2 ns
+video 1: all 76323 expected tokens matched at 5573077.7 ns
+PASS tb_top: 6 and 6 frames, 66432 and 75136 words, 37 writes, 20 reads, 1 resets
+```
+
+### Results on the netlist
+
+The runs used a clean export of commit 2348ae0 with the release 1.1 netlist (SHA-256 `922345f3...`, the netlist of the runs below), yosys 0.69 and Verilator 5.046. The clean netlist and the planted one below each had their own build folder, and the two were started together on four cores:
+
+    SIGNOFF_BUILD=<folder> NETLIST_JSON=<netlist> bash flow/signoff/netlist_smoke.sh verilator reset_qspi
+
+```
+netlist_build: simulation built in 1416 s
+tb: RESET_N low for 500 ns at 1112250.0 ns
+tb: all 58 events applied (37 writes, 20 reads, 1 resets) at 4430822.0 ns
+tb: 29 writes and 28 reads cut by CS_N, each followed 2 ns later by an access
+video 0: all 67482 expected tokens matched at 5218581.2 ns
+video 1: all 76323 expected tokens matched at 5573077.7 ns
+video 1: frame 5 done, 96 active lines, block of frame 3 with flags 00000000, 18 records, 18 live
+PASS tb_top: 6 and 6 frames, 66432 and 75136 words, 37 writes, 20 reads, 1 resets
+netlist_smoke: PASS reset_qspi on the synthesized netlist in 5189 s
+```
+
+| Run | Result | Simulated | Wall time |
+|---|---|---|---|
+| build of the clean netlist | cell model checks pass, 107,033 cells | none | 23.6 min, beside the build of the planted netlist |
+| `reset_qspi` | every read matched the model, all 67,482 and 76,323 expected tokens matched, both channels tracked in frames 3 to 5 (14 to 18 records a block) while the cuts ran | 6.36 ms and drain (8 ms) | 86.5 min |
+| build and case, as the script saw them | pass | | 112.6 min |
+
+### Planted netlist fault
+
+A copy of the netlist JSON had the `LSR` of one flop tied to `0`. It is bit 0 of the bit counter of `qspi_slave`, which synthesis renamed (`qspi_slave.read_start_LUT4_Z_D_LUT4_Z_1_C_LUT4_D_C_TRELLIS_FF_Q_CE_LUT4_Z_D_CCU2C_S1_S0_LUT4_Z_D_TRELLIS_FF_Q`). It was found as the counter flop clocked by `qspi_sclk`, cleared by `qspi_cs_n` and fed by its own output through an inverter. The flop then keeps its value when `CS_N` rises, so a transfer that stops after an odd number of clocks shifts the next one by a nibble. Whole transfers leave that bit at 0 and do not show the fault.
+
+| Case on the planted netlist | First failure | Wall time |
+|---|---|---|
+| `reset_qspi` | `FAIL video 0: expected 3000, got 0000 at frame 0, embedded line 0, word 128, 254181.2 ns`, the block after camera A's first frame is longer than the `WIDTH` of 128 that the host wrote, because the settings writes after the cuts went astray | 23.8 min to build, then 170 s |
+
+### Not checked
+
+- `make signoff-netlist-reset-qspi` was not run through make. The runs called the script with `NETLIST_JSON` as the target does, and `make -n` prints the same command. `make signoff` from a clean checkout has not run the four cases together.
+- The planted netlist was run on `reset_qspi` alone. That the other netlist cases miss the fault rests on the clock counts of whole transfers.
+- Each cut is followed by an access 2 ns later only. Longer `CS_N` high times between a cut and an access run in the directed test `qspi_reset`, not at the top level.
 
 ## Clock loss and system reset on the netlist
 
