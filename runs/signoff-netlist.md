@@ -63,11 +63,14 @@ A copy of the netlist JSON had the `LSR` of one flop tied to `0`. It is bit 0 of
 | Case on the planted netlist | First failure | Wall time |
 |---|---|---|
 | `reset_qspi` | `FAIL video 0: expected 3000, got 0000 at frame 0, embedded line 0, word 128, 254181.2 ns`, the block after camera A's first frame is longer than the `WIDTH` of 128 that the host wrote, because the settings writes after the cuts went astray | 23.8 min to build, then 170 s |
+| the same scenario without `plusargs.txt`, so with whole transfers only | PASS, every read and all 67,482 and 76,323 expected tokens matched | 87.5 min on the same build |
+
+The case as it stood before the cuts therefore passes on this netlist, and the cuts are what catch the fault.
 
 ### Not checked
 
 - `make signoff-netlist-reset-qspi` was not run through make. The runs called the script with `NETLIST_JSON` as the target does, and `make -n` prints the same command. `make signoff` from a clean checkout has not run the four cases together.
-- The planted netlist was run on `reset_qspi` alone. That the other netlist cases miss the fault rests on the clock counts of whole transfers.
+- The planted netlist was run on `reset_qspi` with and without the cuts only. That `basic`, `clock_loss_tracking` and `reset_mid_batch` miss the fault too rests on the clock counts of whole transfers, as in the run without the cuts.
 - Each cut is followed by an access 2 ns later only. Longer `CS_N` high times between a cut and an access run in the directed test `qspi_reset`, not at the top level.
 
 ## Clock loss and system reset on the netlist
