@@ -8,7 +8,7 @@ Three trials with placement regions missed (see `Placement regions`_), so this p
 As built
 --------
 
-The table gives where the placer put each unit on seed 1 of release 1.1 (``runs/release-1.1.md``), from ``flow/placement_units.py``, which ``flow/pnr.sh`` runs on every routed seed. Coordinates are tiles (see `Device grid`_), and the box holds 90% of the unit's cells. The SRAM controller includes the FIFOs, and the host port is the QSPI slave, the register block, the reset control and the clock monitors. The picture of the same placement is ``runs/release-1.1-seed1-units.png``, where channel A is drawn in full colour and channel B pale.
+The table gives where the placer put each unit on seed 1 of release 1.2 (``runs/release-1.2.md``), from ``flow/placement_units.py``, which ``flow/pnr.sh`` runs on every routed seed. Coordinates are tiles (see `Device grid`_), and the box holds 90% of the unit's cells. The SRAM controller includes the FIFOs, and the host port is the QSPI slave, the register block, the reset control and the clock monitors. The picture of the same placement is ``runs/release-1.2-seed1-units.png``, where channel A is drawn in full colour and channel B pale.
 
 .. list-table::
    :header-rows: 1
@@ -19,63 +19,63 @@ The table gives where the placer put each unit on seed 1 of release 1.1 (``runs/
      - Channel B cells
      - Channel B median, box (x, y)
    * - SRAM controller
-     - 2,005
-     - 16, 7; 3 to 36, 2 to 17
-     - 1,972
-     - 103, 48; 83 to 114, 9 to 63
+     - 2,080
+     - 34, 5; 5 to 66, 2 to 9
+     - 1,605
+     - 102, 28; 93 to 109, 4 to 48
    * - capture
-     - 265
-     - 85, 4; 6 to 114, 2 to 13
-     - 223
-     - 114, 64; 4 to 118, 51 to 67
+     - 212
+     - 114, 3; 10 to 117, 2 to 8
+     - 619
+     - 118, 45; 111 to 123, 37 to 64
    * - pyramid builder
-     - 3,175
-     - 47, 5; 17 to 80, 2 to 18
-     - 3,192
-     - 112, 50; 103 to 120, 41 to 62
+     - 3,167
+     - 66, 6; 28 to 93, 2 to 19
+     - 3,145
+     - 119, 52; 111 to 124, 40 to 64
    * - corner detector
-     - 4,293
-     - 113, 14; 83 to 123, 3 to 43
-     - 4,356
-     - 113, 72; 94 to 123, 53 to 83
+     - 4,321
+     - 114, 18; 87 to 123, 3 to 37
+     - 4,370
+     - 111, 74; 86 to 123, 56 to 88
    * - engines
-     - 40,999
-     - 46, 31; 8 to 100, 7 to 53
-     - 41,073
-     - 51, 77; 8 to 107, 55 to 92
+     - 38,968
+     - 34, 33; 4 to 82, 9 to 64
+     - 38,936
+     - 66, 76; 13 to 112, 52 to 92
    * - solver
-     - 3,849
-     - 84, 11; 60 to 99, 2 to 26
-     - 3,805
-     - 86, 44; 62 to 107, 28 to 65
+     - 3,796
+     - 53, 51; 46 to 63, 28 to 88
+     - 3,839
+     - 91, 48; 49 to 106, 4 to 65
    * - point table
-     - 2,156
-     - 94, 19; 52 to 117, 2 to 25
-     - 2,041
-     - 105, 74; 93 to 119, 65 to 85
+     - 2,120
+     - 86, 19; 62 to 104, 12 to 27
+     - 2,193
+     - 102, 56; 82 to 111, 45 to 69
    * - patch fetch
-     - 2,669
-     - 4, 35; 2 to 11, 6 to 63
-     - 2,599
-     - 89, 59; 79 to 100, 45 to 75
+     - 2,572
+     - 15, 8; 2 to 57, 2 to 20
+     - 2,595
+     - 95, 42; 39 to 104, 30 to 68
    * - buffer manager
-     - 1,196
-     - 117, 27; 95 to 123, 19 to 37
-     - 1,098
-     - 120, 60; 90 to 124, 44 to 79
+     - 1,085
+     - 111, 16; 86 to 120, 9 to 35
+     - 906
+     - 111, 39; 97 to 123, 32 to 59
    * - forwarder
-     - 274
-     - 110, 24; 87 to 120, 14 to 42
-     - 326
-     - 118, 66; 105 to 124, 55 to 69
+     - 484
+     - 110, 17; 87 to 120, 4 to 27
+     - 570
+     - 112, 43; 101 to 116, 37 to 49
    * - record buffer
-     - 186
-     - 114, 21; 94 to 117, 17 to 27
-     - 169
-     - 122, 67; 109 to 124, 61 to 69
+     - 118
+     - 106, 16; 84 to 116, 9 to 23
+     - 36
+     - 111, 44; 96 to 112, 42 to 46
    * - host port
-     - 1,880 (shared)
-     - 121, 37; 115 to 124, 19 to 56
+     - 1,883 (shared)
+     - 115, 28; 103 to 124, 9 to 37
      -
      -
 
