@@ -146,7 +146,7 @@ The plan was reviewed before design work by working concrete cases through it: r
 Changes for timing closure
 --------------------------
 
-Changes that alter a unit's structure, a pipeline or a crossing were reviewed before their full-size runs by working cases through the RTL against the requirements and the plan. The table gives each case, its outcome and what covers it.
+Changes that alter a unit's structure, a pipeline or a crossing were reviewed by working cases through the RTL against the requirements and the plan. The synchronizer, abort copy and engine changes were reviewed before the release 1.2 run, and the preset of the SRAM control pins after it. The table gives each case, its outcome and what covers it.
 
 .. list-table::
    :header-rows: 1
@@ -191,3 +191,21 @@ Changes that alter a unit's structure, a pipeline or a crossing were reviewed be
    * - Engine abort in every engine state
      - Aborts in the clear cycle, the result load cycle and in mid-pass were worked by reasoning only. An abort just after a done pulse is row 26.
      - one random abort per engine unit run and one or two per top-level case
+   * - Asynchronous preset of the SRAM control pins
+     - ``RESET_N`` falls before the SRAM edge that takes a read or a write: the three controls rise as the reset arrives, within the 20.0 ns allowance on every routed seed.
+     - ``reset_mid_batch`` with ``+reset_align``, ``reset_delay.py`` on every routed seed, ``flow/reset_delay_test.sh``
+   * - Asynchronous preset of the SRAM control pins
+     - ``RESET_N`` falls after the SRAM edge of a read: ``OE_N`` stops the SRAM driving, the read data is dropped and the tristate stages never drive into the read.
+     - not covered, because the aligned reset always falls before the edge
+   * - Asynchronous preset of the SRAM control pins
+     - ``RESET_N`` falls after the SRAM edge of a write and before its data reaches the pins: the tristate stage is reset and the SRAM writes a released ``DQ``, which is harmless because every buffer is invalid after a reset, but the testbench's SRAM model fails such a write as unknown data. The check bounds each pin's delay and not the skew between them, so an SRAM edge between a late ``CE_N`` and an early ``WE_N`` takes a read with ``OE_N`` high.
+     - not covered
+   * - Asynchronous preset of the SRAM control pins
+     - ``RESET_N`` rises: the preset and the fabric stages are released on the same edge from the same copy, the stages hold 1 for two more edges, and the first command reaches the pins four edges later, so a late release of the I/O cell's set input still gives 1.
+     - ``reset_mid_batch``, ``reset_during_outage``, ``clock_late_reset`` at zero release delay only
+   * - Asynchronous preset of the SRAM control pins
+     - A clock loss or a flush: neither resets the controller, so the pins are not preset and issued commands complete. A loss of PLL lock with ``clk_sram`` stopped presets the controls, while ``DQ`` keeps its last drive until the clock returns.
+     - ``clock_loss_tracking``, ``clock_loss_block``, ``clock_loss_frame``; no case drops the PLL lock
+   * - Asynchronous preset of the SRAM control pins
+     - Power-up and a four-state start: the registers start at 1, ``PD`` can only set them and their inputs start at 1. No other register shares the I/O cell's set input.
+     - ``four_state`` (armed 7 us after reset only), ``make iologic``

@@ -387,7 +387,7 @@ SRAM bus
 
 Each bank is a pipelined no-bus-latency synchronous SRAM, so reads and writes follow each other on consecutive cycles without idle cycles. All inputs are sampled at the rising edge of the SRAM clock. A read and a write both use the data bus at the second rising edge after the command, as in any pipelined NoBL part. A cycle with ``CE_N`` low and ``WE_N`` high is a read of ``A``, and the SRAM drives its data on ``DQ`` from ``tCO`` after the first rising edge after the command until ``tDOH`` after the second. A cycle with ``CE_N`` and ``WE_N`` low is a write of ``A``, and its data is sampled on ``DQ`` at the second rising edge after the command. A write that follows a read on the next cycle therefore drives ``DQ`` only after the read data has been held past its edge. ``OE_N`` low lets the SRAM drive ``DQ``. The tracker drives ``DQ`` only for the write data cycles, and the timing budget is in ``sram_timing.rst``.
 
-Every SRAM input is launched from a register in the I/O cell of its pin on ``clk_sram``, and read data is captured in the I/O cell of each ``DQ`` pin on the ``clk_sram`` edge three cycles after its command left the pins. The SRAM clock is forwarded inverted from a PLL output that leads ``clk_sram`` by 0.556 ns. The tracker never issues a read in the cycle right after a write, nor a write in the cycle right after a read. When ``clk_sram`` logic is reset, ``CE_N``, ``WE_N`` and ``OE_N`` go high as the reset arrives, because the reset presets their I/O registers asynchronously. ``DQ`` is released at the next ``clk_sram`` edge, and no command is issued until the reset ends.
+Every SRAM input is launched from a register in the I/O cell of its pin on ``clk_sram``, and read data is captured in the I/O cell of each ``DQ`` pin on the ``clk_sram`` edge three cycles after its command left the pins. The SRAM clock is forwarded inverted from a PLL output that leads ``clk_sram`` by 0.556 ns. The tracker never issues a read in the cycle right after a write, nor a write in the cycle right after a read. When the system reset or a loss of PLL lock resets the SRAM controller, ``CE_N``, ``WE_N`` and ``OE_N`` go high as the reset arrives, because the reset presets their I/O registers asynchronously. ``DQ`` is released at the next ``clk_sram`` edge, or when the clock returns if it has stopped, and no command is issued until the reset ends. A clock loss or a flush of a channel does not reset its controller, so commands already issued complete.
 
 Reset allowance
 ~~~~~~~~~~~~~~~

@@ -224,7 +224,7 @@ Every case runs two drifting sensors of 128x96 with the reset settings unless it
      - ``RESET_N`` after a write of ``SCRATCH`` with ``SCLK`` stopped, then ``SCRATCH`` reads 0, a new write lands and reads back. Each of its 57 host accesses follows a transfer that ``CS_N`` cuts short (``+qspi_cuts=1``, 29 cut writes and 28 cut reads), so the QSPI front end is reset alone 2 ns before every access. 25 of them, writes and reads of ``SCRATCH``, ``ID`` and camera registers, fall in camera A's frames 3 and 4 while both channels forward and track. Every read matches the model, and both channels are compared word for word
      - each reset alone, in mid-traffic, an access in the first cycle after it
    * - ``reset_mid_batch``
-     - ``RESET_N`` for 5 us at line 3 of camera A's frame 3, 300 us into both channels' tracking batches and while camera A writes its pyramid (``+reset_reads=AB +reset_writes=A``). Camera B's frame 3 rises exactly 2 us after ``RESET_N`` rises and is forwarded. Four frames after the reset match the model, tracking included. 150 lines of blanking, ``ITER_MAX`` 1 and ``CUTOFF`` 92 keep every other batch ahead of its cutoff
+     - ``RESET_N`` for 5 us at line 3 of camera A's frame 3, 300 us into both channels' tracking batches and while camera A writes its pyramid (``+reset_reads=AB +reset_writes=A``). ``+reset_align`` moves the reset, by up to 2 us, to fall within 1 ns after a bank A command starts. Camera B's frame 3 rises about 2 us after ``RESET_N`` rises (1,987.5 ns in the release 1.2 review run, inside the 2 us guard of the scenarios, because the alignment moves the rise too) and is forwarded. Four frames after the reset match the model, tracking included. 150 lines of blanking, ``ITER_MAX`` 1 and ``CUTOFF`` 92 keep every other batch ahead of its cutoff
      - each reset alone, in mid-traffic, the first frame after it
    * - ``reset_during_outage``
      - ``RESET_N`` while camera A's clock is stopped and during the header line of camera B's block. ``STATUS`` shows camera A absent after the reset and present after the return. The loss before the reset is cleared with the counters, camera A is lost again after the reset (``A.LOSS_COUNT`` 1, ``IRQ_STATUS`` bit 4), both channels restart from frame 0, and camera A's first block after the return carries the resumed flag

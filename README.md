@@ -57,7 +57,7 @@ Met:
 - The top-level cases cover 98.0% of the RTL's lines, against the bar of 90%. The Icarus four-state run shows no unknown control output after reset, and each of three planted unknowns is caught.
 - The synthesized netlist passes `basic`, `clock_loss_tracking` (camera A's clock stops while channel A's batch runs), `reset_mid_batch` and `reset_qspi` (29 writes and 28 reads cut by `CS_N`) in `make release`, with the other channel compared word for word and with checked models of the block RAMs, registered multipliers and pin cells. Each netlist case fails on a planted netlist fault (`runs/signoff-netlist.md`).
 - The routed crossing check passes on seeds 1, 2 and 4: 122 synchronizer and 533 bus inputs, 747 launching paths, each judged by its launching and capturing cells (`make signoff-selftest` shows it fail on planted crossings).
-- The changes for timing closure were reviewed by working cases through the RTL against the requirements and the plan, and `doc/design_review.rst` lists each case with what covers it. The review found the engine hang of row 26, now fixed and tested.
+- The changes of this release to the synchronizers, the point table, the engines and the SRAM control pins were reviewed by working cases through the RTL against the requirements and the plan, and `doc/design_review.rst` lists each case with what covers it. The review found the engine hang of row 26, now fixed and tested, and two wrong statements of `doc/interface.rst` about a flush and a stopped clock, now corrected. The model fix for `clock_late_reset` was not reviewed.
 - The model's unit tests pass (338), and the unit testbenches of every block pass. The buffer protocol model finds no error in 39.8 million states (`runs/murphi-buffers.md`).
 - The pin plan places all 191 ports in the banks that the board fixes, with matching I/O standards.
 - On full-size scenes the model tracks with a mean error of 0.022 px and a 95th percentile of 0.040 px. The residual code separates tracked points from round-trip failures as groups but not point by point (`runs/model-scenes.md`).
@@ -79,5 +79,5 @@ Met:
 | `LIVE_COUNT` is predicted only where it is unambiguous | The model cannot place a batch's end more closely than its window, so `status_registers` checks the live count before frames, in steady state, during an outage and after a reset only (`runs/late-clock-live-count.md`). |
 | Some planted faults prove little | Of the fault rows drawn in the point table, row 11 does not compile, so its catch is a build failure, and row 12 is caught only by the lint width warning and is probably equivalent in simulation. The planted clock monitor fault of `clock_late_reset` is caught by `clock_late_start` too, and no fault was found that only the new case catches. |
 | Unproved timing relations | The engine testbench checks that `sv_residual` holds until the solver takes it, a simulation check stops the run when a result takes an unsettled residual code, and another stops it when an engine's settings copy lags while the engine works. None has a formal proof. |
-| Review cases not covered by a test | No case places a pulse synchronizer event on the edge where the `clk_trk` reset copies are released, none starts a batch with new settings directly after a cut batch, and aborts in the engine's sum clear and result load cycles were worked by reasoning only (`doc/design_review.rst`). |
+| Review cases not covered by a test | No case places a pulse synchronizer event on the edge where the `clk_trk` reset copies are released, none starts a batch with new settings directly after a cut batch, and aborts in the engine's sum clear and result load cycles were worked by reasoning only. No case drops `RESET_N` after the SRAM edge of a read or a write, where the testbench's SRAM model would fail the released `DQ` of a write that the design leaves harmless, and no case drops the PLL lock. `+reset_align` moves the rise of `RESET_N` in `reset_mid_batch` too, so camera B's frame rises 1,987.5 ns after it, inside the 2 us guard of the scenarios (`doc/design_review.rst`). |
 | The SDF reader is written twice | `flow/signoff/reset_delay.py` and `flow/signoff/check_crossings.py` each parse the routed SDF with the same interconnect rule. |
