@@ -37,4 +37,4 @@ The settings change only at a batch start, while every engine is idle, so each e
 
 ## Not checked
 
-The crossing check was not run on these seeds, and no netlist simulation used this netlist. The placement pictures were not committed, because the netlist is not that of a release.
+The crossing check was not run on these seeds, and no netlist simulation used this netlist. `pnr-seventh-seed1-units.png` shows the units of seed 1 as `flow/placement_units.py` drew them.
