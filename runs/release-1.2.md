@@ -54,7 +54,7 @@ Seeds 1, 2 and 4 meet every clock with no hold violation, pack their bitstreams 
 - Seed 4 (91.69 MHz, 0.205 ns of slack): from the fetch unit's `engine_abort` copy, which the placer put at (76,14) beside the point table that drives it, 2.95 ns across to the fetch unit at (15,15), then through the fetch unit's grant logic and engine 0's request logic and back, 9.25 ns of routing in 10.91 ns. The fetch unit gates `fq_ready` with its abort input combinationally, and the grant and the engines' requests form one combinational loop between two units 30 to 40 columns apart.
 - Seed 1 (94.38 MHz): inside channel B's engine 0, from its patch read address to its word enable, 9.30 ns of routing in 10.60 ns, because that engine's cells span columns 24 to 66 and rows 49 to 79.
 
-Both come from where the placer puts the units, and neither is a logic depth problem. Taking the combinational abort gate and the grant loop out of the fetch unit changes the handshake between the fetch unit and the engines, so it needs a review and a full-size trial, and was not made for this release.
+Both come from where the placer puts the units, and neither is a logic depth problem. The picture of seed 1 (`release-1.2-seed1-units.png`) shows the same spread elsewhere: part of channel A's solver sits in rows 75 to 88 among channel B's engines, 40 rows from the rest of it. Taking the combinational abort gate and the grant loop out of the fetch unit changes the handshake between the fetch unit and the engines, so it needs a review and a full-size trial, and was not made for this release.
 
 Seed 3 placed each engine as widely as the routed seeds (the middle 80% of an engine's cells over 36 to 75 columns), and a separate `--no-route` run of it shows the channels in their own halves (channel A's engines in rows 6 to 53, channel B's in rows 53 to 92), so the mixing of the channels seen on seed 3 of release 1.1 (`router2-release-1.1.md`) is not what stops it. Its placement estimates were again the lowest of the four on `clk_trk` (60.43 MHz) and `cam_a_pclk` (69.73 MHz). In release 1.1, the seventh run and this one, one or two seeds of four stopped converging, and which seeds they were changed with small changes of the netlist. The engine trim took 3,322 `TRELLIS_COMB` out of the device (78.7% full against 82.7%), which was not enough to route every seed.
 
