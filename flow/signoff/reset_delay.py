@@ -7,8 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_crossings import (CELLTYPE, CONSTRAINT, DERIVED, INSTANCE, INTERCONNECT, IOPATH,  # noqa: E402
-                             SETUPHOLD, split_pin, unescape)
+from check_crossings import read_sdf, read_targets  # noqa: E402
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
 SOURCE = ("reset_n$tr_io", "O")
@@ -23,57 +22,6 @@ TOTAL_ROW = "allowance"
 def fail(message):
     print("reset_delay: FAIL %s" % message)
     sys.exit(1)
-
-
-def read_sdf(path):
-    """Return the driver and delay of every routed sink and the arcs of every cell."""
-    drivers, arcs = {}, {}
-    instance = None
-    with open(path, errors="replace") as handle:
-        for number, line in enumerate(handle, 1):
-            if "(INTERCONNECT" in line:
-                match = INTERCONNECT.match(line)
-                if not match:
-                    fail("%s:%d: unparsed interconnect: %s" % (path, number, line.strip()))
-                try:
-                    source, sink = split_pin(match.group(1)), split_pin(match.group(2))
-                except ValueError as error:
-                    fail("%s:%d: unparsed pin %s" % (path, number, error))
-                drivers[sink] = (source, max(int(match.group(5)), int(match.group(8))))
-            elif "(CELLTYPE" in line:
-                if not CELLTYPE.match(line):
-                    fail("%s:%d: unparsed cell type: %s" % (path, number, line.strip()))
-            elif "(INSTANCE" in line:
-                match = INSTANCE.match(line)
-                if not match:
-                    fail("%s:%d: unparsed instance: %s" % (path, number, line.strip()))
-                instance = unescape(match.group(1) or "")
-            elif "(IOPATH" in line:
-                match = IOPATH.match(line)
-                if not match:
-                    fail("%s:%d: unparsed cell arc: %s" % (path, number, line.strip()))
-                delay = max(int(match.group(5)), int(match.group(8)))
-                arcs.setdefault((instance, match.group(2)), []).append((match.group(1), delay))
-            elif "(SETUPHOLD" in line and not SETUPHOLD.match(line):
-                fail("%s:%d: unparsed timing check: %s" % (path, number, line.strip()))
-    if not drivers:
-        fail("%s holds no routed net" % path)
-    return drivers, arcs
-
-
-def read_period(path, clock):
-    period = None
-    with open(path, errors="replace") as handle:
-        for line in handle:
-            match = CONSTRAINT.match(line)
-            if match and match.group(1) == clock:
-                period = 1000.0 / float(match.group(2))
-            match = DERIVED.match(line)
-            if match and match.group(2) == clock:
-                period = 1000.0 / float(match.group(1))
-    if period is None:
-        fail("no %s constraint in %s" % (clock, path))
-    return period
 
 
 def read_allowance(path):
@@ -170,8 +118,13 @@ def main():
 
     # read the routed delays
     print("reset_delay: reading %s" % args.sdf)
-    drivers, arcs = read_sdf(args.sdf)
-    period = read_period(args.log, "clk_sram")
+    _, drivers, arcs, _ = read_sdf(args.sdf)
+    if not drivers:
+        fail("%s holds no routed net" % args.sdf)
+    targets = read_targets(args.log)
+    if "clk_sram" not in targets:
+        fail("no clk_sram constraint in %s" % args.log)
+    period = 1000.0 / targets["clk_sram"]
 
     # trace each pin register back to RESET_N
     failures, results, memo = [], [], {}

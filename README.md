@@ -43,14 +43,14 @@ Make `build/` a link to a folder outside the checkout (for example under `/var/c
 
 ## Status
 
-This is release 1.2. Its RTL is that of commit d50186e, and `make release` ran whole from a clean clone of that commit and ended with its final line (`runs/release-1.2.md`). It changes no function, record format, rate or pin of release 1.1 (`runs/release-1.1.md`), and `ID` still reads `0x7A1C_0002`. Since release 1.1 the pulse synchronizers have no reset gate, each engine and the fetch unit has its own `engine_abort` flop, each engine keeps a registered copy of the batch settings, the engines are trimmed by 3,322 `TRELLIS_COMB` in all, an engine hang after an abort just behind a patch done pulse is fixed, the SRAM control pins are preset asynchronously by the reset with the routed `RESET_N` path checked on every seed, `reset_qspi` cuts QSPI transfers and runs on the netlist, and `clock_late_reset` starts a sensor clock across a system reset. The figures below come from that run unless another run is named. The commits after d50186e change only run records and documents.
+This is release 1.2. Its RTL is that of commit d50186e, and `make release` ran whole from a clean clone of that commit and ended with its final line (`runs/release-1.2.md`). It changes no function, record format, rate or pin of release 1.1 (`runs/release-1.1.md`), and `ID` still reads `0x7A1C_0002`. Since release 1.1 the pulse synchronizers have no reset gate, each engine and the fetch unit has its own `engine_abort` flop, each engine keeps a registered copy of the batch settings, the engines are trimmed by 3,322 `TRELLIS_COMB` in all, an engine hang after an abort just behind a patch done pulse is fixed, the SRAM control pins are preset asynchronously by the reset with the routed `RESET_N` path checked on every seed, `reset_qspi` cuts QSPI transfers and runs on the netlist, and `clock_late_reset` starts a sensor clock across a system reset. The figures below come from that run unless another run is named. The commits after d50186e change run records and documents, and let the reset delay check use the SDF reader of the crossing check.
 
 Met:
 
 - Timing with the real pins and no allow-fail option: the committed seed 1 and seeds 2 and 4 meet every clock with no hold violation, pack their bitstreams, and pass the I/O register, address stage and reset delay checks. Seed 1 reaches 94.38 MHz on `clk_trk` (90), 198.02 MHz on `clk_sram` (150), 88.27 and 97.48 MHz on the sensor clocks (80) and 197.59 MHz on `qspi_sclk` (50). Seed 2 reaches 101.93 MHz on `clk_trk` and seed 4 91.69 MHz. Seed 3 does not converge in routing and the router watch stopped it, as in release 1.1.
 - The SRAM's `CE_N`, `WE_N` and `OE_N` pin registers take the reset as an asynchronous preset in their I/O cells, and `flow/signoff/reset_delay.py` checks the routed `RESET_N` path to them on every routed seed: 7.691 to 9.945 ns against the routed budget of 10.8 ns, so with the assumed terms of `doc/interface.rst` no SRAM edge later than 19.145 ns after the fall of `RESET_N` takes a command, within the allowance of 20.0 ns. The testbench fails any SRAM command after the fall, and `reset_mid_batch` drops the reset just after a command starts (`runs/reset-delay.md`).
 - Every registered pin of the SRAM buses, sensors, video ports, QSPI and `irq` sits in the I/O cell of its pin on every routed seed (`flow/check_iologic.py`), and the sensor inputs pass through a 72-tap input delay that closes their hold window with the assumed figures (`doc/budgets.rst`).
-- CI passes from a clean clone: `make test` in the release run (43 checks), and `.ci/run` with an empty `HOME` on a clean clone of 41740b0 (43 passed, 0 failed, 849 s; 1,312 s on ce33c83 while the release run shared the machine). The commits after 41740b0 add run records only. Every top-level case in `tests/cases` (27) passes under Verilator with both channels compared word for word against the model, record bits 95:75 included. They include the residual cases, clock loss in three phases and at the worst return phase, a sensor clock that first starts after reset and one that first starts across a system reset (`clock_late_reset`), a system reset during an outage and during a tracking batch, a reset of the QSPI front end alone by `CS_N` in mid-transfer before every host access (`reset_qspi`), the status, counter and live count registers, the early cutoff and a settings case that fails on the wrong tag.
+- CI passes from a clean clone: `make test` in the release run (43 checks), and `.ci/run` with an empty `HOME` on a clean clone of 41740b0 (43 passed, 0 failed, 849 s; 1,312 s on ce33c83 while the release run shared the machine). The commits after 41740b0 add run records, and one lets the reset delay check use the SDF reader of the crossing check (its verdicts on the release seeds and its bad inputs are unchanged). Every top-level case in `tests/cases` (27) passes under Verilator with both channels compared word for word against the model, record bits 95:75 included. They include the residual cases, clock loss in three phases and at the worst return phase, a sensor clock that first starts after reset and one that first starts across a system reset (`clock_late_reset`), a system reset during an outage and during a tracking batch, a reset of the QSPI front end alone by `CS_N` in mid-transfer before every host access (`reset_qspi`), the status, counter and live count registers, the early cutoff and a settings case that fails on the wrong tag.
 - Rates at 1280x800 and 60 fps with drifting sensor clocks are those of release 1.1 to 0.1 us: with every point at eight passes on every level (`worst_rate`) a batch takes 14.15 to 14.17 ms, 86% of its window, with at least 2.23 ms to spare and 80 M SRAM words a second, and with the normal stop rule a batch takes 9.9 ms.
 - The device is 78.7% full of logic (65,862 `TRELLIS_COMB`, 53,920 flops), against 82.7% in release 1.1. `flow/breakdown.py` breaks one engine down by submodule, stage group and process from the synthesized netlist (`runs/engine-breakdown.md`), and the trim it led to removed the reset from every engine enable and saved 433 `TRELLIS_COMB` and 169 flops per engine out of context, with every engine cycle count unchanged (`runs/engine-trim.md`).
 - Every top-level case of the RTL checks that the point table leaves its abort or cutoff state only when the engines and the fetch unit were idle in the cycle in which it decided (`tb/top/abort_wait_check.v`, `runs/abort-wait-check.md`), that each engine's settings copy equals the batch settings while the engine works, and that each residual code has settled when the solver takes it. The point table unit test fails when its five abort copies differ, and the engine unit test aborts one to five cycles after a patch done pulse.
@@ -80,4 +80,3 @@ Met:
 | Some planted faults prove little | Of the fault rows drawn in the point table, row 11 does not compile, so its catch is a build failure, and row 12 is caught only by the lint width warning and is probably equivalent in simulation. The planted clock monitor fault of `clock_late_reset` is caught by `clock_late_start` too, and no fault was found that only the new case catches. |
 | Unproved timing relations | The engine testbench checks that `sv_residual` holds until the solver takes it, a simulation check stops the run when a result takes an unsettled residual code, and another stops it when an engine's settings copy lags while the engine works. None has a formal proof. |
 | Review cases not covered by a test | No case places a pulse synchronizer event on the edge where the `clk_trk` reset copies are released, none starts a batch with new settings directly after a cut batch, and aborts in the engine's sum clear and result load cycles were worked by reasoning only. No case drops `RESET_N` after the SRAM edge of a read or a write, where the testbench's SRAM model would fail the released `DQ` of a write that the design leaves harmless, and no case drops the PLL lock. `+reset_align` moves the rise of `RESET_N` in `reset_mid_batch` too, so camera B's frame rises 1,987.5 ns after it, inside the 2 us guard of the scenarios (`doc/design_review.rst`). |
-| The SDF reader is written twice | `flow/signoff/reset_delay.py` and `flow/signoff/check_crossings.py` each parse the routed SDF with the same interconnect rule. |
