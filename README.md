@@ -50,7 +50,7 @@ Met:
 - Timing with the real pins and no allow-fail option: the committed seed 1 and seeds 2 and 4 meet every clock with no hold violation, pack their bitstreams, and pass the I/O register, address stage and reset delay checks. Seed 1 reaches 94.38 MHz on `clk_trk` (90), 198.02 MHz on `clk_sram` (150), 88.27 and 97.48 MHz on the sensor clocks (80) and 197.59 MHz on `qspi_sclk` (50). Seed 2 reaches 101.93 MHz on `clk_trk` and seed 4 91.69 MHz. Seed 3 does not converge in routing and the router watch stopped it, as in release 1.1.
 - The SRAM's `CE_N`, `WE_N` and `OE_N` pin registers take the reset as an asynchronous preset in their I/O cells, and `flow/signoff/reset_delay.py` checks the routed `RESET_N` path to them on every routed seed: 7.691 to 9.945 ns against the routed budget of 10.8 ns, so with the assumed terms of `doc/interface.rst` no SRAM edge later than 19.145 ns after the fall of `RESET_N` takes a command, within the allowance of 20.0 ns. The testbench fails any SRAM command after the fall, and `reset_mid_batch` drops the reset just after a command starts (`runs/reset-delay.md`).
 - Every registered pin of the SRAM buses, sensors, video ports, QSPI and `irq` sits in the I/O cell of its pin on every routed seed (`flow/check_iologic.py`), and the sensor inputs pass through a 72-tap input delay that closes their hold window with the assumed figures (`doc/budgets.rst`).
-- CI passes from a clean clone: `make test` in the release run (43 checks), and `.ci/run` with an empty `HOME` on a clean clone of 41740b0 (43 passed, 0 failed, 849 s; 1,312 s on ce33c83 while the release run shared the machine). The commits after 41740b0 add run records, and one lets the reset delay check use the SDF reader of the crossing check (its verdicts on the release seeds and its bad inputs are unchanged). Every top-level case in `tests/cases` (27) passes under Verilator with both channels compared word for word against the model, record bits 95:75 included. They include the residual cases, clock loss in three phases and at the worst return phase, a sensor clock that first starts after reset and one that first starts across a system reset (`clock_late_reset`), a system reset during an outage and during a tracking batch, a reset of the QSPI front end alone by `CS_N` in mid-transfer before every host access (`reset_qspi`), the status, counter and live count registers, the early cutoff and a settings case that fails on the wrong tag.
+- CI passes from a clean clone: `make test` in the release run (43 checks), and `.ci/run` with an empty `HOME` on a clean clone of 833efb0 (43 passed, 0 failed, 704 s; 849 s on 41740b0, and 1,312 s on ce33c83 while the release run shared the machine). The reset delay check of 833efb0 uses the SDF reader of the crossing check, and its reports on release seeds 1, 2 and 4 are the same as in the release run. Every top-level case in `tests/cases` (27) passes under Verilator with both channels compared word for word against the model, record bits 95:75 included. They include the residual cases, clock loss in three phases and at the worst return phase, a sensor clock that first starts after reset and one that first starts across a system reset (`clock_late_reset`), a system reset during an outage and during a tracking batch, a reset of the QSPI front end alone by `CS_N` in mid-transfer before every host access (`reset_qspi`), the status, counter and live count registers, the early cutoff and a settings case that fails on the wrong tag.
 - Rates at 1280x800 and 60 fps with drifting sensor clocks are those of release 1.1 to 0.1 us: with every point at eight passes on every level (`worst_rate`) a batch takes 14.15 to 14.17 ms, 86% of its window, with at least 2.23 ms to spare and 80 M SRAM words a second, and with the normal stop rule a batch takes 9.9 ms.
 - The device is 78.7% full of logic (65,862 `TRELLIS_COMB`, 53,920 flops), against 82.7% in release 1.1. `flow/breakdown.py` breaks one engine down by submodule, stage group and process from the synthesized netlist (`runs/engine-breakdown.md`), and the trim it led to removed the reset from every engine enable and saved 433 `TRELLIS_COMB` and 169 flops per engine out of context, with every engine cycle count unchanged (`runs/engine-trim.md`).
 - Every top-level case of the RTL checks that the point table leaves its abort or cutoff state only when the engines and the fetch unit were idle in the cycle in which it decided (`tb/top/abort_wait_check.v`, `runs/abort-wait-check.md`), that each engine's settings copy equals the batch settings while the engine works, and that each residual code has settled when the solver takes it. The point table unit test fails when its five abort copies differ, and the engine unit test aborts one to five cycles after a patch done pulse.
