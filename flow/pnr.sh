@@ -27,12 +27,18 @@ fi
 # run at PNR_LIMIT wall-clock seconds as a backstop.
 limit=${PNR_LIMIT:-14400}
 
+# The static placer is the release placer. PLACER and PLACER_ARGS choose
+# another placer and its options for a comparison run (runs/).
+placer=${PLACER:-static}
+read -r -a placer_args <<< "${PLACER_ARGS-}"
+echo "pnr: placer $placer ${PLACER_ARGS-}"
+
 # place and route with the real pins; timing must pass, nothing is waived
 status=0
 python3 flow/pnr_watch.py run --log "$out/nextpnr.log" --limit "$limit" -- \
     nextpnr-ecp5 "${pre_place[@]}" --85k --package CABGA756 --speed 8 \
     --json "$build/synth/talus_top.json" --lpf flow/talus.lpf \
-    --placer static --seed "$seed" --threads 1 \
+    --placer "$placer" "${placer_args[@]}" --seed "$seed" --threads 1 \
     --textcfg "$out/talus_top.config" --report "$out/report.json" --sdf "$out/talus_top.sdf" \
     --placed-svg "$out/placed.svg" --write "$out/talus_top_routed.json" --log "$out/nextpnr.log" || status=$?
 
