@@ -23,8 +23,9 @@ fi
 
 # nextpnr has no router time limit, and a congested placement can route for
 # hours. flow/pnr_watch.py follows the log and stops a seed whose remaining
-# arcs have fallen by less than 2% over 900 s of routing time, and stops any
-# run at PNR_LIMIT wall-clock seconds as a backstop.
+# arcs have fallen by fewer than 400 over the last 10,000 arcs processed, a
+# count that does not depend on the machine. PNR_LIMIT wall-clock seconds stop
+# any run as a backstop.
 limit=${PNR_LIMIT:-14400}
 
 # The static placer is the release placer. PLACER and PLACER_ARGS choose
