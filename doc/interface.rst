@@ -421,7 +421,7 @@ The system reset reaches the pin registers through the ``reset_n & pll_locked`` 
      - 20.0
      - sum, three ``clk_sram`` periods
 
-nextpnr reports the routed nets and LUTs of this path in its SDF file but no flop preset or pad delay, so those terms are assumed figures. ``flow/signoff/reset_delay.py`` traces the routed path from ``RESET_N`` to the preset of each of the six pin registers and fails when one is missing or longer than the budget (see ``signoff.rst``). It reads the table above, so the budget and the allowance are kept only here. The budget was set from the routes of release 1.1, before this path was routed (``runs/reset-delay.md``).
+nextpnr reports the routed nets and LUTs of this path in its SDF file but no flop preset or pad delay, so those terms are assumed figures. ``flow/signoff/reset_delay.py`` traces the routed path from ``RESET_N`` to the preset of each of the six pin registers and fails when one is missing, longer than the budget or carried by a synchronous reset (see ``signoff.rst``). It reads the table above, so the budget and the allowance are kept only here. The budget was set from the routes of release 1.1, before this path was routed (``runs/reset-delay.md``).
 
 The testbench models no pad or routing delay, so its control pins go high in the same time step as ``RESET_N`` falls. It fails any command seen at an SRAM clock edge after the fall while ``RESET_N`` is low.
 

@@ -66,7 +66,8 @@ python3 flow/placement_units.py "$out/talus_top_routed.json" "$out/units.png" | 
 python3 flow/signoff/address_stages.py --sdf "$out/talus_top.sdf" --log "$out/nextpnr.log" | tee "$out/address_stages.txt"
 
 # check the RESET_N path to the SRAM control pins
-python3 flow/signoff/reset_delay.py --sdf "$out/talus_top.sdf" --log "$out/nextpnr.log" | tee "$out/reset_delay.txt"
+python3 flow/signoff/reset_delay.py --sdf "$out/talus_top.sdf" --log "$out/nextpnr.log" \
+    --netlist "$out/talus_top_routed.json" | tee "$out/reset_delay.txt"
 
 # pack the bitstream
 ecppack --compress "$out/talus_top.config" "$out/talus_top.bit"

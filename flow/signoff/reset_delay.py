@@ -2,6 +2,7 @@
 # Routed RESET_N delay to the SRAM control pins
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -12,6 +13,9 @@ from check_crossings import read_sdf, read_targets  # noqa: E402
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
 SOURCE = ("reset_n$tr_io", "O")
 PINS = ["sram_%s_%s_n" % (bank, name) for bank in "ab" for name in ("ce", "we", "oe")]
+
+# cells whose SRMODE parameter sets how their LSR acts (the I/O cell's registers share one)
+FLOP_TYPES = ("TRELLIS_FF", "IOLOGIC", "SIOLOGIC")
 
 # rows of the reset allowance table in the interface document
 ROUTED_ROW = "routed nets and LUTs"
@@ -55,8 +59,45 @@ def read_allowance(path):
     return table
 
 
-def worst_from_source(drivers, arcs, cell, pin, memo):
+def read_cells(path):
+    """Return the cells of the one module of a routed netlist."""
+    if not os.path.isfile(path):
+        fail("no %s" % path)
+    print("reset_delay: reading %s" % path)
+    try:
+        with open(path) as handle:
+            netlist = json.load(handle)
+    except ValueError as error:
+        fail("%s is not a JSON netlist: %s" % (path, error))
+    modules = netlist.get("modules", {}) if isinstance(netlist, dict) else {}
+    if len(modules) != 1:
+        fail("%s holds %d modules, expected the one routed top module" % (path, len(modules)))
+    cells = list(modules.values())[0].get("cells")
+    if not cells:
+        fail("%s holds no cell" % path)
+    return cells
+
+
+def reset_problem(cells, name):
+    """Return why the reset of a flop is not known to be asynchronous, or None when it is."""
+    cell = cells.get(name)
+    if cell is None:
+        return "%s is not in the netlist" % name
+    if cell.get("type") not in FLOP_TYPES:
+        return "%s is a %s, whose reset mode cannot be read" % (name, cell.get("type"))
+    mode = cell.get("parameters", {}).get("SRMODE")
+    if mode is None:
+        return "%s (%s) has no SRMODE" % (name, cell["type"])
+    if mode == "LSR_OVER_CE":
+        return "%s (%s) resets synchronously, SRMODE %s" % (name, cell["type"], mode)
+    if mode != "ASYNC":
+        return "%s (%s) has an unknown SRMODE '%s'" % (name, cell["type"], mode)
+    return None
+
+
+def worst_from_source(trace, cell, pin):
     """Worst delay from RESET_N to (cell, pin) with the flops it passes through, or None."""
+    drivers, arcs, memo = trace["drivers"], trace["arcs"], trace["memo"]
     if (cell, pin) in memo:
         return memo[(cell, pin)]
     memo[(cell, pin)] = None
@@ -72,15 +113,20 @@ def worst_from_source(drivers, arcs, cell, pin, memo):
     for in_pin, delay in arcs.get((source, source_pin), []):
         if in_pin == "CLK":
             continue
-        found = worst_from_source(drivers, arcs, source, in_pin, memo)
+        found = worst_from_source(trace, source, in_pin)
         if found and (worst is None or found[0] + delay > worst[0]):
             worst = (found[0] + delay, found[1])
 
-    # through a flop, from its asynchronous set or reset
+    # Pass through a flop only when its reset is asynchronous. A synchronous
+    # reset waits for a clock edge, which the allowance does not count.
     if source_pin == "Q":
-        found = worst_from_source(drivers, arcs, source, "LSR", memo)
-        if found and (worst is None or found[0] > worst[0]):
-            worst = (found[0], found[1] + [source])
+        found = worst_from_source(trace, source, "LSR")
+        if found:
+            problem = reset_problem(trace["cells"], source)
+            if problem:
+                trace["refused"].setdefault(source, problem)
+            elif worst is None or found[0] > worst[0]:
+                worst = (found[0], found[1] + [source])
     if worst is not None:
         memo[(cell, pin)] = (worst[0] + route, worst[1])
     return memo[(cell, pin)]
@@ -91,12 +137,14 @@ def main():
                                      "registers against the reset allowance of the interface document.")
     parser.add_argument("--sdf", required=True)
     parser.add_argument("--log", required=True, help="nextpnr log of the same run, for the clk_sram target")
+    parser.add_argument("--netlist", required=True, help="routed netlist of the same run, for the reset mode of "
+                        "each flop")
     parser.add_argument("--doc", default=os.path.join(ROOT, "doc", "interface.rst"))
     parser.add_argument("--endpoint", choices=("preset", "stage"), default="preset",
                         help="preset: the pin register preset; stage: the reset of the flop that feeds a pin "
                         "register without one, for designs before the preset")
     args = parser.parse_args()
-    for path in (args.sdf, args.log):
+    for path in (args.sdf, args.log, args.netlist):
         if not os.path.isfile(path):
             fail("no %s" % path)
 
@@ -126,8 +174,12 @@ def main():
         fail("no clk_sram constraint in %s" % args.log)
     period = 1000.0 / targets["clk_sram"]
 
+    # read the reset mode of the flops
+    cells = read_cells(args.netlist)
+
     # trace each pin register back to RESET_N
-    failures, results, memo = [], [], {}
+    failures, results = [], []
+    trace = {"drivers": drivers, "arcs": arcs, "cells": cells, "memo": {}, "refused": {}}
     for pin in PINS:
         register = pin + "$tr_io$IOL"
         if (register, "TXDATA0") not in drivers:
@@ -137,13 +189,18 @@ def main():
             endpoint = (register, "LSR")
         else:
             endpoint = (drivers[(register, "TXDATA0")][0][0], "LSR")
-        found = worst_from_source(drivers, arcs, endpoint[0], endpoint[1], memo)
+        found = worst_from_source(trace, endpoint[0], endpoint[1])
         if found is None:
             failures.append("%s: no path from RESET_N to %s/%s" % (pin, endpoint[0], endpoint[1]))
             continue
+        problem = reset_problem(cells, endpoint[0])
+        if problem:
+            failures.append("%s: %s" % (pin, problem))
         delay, flops = found[0] / 1000.0, found[1]
         results.append((pin, delay, endpoint, flops))
-        print("reset_delay: %s: %.3f ns to %s/%s through %d flops" % (pin, delay, endpoint[0], endpoint[1], len(flops)))
+        mode = cells.get(endpoint[0], {}).get("parameters", {}).get("SRMODE")
+        print("reset_delay: %s: %.3f ns to %s/%s (SRMODE %s) through %d flops" %
+              (pin, delay, endpoint[0], endpoint[1], mode, len(flops)))
         if args.endpoint == "stage":
             print("reset_delay: %s: then %.3f ns from %s/Q to the pin register" %
                   (pin, drivers[(register, "TXDATA0")][1] / 1000.0, endpoint[0]))
@@ -156,7 +213,8 @@ def main():
         for pin, delay, endpoint, flops in results:
             print("%-12s %9.3f %9.3f  %s/%s" % (pin, delay, routed_budget - delay, endpoint[0], endpoint[1]))
             for flop in flops:
-                print("             through %s" % flop)
+                print("             through %s (%s, SRMODE %s)" %
+                      (flop, cells[flop]["type"], cells[flop]["parameters"]["SRMODE"]))
             if delay > routed_budget:
                 failures.append("%s: %.3f ns over the %.3f ns routed budget" % (pin, delay, routed_budget))
         worst = max(results, key=lambda item: item[1])
@@ -165,6 +223,13 @@ def main():
             print("reset_delay: with the assumed terms, no SRAM edge later than %.3f ns after the fall takes a command, "
                   "allowance %.3f ns" %
                   (worst[1] + fixed, allowance))
+
+    # list first the flops that a path could not pass, because they explain a missing path
+    refused = sorted(trace["refused"].values())
+    for problem in refused:
+        print("reset_delay: on the reset path, %s" % problem)
+    failures = ["on the reset path, %s" % problem for problem in refused] + failures
+
     if args.endpoint == "stage":
         failures.append("the pin registers have no preset, so the pins follow the reset only at the next "
                         "clk_sram edge (%.3f ns period)" % period)
@@ -172,7 +237,8 @@ def main():
     if failures:
         print("reset_delay: FAIL %d problems, first: %s" % (len(failures), failures[0]))
         return 1
-    print("reset_delay: PASS %d pins within the %.3f ns routed budget" % (len(results), routed_budget))
+    print("reset_delay: PASS %d pins within the %.3f ns routed budget, every flop on the way and every pin register "
+          "with an asynchronous reset" % (len(results), routed_budget))
     return 0
 
 
