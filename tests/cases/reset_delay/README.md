@@ -2,7 +2,7 @@
 
 Small SDF files in the form that nextpnr-ecp5 0.11 writes, for `flow/reset_delay_test.sh`. They are written for the test, not taken from a run. Each holds the reset path of the six SRAM control pins, from `reset_n$tr_io/O` through the `reset_n & pll_locked` LUT, the `clk_sram` reset synchronizer and the reset copy of each channel to the preset (`LSR`) of the pin register, with delays close to those of release 1.1. `clock_lines.txt` holds the two clock constraint lines of a nextpnr log that the check reads for `clk_sram`.
 
-The JSON files stand for the routed netlist that the check reads for the reset mode (`SRMODE`) of each flop and pin register on these paths. `netlists.py` writes all of them (`python3 tests/cases/reset_delay/netlists.py tests/cases/reset_delay`), and the test regenerates them and fails when a committed file differs. Their cells carry the parameters that nextpnr-ecp5 0.11 wrote for release 1.2, where every flop on the path and every pin register has `SRMODE` set to `ASYNC`. The SDF cases are checked with `netlist.json`, and the netlist cases with `pass.sdf`.
+`netlists.py` writes small routed netlists in JSON, which stand for the netlist that the check reads for the reset mode (`SRMODE`) of each flop and pin register on these paths. They are not committed. `flow/reset_delay_test.sh` writes them into a temporary folder on every run (`python3 tests/cases/reset_delay/netlists.py FOLDER`). Their cells carry the parameters that nextpnr-ecp5 0.11 wrote for release 1.2, where every flop on the path and every pin register has `SRMODE` set to `ASYNC`. The SDF cases are checked with `netlist.json`, and the netlist cases with `pass.sdf`.
 
 | File | Input | The check must |
 |---|---|---|
