@@ -84,7 +84,7 @@ Checks and bars
 Timing of the seeds
 -------------------
 
-``flow/pnr.sh`` places and routes one seed into ``build/pnr/seedN`` with the real pins and writes ``nextpnr.log``, ``report.json`` and ``talus_top.sdf``, then packs ``talus_top.bit`` when nextpnr succeeds. nextpnr has no time limit of its own, and a congested placement can route for hours, so ``flow/pnr.sh`` runs it under ``flow/pnr_watch.py``. The watch follows the router's progress table in the log and stops a seed whose remaining arcs have fallen by fewer than 400 over the last 10,000 arcs processed (the ``IterCnt`` column). Once fewer than 800 arcs remained at the start of the window, half of them is enough, because the last arcs of a converging route can take longer than one window. The router's arc counts are the same for a given netlist and seed on every machine and under any load (seeds 1 and 3 of the second and third release 1.1 runs printed identical columns at different times), so the verdict does not depend on the machine. The time columns are not read. Every converging seed of releases 1.1 and 1.2 and of the seventh full-size run lost at least 871 arcs in every window, 2.2 times the bar, and every seed that was stopped held flat within 10,000 to 20,000 arcs processed of its stall (``runs/router-watch.md``). A wall-clock limit of ``PNR_LIMIT`` seconds (14,400 by default) stops any run as a backstop. Note that this limit does depend on the machine. The routed seeds of release 1.2 took up to 3,674 s in all, so on a machine about four times slower you must raise ``PNR_LIMIT``. A stopped seed counts as failed, and a progress line that the watch cannot parse, or whose arcs-processed count does not increase, stops the run too. ``make test`` replays the router logs of ``tests/cases/pnr_watch`` through the watch (``flow/pnr_watch_test.sh``). It must stop the two stalled routers at their stated points, let four converging ones finish, one of them with every time stretched fivefold, and fail on the two malformed tables. Earlier flows stopped a seed after a fixed 6,000 s, and then when its remaining arcs fell by less than 2% over 900 s of router time. Both rules would stop a converging seed on a slower machine (``runs/release-1.1.md``, ``runs/router-watch.md``). ``make signoff-crossings`` (``flow/signoff/check_crossings_seeds.sh``) checks every seed that finished routing, and fails when one of them fails, when the committed seed was not checked, or when no other seed was. ``timing_summary.py BUILD SEEDS...`` reads each seed and prints, per clock, the target and achieved frequency and the setup slack (period at the target less period at the achieved frequency), then the worst setup slack, the hold violations, the LUT4, ``TRELLIS_FF``, ``TRELLIS_COMB``, ``DP16KD``, ``MULT18X18D`` and ``TRELLIS_IO`` counts, the bitstream size and the run time that ``flow/pnr.sh`` printed into ``build/pnr-seedN.out``.
+``flow/pnr.sh`` places and routes one seed into ``build/pnr/seedN`` with the real pins and writes ``nextpnr.log``, ``report.json`` and ``talus_top.sdf``, then packs ``talus_top.bit`` when nextpnr succeeds. nextpnr has no time limit of its own, and a congested placement can route for hours, so ``flow/pnr.sh`` runs it under ``flow/pnr_watch.py``. The watch follows the router's progress table in the log and stops a seed whose remaining arcs have fallen by fewer than 400 over the last 10,000 arcs processed (the ``IterCnt`` column). Once fewer than 800 arcs remained at the start of the window, half of them is enough, because the last arcs of a converging route can take longer than one window. The router's arc counts are the same for a given netlist and seed on every machine and under any load (seeds 1 and 3 of the second and third release 1.1 runs printed identical columns at different times), so the verdict does not depend on the machine. The time columns are not read. Every converging seed of releases 1.1 and 1.2 and of the seventh full-size run lost at least 871 arcs in every window, 2.2 times the bar, and the rule stops every seed that the earlier watch stopped, 4,000 to 47,000 arcs processed sooner (``runs/router-watch.md``). A wall-clock limit of ``PNR_LIMIT`` seconds (14,400 by default) stops any run as a backstop. Note that this limit does depend on the machine. The routed seeds of release 1.2 took up to 3,674 s in all, so on a machine about four times slower you must raise ``PNR_LIMIT``. A stopped seed counts as failed, and a progress line that the watch cannot parse, or whose arcs-processed count does not increase, stops the run too. ``make test`` replays the router logs of ``tests/cases/pnr_watch`` through the watch (``flow/pnr_watch_test.sh``). It must stop the two stalled routers at their stated points, let four converging ones finish, one of them with every time stretched fivefold, and fail on the two malformed tables. Earlier flows stopped a seed after a fixed 6,000 s, and then when its remaining arcs fell by less than 2% over 900 s of router time. Both rules would stop a converging seed on a slower machine (``runs/release-1.1.md``, ``runs/router-watch.md``). ``make signoff-crossings`` (``flow/signoff/check_crossings_seeds.sh``) checks every seed that finished routing, and fails when one of them fails, when the committed seed was not checked, or when no other seed was. ``timing_summary.py BUILD SEEDS...`` reads each seed and prints, per clock, the target and achieved frequency and the setup slack (period at the target less period at the achieved frequency), then the worst setup slack, the hold violations, the LUT4, ``TRELLIS_FF``, ``TRELLIS_COMB``, ``DP16KD``, ``MULT18X18D`` and ``TRELLIS_IO`` counts, the bitstream size and the run time that ``flow/pnr.sh`` printed into ``build/pnr-seedN.out``.
 
 After the I/O register check, ``flow/pnr.sh`` draws the placement by unit, lists the SRAM address stage hops and checks the reset path to the SRAM control pins, and the seed fails when any of these scripts fails or cannot run.
 
