@@ -26,7 +26,7 @@ It builds the netlist once (``make synth``), then runs CI (``make test``) beside
      - 4 min
    * - place and route, four seeds, bitstream of each passing seed, timing summary
      - ``make seeds``
-     - 61 to 100 min per seed on one core, the seeds in parallel (third release 1.1 run), and about 42 min for a seed that the router watch stops
+     - 61 to 100 min per seed on one core, the seeds in parallel (third release 1.1 run), and about 42 min for the seed that the earlier time-based router watch stopped
    * - routed crossings, each seed that finished routing
      - ``make signoff-crossings``
      - 45 s per seed
@@ -84,7 +84,7 @@ Checks and bars
 Timing of the seeds
 -------------------
 
-``flow/pnr.sh`` places and routes one seed into ``build/pnr/seedN`` with the real pins and writes ``nextpnr.log``, ``report.json`` and ``talus_top.sdf``, then packs ``talus_top.bit`` when nextpnr succeeds. nextpnr has no time limit of its own, and a congested placement can route for hours, so ``flow/pnr.sh`` runs it under ``flow/pnr_watch.py``, which follows the router's progress table in the log and stops a seed whose remaining arcs have fallen by less than 2% over the last 900 s of routing time. The rule reads the router's own time column, which is wall-clock time inside the router, so it is less tied to the machine than a limit on the whole run but not free of it: a router that runs slower fills fewer arcs in 900 s. The converging seeds of the second and third release 1.1 runs lost at least 9.5% of their remaining arcs in every such window (seed 1 of the third run, under the load of the netlist simulations), about five times the bar, and the seed that did not converge held about 228,500 for 25 minutes. A wall-clock limit of ``PNR_LIMIT`` seconds (14,400 by default) stops any run as a backstop. A stopped seed counts as failed, and a progress line that the watch cannot parse stops the run too. ``make test`` replays three router logs of ``tests/cases/pnr_watch`` through the watch (``flow/pnr_watch_test.sh``): it must stop the congested one, let the converging one finish and fail on the malformed one. An earlier flow stopped a seed after a fixed 6,000 s, which on a slower machine would also stop a converging seed (``runs/release-1.1.md``). ``make signoff-crossings`` (``flow/signoff/check_crossings_seeds.sh``) checks every seed that finished routing, and fails when one of them fails, when the committed seed was not checked, or when no other seed was. ``timing_summary.py BUILD SEEDS...`` reads each seed and prints, per clock, the target and achieved frequency and the setup slack (period at the target less period at the achieved frequency), then the worst setup slack, the hold violations, the LUT4, ``TRELLIS_FF``, ``TRELLIS_COMB``, ``DP16KD``, ``MULT18X18D`` and ``TRELLIS_IO`` counts, the bitstream size and the run time that ``flow/pnr.sh`` printed into ``build/pnr-seedN.out``.
+``flow/pnr.sh`` places and routes one seed into ``build/pnr/seedN`` with the real pins and writes ``nextpnr.log``, ``report.json`` and ``talus_top.sdf``, then packs ``talus_top.bit`` when nextpnr succeeds. nextpnr has no time limit of its own, and a congested placement can route for hours, so ``flow/pnr.sh`` runs it under ``flow/pnr_watch.py``. The watch follows the router's progress table in the log and stops a seed whose remaining arcs have fallen by fewer than 400 over the last 10,000 arcs processed (the ``IterCnt`` column). Once fewer than 800 arcs remained at the start of the window, half of them is enough, because the last arcs of a converging route can take longer than one window. The router's arc counts are the same for a given netlist and seed on every machine and under any load (seeds 1 and 3 of the second and third release 1.1 runs printed identical columns at different times), so the verdict does not depend on the machine. The time columns are not read. Every converging seed of releases 1.1 and 1.2 and of the seventh full-size run lost at least 871 arcs in every window, 2.2 times the bar, and the rule stops every seed that the earlier watch stopped, 4,000 to 47,000 arcs processed sooner (``runs/router-watch.md``). A wall-clock limit of ``PNR_LIMIT`` seconds (14,400 by default) stops any run as a backstop. Note that this limit does depend on the machine. The routed seeds of release 1.2 took up to 3,674 s in all, so on a machine about four times slower you must raise ``PNR_LIMIT``. A stopped seed counts as failed, and a progress line that the watch cannot parse, or whose arcs-processed count does not increase, stops the run too. ``make test`` replays the router logs of ``tests/cases/pnr_watch`` through the watch (``flow/pnr_watch_test.sh``). It must stop the two stalled routers at their stated points, let four converging ones finish, one of them with every time stretched fivefold, and fail on the two malformed tables. Earlier flows stopped a seed after a fixed 6,000 s, and then when its remaining arcs fell by less than 2% over 900 s of router time. Both rules would stop a converging seed on a slower machine (``runs/release-1.1.md``, ``runs/router-watch.md``). ``make signoff-crossings`` (``flow/signoff/check_crossings_seeds.sh``) checks every seed that finished routing, and fails when one of them fails, when the committed seed was not checked, or when no other seed was. ``timing_summary.py BUILD SEEDS...`` reads each seed and prints, per clock, the target and achieved frequency and the setup slack (period at the target less period at the achieved frequency), then the worst setup slack, the hold violations, the LUT4, ``TRELLIS_FF``, ``TRELLIS_COMB``, ``DP16KD``, ``MULT18X18D`` and ``TRELLIS_IO`` counts, the bitstream size and the run time that ``flow/pnr.sh`` printed into ``build/pnr-seedN.out``.
 
 After the I/O register check, ``flow/pnr.sh`` draws the placement by unit, lists the SRAM address stage hops and checks the reset path to the SRAM control pins, and the seed fails when any of these scripts fails or cannot run.
 
@@ -92,7 +92,7 @@ After the I/O register check, ``flow/pnr.sh`` draws the placement by unit, lists
 
 ``address_stages.py --sdf SDF --log LOG`` traces, for each channel and each of the 21 address bits, the routed path from ``command_addr`` to ``address_stage[1]``, from there to ``address_stage[2]`` and from there to the address pin register. It prints the worst bit of each hop with its clock-to-out, routing and setup at the maximum SDF figures, and the slack against the ``clk_sram`` period. It fails when a hop or a bit is missing or a hop reaches the period. The seed folder keeps ``address_stages.txt``.
 
-``reset_delay.py --sdf SDF --log LOG`` traces the routed path back from the preset (``LSR``) of the ``CE_N``, ``WE_N`` and ``OE_N`` pin registers of both banks to the output of the ``RESET_N`` input buffer. It follows routed nets, LUT arcs and the asynchronous set or reset of each flop on the way, takes the maximum SDF figures and compares the worst path of each pin with the routed budget of the reset allowance in ``interface.rst``, which it reads from that table. It fails when a pin register, a path or a file is missing, when an SDF line or a table row cannot be parsed, when the table does not add up, when a path passes more flops than the table counts, or when a path is longer than the budget. ``--endpoint stage`` measures a design without the preset up to the reset of the flop in front of each pin register, and always fails. The seed folder keeps ``reset_delay.txt``. ``make test`` runs the check on the small SDF files of ``tests/cases/reset_delay`` (``flow/reset_delay_test.sh``), which it must pass or fail as their table lists.
+``reset_delay.py --sdf SDF --log LOG --netlist ROUTED_JSON`` traces the routed path back from the preset (``LSR``) of the ``CE_N``, ``WE_N`` and ``OE_N`` pin registers of both banks to the output of the ``RESET_N`` input buffer. It follows routed nets, LUT arcs and the set or reset of each flop on the way, takes the maximum SDF figures and compares the worst path of each pin with the routed budget of the reset allowance in ``interface.rst``, which it reads from that table. The SDF file does not say whether a reset is asynchronous, so the check reads ``SRMODE`` of every flop on the path and of every pin register from the routed netlist (``talus_top_routed.json``). A flop with ``SRMODE`` set to ``LSR_OVER_CE`` acts on its reset only at a clock edge, which the allowance does not count, so the path may pass only a flop or pin register with ``ASYNC``. In the device's cell library, ``OFS1P3BX`` and ``OFS1P3DX`` map to ``TRELLIS_FF`` with ``ASYNC``, and ``OFS1P3JX`` and ``OFS1P3IX`` with ``LSR_OVER_CE``. nextpnr-ecp5 0.11 copies the mode into the ``SRMODE`` of the ``SIOLOGIC`` cell when it packs the register into the I/O cell. It fails when a pin register, a path, a file, a netlist cell or its ``SRMODE`` is missing, when a flop on the path or a pin register resets synchronously or has a mode it does not know, when an SDF line or a table row cannot be parsed, when the table does not add up, when a path passes more flops than the table counts, or when a path is longer than the budget. ``--endpoint stage`` measures a design without the preset up to the reset of the flop in front of each pin register, and always fails. The seed folder keeps ``reset_delay.txt``. ``make test`` runs the check on the small SDF files of ``tests/cases/reset_delay`` (``flow/reset_delay_test.sh``), which it must pass or fail as their table lists.
 
 The timing summary takes the clock targets from the log lines ``constraining clock net`` and ``Derived frequency constraint``, and only the analysis after ``Routing complete.`` counts. Each of ``cam_a_pclk``, ``cam_b_pclk``, ``clk_sram``, ``clk_trk`` and ``qspi_sclk`` must have a result, the achieved figure must exceed the target, and the clocks of the log and of ``report.json`` must agree. A seed whose routing did not complete, whose log does not end with ``Program finished normally.``, or whose ``flow/pnr.sh`` exit status is not zero fails. ``--committed``, ``--clocks`` and ``--min-seeds`` change the committed seed, the clock list and the number of seeds required (4).
 

@@ -23,8 +23,9 @@ fi
 
 # nextpnr has no router time limit, and a congested placement can route for
 # hours. flow/pnr_watch.py follows the log and stops a seed whose remaining
-# arcs have fallen by less than 2% over 900 s of routing time, and stops any
-# run at PNR_LIMIT wall-clock seconds as a backstop.
+# arcs have fallen by fewer than 400 over the last 10,000 arcs processed, a
+# count that does not depend on the machine. PNR_LIMIT wall-clock seconds stop
+# any run as a backstop.
 limit=${PNR_LIMIT:-14400}
 
 # The static placer is the release placer. PLACER and PLACER_ARGS choose
@@ -65,7 +66,8 @@ python3 flow/placement_units.py "$out/talus_top_routed.json" "$out/units.png" | 
 python3 flow/signoff/address_stages.py --sdf "$out/talus_top.sdf" --log "$out/nextpnr.log" | tee "$out/address_stages.txt"
 
 # check the RESET_N path to the SRAM control pins
-python3 flow/signoff/reset_delay.py --sdf "$out/talus_top.sdf" --log "$out/nextpnr.log" | tee "$out/reset_delay.txt"
+python3 flow/signoff/reset_delay.py --sdf "$out/talus_top.sdf" --log "$out/nextpnr.log" \
+    --netlist "$out/talus_top_routed.json" | tee "$out/reset_delay.txt"
 
 # pack the bitstream
 ecppack --compress "$out/talus_top.config" "$out/talus_top.bit"

@@ -64,3 +64,34 @@ On the final RTL: `make lint`, `make synth constraints pack iologic`, `tb/unit/m
 ## Not checked
 
 The input buffer, flop preset, preset to pad and SRAM figures are assumed, because nextpnr's SDF gives no flop preset arc and no pad delay, and the preset to Q of 1.0 ns has no source here. The release of the preset into the I/O cell is listed as an `LSR` setup in the SDF, but whether nextpnr's timing report covers it was not traced. The netlist smoke test, the four-state Icarus run and the full `make test` were not run on this change. No other seed of the new netlist was started.
+
+## Asynchronous reset only
+
+The check passed through the `LSR` of any flop, so a path through a synchronous reset, which acts only at the next clock edge, would have been measured as if it were asynchronous. It now reads the routed netlist as well (`--netlist`, `talus_top_routed.json` in `flow/pnr.sh`) and lets a path pass only a `TRELLIS_FF` or I/O cell whose `SRMODE` is `ASYNC`. It ends at a pin register with the same mode. A missing netlist, cell or `SRMODE`, a mode other than `ASYNC` or `LSR_OVER_CE`, and a cell type without a reset mode all fail.
+
+The cell library of the installed Yosys maps `OFS1P3BX` and `OFS1P3DX` to `TRELLIS_FF` with `SRMODE` `ASYNC`, and `OFS1P3JX` and `OFS1P3IX` with `LSR_OVER_CE`. A two-register design packed by nextpnr-ecp5 0.11 on the LFE5U-85F (pins B4 and A2, `--pack-only`) shows that the mode reaches the I/O cell:
+
+    q_async$tr_io$IOL SIOLOGIC SRMODE ASYNC OUTREG.REGSET SET LSROMUX LSRMUX
+    q_sync$tr_io$IOL SIOLOGIC SRMODE LSR_OVER_CE OUTREG.REGSET SET LSROMUX LSRMUX
+
+On the routed seeds 1, 2 and 4 of release 1.2 (`/var/cache/talus-klt/release-12a`), every path passes the `clk_sram` synchronizer and the channel's reset copy, and both flops and all six pin registers are `ASYNC`. The delays are those that `flow/pnr.sh` reported in that run:
+
+    reset_delay: sram_a_we_n: 9.945 ns to sram_a_we_n$tr_io$IOL/LSR (SRMODE ASYNC) through 2 flops
+                 through reset_ctrl.sram_reset.stages_TRELLIS_FF_Q_1 (TRELLIS_FF, SRMODE ASYNC)
+                 through channel_a.sram_reset_copies.copies_TRELLIS_FF_Q_3 (TRELLIS_FF, SRMODE ASYNC)
+    reset_delay: PASS 6 pins within the 10.800 ns routed budget, every flop on the way and every pin register with an asynchronous reset
+
+| Release 1.2 seed | Result | Worst pin | Delay | Run time of the check |
+|---|---|---|---|---|
+| 1 | PASS | `sram_a_we_n` | 9.945 ns | 24 s, 1.2 GB |
+| 2 | PASS | `sram_a_ce_n` | 7.691 ns | 25 s, 1.2 GB |
+| 4 | PASS | `sram_a_ce_n` | 9.195 ns | 26 s, 1.2 GB |
+
+A copy of the seed 1 netlist with `SRMODE` of `channel_a.sram_reset_copies.copies_TRELLIS_FF_Q_3` set to `LSR_OVER_CE` fails, with no path left to the three bank A pins:
+
+    reset_delay: on the reset path, channel_a.sram_reset_copies.copies_TRELLIS_FF_Q_3 (TRELLIS_FF) resets synchronously, SRMODE LSR_OVER_CE
+    reset_delay: FAIL 4 problems, first: on the reset path, channel_a.sram_reset_copies.copies_TRELLIS_FF_Q_3 (TRELLIS_FF) resets synchronously, SRMODE LSR_OVER_CE
+
+`flow/reset_delay_test.sh` adds seven netlist cases, which `tests/cases/reset_delay/netlists.py` writes into a temporary folder on every run. Each was seen to fail on a copy of the check with the matching test removed: mode never read (the six bad netlists), pin register not read (`sync_pin.json`), `LSR_OVER_CE` accepted (`sync_copy.json`, `sync_pin.json`), any cell type accepted (`slice_cell.json`), unknown modes accepted (`odd_mode.json`) and the netlist file not checked (`absent.json`, which then ended in a Python traceback).
+
+The check does not read `LSROMUX`, so it would accept an I/O cell whose output register ignores the `LSR` net that reaches the cell. `flow/pnr.sh` has not been run with the new call. The three seeds were checked by running the same command on the release folders.
