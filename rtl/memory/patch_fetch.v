@@ -87,11 +87,15 @@ module patch_fetch #(
     reg               aborting;
     wire              stop = abort || aborting;
 
-    // Grant the next engine round robin one cycle ahead of its ready. An
-    // engine holds its request until it is taken, and setup is busy for
-    // many cycles after an accept, so the grant costs one cycle per patch.
+    // Grant the next engine round robin from registered requests, and drive
+    // the grant straight out as ready, so no path between this unit and an
+    // engine has logic on both sides. A request seen here is one cycle old.
+    // It is still up when its grant arrives, because an engine drops it only
+    // on its own accept or an abort, and both hold off the next grant, so
+    // accept below is the engines' handshake exactly.
     reg  [1:0] accept_next;
     reg  [1:0] accept_pick;
+    reg  [ENGINES-1:0] request;
     reg  [ENGINES-1:0] grant;
     reg  [1:0] grant_pick;
     reg  [1:0] grant_try;
@@ -103,26 +107,41 @@ module patch_fetch #(
         grant_any  = 1'b0;
         for (i = ENGINES - 1; i >= 0; i = i - 1) begin
             grant_try = accept_next + i[1:0];
-            if (fq_valid[grant_try] && !busy[grant_try]) begin
+            if (request[grant_try] && !busy[grant_try]) begin
                 grant_pick = grant_try;
                 grant_any  = 1'b1;
             end
         end
-        fq_ready = stop ? {ENGINES{1'b0}} : grant;
+        fq_ready = grant;
     end
 
-    wire accept = |(fq_ready & fq_valid);
+    // An abort in a cycle that carries a grant is seen by both sides at
+    // once, and each drops the accepted request.
+    wire accept = |(grant & request);
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
+            request     <= 0;
             grant       <= 0;
             accept_pick <= 2'd0;
         end else begin
-            grant <= 0;
+            request <= fq_valid;
+            grant   <= 0;
             if (grant_any && !setup_busy && !accept && !stop)
                 grant[grant_pick] <= 1'b1;
             accept_pick <= grant_pick;
         end
+
+`ifndef SYNTHESIS
+    // check that the registered request gives the engines' handshake
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk)
+        if (rst_n && (fq_valid & fq_ready) != (accept ? {{(ENGINES-1){1'b0}}, 1'b1} << accept_pick : {ENGINES{1'b0}})) begin
+            $display("FAIL patch_fetch: accept differs from the engine handshake");
+            $fatal(1);
+        end
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
     // ------------------------------------------------------------------
     // patch setup: word run of the columns, then the column table
