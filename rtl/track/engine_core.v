@@ -206,7 +206,7 @@ module engine_core (
     // A context leaves free only by taking a task, so a registered ready that
     // masks the context being taken is never late.
     reg    ready_r;
-    wire   task_take  = task_valid && task_ready;
+    (* keep *) wire task_take = task_valid && task_ready;
     wire   [1:0] take_mask = task_take ? (free[0] ? 2'b01 : 2'b10) : 2'b00;
 
     always @(posedge clk or negedge rst_n)

@@ -188,12 +188,13 @@ module engine_pass (
     reg  signed [10:0] img_row;
 
     // row end, last row and window column flags, registered one step ahead
-    reg  col_end, row_final, col_inside;
-    wire seq_last  = row_final && col_end;
+    reg  col_end, row_final, col_inside, seq_last;
     wire seq_first = (row == 4'd0) && (col == (pass_mode ? 5'd0 : 5'd3));
 
-    // the last item waits for the sums register to empty
-    wire issue = issuing && !(seq_last && sv_valid);
+    // The last item waits for the sums register to empty. Issue is kept as a
+    // net of its own, one LUT from flops, because it enables about a hundred
+    // registers across the engine.
+    (* keep *) wire issue = issuing && !(seq_last && sv_valid);
 
     // A drained flag one cycle old is exact whenever pass_ready is high, because
     // nothing can have been issued in the cycle before.
@@ -222,6 +223,7 @@ module engine_pass (
             col_end    <= 1'b0;
             row_final  <= 1'b0;
             col_inside <= 1'b0;
+            seq_last   <= 1'b0;
         end else if (abort) begin
             issuing <= 1'b0;
             setup   <= 2'd0;
@@ -248,6 +250,7 @@ module engine_pass (
                 col_end    <= 1'b0;
                 row_final  <= 1'b0;
                 col_inside <= pass_mode;
+                seq_last   <= 1'b0;
             end
 
             // step through the window row by row
@@ -260,13 +263,26 @@ module engine_pass (
                     col_end    <= 1'b0;
                     row_final  <= row + 4'd1 == 4'd14;
                     col_inside <= pass_mode;
+                    seq_last   <= 1'b0;
                 end else begin
                     col        <= col + 5'd1;
                     col_end    <= col + 5'd1 == (pass_mode ? 5'd14 : 5'd17);
                     col_inside <= pass_mode || (col + 5'd1 >= 5'd3);
+                    seq_last   <= row_final && col + 5'd1 == (pass_mode ? 5'd14 : 5'd17);
                 end
             end
         end
+
+`ifndef SYNTHESIS
+    // check the registered last item flag
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk)
+        if (rst_n && seq_last != (row_final && col_end)) begin
+            $display("FAIL engine_pass: last item flag differs from its row and column flags");
+            $fatal(1);
+        end
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
     // Derive the pass geometry. These registers have no reset, and a process of
     // their own keeps the reset out of their enables.
