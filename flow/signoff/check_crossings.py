@@ -19,6 +19,8 @@ SETUPHOLD = re.compile(r"^\s*\(SETUPHOLD \((?:posedge|negedge) (\S+)\) \((posedg
 CELLTYPE = re.compile(r'^\s*\(CELLTYPE "([^"]+)"\)\s*$')
 INSTANCE = re.compile(r"^\s*\(INSTANCE\s*" + NAME + r"?\)\s*$")
 MANGLED = re.compile(r"_(TRELLIS_FF|TRELLIS_IO|LUT4|CCU2C|DPR16X4|DP16KD|MULT18X18D)_|\$")
+STATEMENTS = {"(DELAYFILE", "(SDFVERSION", "(DESIGN", "(VENDOR", "(PROGRAM", "(DIVIDER", "(CELL", "(DELAY",
+              "(ABSOLUTE", "(TIMINGCHECK", ")"}
 FF_SUFFIX = re.compile(r"_TRELLIS_FF_(Q|DI)(_Q)?(_\d+)?$")
 DESTINATION_KINDS = {"sync", "gray", "reset"}
 KINDS = {"sync", "gray", "reset", "bus", "ram", "phase", "async"}
@@ -81,6 +83,11 @@ def read_sdf(path):
                 key = (instance, match.group(1))
                 setup = int(match.group(6))
                 checks[key] = (match.group(3), max(setup, checks.get(key, (None, 0))[1]))
+            elif "(TIMESCALE" in line:
+                if line.split() != ["(TIMESCALE", "1ps)"]:
+                    fail("%s:%d: delays are read in ps, not %s" % (path, number, line.strip()))
+            elif line.strip() and line.split(None, 1)[0] not in STATEMENTS:
+                fail("%s:%d: unparsed statement: %s" % (path, number, line.strip()))
     return types, drivers, arcs, checks
 
 
