@@ -65,6 +65,7 @@ done
 start_check top-basic env VERIFY_BUILD="$root/build/verify" bash tb/top/run_case.sh verilator basic
 start_check pnr-watch bash flow/pnr_watch_test.sh
 start_check reset-delay bash flow/reset_delay_test.sh
+start_check worst-paths bash flow/worst_paths_test.sh
 # the Icarus case is the longest single check and needs only the model
 start_check top-four-state env VERIFY_BUILD="$root/build/verify-icarus" bash tb/top/run_case.sh icarus four_state
 start_check directed-qspi-reset env DIRECTED_BUILD="$root/build/directed" bash tb/directed/run.sh verilator qspi_reset
