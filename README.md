@@ -25,7 +25,7 @@ The test command is:
 
     make test
 
-It builds the bit-exact model (`model/`, C++17) and its unit tests, lints the RTL with Verilator (as simulated and as synthesized, with width warnings on), runs the unit testbenches of every block (`tb/unit/*/run.sh`), the directed QSPI reset test (`tb/directed`), every top-level case in `tests/cases` under Verilator against the model and a four-state case under Icarus, synthesizes the whole design with `synth_ecp5` and fails on a signal with conflicting drivers, checks every pin, I/O standard and channel reset net, packs it with nextpnr and checks that every pin register sits in its I/O cell, runs the router watch and the reset delay check on their committed bad inputs, and runs the planted faults of `tests/faults/table.csv`. The last line is `N passed, N failed`. `.ci/run` calls it from a clean checkout. It needs yosys, nextpnr-ecp5 with the Trellis database, ecppack, Verilator, Icarus Verilog, g++ and python3, which this kind of machine provides.
+It builds the bit-exact model (`model/`, C++17) and its unit tests, lints the RTL with Verilator (as simulated and as synthesized, with width warnings on), runs the unit testbenches of every block (`tb/unit/*/run.sh`), the directed QSPI reset test (`tb/directed`), every top-level case in `tests/cases` under Verilator against the model and a four-state case under Icarus, synthesizes the whole design with `synth_ecp5` and fails on a signal with conflicting drivers, checks every pin, I/O standard and channel reset net, packs it with nextpnr and checks that every pin register sits in its I/O cell, runs the router watch, the reset delay check and the worst path report on their committed bad inputs, and runs the planted faults of `tests/faults/table.csv`. The last line is `N passed, N failed`. `.ci/run` calls it from a clean checkout. It needs yosys, nextpnr-ecp5 with the Trellis database, ecppack, Verilator, Icarus Verilog, g++ and python3, which this kind of machine provides.
 
 Full-size work runs outside CI:
 
@@ -43,7 +43,7 @@ Make `build/` a link to a folder outside the checkout (for example under `/var/c
 
 ## Status
 
-This is release 1.2. Its RTL is that of commit d50186e, and `make release` ran whole from a clean clone of that commit and ended with its final line (`runs/release-1.2.md`). It changes no function, record format, rate or pin of release 1.1 (`runs/release-1.1.md`), and `ID` still reads `0x7A1C_0002`. Since release 1.1 the pulse synchronizers have no reset gate, each engine and the fetch unit has its own `engine_abort` flop, each engine keeps a registered copy of the batch settings, the engines are trimmed by 3,322 `TRELLIS_COMB` in all, an engine hang after an abort just behind a patch done pulse is fixed, the SRAM control pins are preset asynchronously by the reset with the routed `RESET_N` path checked on every seed, `reset_qspi` cuts QSPI transfers and runs on the netlist, and `clock_late_reset` starts a sensor clock across a system reset. The figures below come from that run unless another run is named. The commits after d50186e change run records and documents, and let the reset delay check use the SDF reader of the crossing check.
+This is release 1.2. Its RTL is that of commit d50186e, and `make release` ran whole from a clean clone of that commit and ended with its final line (`runs/release-1.2.md`). It changes no function, record format, rate or pin of release 1.1 (`runs/release-1.1.md`), and `ID` still reads `0x7A1C_0002`. Since release 1.1 the pulse synchronizers have no reset gate, each engine and the fetch unit has its own `engine_abort` flop, each engine keeps a registered copy of the batch settings, the engines are trimmed by 3,322 `TRELLIS_COMB` in all, an engine hang after an abort just behind a patch done pulse is fixed, the SRAM control pins are preset asynchronously by the reset with the routed `RESET_N` path checked on every seed, `reset_qspi` cuts QSPI transfers and runs on the netlist, and `clock_late_reset` starts a sensor clock across a system reset. The figures below come from that run unless another run is named. The commits after d50186e change run records and documents, let the reset delay check use the SDF reader of the crossing check, and add `flow/signoff/worst_paths.py`, which lists the worst register paths of one clock from the routed SDF.
 
 Met:
 
