@@ -62,7 +62,8 @@ done
 
 # build the simulation when a source is newer than it
 # The RTL runs add the checks that reach into the design by hierarchical names.
-tb_sources=("$root"/tb/models/*.v "$root/tb/top/tb_top.v" "$root/tb/top/abort_wait_check.v")
+tb_sources=("$root"/tb/models/*.v "$root/tb/top/tb_top.v" "$root/tb/top/abort_wait_check.v"
+            "$root/tb/top/settings_cut_check.v")
 rtl_sources=()
 if [ -n "${RTL_FILES:-}" ]; then
     read -r -d "" -a rtl_sources <<<"$RTL_FILES" || true

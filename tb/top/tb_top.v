@@ -107,6 +107,23 @@ module tb_top;
     `ABORT_WAIT_CHECK(abort_wait_a, channel_a, "A")
     `ABORT_WAIT_CHECK(abort_wait_b, channel_b, "B")
 `undef ABORT_WAIT_CHECK
+
+    // the settings copy of engine 0 when a batch follows a cut batch
+`define SETTINGS_CUT_CHECK(INST, CH, LABEL) \
+    settings_cut_check #(.NAME(LABEL)) INST ( \
+        .clk(dut.CH.clk_trk), .rst_n(dut.CH.table_rst_n), \
+        .batch_start(dut.CH.batch_start), .batch_cut(dut.CH.batch_cut), .batch_done(dut.CH.batch_done), \
+        .settings({dut.CH.set_width, dut.CH.set_height, dut.CH.set_huber_k, dut.CH.set_iter_max, \
+                   dut.CH.set_stop_eps, dut.CH.set_min_eig, dut.CH.set_rt_thresh}), \
+        .engine_abort(dut.CH.engine_abort[0]), \
+        .engine_copy({dut.CH.engines[0].engine.width, dut.CH.engines[0].engine.height, \
+                      dut.CH.engines[0].engine.huber_k, dut.CH.engines[0].engine.iter_max, \
+                      dut.CH.engines[0].engine.stop_eps}), \
+        .task_taken(dut.CH.task_valid[0] && dut.CH.task_ready[0]) \
+    );
+    `SETTINGS_CUT_CHECK(settings_cut_a, channel_a, "A")
+    `SETTINGS_CUT_CHECK(settings_cut_b, channel_b, "B")
+`undef SETTINGS_CUT_CHECK
 `endif
 
     // four-state check of the control outputs after reset
@@ -506,6 +523,8 @@ module tb_top;
 `ifdef RTL_CHECKS
         abort_wait_a.report;
         abort_wait_b.report;
+        settings_cut_a.report;
+        settings_cut_b.report;
 `endif
         $display("PASS tb_top: %0d and %0d frames, %0d and %0d words, %0d writes, %0d reads, %0d resets%0s",
                  frames_a, frames_b, words_a, words_b, writes, reads, resets,
