@@ -17,6 +17,14 @@ for shape in 16x4 57x9; do
     grep -q "^fifo: 1 passed, 0 failed" "$out/icarus_$shape.log"
 done
 
+# sweep frame start and frame written events over the clk_trk reset release
+echo "common: pulse synchronizer events at the reset release under icarus"
+iverilog -g2012 -o "$out/tb_pulse_release" tb/unit/common/tb_pulse_release.v rtl/common/pulse_sync.v \
+    rtl/common/reset_sync.v rtl/top/reset_ctrl.v rtl/memory/buffer_manager.v
+vvp -n "$out/tb_pulse_release" | tee "$out/pulse_release.log" | grep -v '^VCD'
+grep -q "^PASS: tb_pulse_release" "$out/pulse_release.log" && ! grep -q FAIL "$out/pulse_release.log" ||
+    { echo "common: FAIL pulse synchronizer events at the reset release"; exit 1; }
+
 # take the vendor cells without the DP16KD black box
 library=$(yosys-config --datdir)/ecp5
 sed -e '/^(\* blackbox \*)$/,/^endmodule/d' -e '/^`include "cells_\(ff\|io\)\.vh"/d' "$library/cells_sim.v" >"$out/cells_sim.v"

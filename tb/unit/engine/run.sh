@@ -55,7 +55,32 @@ reference_vectors() {
         || fail "engine_ref.py"
 }
 
+# Abort in each clear cycle of the sums, in the cycle in which a result would
+# load, and while a loaded result waits, found from the engine's own signals.
+run_abort_events() {
+    [ -x "$MODEL" ] || fail "model binary $MODEL missing, build it with make -C model"
+    events="$BUILD/abort-vectors"
+    rm -rf "$events"
+    mkdir -p "$events"
+    echo "run.sh: model vectors for the placed aborts, 60 tracks, seed 3"
+    "$MODEL" engine-vectors --count 60 --seed 3 --out "$events" > /dev/null || fail "model engine-vectors"
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module tb_engine \
+        -Mdir "$BUILD/verilator-aborts" -o tb_engine $TB $RTL > "$BUILD/verilator_aborts_build.log" 2>&1 \
+        || fail "Verilator build of the placed aborts, see $BUILD/verilator_aborts_build.log"
+    for event in zero_lo zero_hi zero_lo_e zero_hi_e load held; do
+        echo "run.sh: aborts in $event cycles"
+        "$BUILD/verilator-aborts/tb_engine" +vectors="$events" +abort_event=$event > "$BUILD/abort_$event.log" 2>&1
+        grep 'aborts in\|^PASS:\|FAIL' "$BUILD/abort_$event.log" | tail -n 3
+        check_log "$BUILD/abort_$event.log" || fail "aborts in $event cycles, see $BUILD/abort_$event.log"
+    done
+}
+
 case "$MODE" in
+aborts)
+    run_abort_events
+    echo "run.sh: PASS: every placed abort"
+    exit 0
+    ;;
 model)
     [ -x "$MODEL" ] || fail "model binary $MODEL missing, build it with make -C model"
     VECTORS="$BUILD/model-vectors"
@@ -153,6 +178,8 @@ for gap in 1 2 3 4 5; do
     grep '^PASS:\|FAIL' "$BUILD/abort_done_$gap.log"
     check_log "$BUILD/abort_done_$gap.log" || fail "abort $gap cycles after a done pulse, see $BUILD/abort_done_$gap.log"
 done
+
+run_abort_events
 
 run_icarus "$VECTORS" "$RTL" "$BUILD/icarus.log"
 check_log "$BUILD/icarus.log" || fail "Icarus run, see $BUILD/icarus.log"

@@ -173,7 +173,9 @@ module tb_engine;
     reg  [15:0] set_min_eig;
     reg  [3:0]  set_iter_max;
     reg  [3:0]  set_stop_eps;
-    reg         abort;
+    reg         abort_random;
+    reg         abort_placed;
+    wire        abort = abort_random || abort_placed;
 
     // ------------------------------------------------------------------
     // engines and solver
@@ -291,6 +293,30 @@ module tb_engine;
     generate
         for (e = 0; e < ENGINES; e = e + 1) begin : residual_taps
             assign sv_residual[e*40 +: 40] = engines[e].dut.sv_residual;
+        end
+    endgenerate
+
+    // Cycles in which an abort can be placed, read from each engine's own
+    // signals: the four clear flops of the sums, the cycle in which a result
+    // would load, and a loaded result that waits for the point table.
+    reg  [8*12-1:0]    event_name;
+    wire [ENGINES-1:0] event_now;
+
+    generate
+        for (e = 0; e < ENGINES; e = e + 1) begin : event_taps
+            wire zero_lo   = engines[e].dut.datapath.zero_lo;
+            wire zero_hi   = engines[e].dut.datapath.zero_hi;
+            wire zero_lo_e = engines[e].dut.datapath.zero_lo_e;
+            wire zero_hi_e = engines[e].dut.datapath.zero_hi_e;
+            wire load      = engines[e].dut.done != 2'b00 && !res_valid[e];
+            wire held      = res_valid[e] && !res_ready[e];
+
+            assign event_now[e] = event_name == "zero_lo"   ? zero_lo   :
+                                  event_name == "zero_hi"   ? zero_hi   :
+                                  event_name == "zero_lo_e" ? zero_lo_e :
+                                  event_name == "zero_hi_e" ? zero_hi_e :
+                                  event_name == "load"      ? load      :
+                                  event_name == "held"      ? held      : 1'b0;
         end
     endgenerate
 
@@ -585,6 +611,24 @@ module tb_engine;
     integer placed [0:MAXT-1];
     integer aborted, abort_at;
 
+    // Place the abort in the cycle of the event. The event signals are flops,
+    // so they are read at the falling edge and the abort is sampled at the
+    // rising edge that ends the cycle.
+    reg     abort_armed, abort_fired;
+    integer abort_engine, abort_cycle, placed_aborts, idle_after, idle_worst, retaken, engine_took, j;
+
+    always @(negedge clk) begin
+        abort_placed = 1'b0;
+        if (abort_armed && rst_n && event_now != {ENGINES{1'b0}}) begin
+            abort_placed = 1'b1;
+            abort_armed  = 1'b0;
+            abort_fired  = 1'b1;
+            for (j = ENGINES - 1; j >= 0; j = j - 1)
+                if (event_now[j])
+                    abort_engine = j;
+        end
+    end
+
     function same_settings;
         input integer a;
         input integer b;
@@ -600,6 +644,10 @@ module tb_engine;
         if (rst_n && !abort)
             for (k = 0; k < ENGINES; k = k + 1) begin
                 if (task_valid[k] && task_ready[k]) begin
+                    if (placed_aborts > retaken && k == abort_engine && engine_took == 0) begin
+                        engine_took = 1;
+                        retaken = retaken + 1;
+                    end
                     ctx_track[2*k + task_ctx[k]] = task_track[k];
                     slot_track[task_track[k] & 511] = task_track[k];
                     track_engine[task_track[k]] = k;
@@ -617,7 +665,16 @@ module tb_engine;
         checked_passes = 0;
         checked_results = 0;
         cycle = 0;
-        abort = 1'b0;
+        abort_random = 1'b0;
+        abort_placed = 1'b0;
+        abort_armed = 1'b0;
+        abort_fired = 1'b0;
+        placed_aborts = 0;
+        idle_worst = 0;
+        retaken = 0;
+        engine_took = 0;
+        if (!$value$plusargs("abort_event=%s", event_name))
+            event_name = "";
         task_valid = {ENGINES{1'b0}};
         res_ready = {ENGINES{1'b0}};
         for (k = 0; k < 2*ENGINES; k = k + 1) begin
@@ -667,6 +724,10 @@ module tb_engine;
             // drop the group halfway once, then run it again from the start
             abort_at = (ABORTS != 0 && !aborted && group_end - group_start >= 6) ? group_start + 4 : -1;
 
+            // with an event, abort every group of three or more at one of its events
+            if (event_name != "")
+                abort_at = (group_end - group_start >= 3) ? group_start + 1 + urand(group_end - group_start - 1) : -1;
+
             next_track = group_start;
             start_cycle = cycle;
             done_tracks = 0;
@@ -675,10 +736,20 @@ module tb_engine;
                 done_tracks = 0;
                 for (n = group_start; n < group_end; n = n + 1)
                     done_tracks = done_tracks + finished[order[n]];
-                if (abort_at >= 0 && next_track > abort_at && urand(8) == 0) begin
-                    abort <= 1'b1;
-                    @(posedge clk);
-                    abort <= 1'b0;
+                if (event_name != "" && abort_at >= 0 && next_track > abort_at && !abort_armed && !abort_fired)
+                    abort_armed = 1'b1;
+                if (abort_fired || (event_name == "" && abort_at >= 0 && next_track > abort_at && urand(8) == 0)) begin
+                    if (!abort_fired) begin
+                        abort_random <= 1'b1;
+                        @(posedge clk);
+                        abort_random <= 1'b0;
+                    end else begin
+                        abort_cycle = cycle;
+                        placed_aborts = placed_aborts + 1;
+                        engine_took = 0;
+                        $display("tb_engine: abort in a %0s cycle of engine %0d at cycle %0d", event_name,
+                                 abort_engine, cycle);
+                    end
                     task_valid <= {ENGINES{1'b0}};
                     for (k = 0; k < 2*ENGINES; k = k + 1) begin
                         ctx_track[k] = -1;
@@ -696,9 +767,25 @@ module tb_engine;
                     aborted = 1;
                     @(posedge clk);
                     next_track = group_start;
+
+                    // every engine must be idle again before the group runs again
+                    if (abort_fired) begin
+                        abort_fired = 1'b0;
+                        idle_after = 0;
+                        while (idle != {ENGINES{1'b1}} && idle_after < 500) begin
+                            @(posedge clk);
+                            idle_after = idle_after + 1;
+                        end
+                        if (idle != {ENGINES{1'b1}})
+                            fail("engines not idle 500 cycles after a placed abort", -1);
+                        if (idle_after > idle_worst)
+                            idle_worst = idle_after;
+                    end
                 end
+                // after a placed abort the aborted engine gets the next task
                 for (k = 0; k < ENGINES; k = k + 1)
-                    if (!task_valid[k] && next_track < group_end && urand(3) == 0) begin
+                    if (!task_valid[k] && next_track < group_end && urand(3) == 0
+                        && (retaken == placed_aborts || k == abort_engine)) begin
                         chosen = order[next_track];
                         task_valid[k]  <= 1'b1;
                         task_track[k]  = chosen;
@@ -718,6 +805,7 @@ module tb_engine;
                     $finish;
                 end
             end
+            abort_armed = 1'b0;
             for (n = group_start; n < group_end; n = n + 1)
                 if (!finished[order[n]])
                     fail("no result", order[n]);
@@ -730,6 +818,13 @@ module tb_engine;
         done_tracks = 0;
         for (n = 0; n < ntracks; n = n + 1)
             done_tracks = done_tracks + finished[n];
+        // an event run that placed no abort, or whose aborted engine took no task again, fails
+        if (event_name != "") begin
+            $display("tb_engine: %0d aborts in %0s cycles, idle at most %0d cycles after, %0d aborted engines took a task again",
+                     placed_aborts, event_name, idle_worst, retaken);
+            if (placed_aborts == 0 || retaken != placed_aborts)
+                fail("placed aborts not all followed by a task on the aborted engine", -1);
+        end
         if (errors == 0 && bad_vectors == 0 && done_tracks == ntracks)
             $display("PASS: %0d tracks, %0d passes, %0d final positions outside, %0d cycles", ntracks,
                      checked_passes, final_outside, cycle);
