@@ -166,7 +166,7 @@ Changes that alter a unit's structure, a pipeline or a crossing were reviewed by
      - ``clock_late_start``
    * - Pulse synchronizers without a reset gate
      - A pulse in the cycle in which the ``clk_trk`` copies are released: the synchronizers' copy and the manager's copy are two flops of one ``reset_copies`` and release on the same edge, so the outcome is as before the change. A pulse before that edge is lost and one after it is taken on the next edge.
-     - not covered by a case that places a pulse on that edge
+     - ``tb/unit/common/tb_pulse_release.v``, which releases ``RESET_N`` 480 times with a frame start and a frame written on each of the first 30 source edges, and fault row 15
    * - Pulse synchronizers without a reset gate
      - Power-up in a four-state simulator: the event wires are unknown for three cycles inside reset, while every manager flop is held in reset and no register without a reset samples an event.
      - ``four_state`` (Icarus), whose check reads the output ports only
@@ -178,7 +178,7 @@ Changes that alter a unit's structure, a pipeline or a crossing were reviewed by
      - ``tb/unit/engine`` model vectors and every top-level case; no planted fault targets the multiplexer
    * - Sums cleared through the flop reset a stage ahead
      - Back-to-back passes are at least 6 cycles apart, so the sums are taken 5 cycles and the residual sum 4 cycles before the next clear takes effect. An abort in the clear cycle clears sums that are dropped anyway.
-     - ``tb/unit/engine`` and its planted fault ``zero_hi_e``
+     - ``tb/unit/engine`` and its planted fault ``zero_hi_e``, and the aborts that ``tb/unit/engine/run.sh`` places in each of the four clear cycles
    * - One residual coder on the sums register
      - The residual sum is loaded 15 cycles after the last issue, its code has settled 3 cycles later, and the solver can take the pass 9 cycles after the load. With ``ITER_MAX`` 0 the context keeps the zero written when the level starts.
      - settle check in ``engine_core``, planted faults of ``tb/unit/engine``, ``residual_iter_zero``
@@ -187,10 +187,10 @@ Changes that alter a unit's structure, a pipeline or a crossing were reviewed by
      - ``reset_mid_batch``; ``four_state`` was not run on the change
    * - Settings copy in each engine
      - ``batch_start`` and the settings change on one edge, and the point table's sweep of 384 slots and its first decisions put the first task about 390 cycles later. After a cut or an abort the batch ends only when every engine is idle.
-     - simulation check in ``track_engine`` in every top-level case, which fails ``basic`` with a planted stale copy of ``HUBER_K``; no case starts a batch with new settings directly after a cut batch
+     - simulation check in ``track_engine`` in every top-level case, which fails ``basic`` with a planted stale copy of ``HUBER_K``; ``settings_after_cut``, whose batch with new settings starts 10.3 us after the cut batch's abort, and fault row 14
    * - Engine abort in every engine state
-     - Aborts in the clear cycle, the result load cycle and in mid-pass were worked by reasoning only. An abort just after a done pulse is row 26.
-     - one random abort per engine unit run and one or two per top-level case
+     - An abort in a clear cycle of the sums, in the cycle in which a result would load or while a loaded result waits: every engine is idle within 32 cycles, the aborted engine takes the next task, and the results that follow match the model. An abort in mid-pass was worked by reasoning only. An abort just after a done pulse is row 26.
+     - the aborts placed by ``tb/unit/engine/run.sh`` and fault row 16; one random abort per engine unit run and one or two per top-level case
    * - Asynchronous preset of the SRAM control pins
      - ``RESET_N`` falls before the SRAM edge that takes a read or a write: the three controls rise as the reset arrives, within the 20.0 ns allowance on every routed seed.
      - ``reset_mid_batch`` with ``+reset_align``, ``reset_delay.py`` on every routed seed, ``flow/reset_delay_test.sh``

@@ -220,6 +220,9 @@ Every case runs two drifting sensors of 128x96 with the reset settings unless it
    * - ``frame_before_cutoff``
      - Frame 3 is 20 lines long, so its ``FV`` falls before the cutoff line while the batch of frame 2 runs. Two runs, with the timed-out records checked as in ``cutoff_early``
      - the same, for a short next frame
+   * - ``settings_after_cut``
+     - Frame 2's tag sets ``STOP_EPS`` 0, so its batch runs eight passes on every level and is cut at line 92 of frame 3. Frame 3's tag changes ``HUBER_K``, ``MIN_EIG``, ``ITER_MAX``, ``STOP_EPS`` and ``RT_THRESH`` of both cameras, and its batch starts 10.3 us after the engines' abort, 5.4 us after the cut batch reports. Two runs, with 100 lines of blanking. ``+settings_after_cut=20`` fails the case unless each channel starts a batch with new settings within 20 us of a cut batch's abort, and checks that engine 0's settings copy holds them one cycle after the batch starts
+     - a batch directly after a cut batch runs with its own frame's settings
    * - ``reset_qspi``
      - ``RESET_N`` after a write of ``SCRATCH`` with ``SCLK`` stopped, then ``SCRATCH`` reads 0, a new write lands and reads back. Each of its 57 host accesses follows a transfer that ``CS_N`` cuts short (``+qspi_cuts=1``, 29 cut writes and 28 cut reads), so the QSPI front end is reset alone 2 ns before every access. 25 of them, writes and reads of ``SCRATCH``, ``ID`` and camera registers, fall in camera A's frames 3 and 4 while both channels forward and track. Every read matches the model, and both channels are compared word for word
      - each reset alone, in mid-traffic, an access in the first cycle after it
@@ -347,6 +350,32 @@ Abort and cutoff wait
 Every top-level case under Verilator or Icarus (``tb/top/run_case.sh``, which defines ``RTL_CHECKS``) carries ``tb/top/abort_wait_check.v`` on each channel. The fetch unit's idle flag is registered and lags the fetch unit by a cycle, so the point table reads it only from the third cycle after it raises ``engine_abort`` (``microarchitecture.rst``). The check holds the consequence of that rule: whenever the point table leaves its abort state for idle, or its cutoff state for the replacement pass, every engine (by its own ``idle``) and the fetch unit (by its own idle condition, the input of its registered flag) were idle in the cycle in which the point table decided. The case log gives the number of exits checked on each channel, and the runner fails a log without both lines. The cases that reach these exits are ``clock_loss_tracking``, ``clock_loss_block`` and ``reset_during_outage`` (one abort each on channel A), ``status_registers`` (one abort on channel B), and ``cutoff_early`` and ``frame_before_cutoff`` (cutoffs on both channels). The netlist simulations have no internal names and run without the check, and the coverage, rate and four-state runs of the sign-off build their own simulations without it.
 
 ``tb/top/abort_wait_selftest.sh`` (outside CI, about 12 minutes) shows the check failing on three changes to a copy of the point table (``runs/abort-wait-check.md``). Without the ``engines_idle`` term in the abort exit, ``clock_loss_tracking`` fails on the check, and without it in the cutoff exit, ``cutoff_early`` does. With a wait count of 0 after an abort, so that the point table reads the fetch unit's registered flag in the first cycle of its abort, before the flag has fallen, ``clock_loss_block`` fails on the check: its loss comes as channel A's batch of frame 2 starts (the batch starts at 2,238.7 us and the check fires at 2,241.0 us), and the point table leaves its abort state while the fetch unit still works.
+
+Aborts placed by the engine's signals
+-------------------------------------
+
+``tb/unit/engine/run.sh`` runs the engine and solver testbench once for each of six kinds of cycle with ``+abort_event=KIND``, on 60 model tracks of seed 3 (``run.sh aborts`` runs these alone, in about a minute under Verilator). In every group of three or more tracks with equal settings, the testbench arms the abort once a random number of tracks has been issued, and places it in the next cycle in which any engine shows the event. It reads the event from the engine's own flops at the falling edge, so the abort is sampled at the end of exactly that cycle, whatever the timing of the fetch unit and the pass sequencer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cycle
+   * - ``zero_lo``, ``zero_hi``
+     - the lower or upper halves of the five sums are cleared through their flop reset
+   * - ``zero_lo_e``, ``zero_hi_e``
+     - the same for the residual sum
+   * - ``load``
+     - a context is done and the result register is empty, so the result would load
+   * - ``held``
+     - a loaded result waits for the point table
+
+After the abort every engine must be idle within 500 cycles, the group runs again from its first track, and the aborted engine takes the first task. Every pass and result of the group is compared with the model. A run fails when it places no abort or when an aborted engine takes no task again.
+
+Pulse synchronizer events at the reset release
+----------------------------------------------
+
+``tb/unit/common/tb_pulse_release.v``, run by ``tb/unit/common/run.sh``, holds ``reset_ctrl``, the channel's ``reset_sync`` and ``reset_copies`` cells, the frame-start synchronizer from a sensor clock, the frame-written synchronizer from ``clk_sram`` and the buffer manager as the receiver. It releases ``RESET_N`` 480 times: at eight phases of ``clk_trk``, with the source toggles left at 0 and at 1 before the reset, and with each source pulsing on one of the first 30 edges of its clock after the rise. An assertion at every ``clk_trk`` edge fails a pulse that reaches the manager out of reset with no source event owed, which is how a cleared toggle or an event taken twice would show. After each release the run also fails when an event is delivered twice, when a source event after the manager's release is lost, or when the manager's frame count and settings tag do not follow the delivered frame start. The sweep must both deliver and drop a frame start, or it fails.
 
 Residual fields
 ---------------
