@@ -20,7 +20,9 @@ module tb_patch_fetch;
 
     reg  [10:0] set_width = 1280;
     reg  [9:0]  set_height = 800;
-    reg         abort = 0;
+    reg         abort_round = 0;
+    reg         abort_directed = 0;
+    wire        abort = abort_round || abort_directed;
     wire        idle;
 
     reg  [3:0]  fq_valid = 0;
@@ -141,11 +143,11 @@ module tb_patch_fetch;
             end
             request_queue[(request_head + request_count) % 16] = rq_data;
             request_time[(request_head + request_count) % 16] = cycle
-                + (latency_mode == 0 ? 24 : 10 + (($random(seed) & 32'h7fffffff) % 40));
+                + (latency_mode != 1 ? 24 : 10 + (($random(seed) & 32'h7fffffff) % 40));
             request_count = request_count + 1;
             requests = requests + 1;
         end
-        rq_ready <= request_count < 15 && ($random(seed) & 3) != 0;
+        rq_ready <= request_count < 15 && (latency_mode == 2 || ($random(seed) & 3) != 0);
 
         // hand a response word over
         if (rs_valid && rs_ready) begin
@@ -155,7 +157,7 @@ module tb_patch_fetch;
 
         // serve the oldest request a word a cycle once its latency has passed
         if (request_count > 0 && response_count < 31 && cycle >= request_time[request_head]
-            && (latency_mode == 0 || ($random(seed) & 3) != 0)) begin
+            && (latency_mode != 1 || ($random(seed) & 3) != 0)) begin
             memory_word(request_queue[request_head][32:12] + serve_word, served);
             response_queue[(response_head + response_count) % 32] = {
                 request_queue[request_head][7:0],
@@ -171,7 +173,7 @@ module tb_patch_fetch;
         end
 
         rs_valid <= 0;
-        if (response_count > 0 && (latency_mode == 0 || ($random(seed) & 7) != 0)) begin
+        if (response_count > 0 && (latency_mode != 1 || ($random(seed) & 7) != 0)) begin
             rs_valid <= 1;
             rs_data  <= response_queue[response_head];
         end
@@ -193,6 +195,24 @@ module tb_patch_fetch;
     reg         engines_run = 0;
     reg         aborted = 0;
     integer     e, r, c, w, wl, hl, choice;
+
+    // directed engines
+    reg         directed = 0;
+    integer     trial_edge = 0;
+    integer     abort_first = -100, abort_length = 1, abort_second = -100;
+    integer     want [0:3];
+    integer     launch_edge [0:3], launch_count [0:3];
+    integer     follow_edge [0:3], follow_count [0:3];
+    integer     queued [0:3];
+    integer     request_x [0:3], request_y [0:3], request_buffer [0:3], request_level [0:3];
+    reg         request_kind [0:3], request_ctx [0:3];
+    integer     second_x [0:3], second_y [0:3], second_buffer [0:3], second_level [0:3];
+    reg         second_kind [0:3], second_ctx [0:3];
+    integer     descriptor_count = 0;
+    integer     rise_cycle [0:15], hand_cycle [0:15], hand_engine [0:63];
+    integer     rises = 0, hands = 0, first_row = -1;
+    integer     idle_low = 0;
+    integer     d, dw, dh, dsize, dn;
 
     task choose_patch;
         input integer engine;
@@ -255,8 +275,10 @@ module tb_patch_fetch;
         end
     endtask
 
-    always @(posedge clk) begin
-        for (e = 0; e < 4; e = e + 1) begin
+    always @(posedge clk)
+        if (directed)
+            directed_engines;
+        else for (e = 0; e < 4; e = e + 1) begin
             // patch writes
             if (pw_valid[e]) begin
                 if (engine_state[e] != 2 && !aborted) begin
@@ -309,7 +331,163 @@ module tb_patch_fetch;
                 end
             end
         end
+
+    // ------------------------------------------------------------------
+    // directed engines, which drop a request and every accepted patch at an
+    // abort as engine_core does
+
+    always @(posedge clk) begin
+        trial_edge <= trial_edge + 1;
+        abort_directed <= directed && rst_n && (trial_edge == abort_first || trial_edge == abort_second
+                          || (abort_length == 2 && trial_edge == abort_first + 1));
     end
+
+    // fixed patches near every edge and inside, so a probe and its trials match
+    task directed_request;
+        input integer engine;
+        begin
+            dn = descriptor_count;
+            descriptor_count = descriptor_count + 1;
+            request_kind[engine]   = (engine + dn) & 1;
+            request_ctx[engine]    = ((engine >> 1) + dn) & 1;
+            request_buffer[engine] = (engine + dn) % 3;
+            request_level[engine]  = (engine + 2 * dn) % 3;
+            dsize = request_kind[engine] ? 24 : 18;
+            dw = set_width >> request_level[engine];
+            dh = set_height >> request_level[engine];
+            case ((engine + dn) % 4)
+                0:       begin request_x[engine] = -dsize / 2;     request_y[engine] = 5; end
+                1:       begin request_x[engine] = 7;              request_y[engine] = dh - dsize + 4; end
+                2:       begin request_x[engine] = dw - dsize + 3; request_y[engine] = -3; end
+                default: begin request_x[engine] = dw / 2;         request_y[engine] = dh / 2; end
+            endcase
+            fq_kind[engine]          <= request_kind[engine];
+            fq_ctx[engine]           <= request_ctx[engine];
+            fq_buffer[engine*2 +: 2] <= request_buffer[engine];
+            fq_level[engine*2 +: 2]  <= request_level[engine];
+            fq_x[engine*12 +: 12]    <= request_x[engine];
+            fq_y[engine*11 +: 11]    <= request_y[engine];
+        end
+    endtask
+
+    // make the oldest accepted patch the one being written
+    task directed_head;
+        input integer engine;
+        input kind, ctx;
+        input integer buffer, level, x, y;
+        begin
+            engine_kind[engine]   = kind;
+            engine_ctx[engine]    = ctx;
+            engine_buffer[engine] = buffer;
+            engine_level[engine]  = level;
+            engine_x[engine]      = x;
+            engine_y[engine]      = y;
+            engine_size[engine]   = kind ? 24 : 18;
+            for (k = 0; k < 576; k = k + 1)
+                patch_written[engine][k] = 0;
+        end
+    endtask
+
+    task directed_engines;
+        begin
+            if (idle_low > 0) begin
+                if (idle) begin
+                    $display("%0d idle in the two cycles after an abort", cycle);
+                    errors = errors + 1;
+                end
+                idle_low = idle_low - 1;
+            end
+            if (rst_n && abort)
+                idle_low = 2;
+            if (rst_n && rq_valid && rq_ready && first_row < 0)
+                first_row = trial_edge - 1;
+
+            for (d = 0; d < 4; d = d + 1) begin
+                if (rst_n && trial_edge == launch_edge[d])
+                    want[d] = want[d] + launch_count[d];
+                if (rst_n && trial_edge == follow_edge[d])
+                    want[d] = want[d] + follow_count[d];
+
+                if (!rst_n || abort) begin
+                    // drop the request, its accept in this cycle and every patch in flight
+                    fq_valid[d] <= 0;
+                    want[d] = 0;
+                    queued[d] = 0;
+                end else begin
+                    // patch writes into the oldest accepted patch
+                    if (pw_valid[d]) begin
+                        if (queued[d] == 0) begin
+                            $display("%0d engine %0d: write without an accepted patch", cycle, d);
+                            errors = errors + 1;
+                        end else begin
+                            if (pw_ctx !== engine_ctx[d] || pw_kind !== engine_kind[d] || pw_addr % 3 != 0
+                                || pw_addr >= engine_size[d] * engine_size[d]) begin
+                                $display("%0d engine %0d: write ctx %b kind %b address %0d", cycle, d, pw_ctx, pw_kind, pw_addr);
+                                errors = errors + 1;
+                            end
+                            for (k = 0; k < 3; k = k + 1) begin
+                                if (patch_written[d][pw_addr + k]) begin
+                                    $display("%0d engine %0d: address %0d written twice", cycle, d, pw_addr + k);
+                                    errors = errors + 1;
+                                end
+                                patch[d][pw_addr + k] = pw_data[12*k +: 12];
+                                patch_written[d][pw_addr + k] = 1;
+                            end
+                        end
+                    end
+
+                    // patch done
+                    if (pw_done[d]) begin
+                        if (queued[d] == 0) begin
+                            $display("%0d engine %0d: done without an accepted patch", cycle, d);
+                            errors = errors + 1;
+                        end else begin
+                            check_patch(d);
+                            patches_done = patches_done + 1;
+                            queued[d] = queued[d] - 1;
+                            if (queued[d] != 0)
+                                directed_head(d, second_kind[d], second_ctx[d], second_buffer[d], second_level[d],
+                                              second_x[d], second_y[d]);
+                        end
+                    end
+
+                    // handshake, as the engine sees it
+                    if (fq_valid[d] && fq_ready[d]) begin
+                        fq_valid[d] <= 0;
+                        if (hands < 16)
+                            hand_cycle[hands] = trial_edge - 1;
+                        hand_engine[hands % 64] = d;
+                        hands = hands + 1;
+                        if (queued[d] == 0)
+                            directed_head(d, request_kind[d], request_ctx[d], request_buffer[d], request_level[d],
+                                          request_x[d], request_y[d]);
+                        else if (queued[d] == 1) begin
+                            second_kind[d]   = request_kind[d];
+                            second_ctx[d]    = request_ctx[d];
+                            second_buffer[d] = request_buffer[d];
+                            second_level[d]  = request_level[d];
+                            second_x[d]      = request_x[d];
+                            second_y[d]      = request_y[d];
+                        end else begin
+                            $display("%0d engine %0d: a third patch accepted", cycle, d);
+                            errors = errors + 1;
+                        end
+                        queued[d] = queued[d] + 1;
+                    end
+
+                    // raise the next request into an empty register
+                    if (!fq_valid[d] && want[d] > 0) begin
+                        directed_request(d);
+                        fq_valid[d] <= 1;
+                        want[d] = want[d] - 1;
+                        if (rises < 16)
+                            rise_cycle[rises] = trial_edge;
+                        rises = rises + 1;
+                    end
+                end
+            end
+        end
+    endtask
 
     // ------------------------------------------------------------------
     // test sequence
@@ -336,6 +514,189 @@ module tb_patch_fetch;
                 @(posedge clk);
                 timeout = timeout + 1;
             end
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // directed trials
+
+    integer drain, last_event, done_before, hands_before, pattern_hands, pattern_rises, trials, c2, g2, f2, t2;
+    integer probe_rise [0:15], probe_hand [0:15], probe_rises, probe_hands, probe_row;
+    reg     sweep_flag [0:4095];
+
+    // reset the unit and the engines, and empty the SRAM queues as their own resets do
+    task directed_reset;
+        begin
+            rst_n = 0;
+            fq_valid = 0;
+            request_count = 0;
+            response_count = 0;
+            serve_word = 0;
+            repeat (3) @(posedge clk);
+            #1 rst_n = 1;
+        end
+    endtask
+
+    task directed_wait;
+        begin
+            drain = 0;
+            while (drain < 6000 && !(idle && fq_valid == 0 && trial_edge > last_event
+                   && queued[0] == 0 && queued[1] == 0 && queued[2] == 0 && queued[3] == 0
+                   && want[0] == 0 && want[1] == 0 && want[2] == 0 && want[3] == 0)) begin
+                @(posedge clk) #1;
+                drain = drain + 1;
+            end
+            if (drain >= 6000 || request_count != 0 || response_count != 0 || rq_valid) begin
+                $display("tb_patch_fetch: trial did not drain, idle %b, %0d %0d %0d %0d patches waiting, %0d requests and %0d words left",
+                         idle, queued[0], queued[1], queued[2], queued[3], request_count, response_count);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // launch every engine twice and check the round robin of the first four grants
+    task directed_follow;
+        begin
+            hands_before = hands;
+            done_before = patches_done;
+            for (t2 = 0; t2 < 4; t2 = t2 + 1) begin
+                follow_edge[t2]  = trial_edge;
+                follow_count[t2] = 2;
+            end
+            last_event = trial_edge + 3;
+            directed_wait;
+            if (patches_done - done_before != 8) begin
+                $display("tb_patch_fetch: %0d of 8 patches after the abort or reset", patches_done - done_before);
+                errors = errors + 1;
+            end
+            for (f2 = 1; f2 < 4; f2 = f2 + 1)
+                if (hand_engine[(hands_before + f2) % 64] != (hand_engine[(hands_before + f2 - 1) % 64] + 1) % 4) begin
+                    $display("tb_patch_fetch: grant %0d went to engine %0d after engine %0d", f2,
+                             hand_engine[(hands_before + f2) % 64], hand_engine[(hands_before + f2 - 1) % 64]);
+                    errors = errors + 1;
+                end
+        end
+    endtask
+
+    // One pattern of requests from the idle unit, with an abort from cycle
+    // first (for length cycles) and at second, or a reset in cycle reset_at.
+    // Early launches the next round during the drain.
+    task directed_trial;
+        input integer pattern, first, length, second, reset_at, early;
+        begin
+            directed = 1;
+            latency_mode = 2;
+            directed_reset;
+            @(posedge clk) #1;
+            trial_edge = 0;
+            for (t2 = 0; t2 < 4; t2 = t2 + 1) begin
+                launch_edge[t2]  = -1;
+                launch_count[t2] = 0;
+                follow_edge[t2]  = -1;
+                follow_count[t2] = 0;
+                want[t2]         = 0;
+                queued[t2]       = 0;
+            end
+            case (pattern)
+                0: begin launch_edge[1] = 2; launch_count[1] = 1; end
+                1: begin launch_edge[0] = 2; launch_count[0] = 1; launch_edge[2] = 2; launch_count[2] = 1; end
+                2: begin launch_edge[3] = 2; launch_count[3] = 2; launch_edge[0] = 3; launch_count[0] = 1; end
+                default:
+                    for (t2 = 0; t2 < 4; t2 = t2 + 1) begin
+                        launch_edge[t2]  = 2;
+                        launch_count[t2] = 2;
+                    end
+            endcase
+            abort_first  = first;
+            abort_length = length;
+            abort_second = second;
+            descriptor_count = 0;
+            rises = 0;
+            hands = 0;
+            first_row = -1;
+            idle_low = 0;
+            last_event = 3 + (second > first + length ? second : first + length);
+            if (last_event < 6)
+                last_event = 6;
+            if (early)
+                for (t2 = 0; t2 < 4; t2 = t2 + 1) begin
+                    follow_edge[t2]  = first + 3;
+                    follow_count[t2] = 2;
+                end
+
+            if (reset_at >= 0) begin
+                while (trial_edge != reset_at + 1)
+                    @(posedge clk) #1;
+                directed_reset;
+                done_before = patches_done;
+                for (t2 = 0; t2 < 4; t2 = t2 + 1) begin
+                    follow_edge[t2]  = trial_edge;
+                    follow_count[t2] = 2;
+                end
+                last_event = trial_edge + 3;
+                @(posedge clk) #1;
+                if (idle !== 1'b1) begin
+                    $display("tb_patch_fetch: not idle in the first cycle after a reset in cycle %0d", reset_at);
+                    errors = errors + 1;
+                end
+                directed_wait;
+                if (patches_done - done_before != 8) begin
+                    $display("tb_patch_fetch: %0d of 8 patches after a reset in cycle %0d", patches_done - done_before, reset_at);
+                    errors = errors + 1;
+                end
+            end else begin
+                directed_wait;
+                pattern_rises = rises;
+                pattern_hands = hands;
+                if (!early)
+                    directed_follow;
+            end
+            abort_first  = -100;
+            abort_second = -100;
+        end
+    endtask
+
+    // Probe a pattern without an abort, then abort around each of its
+    // request and grant cycles in turn.
+    task directed_sweep;
+        input integer pattern, length, early;
+        begin
+            done_before = patches_done;
+            directed_trial(pattern, -100, 1, -100, -1, 0);
+            probe_rises = pattern_rises;
+            probe_hands = pattern_hands;
+            probe_row   = first_row;
+            for (c2 = 0; c2 < 16; c2 = c2 + 1) begin
+                probe_rise[c2] = rise_cycle[c2];
+                probe_hand[c2] = hand_cycle[c2];
+            end
+            for (c2 = 0; c2 < 4096; c2 = c2 + 1)
+                sweep_flag[c2] = 0;
+            for (c2 = 0; c2 < probe_rises; c2 = c2 + 1)
+                for (g2 = -1; g2 <= 2; g2 = g2 + 1)
+                    sweep_flag[probe_rise[c2] + g2] = 1;
+            for (c2 = 0; c2 < probe_hands; c2 = c2 + 1)
+                for (g2 = -2; g2 <= 2; g2 = g2 + 1)
+                    sweep_flag[probe_hand[c2] + g2] = 1;
+            $write("tb_patch_fetch: pattern %0d, requests in cycles", pattern);
+            for (c2 = 0; c2 < probe_rises; c2 = c2 + 1)
+                $write(" %0d", probe_rise[c2]);
+            $write(", handshakes in cycles");
+            for (c2 = 0; c2 < probe_hands; c2 = c2 + 1)
+                $write(" %0d", probe_hand[c2]);
+            $display("");
+            trials = 0;
+            for (c2 = 0; c2 < 4096; c2 = c2 + 1)
+                if (sweep_flag[c2]) begin
+                    directed_trial(pattern, c2, length, -100, -1, early);
+                    trials = trials + 1;
+                end
+            if (early)
+                $display("tb_patch_fetch: pattern %0d, %0d aborts of %0d cycles with the next round launched in the drain, %0d errors so far",
+                         pattern, trials, length, errors);
+            else
+                $display("tb_patch_fetch: pattern %0d, %0d aborts of %0d cycles, %0d errors so far",
+                         pattern, trials, length, errors);
         end
     endtask
 
@@ -392,11 +753,11 @@ module tb_patch_fetch;
                 errors = errors + 1;
             end
             engines_run = 0;
-            abort = 1;
+            abort_round = 1;
             @(posedge clk) #1;
             aborted = 1;
             repeat (($random(seed) & 3)) @(posedge clk);
-            #1 abort = 0;
+            #1 abort_round = 0;
             for (e = 0; e < 4; e = e + 1) begin
                 fq_valid[e] = 0;
                 engine_state[e] = 0;
@@ -413,6 +774,40 @@ module tb_patch_fetch;
             end
             aborted = 0;
         end
+
+        // abort and reset around every request and grant
+        set_width  = 320;
+        set_height = 200;
+        $display("tb_patch_fetch: directed aborts, 320x200, steady responses");
+        directed_sweep(0, 1, 0);
+        directed_sweep(1, 1, 0);
+        directed_sweep(2, 1, 0);
+        directed_sweep(3, 1, 0);
+        directed_sweep(1, 2, 0);
+        directed_sweep(1, 1, 1);
+
+        // a second abort while the first drains its rows
+        if (probe_row < 0) begin
+            $display("tb_patch_fetch: no row request in the probe");
+            errors = errors + 1;
+        end
+        trials = 0;
+        for (g2 = 1; g2 <= 32; g2 = g2 + (g2 < 4 ? 1 : 4)) begin
+            directed_trial(1, probe_row + 2, 1, probe_row + 2 + g2, -1, 0);
+            trials = trials + 1;
+        end
+        $display("tb_patch_fetch: %0d second aborts 1 to 32 cycles after an abort with rows in flight, %0d errors so far",
+                 trials, errors);
+
+        // reset in the cycles around both grants of two engines
+        trials = 0;
+        for (c2 = 0; c2 < 2; c2 = c2 + 1)
+            for (g2 = -1; g2 <= 1; g2 = g2 + 1) begin
+                directed_trial(1, -100, 1, -100, probe_hand[c2] + g2, 0);
+                trials = trials + 1;
+            end
+        $display("tb_patch_fetch: %0d resets around the grants, %0d errors so far", trials, errors);
+        directed = 0;
 
         $display("tb_patch_fetch: %0d requests, %0d words, %0d pixels written", requests, words_served, pixels);
         if (errors == 0)
