@@ -55,6 +55,34 @@ verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_
 check verilator_sram_ctrl ./vl_sram/Vtb_sram_ctrl
 check verilator_patch_fetch ./vl_fetch/Vtb_patch_fetch
 
+# Plant a fault in a copy of the fetch unit and expect the testbench to fail
+plant() {
+    name=$1
+    sed "s/$2/$3/" "$rtl/memory/patch_fetch.v" > "$name.v"
+    if cmp -s "$rtl/memory/patch_fetch.v" "$name.v"; then
+        echo "run.sh: fault $name did not apply"
+        status=1
+        return
+    fi
+    echo "run.sh: fault $name"
+    if ! iverilog -g2005 -o "$name.vvp" -s tb_patch_fetch -Ptb_patch_fetch.PATCHES=10 "$here/tb_patch_fetch.v" "$name.v"; then
+        echo "    FAIL: $name does not build"
+        status=1
+    elif timeout 1200 vvp -n "$name.vvp" > "$name.log" 2>&1 && grep -q "^PASS" "$name.log"; then
+        echo "    FAIL: $name was not caught (log in $work/$name.log)"
+        status=1
+    else
+        grep -E "FAIL|drain|engine [0-9]" "$name.log" | head -2 | sed 's/^/    /'
+        echo "    caught"
+    fi
+}
+
+# Hold the grant off by aborting alone, which grants a request that the
+# engine dropped at the abort, or by abort alone, which grants during the
+# drain and loses the patch.
+plant grant_after_abort "\\(!accept \\&\\& \\)!stop)" "\\1!aborting)"
+plant grant_in_drain "\\(!accept \\&\\& \\)!stop)" "\\1!abort)"
+
 if [ $status -eq 0 ]; then
     echo "run.sh: PASS"
 else
