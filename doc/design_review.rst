@@ -146,7 +146,7 @@ The plan was reviewed before design work by working concrete cases through it: r
 Changes for timing closure
 --------------------------
 
-Changes that alter a unit's structure, a pipeline or a crossing were reviewed by working cases through the RTL against the requirements and the plan. The synchronizer, abort copy and engine changes were reviewed before the release 1.2 run, and the preset of the SRAM control pins after it. The table gives each case, its outcome and what covers it.
+Changes that alter a unit's structure, a pipeline or a crossing were reviewed by working cases through the RTL against the requirements and the plan. The synchronizer, abort copy and engine changes were reviewed before the release 1.2 run, and the preset of the SRAM control pins and the registered patch request after it. The table gives each case, its outcome and what covers it.
 
 .. list-table::
    :header-rows: 1
@@ -209,3 +209,33 @@ Changes that alter a unit's structure, a pipeline or a crossing were reviewed by
    * - Asynchronous preset of the SRAM control pins
      - Power-up and a four-state start: the registers start at 1, ``PD`` can only set them and their inputs start at 1. No other register shares the I/O cell's set input.
      - ``four_state`` (armed 7 us after reset only), ``make iologic``
+   * - Registered patch request and grant as ready
+     - Normal request: an engine raises ``fq_valid`` in cycle R, the fetch unit's copy ``request`` is up in R+1, and ``grant``, which is ``fq_ready``, is up in R+2, so the engine and ``accept`` see one handshake in R+2. An engine drops its request only at its own handshake or at an abort, and loads a new one only into an empty register, so its fields are those taken at the accept. A grant needs the request in the cycle before it, and both ways of dropping a request hold off the next grant (``!accept`` and then ``setup_busy``, or ``stop``), so by induction from reset the registered and the live request are equal in every grant cycle.
+     - simulation check in ``patch_fetch`` in every RTL simulation; ``tb/unit/memory`` probes of every pattern
+   * - Registered patch request and grant as ready
+     - Abort in each cycle of a handshake: in R-1 the engine never raises the request. In R and R+1 the registered copy is still up in the next cycle, but the grant decision of those cycles is held by ``abort`` and then by ``aborting``, which is always set in the cycle after an abort, and the copy is low from R+2. In R+2 both sides see the handshake and the abort together, the engine clears its count and the fetch unit gives ``stop`` priority over ``accept``, so no setup starts and no slot is marked busy. In R+3 the engine drops the patch and the fetch unit clears setup, busy and issuing. No patch is lost, duplicated or written later.
+     - ``tb/unit/memory``, aborts in every cycle from one before each request to two after each handshake, for one engine (6 cycles), two engines (11), an engine with a second request (18) and all four engines with two requests each (49)
+   * - Registered patch request and grant as ready
+     - Back-to-back grants: two engines requesting in cycle 2 are granted in cycles 4 and 43 at 320x200. An accept holds the next grant for one cycle through ``!accept`` and then for the whole setup through ``setup_busy``, so two grants are never in consecutive cycles, and the abort cases above apply to each grant alone. An abort of two cycles behaves as one, because ``aborting`` holds through the second.
+     - ``tb/unit/memory``, the two-engine pattern with aborts of one and of two cycles
+   * - Registered patch request and grant as ready
+     - Abort while the fetch unit drains an earlier one: ``aborting`` stays set and ``stop`` holds every grant, row request and write until the rows already requested have come back. A request raised during the drain waits and is granted two cycles after the drain ends. The point table gives no task in the drain, because it leaves its cutoff or abort state only once the fetch unit is idle.
+     - ``tb/unit/memory``, a second abort 1 to 32 cycles after an abort with rows in flight, and requests raised 3 cycles after each abort of the two-engine sweep
+   * - Registered patch request and grant as ready
+     - Request from an engine whose previous patch is still fetched: the engine raises it two cycles after its handshake, and the grant waits for ``busy`` of that engine, which clears with the done pulse. The grant follows two cycles later, and ``slot_ctx`` and ``slot_kind`` are written after the last write of the previous patch.
+     - ``tb/unit/memory``, the pattern with two requests from one engine, second handshake in cycle 542
+   * - Registered patch request and grant as ready
+     - Reset in mid-grant: every engine copy and the fetch unit copy of the ``clk_trk`` reset assert together and release on one edge, so ``grant``, ``request``, the engines' requests and their counts clear together. A request in the first cycle after the release is granted two cycles later.
+     - ``tb/unit/memory``, resets in the cycles around both grants of two engines, with all four engines requesting in the first cycle after each release
+   * - Registered patch request and grant as ready
+     - Round robin with all four engines requesting: the grant picks ``accept_next`` first and skips busy engines, so the first four grants after an abort or reset go to four different engines in cyclic order.
+     - ``tb/unit/memory``, which checks the order after every abort and reset
+   * - Registered patch request and grant as ready
+     - Rate: when the fetch unit is free, a request is granted in the second cycle after it rises instead of the first. That costs at most one cycle of patch latency per request, at most 1,152 cycles (12.8 us) in a worst-case batch if none of them overlapped another engine's fetch, against the 2.4 ms before the cut. A request that waits for setup or for its engine's previous patch is granted as early as before.
+     - ``tb/unit/memory`` steady rate of 2.68 and 2.70 pixels a cycle (Verilator, seed 7); the full-size rate runs and place and route were not run on the change
+   * - Registered patch request and grant as ready
+     - Interface description: ``microarchitecture.rst`` gives the request as a handshake per engine but not that ready is a flop, that it comes two cycles after the request at the earliest, or that an engine must hold its request until ready or an abort, which the induction above needs.
+     - not covered, because the guide was not changed in this review
+   * - Registered patch request and grant as ready
+     - A grant held off by ``aborting`` alone grants a request that the engine dropped at the abort in the cycle after it. The accept falls in a cycle of ``stop`` and is dropped, so no patch is lost and only the simulation check sees it. A grant held off by ``abort`` alone takes a request raised during the drain while the fetch unit drops it, so the engine waits for good.
+     - ``tb/unit/memory/run.sh`` plants both (``grant_after_abort``, ``grant_in_drain``) and fails unless the testbench fails. Before the directed part the testbench passed with the first of them, on seeds 1 and 2
