@@ -234,7 +234,7 @@ Changes that alter a unit's structure, a pipeline or a crossing were reviewed by
      - Rate: when the fetch unit is free, a request is granted in the second cycle after it rises instead of the first. That costs at most one cycle of patch latency per request, at most 1,152 cycles (12.8 us) in a worst-case batch if none of them overlapped another engine's fetch, against the 2.4 ms before the cut. A request that waits for setup or for its engine's previous patch is granted as early as before.
      - ``tb/unit/memory`` steady rate of 2.68 and 2.70 pixels a cycle (Verilator, seed 7); the full-size rate runs and place and route were not run on the change
    * - Registered patch request and grant as ready
-     - Interface description: ``microarchitecture.rst`` gives the request as a handshake per engine but not that ready is a flop, that it comes two cycles after the request at the earliest, or that an engine must hold its request until ready or an abort, which the induction above needs.
+     - Interface description: ``microarchitecture.rst`` gives the request as a handshake per engine but not that ready is a flop, that it comes two cycles after the request at the earliest, or that an engine must hold its request until ready or an abort, which the induction above needs. The guide now states the rule (``microarchitecture.rst``, patch fetch).
      - not covered, because the guide was not changed in this review
    * - Registered patch request and grant as ready
      - A grant held off by ``aborting`` alone grants a request that the engine dropped at the abort in the cycle after it. The accept falls in a cycle of ``stop`` and is dropped, so no patch is lost and only the simulation check sees it. A grant held off by ``abort`` alone takes a request raised during the drain while the fetch unit drops it, so the engine waits for good.

@@ -165,7 +165,9 @@ An engine context asks for a patch with one request and receives its pixels as w
      - 1
      - pulse after the last pixel of a patch
 
-The fetch unit serves one patch per engine at a time. ``pw_done`` pulses one cycle after the last write of a patch, when ``pw_ctx`` and ``pw_kind`` may already belong to another engine's patch, so an engine keeps the tag of its own last write.
+The fetch unit serves one patch per engine at a time. ``req_ready`` is a flop of the fetch unit, driven from requests that it registered a cycle earlier, so no path between the fetch unit and an engine has logic on both sides. Ready comes two cycles after a request at the earliest. An engine must hold ``req_valid`` and its fields until ready or ``abort``, and must not take a request that is ready in an abort cycle. Both sides drop such a request, and the fetch unit grants nothing until its abort drain has ended.
+
+``pw_done`` pulses one cycle after the last write of a patch, when ``pw_ctx`` and ``pw_kind`` may already belong to another engine's patch, so an engine keeps the tag of its own last write.
 
 The fetch unit reads the rows ``mirror(y)`` with the words that hold the mirrored columns, crosses them through the SRAM request and response FIFOs and unpacks the pixels three at a time. A request is ``{addr[20:0], words[3:0], tag[7:0]}`` for 1 to 10 consecutive words, and a response is ``{tag[7:0], last, data[35:0]}``. Four engines need about 1.8 patch pixels per ``clk_trk`` cycle at the worst case, so one pixel per cycle would not keep up. Rows may arrive in any order. On ``abort`` it finishes the SRAM reads already issued and discards their data.
 
