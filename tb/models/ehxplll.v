@@ -39,7 +39,8 @@ module EHXPLLL #(
     parameter DPHASE_SOURCE = "DISABLED",
     parameter PLLRST_ENA = "DISABLED",
     parameter INTFB_WAKE = "DISABLED",
-    parameter real LOCK_TIME_NS = 5000.0
+    parameter real LOCK_TIME_NS = 5000.0,
+    parameter REPORT = 1
 ) (
     input  wire CLKI,
     input  wire CLKFB,
@@ -75,7 +76,7 @@ module EHXPLLL #(
                               FEEDBK_PATH == "CLKOS2" ? CLKOS2_DIV :
                               FEEDBK_PATH == "CLKOS3" ? CLKOS3_DIV : 0;
 
-    real clki_period, vco_period, origin, last_edge;
+    real clki_period, vco_period, origin, last_edge, reference_edge;
     reg running;
 
     initial begin
@@ -85,6 +86,7 @@ module EHXPLLL #(
         CLKOS3 = 1'b0;
         LOCK = 1'b0;
         running = 1'b0;
+        reference_edge = 0.0;
         if (FEEDBACK_DIV == 0) begin
             $display("FAIL EHXPLLL %m: FEEDBK_PATH %0s is not modelled", FEEDBK_PATH);
             $fatal(1);
@@ -97,24 +99,44 @@ module EHXPLLL #(
             running = 1'b0;
             LOCK = 1'b0;
             last_edge = 0.0;
-        end else if (!running) begin
-            if (last_edge > 0.0) begin
-                clki_period = $realtime - last_edge;
-                vco_period = clki_period * CLKI_DIV / (CLKFB_DIV * FEEDBACK_DIV);
-                origin = $realtime;
-                running = 1'b1;
-                $display("pll: CLKI %.3f ns, VCO %.3f MHz, CLKOP %.3f MHz, CLKOS %.3f MHz, CLKOS2 %.3f MHz",
-                         clki_period, 1000.0 / vco_period, 1000.0 / (vco_period * CLKOP_DIV),
-                         1000.0 / (vco_period * CLKOS_DIV), 1000.0 / (vco_period * CLKOS2_DIV));
+        end else begin
+            if (!running) begin
+                if (last_edge > 0.0) begin
+                    clki_period = $realtime - last_edge;
+                    vco_period = clki_period * CLKI_DIV / (CLKFB_DIV * FEEDBACK_DIV);
+                    origin = $realtime;
+                    running = 1'b1;
+                    if (REPORT)
+                        $display("pll: CLKI %.3f ns, VCO %.3f MHz, CLKOP %.3f MHz, CLKOS %.3f MHz, CLKOS2 %.3f MHz",
+                                 clki_period, 1000.0 / vco_period, 1000.0 / (vco_period * CLKOP_DIV),
+                                 1000.0 / (vco_period * CLKOS_DIV), 1000.0 / (vco_period * CLKOS2_DIV));
+                end
+                last_edge = $realtime;
             end
-            last_edge = $realtime;
+            reference_edge = $realtime;
         end
 
-    always @(posedge running) begin
-        #(LOCK_TIME_NS);
-        if (running) begin
+    // lock LOCK_TIME_NS after the outputs start
+    always begin
+        wait (running && !LOCK);
+        if ($realtime - origin >= LOCK_TIME_NS - 0.001) begin
             LOCK = 1'b1;
-            $display("pll: locked at %.1f ns", $realtime);
+            if (REPORT) $display("pll: locked at %.1f ns", $realtime);
+        end else begin
+            #(LOCK_TIME_NS - ($realtime - origin));
+        end
+    end
+
+    // A CLKI edge missing for half a period more than its period drops the
+    // lock and stops the outputs, and the next two edges start them again.
+    always begin
+        wait (running);
+        #(clki_period / 4.0);
+        if (running && $realtime - reference_edge > 1.5 * clki_period) begin
+            running = 1'b0;
+            LOCK = 1'b0;
+            last_edge = 0.0;
+            if (REPORT) $display("pll: CLKI lost, lock dropped and outputs stopped at %.1f ns", $realtime);
         end
     end
 

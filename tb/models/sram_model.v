@@ -18,7 +18,9 @@ module sram_model #(
     input  wire        ce_n,
     input  wire        we_n,
     input  wire        oe_n,
-    input  wire        check
+    input  wire        reset_n,
+    input  wire        check,
+    output reg  [35:0] released
 );
 
     localparam FIRST_UNUSED = 21'h180000;
@@ -29,9 +31,11 @@ module sram_model #(
     // Inputs are seen T_HOLD late, so a change on the clock edge itself counts for the next edge.
     wire [20:0] addr_seen;
     wire [35:0] dq_seen;
+    wire [35:0] released_seen;
     wire ce_seen, we_seen;
     assign #(T_HOLD) addr_seen = addr;
     assign #(T_HOLD) dq_seen = dq_in;
+    assign #(T_HOLD) released_seen = released;
     assign #(T_HOLD) ce_seen = ce_n;
     assign #(T_HOLD) we_seen = we_n;
 
@@ -60,7 +64,8 @@ module sram_model #(
     reg pipe_valid [0:DEPTH-1];
     reg pipe_write [0:DEPTH-1];
     reg [20:0] pipe_addr [0:DEPTH-1];
-    integer i, reads, writes, salt;
+    integer pipe_resets [0:DEPTH-1];
+    integer i, reads, writes, salt, resets, cut_writes;
     integer read_gen;
     reg [35:0] read_value;
 
@@ -69,14 +74,25 @@ module sram_model #(
         drive_data = 36'd0;
         reads = 0;
         writes = 0;
+        resets = 0;
+        cut_writes = 0;
         salt = 1;
+        released = {$random, $random};
         read_gen = 0;
         for (i = 0; i < DEPTH; i = i + 1) begin
             pipe_valid[i] = 1'b0;
             pipe_write[i] = 1'b0;
             pipe_addr[i] = 21'd0;
+            pipe_resets[i] = 0;
         end
     end
+
+    // The testbench drives this value weakly onto DQ, so a bus that no one
+    // drives reads as it under Verilator too. It changes at every edge.
+    always @(posedge clk) released <= {$random, $random};
+
+    // count the falls of the system reset, so a write can tell whether one came after its command
+    always @(negedge reset_n) resets = resets + 1;
 
     always @(posedge clk) begin
         // shift the command pipeline
@@ -84,10 +100,12 @@ module sram_model #(
             pipe_valid[i] = pipe_valid[i - 1];
             pipe_write[i] = pipe_write[i - 1];
             pipe_addr[i] = pipe_addr[i - 1];
+            pipe_resets[i] = pipe_resets[i - 1];
         end
         pipe_valid[0] = ce_seen === 1'b0;
         pipe_write[0] = we_seen === 1'b0;
         pipe_addr[0] = addr_seen;
+        pipe_resets[0] = resets;
 
         // check the command
         if (check) begin
@@ -116,12 +134,28 @@ module sram_model #(
                          pipe_addr[WRITE_EDGES], $realtime);
                 $fatal(1);
             end
-            if (check && (^dq_seen) === 1'bx) begin
-                $display("FAIL sram %0s: write data %h of address %h unknown at %.3f ns", NAME, dq_seen,
-                         pipe_addr[WRITE_EDGES], $realtime);
-                $fatal(1);
+
+            // A write taken before a system reset may find DQ released at
+            // its data edge. Its word is then left unknown, so a later read
+            // of it before a new write fails the comparison.
+            if (pipe_resets[WRITE_EDGES] != resets && (dq_seen === released_seen || (^dq_seen) === 1'bx)) begin
+                cut_writes = cut_writes + 1;
+                $display("sram %0s: write of %h cut by the reset, DQ %0s at %.3f ns, word left unknown", NAME,
+                         pipe_addr[WRITE_EDGES], (^dq_seen) === 1'bx ? "unknown" : "released", $realtime);
+                memory[pipe_addr[WRITE_EDGES]] = junk(salt + 7919);
+            end else begin
+                if (check && dq_seen === released_seen) begin
+                    $display("FAIL sram %0s: write data of address %h not driven at %.3f ns", NAME,
+                             pipe_addr[WRITE_EDGES], $realtime);
+                    $fatal(1);
+                end
+                if (check && (^dq_seen) === 1'bx) begin
+                    $display("FAIL sram %0s: write data %h of address %h unknown at %.3f ns", NAME, dq_seen,
+                             pipe_addr[WRITE_EDGES], $realtime);
+                    $fatal(1);
+                end
+                memory[pipe_addr[WRITE_EDGES]] = dq_seen;
             end
-            memory[pipe_addr[WRITE_EDGES]] = dq_seen;
             writes = writes + 1;
         end
 

@@ -27,7 +27,21 @@ module tb_top;
     reg record_mode;
     reg [31:0] width_port;
 
-    oscillator #(.PERIOD_NS(40.0)) oscillator (.clk(osc_25m));
+    reg reference_stopped;
+    initial reference_stopped = 1'b0;
+
+    oscillator #(.PERIOD_NS(40.0)) oscillator (.stop(reference_stopped), .clk(osc_25m));
+
+    // No port shows the PLL lock, so a second PLL model on the same reference
+    // follows it. The system reset is RESET_N low or the lock lost.
+    wire pll_locked;
+    wire system_reset_n = reset_n & pll_locked;
+
+    EHXPLLL #(.REPORT(0)) lock_watch (
+        .CLKI(osc_25m), .CLKFB(1'b0), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
+        .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0),
+        .ENCLKOS2(1'b0), .ENCLKOS3(1'b0), .LOCK(pll_locked)
+    );
 
     sensor_model #(.INDEX(0)) sensor_a (
         .go(go), .pclk(cam_a_pclk), .d(cam_a_d), .lv(cam_a_lv), .fv(cam_a_fv),
@@ -54,20 +68,25 @@ module tb_top;
 
     // SRAM banks. The read window parameters are counted at the FPGA pins, so
     // they include the assumed board and I/O delays of the SRAM timing budget.
-    wire [35:0] sram_a_dq_model, sram_b_dq_model;
+    // A released bus reads as the model's changing released value.
+    wire [35:0] sram_a_dq_model, sram_b_dq_model, sram_a_released, sram_b_released;
     wire sram_a_driving, sram_b_driving;
 
     assign sram_a_dq = sram_a_driving ? sram_a_dq_model : {36{1'bz}};
     assign sram_b_dq = sram_b_driving ? sram_b_dq_model : {36{1'bz}};
+    assign (weak0, weak1) sram_a_dq = sram_a_released;
+    assign (weak0, weak1) sram_b_dq = sram_b_released;
 
     sram_model #(.NAME("A")) sram_a (
         .clk(sram_a_clk), .addr(sram_a_addr), .dq_in(sram_a_dq), .dq_out(sram_a_dq_model),
-        .driving(sram_a_driving), .ce_n(sram_a_ce_n), .we_n(sram_a_we_n), .oe_n(sram_a_oe_n), .check(checking)
+        .driving(sram_a_driving), .ce_n(sram_a_ce_n), .we_n(sram_a_we_n), .oe_n(sram_a_oe_n),
+        .reset_n(system_reset_n), .check(checking), .released(sram_a_released)
     );
 
     sram_model #(.NAME("B")) sram_b (
         .clk(sram_b_clk), .addr(sram_b_addr), .dq_in(sram_b_dq), .dq_out(sram_b_dq_model),
-        .driving(sram_b_driving), .ce_n(sram_b_ce_n), .we_n(sram_b_we_n), .oe_n(sram_b_oe_n), .check(checking)
+        .driving(sram_b_driving), .ce_n(sram_b_ce_n), .we_n(sram_b_we_n), .oe_n(sram_b_oe_n),
+        .reset_n(system_reset_n), .check(checking), .released(sram_b_released)
     );
 
     qspi_host host (.sclk(qspi_sclk), .cs_n(qspi_cs_n), .io(qspi_io));
@@ -75,7 +94,7 @@ module tb_top;
     video_checker #(.INDEX(0)) check_a (
         .vid_clk(vid_a_clk), .vid_d(vid_a_d), .vid_lv(vid_a_lv), .vid_fv(vid_a_fv),
         .sensor_d(cam_a_d), .sensor_lv(cam_a_lv), .sensor_fv(cam_a_fv), .sensor_stopped(stopped_a),
-        .reset_n(reset_n), .enable(checking), .width(width_port), .timeout_fd(timeout_fd),
+        .reset_n(system_reset_n), .enable(checking), .width(width_port), .timeout_fd(timeout_fd),
         .record_mode(record_mode), .done(done_a), .frames_seen(frames_a), .words_seen(words_a),
         .resumed_seen(resumed_a)
     );
@@ -83,7 +102,7 @@ module tb_top;
     video_checker #(.INDEX(1)) check_b (
         .vid_clk(vid_b_clk), .vid_d(vid_b_d), .vid_lv(vid_b_lv), .vid_fv(vid_b_fv),
         .sensor_d(cam_b_d), .sensor_lv(cam_b_lv), .sensor_fv(cam_b_fv), .sensor_stopped(stopped_b),
-        .reset_n(reset_n), .enable(checking), .width(width_port), .timeout_fd(timeout_fd),
+        .reset_n(system_reset_n), .enable(checking), .width(width_port), .timeout_fd(timeout_fd),
         .record_mode(record_mode), .done(done_b), .frames_seen(frames_b), .words_seen(words_b),
         .resumed_seen(resumed_b)
     );
@@ -142,18 +161,28 @@ module tb_top;
             else last_read_b = $realtime;
         end
 
-    // Report the bank traffic at each reset. A case that asks for traffic
-    // with +reset_reads=A, B or AB and +reset_writes fails without it.
-    // With +reset_align the reset falls within 1 ns after the next bank A
+    // Report the bank traffic at each system reset. A case that asks for
+    // traffic with +reset_reads=A, B or AB and +reset_writes fails without it.
+    // With +reset_align RESET_N falls within 1 ns after the next bank A
     // command starts on the pins, before the SRAM clock edge that takes it.
-    reg [8*8-1:0] reset_reads, reset_writes;
+    // With +reset_after_a=read or write, +reset_after_b or both, it falls
+    // 0.5 ns after the first SRAM clock edge that takes those commands. It
+    // rises at its scheduled time in every case.
+    reg [8*8-1:0] reset_reads, reset_writes, reset_after_a, reset_after_b;
     reg           reset_align;
-    real reset_rose;
+    real reset_rose, reset_due;
     initial begin
         reset_rose = -1.0;
         if (!$value$plusargs("reset_reads=%s", reset_reads)) reset_reads = "";
         if (!$value$plusargs("reset_writes=%s", reset_writes)) reset_writes = "";
+        if (!$value$plusargs("reset_after_a=%s", reset_after_a)) reset_after_a = "";
+        if (!$value$plusargs("reset_after_b=%s", reset_after_b)) reset_after_b = "";
         reset_align = $test$plusargs("reset_align");
+        if (reset_after_a != "" && reset_after_a != "read" && reset_after_a != "write" ||
+            reset_after_b != "" && reset_after_b != "read" && reset_after_b != "write") begin
+            $display("FAIL tb: +reset_after_a and +reset_after_b take read or write");
+            $fatal(1);
+        end
     end
 
     // wait for CE_N of bank A to fall, for at most 2 us
@@ -176,6 +205,38 @@ module tb_top;
         end
     endtask
 
+    // whether a bank's pins hold the command that a +reset_after plusarg asks for
+    function command_matches;
+        input [8*8-1:0] kind;
+        input ce_n, we_n;
+        command_matches = kind == "" || (ce_n === 1'b0 && we_n === (kind == "write" ? 1'b0 : 1'b1));
+    endfunction
+
+    // wait until 0.5 ns after an SRAM clock edge that takes the asked commands, for at most 2 us
+    task wait_command_edge;
+        real started;
+        reg  found;
+        begin
+            started = $realtime;
+            found = 1'b0;
+            while (!found && $realtime - started < 2000.0) begin
+                @(posedge sram_a_clk);
+                found = command_matches(reset_after_a, sram_a_ce_n, sram_a_we_n) &&
+                        command_matches(reset_after_b, sram_b_ce_n, sram_b_we_n);
+            end
+            if (!found) begin
+                $display("FAIL tb: no SRAM edge took a bank A %0s and a bank B %0s within 2 us of the reset event at %.1f ns",
+                         reset_after_a == "" ? "command" : reset_after_a,
+                         reset_after_b == "" ? "command" : reset_after_b, started);
+                $fatal(1);
+            end
+            $display("tb: the SRAM clock edge at %.3f ns takes bank A %0s, bank B %0s", $realtime,
+                     sram_a_ce_n ? "idle" : sram_a_we_n ? "read" : "write",
+                     sram_b_ce_n ? "idle" : sram_b_we_n ? "read" : "write");
+            #0.5;
+        end
+    endtask
+
     task check_traffic;
         input [8*8-1:0] banks;
         input [8*8-1:0] kind;
@@ -193,48 +254,49 @@ module tb_top;
         end
     endtask
 
-    always @(negedge reset_n) if (go) begin
-        $display("tb: RESET_N falls, last read %.1f and %.1f ns ago, last write %.1f and %.1f ns ago on banks A and B",
-                 $realtime - last_read_a, $realtime - last_read_b, $realtime - last_write_a, $realtime - last_write_b);
+    always @(negedge system_reset_n) if (go) begin
+        $display("tb: %0s, last read %.1f and %.1f ns ago, last write %.1f and %.1f ns ago on banks A and B",
+                 pll_locked ? "RESET_N falls" : "PLL lock lost", $realtime - last_read_a, $realtime - last_read_b,
+                 $realtime - last_write_a, $realtime - last_write_b);
         check_traffic(reset_reads, "read", last_read_a, last_read_b);
         check_traffic(reset_writes, "write", last_write_a, last_write_b);
     end
 
-    always @(posedge reset_n) if (go) reset_rose = $realtime;
+    always @(posedge system_reset_n) if (go) reset_rose = $realtime;
 
-    // No SRAM command and no forwarded LV or FV while RESET_N is low. The
-    // SRAM check starts at the first clock edge after the fall, because the
-    // reset presets the control pins asynchronously and nothing here models
-    // the routed delay of that path.
+    // No SRAM command and no forwarded LV or FV while RESET_N is low or the
+    // lock is lost. The SRAM check starts at the first clock edge after the
+    // fall, because the reset presets the control pins asynchronously and
+    // nothing here models the routed delay of that path.
     real reset_fell = 0.0;
 
-    always @(negedge reset_n) reset_fell = $realtime;
+    always @(negedge system_reset_n) reset_fell = $realtime;
 
-    always @(posedge sram_a_clk) if (go && reset_n === 1'b0 && $realtime > reset_fell && sram_a_ce_n !== 1'b1) begin
-        $display("FAIL tb: SRAM A command while RESET_N is low at %.1f ns", $realtime);
+    always @(posedge sram_a_clk) if (go && system_reset_n === 1'b0 && $realtime > reset_fell && sram_a_ce_n !== 1'b1) begin
+        $display("FAIL tb: SRAM A command during the system reset at %.1f ns", $realtime);
         $fatal(1);
     end
 
-    always @(posedge sram_b_clk) if (go && reset_n === 1'b0 && $realtime > reset_fell && sram_b_ce_n !== 1'b1) begin
-        $display("FAIL tb: SRAM B command while RESET_N is low at %.1f ns", $realtime);
+    always @(posedge sram_b_clk) if (go && system_reset_n === 1'b0 && $realtime > reset_fell && sram_b_ce_n !== 1'b1) begin
+        $display("FAIL tb: SRAM B command during the system reset at %.1f ns", $realtime);
         $fatal(1);
     end
 
-    always @(posedge vid_a_clk) if (go && reset_n === 1'b0 && (vid_a_lv !== 1'b0 || vid_a_fv !== 1'b0)) begin
-        $display("FAIL tb: video A LV %b FV %b while RESET_N is low at %.1f ns", vid_a_lv, vid_a_fv, $realtime);
+    always @(posedge vid_a_clk) if (go && system_reset_n === 1'b0 && (vid_a_lv !== 1'b0 || vid_a_fv !== 1'b0)) begin
+        $display("FAIL tb: video A LV %b FV %b during the system reset at %.1f ns", vid_a_lv, vid_a_fv, $realtime);
         $fatal(1);
     end
 
-    always @(posedge vid_b_clk) if (go && reset_n === 1'b0 && (vid_b_lv !== 1'b0 || vid_b_fv !== 1'b0)) begin
-        $display("FAIL tb: video B LV %b FV %b while RESET_N is low at %.1f ns", vid_b_lv, vid_b_fv, $realtime);
+    always @(posedge vid_b_clk) if (go && system_reset_n === 1'b0 && (vid_b_lv !== 1'b0 || vid_b_fv !== 1'b0)) begin
+        $display("FAIL tb: video B LV %b FV %b during the system reset at %.1f ns", vid_b_lv, vid_b_fv, $realtime);
         $fatal(1);
     end
 
     // report a frame that starts soon after a reset
     always @(posedge cam_a_fv) if (reset_rose > 0.0 && $realtime - reset_rose < 5000.0)
-        $display("tb: camera A FV rises %.1f ns after RESET_N rose", $realtime - reset_rose);
+        $display("tb: camera A FV rises %.1f ns after the system reset ended", $realtime - reset_rose);
     always @(posedge cam_b_fv) if (reset_rose > 0.0 && $realtime - reset_rose < 5000.0)
-        $display("tb: camera B FV rises %.1f ns after RESET_N rose", $realtime - reset_rose);
+        $display("tb: camera B FV rises %.1f ns after the system reset ended", $realtime - reset_rose);
 
     // The resumed header must follow a clock return within two frame periods
     // of that sensor, or +resume_frames=N periods.
@@ -273,7 +335,7 @@ module tb_top;
 
     reg [8*512-1:0] dir, timeout_path;
     reg [8*64-1:0] key;
-    integer fd, code, value, k, reads, writes, resets, errors;
+    integer fd, code, value, k, reads, writes, resets, unlocks, errors;
     integer cam, frame_field, line_field, op;
     reg [63:0] a_field, b_field;
     reg [31:0] got;
@@ -351,15 +413,35 @@ module tb_top;
                 end
                 4: begin
                     $display("tb: RESET_N low for %0d ns at %.1f ns", ev_a[n], $realtime);
+                    reset_due = $realtime + ev_a[n];
                     if (reset_align) begin
                         wait_command_start;
                         $display("tb: RESET_N aligned within 1 ns after a bank A command started, at %.1f ns", $realtime);
+                    end else if (reset_after_a != "" || reset_after_b != "") begin
+                        wait_command_edge;
+                        $display("tb: RESET_N aligned 0.5 ns after that edge, at %.3f ns", $realtime);
                     end
                     reset_n = 1'b0;
-                    #(ev_a[n]);
+                    #(reset_due - $realtime);
                     reset_n = 1'b1;
                     irq_enable = 8'd0;
                     resets = resets + 1;
+                end
+                7: begin
+                    $display("tb: reference clock stopped for %0d ns at %.1f ns", ev_a[n], $realtime);
+                    reset_due = $realtime + ev_b[n];
+                    reference_stopped = 1'b1;
+                    #(ev_a[n]);
+                    reference_stopped = 1'b0;
+                    wait (pll_locked === 1'b1);
+                    $display("tb: PLL locked again at %.1f ns, %.1f ns after the reference returned", $realtime,
+                             $realtime - (reset_due - ev_b[n] + ev_a[n]));
+                    if ($realtime > reset_due + 1.0) begin
+                        $display("FAIL tb: the PLL locked %.1f ns later than the model assumes", $realtime - reset_due);
+                        $fatal(1);
+                    end
+                    irq_enable = 8'd0;
+                    unlocks = unlocks + 1;
                 end
                 default: ;
             endcase
@@ -376,6 +458,7 @@ module tb_top;
         reads = 0;
         writes = 0;
         resets = 0;
+        unlocks = 0;
         width = 0;
         height = 0;
         hblank = 0;
@@ -469,7 +552,7 @@ module tb_top;
         go = 1'b1;
 
         for (k = 0; k < ev_count; k = k + 1)
-            if (ev_frame[k] >= 0 && (ev_op[k] == 0 || ev_op[k] == 4 || ev_op[k] == 5)) begin
+            if (ev_frame[k] >= 0 && (ev_op[k] == 0 || ev_op[k] == 4 || ev_op[k] == 5 || ev_op[k] == 7)) begin
                 if (ev_cam[k] == 0) wait (position_a >= ev_frame[k] * 4096 + ev_line[k] + 1);
                 else wait (position_b >= ev_frame[k] * 4096 + ev_line[k] + 1);
                 if (ev_cam[k] == 0 ? finished_a : finished_b) begin
@@ -479,8 +562,8 @@ module tb_top;
                 end
                 apply_event(k);
             end
-        $display("tb: all %0d events applied (%0d writes, %0d reads, %0d resets) at %.1f ns", ev_count, writes, reads,
-                 resets, $realtime);
+        $display("tb: all %0d events applied (%0d writes, %0d reads, %0d resets, %0d lock losses) at %.1f ns", ev_count,
+                 writes, reads, resets, unlocks, $realtime);
         if (qspi_cuts != 0) begin
             if (cut_writes + cut_reads == 0) begin
                 $display("FAIL tb: +qspi_cuts is set but no host access was cut");
@@ -507,8 +590,8 @@ module tb_top;
         abort_wait_a.report;
         abort_wait_b.report;
 `endif
-        $display("PASS tb_top: %0d and %0d frames, %0d and %0d words, %0d writes, %0d reads, %0d resets%0s",
-                 frames_a, frames_b, words_a, words_b, writes, reads, resets,
+        $display("PASS tb_top: %0d and %0d frames, %0d and %0d words, %0d writes, %0d reads, %0d resets, %0d lock losses%0s",
+                 frames_a, frames_b, words_a, words_b, writes, reads, resets, unlocks,
                  record_mode ? ", embedded blocks not compared" : "");
         $finish;
     end
