@@ -24,10 +24,13 @@ constexpr int64_t RETURN_TO_FRAME = 40 * US;
 constexpr int64_t RETURN_DETECT = 11378 * NS;
 constexpr int64_t MARGIN = 100 * NS;
 constexpr int64_t START_GAP = 30 * US;
+// The testbench's PLL model starts its outputs on the second reference edge
+// after the reference returns and locks 5 us later.
+constexpr int64_t RELOCK = 5060 * NS;
 constexpr int DELAY = 6;
 constexpr int GAP = 32;
 
-enum Op { OP_WRITE = 0, OP_STOP = 1, OP_SHORT = 2, OP_LENGTH = 3, OP_RESET = 4, OP_READ = 5, OP_RETURN = 6 };
+enum Op { OP_WRITE = 0, OP_STOP = 1, OP_SHORT = 2, OP_LENGTH = 3, OP_RESET = 4, OP_READ = 5, OP_RETURN = 6, OP_UNLOCK = 7 };
 
 const char* const CAMERA_REGISTER[] = {"WIDTH", "HEIGHT", "ROI", "HARRIS_THRESH", "HUBER_K",
                                        "MIN_EIG", "TRACK", "CUTOFF", "CONTROL"};
@@ -276,6 +279,11 @@ Scenario parse(const std::string& path) {
                 need(5);
                 e.op = OP_RESET;
                 e.a = number(4);
+            } else if (key == "unlock") {
+                need(5);
+                e.op = OP_UNLOCK;
+                e.a = number(4);
+                e.b = e.a + RELOCK / NS;
             } else {
                 throw ScenarioError(line_number, "unknown line " + key);
             }
@@ -329,6 +337,9 @@ private:
     uint32_t read_value(const Event& e) const;
     uint32_t predict_status(const Event& e) const;
     int64_t last_reset_before(int64_t t) const;
+    // A lock loss holds the system reset until the PLL has locked again.
+    static bool system_reset(const Event& e) { return e.op == OP_RESET || e.op == OP_UNLOCK; }
+    static int64_t reset_length(const Event& e) { return e.op == OP_UNLOCK ? e.b * NS : e.a * NS; }
     void add_change(int c, ChangeKind kind, int64_t lo, int64_t hi, bool sure = true, uint32_t value = 0) {
         changes_.push_back({lo, hi, c, kind, sure, value});
     }
@@ -498,9 +509,9 @@ void Model::check_guards() {
         } else if (e.op == OP_STOP) {
             windows.push_back({e.time - GUARD, e.time + GUARD});
             cams = {e.cam};
-        } else if (e.op == OP_RESET) {
+        } else if (system_reset(e)) {
             windows.push_back({e.time - GUARD, e.time + GUARD});
-            windows.push_back({e.time + e.a * NS - GUARD, e.time + e.a * NS + GUARD});
+            windows.push_back({e.time + reset_length(e) - GUARD, e.time + reset_length(e) + GUARD});
             cams = {0, 1};
         }
         for (auto& w : windows)
@@ -508,22 +519,24 @@ void Model::check_guards() {
                 if (near_edge(c, w.first, w.second, &edge))
                     throw ScenarioError(e.source_line, "event within 2 us of an FV edge of camera " + std::to_string(c) +
                                                            " (edge at " + std::to_string(edge / NS) + " ns)");
-        if (e.op == OP_RESET) {
-            if (e.a < 100) throw ScenarioError(e.source_line, "RESET_N pulse must be at least 100 ns");
+        if (system_reset(e)) {
+            if (e.op == OP_RESET && e.a < 100) throw ScenarioError(e.source_line, "RESET_N pulse must be at least 100 ns");
+            if (e.op == OP_UNLOCK && e.a < 1000)
+                throw ScenarioError(e.source_line, "the reference must stop for at least 1000 ns to drop the lock");
             // A reset that ends before a late clock could have been detected
             // leaves its present-once flag clear, and one that starts after
             // the detection finds it set. Between the two the flag depends on
             // where the reset falls against the monitor's count.
             for (int c = 0; c < 2; c++) {
                 int64_t start = s_.camera[c].clock_start;
-                int64_t end = e.time + e.a * NS;
+                int64_t end = e.time + reset_length(e);
                 bool before = end + GUARD <= start + RETURN_DETECT;
                 bool after = e.time >= start + RETURN_DETECT + GUARD;
                 if (start > 0 && !before && !after)
                     throw ScenarioError(e.source_line, "a system reset while the late clock of camera " +
                                                            std::to_string(c) + " is detected is not modelled");
             }
-            resets_.push_back({e.time, e.time + e.a * NS + GUARD});
+            resets_.push_back({e.time, e.time + reset_length(e) + GUARD});
         }
     }
 
@@ -739,7 +752,7 @@ void Model::simulate() {
 
     // apply host writes and resets in time order
     for (const Event& e : ordered_) {
-        if (e.op == OP_RESET) {
+        if (system_reset(e)) {
             staged = reset_set;
             commits_.push_back({e.time, reset_set});
         }
