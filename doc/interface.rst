@@ -389,6 +389,8 @@ Each bank is a pipelined no-bus-latency synchronous SRAM, so reads and writes fo
 
 Every SRAM input is launched from a register in the I/O cell of its pin on ``clk_sram``, and read data is captured in the I/O cell of each ``DQ`` pin on the ``clk_sram`` edge three cycles after its command left the pins. The SRAM clock is forwarded inverted from a PLL output that leads ``clk_sram`` by 0.556 ns. The tracker never issues a read in the cycle right after a write, nor a write in the cycle right after a read. When the system reset or a loss of PLL lock resets the SRAM controller, ``CE_N``, ``WE_N`` and ``OE_N`` go high as the reset arrives, because the reset presets their I/O registers asynchronously. ``DQ`` is released at the next ``clk_sram`` edge, or when the clock returns if it has stopped, and no command is issued until the reset ends. A clock loss or a flush of a channel does not reset its controller, so commands already issued complete.
 
+A command that the SRAM took before the preset reached ``CE_N`` completes in the SRAM, at its second edge, or after the clock returns if the PLL stopped it. A read then drives nothing, because ``OE_N`` is high. A write samples ``DQ`` at its data edge, and the tracker has usually released ``DQ`` by then, so the word written is undefined. This is allowed, because a reset makes every pyramid buffer invalid and the tracker reads no word after a reset before it has written it again. An SRAM write with released or unknown data is a fault in every other case, that is whenever no system reset started between its command edge and its data edge. The testbench's SRAM model follows this rule and leaves such a word unknown.
+
 Reset allowance
 ~~~~~~~~~~~~~~~
 

@@ -118,8 +118,14 @@ Events follow, each placed at a line of a frame of one sensor: ``KIND CAM FRAME 
      - duration in ns
      - 4
      - ``RESET_N`` is held low
+   * - ``unlock``
+     - duration in ns, at least 1,000
+     - 7
+     - the 25 MHz reference stops, so the PLL loses its lock and stops its outputs
 
 A register is given by its address or its name: ``ID``, ``STATUS``, ``COMMIT``, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``SCRATCH``, or a camera register such as ``A.WIDTH``, ``B.CUTOFF`` or ``A.LOSS_COUNT``. The model predicts reads of every register. Status, interrupt, counter and live count registers are predicted as described under *Status registers* below.
+
+A lock loss is a system reset that lasts from the event until the PLL has locked again. The testbench's PLL model drops its lock when a reference edge is 1.5 periods late, starts its outputs on the second reference edge after the reference returns and locks 5 us later, so the model ends the reset 5,060 ns after the reference returns. The guards of a reset apply to both ends of that interval.
 
 After a reset every register is back at its reset value, so a scenario with a reset must write the geometry again and commit. Frames captured before that commit fail the geometry check and are frame errors. Note that the reset values of ``CUTOFF`` (790) and the geometry only suit full-size frames, so every short-frame scenario writes ``WIDTH``, ``HEIGHT`` and ``CUTOFF``.
 
@@ -173,7 +179,7 @@ A result must never depend on the synchronizer guard, so the model rejects a sce
 
 * a commit lies within 2 us of any ``FV`` edge of either camera,
 * a clock stop lies within 2 us of an ``FV`` edge of its own camera, counting the nominal ``FV`` fall of the stopped frame,
-* a reset begins or ends within 2 us of an ``FV`` edge of either camera, because the channels are released within 2 us after ``RESET_N`` rises,
+* a reset or a lock loss begins or ends within 2 us of an ``FV`` edge of either camera, because the channels are released within 2 us after ``RESET_N`` rises or the lock returns,
 * a host access lies within 2 us of a reset,
 * a frame rises within 2 us of the return detection, 11,378 ns after its clock returns,
 * an event lies on a line before the clock of its camera returned.

@@ -262,6 +262,8 @@ Every domain has asynchronous assertion and synchronous release, and no port tak
      - ``CS_N`` high
      - The bit counter and shift register of the ``qspi_sclk`` side are cleared between transfers. The system reset acts on the ``clk_trk`` side of the handshake, which answers every access during reset with the not-ready response.
 
+A loss of PLL lock is a system reset for as long as ``LOCK`` is low. The reset asserts asynchronously, so it reaches every domain even when the PLL stops ``clk_sram`` and ``clk_trk``. The sensor clocks keep running, but both sensor sides are in reset, so both video ports hold ``LV`` and ``FV`` low and their forwarded clocks keep toggling. A host access during the loss gets the not-ready response. When ``LOCK`` rises again, the design leaves reset as after power-up: both channels start at their next ``FV`` rising edge with frame number 0, and the first block after the loss has no records. You must write the settings and ``IRQ_ENABLE`` again and commit, because they are back at their reset values. No register records a lock loss once it has ended, but the embedded headers show the restart, because their frame numbers begin again from 0. The time the PLL takes to lock again is its own and is not part of this specification.
+
 Error handling
 --------------
 

@@ -22,15 +22,19 @@ You run one top-level case with ``tb/top/run_case.sh SIMULATOR CASE``, where ``S
    * - ``+time_limit_us=N``
      - simulated time limit, 200,000 us by default
    * - ``+reset_reads=A``, ``B`` or ``AB``
-     - each system reset must find a read command on those SRAM banks in the microsecond before ``RESET_N`` falls
+     - each system reset, by ``RESET_N`` or a lock loss, must find a read command on those SRAM banks in the microsecond before it starts
    * - ``+reset_writes=A``, ``B`` or ``AB``
      - the same for write commands
    * - ``+reset_align``
-     - each system reset waits for the next command on SRAM bank A and falls within 1 ns after its ``CE_N`` falls, before the SRAM clock edge that takes it, and the run fails when no command starts within 2 us
+     - each ``RESET_N`` pulse waits for the next command on SRAM bank A and falls within 1 ns after its ``CE_N`` falls, before the SRAM clock edge that takes it, and the run fails when no command starts within 2 us
+   * - ``+reset_after_a=read`` or ``write``, ``+reset_after_b``
+     - each ``RESET_N`` pulse waits for the first SRAM clock edge at which the named banks take the named commands and falls 0.5 ns after it, past the SRAM hold time and 3.39 ns before the next ``clk_sram`` edge. The run fails when no such edge comes within 2 us
    * - ``+resume_frames=N``
      - bound on the time from a clock return to the resumed header, in frame periods of that sensor, 2 by default
    * - ``+qspi_cuts=1``
      - every host access is preceded by a transfer that ``CS_N`` cuts short and starts 2 ns after ``CS_N`` rose. Cut writes of ``SCRATCH`` (1 to 13 clocks, data ``0xC0DE_0000`` and up) alternate with cut reads of ``ID`` (1 to 21 clocks). The run fails when no access was cut
+
+An aligned pulse still rises at its scheduled time, so it is shorter by the wait, and the first frame after it keeps the place that the model gives it.
 
 A case that contains ``two_run.txt`` runs twice. The first run records the timed-out slots, the model then writes the vectors again with ``--timeouts``, and the second run compares every word. In the first run a read of ``STATUS``, ``IRQ_STATUS`` or a counter that differs from the model is printed and not compared, because the model does not know the late blocks yet. A case can also hold ``plusargs.txt``, whose plusargs the script adds to every run of the case.
 
@@ -55,7 +59,7 @@ Before the compared run the script passes the final vectors to ``tb/top/record_f
 Testbench
 ---------
 
-The testbench ``tb/top/tb_top.v`` holds ``talus_top``, two sensors, two SRAM banks, the QSPI host, the 25 MHz oscillator and one checker for each video port. The vendor primitives ``EHXPLLL`` and ``ODDRX1F`` are behavioural models in ``tb/models``.
+The testbench ``tb/top/tb_top.v`` holds ``talus_top``, two sensors, two SRAM banks, the QSPI host, the 25 MHz oscillator and one checker for each video port. The vendor primitives ``EHXPLLL`` and ``ODDRX1F`` are behavioural models in ``tb/models``. The oscillator stops for an ``unlock`` event. No port shows the PLL lock, so the testbench follows it with a second ``EHXPLLL`` model on the same reference, and its reset checks apply while ``RESET_N`` is low or that lock is lost.
 
 .. list-table::
    :header-rows: 1
@@ -65,11 +69,11 @@ The testbench ``tb/top/tb_top.v`` holds ``talus_top``, two sensors, two SRAM ban
    * - ``sensor_model``
      - Own pixel clock from ``periodN_ps``, so the two sensors drift. ``FV`` rises at ``startN_ps`` (at least 20 us after the last host event before the first frame), line ``y`` starts ``fvlv + y * (width + hblank)`` clocks later, ``FV`` falls ``fvlv`` clocks after the last pixel, and frames are ``(height + vblank) * (width + hblank)`` clocks apart. Frame ``k`` is read from ``camN.hex`` at ``k * width * height``. It applies the events short frame, wrong line length and clock stop. After a stop the clock returns after the outage and frame ``b`` starts 40 us later. A clock with a nonzero ``clock_startN_ps`` stays low until that time.
    * - ``sram_model``
-     - 2M x 36 pipelined NoBL bank. Read data of a command is driven from 2.33 ns to 5.7 ns after the second rising edge after it, counted at the FPGA pins, which folds in the assumed board and I/O delays of ``sram_timing.rst`` (a window from 18.4 to 21.8 ns after the ``clk_sram`` edge that loads the command into the pins, because the forwarded SRAM clock leads ``clk_sram`` by 0.556 ns). Write data is sampled at the second rising edge. It fails on an unknown command, an access at ``0x180000`` or above, unknown write data, and write data sampled while the bank drives ``DQ``.
+     - 2M x 36 pipelined NoBL bank. Read data of a command is driven from 2.33 ns to 5.7 ns after the second rising edge after it, counted at the FPGA pins, which folds in the assumed board and I/O delays of ``sram_timing.rst`` (a window from 18.4 to 21.8 ns after the ``clk_sram`` edge that loads the command into the pins, because the forwarded SRAM clock leads ``clk_sram`` by 0.556 ns). Write data is sampled at the second rising edge. The model drives ``DQ`` weakly with a value that changes at every edge, so a bus that no one drives reads as that value under Verilator too, where it would read as 0. It fails on an unknown command, an access at ``0x180000`` or above, write data that is unknown or not driven, and write data sampled while the bank drives ``DQ``. A write whose command came before a system reset and whose data edge came after it may find ``DQ`` released or unknown, as ``interface.rst`` allows. The model then prints the address and leaves the word unknown (changing junk under Verilator), so a later read of it before a new write returns junk.
    * - ``qspi_host``
      - 50 MHz, mode 0, four lines. Writes are opcode ``0x02``, address and 8 data nibbles. Reads are opcode ``0x0B``, address, 8 dummy clocks with ``IO`` released, and 8 data nibbles sampled just before each rising edge. ``CS_N`` rises half a period after the last falling edge and stays high for ``deselect`` (50 ns by default). ``write_cut`` and ``read_cut`` raise ``CS_N`` after a given number of clocks.
    * - ``EHXPLLL``
-     - VCO is ``f(CLKI) * CLKFB_DIV * DIV / CLKI_DIV`` of the feedback output. Each output runs at its ``DIV`` times the VCO period with a delay of ``CPHASE + FPHASE / 8`` VCO periods, and ``LOCK`` rises 5 us after the outputs start.
+     - VCO is ``f(CLKI) * CLKFB_DIV * DIV / CLKI_DIV`` of the feedback output. Each output runs at its ``DIV`` times the VCO period with a delay of ``CPHASE + FPHASE / 8`` VCO periods, and ``LOCK`` rises 5 us after the outputs start. When a ``CLKI`` edge is 1.5 periods late, ``LOCK`` falls and the outputs stop after their current high phase. The outputs start again on the second ``CLKI`` edge after it returns, and ``LOCK`` rises 5 us later. A real PLL can keep its outputs running at a drifting frequency while it is out of lock. The model stops them, which is the case in which ``DQ`` and the address pins keep their last values (``interface.rst``).
    * - ``ODDRX1F``
      - ``D0`` and ``D1`` are registered on the rising edge of ``SCLK``, and ``Q`` shows ``D0`` while ``SCLK`` is high and ``D1`` while it is low.
    * - ``video_checker``
@@ -84,7 +88,8 @@ The testbench fails on the first of these:
 * a record with bit 95 set, or with status 6 or 7 and a non-zero bit in 94:75. The checker decodes this from the port in both runs of a two-run case, because the recording run does not compare records,
 * forwarded active video that is not the sensor input exactly 6 sensor clock cycles late. This check starts at a frame that begins more than 20 us after the last system reset or clock return of its sensor,
 * a QSPI read that differs from the value in ``events.txt``, or an ``irq`` pin that differs from ``IRQ_STATUS`` and ``IRQ_ENABLE`` after a read of ``IRQ_STATUS``,
-* an SRAM command, or ``LV`` or ``FV`` high on a video port, while ``RESET_N`` is low,
+* an SRAM command, or ``LV`` or ``FV`` high on a video port, while ``RESET_N`` is low or the lock is lost,
+* an aligned reset whose SRAM edge does not come within 2 us, or a PLL that locks later than the end of the reset in ``events.txt``,
 * a resumed header that comes later than two frame periods of its sensor after the clock returns,
 * a reset without the SRAM traffic that the case asks for with ``+reset_reads`` or ``+reset_writes``,
 * a host event whose sensor position is never reached,
@@ -224,8 +229,17 @@ Every case runs two drifting sensors of 128x96 with the reset settings unless it
      - ``RESET_N`` after a write of ``SCRATCH`` with ``SCLK`` stopped, then ``SCRATCH`` reads 0, a new write lands and reads back. Each of its 57 host accesses follows a transfer that ``CS_N`` cuts short (``+qspi_cuts=1``, 29 cut writes and 28 cut reads), so the QSPI front end is reset alone 2 ns before every access. 25 of them, writes and reads of ``SCRATCH``, ``ID`` and camera registers, fall in camera A's frames 3 and 4 while both channels forward and track. Every read matches the model, and both channels are compared word for word
      - each reset alone, in mid-traffic, an access in the first cycle after it
    * - ``reset_mid_batch``
-     - ``RESET_N`` for 5 us at line 3 of camera A's frame 3, 300 us into both channels' tracking batches and while camera A writes its pyramid (``+reset_reads=AB +reset_writes=A``). ``+reset_align`` moves the reset, by up to 2 us, to fall within 1 ns after a bank A command starts. Camera B's frame 3 rises about 2 us after ``RESET_N`` rises (1,987.5 ns in the release 1.2 review run, inside the 2 us guard of the scenarios, because the alignment moves the rise too) and is forwarded. Four frames after the reset match the model, tracking included. 150 lines of blanking, ``ITER_MAX`` 1 and ``CUTOFF`` 92 keep every other batch ahead of its cutoff
+     - ``RESET_N`` for 5 us at line 3 of camera A's frame 3, 300 us into both channels' tracking batches and while camera A writes its pyramid (``+reset_reads=AB +reset_writes=A``). ``+reset_align`` moves the fall, by up to 2 us, to within 1 ns after a bank A command starts. The rise stays at its scheduled time, and camera B's frame 3 rises 2,002.5 ns after it and is forwarded. Four frames after the reset match the model, tracking included. 150 lines of blanking, ``ITER_MAX`` 1 and ``CUTOFF`` 92 keep every other batch ahead of its cutoff
      - each reset alone, in mid-traffic, the first frame after it
+   * - ``reset_edge_write_a``
+     - The scenario of ``reset_mid_batch`` with ``+reset_after_a=write +reset_after_b=read``. ``RESET_N`` falls 0.5 ns after the SRAM edge that takes a write on bank A and a read on bank B. The write's data edge finds ``DQ`` released, and the model leaves its word unknown. Four frames after the reset match the model
+     - each reset in mid-traffic, after the SRAM takes a command
+   * - ``reset_edge_read_a``
+     - ``RESET_N`` for 5 us at line 3 of camera B's frame 3, while camera B writes its pyramid and camera A's batch of frame 2 reads, with ``+reset_after_a=read +reset_after_b=write``. It falls 0.5 ns after the SRAM edge that takes a read on bank A and a write on bank B. Both frames 3 rose before the reset and are not forwarded, and frames 4 to 7 match the model
+     - the same, with the banks swapped
+   * - ``pll_unlock_batch``
+     - The 25 MHz reference stops for 10 us at line 3 of camera A's frame 3, while both batches read and camera A writes (``+reset_reads=AB +reset_writes=A``). The PLL drops its lock 80 ns later and stops ``clk_sram`` and ``clk_trk``, and locks again 5,060 ns after the reference returns. Camera B's frame 3 rises during the reset and is not forwarded. Both channels restart from frame 0 at their frames 4, which match the model with tracking, and ``STATUS`` reads 7 and both ``FRAME_COUNT`` registers 1 after it
+     - the PLL not locked is a system reset, in mid-traffic
    * - ``reset_during_outage``
      - ``RESET_N`` while camera A's clock is stopped and during the header line of camera B's block. ``STATUS`` shows camera A absent after the reset and present after the return. The loss before the reset is cleared with the counters, camera A is lost again after the reset (``A.LOSS_COUNT`` 1, ``IRQ_STATUS`` bit 4), both channels restart from frame 0, and camera A's first block after the return carries the resumed flag
      - resume within two frames with a flag, each reset in mid-traffic

@@ -70,6 +70,10 @@ An event fires when sensor ``cam`` starts line ``line`` of frame ``frame``, or a
      - return phase of the clock stop on the same line, for the sensor model
      - ns from the clock return to ``FV`` rising of the next frame, negative when it rose earlier
      -
+   * - 7
+     - reference oscillator stops, so the PLL loses its lock
+     - duration in ns
+     - ns from the event to the end of the system reset, by which the PLL must have locked again
 
 .. list-table::
    :header-rows: 1
