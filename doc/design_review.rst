@@ -196,16 +196,19 @@ Changes that alter a unit's structure, a pipeline or a crossing were reviewed by
      - ``reset_mid_batch`` with ``+reset_align``, ``reset_delay.py`` on every routed seed, ``flow/reset_delay_test.sh``
    * - Asynchronous preset of the SRAM control pins
      - ``RESET_N`` falls after the SRAM edge of a read: ``OE_N`` stops the SRAM driving, the read data is dropped and the tristate stages never drive into the read.
-     - not covered, because the aligned reset always falls before the edge
+     - ``reset_edge_read_a`` (bank A) and ``reset_edge_write_a`` (bank B), 0.5 ns after the edge
    * - Asynchronous preset of the SRAM control pins
-     - ``RESET_N`` falls after the SRAM edge of a write and before its data reaches the pins: the tristate stage is reset and the SRAM writes a released ``DQ``, which is harmless because every buffer is invalid after a reset, but the testbench's SRAM model fails such a write as unknown data. The check bounds each pin's delay and not the skew between them, so an SRAM edge between a late ``CE_N`` and an early ``WE_N`` takes a read with ``OE_N`` high.
-     - not covered
+     - ``RESET_N`` falls after the SRAM edge of a write and before its data reaches the pins: the tristate stage is reset and the SRAM writes a released ``DQ``, which is harmless because every buffer is invalid after a reset. The testbench's SRAM model failed such a write as unknown data under Icarus, and under Verilator it read the released bus as 0 and could not see an undriven write at all. The model now drives a changing value weakly onto ``DQ``, fails a released write unless a system reset started between its command and data edges, and leaves the word of an allowed one unknown (``interface.rst``).
+     - ``reset_edge_write_a`` (bank A) and ``reset_edge_read_a`` (bank B, two writes), 0.5 ns after the edge
+   * - Asynchronous preset of the SRAM control pins
+     - The reset delay check bounds each pin's delay and not the skew between them, so an SRAM edge between a late ``CE_N`` and an early ``WE_N`` takes a read with ``OE_N`` high.
+     - not covered, because the testbench has no pin delays
    * - Asynchronous preset of the SRAM control pins
      - ``RESET_N`` rises: the preset and the fabric stages are released on the same edge from the same copy, the stages hold 1 for two more edges, and the first command reaches the pins four edges later, so a late release of the I/O cell's set input still gives 1.
-     - ``reset_mid_batch``, ``reset_during_outage``, ``clock_late_reset`` at zero release delay only
+     - ``reset_mid_batch``, ``reset_during_outage``, ``clock_late_reset``, and ``pll_unlock_batch`` for the return of the lock, at zero release delay only
    * - Asynchronous preset of the SRAM control pins
      - A clock loss or a flush: neither resets the controller, so the pins are not preset and issued commands complete. A loss of PLL lock with ``clk_sram`` stopped presets the controls, while ``DQ`` keeps its last drive until the clock returns.
-     - ``clock_loss_tracking``, ``clock_loss_block``, ``clock_loss_frame``; no case drops the PLL lock
+     - ``clock_loss_tracking``, ``clock_loss_block``, ``clock_loss_frame``; ``pll_unlock_batch`` drops the lock during both batches with ``clk_sram`` and ``clk_trk`` stopped, but no write was in flight when they stopped
    * - Asynchronous preset of the SRAM control pins
      - Power-up and a four-state start: the registers start at 1, ``PD`` can only set them and their inputs start at 1. No other register shares the I/O cell's set input.
      - ``four_state`` (armed 7 us after reset only), ``make iologic``
