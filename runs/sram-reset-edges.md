@@ -52,6 +52,8 @@ tb: PLL lock lost, last read 22.8 and 2.8 ns ago, last write 242.8 and 289589.4 
 tb: PLL locked again at 1557310.0 ns, 5060.0 ns after the reference returned
 ```
 
+With the new testbench every other top-level case passed under Verilator (26 cases, 65 to 182 s each on a shared machine), `four_state` passed under Icarus in 13 min 50 s, and the directed `qspi_reset` passed its 695 checks. No write was cut in any of them.
+
 Each new check failed on a bad input: `+reset_after_b=write` where camera B writes nothing (no edge within 2 us), an `events.txt` that ends the reset 60 ns before the PLL locks, and an `unlock` of 500 ns, which the model rejects.
 
 ## Planted faults
