@@ -69,6 +69,11 @@ python3 flow/signoff/address_stages.py --sdf "$out/talus_top.sdf" --log "$out/ne
 python3 flow/signoff/reset_delay.py --sdf "$out/talus_top.sdf" --log "$out/nextpnr.log" \
     --netlist "$out/talus_top_routed.json" | tee "$out/reset_delay.txt"
 
+# list the worst clk_trk paths by unit
+python3 flow/signoff/worst_paths.py --sdf "$out/talus_top.sdf" --netlist "$out/talus_top_routed.json" --log "$out/nextpnr.log" \
+    --clock clk_trk --paths 30 --detail 1 --group-depth 2 --threshold 1.0 > "$out/worst_paths.txt"
+tail -n 12 "$out/worst_paths.txt"
+
 # pack the bitstream
 ecppack --compress "$out/talus_top.config" "$out/talus_top.bit"
 echo "pnr: seed $seed bitstream packed"
