@@ -61,6 +61,8 @@ fi
 expect match 0 "PASS the worst path matches" "${good[@]}" --match-log
 expect other-path 1 "differs from nextpnr's: start cell unit_a.flag_TRELLIS_FF_Q, nextpnr unit_a.count_TRELLIS_FF_Q" \
     --sdf "$inputs/design.sdf" --netlist "$inputs/netlist.json" --log "$cases/other_path.log" --match-log
+expect tie 0 "ties with the worst within 2.000 ns" \
+    --sdf "$inputs/design.sdf" --netlist "$inputs/netlist.json" --log "$cases/other_path.log" --match-log --tolerance 2.0
 
 # missing and unreadable inputs
 expect missing-sdf 1 "FAIL no $inputs/absent.sdf" --sdf "$inputs/absent.sdf" --netlist "$inputs/netlist.json" \

@@ -292,6 +292,16 @@ def main():
     if args.match_log:
         start, end, delay = read_critical_path(args.log, args.clock)
         print("worst_paths: nextpnr reports %.3f ns, %s to %s" % (delay, name(start), name(end)))
+        # Take nextpnr's endpoint instead where two endpoints tie within the tolerance.
+        chosen = worst
+        if end != worst["end"] and end in arrival and end in checks:
+            other = arrival[end] + checks[end][1]
+            if abs(other / 1000 - delay) <= args.tolerance and abs(worst["delay"] / 1000 - delay) <= args.tolerance:
+                hops = trace(end)
+                chosen = {"start": hops[0][1], "end": end, "delay": other}
+                print("worst_paths: nextpnr's endpoint ties with the worst within %.3f ns, at %.3f ns" %
+                      (args.tolerance, other / 1000))
+        worst = chosen
         problems = []
         if start[0] != worst["start"][0]:
             problems.append("start cell %s, nextpnr %s" % (worst["start"][0], start[0]))

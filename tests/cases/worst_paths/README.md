@@ -9,6 +9,7 @@ The logs are hand-written. `routed.log` holds the two clock constraint lines, a 
 | `design.sdf`, `netlist.json`, `routed.log` | rank the multiplier input first (slack 0.994 ns, one LUT), then the `unit_a` sum flop (2.856 ns), the RAM path (3.000 ns, 0.300 ns of it from the late clock pin), the counter and the multiplier output, and count one endpoint of `unit_b` under 1.0 ns |
 | the same with `--match-log` | pass, the routed critical path of `routed.log` is the multiplier path |
 | `other_path.log` with `--match-log` | fail, its routed critical path ends at the sum flop |
+| `other_path.log` with `--match-log --tolerance 2.0` | pass as a tie, because the sum flop path (8.260 ns in the log) lies within 2.0 ns of the worst |
 | `garbled.sdf` | fail on the interconnect line cut short |
 | `statement.sdf` | fail on a `RECOVERY` check, which the reader does not know |
 | `no_target.log` | fail, the log has no `clk_trk` target |
