@@ -94,7 +94,7 @@ After the I/O register check, ``flow/pnr.sh`` draws the placement by unit, lists
 
 ``reset_delay.py --sdf SDF --log LOG --netlist ROUTED_JSON`` traces the routed path back from the preset (``LSR``) of the ``CE_N``, ``WE_N`` and ``OE_N`` pin registers of both banks to the output of the ``RESET_N`` input buffer. It follows routed nets, LUT arcs and the set or reset of each flop on the way, takes the maximum SDF figures and compares the worst path of each pin with the routed budget of the reset allowance in ``interface.rst``, which it reads from that table. The SDF file does not say whether a reset is asynchronous, so the check reads ``SRMODE`` of every flop on the path and of every pin register from the routed netlist (``talus_top_routed.json``). A flop with ``SRMODE`` set to ``LSR_OVER_CE`` acts on its reset only at a clock edge, which the allowance does not count, so the path may pass only a flop or pin register with ``ASYNC``. In the device's cell library, ``OFS1P3BX`` and ``OFS1P3DX`` map to ``TRELLIS_FF`` with ``ASYNC``, and ``OFS1P3JX`` and ``OFS1P3IX`` with ``LSR_OVER_CE``. nextpnr-ecp5 0.11 copies the mode into the ``SRMODE`` of the ``SIOLOGIC`` cell when it packs the register into the I/O cell. It fails when a pin register, a path, a file, a netlist cell or its ``SRMODE`` is missing, when a flop on the path or a pin register resets synchronously or has a mode it does not know, when an SDF line or a table row cannot be parsed, when the table does not add up, when a path passes more flops than the table counts, or when a path is longer than the budget. ``--endpoint stage`` measures a design without the preset up to the reset of the flop in front of each pin register, and always fails. The seed folder keeps ``reset_delay.txt``. ``make test`` runs the check on the small SDF files of ``tests/cases/reset_delay`` (``flow/reset_delay_test.sh``), which it must pass or fail as their table lists.
 
-nextpnr logs only the worst path of each clock, so ``worst_paths.py --sdf SDF --netlist ROUTED_JSON --log LOG --clock clk_trk`` lists the worst setup paths between the registers of one clock from the routed delays, one per endpoint, with its slack, logic levels and routing and logic delay, and with ``--group-depth 2`` counts the endpoints of each unit under ``--threshold`` (1.0 ns). Each clock pin gets the routed delay of its clock net, which nextpnr 0.11 writes as zero, and ``--match-log`` fails unless the worst path is the routed critical path of the log within 0.1 ns, as it was on seeds 1, 2 and 4 of release 1.2 (about 40 s and 1.2 GB each).
+nextpnr logs only the worst path of each clock, so ``worst_paths.py --sdf SDF --netlist ROUTED_JSON --log LOG --clock clk_trk`` lists the worst setup paths between the registers of one clock from the routed delays, one per endpoint, with its slack, logic levels and routing and logic delay, and with ``--group-depth 2`` counts the endpoints of each unit under ``--threshold`` (1.0 ns). Each clock pin gets the routed delay of its clock net, which nextpnr 0.11 writes as zero, and ``--match-log`` fails unless the worst path is the routed critical path of the log within 0.1 ns, as it was on seeds 1, 2 and 4 of release 1.2 (about 40 s and 1.2 GB each). Where nextpnr's endpoint differs from the worst but its path lies within the tolerance of both figures, the two count as a tie and the check passes, as on seed 4 of ``runs/pnr-eighth.md``, where two enables of one register differ by 2 ps. ``flow/pnr.sh`` keeps the 30 worst ``clk_trk`` endpoints of every routed seed in ``worst_paths.txt`` as a report, without ``--match-log``.
 
 The timing summary takes the clock targets from the log lines ``constraining clock net`` and ``Derived frequency constraint``, and only the analysis after ``Routing complete.`` counts. Each of ``cam_a_pclk``, ``cam_b_pclk``, ``clk_sram``, ``clk_trk`` and ``qspi_sclk`` must have a result, the achieved figure must exceed the target, and the clocks of the log and of ``report.json`` must agree. A seed whose routing did not complete, whose log does not end with ``Program finished normally.``, or whose ``flow/pnr.sh`` exit status is not zero fails. ``--committed``, ``--clocks`` and ``--min-seeds`` change the committed seed, the clock list and the number of seeds required (4).
 
