@@ -35,13 +35,17 @@ Each of these is a path inside one unit that the placer spreads, either far from
 
 ## Seed 3
 
-Seed 3 did not finish routing. Its router fell below 1,000 arcs after about 2,160 s of routing and then slowed down, taking 270 to 550 s per 1,000 arcs processed:
+Seed 3 did not finish routing. Its router fell below 1,000 arcs after about 2,160 s of routing and then slowed down, taking 270 to 550 s per 1,000 arcs processed, while the remaining arcs went down and up again:
 
-    Info:     477000 |   ...   |       497|     554.41    3313.24|
-    Info:     478000 |   ...   |       464|     419.82    3733.06|
-    Info:     479000 |   ...   |       309|     271.42    4004.49|
+    Info:     479000 |   ...   |       309|    271.42    4004.49|
+    Info:     480000 |   ...   |       328|    514.95    4519.44|
+    Info:     481000 |   ...   |       527|    441.39    4960.83|
 
-The watch of this commit judged progress per 900 s and would have stopped it at 2% less progress, but the arcs still fell by more than that. The arcs-processed watch of the release commit would not stop it either, because it compares windows of 10,000 arcs processed.
+The time-based watch of this commit stopped it at that line, 6,360 s after the seed started:
+
+    pnr_watch: FAIL stopping the run: router stopped converging: 527 arcs remain after 4961 s of routing (iteration 481000), against 309 at 4004 s, less than 2% fewer in 900 s
+
+The arcs-processed watch of the release commit would not have stopped it there, because 1,490 arcs remained 10,000 arcs processed earlier. At 400 to 550 s per 1,000 arcs, its next verdicts lie more than an hour of routing away, so in such an endgame only the wall-clock backstop stops the seed.
 
 ## Not checked
 
