@@ -112,6 +112,10 @@ The batches of frame 3 are cut by the end of the run, so they have no window. Th
 | netlist `reset_qspi` | PASS | 3,592 s, 29 writes and 28 reads cut by `CS_N`, each followed 2 ns later by an access, all 67,482 and 76,323 tokens matched |
 | routed crossings | PASS | seeds 1, 2 and 4, 122 synchronizer and 533 bus inputs, 747 launching paths each; seed 3 has no routed design |
 
+## CI after the release
+
+`.ci/run` with an empty `HOME` on a clean clone of 2f47c69, the release record commit, gave 48 passed, 0 failed, with `make test` in 816 s (704 s for the 43 checks of release 1.2, on a clean clone of 833efb0). The machine was otherwise idle.
+
 ## Not checked
 
 No seed was placed with regions. The netlist runs use the project's cell models at nominal delay. `clock_late_start`, `clock_late_reset`, a loss of camera B and the four new top-level cases have not run on this netlist.
