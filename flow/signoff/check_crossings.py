@@ -31,6 +31,25 @@ def fail(message):
     sys.exit(1)
 
 
+def read_routed_module(path, tool):
+    """Return the one top module of a routed JSON netlist, with its cells."""
+    if not os.path.isfile(path):
+        fail("no %s" % path)
+    print("%s: reading %s" % (tool, path))
+    try:
+        with open(path) as handle:
+            netlist = json.load(handle)
+    except ValueError as error:
+        fail("%s is not a JSON netlist: %s" % (path, error))
+    modules = netlist.get("modules", {}) if isinstance(netlist, dict) else {}
+    if len(modules) != 1:
+        fail("%s holds %d modules, expected the one routed top module" % (path, len(modules)))
+    module = next(iter(modules.values()))
+    if not module.get("cells"):
+        fail("%s holds no cell" % path)
+    return module
+
+
 def unescape(text):
     return re.sub(r"\\(.)", r"\1", text)
 

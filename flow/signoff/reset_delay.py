@@ -2,13 +2,13 @@
 # Routed RESET_N delay to the SRAM control pins
 
 import argparse
-import json
 import os
 import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_crossings import read_sdf, read_targets  # noqa: E402
+import check_crossings  # noqa: E402
+from check_crossings import read_routed_module, read_sdf, read_targets  # noqa: E402
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
 SOURCE = ("reset_n$tr_io", "O")
@@ -61,21 +61,7 @@ def read_allowance(path):
 
 def read_cells(path):
     """Return the cells of the one module of a routed netlist."""
-    if not os.path.isfile(path):
-        fail("no %s" % path)
-    print("reset_delay: reading %s" % path)
-    try:
-        with open(path) as handle:
-            netlist = json.load(handle)
-    except ValueError as error:
-        fail("%s is not a JSON netlist: %s" % (path, error))
-    modules = netlist.get("modules", {}) if isinstance(netlist, dict) else {}
-    if len(modules) != 1:
-        fail("%s holds %d modules, expected the one routed top module" % (path, len(modules)))
-    cells = list(modules.values())[0].get("cells")
-    if not cells:
-        fail("%s holds no cell" % path)
-    return cells
+    return read_routed_module(path, "reset_delay")["cells"]
 
 
 def reset_problem(cells, name):
@@ -144,6 +130,7 @@ def main():
                         help="preset: the pin register preset; stage: the reset of the flop that feeds a pin "
                         "register without one, for designs before the preset")
     args = parser.parse_args()
+    check_crossings.fail = fail
     for path in (args.sdf, args.log, args.netlist):
         if not os.path.isfile(path):
             fail("no %s" % path)

@@ -2,7 +2,6 @@
 # Worst register paths of one clock
 
 import argparse
-import json
 import os
 import sys
 from collections import defaultdict
@@ -11,7 +10,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 sys.path.insert(0, os.path.dirname(HERE))
 import check_crossings  # noqa: E402
-from check_crossings import clock_of, read_sdf, read_targets, scope  # noqa: E402
+from check_crossings import clock_of, read_routed_module, read_sdf, read_targets, scope  # noqa: E402
 from critical_paths import HEADER, STEP, clean  # noqa: E402
 
 CLOCK_BUFFERS = {"DCCA", "DCSC", "ECLKSYNCB", "ECLKBRIDGECS", "CLKDIVF", "EHXPLLL"}
@@ -25,19 +24,8 @@ def fail(message):
 
 def read_clocks(path, targets):
     """Return the cell types and the clock of every clock pin of a routed netlist."""
-    print("worst_paths: reading %s" % path)
-    try:
-        with open(path) as handle:
-            netlist = json.load(handle)
-    except ValueError as error:
-        fail("%s is not a JSON netlist: %s" % (path, error))
-    modules = netlist.get("modules", {}) if isinstance(netlist, dict) else {}
-    if len(modules) != 1:
-        fail("%s holds %d modules, expected the one routed top module" % (path, len(modules)))
-    module = next(iter(modules.values()))
-    cells = module.get("cells")
-    if not cells:
-        fail("%s holds no cell" % path)
+    module = read_routed_module(path, "worst_paths")
+    cells = module["cells"]
 
     # map the bits of every constrained clock net to its clock
     bit_clock = {}

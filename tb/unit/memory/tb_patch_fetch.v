@@ -249,6 +249,26 @@ module tb_patch_fetch;
         end
     endtask
 
+    // check one patch write and store its three pixels
+    task take_write;
+        input integer engine;
+        begin
+            if (pw_ctx !== engine_ctx[engine] || pw_kind !== engine_kind[engine] || pw_addr % 3 != 0
+                || pw_addr >= engine_size[engine] * engine_size[engine]) begin
+                $display("%0d engine %0d: write ctx %b kind %b address %0d", cycle, engine, pw_ctx, pw_kind, pw_addr);
+                errors = errors + 1;
+            end
+            for (k = 0; k < 3; k = k + 1) begin
+                if (patch_written[engine][pw_addr + k]) begin
+                    $display("%0d engine %0d: address %0d written twice", cycle, engine, pw_addr + k);
+                    errors = errors + 1;
+                end
+                patch[engine][pw_addr + k] = pw_data[12*k +: 12];
+                patch_written[engine][pw_addr + k] = 1;
+            end
+        end
+    endtask
+
     task check_patch;
         input integer engine;
         integer row, column, expect_pixel;
@@ -285,19 +305,7 @@ module tb_patch_fetch;
                     $display("%0d engine %0d: write without a patch in flight", cycle, e);
                     errors = errors + 1;
                 end else if (!aborted) begin
-                    if (pw_ctx !== engine_ctx[e] || pw_kind !== engine_kind[e] || pw_addr % 3 != 0
-                        || pw_addr >= engine_size[e] * engine_size[e]) begin
-                        $display("%0d engine %0d: write ctx %b kind %b address %0d", cycle, e, pw_ctx, pw_kind, pw_addr);
-                        errors = errors + 1;
-                    end
-                    for (k = 0; k < 3; k = k + 1) begin
-                        if (patch_written[e][pw_addr + k]) begin
-                            $display("%0d engine %0d: address %0d written twice", cycle, e, pw_addr + k);
-                            errors = errors + 1;
-                        end
-                        patch[e][pw_addr + k] = pw_data[12*k +: 12];
-                        patch_written[e][pw_addr + k] = 1;
-                    end
+                    take_write(e);
                     pixels = pixels + 3;
                 end
             end
@@ -420,19 +428,7 @@ module tb_patch_fetch;
                             $display("%0d engine %0d: write without an accepted patch", cycle, d);
                             errors = errors + 1;
                         end else begin
-                            if (pw_ctx !== engine_ctx[d] || pw_kind !== engine_kind[d] || pw_addr % 3 != 0
-                                || pw_addr >= engine_size[d] * engine_size[d]) begin
-                                $display("%0d engine %0d: write ctx %b kind %b address %0d", cycle, d, pw_ctx, pw_kind, pw_addr);
-                                errors = errors + 1;
-                            end
-                            for (k = 0; k < 3; k = k + 1) begin
-                                if (patch_written[d][pw_addr + k]) begin
-                                    $display("%0d engine %0d: address %0d written twice", cycle, d, pw_addr + k);
-                                    errors = errors + 1;
-                                end
-                                patch[d][pw_addr + k] = pw_data[12*k +: 12];
-                                patch_written[d][pw_addr + k] = 1;
-                            end
+                            take_write(d);
                         end
                     end
 
