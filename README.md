@@ -43,7 +43,7 @@ Make `build/` a link to a folder outside the checkout (for example under `/var/c
 
 ## Status
 
-This is release 1.3. Its RTL is that of commit 23dd547, and `make release` ran whole from a clean clone of that commit, with the router watch's wall-clock backstop set to 7,200 s, and ended with its final line (`runs/release-1.3.md`). It changes no function, record format or pin of release 1.2 (`runs/release-1.2.md`), and `ID` still reads `0x7A1C_0002`. Since release 1.2 the fetch unit drives its ready from its grant flop and grants from registered requests, so no combinational path runs between the fetch unit and an engine, and the engine's last item flag is registered one step ahead. The router watch judges progress on arcs processed instead of time, the reset delay check passes only asynchronous resets, every routed seed keeps a report of its 30 worst `clk_trk` endpoints, and five review cases gained tests. The figures below come from that run unless another run is named. The commits after 23dd547 change run records and documents, and let the worst path report accept a tie with nextpnr's endpoint.
+This is release 1.3. Its RTL is that of commit 23dd547, and `make release` ran whole from a clean clone of that commit, with the router watch's wall-clock backstop set to 7,200 s, and ended with its final line (`runs/release-1.3.md`). It changes no function, record format or pin of release 1.2 (`runs/release-1.2.md`), and `ID` still reads `0x7A1C_0002`. Since release 1.2 the fetch unit drives its ready from its grant flop and grants from registered requests, so no combinational path runs between the fetch unit and an engine, and the engine's last item flag is registered one step ahead. The router watch judges progress on arcs processed instead of time, the reset delay check passes only asynchronous resets, every routed seed keeps a report of its 30 worst `clk_trk` endpoints, and five review cases gained tests. The figures below come from that run unless another run is named. The commits after 23dd547 change run records and documents, let the worst path report accept a tie with nextpnr's endpoint, read the routed netlist of the reset delay check and the worst path report through one shared reader, and check a patch write of the fetch unit testbench in one task. The reset delay check and the worst path report give the same results as in the release run on seed 2.
 
 Met:
 
