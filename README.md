@@ -50,7 +50,7 @@ Met:
 - Timing with the real pins and no allow-fail option: the committed seed 1 and seeds 2 and 4 meet every clock with no hold violation, pack their bitstreams, and pass the I/O register, address stage and reset delay checks. Seed 1 reaches 104.66 MHz on `clk_trk` (90), 188.36 MHz on `clk_sram` (150), 92.67 and 90.69 MHz on the sensor clocks (80) and 196.97 MHz on `qspi_sclk` (50). Seeds 2 and 4 reach 105.17 and 105.46 MHz on `clk_trk`, so the aim of 99 MHz holds on every routed seed, against 94.38, 101.93 and 91.69 MHz in release 1.2. Seed 3 was stopped by the router watch's wall-clock limit of 7,200 s with 299 arcs left, in a slow router endgame.
 - The SRAM's `CE_N`, `WE_N` and `OE_N` pin registers take the reset as an asynchronous preset in their I/O cells, and `flow/signoff/reset_delay.py` checks the routed `RESET_N` path to them on every routed seed, with every flop on the path and every pin register required to reset asynchronously: 8.184 to 10.138 ns against the routed budget of 10.8 ns, so with the assumed terms of `doc/interface.rst` no SRAM edge later than 19.338 ns after the fall of `RESET_N` takes a command, within the allowance of 20.0 ns (`runs/reset-delay.md`).
 - Every registered pin of the SRAM buses, sensors, video ports, QSPI and `irq` sits in the I/O cell of its pin on every routed seed (`flow/check_iologic.py`), and the sensor inputs pass through a 72-tap input delay that closes their hold window with the assumed figures (`doc/budgets.rst`).
-- CI passes from a clean clone: `make test` in the release run (48 passed, 0 failed), and `.ci/run` with an empty `HOME` on a clean clone of 2f47c69 (48 passed, 0 failed, `make test` in 816 s against 704 s for the 43 checks of release 1.2). Every top-level case in `tests/cases` (31) passes under Verilator with both channels compared word for word against the model, record bits 95:75 included. They include the residual cases, clock loss in three phases and at the worst return phase, a sensor clock that first starts after reset and one that first starts across a system reset, a system reset during an outage, during a tracking batch and 0.5 ns after the SRAM edge of a read or a write on either bank (`reset_edge_write_a`, `reset_edge_read_a`), a loss of PLL lock during both batches (`pll_unlock_batch`), a batch with new settings directly after a cut batch (`settings_after_cut`), a reset of the QSPI front end alone by `CS_N` in mid-transfer before every host access, the status, counter and live count registers, the early cutoff and a settings case that fails on the wrong tag.
+- CI passes from a clean clone: `make test` in the release run (48 passed, 0 failed), and `.ci/run` with an empty `HOME` on clean clones of 2f47c69 and 88e85cf (48 passed, 0 failed, `make test` in 816 s each, against 704 s for the 43 checks of release 1.2). Every top-level case in `tests/cases` (31) passes under Verilator with both channels compared word for word against the model, record bits 95:75 included. They include the residual cases, clock loss in three phases and at the worst return phase, a sensor clock that first starts after reset and one that first starts across a system reset, a system reset during an outage, during a tracking batch and 0.5 ns after the SRAM edge of a read or a write on either bank (`reset_edge_write_a`, `reset_edge_read_a`), a loss of PLL lock during both batches (`pll_unlock_batch`), a batch with new settings directly after a cut batch (`settings_after_cut`), a reset of the QSPI front end alone by `CS_N` in mid-transfer before every host access, the status, counter and live count registers, the early cutoff and a settings case that fails on the wrong tag.
 - Rates at 1280x800 and 60 fps with drifting sensor clocks: with every point at eight passes on every level (`worst_rate`) a batch takes 14.15 to 14.17 ms, 86% of its window, with at least 2,217.9 us to spare (2,226.3 us in release 1.2), and with the normal stop rule a batch takes 9.9 ms, the same as in release 1.2 to 0.1 us. The grant cycle that the registered handshake adds costs at most 12.8 us a batch (`doc/budgets.rst`).
 - The device is 78.8% full of logic (65,901 `TRELLIS_COMB`, 53,936 flops), 39 `TRELLIS_COMB` and 16 flops more than release 1.2.
 - Every top-level case of the RTL checks that the point table leaves its abort or cutoff state only when the engines and the fetch unit were idle in the cycle in which it decided (`tb/top/abort_wait_check.v`), that each engine's settings copy equals the batch settings while the engine works, that each residual code has settled when the solver takes it, that the fetch unit's accept equals the engines' request handshake, and that the engine's registered last item flag equals its row and column flags. The fetch unit test sweeps an abort over every cycle of a request and a grant and a reset in mid-grant, and fails on two planted grant faults that its earlier random aborts missed.

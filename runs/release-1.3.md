@@ -114,7 +114,7 @@ The batches of frame 3 are cut by the end of the run, so they have no window. Th
 
 ## CI after the release
 
-`.ci/run` with an empty `HOME` on a clean clone of 2f47c69, the release record commit, gave 48 passed, 0 failed, with `make test` in 816 s (704 s for the 43 checks of release 1.2, on a clean clone of 833efb0). The machine was otherwise idle.
+`.ci/run` with an empty `HOME` on a clean clone of 2f47c69, the release record commit, gave 48 passed, 0 failed, with `make test` in 816 s (704 s for the 43 checks of release 1.2, on a clean clone of 833efb0). The machine was otherwise idle. It gave the same on 88e85cf, after the shared netlist reader and the testbench task, again in 816 s.
 
 ## Not checked
 
