@@ -104,12 +104,12 @@ The batches of frame 3 are cut by the end of the run, so they have no window. Th
 | `full_length` | PASS | batches of 9,878.6 to 9,917.6 us, 60.2 to 60.4% of their window, every batch within 0.1 us of release 1.2 |
 | `worst_rate` | PASS | batches of 14,147.2 to 14,169.6 us, 86.1 to 86.5% of their window, at least 2,217.9 us left (2,226.3 us in release 1.2), 79.9 to 80.1 M SRAM words/s |
 | coverage | PASS | 98.0% of the RTL lines, as in release 1.2 |
-| four-state (Icarus) | PASS | three planted unknowns caught |
+| four-state (Icarus) | PASS | three planted unknowns caught; the CI case took 1,297 s |
 | netlist build | PASS | 1,409 s (1,628 s in release 1.2) |
-| netlist `basic` | PASS | 3,627 s, all 76,842 and 76,582 expected video tokens matched |
-| netlist `clock_loss_tracking` | PASS | 3,616 s, camera B's 76,582 tokens matched while camera A's clock stopped during its batch |
-| netlist `reset_mid_batch` | PASS | 2,112 s, with the reset dropped just after a bank A command starts |
-| netlist `reset_qspi` | PASS | 3,592 s, 29 writes and 28 reads cut by `CS_N`, each followed 2 ns later by an access, all 67,482 and 76,323 tokens matched |
+| netlist `basic` | PASS | 3,627 s (4,266 s in release 1.2), all 76,842 and 76,582 expected video tokens matched |
+| netlist `clock_loss_tracking` | PASS | 3,616 s (4,259 s), camera B's 76,582 tokens matched while camera A's clock stopped during its batch |
+| netlist `reset_mid_batch` | PASS | 2,112 s (2,704 s), with the reset dropped just after a bank A command starts |
+| netlist `reset_qspi` | PASS | 3,592 s (4,240 s), 29 writes and 28 reads cut by `CS_N`, each followed 2 ns later by an access, all 67,482 and 76,323 tokens matched |
 | routed crossings | PASS | seeds 1, 2 and 4, 122 synchronizer and 533 bus inputs, 747 launching paths each; seed 3 has no routed design |
 
 ## CI after the release
