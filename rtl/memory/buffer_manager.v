@@ -117,9 +117,11 @@ module buffer_manager #(
     localparam E_BLOCK_END     = 6;
     localparam E_BATCH_DONE    = 7;
 
-    // The reset request is held this long, and pclk events are ignored this
-    // long after its release, because a pulse source that is reset gives one
-    // spurious pulse a few cycles later.
+    // A pulse source that is reset gives one spurious pulse a few cycles
+    // later, so every event is ignored from the loss until this long after
+    // the clock return. The reset request and the flush are held through
+    // that hold-off and released only as the manager runs again, so no event
+    // from a sensor or SRAM side that has left reset is ignored.
     localparam HOLD_CYCLES  = 5'd16;
     localparam FLUSH_CYCLES = 5'd4;
 
@@ -461,14 +463,15 @@ module buffer_manager #(
                         end
                     AB_RESET:
                         if (abort_timer == 5'd0 && !clock_lost) begin
-                            abort_state        <= AB_HOLD;
-                            abort_timer        <= HOLD_CYCLES;
+                            abort_state <= AB_HOLD;
+                            abort_timer <= HOLD_CYCLES;
+                        end
+                    default:
+                        if (abort_timer == 5'd0) begin
+                            abort_state        <= AB_RUN;
                             pclk_reset_request <= 1'b0;
                             sram_flush         <= 1'b0;
                         end
-                    default:
-                        if (abort_timer == 5'd0)
-                            abort_state <= AB_RUN;
                 endcase
             end else begin
                 events_waiting <= events & ~pick;

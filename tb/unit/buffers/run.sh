@@ -71,6 +71,7 @@ if [ "$mode" = all ] || [ "$mode" = faults ]; then
     plant no_owed_marker "if (written_owed != 2'd0)" "if (1'b0)"
     plant no_skip_at_frame_end "if (pend_valid) begin" "if (1'b0) begin"
     plant publish_before_block_start "if (blk_taken)" "if (1'b1)"
+    plant release_before_hold_off "abort_state <= AB_HOLD;" "abort_state <= AB_HOLD; pclk_reset_request <= 1'b0; sram_flush <= 1'b0;"
 fi
 
 if [ "$failures" -ne 0 ]; then

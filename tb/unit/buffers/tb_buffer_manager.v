@@ -512,9 +512,12 @@ module tb_buffer_manager;
         pulse_frame_start; pulse_frame_end(0); pulse_block_start_spurious;
         cycles(30);
         @(negedge clk) clock_lost = 0;
+        // events during the hold-off are ignored, with both sides still in reset
+        cycles(2);
+        pulse_frame_start; pulse_block_end;
+        check(pclk_reset_request && sram_flush, "sensor side and flush held through the hold-off");
         wait (!pclk_reset_request);
         check(!sram_flush, "flush released with the reset");
-        pulse_frame_start; pulse_block_end;
         cycles(30);
         reset_seen = 0;
         check(blk_frame == 24 && blk_flags == 4'b1001 && blk_count == 0, "resumed descriptor");
