@@ -74,6 +74,7 @@ var
 
   -- sensor side, SRAM side, point table, forwarder
   pclk_rst   : boolean;
+  flush      : boolean;
   spurious   : 0..1;
   env_cap    : boolean;
   env_frame  : frame_t;
@@ -507,6 +508,7 @@ rule "table idle, flush"
 begin
   forget_batch();
   ab := AB_FLUSH;
+  flush := true;
 
   -- the SRAM side drops the write FIFO, and one marker may be in flight
   if popped & mq_n > 0 then stray := true; end;
@@ -530,6 +532,7 @@ end;
 rule "sensor side reset"
   ab = AB_FLUSH
 ==>
+var x : desc_r;
 begin
   ab := AB_RESET;
   pclk_rst := true;
@@ -553,28 +556,36 @@ begin
   in_block := false;
   fwd_reading := false;
   undefine fwd_half;
-end;
 
-rule "clock back, release"
-  ab = AB_RESET & !lost & !stray
-==>
-begin
-  ab := AB_HOLD;
-  pclk_rst := false;
-end;
-
-rule "hold-off over, resumed descriptor"
-  ab = AB_HOLD
-==>
-var x : desc_r;
-begin
-  ab := AB_RUN;
-  spurious := 0;
+  -- load the resumed descriptor
   x.frame := dec(fc);
   x.resumed := true;
   x.recs := false;
   d_taken := true;
   publish(x);
+end;
+
+procedure release_sides();
+begin
+  pclk_rst := false;
+  flush := false;
+end;
+
+rule "clock back, hold-off"
+  ab = AB_RESET & !lost & !stray
+==>
+begin
+  ab := AB_HOLD;
+  if PLANTED_FAULT = 4 then release_sides(); end;
+end;
+
+rule "hold-off over, release"
+  ab = AB_HOLD
+==>
+begin
+  ab := AB_RUN;
+  spurious := 0;
+  release_sides();
 end;
 
 -- clock monitor
@@ -595,14 +606,22 @@ begin
   lost := false;
 end;
 
+-- Every event of a sensor side that is out of reset must find the manager
+-- running, because an ignored frame start loses the count of frames.
+procedure check_running();
+begin
+  assert ab = AB_RUN "manager ignores an event of a sensor side out of reset";
+end;
+
 -- sensor side, with any committed settings at the frame start
 
 ruleset te : boolean; newgeo : 0..GEOMETRY_CHANGES do
 rule "frame start"
-  !lost & !pclk_rst & ab != AB_HOLD & !env_cap
+  !lost & !pclk_rst & !env_cap
 ==>
 var b : buf_t;
 begin
+  check_running();
   mgr_frame_start(te, newgeo = 1);
 
   -- the pclk side takes the tag over the handshake
@@ -625,6 +644,7 @@ rule "cutoff line"
   !lost & !pclk_rst & env_cap & !env_cut
 ==>
 begin
+  check_running();
   env_cut := true;
   mgr_cutoff_line();
 end;
@@ -634,6 +654,7 @@ rule "frame end"
   !lost & !pclk_rst & env_cap & !cd_due & fwd = F_IDLE & mq_n < 2 & !(err & fifo_err)
 ==>
 begin
+  check_running();
   mgr_frame_end(err);
   mq[mq_n].frame := env_frame;
   mq[mq_n].err := err | fifo_err;
@@ -652,6 +673,7 @@ rule "candidates done"
   !lost & !pclk_rst & cd_due
 ==>
 begin
+  check_running();
   if cand[halfof(cd_frame)].state = S_WRITING then
     if cand[halfof(cd_frame)].frame = cd_frame then
       cand[halfof(cd_frame)].state := S_DONE;
@@ -666,6 +688,8 @@ rule "block start"
   !lost & !pclk_rst & fwd = F_DUE
 ==>
 begin
+  check_running();
+
   -- order: the block after frame m holds frame m-1
   assert fwd_fresh "forwarder found no new descriptor";
   assert d.frame = dec(fwd_frame) "block is not that of the frame before";
@@ -686,6 +710,8 @@ rule "block end"
   !lost & !pclk_rst & fwd = F_BLOCK
 ==>
 begin
+  check_running();
+
   -- records already sent are of no further interest
   if fwd_recs then clear_store(rec[halfof(fwd_block)]); end;
   fwd := F_IDLE;
@@ -695,7 +721,9 @@ begin
   mgr_block_end();
 end;
 
--- a reset of a pulse source can give one pulse on any event line
+-- A reset of a pulse source can give one pulse on any event line. The RTL
+-- sees it a few cycles after the request, inside the reset step, but the
+-- model lets it come as late as the end of the hold-off.
 
 ruleset k : 0..5 do
 rule "spurious pulse"
@@ -703,7 +731,7 @@ rule "spurious pulse"
 ==>
 begin
   spurious := 0;
-  if ab = AB_HOLD then cover "spurious pulse after the release" true; end;
+  if ab = AB_HOLD then cover "spurious pulse in the hold-off" true; end;
   switch k
     case 0: mgr_frame_start(true, false);
     case 1: mgr_cutoff_line();
@@ -718,7 +746,7 @@ end;
 -- SRAM side
 
 rule "frame written"
-  mq_n > 0 & ab != AB_FLUSH & ab != AB_RESET
+  mq_n > 0 & !flush
 ==>
 var x : marker_r;
 begin
@@ -816,6 +844,7 @@ begin
   q_on := false;
 
   pclk_rst := false;
+  flush := false;
   spurious := 0;
   env_cap := false;
   env_cut := false;

@@ -81,6 +81,8 @@ if [ "$only" = all ] || [ "$only" = faults ]; then
         run fault1 fail -e 's/^  PLANTED_FAULT : 0;/  PLANTED_FAULT : 1;/'
     FAULT_MESSAGE="frame written without a frame being written" run fault2 fail -e 's/^  PLANTED_FAULT : 0;/  PLANTED_FAULT : 2;/'
     FAULT_MESSAGE="outside a frame\\|inside a frame\\|without" run fault3 fail -e 's/^  PLANTED_FAULT : 0;/  PLANTED_FAULT : 3;/'
+    FAULT_MESSAGE="sensor side out of reset" \
+        run fault4 fail -e 's/^  PLANTED_FAULT : 0;/  PLANTED_FAULT : 4;/'
     FAULT_MESSAGE="descriptor replaced" run fault5 fail -e 's/^  PLANTED_FAULT : 0;/  PLANTED_FAULT : 5;/'
 fi
 
