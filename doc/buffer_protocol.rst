@@ -105,10 +105,10 @@ When ``clock_lost`` rises, the manager counts the loss, raises ``event_loss`` an
      - ``pclk_reset_request`` high, resumed descriptor loaded
      - at least 16 cycles and ``clock_lost`` low
    * - Hold-off
-     - both requests low, pclk and SRAM events still ignored
-     - 16 cycles
+     - both requests still high
+     - 16 cycles, then both requests are released as the manager runs again
 
-Every event from the pclk and SRAM sides is ignored from the loss until the end of the hold-off. Frame numbers go on from the last frame started, so a frame cut by the loss keeps its number and its buffer, and the first frame after the return takes the next number and the next buffer. That frame seeds, its block (sent after the frame that follows) holds the seeds, and the resumed block goes out after it.
+Every event from the pclk and SRAM sides is ignored from the loss until the end of the hold-off. The sensor side and the read side of the write FIFO are held in reset until that moment, so no event from a side that has left reset is ignored, and the first ``FV`` rising edge after the release is taken as a frame start. A pulse synchronizer whose source is reset gives one spurious event. The source toggle clears asynchronously, so that event reaches ``clk_trk`` a few cycles after the request, inside the Reset step, and the hold-off adds 16 cycles of margin. Frame numbers go on from the last frame started, so a frame cut by the loss keeps its number and its buffer, and the first frame after the return takes the next number and the next buffer. That frame seeds, its block (sent after the frame that follows) holds the seeds, and the resumed block goes out after it.
 
 Events
 ------
@@ -149,9 +149,9 @@ The model holds one channel: the manager as written in the RTL, and as its envir
    * - Unexpected messages
      - every event that a manager state does not expect is an error
 
-A clock loss can be injected in every state. A reset of the pulse sources can deliver one spurious event of any kind during the reset or the hold-off, and a marker popped just before the flush can arrive later. Covers confirm that each special path (tracking batch, late start, dropped frame, owed marker, abort two frames on, held descriptor, loss during capture, batch and block) is reached.
+A clock loss can be injected in every state. The sensor side and the read side of the write FIFO leave reset as the manager returns to running, and from then on the sensor can start a frame whatever the manager's state. Every sensor event checks that the manager is running. A reset of the pulse sources can deliver one spurious event of any kind at any time until the hold-off ends, which is later than the RTL allows, and planted fault 3 relies on that. A marker popped just before the flush can arrive at any time until the Reset step ends, at least 20 cycles after the flush request, while the SRAM controller's marker delay and the crossing take about 9 cycles. Covers confirm that each special path (tracking batch, late start, dropped frame, owed marker, abort two frames on, held descriptor, loss during capture, batch and block, spurious event in the hold-off, marker in flight at the flush) is reached.
 
-To keep each run under five minutes the model leaves out the system reset, the counters and the header flags other than resumed, the line-by-line capture (only the cutoff line is an event), the SRAM data path and the second channel. Geometry changes are checked for safety but not for liveness, because the full model has 39.8 million states and its liveness proof runs past five minutes. Frame numbers are kept modulo 6, which preserves the buffer and half rotation.
+To keep each run under five minutes the model leaves out the system reset, the counters and the header flags other than resumed, the line-by-line capture (only the cutoff line is an event), the SRAM data path and the second channel. Geometry changes are checked for safety but not for liveness, because the full model has 38.2 million states and its liveness proof runs past five minutes. Frame numbers are kept modulo 6, which preserves the buffer and half rotation.
 
 The model found no error in the protocol as it is described here. Its first version did not finish (see the run record) and was cut down by dropping the header flags and the host commit from the state, by choosing the settings of each frame at its ``FV`` rising edge, and by forgetting the geometry mark of a buffer once its batch has started. The planted faults below each remove one rule of the protocol, and the counterexample of each shows why that rule is needed.
 
@@ -176,6 +176,10 @@ Run the models with ``make -C formal/murphi model``. The run fails when ``rumur`
      - events taken during the hold-off
      - a spurious cutoff line outside a frame
      - loss in capture (spurious events during the reset and the hold-off)
+   * - 4
+     - ``pclk_reset_request`` and ``sram_flush`` released as the hold-off starts
+     - the sensor starts a frame during the hold-off, and the manager ignores its frame start
+     - loss in capture (both requests held through the hold-off)
    * - 5
      - a finished block published before the forwarder latched the previous one
      - a descriptor is replaced before it was sent
