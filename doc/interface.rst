@@ -112,7 +112,32 @@ The board straps byte writes, ``CEN_N``, ``ADV/LD_N``, the extra chip enables, `
 Video port
 ----------
 
-The forwarder repeats ``D``, ``LV`` and ``FV`` of its sensor exactly 6 sensor clock cycles late. After the active lines of every forwarded frame it appends that channel's embedded block, also after a frame with a frame error. When the delayed ``FV`` falls, the output ``FV`` stays high, the first embedded line starts 32 cycles later, each embedded line has ``LV`` high for ``W`` cycles, and consecutive embedded lines are 32 cycles apart. The output ``FV`` falls 32 cycles after the last embedded line. If the next frame's ``FV`` rises during a block, the block is cut, the output ``FV`` is low for one cycle and the new frame is forwarded. ``D`` repeats the sensor during ``FV`` of a forwarded frame and is zero elsewhere, also between embedded lines. A frame whose ``FV`` is already high when the channel leaves reset is not forwarded. The sensor must therefore leave at least as many lines of vertical blanking as the block has lines, plus one (5 lines at full size, an assumed sensor figure).
+The forwarder repeats ``D``, ``LV`` and ``FV`` of its sensor exactly 6 sensor clock cycles late. After the active lines of every forwarded frame it appends that channel's embedded block, also after a frame with a frame error. When the delayed ``FV`` falls, the output ``FV`` stays high, and the first embedded line starts after 32 cycles with ``LV`` low, counted from the first cycle in which the delayed ``FV`` is low. Each embedded line has ``LV`` high for ``W`` cycles, and consecutive embedded lines are separated by 32 cycles with ``LV`` low. The output ``FV`` falls after 32 cycles with ``LV`` low that follow the last embedded line, so a block of ``L`` lines takes ``L x (W + 32) + 32`` cycles. ``D`` repeats the sensor during ``FV`` of a forwarded frame and is zero elsewhere, also between embedded lines.
+
+The sensor must leave at least ``(L + 1) x (W + 32)`` sensor clock cycles of vertical blanking, where ``L`` is the number of block lines. At full size ``L`` is 4, and the 6,560 cycles fit in the 5 blanking lines of the sensor (an assumed sensor figure). If the next frame's ``FV`` rises during a block, the block is cut, the output ``FV`` is low for one cycle and the new frame is forwarded.
+
+A frame whose ``FV`` is already high when the channel leaves reset is not forwarded. Near a release, whether a frame is forwarded depends on the time of the sensor clock edge that first samples its ``FV`` high. The table gives that time, measured from each release, up to which the frame is never forwarded and after which it always is. In between it may or may not be. ``T`` is the sensor clock period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measured from
+     - Never forwarded up to
+     - Always forwarded after
+     - At 80 MHz
+     - At 25 MHz
+   * - ``RESET_N`` or ``LOCK`` rising
+     - ``3 T``
+     - ``5 T``
+     - 37.5 to 62.5 ns
+     - 120 to 200 ns
+   * - first edge of a returning sensor clock
+     - 1,044 ``clk_trk`` cycles + ``3 T``
+     - 1,046 ``clk_trk`` cycles + ``8 T``
+     - 11.64 to 11.72 us
+     - 11.72 to 11.94 us
+
+The sensor side leaves reset on the second sensor clock edge after its ``reset_sync`` input rises, or on the third when that release meets the first edge. Capture and the forwarder then need ``FV`` low on one edge and high on a later one, so a frame first sampled high on the third edge after the release is never taken, on the fourth it may be, and from the fifth on it always is. After a clock return the release waits for the clock monitor and the buffer manager. The clock divided by 8 first changes within ``3 T`` of the first edge and reaches ``clk_trk`` after two or three edges. The monitor lowers ``lost`` 1,025 cycles later, and the buffer manager lowers ``pclk_reset_request`` 18 cycles after that, as it leaves its hold-off. The release therefore comes 1,044 to 1,046 ``clk_trk`` cycles plus up to ``3 T`` after the first edge. The figures leave out the input buffer of ``RESET_N`` and the routed delay from each source to the synchronizer, a few nanoseconds, which can only move the end of each interval later. A sensor clock that starts for the first time after the system reset has no such interval, because its synchronizer releases on exactly its second edge, and every frame first sampled high on its fourth edge or later is forwarded.
 
 The block sent after frame ``n+1`` holds the records of frame ``n``. It is a header line followed by ``ceil(8 * count / W)`` record lines, where ``count`` is the record count. Records are packed without gaps across the record lines, and the rest of the last line is zero. At full size, 384 records of 8 words take 3 lines, so the block is 4 lines.
 
