@@ -299,13 +299,13 @@ Registers are 32 bits wide at word addresses. Undefined bits read as zero and un
    * - ``0x0001``
      - ``STATUS``
      - RO
-     - 
-     - bit 0 PLL locked, bit 1 camera A clock present, bit 2 camera B clock present
+     - 1
+     - bit 0 PLL locked, bit 1 camera A clock present, bit 2 camera B clock present. Bits 1 and 2 read 0 after a system reset until the clock has run for 1,024 ``clk_trk`` cycles.
    * - ``0x0002``
      - ``COMMIT``
      - WO
      - 
-     - any write copies all staging registers into the committed set
+     - any write copies all staging registers into the committed set, reads as zero
    * - ``0x0003``
      - ``IRQ_STATUS``
      - W1C
@@ -320,7 +320,7 @@ Registers are 32 bits wide at word addresses. Undefined bits read as zero and un
      - ``SCRATCH``
      - RW
      - 0
-     - no function
+     - bits 31:0, no function
 
 ``ID`` tells you the record format. Release 1.0 reads ``0x7A1C_0001`` and sends records whose bits 95:75 are zero (record format 1). This release reads ``0x7A1C_0002`` and sends the iteration count and residual code in bits 94:75 (record format 2).
 
