@@ -405,7 +405,7 @@ Each camera has its own block at ``0x0100`` (A) and ``0x0200`` (B). Offsets ``0x
      - 0
      - bits 8:0, live slots after the last batch
 
-Reading a staging register returns the staged value, not the committed one. A commit while a channel is between its ``FV`` rising edge and the settings handshake lands in either that frame or the next (see ``specification.rst``).
+Reading a staging register returns the staged value, not the committed one. A ``COMMIT`` whose last ``SCLK`` rising edge is less than 8 ``clk_trk`` cycles plus 3 sensor clock cycles before or after the sensor clock edge that first samples ``FV`` high can land in either frame, never half in each.
 
 SRAM bus
 --------
@@ -485,4 +485,4 @@ Where requests meet
      - The bus takes one access at a time, so they are ordered as the host sent them.
    * - Committed set
      - ``COMMIT`` and a channel's ``FV`` rising edge
-     - The tag takes the committed set as it stands at the handshake. A commit inside the guard window lands in either frame, never half in each.
+     - The tag takes the committed set as it stands at the handshake. A ``COMMIT`` whose last ``SCLK`` rising edge is less than 8 ``clk_trk`` cycles plus 3 sensor clock cycles before or after the sensor clock edge that first samples ``FV`` high can land in either frame, never half in each.

@@ -222,7 +222,7 @@ The scheduler hands out forward tracks in slot order and a backward track as soo
 Settings commit
 ---------------
 
-The host writes settings into staging registers and then writes ``COMMIT``, which copies every staging register of both channels into the committed set at once. Each channel copies the committed set into the settings tag of a frame at the rising edge of its ``FV``. The capture, pyramid and corner detector of a frame use that frame's tag, and frame ``n``'s batch uses frame ``n``'s tag. A commit less than 8 ``clk_trk`` cycles plus 3 sensor clock cycles before an ``FV`` rising edge can land in either frame. A change of ``WIDTH`` or ``HEIGHT`` makes the previous frame unusable for tracking, so every point is dropped and seeded again from the first frame of the new size.
+The host writes settings into staging registers and then writes ``COMMIT``, which copies every staging register of both channels into the committed set at once. Each channel copies the committed set into the settings tag of a frame at the rising edge of its ``FV``. The capture, pyramid and corner detector of a frame use that frame's tag, and frame ``n``'s batch uses frame ``n``'s tag. A ``COMMIT`` whose last ``SCLK`` rising edge is less than 8 ``clk_trk`` cycles plus 3 sensor clock cycles before or after the sensor clock edge that first samples ``FV`` high can land in either frame, never half in each. A change of ``WIDTH`` or ``HEIGHT`` makes the previous frame unusable for tracking, so every point is dropped and seeded again from the first frame of the new size.
 
 The sensor must leave at least 16 sensor clock cycles between the rising edge of ``FV`` and the first ``LV`` of a frame, because the pclk side takes the tag over a handshake.
 
