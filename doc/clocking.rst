@@ -12,7 +12,7 @@ The tracker has six clocks. Two come from the sensors and free-run against each 
      - Logic
    * - ``cam_a_pclk``, ``cam_b_pclk``
      - sensor, primary clock pins PCLKT7_0 and PCLKT6_0
-     - 80 MHz nominal, drifting, can stop
+     - 25 to 80 MHz, drifting, can stop
      - capture, pyramid builder, corner detector, forwarder, write side of the write FIFO
    * - ``clk_sram``
      - PLL CLKOP

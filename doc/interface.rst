@@ -35,7 +35,7 @@ Every pin, its bank, ``VCCIO`` and I/O standard are listed in ``pins.rst``, gene
      - 1
      - in
      -
-     - sensor pixel clocks, 80 MHz nominal
+     - sensor pixel clocks, 25 to 80 MHz. Below about 23 MHz the clock monitor never counts the clock present, because it needs a change of the clock divided by 8 at least every 16 ``clk_trk`` cycles.
    * - ``cam_a_d``, ``cam_b_d``
      - 12
      - in
@@ -276,7 +276,7 @@ The front end is a slave in SPI mode 0. Every phase uses all four ``IO`` lines, 
      - 32 bits, 8 clocks
      - 32 bits, 8 clocks, driven by the tracker
 
-A write takes effect when its last data nibble has been clocked in, and not at all when ``CS_N`` rises earlier. The eight dummy clocks cover the round trip to ``clk_trk`` at 50 MHz. A read answered during a system reset, or not answered before the data phase, returns ``0xFFFF_FFFF``, the not-ready response, and no register reads as that value. A write during a system reset is dropped. Other opcodes are ignored until ``CS_N`` rises. One access is made per ``CS_N`` low period.
+A write takes effect when its last data nibble has been clocked in, and not at all when ``CS_N`` rises earlier. The eight dummy clocks cover the round trip to ``clk_trk`` at 50 MHz. A read answered during a system reset, or not answered before the data phase, returns ``0xFFFF_FFFF``, the not-ready response, and no register reads as that value. A write during a system reset is dropped. Other opcodes are ignored until ``CS_N`` rises. One access is made per ``CS_N`` low period. ``CS_N`` high clears the bit counter and shift registers asynchronously, over a routed net that nextpnr does not time. ``CS_N`` must therefore stay high for at least 20 ns between transfers and fall at least 5 ns before the first rising edge of ``SCLK``, so that the clear and its release reach every flop (assumed figures).
 
 Register map
 ------------
