@@ -22,7 +22,7 @@ The active image is ``W`` columns by ``H`` rows, from the ``WIDTH`` and ``HEIGHT
 Capture
 -------
 
-Capture registers ``D[11:0]``, ``LV`` and ``FV`` of its sensor on the rising edge of the sensor clock. A frame starts at the rising edge of ``FV``. An active pixel is a cycle with ``FV`` and ``LV`` both high. Capture counts pixels per line and lines per frame. A frame has a frame error when any line has a length other than ``W``, when it has a line count other than ``H``, or when ``FV`` falls inside a line. A frame error is known at the falling edge of ``FV``.
+Capture registers ``D[11:0]``, ``LV`` and ``FV`` of its sensor on the rising edge of the sensor clock. A frame starts at the rising edge of ``FV``. An active pixel is a cycle with ``FV`` and ``LV`` both high. Capture counts pixels per line and lines per frame. A frame has a frame error when any line has a length other than ``W``, when it has a line count other than ``H``, or when ``FV`` falls inside a line. ``FV`` falling on the same sensor clock edge as ``LV`` ends the line normally. A frame error is known at the falling edge of ``FV``.
 
 A frame with a frame error is never tracked into or out of. Its pyramid buffer is marked invalid, its embedded block carries the frame-error flag and no records, and every point of the channel is dropped. Points are seeded again from the next good frame. This also covers a short frame, so rows of an older picture left in the buffer are never read as new.
 
@@ -164,7 +164,7 @@ On an iteration pass::
 
 ``sat`` limits the quotient magnitude to 2047, keeping its sign. The level fails with status *singular* when ``det <= 0``. Because ``32*nx / det`` is exact integer division truncated toward zero, the solver can use a sequential divider.
 
-The update is ``v = v + (dx, dy)``. Let ``(mx, my) = (pL + v) >> 5``. The level fails with status *left patch* when ``|mx - jx| > 4`` or ``|my - jy| > 4``, because the next window would leave the fetched patch. The level ends after the pass when ``dx*dx + dy*dy < STOP_EPS*STOP_EPS`` or when ``ITER_MAX`` passes have run. With ``ITER_MAX`` 0 a level ends after its prologue with status 0 and ``v`` unchanged.
+The update is ``v = v + (dx, dy)``. Let ``(mx, my) = (pL + v) >> 5``. After every pass, the last one included, the level fails with status *left patch* when ``|mx - jx| > 4`` or ``|my - jy| > 4``, because the next window would leave the fetched patch. The level ends after the pass when ``dx*dx + dy*dy < STOP_EPS*STOP_EPS`` or when ``ITER_MAX`` passes have run. With ``ITER_MAX`` 0 a level ends after its prologue with status 0 and ``v`` unchanged.
 
 Round trip
 ~~~~~~~~~~
@@ -205,7 +205,7 @@ This lets a cell that lost one of two points take a new corner while its other p
 Cutoff
 ~~~~~~
 
-Frame ``n``'s batch must end before its block is due. It is cut when capture of frame ``n+1`` starts line ``CUTOFF`` (counted from 0), or when ``FV`` of frame ``n+1`` falls before that line. At the cut every engine abandons its task at once, every unfinished point gets status *timed out* and is freed, and replacement and the record block follow. Replacement and record writing after the cut take up to about 3,000 ``clk_trk`` cycles (33 us), so ``CUTOFF`` must leave at least that long before ``FV`` of frame ``n+1`` falls. At full size that is 2 lines, and ``CUTOFF`` must be at most ``H - 4``. A block that is not ready when it is due goes out empty with the late flag. When at least one point timed out, the header of block ``n`` carries the late flag and the channel's late counter counts one. A block whose frame had no batch never counts as late.
+Frame ``n``'s batch must end before its block is due. It is cut when capture of frame ``n+1`` starts line ``CUTOFF`` (counted from 0), or when ``FV`` of frame ``n+1`` falls before that line. At the cut every engine abandons its task at once, every unfinished point gets status *timed out* and is freed, and replacement and the record block follow. Replacement and record writing after the cut take up to about 3,000 ``clk_trk`` cycles (33 us), so ``CUTOFF`` must leave at least that long before ``FV`` of frame ``n+1`` falls. At full size that is 2 lines, and ``CUTOFF`` must be at most ``H - 4``. A block that is not ready when it is due goes out empty with the late flag. When at least one point timed out, the header of block ``n`` carries the late flag and the channel's late counter counts one. A block whose frame had no batch counts as late only when the frame had ``TRACK_ENABLE`` 1 and no known frame error and was dropped because its batch could not start before the next frame ended. The host then misses a point list that it expected, so that empty block carries the late flag and counts.
 
 Which points finish before the cut depends on the timing of the clocks, so the model takes the list of timed-out slots of a frame as an input when a test needs it.
 
