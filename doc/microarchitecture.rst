@@ -217,6 +217,8 @@ The point table hands a track to an engine context and takes its result back.
 
 Each engine also sums ``psi*r`` over the window on a sixth registered multiplier, beside the five sums and with the same split accumulator, so no pass gets longer. One coder on the sums register codes the residual sum of each iteration pass before the solver can take the pass, and each context keeps the 16-bit code of its last iteration pass. A context clears its code and pass count when a level starts, so the result register takes the code without waiting. The point table keeps each slot's count and code in a 512 x 20 table of its own, written only by a forward result that passed and read beside the result word when the record is written, with zeros forced for status 6 and 7.
 
+Every multiplier of the engines, the solvers and the point tables is a ``track_mult`` (``rtl/track/track_mult.v``). Synthesis maps it to ``track_mult_block``, one ``MULT18X18D`` with registered inputs and output on one clock, and simulation uses the equivalent registers. The operand registers load on ``operand_enable`` and clear synchronously on ``operand_reset``, and the product register loads the signed 18x18 product of the registered operands on ``product_enable``, one cycle each. The registers have no start value.
+
 Engines send the five sums of every pass to the solver of their channel and get back a status and the update.
 
 .. list-table::
