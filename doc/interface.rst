@@ -388,7 +388,7 @@ Each camera has its own block at ``0x0100`` (A) and ``0x0200`` (B). Offsets ``0x
      - ``LATE_COUNT``
      - RO
      - 0
-     - bits 15:0, blocks with the late flag, sticky. A block is counted when its cut batch ends, or at the next ``FV`` falling edge when its batch has not ended or never started, also when a clock loss then keeps its block from being sent.
+     - bits 15:0, late blocks of cut batches and dropped frames, sticky. A block is counted when its cut batch ends, or at the next ``FV`` falling edge when its batch has not ended or never started, also when a clock loss then keeps its block from being sent.
    * - ``0x12``
      - ``ERROR_COUNT``
      - RO
