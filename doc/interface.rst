@@ -35,7 +35,7 @@ Every pin, its bank, ``VCCIO`` and I/O standard are listed in ``pins.rst``, gene
      - 1
      - in
      -
-     - sensor pixel clocks, 80 MHz nominal
+     - sensor pixel clocks, 25 to 80 MHz. Below about 23 MHz the clock monitor never counts the clock present, because it needs a change of the clock divided by 8 at least every 16 ``clk_trk`` cycles.
    * - ``cam_a_d``, ``cam_b_d``
      - 12
      - in
@@ -112,7 +112,32 @@ The board straps byte writes, ``CEN_N``, ``ADV/LD_N``, the extra chip enables, `
 Video port
 ----------
 
-The forwarder repeats ``D``, ``LV`` and ``FV`` of its sensor exactly 6 sensor clock cycles late. After the active lines of every forwarded frame it appends that channel's embedded block, also after a frame with a frame error. When the delayed ``FV`` falls, the output ``FV`` stays high, the first embedded line starts 32 cycles later, each embedded line has ``LV`` high for ``W`` cycles, and consecutive embedded lines are 32 cycles apart. The output ``FV`` falls 32 cycles after the last embedded line. If the next frame's ``FV`` rises during a block, the block is cut, the output ``FV`` is low for one cycle and the new frame is forwarded. ``D`` repeats the sensor during ``FV`` of a forwarded frame and is zero elsewhere, also between embedded lines. A frame whose ``FV`` is already high when the channel leaves reset is not forwarded. The sensor must therefore leave at least as many lines of vertical blanking as the block has lines, plus one (5 lines at full size, an assumed sensor figure).
+The forwarder repeats ``D``, ``LV`` and ``FV`` of its sensor exactly 6 sensor clock cycles late. After the active lines of every forwarded frame it appends that channel's embedded block, also after a frame with a frame error. When the delayed ``FV`` falls, the output ``FV`` stays high, and the first embedded line starts after 32 cycles with ``LV`` low, counted from the first cycle in which the delayed ``FV`` is low. Each embedded line has ``LV`` high for ``W`` cycles, and consecutive embedded lines are separated by 32 cycles with ``LV`` low. The output ``FV`` falls after 32 cycles with ``LV`` low that follow the last embedded line, so a block of ``L`` lines takes ``L x (W + 32) + 32`` cycles. ``D`` repeats the sensor during ``FV`` of a forwarded frame and is zero elsewhere, also between embedded lines.
+
+The sensor must leave at least ``(L + 1) x (W + 32)`` sensor clock cycles of vertical blanking, where ``L`` is the number of block lines. At full size ``L`` is 4, and the 6,560 cycles fit in the 5 blanking lines of the sensor (an assumed sensor figure). If the next frame's ``FV`` rises during a block, the block is cut, the output ``FV`` is low for one cycle and the new frame is forwarded.
+
+A frame whose ``FV`` is already high when the channel leaves reset is not forwarded. Near a release, whether a frame is forwarded depends on the time of the sensor clock edge that first samples its ``FV`` high. The table gives that time, measured from each release, up to which the frame is never forwarded and after which it always is. In between it may or may not be. ``T`` is the sensor clock period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measured from
+     - Never forwarded up to
+     - Always forwarded after
+     - At 80 MHz
+     - At 25 MHz
+   * - ``RESET_N`` or ``LOCK`` rising
+     - ``3 T``
+     - ``5 T``
+     - 37.5 to 62.5 ns
+     - 120 to 200 ns
+   * - first edge of a returning sensor clock
+     - 1,044 ``clk_trk`` cycles + ``3 T``
+     - 1,046 ``clk_trk`` cycles + ``8 T``
+     - 11.64 to 11.72 us
+     - 11.72 to 11.94 us
+
+The sensor side leaves reset on the second sensor clock edge after its ``reset_sync`` input rises, or on the third when that release meets the first edge. Capture and the forwarder then need ``FV`` low on one edge and high on a later one, so a frame first sampled high on the third edge after the release is never taken, on the fourth it may be, and from the fifth on it always is. After a clock return the release waits for the clock monitor and the buffer manager. The clock divided by 8 first changes within ``3 T`` of the first edge and reaches ``clk_trk`` after two or three edges. The monitor lowers ``lost`` 1,025 cycles later, and the buffer manager lowers ``pclk_reset_request`` 18 cycles after that, as it leaves its hold-off. The release therefore comes 1,044 to 1,046 ``clk_trk`` cycles plus up to ``3 T`` after the first edge. The figures leave out the input buffer of ``RESET_N`` and the routed delay from each source to the synchronizer, a few nanoseconds, which can only move the end of each interval later. A sensor clock that starts for the first time after the system reset has no such interval, because its synchronizer releases on exactly its second edge, and every frame first sampled high on its fourth edge or later is forwarded.
 
 The block sent after frame ``n+1`` holds the records of frame ``n``. It is a header line followed by ``ceil(8 * count / W)`` record lines, where ``count`` is the record count. Records are packed without gaps across the record lines, and the rest of the last line is zero. At full size, 384 records of 8 words take 3 lines, so the block is 4 lines.
 
@@ -251,7 +276,7 @@ The front end is a slave in SPI mode 0. Every phase uses all four ``IO`` lines, 
      - 32 bits, 8 clocks
      - 32 bits, 8 clocks, driven by the tracker
 
-A write takes effect when its last data nibble has been clocked in, and not at all when ``CS_N`` rises earlier. The eight dummy clocks cover the round trip to ``clk_trk`` at 50 MHz. A read answered during a system reset, or not answered before the data phase, returns ``0xFFFF_FFFF``, the not-ready response, and no register reads as that value. A write during a system reset is dropped. Other opcodes are ignored until ``CS_N`` rises. One access is made per ``CS_N`` low period.
+A write takes effect when its last data nibble has been clocked in, and not at all when ``CS_N`` rises earlier. The eight dummy clocks cover the round trip to ``clk_trk`` at 50 MHz. A read answered during a system reset, or not answered before the data phase, returns ``0xFFFF_FFFF``, the not-ready response, and no register reads as that value. A write during a system reset is dropped. Other opcodes are ignored until ``CS_N`` rises. One access is made per ``CS_N`` low period. ``CS_N`` high clears the bit counter and shift registers asynchronously, over a routed net that nextpnr does not time. ``CS_N`` must therefore stay high for at least 20 ns between transfers and fall at least 5 ns before the first rising edge of ``SCLK``, so that the clear and its release reach every flop (assumed figures).
 
 Register map
 ------------
@@ -274,13 +299,13 @@ Registers are 32 bits wide at word addresses. Undefined bits read as zero and un
    * - ``0x0001``
      - ``STATUS``
      - RO
-     - 
-     - bit 0 PLL locked, bit 1 camera A clock present, bit 2 camera B clock present
+     - 1
+     - bit 0 PLL locked, bit 1 camera A clock present, bit 2 camera B clock present. Bits 1 and 2 read 0 after a system reset until the clock has run for 1,024 ``clk_trk`` cycles.
    * - ``0x0002``
      - ``COMMIT``
      - WO
      - 
-     - any write copies all staging registers into the committed set
+     - any write copies all staging registers into the committed set, reads as zero
    * - ``0x0003``
      - ``IRQ_STATUS``
      - W1C
@@ -295,7 +320,7 @@ Registers are 32 bits wide at word addresses. Undefined bits read as zero and un
      - ``SCRATCH``
      - RW
      - 0
-     - no function
+     - bits 31:0, no function
 
 ``ID`` tells you the record format. Release 1.0 reads ``0x7A1C_0001`` and sends records whose bits 95:75 are zero (record format 1). This release reads ``0x7A1C_0002`` and sends the iteration count and residual code in bits 94:75 (record format 2).
 
@@ -363,7 +388,7 @@ Each camera has its own block at ``0x0100`` (A) and ``0x0200`` (B). Offsets ``0x
      - ``LATE_COUNT``
      - RO
      - 0
-     - bits 15:0, batches cut at the cutoff, sticky
+     - bits 15:0, late blocks of cut batches and dropped frames, sticky. A block is counted when its cut batch ends, or at the next ``FV`` falling edge when its batch has not ended or never started, also when a clock loss then keeps its block from being sent.
    * - ``0x12``
      - ``ERROR_COUNT``
      - RO
@@ -380,7 +405,7 @@ Each camera has its own block at ``0x0100`` (A) and ``0x0200`` (B). Offsets ``0x
      - 0
      - bits 8:0, live slots after the last batch
 
-Reading a staging register returns the staged value, not the committed one. A commit while a channel is between its ``FV`` rising edge and the settings handshake lands in either that frame or the next (see ``specification.rst``).
+Reading a staging register returns the staged value, not the committed one. A ``COMMIT`` whose last ``SCLK`` rising edge is less than 8 ``clk_trk`` cycles plus 3 sensor clock cycles before or after the sensor clock edge that first samples ``FV`` high can land in either frame, never half in each.
 
 SRAM bus
 --------
@@ -460,4 +485,4 @@ Where requests meet
      - The bus takes one access at a time, so they are ordered as the host sent them.
    * - Committed set
      - ``COMMIT`` and a channel's ``FV`` rising edge
-     - The tag takes the committed set as it stands at the handshake. A commit inside the guard window lands in either frame, never half in each.
+     - The tag takes the committed set as it stands at the handshake. A ``COMMIT`` whose last ``SCLK`` rising edge is less than 8 ``clk_trk`` cycles plus 3 sensor clock cycles before or after the sensor clock edge that first samples ``FV`` high can land in either frame, never half in each.
