@@ -235,7 +235,7 @@ A monitor in ``clk_trk`` watches a toggle from each sensor clock. A channel's cl
 2. the channel's SRAM arbiter stops taking writes and the partly written buffer is marked invalid,
 3. only then is the sensor-side reset asserted, asynchronously because that clock is dead.
 
-The clock has returned when its toggle has changed on every sample for 1,024 ``clk_trk`` cycles (11.4 us, inside the 16 us return time and the 5-line blanking). The sensor-side reset is then released through the domain's own synchronizer, and the channel forwards from the next ``FV`` rising edge. The first complete frame ``k`` after the return carries the resumed flag in the header that follows its active image, with no records. Its corners seed the points, block ``k`` (sent after frame ``k+1``) holds the seeds, and tracked motion follows in block ``k+1``. The other channel carries on bit for bit throughout.
+The clock has returned when its toggle (the sensor clock divided by 8) has run for 1,024 ``clk_trk`` cycles with no gap of 16 cycles or more between changes (11.4 us, inside the 16 us return time and the 5-line blanking). The channel's events stay ignored for a hold-off of 16 cycles more, and the sensor-side reset and the SRAM flush are released as it ends, through the domains' own synchronizers, so the channel takes every event of a sensor side that has left reset. The channel forwards from the next ``FV`` rising edge. The first complete frame ``k`` after the return carries the resumed flag in the header that follows its active image, with no records. Its corners seed the points, block ``k`` (sent after frame ``k+1``) holds the seeds, and tracked motion follows in block ``k+1``. The other channel carries on bit for bit throughout.
 
 A system reset does not end an outage. The monitor keeps one flag per camera that only configuration clears, and sets it when the clock is first present. When the system reset ends with a flagged clock absent, that clock is lost 64 ``clk_trk`` cycles later, exactly as if it had stopped then. The loss counter counts one, the loss interrupt bit is set, and the sensor side stays in its clock-loss reset until the return is detected. The first block after the return carries the resumed flag. The loss is counted again because the reset cleared the counter and the interrupt status, and the host needs both to learn that the channel is down.
 
