@@ -10,7 +10,7 @@ Each camera tracks at most 384 points forward and back through three levels, so 
 
 The requirements give 11.5 ms for the same worst case. That figure counts the 8.3 million weighted updates of the iteration passes only (384 x 2 x 2 x 3 x 8 x 225 = 8,294,400 over eight engines at 90 MHz is 11.52 ms), and the prologue pass adds 384 x 2 x 3 x 225 / 4 cycles per camera, which is 1.44 ms. This document uses 12.96 ms.
 
-A batch starts when frame ``n`` is complete in SRAM, a few microseconds after its last line, and is cut at line ``CUTOFF`` of frame ``n+1``. With 800 active lines, the minimum of 5 blanking lines and 60 frames per second, a line takes 16.67 ms / 805 = 20.7 us. From the end of frame ``n`` to line 790 of frame ``n+1`` there are 5 + 790 = 795 lines, which is 16.46 ms. The batch needs 12.96 ms plus pass overhead. In the RTL a prologue pass takes 270 cycles (three extra columns per window row for the gradients), every pass has 4 setup cycles, and a solve takes about 38 cycles that the other context's pass mostly hides. The fetch unit grants a patch request from a registered copy of it, so a request that finds the fetch unit free waits one cycle more than a combinational grant would. A level track makes two requests, so an engine loses at most 2 x 576 = 1,152 cycles (12.8 us at 90 MHz) in a batch. With every point at eight passes on every level, the worst-rate run of release 1.3 (``runs/release-1.3.md``) measured batches of at most 14.17 ms, which is at most 2,214 cycles a level track on each engine, replacement and record writing included. Every batch ended at least 2.22 ms before its cut, and that margin is left for fetch stalls. Replacement and record writing after the cut take about 3,000 cycles (33 us, under 2 lines), and the block is due when ``FV`` of frame ``n+1`` falls, 10 lines after line 790.
+A batch starts when frame ``n`` is complete in SRAM, a few microseconds after its last line, and is cut at line ``CUTOFF`` of frame ``n+1``. With 800 active lines, the minimum of 5 blanking lines and 60 frames per second, a line takes 16.67 ms / 805 = 20.7 us. From the end of frame ``n`` to line 790 of frame ``n+1`` there are 5 + 790 = 795 lines, which is 16.46 ms. The batch needs 12.96 ms plus pass overhead. In the RTL a prologue pass takes 270 cycles (three extra columns per window row for the gradients), every pass has 4 setup cycles, and a solve takes about 38 cycles that the other context's pass mostly hides. The fetch unit grants a patch request from a registered copy of it, so a request that finds the fetch unit free waits one cycle more than a combinational grant would. A level track makes two requests, so an engine loses at most 2 x 576 = 1,152 cycles (12.8 us at 90 MHz) in a batch. With every point at eight passes on every level, the worst-rate run of release 1.4 (``runs/release-1.4.md``) measured batches of at most 14.17 ms, an average of 2,214 cycles a level track on each engine (576 level tracks), replacement and record writing included. A batch fits its 16.46 ms window while that average stays below 2,572 cycles. Every batch ended at least 2.22 ms before its cut, and that margin is left for fetch stalls. Replacement and record writing after the cut take about 3,000 cycles (33 us, under 2 lines), and the block is due when ``FV`` of frame ``n+1`` falls, 10 lines after line 790.
 
 SRAM capacity and bandwidth
 ---------------------------

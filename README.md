@@ -70,7 +70,7 @@ Met:
 | The router watch is slow to judge a router endgame | `flow/pnr_watch.py` now stops a seed whose remaining arcs fell by fewer than 400 over 10,000 arcs processed, which does not depend on the machine (`runs/router-watch.md`). In the endgame of seed 3 the router took 270 to 550 s per 1,000 arcs, so a window of 10,000 arcs lasts more than an hour of routing, and the wall-clock backstop `PNR_LIMIT` stopped the seed instead. That backstop depends on the machine: 14,400 s by default, 7,200 s in the release 1.3 run, against 3,140 to 3,706 s for the routed seeds. The rule for the last 800 arcs is checked only on a written log, and the watch reads router1's log only. |
 | The floorplan is not applied | Three trials of placement regions missed (`runs/floorplan-first.md`, `runs/floorplan-third.md`). The static placer spreads cells without regard to regions and then legalises them into their regions, which added 28% of wirelength in the third trial. The image is placed without regions, and `doc/floorplan.rst` describes where the placer puts each unit. |
 | The design is larger than the estimate | The device is 78.8% full of logic, 65,901 `TRELLIS_COMB` and 53,936 flops against the estimate of about 52,000 LUTs. An engine is about 5,419 `TRELLIS_COMB` out of context against about 3,200 LUTs, with 12 multipliers against 10, and the point table takes 4 block RAMs against its share of 3, so `tb/unit/table/ooc.sh` fails its block RAM bar (`runs/ooc-residual.md`). Timing closes at this size, so no function or width was cut to meet the estimate. |
-| A level track takes up to 2,214 cycles, not 2,025 | The prologue needs 270 cycles and each pass 4 setup cycles, and a patch request that finds the fetch unit free waits one cycle more since release 1.3. With every point at eight passes on every level, the worst-rate run of release 1.3 measured batches of at most 14.17 ms of their 16.4 ms window, which is at most 2,214 cycles a level track on each engine, replacement and record writing included (`runs/release-1.3.md`). |
+| A level track takes 2,214 cycles on average, not 2,025 | The prologue needs 270 cycles and each pass 4 setup cycles, and a patch request that finds the fetch unit free waits one cycle more since release 1.3. With every point at eight passes on every level, the worst-rate run of release 1.4 measured batches of at most 14.17 ms, an average of 2,214 cycles a level track on each engine, replacement and record writing included (`runs/release-1.4.md`). A batch fits its 16.46 ms window while that average stays below 2,572 cycles. Single level tracks can take longer than the average, and no run gives a bound for one. |
 | I/O timing rests on assumed figures | nextpnr models no pad or I/O buffer delay on the ECP5. The SRAM, sensor, video and QSPI budgets use assumed data sheet, board and tap delay figures, each marked in `doc/budgets.rst` and `doc/sram_timing.rst`, which the board design must confirm. |
 | The SRAM can take a command up to 20 ns after `RESET_N` falls | The preset reaches the control pins through the `clk_sram` synchronizer and the channel's reset copy, 10.138 ns on the worst routed seed, 0.66 ns inside the routed budget. The allowance of 20.0 ns in `doc/interface.rst` holds 9.2 ns of assumed input buffer, flop preset, pad and SRAM figures, of which the 1.0 ns preset to output of a flop has no source. The `DQ` registers keep no reset, because their output, tristate and input registers share one set or reset input in the I/O cell, so `DQ` is released at the next `clk_sram` edge, and the testbench's SRAM model takes a write cut that way and leaves its word unknown. `reset_delay.py` reads the reset mode of each flop but not `LSROMUX` of an I/O cell, so it would accept an I/O register that ignores the reset net reaching it. The testbench has no pin delays, so the skew of `CE_N` and `WE_N` at a reset is not simulated. |
 | The netlist is simulated with nominal cell models | The netlist cases use the project's own `DP16KD`, `MULT18X18D` and `TRELLIS_IO` models, each checked against the RTL, and the sensor input delay at its nominal tap only. No Icarus run of the full netlist exists. `make release` runs a system reset, a clock loss of camera A and a reset of the QSPI front end on the netlist. A late clock start and a loss of camera B ran once on the release 1.1 netlist, outside `make release`, and `clock_late_reset`, the SRAM edge resets, the PLL lock loss and `settings_after_cut` have not run on a netlist. |
