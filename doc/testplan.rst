@@ -446,7 +446,7 @@ Two full-length cases in ``tb/signoff/cases`` show the tracking rate at 1280x800
 
 ``worst_rate`` turns the stop rule off with the register rather than the scene. A level ends after a pass when ``dx*dx + dy*dy < STOP_EPS*STOP_EPS``, and with ``STOP_EPS`` 0 no update satisfies that, so every level that does not fail runs ``ITER_MAX`` passes. The scene has the moderate shake of ``full_length``, so no level fails and every point runs all eight passes on every level in both directions. The model prints, for each batch it computes, the points, the level tracks, the level tracks that ran ``ITER_MAX`` passes and the iteration passes in all.
 
-Both targets run ``flow/signoff/full_length.sh CASE [--worst-case]``, which you can also call directly. It builds the testbench under ``tb/signoff/tb_signoff.v``, runs the case with ``+rates`` through ``tb/top/run_case.sh`` and passes the logs to ``flow/signoff/rates.py``. For every batch the rate monitor prints the records, the live count, the time from ``batch_start`` to ``batch_done``, the start time, the patch reads and the pyramid writes during the batch, and the late and cut flags. The judge computes the cut time of each batch at the pins (line ``CUTOFF`` of the next frame, or its ``FV`` fall) from the sensor timeline and prints the batch time, its share of the window from batch start to cut, the margin left, its share of a 14.0 ms reference batch (``--budget-us``, the count of prologue, pass and setup cycles without stalls) and the SRAM load during the batch. The run fails when:
+Both targets run ``flow/signoff/full_length.sh CASE [--worst-case]``, which you can also call directly. It builds the testbench under ``tb/signoff/tb_signoff.v``, runs the case with ``+rates`` through ``tb/top/run_case.sh`` and passes the logs to ``flow/signoff/rates.py``. For every batch the rate monitor prints the records, the live count, the time from ``batch_start`` to ``batch_done``, the start time, the patch reads and the pyramid writes during the batch, and the late and cut flags. The judge computes the cut time of each batch at the pins (line ``CUTOFF`` of the next frame, or its ``FV`` fall) from the sensor timeline and prints the batch time, its share of the window from batch start to cut, the margin left, its share of a 14.0 ms reference batch (``--budget-us``, an earlier estimate of the worst case kept for comparison between runs) and the SRAM load during the batch. The run fails when:
 
 * the case fails, which includes any record with status 6, because the model expects none,
 * a batch is late or cut, ends after its cut time or takes a frame period or more,
