@@ -29,7 +29,7 @@ sim_dir=$build/sim/verilator-coverage
 rm -rf "$build/data"
 mkdir -p "$sim_dir" "$build/data"
 echo "coverage: building the Verilator simulation with line coverage"
-verilator --binary --timing -O2 -j 2 --top-module tb_top --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --x-initial-edge -O2 -j 2 --top-module tb_top --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --coverage-line --Mdir "$sim_dir" -o Vtb_top tb/models/*.v tb/top/tb_top.v "${rtl[@]}" \
     >"$sim_dir/build.log" 2>&1 || { tail -40 "$sim_dir/build.log"; echo "coverage: FAIL verilator"; exit 1; }
 

@@ -35,7 +35,7 @@ sim_dir=$build/sim/verilator-full-length
 mkdir -p "$sim_dir"
 start=$(date +%s)
 echo "full_length: building the Verilator simulation"
-verilator --binary --timing -O2 -j 2 --top-module tb_signoff --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --x-initial-edge -O2 -j 2 --top-module tb_signoff --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --Mdir "$sim_dir" -o Vtb_top tb/models/*.v tb/top/tb_top.v tb/signoff/tb_signoff.v "${rtl[@]}" \
     >"$sim_dir/build.log" 2>&1 || { tail -40 "$sim_dir/build.log"; echo "full_length: FAIL verilator"; exit 1; }
 echo "full_length: built in $(( $(date +%s) - start )) s"

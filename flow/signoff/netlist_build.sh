@@ -129,7 +129,7 @@ case $simulator in
         echo "netlist_build: building the Verilator simulation"
         # Compile the C++ without optimization, because gcc spends over 20 minutes
         # on each of the largest generated files at -Os.
-        verilator --binary --timing -O1 -j 3 --top-module tb_top --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+        verilator --binary --timing --x-initial-edge -O1 -j 3 --top-module tb_top --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
             -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
             --Mdir "$sim_dir" -o Vtb_top "${sources[@]}" \
             >"$sim_dir/build.log" 2>&1 || { tail -40 "$sim_dir/build.log"; echo "netlist_build: FAIL verilator"; exit 1; }

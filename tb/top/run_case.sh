@@ -83,7 +83,7 @@ done
 stale() {
     local target=$1 source
     [ -e "$target" ] || return 0
-    for source in "${tb_sources[@]}" "${rtl_sources[@]}"; do
+    for source in "$root/tb/top/run_case.sh" "${tb_sources[@]}" "${rtl_sources[@]}"; do
         [ "$source" -nt "$target" ] && return 0
     done
     return 1
@@ -107,9 +107,12 @@ case $simulator in
         ;;
     verilator)
         binary=$sim_dir/Vtb_top
+        # The system reset is low from time zero, so without --x-initial-edge
+        # its fall is no event, and a sensor side whose clock is stopped at
+        # power-up would never be reset as it is in the device.
         if rebuild "$binary"; then
             echo "run_case: building the Verilator simulation"
-            verilator --binary --timing -O2 -j 2 --top-module tb_top --timescale 1ns/1ps -DRTL_CHECKS -Wno-fatal -Wno-lint \
+            verilator --binary --timing -O2 -j 2 --x-initial-edge --top-module tb_top --timescale 1ns/1ps -DRTL_CHECKS -Wno-fatal -Wno-lint \
                 -Wno-style --Mdir "$sim_dir" -o Vtb_top "${tb_sources[@]}" "${rtl_sources[@]}" \
                 >"$sim_dir/build.log" 2>&1 || { tail -40 "$sim_dir/build.log" >&2; fail "verilator failed"; }
         fi
