@@ -5,7 +5,7 @@ A scenario describes one top-level test: the two sensors, the scenes they see, a
 
 To build the vectors of every case, run ``make -C model vectors``. Each case goes into ``build/vectors/NAME/``. For one case you can run the model directly::
 
-    build/model/talus_model vectors --case tests/cases/basic --out build/vectors/basic [--timeouts FILE]
+    build/model/talus_model vectors --case tests/cases/basic --out build/vectors/basic [--timeouts FILE] [--outcomes FILE]
 
 File format
 -----------
@@ -166,11 +166,34 @@ The first frame rises at the camera's ``start``. A short frame keeps the same fr
 
 A clock without ``clock_start`` runs from time zero. With ``clock_start`` the clock stays low until that time, as for a sensor that is powered after the device leaves reset. The clock must start no earlier than the camera may start its first frame (see below), and the first frame must rise at least 2 us after the clock starts. The channel then forwards that first frame with a no-batch header and without the resumed flag, and counts no loss. The model rejects a system reset before the late clock is detected (11,378 ns after it starts, plus 2 us), because the flag that decides between a loss and a start would then depend on that timing. When the clock stops at a line of frame ``f``, the sensor sends nothing more of that frame, and frame ``b`` (the event's next frame) rises at the return phase after the clock returns, 40 us unless the ``stop`` event gives another. The frames in between are never sent. A negative phase means that frame ``b`` rose that long before the clock returned, so the sensor resumes inside it with ``FV`` high and sends the rest of it. The first clock edge after the outage then carries the first cycle of ``b`` at or after the return, and ``cam0.hex`` and ``cam1.hex`` are unchanged. The sensor stops after frame ``frames - 1``.
 
-The channel is released from its clock-loss reset 11,378 ns (1,024 ``clk_trk`` cycles) after the clock returns. A frame that rises before that is not forwarded, is not counted and gets no frame number, and the resumed header follows the next one.
-
 ``cam0.hex`` and ``cam1.hex`` hold ``W x H`` pixels for every frame slot, sent or not, so pixel ``(f, y, x)`` is line ``(f H + y) W + x`` of the file. A short line sends the first pixels of its row, and a long line runs on into the next row of the same slot. A long last line is rejected.
 
 Host accesses are applied in file order, one at a time. The model assumes that each access takes at most 1 us, so an access queued behind others at the same line is placed later by that much. Events before the first frame are placed at 1 us intervals from time zero. Each camera must start at least 30 us plus 1 us for every such event after time zero, which covers the power-up reset and the 20 us gap before the sensors start, so that the testbench never has to delay a sensor and the two keep their offset.
+
+Release after a clock return
+----------------------------
+
+After a clock return the channel forwards the first frame whose rising ``FV`` edge capture sees after the sensor side has left its clock-loss reset. A frame that rises earlier is not forwarded, is not counted and gets no frame number, and the resumed header follows the next one. The release point is derived from the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time after the first clock edge of the return
+   * - ``divider[2]`` of the clock monitor first toggles
+     - 0 to 3 sensor cycles
+   * - the toggle is synchronized, the run count reaches 1,024 and ``lost`` falls
+     - 1,027 ``clk_trk`` cycles after the first ``clk_trk`` edge that samples the toggle
+   * - the buffer manager leaves ``AB_RESET``, holds off for 16 cycles and lowers ``pclk_reset_request`` and ``sram_flush`` as it enters ``AB_RUN``
+     - 1,044 ``clk_trk`` cycles after that edge, so 11,600 to 11,611 ns plus 0 to 3 sensor cycles
+   * - ``reset_ctrl`` releases the sensor side
+     - second sensor clock edge after the request falls
+   * - capture and the forwarder sample ``FV`` low, arm, and take the next rising edge
+     - a frame whose ``FV`` is launched on the third sensor clock edge after the request falls, or later
+
+The sensor model launches ``FV`` on its first clock edge after the frame's rise time. With ``P`` the sensor clock period and ``C`` the ``clk_trk`` period (11.111 ns), a frame that rises less than ``1,044 C + P`` after the return is therefore never forwarded, and one that rises more than ``1,045 C + 6 P`` after it always is. The model widens that interval by 50 ns on each side, which covers the 2.8 ns of sensor output and input delay in the testbench and a sensor clock or ``clk_trk`` up to 0.4% off its nominal rate over the 11.6 us. The result is the release window, 11,562.5 to 11,736.1 ns after the return for a 12.5 ns sensor clock.
+
+A frame that rises outside the window is handled as above, and the model allows only that outcome. A frame that rises inside it may be forwarded or not, and the model needs to know which (see *Outcomes* below). A forwarded frame takes the next frame number and buffer, carries the resumed header, and its seeds and tracking follow as for any later frame. A frame that is not forwarded leaves all of that to the next one. A clock stop inside a frame that rises in the window is rejected.
 
 Guard windows
 -------------
@@ -181,7 +204,6 @@ A result must never depend on the synchronizer guard, so the model rejects a sce
 * a clock stop lies within 2 us of an ``FV`` edge of its own camera, counting the nominal ``FV`` fall of the stopped frame,
 * a reset or a lock loss begins or ends within 2 us of an ``FV`` edge of either camera, because the channels are released within 2 us after ``RESET_N`` rises or the lock returns,
 * a host access lies within 2 us of a reset,
-* a frame rises within 2 us of the return detection, 11,378 ns after its clock returns,
 * an event lies on a line before the clock of its camera returned.
 
 A window is closed at both ends, except that an ``FV`` edge exactly 2 us after ``RESET_N`` rises passes. This lets a case put the first frame after a reset exactly at the release bound.
@@ -261,6 +283,11 @@ Each change of a status register is placed in a window of time from the events o
 ``STATUS`` bit 0 is always 1, since a read while the PLL is not locked gets the not-ready answer. A clock with ``clock_start`` counts as absent until its start is detected. ``STATUS`` is not predicted before the first frame, where the model does not know the testbench's time, nor in the 13.4 us after a system reset. A block or a late flag of a frame that a reset or a clock stop cuts may or may not count, so a later read of that counter or bit is rejected until a reset, or a clear for an interrupt bit. Late blocks are known only in the second run of a case with ``two_run.txt``. The testbench also checks the ``irq`` pin after every read of ``IRQ_STATUS``.
 
 ``LIVE_COUNT`` takes the live count that the block of each batch carries, and 0 after a batch of a frame with a frame error. The model cannot place the end of a batch more closely than its window, and the windows of consecutive batches overlap. A read of ``LIVE_COUNT`` is therefore predicted only when every batch end whose window meets the read leaves the value that the read would see without it, for example while the live count stays the same from one batch to the next, during an outage, or after a reset before the first batch ends. A batch whose block went out before it was done (slot -1 in ``--timeouts``) leaves the register unknown until the next batch end.
+
+Outcomes
+--------
+
+``--outcomes FILE`` reads ``cam frame forwarded`` lines, one for each frame that rises inside a release window, where ``frame`` is the sensor's own frame index and ``forwarded`` is 1 or 0. The model rejects a line for a frame outside every window or a frame given twice. Without an outcome for such a frame, the model writes ``6000`` into ``expectC.txt`` at its rise and nothing after it, writes no pyramid check from that frame on, and marks the frame with -1 in ``release.txt``. The testbench then records the outcomes in a first run, as for the timed-out slots (see ``testplan.rst``). Status and counter reads are predicted as if such a frame were not forwarded.
 
 Timeouts
 --------

@@ -1,7 +1,7 @@
 Verification
 ============
 
-The bit-exact model in ``model/`` is the reference for every test. It writes the sensor input and the expected traffic on every output port, and the top-level testbench in ``tb/`` replays the input and compares every forwarded pixel and every embedded word with the model as it runs. The same testbench runs under Icarus and Verilator.
+The bit-exact model in ``model/`` is the reference for every test. It writes the sensor input, the expected traffic on every output port and the pyramid of every complete frame, and the top-level testbench in ``tb/`` replays the input and compares every forwarded pixel, every embedded word and every pyramid word in SRAM with the model as it runs. The same testbench runs under Icarus and Verilator.
 
 Test cases
 ----------
@@ -32,6 +32,15 @@ Vector files
    * - ``timeouts.txt``
      - ``cam frame slot`` a line, decimal
      - slots that timed out at a cutoff, read back by the model when a case needs it
+   * - ``release.txt``
+     - ``cam frame outcome`` a line, decimal
+     - every frame that rises inside a release window after a clock return (``scenarios.rst``), by its sensor frame index, with 1 when the model has it forwarded, 0 when not and -1 when the outcome is not known yet. The file is empty when no frame does
+   * - ``outcomes.txt``
+     - ``cam frame forwarded`` a line, decimal
+     - outcomes of the frames in ``release.txt``, written by the testbench in a recording run and read back by the model
+   * - ``pyramid0.txt``, ``pyramid1.txt``
+     - a frame line ``number buffer frame time_ps words`` in decimal, then ``words`` lines ``address word`` in hexadecimal
+     - the pyramid of every forwarded frame that is complete and has no frame error, by its frame number, SRAM buffer and sensor frame index, with every word of its three levels in layout order (``interface.rst``) and the time at which the testbench compares them, the next ``FV`` rising edge of the sensor
 
 An event fires when sensor ``cam`` starts line ``line`` of frame ``frame``, or at the ``FV`` rising edge when ``line`` is -1. Lines ``H`` and up fall in the vertical blanking and count on at the line period. In ``timeouts.txt``, ``frame`` is the frame number in the header of the block that carries the record. Events with ``frame`` -1 run in file order before the first frame, once the PLL has locked, and the sensors start no earlier than 20 us after the last of them.
 
@@ -94,8 +103,10 @@ An event fires when sensor ``cam`` starts line ``line`` of frame ``frame``, or a
      - ``FV`` falls
    * - ``5000``
      - resynchronize: output up to the next ``FV`` rising edge is not compared
+   * - ``6000``
+     - the next frame rises inside a release window and its outcome is not known yet, so the port is not compared from here on. It is always the last token
 
-The testbench fails on the first token that differs, on an unknown value on any compared output, on a transfer in a compared stream that the file does not list, and on a time-out.
+The testbench fails on the first token that differs, on an unknown value on any compared output, on a transfer in a compared stream that the file does not list, on a pyramid word that differs, on a frame in ``release.txt`` whose outcome differs from the model's, and on a time-out.
 
 Engine vectors
 --------------

@@ -12,7 +12,7 @@ namespace {
 
 void usage() {
     std::fprintf(stderr,
-                 "usage: talus_model vectors --case DIR --out DIR [--timeouts FILE]\n"
+                 "usage: talus_model vectors --case DIR --out DIR [--timeouts FILE] [--outcomes FILE]\n"
                  "       talus_model engine-vectors --count N --seed S --out DIR\n"
                  "       talus_model scenes [--scene nominal|roi|thesis|edges|shake] [--frames N] [--seed S] [options]\n");
 }
@@ -41,7 +41,7 @@ int main(int argc, char** argv) {
                                          option(args, "--out", "", true));
         if (command == "vectors")
             return talus::scenario_vectors(option(args, "--case", "", true), option(args, "--out", "", true),
-                                           option(args, "--timeouts", "", false));
+                                           option(args, "--timeouts", "", false), option(args, "--outcomes", "", false));
         if (command == "scenes") return talus::run_scenes(args);
     } catch (const std::exception& e) {
         std::fprintf(stderr, "talus_model: error: %s\n", e.what());

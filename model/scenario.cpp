@@ -22,6 +22,7 @@ constexpr int64_t GUARD = 2 * US;
 constexpr int64_t ACCESS = 1 * US;
 constexpr int64_t RETURN_TO_FRAME = 40 * US;
 constexpr int64_t RETURN_DETECT = 11378 * NS;
+constexpr int64_t RELEASE_MARGIN = 50 * NS;
 constexpr int64_t MARGIN = 100 * NS;
 constexpr int64_t START_GAP = 30 * US;
 // The testbench's PLL model starts its outputs on the second reference edge
@@ -29,6 +30,9 @@ constexpr int64_t START_GAP = 30 * US;
 constexpr int64_t RELOCK = 5060 * NS;
 constexpr int DELAY = 6;
 constexpr int GAP = 32;
+
+// clk_trk runs at 90 MHz
+int64_t trk_cycles(int64_t n) { return n * 100000 / 9; }
 
 enum Op { OP_WRITE = 0, OP_STOP = 1, OP_SHORT = 2, OP_LENGTH = 3, OP_RESET = 4, OP_READ = 5, OP_RETURN = 6, OP_UNLOCK = 7 };
 
@@ -65,6 +69,9 @@ struct SensorFrame {
     int64_t returned = -1;
     int64_t first_cycle = 0;
     bool lost = false;
+    // rises inside the release window, where either outcome is allowed
+    bool near_release = false;
+    bool outcome_known = true;
     // time the clock of a stopped frame returns
     int64_t resume = -1;
     std::map<int, int> length;
@@ -312,8 +319,9 @@ Scenario parse(const std::string& path) {
 
 class Model {
 public:
-    Model(const Scenario& s, const std::map<std::pair<int, int>, std::vector<int>>& timeouts, bool timeouts_given)
-        : s_(s), timeouts_(timeouts), timeouts_given_(timeouts_given) {}
+    Model(const Scenario& s, const std::map<std::pair<int, int>, std::vector<int>>& timeouts, bool timeouts_given,
+          const std::map<std::pair<int, int>, bool>& outcomes)
+        : s_(s), timeouts_(timeouts), timeouts_given_(timeouts_given), outcomes_(outcomes) {}
     void run(const std::string& out);
 
 private:
@@ -328,6 +336,7 @@ private:
         return nullptr;
     }
     void build_timelines();
+    void check_outcomes() const;
     void place_events();
     void check_guards();
     void simulate();
@@ -347,7 +356,11 @@ private:
     const Scenario& s_;
     std::map<std::pair<int, int>, std::vector<int>> timeouts_;
     bool timeouts_given_;
+    std::map<std::pair<int, int>, bool> outcomes_;
     std::vector<SensorFrame> timeline_[2];
+    // first frame of each camera whose outcome is not known yet
+    int64_t unknown_from_[2] = {INT64_MAX, INT64_MAX};
+    std::string release_text_, pyramid_text_[2];
     std::vector<Event> ordered_;
     std::vector<std::pair<int64_t, RegisterSet>> commits_;
     std::vector<Token> tokens_[2];
@@ -394,15 +407,32 @@ void Model::build_timelines() {
             f.index = index;
             f.rise = rise;
 
-            // A frame that rises before the channel leaves its clock-loss reset is never forwarded.
+            // The sensor side leaves its clock-loss reset 1,044 or 1,045 clk_trk
+            // cycles plus up to 3 sensor cycles after the clock returns, and
+            // capture takes a frame whose FV is launched on the third sensor edge
+            // after that or later. The sensor launches FV on its first edge after
+            // the rise time here, so a frame in the window can go either way.
             if (returned >= 0) {
-                int64_t release = returned + RETURN_DETECT;
-                if (f.rise > release - GUARD && f.rise < release + GUARD)
-                    throw std::runtime_error("scenario: camera " + std::to_string(c) + " frame " + std::to_string(index) +
-                                             " rises within 2 us of the return detection, " +
-                                             std::to_string(RETURN_DETECT / NS) + " ns after the clock returns");
+                int64_t period = cam.period;
+                int64_t early = trk_cycles(1044) + period - RELEASE_MARGIN;
+                int64_t late = trk_cycles(1045) + 6 * period + RELEASE_MARGIN;
+                int64_t since = f.rise - returned;
                 f.returned = returned;
-                f.lost = f.rise < release;
+                f.lost = since < early;
+                if (since >= early && since <= late) {
+                    f.near_release = true;
+                    auto known = outcomes_.find({c, index});
+                    f.outcome_known = known != outcomes_.end();
+                    f.lost = !f.outcome_known || !known->second;
+                    if (!f.outcome_known) unknown_from_[c] = std::min(unknown_from_[c], f.rise);
+                    std::printf("vectors: camera %d frame %d rises %.1f ns after its clock returns, inside the release "
+                                "window from %.1f to %.1f ns: %s\n",
+                                c, index, since / 1000.0, early / 1000.0, late / 1000.0,
+                                !f.outcome_known ? "outcome recorded by the first run" :
+                                f.lost ? "not forwarded" : "forwarded");
+                    release_text_ += std::to_string(c) + " " + std::to_string(index) + " " +
+                                     std::to_string(f.outcome_known ? int(!f.lost) : -1) + "\n";
+                }
                 if (f.rise < returned) f.first_cycle = (returned - f.rise + cam.period - 1) / cam.period;
                 returned = -1;
             }
@@ -415,6 +445,8 @@ void Model::build_timelines() {
                 f.stopped = true;
                 f.stop_time = line_time(c, f, e.line);
                 if (e.line < f.lines) f.lines = e.line;
+                if (f.near_release)
+                    throw ScenarioError(e.source_line, "a clock stop in a frame that rises inside the release window");
                 if (f.lost) throw ScenarioError(e.source_line, "a clock stop in a frame that is never forwarded");
                 timeline_[c].push_back(f);
                 returned = f.stop_time + e.a * NS;
@@ -429,6 +461,15 @@ void Model::build_timelines() {
             rise += frame_period(c);
             index++;
         }
+    }
+}
+
+void Model::check_outcomes() const {
+    for (auto& o : outcomes_) {
+        const SensorFrame* f = sensor_frame(o.first.first, o.first.second);
+        if (!f || !f->near_release)
+            throw std::runtime_error("outcomes: camera " + std::to_string(o.first.first) + " frame " +
+                                     std::to_string(o.first.second) + " does not rise inside a release window");
     }
 }
 
@@ -997,6 +1038,31 @@ void Model::forward_camera(int c) {
                 throw std::runtime_error("scenario: region bands above 100 percent in camera " + std::to_string(c));
         }
         std::unique_ptr<Pyramid> current(new Pyramid(build_pyramid(image, s_.width, s_.height)));
+
+        // Check the pyramid at the next FV rise of the sensor, when it is
+        // complete and three frames before its buffer is written again.
+        if (f.rise < unknown_from_[c]) {
+            int64_t check = next ? next->rise : f.rise + frame_period(c);
+            int buffer = ch.number % 3;
+            std::string& text = pyramid_text_[c];
+            int words = 0;
+            for (int level = 0; level < LEVELS; level++) words += ((s_.width >> level) + 2) / 3 * (s_.height >> level);
+            text += std::to_string(ch.number & 0xFFF) + " " + std::to_string(buffer) + " " + std::to_string(f.index) +
+                    " " + std::to_string(check) + " " + std::to_string(words) + "\n";
+            char word_text[32];
+            for (int level = 0; level < LEVELS; level++) {
+                int w = s_.width >> level, h = s_.height >> level;
+                const std::vector<uint16_t>& pixels = current->level[level];
+                auto pixel = [&](int y, int x) { return x < w ? int(pixels[size_t(y) * w + x]) : 0; };
+                for (int y = 0; y < h; y++)
+                    for (int k = 0; k < (w + 2) / 3; k++) {
+                        uint64_t word = pack_word(pixel(y, 3 * k), pixel(y, 3 * k + 1), pixel(y, 3 * k + 2));
+                        std::snprintf(word_text, sizeof word_text, "%06x %09llx\n", sram_address(buffer, level, y, k),
+                                      (unsigned long long)word);
+                        text += word_text;
+                    }
+            }
+        }
         std::vector<Candidate> table = detect_corners(image, tag);
         bool track = previous && previous_valid && previous_number == ch.number - 1 && previous_segment == ch.segment &&
                      previous->width == tag.width && previous->height == tag.height;
@@ -1056,6 +1122,7 @@ void Model::run(const std::string& out) {
         for (int index = 0; index < s_.camera[c].frames; index++) images_[c].push_back(scene.render(index));
     }
     build_timelines();
+    check_outcomes();
     place_events();
     check_guards();
     simulate();
@@ -1097,25 +1164,40 @@ void Model::run(const std::string& out) {
     }
     if (!events) throw std::runtime_error("cannot write events.txt");
 
-    // expect0.txt and expect1.txt
+    // expect0.txt and expect1.txt, up to the first frame whose outcome is not known
     for (int c = 0; c < 2; c++) {
         std::ofstream expect(out + "/expect" + std::to_string(c) + ".txt");
         char text[8];
         std::string all;
         for (const Token& t : tokens_[c]) {
+            if (t.time >= unknown_from_[c]) break;
             std::snprintf(text, sizeof text, t.value >= 0x1000 ? "%04X\n" : "%03X\n", t.value);
             all += text;
         }
+        if (unknown_from_[c] != INT64_MAX) all += "6000\n";
         expect << all;
         if (!expect) throw std::runtime_error("cannot write expect" + std::to_string(c) + ".txt");
         std::printf("vectors: camera %d: %zu tokens, %d blocks, %d records, %d late\n", c, tokens_[c].size(),
                     block_count_[c], record_total_[c], late_total_[c]);
     }
 
+    // release.txt, pyramid0.txt and pyramid1.txt
+    std::ofstream release(out + "/release.txt");
+    release << release_text_;
+    if (!release) throw std::runtime_error("cannot write " + out + "/release.txt");
+    for (int c = 0; c < 2; c++) {
+        std::ofstream pyramid(out + "/pyramid" + std::to_string(c) + ".txt");
+        pyramid << pyramid_text_[c];
+        if (!pyramid) throw std::runtime_error("cannot write pyramid" + std::to_string(c) + ".txt");
+    }
+
     // A case that asks for late blocks gets them once the timed-out slots are known.
     for (int c = 0; c < 2; c++) {
         if (s_.late_expected[c] < 0) continue;
-        if (!timeouts_given_)
+        if (unknown_from_[c] != INT64_MAX)
+            std::printf("vectors: camera %d: %d late blocks asked for, checked once the outcomes are known\n", c,
+                        s_.late_expected[c]);
+        else if (!timeouts_given_)
             std::printf("vectors: camera %d: %d late blocks asked for, checked once the timed-out slots are known\n", c,
                         s_.late_expected[c]);
         else if (late_total_[c] != s_.late_expected[c])
@@ -1126,7 +1208,8 @@ void Model::run(const std::string& out) {
 
 }  // namespace
 
-int scenario_vectors(const std::string& case_dir, const std::string& out, const std::string& timeouts_path) {
+int scenario_vectors(const std::string& case_dir, const std::string& out, const std::string& timeouts_path,
+                     const std::string& outcomes_path) {
     Scenario scenario = parse(case_dir + "/scenario.txt");
     std::map<std::pair<int, int>, std::vector<int>> timeouts;
     if (!timeouts_path.empty()) {
@@ -1144,8 +1227,28 @@ int scenario_vectors(const std::string& case_dir, const std::string& out, const 
             timeouts[{cam, frame}].push_back(slot);
         }
     }
+    std::map<std::pair<int, int>, bool> outcomes;
+    if (!outcomes_path.empty()) {
+        std::ifstream file(outcomes_path);
+        if (!file) throw std::runtime_error("cannot read " + outcomes_path);
+        std::string text;
+        int line = 0;
+        while (std::getline(file, text)) {
+            line++;
+            std::istringstream in(text);
+            int cam, frame, forwarded;
+            std::string rest;
+            if (!(in >> cam >> frame >> forwarded) || (in >> rest) || cam < 0 || cam > 1 || frame < 0 ||
+                forwarded < 0 || forwarded > 1)
+                throw std::runtime_error(outcomes_path + ":" + std::to_string(line) + ": expected cam frame forwarded");
+            if (outcomes.count({cam, frame}))
+                throw std::runtime_error(outcomes_path + ":" + std::to_string(line) + ": camera " +
+                                         std::to_string(cam) + " frame " + std::to_string(frame) + " given twice");
+            outcomes[{cam, frame}] = forwarded == 1;
+        }
+    }
     std::printf("vectors: %s -> %s\n", case_dir.c_str(), out.c_str());
-    Model model(scenario, timeouts, !timeouts_path.empty());
+    Model model(scenario, timeouts, !timeouts_path.empty(), outcomes);
     model.run(out);
     return 0;
 }

@@ -32,11 +32,12 @@ module video_checker #(
     localparam TOKEN_LV_FALL = 16'h3000;
     localparam TOKEN_FV_FALL = 16'h4000;
     localparam TOKEN_RESYNC = 16'h5000;
+    localparam TOKEN_UNKNOWN = 16'h6000;
 
     reg [8*512-1:0] dir;
     integer fd, code, value, tokens_read;
     reg [15:0] expected;
-    reg have_expected, skipping, embedded_skip;
+    reg have_expected, skipping, embedded_skip, unchecked;
     real resumed_time;
 
     initial begin
@@ -47,6 +48,7 @@ module video_checker #(
         tokens_read = 0;
         skipping = 1'b0;
         embedded_skip = 1'b0;
+        unchecked = 1'b0;
         if (!$value$plusargs("vectors=%s", dir)) begin
             $display("FAIL video %0d: no +vectors=DIR", INDEX);
             $fatal(1);
@@ -70,6 +72,11 @@ module video_checker #(
                     if (value == TOKEN_RESYNC) begin
                         skipping = 1'b1;
                         $display("video %0d: resynchronize after frame %0d", INDEX, frames_seen);
+                    end else if (value == TOKEN_UNKNOWN) begin
+                        unchecked = 1'b1;
+                        done = 1'b1;
+                        $display("video %0d: not compared after frame %0d, because the next frame's outcome is recorded in this run",
+                                 INDEX, $signed(frames_seen) - 1);
                     end else begin
                         expected = value[15:0];
                         have_expected = 1'b1;
@@ -127,7 +134,7 @@ module video_checker #(
         input [15:0] got;
         begin
             if (skipping && got == TOKEN_FV_RISE) skipping = 1'b0;
-            if (!skipping && !(embedded_skip && record_mode)) begin
+            if (!skipping && !unchecked && !(embedded_skip && record_mode)) begin
                 if (done) begin
                     $display("FAIL video %0d: extra output %h after the last expected token, frame %0d, %.1f ns",
                              INDEX, got, $signed(frames_seen) - 1, $realtime);

@@ -59,6 +59,9 @@ echo "run_case: $case_name: writing vectors to $vectors"
 for file in config.txt cam0.hex cam1.hex events.txt expect0.txt expect1.txt; do
     [ -s "$vectors/$file" ] || fail "vector file $file missing or empty"
 done
+for file in release.txt pyramid0.txt pyramid1.txt; do
+    [ -f "$vectors/$file" ] || fail "vector file $file missing"
+done
 
 # build the simulation when a source is newer than it
 # The RTL runs add the checks that reach into the design by hierarchical names.
@@ -126,13 +129,18 @@ simulate() {
     shift
     echo "run_case: $case_name: simulating with $simulator, log in $log"
     set +e
-    "${run[@]}" +vectors="$vectors" "$@" "${extra[@]}" 2>&1 | tee "$log" | grep -E "^(video|sensor|tb|pll|abort_wait_check|FAIL|PASS)" | \
+    "${run[@]}" +vectors="$vectors" "$@" "${extra[@]}" 2>&1 | tee "$log" | grep -E "^(video|sensor|tb|pll|pyramid|abort_wait_check|FAIL|PASS)" | \
         grep -vE "^sensor [01]: frame [0-9]+ starts"
     local status=${PIPESTATUS[0]}
     set -e
     grep -q "^FAIL" "$log" && fail "see $log"
     [ "$status" -eq 0 ] || fail "simulator exited with status $status, see $log"
     grep -q "^PASS tb_top" "$log" || fail "no pass line in $log"
+    local camera
+    for camera in A B; do
+        grep -qE "^pyramid $camera: [0-9]+ frames and [0-9]+ words compared" "$log" ||
+            fail "no pyramid check of camera $camera in $log"
+    done
     # A simulation that this runner built carries abort_wait_check. The prebuilt
     # ones of the sign-off (netlist, coverage, rates) are built without it.
     if [ -z "${SIM_PREBUILT:-}" ]; then
@@ -143,13 +151,36 @@ simulate() {
     fi
 }
 
-# A case with a two_run.txt first records its timed-out slots, then compares against a model that knows them.
+# A case with a two_run.txt first records its timed-out slots, and a case
+# with frames of unknown outcome in release windows first records whether
+# each was forwarded. The second run compares against a model that knows them.
+record=()
+model_inputs=()
 if [ -f "$case_dir/two_run.txt" ]; then
     timeouts=$vectors/timeouts.txt
-    simulate "$build/logs/$case_name-$simulator-record.log" +record_timeouts="$timeouts"
-    [ -f "$timeouts" ] || fail "the first run wrote no $timeouts"
-    echo "run_case: $case_name: $(wc -l <"$timeouts") timed-out records, rebuilding the vectors"
-    "$model" vectors --case "$case_dir" --out "$vectors" --timeouts "$timeouts" || fail "model could not read $timeouts"
+    record+=(+record_timeouts="$timeouts")
+fi
+if grep -qE " -1$" "$vectors/release.txt"; then
+    outcomes=$vectors/outcomes.txt
+    record+=(+record_outcomes="$outcomes")
+fi
+if [ ${#record[@]} -gt 0 ]; then
+    rm -f "${timeouts:-}" "${outcomes:-}"
+    simulate "$build/logs/$case_name-$simulator-record.log" "${record[@]}"
+    if [ -n "${timeouts:-}" ]; then
+        [ -f "$timeouts" ] || fail "the first run wrote no $timeouts"
+        echo "run_case: $case_name: $(wc -l <"$timeouts") timed-out records"
+        model_inputs+=(--timeouts "$timeouts")
+    fi
+    if [ -n "${outcomes:-}" ]; then
+        [ -f "$outcomes" ] || fail "the first run wrote no $outcomes"
+        echo "run_case: $case_name: $(wc -l <"$outcomes") outcomes recorded"
+        model_inputs+=(--outcomes "$outcomes")
+    fi
+    echo "run_case: $case_name: rebuilding the vectors"
+    "$model" vectors --case "$case_dir" --out "$vectors" "${model_inputs[@]}" ||
+        fail "model could not read ${model_inputs[*]}"
+    ! grep -qE " -1$" "$vectors/release.txt" || fail "a frame in a release window still has no outcome"
 fi
 # check the expected records, and the requirements of the case in records.txt
 require=()

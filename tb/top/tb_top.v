@@ -359,6 +359,137 @@ module tb_top;
     integer width, height, hblank, vblank, fvlv, frames0, frames1, period0_ps, period1_ps;
     real time_limit_us, frame_ns, settle_ns;
 
+    // Frames that rise inside a release window after a clock return may or
+    // may not be forwarded. The recording run writes the outcome of each, and
+    // the compared run fails on one that differs from the model's.
+    localparam MAX_RELEASES = 256;
+    integer release_count, release_seen, outcome_fd;
+    integer release_cam [0:MAX_RELEASES-1], release_frame [0:MAX_RELEASES-1], release_outcome [0:MAX_RELEASES-1];
+    reg outcome_mode;
+    reg [8*512-1:0] outcome_path;
+
+    task automatic watch_release;
+        input integer index;
+        integer n, forwarded;
+        real rose, returned;
+        begin
+            for (n = 0; n < release_count; n = n + 1)
+                if (release_cam[n] == index) begin
+                    if (index == 0) wait (position_a >= release_frame[n] * 4096);
+                    else wait (position_b >= release_frame[n] * 4096);
+                    rose = $realtime;
+                    returned = index ? sensor_b.return_time : sensor_a.return_time;
+                    if ((index ? position_b : position_a) != release_frame[n] * 4096) begin
+                        $display("FAIL tb: camera %0s frame %0d has no FV rising edge of its own", index ? "B" : "A",
+                                 release_frame[n]);
+                        $fatal(1);
+                    end
+
+                    // sample the port two cycles after the forwarding latency
+                    if (index == 0) begin
+                        repeat (8) @(posedge cam_a_pclk);
+                        @(negedge cam_a_pclk);
+                    end else begin
+                        repeat (8) @(posedge cam_b_pclk);
+                        @(negedge cam_b_pclk);
+                    end
+                    forwarded = (index ? vid_b_fv : vid_a_fv) === 1'b1;
+                    $display("tb: camera %0s frame %0d rose %.1f ns after its clock returned and was %0s", index ? "B" : "A",
+                             release_frame[n], rose - returned, forwarded ? "forwarded" : "not forwarded");
+                    if (outcome_mode) begin
+                        $fdisplay(outcome_fd, "%0d %0d %0d", index, release_frame[n], forwarded);
+                    end else if (forwarded != release_outcome[n]) begin
+                        $display("FAIL tb: camera %0s frame %0d was %0s, the model has it %0s", index ? "B" : "A",
+                                 release_frame[n], forwarded ? "forwarded" : "not forwarded",
+                                 release_outcome[n] == 1 ? "forwarded" :
+                                 release_outcome[n] == 0 ? "not forwarded" : "unknown");
+                        $fatal(1);
+                    end
+                    release_seen = release_seen + 1;
+                end
+        end
+    endtask
+
+    initial begin
+        wait (go === 1'b1);
+        watch_release(0);
+    end
+
+    initial begin
+        wait (go === 1'b1);
+        watch_release(1);
+    end
+
+    // The pyramid of every complete frame is compared word for word in its
+    // SRAM buffer at the time the model gives, before the buffer is reused.
+    integer pyramid_frames [0:1], pyramid_words [0:1], camera_index;
+    reg pyramid_finished [0:1];
+
+    task automatic check_pyramids;
+        input integer index;
+        integer file, code, number, buffer, sensor_frame, words, n, level, row, column;
+        reg [63:0] check_ps;
+        reg [23:0] address;
+        reg [35:0] expected, stored;
+        reg [20:0] offset;
+        begin
+            file = $fopen(index ? {dir, "/pyramid1.txt"} : {dir, "/pyramid0.txt"}, "r");
+            if (file == 0) begin
+                $display("FAIL pyramid %0s: cannot open pyramid%0d.txt", index ? "B" : "A", index);
+                $fatal(1);
+            end
+            code = $fscanf(file, "%d %d %d %d %d\n", number, buffer, sensor_frame, check_ps, words);
+            while (code == 5) begin
+                if ($realtime < check_ps / 1000.0) #(check_ps / 1000.0 - $realtime);
+                for (n = 0; n < words; n = n + 1) begin
+                    code = $fscanf(file, "%h %h\n", address, expected);
+                    if (code != 2) begin
+                        $display("FAIL pyramid %0s: unparsed word %0d of frame %0d in pyramid%0d.txt", index ? "B" : "A",
+                                 n, number, index);
+                        $fatal(1);
+                    end
+                    stored = index ? sram_b.memory[address[20:0]] : sram_a.memory[address[20:0]];
+                    if (stored !== expected) begin
+                        offset = address[20:0] - {buffer[1:0], 19'd0};
+                        level = offset >= 21'd427200 ? 2 : offset >= 21'd341600 ? 1 : 0;
+                        row = (offset - (level == 2 ? 427200 : level == 1 ? 341600 : 0)) / (level == 2 ? 107 : level == 1 ? 214 : 427);
+                        column = (offset - (level == 2 ? 427200 : level == 1 ? 341600 : 0)) % (level == 2 ? 107 : level == 1 ? 214 : 427);
+                        $display("FAIL pyramid %0s: frame %0d (sensor frame %0d) in buffer %0d, level %0d row %0d word %0d at %h holds %h, expected %h, %.1f ns",
+                                 index ? "B" : "A", number, sensor_frame, buffer, level, row, column, address, stored,
+                                 expected, $realtime);
+                        $fatal(1);
+                    end
+                end
+                pyramid_frames[index] = pyramid_frames[index] + 1;
+                pyramid_words[index] = pyramid_words[index] + words;
+                $display("pyramid %0s: frame %0d (sensor frame %0d) in buffer %0d matches, %0d words, %.1f ns",
+                         index ? "B" : "A", number, sensor_frame, buffer, words, $realtime);
+                code = $fscanf(file, "%d %d %d %d %d\n", number, buffer, sensor_frame, check_ps, words);
+            end
+            if (code != -1 && !$feof(file)) begin
+                $display("FAIL pyramid %0s: unparsed frame line after %0d frames of pyramid%0d.txt", index ? "B" : "A",
+                         pyramid_frames[index], index);
+                $fatal(1);
+            end
+            $fclose(file);
+            pyramid_finished[index] = 1'b1;
+        end
+    endtask
+
+    initial begin
+        pyramid_frames[0] = 0;
+        pyramid_frames[1] = 0;
+        pyramid_words[0] = 0;
+        pyramid_words[1] = 0;
+        pyramid_finished[0] = 1'b0;
+        pyramid_finished[1] = 1'b0;
+        wait (go === 1'b1);
+        fork
+            check_pyramids(0);
+            check_pyramids(1);
+        join
+    end
+
     // IRQ_ENABLE as written by the events, for the irq pin check
     reg [7:0] irq_enable;
     initial irq_enable = 8'd0;
@@ -410,9 +541,9 @@ module tb_top;
                     host.read_reg(ev_a[n][15:0], got);
                     reads = reads + 1;
                     // The recording run cannot know the late blocks yet, so status and counter reads only print.
-                    if (got !== ev_b[n] && record_mode && status_register(ev_a[n][15:0])) begin
-                        $display("tb: read of %h returned %h, the model without timed-out slots has %h", ev_a[n][15:0],
-                                 got, ev_b[n]);
+                    if (got !== ev_b[n] && (record_mode || outcome_mode) && status_register(ev_a[n][15:0])) begin
+                        $display("tb: read of %h returned %h, the model without the recorded slots or outcomes has %h",
+                                 ev_a[n][15:0], got, ev_b[n]);
                     end else if (got !== ev_b[n]) begin
                         $display("FAIL qspi: read of %h returned %h, expected %h (event %0d: cam %0d frame %0d line %0d) at %.1f ns",
                                  ev_a[n][15:0], got, ev_b[n], n, ev_cam[n], ev_frame[n], ev_line[n], $realtime);
@@ -471,6 +602,9 @@ module tb_top;
         checking = 1'b0;
         four_state = 1'b0;
         record_mode = 1'b0;
+        outcome_mode = 1'b0;
+        release_count = 0;
+        release_seen = 0;
         timeout_fd = 0;
         reads = 0;
         writes = 0;
@@ -554,6 +688,43 @@ module tb_top;
             end
         end
         $fclose(fd);
+        // frames near a release, and where their outcomes go in the recording run
+        fd = $fopen({dir, "/release.txt"}, "r");
+        if (fd == 0) begin
+            $display("FAIL tb: cannot open %0s/release.txt", dir);
+            $fatal(1);
+        end
+        while (!$feof(fd)) begin
+            code = $fscanf(fd, "%d %d %d\n", cam, frame_field, op);
+            if (code == 3) begin
+                if (release_count >= MAX_RELEASES) begin
+                    $display("FAIL tb: more than %0d frames in release windows", MAX_RELEASES);
+                    $fatal(1);
+                end
+                release_cam[release_count] = cam;
+                release_frame[release_count] = frame_field;
+                release_outcome[release_count] = op;
+                if (op < 0) outcome_mode = 1'b1;
+                release_count = release_count + 1;
+            end else if (code != -1) begin
+                $display("FAIL tb: unparsed line %0d in release.txt", release_count + 1);
+                $fatal(1);
+            end
+        end
+        $fclose(fd);
+        if (outcome_mode) begin
+            if (!$value$plusargs("record_outcomes=%s", outcome_path)) begin
+                $display("FAIL tb: release.txt has frames without an outcome and no +record_outcomes=FILE is given");
+                $fatal(1);
+            end
+            outcome_fd = $fopen(outcome_path, "w");
+            if (outcome_fd == 0) begin
+                $display("FAIL tb: cannot write %0s", outcome_path);
+                $fatal(1);
+            end
+            $display("tb: the outcomes of %0d frames in release windows go to %0s", release_count, outcome_path);
+        end
+
         $display("tb: %0s, %0dx%0d, %0d and %0d frames, %0d events, limit %.0f us", dir, width, height, frames0,
                  frames1, ev_count, time_limit_us);
 
@@ -603,6 +774,20 @@ module tb_top;
             $fatal(1);
         end
         if (timeout_fd != 0) $fclose(timeout_fd);
+        if (outcome_mode) $fclose(outcome_fd);
+        if (release_seen != release_count) begin
+            $display("FAIL tb: %0d of %0d frames in release windows were seen", release_seen, release_count);
+            $fatal(1);
+        end
+        for (camera_index = 0; camera_index < 2; camera_index = camera_index + 1) begin
+            if (!pyramid_finished[camera_index]) begin
+                $display("FAIL pyramid %0s: the run ended before the check of the frame after %0d frames",
+                         camera_index ? "B" : "A", pyramid_frames[camera_index]);
+                $fatal(1);
+            end
+            $display("pyramid %0s: %0d frames and %0d words compared", camera_index ? "B" : "A",
+                     pyramid_frames[camera_index], pyramid_words[camera_index]);
+        end
 `ifdef RTL_CHECKS
         abort_wait_a.report;
         abort_wait_b.report;
@@ -611,7 +796,7 @@ module tb_top;
 `endif
         $display("PASS tb_top: %0d and %0d frames, %0d and %0d words, %0d writes, %0d reads, %0d resets, %0d lock losses%0s",
                  frames_a, frames_b, words_a, words_b, writes, reads, resets, unlocks,
-                 record_mode ? ", embedded blocks not compared" : "");
+                 record_mode ? ", embedded blocks not compared" : outcome_mode ? ", outcomes recorded" : "");
         $finish;
     end
 
