@@ -19,6 +19,8 @@ You run one top-level case with ``tb/top/run_case.sh SIMULATOR CASE``, where ``S
      - vector folder, set by the script
    * - ``+record_timeouts=FILE``
      - embedded lines are decoded instead of compared, and every record with status 6 is written to ``FILE`` as ``cam frame slot``
+   * - ``+record_outcomes=FILE``
+     - the outcome of every frame in ``release.txt`` is written to ``FILE`` as ``cam frame forwarded``. Needed when ``release.txt`` holds an unknown outcome
    * - ``+time_limit_us=N``
      - simulated time limit, 200,000 us by default
    * - ``+reset_reads=A``, ``B`` or ``AB``
@@ -36,7 +38,7 @@ You run one top-level case with ``tb/top/run_case.sh SIMULATOR CASE``, where ``S
 
 An aligned pulse still rises at its scheduled time, so it is shorter by the wait, and the first frame after it keeps the place that the model gives it.
 
-A case that contains ``two_run.txt`` runs twice. The first run records the timed-out slots, the model then writes the vectors again with ``--timeouts``, and the second run compares every word. In the first run a read of ``STATUS``, ``IRQ_STATUS`` or a counter that differs from the model is printed and not compared, because the model does not know the late blocks yet. A case can also hold ``plusargs.txt``, whose plusargs the script adds to every run of the case.
+A case that contains ``two_run.txt`` runs twice. The first run records the timed-out slots, the model then writes the vectors again with ``--timeouts``, and the second run compares every word. A case whose ``release.txt`` holds a frame of unknown outcome also runs twice. Its first run records whether each such frame was forwarded and compares each port only up to the first of them, the model then writes the vectors again with ``--outcomes``, and the second run compares every word and fails on a frame whose outcome differs. The script fails when a frame still has no outcome after the first run. A case that needs both records both in one first run. In the first run a read of ``STATUS``, ``IRQ_STATUS`` or a counter that differs from the model is printed and not compared, because the model does not know the late blocks or the outcomes yet. A case can also hold ``plusargs.txt``, whose plusargs the script adds to every run of the case.
 
 Before the compared run the script passes the final vectors to ``tb/top/record_fields.py``. It decodes every record of ``expect0.txt`` and ``expect1.txt``, prints the statuses of each block with the iteration counts and residual exponents that they carry, and fails when a record breaks the record format: bit 95 set, fields on status 6 or 7, a code that is not normalized (exponent above 29, or a non-zero exponent without mantissa bit 10), or a non-zero code with a count of 0. A case that holds ``records.txt`` also states there what its scenario must produce, so that a change of the scene or the model cannot leave a case that no longer exercises its subject. ``CAM`` is ``A`` or ``B``, and ``BLOCK`` is the frame number of a block header or ``*`` for every block.
 
@@ -59,7 +61,7 @@ Before the compared run the script passes the final vectors to ``tb/top/record_f
 Testbench
 ---------
 
-The testbench ``tb/top/tb_top.v`` holds ``talus_top``, two sensors, two SRAM banks, the QSPI host, the 25 MHz oscillator and one checker for each video port. The vendor primitives ``EHXPLLL`` and ``ODDRX1F`` are behavioural models in ``tb/models``. The oscillator stops for an ``unlock`` event. No port shows the PLL lock, so the testbench follows it with a second ``EHXPLLL`` model on the same reference, and its reset checks apply while ``RESET_N`` is low or that lock is lost.
+The testbench ``tb/top/tb_top.v`` holds ``talus_top``, two sensors, two SRAM banks, the QSPI host, the 25 MHz oscillator and one checker for each video port. The vendor primitives ``EHXPLLL`` and ``ODDRX1F`` are behavioural models in ``tb/models``. Verilator builds it with ``--x-initial-edge``, because the system reset is low from time zero and its assertion would otherwise be no event, so a sensor side whose clock is stopped at power-up would stay out of reset until its clock starts, unlike the device. The oscillator stops for an ``unlock`` event. No port shows the PLL lock, so the testbench follows it with a second ``EHXPLLL`` model on the same reference, and its reset checks apply while ``RESET_N`` is low or that lock is lost.
 
 .. list-table::
    :header-rows: 1
@@ -91,9 +93,21 @@ The testbench fails on the first of these:
 * an SRAM command, or ``LV`` or ``FV`` high on a video port, while ``RESET_N`` is low or the lock is lost,
 * an aligned reset whose SRAM edge does not come within 2 us, or a PLL that locks later than the end of the reset in ``events.txt``,
 * a resumed header that comes later than two frame periods of its sensor after the clock returns,
+* a pyramid word in SRAM that differs from ``pyramidN.txt`` when it is checked, or a pyramid check that the run ends before,
+* a frame in ``release.txt`` that has no ``FV`` rising edge of its own, or whose outcome differs from the model's in a compared run,
 * a reset without the SRAM traffic that the case asks for with ``+reset_reads`` or ``+reset_writes``,
 * a host event whose sensor position is never reached,
 * any of the four-state or SRAM checks.
+
+Pyramid check
+~~~~~~~~~~~~~
+
+For every frame in ``pyramid0.txt`` and ``pyramid1.txt`` the testbench waits until the time that the model gives, the next ``FV`` rising edge of the sensor, and compares each word of the frame's three levels with the SRAM model's memory at its address. It prints one line per frame and the number of frames and words compared at the end, and the script fails a log without that line for each camera. A frame whose buffer holds the wrong frame, a word that is never written and a wrong word all fail. The model lists a frame only when it is complete and has no frame error and no reset or clock stop comes before its check, so a frame cut by a loss, and the frame in whose blanking a clock stops, are not checked. The check was seen to fail on one changed word of the file (``FAIL pyramid A: frame 0 (sensor frame 0) in buffer 0, level 0 row 69 word 31``), on a non-hexadecimal word, and on a check time after the end of the run.
+
+Frames near a release
+~~~~~~~~~~~~~~~~~~~~~
+
+For every frame in ``release.txt`` the testbench waits for the sensor's ``FV`` rising edge of that frame, samples the video port's ``FV`` two cycles after the forwarding latency of 6 sensor clocks, and prints how long after the clock return the frame rose and whether it was forwarded. In a recording run it writes the outcome to the ``+record_outcomes`` file. In a compared run it fails when the outcome differs from the model's or is unknown. It was seen to fail with one outcome of ``release_sweep_2`` flipped (``FAIL tb: camera B frame 3 was forwarded, the model has it not forwarded``), with an unknown outcome and no ``+record_outcomes``, and with a listed frame that the sensor never sends. The script was seen to fail when the first run wrote no outcome for a frame.
 
 Four-state check
 ~~~~~~~~~~~~~~~~
@@ -213,6 +227,9 @@ Every case runs two drifting sensors of 128x96 with the reset settings unless it
    * - ``clock_return_phase``
      - Camera A's clock returns 300 ns after its frame 3 rose, so frame 3 is not forwarded and frame 4 carries the resumed header 1,184 us after the return (limit 1,984 us). Later camera A's frame 6 rises 2 us before the modelled return detection, the latest phase that loses a frame, and the header follows frame 7 after 1,194 us. Camera B's frame 3 rises 2 us after the detection and carries the header
      - resume within two frames at the worst phase, the first frame after a sensor-side reset
+   * - ``release_sweep_1``, ``release_sweep_2``, ``release_sweep_3``
+     - 64x64 frames and 100 lines of blanking. Each camera loses its clock six times, 8 lines into the blanking of every third frame and for 5 us, and the next frame rises 25 ns later after each return than after the one before. Over the three cases each camera covers 11,380 to 11,805 ns after the return, across the release window of 11,562 to 11,736 ns. Two runs: the first records which frames in the window were forwarded, the second compares every word, pyramids included, with the model on that outcome. Both cameras forwarded the frames rising from 11,655 ns on, and a build without ``--x-initial-edge``, whose clocks stand at other phases, moved that to 11,680 ns on camera A and 11,630 ns on camera B (``runs/release-sweep.md``). Every forwarded frame after a return carries the resumed header, seeds and tracks, and the losses that follow it match the model
+     - resume within two frames with a flag, no port takes a transfer while the logic behind it is in reset
    * - ``clock_late_start``
      - Camera B's clock stays low until 136 us, after the device has left reset, and its frame 0 rises 4 us later. ``STATUS`` shows camera B absent before and present after, ``B.LOSS_COUNT`` and ``IRQ_STATUS`` bit 5 stay 0, camera B's frame 0 is forwarded 6 clocks late with a no-batch header and no resumed flag, and camera A is compared word for word throughout
      - a sensor whose clock first starts after reset is not lost and starts at its next frame
@@ -324,6 +341,12 @@ Each of these checks was seen to fail with a temporary change to a copy of the t
    * - forwarder starts a frame whose ``FV`` is already high
      - ``clock_return_phase``
      - camera A's partial frame 3 is forwarded
+   * - ``pclk_reset_request`` and ``sram_flush`` released before the hold-off (``buffer_manager.v`` of 64838e5)
+     - ``release_sweep_1``, ``release_sweep_2``, ``release_sweep_3``
+     - the first run of each case forwards a frame that must be lost, because that RTL releases about 190 ns earlier: camera B's frame 3 at 11,530 ns after the return, camera A's frame 3 at 11,530 ns and camera B's frame 9 at 11,430 ns. With the window opened from 11,300 ns in a copy of the model, frames rising 11,430 to 11,555 ns after the return fail the pyramid check, because their successor is written into their buffer
+   * - capture arms on a frame already running at its release (``sampled || !in_fv``)
+     - ``clock_return_phase``
+     - camera A resumes inside its frame 3, the buffer manager takes the false frame start, and the resumed header carries frame number ``FFF`` instead of ``001``
    * - none, with ``+resume_frames=1``
      - ``clock_return_phase``
      - no resumed header within one frame (992 us)
@@ -468,8 +491,8 @@ The model predicts ``STATUS``, ``IRQ_STATUS`` and the frame, late, error and los
 
 A sensor clock that starts late is tested after power-up in ``clock_late_start`` and across a system reset in ``clock_late_reset``. The model takes a system reset that ends at least 2 us before a late clock could have been detected (its start plus 11.4 us), where the present-once flag is clear, or one that starts at least 2 us after that detection, where it is set. It rejects a reset in between, because the flag then depends on where the reset falls against the monitor's count. A late clock counts as present after a reset that starts once it runs, and as absent until its detection otherwise. When a reset is under way as the clock starts, the model widens the window of the detection to 11.4 us after the reset ends, because the reset may restart the monitor's count, and a read that meets the window is rejected.
 
-The first frame after a system reset is tested 2 us after ``RESET_N`` rises, the release bound of the scenarios, and the first frame after a clock return 2 us after the modelled return detection. A frame that rises within 2 us of either point is rejected by the model and not tested.
-
-A capture that arms on a frame already running at its release (fault row 8) is caught after a system reset, but not after a clock return, because the buffer manager drops pclk events for 16 cycles after a clock-loss release and the false frame start falls inside them.
+The first frame after a system reset is tested 2 us after ``RESET_N`` rises, the release bound of the scenarios, and a frame that rises within 2 us of that point is rejected by the model and not tested. The first frame after a clock return is tested across the whole release window of ``scenarios.rst`` in steps of 25 ns by the ``release_sweep`` cases, which accept either outcome inside it. The window is derived from the RTL, so a change of the clock monitor, the hold-off, the sensor-side reset or the capture arming needs the derivation checked again, and a frame that then rises outside the window with the other outcome fails its case. A step of 25 ns is two periods of camera A's clock and almost two of camera B's, so every rise of a camera lands at nearly the same phase of its own clock, and the phase against ``clk_trk`` varies only with the return itself.
 
 ``reset_mid_batch`` relies on the batch lengths of the present RTL, 340 to 440 us with ``ITER_MAX`` 1. If a change makes the batches much shorter, the case fails with no SRAM read before the reset, and if much longer, with a late header, and its blanking must then be chosen again.
+
+The ``release_sweep`` cases rely in the same way on batches of up to 6 points with ``ITER_MAX`` 2 ending within the 160 lines before the cutoff of the next frame. A much slower batch gives a late header.
