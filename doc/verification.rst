@@ -40,7 +40,7 @@ Vector files
      - outcomes of the frames in ``release.txt``, written by the testbench in a recording run and read back by the model
    * - ``pyramid0.txt``, ``pyramid1.txt``
      - a frame line ``number buffer frame time_ps words`` in decimal, then ``words`` lines ``address word`` in hexadecimal
-     - the pyramid of every forwarded frame that is complete and has no frame error, by its frame number, SRAM buffer and sensor frame index, with every word of its three levels in layout order (``interface.rst``) and the time at which the testbench compares them, the next ``FV`` rising edge of the sensor
+     - the pyramid of every forwarded frame that is complete and has no frame error, by its frame number, SRAM buffer and sensor frame index, with every word of its three levels in layout order (``interface.rst``) and the time at which the testbench compares them, the next ``FV`` rising edge of the sensor or, after its last frame, one frame period after the frame's own
 
 An event fires when sensor ``cam`` starts line ``line`` of frame ``frame``, or at the ``FV`` rising edge when ``line`` is -1. Lines ``H`` and up fall in the vertical blanking and count on at the line period. In ``timeouts.txt``, ``frame`` is the frame number in the header of the block that carries the record. Events with ``frame`` -1 run in file order before the first frame, once the PLL has locked, and the sensors start no earlier than 20 us after the last of them.
 
