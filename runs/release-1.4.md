@@ -69,4 +69,4 @@ The rate runs give exactly the batch times of release 1.3: with the normal stop 
 
 ## Not checked in this run
 
-The new top-level cases that sweep a frame across the release were written after this run and ran in CI on a later commit (see the README). No netlist case crosses a clock return with a frame near the release.
+The three `release_sweep` cases, which sweep a frame across the release, the pyramid check of every case and the testbench's `--x-initial-edge` build came after this run, on the same RTL. `.ci/run` with an empty `HOME` on a clean clone of 01d6262 ran them: 51 passed, 0 failed, `make test` in 971 s (`release-sweep.md`). The netlist, coverage and rate runs above were built without them, and no netlist case crosses a clock return with a frame near the release.
