@@ -50,7 +50,7 @@ Met:
 - Timing with the real pins and no allow-fail option: the committed seed 1 and seeds 3 and 4 meet every clock with no hold violation, pack their bitstreams, and pass the I/O register, address stage and reset delay checks. Seed 1 reaches 105.51 MHz on `clk_trk` (90), 187.23 MHz on `clk_sram` (150), 89.87 and 88.25 MHz on the sensor clocks (80) and 165.10 MHz on `qspi_sclk` (50). Seeds 3 and 4 reach 106.18 and 100.49 MHz on `clk_trk`, so the aim of 99 MHz holds on every routed seed. Seed 3 routed in 3,900 s, where it had stalled in releases 1.1 to 1.3. Seed 2 routed but missed `cam_a_pclk` (see the known issues).
 - The SRAM's `CE_N`, `WE_N` and `OE_N` pin registers take the reset as an asynchronous preset in their I/O cells, and `flow/signoff/reset_delay.py` checks the routed `RESET_N` path to them on every routed seed, with every flop on the path and every pin register required to reset asynchronously: 7.388 to 8.376 ns against the routed budget of 10.8 ns, so with the assumed terms of `doc/interface.rst` no SRAM edge later than 17.576 ns after the fall of `RESET_N` takes a command, within the allowance of 20.0 ns (`runs/reset-delay.md`, figures of `runs/release-1.4.md`).
 - Every registered pin of the SRAM buses, sensors, video ports, QSPI and `irq` sits in the I/O cell of its pin on every routed seed (`flow/check_iologic.py`), and the sensor inputs pass through a 72-tap input delay that closes their hold window with the assumed figures (`doc/budgets.rst`).
-- CI passes from a clean clone: `make test` in the release run on 355cbd7 (48 passed, 0 failed), and `.ci/run` with an empty `HOME` on a clean clone of 01d6262, which holds the new cases (51 passed, 0 failed, `make test` in 971 s, 816 s in release 1.3, with the Icarus four-state case now the longest check at 905 s). Every top-level case in `tests/cases` (34) passes under Verilator with both channels compared word for word against the model, record bits 95:75 included, and every pyramid word in SRAM of each complete frame compared with the model. They include three cases that sweep the first frame after six clock returns per camera from 11,380 to 11,805 ns after the return in steps of 25 ns, across the release window that the model derives from the RTL, accepting either outcome inside it (`release_sweep_1` to `_3`, which fail on the RTL before the repair, `runs/release-sweep.md`), the residual cases, clock loss in three phases and at the worst return phase, a sensor clock that first starts after reset and one that first starts across a system reset, a system reset during an outage, during a tracking batch and 0.5 ns after the SRAM edge of a read or a write on either bank (`reset_edge_write_a`, `reset_edge_read_a`), a loss of PLL lock during both batches (`pll_unlock_batch`), a batch with new settings directly after a cut batch (`settings_after_cut`), a reset of the QSPI front end alone by `CS_N` in mid-transfer before every host access, the status, counter and live count registers, the early cutoff and a settings case that fails on the wrong tag.
+- CI passes from a clean clone: `make test` in the release run on 355cbd7 (48 passed, 0 failed), and `.ci/run` with an empty `HOME` on clean clones of 01d6262, which holds the new cases, and 2ee58e2 (51 passed, 0 failed, `make test` in 971 and 895 s, 816 s in release 1.3, with the Icarus four-state case now the longest check at 905 s). Every top-level case in `tests/cases` (34) passes under Verilator with both channels compared word for word against the model, record bits 95:75 included, and every pyramid word in SRAM of each complete frame compared with the model. They include three cases that sweep the first frame after six clock returns per camera from 11,380 to 11,805 ns after the return in steps of 25 ns, across the release window that the model derives from the RTL, accepting either outcome inside it (`release_sweep_1` to `_3`, which fail on the RTL before the repair, `runs/release-sweep.md`), the residual cases, clock loss in three phases and at the worst return phase, a sensor clock that first starts after reset and one that first starts across a system reset, a system reset during an outage, during a tracking batch and 0.5 ns after the SRAM edge of a read or a write on either bank (`reset_edge_write_a`, `reset_edge_read_a`), a loss of PLL lock during both batches (`pll_unlock_batch`), a batch with new settings directly after a cut batch (`settings_after_cut`), a reset of the QSPI front end alone by `CS_N` in mid-transfer before every host access, the status, counter and live count registers, the early cutoff and a settings case that fails on the wrong tag.
 - Rates at 1280x800 and 60 fps with drifting sensor clocks: with every point at eight passes on every level (`worst_rate`) a batch takes 14.15 to 14.17 ms, 86% of its window, with at least 2,217.9 us to spare, and with the normal stop rule a batch takes 9.9 ms. Every batch time equals that of release 1.3, because the repair touches only the abort sequence.
 - The device is 78.7% full of logic (65,870 `TRELLIS_COMB`, 53,936 flops), 31 `TRELLIS_COMB` fewer than release 1.3.
 - Every top-level case of the RTL checks that the point table leaves its abort or cutoff state only when the engines and the fetch unit were idle in the cycle in which it decided (`tb/top/abort_wait_check.v`), that each engine's settings copy equals the batch settings while the engine works, that each residual code has settled when the solver takes it, that the fetch unit's accept equals the engines' request handshake, and that the engine's registered last item flag equals its row and column flags. The fetch unit test sweeps an abort over every cycle of a request and a grant and a reset in mid-grant, and fails on two planted grant faults that its earlier random aborts missed.
