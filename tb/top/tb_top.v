@@ -427,7 +427,7 @@ module tb_top;
 
     task automatic check_pyramids;
         input integer index;
-        integer file, code, number, buffer, sensor_frame, words, n, level, row, column;
+        integer file, code, number, buffer, sensor_frame, words, n, level, base, pitch, row, column;
         reg [63:0] check_ps;
         reg [23:0] address;
         reg [35:0] expected, stored;
@@ -451,9 +451,16 @@ module tb_top;
                     stored = index ? sram_b.memory[address[20:0]] : sram_a.memory[address[20:0]];
                     if (stored !== expected) begin
                         offset = address[20:0] - {buffer[1:0], 19'd0};
-                        level = offset >= 21'd427200 ? 2 : offset >= 21'd341600 ? 1 : 0;
-                        row = (offset - (level == 2 ? 427200 : level == 1 ? 341600 : 0)) / (level == 2 ? 107 : level == 1 ? 214 : 427);
-                        column = (offset - (level == 2 ? 427200 : level == 1 ? 341600 : 0)) % (level == 2 ? 107 : level == 1 ? 214 : 427);
+                        // locate the word in the buffer's level layout
+                        if (offset >= 21'd427200) begin
+                            level = 2; base = 427200; pitch = 107;
+                        end else if (offset >= 21'd341600) begin
+                            level = 1; base = 341600; pitch = 214;
+                        end else begin
+                            level = 0; base = 0; pitch = 427;
+                        end
+                        row = (offset - base) / pitch;
+                        column = (offset - base) % pitch;
                         $display("FAIL pyramid %0s: frame %0d (sensor frame %0d) in buffer %0d, level %0d row %0d word %0d at %h holds %h, expected %h, %.1f ns",
                                  index ? "B" : "A", number, sensor_frame, buffer, level, row, column, address, stored,
                                  expected, $realtime);
